@@ -1,0 +1,335 @@
+Interface
+=========
+
+Jaluit-SRE is connected by two valid/ready streams on one clock. The input
+stream carries the luma of one 992-pixel stripe and the configuration
+packets. The output stream carries the upscaled stripe as 8x8 blocks and the
+answers to register reads. Every port is synchronous to ``clk`` except
+``rst_n``, which is asynchronous at the pin.
+
+A beat is transferred at a rising edge of ``clk`` at which valid and ready
+are both high. Each stream has a two-entry skid buffer at the port, so
+``in_ready`` and ``out_valid`` are registered. Every output port is driven
+directly by a flip-flop, and no combinational path runs from an input port
+to an output port.
+
+Ports
+-----
+
+===========  =========  =====  ====================================================
+port         direction  width  function
+===========  =========  =====  ====================================================
+clk          in         1      clock, 1.188 GHz in functional mode
+rst_n        in         1      reset, active low, asynchronous at the pin
+in_valid     in         1      an input beat is offered
+in_ready     out        1      the block takes the offered beat
+in_data      in         120    12 pixels, or one register access when ``in_cfg`` is 1
+in_sof       in         1      first beat of a frame
+in_eol       in         1      last beat of a line
+in_eof       in         1      last beat of a frame, asserted together with ``in_eol``
+in_cfg       in         1      the beat is a configuration beat
+out_valid    out        1      an output beat is offered
+out_ready    in         1      the receiver takes the offered beat
+out_data     out        160    16 output pixels, or one read response when ``out_cfg`` is 1
+out_sof      out        1      first beat of a frame
+out_eol      out        1      last beat of a block row
+out_eof      out        1      last beat of a frame, asserted together with ``out_eol``
+out_cfg      out        1      the beat is a read response
+scan_en      in         1      scan shift enable, 0 in functional mode
+scan_in      in         16     scan chain inputs
+scan_out     out        16     scan chain outputs
+===========  =========  =====  ====================================================
+
+The markers are significant only on pixel beats. On a beat with ``in_cfg``
+high, ``in_sof``, ``in_eol`` and ``in_eof`` are ignored. ``scan_en`` must be
+0 in functional mode, and ``scan_out`` is tied to 0 in the RTL until the
+chains are stitched.
+
+Input stream
+------------
+
+A pixel is an unsigned 10-bit value. Pixel k of an input beat is
+``in_data[10k+9:10k]``, and pixel 0 is the leftmost (lowest column). A line
+has 992 pixels in 83 beats, so beat b carries columns 12b to 12b+11. The last
+beat (beat 82) carries columns 984 to 991 in pixels 0 to 7, and its pixels 8
+to 11 are ignored.
+
+A frame has 1 to 2160 lines. Its height is taken from the markers, so the
+block needs no height setting. The first beat of line 0 carries ``in_sof``,
+the last beat of every line carries ``in_eol``, and the last beat of the
+frame carries ``in_eof`` with ``in_eol``.
+
+The stripe's columns 0 to 15 and 976 to 991 are context for the search and
+the filters. Only columns 16 to 975 are upscaled.
+
+Output stream
+-------------
+
+A frame of H input lines gives R = ceil(H/4) block rows of 240 blocks each.
+Block (r, c) covers output rows 8r to 8r+7 and output columns 8c to 8c+7 of
+the 1920-column output stripe, and is made from input lines 4r to 4r+3 and
+stripe columns 16+4c to 19+4c. When H is not a multiple of 4, the last block
+row repeats input line H-1 below the frame.
+
+Blocks leave in raster order (block row by block row, c ascending), each as
+four beats. Beat k (0 to 3) carries rows 2k and 2k+1 of the block:
+
+=================================  ======================
+bits                               pixel
+=================================  ======================
+out_data[10i+9:10i], i = 0 to 7    row 2k, column i
+out_data[10i+9:10i], i = 8 to 15   row 2k+1, column i-8
+=================================  ======================
+
+``out_sof`` is set on beat 0 of block (0, 0). ``out_eol`` is set on beat 3 of
+block 239 of every block row, and ``out_eof`` on beat 3 of block 239 of the
+last block row, together with ``out_eol``. ``out_cfg`` is 0 on every pixel
+beat.
+
+Configuration packets
+---------------------
+
+A beat with ``in_cfg`` high is one register access. A write changes a
+register and gets no response. A read gets exactly one response beat on the
+output stream.
+
+=======================  ===================
+field                    bits of ``in_data``
+=======================  ===================
+address                  [9:0]
+write (1) or read (0)    [10]
+write data               [63:32]
+=======================  ===================
+
+All other bits of a configuration beat are ignored.
+
+A response beat has ``out_cfg`` high and ``out_sof``, ``out_eol`` and
+``out_eof`` low.
+
+=======================  ==============================
+field                    bits of ``out_data``
+=======================  ==============================
+address                  [9:0], the address of the read
+error                    [10]
+read data                [95:32]
+=======================  ==============================
+
+All other bits of a response are 0. A 32-bit register is returned in
+[63:32] with [95:64] zero, and a match record fills [95:32]. A read that
+fails returns the error bit set and read data 0.
+
+Responses leave in the order of their reads, and only between output
+blocks, never between beat 0 and beat 3 of one block. Up to 4 reads can wait
+for their response. A further configuration beat waits, and the input
+stream stalls behind it, until a response has left.
+
+Registers
+---------
+
+===============  ===================  ==========  ==========  ======================================================
+address          name                 access      reset       content
+===============  ===================  ==========  ==========  ======================================================
+0x000 to 0x003   COEF_P0 to COEF_P3   read/write  see below   [31:0] interpolation taps of phase 0 to 3
+0x004            DOWN_COEF            read/write  0x08181808  [31:0] downsampling taps
+0x005            PASSES               read/write  2           [1:0] refinement passes, 1 to 3 valid
+0x006            STRENGTH             read/write  32          [6:0] share of the matches, 0 to 64 valid
+0x010            FRAMES_DONE          read only   0           [31:0] frames completed, wraps
+0x011            INPUT_ERRORS         read only   0           [15:0] malformed input, saturating
+0x012            CONFIG_ERRORS        read only   0           [15:0] rejected configuration sets, saturating
+0x013            ACCESS_ERRORS        read only   0           [15:0] failed accesses, saturating
+0x100 to 0x1FF   MATCH_VECTOR[c]      read only   undefined   [63:0] match record of block c of the last block row
+===============  ===================  ==========  ==========  ======================================================
+
+A tap register holds four signed 8-bit taps: tap 0 (at x-1) in [7:0], tap 1
+(at x) in [15:8], tap 2 (at x+1) in [23:16] and tap 3 (at x+2) in [31:24].
+Phase p interpolates at x + p/4. In the narrower registers, the bits above
+the field are ignored on a write and read as 0. The match record and the
+use of every register are given in the specification.
+
+The reset taps sum to 64 in every phase:
+
+=========  ===================  ==========
+register   taps 0 to 3          reset
+=========  ===================  ==========
+COEF_P0    0, 64, 0, 0          0x00004000
+COEF_P1    -4, 54, 16, -2       0xFE1036FC
+COEF_P2    -4, 36, 36, -4       0xFC2424FC
+COEF_P3    -2, 16, 54, -4       0xFC3610FE
+DOWN_COEF  8, 24, 24, 8         0x08181808
+=========  ===================  ==========
+
+Shadow and active sets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Registers 0x000 to 0x006 form the shadow set, which a write changes in the
+cycle in which the beat is taken, and which a read returns. The datapath
+uses a second copy, the active set, which stays fixed for a whole frame.
+
+When a pixel beat with ``in_sof`` opens a frame, the shadow set is checked
+first. It passes when every interpolation phase and DOWN_COEF sum to 64,
+PASSES is 1 to 3 and STRENGTH is 0 to 64. A set that passes is copied to the
+active set. A set that fails is discarded as a whole: the active set is
+kept, the shadow set is reloaded from it, and CONFIG_ERRORS is incremented
+once. The frame opened by that beat runs with the resulting active set.
+
+Because the shadow set is reloaded on a failure, one bad write does not
+block later valid writes. You must write a complete, consistent set before
+the next ``in_sof``.
+
+Frames and malformed input
+--------------------------
+
+The packet decoder is in one of three states.
+
+IDLE
+    No frame is open. A pixel beat with ``in_sof`` opens a frame as beat 0 of
+    line 0. A pixel beat without ``in_sof`` is dropped with its markers.
+
+OPEN
+    Beats fill lines 0, 1, 2 and so on. A frame ends with the beat that
+    carries ``in_eof``, or with an ``in_sof`` as described below.
+
+DRAIN
+    The frame has ended. The decoder takes no beat of either kind until the
+    frame's last block has left the refiner. FRAMES_DONE is then incremented
+    and the state returns to IDLE. ``in_ready`` can stay high while the skid
+    buffer has room, but the beats wait there.
+
+Configuration beats are taken in IDLE and OPEN alike.
+
+Malformed input never hangs the block and never splits a block. Each case
+below increments INPUT_ERRORS once (saturating), and several cases on one
+beat add up. A short line ended by ``in_eof`` without ``in_eol`` counts 2.
+
+==========================================  ====================================================================
+case                                        handling
+==========================================  ====================================================================
+pixel beat with no frame open               dropped, counted per beat
+short line (fewer than 83 beats)            padded, every missing pixel takes pixel 11 of the last beat taken
+long line (more than 83 beats)              beats from beat 83 on are dropped up to and including the beat with ``in_eol``, which ends the line; counted once, when the first extra beat is dropped
+``in_eof`` without ``in_eol``               ends the line as ``in_eol`` would, and the frame
+``in_sof`` on a pixel beat in OPEN          the current line, if it holds a beat, ends (and is padded and counted if short), the frame ends as at ``in_eof``, the decoder passes through DRAIN and then takes the beat once, as beat 0 of a new frame
+line 2160 or later of a frame               dropped whole, counted once per frame
+frame height not a multiple of 4            counted at the end of the frame, and the last line is repeated
+==========================================  ====================================================================
+
+Access errors
+~~~~~~~~~~~~~
+
+Each of these increments ACCESS_ERRORS once (saturating):
+
+* a read of an unmapped address (0x007 to 0x00F, 0x014 to 0x0FF, 0x200 to
+  0x3FF), answered with the error bit set and data 0,
+* a write to a read-only or unmapped address, which is ignored and gets no
+  response,
+* a read of MATCH_VECTOR while a frame is open or draining, answered with the
+  error bit set and data 0.
+
+A read of MATCH_VECTOR in IDLE returns the memory word with the error bit
+clear. For c of 240 or more, and for a word not written since reset, the
+data are undefined.
+
+Reset
+-----
+
+``rst_n`` passes through a three-stage synchronizer. The port handshake
+registers (``in_ready``, ``out_valid`` and the skid-buffer valid bits) are
+reset from the second stage, and every other register with a reset from the
+third. Let A be the first rising edge of ``clk`` at which ``rst_n`` is
+sampled low, and B the first edge after it at which ``rst_n`` is sampled
+high again.
+
+==================  ====================================================
+edge                state after the edge
+==================  ====================================================
+A+2                 ``in_ready`` and ``out_valid`` are 0, and stay 0 while ``rst_n`` is low
+A+3                 every other register holds its reset value
+B+2                 ``in_ready`` is 1, and the logic is out of reset
+==================  ====================================================
+
+A beat offered in the cycle after edge B+2 is taken at edge B+3.
+``out_valid`` stays 0 until there is output. No beat is transferred on
+either stream while the logic behind the port is in reset. A reset pulse
+must be sampled low on at least 3 edges.
+
+Every beat taken up to edge A+2 and all output not yet transferred are
+discarded, so a reset can cut an output block short. After reset the
+registers hold the values in the register table, the decoder is in IDLE,
+and no frame is open. The block has one clock domain and one reset, so a
+reset always covers the whole block.
+
+The synchronizer itself has no reset, so the state before the first reset
+is undefined. Hold ``rst_n`` low for at least 4 cycles after power-up.
+
+Throughput
+----------
+
+Two figures are specified, and the testbench checks both.
+
+* With ``in_valid`` and ``out_ready`` held high, the mean time between
+  output blocks over whole block rows is at most 128 cycles, the 4K60 block
+  time. The slot schedule of the specification gives about 97 cycles at
+  LANES = 8.
+* At 4K60 pacing (one beat every 96 cycles, 83 beats and then 832 idle
+  cycles per line, 8,800 cycles a line), ``in_ready`` is never low when a
+  beat is offered inside a line.
+
+Between frames the decoder waits for the drain. At 4K60 the vertical
+blanking of 90 lines (792,000 cycles) covers it. The latency from input to
+output is not fixed.
+
+When requests meet
+------------------
+
+Requests reach the registers in the order of the input stream, one beat at
+a time. A read returns the register as it stands after every earlier beat
+has been handled, including the errors that those beats counted.
+
+==========================================================  ======================================================================
+situation                                                   outcome
+==========================================================  ======================================================================
+write, then read of the same register                       the read returns the new shadow value
+configuration write inside a frame                          changes the shadow set only, and takes effect at the next ``in_sof``
+write, then ``in_sof`` with a failing set                   the read after it returns the active value, which was reloaded
+read of MATCH_VECTOR inside a frame                         error bit set, data 0, counted in ACCESS_ERRORS
+read sent after ``in_eof``                                  waits with the input stream until the drain ends, and is then answered normally
+fifth waiting read                                          the input stalls until a response has left
+responses and output blocks                                 responses leave between blocks, in request order, and where they fall among the blocks is free
+input write and window read on one line-buffer bank         the read wins and the write waits a cycle; seen at the port only as ``in_ready`` low when the skid buffer fills
+``in_sof`` inside a frame                                   the frame ends, counted, and the beat opens a new frame after the drain
+beats during the drain                                      not taken, they wait in the skid buffer or behind ``in_ready`` low
+``out_ready`` held low                                      at most 6 blocks wait between the fusion and the port, then no new block starts and the input stalls once the line buffer is full
+==========================================================  ======================================================================
+
+Pin order
+---------
+
+Every signal pin is on the south edge, and the other edges carry none. The
+table lists the pins from west to east. A bus occupies consecutive
+positions with its bits ascending from west to east, so ``0 to 15`` means bit
+0 at the west end. The pin-order file of the layout is generated from this
+table.
+
+========  =========  =========
+position  port       bits
+========  =========  =========
+1         scan_in    0 to 15
+2         in_valid
+3         in_ready
+4         in_sof
+5         in_eol
+6         in_eof
+7         in_cfg
+8         in_data    0 to 119
+9         clk
+10        rst_n
+11        scan_en
+12        out_valid
+13        out_ready
+14        out_sof
+15        out_eol
+16        out_eof
+17        out_cfg
+18        out_data   0 to 159
+19        scan_out   0 to 15
+========  =========  =========
