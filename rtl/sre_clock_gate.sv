@@ -1,0 +1,19 @@
+// Clock gate
+
+// The kit's integrated cell is instantiated directly, because a latch written
+// in RTL opens on the wrong side of the edge in the simulator.
+module sre_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
