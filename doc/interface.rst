@@ -168,9 +168,9 @@ uses a second copy, the active set, which stays fixed for a whole frame.
 When a pixel beat with ``in_sof`` opens a frame, the shadow set is checked
 first. It passes when every interpolation phase and DOWN_COEF sum to 64,
 PASSES is 1 to 3 and STRENGTH is 0 to 64. A set that passes is copied to the
-active set. A set that fails is discarded as a whole: the active set is
-kept, the shadow set is reloaded from it, and CONFIG_ERRORS is incremented
-once. The frame opened by that beat runs with the resulting active set.
+active set. A set that fails is discarded as a whole. The active set is
+then kept, the shadow set is reloaded from it, and CONFIG_ERRORS is
+incremented once. The frame opened by that beat runs with the resulting active set.
 
 Because the shadow set is reloaded on a failure, one bad write does not
 block later valid writes. You must write a complete, consistent set before

@@ -1,0 +1,120 @@
+Integration
+===========
+
+The SoC carries four Jaluit-SRE instances side by side, one for each
+vertical quarter of the 4K picture. Instance q (0 to 3) upscales picture
+columns 960q to 960q+959 and is fed a 992-pixel stripe, picture columns
+960q-16 to 960q+975, which holds its own 960 columns and 16 of each
+neighbour. The stripe distributor sends every line of that stripe on the
+instance's input stream, and the compositor takes the instance's blocks
+from its output stream.
+
+Stripes
+-------
+
+The distributor always sends 992 pixels a line. The leftmost and rightmost
+stripes have no neighbour on their outer side, so the distributor fills the
+missing 16 columns with the picture's edge pixel repeated (column 0 for
+instance 0, column 3839 for instance 3). The block treats every stripe the
+same and has no setting for its position.
+
+Configuration packets reach each instance on its own input stream, so the
+four instances are configured separately. A coefficient change for the
+whole picture is written to all four before the same ``in_sof``, and takes
+effect in all four at that frame.
+
+Output assembly
+---------------
+
+Each instance sends 8x8 blocks in raster order, four beats a block. Block
+(r, c) of instance q covers 8K lines 8r to 8r+7 and 8K columns 1920q+8c to
+1920q+8c+7. The compositor writes each beat (two output lines of eight
+pixels) into a buffer of eight 8K lines. A block row is complete when all
+four instances have sent their beat with ``out_eol``, and its eight lines
+can then be read out to the panel. ``out_eof`` marks the last block row of
+the frame.
+
+Read responses (``out_cfg`` high) fall between blocks, and the compositor
+must pass them to the SoC's control path instead of the picture. The
+interface specification gives the formats and the order rules.
+
+Pins and abutment
+-----------------
+
+The block fills the slot beside the compositor. Its outline is a 2:1
+rectangle, derived in the specification and fixed at RTL freeze. Every
+signal pin is on the south long edge, where the distributor and the
+compositor abut, in the order of the pin-order table of the interface
+specification. The input stream takes the west half, ``clk``, ``rst_n`` and
+``scan_en`` the centre and the output stream the east half, with the scan
+inputs and outputs at the two ends. Buses ascend from west to east, and the
+abutting blocks must use the same bit order. The west, north and east edges
+face the frame-buffer fabric and carry no signal.
+
+Port timing
+-----------
+
+Both streams are budgeted at 340 ps outside the block, counted from the
+mean clock arrival at the port registers. An input reaches the pin at most
+340 ps after the clock edge, and an output must reach the pin 340 ps before
+the next edge. This holds for the ready signals as well as for valid, data
+and markers, and the rest of the period is the block's port budget, derived
+in the specification. The block is timed with a BUFx2_ASAP7_75t_L driving each
+input and 5 fF on each output. Inside the block, the port registers sit on
+one balanced, ungated branch of the clock tree, so the budget holds for
+every bit of a bus.
+
+Clock and reset
+---------------
+
+The block has one clock, ``clk`` at 1.188 GHz, which the distributor and
+the compositor share. No asynchronous or divided clock crosses the
+boundary, and the stripe's 148.5 MHz pixel clock does not reach the block.
+
+``rst_n`` is asynchronous at the pin and enters a three-stage
+synchronizer, so the SoC can drive it from any source. Its cycles at the
+ports are given in the interface specification. If one instance is reset
+alone, its stripe loses the frame in progress while the other three go on,
+so the compositor must discard that frame, or the SoC must reset the four
+instances together.
+
+Scan
+----
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
+with ``scan_en`` selecting shift. The chains shift at 200 MHz (5.0 ns).
+The chains are built from ASAP7 SDFH flip-flops, whose output is QN, so
+every stage inverts, and the test patterns must allow for the length of
+each chain. ``scan_en`` must be held at 0 in functional mode.
+
+Power
+-----
+
+The SoC brings power on M8 and M9, and the block's M9 straps are its power
+pins. The block uses M1 to M7 for signals and leaves M8 and M9 to the SoC.
+
+Static IR drop is shared out between the levels, because the drop of the
+SoC's grid up to the block's pins adds to the drop inside the block. The
+block's share is 2% of the supply on each rail, from its M9 pins to the
+cells and macros, with the macro powers of the specification. The SoC's
+grid must keep the drop up to the block's pins within the SoC's total
+budget less that 2%.
+
+Hand-off views
+--------------
+
+The Makefile builds the views that the SoC takes:
+
+==================  ========================================================
+view                content
+==================  ========================================================
+GDS                 the routed block, merged with the cell and macro layouts
+LEF                 the abstract with pins, power pins and blockages
+Liberty             timing models at SS and FF
+netlist             the final Verilog netlist
+SPEF                parasitics extracted from the routed block
+SDC                 constraints by mode (func and shift)
+slot map            the slot of every bit-slice register, with its script
+==================  ========================================================
+
+The README states which of these have passed sign-off.

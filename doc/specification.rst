@@ -1,0 +1,543 @@
+Jaluit-SRE specification
+========================
+
+Jaluit-SRE upscales one vertical stripe of a 4K luma picture to twice its
+width and height. Four copies sit side by side in the television SoC, one
+per vertical quarter, and together they turn 4K60 input into the 8K60 panel
+picture. Each copy receives a 992-pixel stripe, its own 960 columns and 16
+columns of each neighbour. It matches every 4x4 input block against
+quarter-pixel shifted patches of its surroundings, builds an 8x8 block that
+blends a plain 2x interpolation with the two best matches, and then corrects
+that estimate against the input with one to three back-projection passes.
+
+The block runs on one clock, ``clk``, at 1.188 GHz, eight times the stripe's
+148.5 MHz pixel clock. It is hardened as one flat level, ``jaluit_sre``, on
+ASAP7 with seven SRAM macros and about 50,000 placed standard cells. One
+flat level keeps the bit-slice columns of the match lanes and the
+interpolator in a single floorplan, and its size is well within what the
+flow and sign-off handle. The ports, registers and reset cycles are given in
+the interface specification (``interface.rst``).
+
+Data flow
+---------
+
+Pixel beats enter at the west end of the south edge. The packet decoder
+splits them from the configuration beats, and the line buffer stores the
+last 12 lines of the stripe. For every 4x4 block, stripe control reads a
+window of 9 lines by 36 pixels onto one 120-bit window read bus. The
+interpolator turns the window into quarter-pixel candidate samples, and
+LANES match lanes score one candidate each per cycle and keep their best
+two. A merge picks the block's best two and writes them as a match record.
+The fusion reads the window again with the record, builds the first 8x8
+estimate, and the refiner corrects it. The output formatter sends the block,
+and the answers to register reads, out at the east end of the south edge.
+
+The top module has one parameter, ``LANES``, which is 8. The RTL also
+elaborates at 12, the only alternative (see `Choice of LANES`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 34 18
+
+   * - unit
+     - instances (modules)
+     - function
+     - memories
+   * - packet decoder and stripe control
+     - ``u_packet_decoder``, ``u_stripe_control``, ``u_config_regs``
+       (``sre_packet_decoder``, ``sre_stripe_control``, ``sre_config_regs``)
+     - splits pixel beats from packets, counts beats, lines and block rows,
+       runs the slot schedule and the line-buffer release, holds the shadow
+       and active registers
+     - none
+   * - window line buffer
+     - ``u_line_buffer`` (``sre_line_buffer``)
+     - writes input beats, serves the window read bus
+     - 4 x fakeram_256x128
+   * - sub-pixel interpolator
+     - ``u_interpolator`` (``sre_interpolator``)
+     - builds the candidate samples of LANES lanes per cycle
+     - none
+   * - match array
+     - ``u_match_array``, ``u_match_array.g_lane[L].u_lane``
+       (``sre_match_array``, ``sre_match_lane``)
+     - SAD of one 4x4 candidate per lane per cycle, best two per lane, merge
+       and weights per block
+     - 1 x fakeram_256x64
+   * - fusion
+     - ``u_fusion`` (``sre_fusion``)
+     - 2x interpolation of the block, blended with the matched patches
+     - none
+   * - back-projection refiner
+     - ``u_refiner`` (``sre_refiner``)
+     - downsampling, residual, upsampling and correction, 1 to 3 passes
+     - 2 x fakeregfile_128x64
+   * - output formatter
+     - ``u_output_formatter`` (``sre_output_formatter``)
+     - blocks and read responses to 160-bit beats
+     - none
+   * - ports and wrappers
+     - ``u_in_skid``, ``u_out_skid``, ``u_reset_sync`` and the wrappers
+       ``sre_ram_256x128``, ``sre_ram_256x64``, ``sre_regfile_128x64``,
+       ``sre_clock_gate``, ``sre_reset_sync``
+     - skid buffers, macros, clock gates and the reset synchronizer
+     - the macros above
+
+Every module is in ``rtl/``, one module per file, and SRAMs, clock gates and
+the synchronizer are used only through their wrappers.
+
+Arithmetic
+----------
+
+The reference model implements exactly the rules of this section, and the
+RTL must match it bit for bit.
+
+Notation
+~~~~~~~~
+
+P(y, x) is the input pixel of line y and stripe column x (0 to 991), after
+the padding of short lines. The line is clamped to the frame, so y is
+replaced by clamp(y, 0, H-1) for a frame of H lines. Every sum below is
+exact and signed, and every right shift is arithmetic. The coefficients are
+those of the active set, with c[p][t] the interpolation tap t (0 to 3) of
+phase p (0 to 3) and d[t] the downsampling taps. ::
+
+   clip(v)  = min(max(v, 0), 1023)
+   sat12(v) = min(max(v, -2048), 2047)
+
+A sample at quarter-pixel position (Y, X), with Y = 4*yb + q and
+X = 4*xb + p (q and p in 0 to 3), is the vertical filter of horizontal
+filter outputs. Each stage rounds and clips, and the vertical stage reads
+clipped horizontal results::
+
+   Hs(y, xb, p) = clip((sum_t c[p][t] * P(y, xb-1+t) + 32) >> 6)
+   S(Y, X)      = clip((sum_t c[q][t] * Hs(yb-1+t, xb, p) + 32) >> 6)
+
+The filter products are 10-bit pixels times signed 8-bit taps, and in the
+refiner 12-bit residuals times signed 8-bit taps. The multipliers may recode
+the tap in radix-4 Booth form, with the sign-select encoder and selector of
+"Well-Structured Modified Booth Multiplier and Its Application to
+Reconfigurable MAC Design", Section 3.1, and the two's complementation of
+its Section 3.2, which removes the extra partial-product row. The form of
+the multiplier does not change any result.
+
+Search
+~~~~~~
+
+Block (r, c), with r = 0 to R-1 and c = 0 to 239, has the source pixels
+Src(i, j) = P(4r+i, 16+4c+j), i and j = 0 to 3. A candidate offset is given
+in quarter pixels as dv4 = 4*iv + q and dh4 = 4*ih + p, with iv = -1 to 1,
+ih = -8 to 7 and q, p = 0 to 3. That covers dv from -1 to +1.75 and dh from
+-8 to +7.75 pixels, 768 candidates in all. ::
+
+   candidate(i, j) = S(4*(4r+i+iv) + q, 4*(16+4c+j+ih) + p)
+   SAD             = sum_ij |candidate(i, j) - Src(i, j)|      (14 bits)
+
+Candidates are visited in the order of the index::
+
+   n = 48*(4p + q) + 16*(iv+1) + (ih+8)
+
+The 16 phase pairs (4p + q) run in turn, with the horizontal phase outer,
+so one horizontal result serves four vertical phases. Within a pair, cycle
+k (0 to 48/LANES - 1) gives lane l the offset o = LANES*k + l, where
+o = 16*(iv+1) + (ih+8).
+
+A candidate within one pixel of the block (``|dv| < 1`` and ``|dh| < 1``) is scored
+but never chosen, because it matches the block to itself. These are the 49
+candidates with (iv = 0, or iv = -1 and q > 0) and (ih = 0, or ih = -1 and
+p > 0).
+
+The best two are the two eligible candidates with the smallest (SAD, n) in
+lexicographic order, best first, so a tie goes to the earlier candidate. A
+lane receives its candidates in increasing n and replaces on a strictly
+smaller SAD, and the merge compares (SAD, n). The weights come from
+s1 = SAD of the best and s2 = SAD of the second::
+
+   w1 = 32                                     if s1 + s2 = 0
+   w1 = (64*s2 + ((s1+s2) >> 1)) / (s1 + s2)   otherwise (integer division)
+   w2 = 64 - w1
+
+w1 lies in 32 to 64. The block has 96 cycles for the division, so it can be
+serial or a table, and no divider sits in a one-cycle path. The match record
+is one 64-bit word:
+
+=========  ================================
+bits       field
+=========  ================================
+[13:0]     s1
+[27:14]    s2
+[33:28]    dh4 of the best, signed
+[37:34]    dv4 of the best, signed
+[43:38]    dh4 of the second, signed
+[47:44]    dv4 of the second, signed
+[54:48]    w1
+[61:55]    w2
+[63:62]    0
+=========  ================================
+
+Fusion
+~~~~~~
+
+Output sample (u, v), u and v = 0 to 7, of block (r, c) lies at the
+quarter-pixel position (Y0(u), X0(v)). Output rows 2i and 2i+1 lie a
+quarter pixel above and below input line 4r+i (phase 3 of the line above
+and phase 1 of line 4r+i), and the same holds for columns::
+
+   Y0(u) = 16r + 2u - 1
+   X0(v) = 64 + 16c + 2v - 1
+
+The interpolation patch is I(u, v) = S(Y0(u), X0(v)). The matched patch of
+the best (k = 1) and of the second (k = 2) is::
+
+   Mk(u, v) = Sw(Y0(u) + dv4_k, X0(v) + dh4_k)
+
+Sw is S with every vertical tap line y replaced by clamp(y, 4r-2, 4r+6)
+before the frame clamp, so a match at dv = -1 or +1.75 repeats the window's
+edge line instead of reaching lines 4r-3 or 4r+7. With the active STRENGTH
+as strength, the first estimate is::
+
+   m      = (w1*M1 + w2*M2 + 32) >> 6
+   E0     = (I*(64 - strength) + m*strength + 32) >> 6
+
+Both stay in 0 to 1023, so no clip is needed.
+
+Refiner
+~~~~~~~
+
+The estimate E starts as E0 and goes through as many passes as the active
+PASSES register gives. The output
+block is E after the last pass. One pass is::
+
+   ec(x) = clamp(x, 0, 7)
+   rc(x) = clamp(x, 0, 3)
+
+   Dh(u, j) = clip((sum_t d[t] * E(u, ec(2j-1+t)) + 32) >> 6)      u = 0..7, j = 0..3
+   D(i, j)  = clip((sum_t d[t] * Dh(ec(2i-1+t), j) + 32) >> 6)     i, j = 0..3
+   Rz(i, j) = sat12(Src(i, j) - D(i, j))
+
+   Uh(i, 2j)   = sat12((sum_t c[3][t] * Rz(i, rc(j-2+t)) + 32) >> 6)
+   Uh(i, 2j+1) = sat12((sum_t c[1][t] * Rz(i, rc(j-1+t)) + 32) >> 6)
+   U(2i, v)    = sat12((sum_t c[3][t] * Uh(rc(i-2+t), v) + 32) >> 6)
+   U(2i+1, v)  = sat12((sum_t c[1][t] * Uh(rc(i-1+t), v) + 32) >> 6)
+
+   E(u, v) = clip(E(u, v) + U(u, v))
+
+The residual is the input minus the downsampled estimate, so a flat block
+converges to the input. The residual filters are signed and are not clipped
+to pixel range. Only sat12 limits them.
+
+Edges
+~~~~~
+
+* Lines above line 0 and below line H-1 repeat the edge line. This also
+  fills the last block row of a frame whose height is not a multiple of 4.
+* The matched patches of the fusion clamp their vertical taps to window
+  lines 4r-2 to 4r+6, as given above. The search and the interpolation patch
+  never reach beyond those lines.
+* No column clamp is needed. The filter taps reach stripe columns 6 to 985,
+  inside the overlap.
+* In the refiner, samples outside the 8x8 tile and the 4x4 residual repeat
+  the tile's edge (ec and rc).
+
+Units
+-----
+
+Line buffer
+~~~~~~~~~~~
+
+The line buffer holds 12 lines in four single-port banks, banked by line.
+Line l is stored in slot s = l mod 12, in bank s mod 4, at word
+83*(s div 4) + b for beat b. A word is one input beat, 120 bits of a 128-bit
+word, so a bank holds three lines in 249 of its 256 words.
+
+Block row r reads lines 4r-2 to 4r+6, 9 of the 12 slots. Stripe control
+reads, for each block, 27 words (9 lines of 3 words) from the first word
+b0, once for the search and once for the fusion::
+
+   b0 = floor((4c + 7) / 12)   search window of block c
+   b0 = floor((4c + 6) / 12)   fusion window of block c
+
+The window read bus is registered at the line buffer and again at the entry
+of each reader, so the data appear on the bus 2 cycles after the read is
+issued. It fans out to every lane and the interpolator, and is the main
+wiring risk of the block.
+
+A read and an input write that meet on one bank in one cycle are resolved
+in favour of the read, and the write waits a cycle. The input skid buffer
+absorbs the wait.
+
+Lines 4r+7 to 4r+9 go into the three slots that block row r does not read.
+Line 4r+10 takes the slot of line 4r-2 beat by beat. Beat b of line 4r+10 is
+written only after every block that reads beat b of line 4r-2 has left the
+refiner. Those are the blocks up to 3b+1 of row r. In general a word is
+never overwritten before the last block that reads it has left the refiner,
+and until then the write waits and ``in_ready`` falls when the skid buffer
+is full.
+
+Interpolator
+~~~~~~~~~~~~
+
+The interpolator produces LANES candidates of 16 samples per cycle from the
+window registers. At LANES = 8 that needs about 26 four-tap filter outputs
+per cycle, because horizontal results are shared over the four vertical
+phases of a pair and vertical results over the three integer rows (iv).
+Its registers that feed lane L are grouped as ``u_interpolator.g_column[L]``.
+The window and plane registers that all lanes share are grouped apart.
+
+Match array
+~~~~~~~~~~~
+
+Each lane scores one candidate per cycle against its copy of the source
+block in a SAD pipeline and keeps its running best two. The compare and
+select of the best two is a single-cycle loop, in which the best-two
+registers take each scored candidate in the cycle after its SAD is valid. It is kept free of
+other logic and is not retimed, and an assertion in ``sre_match_lane`` checks
+it.
+
+When a block ends, a merge reduces the LANES pairs to the block's best two,
+the weights are computed, and the record of block c is written to the match
+vector memory at address c within 30 cycles after the end of its scoring
+slot. The memory holds one block row in 240 of its 256 words. The fusion
+reads records at slot cycle 40 or later, and readback reads them only while
+no frame is open or draining.
+
+Fusion and refiner
+~~~~~~~~~~~~~~~~~~
+
+The fusion fetches its pixels over the window read bus, reads the match
+record and computes E0. The refiner keeps a ring of 8 tiles in each register
+file. A tile is one block, 16 words of four 16-bit samples. The estimate
+file holds E and the residual file holds U of the current pass.
+
+The passes are streamed. The fusion's words feed the first downsampler as
+they are written, and each pass's corrected words feed the next pass's
+downsampler, so each pass reads the estimate once. A pass reads a word only
+after the previous pass has written it, and from the read of an estimate
+word to its write-back a pass takes at most 16 cycles. An assertion in
+``sre_refiner`` checks that bound. At three passes, one block costs the
+estimate file 64 writes (16 from the fusion and 48 from the passes) and 64
+reads (48 by the passes and 16 by the output formatter), and the residual
+file 48 of each.
+
+Configuration and control
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The packet decoder, its frame states and error counting, the registers and
+the shadow and active sets are specified in the interface specification.
+Configuration beats share the input stream with pixel beats. After
+``in_eof`` the decoder takes no beat until the frame's last block has left
+the refiner, so the copy at the next ``in_sof`` and every readback between
+frames see the finished frame.
+
+Slot schedule and throughput
+----------------------------
+
+Stripe control runs the datapath in slots of T = 768/LANES cycles, 96 at
+LANES = 8. While a slot runs, ``slot_cycle`` counts 0 to T-1, and
+``slot_start`` pulses in cycle 0. A block row runs slots 0 to 241 in order:
+
+==============================================  ==========  ===================
+work                                            slots k     window bus cycles
+==============================================  ==========  ===================
+fetch the search window of block k              0 to 239    32 to 58
+score block k-1 (interpolator and lanes)        1 to 240    none
+fetch the fusion window of block k-2, fuse it   2 to 241    0 to 26
+==============================================  ==========  ===================
+
+Scoring runs from the start of its slot and may continue past the slot's
+end. Block row r starts when line 4r+6 is complete, or the frame has ended,
+and row r-1 has run its slot 241. Between slots no slot runs and
+``slot_cycle`` stays 0. A slot starts only while fewer than 6 blocks have
+been handed to the fusion and not yet fully sent to the output skid buffer.
+
+At the stripe's pixel clock a line of 1100 pixel periods takes 8,800 cycles,
+and 4K60 allows 128 cycles for a 4x4 block (16 pixels at 8 cycles). A block
+row of 242 slots takes 242 x 96 = 23,232 cycles plus the turn-around to the
+next row, in which the refiner finishes block 239 and the last beats of line
+4r+10 are written. The sustained rate is therefore about 97 cycles per
+block, against the bound of 128. At 4K60 pacing, beat b of line 4r+10
+arrives at least 26,400 + 96b cycles after row r starts. Block 3b+1, the
+last to read the beat it replaces, is fused in slot 3b+3, which ends
+288b + 384 cycles after the row starts, so even at b = 82 the refiner has
+about 10,000 cycles to spare and the input never waits inside a line. The two figures that the
+testbench checks are given in the interface specification.
+
+Choice of LANES
+~~~~~~~~~~~~~~~
+
+LANES must divide the 48 integer offsets of a phase pair, and the
+requirements accept 6 to 12, which leaves 6, 8 and 12. At 6 the slot is 128
+cycles, the 4K60 block time itself. The 242 slots of a row then carry 240
+blocks in 30,976 cycles, 129 cycles per block before any turn-around, so the
+sustained bound of 128 would be missed. 6 is therefore dropped and LANES is
+8. 12 (T = 64) is the only alternative, taken only if the trial synthesis
+shows it nearer 50,000 placed cells. The RTL elaborates at 12 but is not
+tested there. Note that at 12 the estimate file would be read and written
+in every cycle of a slot at three passes, so 12 leaves no spare cycle in
+the refiner.
+
+Clocks, modes and reset
+-----------------------
+
+There is one clock and no asynchronous clock.
+
+=======  ========  ==========  ============================================
+mode     period    scan_en     use
+=======  ========  ==========  ============================================
+func     841.7 ps  0 (case)    functional operation, 1.188 GHz
+shift    5.0 ns    1           scan shift, 200 MHz
+=======  ========  ==========  ============================================
+
+``rst_n`` passes through ``sre_reset_sync``, three flip-flops in series
+without reset, whose second stage resets the port handshake registers and
+whose third stage resets the rest. Every reset in the block is synchronous,
+because the ASAP7 scan flip-flops have no asynchronous reset.
+Datapath registers whose contents are qualified by a valid bit have no
+reset. SRAM contents are undefined after reset and are never read before
+they are written, except by a read of MATCH_VECTOR. The exact cycles are
+given in the interface specification.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every flip-flop is a scan flip-flop (ASAP7 SDFH, whose output is QN), so the
+chains invert. They are stitched into 16 chains, balanced within one
+flip-flop, after global placement. The scan ports exist in the RTL with
+``scan_out`` tied to 0 until stitching. The synchronizer's flip-flops are in
+the chains, and no chain ends on its first stage, whose output must reach
+nothing but the second stage and the next scan input.
+
+Every register bank with a load enable is clocked through
+``sre_clock_gate``, an ASAP7 integrated clock gate with its scan enable on
+``scan_en``. This covers the lanes, the interpolator planes, the fusion and
+refiner datapaths and the configuration registers. Pipeline registers that
+load in every cycle can stay ungated. The port registers (skid buffers and
+output registers) are never gated. A project script reports the gated share
+of flip-flops.
+
+Timing budget
+-------------
+
+=============================================  ==========================================
+item                                           value
+=============================================  ==========================================
+period, func                                   841.7 ps
+uncertainty, setup and hold                    25 ps and 8 ps
+on-chip variation                              5% early and late on cells and nets, 10% on SRAM views that exist only at typical
+setup corner                                   SS, 0.63 V, 100 C, maximum RC
+hold corners                                   SS and FF
+scan flip-flop at SS                           clock to QN 77 to 100 ps, setup 20 to 30 ps
+input and output delay, both streams           340 ps
+SRAM clock to read data                        218 ps in the typical view
+=============================================  ==========================================
+
+A register-to-register stage keeps 841.7 - 25 - 100 - 30 = 686.7 ps after
+the uncertainty and the worst flip-flop. The 5% late derate on the data path
+and the derates on the unshared clock branches take about 45 ps more, so
+long operators are pipelined to about 640 ps of logic per stage at SS. The
+trial placement must come within 5% of the period before the RTL is frozen.
+
+A port path keeps 841.7 - 340 - 25 = 476 ps, from the pin to the first
+register or from the clock to the pin. The SRAM read data arrive 240 ps
+after the clock with the 10% derate and are registered next to the macro.
+Every input of the macros has a hold requirement of 50 ps in their views.
+The views exist only at typical, so that requirement holds at every corner,
+and the hold buffers are part of the cell budget and need room at the pins.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle at 54% starting utilization, counting cells,
+taps and macros over the core. It is derived here from planning figures and
+is fixed at RTL freeze, which has not been declared.
+
+=============================================  ==========================================
+item                                           area
+=============================================  ==========================================
+4 x fakeram_256x128, 16.72 x 84 um             5,617.9 um2
+1 x fakeram_256x64, 16.72 x 42 um              702.2 um2
+2 x fakeregfile_128x64, 8.36 x 33.6 um         561.8 um2
+macros                                         6,882 um2
+50,000 cells at about 0.14 um2                 7,000 um2
+core at 54%                                    about 25,700 um2, 227 x 113 um
+=============================================  ==========================================
+
+The cell figures are planning estimates, to be replaced by the trial
+synthesis record in runs/. The unit estimates put LANES = 8 at about 49,500
+cells after synthesis and 54,500 placed, which would give about 26,900 um2
+(232 x 116 um). A lane with its share of the interpolator's vertical
+filters is about 2,300 cells, so LANES = 12 would be about 64,000 placed.
+
+Data flows from west to east, and every signal pin is on the south edge.
+The input stream takes the west half of the edge, the output stream the
+east half, and ``clk``, ``rst_n`` and ``scan_en`` the centre, with
+``scan_in`` at the west end and ``scan_out`` at the east end. The order is
+the pin-order table of the interface specification.
+
+* The four line-buffer banks stand flush with the north edge in the west
+  third, in two mirrored pairs whose pin edges face a shared channel. They
+  are 84 um tall against a core about 113 um high, so the packet decoder,
+  stripe control and window read mux sit in a strip of about 29 um below
+  them, next to the input pins.
+* The interpolator columns and the LANES lane columns fill the centre from
+  north to south, and the window bus enters them from the west.
+* The match vector memory stands at the north edge east of the lanes, and
+  the two refiner register files at the north edge above the refiner.
+* The fusion, refiner and output formatter fill the east third, with the
+  output registers near the output pins.
+
+Macros are flush with the north edge so that no thin row forms above them.
+Each has a keep-out, and their pin channels leave room for the hold
+buffers. No signal pin is on the west, north or east edge.
+
+Bit-slice placement
+~~~~~~~~~~~~~~~~~~~
+
+A project script places every pipeline register of lane L
+(``u_match_array.g_lane[L].u_lane``) and every interpolator register that
+feeds it (``u_interpolator.g_column[L]``) in column L. The interpolator's
+shared window and plane registers take columns of their own west of the
+lanes. Bits are in pin order along each column. The script maps slots from
+RTL register names, so it reruns unchanged after any netlist change, and it
+fixes the registers before global placement. A check confirms every
+scripted register in its slot in the routed database, and the slot map is
+delivered with the script.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 straps
+that carry the SoC's power. The M9 straps are the block's power pins. Over
+each macro, M5 straps cross its M4 supply pins. Signals route on M1 to M7
+only.
+
+Static IR drop must stay within 2% of the supply on each rail. The analysis
+assumes 4 mW for each 256x128 macro and 2 mW for each of the other three
+macros, and takes the cells' activity from the sustained workload of the
+testbench.
+
+Clock tree
+----------
+
+The clock enters at the south centre and runs north on a trunk to the
+centre of the datapath columns before it branches. The SRAM clock pins hang
+on the register tree, not on a tree of their own, so macros and registers
+are clocked together. The port registers sit on one balanced, ungated
+branch, because sign-off holds them within 5% of the period (42 ps) or
+30 ps of the mean clock arrival, and a gated branch is balanced only
+coarsely.
+
+Threshold voltages
+------------------
+
+LVT cells are unrestricted, and SLVT cells may be at most 25% of cells for
+the television's leakage budget. LVT is named first in synthesis, so the
+flip-flops and clock buffers are LVT, and SLVT serves the repair of critical
+paths. A project script counts the share.
+
+References
+----------
+
+L.-R. Wang, M.-H. Tu, S.-J. Jou and C.-L. Lee, "Well-Structured Modified
+Booth Multiplier and Its Application to Reconfigurable MAC Design", IEICE
+Transactions on Electronics, vol. E94-C, no. 6, 2011.
