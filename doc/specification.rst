@@ -37,12 +37,13 @@ elaborates at 12, the only alternative (see `Choice of LANES`_).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 28 34 18
+   :widths: 18 28 30 14 10
 
    * - unit
      - instances (modules)
      - function
      - memories
+     - planned cells
    * - packet decoder and stripe control
      - ``u_packet_decoder``, ``u_stripe_control``, ``u_config_regs``
        (``sre_packet_decoder``, ``sre_stripe_control``, ``sre_config_regs``)
@@ -50,38 +51,57 @@ elaborates at 12, the only alternative (see `Choice of LANES`_).
        runs the slot schedule and the line-buffer release, holds the shadow
        and active registers
      - none
+     - 3,000
    * - window line buffer
      - ``u_line_buffer`` (``sre_line_buffer``)
      - writes input beats, serves the window read bus
      - 4 x fakeram_256x128
+     - 2,000
    * - sub-pixel interpolator
      - ``u_interpolator`` (``sre_interpolator``)
      - builds the candidate samples of LANES lanes per cycle
      - none
+     - 18,000
    * - match array
      - ``u_match_array``, ``u_match_array.g_lane[L].u_lane``
        (``sre_match_array``, ``sre_match_lane``)
      - SAD of one 4x4 candidate per lane per cycle, best two per lane, merge
        and weights per block
      - 1 x fakeram_256x64
+     - 15,000
    * - fusion
      - ``u_fusion`` (``sre_fusion``)
      - 2x interpolation of the block, blended with the matched patches
      - none
+     - 5,000
    * - back-projection refiner
      - ``u_refiner`` (``sre_refiner``)
      - downsampling, residual, upsampling and correction, 1 to 3 passes
      - 2 x fakeregfile_128x64
+     - 5,000
    * - output formatter
      - ``u_output_formatter`` (``sre_output_formatter``)
      - blocks and read responses to 160-bit beats
      - none
+     - 1,500
    * - ports and wrappers
      - ``u_in_skid``, ``u_out_skid``, ``u_reset_sync`` and the wrappers
        ``sre_ram_256x128``, ``sre_ram_256x64``, ``sre_regfile_128x64``,
        ``sre_clock_gate``, ``sre_reset_sync``
-     - skid buffers, macros, clock gates and the reset synchronizer
-     - the macros above
+     - skid buffers, macro wrappers, clock gates and the reset synchronizer
+     -
+     -
+   * - added in layout
+     -
+     - scan, clock tree, repair and hold buffers
+     -
+     - 5,000
+
+The planned cells are for LANES = 8 and are planning estimates, to be
+replaced by the trial synthesis record in runs/. They add up to 49,500
+cells after synthesis and 54,500 placed. A lane with its share of the
+interpolator's vertical filters is about 2,300 cells, so LANES = 12 would
+come to about 64,000 placed cells.
 
 Every module is in ``rtl/``, one module per file, and SRAMs, clock gates and
 the synchronizer are used only through their wrappers.
@@ -290,9 +310,9 @@ Match array
 Each lane scores one candidate per cycle against its copy of the source
 block in a SAD pipeline and keeps its running best two. The compare and
 select of the best two is a single-cycle loop, in which the best-two
-registers take each scored candidate in the cycle after its SAD is valid. It is kept free of
-other logic and is not retimed, and an assertion in ``sre_match_lane`` checks
-it.
+registers take each scored candidate in the cycle after its SAD is valid.
+The loop is kept free of other logic and is not retimed, and an assertion
+in ``sre_match_lane`` checks it.
 
 When a block ends, a merge reduces the LANES pairs to the block's best two,
 the weights are computed, and the record of block c is written to the match
@@ -359,8 +379,9 @@ block, against the bound of 128. At 4K60 pacing, beat b of line 4r+10
 arrives at least 26,400 + 96b cycles after row r starts. Block 3b+1, the
 last to read the beat it replaces, is fused in slot 3b+3, which ends
 288b + 384 cycles after the row starts, so even at b = 82 the refiner has
-about 10,000 cycles to spare and the input never waits inside a line. The two figures that the
-testbench checks are given in the interface specification.
+about 10,000 cycles to spare and the input never waits inside a line. The
+two figures that the testbench checks are given in the interface
+specification.
 
 Choice of LANES
 ~~~~~~~~~~~~~~~
@@ -437,7 +458,7 @@ and the derates on the unshared clock branches take about 45 ps more, so
 long operators are pipelined to about 640 ps of logic per stage at SS. The
 trial placement must come within 5% of the period before the RTL is frozen.
 
-A port path keeps 841.7 - 340 - 25 = 476 ps, from the pin to the first
+A port path keeps 841.7 - 340 - 25, about 476 ps, from the pin to the first
 register or from the clock to the pin. The SRAM read data arrive 240 ps
 after the clock with the 10% derate and are registered next to the macro.
 Every input of the macros has a hold requirement of 50 ps in their views.
@@ -463,10 +484,8 @@ core at 54%                                    about 25,700 um2, 227 x 113 um
 =============================================  ==========================================
 
 The cell figures are planning estimates, to be replaced by the trial
-synthesis record in runs/. The unit estimates put LANES = 8 at about 49,500
-cells after synthesis and 54,500 placed, which would give about 26,900 um2
-(232 x 116 um). A lane with its share of the interpolator's vertical
-filters is about 2,300 cells, so LANES = 12 would be about 64,000 placed.
+synthesis record in runs/. The 54,500 placed cells of the unit estimates
+would give about 26,900 um2 (232 x 116 um) instead.
 
 Data flows from west to east, and every signal pin is on the south edge.
 The input stream takes the west half of the edge, the output stream the
