@@ -1,0 +1,762 @@
+#!/usr/bin/env python3
+# Jaluit-SRE testbench cases
+
+import argparse
+import contextlib
+import filecmp
+import os
+import sys
+import tempfile
+import time
+import zlib
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import jaluit_sre as sre  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# cycle estimate
+ROW_CYCLES = 23_500
+DRAIN_CYCLES = 200
+RESET_CYCLES = 6 + 4 + 3
+PACED_BEAT = 96
+PACED_BLANKING = 832
+CYCLE_TARGET = 1_200_000
+
+# configurations used by several runs
+EDGE_PHASE0 = (-4, 56, 20, -8)
+EXTREME_TAPS = (127, -128, 127, -62)
+STATUS = (sre.FRAMES_DONE, sre.INPUT_ERRORS, sre.CONFIG_ERRORS, sre.ACCESS_ERRORS)
+
+
+def seeded(name):
+    return np.random.default_rng(zlib.crc32(name.encode()))
+
+
+# picture content: gradient, edges, stripes and noise
+def textured(rng, height, level=400):
+    x = np.arange(sre.LINE_PIXELS)[None, :]
+    y = np.arange(height)[:, None]
+    picture = (level + rng.uniform(-0.3, 0.3) * x + rng.uniform(-12, 12) * y
+               + np.zeros((height, sre.LINE_PIXELS)))
+    for _ in range(60):
+        left = rng.integers(0, sre.LINE_PIXELS)
+        width = rng.integers(3, 60)
+        top = rng.integers(-6, height)
+        lines = rng.integers(1, 10)
+        picture[max(top, 0):max(top + lines, 0), left:left + width] += rng.integers(-220, 220)
+    period = rng.uniform(5, 23)
+    slant = rng.uniform(-0.8, 0.8)
+    picture += 70 * np.sin(2 * np.pi * (x + 4 * slant * y) / period)
+    picture += rng.normal(0, 14, picture.shape)
+    return np.clip(np.rint(picture), 0, sre.PIXEL_MAX).astype(np.int64)
+
+
+# overlap columns of the leftmost or rightmost stripe repeat the edge pixel
+def outer_stripe(picture, side):
+    picture = picture.copy()
+    if side == "left":
+        picture[:, :sre.OVERLAP] = picture[:, sre.OVERLAP:sre.OVERLAP + 1]
+    else:
+        edge = sre.LINE_PIXELS - sre.OVERLAP
+        picture[:, edge:] = picture[:, edge - 1:edge]
+    return picture
+
+
+# rewrite lines 4r..4r+3 so that every block of row r equals its candidate (dv4, dh4)
+def force_row(picture, r, dv4, dh4, coef, iterations=200):
+    iv, q = divmod(dv4, 4)
+    ih, p = divmod(dh4, 4)
+    picture = picture.copy()
+    height = picture.shape[0]
+    low = max(0, 1 - ih)
+    high = min(sre.LINE_PIXELS, sre.LINE_PIXELS - 2 - ih)
+    for _ in range(iterations):
+        updated = picture.copy()
+        for i in range(4):
+            base = 4 * r + i + iv
+            lines = np.clip(base - 1 + np.arange(4), 0, height - 1)
+            horizontal = sre.horizontal_phases(picture[lines], coef)[:, :, p]
+            vertical = sre.pixel_filter(coef[q], horizontal.T)
+            updated[4 * r + i, low:high] = vertical[low + ih:high + ih]
+        if np.array_equal(updated, picture):
+            return picture
+        picture = updated
+    raise RuntimeError(f"row {r} did not settle on offset ({dv4}, {dh4})")
+
+
+class Stream:
+    def __init__(self):
+        self.beats = []
+        self.deliberate = set()
+        self.reset_next = False
+        self.junk = 0x2A5
+
+    def add(self, beat):
+        if self.reset_next:
+            beat.reset_before = True
+            self.reset_next = False
+        self.beats.append(beat)
+
+    def reset(self):
+        self.reset_next = True
+
+    def write(self, address, value, extra=0, **markers):
+        self.add(sre.config_beat(address, True, value, extra, **markers))
+
+    def read(self, address, extra=0, deliberate=False, **markers):
+        if deliberate:
+            self.deliberate.add(len(self.beats))
+        self.add(sre.config_beat(address, False, 0, extra, **markers))
+
+    def write_taps(self, address, taps):
+        self.write(address, sre.pack_taps(taps))
+
+    # lanes 8..11 of beat 82 carry junk that the block must ignore
+    def line(self, pixels, sof=False, eol=True, eof=False, beats=sre.LINE_BEATS,
+             gap=False, extra_beats=0):
+        padded = list(pixels) + [0] * (sre.LINE_BEATS * sre.BEAT_PIXELS - len(pixels))
+        for lane in range(sre.LINE_PIXELS, len(padded)):
+            self.junk = (self.junk * 5 + 3) % 1021
+            padded[lane] = self.junk
+        total = beats + extra_beats
+        for b in range(total):
+            if b < sre.LINE_BEATS:
+                values = padded[b * sre.BEAT_PIXELS:(b + 1) * sre.BEAT_PIXELS]
+            else:
+                values = [(b * 37 + k * 11) % 1024 for k in range(sre.BEAT_PIXELS)]
+            last = b == total - 1
+            self.add(sre.pixel_beat(values, sof=sof and b == 0, eol=eol and last,
+                                    eof=eof and last, gap_before=gap and b == 0))
+
+    def frame(self, picture, gap=False):
+        for y, pixels in enumerate(picture):
+            self.line(pixels, sof=y == 0, eof=y == len(picture) - 1, gap=gap and y > 0)
+
+    def stray(self, count, **markers):
+        for k in range(count):
+            self.add(sre.pixel_beat([(k * 97 + lane) % 1024 for lane in range(12)], **markers))
+
+
+# registers of a configuration
+def write_config(stream, config):
+    for p in range(4):
+        stream.write_taps(sre.COEF_P0 + p, config.coef[p])
+    stream.write_taps(sre.DOWN_COEF, config.down)
+    stream.write(sre.PASSES, config.passes)
+    stream.write(sre.STRENGTH, config.strength)
+
+
+def edge_config():
+    words = list(sre.RESET_REGISTERS)
+    words[0] = sre.pack_taps(EDGE_PHASE0)
+    words[6] = 64
+    return sre.Config.from_registers(words)
+
+
+# rows 1 and 2 forced to dv = -1 and dv = +1.75
+def edge_picture(rng, config):
+    picture = textured(rng, 16)
+    picture = force_row(picture, 2, 7, -12, config.coef)
+    return force_row(picture, 1, -4, 8, config.coef)
+
+
+def check_edge_rows(frame, picture, config):
+    for r, dv4, dh4 in ((1, -4, 8), (2, 7, -12)):
+        row = frame.rows[r]
+        for c in (0, 137, 239):
+            chosen = (int(row.matches.dv1[c]), int(row.matches.dh1[c]))
+            assert chosen == (dv4, dh4), f"row {r} block {c} chose {chosen}, not {(dv4, dh4)}"
+            assert row.matches.s1[c] == 0, f"row {r} block {c} best SAD {row.matches.s1[c]}"
+
+        # the window clamp must change the output of these blocks
+        unclamped = sre.process_row(picture, r, config, window_clamp=False)
+        for c in (0, 137):
+            assert np.any(unclamped.output[c] != row.output[c]), \
+                f"row {r} block {c} output does not depend on the window clamp"
+    print("  forced offsets dv4 -4 (row 1) and 7 (row 2) chosen on blocks 0, 137, 239;"
+          " window clamp visible in blocks 0, 137")
+
+
+# runs
+def run_workload():
+    rng = seeded("workload")
+    stream = Stream()
+    stream.read(sre.FRAMES_DONE)
+    stream.frame(textured(rng, 16))
+    stream.read(sre.FRAMES_DONE)
+    stream.read(sre.INPUT_ERRORS)
+    stream.read(sre.MATCH_VECTOR + 0)
+    stream.read(sre.MATCH_VECTOR + 239)
+    return stream, None
+
+
+# forced 16-line frame after the set-up that makes the window clamp visible
+def edge_stream(name, gap):
+    config = edge_config()
+    picture = edge_picture(seeded(name), config)
+    stream = Stream()
+    stream.write_taps(sre.COEF_P0, EDGE_PHASE0)
+    stream.write(sre.STRENGTH, 64)
+    stream.read(sre.COEF_P0)
+    stream.frame(picture, gap=gap)
+    return stream, picture, config
+
+
+def run_paced():
+    stream, picture, config = edge_stream("paced", True)
+    stream.read(sre.FRAMES_DONE)
+    stream.read(sre.INPUT_ERRORS)
+    stream.read(sre.MATCH_VECTOR + 0)
+
+    def check(segments):
+        check_edge_rows(segments[0].frames[0], picture, config)
+    return stream, check
+
+
+def run_backpressure():
+    rng = seeded("backpressure")
+    stream = Stream()
+    stream.read(sre.STRENGTH)
+    stream.frame(textured(rng, 8, level=550))
+    stream.read(sre.FRAMES_DONE)
+    stream.read(sre.MATCH_VECTOR + 120)
+    return stream, None
+
+
+def run_reset_input():
+    rng = seeded("reset_input")
+    stream = Stream()
+    stream.read(sre.FRAMES_DONE)
+    stream.write(sre.STRENGTH, 50)
+    stream.frame(textured(rng, 4))
+    stream.read(sre.FRAMES_DONE)
+    stream.read(sre.STRENGTH)
+
+    # reset in line 2 of the next frame, the rest of that frame follows
+    cut = textured(rng, 6)
+    stream.line(cut[0], sof=True)
+    stream.line(cut[1])
+    stream.line(cut[2])
+    stream.beats[len(stream.beats) - sre.LINE_BEATS + 40].reset_before = True
+    for pixels in cut[3:-1]:
+        stream.line(pixels)
+    stream.line(cut[-1], eof=True)
+    stream.read(sre.INPUT_ERRORS)
+    stream.read(sre.FRAMES_DONE)
+    stream.read(sre.STRENGTH)
+    stream.read(sre.MATCH_VECTOR + 3)
+
+    # fresh frame
+    stream.frame(textured(rng, 4, level=600))
+    stream.read(sre.FRAMES_DONE)
+    stream.read(sre.INPUT_ERRORS)
+    stream.read(sre.MATCH_VECTOR + 3)
+
+    def check(segments):
+        assert len(segments) == 2
+        dropped = sre.LINE_BEATS - 40 + 3 * sre.LINE_BEATS
+        assert segments[1].responses[0].value == dropped, "dropped beats after reset"
+        print(f"  {dropped} beats dropped after the reset, no output from the cut frame")
+    return stream, check
+
+
+def run_reset_output():
+    rng = seeded("reset_output")
+    stream = Stream()
+    stream.write(sre.STRENGTH, 48)
+    stream.write_taps(sre.COEF_P2, (-6, 38, 38, -6))
+    stream.read(sre.STRENGTH)
+    stream.frame(textured(rng, 8))
+
+    # the bench pulses reset while this frame's blocks still leave
+    stream.reset()
+    stream.frame(textured(rng, 4, level=500))
+    stream.read(sre.STRENGTH)
+    stream.read(sre.COEF_P2)
+    stream.read(sre.FRAMES_DONE)
+    stream.read(sre.MATCH_VECTOR + 5)
+
+    def check(segments):
+        assert len(segments) == 2
+        assert segments[1].responses[0].value == 32, "strength after reset"
+    return stream, check
+
+
+def run_config():
+    rng = seeded("config")
+    stream = Stream()
+
+    # reset values of every register
+    for address in list(range(7)) + list(STATUS):
+        stream.read(address)
+    stream.read(sre.MATCH_VECTOR + 0)
+    stream.read(sre.MATCH_VECTOR + 255)
+
+    # unmapped reads, writes to read-only and unmapped addresses
+    for address in (0x007, 0x00F, 0x014, 0x0FF, 0x200, 0x3FF):
+        stream.read(address)
+    for address in (0x010, 0x011, 0x012, 0x013, 0x100, 0x1EF, 0x007, 0x2AA):
+        stream.write(address, 0x5A5A5A5A)
+    stream.read(sre.ACCESS_ERRORS)
+
+    # markers and ignored bits on configuration beats
+    junk = (0x1FFFFF << 11) | (0xABCDEF << 64) | (1 << 119)
+    stream.write_taps(sre.COEF_P1, (-6, 50, 24, -4))
+    stream.write(sre.DOWN_COEF, sre.pack_taps((4, 28, 28, 4)), extra=junk, sof=True)
+    stream.write(sre.PASSES, 0xFFFFFFF7, eol=True, eof=True)
+    stream.write(sre.STRENGTH, 0xFFFFFF80 | 40, extra=junk)
+    for address in range(7):
+        stream.read(address, extra=junk, sof=True)
+
+    # first frame, with accesses inside it
+    first = textured(rng, 4)
+    stream.line(first[0], sof=True)
+    stream.read(sre.MATCH_VECTOR + 7, deliberate=True)
+    stream.write_taps(sre.COEF_P2, (-2, 34, 34, -2))
+    stream.read(sre.COEF_P2)
+    stream.line(first[1])
+    stream.line(first[2])
+    stream.line(first[3], eof=True)
+
+    # readback between the frames, then a coefficient change
+    for word in (0, 1, 77, 238, 239, 240, 255):
+        stream.read(sre.MATCH_VECTOR + word)
+    for address in STATUS:
+        stream.read(address)
+    stream.write_taps(sre.COEF_P3, (-4, 18, 56, -6))
+    stream.write_taps(sre.COEF_P1, (-6, 56, 18, -4))
+    stream.frame(textured(rng, 4, level=620))
+
+    for word in (0, 77, 239):
+        stream.read(sre.MATCH_VECTOR + word)
+    for address in list(range(7)) + list(STATUS):
+        stream.read(address)
+
+    def check(segments):
+        responses = segments[0].responses
+        inside = [r for r in responses if r.state == sre.OPEN and r.address >= sre.MATCH_VECTOR]
+        assert len(inside) == 1 and inside[0].error and inside[0].value == 0
+        first_rows = segments[0].frames[0].rows
+        second_rows = segments[0].frames[1].rows
+        assert first_rows[0].matches.records() != second_rows[0].matches.records()
+        config = segments[0].frames[1].config
+        assert config.passes == 3 and config.strength == 40
+        assert config.coef[2] == (-2, 34, 34, -2)
+        print("  second frame runs with passes 3, strength 40 and the new phases")
+    return stream, check
+
+
+def run_reject():
+    rng = seeded("reject")
+    stream = Stream()
+    stream.read(sre.CONFIG_ERRORS)
+
+    # phase 2 sums to 63: the whole set is refused, strength included
+    stream.write_taps(sre.COEF_P2, (-4, 36, 36, -5))
+    stream.write(sre.STRENGTH, 10)
+    stream.write_taps(sre.DOWN_COEF, (6, 26, 26, 6))
+    stream.read(sre.COEF_P2)
+    stream.frame(textured(rng, 4))
+    for address in (sre.COEF_P2, sre.STRENGTH, sre.DOWN_COEF, sre.CONFIG_ERRORS):
+        stream.read(address)
+
+    # a valid strength change alone, at the limit
+    stream.write(sre.STRENGTH, 64)
+    stream.frame(textured(rng, 4))
+    for address in (sre.STRENGTH, sre.CONFIG_ERRORS):
+        stream.read(address)
+
+    # strength 65, then passes 0, then a down-sampling set that sums to 65
+    stream.write(sre.STRENGTH, 65)
+    stream.frame(textured(rng, 4))
+    for address in (sre.STRENGTH, sre.CONFIG_ERRORS):
+        stream.read(address)
+    stream.write(sre.PASSES, 0)
+    stream.frame(textured(rng, 4))
+    for address in (sre.PASSES, sre.CONFIG_ERRORS):
+        stream.read(address)
+    stream.write_taps(sre.DOWN_COEF, (8, 25, 24, 8))
+    stream.frame(textured(rng, 4))
+    for address in (sre.DOWN_COEF, sre.CONFIG_ERRORS, sre.FRAMES_DONE):
+        stream.read(address)
+
+    def check(segments):
+        frames = segments[0].frames
+        strengths = [frame.config.strength for frame in frames]
+        assert strengths == [32, 64, 64, 64, 64], strengths
+        assert frames[0].config == sre.Config.reset()
+        assert [frame.config.passes for frame in frames] == [2] * 5
+        assert segments[0].responses[-2].value == 4
+        print("  active strengths per frame", strengths, "and 4 refused sets")
+    return stream, check
+
+
+def run_malformed():
+    rng = seeded("malformed")
+    stream = Stream()
+
+    # pixel beats with no frame open
+    stream.stray(2)
+    stream.stray(1, eol=True)
+    stream.stray(1, eol=True, eof=True)
+    stream.read(sre.INPUT_ERRORS)
+
+    # short line, long line, then in_sof in the middle of line 3
+    first = textured(rng, 4)
+    stream.line(first[0], sof=True, beats=40)
+    stream.line(first[1], extra_beats=5)
+    stream.line(first[2])
+    stream.line(first[3], eol=False, beats=30)
+
+    # long line, one-beat line, short line ended by in_eof without in_eol
+    second = textured(rng, 3, level=600)
+    stream.line(second[0], sof=True, extra_beats=2)
+    stream.line(second[1], beats=1)
+    stream.line(second[2], eol=False, eof=True, beats=50)
+    stream.read(sre.INPUT_ERRORS)
+    stream.read(sre.FRAMES_DONE)
+
+    # long line ended by in_eof without in_eol
+    third = textured(rng, 2, level=450)
+    stream.line(third[0], sof=True)
+    stream.line(third[1], eol=False, eof=True, extra_beats=3)
+    stream.stray(3)
+    for address in (sre.INPUT_ERRORS, sre.FRAMES_DONE, sre.MATCH_VECTOR + 40):
+        stream.read(address)
+
+    def check(segments):
+        frames = segments[0].frames
+        heights = [len(frame.lines) for frame in frames]
+        assert heights == [4, 3, 2], heights
+        counts = [r.value for r in segments[0].responses if r.address == sre.INPUT_ERRORS]
+        assert counts == [4, 4 + 4 + 5, 4 + 4 + 5 + 3 + 3], counts
+        line = frames[0].lines[0]
+        assert np.all(line[40 * 12:] == line[40 * 12 - 1])
+        print("  heights", heights, "input error counts", counts)
+    return stream, check
+
+
+def run_heights():
+    rng = seeded("heights")
+    stream = Stream()
+    stream.frame(outer_stripe(textured(rng, 1), "left"))
+    stream.read(sre.INPUT_ERRORS)
+    stream.read(sre.MATCH_VECTOR + 0)
+    stream.frame(outer_stripe(textured(rng, 7, level=520), "right"))
+    stream.read(sre.INPUT_ERRORS)
+    stream.read(sre.FRAMES_DONE)
+    stream.read(sre.MATCH_VECTOR + 239)
+
+    def check(segments):
+        frames = segments[0].frames
+        assert [len(frame.rows) for frame in frames] == [1, 2]
+        assert segments[0].responses[2].value == 2
+        pixels = segments[0].pixels
+        assert len(pixels) == 3 * 240 * 4 and pixels[-1].eof and pixels[959].eof
+        print("  1-line frame gives 1 block row, 7-line frame 2")
+    return stream, check
+
+
+def run_edge_match():
+    stream, picture, config = edge_stream("edge_match", False)
+    stream.read(sre.FRAMES_DONE)
+    for word in (0, 137, 239):
+        stream.read(sre.MATCH_VECTOR + word)
+
+    def check(segments):
+        check_edge_rows(segments[0].frames[0], picture, config)
+    return stream, check
+
+
+@contextlib.contextmanager
+def residual_limits(rule):
+    saved = sre.saturate_residual
+    sre.saturate_residual = rule
+    try:
+        yield
+    finally:
+        sre.saturate_residual = saved
+
+
+def run_refine():
+    rng = seeded("refine")
+    stream = Stream()
+    flat_blocks = (0, 3, 50, 101, 180, 239)
+
+    # flat blocks in a brighter picture, one and three passes
+    pictures = []
+    for passes in (1, 3):
+        picture = textured(rng, 4, level=650)
+        for c in flat_blocks:
+            picture[:, 16 + 4 * c:20 + 4 * c] = 500
+        pictures.append(picture)
+        stream.write(sre.PASSES, passes)
+        stream.frame(picture)
+        stream.read(sre.FRAMES_DONE)
+
+    # extreme taps on noise and checkerboard blocks
+    extreme = textured(rng, 4)
+    extreme[:, 16:336] = rng.integers(0, 1024, (4, 320))
+    rows, columns = np.meshgrid(np.arange(4), np.arange(sre.LINE_PIXELS), indexing="ij")
+    checker = np.where((rows + columns) % 2, 1023, 0)
+    extreme[:, 336:496] = checker[:, 336:496]
+    stream.write(sre.PASSES, 2)
+    stream.write_taps(sre.COEF_P1, EXTREME_TAPS)
+    stream.write_taps(sre.COEF_P3, EXTREME_TAPS)
+    stream.frame(extreme)
+    for address in (sre.FRAMES_DONE, sre.CONFIG_ERRORS, sre.COEF_P3):
+        stream.read(address)
+
+    def check(segments):
+        frames = segments[0].frames
+        for frame in frames[:2]:
+            row = frame.rows[0]
+            config = frame.config
+            for c in flat_blocks:
+                trace = []
+                final = sre.refine(row.first_estimate[c], row.source[c], config.down,
+                                   config.coef, 3, trace=trace)
+                trace.append(sre.residual(row.source[c], sre.downsample(final, config.down)))
+                errors = [int(np.abs(step).max()) for step in trace]
+                assert errors[0] >= 5, f"block {c} first estimate already matches: {errors}"
+                assert all(b < a or a <= 1 for a, b in zip(errors, errors[1:])), errors
+                assert errors[-1] <= 2, errors
+        print(f"  flat blocks converge, largest residual of block {c} per pass {errors}")
+
+        frame = frames[2]
+        row = frame.rows[0]
+        config = frame.config
+        assert config.coef[1] == EXTREME_TAPS and config.coef[3] == EXTREME_TAPS
+        stats = {}
+        sre.refine(row.first_estimate, row.source, config.down, config.coef,
+                   config.passes, stats=stats)
+        assert stats.get("horizontal", 0) > 0 and stats.get("vertical", 0) > 0, stats
+
+        # the saturation must be visible at the output
+        with residual_limits(lambda values: values):
+            wide = sre.process_row(frame.lines, 0, config)
+        with residual_limits(lambda values: ((values + 2048) & 4095) - 2048):
+            wrapped = sre.process_row(frame.lines, 0, config)
+        differing_wide = sum(np.any(wide.output[c] != row.output[c]) for c in range(240))
+        differing_wrap = sum(np.any(wrapped.output[c] != row.output[c]) for c in range(240))
+        assert differing_wide > 0 and differing_wrap > 0
+        print(f"  saturations {stats}; blocks that differ without saturation "
+              f"{differing_wide}, with wrap-around {differing_wrap}")
+    return stream, check
+
+
+def random_taps(rng, middle):
+    while True:
+        outer = rng.integers(-16, 9, 2)
+        inner = int(rng.integers(middle[0], middle[1]))
+        last = sre.TAP_SUM - int(outer.sum()) - inner
+        taps = (int(outer[0]), inner, last, int(outer[1]))
+        if -128 <= last <= 127:
+            return taps
+
+
+def random_config(rng):
+    coef = tuple(random_taps(rng, (10, 60)) for _ in range(4))
+    while True:
+        down = tuple(int(t) for t in rng.integers(0, 30, 3))
+        last = sre.TAP_SUM - sum(down)
+        if 0 <= last <= 40:
+            break
+    down = (down[0], down[1], down[2], last)
+    return sre.Config(coef, down, int(rng.integers(1, 4)), int(rng.integers(0, 65)))
+
+
+def run_random():
+    rng = seeded("random")
+    stream = Stream()
+    heights = []
+    while sum((h + 3) // 4 for h in heights) < 4:
+        heights.append(int(rng.integers(1, 9)))
+    if sum((h + 3) // 4 for h in heights) > 4:
+        heights[-1] = 4
+    short_frame = int(rng.integers(0, len(heights)))
+    for index, height in enumerate(heights):
+        write_config(stream, random_config(rng))
+        picture = textured(rng, height, level=int(rng.integers(250, 700)))
+        short_line = int(rng.integers(0, height)) if index == short_frame else -1
+        for y, pixels in enumerate(picture):
+            beats = int(rng.integers(20, 83)) if y == short_line else sre.LINE_BEATS
+            stream.line(pixels, sof=y == 0, eof=y == height - 1, beats=beats)
+        for address in rng.choice(list(range(7)) + list(STATUS), 4, replace=False):
+            stream.read(int(address), extra=int(rng.integers(0, 1 << 20)) << 11)
+        stream.read(sre.MATCH_VECTOR + int(rng.integers(0, 240)))
+
+    def check(segments):
+        print(f"  frame heights {heights}, short line in frame {short_frame}")
+    return stream, check
+
+
+RUNS = (
+    ("workload", run_workload),
+    ("paced", run_paced),
+    ("backpressure", run_backpressure),
+    ("reset_input", run_reset_input),
+    ("reset_output", run_reset_output),
+    ("config", run_config),
+    ("reject", run_reject),
+    ("malformed", run_malformed),
+    ("heights", run_heights),
+    ("edge_match", run_edge_match),
+    ("refine", run_refine),
+    ("random", run_random),
+)
+PACED_RUNS = ("paced",)
+SLOW_INPUT_RUNS = ("backpressure", "random")
+
+
+# status reads only after a frame has drained, unless placed inside a frame on purpose
+def check_reads(stream, segments):
+    for segment in segments:
+        for response in segment.responses:
+            status = (response.address in STATUS
+                      or sre.MATCH_VECTOR <= response.address < sre.MATCH_VECTOR + 256)
+            if not status or response.state == sre.IDLE:
+                continue
+            assert response.beat in stream.deliberate, \
+                f"status read at beat {response.beat} while {response.state}"
+            assert response.error and response.value == 0
+    placed = {response.beat for segment in segments for response in segment.responses}
+    assert stream.deliberate <= placed
+
+
+# every segment must carry a first beat in both files so the bench can find it
+def check_segments(segments):
+    for index, segment in enumerate(segments):
+        assert segment.pixels, f"segment {index} has no pixel beat"
+        assert segment.responses, f"segment {index} has no response"
+
+
+def estimate_cycles(beats, segments, paced, slow_input):
+    closes = {frame.close_beat: frame for segment in segments for frame in segment.frames
+              if frame.complete}
+    time_of = []
+    now = 0
+    free = 0
+    for index, beat in enumerate(beats):
+        if beat.reset_before:
+            now += RESET_CYCLES
+            free = now
+        if index in closes:
+            frame = closes[index]
+            height = len(frame.lines)
+            for r in range((height + 3) // 4):
+                needed = min(4 * r + 6, height - 1)
+                ready = time_of[frame.line_ends[needed]] if frame.line_ends[needed] < index else now
+                free = max(free, ready) + ROW_CYCLES
+            now = max(now, free + DRAIN_CYCLES)
+        if paced and not beat.cfg:
+            now += PACED_BEAT + (PACED_BLANKING if beat.gap_before else 0)
+        else:
+            now += 2 if slow_input else 1
+        time_of.append(now)
+    return now
+
+
+def readme(summary):
+    lines = [
+        "Testbench cases",
+        "===============",
+        "",
+        "Every file in this folder except this one is generated by ``model/make_cases.py``",
+        "from the reference model ``model/jaluit_sre.py``. Do not edit them by hand.",
+        "After a change to the model or the generator, regenerate them with",
+        "``python3 model/make_cases.py`` and commit them together with the change.",
+        "``python3 model/make_cases.py --check`` regenerates into a temporary folder and",
+        "fails when the committed files differ.",
+        "",
+        "Each bench run NAME reads NAME.in (input beats), NAME.out (expected pixel beats)",
+        "and NAME.rsp (expected readback responses). The formats and the meaning of the",
+        "flags are described in doc/model.rst. The cycle figures are the generator's",
+        "estimate at 96 cycles per block, not simulation results.",
+        "",
+    ]
+    header = ("run", "input beats", "pixel beats", "responses", "segments", "cycles (est.)")
+    rows = [header] + [tuple(str(value) for value in row) for row in summary]
+    widths = [max(len(row[k]) for row in rows) for k in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines.append(rule)
+    lines.append("  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip())
+    lines.append(rule)
+    for row in rows[1:]:
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+def generate(folder):
+    os.makedirs(folder, exist_ok=True)
+    summary = []
+    started = time.time()
+    for name, build in RUNS:
+        run_started = time.time()
+        print(f"{name}: building")
+        stream, check = build()
+        model = sre.Model(keep_rows=True)
+        segments = model.run(stream.beats)
+        check_reads(stream, segments)
+        check_segments(segments)
+        if check:
+            check(segments)
+
+        stem = os.path.join(folder, name)
+        sre.write_beats(f"{stem}.in", stream.beats)
+        pixels, responses = sre.write_expected(stem, segments)
+        cycles = estimate_cycles(stream.beats, segments, name in PACED_RUNS,
+                                 name in SLOW_INPUT_RUNS)
+        summary.append((name, len(stream.beats), pixels, responses, len(segments), cycles))
+        print(f"{name}: {len(stream.beats)} beats in, {pixels} pixel beats, {responses} "
+              f"responses, {len(segments)} segments, about {cycles} cycles, "
+              f"{time.time() - run_started:.1f} s")
+
+    with open(os.path.join(folder, "README.rst"), "w") as handle:
+        handle.write(readme(summary))
+    total = sum(row[-1] for row in summary)
+    print(f"all runs: about {total} cycles (target {CYCLE_TARGET}), "
+          f"model and checks {time.time() - started:.1f} s")
+    assert total <= CYCLE_TARGET, "runs exceed the cycle target"
+
+
+def compare(folder):
+    generated = sorted(os.listdir(folder))
+    committed = sorted(name for name in os.listdir(CASES)) if os.path.isdir(CASES) else []
+    problems = []
+    for name in sorted(set(generated) | set(committed)):
+        if name not in committed:
+            problems.append(f"{name}: missing from tests/cases")
+        elif name not in generated:
+            problems.append(f"{name}: not produced by the generator")
+        elif not filecmp.cmp(os.path.join(folder, name), os.path.join(CASES, name),
+                             shallow=False):
+            problems.append(f"{name}: differs from the generated file")
+    for problem in problems:
+        print(f"check: {problem}")
+    print(f"check: {len(generated)} files compared, {len(problems)} differences")
+    return 1 if problems else 0
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Generate the testbench case files.")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare with tests/cases")
+    parser.add_argument("--output", default=CASES, help="folder for the case files")
+    arguments = parser.parse_args(argv)
+
+    if arguments.check:
+        with tempfile.TemporaryDirectory() as folder:
+            generate(folder)
+            return compare(folder)
+    generate(arguments.output)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
