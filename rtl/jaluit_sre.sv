@@ -56,7 +56,8 @@ module jaluit_sre
   logic                 beat_cfg;
 
   sre_skid_buffer #(
-    .WIDTH (IN_WIDTH)
+    .WIDTH       (IN_WIDTH),
+    .MARKER_BITS (4)
   ) u_in_skid (
     .clk        (clk),
     .port_rst_n (port_rst_n),
@@ -133,7 +134,9 @@ module jaluit_sre
     .scan_en         (scan_en),
     .cmd_take        (cmd_take),
     .cmd_ready       (cmd_ready),
-    .cmd_data        (beat_data[63:0]),
+    .cmd_address     (beat_data[ADDRESS_BITS-1:0]),
+    .cmd_write       (beat_data[ADDRESS_BITS]),
+    .cmd_value       (beat_data[63:32]),
     .frame_open      (frame_open),
     .frame_busy      (frame_busy),
     .frame_done      (frame_done),
@@ -173,7 +176,6 @@ module jaluit_sre
   ) u_stripe_control (
     .clk            (clk),
     .logic_rst_n    (logic_rst_n),
-    .wr_valid       (wr_valid),
     .wr_line        (wr_line),
     .wr_beat        (wr_beat),
     .wr_take        (wr_take),
@@ -363,7 +365,8 @@ module jaluit_sre
 
   // Output port
   sre_skid_buffer #(
-    .WIDTH (OUT_WIDTH)
+    .WIDTH       (OUT_WIDTH),
+    .MARKER_BITS (4)
   ) u_out_skid (
     .clk        (clk),
     .port_rst_n (port_rst_n),

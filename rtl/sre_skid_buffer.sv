@@ -1,7 +1,8 @@
 // Two-entry skid buffer
 
 module sre_skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int MARKER_BITS = 0
 ) (
   input  logic             clk,
   input  logic             port_rst_n,
@@ -57,10 +58,21 @@ module sre_skid_buffer #(
   // Data, never gated at the ports
   always_ff @(posedge clk) begin
     if (head_load) begin
-      out_data <= skid_valid ? skid_data : in_data;
+      out_data[WIDTH-MARKER_BITS-1:0] <= skid_valid ? skid_data[WIDTH-MARKER_BITS-1:0] : in_data[WIDTH-MARKER_BITS-1:0];
     end
     if (skid_load) begin
       skid_data <= in_data;
+    end
+  end
+
+  // Clear the markers in reset, so that no flag at the port is unknown
+  if (MARKER_BITS > 0) begin : g_markers
+    always_ff @(posedge clk) begin
+      if (!port_rst_n) begin
+        out_data[WIDTH-1 -: MARKER_BITS] <= '0;
+      end else if (head_load) begin
+        out_data[WIDTH-1 -: MARKER_BITS] <= skid_valid ? skid_data[WIDTH-1 -: MARKER_BITS] : in_data[WIDTH-1 -: MARKER_BITS];
+      end
     end
   end
 

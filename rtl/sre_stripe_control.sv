@@ -1,0 +1,315 @@
+// Stripe control
+
+module sre_stripe_control
+  import sre_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic        clk,
+  input  logic        logic_rst_n,
+
+  input  logic [11:0] wr_line,
+  input  logic [6:0]  wr_beat,
+  input  logic        wr_take,
+  output logic        wr_free,
+
+  input  logic        frame_end,
+  input  logic [11:0] frame_height,
+  output logic        frame_drained,
+
+  input  logic        block_done,
+  input  logic        block_done_eof,
+
+  output logic        rd_valid,
+  output logic [3:0]  rd_slot,
+  output logic [6:0]  rd_beat,
+  output logic        rd_dest,
+  output logic [7:0]  rd_block,
+  output logic [3:0]  rd_row,
+  output logic [1:0]  rd_word,
+  output logic        rd_first,
+  output logic        rd_last_row,
+
+  output logic        slot_start,
+  output logic [6:0]  slot_cycle,
+  output logic [7:0]  slot_index,
+  output logic        slot_first_row,
+  output logic        slot_last_row
+);
+
+  localparam int SLOT_CYCLES = CANDIDATES / LANES;
+  localparam int LAST_INDEX = BLOCKS_PER_ROW + 1;
+  localparam logic [6:0] LAST_CYCLE = 7'(SLOT_CYCLES - 1);
+  localparam logic [6:0] LAST_BEAT = 7'(LINE_BEATS - 1);
+  localparam logic [6:0] FUSION_FIRST = 7'(FUSION_FETCH_FIRST);
+  localparam logic [6:0] FUSION_LAST = 7'(FUSION_FETCH_FIRST + WINDOW_FETCH_CYCLES - 1);
+  localparam logic [6:0] SEARCH_FIRST = 7'(SEARCH_FETCH_FIRST);
+  localparam logic [6:0] SEARCH_LAST = 7'(SEARCH_FETCH_FIRST + WINDOW_FETCH_CYCLES - 1);
+  localparam logic [3:0] LAST_SLOT = 4'(LINE_SLOTS - 1);
+  localparam logic [2:0] CREDITS = 3'(OUTPUT_CREDITS);
+
+  if (SLOT_CYCLES * LANES != CANDIDATES || SEARCH_LAST >= 7'(SLOT_CYCLES)) begin : g_lanes_check
+    $error("LANES must divide 48 and leave room for the search fetch");
+  end
+
+  // Lines of the frame
+  logic [11:0] lines_written;
+  logic [3:0]  next_line_slot;
+  logic [3:0]  last_line_slot;
+  logic        frame_ended;
+  logic [11:0] height;
+  logic        line_complete;
+  logic        drained;
+
+  assign line_complete = wr_take & (wr_beat == LAST_BEAT);
+  assign drained = block_done & block_done_eof;
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n || drained) begin
+      lines_written <= '0;
+      next_line_slot <= '0;
+      last_line_slot <= '0;
+      frame_ended <= 1'b0;
+      height <= '0;
+    end else begin
+      if (line_complete) begin
+        lines_written <= lines_written + 12'd1;
+        next_line_slot <= (next_line_slot == LAST_SLOT) ? 4'd0 : next_line_slot + 4'd1;
+        last_line_slot <= next_line_slot;
+      end
+      if (frame_end) begin
+        frame_ended <= 1'b1;
+        height <= frame_height;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      frame_drained <= 1'b0;
+    end else begin
+      frame_drained <= drained;
+    end
+  end
+
+  // Block rows
+  logic [11:0] row_base;
+  logic [11:0] row_release_full;
+  logic [11:0] row_release_part;
+  logic [3:0]  row_slot_base;
+  logic        row_lines_ready;
+  logic        row_end;
+
+  assign row_lines_ready = frame_ended ? (row_base < height) : (lines_written >= row_base + 12'd7);
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n || drained) begin
+      row_base <= '0;
+      row_release_full <= 12'd10;
+      row_release_part <= 12'd14;
+      row_slot_base <= '0;
+    end else if (row_end) begin
+      row_base <= row_base + 12'd4;
+      row_release_full <= row_release_full + 12'd4;
+      row_release_part <= row_release_part + 12'd4;
+      row_slot_base <= (row_slot_base == 4'd8) ? 4'd0 : row_slot_base + 4'd4;
+    end
+  end
+
+  // Slot of each window line, with the frame-edge clamps
+  logic [WINDOW_ROWS-1:0][3:0] row_slots;
+  logic [WINDOW_ROWS-1:0][3:0] row_slots_next;
+
+  always_comb begin
+    for (int index = 0; index < WINDOW_ROWS; index++) begin
+      logic [12:0] line;
+      logic [4:0]  slot;
+      line = {1'b0, row_base} + 13'(index) - 13'd2;
+      slot = 5'(row_slot_base) + 5'(index) + 5'd10;
+      if (slot >= 5'd24) begin
+        slot = slot - 5'd24;
+      end else if (slot >= 5'd12) begin
+        slot = slot - 5'd12;
+      end
+      if (line[12]) begin
+        row_slots_next[index] = 4'd0;
+      end else if (frame_ended & (line[11:0] >= height)) begin
+        row_slots_next[index] = last_line_slot;
+      end else begin
+        row_slots_next[index] = slot[3:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_slots <= row_slots_next;
+  end
+
+  // Slots
+  logic       slot_active;
+  logic       slot_end;
+  logic       slot_go;
+  logic       slot_ready;
+  logic [7:0] next_index;
+  logic [2:0] outstanding;
+  logic       hand_off;
+
+  assign slot_end = slot_active & (slot_cycle == LAST_CYCLE);
+  assign row_end = slot_end & (slot_index == 8'(LAST_INDEX));
+
+  // A row starts only after an idle cycle, once the row registers have moved on
+  always_comb begin
+    if (next_index == 8'd0) begin
+      slot_ready = ~slot_active & row_lines_ready;
+    end else if (next_index == 8'd1) begin
+      slot_ready = 1'b1;
+    end else begin
+      slot_ready = (outstanding < CREDITS);
+    end
+  end
+
+  assign slot_go = (~slot_active | slot_end) & slot_ready;
+  assign hand_off = slot_go & (next_index >= 8'd2);
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n || drained) begin
+      slot_active <= 1'b0;
+      slot_start <= 1'b0;
+      slot_cycle <= '0;
+      slot_index <= '0;
+      next_index <= '0;
+      slot_first_row <= 1'b0;
+      slot_last_row <= 1'b0;
+    end else begin
+      slot_start <= slot_go;
+      if (slot_go) begin
+        slot_active <= 1'b1;
+        slot_cycle <= '0;
+        slot_index <= next_index;
+        next_index <= (next_index == 8'(LAST_INDEX)) ? 8'd0 : next_index + 8'd1;
+      end else if (slot_end) begin
+        slot_active <= 1'b0;
+        slot_cycle <= '0;
+      end else if (slot_active) begin
+        slot_cycle <= slot_cycle + 7'd1;
+      end
+      if (slot_go & (next_index == 8'd0)) begin
+        slot_first_row <= (row_base == 12'd0);
+        slot_last_row <= frame_ended & (row_base + 12'd4 >= height);
+      end
+    end
+  end
+
+  // Output credits
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n || drained) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding + 3'(hand_off) - 3'(block_done);
+    end
+  end
+
+  // Blocks of the running slot, counted in thirds for the first beat
+  logic [6:0] search_third;
+  logic [1:0] search_phase;
+  logic [6:0] fusion_third;
+  logic [1:0] fusion_phase;
+  logic [6:0] search_beat;
+  logic [6:0] fusion_beat;
+
+  always_ff @(posedge clk) begin
+    if (slot_go) begin
+      if (next_index == 8'd0) begin
+        search_third <= '0;
+        search_phase <= '0;
+      end else begin
+        search_third <= search_third + 7'(search_phase == 2'd2);
+        search_phase <= (search_phase == 2'd2) ? 2'd0 : search_phase + 2'd1;
+      end
+      if (next_index == 8'd2) begin
+        fusion_third <= '0;
+        fusion_phase <= '0;
+      end else begin
+        fusion_third <= fusion_third + 7'(fusion_phase == 2'd2);
+        fusion_phase <= (fusion_phase == 2'd2) ? 2'd0 : fusion_phase + 2'd1;
+      end
+    end
+  end
+
+  // First beat floor((4c+7)/12) for the search, floor((4c+6)/12) for the fusion
+  assign search_beat = search_third + 7'(search_phase == 2'd2);
+  assign fusion_beat = fusion_third + 7'(fusion_phase == 2'd2);
+
+  // Window fetches, rows outer and words inner
+  logic       fusion_fetch;
+  logic       search_fetch;
+  logic [3:0] fetch_row;
+  logic [1:0] fetch_word;
+  logic [7:0] fetch_block;
+
+  if (FUSION_FETCH_FIRST != 0) begin : g_fetch_check
+    $error("the fusion fetch must open the slot");
+  end
+
+  assign fusion_fetch = slot_active & (slot_index >= 8'd2) & (slot_cycle <= FUSION_LAST);
+  assign search_fetch = slot_active & (slot_index < 8'(BLOCKS_PER_ROW)) & (slot_cycle >= SEARCH_FIRST) & (slot_cycle <= SEARCH_LAST);
+  assign fetch_block = fusion_fetch ? slot_index - 8'd2 : slot_index;
+
+  always_ff @(posedge clk) begin
+    if (slot_go | (slot_cycle == SEARCH_FIRST - 7'd1)) begin
+      fetch_row <= 4'd0;
+      fetch_word <= 2'd0;
+    end else if (fetch_word == 2'd2) begin
+      fetch_row <= fetch_row + 4'd1;
+      fetch_word <= 2'd0;
+    end else begin
+      fetch_word <= fetch_word + 2'd1;
+    end
+  end
+
+  // Read request to the line buffer
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      rd_valid <= 1'b0;
+    end else begin
+      rd_valid <= fusion_fetch | search_fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_dest <= fusion_fetch;
+    rd_block <= fetch_block;
+    rd_row <= fetch_row;
+    rd_word <= fetch_word;
+    rd_slot <= row_slots[fetch_row];
+    rd_beat <= (fusion_fetch ? fusion_beat : search_beat) + 7'(fetch_word);
+    rd_first <= (fetch_block == 8'd0);
+    rd_last_row <= slot_last_row;
+  end
+
+  // Release of the oldest lines
+
+  // Beat j of the lines that this row reads last is free once the fusion
+  // fetch of block 3j+1 has been issued, and the whole line at the row's end.
+  logic [6:0] released;
+  logic       fusion_done;
+
+  assign fusion_done = rd_valid & rd_dest & (rd_row == 4'(WINDOW_ROWS - 1)) & (rd_word == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n || drained || row_end) begin
+      released <= '0;
+    end else if (fusion_done) begin
+      if (rd_block == 8'(BLOCKS_PER_ROW - 1)) begin
+        released <= 7'(LINE_BEATS);
+      end else if (fusion_phase == 2'd1) begin
+        released <= fusion_third + 7'd1;
+      end
+    end
+  end
+
+  assign wr_free = (wr_line < 12'(LINE_SLOTS))
+                 | (wr_line < row_release_full)
+                 | ((wr_line < row_release_part) & (wr_beat < released));
+
+endmodule
