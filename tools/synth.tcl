@@ -1,0 +1,59 @@
+# Synthesis script
+
+set top $::env(SYNTH_TOP)
+set output $::env(SYNTH_OUTPUT)
+file mkdir $output
+set_thread_count $::env(SYNTH_THREADS)
+
+# Read SS libraries: LVT first, then SLVT, the SRAMs last
+set lib_dir $::env(SYNTH_LIB_DIR)
+foreach flavour {LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
+  }
+}
+foreach master $::env(SYNTH_MACROS) {
+  read_liberty $lib_dir/$master.lib
+}
+
+# Bar cells. Only DFFHQN flip-flops in LVT have scan twins that the layout
+# swaps in, the small and fractional sizes crowd the router, and scan and
+# clock-gate cells come only from the RTL or the scan swap.
+set_dont_use {
+  *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+  SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+  DFFHQN*_ASAP7_75t_SL
+}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+
+# Keep every register of the RTL under its own name and polarity, and keep
+# the module paths in cell names for per-unit counts and slot mapping
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_keep_hierarchy -all -across
+
+# Read the design and the layout constraints
+read_rtl -top $top {*}$::env(SYNTH_RTL)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize
+
+# Write the netlist and reports
+write_netlist -flat -paths $output/$top.v
+write_register_record -flat $output/registers.tsv
+report_results > $output/results.txt
+report_cell_usage > $output/cell_usage.txt
+report_estimate -path_count 4 > $output/estimate.txt
+report_checks -path_count 20 -format end > $output/endpoints.txt
+
+# Report the SLVT share
+set cells 0
+set slvt 0
+foreach cell [get_cells *] {
+  incr cells
+  if {[string match *_ASAP7_75t_SL [get_property $cell ref_name]]} {
+    incr slvt
+  }
+}
+puts [format "synth: %d cells, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / max($cells, 1)}]]

@@ -1,0 +1,25 @@
+# Tools of the build
+
+# Synthesis by gatesyn, layout by laypnr in the ORFS flow, pictures by
+# OpenROAD, which reads the DEF that laypnr writes
+GATESYN := gatesyn
+LAYPNR := /usr/local/bin/laypnr
+OPENROAD := openroad
+
+FLOW_TOOL_VARIABLES := OPENROAD_EXE=$(LAYPNR)
+
+# Synthesize: $(1) top, $(2) RTL files, $(3) SDC, $(4) output folder
+define run_synthesis
+mkdir -p $(4)
+SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUTPUT=$(4) \
+SYNTH_THREADS=$(NUM_CORES) SYNTH_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+SYNTH_MACROS="fakeram_256x128 fakeram_256x64 fakeregfile_128x64" \
+$(GATESYN) --run-record $(4)/run.json tools/synth.tcl 2>&1 | tee $(4)/synth.log; \
+test $${PIPESTATUS[0]} -eq 0
+endef
+
+# Draw a layout: $(1) DEF, $(2) LEF files, $(3) PNG
+define draw_layout
+QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(1) LAYOUT_LEFS="$(2)" LAYOUT_PNG=$(3) \
+$(OPENROAD) -exit -no_splash flow/scripts/picture.tcl
+endef
