@@ -1,0 +1,11 @@
+# Jaluit-SRE layout constraints
+
+# Core clock, 1.188 GHz
+create_clock -name clk -period 841.7 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan enable is left free, so that placement and repair see the functional
+# paths and the shift paths together and pad the shift paths for hold.
+
+source [file join [file dirname [info script]] common.sdc]
