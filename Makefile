@@ -1,0 +1,94 @@
+# Jaluit-SRE build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+# Threads for synthesis and every layout step
+NUM_CORES := 8
+
+include tools/tools.mk
+
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/jaluit_sre.v
+RESULTS := $(BUILD)/results/asap7/jaluit_sre/base
+REPORTS := $(BUILD)/reports/asap7/jaluit_sre/base
+
+RTL := rtl/sre_pkg.sv $(filter-out rtl/sre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC := constraints/flow.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+PIN_ORDER := flow/pin_order.txt
+
+# Scan and slot scripts run as hooks of the floorplan and placement stages
+SCAN_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/slots.tcl
+STITCH_SCRIPT := flow/scripts/scan_stitch.tcl
+FLOORPLAN_INPUTS := flow/config.mk $(PIN_ORDER) $(SCAN_SCRIPTS) \
+  $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn.tcl registers.tcl unit_cells.tcl)
+PLACE_INPUTS := $(STITCH_SCRIPT) flow/scripts/placed.tcl flow/scripts/picture.tcl
+
+# Extra settings for the layout flow, such as a hook left out in a trial
+FLOW_ARGS ?=
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+  NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARIABLES) $(FLOW_ARGS)
+
+.PHONY: synth floorplan place pin-order check-place clean-flow FORCE
+
+synth: $(NETLIST)
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb $(BUILD)/place.png
+
+# Record the inputs of a stage by content. The stamp changes only when the
+# hashes do, so a stage reruns on changed content and never on dates alone.
+define record_inputs
+@mkdir -p $(STAMPS)
+@{ sha256sum $(2); echo "settings: $(FLOW_ARGS)"; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; \
+else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+# Pin order from the interface specification
+pin-order:
+	@python3 flow/make_pin_order.py doc/interface.rst $(PIN_ORDER).new
+	@if cmp -s $(PIN_ORDER).new $(PIN_ORDER); then rm $(PIN_ORDER).new; \
+	else mv $(PIN_ORDER).new $(PIN_ORDER); echo "pin-order: $(PIN_ORDER) updated"; fi
+
+# Synthesis
+$(STAMPS)/synth.inputs: FORCE
+	$(call record_inputs,$@,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk)
+
+$(NETLIST): $(STAMPS)/synth.inputs
+	$(call run_synthesis,jaluit_sre,$(RTL),$(FLOW_SDC),$(SYNTH_DIR))
+
+# Floorplan, macros, pins, taps, power grid, scan swap and slots
+$(STAMPS)/floorplan.inputs: $(NETLIST) pin-order FORCE
+	$(call record_inputs,$@,$(NETLIST) $(CONSTRAINTS) $(FLOORPLAN_INPUTS))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.inputs
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/$(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth do-floorplan
+
+# Global placement, scan stitching and detailed placement
+$(STAMPS)/place.inputs: $(RESULTS)/2_floorplan.odb FORCE
+	$(call record_inputs,$@,$(STAMPS)/floorplan.inputs $(PLACE_INPUTS))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.inputs
+	$(FLOW) do-place
+
+$(BUILD)/place.png: $(RESULTS)/3_place.odb
+	$(call draw_layout,$(RESULTS)/3_place.def,$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*L_1x_220121a.lef) \
+	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef),$@)
+
+# Placement checks for CI
+check-place: place
+	@echo "check-place: no placement check is defined yet" >&2
+	@exit 1
+
+clean-flow:
+	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(BUILD)/place.png
+
+FORCE:

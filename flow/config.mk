@@ -1,0 +1,65 @@
+# Jaluit-SRE layout settings
+
+export DESIGN_NAME = jaluit_sre
+export DESIGN_NICKNAME = jaluit_sre
+export PLATFORM = asap7
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Design
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/jaluit_sre.sv
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# Cells: LVT first, so flip-flops, clock buffers, taps and fill are LVT
+export ASAP7_USE_VT = LVT SLVT
+
+# Macros
+SRAM_MASTERS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+SRAM_LIBS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+
+# Corners: SS for setup and hold, FF for hold. The SRAMs have one typical
+# view, which serves at both.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# Floorplan: 2:1 at 54% of the core, cells, taps and macros counted
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
+
+# Macros and taps
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/taps.tcl
+export TAP_DISTANCE = 25
+
+# Power grid, then scan flip-flops and bit-slice slots
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/registers.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/placed.tcl
+export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/unit_cells.tcl
+
+# Clock tree: timing is repaired after the constraints are read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Routing: M8 and M9 carry the SoC's supply
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,69 @@
+# Macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_west [expr {double([$core xMin]) / $dbu}]
+set core_east [expr {double([$core xMax]) / $dbu}]
+set core_south [expr {double([$core yMin]) / $dbu}]
+set core_north [expr {double([$core yMax]) / $dbu}]
+set core_width [expr {$core_east - $core_west}]
+
+# Pin channel: about five hold buffers for each SRAM input, with rows wide
+# enough to carry taps after the halos are cut away.
+set channel 17.28
+
+proc find_macro {master path} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $master && $name eq $path} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 920 "expected one $master at $path, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# Place a macro flush with the north edge and return its box in microns
+proc put_macro {inst x orient} {
+  global core_north dbu
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$core_north - $height}]] -orientation $orient
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set edges [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+  puts [format "macros: %-40s %-3s x %.3f to %.3f, y %.3f to %.3f" [$inst getName] $orient {*}[lmap i {0 2 1 3} {lindex $edges $i}]]
+  return $edges
+}
+
+# Find the macros
+for {set bank 0} {$bank < 4} {incr bank} {
+  set banks($bank) [find_macro fakeram_256x128 "u_line_buffer.g_bank\[$bank\].u_ram.u_macro"]
+}
+set vector [find_macro fakeram_256x64 u_match_array.u_vector_ram.u_macro]
+set estimate [find_macro fakeregfile_128x64 u_refiner.u_estimate_ram.u_macro]
+set residual [find_macro fakeregfile_128x64 u_refiner.u_residual_ram.u_macro]
+
+# Place the line-buffer banks from the west edge as two mirrored pairs. The
+# SRAM pins lie on the west edge in R0, so MY turns them east, and each pair
+# faces a shared channel. Banks 1 and 2 stand back to back.
+set x $core_west
+foreach {first second} {0 1 2 3} {
+  set west_box [put_macro $banks($first) $x MY]
+  set east_box [put_macro $banks($second) [expr {[lindex $west_box 2] + $channel}] R0]
+  set x [lindex $east_box 2]
+}
+
+# Place the match vector SRAM east of the lane columns, pins facing them
+put_macro $vector [expr {$core_west + 0.62 * $core_width}] R0
+
+# Place the refiner register files in the north-east corner as a mirrored
+# pair, the residual file flush with the east edge
+set residual_width [expr {double([[$residual getMaster] getWidth]) / $dbu}]
+set estimate_width [expr {double([[$estimate getMaster] getWidth]) / $dbu}]
+set residual_x [expr {$core_east - $residual_width}]
+put_macro $estimate [expr {$residual_x - $channel - $estimate_width}] MY
+put_macro $residual $residual_x R0

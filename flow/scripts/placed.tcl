@@ -1,0 +1,15 @@
+# Placement reports
+
+source [file join [file dirname [info script]] unit_cells.tcl]
+
+# Report the worst setup paths at SS and hold at both corners
+set report [file join $::env(REPORTS_DIR) 3_place_paths.txt]
+report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap input_pins} -digits 1 > $report
+report_checks -corner slow -path_delay max -group_path_count 200 -format end -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+puts "placed: worst paths written to $report"
+
+# Write the placement as DEF for pictures and early sign-off
+write_def [file join $::env(RESULTS_DIR) 3_place.def]

@@ -1,0 +1,10 @@
+# Constraints after the clock tree
+
+# Read the constraints again, so that port budgets count from the mean
+# arrival of the built tree, then repair timing and legalize
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
