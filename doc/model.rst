@@ -51,8 +51,12 @@ The second command generates into a temporary folder, compares every file
 with ``tests/cases/`` and exits 1 on any difference, missing or extra file.
 Both print, for every run, its beat counts and its estimated cycle count,
 and fail when a run's own assertions fail or when all runs together exceed
-1,200,000 estimated cycles. On the project machine all twelve runs take
-about 3 s, of which the 16-line frames take about 0.5 s each.
+1,200,000 estimated cycles. On the project machine ``time python3
+model/make_cases.py`` took 3.3 s for all twelve runs with their checks, and
+each 16-line frame took about 0.5 s of it.
+
+The model's own tests are run with ``python3 -m pytest tests/model``, which
+needs pytest besides NumPy.
 
 Programming interface
 ---------------------
@@ -199,3 +203,19 @@ Counter saturation
    No bench case reaches 65,535 errors, which would take as many dropped
    beats. The model tests check the saturation of all three counters and
    the wrap of FRAMES_DONE.
+
+Checks of the model
+-------------------
+
+``tests/model`` holds the model's tests. One compares the vectorized search,
+fusion and refiner with a plain scalar transcription of the formulas, block
+by block, at frame edges and with a non-reset coefficient set. The others
+check the rounding and clamp examples, the tie rule and the exclusion, the
+weights, the record layout, the window clamp, the refiner's convergence and
+saturation, the decoder's padding and dropping rules, and the register
+rules. Each test is paired with a deliberately wrong model (a changed
+rounding constant, a missing clamp, a reversed tie rule and so on) and
+must fail on it, so no test passes by accident.
+
+The last run of ``python3 -m pytest tests/model`` on the project machine
+gave 60 passed in 3.0 s: 29 checks and 31 wrong models.
