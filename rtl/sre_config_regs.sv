@@ -123,17 +123,30 @@ module sre_config_regs
   logic                     reload;
   logic                     active_clk;
 
-  always_comb begin
-    shadow_ok = (shadow[5][1:0] != 2'd0) & (shadow[6][6:0] <= 7'd64);
+  // Check the shadow set in every cycle and copy it one cycle after the
+  // frame opens. The decoder takes no beat in the cycle after an in_sof, so
+  // no write lands between the check and the copy.
+  logic open_pending;
+
+  always_ff @(posedge clk) begin
+    shadow_ok <= (shadow[5][1:0] != 2'd0) & (shadow[6][6:0] <= 7'd64);
     for (int phase = 0; phase < 5; phase++) begin
       if (tap_sum(shadow[phase]) != 10'sd64) begin
-        shadow_ok = 1'b0;
+        shadow_ok <= 1'b0;
       end
     end
   end
 
-  assign apply = frame_open & shadow_ok;
-  assign reload = frame_open & ~shadow_ok;
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      open_pending <= 1'b0;
+    end else begin
+      open_pending <= frame_open;
+    end
+  end
+
+  assign apply = open_pending & shadow_ok;
+  assign reload = open_pending & ~shadow_ok;
 
   for (genvar index = 0; index < SHADOW_COUNT; index++) begin : g_shadow
     logic  shadow_write;

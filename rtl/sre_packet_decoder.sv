@@ -84,8 +84,12 @@ module sre_packet_decoder
   logic                   set_over_count;
   logic                   clear_frame;
 
+  // Take a beat for the line buffer only into an empty write register, so
+  // that the skid buffer's ready does not wait for the line buffer's answer.
+  // Half rate is ample, because the schedule drains four lines a row.
+  assign write_free = ~wr_valid;
+
   // Head of the input skid buffer
-  assign write_free = ~wr_valid | wr_ready;
   assign accepting = ((state == IDLE) | (state == OPEN)) & ~opening;
   assign pixel_beat = beat_valid & ~beat_cfg & accepting;
   assign config_beat = beat_valid & beat_cfg & accepting;

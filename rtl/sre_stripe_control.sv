@@ -116,33 +116,49 @@ module sre_stripe_control
     end
   end
 
-  // Slot of each window line, with the frame-edge clamps
+  // Slot of each window line, with the frame-edge clamps, in two stages
+  logic [WINDOW_ROWS-1:0]      line_above;
+  logic [WINDOW_ROWS-1:0]      line_below;
+  logic [WINDOW_ROWS-1:0][3:0] line_slot;
   logic [WINDOW_ROWS-1:0][3:0] row_slots;
-  logic [WINDOW_ROWS-1:0][3:0] row_slots_next;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int index = 0; index < WINDOW_ROWS; index++) begin
-      logic [12:0] line;
-      logic [4:0]  slot;
-      line = {1'b0, row_base} + 13'(index) - 13'd2;
+      logic [4:0] slot;
       slot = 5'(row_slot_base) + 5'(index) + 5'd10;
       if (slot >= 5'd24) begin
         slot = slot - 5'd24;
       end else if (slot >= 5'd12) begin
         slot = slot - 5'd12;
       end
-      if (line[12]) begin
-        row_slots_next[index] = 4'd0;
-      end else if (frame_ended & (line[11:0] >= height)) begin
-        row_slots_next[index] = last_line_slot;
-      end else begin
-        row_slots_next[index] = slot[3:0];
-      end
+      line_slot[index] <= slot[3:0];
+      line_above[index] <= (row_base == 12'd0) & (index < 2);
+      line_below[index] <= frame_ended & (row_base + 12'(index) >= height + 12'd2);
     end
   end
 
   always_ff @(posedge clk) begin
-    row_slots <= row_slots_next;
+    for (int index = 0; index < WINDOW_ROWS; index++) begin
+      if (line_above[index]) begin
+        row_slots[index] <= 4'd0;
+      end else if (line_below[index]) begin
+        row_slots[index] <= last_line_slot;
+      end else begin
+        row_slots[index] <= line_slot[index];
+      end
+    end
+  end
+
+  // A row starts once its lines have been ready for three cycles, by which
+  // time the slot table above has followed the same inputs.
+  logic [2:0] row_ready_history;
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n || drained || row_end) begin
+      row_ready_history <= '0;
+    end else begin
+      row_ready_history <= {row_ready_history[1:0], row_lines_ready};
+    end
   end
 
   // Slots
@@ -157,10 +173,9 @@ module sre_stripe_control
   assign slot_end = slot_active & (slot_cycle == LAST_CYCLE);
   assign row_end = slot_end & (slot_index == 8'(LAST_INDEX));
 
-  // A row starts only after an idle cycle, once the row registers have moved on
   always_comb begin
     if (next_index == 8'd0) begin
-      slot_ready = ~slot_active & row_lines_ready;
+      slot_ready = ~slot_active & (row_ready_history == 3'b111);
     end else if (next_index == 8'd1) begin
       slot_ready = 1'b1;
     end else begin
