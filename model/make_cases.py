@@ -355,7 +355,7 @@ def run_reject():
     stream = Stream()
     stream.read(sre.CONFIG_ERRORS)
 
-    # phase 2 sums to 63: the whole set is refused, strength included
+    # refuse a set whose phase 2 sums to 63, strength included
     stream.write_taps(sre.COEF_P2, (-4, 36, 36, -5))
     stream.write(sre.STRENGTH, 10)
     stream.write_taps(sre.DOWN_COEF, (6, 26, 26, 6))
@@ -364,7 +364,7 @@ def run_reject():
     for address in (sre.COEF_P2, sre.STRENGTH, sre.DOWN_COEF, sre.CONFIG_ERRORS):
         stream.read(address)
 
-    # a valid strength change alone, at the limit
+    # accept a valid strength change alone, at the limit
     stream.write(sre.STRENGTH, 64)
     stream.frame(textured(rng, 4))
     for address in (sre.STRENGTH, sre.CONFIG_ERRORS):
