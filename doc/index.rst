@@ -9,6 +9,7 @@ instances in the television SoC.
 
    specification
    interface
+   model
    integration
    verification
    design_review
