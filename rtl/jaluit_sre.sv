@@ -283,13 +283,19 @@ module jaluit_sre
   );
 
   // Fusion
+  logic                  est_pending;
+  logic                  est_valid;
+  logic                  est_first;
+  logic [39:0]           est_data;
+  logic [PIXEL_BITS-1:0] est_source;
+  logic                  est_sof;
+  logic                  est_eol;
+  logic                  est_eof;
+
   sre_fusion u_fusion (
     .clk          (clk),
     .logic_rst_n  (logic_rst_n),
     .scan_en      (scan_en),
-    .slot_start   (slot_start),
-    .slot_cycle   (slot_cycle),
-    .slot_index   (slot_index),
     .win_valid    (win_valid),
     .win_data     (win_data),
     .win_dest     (win_dest),
@@ -302,7 +308,15 @@ module jaluit_sre
     .mv_rd_addr   (mv_rd_addr),
     .mv_rd_data   (mv_rd_data),
     .cfg_coef     (cfg_coef),
-    .cfg_strength (cfg_strength)
+    .cfg_strength (cfg_strength),
+    .est_pending  (est_pending),
+    .est_valid    (est_valid),
+    .est_first    (est_first),
+    .est_data     (est_data),
+    .est_source   (est_source),
+    .est_sof      (est_sof),
+    .est_eol      (est_eol),
+    .est_eof      (est_eof)
   );
 
   // Back-projection refiner
@@ -321,6 +335,14 @@ module jaluit_sre
     .cfg_coef    (cfg_coef),
     .cfg_down    (cfg_down),
     .cfg_passes  (cfg_passes),
+    .est_pending (est_pending),
+    .est_valid   (est_valid),
+    .est_first   (est_first),
+    .est_data    (est_data),
+    .est_source  (est_source),
+    .est_sof     (est_sof),
+    .est_eol     (est_eol),
+    .est_eof     (est_eof),
     .blk_valid   (blk_valid),
     .blk_ready   (blk_ready),
     .blk_data    (blk_data),

@@ -161,8 +161,14 @@ module sre_stripe_control
     end
   end
 
-  // Slots
-  logic       slot_active;
+  // Slots, run one cycle ahead of the slot signals that leave the unit, so
+  // that each read request stands in the slot cycle that the schedule names
+  logic       run_start;
+  logic [6:0] run_cycle;
+  logic [7:0] run_index;
+  logic       run_first_row;
+  logic       run_last_row;
+  logic       run_active;
   logic       slot_end;
   logic       slot_go;
   logic       slot_ready;
@@ -170,12 +176,12 @@ module sre_stripe_control
   logic [2:0] outstanding;
   logic       hand_off;
 
-  assign slot_end = slot_active & (slot_cycle == LAST_CYCLE);
-  assign row_end = slot_end & (slot_index == 8'(LAST_INDEX));
+  assign slot_end = run_active & (run_cycle == LAST_CYCLE);
+  assign row_end = slot_end & (run_index == 8'(LAST_INDEX));
 
   always_comb begin
     if (next_index == 8'd0) begin
-      slot_ready = ~slot_active & (row_ready_history == 3'b111);
+      slot_ready = ~run_active & (row_ready_history == 3'b111);
     end else if (next_index == 8'd1) begin
       slot_ready = 1'b1;
     end else begin
@@ -183,35 +189,51 @@ module sre_stripe_control
     end
   end
 
-  assign slot_go = (~slot_active | slot_end) & slot_ready;
+  assign slot_go = (~run_active | slot_end) & slot_ready;
   assign hand_off = slot_go & (next_index >= 8'd2);
 
   always_ff @(posedge clk) begin
     if (!logic_rst_n || drained) begin
-      slot_active <= 1'b0;
+      run_active <= 1'b0;
+      run_start <= 1'b0;
+      run_cycle <= '0;
+      run_index <= '0;
+      next_index <= '0;
+      run_first_row <= 1'b0;
+      run_last_row <= 1'b0;
+    end else begin
+      run_start <= slot_go;
+      if (slot_go) begin
+        run_active <= 1'b1;
+        run_cycle <= '0;
+        run_index <= next_index;
+        next_index <= (next_index == 8'(LAST_INDEX)) ? 8'd0 : next_index + 8'd1;
+      end else if (slot_end) begin
+        run_active <= 1'b0;
+        run_cycle <= '0;
+      end else if (run_active) begin
+        run_cycle <= run_cycle + 7'd1;
+      end
+      if (slot_go & (next_index == 8'd0)) begin
+        run_first_row <= (row_base == 12'd0);
+        run_last_row <= frame_ended & (row_base + 12'd4 >= height);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n || drained) begin
       slot_start <= 1'b0;
       slot_cycle <= '0;
       slot_index <= '0;
-      next_index <= '0;
       slot_first_row <= 1'b0;
       slot_last_row <= 1'b0;
     end else begin
-      slot_start <= slot_go;
-      if (slot_go) begin
-        slot_active <= 1'b1;
-        slot_cycle <= '0;
-        slot_index <= next_index;
-        next_index <= (next_index == 8'(LAST_INDEX)) ? 8'd0 : next_index + 8'd1;
-      end else if (slot_end) begin
-        slot_active <= 1'b0;
-        slot_cycle <= '0;
-      end else if (slot_active) begin
-        slot_cycle <= slot_cycle + 7'd1;
-      end
-      if (slot_go & (next_index == 8'd0)) begin
-        slot_first_row <= (row_base == 12'd0);
-        slot_last_row <= frame_ended & (row_base + 12'd4 >= height);
-      end
+      slot_start <= run_start;
+      slot_cycle <= run_cycle;
+      slot_index <= run_index;
+      slot_first_row <= run_first_row;
+      slot_last_row <= run_last_row;
     end
   end
 
@@ -266,12 +288,12 @@ module sre_stripe_control
     $error("the fusion fetch must open the slot");
   end
 
-  assign fusion_fetch = slot_active & (slot_index >= 8'd2) & (slot_cycle <= FUSION_LAST);
-  assign search_fetch = slot_active & (slot_index < 8'(BLOCKS_PER_ROW)) & (slot_cycle >= SEARCH_FIRST) & (slot_cycle <= SEARCH_LAST);
-  assign fetch_block = fusion_fetch ? slot_index - 8'd2 : slot_index;
+  assign fusion_fetch = run_active & (run_index >= 8'd2) & (run_cycle <= FUSION_LAST);
+  assign search_fetch = run_active & (run_index < 8'(BLOCKS_PER_ROW)) & (run_cycle >= SEARCH_FIRST) & (run_cycle <= SEARCH_LAST);
+  assign fetch_block = fusion_fetch ? run_index - 8'd2 : run_index;
 
   always_ff @(posedge clk) begin
-    if (slot_go | (slot_cycle == SEARCH_FIRST - 7'd1)) begin
+    if (slot_go | (run_cycle == SEARCH_FIRST - 7'd1)) begin
       fetch_row <= 4'd0;
       fetch_word <= 2'd0;
     end else if (fetch_word == 2'd2) begin
@@ -299,7 +321,7 @@ module sre_stripe_control
     rd_slot <= row_slots[fetch_row];
     rd_beat <= (fusion_fetch ? fusion_beat : search_beat) + 7'(fetch_word);
     rd_first <= (fetch_block == 8'd0);
-    rd_last_row <= slot_last_row;
+    rd_last_row <= run_last_row;
   end
 
   // Release of the oldest lines

@@ -263,9 +263,17 @@ module control_tb;
     end
   end
 
-  // Record the window bus
+  // Record the window bus and check it against the slot cycle
   always @(posedge clk) begin
     if (win_valid) begin
+      int step;
+      int first;
+      step = 3 * int'(win_row) + int'(win_word);
+      first = win_dest ? FUSION_FETCH_FIRST : SEARCH_FETCH_FIRST;
+      if (int'(slot_cycle) != first + 2 + step || int'(win_block) != int'(slot_index) - (win_dest ? 2 : 0)) begin
+        if (errors < 10) $display("window word of block %0d at slot %0d cycle %0d", win_block, slot_index, slot_cycle);
+        errors <= errors + 1;
+      end
       $fdisplay(dump, "W %0d %0d %0d %0d %h", win_dest, win_block, win_row, win_word, win_data);
     end
   end
@@ -286,6 +294,9 @@ module control_tb;
       $display("control_tb: %0d cycles, %0d blocks out, input blocked in %0d cycles, %0d paced stalls",
                cycle, blocks_out, blocked_cycles, paced_stalls);
       $fclose(dump);
+      if (errors > 0) begin
+        $error("%0d window words off the slot schedule", errors);
+      end
       if (paced && paced_stalls > 0) begin
         $error("input waited inside a line at 4K60 pacing");
       end

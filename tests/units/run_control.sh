@@ -1,6 +1,6 @@
-#!/bin/sh
+#!/bin/bash
 # Build the control testbench once, then write, run and check each case
-set -e
+set -e -o pipefail
 out=build/units/control
 mkdir -p "$out"
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -17,7 +17,7 @@ for run in "workload" "paced +paced" "config +valid_gaps +ready_gaps" "malformed
   name=${run%% *}
   options=${run#"$name"}
   python3 tests/units/control_cases.py make "$name" "$out/$name.in"
-  "$out/obj/Vcontrol_tb" +cases="$out/$name.in" +dump="$out/$name.dump" $options | grep -v "^- " || failed=1
+  "$out/obj/Vcontrol_tb" +cases="$out/$name.in" +dump="$out/$name.dump" $options | grep -v "^- " || { echo "$name: 0 passed, 1 failed"; failed=1; }
   python3 tests/units/control_cases.py check "$name" "$out/$name.in" "$out/$name.dump" || failed=1
 done
 exit $failed
