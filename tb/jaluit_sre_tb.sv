@@ -445,6 +445,8 @@ module jaluit_sre_tb;
       if (index == 0 || beat[124]) begin
         if (index > 0 && reset_under_output)
           wait_for_output_in_flight();
+        if (index > 0)
+          $display("[%0d] input: reset before beat %0d", cycle, index);
         reset_and_offer(beat, taken_edge);
         next_paced_edge = taken_edge + PACED_BEAT_CYCLES;
       end else begin
