@@ -11,7 +11,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   rtl/sre_packet_decoder.sv rtl/sre_config_regs.sv rtl/sre_stripe_control.sv \
   rtl/sre_line_buffer.sv rtl/sre_ram_256x128.sv rtl/sre_output_formatter.sv \
   views/fakeram_256x128.v tests/units/icg_lvt.v -v "$kit" \
-  tests/units/control_datapath.sv tests/units/control_tb.sv >"$out/build.log"
+  tests/units/control_datapath.sv tests/units/control_tb.sv >"$out/build.log" 2>&1
 failed=0
 for run in "workload" "paced +paced" "config +valid_gaps +ready_gaps" "malformed +ready_gaps"; do
   name=${run%% *}
