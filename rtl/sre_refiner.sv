@@ -1,0 +1,766 @@
+// Back-projection refiner
+
+module sre_refiner
+  import sre_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           logic_rst_n,
+  input  logic                           scan_en,
+
+  input  logic [3:0][3:0][COEF_BITS-1:0] cfg_coef,
+  input  logic [3:0][COEF_BITS-1:0]      cfg_down,
+  input  logic [1:0]                     cfg_passes,
+
+  input  logic                           est_pending,
+  input  logic                           est_valid,
+  input  logic                           est_first,
+  input  logic [39:0]                    est_data,
+  input  logic [9:0]                     est_source,
+  input  logic                           est_sof,
+  input  logic                           est_eol,
+  input  logic                           est_eof,
+
+  output logic                           blk_valid,
+  input  logic                           blk_ready,
+  output logic [OUT_BITS-1:0]            blk_data,
+  output logic                           blk_sof,
+  output logic                           blk_eol,
+  output logic                           blk_eof,
+  output logic                           blk_last
+);
+
+  // A period of 96 cycles takes one block from the fusion in its first third
+  // and runs every pass of the three youngest blocks at fixed cycles. Slot 0
+  // is the block taken in this period, slots 1 and 2 the two before it.
+  localparam int PERIOD = 96;
+  localparam int JOB_CYCLES = 58;
+
+  logic multi_pass;
+  logic three_passes;
+
+  assign multi_pass = cfg_passes[1];
+  assign three_passes = (cfg_passes == 2'd3);
+
+  // Period sequencer
+  logic [6:0]      period_cycle;
+  logic [2:0]      slot_valid;
+  logic [2:0][2:0] slot_tile;
+  logic            work_waiting;
+  logic            start_block;
+  logic            start_bubble;
+  logic            period_start;
+
+  assign work_waiting = (slot_valid[0] & multi_pass) | (slot_valid[1] & three_passes);
+  assign start_block = est_valid & est_first;
+  assign start_bubble = (period_cycle == 7'd0) & ~start_block & ~est_pending & work_waiting;
+  assign period_start = start_block | start_bubble;
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      period_cycle <= 7'd0;
+    end else if (period_start) begin
+      period_cycle <= 7'd1;
+    end else if (period_cycle == 7'(PERIOD - 1)) begin
+      period_cycle <= 7'd0;
+    end else if (period_cycle != 7'd0) begin
+      period_cycle <= period_cycle + 7'd1;
+    end
+  end
+
+  // Tile ring
+  logic [2:0] alloc_tile;
+  logic [7:0] tile_busy;
+  logic [7:0] tile_done;
+  logic [7:0] tile_sof;
+  logic [7:0] tile_eol;
+  logic [7:0] tile_eof;
+  logic [7:0] tile_release;
+  logic [7:0] tile_finish;
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      slot_valid <= '0;
+      alloc_tile <= '0;
+    end else if (period_start) begin
+      slot_valid <= {slot_valid[1:0], start_block};
+      if (start_block) begin
+        alloc_tile <= alloc_tile + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (period_start) begin
+      slot_tile <= {slot_tile[1:0], alloc_tile};
+    end
+  end
+
+  for (genvar t = 0; t < 8; t++) begin : g_tile
+    always_ff @(posedge clk) begin
+      if (!logic_rst_n) begin
+        tile_busy[t] <= 1'b0;
+        tile_done[t] <= 1'b0;
+        tile_sof[t] <= 1'b0;
+        tile_eol[t] <= 1'b0;
+        tile_eof[t] <= 1'b0;
+      end else begin
+        if (start_block && alloc_tile == 3'(t)) begin
+          tile_busy[t] <= 1'b1;
+          tile_sof[t] <= est_sof;
+          tile_eol[t] <= est_eol;
+          tile_eof[t] <= est_eof;
+        end else if (tile_release[t]) begin
+          tile_busy[t] <= 1'b0;
+        end
+        if (tile_finish[t]) begin
+          tile_done[t] <= 1'b1;
+        end else if (tile_release[t]) begin
+          tile_done[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Fusion words
+  logic       entry_valid;
+  logic [3:0] entry_word;
+  logic [39:0] entry_samples;
+  logic [9:0] entry_source;
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      entry_valid <= 1'b0;
+      entry_word <= 4'd0;
+    end else begin
+      entry_valid <= est_valid;
+      if (est_valid) begin
+        entry_word <= est_first ? 4'd0 : entry_word + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_samples <= est_data;
+    entry_source <= est_source;
+  end
+
+  // Correction windows: the final pass of slot 2 reads on even cycles 2 to
+  // 32, the second pass of slot 1 on odd cycles 31 to 61 and the first pass
+  // of slot 0 on odd cycles 63 to 93. Write-back follows two cycles after
+  // the read, and the fusion writes on odd cycles 1 to 31, so the ports never
+  // meet.
+  logic       window_last;
+  logic       window_second;
+  logic       window_first;
+  logic [3:0] add_word;
+  logic       add_read;
+  logic [2:0] add_tile;
+  logic       add_final;
+
+  assign window_last = ~period_cycle[0] & (period_cycle >= 7'd2) & (period_cycle <= 7'd32);
+  assign window_second = period_cycle[0] & (period_cycle >= 7'd31) & (period_cycle <= 7'd61);
+  assign window_first = period_cycle[0] & (period_cycle >= 7'd63) & (period_cycle <= 7'd93);
+
+  always_comb begin
+    add_read = 1'b0;
+    add_word = 4'd0;
+    add_tile = slot_tile[0];
+    add_final = 1'b0;
+    if (window_last) begin
+      add_read = slot_valid[2] & three_passes;
+      add_word = 4'((period_cycle - 7'd2) >> 1);
+      add_tile = slot_tile[2];
+      add_final = 1'b1;
+    end else if (window_second) begin
+      add_read = slot_valid[1] & multi_pass;
+      add_word = 4'((period_cycle - 7'd31) >> 1);
+      add_tile = slot_tile[1];
+      add_final = ~three_passes;
+    end else if (window_first) begin
+      add_read = slot_valid[0];
+      add_word = 4'((period_cycle - 7'd63) >> 1);
+      add_tile = slot_tile[0];
+      add_final = ~multi_pass;
+    end
+  end
+
+  // Estimate and residual files
+  logic        est_read_enable;
+  logic [6:0]  est_read_address;
+  logic [63:0] est_read_data;
+  logic        est_write_enable;
+  logic [6:0]  est_write_address;
+  logic [63:0] est_write_data;
+  logic        res_write_enable;
+  logic [6:0]  res_write_address;
+  logic [63:0] res_write_data;
+  logic [63:0] res_read_data;
+  logic        out_read;
+  logic [6:0]  out_read_address;
+
+  assign est_read_enable = add_read | out_read;
+  assign est_read_address = add_read ? {add_tile, add_word} : out_read_address;
+
+  sre_regfile_128x64 u_estimate_ram (
+    .clk           (clk),
+    .read_enable   (est_read_enable),
+    .read_address  (est_read_address),
+    .read_data     (est_read_data),
+    .write_enable  (est_write_enable),
+    .write_address (est_write_address),
+    .write_data    (est_write_data)
+  );
+
+  sre_regfile_128x64 u_residual_ram (
+    .clk           (clk),
+    .read_enable   (add_read),
+    .read_address  ({add_tile, add_word}),
+    .read_data     (res_read_data),
+    .write_enable  (res_write_enable),
+    .write_address (res_write_address),
+    .write_data    (res_write_data)
+  );
+
+  // Track the correction through the read latency
+  logic       add_read_valid;
+  logic [6:0] add_read_address;
+  logic       add_read_final;
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      add_read_valid <= 1'b0;
+    end else begin
+      add_read_valid <= add_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    add_read_address <= {add_tile, add_word};
+    add_read_final <= add_final;
+  end
+
+  // Add the residual, clip to pixels and keep the source bits
+  logic [63:0] corrected;
+
+  always_comb begin
+    corrected = est_read_data;
+    for (int k = 0; k < 4; k++) begin
+      logic signed [12:0] sum;
+      sum = 13'(signed'({1'b0, est_read_data[16*k+:10]})) + 13'(signed'(res_read_data[16*k+:12]));
+      if (sum < 0) begin
+        corrected[16*k+:10] = 10'd0;
+      end else if (sum > 13'sd1023) begin
+        corrected[16*k+:10] = 10'd1023;
+      end else begin
+        corrected[16*k+:10] = sum[9:0];
+      end
+    end
+  end
+
+  logic        add_write_valid;
+  logic [6:0]  add_write_address;
+  logic        add_write_final;
+  logic [63:0] add_write_data;
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      add_write_valid <= 1'b0;
+    end else begin
+      add_write_valid <= add_read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    add_write_address <= add_read_address;
+    add_write_final <= add_read_final;
+    add_write_data <= corrected;
+  end
+
+  for (genvar t = 0; t < 8; t++) begin : g_finish
+    assign tile_finish[t] = add_write_valid & add_write_final & (add_write_address == {3'(t), 4'd15});
+  end
+
+  // Pack a fusion word with its source pixel in the spare bits of samples 2
+  // and 3, so that the pixel travels with the word through every pass
+  logic [63:0] entry_packed;
+
+  assign entry_packed = {2'b00, entry_source[9:6], entry_samples[39:30], entry_source[5:0], entry_samples[29:20], 6'd0, entry_samples[19:10], 6'd0, entry_samples[9:0]};
+
+  assign est_write_enable = entry_valid | add_write_valid;
+  assign est_write_address = entry_valid ? {slot_tile[0], entry_word} : add_write_address;
+  assign est_write_data = entry_valid ? entry_packed : add_write_data;
+
+  // Downsampler input: the fusion's words and the corrected words of every
+  // pass but the last
+  logic        ds_valid;
+  logic [3:0]  ds_word;
+  logic [2:0]  ds_tile;
+  logic [39:0] ds_samples;
+  logic [9:0]  ds_source;
+
+  assign ds_valid = entry_valid | (add_write_valid & ~add_write_final);
+  assign ds_word = est_write_address[3:0];
+  assign ds_tile = est_write_address[6:4];
+  assign ds_samples = {est_write_data[57:48], est_write_data[41:32], est_write_data[25:16], est_write_data[9:0]};
+  assign ds_source = {est_write_data[61:58], est_write_data[47:42]};
+
+  // Job contexts: a job runs from its first word for 58 cycles, and jobs
+  // start at least 32 cycles apart, so two contexts suffice
+  logic [1:0]      job_active;
+  logic [1:0][5:0] job_count;
+  logic [1:0][2:0] job_tile;
+  logic            job_next;
+  logic            job_start;
+
+  assign job_start = ds_valid & (ds_word == 4'd0);
+
+  for (genvar j = 0; j < 2; j++) begin : g_job
+    always_ff @(posedge clk) begin
+      if (!logic_rst_n) begin
+        job_active[j] <= 1'b0;
+        job_count[j] <= 6'd0;
+      end else if (job_start && job_next == 1'(j)) begin
+        job_active[j] <= 1'b1;
+        job_count[j] <= 6'd1;
+      end else if (job_active[j]) begin
+        job_active[j] <= (job_count[j] != 6'(JOB_CYCLES - 1));
+        job_count[j] <= job_count[j] + 6'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (job_start && job_next == 1'(j)) begin
+        job_tile[j] <= ds_tile;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      job_next <= 1'b0;
+    end else if (job_start) begin
+      job_next <= ~job_next;
+    end
+  end
+
+  // Decode the steps of both jobs; every step of one job falls inside a
+  // 32-cycle window, so the two jobs never share a step
+  logic [1:0] dh_column;
+  logic [1:0] down_row;
+  logic       rz_active;
+  logic       rz_odd_row;
+  logic [1:0] rz_column;
+  logic       uh_odd_row;
+  logic [1:0] uh_pair;
+  logic       uh_write;
+  logic [1:0] uh_write_row;
+  logic [3:0] uv_word;
+  logic       res_active;
+  logic [3:0] res_word;
+  logic [2:0] res_tile;
+
+  always_comb begin
+    dh_column = 2'd0;
+    down_row = 2'd0;
+    rz_active = 1'b0;
+    rz_odd_row = 1'b0;
+    rz_column = 2'd0;
+    uh_odd_row = 1'b0;
+    uh_pair = 2'd0;
+    uh_write = 1'b0;
+    uh_write_row = 2'd0;
+    uv_word = 4'd0;
+    res_active = 1'b0;
+    res_word = 4'd0;
+    res_tile = 3'd0;
+    for (int j = 0; j < 2; j++) begin
+      logic [5:0] n;
+      n = job_count[j];
+      if (job_active[j]) begin
+        // horizontal downsampling of row u at 4u+3
+        if (n >= 6'd3 && n <= 6'd34) begin
+          dh_column = 2'(n - 6'd3);
+        end
+        // vertical downsampling once rows 2, 4, 6 and 7 are in
+        if (n >= 6'd14 && n <= 6'd37) begin
+          down_row = (n <= 6'd17) ? 2'd0 : (n <= 6'd25) ? 2'd1 : (n <= 6'd33) ? 2'd2 : 2'd3;
+        end
+        // residual two cycles later
+        if (n >= 6'd16 && n <= 6'd39) begin
+          rz_active = (n <= 6'd19) | (n >= 6'd24 && n <= 6'd27) | (n >= 6'd32);
+          rz_odd_row = (n >= 6'd24 && n <= 6'd27) | (n >= 6'd36);
+          rz_column = n[1:0];
+        end
+        // horizontal upsampling of each complete residual row
+        if (n >= 6'd20 && n <= 6'd43) begin
+          uh_odd_row = (n >= 6'd28 && n <= 6'd31) | (n >= 6'd40);
+          uh_pair = n[1:0];
+        end
+        if (n >= 6'd22 && n <= 6'd45) begin
+          uh_write = (n <= 6'd25) | (n >= 6'd30 && n <= 6'd33) | (n >= 6'd38);
+          uh_write_row = (n <= 6'd25) ? 2'd0 : (n <= 6'd33) ? 2'd1 : (n <= 6'd41) ? 2'd2 : 2'd3;
+        end
+        // vertical upsampling, one residual word a cycle
+        if (n >= 6'd40 && n <= 6'd55) begin
+          uv_word = 4'(n - 6'd40);
+        end
+        if (n >= 6'd42 && n <= 6'd57) begin
+          res_active = 1'b1;
+          res_word = 4'(n - 6'd42);
+          res_tile = job_tile[j];
+        end
+      end
+    end
+  end
+
+  // Assemble estimate rows
+  logic        low_clk;
+  logic        row_clk;
+  logic [39:0] low_half;
+  logic [79:0] row_samples;
+
+  sre_clock_gate u_low_gate (
+    .clk       (clk),
+    .enable    (ds_valid & ~ds_word[0]),
+    .scan_en   (scan_en),
+    .gated_clk (low_clk)
+  );
+
+  sre_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (ds_valid & ds_word[0]),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_half <= ds_samples;
+  end
+
+  always_ff @(posedge row_clk) begin
+    row_samples <= {ds_samples, low_half};
+  end
+
+  // Collect source rows, even rows and odd rows apart
+  logic             source_clk;
+  logic [2:0][9:0]  source_stage;
+  logic [1:0][39:0] source_row;
+  logic [1:0]       source_row_clk;
+
+  sre_clock_gate u_source_gate (
+    .clk       (clk),
+    .enable    (ds_valid),
+    .scan_en   (scan_en),
+    .gated_clk (source_clk)
+  );
+
+  always_ff @(posedge source_clk) begin
+    source_stage <= {source_stage[1:0], ds_source};
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_source_row
+    sre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (ds_valid & (ds_word[1:0] == 2'd3) & (ds_word[2] == 1'(p))),
+      .scan_en   (scan_en),
+      .gated_clk (source_row_clk[p])
+    );
+
+    logic [39:0] pixels;
+
+    always_ff @(posedge source_row_clk[p]) begin
+      pixels <= {ds_source, source_stage[0], source_stage[1], source_stage[2]};
+    end
+
+    assign source_row[p] = pixels;
+  end
+
+  // Downsample each row horizontally, edge columns repeated
+  logic [7:0][9:0] row_pixel;
+  logic [39:0]     dh_samples;
+  logic [9:0]      dh_result;
+
+  assign row_pixel = row_samples;
+
+  always_comb begin
+    case (dh_column)
+      2'd0: dh_samples = {row_pixel[2], row_pixel[1], row_pixel[0], row_pixel[0]};
+      2'd1: dh_samples = {row_pixel[4], row_pixel[3], row_pixel[2], row_pixel[1]};
+      2'd2: dh_samples = {row_pixel[6], row_pixel[5], row_pixel[4], row_pixel[3]};
+      default: dh_samples = {row_pixel[7], row_pixel[7], row_pixel[6], row_pixel[5]};
+    endcase
+  end
+
+  sre_pixel_filter u_dh_filter (
+    .clk     (clk),
+    .samples (dh_samples),
+    .taps    (cfg_down),
+    .result  (dh_result)
+  );
+
+  // Keep the last 13 results; entry 4a holds column j of row k-a when the
+  // vertical filter takes column j of row k
+  logic [12:0][9:0] dh_history;
+
+  always_ff @(posedge clk) begin
+    dh_history <= {dh_history[11:0], dh_result};
+  end
+
+  // Downsample vertically, edge rows repeated
+  logic [39:0] down_samples;
+  logic [9:0]  down_result;
+
+  always_comb begin
+    case (down_row)
+      2'd0: down_samples = {dh_history[0], dh_history[4], dh_history[8], dh_history[8]};
+      2'd3: down_samples = {dh_history[0], dh_history[0], dh_history[4], dh_history[8]};
+      default: down_samples = {dh_history[0], dh_history[4], dh_history[8], dh_history[12]};
+    endcase
+  end
+
+  sre_pixel_filter u_down_filter (
+    .clk     (clk),
+    .samples (down_samples),
+    .taps    (cfg_down),
+    .result  (down_result)
+  );
+
+  // Residual: the difference of two pixels always fits 12 bits
+  logic [1:0]       rz_row_clk;
+  logic [1:0][47:0] rz_samples;
+  logic [9:0]       rz_source;
+  logic [11:0]      rz_value;
+
+  assign rz_source = source_row[rz_odd_row][10*rz_column+:10];
+  assign rz_value = 12'({2'b00, rz_source}) - 12'({2'b00, down_result});
+
+  for (genvar p = 0; p < 2; p++) begin : g_rz_row
+    sre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rz_active & (rz_odd_row == 1'(p))),
+      .scan_en   (scan_en),
+      .gated_clk (rz_row_clk[p])
+    );
+
+    logic [47:0] values;
+
+    always_ff @(posedge rz_row_clk[p]) begin
+      values <= {rz_value, values[47:12]};
+    end
+
+    assign rz_samples[p] = values;
+  end
+
+  // Upsample each residual row horizontally: even columns with phase 3,
+  // odd columns with phase 1, edge residuals repeated
+  logic [3:0][11:0] rz_pick;
+  logic [47:0]      uh_even_samples;
+  logic [47:0]      uh_odd_samples;
+  logic [11:0]      uh_even_result;
+  logic [11:0]      uh_odd_result;
+
+  assign rz_pick = rz_samples[uh_odd_row];
+
+  always_comb begin
+    case (uh_pair)
+      2'd0: begin
+        uh_even_samples = {rz_pick[1], rz_pick[0], rz_pick[0], rz_pick[0]};
+        uh_odd_samples = {rz_pick[2], rz_pick[1], rz_pick[0], rz_pick[0]};
+      end
+      2'd1: begin
+        uh_even_samples = {rz_pick[2], rz_pick[1], rz_pick[0], rz_pick[0]};
+        uh_odd_samples = {rz_pick[3], rz_pick[2], rz_pick[1], rz_pick[0]};
+      end
+      2'd2: begin
+        uh_even_samples = {rz_pick[3], rz_pick[2], rz_pick[1], rz_pick[0]};
+        uh_odd_samples = {rz_pick[3], rz_pick[3], rz_pick[2], rz_pick[1]};
+      end
+      default: begin
+        uh_even_samples = {rz_pick[3], rz_pick[3], rz_pick[2], rz_pick[1]};
+        uh_odd_samples = {rz_pick[3], rz_pick[3], rz_pick[3], rz_pick[2]};
+      end
+    endcase
+  end
+
+  sre_residual_filter u_uh_even_filter (
+    .clk     (clk),
+    .samples (uh_even_samples),
+    .taps    (cfg_coef[3]),
+    .result  (uh_even_result)
+  );
+
+  sre_residual_filter u_uh_odd_filter (
+    .clk     (clk),
+    .samples (uh_odd_samples),
+    .taps    (cfg_coef[1]),
+    .result  (uh_odd_result)
+  );
+
+  // Shift each column pair into its row
+  logic [3:0]       uh_row_clk;
+  logic [3:0][95:0] uh_samples;
+
+  for (genvar i = 0; i < 4; i++) begin : g_uh_row
+    sre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (uh_write & (uh_write_row == 2'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (uh_row_clk[i])
+    );
+
+    logic [95:0] values;
+
+    always_ff @(posedge uh_row_clk[i]) begin
+      values <= {uh_odd_result, uh_even_result, values[95:24]};
+    end
+
+    assign uh_samples[i] = values;
+  end
+
+  // Upsample vertically, one residual word of four columns a cycle
+  logic [2:0]             uv_group;
+  logic [3:0][95:0]       uv_rows;
+  logic [3:0][47:0]       uv_samples;
+  logic [3:0][11:0]       uv_result;
+  logic [COEF_BITS*4-1:0] uv_taps;
+
+  assign uv_group = 3'((4'(uv_word[3:1]) + 4'd1) >> 1);
+  assign uv_taps = uv_word[1] ? cfg_coef[1] : cfg_coef[3];
+
+  always_comb begin
+    case (uv_group)
+      3'd0: uv_rows = {uh_samples[1], uh_samples[0], uh_samples[0], uh_samples[0]};
+      3'd1: uv_rows = {uh_samples[2], uh_samples[1], uh_samples[0], uh_samples[0]};
+      3'd2: uv_rows = {uh_samples[3], uh_samples[2], uh_samples[1], uh_samples[0]};
+      3'd3: uv_rows = {uh_samples[3], uh_samples[3], uh_samples[2], uh_samples[1]};
+      default: uv_rows = {uh_samples[3], uh_samples[3], uh_samples[3], uh_samples[2]};
+    endcase
+  end
+
+  for (genvar f = 0; f < 4; f++) begin : g_uv
+    for (genvar t = 0; t < 4; t++) begin : g_tap
+      assign uv_samples[f][12*t+:12] = uv_rows[t][12*(4*uv_word[0]+f)+:12];
+    end
+
+    sre_residual_filter u_filter (
+      .clk     (clk),
+      .samples (uv_samples[f]),
+      .taps    (uv_taps),
+      .result  (uv_result[f])
+    );
+  end
+
+  assign res_write_enable = res_active;
+  assign res_write_address = {res_tile, res_word};
+  assign res_write_data = {4'd0, uv_result[3], 4'd0, uv_result[2], 4'd0, uv_result[1], 4'd0, uv_result[0]};
+
+  // Output beats: read the four words of a beat on cycles that no pass
+  // uses, then offer the beat
+  logic [2:0]       out_tile;
+  logic [1:0]       out_beat;
+  logic [2:0]       out_issued;
+  logic             out_capture;
+  logic [1:0]       out_capture_word;
+  logic [3:0]       beat_clk;
+  logic [3:0][39:0] beat_words;
+  logic             beat_taken;
+
+  assign out_read = tile_done[out_tile] & ~blk_valid & ~out_issued[2] & ~add_read;
+  assign out_read_address = {out_tile, out_beat, out_issued[1:0]};
+  assign beat_taken = blk_valid & blk_ready;
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      out_tile <= 3'd0;
+      out_beat <= 2'd0;
+      out_issued <= 3'd0;
+      out_capture <= 1'b0;
+      out_capture_word <= 2'd0;
+      blk_valid <= 1'b0;
+    end else begin
+      out_capture <= out_read;
+      out_capture_word <= out_issued[1:0];
+      if (out_read) begin
+        out_issued <= out_issued + 3'd1;
+      end
+      if (out_capture && out_capture_word == 2'd3) begin
+        blk_valid <= 1'b1;
+      end
+      if (beat_taken) begin
+        blk_valid <= 1'b0;
+        out_issued <= 3'd0;
+        out_beat <= out_beat + 2'd1;
+        if (out_beat == 2'd3) begin
+          out_tile <= out_tile + 3'd1;
+        end
+      end
+    end
+  end
+
+  for (genvar t = 0; t < 8; t++) begin : g_release
+    assign tile_release[t] = beat_taken & (out_beat == 2'd3) & (out_tile == 3'(t));
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_beat_word
+    sre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (out_capture & (out_capture_word == 2'(q))),
+      .scan_en   (scan_en),
+      .gated_clk (beat_clk[q])
+    );
+
+    logic [39:0] pixels;
+
+    always_ff @(posedge beat_clk[q]) begin
+      pixels <= {est_read_data[57:48], est_read_data[41:32], est_read_data[25:16], est_read_data[9:0]};
+    end
+
+    assign beat_words[q] = pixels;
+  end
+
+  assign blk_data = beat_words;
+  assign blk_sof = tile_sof[out_tile] & (out_beat == 2'd0);
+  assign blk_eol = tile_eol[out_tile] & (out_beat == 2'd3);
+  assign blk_eof = tile_eof[out_tile] & (out_beat == 2'd3);
+  assign blk_last = (out_beat == 2'd3);
+
+`ifndef SYNTHESIS
+  // Check the 16-cycle bound from each pass read to its write-back
+  logic [15:0]      pending_valid;
+  logic [15:0][6:0] pending_address;
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      pending_valid <= '0;
+    end else begin
+      for (int a = 15; a > 0; a--) begin
+        pending_valid[a] <= pending_valid[a-1] & ~(add_write_valid & (pending_address[a-1] == add_write_address));
+        pending_address[a] <= pending_address[a-1];
+      end
+      pending_valid[0] <= add_read;
+      pending_address[0] <= {add_tile, add_word};
+      assert (!(pending_valid[15] && !(add_write_valid && pending_address[15] == add_write_address)))
+        else $error("refiner: estimate word %0d not written back within 16 cycles of its read", pending_address[15]);
+    end
+  end
+
+  // Check the schedule assumptions
+  always_ff @(posedge clk) begin
+    if (logic_rst_n) begin
+      assert (!(start_block && period_cycle != 7'd0))
+        else $error("refiner: a fusion block came while a period was running");
+      assert (!(start_block && tile_busy[alloc_tile]))
+        else $error("refiner: tile ring full");
+      assert (!(est_valid && !est_first && (period_cycle[0] || period_cycle > 7'd30)))
+        else $error("refiner: fusion word outside the first window");
+      assert (!(entry_valid && add_write_valid))
+        else $error("refiner: estimate write port used twice");
+      assert (!(job_start && job_active[job_next] && job_count[job_next] != 6'(JOB_CYCLES - 1)))
+        else $error("refiner: downsampling job started while both contexts were busy");
+      assert (!(res_write_enable && add_read && res_write_address == {add_tile, add_word}))
+        else $error("refiner: residual word read while it is written");
+    end
+  end
+`endif
+
+endmodule

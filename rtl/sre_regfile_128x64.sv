@@ -1,0 +1,26 @@
+// 128x64 register file with one read and one write port
+
+module sre_regfile_128x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  // Write whole words
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .raddr_in  (read_address),
+    .ren_in    (read_enable),
+    .waddr_in  (write_address),
+    .wen_in    (write_enable),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (read_data)
+  );
+
+endmodule
