@@ -91,6 +91,9 @@ module control_datapath #(
       if (blk_valid && blk_ready) begin
         void'(queue.pop_front());
       end
+      if (queue.size() > 24) begin
+        $error("more than 6 blocks wait for the output");
+      end
     end
   end
 

@@ -186,6 +186,8 @@ module control_tb;
   int           paced;
   int           valid_gaps;
   int           ready_gaps;
+  int           long_stalls;
+  int           stall_left = 0;
   int           dump;
   int           errors = 0;
   int           cycle = 0;
@@ -205,6 +207,7 @@ module control_tb;
     paced = $test$plusargs("paced");
     valid_gaps = $test$plusargs("valid_gaps");
     ready_gaps = $test$plusargs("ready_gaps");
+    long_stalls = $test$plusargs("long_stalls");
     $readmemh(case_path, beats);
     beat_count = int'(beats[0]);
     dump = $fopen(dump_path, "w");
@@ -249,7 +252,12 @@ module control_tb;
 
   // Take the output
   always @(posedge clk) begin
-    out_ready <= !ready_gaps || ($urandom_range(0, 2) != 0);
+    if (long_stalls && stall_left == 0 && $urandom_range(0, 999) == 0) begin
+      stall_left <= $urandom_range(100, 3000);
+    end else if (stall_left > 0) begin
+      stall_left <= stall_left - 1;
+    end
+    out_ready <= (!ready_gaps || ($urandom_range(0, 2) != 0)) && stall_left == 0;
     if (out_valid && out_ready) begin
       $fdisplay(dump, "O %0d %0d %0d %0d %h", out_cfg, out_sof, out_eol, out_eof, out_data);
       if (!out_cfg) begin
