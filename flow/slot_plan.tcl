@@ -55,3 +55,26 @@ proc slot_column_of {inst_name} {
   }
   return [list error "$inst_name: matches no slot rule"]
 }
+
+# Collect a block's registers by slot rule: {column rank register inst} for
+# each, and the reasons of those that no rule covers
+proc slot_registers {block} {
+  upvar #0 slot_flop_masters flop_masters
+  set found {}
+  set errors {}
+  foreach inst [$block getInsts] {
+    if {![regexp $flop_masters [[$inst getMaster] getName]]} {
+      continue
+    }
+    set slot [slot_column_of [$inst getName]]
+    if {$slot eq ""} {
+      continue
+    }
+    if {[lindex $slot 0] eq "error"} {
+      lappend errors [lindex $slot 1]
+    } else {
+      lappend found [list {*}$slot $inst]
+    }
+  }
+  return [list $found $errors]
+}

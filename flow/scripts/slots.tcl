@@ -6,21 +6,10 @@ set slot_block [ord::get_db_block]
 set dbu [$slot_block getDbUnitsPerMicron]
 
 # sort registers into columns by their RTL names
-set slot_errors {}
+lassign [slot_registers $slot_block] slot_found slot_errors
 array unset slot_members
-foreach inst [$slot_block getInsts] {
-  if {![regexp $slot_flop_masters [[$inst getMaster] getName]]} {
-    continue
-  }
-  set slot [slot_column_of [$inst getName]]
-  if {$slot eq ""} {
-    continue
-  }
-  if {[lindex $slot 0] eq "error"} {
-    lappend slot_errors [lindex $slot 1]
-    continue
-  }
-  lassign $slot column rank name
+foreach entry $slot_found {
+  lassign $entry column rank name inst
   lappend slot_members($column) [list $rank $name $inst]
 }
 if {[llength $slot_errors] > 0} {

@@ -1,0 +1,82 @@
+# Project checks and CI steps
+
+include tools/checks.mk
+
+SIGNOFF_CONFIG := signoff/jaluit_sre.toml
+CHECK_BUILD := build/checks
+CHECK_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS := $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(addprefix $(CHECK_LEF_DIR)/,fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+
+# Checks read the placed DEF unless told another, such as the routed one
+CHECK_DEF ?= $(RESULTS)/3_place.def
+CHECK_FLOORPLAN_DEF := $(CHECK_BUILD)/2_floorplan.def
+CHECK_SLOT_MAP ?= $(RESULTS)/slot_map.tsv
+CHECK_ENV := CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_PIN_ORDER=flow/pin_order.txt \
+  CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_DEF=$(CHECK_DEF) CHECK_SLOT_MAP=$(CHECK_SLOT_MAP) \
+  CHECK_SLOT_PLAN=flow/slot_plan.tcl CHECK_WORK=$(CHECK_BUILD)/bad OPENROAD=$(OPENROAD)
+CHECKS := check-floorplan check-slvt check-gating check-slots
+
+.PHONY: checks $(CHECKS) test-checks ci ci-signoff ci-model ci-flow ci-equivalence ci-early ci-checks ci-check-tests
+
+$(CHECK_FLOORPLAN_DEF): $(RESULTS)/2_floorplan.odb
+	mkdir -p $(CHECK_BUILD)
+	DEF_DB=$< DEF_OUT=$@ $(LAYOUT_DB_TOOL) -exit scripts/write_def.tcl > $(CHECK_BUILD)/2_floorplan_def.log 2>&1 \
+	  || { tail -n 20 $(CHECK_BUILD)/2_floorplan_def.log; exit 1; }
+
+# Run one check and keep its log
+define run_check
+@mkdir -p $(CHECK_BUILD)
+@set -o pipefail; $(CHECK_ENV) $(OPENROAD) -no_splash -no_init -exit scripts/$(1).tcl 2>&1 \
+  | grep -v -e '^\[INFO ODB' | tee $(CHECK_BUILD)/$(1).log
+endef
+
+check-floorplan: $(CHECK_FLOORPLAN_DEF)
+	$(call run_check,check_floorplan)
+
+check-slvt:
+	$(call run_check,check_slvt)
+
+check-gating:
+	$(call run_check,check_gating)
+
+check-slots:
+	$(call run_check,check_slots)
+
+# Every check runs, and any failure fails the group
+checks:
+	@failed=0; for check in $(CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); done; \
+	  echo "checks: $$failed of $(words $(CHECKS)) failed"; [ $$failed -eq 0 ]
+
+# Each check must fail on a layout damaged to break it
+test-checks: $(CHECK_FLOORPLAN_DEF)
+	@$(CHECK_ENV) tests/checks/run.sh
+
+# CI steps, run in order by scripts/ci_steps.sh
+CI_STEPS := signoff model flow equivalence early checks check-tests
+
+ci:
+	@CI_MAKEFILE=$(firstword $(MAKEFILE_LIST)) scripts/ci_steps.sh $(CI_STEPS)
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci-model:
+	python3 -m pytest -q tests/model
+	python3 model/make_cases.py --check
+
+ci-flow:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place
+
+ci-equivalence:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
+
+ci-checks:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks
+
+ci-check-tests:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-checks

@@ -1,0 +1,4 @@
+# Layout database to DEF
+
+read_db $::env(DEF_DB)
+write_def $::env(DEF_OUT)
