@@ -166,10 +166,6 @@ module jaluit_sre
   logic                 rd_first;
   logic                 rd_last_row;
   logic                 slot_start;
-  logic [6:0]           slot_cycle;
-  logic [7:0]           slot_index;
-  logic                 slot_first_row;
-  logic                 slot_last_row;
 
   sre_stripe_control #(
     .LANES (LANES)
@@ -194,11 +190,7 @@ module jaluit_sre
     .rd_word        (rd_word),
     .rd_first       (rd_first),
     .rd_last_row    (rd_last_row),
-    .slot_start     (slot_start),
-    .slot_cycle     (slot_cycle),
-    .slot_index     (slot_index),
-    .slot_first_row (slot_first_row),
-    .slot_last_row  (slot_last_row)
+    .slot_start     (slot_start)
   );
 
   // Window line buffer
@@ -242,22 +234,36 @@ module jaluit_sre
   );
 
   // Sub-pixel interpolator
+  logic                          cand_valid;
+  logic                          cand_first;
+  logic                          cand_last;
+  logic [6:0]                    cand_step;
+  logic [7:0]                    cand_block;
+  logic [OUT_BITS-1:0]           cand_source;
+  logic [LANES*OUT_BITS-1:0]     cand_patch;
+
   sre_interpolator #(
     .LANES (LANES)
   ) u_interpolator (
-    .clk            (clk),
-    .logic_rst_n    (logic_rst_n),
-    .scan_en        (scan_en),
-    .slot_start     (slot_start),
-    .slot_cycle     (slot_cycle),
-    .slot_index     (slot_index),
-    .win_valid      (win_valid),
-    .win_data       (win_data),
-    .win_dest       (win_dest),
-    .win_block      (win_block),
-    .win_row        (win_row),
-    .win_word       (win_word),
-    .cfg_coef       (cfg_coef)
+    .clk         (clk),
+    .logic_rst_n (logic_rst_n),
+    .scan_en     (scan_en),
+    .slot_start  (slot_start),
+    .win_valid   (win_valid),
+    .win_data    (win_data),
+    .win_dest    (win_dest),
+    .win_block   (win_block),
+    .win_row     (win_row),
+    .win_word    (win_word),
+    .win_first   (win_first),
+    .cfg_coef    (cfg_coef),
+    .cand_valid  (cand_valid),
+    .cand_first  (cand_first),
+    .cand_last   (cand_last),
+    .cand_step   (cand_step),
+    .cand_block  (cand_block),
+    .cand_source (cand_source),
+    .cand_patch  (cand_patch)
   );
 
   // Match array
@@ -271,9 +277,13 @@ module jaluit_sre
     .clk         (clk),
     .logic_rst_n (logic_rst_n),
     .scan_en     (scan_en),
-    .slot_start  (slot_start),
-    .slot_cycle  (slot_cycle),
-    .slot_index  (slot_index),
+    .cand_valid  (cand_valid),
+    .cand_first  (cand_first),
+    .cand_last   (cand_last),
+    .cand_step   (cand_step),
+    .cand_block  (cand_block),
+    .cand_source (cand_source),
+    .cand_patch  (cand_patch),
     .mv_rd_en    (mv_rd_en),
     .mv_rd_addr  (mv_rd_addr),
     .mv_rd_data  (mv_rd_data),

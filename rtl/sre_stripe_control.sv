@@ -30,11 +30,7 @@ module sre_stripe_control
   output logic        rd_first,
   output logic        rd_last_row,
 
-  output logic        slot_start,
-  output logic [6:0]  slot_cycle,
-  output logic [7:0]  slot_index,
-  output logic        slot_first_row,
-  output logic        slot_last_row
+  output logic        slot_start
 );
 
   localparam int SLOT_CYCLES = CANDIDATES / LANES;
@@ -161,12 +157,11 @@ module sre_stripe_control
     end
   end
 
-  // Slots, run one cycle ahead of the slot signals that leave the unit, so
+  // Slots, run one cycle ahead of the slot start that leaves the unit, so
   // that each read request stands in the slot cycle that the schedule names
   logic       run_start;
   logic [6:0] run_cycle;
   logic [7:0] run_index;
-  logic       run_first_row;
   logic       run_last_row;
   logic       run_active;
   logic       slot_end;
@@ -199,7 +194,6 @@ module sre_stripe_control
       run_cycle <= '0;
       run_index <= '0;
       next_index <= '0;
-      run_first_row <= 1'b0;
       run_last_row <= 1'b0;
     end else begin
       run_start <= slot_go;
@@ -215,7 +209,6 @@ module sre_stripe_control
         run_cycle <= run_cycle + 7'd1;
       end
       if (slot_go & (next_index == 8'd0)) begin
-        run_first_row <= (row_base == 12'd0);
         run_last_row <= frame_ended & (row_base + 12'd4 >= height);
       end
     end
@@ -224,16 +217,8 @@ module sre_stripe_control
   always_ff @(posedge clk) begin
     if (!logic_rst_n || drained) begin
       slot_start <= 1'b0;
-      slot_cycle <= '0;
-      slot_index <= '0;
-      slot_first_row <= 1'b0;
-      slot_last_row <= 1'b0;
     end else begin
       slot_start <= run_start;
-      slot_cycle <= run_cycle;
-      slot_index <= run_index;
-      slot_first_row <= run_first_row;
-      slot_last_row <= run_last_row;
     end
   end
 

@@ -79,7 +79,6 @@ module control_tb;
   logic [6:0]           slot_cycle;
   logic [7:0]           slot_index;
   logic                 slot_first_row;
-  logic                 slot_last_row;
   logic                 win_valid;
   logic [119:0]         win_data;
   logic                 win_dest;
@@ -140,9 +139,15 @@ module control_tb;
     .block_done (block_done), .block_done_eof (block_done_eof),
     .rd_valid (rd_valid), .rd_slot (rd_slot), .rd_beat (rd_beat), .rd_dest (rd_dest), .rd_block (rd_block),
     .rd_row (rd_row), .rd_word (rd_word), .rd_first (rd_first), .rd_last_row (rd_last_row),
-    .slot_start (slot_start), .slot_cycle (slot_cycle), .slot_index (slot_index),
-    .slot_first_row (slot_first_row), .slot_last_row (slot_last_row)
+    .slot_start (slot_start)
   );
+
+  // Slot counters as the datapath sees them, one cycle behind stripe control
+  always @(posedge clk) begin
+    slot_cycle <= u_stripe_control.run_cycle;
+    slot_index <= u_stripe_control.run_index;
+    slot_first_row <= (u_stripe_control.row_base == 12'd0);
+  end
 
   sre_line_buffer u_line_buffer (
     .clk (clk), .logic_rst_n (logic_rst_n), .scan_en (1'b0),
