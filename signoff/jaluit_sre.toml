@@ -1,0 +1,58 @@
+# Jaluit-SRE sign-off
+
+include = "signoff/jaluit_sre.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/jaluit_sre.v"
+def = "build/flow/results/asap7/jaluit_sre/base/6_final.def"
+gds = "build/flow/results/asap7/jaluit_sre/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAMs with the project's own behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["views/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["views/fakeregfile_128x64.v"]
+
+# Scan flip-flops replace every flip-flop after the floorplan, and the chains
+# are stitched after global placement, so neither the RTL nor the synthesized
+# netlist has them.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched into 16 chains after global placement; the RTL ties scan_out low and reads no scan_in"
+
+# Reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+stages = 2
+reason = "rst_n is asynchronous at the pin and enters a chain of three flip-flops without reset; the second stage resets the port handshake registers and the third every other register with a reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift every flip-flop loads its scan input, so rst_n reaches no register; the tester holds rst_n high while the chains shift"
+
+# Activity for power
+[power]
+workload = "test=workload"
