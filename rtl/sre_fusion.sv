@@ -1,0 +1,604 @@
+// Fusion of the interpolation and the matched patches
+
+module sre_fusion
+  import sre_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           logic_rst_n,
+  input  logic                           scan_en,
+
+  input  logic                           win_valid,
+  input  logic [BEAT_BITS-1:0]           win_data,
+  input  logic                           win_dest,
+  input  logic [7:0]                     win_block,
+  input  logic [3:0]                     win_row,
+  input  logic [1:0]                     win_word,
+  input  logic                           win_first,
+  input  logic                           win_last_row,
+
+  output logic                           mv_rd_en,
+  output logic [7:0]                     mv_rd_addr,
+  input  logic [RECORD_BITS-1:0]         mv_rd_data,
+
+  input  logic [3:0][3:0][COEF_BITS-1:0] cfg_coef,
+  input  logic [6:0]                     cfg_strength,
+
+  output logic                           est_pending,
+  output logic                           est_valid,
+  output logic                           est_first,
+  output logic [39:0]                    est_data,
+  output logic [9:0]                     est_source,
+  output logic                           est_sof,
+  output logic                           est_eol,
+  output logic                           est_eof
+);
+
+  // Block cycles, counted from the cycle in which the entry register holds
+  // row 0 word 0 of the window. The record is read at 37, which is slot
+  // cycle 40 with the two cycles of bus latency and the entry register.
+  localparam int RECORD_READ = 37;
+  localparam int RECORD_TAKE = RECORD_READ + 2;
+  localparam int SWEEP_FIRST = RECORD_TAKE + 3;
+  localparam int STREAM_START = 89;
+  localparam int SOURCE_TAKE = 94;
+  localparam int LAST_BLOCK = BLOCKS_PER_ROW - 1;
+
+  // The stream side counts from cycle 90, where the vertical filters start;
+  // the first word leaves at 97, so that a refiner period that starts while
+  // the fusion is idle always ends before this block's words arrive.
+  localparam int STREAM_WORD_FIRST = 7;
+  localparam int STREAM_CYCLES = STREAM_WORD_FIRST + 31;
+
+  // Enter the window words
+  logic                 ent_clk;
+  logic                 ent_valid;
+  logic [BEAT_BITS-1:0] ent_data;
+  logic [7:0]           ent_block;
+  logic [3:0]           ent_row;
+  logic [1:0]           ent_word;
+  logic                 ent_first;
+  logic                 ent_last_row;
+  logic                 window_start;
+
+  sre_clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (win_valid & win_dest),
+    .scan_en   (scan_en),
+    .gated_clk (ent_clk)
+  );
+
+  always_ff @(posedge ent_clk) begin
+    ent_data <= win_data;
+    ent_block <= win_block;
+    ent_row <= win_row;
+    ent_word <= win_word;
+    ent_first <= win_first;
+    ent_last_row <= win_last_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      ent_valid <= 1'b0;
+    end else begin
+      ent_valid <= win_valid & win_dest;
+    end
+  end
+
+  assign window_start = win_valid & win_dest & (win_row == 4'd0) & (win_word == 2'd0);
+
+  // Block counter
+  logic       block_active;
+  logic [6:0] block_cycle;
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      block_active <= 1'b0;
+      block_cycle <= 7'd0;
+    end else if (window_start) begin
+      block_active <= 1'b1;
+      block_cycle <= 7'd0;
+    end else if (block_active) begin
+      block_active <= (block_cycle != 7'(SOURCE_TAKE));
+      block_cycle <= block_cycle + 7'd1;
+    end
+  end
+
+  // Align the window: buffer column x holds stripe column 16+4c-10+x, which
+  // is lane (x+offset) mod 12 of the fetched words, offset = (4c+6) mod 12
+  logic [1:0]      align;
+  logic [23:0][9:0] image;
+  logic [BEAT_BITS/PIXEL_BITS-1:0][9:0] ent_pixel;
+
+  assign ent_pixel = ent_data;
+
+  always_comb begin
+    case (ent_block % 8'd3)
+      8'd0: align = 2'd1;
+      8'd1: align = 2'd2;
+      default: align = 2'd0;
+    endcase
+  end
+
+  for (genvar x = 0; x < 24; x++) begin : g_image
+    assign image[x] = (align == 2'd0) ? ent_pixel[(x + 2) % 12] : (align == 2'd1) ? ent_pixel[(x + 6) % 12] : ent_pixel[(x + 10) % 12];
+  end
+
+  // Window rows: words enter row 8 and every row moves up at the start of
+  // the next line, and the sweep rotates row 0 back into row 8
+  localparam logic [6:0][1:0] GROUP_WORD_2 = {2'd2, 2'd1, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
+  localparam logic [6:0][1:0] GROUP_WORD_6 = {2'd2, 2'd2, 2'd1, 2'd1, 2'd1, 2'd0, 2'd0};
+  localparam logic [6:0][1:0] GROUP_WORD_10 = {2'd2, 2'd2, 2'd2, 2'd1, 2'd1, 2'd1, 2'd0};
+  localparam int GROUP_FIRST [8] = '{0, 2, 6, 10, 14, 18, 22, 24};
+
+  logic             rotate;
+  logic             line_shift;
+  logic [8:0][239:0] window_row;
+  logic [7:0]       row_clk;
+  logic [6:0]       group_clk;
+
+  assign line_shift = ent_valid & (ent_word == 2'd0);
+
+  for (genvar y = 0; y < 8; y++) begin : g_row
+    logic [239:0] pixels;
+
+    sre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (line_shift | rotate),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk[y])
+    );
+
+    always_ff @(posedge row_clk[y]) begin
+      pixels <= window_row[y+1];
+    end
+
+    assign window_row[y] = pixels;
+  end
+
+  for (genvar g = 0; g < 7; g++) begin : g_group
+    localparam int FIRST = GROUP_FIRST[g];
+    localparam int WIDTH = 10 * (GROUP_FIRST[g+1] - GROUP_FIRST[g]);
+
+    logic [1:0]       word;
+    logic [WIDTH-1:0] pixels;
+
+    assign word = (align == 2'd0) ? GROUP_WORD_2[g] : (align == 2'd1) ? GROUP_WORD_6[g] : GROUP_WORD_10[g];
+
+    sre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((ent_valid & (ent_word == word)) | rotate),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk[g])
+    );
+
+    always_ff @(posedge group_clk[g]) begin
+      pixels <= rotate ? window_row[0][10*FIRST+:WIDTH] : image[GROUP_FIRST[g+1]-1:FIRST];
+    end
+
+    assign window_row[8][10*FIRST+:WIDTH] = pixels;
+  end
+
+  // Read the match record and keep its offsets and weights; patch 0 is the
+  // interpolation at offset zero, patches 1 and 2 the best and second match
+  logic            params_clk;
+  logic [2:0][5:0] patch_dh;
+  logic [2:0][3:0] patch_dv;
+  logic [1:0][5:0] match_dh;
+  logic [1:0][3:0] match_dv;
+  logic [6:0]      weight_first;
+  logic [6:0]      weight_second;
+
+  assign mv_rd_en = block_active & (block_cycle == 7'(RECORD_READ));
+  assign mv_rd_addr = ent_block;
+
+  sre_clock_gate u_params_gate (
+    .clk       (clk),
+    .enable    (block_active & (block_cycle == 7'(RECORD_TAKE))),
+    .scan_en   (scan_en),
+    .gated_clk (params_clk)
+  );
+
+  always_ff @(posedge params_clk) begin
+    match_dh <= {mv_rd_data[43:38], mv_rd_data[33:28]};
+    match_dv <= {mv_rd_data[47:44], mv_rd_data[37:34]};
+    weight_first <= mv_rd_data[54:48];
+    weight_second <= mv_rd_data[61:55];
+  end
+
+  assign patch_dh = {match_dh, 6'd0};
+  assign patch_dv = {match_dv, 4'd0};
+
+  // Horizontal geometry of each patch: even output columns take taps from
+  // buffer column even_shift + v/2, odd ones from odd_shift + v/2
+  logic [2:0][4:0] even_shift;
+  logic [2:0][4:0] odd_shift;
+  logic [2:0][1:0] even_phase;
+  logic [2:0][1:0] odd_phase;
+
+  for (genvar p = 0; p < 3; p++) begin : g_geometry
+    logic [3:0] column;
+    logic [1:0] fraction;
+
+    assign column = {~patch_dh[p][5], patch_dh[p][4:2]};
+    assign fraction = patch_dh[p][1:0];
+    assign even_shift[p] = 5'(column) + 5'(fraction != 2'd0);
+    assign odd_shift[p] = 5'(column) + 5'd1 + 5'(fraction == 2'd3);
+    assign even_phase[p] = 2'd3 + fraction;
+    assign odd_phase[p] = 2'd1 + fraction;
+  end
+
+  // Vertical geometry: a patch uses window rows from base to base+7, clamped
+  // to the window, so row 0 or row 8 may be needed twice
+  logic [2:0][4:0] first_position;
+  logic [2:0][1:0] first_row;
+
+  for (genvar p = 0; p < 3; p++) begin : g_rows
+    assign first_position[p] = 5'd7 + 5'(signed'(patch_dv[p]));
+    assign first_row[p] = first_position[p][3:2];
+  end
+
+  // Sweep the window rows once, each step a job for every patch that uses
+  // the row at the top
+  logic       sweep_active;
+  logic [3:0] sweep_row;
+  logic [1:0] sweep_patch;
+  logic       sweep_job;
+  logic       sweep_twice;
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      sweep_active <= 1'b0;
+      sweep_row <= 4'd0;
+      sweep_patch <= 2'd0;
+    end else if (block_active && block_cycle == 7'(SWEEP_FIRST - 1)) begin
+      sweep_active <= 1'b1;
+      sweep_row <= 4'd0;
+      sweep_patch <= 2'd0;
+    end else if (sweep_active) begin
+      if (sweep_patch == 2'd2) begin
+        sweep_patch <= 2'd0;
+        sweep_row <= sweep_row + 4'd1;
+        sweep_active <= (sweep_row != 4'd8);
+      end else begin
+        sweep_patch <= sweep_patch + 2'd1;
+      end
+    end
+  end
+
+  assign rotate = sweep_active & (sweep_patch == 2'd2);
+
+  // Rows used by the swept patch: base = first_row - 1, clamped into 0..8
+  always_comb begin
+    logic [3:0] low;
+    logic [3:0] high;
+    logic [1:0] row;
+    row = first_row[sweep_patch];
+    low = (row == 2'd0) ? 4'd0 : 4'(row) - 4'd1;
+    high = 4'(row) + 4'd6;
+    sweep_job = sweep_active & (sweep_row >= low) & (sweep_row <= high);
+    sweep_twice = ((row == 2'd0) & (sweep_row == 4'd0)) | ((row == 2'd3) & (sweep_row == 4'd8));
+  end
+
+  // Stream side counter
+  logic       stream_active;
+  logic [5:0] stream_cycle;
+  logic       stream_sof;
+  logic       stream_eol;
+  logic       stream_eof;
+  logic       frame_start;
+  logic       block_eol;
+  logic       block_eof;
+  logic       stream_take;
+
+  assign stream_take = block_active & (block_cycle == 7'(STREAM_START));
+  assign block_eol = (ent_block == 8'(LAST_BLOCK));
+  assign block_eof = block_eol & ent_last_row;
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      stream_active <= 1'b0;
+      stream_cycle <= 6'd0;
+      stream_sof <= 1'b0;
+      stream_eol <= 1'b0;
+      stream_eof <= 1'b0;
+      frame_start <= 1'b1;
+    end else begin
+      if (stream_take) begin
+        stream_active <= 1'b1;
+        stream_cycle <= 6'd0;
+        stream_sof <= frame_start & ent_first;
+        stream_eol <= block_eol;
+        stream_eof <= block_eof;
+        if (block_eof) begin
+          frame_start <= 1'b1;
+        end else if (ent_first) begin
+          frame_start <= 1'b0;
+        end
+      end else if (stream_active) begin
+        stream_active <= (stream_cycle != 6'(STREAM_CYCLES - 1));
+        stream_cycle <= stream_cycle + 6'd1;
+      end
+    end
+  end
+
+  // Vertical jobs: patches 0, 1 and 2 of output row u at cycles 4u to 4u+2
+  logic       vertical_job;
+  logic [2:0] vertical_u;
+  logic [1:0] vertical_patch;
+  logic [1:0] vertical_index;
+  logic [4:0] vertical_position;
+  logic [1:0] vertical_phase;
+
+  assign vertical_u = stream_cycle[4:2];
+  assign vertical_patch = stream_cycle[1:0];
+  assign vertical_job = stream_active & (stream_cycle < 6'd32) & (vertical_patch != 2'd3);
+  assign vertical_index = (vertical_patch == 2'd3) ? 2'd0 : vertical_patch;
+  assign vertical_position = first_position[vertical_index] + {1'b0, vertical_u, 1'b0};
+  assign vertical_phase = vertical_position[1:0];
+
+  // Horizontal taps from the top window row, shifted per patch
+  logic [239:0]    top_row;
+  logic [4:0]      h_even_shift;
+  logic [4:0]      h_odd_shift;
+  logic [6:0][9:0] even_taps;
+  logic [6:0][9:0] odd_taps;
+
+  assign top_row = window_row[0];
+  assign h_even_shift = even_shift[sweep_patch];
+  assign h_odd_shift = odd_shift[sweep_patch];
+
+  function automatic logic [69:0] shift_columns(logic [239:0] row, logic [4:0] amount);
+    logic [239:0] shifted;
+    shifted = row;
+    for (int k = 0; k < 5; k++) begin
+      if (amount[k]) begin
+        shifted = shifted >> (10 * (1 << k));
+      end
+    end
+    return shifted[69:0];
+  endfunction
+
+  assign even_taps = shift_columns(top_row, h_even_shift);
+  assign odd_taps = shift_columns(top_row, h_odd_shift);
+
+  // Patch stores: eight rows of horizontal results per patch, filled from
+  // the bottom by the sweep and read from the top by the vertical jobs
+  logic [2:0][7:0][79:0] store;
+
+  // Select the taps of the next job
+  logic [7:0][39:0] select_taps;
+  logic [1:0]       select_even_phase;
+  logic [1:0]       select_odd_phase;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      select_taps[2*m] = {even_taps[m+3], even_taps[m+2], even_taps[m+1], even_taps[m]};
+      select_taps[2*m+1] = {odd_taps[m+3], odd_taps[m+2], odd_taps[m+1], odd_taps[m]};
+    end
+    select_even_phase = even_phase[sweep_patch];
+    select_odd_phase = odd_phase[sweep_patch];
+    if (vertical_job) begin
+      for (int v = 0; v < 8; v++) begin
+        select_taps[v] = {store[vertical_index][3][10*v+:10], store[vertical_index][2][10*v+:10], store[vertical_index][1][10*v+:10], store[vertical_index][0][10*v+:10]};
+      end
+      select_even_phase = vertical_phase;
+      select_odd_phase = vertical_phase;
+    end
+  end
+
+  logic [7:0][39:0] filter_samples;
+  logic [31:0]      even_coef;
+  logic [31:0]      odd_coef;
+
+  always_ff @(posedge clk) begin
+    filter_samples <= select_taps;
+    even_coef <= cfg_coef[select_even_phase];
+    odd_coef <= cfg_coef[select_odd_phase];
+  end
+
+  // Eight pixel filters, one per output column
+  logic [7:0][9:0] filter_result;
+
+  for (genvar v = 0; v < 8; v++) begin : g_filter
+    sre_pixel_filter u_filter (
+      .clk     (clk),
+      .samples (filter_samples[v]),
+      .taps    (v % 2 == 0 ? even_coef : odd_coef),
+      .result  (filter_result[v])
+    );
+  end
+
+  // Follow each job to its result three cycles later
+  logic [2:0]      job_horizontal;
+  logic [2:0]      job_twice;
+  logic [2:0][1:0] job_patch;
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      job_horizontal <= '0;
+    end else begin
+      job_horizontal <= {job_horizontal[1:0], sweep_job};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    job_twice <= {job_twice[1:0], sweep_twice};
+    job_patch <= {job_patch[1:0], sweep_patch};
+  end
+
+  // Push horizontal results, and push a clamped edge row a second time in
+  // the following cycle
+  logic [2:0] push;
+  logic [2:0] repeat_push;
+  logic [2:0] advance;
+
+  for (genvar p = 0; p < 3; p++) begin : g_store
+    logic        shift_clk;
+    logic        bottom_clk;
+    logic        shift;
+    logic [6:0][79:0] upper;
+    logic [79:0] bottom;
+
+    assign push[p] = job_horizontal[2] & (job_patch[2] == 2'(p));
+
+    always_ff @(posedge clk) begin
+      if (!logic_rst_n) begin
+        repeat_push[p] <= 1'b0;
+      end else begin
+        repeat_push[p] <= push[p] & job_twice[2];
+      end
+    end
+
+    // Move each row up after the vertical job of a row whose phase crosses
+    // into the next window row
+    assign advance[p] = vertical_job & (vertical_patch == 2'(p)) & vertical_phase[1];
+    assign shift = push[p] | repeat_push[p] | advance[p];
+
+    sre_clock_gate u_shift_gate (
+      .clk       (clk),
+      .enable    (shift),
+      .scan_en   (scan_en),
+      .gated_clk (shift_clk)
+    );
+
+    sre_clock_gate u_bottom_gate (
+      .clk       (clk),
+      .enable    (push[p]),
+      .scan_en   (scan_en),
+      .gated_clk (bottom_clk)
+    );
+
+    always_ff @(posedge shift_clk) begin
+      upper <= {bottom, upper[6:1]};
+    end
+
+    always_ff @(posedge bottom_clk) begin
+      bottom <= filter_result;
+    end
+
+    assign store[p] = {bottom, upper};
+  end
+
+  // Blend in four steps per output row, one multiplier per column:
+  // the interpolation times 64 - strength, the best match times w1, the
+  // second match times w2 and the match blend times the strength
+  logic [1:0] blend_step;
+  logic       blend_active;
+  logic [3:0] blend_clk;
+  logic [7:0] blend_weight;
+  logic [6:0] strength;
+
+  assign strength = cfg_strength;
+  assign blend_step = stream_cycle[1:0];
+  assign blend_active = stream_active & (stream_cycle >= 6'd3) & (stream_cycle <= 6'd34);
+
+  always_comb begin
+    case (blend_step)
+      2'd3: blend_weight = 8'(7'd64 - strength);
+      2'd0: blend_weight = {1'b0, weight_first};
+      2'd1: blend_weight = {1'b0, weight_second};
+      default: blend_weight = {1'b0, strength};
+    endcase
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_blend_gate
+    sre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (blend_active & (blend_step == 2'(k + 3))),
+      .scan_en   (scan_en),
+      .gated_clk (blend_clk[k])
+    );
+  end
+
+  logic [7:0][9:0] estimate_row;
+
+  for (genvar v = 0; v < 8; v++) begin : g_blend
+    logic [15:0]        interpolated;
+    logic [15:0]        best;
+    logic [9:0]         matched;
+    logic [9:0]         estimate;
+    logic [9:0]         operand;
+    logic signed [18:0] product;
+    logic [16:0]        match_sum;
+    logic [16:0]        estimate_sum;
+
+    assign operand = (blend_step == 2'd2) ? matched : filter_result[v];
+
+    sre_booth_multiplier #(
+      .MULTIPLICAND_BITS(10),
+      .MULTIPLICAND_SIGNED(1'b0)
+    ) u_multiplier (
+      .multiplicand(operand),
+      .coefficient(blend_weight),
+      .product(product)
+    );
+
+    assign match_sum = 17'(best) + 17'(product[15:0]) + 17'd32;
+    assign estimate_sum = 17'(interpolated) + 17'(product[15:0]) + 17'd32;
+
+    always_ff @(posedge blend_clk[0]) begin
+      interpolated <= product[15:0];
+    end
+
+    always_ff @(posedge blend_clk[1]) begin
+      best <= product[15:0];
+    end
+
+    always_ff @(posedge blend_clk[2]) begin
+      matched <= match_sum[15:6];
+    end
+
+    always_ff @(posedge blend_clk[3]) begin
+      estimate <= estimate_sum[15:6];
+    end
+
+    assign estimate_row[v] = estimate;
+  end
+
+  // Take the source block before the next window arrives
+  logic             source_clk;
+  logic [15:0][9:0] source;
+
+  sre_clock_gate u_source_gate (
+    .clk       (clk),
+    .enable    (block_active & (block_cycle == 7'(SOURCE_TAKE))),
+    .scan_en   (scan_en),
+    .gated_clk (source_clk)
+  );
+
+  always_ff @(posedge source_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        source[4*i+j] <= window_row[2+i][10*(10+j)+:10];
+      end
+    end
+  end
+
+  // Stream the estimate, a word every other cycle
+  logic [3:0] stream_word;
+
+  assign stream_word = 4'((stream_cycle - 6'(STREAM_WORD_FIRST)) >> 1);
+  assign est_valid = stream_active & (stream_cycle >= 6'(STREAM_WORD_FIRST)) & stream_cycle[0];
+  assign est_first = est_valid & (stream_cycle == 6'(STREAM_WORD_FIRST));
+  assign est_data = stream_word[0] ? estimate_row[7:4] : estimate_row[3:0];
+  assign est_source = source[stream_word];
+  assign est_sof = stream_sof;
+  assign est_eol = stream_eol;
+  assign est_eof = stream_eof;
+  assign est_pending = block_active | (stream_active & (stream_cycle < 6'(STREAM_WORD_FIRST)));
+
+`ifndef SYNTHESIS
+  // Check the window order and spacing that the schedule relies on
+  always_ff @(posedge clk) begin
+    if (logic_rst_n) begin
+      assert (!(window_start && block_active))
+        else $error("fusion: window of block %0d came before the previous block took its source", win_block);
+      assert (!(ent_valid && block_active && block_cycle != 7'(3 * ent_row + ent_word)))
+        else $error("fusion: window word out of order");
+      assert (!(stream_take && stream_active))
+        else $error("fusion: estimate stream still busy");
+    end
+  end
+`endif
+
+endmodule
