@@ -29,14 +29,36 @@ Output assembly
 Each instance sends 8x8 blocks in raster order, four beats a block. Block
 (r, c) of instance q covers 8K lines 8r to 8r+7 and 8K columns 1920q+8c to
 1920q+8c+7. The compositor writes each beat (two output lines of eight
-pixels) into a buffer of eight 8K lines. A block row is complete when all
-four instances have sent their beat with ``out_eol``, and its eight lines
-can then be read out to the panel. ``out_eof`` marks the last block row of
-the frame.
+pixels) into a buffer that holds two block rows, 16 8K lines in two halves
+of eight. A block row is complete when all four instances have sent their
+beat with ``out_eol``, and its eight lines can then be read out to the
+panel from one half while the next block row is written into the other.
+``out_eof`` marks the last block row of the frame.
+
+One half alone is not enough. The readout of row r can start only after
+the last block of the row has arrived, and it takes about as long as a
+block row. Until it has read line 7 out, beat 3 of the first block of row
+r+1 has nowhere to go, so ``out_ready`` would stay low for most of that
+readout, longer than the block tolerates.
 
 Read responses (``out_cfg`` high) fall between blocks, and the compositor
 must pass them to the SoC's control path instead of the picture. The
 interface specification gives the formats and the order rules.
+
+Output stalls
+~~~~~~~~~~~~~
+
+At 4K60 pacing the block tolerates ``out_ready`` low for about 11,000
+cycles in total in each block row before ``in_ready`` can fall inside a
+line. Block row r starts when line 4r+6 is complete, and beat b of line
+4r+10 arrives 27,328 + 96b cycles later (four lines of 8,800 cycles, less
+the 82 beat times of line 4r+6). That beat replaces beat b of line 4r-2,
+whose last reader, block min(3b+1, 239), is fused in the slot that ends
+288b + 384 cycles after the row starts, or 23,232 cycles for block 239.
+The difference, 26,944 - 192b up to b = 79, is smallest at b = 79 and 80
+with 11,776 cycles. Once the 6-block credit is used up, every cycle of
+``out_ready`` low delays these blocks by a cycle. Less the refiner's tail
+after the fusion slot, about 11,000 cycles remain.
 
 Pins and abutment
 -----------------
@@ -54,15 +76,20 @@ face the frame-buffer fabric and carry no signal.
 Port timing
 -----------
 
-Both streams are budgeted at 340 ps outside the block, counted from the
-mean clock arrival at the port registers. An input reaches the pin at most
-340 ps after the clock edge, and an output must reach the pin 340 ps before
-the next edge. This holds for the ready signals as well as for valid, data
-and markers, and the rest of the period is the block's port budget, derived
-in the specification. The block is timed with a BUFx2_ASAP7_75t_L driving each
+Both streams are budgeted at 340 ps outside the block, counted from the mean
+clock arrival at the port registers. An input reaches the pin at most 340 ps
+after the clock edge, and an output must reach the pin 340 ps before the
+next edge. This holds for the ready signals as well as for valid, data and
+markers, and the rest of the period is the block's port budget, derived in
+the specification. The block is timed with a BUFx2_ASAP7_75t_L driving each
 input and 5 fF on each output. Inside the block, the port registers sit on
 one balanced, ungated branch of the clock tree, so the budget holds for
 every bit of a bus.
+
+The minimum input and output delay is 0 ps from the same mean arrival, so
+an input may change at the clock edge itself and an output need not hold
+after it. That is stricter than the neighbours' clock-to-Q, and the block's
+port hold is checked with it at SS and FF.
 
 Clock and reset
 ---------------

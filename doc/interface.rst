@@ -119,9 +119,17 @@ All other bits of a response are 0. A 32-bit register is returned in
 fails returns the error bit set and read data 0.
 
 Responses leave in the order of their reads, and only between output
-blocks, never between beat 0 and beat 3 of one block. Up to 4 reads can wait
-for their response. A further configuration beat waits, and the input
-stream stalls behind it, until a response has left.
+blocks, never between beat 0 and beat 3 of one block. A read waits from the
+cycle in which the decoder takes it until its response enters the output
+skid buffer, and up to 4 reads can wait. While 4 wait, the decoder takes no
+configuration beat, a write included, and the input stream stalls behind
+it. A write has no response, so it never counts as waiting.
+
+For example, with no frame open, the output skid buffer empty and
+``out_ready`` held low, the block accepts 8 reads sent back to back and
+then holds ``in_ready`` low until ``out_ready`` rises. By then 4 reads
+wait, 2 responses fill the output skid buffer and 2 beats fill the input
+skid buffer.
 
 Registers
 ---------
@@ -158,12 +166,18 @@ COEF_P3    -2, 16, 54, -4       0xFC3610FE
 DOWN_COEF  8, 24, 24, 8         0x08181808
 =========  ===================  ==========
 
+Note that the window clamp of the matched patches (specification, Fusion)
+changes a result only through tap 3 of phase 0, which reaches line 4r+7,
+and tap 0 of phase 3, which reaches line 4r-3. With the reset taps it acts
+only at the top of the window, because tap 3 of the reset phase 0 is zero.
+
 Shadow and active sets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Registers 0x000 to 0x006 form the shadow set, which a write changes in the
 cycle in which the beat is taken, and which a read returns. The datapath
 uses a second copy, the active set, which stays fixed for a whole frame.
+After reset both sets hold the reset values of the register table.
 
 When a pixel beat with ``in_sof`` opens a frame, the shadow set is checked
 first. It passes when every interpolation phase and DOWN_COEF sum to 64,
@@ -208,10 +222,25 @@ pixel beat with no frame open               dropped, counted per beat
 short line (fewer than 83 beats)            padded, every missing pixel takes pixel 11 of the last beat taken
 long line (more than 83 beats)              beats from beat 83 on are dropped up to and including the beat with ``in_eol``, which ends the line; counted once, when the first extra beat is dropped
 ``in_eof`` without ``in_eol``               ends the line as ``in_eol`` would, and the frame
-``in_sof`` on a pixel beat in OPEN          the current line, if it holds a beat, ends (and is padded and counted if short), the frame ends as at ``in_eof``, the decoder passes through DRAIN and then takes the beat once, as beat 0 of a new frame
-line 2160 or later of a frame               dropped whole, counted once per frame
+``in_sof`` on a pixel beat in OPEN          the current line, if it holds a beat, ends (and is padded and counted if short), the frame ends as at ``in_eof``, the decoder passes through DRAIN and then takes the beat once, as beat 0 of a new frame. When the line holds no beat, only the ``in_sof`` is counted.
+line 2160 or later of a frame               dropped whole, with no short-line or long-line count, and ``in_eol`` on it ends nothing. Counted once per frame, at the first dropped beat.
 frame height not a multiple of 4            counted at the end of the frame, and the last line is repeated
 ==========================================  ====================================================================
+
+``in_sof`` and ``in_eof`` act on every pixel beat in OPEN, including the
+beats that the long-line and the line-limit rules drop.
+
+* A beat with ``in_sof`` is never dropped by those rules. It ends the frame
+  as the table gives and opens the next one. A line of 83 beats that it
+  ends is not short, and the beat is not counted as an extra beat.
+* An extra beat of a long line that carries ``in_eof`` ends the line and the
+  frame. A beat of line 2160 or later that carries ``in_eof`` ends the
+  frame. Either also counts a missing ``in_eol``.
+
+For example, a line of 83 beats without ``in_eol``, followed by a beat with
+``in_sof``, counts 1 for the ``in_sof``, besides the height count of the
+frame that it ends. A frame of 2,161 complete lines ends at the ``in_eof``
+of line 2160 with 2,160 lines and counts 1.
 
 Access errors
 ~~~~~~~~~~~~~
@@ -226,23 +255,25 @@ Each of these increments ACCESS_ERRORS once (saturating):
   error bit set and data 0.
 
 A read of MATCH_VECTOR in IDLE returns the memory word with the error bit
-clear. For c of 240 or more, and for a word not written since reset, the
-data are undefined.
+clear. For c of 240 or more, and for a word not written since the last
+reset, the read data are undefined. The address and the error bit of that
+response are defined.
 
 Reset
 -----
 
 ``rst_n`` passes through a three-stage synchronizer. The port handshake
-registers (``in_ready``, ``out_valid`` and the skid-buffer valid bits) are
-reset from the second stage, and every other register with a reset from the
-third. Let A be the first rising edge of ``clk`` at which ``rst_n`` is
+registers (``in_ready``, ``out_valid`` and the skid-buffer valid bits) and
+the output markers (``out_sof``, ``out_eol``, ``out_eof`` and ``out_cfg``)
+are reset from the second stage, and every other register with a reset from
+the third. Let A be the first rising edge of ``clk`` at which ``rst_n`` is
 sampled low, and B the first edge after it at which ``rst_n`` is sampled
 high again.
 
 ==================  ====================================================
 edge                state after the edge
 ==================  ====================================================
-A+2                 ``in_ready`` and ``out_valid`` are 0, and stay 0 while ``rst_n`` is low
+A+2                 ``in_ready``, ``out_valid`` and the output markers are 0, and stay 0 while ``rst_n`` is low
 A+3                 every other register holds its reset value
 B+2                 ``in_ready`` is 1, and the logic is out of reset
 ==================  ====================================================
@@ -258,6 +289,12 @@ registers hold the values in the register table, the decoder is in IDLE,
 and no frame is open. The block has one clock domain and one reset, so a
 reset always covers the whole block.
 
+A reset in OPEN cuts the frame short. Block row r can have started only if
+line 4r+6 was complete before the reset, so the pixel beats transferred
+before the reset are a prefix of the beats of those rows. The last beat of
+each such row carries ``out_eol``, and no beat carries ``out_eof``. A reset
+in DRAIN leaves a prefix of the whole frame's output.
+
 The synchronizer itself has no reset, so the state before the first reset
 is undefined. Hold ``rst_n`` low for at least 4 cycles after power-up.
 
@@ -272,7 +309,9 @@ Two figures are specified, and the testbench checks both.
   LANES = 8.
 * At 4K60 pacing (one beat every 96 cycles, 83 beats and then 832 idle
   cycles per line, 8,800 cycles a line), ``in_ready`` is never low when a
-  beat is offered inside a line.
+  beat is offered inside a line. This holds with ``out_ready`` high, and
+  with ``out_ready`` low for no longer in each block row than the
+  integration notes allow.
 
 Between frames the decoder waits for the drain. At 4K60 the vertical
 blanking of 90 lines (792,000 cycles) covers it. The latency from input to
@@ -293,7 +332,7 @@ configuration write inside a frame                          changes the shadow s
 write, then ``in_sof`` with a failing set                   the read after it returns the active value, which was reloaded
 read of MATCH_VECTOR inside a frame                         error bit set, data 0, counted in ACCESS_ERRORS
 read sent after ``in_eof``                                  waits with the input stream until the drain ends, and is then answered normally
-fifth waiting read                                          the input stalls until a response has left
+configuration beat while 4 reads wait                       not taken, a write included, until a response enters the output skid buffer. The input stalls behind it.
 responses and output blocks                                 responses leave between blocks, in request order, and where they fall among the blocks is free
 input write and window read on one line-buffer bank         the read wins and the write waits a cycle; seen at the port only as ``in_ready`` low when the skid buffer fills
 ``in_sof`` inside a frame                                   the frame ends, counted, and the beat opens a new frame after the drain

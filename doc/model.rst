@@ -155,41 +155,33 @@ row are replaced by the candidate samples that the chosen offset reads,
 until they no longer change. Row 2 is solved first because row 1's
 candidates read line 8.
 
-Decisions where the rules leave room
-------------------------------------
+Notes on the cases
+------------------
 
-These points are not settled by the specification alone. The model and the
-cases follow the choice given here, and the RTL must do the same.
+The interface specification settles the points that the rules first left
+open: which block rows leave when a reset cuts a frame, the undefined
+match-vector words, lines 2160 and later, and the markers on dropped beats.
+The model and the cases follow it, and these notes add what concerns the
+model and the bench alone.
 
 Reset while a frame is open
-   The expected output of the segment contains every block row r whose line
-   4r+6 was complete before the reset, because such a row may have started.
-   Its last beat has ``out_eol`` but no ``out_eof``. The testbench compares
-   only a prefix, so rows that had not started are not missed.
+   The expected output of the segment holds every block row that the
+   interface specification allows to leave, and the testbench compares only
+   a prefix, so rows that had not started are not missed.
 
 Match-vector reads after reset
-   The memory keeps its content through a reset, but a word not written
-   since the last reset is marked don't care, as are words 240 to 255.
+   The model keeps the memory through a reset and marks a word not written
+   since the last reset as don't care, like words 240 to 255.
 
 Lines 2160 and later
-   They are dropped without short-line or long-line counts. The frame error
-   is counted once, at the first dropped beat. An ``in_eof`` on such a line
-   still ends the frame and is counted when ``in_eol`` is missing. No bench
-   case reaches this, because a 2161-line frame is 540 block rows (about
-   12.7 million cycles). The model tests cover it.
-
-Extra beats of a long line
-   An extra beat with ``in_eof`` ends the line and the frame. Without
-   ``in_eol`` it adds the in_eof count to the long-line count.
-
-``in_sof`` at a line boundary
-   When the open line holds no beat, only the ``in_sof`` is counted.
+   No bench case reaches them, because a 2161-line frame is 540 block rows
+   (about 12.7 million cycles). The model tests cover the dropping and its
+   count.
 
 Window clamp visibility
-   The window clamp of the fusion changes a result only when the tap that
-   reaches line 4r+7 (tap 3 of phase 0) or line 4r-3 (tap 0 of phase 3) is
-   not zero. Tap 3 of the reset phase 0 is zero, so edge_match and paced
-   load phase 0 with (-4, 56, 20, -8) and set STRENGTH to 64.
+   With the reset taps the clamp at the bottom of the window does not show
+   (interface specification, Registers), so edge_match and paced load phase
+   0 with (-4, 56, 20, -8) and set STRENGTH to 64.
 
 Residual saturation visibility
    The residual Src - D lies within 1023, so its sat12 never acts. A

@@ -177,9 +177,7 @@ s1 = SAD of the best and s2 = SAD of the second::
    w1 = (64*s2 + ((s1+s2) >> 1)) / (s1 + s2)   otherwise (integer division)
    w2 = 64 - w1
 
-w1 lies in 32 to 64. The block has 96 cycles for the division, so it can be
-serial or a table, and no divider sits in a one-cycle path. The match record
-is one 64-bit word:
+w1 lies in 32 to 64. The match record is one 64-bit word:
 
 =========  ================================
 bits       field
@@ -321,6 +319,11 @@ slot. The memory holds one block row in 240 of its 256 words. The fusion
 reads records at slot cycle 40 or later, and readback reads them only while
 no frame is open or draining.
 
+The scoring pipeline (vertical filter, SAD tree, best two and merge) takes
+about 10 cycles after the slot ends, so the division of the weights has at
+most about 20 cycles before the record is due. A serial divider over the 7
+quotient bits fits, and no divider sits in a one-cycle path.
+
 Fusion and refiner
 ~~~~~~~~~~~~~~~~~~
 
@@ -375,27 +378,28 @@ and 4K60 allows 128 cycles for a 4x4 block (16 pixels at 8 cycles). A block
 row of 242 slots takes 242 x 96 = 23,232 cycles plus the turn-around to the
 next row, in which the refiner finishes block 239 and the last beats of line
 4r+10 are written. The sustained rate is therefore about 97 cycles per
-block, against the bound of 128. At 4K60 pacing, beat b of line 4r+10
-arrives at least 26,400 + 96b cycles after row r starts. Block 3b+1, the
-last to read the beat it replaces, is fused in slot 3b+3, which ends
-288b + 384 cycles after the row starts, so even at b = 82 the refiner has
-about 10,000 cycles to spare and the input never waits inside a line. The
-two figures that the testbench checks are given in the interface
-specification.
+block, against the bound of 128. At 4K60 pacing every block that reads a
+beat of line 4r-2 has left long before line 4r+10 brings the beat that
+replaces it, so the input never waits inside a line. That slack is also the
+longest output stall that the block tolerates, and the integration notes
+derive it. The two figures that the testbench checks are given in the
+interface specification.
 
 Choice of LANES
 ~~~~~~~~~~~~~~~
 
 LANES must divide the 48 integer offsets of a phase pair, and the
-requirements accept 6 to 12, which leaves 6, 8 and 12. At 6 the slot is 128
-cycles, the 4K60 block time itself. The 242 slots of a row then carry 240
-blocks in 30,976 cycles, 129 cycles per block before any turn-around, so the
-sustained bound of 128 would be missed. 6 is therefore dropped and LANES is
-8. 12 (T = 64) is the only alternative, taken only if the trial synthesis
-shows it nearer 50,000 placed cells. The RTL elaborates at 12 but is not
-tested there. Note that at 12 the estimate file would be read and written
-in every cycle of a slot at three passes, so 12 leaves no spare cycle in
-the refiner.
+requirements accept 6 to 12, which leaves 6, 8 and 12. A smaller fallback
+such as 7 is excluded, because the visiting order gives each phase pair
+48/LANES whole cycles, so a trial synthesis above the planned size keeps
+LANES at 8 unless it is far off. At 6 the slot is 128 cycles, the 4K60 block
+time itself. The 242 slots of a row then carry 240 blocks in 30,976 cycles,
+129 cycles per block before any turn-around, so the sustained bound of 128
+would be missed. 6 is therefore dropped and LANES is 8. 12 (T = 64) is the
+only alternative, taken only if the trial synthesis shows it nearer 50,000
+placed cells. The RTL elaborates at 12 but is not tested there. Note that at
+12 the estimate file would be read and written in every cycle of a slot at
+three passes, so 12 leaves no spare cycle in the refiner.
 
 Clocks, modes and reset
 -----------------------
@@ -412,11 +416,13 @@ shift    5.0 ns    1           scan shift, 200 MHz
 ``rst_n`` passes through ``sre_reset_sync``, three flip-flops in series
 without reset, whose second stage resets the port handshake registers and
 whose third stage resets the rest. Every reset in the block is synchronous,
-because the ASAP7 scan flip-flops have no asynchronous reset.
-Datapath registers whose contents are qualified by a valid bit have no
-reset. SRAM contents are undefined after reset and are never read before
-they are written, except by a read of MATCH_VECTOR. The exact cycles are
-given in the interface specification.
+because the ASAP7 scan flip-flops have no asynchronous reset. Datapath
+registers whose contents are qualified by a valid bit have no reset. The
+output markers (``out_sof``, ``out_eol``, ``out_eof`` and ``out_cfg``) are
+the exception. They are reset with the port handshake registers, so that no
+control output is unknown after reset. SRAM contents are undefined after
+reset and are never read before they are written, except by a read of
+MATCH_VECTOR. The exact cycles are given in the interface specification.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -436,6 +442,11 @@ load in every cycle can stay ungated. The port registers (skid buffers and
 output registers) are never gated. A project script reports the gated share
 of flip-flops.
 
+A register bank that has a reset and sits behind a clock gate must have the
+reset term in the gate's enable. Every reset is synchronous, so without that
+term no clock edge reaches the bank while the reset is asserted, and the
+bank keeps its old value through the reset.
+
 Timing budget
 -------------
 
@@ -448,7 +459,7 @@ on-chip variation                              5% early and late on cells and ne
 setup corner                                   SS, 0.63 V, 100 C, maximum RC
 hold corners                                   SS and FF
 scan flip-flop at SS                           clock to QN 77 to 100 ps, setup 20 to 30 ps
-input and output delay, both streams           340 ps
+input and output delay, both streams           340 ps maximum, 0 ps minimum
 SRAM clock to read data                        218 ps in the typical view
 =============================================  ==========================================
 
@@ -459,11 +470,15 @@ long operators are pipelined to about 640 ps of logic per stage at SS. The
 trial placement must come within 5% of the period before the RTL is frozen.
 
 A port path keeps 841.7 - 340 - 25, about 476 ps, from the pin to the first
-register or from the clock to the pin. The SRAM read data arrive 240 ps
-after the clock with the 10% derate and are registered next to the macro.
-Every input of the macros has a hold requirement of 50 ps in their views.
-The views exist only at typical, so that requirement holds at every corner,
-and the hold buffers are part of the cell budget and need room at the pins.
+register or from the clock to the pin. The minimum delay counts from the
+same mean clock arrival, so port hold is checked as if the neighbour's
+flip-flop switched at the clock edge itself. That is stricter than its real
+clock-to-Q, and the port hold check runs at SS and FF with the other hold
+checks. The SRAM read data arrive 240 ps after the clock with the 10% derate
+and are registered next to the macro. Every input of the macros has a hold
+requirement of 50 ps in their views. The views exist only at typical, so
+that requirement holds at every corner, and the hold buffers are part of the
+cell budget and need room at the pins.
 
 Floorplan
 ---------
@@ -530,10 +545,13 @@ that carry the SoC's power. The M9 straps are the block's power pins. Over
 each macro, M5 straps cross its M4 supply pins. Signals route on M1 to M7
 only.
 
-Static IR drop must stay within 2% of the supply on each rail. The analysis
+Static IR drop must stay within 2% of the supply on each rail. Sign-off
+runs the static analysis at the typical corner (TT, 0.7 V), where 2% is
+14 mV, with the activity of the sustained workload of the testbench. It
 assumes 4 mW for each 256x128 macro and 2 mW for each of the other three
-macros, and takes the cells' activity from the sustained workload of the
-testbench.
+macros. The cells' power is not estimated here. It comes from the first
+power run on the routed block, which is recorded in runs/, and the strap
+pitches are checked against that run.
 
 Clock tree
 ----------

@@ -61,7 +61,7 @@ comparison with the model, every run fails on a failing RTL assertion.
        ``FIGURE cycles_per_block`` followed by the mean number of cycles
        between output blocks over whole block rows, which sign-off holds
        to the bound of 128.
-     - sustained throughput, activity for power, R4, S2
+     - sustained throughput, activity for power, R4, S2, SP6
    * - paced
      - One 16-line frame at 4K60 pacing (one beat every 96 cycles, 83 beats
        and 832 idle cycles a line). Asserts that ``in_ready`` is never low
@@ -89,7 +89,7 @@ comparison with the model, every run fails on a failing RTL assertion.
    * - reject
      - A coefficient set with a phase summing to 63, then a valid strength
        change alone, strengths 64 and 65, and a pass count of 0.
-     - R6
+     - R6, SP2
    * - malformed
      - Short and long lines, ``in_sof`` inside a frame, ``in_eof`` without
        ``in_eol``, pixel beats with no frame open, and a frame height that
@@ -111,6 +111,27 @@ comparison with the model, every run fails on a failing RTL assertion.
    * - random
      - Random configuration, content, ``in_valid`` and ``out_ready``.
      - general
+
+Planned cases
+~~~~~~~~~~~~~
+
+These cases cover fixes of the design review and are not in the testbench
+yet:
+
+* a variant of the paced run with ``out_ready`` held low for 10,000 cycles
+  once in every block row, below the tolerance of the integration notes,
+  and the same check on ``in_ready`` (SP1),
+* every configuration register written with a value other than its reset
+  value, then a reset, then every register read back (SP3),
+* with no frame open and ``out_ready`` held low, reads sent back to back,
+  which must be accepted exactly 8 times before ``in_ready`` stays low and
+  then answered in order (SP8),
+* a line of 83 beats without ``in_eol`` followed by a beat with ``in_sof``,
+  in the malformed run (SP7).
+
+The line-limit cases of SP7 stay with the model tests and the decoder's
+unit testbench, because a frame of more than 2,160 lines is far too long
+for a bench run.
 
 Assertions
 ----------
@@ -152,7 +173,7 @@ cannot run fails.
 check                           what it holds
 ==============================  ================================================================
 scan shift simulation           a pattern shifts through every one of the 16 chains, inverting at each stage
-four-state reset simulation     no control output is unknown after reset
+four-state reset simulation     no control output (``in_ready``, ``out_valid`` or an output marker) is unknown after reset
 SLVT share                      at most 25% of cells are SLVT
 floorplan and pins              utilization, outline, keep-outs, pin sides and order, macro orientation, chains and routing layers against the specification
 slot placement                  every scripted register is in its planned slot in the routed database
