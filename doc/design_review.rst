@@ -152,3 +152,128 @@ specification (choice of LANES) and the integration notes (stripes).
        pixel repeated, and the block treats every stripe the same.
      - bench run heights
      - planned
+
+Review of the specification
+---------------------------
+
+The specification, the interface specification and the integration notes
+were reviewed against the requirements alone, by working cases through
+them. The ten cases below were found, and the documents carry each fix.
+The model tests named in SP7 pass. No other covering run is recorded in
+runs/ yet, so every row is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 18 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - SP1
+     - With a compositor buffer of eight 8K lines, beat 3 of the blocks of
+       row r+1 could be written only after the panel readout of row r had
+       passed line 7. ``out_ready`` then stayed low for about 20,000 cycles
+       of row r+1, ``in_ready`` fell inside line 4r+14 from about beat 42 on,
+       and the late row also starved the panel.
+     - serious
+     - The compositor holds two block rows (16 8K lines, double-buffered).
+       The integration notes derive the longest ``out_ready`` low time per
+       block row that the block tolerates at 4K60.
+     - bench run paced with an output stall
+     - planned
+   * - SP2
+     - Reset, COEF_P1 written as 0, then ``in_sof``. The set failed, so the
+       active set was kept and the shadow set reloaded from it, but no
+       document gave the active set's reset value, so neither the read of
+       COEF_P1 nor the frame's output could be predicted.
+     - moderate
+     - Both sets hold the reset values of the register table after reset.
+     - bench run reject, whose first frame refuses its set and runs with
+       the reset set
+     - planned
+   * - SP3
+     - COEF_P1 written as 0, then ``rst_n`` held low with no further write.
+       The bank's clock gate was enabled only by the write strobe, so no
+       edge reached it in reset, and a read after reset returned 0 instead
+       of 0xFE1036FC.
+     - moderate
+     - Design rule in the specification: a bank with a reset behind a
+       clock gate has the reset term in the gate's enable.
+     - a case that writes every configuration register, resets and reads
+       them back; bench run reset_output reads STRENGTH back after a reset
+     - planned
+   * - SP4
+     - In a four-state simulation after reset, ``out_valid`` was 0 but the
+       four output markers were unknown, because they counted as datapath
+       bits qualified by a valid bit.
+     - moderate
+     - The output markers are reset with the port handshake registers.
+     - four-state reset simulation
+     - planned
+   * - SP5
+     - Only a 340 ps port delay was given. Used as a single value it also
+       sets the hold arrival, while the neighbour's clock-to-Q (about 27 ps
+       at FF) against a port register clocked up to 42 ps late leaves a
+       negative hold slack that no check would see.
+     - moderate
+     - None beyond stating it. The locked limits already give a minimum
+       input and output delay of 0 ps from the mean clock arrival, which is
+       stricter than the neighbour's clock-to-Q, and port hold is checked
+       with it at SS and FF.
+     - sign-off hold check at SS and FF on the routed block
+     - planned
+   * - SP6
+     - The division was given 96 cycles, but the record is due 30 cycles
+       after its scoring slot because the fusion reads it at slot cycle 40.
+       A 40-cycle divider would hand the fusion the record of the row above.
+     - minor
+     - The specification bounds the division at about 20 cycles.
+     - every bench run with more than one block row, compared with the
+       model
+     - planned
+   * - SP7
+     - A line of 83 beats without ``in_eol`` whose next beat carries
+       ``in_sof``, and a 2,161-line frame whose line 2160 ends with
+       ``in_eof``. The long-line and line-limit rules drop those beats, and
+       no rule said whether their markers still act, so the counts,
+       ``out_eof`` and the drain could differ.
+     - minor
+     - ``in_sof`` and ``in_eof`` act on every pixel beat, dropped ones
+       included, with the counts in the interface specification.
+     - model tests (``in_eof`` on an extra beat), the decoder's line-limit
+       unit testbench (``in_eof`` on line 2169), and a bench case with
+       ``in_sof`` on beat 83
+     - planned
+   * - SP8
+     - With no frame open and ``out_ready`` held low, reads sent back to
+       back. "Up to 4 reads can wait" did not say when a read stops
+       waiting, so ``in_ready`` could fall after 6 or after 8 accepted
+       beats, and whether writes stall too was open.
+     - minor
+     - A read waits until its response enters the output skid buffer, no
+       configuration beat is taken while 4 wait, and the interface
+       specification gives the 8 accepted beats of this case.
+     - a bench case with back-to-back reads and ``out_ready`` low
+     - planned
+   * - SP9
+     - The 2% IR limit had no supply, corner or cell power, so it could not
+       be turned into millivolts or checked against the grid.
+     - minor
+     - The specification gives the corner and supply of the IR run and the
+       limit in millivolts, and takes the cell power from the first power
+       run.
+     - sign-off IR check with the first power run, recorded in runs/
+     - planned
+   * - SP10
+     - If the trial synthesis at LANES = 8 came out over the cell budget,
+       no smaller LANES was allowed, although 7 lanes would meet the
+       128-cycle bound.
+     - minor
+     - None. The visiting order gives each phase pair 48/LANES whole
+       cycles, so LANES must divide 48, and 8 stays unless the trial
+       synthesis is far from the planned size.
+     - trial synthesis record in runs/
+     - planned
