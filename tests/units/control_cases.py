@@ -87,8 +87,24 @@ def case_malformed(rng):
     return beats
 
 
+def case_reset(rng):
+    beats = [write(0x006, 40)]
+    frame = frame_beats(rng, 12)
+    cut = 11 * BEATS + 30
+    frame[cut].reset_before = True
+    beats += frame
+    beats += [read(0x011), read(0x006), read(0x010)]
+    frame = frame_beats(rng, 8)
+    frame[6 * BEATS + 5].reset_before = True
+    beats += frame
+    beats += [read(0x011)]
+    beats += frame_beats(rng, 4)
+    beats += [read(0x010), read(0x011)]
+    return beats
+
+
 CASES = {"workload": case_workload, "paced": case_workload, "config": case_config,
-         "malformed": case_malformed}
+         "malformed": case_malformed, "reset": case_reset}
 
 
 # expected window words in bus order
@@ -117,13 +133,14 @@ def expected_bus(frames):
     blocks = []
     for frame in frames:
         lines = frame.lines
-        rows = (len(lines) + 3) // 4
+        rows = (len(lines) + 3) // 4 if frame.complete else max(0, (len(lines) - 3) // 4)
         for r in range(rows):
+            last_row = frame.complete and r == rows - 1
             for k in range(SLOTS):
                 if k >= 2:
                     words = window(lines, r, k - 2, True)
                     bus += [(1, k - 2, row, word, words[row, word]) for row, word in sorted(words)]
-                    blocks.append((r, k - 2, r == rows - 1, words))
+                    blocks.append((r, k - 2, last_row, words))
                 if k < BLOCKS:
                     words = window(lines, r, k, False)
                     bus += [(0, k, row, word, words[row, word]) for row, word in sorted(words)]
@@ -149,64 +166,79 @@ def pixels_of(value, count):
     return [(value >> (10 * i)) & 0x3FF for i in range(count)]
 
 
-def check(name, cases_path, dump_path):
-    beats = model.read_beats(cases_path)
-    segments = model.Model(datapath=False).run(beats)
-    frames = [frame for frame in segments[0].frames if frame.complete]
-    bus, blocks = expected_bus(frames)
-    pixel_beats = [beat for block in blocks for beat in block_beats(*block)]
-    responses = segments[0].responses
-
-    errors = []
-    seen_bus = []
-    seen_pixels = []
-    seen_responses = []
+def read_dump(dump_path):
+    segments = [([], [], [])]
     for text in Path(dump_path).read_text().splitlines():
         fields = text.split()
-        if fields[0] == "W":
+        bus, pixels, responses = segments[-1]
+        if fields[0] == "R":
+            segments.append(([], [], []))
+        elif fields[0] == "W":
             dest, block, row, word = (int(v) for v in fields[1:5])
-            seen_bus.append((dest, block, row, word, pixels_of(int(fields[5], 16), 12)))
+            bus.append((dest, block, row, word, pixels_of(int(fields[5], 16), 12)))
         else:
             cfg, sof, eol, eof = (int(v) for v in fields[1:5])
             value = int(fields[5], 16)
             if cfg:
-                if len(seen_pixels) % 4:
-                    errors.append(f"response inside block {len(seen_pixels) // 4}")
-                seen_responses.append(value)
+                responses.append((value, len(pixels)))
             else:
-                seen_pixels.append((pixels_of(value, 16), bool(sof), bool(eol), bool(eof)))
+                pixels.append((pixels_of(value, 16), bool(sof), bool(eol), bool(eof)))
+    return segments
 
-    # window bus, word by word
-    print(f"{name}: {len(frames)} frames, {len(seen_bus)} of {len(bus)} window words, "
+
+# a segment cut by a reset must match a prefix of what the model expects
+def compare_segment(index, last, seen, expected_segment):
+    seen_bus, seen_pixels, seen_responses = seen
+    bus, blocks = expected_bus(expected_segment.frames)
+    pixel_beats = [beat for block in blocks for beat in block_beats(*block)]
+    responses = expected_segment.responses
+    errors = []
+    print(f"segment {index}: {len(expected_segment.frames)} frames, {len(seen_bus)} of {len(bus)} window words, "
           f"{len(seen_pixels)} of {len(pixel_beats)} pixel beats, "
           f"{len(seen_responses)} of {len(responses)} responses")
-    for index, (got, expected) in enumerate(zip(seen_bus, bus)):
-        tags_ok = got[:4] == expected[:4]
-        data_ok = all(e is None or g == e for g, e in zip(got[4], expected[4]))
+
+    # window bus, word by word
+    for number, (got, wanted) in enumerate(zip(seen_bus, bus)):
+        tags_ok = got[:4] == wanted[:4]
+        data_ok = all(e is None or g == e for g, e in zip(got[4], wanted[4]))
         if not (tags_ok and data_ok):
-            errors.append(f"window word {index}: got {got[:4]} {got[4]}, expected {expected[:4]} {expected[4]}")
+            errors.append(f"window word {number}: got {got[:4]} {got[4]}, expected {wanted[:4]} {wanted[4]}")
             break
-    if len(seen_bus) != len(bus):
-        errors.append(f"window words: got {len(seen_bus)}, expected {len(bus)}")
 
     # output blocks
-    for index, (got, expected) in enumerate(zip(seen_pixels, pixel_beats)):
-        data_ok = all(e is None or g == e for g, e in zip(got[0], expected[0]))
-        if not data_ok or got[1:] != expected[1:]:
-            errors.append(f"pixel beat {index}: got {got}, expected {expected}")
+    for number, (got, wanted) in enumerate(zip(seen_pixels, pixel_beats)):
+        data_ok = all(e is None or g == e for g, e in zip(got[0], wanted[0]))
+        if not data_ok or got[1:] != wanted[1:]:
+            errors.append(f"pixel beat {number}: got {got}, expected {wanted}")
             break
-    if len(seen_pixels) != len(pixel_beats):
-        errors.append(f"pixel beats: got {len(seen_pixels)}, expected {len(pixel_beats)}")
 
-    # responses
-    for index, (got, expected) in enumerate(zip(seen_responses, responses)):
-        word = expected.encode() & ((1 << 160) - 1)
-        mask = 0x7FF if expected.dont_care else (1 << 160) - 1
+    # responses, only between blocks
+    for number, ((got, position), wanted) in enumerate(zip(seen_responses, responses)):
+        word = wanted.encode() & ((1 << 160) - 1)
+        mask = 0x7FF if wanted.dont_care else (1 << 160) - 1
         if (got & mask) != (word & mask):
-            errors.append(f"response {index}: got {got:x}, expected {word:x}")
-    if len(seen_responses) != len(responses):
-        errors.append(f"responses: got {len(seen_responses)}, expected {len(responses)}")
+            errors.append(f"response {number}: got {got:x}, expected {word:x}")
+        if position % 4:
+            errors.append(f"response {number} inside block {position // 4}")
 
+    # counts: all of them in the last segment, at most all before a reset
+    for what, got, wanted in (("window words", seen_bus, bus), ("pixel beats", seen_pixels, pixel_beats),
+                              ("responses", seen_responses, responses)):
+        if len(got) > len(wanted) or (last and len(got) != len(wanted)):
+            errors.append(f"{what}: got {len(got)}, expected {len(wanted)}")
+    return errors
+
+
+def check(name, cases_path, dump_path):
+    beats = model.read_beats(cases_path)
+    expected = model.Model(datapath=False).run(beats)
+    seen = read_dump(dump_path)
+    errors = []
+    if len(seen) != len(expected):
+        errors.append(f"{len(seen)} segments, expected {len(expected)}")
+    for index, (got, wanted) in enumerate(zip(seen, expected)):
+        errors += [f"segment {index}: {error}" for error in
+                   compare_segment(index, index == len(seen) - 1, got, wanted)]
     for error in errors[:10]:
         print(f"{name}: {error}")
     print(f"{name}: {'1 passed, 0 failed' if not errors else '0 passed, 1 failed'}")

@@ -202,6 +202,8 @@ module control_tb;
   int           last_block_cycle = -1;
   int           blocks_out = 0;
   int           paced_stalls = 0;
+  int           resets = 0;
+  int           reset_transfers = 0;
   int           blocked_cycles = 0;
   string        case_path;
   string        dump_path;
@@ -231,18 +233,44 @@ module control_tb;
     repeat (3) @(posedge clk);
     while (next_beat < beat_count) begin
       word = beats[next_beat + 1];
-      if (paced) begin
-        repeat (word[125] ? PACED_GAP + PACED_BEAT - 1 : PACED_BEAT - 1) @(posedge clk);
-      end else if (valid_gaps) begin
-        repeat ($urandom_range(0, 2)) @(posedge clk);
+
+      // Reset in mid-traffic. The beat after it is offered from the cycle
+      // after A+2 on, so that a transfer in reset would be seen, and must be
+      // taken in the first cycle after B+2.
+      if (word[124]) begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        $fdisplay(dump, "R");
+        repeat (3) @(negedge clk);
+        in_valid = 1'b1;
+        in_data = word[119:0];
+        in_eof = word[120];
+        in_eol = word[121];
+        in_sof = word[122];
+        in_cfg = word[123];
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (3) @(posedge clk);
+        @(negedge clk);
+        resets = resets + 1;
+        if (!in_ready) begin
+          $display("in_ready low in the first cycle after reset %0d", resets);
+          reset_transfers = reset_transfers + 1;
+        end
+      end else begin
+        if (paced) begin
+          repeat (word[125] ? PACED_GAP + PACED_BEAT - 1 : PACED_BEAT - 1) @(posedge clk);
+        end else if (valid_gaps) begin
+          repeat ($urandom_range(0, 2)) @(posedge clk);
+        end
+        @(negedge clk);
+        in_valid = 1'b1;
+        in_data = word[119:0];
+        in_eof = word[120];
+        in_eol = word[121];
+        in_sof = word[122];
+        in_cfg = word[123];
       end
-      @(negedge clk);
-      in_valid = 1'b1;
-      in_data = word[119:0];
-      in_eof = word[120];
-      in_eol = word[121];
-      in_sof = word[122];
-      in_cfg = word[123];
       while (!in_ready) begin
         blocked_cycles = blocked_cycles + 1;
         if (paced && !word[123] && !word[122]) paced_stalls = paced_stalls + 1;
@@ -252,6 +280,13 @@ module control_tb;
       next_beat = next_beat + 1;
       @(negedge clk);
       in_valid = 1'b0;
+    end
+  end
+
+  // No transfer on either stream while the logic is in reset
+  always @(posedge clk) begin
+    if (!logic_rst_n && rst_n !== 1'bx && ((in_valid && in_ready) || (out_valid && out_ready))) begin
+      reset_transfers <= reset_transfers + 1;
     end
   end
 
@@ -304,9 +339,12 @@ module control_tb;
       if (blocks_out > 1) begin
         $display("FIGURE cycles_per_block %.2f", real'(last_block_cycle - first_block_cycle) / real'(blocks_out - 1));
       end
-      $display("control_tb: %0d cycles, %0d blocks out, input blocked in %0d cycles, %0d paced stalls",
-               cycle, blocks_out, blocked_cycles, paced_stalls);
+      $display("control_tb: %0d cycles, %0d blocks out, input blocked in %0d cycles, %0d paced stalls, %0d resets",
+               cycle, blocks_out, blocked_cycles, paced_stalls, resets);
       $fclose(dump);
+      if (reset_transfers > 0) begin
+        $error("%0d transfers in reset or refusals after it", reset_transfers);
+      end
       if (errors > 0) begin
         $error("%0d window words off the slot schedule", errors);
       end
