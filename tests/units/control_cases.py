@@ -103,8 +103,13 @@ def case_reset(rng):
     return beats
 
 
+def case_responses(rng):
+    return [read(a) for a in (0x000, 0x001, 0x002, 0x003, 0x004, 0x005, 0x006, 0x010, 0x011, 0x012)]
+
+
 CASES = {"workload": case_workload, "paced": case_workload, "config": case_config,
-         "malformed": case_malformed, "reset": case_reset}
+         "malformed": case_malformed, "reset": case_reset,
+         "responses": case_responses}
 
 
 # expected window words in bus order

@@ -192,6 +192,8 @@ module control_tb;
   int           valid_gaps;
   int           ready_gaps;
   int           long_stalls;
+  int           hold_output = 0;
+  int           expect_held = -1;
   int           stall_left = 0;
   int           dump;
   int           errors = 0;
@@ -215,6 +217,8 @@ module control_tb;
     valid_gaps = $test$plusargs("valid_gaps");
     ready_gaps = $test$plusargs("ready_gaps");
     long_stalls = $test$plusargs("long_stalls");
+    void'($value$plusargs("hold_output=%d", hold_output));
+    void'($value$plusargs("expect_held=%d", expect_held));
     $readmemh(case_path, beats);
     beat_count = int'(beats[0]);
     dump = $fopen(dump_path, "w");
@@ -297,7 +301,13 @@ module control_tb;
     end else if (stall_left > 0) begin
       stall_left <= stall_left - 1;
     end
-    out_ready <= (!ready_gaps || ($urandom_range(0, 2) != 0)) && stall_left == 0;
+    out_ready <= (!ready_gaps || ($urandom_range(0, 2) != 0)) && stall_left == 0 && cycle >= hold_output;
+    if (hold_output > 0 && cycle == hold_output) begin
+      $display("control_tb: %0d beats taken while the output was held", next_beat);
+      if (expect_held >= 0 && next_beat != expect_held) begin
+        $error("%0d beats taken while the output was held, expected %0d", next_beat, expect_held);
+      end
+    end
     if (out_valid && out_ready) begin
       $fdisplay(dump, "O %0d %0d %0d %0d %h", out_cfg, out_sof, out_eol, out_eof, out_data);
       if (!out_cfg) begin

@@ -13,7 +13,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   views/fakeram_256x128.v tests/units/icg_lvt.v -v "$kit" \
   tests/units/control_datapath.sv tests/units/control_tb.sv >"$out/build.log" 2>&1
 failed=0
-for run in "workload" "paced +paced" "config +valid_gaps +ready_gaps" "malformed +ready_gaps +long_stalls" "reset +ready_gaps"; do
+for run in "workload" "paced +paced" "config +valid_gaps +ready_gaps" "malformed +ready_gaps +long_stalls" "reset +ready_gaps" "responses +hold_output=200 +expect_held=8"; do
   name=${run%% *}
   options=${run#"$name"}
   python3 tests/units/control_cases.py make "$name" "$out/$name.in"
