@@ -1,0 +1,705 @@
+// Sub-pixel interpolator
+
+module sre_interpolator
+  import sre_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic                             clk,
+  input  logic                             logic_rst_n,
+  input  logic                             scan_en,
+  input  logic                             slot_start,
+  input  logic                             win_valid,
+  input  logic [BEAT_BITS-1:0]             win_data,
+  input  logic                             win_dest,
+  input  logic [7:0]                       win_block,
+  input  logic [3:0]                       win_row,
+  input  logic [1:0]                       win_word,
+  input  logic                             win_first,
+  input  logic [3:0][3:0][COEF_BITS-1:0]   cfg_coef,
+  output logic                             cand_valid,
+  output logic                             cand_first,
+  output logic                             cand_last,
+  output logic [6:0]                       cand_step,
+  output logic [7:0]                       cand_block,
+  output logic [159:0]                     cand_source,
+  output logic [LANES*160-1:0]             cand_patch
+);
+
+  // Window, plane and schedule sizes
+  localparam int RAW_COLUMNS = 22;
+  localparam int PLANE_COLUMNS = 19;
+  localparam int NEW_COLUMNS = 4;
+  localparam int VERTICAL_ROWS = 6;
+  localparam int BUILD_STEPS = RAW_COLUMNS;
+  localparam int LAST_TICK = 95;
+  localparam int PAIR_CYCLES = INTEGER_OFFSETS / LANES;
+  localparam int SCORE_STEPS = PHASE_PAIRS * PAIR_CYCLES;
+  localparam int BAND_DELAY = 5;
+  localparam int BAND_COLUMNS = LANES + 3;
+  localparam bit SHARED_BAND = (16 % LANES) == 0;
+
+  // Slot ticks of the horizontal builds and plane transfers
+  localparam int BUILD_PHASE1_TICK = 0;
+  localparam int BUILD_PHASE2_TICK = 24;
+  localparam int BUILD_PHASE3_TICK = 48;
+  localparam int BUILD_PHASE0_TICK = 70;
+  localparam int TRANSFER_PHASE1_TICK = 23;
+  localparam int TRANSFER_PHASE2_TICK = 47;
+  localparam int TRANSFER_PHASE3_TICK = 71;
+  localparam int TRANSFER_PHASE0_TICK = 95;
+
+  // ---------------------------------------------------------------------
+  // Window entry register
+
+  logic search_word;
+  logic entry_gated_clk;
+  logic entry_valid;
+  logic [BEAT_BITS-1:0] entry_data;
+  logic [7:0] entry_block;
+  logic [3:0] entry_row;
+  logic [1:0] entry_word;
+  logic entry_first;
+  logic [1:0] entry_residue;
+  logic [PIXEL_BITS-1:0] entry_pixel [BEAT_PIXELS];
+
+  assign search_word = win_valid & ~win_dest;
+
+  sre_clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (search_word),
+    .scan_en   (scan_en),
+    .gated_clk (entry_gated_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= search_word;
+    end
+  end
+
+  // Keep the block residue modulo 3, which places the window in the beats
+  always_ff @(posedge entry_gated_clk) begin
+    entry_data <= win_data;
+    entry_block <= win_block;
+    entry_row <= win_row;
+    entry_word <= win_word;
+    entry_first <= win_first;
+    entry_residue <= 2'(win_block % 8'd3);
+  end
+
+  for (genvar k = 0; k < BEAT_PIXELS; k++) begin : g_entry_pixel
+    assign entry_pixel[k] = entry_data[PIXEL_BITS*k+:PIXEL_BITS];
+  end
+
+  // ---------------------------------------------------------------------
+  // Slot ticks
+
+  logic ticking;
+  logic [6:0] tick;
+  logic [6:0] next_tick;
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      ticking <= 1'b0;
+      tick <= '0;
+    end else if (slot_start) begin
+      ticking <= 1'b1;
+      tick <= '0;
+    end else if (ticking) begin
+      ticking <= tick != 7'(LAST_TICK);
+      tick <= tick + 7'd1;
+    end
+  end
+
+  assign next_tick = slot_start ? 7'd0 : tick + 7'd1;
+
+  // ---------------------------------------------------------------------
+  // Window arrival and scoring state
+
+  logic last_word;
+  logic window_ready;
+  logic [7:0] ready_block;
+  logic scoring;
+  logic [7:0] score_block;
+
+  assign last_word = entry_valid & (entry_row == 4'(WINDOW_ROWS - 1)) & (entry_word == 2'(WINDOW_WORDS - 1));
+
+  // Mark a complete window, then score it from the next slot start
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      window_ready <= 1'b0;
+      scoring <= 1'b0;
+    end else begin
+      if (slot_start) begin
+        scoring <= window_ready;
+      end
+      if (last_word) begin
+        window_ready <= 1'b1;
+      end else if (slot_start) begin
+        window_ready <= 1'b0;
+      end
+    end
+  end
+
+  logic ready_gated_clk;
+  logic score_gated_clk;
+
+  sre_clock_gate u_ready_gate (
+    .clk       (clk),
+    .enable    (last_word),
+    .scan_en   (scan_en),
+    .gated_clk (ready_gated_clk)
+  );
+
+  always_ff @(posedge ready_gated_clk) begin
+    ready_block <= entry_block;
+  end
+
+  sre_clock_gate u_score_gate (
+    .clk       (clk),
+    .enable    (slot_start),
+    .scan_en   (scan_en),
+    .gated_clk (score_gated_clk)
+  );
+
+  always_ff @(posedge score_gated_clk) begin
+    score_block <= ready_block;
+  end
+
+  // ---------------------------------------------------------------------
+  // Horizontal build sequencer
+
+  logic build_start;
+  logic build_on;
+  logic build_slide;
+  logic [4:0] build_step;
+  logic build_issue;
+  logic [1:0] build_issue_delay;
+  logic next_write;
+
+  // Start phase 1 to 3 of the scored block and phase 0 of the fetched one
+  assign build_start = ticking & ((scoring & (tick == 7'(BUILD_PHASE1_TICK) | tick == 7'(BUILD_PHASE2_TICK) | tick == 7'(BUILD_PHASE3_TICK))) | (window_ready & tick == 7'(BUILD_PHASE0_TICK)));
+
+  // Rotate the ring one position per step, from the tick after the start
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      build_on <= 1'b0;
+      build_step <= '0;
+      build_slide <= 1'b0;
+    end else if (build_start) begin
+      build_on <= 1'b1;
+      build_step <= '0;
+      build_slide <= tick == 7'(BUILD_PHASE3_TICK);
+    end else if (build_on) begin
+      build_on <= build_step != 5'(BUILD_STEPS - 1);
+      build_step <= build_step + 5'd1;
+    end
+  end
+
+  assign build_issue = build_on & (build_step < 5'(PLANE_COLUMNS));
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      build_issue_delay <= '0;
+    end else begin
+      build_issue_delay <= {build_issue_delay[0], build_issue};
+    end
+  end
+
+  assign next_write = build_issue_delay[1];
+
+  // Select the taps of the phase that the next tick builds
+  logic [1:0] build_phase;
+  logic [31:0] horizontal_taps;
+
+  always_comb begin
+    if (!ticking && !slot_start) begin
+      build_phase = 2'd1;
+    end else if (next_tick <= 7'(BUILD_PHASE2_TICK)) begin
+      build_phase = 2'd1;
+    end else if (next_tick <= 7'(BUILD_PHASE3_TICK)) begin
+      build_phase = 2'd2;
+    end else if (next_tick <= 7'(BUILD_PHASE0_TICK)) begin
+      build_phase = 2'd3;
+    end else begin
+      build_phase = 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    horizontal_taps <= cfg_coef[build_phase];
+  end
+
+  // ---------------------------------------------------------------------
+  // Raw window ring, staging of the new columns and the source block
+
+  logic [PIXEL_BITS-1:0] ring [WINDOW_ROWS][RAW_COLUMNS];
+  logic [PIXEL_BITS-1:0] staging [WINDOW_ROWS][NEW_COLUMNS];
+  logic [PIXEL_BITS-1:0] source_staging [4][4];
+  logic [PIXEL_BITS-1:0] horizontal_result [WINDOW_ROWS];
+
+  for (genvar y = 0; y < WINDOW_ROWS; y++) begin : g_window_row
+    logic row_word;
+
+    assign row_word = entry_valid & (entry_row == 4'(y));
+
+    // Load the first window of a row in full, word by word
+    for (genvar w = 0; w < WINDOW_WORDS; w++) begin : g_word
+      localparam int FIRST = (w == 0) ? 0 : 12 * w - 7;
+      localparam int LAST = (w == WINDOW_WORDS - 1) ? RAW_COLUMNS - 1 : 12 * w + 4;
+
+      logic load;
+      logic gated_clk;
+
+      assign load = row_word & entry_first & (entry_word == 2'(w));
+
+      sre_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (build_on | load),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clk)
+      );
+
+      for (genvar i = FIRST; i <= LAST; i++) begin : g_position
+        logic [PIXEL_BITS-1:0] rotated;
+
+        if (i < RAW_COLUMNS - 1) begin : g_inner
+          assign rotated = ring[y][i+1];
+        end else begin : g_end
+          logic [PIXEL_BITS-1:0] slid;
+
+          // Drop the four oldest columns and append the staged ones
+          assign slid = (build_step < 5'(BUILD_STEPS - NEW_COLUMNS)) ? ring[y][NEW_COLUMNS] : staging[y][2'(build_step - 5'(BUILD_STEPS - NEW_COLUMNS))];
+          assign rotated = build_slide ? slid : ring[y][0];
+        end
+
+        logic [PIXEL_BITS-1:0] value;
+
+        always_ff @(posedge gated_clk) begin
+          value <= load ? entry_pixel[i + 7 - 12 * w] : rotated;
+        end
+
+        assign ring[y][i] = value;
+      end
+    end
+
+    // Stage the newest four columns of a later block
+    logic stage;
+    logic staging_gated_clk;
+
+    assign stage = row_word & ~entry_first & (entry_word != 2'd0);
+
+    sre_clock_gate u_staging_gate (
+      .clk       (clk),
+      .enable    (stage),
+      .scan_en   (scan_en),
+      .gated_clk (staging_gated_clk)
+    );
+
+    for (genvar j = 0; j < NEW_COLUMNS; j++) begin : g_staging
+      logic [PIXEL_BITS-1:0] picked;
+
+      // Residues 0, 1 and 2 start the new columns at beat offsets 25, 29 and 21
+      always_comb begin
+        picked = staging[y][j];
+        case (entry_residue)
+          2'd0: begin
+            if (entry_word == 2'd2) picked = entry_pixel[1 + j];
+          end
+          2'd1: begin
+            if (entry_word == 2'd2) picked = entry_pixel[5 + j];
+          end
+          default: begin
+            if (j < 3 && entry_word == 2'd1) picked = entry_pixel[9 + j];
+            if (j == 3 && entry_word == 2'd2) picked = entry_pixel[0];
+          end
+        endcase
+      end
+
+      logic [PIXEL_BITS-1:0] value;
+
+      always_ff @(posedge staging_gated_clk) begin
+        value <= picked;
+      end
+
+      assign staging[y][j] = value;
+    end
+
+    // Filter the row at ring positions 0 to 3
+    logic [39:0] row_samples;
+
+    assign row_samples = {ring[y][3], ring[y][2], ring[y][1], ring[y][0]};
+
+    sre_pixel_filter u_filter (
+      .clk     (clk),
+      .samples (row_samples),
+      .taps    (horizontal_taps),
+      .result  (horizontal_result[y])
+    );
+  end
+
+  // Stage the source block from word 1 of window rows 2 to 5
+  for (genvar i = 0; i < 4; i++) begin : g_source_row
+    logic stage;
+    logic gated_clk;
+
+    assign stage = entry_valid & (entry_row == 4'(i + 2)) & (entry_word == 2'd1);
+
+    sre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    for (genvar j = 0; j < 4; j++) begin : g_sample
+      logic [PIXEL_BITS-1:0] value;
+
+      // Residues 0, 1 and 2 place the block at beat offsets 4, 8 and 0
+      always_ff @(posedge gated_clk) begin
+        case (entry_residue)
+          2'd0: value <= entry_pixel[4 + j];
+          2'd1: value <= entry_pixel[8 + j];
+          default: value <= entry_pixel[j];
+        endcase
+      end
+
+      assign source_staging[i][j] = value;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Horizontal planes: the next one fills while the current one is read
+
+  logic [PIXEL_BITS-1:0] next_plane [WINDOW_ROWS][PLANE_COLUMNS];
+  logic [PIXEL_BITS-1:0] current_plane [WINDOW_ROWS][PLANE_COLUMNS];
+  logic transfer;
+
+  assign transfer = ticking & ((scoring & (tick == 7'(TRANSFER_PHASE1_TICK) | tick == 7'(TRANSFER_PHASE2_TICK) | tick == 7'(TRANSFER_PHASE3_TICK))) | (window_ready & tick == 7'(TRANSFER_PHASE0_TICK)));
+
+  for (genvar y = 0; y < WINDOW_ROWS; y++) begin : g_plane_row
+    logic next_gated_clk;
+    logic current_gated_clk;
+
+    sre_clock_gate u_next_gate (
+      .clk       (clk),
+      .enable    (next_write),
+      .scan_en   (scan_en),
+      .gated_clk (next_gated_clk)
+    );
+
+    sre_clock_gate u_current_gate (
+      .clk       (clk),
+      .enable    (transfer),
+      .scan_en   (scan_en),
+      .gated_clk (current_gated_clk)
+    );
+
+    // Shift each new column in at the right
+    for (genvar x = 0; x < PLANE_COLUMNS; x++) begin : g_plane_column
+      logic [PIXEL_BITS-1:0] next_value;
+      logic [PIXEL_BITS-1:0] current_value;
+
+      if (x == PLANE_COLUMNS - 1) begin : g_right
+        always_ff @(posedge next_gated_clk) begin
+          next_value <= horizontal_result[y];
+        end
+      end else begin : g_inner
+        always_ff @(posedge next_gated_clk) begin
+          next_value <= next_plane[y][x+1];
+        end
+      end
+
+      always_ff @(posedge current_gated_clk) begin
+        current_value <= next_value;
+      end
+
+      assign next_plane[y][x] = next_value;
+      assign current_plane[y][x] = current_value;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Vertical filters, one row of 19 columns per tick
+
+  logic [2:0] vertical_row;
+  logic [3:0] vertical_pair;
+  logic [1:0] next_phase;
+  logic [31:0] vertical_taps;
+  logic [VERTICAL_ROWS-1:0] row_select;
+
+  always_ff @(posedge clk) begin
+    if (slot_start) begin
+      vertical_row <= '0;
+      vertical_pair <= '0;
+    end else if (vertical_row == 3'(VERTICAL_ROWS - 1)) begin
+      vertical_row <= '0;
+      vertical_pair <= vertical_pair + 4'd1;
+    end else begin
+      vertical_row <= vertical_row + 3'd1;
+    end
+  end
+
+  // Select the taps of the vertical phase that the next tick uses
+  always_comb begin
+    if (slot_start || !ticking) begin
+      next_phase = 2'd0;
+    end else if (vertical_row == 3'(VERTICAL_ROWS - 1)) begin
+      next_phase = vertical_pair[1:0] + 2'd1;
+    end else begin
+      next_phase = vertical_pair[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vertical_taps <= cfg_coef[next_phase];
+  end
+
+  for (genvar m = 0; m < VERTICAL_ROWS; m++) begin : g_row_select
+    assign row_select[m] = vertical_row == 3'(m);
+  end
+
+  logic [PIXEL_BITS-1:0] vertical_result [PLANE_COLUMNS];
+
+  for (genvar x = 0; x < PLANE_COLUMNS; x++) begin : g_vertical
+    logic [39:0] column_samples;
+
+    // Pick plane rows m to m+3 for the four taps
+    always_comb begin
+      column_samples = '0;
+      for (int m = 0; m < VERTICAL_ROWS; m++) begin
+        if (row_select[m]) begin
+          column_samples = {current_plane[m+3][x], current_plane[m+2][x], current_plane[m+1][x], current_plane[m][x]};
+        end
+      end
+    end
+
+    sre_pixel_filter u_filter (
+      .clk     (clk),
+      .samples (column_samples),
+      .taps    (vertical_taps),
+      .result  (vertical_result[x])
+    );
+  end
+
+  // ---------------------------------------------------------------------
+  // Vertical plane: rows shift down from the filter outputs every tick
+
+  localparam int PLANE_DEPTH = VERTICAL_ROWS + 1;
+
+  logic [BAND_DELAY:0] band_valid;
+  logic [2:0] score_k [BAND_DELAY+1];
+  logic [3:0] score_pair [BAND_DELAY+1];
+  logic [BAND_DELAY:0] score_first;
+  logic [BAND_DELAY:0] score_last;
+  logic plane_shift;
+  logic [PIXEL_BITS-1:0] vertical_plane [PLANE_DEPTH][PLANE_COLUMNS];
+
+  assign plane_shift = |band_valid;
+
+  for (genvar x = 0; x < PLANE_COLUMNS; x++) begin : g_vertical_column
+    logic gated_clk;
+
+    sre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (plane_shift),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    assign vertical_plane[PLANE_DEPTH-1][x] = vertical_result[x];
+
+    for (genvar d = 0; d < PLANE_DEPTH - 1; d++) begin : g_depth
+      logic [PIXEL_BITS-1:0] value;
+
+      always_ff @(posedge gated_clk) begin
+        value <= vertical_plane[d+1][x];
+      end
+
+      assign vertical_plane[d][x] = value;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Candidate steps: pair and cycle within the pair, delayed to the band
+
+  always_ff @(posedge clk) begin
+    if (slot_start) begin
+      score_k[0] <= '0;
+      score_pair[0] <= '0;
+    end else if (score_k[0] == 3'(PAIR_CYCLES - 1)) begin
+      score_k[0] <= '0;
+      score_pair[0] <= score_pair[0] + 4'd1;
+    end else begin
+      score_k[0] <= score_k[0] + 3'd1;
+    end
+  end
+
+  assign band_valid[0] = ticking & scoring & (tick < 7'(SCORE_STEPS));
+  assign score_first[0] = tick == 7'd0;
+  assign score_last[0] = tick == 7'(SCORE_STEPS - 1);
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      band_valid[BAND_DELAY:1] <= '0;
+    end else begin
+      band_valid[BAND_DELAY:1] <= band_valid[BAND_DELAY-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    score_first[BAND_DELAY:1] <= score_first[BAND_DELAY-1:0];
+    score_last[BAND_DELAY:1] <= score_last[BAND_DELAY-1:0];
+    for (int d = 1; d <= BAND_DELAY; d++) begin
+      score_k[d] <= score_k[d-1];
+      score_pair[d] <= score_pair[d-1];
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Candidate band and the lane columns
+
+  logic band_load;
+  logic [2:0] band_k;
+  logic first_load;
+
+  assign band_load = band_valid[BAND_DELAY];
+  assign band_k = score_k[BAND_DELAY];
+  assign first_load = band_load & score_first[BAND_DELAY];
+
+  // Row r of a pair sits at plane depth 3 - k + r when cycle k loads the band
+  function automatic int band_depth(int k, int lane);
+    return 3 - k + (LANES * k + lane) / 16;
+  endfunction
+
+  function automatic int band_column(int k, int lane);
+    return (LANES * k + lane) % 16;
+  endfunction
+
+  logic [PIXEL_BITS-1:0] band [4][BAND_COLUMNS];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_column
+    logic gated_clk;
+
+    sre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (band_load),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    if (SHARED_BAND) begin : g_band
+      logic [PIXEL_BITS-1:0] sample [4];
+
+      // Load band column l, which lanes l - 3 to l read
+      for (genvar i = 0; i < 4; i++) begin : g_row
+        always_ff @(posedge gated_clk) begin
+          for (int k = 0; k < PAIR_CYCLES; k++) begin
+            if (band_k == 3'(k)) begin
+              sample[i] <= vertical_plane[band_depth(k, 0) + i][band_column(k, 0) + l];
+            end
+          end
+        end
+
+        assign band[i][l] = sample[i];
+      end
+
+      // Load the three columns past the last lane in the last three lanes
+      if (l >= LANES - 3) begin : g_spill
+        logic [PIXEL_BITS-1:0] spill [4];
+
+        for (genvar i = 0; i < 4; i++) begin : g_row
+          always_ff @(posedge gated_clk) begin
+            for (int k = 0; k < PAIR_CYCLES; k++) begin
+              if (band_k == 3'(k)) begin
+                spill[i] <= vertical_plane[band_depth(k, 0) + i][band_column(k, 0) + l + 3];
+              end
+            end
+          end
+
+          assign band[i][l+3] = spill[i];
+        end
+      end
+
+      // Hand lane l the band columns l to l + 3
+      for (genvar i = 0; i < 4; i++) begin : g_patch_row
+        for (genvar j = 0; j < 4; j++) begin : g_patch_sample
+          assign cand_patch[160*l+40*i+10*j+:10] = band[i][l+j];
+        end
+      end
+    end else begin : g_patch
+      logic [PIXEL_BITS-1:0] patch [4][4];
+
+      // Load the lane's own patch, because lanes of one cycle span two rows
+      for (genvar i = 0; i < 4; i++) begin : g_row
+        for (genvar j = 0; j < 4; j++) begin : g_sample
+          always_ff @(posedge gated_clk) begin
+            for (int k = 0; k < PAIR_CYCLES; k++) begin
+              if (band_k == 3'(k)) begin
+                patch[i][j] <= vertical_plane[band_depth(k, l) + i][band_column(k, l) + j];
+              end
+            end
+          end
+
+          assign cand_patch[160*l+40*i+10*j+:10] = patch[i][j];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Candidate tags and the active source block
+
+  logic tag_gated_clk;
+  logic [PIXEL_BITS-1:0] source_active [4][4];
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      cand_valid <= 1'b0;
+    end else begin
+      cand_valid <= band_load;
+    end
+  end
+
+  sre_clock_gate u_tag_gate (
+    .clk       (clk),
+    .enable    (band_load),
+    .scan_en   (scan_en),
+    .gated_clk (tag_gated_clk)
+  );
+
+  always_ff @(posedge tag_gated_clk) begin
+    cand_first <= score_first[BAND_DELAY];
+    cand_last <= score_last[BAND_DELAY];
+    cand_step <= {score_pair[BAND_DELAY], band_k};
+  end
+
+  // Take the block index and source with the first band of a block
+  logic source_gated_clk;
+
+  sre_clock_gate u_source_gate (
+    .clk       (clk),
+    .enable    (first_load),
+    .scan_en   (scan_en),
+    .gated_clk (source_gated_clk)
+  );
+
+  always_ff @(posedge source_gated_clk) begin
+    cand_block <= score_block;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        source_active[i][j] <= source_staging[i][j];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_source_out
+    for (genvar j = 0; j < 4; j++) begin : g_sample
+      assign cand_source[40*i+10*j+:10] = source_active[i][j];
+    end
+  end
+
+endmodule
