@@ -209,9 +209,10 @@ module sre_fusion
   assign patch_dv = {match_dv, 4'd0};
 
   // Horizontal geometry of each patch: even output columns take taps from
-  // buffer column even_shift + v/2, odd ones from odd_shift + v/2
+  // buffer column shift + v/2, odd ones from one column further when the
+  // quarter-pixel fraction is 0 or 3
   logic [2:0][4:0] even_shift;
-  logic [2:0][4:0] odd_shift;
+  logic [2:0]      odd_step;
   logic [2:0][1:0] even_phase;
   logic [2:0][1:0] odd_phase;
 
@@ -222,7 +223,7 @@ module sre_fusion
     assign column = {~patch_dh[p][5], patch_dh[p][4:2]};
     assign fraction = patch_dh[p][1:0];
     assign even_shift[p] = 5'(column) + 5'(fraction != 2'd0);
-    assign odd_shift[p] = 5'(column) + 5'd1 + 5'(fraction == 2'd3);
+    assign odd_step[p] = (fraction == 2'd0) | (fraction == 2'd3);
     assign even_phase[p] = 2'd3 + fraction;
     assign odd_phase[p] = 2'd1 + fraction;
   end
@@ -338,16 +339,13 @@ module sre_fusion
 
   // Horizontal taps from the top window row, shifted per patch
   logic [239:0]    top_row;
-  logic [4:0]      h_even_shift;
-  logic [4:0]      h_odd_shift;
+  logic [7:0][9:0] shifted_taps;
   logic [6:0][9:0] even_taps;
   logic [6:0][9:0] odd_taps;
 
   assign top_row = window_row[0];
-  assign h_even_shift = even_shift[sweep_patch];
-  assign h_odd_shift = odd_shift[sweep_patch];
 
-  function automatic logic [69:0] shift_columns(logic [239:0] row, logic [4:0] amount);
+  function automatic logic [79:0] shift_columns(logic [239:0] row, logic [4:0] amount);
     logic [239:0] shifted;
     shifted = row;
     for (int k = 0; k < 5; k++) begin
@@ -355,11 +353,12 @@ module sre_fusion
         shifted = shifted >> (10 * (1 << k));
       end
     end
-    return shifted[69:0];
+    return shifted[79:0];
   endfunction
 
-  assign even_taps = shift_columns(top_row, h_even_shift);
-  assign odd_taps = shift_columns(top_row, h_odd_shift);
+  assign shifted_taps = shift_columns(top_row, even_shift[sweep_patch]);
+  assign even_taps = shifted_taps[6:0];
+  assign odd_taps = odd_step[sweep_patch] ? shifted_taps[7:1] : shifted_taps[6:0];
 
   // Patch stores: eight rows of horizontal results per patch, filled from
   // the bottom by the sweep and read from the top by the vertical jobs

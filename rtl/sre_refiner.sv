@@ -33,7 +33,7 @@ module sre_refiner
   // and runs every pass of the three youngest blocks at fixed cycles. Slot 0
   // is the block taken in this period, slots 1 and 2 the two before it.
   localparam int PERIOD = 96;
-  localparam int JOB_CYCLES = 58;
+  localparam int JOB_CYCLES = 78;
 
   logic multi_pass;
   logic three_passes;
@@ -304,113 +304,173 @@ module sre_refiner
   assign ds_samples = {est_write_data[57:48], est_write_data[41:32], est_write_data[25:16], est_write_data[9:0]};
   assign ds_source = {est_write_data[61:58], est_write_data[47:42]};
 
-  // Job contexts: a job runs from its first word for 58 cycles, and jobs
-  // start at least 32 cycles apart, so two contexts suffice
-  logic [1:0]      job_active;
-  logic [1:0][5:0] job_count;
-  logic [1:0][2:0] job_tile;
-  logic            job_next;
+  // Job contexts: a job runs from its first word for 78 cycles, and jobs
+  // start at least 32 cycles apart, so three contexts suffice. Each job
+  // fills one of two upsampling banks, alternately.
+  logic [2:0]      job_active;
+  logic [2:0][6:0] job_count;
+  logic [2:0][2:0] job_tile;
+  logic [2:0]      job_bank;
+  logic [1:0]      job_next;
+  logic            bank_next;
   logic            job_start;
 
   assign job_start = ds_valid & (ds_word == 4'd0);
 
-  for (genvar j = 0; j < 2; j++) begin : g_job
+  for (genvar j = 0; j < 3; j++) begin : g_job
     always_ff @(posedge clk) begin
       if (!logic_rst_n) begin
         job_active[j] <= 1'b0;
-        job_count[j] <= 6'd0;
-      end else if (job_start && job_next == 1'(j)) begin
+        job_count[j] <= 7'd0;
+      end else if (job_start && job_next == 2'(j)) begin
         job_active[j] <= 1'b1;
-        job_count[j] <= 6'd1;
+        job_count[j] <= 7'd1;
       end else if (job_active[j]) begin
-        job_active[j] <= (job_count[j] != 6'(JOB_CYCLES - 1));
-        job_count[j] <= job_count[j] + 6'd1;
+        job_active[j] <= (job_count[j] != 7'(JOB_CYCLES - 1));
+        job_count[j] <= job_count[j] + 7'd1;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (job_start && job_next == 1'(j)) begin
+      if (job_start && job_next == 2'(j)) begin
         job_tile[j] <= ds_tile;
+        job_bank[j] <= bank_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!logic_rst_n) begin
-      job_next <= 1'b0;
+      job_next <= 2'd0;
+      bank_next <= 1'b0;
     end else if (job_start) begin
-      job_next <= ~job_next;
+      job_next <= (job_next == 2'd2) ? 2'd0 : job_next + 2'd1;
+      bank_next <= ~bank_next;
     end
   end
 
-  // Decode the steps of both jobs; every step of one job falls inside a
-  // 32-cycle window, so the two jobs never share a step
+  // Decode the steps of the next cycle and register them. Every step of a
+  // job falls inside one 32-cycle window, so two jobs never share a step.
+  logic [1:0] next_dh_column;
+  logic [1:0] next_down_row;
+  logic       next_rz_active;
+  logic       next_rz_odd_row;
+  logic [1:0] next_rz_column;
+  logic       next_uh_odd_row;
+  logic [2:0] next_uh_column;
+  logic       next_uh_write;
+  logic [1:0] next_uh_write_row;
+  logic       next_uh_write_bank;
+  logic [3:0] next_uv_word;
+  logic       next_uv_half;
+  logic       next_uv_bank;
+  logic       next_res_active;
+  logic [3:0] next_res_word;
+  logic [2:0] next_res_tile;
+
+  always_comb begin
+    next_dh_column = 2'd0;
+    next_down_row = 2'd0;
+    next_rz_active = 1'b0;
+    next_rz_odd_row = 1'b0;
+    next_rz_column = 2'd0;
+    next_uh_odd_row = 1'b0;
+    next_uh_column = 3'd0;
+    next_uh_write = 1'b0;
+    next_uh_write_row = 2'd0;
+    next_uh_write_bank = 1'b0;
+    next_uv_word = 4'd0;
+    next_uv_half = 1'b0;
+    next_uv_bank = 1'b0;
+    next_res_active = 1'b0;
+    next_res_word = 4'd0;
+    next_res_tile = 3'd0;
+    for (int j = 0; j < 3; j++) begin
+      logic [6:0] n;
+      n = job_count[j] + 7'd1;
+      if (job_active[j]) begin
+        // horizontal downsampling of row u at 4u+3
+        if (n >= 7'd3 && n <= 7'd34) begin
+          next_dh_column = 2'(n - 7'd3);
+        end
+        // vertical downsampling once rows 2, 4, 6 and 7 are in
+        if (n >= 7'd14 && n <= 7'd37) begin
+          next_down_row = (n <= 7'd17) ? 2'd0 : (n <= 7'd25) ? 2'd1 : (n <= 7'd33) ? 2'd2 : 2'd3;
+        end
+        // residual two cycles later
+        if (n >= 7'd16 && n <= 7'd39) begin
+          next_rz_active = (n <= 7'd19) | (n >= 7'd24 && n <= 7'd27) | (n >= 7'd32);
+          next_rz_odd_row = (n >= 7'd24 && n <= 7'd27) | (n >= 7'd36);
+          next_rz_column = n[1:0];
+        end
+        // horizontal upsampling, row i from 20+8i, a column a cycle
+        if (n >= 7'd20 && n <= 7'd51) begin
+          next_uh_odd_row = 1'((n - 7'd20) >> 3);
+          next_uh_column = 3'(n - 7'd20);
+        end
+        if (n >= 7'd23 && n <= 7'd54) begin
+          next_uh_write = 1'b1;
+          next_uh_write_row = 2'((n - 7'd23) >> 3);
+          next_uh_write_bank = job_bank[j];
+        end
+        // vertical upsampling, a residual word every other cycle
+        if (n >= 7'd43 && n <= 7'd74) begin
+          next_uv_word = 4'((n - 7'd43) >> 1);
+          next_uv_half = ~n[0];
+          next_uv_bank = job_bank[j];
+        end
+        if (n >= 7'd47 && n <= 7'd77) begin
+          next_res_active = n[0];
+          next_res_word = 4'((n - 7'd47) >> 1);
+          next_res_tile = job_tile[j];
+        end
+      end
+    end
+  end
+
   logic [1:0] dh_column;
   logic [1:0] down_row;
   logic       rz_active;
   logic       rz_odd_row;
   logic [1:0] rz_column;
   logic       uh_odd_row;
-  logic [1:0] uh_pair;
+  logic [2:0] uh_column;
   logic       uh_write;
   logic [1:0] uh_write_row;
+  logic       uh_write_bank;
   logic [3:0] uv_word;
+  logic       uv_half;
+  logic       uv_bank;
   logic       res_active;
   logic [3:0] res_word;
   logic [2:0] res_tile;
 
-  always_comb begin
-    dh_column = 2'd0;
-    down_row = 2'd0;
-    rz_active = 1'b0;
-    rz_odd_row = 1'b0;
-    rz_column = 2'd0;
-    uh_odd_row = 1'b0;
-    uh_pair = 2'd0;
-    uh_write = 1'b0;
-    uh_write_row = 2'd0;
-    uv_word = 4'd0;
-    res_active = 1'b0;
-    res_word = 4'd0;
-    res_tile = 3'd0;
-    for (int j = 0; j < 2; j++) begin
-      logic [5:0] n;
-      n = job_count[j];
-      if (job_active[j]) begin
-        // horizontal downsampling of row u at 4u+3
-        if (n >= 6'd3 && n <= 6'd34) begin
-          dh_column = 2'(n - 6'd3);
-        end
-        // vertical downsampling once rows 2, 4, 6 and 7 are in
-        if (n >= 6'd14 && n <= 6'd37) begin
-          down_row = (n <= 6'd17) ? 2'd0 : (n <= 6'd25) ? 2'd1 : (n <= 6'd33) ? 2'd2 : 2'd3;
-        end
-        // residual two cycles later
-        if (n >= 6'd16 && n <= 6'd39) begin
-          rz_active = (n <= 6'd19) | (n >= 6'd24 && n <= 6'd27) | (n >= 6'd32);
-          rz_odd_row = (n >= 6'd24 && n <= 6'd27) | (n >= 6'd36);
-          rz_column = n[1:0];
-        end
-        // horizontal upsampling of each complete residual row
-        if (n >= 6'd20 && n <= 6'd43) begin
-          uh_odd_row = (n >= 6'd28 && n <= 6'd31) | (n >= 6'd40);
-          uh_pair = n[1:0];
-        end
-        if (n >= 6'd22 && n <= 6'd45) begin
-          uh_write = (n <= 6'd25) | (n >= 6'd30 && n <= 6'd33) | (n >= 6'd38);
-          uh_write_row = (n <= 6'd25) ? 2'd0 : (n <= 6'd33) ? 2'd1 : (n <= 6'd41) ? 2'd2 : 2'd3;
-        end
-        // vertical upsampling, one residual word a cycle
-        if (n >= 6'd40 && n <= 6'd55) begin
-          uv_word = 4'(n - 6'd40);
-        end
-        if (n >= 6'd42 && n <= 6'd57) begin
-          res_active = 1'b1;
-          res_word = 4'(n - 6'd42);
-          res_tile = job_tile[j];
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      rz_active <= 1'b0;
+      uh_write <= 1'b0;
+      res_active <= 1'b0;
+    end else begin
+      rz_active <= next_rz_active;
+      uh_write <= next_uh_write;
+      res_active <= next_res_active;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    dh_column <= next_dh_column;
+    down_row <= next_down_row;
+    rz_odd_row <= next_rz_odd_row;
+    rz_column <= next_rz_column;
+    uh_odd_row <= next_uh_odd_row;
+    uh_column <= next_uh_column;
+    uh_write_row <= next_uh_write_row;
+    uh_write_bank <= next_uh_write_bank;
+    uv_word <= next_uv_word;
+    uv_half <= next_uv_half;
+    uv_bank <= next_uv_bank;
+    res_word <= next_res_word;
+    res_tile <= next_res_tile;
   end
 
   // Assemble estimate rows
@@ -551,108 +611,99 @@ module sre_refiner
     assign rz_samples[p] = values;
   end
 
-  // Upsample each residual row horizontally: even columns with phase 3,
-  // odd columns with phase 1, edge residuals repeated
+  // Upsample each residual row horizontally, one column a cycle: even
+  // columns with phase 3, odd columns with phase 1, edge residuals repeated
   logic [3:0][11:0] rz_pick;
-  logic [47:0]      uh_even_samples;
-  logic [47:0]      uh_odd_samples;
-  logic [11:0]      uh_even_result;
-  logic [11:0]      uh_odd_result;
+  logic [47:0]      uh_samples_in;
+  logic [11:0]      uh_result;
 
   assign rz_pick = rz_samples[uh_odd_row];
 
   always_comb begin
-    case (uh_pair)
-      2'd0: begin
-        uh_even_samples = {rz_pick[1], rz_pick[0], rz_pick[0], rz_pick[0]};
-        uh_odd_samples = {rz_pick[2], rz_pick[1], rz_pick[0], rz_pick[0]};
-      end
-      2'd1: begin
-        uh_even_samples = {rz_pick[2], rz_pick[1], rz_pick[0], rz_pick[0]};
-        uh_odd_samples = {rz_pick[3], rz_pick[2], rz_pick[1], rz_pick[0]};
-      end
-      2'd2: begin
-        uh_even_samples = {rz_pick[3], rz_pick[2], rz_pick[1], rz_pick[0]};
-        uh_odd_samples = {rz_pick[3], rz_pick[3], rz_pick[2], rz_pick[1]};
-      end
-      default: begin
-        uh_even_samples = {rz_pick[3], rz_pick[3], rz_pick[2], rz_pick[1]};
-        uh_odd_samples = {rz_pick[3], rz_pick[3], rz_pick[3], rz_pick[2]};
-      end
+    case (uh_column)
+      3'd0: uh_samples_in = {rz_pick[1], rz_pick[0], rz_pick[0], rz_pick[0]};
+      3'd1, 3'd2: uh_samples_in = {rz_pick[2], rz_pick[1], rz_pick[0], rz_pick[0]};
+      3'd3, 3'd4: uh_samples_in = {rz_pick[3], rz_pick[2], rz_pick[1], rz_pick[0]};
+      3'd5, 3'd6: uh_samples_in = {rz_pick[3], rz_pick[3], rz_pick[2], rz_pick[1]};
+      default: uh_samples_in = {rz_pick[3], rz_pick[3], rz_pick[3], rz_pick[2]};
     endcase
   end
 
-  sre_residual_filter u_uh_even_filter (
+  sre_residual_filter u_uh_filter (
     .clk     (clk),
-    .samples (uh_even_samples),
-    .taps    (cfg_coef[3]),
-    .result  (uh_even_result)
+    .samples (uh_samples_in),
+    .taps    (uh_column[0] ? cfg_coef[1] : cfg_coef[3]),
+    .result  (uh_result)
   );
 
-  sre_residual_filter u_uh_odd_filter (
-    .clk     (clk),
-    .samples (uh_odd_samples),
-    .taps    (cfg_coef[1]),
-    .result  (uh_odd_result)
-  );
+  // Shift each result into its row of the job's bank
+  logic [1:0][3:0][95:0] uh_samples;
 
-  // Shift each column pair into its row
-  logic [3:0]       uh_row_clk;
-  logic [3:0][95:0] uh_samples;
+  for (genvar k = 0; k < 2; k++) begin : g_uh_bank
+    for (genvar i = 0; i < 4; i++) begin : g_row
+      logic        bank_clk;
+      logic [95:0] values;
 
-  for (genvar i = 0; i < 4; i++) begin : g_uh_row
-    sre_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (uh_write & (uh_write_row == 2'(i))),
-      .scan_en   (scan_en),
-      .gated_clk (uh_row_clk[i])
-    );
+      sre_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (uh_write & (uh_write_bank == 1'(k)) & (uh_write_row == 2'(i))),
+        .scan_en   (scan_en),
+        .gated_clk (bank_clk)
+      );
 
-    logic [95:0] values;
+      always_ff @(posedge bank_clk) begin
+        values <= {uh_result, values[95:12]};
+      end
 
-    always_ff @(posedge uh_row_clk[i]) begin
-      values <= {uh_odd_result, uh_even_result, values[95:24]};
+      assign uh_samples[k][i] = values;
     end
-
-    assign uh_samples[i] = values;
   end
 
-  // Upsample vertically, one residual word of four columns a cycle
+  // Upsample vertically, two columns a cycle and a residual word every
+  // other cycle
   logic [2:0]             uv_group;
+  logic [3:0][95:0]       uv_bank_rows;
   logic [3:0][95:0]       uv_rows;
-  logic [3:0][47:0]       uv_samples;
-  logic [3:0][11:0]       uv_result;
+  logic [1:0][47:0]       uv_samples;
+  logic [1:0][11:0]       uv_result;
+  logic [23:0]            uv_first_half;
   logic [COEF_BITS*4-1:0] uv_taps;
 
   assign uv_group = 3'((4'(uv_word[3:1]) + 4'd1) >> 1);
   assign uv_taps = uv_word[1] ? cfg_coef[1] : cfg_coef[3];
+  assign uv_bank_rows = uh_samples[uv_bank];
 
   always_comb begin
     case (uv_group)
-      3'd0: uv_rows = {uh_samples[1], uh_samples[0], uh_samples[0], uh_samples[0]};
-      3'd1: uv_rows = {uh_samples[2], uh_samples[1], uh_samples[0], uh_samples[0]};
-      3'd2: uv_rows = {uh_samples[3], uh_samples[2], uh_samples[1], uh_samples[0]};
-      3'd3: uv_rows = {uh_samples[3], uh_samples[3], uh_samples[2], uh_samples[1]};
-      default: uv_rows = {uh_samples[3], uh_samples[3], uh_samples[3], uh_samples[2]};
+      3'd0: uv_rows = {uv_bank_rows[1], uv_bank_rows[0], uv_bank_rows[0], uv_bank_rows[0]};
+      3'd1: uv_rows = {uv_bank_rows[2], uv_bank_rows[1], uv_bank_rows[0], uv_bank_rows[0]};
+      3'd2: uv_rows = {uv_bank_rows[3], uv_bank_rows[2], uv_bank_rows[1], uv_bank_rows[0]};
+      3'd3: uv_rows = {uv_bank_rows[3], uv_bank_rows[3], uv_bank_rows[2], uv_bank_rows[1]};
+      default: uv_rows = {uv_bank_rows[3], uv_bank_rows[3], uv_bank_rows[3], uv_bank_rows[2]};
     endcase
   end
 
-  for (genvar f = 0; f < 4; f++) begin : g_uv
+  for (genvar k = 0; k < 2; k++) begin : g_uv
     for (genvar t = 0; t < 4; t++) begin : g_tap
-      assign uv_samples[f][12*t+:12] = uv_rows[t][12*(4*uv_word[0]+f)+:12];
+      assign uv_samples[k][12*t+:12] = uv_rows[t][12*(4*uv_word[0]+2*uv_half+k)+:12];
     end
 
     sre_residual_filter u_filter (
       .clk     (clk),
-      .samples (uv_samples[f]),
+      .samples (uv_samples[k]),
       .taps    (uv_taps),
-      .result  (uv_result[f])
+      .result  (uv_result[k])
     );
+  end
+
+  // Hold the first two columns of each word for the write
+  always_ff @(posedge clk) begin
+    uv_first_half <= {uv_result[1], uv_result[0]};
   end
 
   assign res_write_enable = res_active;
   assign res_write_address = {res_tile, res_word};
-  assign res_write_data = {4'd0, uv_result[3], 4'd0, uv_result[2], 4'd0, uv_result[1], 4'd0, uv_result[0]};
+  assign res_write_data = {4'd0, uv_result[1], 4'd0, uv_result[0], 4'd0, uv_first_half[23:12], 4'd0, uv_first_half[11:0]};
 
   // Output beats: read the four words of a beat on cycles that no pass
   // uses, then offer the beat
@@ -755,8 +806,12 @@ module sre_refiner
         else $error("refiner: fusion word outside the first window");
       assert (!(entry_valid && add_write_valid))
         else $error("refiner: estimate write port used twice");
-      assert (!(job_start && job_active[job_next] && job_count[job_next] != 6'(JOB_CYCLES - 1)))
-        else $error("refiner: downsampling job started while both contexts were busy");
+      assert (!(job_start && job_active[job_next] && job_count[job_next] != 7'(JOB_CYCLES - 1)))
+        else $error("refiner: downsampling job started while every context was busy");
+      for (int j = 0; j < 3; j++) begin
+        assert (!(job_start && job_active[j] && job_bank[j] == bank_next && job_count[j] < 7'd52))
+          else $error("refiner: upsampling bank %0d refilled before its last vertical read", bank_next);
+      end
       assert (!(res_write_enable && add_read && res_write_address == {add_tile, add_word}))
         else $error("refiner: residual word read while it is written");
     end
