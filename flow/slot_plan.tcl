@@ -1,37 +1,42 @@
 # Bit-slice slot plan
 
-# lane registers, and the interpolator registers that feed that lane
-set slot_lane_rules {
-  {interpolator {^u_interpolator\.g_column\[(\d+)\]\.(.+)$}}
-  {lane {^u_match_array\.g_lane\[(\d+)\]\.u_lane\.(.+)$}}
+namespace eval slot_plan {
+
+  # lane registers, and the interpolator registers that feed that lane
+  variable lane_rules {
+    {interpolator {^u_interpolator\.g_column\[(\d+)\]\.(.+)$}}
+    {lane {^u_match_array\.g_lane\[(\d+)\]\.u_lane\.(.+)$}}
+  }
+
+  # interpolator registers shared by every lane
+  variable shared_rule {^u_interpolator\.(.+)$}
+
+  # every register under these names must match a rule
+  variable scope {^(u_interpolator\.|u_match_array\.g_lane\[)}
+
+  # register names as written in the RTL, with optional bit indices
+  variable register_name {^([A-Za-z]\w*(\[\d+\])*\.)*[A-Za-z]\w*(\[\d+\])*$}
+
+  # flip-flop masters of the kit
+  variable flop_masters {^(SDFH|DFFHQN|DFFLQN|DFFHQ|ASYNC_DFFH)}
+
+  # columns take the middle third of the core, clear of macro keep-outs
+  variable region_share {0.3333 0.6667}
+  variable macro_keepout_um 2.0
+
+  # A stack of flops uses at most this share of the rows it spans, so that
+  # the placer finds room for lane logic beside and between them.
+  variable stack_fill 0.9
 }
-
-# interpolator registers shared by every lane
-set slot_shared_rule {^u_interpolator\.(.+)$}
-
-# every register under these names must match a rule
-set slot_scope {^(u_interpolator\.|u_match_array\.g_lane\[)}
-
-# register names as written in the RTL, with optional bit indices
-set slot_register_name {^([A-Za-z]\w*(\[\d+\])*\.)*[A-Za-z]\w*(\[\d+\])*$}
-
-# flip-flop masters of the kit
-set slot_flop_masters {^(SDFH|DFFHQN|DFFLQN|DFFHQ|ASYNC_DFFH)}
-
-# columns take the middle third of the core, clear of macro keep-outs
-set slot_region_share {0.3333 0.6667}
-set slot_macro_keepout_um 2.0
-
-# A stack of flops uses at most this share of the rows it spans, so that
-# the placer finds room for lane logic beside and between them.
-set slot_stack_fill 0.9
 
 # Map a netlist register name to its slot column, or say why it has none.
 # Returns {} outside the scope, {column rank register} inside it, and
 # {error reason} for a register that matches no rule.
-proc slot_column_of {inst_name} {
-  upvar #0 slot_lane_rules lane_rules slot_shared_rule shared_rule
-  upvar #0 slot_scope scope slot_register_name register_name
+proc slot_plan::column_of {inst_name} {
+  variable lane_rules
+  variable shared_rule
+  variable scope
+  variable register_name
   set name [string map {\\ "" / .} $inst_name]
   if {![regexp $scope $name]} {
     return {}
@@ -58,15 +63,15 @@ proc slot_column_of {inst_name} {
 
 # Collect a block's registers by slot rule: {column rank register inst} for
 # each, and the reasons of those that no rule covers
-proc slot_registers {block} {
-  upvar #0 slot_flop_masters flop_masters
+proc slot_plan::registers {block} {
+  variable flop_masters
   set found {}
   set errors {}
   foreach inst [$block getInsts] {
     if {![regexp $flop_masters [[$inst getMaster] getName]]} {
       continue
     }
-    set slot [slot_column_of [$inst getName]]
+    set slot [column_of [$inst getName]]
     if {$slot eq ""} {
       continue
     }

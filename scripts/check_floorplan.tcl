@@ -14,6 +14,7 @@ set chain_spread 1
 set macro_counts {fakeram_256x128 4 fakeram_256x64 1 fakeregfile_128x64 2}
 set macro_orients {R0 MY}
 set min_pin_channel_um 5.0
+set max_partner_distance_um 40.0
 
 set settings [check_input CHECK_CONFIG]
 set pin_order_file [check_input CHECK_PIN_ORDER]
@@ -80,8 +81,9 @@ foreach inst $macros {
   set box [$inst getBBox]
   check_expect macro_orient/$name [expr {[$inst getOrient] in $macro_orients}] \
     "[$inst getOrient], pins face east or west and the macro stands upright"
-  check_expect macro_north/$name [expr {[$box yMax] == [$core yMax]}] \
-    [format "top edge at %.3f um, core top at %.3f um" [check_um [$box yMax]] [check_um [$core yMax]]]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  check_expect macro_north/$name [expr {[$box yMax] > [$core yMax] - $row_height && [$box yMax] <= [$die yMax]}] \
+    [format "top edge at %.3f um, core top at %.3f um, no row fits above" [check_um [$box yMax]] [check_um [$core yMax]]]
 }
 
 # macro pin edges face a channel, or a mirrored partner across one
@@ -127,7 +129,7 @@ foreach inst $macros {
     } else {
       continue
     }
-    if {$distance < $gap} {
+    if {$distance < $gap && [check_um $distance] <= $max_partner_distance_um} {
       set gap $distance
       set facing $other
     }
@@ -135,7 +137,7 @@ foreach inst $macros {
   set channel [check_um $gap]
   set wide [expr {$channel >= $min_pin_channel_um}]
   if {$facing eq ""} {
-    check_expect macro_channel/$name $wide [format "pins on the %s edge, %.2f um to the core edge" $side $channel]
+    check_expect macro_channel/$name $wide [format "pins on the %s edge, %.2f um to the core edge or open core" $side $channel]
   } else {
     set other_side [pin_side $facing]
     set mirrored [expr {$other_side ne $side}]

@@ -69,7 +69,7 @@ set loose {}
 set outside {}
 set wrong_column {}
 set found [dict create]
-lassign [slot_registers $block] registers unnamed
+lassign [slot_plan::registers $block] registers unnamed
 foreach entry $registers {
   lassign $entry column rank register inst
   if {![info exists planned($register)]} {
@@ -124,7 +124,7 @@ dict for {column entries} $column_slots {
     set first {}
     set second {}
     foreach name $names {
-      if {[regexp [lindex $slot_lane_rules 0 1] $name]} {
+      if {[regexp [lindex $slot_plan::lane_rules 0 1] $name]} {
         lappend first $name
       } else {
         lappend second $name

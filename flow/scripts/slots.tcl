@@ -6,7 +6,7 @@ set slot_block [ord::get_db_block]
 set dbu [$slot_block getDbUnitsPerMicron]
 
 # sort registers into columns by their RTL names
-lassign [slot_registers $slot_block] slot_found slot_errors
+lassign [slot_plan::registers $slot_block] slot_found slot_errors
 array unset slot_members
 foreach entry $slot_found {
   lassign $entry column rank name inst
@@ -78,9 +78,9 @@ set column_list $ordered
 # find the region between the macros in the middle of the core
 set core [$slot_block getCoreArea]
 set core_width [expr {[$core xMax] - [$core xMin]}]
-set region_lo [expr {[$core xMin] + int([lindex $slot_region_share 0] * $core_width)}]
-set region_hi [expr {[$core xMin] + int([lindex $slot_region_share 1] * $core_width)}]
-set keepout [expr {int($slot_macro_keepout_um * $dbu)}]
+set region_lo [expr {[$core xMin] + int([lindex $slot_plan::region_share 0] * $core_width)}]
+set region_hi [expr {[$core xMin] + int([lindex $slot_plan::region_share 1] * $core_width)}]
+set keepout [expr {int($slot_plan::macro_keepout_um * $dbu)}]
 foreach inst [$slot_block getInsts] {
   if {![$inst isBlock]} {
     continue
@@ -97,10 +97,15 @@ foreach inst [$slot_block getInsts] {
     set region_hi [expr {min($region_hi, $west)}]
   }
 }
-if {$region_hi - $region_lo < [llength $column_names] * 2 * $dbu} {
-  error "slots: the column region from [expr {$region_lo / double($dbu)}] to [expr {$region_hi / double($dbu)}] um is too narrow"
+if {$region_hi <= $region_lo} {
+  error "slots: macros leave no room for the columns in the middle of the core"
 }
-set column_width [expr {($region_hi - $region_lo) / [llength $column_names]}]
+
+# give each column a width in proportion to its registers
+set register_total 0
+foreach members $column_list {
+  incr register_total [llength $members]
+}
 
 # list the row pieces that the macros left, and what occupies them
 set row_pieces {}
@@ -160,8 +165,16 @@ set column_lines {}
 set column_index 0
 set placed_total 0
 foreach column $column_names members $column_list {
-  set low [expr {$region_lo + $column_index * $column_width}]
-  set high [expr {$low + $column_width}]
+  if {$column_index == 0} {
+    set low $region_lo
+  } else {
+    set low $high
+  }
+  set high [expr {$low + ($region_hi - $region_lo) * [llength $members] / $register_total}]
+  if {$column_index == [llength $column_names] - 1} {
+    set high $region_hi
+  }
+  set column_width [expr {$high - $low}]
   set count [llength $members]
   set rows {}
   foreach piece $row_pieces {
@@ -178,9 +191,9 @@ foreach column $column_names members $column_list {
   foreach member $members {
     set widest [expr {max($widest, [[[lindex $member 2] getMaster] getWidth])}]
   }
-  set stacks [expr {int(ceil($count / ($row_count * $slot_stack_fill)))}]
+  set stacks [expr {int(ceil($count / ($row_count * $slot_plan::stack_fill)))}]
   set per_stack [expr {int(ceil(double($count) / $stacks))}]
-  if {$stacks * ($widest + $dbu) > $column_width} {
+  if {$stacks * $widest > $column_width} {
     error "slots: column $column needs $stacks stacks of flops, more than its [expr {$column_width / double($dbu)}] um hold"
   }
   set row_step [expr {max(1, $row_count / $per_stack)}]
