@@ -351,126 +351,79 @@ module sre_refiner
 
   // Decode the steps of the next cycle and register them. Every step of a
   // job falls inside one 32-cycle window, so two jobs never share a step.
-  logic [1:0] next_dh_column;
-  logic [1:0] next_down_row;
-  logic       next_rz_active;
-  logic       next_rz_odd_row;
-  logic [1:0] next_rz_column;
-  logic       next_uh_odd_row;
-  logic [2:0] next_uh_column;
-  logic       next_uh_write;
-  logic [1:0] next_uh_write_row;
-  logic       next_uh_write_bank;
-  logic [3:0] next_uv_word;
-  logic       next_uv_half;
-  logic       next_uv_bank;
-  logic       next_res_active;
-  logic [3:0] next_res_word;
-  logic [2:0] next_res_tile;
+  typedef struct packed {
+    logic [1:0] dh_column;
+    logic [1:0] down_row;
+    logic rz_active;
+    logic rz_odd_row;
+    logic [1:0] rz_column;
+    logic uh_odd_row;
+    logic [2:0] uh_column;
+    logic uh_write;
+    logic [1:0] uh_write_row;
+    logic uh_write_bank;
+    logic [3:0] uv_word;
+    logic uv_half;
+    logic uv_bank;
+    logic res_active;
+    logic [3:0] res_word;
+    logic [2:0] res_tile;
+  } step_t;
+
+  step_t next_step;
+  step_t step;
 
   always_comb begin
-    next_dh_column = 2'd0;
-    next_down_row = 2'd0;
-    next_rz_active = 1'b0;
-    next_rz_odd_row = 1'b0;
-    next_rz_column = 2'd0;
-    next_uh_odd_row = 1'b0;
-    next_uh_column = 3'd0;
-    next_uh_write = 1'b0;
-    next_uh_write_row = 2'd0;
-    next_uh_write_bank = 1'b0;
-    next_uv_word = 4'd0;
-    next_uv_half = 1'b0;
-    next_uv_bank = 1'b0;
-    next_res_active = 1'b0;
-    next_res_word = 4'd0;
-    next_res_tile = 3'd0;
+    next_step = '0;
     for (int j = 0; j < 3; j++) begin
       logic [6:0] n;
       n = job_count[j] + 7'd1;
       if (job_active[j]) begin
         // horizontal downsampling of row u at 4u+3
         if (n >= 7'd3 && n <= 7'd34) begin
-          next_dh_column = 2'(n - 7'd3);
+          next_step.dh_column = 2'(n - 7'd3);
         end
         // vertical downsampling once rows 2, 4, 6 and 7 are in
         if (n >= 7'd14 && n <= 7'd37) begin
-          next_down_row = (n <= 7'd17) ? 2'd0 : (n <= 7'd25) ? 2'd1 : (n <= 7'd33) ? 2'd2 : 2'd3;
+          next_step.down_row = (n <= 7'd17) ? 2'd0 : (n <= 7'd25) ? 2'd1 : (n <= 7'd33) ? 2'd2 : 2'd3;
         end
         // residual two cycles later
         if (n >= 7'd16 && n <= 7'd39) begin
-          next_rz_active = (n <= 7'd19) | (n >= 7'd24 && n <= 7'd27) | (n >= 7'd32);
-          next_rz_odd_row = (n >= 7'd24 && n <= 7'd27) | (n >= 7'd36);
-          next_rz_column = n[1:0];
+          next_step.rz_active = (n <= 7'd19) | (n >= 7'd24 && n <= 7'd27) | (n >= 7'd32);
+          next_step.rz_odd_row = (n >= 7'd24 && n <= 7'd27) | (n >= 7'd36);
+          next_step.rz_column = n[1:0];
         end
         // horizontal upsampling, row i from 20+8i, a column a cycle
         if (n >= 7'd20 && n <= 7'd51) begin
-          next_uh_odd_row = 1'((n - 7'd20) >> 3);
-          next_uh_column = 3'(n - 7'd20);
+          next_step.uh_odd_row = 1'((n - 7'd20) >> 3);
+          next_step.uh_column = 3'(n - 7'd20);
         end
         if (n >= 7'd23 && n <= 7'd54) begin
-          next_uh_write = 1'b1;
-          next_uh_write_row = 2'((n - 7'd23) >> 3);
-          next_uh_write_bank = job_bank[j];
+          next_step.uh_write = 1'b1;
+          next_step.uh_write_row = 2'((n - 7'd23) >> 3);
+          next_step.uh_write_bank = job_bank[j];
         end
         // vertical upsampling, a residual word every other cycle
         if (n >= 7'd43 && n <= 7'd74) begin
-          next_uv_word = 4'((n - 7'd43) >> 1);
-          next_uv_half = ~n[0];
-          next_uv_bank = job_bank[j];
+          next_step.uv_word = 4'((n - 7'd43) >> 1);
+          next_step.uv_half = ~n[0];
+          next_step.uv_bank = job_bank[j];
         end
         if (n >= 7'd47 && n <= 7'd77) begin
-          next_res_active = n[0];
-          next_res_word = 4'((n - 7'd47) >> 1);
-          next_res_tile = job_tile[j];
+          next_step.res_active = n[0];
+          next_step.res_word = 4'((n - 7'd47) >> 1);
+          next_step.res_tile = job_tile[j];
         end
       end
     end
   end
 
-  logic [1:0] dh_column;
-  logic [1:0] down_row;
-  logic       rz_active;
-  logic       rz_odd_row;
-  logic [1:0] rz_column;
-  logic       uh_odd_row;
-  logic [2:0] uh_column;
-  logic       uh_write;
-  logic [1:0] uh_write_row;
-  logic       uh_write_bank;
-  logic [3:0] uv_word;
-  logic       uv_half;
-  logic       uv_bank;
-  logic       res_active;
-  logic [3:0] res_word;
-  logic [2:0] res_tile;
-
   always_ff @(posedge clk) begin
     if (!logic_rst_n) begin
-      rz_active <= 1'b0;
-      uh_write <= 1'b0;
-      res_active <= 1'b0;
+      step <= '0;
     end else begin
-      rz_active <= next_rz_active;
-      uh_write <= next_uh_write;
-      res_active <= next_res_active;
+      step <= next_step;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    dh_column <= next_dh_column;
-    down_row <= next_down_row;
-    rz_odd_row <= next_rz_odd_row;
-    rz_column <= next_rz_column;
-    uh_odd_row <= next_uh_odd_row;
-    uh_column <= next_uh_column;
-    uh_write_row <= next_uh_write_row;
-    uh_write_bank <= next_uh_write_bank;
-    uv_word <= next_uv_word;
-    uv_half <= next_uv_half;
-    uv_bank <= next_uv_bank;
-    res_word <= next_res_word;
-    res_tile <= next_res_tile;
   end
 
   // Assemble estimate rows
@@ -543,7 +496,7 @@ module sre_refiner
   assign row_pixel = row_samples;
 
   always_comb begin
-    case (dh_column)
+    case (step.dh_column)
       2'd0: dh_samples = {row_pixel[2], row_pixel[1], row_pixel[0], row_pixel[0]};
       2'd1: dh_samples = {row_pixel[4], row_pixel[3], row_pixel[2], row_pixel[1]};
       2'd2: dh_samples = {row_pixel[6], row_pixel[5], row_pixel[4], row_pixel[3]};
@@ -571,7 +524,7 @@ module sre_refiner
   logic [9:0]  down_result;
 
   always_comb begin
-    case (down_row)
+    case (step.down_row)
       2'd0: down_samples = {dh_history[0], dh_history[4], dh_history[8], dh_history[8]};
       2'd3: down_samples = {dh_history[0], dh_history[0], dh_history[4], dh_history[8]};
       default: down_samples = {dh_history[0], dh_history[4], dh_history[8], dh_history[12]};
@@ -591,13 +544,13 @@ module sre_refiner
   logic [9:0]       rz_source;
   logic [11:0]      rz_value;
 
-  assign rz_source = source_row[rz_odd_row][10*rz_column+:10];
+  assign rz_source = source_row[step.rz_odd_row][10*step.rz_column+:10];
   assign rz_value = 12'({2'b00, rz_source}) - 12'({2'b00, down_result});
 
   for (genvar p = 0; p < 2; p++) begin : g_rz_row
     sre_clock_gate u_gate (
       .clk       (clk),
-      .enable    (rz_active & (rz_odd_row == 1'(p))),
+      .enable    (step.rz_active & (step.rz_odd_row == 1'(p))),
       .scan_en   (scan_en),
       .gated_clk (rz_row_clk[p])
     );
@@ -617,10 +570,10 @@ module sre_refiner
   logic [47:0]      uh_samples_in;
   logic [11:0]      uh_result;
 
-  assign rz_pick = rz_samples[uh_odd_row];
+  assign rz_pick = rz_samples[step.uh_odd_row];
 
   always_comb begin
-    case (uh_column)
+    case (step.uh_column)
       3'd0: uh_samples_in = {rz_pick[1], rz_pick[0], rz_pick[0], rz_pick[0]};
       3'd1, 3'd2: uh_samples_in = {rz_pick[2], rz_pick[1], rz_pick[0], rz_pick[0]};
       3'd3, 3'd4: uh_samples_in = {rz_pick[3], rz_pick[2], rz_pick[1], rz_pick[0]};
@@ -632,7 +585,7 @@ module sre_refiner
   sre_residual_filter u_uh_filter (
     .clk     (clk),
     .samples (uh_samples_in),
-    .taps    (uh_column[0] ? cfg_coef[1] : cfg_coef[3]),
+    .taps    (step.uh_column[0] ? cfg_coef[1] : cfg_coef[3]),
     .result  (uh_result)
   );
 
@@ -646,7 +599,7 @@ module sre_refiner
 
       sre_clock_gate u_gate (
         .clk       (clk),
-        .enable    (uh_write & (uh_write_bank == 1'(k)) & (uh_write_row == 2'(i))),
+        .enable    (step.uh_write & (step.uh_write_bank == 1'(k)) & (step.uh_write_row == 2'(i))),
         .scan_en   (scan_en),
         .gated_clk (bank_clk)
       );
@@ -669,9 +622,9 @@ module sre_refiner
   logic [23:0]            uv_first_half;
   logic [COEF_BITS*4-1:0] uv_taps;
 
-  assign uv_group = 3'((4'(uv_word[3:1]) + 4'd1) >> 1);
-  assign uv_taps = uv_word[1] ? cfg_coef[1] : cfg_coef[3];
-  assign uv_bank_rows = uh_samples[uv_bank];
+  assign uv_group = 3'((4'(step.uv_word[3:1]) + 4'd1) >> 1);
+  assign uv_taps = step.uv_word[1] ? cfg_coef[1] : cfg_coef[3];
+  assign uv_bank_rows = uh_samples[step.uv_bank];
 
   always_comb begin
     case (uv_group)
@@ -685,7 +638,7 @@ module sre_refiner
 
   for (genvar k = 0; k < 2; k++) begin : g_uv
     for (genvar t = 0; t < 4; t++) begin : g_tap
-      assign uv_samples[k][12*t+:12] = uv_rows[t][12*(4*uv_word[0]+2*uv_half+k)+:12];
+      assign uv_samples[k][12*t+:12] = uv_rows[t][12*(4*step.uv_word[0]+2*step.uv_half+k)+:12];
     end
 
     sre_residual_filter u_filter (
@@ -701,8 +654,8 @@ module sre_refiner
     uv_first_half <= {uv_result[1], uv_result[0]};
   end
 
-  assign res_write_enable = res_active;
-  assign res_write_address = {res_tile, res_word};
+  assign res_write_enable = step.res_active;
+  assign res_write_address = {step.res_tile, step.res_word};
   assign res_write_data = {4'd0, uv_result[1], 4'd0, uv_result[0], 4'd0, uv_first_half[23:12], 4'd0, uv_first_half[11:0]};
 
   // Output beats: read the four words of a beat on cycles that no pass

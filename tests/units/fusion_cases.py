@@ -37,6 +37,8 @@ def main():
     reset = sre.Config.reset()
     coef = reset.coef if name == "reset" else tuple(random_phase(rng) for _ in range(4))
     strength = {"reset": 32, "plain": 0, "matched": 64}.get(name, int(rng.integers(0, 65)))
+    down = reset.down if name == "reset" else random_phase(rng)
+    passes = {"reset": 2, "plain": 1, "matched": 3}.get(name, int(rng.integers(1, 4)))
     if name == "smooth":
         ramp = np.add.outer(np.arange(HEIGHT) * 37, np.arange(sre.LINE_PIXELS) * 3)
         frame = (ramp + rng.integers(0, 40, (HEIGHT, sre.LINE_PIXELS))) % 1024
@@ -45,7 +47,7 @@ def main():
     blocks = block_sequence(rng)
     planes = {r: sre.quarter_plane(frame, r, coef, True) for r in range(ROWS)}
     lines = [f"{sre.pack_taps(coef[p]):08x}" for p in range(4)]
-    lines += [f"{strength:08x}", f"{len(blocks):08x}"]
+    lines += [f"{strength:08x}", f"{sre.pack_taps(down):08x}", f"{passes:08x}", f"{len(blocks):08x}"]
     frame_start = True
 
     for index, (r, c, first, last_row) in enumerate(blocks):
@@ -92,8 +94,12 @@ def main():
             for k in range(4):
                 data |= int(estimate[u, 4 * h + k]) << (10 * k)
             lines.append(f"{int(source[w // 4, w % 4]) << 40 | data:013x}")
+
+        # expected output beats after the refiner
+        for beat in sre.block_beats(sre.refine(estimate, source, down, coef, passes)):
+            lines.append(f"{beat:040x}")
     out.write_text("\n".join(lines) + "\n")
-    print(f"fusion case {name}: {len(blocks)} blocks, strength {strength}")
+    print(f"fusion case {name}: {len(blocks)} blocks, strength {strength}, {passes} passes")
 
 
 if __name__ == "__main__":

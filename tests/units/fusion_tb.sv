@@ -1,10 +1,10 @@
-// Fusion unit testbench
+// Fusion and refiner unit testbench
 
 module fusion_tb;
 
   localparam int BLOCKS_MAX = 64;
-  localparam int HEADER = 6;
-  localparam int BLOCK_LINES = 46;
+  localparam int HEADER = 8;
+  localparam int BLOCK_LINES = 50;
   localparam int STREAM_DELAY = 100;
 
   logic clk = 1'b0;
@@ -18,6 +18,10 @@ module fusion_tb;
 
   logic [3:0][3:0][7:0] cfg_coef;
   logic [6:0]           cfg_strength;
+  logic [3:0][7:0]      cfg_down;
+  logic [1:0]           cfg_passes;
+  int                   ready_percent;
+  int                   reset_block;
   int                   blocks;
   int                   slot_cycle_start [BLOCKS_MAX];
 
@@ -34,7 +38,15 @@ module fusion_tb;
       cfg_coef[p] = case_words[p][31:0];
     end
     cfg_strength = case_words[4][6:0];
-    blocks = int'(case_words[5]);
+    cfg_down = case_words[5][31:0];
+    cfg_passes = case_words[6][1:0];
+    if (!$value$plusargs("ready=%d", ready_percent)) begin
+      ready_percent = 100;
+    end
+    if (!$value$plusargs("reset_before=%d", reset_block)) begin
+      reset_block = 0;
+    end
+    blocks = int'(case_words[7]);
     slot_cycle_start[0] = 50;
     for (int b = 1; b < blocks; b++) begin
       slot_cycle_start[b] = slot_cycle_start[b-1] + int'(line_of(b, 0));
@@ -61,6 +73,13 @@ module fusion_tb;
   logic         est_sof;
   logic         est_eol;
   logic         est_eof;
+  logic         blk_valid;
+  logic         blk_ready;
+  logic [159:0] blk_data;
+  logic         blk_sof;
+  logic         blk_eol;
+  logic         blk_eof;
+  logic         blk_last;
 
   sre_fusion dut (
     .clk          (clk),
@@ -89,6 +108,30 @@ module fusion_tb;
     .est_eof      (est_eof)
   );
 
+  sre_refiner u_refiner (
+    .clk         (clk),
+    .logic_rst_n (logic_rst_n),
+    .scan_en     (1'b0),
+    .cfg_coef    (cfg_coef),
+    .cfg_down    (cfg_down),
+    .cfg_passes  (cfg_passes),
+    .est_pending (est_pending),
+    .est_valid   (est_valid),
+    .est_first   (est_first),
+    .est_data    (est_data),
+    .est_source  (est_source),
+    .est_sof     (est_sof),
+    .est_eol     (est_eol),
+    .est_eof     (est_eof),
+    .blk_valid   (blk_valid),
+    .blk_ready   (blk_ready),
+    .blk_data    (blk_data),
+    .blk_sof     (blk_sof),
+    .blk_eol     (blk_eol),
+    .blk_eof     (blk_eof),
+    .blk_last    (blk_last)
+  );
+
   // Drive the window bus as the line buffer does: fusion words in bus
   // cycles 0 to 26 and search words in 32 to 58, two cycles late
   int cycle = 0;
@@ -102,6 +145,13 @@ module fusion_tb;
     if (cycle == 5) begin
       logic_rst_n <= 1'b1;
     end
+    if (reset_block > 0 && cycle == slot_cycle_start[reset_block] - 30) begin
+      logic_rst_n <= 1'b0;
+    end
+    if (reset_block > 0 && cycle == slot_cycle_start[reset_block] - 25) begin
+      logic_rst_n <= 1'b1;
+    end
+    blk_ready <= ($urandom_range(99) < ready_percent);
     win_valid <= 1'b0;
     win_data <= {4{30'h2aaa_aaaa}};
     for (int b = 0; b < blocks; b++) begin
@@ -143,15 +193,25 @@ module fusion_tb;
     end
   end
 
-  // Compare every word with the model, and the stream's place in time
+  // Compare every word with the model, and the stream's place in time;
+  // after a reset the comparison restarts at the first block after it
   int words = 0;
+  int beats = 0;
+
+  always @(negedge logic_rst_n) begin
+    if (cycle > 10) begin
+      $display("- reset before block %0d, after %0d words and %0d beats", reset_block, words, beats);
+      words = 16 * reset_block;
+      beats = 4 * reset_block;
+    end
+  end
 
   always @(posedge clk) begin
     if (logic_rst_n) begin
       for (int b = 0; b < blocks; b++) begin
         int offset;
         offset = cycle - slot_cycle_start[b];
-        if (offset >= 3 && offset < STREAM_DELAY && !est_pending) begin
+        if (b >= reset_block && offset >= 3 && offset < STREAM_DELAY && !est_pending) begin
           failures++;
           $display("fusion_tb: block %0d: no pending estimate %0d cycles after its slot", b, offset);
         end
@@ -181,12 +241,33 @@ module fusion_tb;
     end
   end
 
+  // Compare every output beat of the refiner with the model
+  always @(posedge clk) begin
+    if (blk_valid && blk_ready) begin
+      int b;
+      int k;
+      logic [159:0] expected;
+      b = beats / 4;
+      k = beats % 4;
+      expected = line_of(b, 46 + k);
+      if (blk_data !== expected || blk_last !== (k == 3) || blk_sof !== (k == 0 && line_of(b, 1)[10])
+          || blk_eol !== (k == 3 && line_of(b, 1)[11]) || blk_eof !== (k == 3 && line_of(b, 1)[12])) begin
+        failures++;
+        if (failures <= 8) begin
+          $display("fusion_tb: block %0d beat %0d: got %h markers %b%b%b%b, expected %h", b, k, blk_data,
+                   blk_sof, blk_eol, blk_eof, blk_last, expected);
+        end
+      end
+      beats++;
+    end
+  end
+
   initial begin
     wait (blocks > 0);
-    wait (words == 16 * blocks || cycle > slot_cycle_start[blocks-1] + 400);
+    wait (beats == 4 * blocks || cycle > slot_cycle_start[blocks-1] + 1500);
     repeat (5) @(posedge clk);
-    if (words != 16 * blocks) begin
-      $display("fusion_tb: %0d of %0d words arrived", words, 16 * blocks);
+    if (words != 16 * blocks || beats != 4 * blocks) begin
+      $display("fusion_tb: %0d of %0d words and %0d of %0d beats arrived", words, 16 * blocks, beats, 4 * blocks);
       failures++;
     end
     $display("fusion_tb: %0d blocks, %0d failures", blocks, failures);
