@@ -23,7 +23,6 @@ module jaluit_sre_tb;
   localparam int RESET_CYCLES = 6;
   localparam int IDLE_LIMIT = 50000;
   localparam int TAIL_CYCLES = 1000;
-  localparam int ERROR_LIMIT = 10;
 
   // random stall lengths
   localparam int IN_GAP_MAX = 16;
@@ -103,6 +102,7 @@ module jaluit_sre_tb;
   int in_gap_percent = 0;
   int out_stall_percent = 0;
   int max_cycles = 0;
+  int error_limit = 10;
   int unsigned seed = 1;
   int unsigned input_random = 0;
   int unsigned output_random = 0;
@@ -174,7 +174,7 @@ module jaluit_sre_tb;
     if (error_count == 1)
       first_error = message;
     $display("[%0d] ERROR %s: %s", cycle, test_name, message);
-    if (error_count >= ERROR_LIMIT)
+    if (error_count >= error_limit)
       finish_fail($sformatf("%0d errors, first: %s", error_count, first_error));
   endtask
 
@@ -308,6 +308,7 @@ module jaluit_sre_tb;
 
     max_cycles = 100000 + 300 * in_count + 200 * out_count + 2000 * rsp_count;
     void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("error_limit=%d", error_limit));
   endtask
 
   // Inputs change at the falling edge and are sampled at the rising edge, so
