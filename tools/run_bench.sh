@@ -10,6 +10,9 @@ shift 4
 
 case "$action:$simulator" in
   build:verilator)
+    # Start clean, since an interrupted build leaves precompiled headers that
+    # the next one rejects.
+    rm -rf "$folder/obj"
     verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
       -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
       --top-module "$top" -Mdir "$folder/obj" -f "$folder/files.f"
