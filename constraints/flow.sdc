@@ -9,3 +9,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # paths and the shift paths together and pad the shift paths for hold.
 
 source [file join [file dirname [info script]] common.sdc]
+
+# Scan enable changes only under the 5 ns shift clock, which is more than
+# five functional periods, and it is held low in functional operation. Its
+# paths therefore get five periods for setup and keep their hold check at
+# the launching edge.
+set_multicycle_path -setup 5 -from [get_ports scan_en]
+set_multicycle_path -hold 4 -from [get_ports scan_en]
