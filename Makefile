@@ -83,10 +83,11 @@ $(BUILD)/place.png: $(RESULTS)/3_place.odb
 	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*L_1x_220121a.lef) \
 	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef),$@)
 
-# Placement checks for CI
+# Placement checks, which CI runs after the flow
+include scripts/checks.mk
+
 check-place: place
-	@echo "check-place: no placement check is defined yet" >&2
-	@exit 1
+	$(MAKE) --no-print-directory checks
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(BUILD)/place.png
