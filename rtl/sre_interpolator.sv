@@ -35,7 +35,8 @@ module sre_interpolator
   localparam int LAST_TICK = 95;
   localparam int PAIR_CYCLES = INTEGER_OFFSETS / LANES;
   localparam int SCORE_STEPS = PHASE_PAIRS * PAIR_CYCLES;
-  localparam int BAND_DELAY = 5;
+  localparam int BAND_DELAY = 6;
+  localparam int TAP_COPIES = 4;
   localparam int BAND_COLUMNS = LANES + 3;
   localparam bit SHARED_BAND = (16 % LANES) == 0;
 
@@ -213,7 +214,7 @@ module sre_interpolator
 
   // Select the taps of the phase that the next tick builds
   logic [1:0] build_phase;
-  logic [31:0] horizontal_taps;
+  logic [31:0] horizontal_taps [2];
 
   always_comb begin
     if (!ticking && !slot_start) begin
@@ -229,8 +230,10 @@ module sre_interpolator
     end
   end
 
+  // Keep one copy for rows 0 to 4 and one for rows 5 to 8
   always_ff @(posedge clk) begin
-    horizontal_taps <= cfg_coef[build_phase];
+    horizontal_taps[0] <= cfg_coef[build_phase];
+    horizontal_taps[1] <= cfg_coef[build_phase];
   end
 
   // ---------------------------------------------------------------------
@@ -336,7 +339,7 @@ module sre_interpolator
     sre_pixel_filter u_filter (
       .clk     (clk),
       .samples (row_samples),
-      .taps    (horizontal_taps),
+      .taps    (horizontal_taps[y / 5]),
       .result  (horizontal_result[y])
     );
   end
@@ -427,12 +430,11 @@ module sre_interpolator
 
   logic [2:0] vertical_row;
   logic [3:0] vertical_pair;
-  logic [1:0] next_phase;
-  logic [31:0] vertical_taps;
+  logic [31:0] vertical_taps [TAP_COPIES];
   logic [VERTICAL_ROWS-1:0] row_select;
 
   always_ff @(posedge clk) begin
-    if (slot_start) begin
+    if (!logic_rst_n || slot_start) begin
       vertical_row <= '0;
       vertical_pair <= '0;
     end else if (vertical_row == 3'(VERTICAL_ROWS - 1)) begin
@@ -443,44 +445,56 @@ module sre_interpolator
     end
   end
 
-  // Select the taps of the vertical phase that the next tick uses
-  always_comb begin
-    if (slot_start || !ticking) begin
-      next_phase = 2'd0;
-    end else if (vertical_row == 3'(VERTICAL_ROWS - 1)) begin
-      next_phase = vertical_pair[1:0] + 2'd1;
-    end else begin
-      next_phase = vertical_pair[1:0];
+  // Take the taps of the row selected in this tick, one copy for each group
+  // of five columns to cut the fanout
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < TAP_COPIES; c++) begin
+      vertical_taps[c] <= cfg_coef[vertical_pair[1:0]];
     end
   end
 
-  always_ff @(posedge clk) begin
-    vertical_taps <= cfg_coef[next_phase];
-  end
-
-  for (genvar m = 0; m < VERTICAL_ROWS; m++) begin : g_row_select
-    assign row_select[m] = vertical_row == 3'(m);
+  // Rotate a one-hot copy of the row count for the input selects
+  always_comb begin
+    if (slot_start) begin
+      row_select = VERTICAL_ROWS'(1);
+    end else if (vertical_row == 3'(VERTICAL_ROWS - 1)) begin
+      row_select = VERTICAL_ROWS'(1);
+    end else begin
+      row_select = VERTICAL_ROWS'(1) << (vertical_row + 3'd1);
+    end
   end
 
   logic [PIXEL_BITS-1:0] vertical_result [PLANE_COLUMNS];
 
   for (genvar x = 0; x < PLANE_COLUMNS; x++) begin : g_vertical
+    logic [VERTICAL_ROWS-1:0] select;
     logic [39:0] column_samples;
+    logic [39:0] column_stage;
+
+    // Keep a select per column, because one copy would drive 760 mux inputs
+    always_ff @(posedge clk) begin
+      select <= row_select;
+    end
 
     // Pick plane rows m to m+3 for the four taps
     always_comb begin
       column_samples = '0;
       for (int m = 0; m < VERTICAL_ROWS; m++) begin
-        if (row_select[m]) begin
+        if (select[m]) begin
           column_samples = {current_plane[m+3][x], current_plane[m+2][x], current_plane[m+1][x], current_plane[m][x]};
         end
       end
     end
 
+    // Register the selected samples, so the filter starts from flip-flops
+    always_ff @(posedge clk) begin
+      column_stage <= column_samples;
+    end
+
     sre_pixel_filter u_filter (
       .clk     (clk),
-      .samples (column_samples),
-      .taps    (vertical_taps),
+      .samples (column_stage),
+      .taps    (vertical_taps[x / 5]),
       .result  (vertical_result[x])
     );
   end
@@ -527,7 +541,7 @@ module sre_interpolator
   // Candidate steps: pair and cycle within the pair, delayed to the band
 
   always_ff @(posedge clk) begin
-    if (slot_start) begin
+    if (!logic_rst_n || slot_start) begin
       score_k[0] <= '0;
       score_pair[0] <= '0;
     end else if (score_k[0] == 3'(PAIR_CYCLES - 1)) begin

@@ -197,9 +197,13 @@ module sre_match_array
   assign mv_rd_data = read_data;
   assign rb_rd_data = read_data;
 
-  // Check that the schedule keeps the ports apart
+  // Check that the schedule keeps the ports apart and the lanes together
   property no_read_at_write;
     @(posedge clk) disable iff (!logic_rst_n) weighed |-> !mv_rd_en && !rb_rd_en;
+  endproperty
+
+  property lanes_in_step;
+    @(posedge clk) disable iff (!logic_rst_n) lane_final == '0 || lane_final == '1;
   endproperty
 
   property one_read_port;
@@ -211,5 +215,8 @@ module sre_match_array
 
   assert property (one_read_port)
     else $error("both match vector read ports used in one cycle");
+
+  assert property (lanes_in_step)
+    else $error("lanes finished a block in different cycles");
 
 endmodule

@@ -62,17 +62,20 @@ module sre_match_lane
     .gated_clk (difference_gated_clk)
   );
 
+  // Subtract both ways at once and keep the one that did not borrow
   for (genvar s = 0; s < 16; s++) begin : g_difference
     logic [PIXEL_BITS-1:0] candidate;
     logic [PIXEL_BITS-1:0] reference;
     logic [PIXEL_BITS:0] forward;
+    logic [PIXEL_BITS-1:0] backward;
 
     assign candidate = patch[PIXEL_BITS*s+:PIXEL_BITS];
     assign reference = source[PIXEL_BITS*s+:PIXEL_BITS];
     assign forward = {1'b0, candidate} - {1'b0, reference};
+    assign backward = reference - candidate;
 
     always_ff @(posedge difference_gated_clk) begin
-      difference[s] <= forward[PIXEL_BITS] ? PIXEL_BITS'(-forward) : forward[PIXEL_BITS-1:0];
+      difference[s] <= forward[PIXEL_BITS] ? backward : forward[PIXEL_BITS-1:0];
     end
   end
 

@@ -9,6 +9,7 @@ module sre_pixel_filter (
 
   // Multiply each sample by its tap
   logic signed [18:0] product [4];
+  logic signed [18:0] product_stage [4];
 
   for (genvar t = 0; t < 4; t++) begin : g_tap
     sre_booth_multiplier #(
@@ -19,22 +20,17 @@ module sre_pixel_filter (
       .coefficient(taps[8*t+:8]),
       .product(product[t])
     );
+
+    always_ff @(posedge clk) begin
+      product_stage[t] <= product[t];
+    end
   end
 
-  // Add the products in pairs
-  logic signed [19:0] near_sum;
-  logic signed [19:0] far_sum;
-
-  always_ff @(posedge clk) begin
-    near_sum <= 20'(product[0]) + 20'(product[1]);
-    far_sum <= 20'(product[2]) + 20'(product[3]);
-  end
-
-  // Round and shift
+  // Add, round and shift
   logic signed [20:0] total;
   logic signed [14:0] shifted;
 
-  assign total = 21'(near_sum) + 21'(far_sum) + 21'sd32;
+  assign total = 21'(product_stage[0]) + 21'(product_stage[1]) + 21'(product_stage[2]) + 21'(product_stage[3]) + 21'sd32;
   assign shifted = 15'(total >>> 6);
 
   // Clamp to the pixel range

@@ -49,17 +49,18 @@ module sre_weight_divider
     end
   end
 
-  // Shift the numerator's low bits into the remainder, one quotient bit per step
+  // Shift the numerator's low bits into the remainder, one quotient bit per
+  // step; the remainder stays below the divisor, so it fits the sum's width
   logic gated_clk;
   logic [SUM_BITS-1:0] divisor;
-  logic [SUM_BITS:0] remainder;
+  logic [SUM_BITS-1:0] remainder;
   logic [QUOTIENT_BITS-1:0] pending;
   logic [QUOTIENT_BITS-1:0] quotient;
   logic zero_sum;
   logic [SUM_BITS:0] shifted;
   logic [SUM_BITS+1:0] trial;
 
-  assign shifted = {remainder[SUM_BITS-1:0], pending[QUOTIENT_BITS-1]};
+  assign shifted = {remainder, pending[QUOTIENT_BITS-1]};
   assign trial = {1'b0, shifted} - {2'b0, divisor};
 
   sre_clock_gate u_gate (
@@ -72,12 +73,12 @@ module sre_weight_divider
   always_ff @(posedge gated_clk) begin
     if (start) begin
       divisor <= sum;
-      remainder <= (SUM_BITS + 1)'(numerator >> QUOTIENT_BITS);
+      remainder <= SUM_BITS'(numerator >> QUOTIENT_BITS);
       pending <= numerator[QUOTIENT_BITS-1:0];
       quotient <= '0;
       zero_sum <= sum == '0;
     end else begin
-      remainder <= trial[SUM_BITS+1] ? shifted : trial[SUM_BITS:0];
+      remainder <= trial[SUM_BITS+1] ? shifted[SUM_BITS-1:0] : trial[SUM_BITS-1:0];
       pending <= pending << 1;
       quotient <= {quotient[QUOTIENT_BITS-2:0], ~trial[SUM_BITS+1]};
     end
