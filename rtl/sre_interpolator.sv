@@ -289,43 +289,30 @@ module sre_interpolator
       end
     end
 
-    // Stage the newest four columns of a later block
-    logic stage;
-    logic staging_gated_clk;
-
-    assign stage = row_word & ~entry_first & (entry_word != 2'd0);
-
-    sre_clock_gate u_staging_gate (
-      .clk       (clk),
-      .enable    (stage),
-      .scan_en   (scan_en),
-      .gated_clk (staging_gated_clk)
-    );
-
+    // Stage the newest four columns of a later block; residues 0, 1 and 2
+    // start them at beat offsets 25, 29 and 21 of the window
     for (genvar j = 0; j < NEW_COLUMNS; j++) begin : g_staging
-      logic [PIXEL_BITS-1:0] picked;
-
-      // Residues 0, 1 and 2 start the new columns at beat offsets 25, 29 and 21
-      always_comb begin
-        picked = staging[y][j];
-        case (entry_residue)
-          2'd0: begin
-            if (entry_word == 2'd2) picked = entry_pixel[1 + j];
-          end
-          2'd1: begin
-            if (entry_word == 2'd2) picked = entry_pixel[5 + j];
-          end
-          default: begin
-            if (j < 3 && entry_word == 2'd1) picked = entry_pixel[9 + j];
-            if (j == 3 && entry_word == 2'd2) picked = entry_pixel[0];
-          end
-        endcase
-      end
-
+      logic in_word1;
+      logic stage;
+      logic gated_clk;
       logic [PIXEL_BITS-1:0] value;
 
-      always_ff @(posedge staging_gated_clk) begin
-        value <= picked;
+      assign in_word1 = (entry_residue == 2'd2) & (j < 3);
+      assign stage = row_word & ~entry_first & (entry_word == (in_word1 ? 2'd1 : 2'd2));
+
+      sre_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (stage),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        case (entry_residue)
+          2'd0: value <= entry_pixel[1 + j];
+          2'd1: value <= entry_pixel[5 + j];
+          default: value <= entry_pixel[(9 + j) % BEAT_PIXELS];
+        endcase
       end
 
       assign staging[y][j] = value;
@@ -611,7 +598,8 @@ module sre_interpolator
       // Load band column l, which lanes l - 3 to l read
       for (genvar i = 0; i < 4; i++) begin : g_row
         always_ff @(posedge gated_clk) begin
-          for (int k = 0; k < PAIR_CYCLES; k++) begin
+          sample[i] <= vertical_plane[band_depth(0, 0) + i][band_column(0, 0) + l];
+          for (int k = 1; k < PAIR_CYCLES; k++) begin
             if (band_k == 3'(k)) begin
               sample[i] <= vertical_plane[band_depth(k, 0) + i][band_column(k, 0) + l];
             end
@@ -627,7 +615,8 @@ module sre_interpolator
 
         for (genvar i = 0; i < 4; i++) begin : g_row
           always_ff @(posedge gated_clk) begin
-            for (int k = 0; k < PAIR_CYCLES; k++) begin
+            spill[i] <= vertical_plane[band_depth(0, 0) + i][band_column(0, 0) + l + 3];
+            for (int k = 1; k < PAIR_CYCLES; k++) begin
               if (band_k == 3'(k)) begin
                 spill[i] <= vertical_plane[band_depth(k, 0) + i][band_column(k, 0) + l + 3];
               end
@@ -651,7 +640,8 @@ module sre_interpolator
       for (genvar i = 0; i < 4; i++) begin : g_row
         for (genvar j = 0; j < 4; j++) begin : g_sample
           always_ff @(posedge gated_clk) begin
-            for (int k = 0; k < PAIR_CYCLES; k++) begin
+            patch[i][j] <= vertical_plane[band_depth(0, l) + i][band_column(0, l) + j];
+            for (int k = 1; k < PAIR_CYCLES; k++) begin
               if (band_k == 3'(k)) begin
                 patch[i][j] <= vertical_plane[band_depth(k, l) + i][band_column(k, l) + j];
               end
