@@ -20,10 +20,14 @@ CHECKS := check-floorplan check-slvt check-gating check-slots
 
 .PHONY: checks $(CHECKS) test-checks ci ci-signoff ci-model ci-flow ci-equivalence ci-early ci-checks ci-check-tests
 
-$(CHECK_FLOORPLAN_DEF): $(RESULTS)/2_floorplan.odb
-	mkdir -p $(CHECK_BUILD)
-	DEF_DB=$< DEF_OUT=$@ $(LAYOUT_DB_TOOL) -exit scripts/write_def.tcl > $(CHECK_BUILD)/2_floorplan_def.log 2>&1 \
-	  || { tail -n 20 $(CHECK_BUILD)/2_floorplan_def.log; exit 1; }
+# Write the floorplan as DEF. The checks judge the layout as built and never
+# start the flow, so this has no prerequisite.
+define floorplan_def
+@mkdir -p $(CHECK_BUILD)
+@test -f $(RESULTS)/2_floorplan.odb || { echo "checks: no $(RESULTS)/2_floorplan.odb"; exit 1; }
+@DEF_DB=$(RESULTS)/2_floorplan.odb DEF_OUT=$(CHECK_FLOORPLAN_DEF) $(LAYOUT_DB_TOOL) -exit scripts/write_def.tcl \
+  > $(CHECK_BUILD)/2_floorplan_def.log 2>&1 || { tail -n 20 $(CHECK_BUILD)/2_floorplan_def.log; exit 1; }
+endef
 
 # Run one check and keep its log
 define run_check
@@ -32,7 +36,8 @@ define run_check
   | grep -v -e '^\[INFO ODB' | tee $(CHECK_BUILD)/$(1).log
 endef
 
-check-floorplan: $(CHECK_FLOORPLAN_DEF)
+check-floorplan:
+	$(floorplan_def)
 	$(call run_check,check_floorplan)
 
 check-slvt:
@@ -50,7 +55,8 @@ checks:
 	  echo "checks: $$failed of $(words $(CHECKS)) failed"; [ $$failed -eq 0 ]
 
 # Each check must fail on a layout damaged to break it
-test-checks: $(CHECK_FLOORPLAN_DEF)
+test-checks:
+	$(floorplan_def)
 	@$(CHECK_ENV) tests/checks/run.sh
 
 # CI steps, run in order by scripts/ci_steps.sh

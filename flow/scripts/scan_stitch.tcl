@@ -277,22 +277,58 @@ foreach inst [$stitch_block getInsts] {
 
 # find the scan enable net behind the port buffer
 set root_net [[$stitch_block findBTerm scan_en] getNet]
-for {set depth 0} {$depth < 4} {incr depth} {
-  set loads {}
-  foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+set loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+if {[llength $loads] == 1 && [regexp {^(BUF|HB\d)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set root_net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+}
+
+# Collect the enable pins behind any buffers and inverter pairs that
+# placement added, and take those out, so that the tree below is built once
+# and whole.
+set sinks {}
+set old_buffers {}
+set nets [list [list $root_net 0]]
+while {[llength $nets] > 0} {
+  lassign [lindex $nets 0] net inverted
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB\d)} $master_name]} {
+      lappend old_buffers $inst
+      lappend nets [list [[$inst getFirstOutput] getNet] $inverted]
+    } elseif {[regexp {^(INV|CKINV)} $master_name]} {
+      lappend old_buffers $inst
+      lappend nets [list [[$inst getFirstOutput] getNet] [expr {!$inverted}]]
+    } elseif {$inverted} {
+      error "scan_stitch: [$inst getName] takes scan_en inverted"
+    } else {
+      lappend sinks $iterm
     }
   }
-  if {[llength $loads] != 1} {
-    break
-  }
-  set inst [[lindex $loads 0] getInst]
-  if {![regexp {^(BUF|HB\d)} [[$inst getMaster] getName]]} {
-    break
-  }
-  set root_net [[$inst getFirstOutput] getNet]
 }
+foreach iterm $sinks {
+  $iterm disconnect
+}
+foreach inst $old_buffers {
+  set net [[$inst getFirstOutput] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+foreach iterm $sinks {
+  $iterm connect $root_net
+}
+puts "scan_stitch: scan_en drives [llength $sinks] pins, [llength $old_buffers] buffers and inverters of placement taken out"
 
 # Split the scan enable loads by location into leaves of at most
 # leaf_fanout pins, then buffer the leaves level by level up to the root.

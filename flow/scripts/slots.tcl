@@ -39,42 +39,6 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   }
 }
 
-# split the shared registers over columns of about a lane's size
-set lane_total 0
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-  incr lane_total [llength $slot_members(lane$lane)]
-}
-set lane_mean [expr {double($lane_total) / $lane_count}]
-set shared_list {}
-if {[info exists slot_members(shared)]} {
-  set shared_list [lsort -dictionary -index 1 $slot_members(shared)]
-}
-set shared_columns [expr {max(1, round([llength $shared_list] / $lane_mean))}]
-if {[llength $shared_list] == 0} {
-  set shared_columns 0
-}
-set column_names {}
-set column_list {}
-for {set index 0} {$index < $shared_columns} {incr index} {
-  set first [expr {$index * [llength $shared_list] / $shared_columns}]
-  set last [expr {($index + 1) * [llength $shared_list] / $shared_columns - 1}]
-  lappend column_names shared$index
-  lappend column_list [lrange $shared_list $first $last]
-}
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-  lappend column_names lane$lane
-  lappend column_list [lsort -dictionary -index 1 $slot_members(lane$lane)]
-}
-
-# order each lane column: interpolator registers first, then the lane's
-set ordered {}
-foreach members $column_list {
-  set first [lsearch -all -inline -index 0 $members interpolator]
-  set second [lsearch -all -inline -index 0 -not $members interpolator]
-  lappend ordered [concat $first $second]
-}
-set column_list $ordered
-
 # find the region between the macros in the middle of the core
 set core [$slot_block getCoreArea]
 set core_width [expr {[$core xMax] - [$core xMin]}]
@@ -101,12 +65,6 @@ if {$region_hi <= $region_lo} {
   error "slots: macros leave no room for the columns in the middle of the core"
 }
 
-# give each column a width in proportion to its registers
-set register_total 0
-foreach members $column_list {
-  incr register_total [llength $members]
-}
-
 # list the row pieces that the macros left, and what occupies them
 set row_pieces {}
 array unset occupied
@@ -118,6 +76,7 @@ foreach row [$slot_block getRows] {
   }
 }
 set row_pieces [lsort -integer -decreasing -index 0 $row_pieces]
+set fixed_width 0
 foreach inst [$slot_block getInsts] {
   if {![$inst isPlaced]} {
     continue
@@ -126,6 +85,9 @@ foreach inst [$slot_block getInsts] {
   if {[$box xMax] <= $region_lo || [$box xMin] >= $region_hi} {
     continue
   }
+  if {![$inst isBlock]} {
+    set fixed_width [expr {max($fixed_width, [$box dx])}]
+  }
   foreach piece $row_pieces {
     lassign $piece y_lo y_hi
     if {[$box yMin] < $y_hi && [$box yMax] > $y_lo} {
@@ -133,6 +95,55 @@ foreach inst [$slot_block getInsts] {
     }
   }
 }
+
+# Columns are at least two flops and a tap wide, so that a flop fits beside
+# any tap. That bounds the number of columns, and so the shared ones.
+set widest 0
+foreach entry $slot_found {
+  set widest [expr {max($widest, [[[lindex $entry 3] getMaster] getWidth])}]
+}
+set column_limit [expr {($region_hi - $region_lo) / (2 * $widest + $fixed_width)}]
+if {$column_limit < $lane_count + 1} {
+  error "slots: the region from [expr {$region_lo / double($dbu)}] to [expr {$region_hi / double($dbu)}] um holds $column_limit columns, fewer than the lanes need"
+}
+
+# split the shared registers over columns of about a lane's size
+set lane_total 0
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  incr lane_total [llength $slot_members(lane$lane)]
+}
+set lane_mean [expr {double($lane_total) / $lane_count}]
+set shared_list {}
+if {[info exists slot_members(shared)]} {
+  set shared_list [lsort -dictionary -index 1 $slot_members(shared)]
+}
+set shared_columns 0
+if {[llength $shared_list] > 0} {
+  set shared_columns [expr {max(1, min(round([llength $shared_list] / $lane_mean), $column_limit - $lane_count))}]
+}
+set column_names {}
+set column_list {}
+for {set index 0} {$index < $shared_columns} {incr index} {
+  set first [expr {$index * [llength $shared_list] / $shared_columns}]
+  set last [expr {($index + 1) * [llength $shared_list] / $shared_columns - 1}]
+  lappend column_names shared$index
+  lappend column_list [lrange $shared_list $first $last]
+}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  lappend column_names lane$lane
+  lappend column_list [lsort -dictionary -index 1 $slot_members(lane$lane)]
+}
+
+# order each lane column: interpolator registers first, then the lane's
+set ordered {}
+foreach members $column_list {
+  set first [lsearch -all -inline -index 0 $members interpolator]
+  set second [lsearch -all -inline -index 0 -not $members interpolator]
+  lappend ordered [concat $first $second]
+}
+set column_list $ordered
+
+set column_width [expr {($region_hi - $region_lo) / [llength $column_names]}]
 
 # place a flop near x in one row, sliding by whole sites past any cell
 proc slot_free_x {row_y x width site origin low high} {
@@ -165,16 +176,8 @@ set column_lines {}
 set column_index 0
 set placed_total 0
 foreach column $column_names members $column_list {
-  if {$column_index == 0} {
-    set low $region_lo
-  } else {
-    set low $high
-  }
-  set high [expr {$low + ($region_hi - $region_lo) * [llength $members] / $register_total}]
-  if {$column_index == [llength $column_names] - 1} {
-    set high $region_hi
-  }
-  set column_width [expr {$high - $low}]
+  set low [expr {$region_lo + $column_index * $column_width}]
+  set high [expr {$low + $column_width}]
   set count [llength $members]
   set rows {}
   foreach piece $row_pieces {
@@ -187,31 +190,38 @@ foreach column $column_names members $column_list {
   if {$row_count == 0} {
     error "slots: no row spans column $column"
   }
-  set widest 0
-  foreach member $members {
-    set widest [expr {max($widest, [[[lindex $member 2] getMaster] getWidth])}]
-  }
   set stacks [expr {int(ceil($count / ($row_count * $slot_plan::stack_fill)))}]
   set per_stack [expr {int(ceil(double($count) / $stacks))}]
   if {$stacks * $widest > $column_width} {
     error "slots: column $column needs $stacks stacks of flops, more than its [expr {$column_width / double($dbu)}] um hold"
   }
-  set row_step [expr {max(1, $row_count / $per_stack)}]
-  set row_first [expr {($row_count - ($per_stack - 1) * $row_step - 1) / 2}]
+  set row_step [expr {max(1, int($row_count * (1.0 + $slot_plan::stack_fill) / 2 / $per_stack))}]
+  set row_first [expr {max(0, ($row_count - ($per_stack - 1) * $row_step - 1) / 2)}]
 
   set slot 0
   foreach member $members {
     lassign $member rank name inst
     set stack [expr {$slot / $per_stack}]
-    set row_index [expr {$row_first + ($slot % $per_stack) * $row_step}]
-    lassign [lindex $rows $row_index] y_lo y_hi orient site origin row_end
+    if {$slot % $per_stack == 0} {
+      set row_index $row_first
+    }
     set width [[$inst getMaster] getWidth]
     set centre [expr {$low + ($stack * 2 + 1) * $column_width / (2 * $stacks)}]
-    set x [slot_free_x $y_lo [expr {$centre - $width / 2}] $width $site $origin \
-      [expr {max($low, $origin)}] [expr {min($high, $row_end)}]]
+
+    # take the next row down where the flop fits
+    set x ""
+    while {$x eq "" && $row_index < $row_count} {
+      lassign [lindex $rows $row_index] y_lo y_hi orient site origin row_end
+      set x [slot_free_x $y_lo [expr {$centre - $width / 2}] $width $site $origin \
+        [expr {max($low, $origin)}] [expr {min($high, $row_end)}]]
+      if {$x eq ""} {
+        incr row_index
+      }
+    }
     if {$x eq ""} {
       error "slots: no free site for $name in column $column"
     }
+    incr row_index $row_step
     $inst setOrient $orient
     $inst setLocation $x $y_lo
     $inst setPlacementStatus FIRM
