@@ -589,7 +589,7 @@ module sre_fusion
 `ifndef SYNTHESIS
   // Check the window order and spacing that the schedule relies on
   always_ff @(posedge clk) begin
-    if (logic_rst_n) begin
+    if (logic_rst_n === 1'b1) begin
       assert (!(window_start && block_active))
         else $error("fusion: window of block %0d came before the previous block took its source", win_block);
       assert (!(ent_valid && block_active && block_cycle != 7'(3 * ent_row + ent_word)))

@@ -31,26 +31,31 @@ module sre_refiner
 
   // A period of 96 cycles takes one block from the fusion in its first third
   // and runs every pass of the three youngest blocks at fixed cycles. Slot 0
-  // is the block taken in this period, slots 1 and 2 the two before it.
+  // is the block taken in this period, slots 1 and 2 the two before it. A
+  // block keeps the pass count it came with and leaves the slots after its
+  // last pass, so that a pass count written between frames never reaches a
+  // finished block.
   localparam int PERIOD = 96;
   localparam int JOB_CYCLES = 78;
-
-  logic multi_pass;
-  logic three_passes;
-
-  assign multi_pass = cfg_passes[1];
-  assign three_passes = (cfg_passes == 2'd3);
 
   // Period sequencer
   logic [6:0]      period_cycle;
   logic [2:0]      slot_valid;
   logic [2:0][2:0] slot_tile;
+  logic [2:0][1:0] slot_passes;
+  logic            second_pass;
+  logic            third_pass;
+  logic            last_pass;
   logic            work_waiting;
   logic            start_block;
   logic            start_bubble;
   logic            period_start;
 
-  assign work_waiting = (slot_valid[0] & multi_pass) | (slot_valid[1] & three_passes);
+  // Each block keeps the pass count it came with
+  assign second_pass = slot_passes[0][1];
+  assign third_pass = (slot_passes[1] == 2'd3);
+  assign last_pass = (slot_passes[2] == 2'd3);
+  assign work_waiting = (slot_valid[0] & second_pass) | (slot_valid[1] & third_pass);
   assign start_block = est_valid & est_first;
   assign start_bubble = (period_cycle == 7'd0) & ~start_block & ~est_pending & work_waiting;
   assign period_start = start_block | start_bubble;
@@ -82,17 +87,25 @@ module sre_refiner
       slot_valid <= '0;
       alloc_tile <= '0;
     end else if (period_start) begin
-      slot_valid <= {slot_valid[1:0], start_block};
+      slot_valid <= {slot_valid[1] & third_pass, slot_valid[0] & second_pass, start_block};
       if (start_block) begin
         alloc_tile <= alloc_tile + 3'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (period_start) begin
-      slot_tile <= {slot_tile[1:0], alloc_tile};
-    end
+  logic slot_clk;
+
+  sre_clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (period_start),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_tile <= {slot_tile[1:0], alloc_tile};
+    slot_passes <= {slot_passes[1:0], cfg_passes};
   end
 
   for (genvar t = 0; t < 8; t++) begin : g_tile
@@ -167,20 +180,20 @@ module sre_refiner
     add_tile = slot_tile[0];
     add_final = 1'b0;
     if (window_last) begin
-      add_read = slot_valid[2] & three_passes;
+      add_read = slot_valid[2] & last_pass;
       add_word = 4'((period_cycle - 7'd2) >> 1);
       add_tile = slot_tile[2];
       add_final = 1'b1;
     end else if (window_second) begin
-      add_read = slot_valid[1] & multi_pass;
+      add_read = slot_valid[1];
       add_word = 4'((period_cycle - 7'd31) >> 1);
       add_tile = slot_tile[1];
-      add_final = ~three_passes;
+      add_final = ~third_pass;
     end else if (window_first) begin
       add_read = slot_valid[0];
       add_word = 4'((period_cycle - 7'd63) >> 1);
       add_tile = slot_tile[0];
-      add_final = ~multi_pass;
+      add_final = ~second_pass;
     end
   end
 
@@ -331,11 +344,18 @@ module sre_refiner
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (job_start && job_next == 2'(j)) begin
-        job_tile[j] <= ds_tile;
-        job_bank[j] <= bank_next;
-      end
+    logic context_clk;
+
+    sre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (job_start & (job_next == 2'(j))),
+      .scan_en   (scan_en),
+      .gated_clk (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      job_tile[j] <= ds_tile;
+      job_bank[j] <= bank_next;
     end
   end
 
@@ -734,7 +754,7 @@ module sre_refiner
   logic [15:0][6:0] pending_address;
 
   always_ff @(posedge clk) begin
-    if (!logic_rst_n) begin
+    if (logic_rst_n !== 1'b1) begin
       pending_valid <= '0;
     end else begin
       for (int a = 15; a > 0; a--) begin
@@ -750,7 +770,7 @@ module sre_refiner
 
   // Check the schedule assumptions
   always_ff @(posedge clk) begin
-    if (logic_rst_n) begin
+    if (logic_rst_n === 1'b1) begin
       assert (!(start_block && period_cycle != 7'd0))
         else $error("refiner: a fusion block came while a period was running");
       assert (!(start_block && tile_busy[alloc_tile]))

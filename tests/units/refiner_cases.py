@@ -55,13 +55,20 @@ def main():
     lines.append(f"{sre.pack_taps(down):08x}")
     lines.append(f"{passes:08x}")
     lines.append(f"{blocks:08x}")
+    first_passes = passes
 
-    # blocks: gap, markers, then each word with its source pixel, then beats
+    # blocks: gap, markers and pass count, then each word with its source
+    # pixel, then beats; the random case changes the pass count halfway,
+    # after a gap in which the refiner drains
     for b in range(blocks):
+        if name == "random" and b == blocks // 2:
+            passes = passes % 3 + 1
         style = "alternate" if name == "extreme" else ("flat" if b % 5 == 4 else "random")
         estimate, source = make_block(rng, style)
         gap = int(rng.choice([96, 96, 97, 130, 250, 400]))
-        markers = (b == 0) | ((b % 7 == 6) << 1) | ((b == blocks - 1) << 2)
+        if name == "random" and b == blocks // 2:
+            gap = 1000
+        markers = (b == 0) | ((b % 7 == 6) << 1) | ((b == blocks - 1) << 2) | (passes << 4)
         lines.append(f"{gap:08x}")
         lines.append(f"{markers:08x}")
         for w in range(16):
@@ -75,7 +82,7 @@ def main():
         for beat in sre.block_beats(refined):
             lines.append(f"{beat:040x}")
     out.write_text("\n".join(lines) + "\n")
-    print(f"refiner case {name}: {blocks} blocks, {passes} passes")
+    print(f"refiner case {name}: {blocks} blocks, {first_passes} then {passes} passes")
 
 
 if __name__ == "__main__":

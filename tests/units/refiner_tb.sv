@@ -109,6 +109,9 @@ module refiner_tb;
       if (offset >= -LEAD && offset < 0) begin
         est_pending <= 1'b1;
       end
+      if (offset == -LEAD) begin
+        cfg_passes <= line_of(b, 1)[5:4];
+      end
       if (offset >= 0 && offset < 32 && offset % 2 == 0) begin
         est_valid <= 1'b1;
         est_first <= (offset == 0);
