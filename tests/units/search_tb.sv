@@ -107,11 +107,31 @@ module search_tb;
     end
   end
 
+  // Check that each record is written within 30 cycles of its scoring slot's end
+  int cycle_count;
+  int slot_began [BLOCKS_PER_ROW + 2];
+  int latest_write;
+
+  always @(posedge clk) begin
+    cycle_count <= cycle_count + 1;
+    if (u_match_array.ram_enable && u_match_array.ram_write) begin
+      if (cycle_count - slot_began[u_match_array.ram_address + 1] > latest_write) begin
+        latest_write <= cycle_count - slot_began[u_match_array.ram_address + 1];
+      end
+      if (cycle_count - slot_began[u_match_array.ram_address + 1] > SLOT + 30) begin
+        $error("record %0d written %0d cycles after its scoring slot began", u_match_array.ram_address, cycle_count - slot_began[u_match_array.ram_address + 1]);
+      end
+    end
+  end
+
   // Drive one slot at falling edges: fusion-bound words early, search words of block k late
   task automatic run_slot(int k);
     for (int cycle = 0; cycle < SLOT; cycle++) begin
       @(negedge clk);
       slot_start = cycle == 0;
+      if (cycle == 0) begin
+        slot_began[k] = cycle_count;
+      end
       win_valid = 1'b0;
       win_dest = 1'b0;
       mv_rd_en = 1'b0;
@@ -164,6 +184,8 @@ module search_tb;
     fusion_file = $fopen({folder, "/fusion_reads.txt"}, "w");
 
     // Reset
+    cycle_count = 0;
+    latest_write = 0;
     logic_rst_n = 1'b0;
     slot_start = 1'b0;
     win_valid = 1'b0;
@@ -198,6 +220,7 @@ module search_tb;
     $fclose(sad_file);
     $fclose(record_file);
     $fclose(fusion_file);
+    $display("search: records written up to %0d cycles after their scoring slot began", latest_write);
     $display("search: done");
     $finish;
   end
