@@ -51,7 +51,6 @@ module sre_refiner
   logic            start_bubble;
   logic            period_start;
 
-  // Each block keeps the pass count it came with
   assign second_pass = slot_passes[0][1];
   assign third_pass = (slot_passes[1] == 2'd3);
   assign last_pass = (slot_passes[2] == 2'd3);
@@ -74,7 +73,6 @@ module sre_refiner
 
   // Tile ring
   logic [2:0] alloc_tile;
-  logic [7:0] tile_busy;
   logic [7:0] tile_done;
   logic [7:0] tile_sof;
   logic [7:0] tile_eol;
@@ -111,19 +109,15 @@ module sre_refiner
   for (genvar t = 0; t < 8; t++) begin : g_tile
     always_ff @(posedge clk) begin
       if (!logic_rst_n) begin
-        tile_busy[t] <= 1'b0;
         tile_done[t] <= 1'b0;
         tile_sof[t] <= 1'b0;
         tile_eol[t] <= 1'b0;
         tile_eof[t] <= 1'b0;
       end else begin
         if (start_block && alloc_tile == 3'(t)) begin
-          tile_busy[t] <= 1'b1;
           tile_sof[t] <= est_sof;
           tile_eol[t] <= est_eol;
           tile_eof[t] <= est_eof;
-        end else if (tile_release[t]) begin
-          tile_busy[t] <= 1'b0;
         end
         if (tile_finish[t]) begin
           tile_done[t] <= 1'b1;
@@ -765,6 +759,23 @@ module sre_refiner
       pending_address[0] <= {add_tile, add_word};
       assert (!(pending_valid[15] && !(add_write_valid && pending_address[15] == add_write_address)))
         else $error("refiner: estimate word %0d not written back within 16 cycles of its read", pending_address[15]);
+    end
+  end
+
+  // Track the tiles in use for the ring check
+  logic [7:0] tile_busy;
+
+  always_ff @(posedge clk) begin
+    if (logic_rst_n !== 1'b1) begin
+      tile_busy <= '0;
+    end else begin
+      for (int t = 0; t < 8; t++) begin
+        if (start_block && alloc_tile == 3'(t)) begin
+          tile_busy[t] <= 1'b1;
+        end else if (tile_release[t]) begin
+          tile_busy[t] <= 1'b0;
+        end
+      end
     end
   end
 
