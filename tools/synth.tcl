@@ -26,12 +26,20 @@ set_dont_use {
 }
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
-# Keep every register of the RTL under its own name and polarity, and keep
-# the module paths in cell names for per-unit counts and slot mapping
+# Keep every register of the RTL under its own name and polarity
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_keep_hierarchy -all -across
+
+# Keep each unit and match lane as a module, built in place with the timing
+# of the whole design, so that cell names carry the unit's path. Keeping
+# every module instead built the shared filter once for all its places, and
+# its adders missed the clock by 66 ps.
+set_keep_hierarchy -in_place {
+  sre_reset_sync sre_skid_buffer sre_packet_decoder sre_config_regs
+  sre_stripe_control sre_line_buffer sre_interpolator sre_match_array
+  sre_match_lane sre_fusion sre_refiner sre_output_formatter
+}
 
 # Price SLVT leakage at 0.3 of a cell's area, which held SLVT to 23% of the
 # cells on the first full netlist against 41% at the default price

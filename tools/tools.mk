@@ -1,10 +1,11 @@
 # Tools of the build
 
 # Synthesis by gatesyn, layout by laypnr in the ORFS flow, pictures by
-# OpenROAD, which reads the DEF that laypnr writes
+# OpenROAD, which reads the DEF that laypnr writes, and ImageMagick
 GATESYN := gatesyn
 LAYPNR := /usr/local/bin/laypnr
 OPENROAD := openroad
+IMAGEMAGICK := convert
 
 FLOW_TOOL_VARIABLES := OPENROAD_EXE=$(LAYPNR)
 
@@ -18,8 +19,11 @@ $(GATESYN) --run-record $(4)/run.json tools/synth.tcl 2>&1 | tee $(4)/synth.log;
 test $${PIPESTATUS[0]} -eq 0
 endef
 
-# Draw a layout: $(1) DEF, $(2) LEF files, $(3) PNG
+# Draw a layout: $(1) DEF, $(2) LEF files, $(3) PNG. OpenROAD leaves out
+# cells under a pixel, so the layout is drawn large and then reduced.
 define draw_layout
-QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(1) LAYOUT_LEFS="$(2)" LAYOUT_PNG=$(3) \
+QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(1) LAYOUT_LEFS="$(2)" LAYOUT_PNG=$(3).full.png \
 $(OPENROAD) -exit -no_splash flow/scripts/picture.tcl
+$(IMAGEMAGICK) $(3).full.png -resize 800x -colors 32 PNG8:$(3)
+rm $(3).full.png
 endef
