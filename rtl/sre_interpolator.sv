@@ -527,7 +527,12 @@ module sre_interpolator
   // ---------------------------------------------------------------------
   // Candidate steps: pair and cycle within the pair, delayed to the band
 
+  // Count the step within the pair and the pair, then delay both to the band
   always_ff @(posedge clk) begin
+    for (int d = 1; d <= BAND_DELAY; d++) begin
+      score_k[d] <= score_k[d-1];
+      score_pair[d] <= score_pair[d-1];
+    end
     if (!logic_rst_n || slot_start) begin
       score_k[0] <= '0;
       score_pair[0] <= '0;
@@ -554,10 +559,6 @@ module sre_interpolator
   always_ff @(posedge clk) begin
     score_first[BAND_DELAY:1] <= score_first[BAND_DELAY-1:0];
     score_last[BAND_DELAY:1] <= score_last[BAND_DELAY-1:0];
-    for (int d = 1; d <= BAND_DELAY; d++) begin
-      score_k[d] <= score_k[d-1];
-      score_pair[d] <= score_pair[d-1];
-    end
   end
 
   // ---------------------------------------------------------------------

@@ -199,15 +199,15 @@ module sre_match_array
 
   // Check that the schedule keeps the ports apart and the lanes together
   property no_read_at_write;
-    @(posedge clk) disable iff (!logic_rst_n) weighed |-> !mv_rd_en && !rb_rd_en;
+    @(posedge clk) disable iff (logic_rst_n !== 1'b1) weighed |-> !mv_rd_en && !rb_rd_en;
   endproperty
 
   property lanes_in_step;
-    @(posedge clk) disable iff (!logic_rst_n) lane_final == '0 || lane_final == '1;
+    @(posedge clk) disable iff (logic_rst_n !== 1'b1) lane_final == '0 || lane_final == '1;
   endproperty
 
   property one_read_port;
-    @(posedge clk) disable iff (!logic_rst_n) !(mv_rd_en && rb_rd_en);
+    @(posedge clk) disable iff (logic_rst_n !== 1'b1) !(mv_rd_en && rb_rd_en);
   endproperty
 
   assert property (no_read_at_write)

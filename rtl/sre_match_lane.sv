@@ -201,7 +201,7 @@ module sre_match_lane
 
   // Check that each scored candidate that ranks reaches the best two at once
   property candidate_taken;
-    @(posedge clk) disable iff (!logic_rst_n)
+    @(posedge clk) disable iff (logic_rst_n !== 1'b1)
       sad_valid && eligible && (sad_first || sad < best2_sad) |=> (best1_sad == $past(sad) && best1_step == $past(sad_step)) || (best2_sad == $past(sad) && best2_step == $past(sad_step));
   endproperty
 
