@@ -286,11 +286,10 @@ absorbs the wait.
 
 Lines 4r+7 to 4r+9 go into the three slots that block row r does not read.
 Line 4r+10 takes the slot of line 4r-2 beat by beat. Beat b of line 4r+10 is
-written only after every block that reads beat b of line 4r-2 has left the
-refiner. Those are the blocks up to 3b+1 of row r. In general a word is
-never overwritten before the last block that reads it has left the refiner,
-and until then the write waits and ``in_ready`` falls when the skid buffer
-is full.
+written only after the last window read of beat b of line 4r-2 has been
+issued, which is the fusion fetch of block 3b+1 of row r. In general a word
+is never overwritten before its last window read, and until then the write
+waits and ``in_ready`` falls when the skid buffer is full.
 
 Interpolator
 ~~~~~~~~~~~~
