@@ -70,13 +70,26 @@ module sre_weight_divider
     .gated_clk (gated_clk)
   );
 
+  // Hold the divisor from the start
+  logic divisor_gated_clk;
+
+  sre_clock_gate u_divisor_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (divisor_gated_clk)
+  );
+
+  always_ff @(posedge divisor_gated_clk) begin
+    divisor <= sum;
+    zero_sum <= sum == '0;
+  end
+
   always_ff @(posedge gated_clk) begin
     if (start) begin
-      divisor <= sum;
       remainder <= SUM_BITS'(numerator >> QUOTIENT_BITS);
       pending <= numerator[QUOTIENT_BITS-1:0];
       quotient <= '0;
-      zero_sum <= sum == '0;
     end else begin
       remainder <= trial[SUM_BITS+1] ? shifted[SUM_BITS-1:0] : trial[SUM_BITS-1:0];
       pending <= pending << 1;
