@@ -81,15 +81,18 @@ module sre_interpolator
     end
   end
 
-  // Keep the block residue modulo 3, which places the window in the beats
   always_ff @(posedge entry_gated_clk) begin
     entry_data <= win_data;
     entry_block <= win_block;
     entry_row <= win_row;
     entry_word <= win_word;
     entry_first <= win_first;
-    entry_residue <= 2'(win_block % 8'd3);
   end
+
+  // Take the block index modulo 3, which places the window in the beats.
+  // It is formed behind the entry register, so the long bus path into the
+  // register carries no logic.
+  assign entry_residue = 2'(entry_block % 8'd3);
 
   for (genvar k = 0; k < BEAT_PIXELS; k++) begin : g_entry_pixel
     assign entry_pixel[k] = entry_data[PIXEL_BITS*k+:PIXEL_BITS];
