@@ -181,8 +181,8 @@ module sre_fusion
   // Read the match record and keep its offsets and weights; patch 0 is the
   // interpolation at offset zero, patches 1 and 2 the best and second match
   logic            params_clk;
-  logic [2:0][5:0] patch_dh;
-  logic [2:0][3:0] patch_dv;
+  logic [3:0][5:0] patch_dh;
+  logic [3:0][3:0] patch_dv;
   logic [1:0][5:0] match_dh;
   logic [1:0][3:0] match_dv;
   logic [6:0]      weight_first;
@@ -205,18 +205,18 @@ module sre_fusion
     weight_second <= mv_rd_data[61:55];
   end
 
-  assign patch_dh = {match_dh, 6'd0};
-  assign patch_dv = {match_dv, 4'd0};
+  assign patch_dh = {6'd0, match_dh, 6'd0};
+  assign patch_dv = {4'd0, match_dv, 4'd0};
 
   // Horizontal geometry of each patch: even output columns take taps from
   // buffer column shift + v/2, odd ones from one column further when the
   // quarter-pixel fraction is 0 or 3
-  logic [2:0][4:0] even_shift;
-  logic [2:0]      odd_step;
-  logic [2:0][1:0] even_phase;
-  logic [2:0][1:0] odd_phase;
+  logic [3:0][4:0] even_shift;
+  logic [3:0]      odd_step;
+  logic [3:0][1:0] even_phase;
+  logic [3:0][1:0] odd_phase;
 
-  for (genvar p = 0; p < 3; p++) begin : g_geometry
+  for (genvar p = 0; p < 4; p++) begin : g_geometry
     logic [3:0] column;
     logic [1:0] fraction;
 
@@ -230,10 +230,10 @@ module sre_fusion
 
   // Vertical geometry: a patch uses window rows from base to base+7, clamped
   // to the window, so row 0 or row 8 may be needed twice
-  logic [2:0][4:0] first_position;
-  logic [2:0][1:0] first_row;
+  logic [3:0][4:0] first_position;
+  logic [3:0][1:0] first_row;
 
-  for (genvar p = 0; p < 3; p++) begin : g_rows
+  for (genvar p = 0; p < 4; p++) begin : g_rows
     assign first_position[p] = 5'd7 + 5'(signed'(patch_dv[p]));
     assign first_row[p] = first_position[p][3:2];
   end
@@ -326,15 +326,13 @@ module sre_fusion
   logic       vertical_job;
   logic [2:0] vertical_u;
   logic [1:0] vertical_patch;
-  logic [1:0] vertical_index;
   logic [4:0] vertical_position;
   logic [1:0] vertical_phase;
 
   assign vertical_u = stream_cycle[4:2];
   assign vertical_patch = stream_cycle[1:0];
   assign vertical_job = stream_active & (stream_cycle < 6'd32) & (vertical_patch != 2'd3);
-  assign vertical_index = (vertical_patch == 2'd3) ? 2'd0 : vertical_patch;
-  assign vertical_position = first_position[vertical_index] + {1'b0, vertical_u, 1'b0};
+  assign vertical_position = first_position[vertical_patch] + {1'b0, vertical_u, 1'b0};
   assign vertical_phase = vertical_position[1:0];
 
   // Horizontal taps from the top window row, shifted per patch
@@ -365,6 +363,16 @@ module sre_fusion
   logic [2:0][7:0][79:0] store;
 
   // Select the taps of the next job
+  logic [7:0][79:0] vertical_store;
+
+  always_comb begin
+    case (vertical_patch)
+      2'd1: vertical_store = store[1];
+      2'd2: vertical_store = store[2];
+      default: vertical_store = store[0];
+    endcase
+  end
+
   logic [7:0][39:0] select_taps;
   logic [1:0]       select_even_phase;
   logic [1:0]       select_odd_phase;
@@ -378,7 +386,7 @@ module sre_fusion
     select_odd_phase = odd_phase[sweep_patch];
     if (vertical_job) begin
       for (int v = 0; v < 8; v++) begin
-        select_taps[v] = {store[vertical_index][3][10*v+:10], store[vertical_index][2][10*v+:10], store[vertical_index][1][10*v+:10], store[vertical_index][0][10*v+:10]};
+        select_taps[v] = {vertical_store[3][10*v+:10], vertical_store[2][10*v+:10], vertical_store[1][10*v+:10], vertical_store[0][10*v+:10]};
       end
       select_even_phase = vertical_phase;
       select_odd_phase = vertical_phase;
@@ -485,19 +493,23 @@ module sre_fusion
   logic       blend_active;
   logic [3:0] blend_clk;
   logic [7:0] blend_weight;
+  logic       blend_matched;
   logic [6:0] strength;
 
   assign strength = cfg_strength;
   assign blend_step = stream_cycle[1:0];
   assign blend_active = stream_active & (stream_cycle >= 6'd3) & (stream_cycle <= 6'd34);
 
-  always_comb begin
+  // Select the weight and the operand a cycle ahead, to keep the selection
+  // out of the multiplier's stage
+  always_ff @(posedge clk) begin
     case (blend_step)
-      2'd3: blend_weight = 8'(7'd64 - strength);
-      2'd0: blend_weight = {1'b0, weight_first};
-      2'd1: blend_weight = {1'b0, weight_second};
-      default: blend_weight = {1'b0, strength};
+      2'd2: blend_weight <= 8'(7'd64 - strength);
+      2'd3: blend_weight <= {1'b0, weight_first};
+      2'd0: blend_weight <= {1'b0, weight_second};
+      default: blend_weight <= {1'b0, strength};
     endcase
+    blend_matched <= (blend_step == 2'd1);
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_blend_gate
@@ -521,7 +533,7 @@ module sre_fusion
     logic [16:0]        match_sum;
     logic [16:0]        estimate_sum;
 
-    assign operand = (blend_step == 2'd2) ? matched : filter_result[v];
+    assign operand = blend_matched ? matched : filter_result[v];
 
     sre_booth_multiplier #(
       .MULTIPLICAND_BITS(10),
