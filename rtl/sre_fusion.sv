@@ -363,13 +363,13 @@ module sre_fusion
   logic [2:0][7:0][79:0] store;
 
   // Select the taps of the next job
-  logic [7:0][79:0] vertical_store;
+  logic [3:0][79:0] vertical_store;
 
   always_comb begin
     case (vertical_patch)
-      2'd1: vertical_store = store[1];
-      2'd2: vertical_store = store[2];
-      default: vertical_store = store[0];
+      2'd1: vertical_store = store[1][3:0];
+      2'd2: vertical_store = store[2][3:0];
+      default: vertical_store = store[0][3:0];
     endcase
   end
 
