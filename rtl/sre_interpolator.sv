@@ -217,7 +217,7 @@ module sre_interpolator
 
   // Select the taps of the phase that the next tick builds
   logic [1:0] build_phase;
-  logic [31:0] horizontal_taps [2];
+  logic [31:0] horizontal_taps [3];
 
   always_comb begin
     if (!ticking && !slot_start) begin
@@ -233,10 +233,11 @@ module sre_interpolator
     end
   end
 
-  // Keep one copy for rows 0 to 4 and one for rows 5 to 8
+  // Keep one copy for each group of three rows to cut the fanout
   always_ff @(posedge clk) begin
-    horizontal_taps[0] <= cfg_coef[build_phase];
-    horizontal_taps[1] <= cfg_coef[build_phase];
+    for (int c = 0; c < 3; c++) begin
+      horizontal_taps[c] <= cfg_coef[build_phase];
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -329,7 +330,7 @@ module sre_interpolator
     sre_pixel_filter u_filter (
       .clk     (clk),
       .samples (row_samples),
-      .taps    (horizontal_taps[y / 5]),
+      .taps    (horizontal_taps[y / 3]),
       .result  (horizontal_result[y])
     );
   end
@@ -458,7 +459,7 @@ module sre_interpolator
 
   for (genvar x = 0; x < PLANE_COLUMNS; x++) begin : g_vertical
     logic [VERTICAL_ROWS-1:0] select;
-    logic [39:0] column_samples;
+    logic [PIXEL_BITS-1:0] newest;
     logic [39:0] column_stage;
 
     // Keep a select per column, because one copy would drive 760 mux inputs
@@ -466,19 +467,24 @@ module sre_interpolator
       select <= row_select;
     end
 
-    // Pick plane rows m to m+3 for the four taps
+    // Pick plane row m + 3 for the newest tap
     always_comb begin
-      column_samples = '0;
-      for (int m = 0; m < VERTICAL_ROWS; m++) begin
+      newest = current_plane[3][x];
+      for (int m = 1; m < VERTICAL_ROWS; m++) begin
         if (select[m]) begin
-          column_samples = {current_plane[m+3][x], current_plane[m+2][x], current_plane[m+1][x], current_plane[m][x]};
+          newest = current_plane[m+3][x];
         end
       end
     end
 
-    // Register the selected samples, so the filter starts from flip-flops
+    // Load rows 0 to 3 at the first row of a pair, then shift one row in per
+    // tick, so that the filter starts from flip-flops holding rows m to m + 3
     always_ff @(posedge clk) begin
-      column_stage <= column_samples;
+      if (select[0]) begin
+        column_stage <= {current_plane[3][x], current_plane[2][x], current_plane[1][x], current_plane[0][x]};
+      end else begin
+        column_stage <= {newest, column_stage[39:10]};
+      end
     end
 
     sre_pixel_filter u_filter (
