@@ -57,7 +57,7 @@ checks:
 # Each check must fail on a layout damaged to break it
 test-checks:
 	$(floorplan_def)
-	@$(CHECK_ENV) tests/checks/run.sh
+	@$(CHECK_ENV) CHECK_GOOD_LOGS=$(CHECK_BUILD) tests/checks/run.sh
 
 # CI steps, run in order by scripts/ci_steps.sh
 CI_STEPS := signoff model flow equivalence early checks check-tests

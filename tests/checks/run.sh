@@ -6,6 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 scripts=$here/../../scripts
 work=${CHECK_WORK:-build/checks/bad}
 openroad=${OPENROAD:-openroad}
+jobs=${CHECK_JOBS:-4}
 mkdir -p "$work"
 
 # damage, check, item that must turn from pass to fail
@@ -19,37 +20,72 @@ gated_port gating port_registers
 slot_move slots slot_location
 "
 
+run_check() {
+  "$openroad" -no_splash -no_init -exit "$scripts/check_$1.tcl" > "$2" 2>&1
+}
+
+# Run each check once on the good layout, unless a log of that is given
+good_logs=${CHECK_GOOD_LOGS:-}
+for check in $(echo "$cases" | awk 'NF {print $2}' | sort -u); do
+  if [ -n "$good_logs" ] && [ -f "$good_logs/check_$check.log" ]; then
+    cp "$good_logs/check_$check.log" "$work/good_$check.log"
+  else
+    run_check "$check" "$work/good_$check.log" &
+  fi
+done
+wait
+
+# Damage a copy for each case and run its check on it
+run_case() {
+  local damage=$1 check=$2 item=$3 log=$work/$1
+  if ! grep -q "^check_$check: PASS $item" "$work/good_$check.log"; then
+    echo "bad input $damage: FAIL, $item does not pass on the good layout (see $work/good_$check.log)" > "$log.result"
+    return
+  fi
+  if ! DAMAGE_KIND=$damage DAMAGE_IN=$CHECK_DEF DAMAGE_OUT=$log.def \
+      "$openroad" -no_splash -no_init -exit "$here/damage.tcl" > "$log.damage.log" 2>&1; then
+    echo "bad input $damage: FAIL, the damage could not be made (see $log.damage.log)" > "$log.result"
+    return
+  fi
+  CHECK_DEF=$log.def run_check "$check" "$log.bad.log"
+  local status=$?
+  rm -f "$log.def"
+  {
+    grep "^damage:" "$log.damage.log"
+    if [ $status -ne 0 ] && grep -q "^check_$check: FAIL $item" "$log.bad.log"; then
+      echo "bad input $damage: PASS, check_$check exits $status and reports: $(grep -m1 "^check_$check: FAIL $item" "$log.bad.log" | cut -c1-160)"
+    else
+      echo "bad input $damage: FAIL, check_$check exits $status without failing $item (see $log.bad.log)"
+    fi
+  } > "$log.result"
+}
+
+running=0
+while read -r damage check item; do
+  [ -z "$damage" ] && continue
+  rm -f "$work/$damage.result"
+  run_case "$damage" "$check" "$item" &
+  running=$((running + 1))
+  if [ $running -ge "$jobs" ]; then
+    wait -n
+    running=$((running - 1))
+  fi
+done <<< "$cases"
+wait
+
+# Report in the order of the cases
 caught=0
 missed=0
 while read -r damage check item; do
   [ -z "$damage" ] && continue
-  log=$work/$damage
-
-  # the item must pass on the good layout
-  if ! "$openroad" -no_splash -no_init -exit "$scripts/check_$check.tcl" > "$log.good.log" 2>&1; then
-    :
+  if [ -f "$work/$damage.result" ]; then
+    cat "$work/$damage.result"
+  else
+    echo "bad input $damage: FAIL, no result"
   fi
-  if ! grep -q "^check_$check: PASS $item" "$log.good.log"; then
-    echo "bad input $damage: FAIL, $item does not pass on the good layout (see $log.good.log)"
-    missed=$((missed + 1))
-    continue
-  fi
-
-  # damage a copy and run the check on it
-  if ! DAMAGE_KIND=$damage DAMAGE_IN=$CHECK_DEF DAMAGE_OUT=$log.def \
-      "$openroad" -no_splash -no_init -exit "$here/damage.tcl" > "$log.damage.log" 2>&1; then
-    echo "bad input $damage: FAIL, the damage could not be made (see $log.damage.log)"
-    missed=$((missed + 1))
-    continue
-  fi
-  grep "^damage:" "$log.damage.log"
-  CHECK_DEF=$log.def "$openroad" -no_splash -no_init -exit "$scripts/check_$check.tcl" > "$log.bad.log" 2>&1
-  status=$?
-  if [ $status -ne 0 ] && grep -q "^check_$check: FAIL $item" "$log.bad.log"; then
-    echo "bad input $damage: PASS, check_$check exits $status and reports: $(grep -m1 "^check_$check: FAIL $item" "$log.bad.log" | cut -c1-160)"
+  if grep -q "^bad input $damage: PASS" "$work/$damage.result" 2> /dev/null; then
     caught=$((caught + 1))
   else
-    echo "bad input $damage: FAIL, check_$check exits $status without failing $item (see $log.bad.log)"
     missed=$((missed + 1))
   fi
 done <<< "$cases"
