@@ -39,15 +39,16 @@ module sre_fusion
   localparam int RECORD_READ = 37;
   localparam int RECORD_TAKE = RECORD_READ + 2;
   localparam int SWEEP_FIRST = RECORD_TAKE + 3;
-  localparam int STREAM_START = 89;
+  localparam int STREAM_START = 77;
   localparam int SOURCE_TAKE = 94;
   localparam int LAST_BLOCK = BLOCKS_PER_ROW - 1;
 
-  // The stream side counts from cycle 90, where the vertical filters start;
+  // The stream side counts from cycle 78, where the vertical filters start;
   // the first word leaves at 97, so that a refiner period that starts while
   // the fusion is idle always ends before this block's words arrive.
-  localparam int STREAM_WORD_FIRST = 7;
+  localparam int STREAM_WORD_FIRST = 19;
   localparam int STREAM_CYCLES = STREAM_WORD_FIRST + 31;
+  localparam int ROUNDS = 9;
 
   // Enter the window words
   logic                 ent_clk;
@@ -322,16 +323,47 @@ module sre_fusion
     end
   end
 
-  // Vertical jobs: patches 0, 1 and 2 of output row u at cycles 4u to 4u+2
+  // Output rows in rounds of five pool jobs: round u filters row u of the
+  // best match, the second match and the interpolation vertically, blends
+  // row u-1 into the estimate and blends the two matches of row u. Round 8
+  // only blends row 7.
+  logic       round_active;
+  logic [3:0] round;
+  logic [2:0] round_step;
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      round_active <= 1'b0;
+      round <= 4'd0;
+      round_step <= 3'd0;
+    end else if (stream_take) begin
+      round_active <= 1'b1;
+      round <= 4'd0;
+      round_step <= 3'd0;
+    end else if (round_active) begin
+      if (round_step == 3'd4) begin
+        round_step <= 3'd0;
+        round <= round + 4'd1;
+        round_active <= (round != 4'(ROUNDS - 1));
+      end else begin
+        round_step <= round_step + 3'd1;
+      end
+    end
+  end
+
   logic       vertical_job;
   logic [2:0] vertical_u;
   logic [1:0] vertical_patch;
   logic [4:0] vertical_position;
   logic [1:0] vertical_phase;
+  logic       match_blend_job;
+  logic       estimate_blend_job;
 
-  assign vertical_u = stream_cycle[4:2];
-  assign vertical_patch = stream_cycle[1:0];
-  assign vertical_job = stream_active & (stream_cycle < 6'd32) & (vertical_patch != 2'd3);
+  assign vertical_u = round[2:0];
+  assign vertical_patch = (round_step == 3'd0) ? 2'd1 : (round_step == 3'd1) ? 2'd2 : 2'd0;
+  assign vertical_job = round_active & ~round[3] & (round_step <= 3'd2);
+  assign estimate_blend_job = round_active & (round != 4'd0) & (round_step == 3'd3);
+  assign match_blend_job = round_active & ~round[3] & (round_step == 3'd4);
   assign vertical_position = first_position[vertical_patch] + {1'b0, vertical_u, 1'b0};
   assign vertical_phase = vertical_position[1:0];
 
@@ -376,6 +408,18 @@ module sre_fusion
   logic [7:0][39:0] select_taps;
   logic [1:0]       select_even_phase;
   logic [1:0]       select_odd_phase;
+  logic [7:0][9:0]  best_row;
+  logic [7:0][9:0]  interpolated_row;
+  logic [7:0][9:0]  matched_row;
+  logic [7:0][9:0]  filter_result;
+  logic [6:0]       strength;
+  logic [31:0]      match_weights;
+  logic [31:0]      estimate_weights;
+
+  // Blends are two-tap jobs on the same filters: taps 2 and 3 are zero
+  assign strength = cfg_strength;
+  assign match_weights = {16'd0, 1'b0, weight_second, 1'b0, weight_first};
+  assign estimate_weights = {16'd0, 1'b0, strength, 8'(7'd64 - strength)};
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -391,6 +435,16 @@ module sre_fusion
       select_even_phase = vertical_phase;
       select_odd_phase = vertical_phase;
     end
+    if (match_blend_job) begin
+      for (int v = 0; v < 8; v++) begin
+        select_taps[v] = {20'd0, filter_result[v], best_row[v]};
+      end
+    end
+    if (estimate_blend_job) begin
+      for (int v = 0; v < 8; v++) begin
+        select_taps[v] = {20'd0, matched_row[v], interpolated_row[v]};
+      end
+    end
   end
 
   logic [7:0][39:0] filter_samples;
@@ -399,12 +453,19 @@ module sre_fusion
 
   always_ff @(posedge clk) begin
     filter_samples <= select_taps;
-    even_coef <= cfg_coef[select_even_phase];
-    odd_coef <= cfg_coef[select_odd_phase];
+    if (match_blend_job) begin
+      even_coef <= match_weights;
+      odd_coef <= match_weights;
+    end else if (estimate_blend_job) begin
+      even_coef <= estimate_weights;
+      odd_coef <= estimate_weights;
+    end else begin
+      even_coef <= cfg_coef[select_even_phase];
+      odd_coef <= cfg_coef[select_odd_phase];
+    end
   end
 
   // Eight pixel filters, one per output column
-  logic [7:0][9:0] filter_result;
 
   for (genvar v = 0; v < 8; v++) begin : g_filter
     sre_pixel_filter u_filter (
@@ -417,20 +478,34 @@ module sre_fusion
 
   // Follow each job to its result three cycles later
   logic [2:0]      job_horizontal;
+  logic [2:0]      job_best;
+  logic [2:0]      job_interpolated;
+  logic [2:0]      job_matched;
+  logic [2:0]      job_estimate;
   logic [2:0]      job_twice;
   logic [2:0][1:0] job_patch;
+  logic [2:0][2:0] job_row;
 
   always_ff @(posedge clk) begin
     if (!logic_rst_n) begin
       job_horizontal <= '0;
+      job_best <= '0;
+      job_interpolated <= '0;
+      job_matched <= '0;
+      job_estimate <= '0;
     end else begin
       job_horizontal <= {job_horizontal[1:0], sweep_job};
+      job_best <= {job_best[1:0], vertical_job & (vertical_patch == 2'd1)};
+      job_interpolated <= {job_interpolated[1:0], vertical_job & (vertical_patch == 2'd0)};
+      job_matched <= {job_matched[1:0], match_blend_job};
+      job_estimate <= {job_estimate[1:0], estimate_blend_job};
     end
   end
 
   always_ff @(posedge clk) begin
     job_twice <= {job_twice[1:0], sweep_twice};
     job_patch <= {job_patch[1:0], sweep_patch};
+    job_row <= {job_row[1:0], 3'(round - 4'd1)};
   end
 
   // Push horizontal results, and push a clamped edge row a second time in
@@ -486,84 +561,62 @@ module sre_fusion
     assign store[p] = {bottom, upper};
   end
 
-  // Blend in four steps per output row, one multiplier per column:
-  // the interpolation times 64 - strength, the best match times w1, the
-  // second match times w2 and the match blend times the strength
-  logic [1:0] blend_step;
-  logic       blend_active;
-  logic [3:0] blend_clk;
-  logic [7:0] blend_weight;
-  logic       blend_matched;
-  logic [6:0] strength;
+  // Hold the rows that a blend job reads
+  logic [2:0] hold_clk;
 
-  assign strength = cfg_strength;
-  assign blend_step = stream_cycle[1:0];
-  assign blend_active = stream_active & (stream_cycle >= 6'd3) & (stream_cycle <= 6'd34);
+  sre_clock_gate u_best_gate (
+    .clk       (clk),
+    .enable    (job_best[2]),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk[0])
+  );
 
-  // Select the weight and the operand a cycle ahead, to keep the selection
-  // out of the multiplier's stage
-  always_ff @(posedge clk) begin
-    case (blend_step)
-      2'd2: blend_weight <= 8'(7'd64 - strength);
-      2'd3: blend_weight <= {1'b0, weight_first};
-      2'd0: blend_weight <= {1'b0, weight_second};
-      default: blend_weight <= {1'b0, strength};
-    endcase
-    blend_matched <= (blend_step == 2'd1);
+  sre_clock_gate u_interpolated_gate (
+    .clk       (clk),
+    .enable    (job_interpolated[2]),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk[1])
+  );
+
+  sre_clock_gate u_matched_gate (
+    .clk       (clk),
+    .enable    (job_matched[2]),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk[2])
+  );
+
+  always_ff @(posedge hold_clk[0]) begin
+    best_row <= filter_result;
   end
 
-  for (genvar k = 0; k < 4; k++) begin : g_blend_gate
+  always_ff @(posedge hold_clk[1]) begin
+    interpolated_row <= filter_result;
+  end
+
+  always_ff @(posedge hold_clk[2]) begin
+    matched_row <= filter_result;
+  end
+
+  // Keep the last three estimate rows: row u is written in round u+2 and
+  // read until its second word leaves, before row u+3 replaces it
+  logic [2:0][79:0] estimate_rows;
+
+  for (genvar k = 0; k < 3; k++) begin : g_estimate_row
+    logic        estimate_clk;
+    logic [79:0] pixels;
+
     sre_clock_gate u_gate (
       .clk       (clk),
-      .enable    (blend_active & (blend_step == 2'(k + 3))),
+      .enable    (job_estimate[2] & (job_row[2] % 3'd3 == 3'(k))),
       .scan_en   (scan_en),
-      .gated_clk (blend_clk[k])
-    );
-  end
-
-  logic [7:0][9:0] estimate_row;
-
-  for (genvar v = 0; v < 8; v++) begin : g_blend
-    logic [15:0]        interpolated;
-    logic [15:0]        best;
-    logic [9:0]         matched;
-    logic [9:0]         estimate;
-    logic [9:0]         operand;
-    logic signed [18:0] product;
-    logic [16:0]        match_sum;
-    logic [16:0]        estimate_sum;
-
-    assign operand = blend_matched ? matched : filter_result[v];
-
-    sre_booth_multiplier #(
-      .MULTIPLICAND_BITS(10),
-      .MULTIPLICAND_SIGNED(1'b0)
-    ) u_multiplier (
-      .multiplicand(operand),
-      .coefficient(blend_weight),
-      .product(product)
+      .gated_clk (estimate_clk)
     );
 
-    assign match_sum = 17'(best) + 17'(product[15:0]) + 17'd32;
-    assign estimate_sum = 17'(interpolated) + 17'(product[15:0]) + 17'd32;
-
-    always_ff @(posedge blend_clk[0]) begin
-      interpolated <= product[15:0];
+    always_ff @(posedge estimate_clk) begin
+      pixels <= filter_result;
     end
 
-    always_ff @(posedge blend_clk[1]) begin
-      best <= product[15:0];
-    end
-
-    always_ff @(posedge blend_clk[2]) begin
-      matched <= match_sum[15:6];
-    end
-
-    always_ff @(posedge blend_clk[3]) begin
-      estimate <= estimate_sum[15:6];
-    end
-
-    assign estimate_row[v] = estimate;
+    assign estimate_rows[k] = pixels;
   end
 
   // Take the source block before the next window arrives
@@ -591,7 +644,7 @@ module sre_fusion
   assign stream_word = 4'((stream_cycle - 6'(STREAM_WORD_FIRST)) >> 1);
   assign est_valid = stream_active & (stream_cycle >= 6'(STREAM_WORD_FIRST)) & stream_cycle[0];
   assign est_first = est_valid & (stream_cycle == 6'(STREAM_WORD_FIRST));
-  assign est_data = stream_word[0] ? estimate_row[7:4] : estimate_row[3:0];
+  assign est_data = stream_word[0] ? estimate_rows[stream_word[3:1] % 3'd3][79:40] : estimate_rows[stream_word[3:1] % 3'd3][39:0];
   assign est_source = source[stream_word];
   assign est_sof = stream_sof;
   assign est_eol = stream_eol;
