@@ -5,8 +5,6 @@ set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_west [expr {double([$core xMin]) / $dbu}]
 set core_east [expr {double([$core xMax]) / $dbu}]
-set core_south [expr {double([$core yMin]) / $dbu}]
-set core_north [expr {double([$core yMax]) / $dbu}]
 set core_width [expr {$core_east - $core_west}]
 
 # Pin channel: about five hold buffers for each SRAM input, with rows wide
@@ -27,15 +25,27 @@ proc find_macro {master path} {
   return [lindex $found 0]
 }
 
-# Place a macro flush with the north edge and return its box in microns
+# Place a macro flush with the north edge and return its box in microns.
+# Macros go on the 48 nm M4 track grid of their pins, rounded down so that
+# they stay inside the core.
 proc put_macro {inst x orient} {
-  global core_north dbu
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set core [$block getCoreArea]
+  set core_west [expr {double([$core xMin]) / $dbu}]
+  set core_east [expr {double([$core xMax]) / $dbu}]
+  set core_north [expr {double([$core yMax]) / $dbu}]
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-  place_macro -macro_name [$inst getName] -location [list $x [expr {$core_north - $height}]] -orientation $orient
+  set y [expr {floor(($core_north - $height) / 0.048) * 0.048}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   set edges [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
   puts [format "macros: %-40s %-3s x %.3f to %.3f, y %.3f to %.3f" [$inst getName] $orient {*}[lmap i {0 2 1 3} {lindex $edges $i}]]
+  lassign $edges west south east north
+  if {$west < $core_west - 1e-6 || $east > $core_east + 1e-6 || $north > $core_north + 1e-6} {
+    utl::error FLW 921 "[$inst getName] reaches outside the core"
+  }
   return $edges
 }
 
