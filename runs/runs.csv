@@ -1,0 +1,10 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,record
+r01a,486a86d,synthesis,-163,,,,,24293.8,r01_slvt_price.rst
+r01b,486a86d,synthesis,-62,,,,,24340.3,r01_slvt_price.rst
+r02,27dc300,detailed placement,-10.4,-333.8,-12.4,,,25951,r02_scan_enable.rst
+r03a,bbf0f6a,detailed placement,-151.4,-63215.8,-15.0,,,25775,r03_unit_hierarchy.rst
+r03b,bbf0f6a,detailed placement,-63.9,-16310.0,-14.4,,,25549,r03_unit_hierarchy.rst
+r03c,bbf0f6a,synthesis,2,,,,,22747.5,r03_unit_hierarchy.rst
+r04s,5b20f95,synthesis,1,,,,,23111.9,r04_trial.rst
+r04a,5b20f95,detailed placement,-1719.9,-59189.7,-15.0,,,25812,r04_trial.rst
+r04b,5b20f95,detailed placement,13.4,0.0,-15.2,,,25451,r04_trial.rst
