@@ -17,6 +17,40 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Ports that the specification gives no budget: the scan ports in every
+# mode, and the streams in scan shift, get the stream budget that the
+# constraints apply, and every input the driver of the streams.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
 # SRAMs with the project's own behavioural models
 [[macro]]
 name = "fakeram_256x128"
