@@ -20,8 +20,9 @@ namespace eval slot_plan {
   # flip-flop masters of the kit
   variable flop_masters {^(SDFH|DFFHQN|DFFLQN|DFFHQ|ASYNC_DFFH)}
 
-  # columns take the middle third of the core, clear of macro keep-outs
-  variable region_share {0.3333 0.6667}
+  # Columns and the logic between their registers fill the region at this
+  # density, a little above the core's 54%, and keep clear of macro halos.
+  variable column_density 0.6
   variable macro_keepout_um 2.0
 
   # A stack of flops uses at most this share of the rows it spans, so that

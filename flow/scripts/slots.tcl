@@ -39,31 +39,58 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   }
 }
 
-# find the region between the macros in the middle of the core
+# find the band between the west and the east macros
 set core [$slot_block getCoreArea]
-set core_width [expr {[$core xMax] - [$core xMin]}]
-set region_lo [expr {[$core xMin] + int([lindex $slot_plan::region_share 0] * $core_width)}]
-set region_hi [expr {[$core xMin] + int([lindex $slot_plan::region_share 1] * $core_width)}]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set band_lo [$core xMin]
+set band_hi [$core xMax]
 set keepout [expr {int($slot_plan::macro_keepout_um * $dbu)}]
 foreach inst [$slot_block getInsts] {
   if {![$inst isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  set west [expr {[$box xMin] - $keepout}]
-  set east [expr {[$box xMax] + $keepout}]
-  if {$east <= $region_lo || $west >= $region_hi} {
-    continue
-  }
-  if {($west + $east) / 2 < ($region_lo + $region_hi) / 2} {
-    set region_lo [expr {max($region_lo, $east)}]
+  if {([$box xMin] + [$box xMax]) / 2 < $centre_x} {
+    set band_lo [expr {max($band_lo, [$box xMax] + $keepout)}]
   } else {
-    set region_hi [expr {min($region_hi, $west)}]
+    set band_hi [expr {min($band_hi, [$box xMin] - $keepout)}]
   }
 }
-if {$region_hi <= $region_lo} {
-  error "slots: macros leave no room for the columns in the middle of the core"
+if {$band_hi <= $band_lo} {
+  error "slots: macros leave no band between them for the columns"
 }
+
+# Columns are at least two flops and a tap wide, so that a flop fits beside
+# any tap
+set widest 0
+foreach entry $slot_found {
+  set widest [expr {max($widest, [[[lindex $entry 3] getMaster] getWidth])}]
+}
+set fixed_width 0
+foreach inst [$slot_block getInsts] {
+  if {[$inst isPlaced] && ![$inst isBlock]} {
+    set fixed_width [expr {max($fixed_width, [[$inst getMaster] getWidth])}]
+  }
+}
+set column_min_width [expr {2 * $widest + $fixed_width}]
+
+# The columns must hold their registers and the logic between them at the
+# column density, so the region is sized by area and centred on the band.
+# Where it is wider than the band, its outer columns run below the macros.
+set slot_area 0
+foreach inst [$slot_block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [regexp $slot_plan::scope [string map {\\ "" / .} [$inst getName]]]} {
+    incr slot_area [expr {[$master getWidth] * [$master getHeight]}]
+  }
+}
+set region_width [expr {max(int($slot_area / ($slot_plan::column_density * [$core dy])), ($lane_count + 1) * $column_min_width)}]
+set region_lo [expr {max([$core xMin], ($band_lo + $band_hi - $region_width) / 2)}]
+set region_hi [expr {min([$core xMax], $region_lo + $region_width)}]
+puts [format "slots: %.0f um2 of lane and interpolator cells at %.0f%% need x %.2f to %.2f um, between macros at %.2f and %.2f um" \
+  [expr {$slot_area / double($dbu) / $dbu}] [expr {100 * $slot_plan::column_density}] \
+  [expr {$region_lo / double($dbu)}] [expr {$region_hi / double($dbu)}] \
+  [expr {$band_lo / double($dbu)}] [expr {$band_hi / double($dbu)}]]
 
 # list the row pieces that the macros left, and what occupies them
 set row_pieces {}
@@ -76,7 +103,6 @@ foreach row [$slot_block getRows] {
   }
 }
 set row_pieces [lsort -integer -decreasing -index 0 $row_pieces]
-set fixed_width 0
 foreach inst [$slot_block getInsts] {
   if {![$inst isPlaced]} {
     continue
@@ -84,9 +110,6 @@ foreach inst [$slot_block getInsts] {
   set box [$inst getBBox]
   if {[$box xMax] <= $region_lo || [$box xMin] >= $region_hi} {
     continue
-  }
-  if {![$inst isBlock]} {
-    set fixed_width [expr {max($fixed_width, [$box dx])}]
   }
   foreach piece $row_pieces {
     lassign $piece y_lo y_hi
@@ -96,16 +119,7 @@ foreach inst [$slot_block getInsts] {
   }
 }
 
-# Columns are at least two flops and a tap wide, so that a flop fits beside
-# any tap. That bounds the number of columns, and so the shared ones.
-set widest 0
-foreach entry $slot_found {
-  set widest [expr {max($widest, [[[lindex $entry 3] getMaster] getWidth])}]
-}
-set column_limit [expr {($region_hi - $region_lo) / (2 * $widest + $fixed_width)}]
-if {$column_limit < $lane_count + 1} {
-  error "slots: the region from [expr {$region_lo / double($dbu)}] to [expr {$region_hi / double($dbu)}] um holds $column_limit columns, fewer than the lanes need"
-}
+set column_limit [expr {($region_hi - $region_lo) / $column_min_width}]
 
 # split the shared registers over columns of about a lane's size
 set lane_total 0
@@ -121,13 +135,41 @@ set shared_columns 0
 if {[llength $shared_list] > 0} {
   set shared_columns [expr {max(1, min(round([llength $shared_list] / $lane_mean), $column_limit - $lane_count))}]
 }
+set column_count [expr {$shared_columns + $lane_count}]
+set column_width [expr {($region_hi - $region_lo) / $column_count}]
+
+# find each column's rows, and how many flops it can hold
+set column_rows {}
+set capacities {}
+for {set index 0} {$index < $column_count} {incr index} {
+  set low [expr {$region_lo + $index * $column_width}]
+  set high [expr {$low + $column_width}]
+  set rows {}
+  foreach piece $row_pieces {
+    set overlap [expr {min($high, [lindex $piece 5]) - max($low, [lindex $piece 4])}]
+    if {$overlap >= 0.6 * $column_width} {
+      lappend rows $piece
+    }
+  }
+  lappend column_rows $rows
+  lappend capacities [expr {int([llength $rows] * $slot_plan::stack_fill) * ($column_width / $widest)}]
+}
+
+# give the shared columns shares of the shared registers by capacity
 set column_names {}
 set column_list {}
+set shared_capacity 0
+foreach capacity [lrange $capacities 0 [expr {$shared_columns - 1}]] {
+  incr shared_capacity $capacity
+}
+set first 0
+set taken_capacity 0
 for {set index 0} {$index < $shared_columns} {incr index} {
-  set first [expr {$index * [llength $shared_list] / $shared_columns}]
-  set last [expr {($index + 1) * [llength $shared_list] / $shared_columns - 1}]
+  incr taken_capacity [lindex $capacities $index]
+  set last [expr {$index == $shared_columns - 1 ? [llength $shared_list] - 1 : [llength $shared_list] * $taken_capacity / $shared_capacity - 1}]
   lappend column_names shared$index
   lappend column_list [lrange $shared_list $first $last]
+  set first [expr {$last + 1}]
 }
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   lappend column_names lane$lane
@@ -142,8 +184,6 @@ foreach members $column_list {
   lappend ordered [concat $first $second]
 }
 set column_list $ordered
-
-set column_width [expr {($region_hi - $region_lo) / [llength $column_names]}]
 
 # place a flop near x in one row, sliding by whole sites past any cell
 proc slot_free_x {row_y x width site origin low high} {
@@ -175,17 +215,10 @@ set map_lines {}
 set column_lines {}
 set column_index 0
 set placed_total 0
-foreach column $column_names members $column_list {
+foreach column $column_names members $column_list rows $column_rows {
   set low [expr {$region_lo + $column_index * $column_width}]
   set high [expr {$low + $column_width}]
   set count [llength $members]
-  set rows {}
-  foreach piece $row_pieces {
-    set overlap [expr {min($high, [lindex $piece 5]) - max($low, [lindex $piece 4])}]
-    if {$overlap >= 0.6 * $column_width} {
-      lappend rows $piece
-    }
-  }
   set row_count [llength $rows]
   if {$row_count == 0} {
     error "slots: no row spans column $column"
