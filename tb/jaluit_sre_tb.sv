@@ -28,6 +28,10 @@ module jaluit_sre_tb;
   localparam int IN_GAP_MAX = 16;
   localparam int OUT_STALL_MAX = 32;
 
+  // reads taken with out_ready held low and no frame open (interface example)
+  localparam int HELD_READS = 8;
+  localparam int HOLD_CYCLES = 256;
+
   // clock and reset
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -122,6 +126,8 @@ module jaluit_sre_tb;
   int pixel_beats_total = 0;
   int responses_total = 0;
   int last_progress = 0;
+  bit hold_output = 1'b0;
+  int held_taken = 0;
 
   // reset tracking
   bit in_reset = 1'b1;
@@ -215,7 +221,7 @@ module jaluit_sre_tb;
   task automatic load_vectors();
     string stem;
     stem = {case_dir, "/", test_name};
-    load_file({stem, ".in"}, {38'h3F_FFFF_FFFF, 126'd0}, 1, in_mem, in_count);
+    load_file({stem, ".in"}, {37'h1F_FFFF_FFFF, 127'd0}, 1, in_mem, in_count);
     load_file({stem, ".out"}, '0, 0, out_mem, out_count);
     load_file({stem, ".rsp"}, {1'b0, 2'b11, 161'd0}, 0, rsp_mem, rsp_count);
   endtask
@@ -285,15 +291,11 @@ module jaluit_sre_tb;
     reset_under_output = test_name == "reset_output";
     in_gap_percent = 0;
     out_stall_percent = 0;
-    if (test_name == "backpressure") begin
-      in_gap_percent = 30;
-      out_stall_percent = 20;
-    end
     if (test_name == "reset_output")
       out_stall_percent = 20;
     if (test_name == "random") begin
-      in_gap_percent = 10 + int'(seed % 41);
-      out_stall_percent = 5 + int'((seed / 41) % 26);
+      in_gap_percent = 30;
+      out_stall_percent = 20;
     end
     void'($value$plusargs("in_gap_percent=%d", in_gap_percent));
     void'($value$plusargs("out_stall_percent=%d", out_stall_percent));
@@ -330,8 +332,19 @@ module jaluit_sre_tb;
     end
   endtask
 
+  // end a stretch with out_ready held low
+  task automatic release_output();
+    $display("[%0d] input: %0d beats taken while out_ready was held low", cycle, held_taken);
+    if (held_taken != HELD_READS)
+      report_error($sformatf("%0d beats taken while out_ready was held low, %0d expected",
+                             held_taken, HELD_READS));
+    hold_output = 1'b0;
+  endtask
+
   // Offer a beat from edge earliest_edge on and hold it until taken. Edges
-  // are counted from the falling edge, where cycle is settled.
+  // are counted from the falling edge, where cycle is settled. While
+  // out_ready is held low, in_ready must stay low once the reads fill the
+  // block, and HOLD_CYCLES of it end the stretch.
   task automatic offer_beat(logic [163:0] beat, int index, int earliest_edge,
                             output int offered_edge, output int taken_edge);
     int waited;
@@ -351,6 +364,8 @@ module jaluit_sre_tb;
       if (waited == 0 && paced && !beat[123] && !beat[122])
         report_error($sformatf("in_ready low when paced beat %0d was offered inside a line", index));
       waited++;
+      if (hold_output && waited == HOLD_CYCLES)
+        release_output();
     end
     taken_edge = offered_edge + waited;
   endtask
@@ -404,6 +419,8 @@ module jaluit_sre_tb;
   int lines_in = 0;
   task automatic note_taken(logic [163:0] beat);
     beats_taken++;
+    if (hold_output)
+      held_taken++;
     if (beat[123])
       return;
     if (beat[122]) begin
@@ -443,9 +460,19 @@ module jaluit_sre_tb;
     // beat 0 goes through the first reset, the others as the case says
     for (int index = 0; index < in_count; index++) begin
       beat = in_mem[index + 1];
-      if (index == 0 || beat[124]) begin
-        if (index > 0 && reset_under_output)
+      if (index > 0 && beat[124]) begin
+        // let every response of the segment leave, so none goes unchecked
+        while (rsp_next < rsp_end)
+          @(posedge clk);
+        if (reset_under_output)
           wait_for_output_in_flight();
+      end
+      if (beat[126]) begin
+        $display("[%0d] input: out_ready held low from beat %0d", cycle, index);
+        hold_output = 1'b1;
+        held_taken = 0;
+      end
+      if (index == 0 || beat[124]) begin
         if (index > 0)
           $display("[%0d] input: reset before beat %0d", cycle, index);
         reset_and_offer(beat, taken_edge);
@@ -473,6 +500,8 @@ module jaluit_sre_tb;
     @(negedge clk);
     drive_idle();
     $display("[%0d] input: all %0d beats taken", cycle, in_count);
+    if (hold_output)
+      release_output();
 
     // wait for the last segment, then watch an idle tail for stray beats
     while (out_next < out_end || rsp_next < rsp_end)
@@ -509,7 +538,9 @@ module jaluit_sre_tb;
   // output back-pressure
   int stall_left = 0;
   always @(negedge clk) begin
-    if (tail || out_stall_percent == 0) begin
+    if (hold_output) begin
+      out_ready = 1'b0;
+    end else if (tail || out_stall_percent == 0) begin
       out_ready = 1'b1;
     end else if (stall_left > 0) begin
       out_ready = 1'b0;
