@@ -28,7 +28,7 @@ planned.
      - serious
      - The matched patches clamp their vertical taps to window lines 4r-2 to
        4r+6, in the specification and the model.
-     - bench run edge_match
+     - bench runs workload and paced
      - planned
    * - R2
      - A 2160-line frame at full rate, a coefficient write, then the next
@@ -51,7 +51,7 @@ planned.
      - The residual is the input minus the downsampled estimate. The
        residual filters are signed, round with an arithmetic shift, and
        saturate to signed 12 bits without a pixel clip.
-     - bench run refine
+     - bench run config (frames 1 and 3)
      - planned
    * - R4
      - The unit estimates came to 49,500 cells after synthesis and about
@@ -85,7 +85,7 @@ planned.
      - A rejected set reloads the shadow set from the active set and counts
        one error. A strength above 64 and a pass count of 0 are rejected
        the same way.
-     - bench run reject
+     - bench run config
      - planned
    * - R7
      - A scan flip-flop at SS has a clock-to-QN of 77 to 100 ps and a setup
@@ -132,7 +132,7 @@ specification (choice of LANES) and the integration notes (stripes).
      - serious
      - With no frame open, a pixel beat without ``in_sof`` is dropped with
        its markers and counted as an input error.
-     - bench runs reset_input and malformed
+     - bench runs reset_input and config
      - planned
    * - S2
      - At LANES = 6 a slot is 128 cycles, and the 242 slots of a block row
@@ -150,7 +150,8 @@ specification (choice of LANES) and the integration notes (stripes).
      - moderate
      - The distributor fills the missing columns with the picture's edge
        pixel repeated, and the block treats every stripe the same.
-     - bench run heights
+     - bench runs reset_input (leftmost stripe) and random (rightmost
+       stripe)
      - planned
 
 Review of the specification
@@ -191,7 +192,7 @@ runs/ yet, so every row is marked planned.
        COEF_P1 nor the frame's output could be predicted.
      - moderate
      - Both sets hold the reset values of the register table after reset.
-     - bench run reject, whose first frame refuses its set and runs with
+     - bench run config, whose first frame refuses its set and runs with
        the reset set
      - planned
    * - SP3
@@ -202,8 +203,9 @@ runs/ yet, so every row is marked planned.
      - moderate
      - Design rule in the specification: a bank with a reset behind a
        clock gate has the reset term in the gate's enable.
-     - a case that writes every configuration register, resets and reads
-       them back; bench run reset_output reads STRENGTH back after a reset
+     - bench run registers, which writes every configuration register,
+       resets and reads them back; bench run reset_output reads STRENGTH
+       back after a reset
      - planned
    * - SP4
      - In a four-state simulation after reset, ``out_valid`` was 0 but the
@@ -244,8 +246,8 @@ runs/ yet, so every row is marked planned.
      - ``in_sof`` and ``in_eof`` act on every pixel beat, dropped ones
        included, with the counts in the interface specification.
      - model tests (``in_eof`` on an extra beat), the decoder's line-limit
-       unit testbench (``in_eof`` on line 2169), and a bench case with
-       ``in_sof`` on beat 83
+       unit testbench (``in_eof`` on line 2169), and bench run config
+       (``in_sof`` after a line of 83 beats)
      - planned
    * - SP8
      - With no frame open and ``out_ready`` held low, reads sent back to
@@ -256,7 +258,7 @@ runs/ yet, so every row is marked planned.
      - A read waits until its response enters the output skid buffer, no
        configuration beat is taken while 4 wait, and the interface
        specification gives the 8 accepted beats of this case.
-     - a bench case with back-to-back reads and ``out_ready`` low
+     - bench run registers (back-to-back reads with ``out_ready`` low)
      - planned
    * - SP9
      - The 2% IR limit had no supply, corner or cell power, so it could not

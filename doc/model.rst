@@ -51,9 +51,8 @@ The second command generates into a temporary folder, compares every file
 with ``tests/cases/`` and exits 1 on any difference, missing or extra file.
 Both print, for every run, its beat counts and its estimated cycle count,
 and fail when a run's own assertions fail or when all runs together exceed
-1,200,000 estimated cycles. On the project machine ``time python3
-model/make_cases.py`` took 3.3 s for all twelve runs with their checks, and
-each 16-line frame took about 0.5 s of it.
+500,000 estimated cycles. On the project machine ``time python3
+model/make_cases.py`` took 3.7 s for all seven runs with their checks.
 
 The model's own tests are run with ``python3 -m pytest tests/model``, which
 needs pytest besides NumPy.
@@ -91,15 +90,21 @@ verification plan. The generator adds these rules:
   ``NAME.out`` and ``NAME.rsp``, so bits [163:32] of that line are zero.
 * segment_start is set on the first beat of every segment, the first segment
   included.
-* Every segment has at least one pixel beat and one response, so each
-  segment of the input has exactly one group of expected beats in both
-  files. The generator fails otherwise.
+* Every segment has at least one response, and at least one pixel beat
+  unless the run has none at all, so each segment of the input has exactly
+  one group of expected beats in every file that is not empty. The
+  generator fails otherwise.
+* out_eof is set exactly on the last beat of every frame that ends, which
+  the generator checks for every run.
+* hold_output is set on the first beat after a reset, and at least 9 reads
+  follow it back to back, so the block must refuse one of them.
 * gap_before is set on the first beat of every line after the first in the
   paced run, where it stands for the 832 idle cycles of line blanking. The
   96-cycle beat spacing is applied by the testbench.
-* Pixels 8 to 11 of beat 82 carry changing junk in every run. In the config
-  and random runs, configuration beats carry junk in their ignored bits, and
-  some carry ``in_sof``, ``in_eol`` or ``in_eof``.
+* Pixels 8 to 11 of beat 82 carry changing junk in every run. In the
+  registers and random runs, configuration beats carry junk in their
+  ignored bits, and in the registers run some carry ``in_sof``, ``in_eol``
+  or ``in_eof``.
 * A response with data_dont_care set has its read data written as 0.
 
 Picture content is made from seeded generators: a gradient, 60 rectangles
@@ -115,35 +120,32 @@ writes the files. The beat counts and cycle estimates are listed in
 ============  ==========================================================  ====================================================
 run           content                                                     asserted by the generator
 ============  ==========================================================  ====================================================
-workload      one 16-line textured frame, reset configuration             status reads in IDLE only
-paced         like edge_match, with gap_before on every new line          as edge_match
-backpressure  one 8-line textured frame                                   status reads in IDLE only
-reset_input   a 4-line frame, then a frame cut by reset in beat 40 of     292 beats dropped and counted after the reset
-              line 2, its remaining 292 beats, and a fresh 4-line frame
-reset_output  an 8-line frame with changed strength and phase 2, then     strength read back as 32 after the reset
-              a reset before the in_sof of a fresh 4-line frame
-config        reads of every register, unmapped reads, writes to          one in-frame read answered with the error bit;
-              read-only and unmapped addresses, junk in ignored bits,     the second frame runs with passes 3, strength 40
-              two 4-line frames with readback and a phase change          and the phase 2 written inside the first frame
-              between them, a match-vector read inside the first frame
-reject        five 4-line frames: phase 2 summing to 63 with a valid      active strengths 32, 64, 64, 64, 64, passes 2
-              strength and down set, strength 64 alone, strength 65,      throughout, CONFIG_ERRORS 4
-              passes 0, DOWN_COEF summing to 65
-malformed     stray beats, a short and a long line, in_sof in mid-line,   heights 4, 3 and 2, INPUT_ERRORS 4, 13 and 19
-              a one-beat line, short and long lines ended by in_eof
-              without in_eol, heights 4, 3 and 2
-heights       a 1-line frame of the leftmost stripe and a 7-line frame    1 and 2 block rows, out_eof on each frame's end
-              of the rightmost stripe
-edge_match    one 16-line frame whose rows 1 and 2 are rewritten so       best match dv4 -4, dh4 8 (row 1) and dv4 7,
-              that every block equals its candidate at dv = -1, dh = 2    dh4 -12 (row 2) with SAD 0 on blocks 0, 137, 239;
-              (row 1) or dv = +1.75, dh = -3 (row 2)                      blocks 0 and 137 change without the window clamp
-refine        flat blocks of 500 in a brighter picture at 1 and 3         the largest residual of every flat block falls
-              passes, then taps (127, -128, 127, -62) in phases 1 and     each pass to at most 2; both up-sampling stages
-              3 on noise and a 0/1023 checkerboard at 2 passes            saturate, and the output differs from wide and
-                                                                          from wrap-around arithmetic
-random        frames of random height from 1 to 8 lines, 4 block rows     status reads in IDLE only
-              in all, each after a random valid set, one short line,
-              random reads
+workload      one 12-line frame whose rows 0 and 2 are rewritten so that  best match dv4 7, dh4 -12 (row 0) and dv4 -4,
+              every block equals its candidate at dv = +1.75, dh = -3     dh4 8 (row 2) with SAD 0 on blocks 0, 137, 239;
+              (row 0) or dv = -1, dh = 2 (row 2)                          blocks 0 and 137 change without the window clamp
+paced         like workload in 13 lines, with gap_before on every new     as workload
+              line
+reset_input   a frame cut by reset in beat 40 of line 7, its remaining    block row 0 of the cut frame may leave; 209 beats
+              209 beats, and a fresh 1-line frame of the leftmost         dropped and counted after the reset; the 1-line
+              stripe                                                      frame gives 1 block row and 1 more error
+reset_output  a 4-line frame with changed strength and phase 2, then a    strength read back as 32 after the reset
+              reset before the in_sof of a fresh 4-line frame
+registers     reads of every register, unmapped reads, writes to          no pixel beat; every configuration register is
+              read-only and unmapped addresses, every configuration       written away from its reset value and reads back
+              register written with junk in ignored bits and markers,     its reset value after the reset
+              a reset, then 12 reads from a hold_output beat
+config        frame 1 with phase 2 summing to 63 and flat blocks,         active strengths 32, 64, 64, 64, 64, 64, passes 2,
+              readback, frame 2 with strength 64 alone and a              2, 3, 3, 3, 3, CONFIG_ERRORS 0, 1, 1, 1, 4, the
+              match-vector read and a phase 2 write inside it, frame 3    refused sets read back from inside frames 4 and
+              with taps (127, -128, 127, -62) in phases 1 and 3 at 3      5; one in-frame read answered with the error bit;
+              passes on noise and a 0/1023 checkerboard, frames 4 to 6    heights 4, 4, 4, 4, 3, 2 and INPUT_ERRORS 4, 6,
+              refusing strength 65, passes 0 and DOWN_COEF summing to     17; the largest residual of every flat block falls
+              65, with malformed lines and in_sof after 83 beats          each pass to at most 2; both up-sampling stages
+                                                                          saturate in frame 3, and its output differs from
+                                                                          wide and from wrap-around arithmetic
+random        frames of random height from 1 to 8 lines, 2 block rows     each frame runs its own set, the first at 1 pass
+              in all, each after a random valid set, the last of the
+              rightmost stripe, one short line, random reads
 ============  ==========================================================  ====================================================
 
 Every run also checks that each status or match-vector read is answered in
@@ -152,8 +154,9 @@ purpose and must come back with the error bit.
 
 The forced rows are made by a fixed-point iteration: the four lines of the
 row are replaced by the candidate samples that the chosen offset reads,
-until they no longer change. Row 2 is solved first because row 1's
-candidates read line 8.
+until they no longer change. Row 0's candidates read lines 0 to 6 and row
+2's read lines 6 to 11, so each row is solved alone and line 6, which
+belongs to row 1, is left as it is.
 
 Notes on the cases
 ------------------
@@ -180,16 +183,18 @@ Lines 2160 and later
 
 Window clamp visibility
    With the reset taps the clamp at the bottom of the window does not show
-   (interface specification, Registers), so edge_match and paced load phase
-   0 with (-4, 56, 20, -8) and set STRENGTH to 64.
+   (interface specification, Registers), so workload and paced load phase
+   0 with (-4, 56, 20, -8) and set STRENGTH to 64. The clamp at the bottom
+   shows only where line 4r+7 lies inside the frame, which is why the
+   dv = +1.75 row is row 0 and not the last row of these short frames.
 
 Residual saturation visibility
    The residual Src - D lies within 1023, so its sat12 never acts. A
    vertical up-sampling result beyond 2047 moves every estimate past the
    pixel clamp, so saturating it or not gives the same pixel. Only the
    horizontal stage's saturation reaches the output, through cancellation in
-   the vertical filter. The refine run therefore checks that its output
-   differs from both unsaturated and wrap-around arithmetic.
+   the vertical filter. The config run therefore checks that the output of
+   its frame 3 differs from both unsaturated and wrap-around arithmetic.
 
 Counter saturation
    No bench case reaches 65,535 errors, which would take as many dropped

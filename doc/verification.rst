@@ -25,17 +25,22 @@ line in hexadecimal.
 file         digits  fields
 ===========  ======  ===============================================================
 NAME.in      32      [119:0] data, [120] eof, [121] eol, [122] sof, [123] cfg,
-                     [124] reset_before, [125] gap_before, other bits 0
+                     [124] reset_before, [125] gap_before, [126] hold_output,
+                     other bits 0
 NAME.out     41      [159:0] pixel beat, [160] eof, [161] eol, [162] sof,
                      [163] segment_start
 NAME.rsp     41      [159:0] response beat, [160] data_dont_care, [163] segment_start
 ===========  ======  ===============================================================
 
-Before a beat with reset_before set, the testbench pulls ``rst_n`` low for
-6 cycles and waits 4 more. Before a beat with gap_before set, it leaves
-``in_valid`` low for the pacing gap. A response with data_dont_care set is
-compared only in bits [10:0], which is how a read of a match-vector word
-that was never written is checked.
+Before a beat with reset_before set, the testbench waits until every
+response of the segment has left, then pulls ``rst_n`` low for 6 cycles and
+waits 4 more. Before a beat with gap_before set, it leaves ``in_valid`` low
+for the pacing gap. From a beat with hold_output set, it holds ``out_ready``
+low and offers the following reads back to back. Once ``in_ready`` has
+stayed low for 256 cycles it checks that exactly 8 beats were taken (the
+example of the interface specification) and releases ``out_ready``. A
+response with data_dont_care set is compared only in bits [10:0], which is
+how a read of a match-vector word that was never written is checked.
 
 The stream between two resets is a segment. Output received before a reset
 must match a prefix of its segment's expected beats, and after the reset the
@@ -45,8 +50,12 @@ Testbench runs
 --------------
 
 The testbench runs once for each plusarg below, in this order. Sign-off
-adds ``+period_ns=0.8417``. Each run finishes in a few seconds. Besides the
-comparison with the model, every run fails on a failing RTL assertion.
+adds ``+period_ns=0.8417``. Besides the comparison with the model, every run
+fails on a failing RTL assertion. A frame holds at least one block row of
+about 23,500 cycles, however few its lines, so each frame serves several
+checks. All runs together must stay well under the 40 s budget of the
+sign-off testbench check, and the generator fails when its cycle estimate
+for all runs exceeds 500,000.
 
 .. list-table::
    :header-rows: 1
@@ -56,78 +65,74 @@ comparison with the model, every run fails on a failing RTL assertion.
      - stimulus and checks
      - covers
    * - workload
-     - One 16-line frame (4 block rows) of textured content, fed as fast as
-       ``in_ready`` allows, with ``out_ready`` held high. Prints
+     - One 12-line frame (3 block rows), fed as fast as ``in_ready`` allows,
+       with ``out_ready`` held high. Block rows 0 and 2 are rewritten so that
+       the best match of every block lies at dv = +1.75 (row 0) and
+       dv = -1 (row 2), with COEF_P0 and STRENGTH set so that the window
+       clamp of the matched patches changes the output. Prints
        ``FIGURE cycles_per_block`` followed by the mean number of cycles
-       between output blocks over whole block rows, which sign-off holds
-       to the bound of 128.
-     - sustained throughput, activity for power, R4, S2, SP6
+       between output blocks over whole block rows, which sign-off holds to
+       the bound of 128.
+     - sustained throughput, activity for power, R1, R4, S2, SP6
    * - paced
-     - One 16-line frame at 4K60 pacing (one beat every 96 cycles, 83 beats
-       and 832 idle cycles a line). Asserts that ``in_ready`` is never low
-       when a beat is offered inside a line.
-     - R8, R4
-   * - backpressure
-     - One 8-line frame with random ``out_ready`` and random gaps in
-       ``in_valid``.
-     - output stalls
+     - One 13-line frame with forced rows like the workload's, at 4K60
+       pacing (one beat every 96 cycles, 83 beats and 832 idle cycles a
+       line). Line 12 is the first to take the line-buffer slot of an
+       earlier line. Asserts that ``in_ready`` is never low when a beat is
+       offered inside a line.
+     - R8, R4, R1
    * - reset_input
-     - Reset in mid-line while the input streams. The stream then goes on
-       mid-frame without ``in_sof`` (dropped and counted), followed by a
-       fresh frame. A beat is offered in the first cycle after reset, and
-       no transfer may take place while the logic is in reset.
-     - R5, S1
+     - Reset at beat 40 of line 7 of a frame fed at full rate, just after
+       block row 0 can start. The rest of that frame follows without
+       ``in_sof`` (dropped and counted), then a 1-line frame of the
+       leftmost stripe, with its overlap columns filled with the edge
+       pixel. A beat is offered in the first cycle after reset, and no
+       transfer may take place while the logic is in reset.
+     - R5, S1, S3, frame heights
    * - reset_output
-     - Reset while output blocks leave under back-pressure, then a fresh
-       frame.
-     - R5
+     - Reset while the blocks of a 4-line frame leave under back-pressure,
+       then a fresh frame and a read of STRENGTH, which must be back at its
+       reset value.
+     - R5, SP3
+   * - registers
+     - No frame. Reads of every register at reset, unmapped reads, writes to
+       read-only and unmapped addresses, and a write of every configuration
+       register with a value other than its reset value, with ignored bits
+       set and markers on the configuration beats. Each register is read
+       back, then a reset follows with no further write, and every register
+       is read again as the first reads after the reset, with ``out_ready``
+       held low (hold_output).
+     - SP3, SP8, access errors
    * - config
-     - Back-to-back frames with a coefficient change and a match-vector
-       readback between them, reads of every register, a match-vector read
-       inside a frame (error) and unmapped accesses.
-     - R2
-   * - reject
-     - A coefficient set with a phase summing to 63, then a valid strength
-       change alone, strengths 64 and 65, and a pass count of 0.
-     - R6, SP2
-   * - malformed
-     - Short and long lines, ``in_sof`` inside a frame, ``in_eof`` without
-       ``in_eol``, pixel beats with no frame open, and a frame height that
-       is not a multiple of 4.
-     - malformed input, S1
-   * - heights
-     - Frames of 1 and 7 lines, and the leftmost and rightmost stripes with
-       their overlap columns filled with the edge pixel.
-     - frame heights, S3
-   * - edge_match
-     - Content that forces the best match to dv = -1 and to dv = +1.75, on
-       block 0 and on a later block.
-     - R1
-   * - refine
-     - A flat block that converges to the input over 1 to 3 passes, and taps
-       (127, -128, 127, -62) on a residual alternating between +1023 and
-       -1023, which reaches the saturation.
-     - R3
+     - Six frames at full rate. Frame 1 refuses a set whose phase 2 sums to
+       63 (a strength and a down-sampling set written with it) and runs with
+       the reset set on a picture with flat blocks of 500, which converge to
+       the input. A match-vector readback follows. Frame 2 takes a valid
+       strength change alone, with a match-vector read inside it (error)
+       and a write of COEF_P2. Frame 3 runs taps (127, -128, 127, -62) in
+       phases 1 and 3 at 3 passes on noise and a checkerboard, which drives
+       the residual up-sampling into saturation. Frames 4 to 6 refuse
+       strength 65, a pass count of 0 and DOWN_COEF summing to 65, and carry
+       malformed lines: short, long and one-beat lines, ``in_sof`` in
+       mid-line, ``in_sof`` after a line of 83 beats without ``in_eol``,
+       ``in_eof`` without ``in_eol`` on a short and on a long line, and
+       heights of 3 and 2. Pixel beats with no frame open come first.
+     - R2, R3, R6, SP2, SP7, malformed input, S1
    * - random
-     - Random configuration, content, ``in_valid`` and ``out_ready``.
-     - general
+     - Frames of random height, 2 block rows in all, each after a random
+       valid set (the first at 1 pass), the last of the rightmost stripe,
+       with one short line and random reads. ``in_valid`` has random gaps
+       (30% of beats) and ``out_ready`` random stalls (20% of cycles, up to
+       32 cycles long).
+     - output stalls, S3, general
 
 Planned cases
 ~~~~~~~~~~~~~
 
-These cases cover fixes of the design review and are not in the testbench
-yet:
-
-* a variant of the paced run with ``out_ready`` held low for 10,000 cycles
-  once in every block row, below the tolerance of the integration notes,
-  and the same check on ``in_ready`` (SP1),
-* every configuration register written with a value other than its reset
-  value, then a reset, then every register read back (SP3),
-* with no frame open and ``out_ready`` held low, reads sent back to back,
-  which must be accepted exactly 8 times before ``in_ready`` stays low and
-  then answered in order (SP8),
-* a line of 83 beats without ``in_eol`` followed by a beat with ``in_sof``,
-  in the malformed run (SP7).
+One case of the design review is not in the testbench yet: a variant of
+the paced run with ``out_ready`` held low for 10,000 cycles once in every
+block row, below the tolerance of the integration notes, and the same check
+on ``in_ready`` (SP1).
 
 The line-limit cases of SP7 stay with the model tests and the decoder's
 unit testbench, because a frame of more than 2,160 lines is far too long

@@ -3,6 +3,7 @@
 
 import argparse
 import contextlib
+import dataclasses
 import filecmp
 import os
 import sys
@@ -24,7 +25,15 @@ DRAIN_CYCLES = 200
 RESET_CYCLES = 6 + 4 + 3
 PACED_BEAT = 96
 PACED_BLANKING = 832
-CYCLE_TARGET = 1_200_000
+HOLD_CYCLES = 256
+CYCLE_TARGET = 500_000
+
+# bench-only flag: hold out_ready low from this beat on (interface specification example)
+HOLD_OUTPUT_BIT = 126
+HELD_READS = 8
+
+# block rows of the random run
+RANDOM_ROWS = 2
 
 # configurations used by several runs
 EDGE_PHASE0 = (-4, 56, 20, -8)
@@ -92,17 +101,30 @@ class Stream:
     def __init__(self):
         self.beats = []
         self.deliberate = set()
+        self.held = set()
         self.reset_next = False
+        self.hold_pending = False
         self.junk = 0x2A5
 
     def add(self, beat):
         if self.reset_next:
             beat.reset_before = True
             self.reset_next = False
+        if self.hold_pending:
+            self.held.add(len(self.beats))
+            self.hold_pending = False
         self.beats.append(beat)
 
     def reset(self):
         self.reset_next = True
+
+    # the bench holds out_ready low from the next beat on
+    def hold_next(self):
+        self.hold_pending = True
+
+    def words(self):
+        return [beat.encode() | (index in self.held) << HOLD_OUTPUT_BIT
+                for index, beat in enumerate(self.beats)]
 
     def write(self, address, value, extra=0, **markers):
         self.add(sre.config_beat(address, True, value, extra, **markers))
@@ -112,8 +134,8 @@ class Stream:
             self.deliberate.add(len(self.beats))
         self.add(sre.config_beat(address, False, 0, extra, **markers))
 
-    def write_taps(self, address, taps):
-        self.write(address, sre.pack_taps(taps))
+    def write_taps(self, address, taps, extra=0, **markers):
+        self.write(address, sre.pack_taps(taps), extra, **markers)
 
     # lanes 8..11 of beat 82 carry junk that the block must ignore
     def line(self, pixels, sof=False, eol=True, eof=False, beats=sre.LINE_BEATS,
@@ -157,15 +179,19 @@ def edge_config():
     return sre.Config.from_registers(words)
 
 
-# rows 1 and 2 forced to dv = -1 and dv = +1.75
-def edge_picture(rng, config):
-    picture = textured(rng, 16)
-    picture = force_row(picture, 2, 7, -12, config.coef)
-    return force_row(picture, 1, -4, 8, config.coef)
+# rows 0 and 2 forced to dv = +1.75 and dv = -1, both reaching a line that the window clamp replaces
+FORCED_ROWS = ((0, 7, -12), (2, -4, 8))
+
+
+def edge_picture(rng, config, height):
+    picture = textured(rng, height)
+    for r, dv4, dh4 in FORCED_ROWS:
+        picture = force_row(picture, r, dv4, dh4, config.coef)
+    return picture
 
 
 def check_edge_rows(frame, picture, config):
-    for r, dv4, dh4 in ((1, -4, 8), (2, 7, -12)):
+    for r, dv4, dh4 in FORCED_ROWS:
         row = frame.rows[r]
         for c in (0, 137, 239):
             chosen = (int(row.matches.dv1[c]), int(row.matches.dh1[c]))
@@ -177,54 +203,40 @@ def check_edge_rows(frame, picture, config):
         for c in (0, 137):
             assert np.any(unclamped.output[c] != row.output[c]), \
                 f"row {r} block {c} output does not depend on the window clamp"
-    print("  forced offsets dv4 -4 (row 1) and 7 (row 2) chosen on blocks 0, 137, 239;"
+    print("  forced offsets dv4 7 (row 0) and -4 (row 2) chosen on blocks 0, 137, 239;"
           " window clamp visible in blocks 0, 137")
 
 
-# runs
-def run_workload():
-    rng = seeded("workload")
-    stream = Stream()
-    stream.read(sre.FRAMES_DONE)
-    stream.frame(textured(rng, 16))
-    stream.read(sre.FRAMES_DONE)
-    stream.read(sre.INPUT_ERRORS)
-    stream.read(sre.MATCH_VECTOR + 0)
-    stream.read(sre.MATCH_VECTOR + 239)
-    return stream, None
-
-
-# forced 16-line frame after the set-up that makes the window clamp visible
-def edge_stream(name, gap):
+# forced frame after the set-up that makes the window clamp visible
+def edge_stream(name, height, gap):
     config = edge_config()
-    picture = edge_picture(seeded(name), config)
+    picture = edge_picture(seeded(name), config, height)
     stream = Stream()
+    stream.read(sre.FRAMES_DONE)
     stream.write_taps(sre.COEF_P0, EDGE_PHASE0)
     stream.write(sre.STRENGTH, 64)
     stream.read(sre.COEF_P0)
     stream.frame(picture, gap=gap)
-    return stream, picture, config
-
-
-def run_paced():
-    stream, picture, config = edge_stream("paced", True)
     stream.read(sre.FRAMES_DONE)
     stream.read(sre.INPUT_ERRORS)
-    stream.read(sre.MATCH_VECTOR + 0)
+    for word in (0, 137, 239):
+        stream.read(sre.MATCH_VECTOR + word)
 
     def check(segments):
-        check_edge_rows(segments[0].frames[0], picture, config)
+        frame = segments[0].frames[0]
+        assert len(frame.rows) == (height + 3) // 4
+        check_edge_rows(frame, picture, config)
     return stream, check
 
 
-def run_backpressure():
-    rng = seeded("backpressure")
-    stream = Stream()
-    stream.read(sre.STRENGTH)
-    stream.frame(textured(rng, 8, level=550))
-    stream.read(sre.FRAMES_DONE)
-    stream.read(sre.MATCH_VECTOR + 120)
-    return stream, None
+# runs
+def run_workload():
+    return edge_stream("workload", 12, False)
+
+
+# line 12 is the first to take the slot of an earlier line
+def run_paced():
+    return edge_stream("paced", 13, True)
 
 
 def run_reset_input():
@@ -232,35 +244,35 @@ def run_reset_input():
     stream = Stream()
     stream.read(sre.FRAMES_DONE)
     stream.write(sre.STRENGTH, 50)
-    stream.frame(textured(rng, 4))
-    stream.read(sre.FRAMES_DONE)
     stream.read(sre.STRENGTH)
 
-    # reset in line 2 of the next frame, the rest of that frame follows
-    cut = textured(rng, 6)
-    stream.line(cut[0], sof=True)
-    stream.line(cut[1])
-    stream.line(cut[2])
+    # reset in beat 40 of line 7, once block row 0 can start; the rest of the frame follows
+    cut = textured(rng, 10)
+    for y in range(8):
+        stream.line(cut[y], sof=y == 0)
     stream.beats[len(stream.beats) - sre.LINE_BEATS + 40].reset_before = True
-    for pixels in cut[3:-1]:
-        stream.line(pixels)
-    stream.line(cut[-1], eof=True)
+    stream.line(cut[8])
+    stream.line(cut[9], eof=True)
     stream.read(sre.INPUT_ERRORS)
     stream.read(sre.FRAMES_DONE)
     stream.read(sre.STRENGTH)
     stream.read(sre.MATCH_VECTOR + 3)
 
-    # fresh frame
-    stream.frame(textured(rng, 4, level=600))
+    # fresh 1-line frame of the leftmost stripe
+    stream.frame(outer_stripe(textured(rng, 1, level=600), "left"))
     stream.read(sre.FRAMES_DONE)
     stream.read(sre.INPUT_ERRORS)
     stream.read(sre.MATCH_VECTOR + 3)
 
     def check(segments):
         assert len(segments) == 2
-        dropped = sre.LINE_BEATS - 40 + 3 * sre.LINE_BEATS
+        assert len(segments[0].frames[0].rows) == 1, "block row 0 may start before the reset"
+        dropped = sre.LINE_BEATS - 40 + 2 * sre.LINE_BEATS
         assert segments[1].responses[0].value == dropped, "dropped beats after reset"
-        print(f"  {dropped} beats dropped after the reset, no output from the cut frame")
+        fresh = segments[1].frames[0]
+        assert len(fresh.rows) == 1 and segments[1].pixels[-1].eof
+        assert segments[1].responses[5].value == dropped + 1, "height count of the 1-line frame"
+        print(f"  {dropped} beats dropped after the reset, 1-line frame gives 1 block row")
     return stream, check
 
 
@@ -270,7 +282,7 @@ def run_reset_output():
     stream.write(sre.STRENGTH, 48)
     stream.write_taps(sre.COEF_P2, (-6, 38, 38, -6))
     stream.read(sre.STRENGTH)
-    stream.frame(textured(rng, 8))
+    stream.frame(textured(rng, 4))
 
     # the bench pulses reset while this frame's blocks still leave
     stream.reset()
@@ -286,12 +298,10 @@ def run_reset_output():
     return stream, check
 
 
-def run_config():
-    rng = seeded("config")
+# every register without a frame: reset values, access errors, ignored bits, reset of written values
+def run_registers():
     stream = Stream()
-
-    # reset values of every register
-    for address in list(range(7)) + list(STATUS):
+    for address in list(range(sre.SHADOW_REGISTERS)) + list(STATUS):
         stream.read(address)
     stream.read(sre.MATCH_VECTOR + 0)
     stream.read(sre.MATCH_VECTOR + 255)
@@ -303,172 +313,38 @@ def run_config():
         stream.write(address, 0x5A5A5A5A)
     stream.read(sre.ACCESS_ERRORS)
 
-    # markers and ignored bits on configuration beats
+    # write every configuration register, with markers and junk in ignored bits
     junk = (0x1FFFFF << 11) | (0xABCDEF << 64) | (1 << 119)
+    stream.write_taps(sre.COEF_P0, (-2, 60, 8, -2))
     stream.write_taps(sre.COEF_P1, (-6, 50, 24, -4))
+    stream.write_taps(sre.COEF_P2, (-5, 37, 37, -5), extra=junk, eof=True)
+    stream.write_taps(sre.COEF_P3, (-4, 24, 50, -6))
     stream.write(sre.DOWN_COEF, sre.pack_taps((4, 28, 28, 4)), extra=junk, sof=True)
     stream.write(sre.PASSES, 0xFFFFFFF7, eol=True, eof=True)
     stream.write(sre.STRENGTH, 0xFFFFFF80 | 40, extra=junk)
-    for address in range(7):
+    for address in range(sre.SHADOW_REGISTERS):
         stream.read(address, extra=junk, sof=True)
-
-    # first frame, with accesses inside it
-    first = textured(rng, 4)
-    stream.line(first[0], sof=True)
-    stream.read(sre.MATCH_VECTOR + 7, deliberate=True)
-    stream.write_taps(sre.COEF_P2, (-2, 34, 34, -2))
-    stream.read(sre.COEF_P2)
-    stream.line(first[1])
-    stream.line(first[2])
-    stream.line(first[3], eof=True)
-
-    # readback between the frames, then a coefficient change
-    for word in (0, 1, 77, 238, 239, 240, 255):
-        stream.read(sre.MATCH_VECTOR + word)
     for address in STATUS:
         stream.read(address)
-    stream.write_taps(sre.COEF_P3, (-4, 18, 56, -6))
-    stream.write_taps(sre.COEF_P1, (-6, 56, 18, -4))
-    stream.frame(textured(rng, 4, level=620))
+    stream.read(sre.MATCH_VECTOR + 7)
 
-    for word in (0, 77, 239):
-        stream.read(sre.MATCH_VECTOR + word)
-    for address in list(range(7)) + list(STATUS):
+    # reset with no further write, then read back with the output held
+    stream.reset()
+    stream.hold_next()
+    for address in list(range(sre.SHADOW_REGISTERS)) + list(STATUS[:3]):
         stream.read(address)
-
-    def check(segments):
-        responses = segments[0].responses
-        inside = [r for r in responses if r.state == sre.OPEN and r.address >= sre.MATCH_VECTOR]
-        assert len(inside) == 1 and inside[0].error and inside[0].value == 0
-        first_rows = segments[0].frames[0].rows
-        second_rows = segments[0].frames[1].rows
-        assert first_rows[0].matches.records() != second_rows[0].matches.records()
-        config = segments[0].frames[1].config
-        assert config.passes == 3 and config.strength == 40
-        assert config.coef[2] == (-2, 34, 34, -2)
-        print("  second frame runs with passes 3, strength 40 and the new phases")
-    return stream, check
-
-
-def run_reject():
-    rng = seeded("reject")
-    stream = Stream()
-    stream.read(sre.CONFIG_ERRORS)
-
-    # refuse a set whose phase 2 sums to 63, strength included
-    stream.write_taps(sre.COEF_P2, (-4, 36, 36, -5))
-    stream.write(sre.STRENGTH, 10)
-    stream.write_taps(sre.DOWN_COEF, (6, 26, 26, 6))
-    stream.read(sre.COEF_P2)
-    stream.frame(textured(rng, 4))
-    for address in (sre.COEF_P2, sre.STRENGTH, sre.DOWN_COEF, sre.CONFIG_ERRORS):
-        stream.read(address)
-
-    # accept a valid strength change alone, at the limit
-    stream.write(sre.STRENGTH, 64)
-    stream.frame(textured(rng, 4))
-    for address in (sre.STRENGTH, sre.CONFIG_ERRORS):
-        stream.read(address)
-
-    # strength 65, then passes 0, then a down-sampling set that sums to 65
-    stream.write(sre.STRENGTH, 65)
-    stream.frame(textured(rng, 4))
-    for address in (sre.STRENGTH, sre.CONFIG_ERRORS):
-        stream.read(address)
-    stream.write(sre.PASSES, 0)
-    stream.frame(textured(rng, 4))
-    for address in (sre.PASSES, sre.CONFIG_ERRORS):
-        stream.read(address)
-    stream.write_taps(sre.DOWN_COEF, (8, 25, 24, 8))
-    stream.frame(textured(rng, 4))
-    for address in (sre.DOWN_COEF, sre.CONFIG_ERRORS, sre.FRAMES_DONE):
-        stream.read(address)
-
-    def check(segments):
-        frames = segments[0].frames
-        strengths = [frame.config.strength for frame in frames]
-        assert strengths == [32, 64, 64, 64, 64], strengths
-        assert frames[0].config == sre.Config.reset()
-        assert [frame.config.passes for frame in frames] == [2] * 5
-        assert segments[0].responses[-2].value == 4
-        print("  active strengths per frame", strengths, "and 4 refused sets")
-    return stream, check
-
-
-def run_malformed():
-    rng = seeded("malformed")
-    stream = Stream()
-
-    # pixel beats with no frame open
-    stream.stray(2)
-    stream.stray(1, eol=True)
-    stream.stray(1, eol=True, eof=True)
-    stream.read(sre.INPUT_ERRORS)
-
-    # short line, long line, then in_sof in the middle of line 3
-    first = textured(rng, 4)
-    stream.line(first[0], sof=True, beats=40)
-    stream.line(first[1], extra_beats=5)
-    stream.line(first[2])
-    stream.line(first[3], eol=False, beats=30)
-
-    # long line, one-beat line, short line ended by in_eof without in_eol
-    second = textured(rng, 3, level=600)
-    stream.line(second[0], sof=True, extra_beats=2)
-    stream.line(second[1], beats=1)
-    stream.line(second[2], eol=False, eof=True, beats=50)
-    stream.read(sre.INPUT_ERRORS)
-    stream.read(sre.FRAMES_DONE)
-
-    # long line ended by in_eof without in_eol
-    third = textured(rng, 2, level=450)
-    stream.line(third[0], sof=True)
-    stream.line(third[1], eol=False, eof=True, extra_beats=3)
-    stream.stray(3)
-    for address in (sre.INPUT_ERRORS, sre.FRAMES_DONE, sre.MATCH_VECTOR + 40):
-        stream.read(address)
-
-    def check(segments):
-        frames = segments[0].frames
-        heights = [len(frame.lines) for frame in frames]
-        assert heights == [4, 3, 2], heights
-        counts = [r.value for r in segments[0].responses if r.address == sre.INPUT_ERRORS]
-        assert counts == [4, 4 + 4 + 5, 4 + 4 + 5 + 3 + 3], counts
-        line = frames[0].lines[0]
-        assert np.all(line[40 * 12:] == line[40 * 12 - 1])
-        print("  heights", heights, "input error counts", counts)
-    return stream, check
-
-
-def run_heights():
-    rng = seeded("heights")
-    stream = Stream()
-    stream.frame(outer_stripe(textured(rng, 1), "left"))
-    stream.read(sre.INPUT_ERRORS)
+    stream.read(sre.ACCESS_ERRORS)
     stream.read(sre.MATCH_VECTOR + 0)
-    stream.frame(outer_stripe(textured(rng, 7, level=520), "right"))
-    stream.read(sre.INPUT_ERRORS)
-    stream.read(sre.FRAMES_DONE)
-    stream.read(sre.MATCH_VECTOR + 239)
 
     def check(segments):
-        frames = segments[0].frames
-        assert [len(frame.rows) for frame in frames] == [1, 2]
-        assert segments[0].responses[2].value == 2
-        pixels = segments[0].pixels
-        assert len(pixels) == 3 * 240 * 4 and pixels[-1].eof and pixels[959].eof
-        print("  1-line frame gives 1 block row, 7-line frame 2")
-    return stream, check
-
-
-def run_edge_match():
-    stream, picture, config = edge_stream("edge_match", False)
-    stream.read(sre.FRAMES_DONE)
-    for word in (0, 137, 239):
-        stream.read(sre.MATCH_VECTOR + word)
-
-    def check(segments):
-        check_edge_rows(segments[0].frames[0], picture, config)
+        assert len(segments) == 2 and not any(segment.pixels for segment in segments)
+        written = [r.value for r in segments[0].responses[-12:-5]]
+        assert written[5:] == [3, 40] and all(
+            value != reset for value, reset in zip(written, sre.RESET_REGISTERS))
+        after = [r.value for r in segments[1].responses[:sre.SHADOW_REGISTERS]]
+        assert after == list(sre.RESET_REGISTERS), after
+        print(f"  {len(written)} registers written away from reset, read back at reset values;"
+              f" {HELD_READS} of the reads after the reset taken with the output held")
     return stream, check
 
 
@@ -482,70 +358,170 @@ def residual_limits(rule):
         sre.saturate_residual = saved
 
 
-def run_refine():
-    rng = seeded("refine")
-    stream = Stream()
-    flat_blocks = (0, 3, 50, 101, 180, 239)
+# flat blocks of 500 in a brighter picture
+FLAT_BLOCKS = (0, 3, 50, 101, 180, 239)
 
-    # flat blocks in a brighter picture, one and three passes
-    pictures = []
-    for passes in (1, 3):
-        picture = textured(rng, 4, level=650)
-        for c in flat_blocks:
-            picture[:, 16 + 4 * c:20 + 4 * c] = 500
-        pictures.append(picture)
-        stream.write(sre.PASSES, passes)
-        stream.frame(picture)
-        stream.read(sre.FRAMES_DONE)
 
-    # extreme taps on noise and checkerboard blocks
-    extreme = textured(rng, 4)
-    extreme[:, 16:336] = rng.integers(0, 1024, (4, 320))
+def flat_picture(rng):
+    picture = textured(rng, 4, level=650)
+    for c in FLAT_BLOCKS:
+        picture[:, 16 + 4 * c:20 + 4 * c] = 500
+    return picture
+
+
+def check_flat_blocks(frame):
+    row = frame.rows[0]
+    config = frame.config
+    for c in FLAT_BLOCKS:
+        trace = []
+        final = sre.refine(row.first_estimate[c], row.source[c], config.down,
+                           config.coef, 3, trace=trace)
+        trace.append(sre.residual(row.source[c], sre.downsample(final, config.down)))
+        errors = [int(np.abs(step).max()) for step in trace]
+        assert errors[0] >= 5, f"block {c} first estimate already matches: {errors}"
+        assert all(b < a or a <= 1 for a, b in zip(errors, errors[1:])), errors
+        assert errors[-1] <= 2, errors
+    print(f"  flat blocks converge, largest residual of block {c} per pass {errors}")
+
+
+# noise and a 0/1023 checkerboard for the extreme taps
+def extreme_picture(rng):
+    picture = textured(rng, 4)
+    picture[:, 16:336] = rng.integers(0, 1024, (4, 320))
     rows, columns = np.meshgrid(np.arange(4), np.arange(sre.LINE_PIXELS), indexing="ij")
     checker = np.where((rows + columns) % 2, 1023, 0)
-    extreme[:, 336:496] = checker[:, 336:496]
-    stream.write(sre.PASSES, 2)
+    picture[:, 336:496] = checker[:, 336:496]
+    return picture
+
+
+def check_saturation(frame):
+    row = frame.rows[0]
+    config = frame.config
+    stats = {}
+    sre.refine(row.first_estimate, row.source, config.down, config.coef,
+               config.passes, stats=stats)
+    assert stats.get("horizontal", 0) > 0 and stats.get("vertical", 0) > 0, stats
+
+    # the saturation must be visible at the output
+    with residual_limits(lambda values: values):
+        wide = sre.process_row(frame.lines, 0, config)
+    with residual_limits(lambda values: ((values + 2048) & 4095) - 2048):
+        wrapped = sre.process_row(frame.lines, 0, config)
+    differing_wide = sum(np.any(wide.output[c] != row.output[c]) for c in range(240))
+    differing_wrap = sum(np.any(wrapped.output[c] != row.output[c]) for c in range(240))
+    assert differing_wide > 0 and differing_wrap > 0
+    print(f"  saturations {stats}; blocks that differ without saturation "
+          f"{differing_wide}, with wrap-around {differing_wrap}")
+
+
+# six frames: configuration rules between them, refinement content, malformed lines
+def run_config():
+    rng = seeded("config")
+    stream = Stream()
+
+    # pixel beats with no frame open
+    stream.stray(2)
+    stream.stray(1, eol=True)
+    stream.stray(1, eol=True, eof=True)
+    stream.read(sre.INPUT_ERRORS)
+    stream.read(sre.CONFIG_ERRORS)
+
+    # frame 1 refuses a set whose phase 2 sums to 63, strength and down set included
+    stream.write_taps(sre.COEF_P2, (-4, 36, 36, -5))
+    stream.write(sre.STRENGTH, 10)
+    stream.write_taps(sre.DOWN_COEF, (6, 26, 26, 6))
+    stream.read(sre.COEF_P2)
+    stream.frame(flat_picture(rng))
+    for address in (sre.COEF_P2, sre.STRENGTH, sre.DOWN_COEF, sre.CONFIG_ERRORS, sre.FRAMES_DONE):
+        stream.read(address)
+    for word in (0, 1, 77, 238, 239, 240, 255):
+        stream.read(sre.MATCH_VECTOR + word)
+
+    # frame 2 takes a valid strength change alone, with accesses inside it
+    stream.write(sre.STRENGTH, 64)
+    second = textured(rng, 4)
+    stream.line(second[0], sof=True)
+    stream.read(sre.MATCH_VECTOR + 7, deliberate=True)
+    stream.write_taps(sre.COEF_P2, (-2, 34, 34, -2))
+    stream.read(sre.COEF_P2)
+    stream.line(second[1])
+    stream.line(second[2])
+    stream.line(second[3], eol=False, eof=True, beats=50)
+    for address in (sre.STRENGTH, sre.CONFIG_ERRORS, sre.INPUT_ERRORS, sre.ACCESS_ERRORS):
+        stream.read(address)
+    for word in (0, 77, 239):
+        stream.read(sre.MATCH_VECTOR + word)
+
+    # frame 3 runs extreme taps in phases 1 and 3 at 3 passes
     stream.write_taps(sre.COEF_P1, EXTREME_TAPS)
     stream.write_taps(sre.COEF_P3, EXTREME_TAPS)
-    stream.frame(extreme)
+    stream.write(sre.PASSES, 3)
+    stream.frame(extreme_picture(rng))
     for address in (sre.FRAMES_DONE, sre.CONFIG_ERRORS, sre.COEF_P3):
+        stream.read(address)
+
+    # frame 4 refuses strength 65: short line, long line, in_sof in mid-line
+    stream.write(sre.STRENGTH, 65)
+    fourth = textured(rng, 4, level=450)
+    stream.line(fourth[0], sof=True, beats=40)
+    stream.read(sre.STRENGTH)
+    stream.write(sre.PASSES, 0)
+    stream.line(fourth[1], extra_beats=5)
+    stream.line(fourth[2])
+    stream.line(fourth[3], eol=False, beats=30)
+
+    # frame 5 refuses passes 0: long line, one-beat line, in_sof after 83 beats
+    fifth = textured(rng, 3, level=600)
+    stream.line(fifth[0], sof=True, extra_beats=2)
+    stream.read(sre.PASSES)
+    stream.write_taps(sre.DOWN_COEF, (8, 25, 24, 8))
+    stream.line(fifth[1], beats=1)
+    stream.line(fifth[2], eol=False)
+
+    # frame 6 refuses DOWN_COEF summing to 65: long line ended by in_eof without in_eol
+    sixth = textured(rng, 2, level=520)
+    stream.line(sixth[0], sof=True)
+    stream.line(sixth[1], eol=False, eof=True, extra_beats=3)
+    for address in (sre.DOWN_COEF, sre.CONFIG_ERRORS, sre.INPUT_ERRORS, sre.FRAMES_DONE,
+                    sre.MATCH_VECTOR + 40):
         stream.read(address)
 
     def check(segments):
         frames = segments[0].frames
-        for frame in frames[:2]:
-            row = frame.rows[0]
-            config = frame.config
-            for c in flat_blocks:
-                trace = []
-                final = sre.refine(row.first_estimate[c], row.source[c], config.down,
-                                   config.coef, 3, trace=trace)
-                trace.append(sre.residual(row.source[c], sre.downsample(final, config.down)))
-                errors = [int(np.abs(step).max()) for step in trace]
-                assert errors[0] >= 5, f"block {c} first estimate already matches: {errors}"
-                assert all(b < a or a <= 1 for a, b in zip(errors, errors[1:])), errors
-                assert errors[-1] <= 2, errors
-        print(f"  flat blocks converge, largest residual of block {c} per pass {errors}")
+        responses = segments[0].responses
 
-        frame = frames[2]
-        row = frame.rows[0]
-        config = frame.config
-        assert config.coef[1] == EXTREME_TAPS and config.coef[3] == EXTREME_TAPS
-        stats = {}
-        sre.refine(row.first_estimate, row.source, config.down, config.coef,
-                   config.passes, stats=stats)
-        assert stats.get("horizontal", 0) > 0 and stats.get("vertical", 0) > 0, stats
+        # configuration per frame
+        strengths = [frame.config.strength for frame in frames]
+        passes = [frame.config.passes for frame in frames]
+        assert strengths == [32, 64, 64, 64, 64, 64], strengths
+        assert passes == [2, 2, 3, 3, 3, 3], passes
+        assert frames[0].config == sre.Config.reset()
+        assert frames[2].config.coef[1] == EXTREME_TAPS and frames[2].config.coef[3] == EXTREME_TAPS
+        assert frames[2].config.coef[2] == (-2, 34, 34, -2)
+        assert all(frame.config == frames[2].config for frame in frames[3:])
+        counts = [r.value for r in responses if r.address == sre.CONFIG_ERRORS]
+        assert counts == [0, 1, 1, 1, 4], counts
+        reloaded = [r.value for r in responses if r.address in (sre.STRENGTH, sre.PASSES)
+                    and r.state == sre.OPEN]
+        assert reloaded == [64, 3], reloaded
+        print("  active strengths per frame", strengths, "passes", passes, "and 4 refused sets")
 
-        # the saturation must be visible at the output
-        with residual_limits(lambda values: values):
-            wide = sre.process_row(frame.lines, 0, config)
-        with residual_limits(lambda values: ((values + 2048) & 4095) - 2048):
-            wrapped = sre.process_row(frame.lines, 0, config)
-        differing_wide = sum(np.any(wide.output[c] != row.output[c]) for c in range(240))
-        differing_wrap = sum(np.any(wrapped.output[c] != row.output[c]) for c in range(240))
-        assert differing_wide > 0 and differing_wrap > 0
-        print(f"  saturations {stats}; blocks that differ without saturation "
-              f"{differing_wide}, with wrap-around {differing_wrap}")
+        # readback between frames and the read inside frame 2
+        inside = [r for r in responses if r.state == sre.OPEN and r.address >= sre.MATCH_VECTOR]
+        assert len(inside) == 1 and inside[0].error and inside[0].value == 0
+        assert frames[0].rows[0].matches.records() != frames[1].rows[0].matches.records()
+
+        # malformed lines
+        heights = [len(frame.lines) for frame in frames]
+        assert heights == [4, 4, 4, 4, 3, 2], heights
+        errors = [r.value for r in responses if r.address == sre.INPUT_ERRORS]
+        assert errors == [4, 6, 6 + 4 + 4 + 3], errors
+        line = frames[3].lines[0]
+        assert np.all(line[40 * 12:] == line[40 * 12 - 1])
+        print("  heights", heights, "input error counts", errors)
+
+        check_flat_blocks(frames[0])
+        check_saturation(frames[2])
     return stream, check
 
 
@@ -574,14 +550,21 @@ def run_random():
     rng = seeded("random")
     stream = Stream()
     heights = []
-    while sum((h + 3) // 4 for h in heights) < 4:
+    while sum((h + 3) // 4 for h in heights) < RANDOM_ROWS:
         heights.append(int(rng.integers(1, 9)))
-    if sum((h + 3) // 4 for h in heights) > 4:
+    if sum((h + 3) // 4 for h in heights) > RANDOM_ROWS:
         heights[-1] = 4
     short_frame = int(rng.integers(0, len(heights)))
+    configs = []
     for index, height in enumerate(heights):
-        write_config(stream, random_config(rng))
+        config = random_config(rng)
+        if index == 0:
+            config = dataclasses.replace(config, passes=1)
+        configs.append(config)
+        write_config(stream, config)
         picture = textured(rng, height, level=int(rng.integers(250, 700)))
+        if index == len(heights) - 1:
+            picture = outer_stripe(picture, "right")
         short_line = int(rng.integers(0, height)) if index == short_frame else -1
         for y, pixels in enumerate(picture):
             beats = int(rng.integers(20, 83)) if y == short_line else sre.LINE_BEATS
@@ -591,26 +574,27 @@ def run_random():
         stream.read(sre.MATCH_VECTOR + int(rng.integers(0, 240)))
 
     def check(segments):
-        print(f"  frame heights {heights}, short line in frame {short_frame}")
+        frames = segments[0].frames
+        assert [frame.config for frame in frames] == configs
+        assert frames[0].config.passes == 1
+        print(f"  frame heights {heights}, short line in frame {short_frame}, passes "
+              f"{[config.passes for config in configs]}, strengths "
+              f"{[config.strength for config in configs]}")
     return stream, check
 
 
 RUNS = (
     ("workload", run_workload),
     ("paced", run_paced),
-    ("backpressure", run_backpressure),
     ("reset_input", run_reset_input),
     ("reset_output", run_reset_output),
+    ("registers", run_registers),
     ("config", run_config),
-    ("reject", run_reject),
-    ("malformed", run_malformed),
-    ("heights", run_heights),
-    ("edge_match", run_edge_match),
-    ("refine", run_refine),
     ("random", run_random),
 )
 PACED_RUNS = ("paced",)
-SLOW_INPUT_RUNS = ("backpressure", "random")
+SLOW_INPUT_RUNS = ("random",)
+RESET_UNDER_OUTPUT_RUNS = ("reset_output",)
 
 
 # status reads only after a frame has drained, unless placed inside a frame on purpose
@@ -628,30 +612,64 @@ def check_reads(stream, segments):
     assert stream.deliberate <= placed
 
 
-# every segment must carry a first beat in both files so the bench can find it
+# Every segment must carry a first beat in both files so the bench can find
+# it. A run without any pixel beat has an empty .out file and needs none.
 def check_segments(segments):
+    pixels = any(segment.pixels for segment in segments)
     for index, segment in enumerate(segments):
-        assert segment.pixels, f"segment {index} has no pixel beat"
+        assert segment.pixels or not pixels, f"segment {index} has no pixel beat"
         assert segment.responses, f"segment {index} has no response"
 
 
-def estimate_cycles(beats, segments, paced, slow_input):
+# out_eof exactly on the last beat of every complete frame
+def check_frame_ends(segments):
+    for segment in segments:
+        ends = []
+        position = 0
+        for frame in segment.frames:
+            position += len(frame.rows) * sre.BLOCKS * 4
+            if frame.complete:
+                ends.append(position - 1)
+        marked = [index for index, beat in enumerate(segment.pixels) if beat.eof]
+        assert marked == ends, f"out_eof on beats {marked}, frames end on {ends}"
+
+
+# a held stretch starts a segment with no frame open and holds more reads than fit
+def check_held(stream):
+    for index in stream.held:
+        assert index == 0 or stream.beats[index].reset_before
+        following = stream.beats[index:index + HELD_READS + 1]
+        assert len(following) == HELD_READS + 1
+        assert all(beat.cfg and not (beat.data >> 10) & 1 for beat in following)
+
+
+def estimate_cycles(beats, segments, paced, slow_input, held, reset_under_output):
     closes = {frame.close_beat: frame for segment in segments for frame in segment.frames
               if frame.complete}
     time_of = []
     now = 0
     free = 0
+    first_row = None
     for index, beat in enumerate(beats):
         if beat.reset_before:
+
+            # the bench resets when about half of the segment's blocks have left
+            if reset_under_output and first_row is not None:
+                now = first_row + (free - first_row) // 2
             now += RESET_CYCLES
             free = now
+            first_row = None
+        if index in held:
+            now += HOLD_CYCLES
         if index in closes:
             frame = closes[index]
             height = len(frame.lines)
             for r in range((height + 3) // 4):
                 needed = min(4 * r + 6, height - 1)
                 ready = time_of[frame.line_ends[needed]] if frame.line_ends[needed] < index else now
-                free = max(free, ready) + ROW_CYCLES
+                start = max(free, ready)
+                first_row = start if first_row is None else first_row
+                free = start + ROW_CYCLES
             now = max(now, free + DRAIN_CYCLES)
         if paced and not beat.cfg:
             now += PACED_BEAT + (PACED_BLANKING if beat.gap_before else 0)
@@ -676,8 +694,8 @@ def readme(summary):
         "",
         "Each bench run NAME reads NAME.in (input beats), NAME.out (expected pixel beats)",
         "and NAME.rsp (expected readback responses). The formats and the meaning of the",
-        "flags are described in doc/model.rst. The cycle figures are the generator's",
-        "estimate at 96 cycles per block, not simulation results.",
+        "flags are described in doc/verification.rst and doc/model.rst. The cycle figures",
+        "are the generator's estimate at 96 cycles per block, not simulation results.",
         "",
     ]
     header = ("run", "input beats", "pixel beats", "responses", "segments", "cycles (est.)")
@@ -705,14 +723,17 @@ def generate(folder):
         segments = model.run(stream.beats)
         check_reads(stream, segments)
         check_segments(segments)
+        check_frame_ends(segments)
+        check_held(stream)
         if check:
             check(segments)
 
         stem = os.path.join(folder, name)
-        sre.write_beats(f"{stem}.in", stream.beats)
+        sre.write_words(f"{stem}.in", stream.words(), 32)
         pixels, responses = sre.write_expected(stem, segments)
         cycles = estimate_cycles(stream.beats, segments, name in PACED_RUNS,
-                                 name in SLOW_INPUT_RUNS)
+                                 name in SLOW_INPUT_RUNS, stream.held,
+                                 name in RESET_UNDER_OUTPUT_RUNS)
         summary.append((name, len(stream.beats), pixels, responses, len(segments), cycles))
         print(f"{name}: {len(stream.beats)} beats in, {pixels} pixel beats, {responses} "
               f"responses, {len(segments)} segments, about {cycles} cycles, "
