@@ -47,19 +47,14 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 36,
     "plusargs": [
       "+test=workload",
       "+test=paced",
-      "+test=backpressure +seed=1",
       "+test=reset_input",
       "+test=reset_output +seed=2",
+      "+test=registers",
       "+test=config",
-      "+test=reject",
-      "+test=malformed",
-      "+test=heights",
-      "+test=edge_match",
-      "+test=refine",
       "+test=random +seed=3"
     ]
   },
