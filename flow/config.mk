@@ -7,8 +7,8 @@ export PLATFORM = asap7
 FLOW_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
-# Design
-export VERILOG_FILES = $(PROJECT_DIR)/rtl/jaluit_sre.sv
+# Constraints. The root Makefile brings in the synthesized netlist in place
+# of the flow's own synthesis, so the flow starts from 1_synth.
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 
 # Cells: LVT first, so flip-flops, clock buffers, taps and fill are LVT

@@ -1,4 +1,10 @@
-# Placement reports
+# Placement repair and reports
+
+# Repair setup before the clock tree, with ideal clocks, and legalize again.
+# Hold waits for the tree.
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
 
 source [file join [file dirname [info script]] unit_cells.tcl]
 
