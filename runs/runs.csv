@@ -8,3 +8,4 @@ r03c,bbf0f6a,synthesis,2,,,,,22747.5,r03_unit_hierarchy.rst
 r04s,5b20f95,synthesis,1,,,,,23111.9,r04_trial.rst
 r04a,5b20f95,detailed placement,-1719.9,-59189.7,-15.0,,,25812,r04_trial.rst
 r04b,5b20f95,detailed placement,13.4,0.0,-15.2,,,25451,r04_trial.rst
+r06,c622d00,detailed placement,21.8,0.0,-10.0,,,25265,r06_place_repair.rst
