@@ -13,7 +13,6 @@ STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/jaluit_sre.v
 RESULTS := $(BUILD)/results/asap7/jaluit_sre/base
-REPORTS := $(BUILD)/reports/asap7/jaluit_sre/base
 
 RTL := rtl/sre_pkg.sv $(filter-out rtl/sre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC := constraints/flow.sdc
