@@ -5,10 +5,13 @@
 // Reconfigurable MAC Design", Sect. 3.1 and 3.2.
 module sre_booth_multiplier #(
   parameter int MULTIPLICAND_BITS = 10,
-  parameter bit MULTIPLICAND_SIGNED = 1'b0
+  parameter bit MULTIPLICAND_SIGNED = 1'b0,
+  parameter int SUM_BITS = MULTIPLICAND_BITS + 9
 ) (
-  input  logic [MULTIPLICAND_BITS-1:0]      multiplicand,
-  input  logic signed [7:0]                 coefficient,
+  input  logic [MULTIPLICAND_BITS-1:0]        multiplicand,
+  input  logic signed [7:0]                   coefficient,
+  output logic [3:0][SUM_BITS-1:0]            rows,
+  output logic [SUM_BITS-1:0]                 correction,
   output logic signed [MULTIPLICAND_BITS+8:0] product
 );
 
@@ -20,14 +23,19 @@ module sre_booth_multiplier #(
   localparam int LAST_ROW_OFFSET = 6;
 
   // The inverted sign bit of every row stands for its negative weight, and
-  // this constant takes that weight back off the sum.
+  // this constant takes that weight back off the sum. It is formed at the
+  // width of the sum that the rows go into, so that a wider sum of several
+  // products stays exact.
   localparam longint SIGN_WEIGHTS = (64'sd1 <<< VALUE_BITS) + (64'sd1 <<< (VALUE_BITS + 2)) + (64'sd1 <<< (VALUE_BITS + 4)) + (64'sd1 <<< (LAST_ROW_OFFSET + LAST_ROW_BITS - 1));
   localparam longint SIGN_CONSTANT_WIDE = -SIGN_WEIGHTS;
-  localparam logic [PRODUCT_BITS-1:0] SIGN_CONSTANT = SIGN_CONSTANT_WIDE[PRODUCT_BITS-1:0];
+  localparam logic [SUM_BITS-1:0] SIGN_CONSTANT = SIGN_CONSTANT_WIDE[SUM_BITS-1:0];
 
-  // Keep the hot-two bits below the constant, because they share one operand
+  // Keep the hot-two bits below the next row and the rows inside the sum
   if (VALUE_BITS < 6) begin : g_size_check
     $error("sre_booth_multiplier needs at least 6 multiplicand bits");
+  end
+  if (SUM_BITS < PRODUCT_BITS) begin : g_sum_check
+    $error("sre_booth_multiplier needs a sum at least as wide as the product");
   end
 
   // Extend the multiplicand
@@ -67,12 +75,12 @@ module sre_booth_multiplier #(
   logic [2:0] hot_two;
 
   for (genvar i = 0; i < 3; i++) begin : g_row
+    logic [ROW_BITS-1:0] signed_value;
     logic [ROW_BITS-1:0] selected;
 
+    assign signed_value = (extended[ROW_BITS-1:0] & {ROW_BITS{positive[i]}}) | (~extended[ROW_BITS-1:0] & {ROW_BITS{negative[i]}});
     assign selected[0] = extended[0] & one[i];
-    for (genvar j = 1; j < ROW_BITS; j++) begin : g_bit
-      assign selected[j] = ((extended[j] & positive[i]) | (~extended[j] & negative[i])) & one[i] | ((extended[j-1] & positive[i]) | (~extended[j-1] & negative[i])) & two[i];
-    end
+    assign selected[ROW_BITS-1:1] = (signed_value[ROW_BITS-1:1] & {(ROW_BITS - 1){one[i]}}) | (signed_value[ROW_BITS-2:0] & {(ROW_BITS - 1){two[i]}});
 
     assign row[i] = {~selected[ROW_BITS-1], selected[ROW_BITS-2:0]};
     assign hot_two[i] = negative[i] & (two[i] | ~extended[0]);
@@ -93,33 +101,33 @@ module sre_booth_multiplier #(
   logic [LAST_ROW_BITS-1:0] lower_any;
   logic [LAST_ROW_BITS-1:0] complement;
 
-  assign lower_any[0] = 1'b0;
-  for (genvar j = 1; j < LAST_ROW_BITS; j++) begin : g_prefix
-    assign lower_any[j] = lower_any[j-1] | extended[j-1];
+  always_comb begin
+    lower_any = extended << 1;
+    for (int span = 1; span < LAST_ROW_BITS; span = 2 * span) begin
+      lower_any = lower_any | (lower_any << span);
+    end
   end
+
   assign complement = extended ^ lower_any;
 
   // Select the last row in two's complement
   logic [LAST_ROW_BITS-1:0] last_selected;
   logic [LAST_ROW_BITS-1:0] last_row;
 
-  assign last_selected[0] = (extended[0] & last_plus_one) | (complement[0] & last_minus_one);
-  for (genvar j = 1; j < LAST_ROW_BITS; j++) begin : g_last_bit
-    assign last_selected[j] = (extended[j] & last_plus_one) | (extended[j-1] & last_plus_two) | (complement[j] & last_minus_one) | (complement[j-1] & last_minus_two);
-  end
+  assign last_selected = (extended & {LAST_ROW_BITS{last_plus_one}}) | ((extended << 1) & {LAST_ROW_BITS{last_plus_two}}) | (complement & {LAST_ROW_BITS{last_minus_one}}) | ((complement << 1) & {LAST_ROW_BITS{last_minus_two}});
   assign last_row = {~last_selected[LAST_ROW_BITS-1], last_selected[LAST_ROW_BITS-2:0]};
 
-  // Align the rows
-  logic [PRODUCT_BITS-1:0] aligned [4];
-  logic [PRODUCT_BITS-1:0] correction;
-
-  assign aligned[0] = PRODUCT_BITS'(row[0]);
-  assign aligned[1] = PRODUCT_BITS'(row[1]) << 2;
-  assign aligned[2] = PRODUCT_BITS'(row[2]) << 4;
-  assign aligned[3] = PRODUCT_BITS'(last_row) << LAST_ROW_OFFSET;
-  assign correction = SIGN_CONSTANT | PRODUCT_BITS'({hot_two[2], 1'b0, hot_two[1], 1'b0, hot_two[0], 1'b0});
+  // Align the rows, each hot-two bit in the free place below the next row
+  assign rows[0] = SUM_BITS'(row[0]);
+  assign rows[1] = SUM_BITS'({row[1], hot_two[0], 1'b0});
+  assign rows[2] = SUM_BITS'({row[2], hot_two[1], 3'b000});
+  assign rows[3] = SUM_BITS'({last_row, hot_two[2], 5'b00000});
+  assign correction = SIGN_CONSTANT;
 
   // Add the partial products
-  assign product = aligned[0] + aligned[1] + aligned[2] + aligned[3] + correction;
+  logic [SUM_BITS-1:0] sum;
+
+  assign sum = rows[0] + rows[1] + rows[2] + rows[3] + correction;
+  assign product = sum[PRODUCT_BITS-1:0];
 
 endmodule

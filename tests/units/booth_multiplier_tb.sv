@@ -13,6 +13,9 @@ module booth_multiplier_tb;
   logic signed [7:0] coefficient;
   logic signed [18:0] unsigned_product;
   logic signed [20:0] signed_product;
+  logic [3:0][20:0] wide_rows;
+  logic [20:0] wide_correction;
+  logic signed [20:0] wide_sum;
   int unsigned_expected;
   int signed_expected;
 
@@ -22,6 +25,8 @@ module booth_multiplier_tb;
   ) u_unsigned (
     .multiplicand(unsigned_multiplicand),
     .coefficient(coefficient),
+    .rows(),
+    .correction(),
     .product(unsigned_product)
   );
 
@@ -31,8 +36,26 @@ module booth_multiplier_tb;
   ) u_signed (
     .multiplicand(signed_multiplicand),
     .coefficient(coefficient),
+    .rows(),
+    .correction(),
     .product(signed_product)
   );
+
+  // Take the rows of the 10-bit product into a 21-bit sum, as the pixel
+  // filter does with four of them
+  sre_booth_multiplier #(
+    .MULTIPLICAND_BITS(10),
+    .MULTIPLICAND_SIGNED(1'b0),
+    .SUM_BITS(21)
+  ) u_wide (
+    .multiplicand(unsigned_multiplicand),
+    .coefficient(coefficient),
+    .rows(wide_rows),
+    .correction(wide_correction),
+    .product()
+  );
+
+  assign wide_sum = wide_rows[0] + wide_rows[1] + wide_rows[2] + wide_rows[3] + wide_correction;
 
   initial begin
     clk = 1'b0;
@@ -46,7 +69,7 @@ module booth_multiplier_tb;
   assign unsigned_expected = int'(unsigned_multiplicand) * int'(coefficient);
   assign signed_expected = int'($signed(signed_multiplicand)) * int'(coefficient);
 
-  // Compare both products
+  // Compare the products and the wide row sum
   always @(posedge clk) begin
     if (!done) begin
       if (int'(unsigned_product) != unsigned_expected) begin
@@ -55,6 +78,10 @@ module booth_multiplier_tb;
       end
       if (int'(signed_product) != signed_expected) begin
         if (errors < 10) $display("signed %0d x %0d gave %0d", $signed(signed_multiplicand), coefficient, signed_product);
+        errors <= errors + 1;
+      end
+      if (int'(wide_sum) != unsigned_expected) begin
+        if (errors < 10) $display("wide rows %0d x %0d gave %0d", unsigned_multiplicand, coefficient, wide_sum);
         errors <= errors + 1;
       end
       checked <= checked + 1;
