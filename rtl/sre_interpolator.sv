@@ -500,15 +500,17 @@ module sre_interpolator
 
   localparam int PLANE_DEPTH = VERTICAL_ROWS + 1;
 
-  logic [BAND_DELAY:0] band_valid;
-  logic [2:0] score_k [BAND_DELAY+1];
-  logic [3:0] score_pair [BAND_DELAY+1];
-  logic [BAND_DELAY:0] score_first;
-  logic [BAND_DELAY:0] score_last;
+  logic band_start;
+  logic valid_delay [BAND_DELAY];
   logic plane_shift;
   logic [PIXEL_BITS-1:0] vertical_plane [PLANE_DEPTH][PLANE_COLUMNS];
 
-  assign plane_shift = |band_valid;
+  always_comb begin
+    plane_shift = band_start;
+    for (int d = 0; d < BAND_DELAY; d++) begin
+      plane_shift = plane_shift | valid_delay[d];
+    end
+  end
 
   for (genvar x = 0; x < PLANE_COLUMNS; x++) begin : g_vertical_column
     logic gated_clk;
@@ -536,38 +538,53 @@ module sre_interpolator
   // ---------------------------------------------------------------------
   // Candidate steps: pair and cycle within the pair, delayed to the band
 
-  // Count the step within the pair and the pair, then delay both to the band
+  logic [2:0] step_k;
+  logic [3:0] step_pair;
+  logic [2:0] k_delay [BAND_DELAY];
+  logic [3:0] pair_delay [BAND_DELAY];
+  logic first_delay [BAND_DELAY];
+  logic last_delay [BAND_DELAY];
+
+  // Count the step within the pair and the pair
   always_ff @(posedge clk) begin
-    for (int d = 1; d <= BAND_DELAY; d++) begin
-      score_k[d] <= score_k[d-1];
-      score_pair[d] <= score_pair[d-1];
-    end
     if (!logic_rst_n || slot_start) begin
-      score_k[0] <= '0;
-      score_pair[0] <= '0;
-    end else if (score_k[0] == 3'(PAIR_CYCLES - 1)) begin
-      score_k[0] <= '0;
-      score_pair[0] <= score_pair[0] + 4'd1;
+      step_k <= '0;
+      step_pair <= '0;
+    end else if (step_k == 3'(PAIR_CYCLES - 1)) begin
+      step_k <= '0;
+      step_pair <= step_pair + 4'd1;
     end else begin
-      score_k[0] <= score_k[0] + 3'd1;
+      step_k <= step_k + 3'd1;
     end
   end
 
-  assign band_valid[0] = ticking & scoring & (tick < 7'(SCORE_STEPS));
-  assign score_first[0] = tick == 7'd0;
-  assign score_last[0] = tick == 7'(SCORE_STEPS - 1);
+  assign band_start = ticking & scoring & (tick < 7'(SCORE_STEPS));
 
+  // Delay the step and its marks to the band, the valid bit with reset
   always_ff @(posedge clk) begin
     if (!logic_rst_n) begin
-      band_valid[BAND_DELAY:1] <= '0;
+      for (int d = 0; d < BAND_DELAY; d++) begin
+        valid_delay[d] <= 1'b0;
+      end
     end else begin
-      band_valid[BAND_DELAY:1] <= band_valid[BAND_DELAY-1:0];
+      valid_delay[0] <= band_start;
+      for (int d = 1; d < BAND_DELAY; d++) begin
+        valid_delay[d] <= valid_delay[d-1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    score_first[BAND_DELAY:1] <= score_first[BAND_DELAY-1:0];
-    score_last[BAND_DELAY:1] <= score_last[BAND_DELAY-1:0];
+    k_delay[0] <= step_k;
+    pair_delay[0] <= step_pair;
+    first_delay[0] <= tick == 7'd0;
+    last_delay[0] <= tick == 7'(SCORE_STEPS - 1);
+    for (int d = 1; d < BAND_DELAY; d++) begin
+      k_delay[d] <= k_delay[d-1];
+      pair_delay[d] <= pair_delay[d-1];
+      first_delay[d] <= first_delay[d-1];
+      last_delay[d] <= last_delay[d-1];
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -577,9 +594,9 @@ module sre_interpolator
   logic [2:0] band_k;
   logic first_load;
 
-  assign band_load = band_valid[BAND_DELAY];
-  assign band_k = score_k[BAND_DELAY];
-  assign first_load = band_load & score_first[BAND_DELAY];
+  assign band_load = valid_delay[BAND_DELAY-1];
+  assign band_k = k_delay[BAND_DELAY-1];
+  assign first_load = band_load & first_delay[BAND_DELAY-1];
 
   // Row r of a pair sits at plane depth 3 - k + r when cycle k loads the band
   function automatic int band_depth(int k, int lane);
@@ -686,9 +703,9 @@ module sre_interpolator
   );
 
   always_ff @(posedge tag_gated_clk) begin
-    cand_first <= score_first[BAND_DELAY];
-    cand_last <= score_last[BAND_DELAY];
-    cand_step <= {score_pair[BAND_DELAY], band_k};
+    cand_first <= first_delay[BAND_DELAY-1];
+    cand_last <= last_delay[BAND_DELAY-1];
+    cand_step <= {pair_delay[BAND_DELAY-1], band_k};
   end
 
   // Take the block index and source with the first band of a block
