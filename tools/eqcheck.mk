@@ -27,8 +27,12 @@ equivalence: $(EQ_DB)
 	  --findings $(EQ_BUILD)/in/findings.txt -o $(EQ_BUILD)/in/reference.v $(RTL) > $(EQ_BUILD)/reference.log 2>&1 \
 	  || { tail -n 20 $(EQ_BUILD)/reference.log; exit 1; }
 	@grep -E "^(x|z|undriven|full_case|parallel_case|latch|stop) " $(EQ_BUILD)/in/findings.txt || true
-	sed -e "s|@LIBS@|$(EQ_LIB_LIST)|" -e "s|@WALL@|$(EQ_WALL_S)|" \
-	  -e "s|@THREADS@|$(NUM_CORES)|" tools/eqcheck_job.yaml.in > $(EQ_BUILD)/job.yaml
+	golden_x=free; hints="[]"; \
+	if grep -qE "^(x|undriven|full_case|parallel_case) " $(EQ_BUILD)/in/findings.txt; then \
+	  golden_x=dont_care; echo "equivalence: the reference holds x, so an x there may take any value, as in the RTL check of sign-off"; fi; \
+	if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQ_BUILD)/in/stages; hints="['in/stages']"; fi; \
+	sed -e "s|@LIBS@|$(EQ_LIB_LIST)|" -e "s|@WALL@|$(EQ_WALL_S)|" -e "s|@THREADS@|$(NUM_CORES)|" \
+	  -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@HINTS@|$$hints|" tools/eqcheck_job.yaml.in > $(EQ_BUILD)/job.yaml
 	folder=$$(readlink -f $(EQ_BUILD)); cd $$folder && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -E "Verdict|difference" $$folder/run.log | tail -n 5; \
 	  echo "equivalence: eqcheck exit $$status on $(EQ_DB)"; exit $$status
