@@ -603,33 +603,61 @@ module sre_refiner
     .result  (uh_result)
   );
 
-  // Shift each result into its row of the job's bank
-  logic [1:0][3:0][95:0] uh_samples;
+  // Shift each result into its row. Jobs start at least 32 cycles apart,
+  // so the next job begins to overwrite row i while this job still reads it
+  // for up to eight cycles. The old row is copied to a spare row at the
+  // next job's first write, and those windows never overlap for two rows.
+  logic [3:0][95:0] uh_rows;
+  logic [3:0]       row_bank;
+  logic             spare_clk;
+  logic [95:0]      spare_row;
+  logic             spare_take;
 
-  for (genvar k = 0; k < 2; k++) begin : g_uh_bank
-    for (genvar i = 0; i < 4; i++) begin : g_row
-      logic        bank_clk;
-      logic [95:0] values;
+  assign spare_take = step.uh_write & (row_bank[step.uh_write_row] != step.uh_write_bank);
 
-      sre_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (step.uh_write & (step.uh_write_bank == 1'(k)) & (step.uh_write_row == 2'(i))),
-        .scan_en   (scan_en),
-        .gated_clk (bank_clk)
-      );
+  for (genvar i = 0; i < 4; i++) begin : g_uh_row
+    logic        row_clk;
+    logic [95:0] values;
 
-      always_ff @(posedge bank_clk) begin
-        values <= {uh_result, values[95:12]};
-      end
+    sre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (step.uh_write & (step.uh_write_row == 2'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
 
-      assign uh_samples[k][i] = values;
+    always_ff @(posedge row_clk) begin
+      values <= {uh_result, values[95:12]};
+    end
+
+    assign uh_rows[i] = values;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      row_bank <= '0;
+    end else if (step.uh_write) begin
+      row_bank[step.uh_write_row] <= step.uh_write_bank;
     end
   end
 
+  sre_clock_gate u_spare_gate (
+    .clk       (clk),
+    .enable    (spare_take),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_row <= uh_rows[step.uh_write_row];
+  end
+
   // Upsample vertically, two columns a cycle and a residual word every
-  // other cycle
+  // other cycle; a row that the next job has begun to overwrite comes from
+  // the spare row
   logic [2:0]             uv_group;
-  logic [3:0][95:0]       uv_bank_rows;
+  logic [3:0][1:0]        tap_row;
+  logic [3:0]             tap_spare;
   logic [3:0][95:0]       uv_rows;
   logic [1:0][47:0]       uv_samples;
   logic [1:0][11:0]       uv_result;
@@ -638,21 +666,28 @@ module sre_refiner
 
   assign uv_group = 3'((4'(step.uv_word[3:1]) + 4'd1) >> 1);
   assign uv_taps = step.uv_word[1] ? cfg_coef[1] : cfg_coef[3];
-  assign uv_bank_rows = uh_samples[step.uv_bank];
 
   always_comb begin
     case (uv_group)
-      3'd0: uv_rows = {uv_bank_rows[1], uv_bank_rows[0], uv_bank_rows[0], uv_bank_rows[0]};
-      3'd1: uv_rows = {uv_bank_rows[2], uv_bank_rows[1], uv_bank_rows[0], uv_bank_rows[0]};
-      3'd2: uv_rows = {uv_bank_rows[3], uv_bank_rows[2], uv_bank_rows[1], uv_bank_rows[0]};
-      3'd3: uv_rows = {uv_bank_rows[3], uv_bank_rows[3], uv_bank_rows[2], uv_bank_rows[1]};
-      default: uv_rows = {uv_bank_rows[3], uv_bank_rows[3], uv_bank_rows[3], uv_bank_rows[2]};
+      3'd0: tap_row = {2'd1, 2'd0, 2'd0, 2'd0};
+      3'd1: tap_row = {2'd2, 2'd1, 2'd0, 2'd0};
+      3'd2: tap_row = {2'd3, 2'd2, 2'd1, 2'd0};
+      3'd3: tap_row = {2'd3, 2'd3, 2'd2, 2'd1};
+      default: tap_row = {2'd3, 2'd3, 2'd3, 2'd2};
     endcase
+  end
+
+  for (genvar t = 0; t < 4; t++) begin : g_uv_row
+    assign uv_rows[t] = uh_rows[tap_row[t]];
+    assign tap_spare[t] = (row_bank[tap_row[t]] != step.uv_bank);
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_uv
     for (genvar t = 0; t < 4; t++) begin : g_tap
-      assign uv_samples[k][12*t+:12] = uv_rows[t][12*(4*step.uv_word[0]+2*step.uv_half+k)+:12];
+      logic [3:0] column;
+
+      assign column = 4'(4 * step.uv_word[0] + 2 * step.uv_half + k);
+      assign uv_samples[k][12*t+:12] = tap_spare[t] ? spare_row[12*column+:12] : uv_rows[t][12*column+:12];
     end
 
     sre_residual_filter u_filter (
@@ -779,6 +814,24 @@ module sre_refiner
     end
   end
 
+  // Follow the spare row and the vertical reads
+  logic       spare_tag_bank;
+  logic [1:0] spare_tag_row;
+  logic       uv_reading;
+
+  always_ff @(posedge clk) begin
+    if (spare_take) begin
+      spare_tag_row <= step.uh_write_row;
+      spare_tag_bank <= row_bank[step.uh_write_row];
+    end
+    uv_reading <= 1'b0;
+    for (int j = 0; j < 3; j++) begin
+      if (job_active[j] && job_count[j] + 7'd1 >= 7'd43 && job_count[j] + 7'd1 <= 7'd74) begin
+        uv_reading <= 1'b1;
+      end
+    end
+  end
+
   // Check the schedule assumptions
   always_ff @(posedge clk) begin
     if (logic_rst_n === 1'b1) begin
@@ -793,8 +846,12 @@ module sre_refiner
       assert (!(job_start && job_active[job_next] && job_count[job_next] != 7'(JOB_CYCLES - 1)))
         else $error("refiner: downsampling job started while every context was busy");
       for (int j = 0; j < 3; j++) begin
-        assert (!(job_start && job_active[j] && job_bank[j] == bank_next && job_count[j] < 7'd52))
-          else $error("refiner: upsampling bank %0d refilled before its last vertical read", bank_next);
+        assert (!(job_start && job_active[j] && job_count[j] < 7'd32))
+          else $error("refiner: downsampling job started %0d cycles after the previous one", job_count[j]);
+      end
+      for (int t = 0; t < 4; t++) begin
+        assert (!(uv_reading && tap_spare[t] && (spare_tag_row != tap_row[t] || spare_tag_bank != step.uv_bank)))
+          else $error("refiner: upsampling row %0d overwritten before its last vertical read", tap_row[t]);
       end
       assert (!(res_write_enable && add_read && res_write_address == {add_tile, add_word}))
         else $error("refiner: residual word read while it is written");
