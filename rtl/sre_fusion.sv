@@ -40,7 +40,7 @@ module sre_fusion
   localparam int RECORD_TAKE = RECORD_READ + 2;
   localparam int SWEEP_FIRST = RECORD_TAKE + 3;
   localparam int STREAM_START = 77;
-  localparam int SOURCE_TAKE = 94;
+  localparam int BLOCK_LAST = 94;
   localparam int LAST_BLOCK = BLOCKS_PER_ROW - 1;
 
   // The stream side counts from cycle 78, where the vertical filters start;
@@ -99,7 +99,7 @@ module sre_fusion
       block_active <= 1'b1;
       block_cycle <= 7'd0;
     end else if (block_active) begin
-      block_active <= (block_cycle != 7'(SOURCE_TAKE));
+      block_active <= (block_cycle != 7'(BLOCK_LAST));
       block_cycle <= block_cycle + 7'd1;
     end
   end
@@ -125,7 +125,8 @@ module sre_fusion
   end
 
   // Window rows: words enter row 8 and every row moves up at the start of
-  // the next line, and the sweep rotates row 0 back into row 8
+  // the next line and at every step of the sweep. The sweep leaves row 8 as
+  // it is, so that row 0 holds window row k after k steps.
   localparam logic [6:0][1:0] GROUP_WORD_2 = {2'd2, 2'd1, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
   localparam logic [6:0][1:0] GROUP_WORD_6 = {2'd2, 2'd2, 2'd1, 2'd1, 2'd1, 2'd0, 2'd0};
   localparam logic [6:0][1:0] GROUP_WORD_10 = {2'd2, 2'd2, 2'd2, 2'd1, 2'd1, 2'd1, 2'd0};
@@ -167,13 +168,13 @@ module sre_fusion
 
     sre_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((ent_valid & (ent_word == word)) | rotate),
+      .enable    (ent_valid & (ent_word == word)),
       .scan_en   (scan_en),
       .gated_clk (group_clk[g])
     );
 
     always_ff @(posedge group_clk[g]) begin
-      pixels <= rotate ? window_row[0][10*FIRST+:WIDTH] : image[GROUP_FIRST[g+1]-1:FIRST];
+      pixels <= image[GROUP_FIRST[g+1]-1:FIRST];
     end
 
     assign window_row[8][10*FIRST+:WIDTH] = pixels;
@@ -358,12 +359,14 @@ module sre_fusion
   logic [1:0] vertical_phase;
   logic       match_blend_job;
   logic       estimate_blend_job;
+  logic       park_step;
 
   assign vertical_u = round[2:0];
   assign vertical_patch = (round_step == 3'd0) ? 2'd1 : (round_step == 3'd1) ? 2'd2 : 2'd0;
   assign vertical_job = round_active & ~round[3] & (round_step <= 3'd2);
   assign estimate_blend_job = round_active & (round != 4'd0) & (round_step == 3'd3);
   assign match_blend_job = round_active & ~round[3] & (round_step == 3'd4);
+  assign park_step = round_active & (round_step == 3'd3);
   assign vertical_position = first_position[vertical_patch] + {1'b0, vertical_u, 1'b0};
   assign vertical_phase = vertical_position[1:0];
 
@@ -406,9 +409,9 @@ module sre_fusion
   end
 
   logic [7:0][39:0] select_taps;
+  logic [7:0][39:0] filter_samples;
   logic [1:0]       select_even_phase;
   logic [1:0]       select_odd_phase;
-  logic [7:0][9:0]  best_row;
   logic [7:0][9:0]  interpolated_row;
   logic [7:0][9:0]  matched_row;
   logic [7:0][9:0]  filter_result;
@@ -416,7 +419,9 @@ module sre_fusion
   logic [31:0]      match_weights;
   logic [31:0]      estimate_weights;
 
-  // Blends are two-tap jobs on the same filters: taps 2 and 3 are zero
+  // Blends are two-tap jobs on the same filters: taps 2 and 3 are zero.
+  // Step 3 also parks the best match row, which arrives then, in tap 2 of
+  // the samples, where the match blend of step 4 picks it up.
   assign strength = cfg_strength;
   assign match_weights = {16'd0, 1'b0, weight_second, 1'b0, weight_first};
   assign estimate_weights = {16'd0, 1'b0, strength, 8'(7'd64 - strength)};
@@ -437,17 +442,16 @@ module sre_fusion
     end
     if (match_blend_job) begin
       for (int v = 0; v < 8; v++) begin
-        select_taps[v] = {20'd0, filter_result[v], best_row[v]};
+        select_taps[v] = {20'd0, filter_result[v], filter_samples[v][29:20]};
       end
     end
-    if (estimate_blend_job) begin
+    if (park_step) begin
       for (int v = 0; v < 8; v++) begin
-        select_taps[v] = {20'd0, matched_row[v], interpolated_row[v]};
+        select_taps[v] = {10'd0, filter_result[v], matched_row[v], interpolated_row[v]};
       end
     end
   end
 
-  logic [7:0][39:0] filter_samples;
   logic [31:0]      even_coef;
   logic [31:0]      odd_coef;
 
@@ -478,7 +482,6 @@ module sre_fusion
 
   // Follow each job to its result three cycles later
   logic [2:0]      job_horizontal;
-  logic [2:0]      job_best;
   logic [2:0]      job_interpolated;
   logic [2:0]      job_matched;
   logic [2:0]      job_estimate;
@@ -489,13 +492,11 @@ module sre_fusion
   always_ff @(posedge clk) begin
     if (!logic_rst_n) begin
       job_horizontal <= '0;
-      job_best <= '0;
       job_interpolated <= '0;
       job_matched <= '0;
       job_estimate <= '0;
     end else begin
       job_horizontal <= {job_horizontal[1:0], sweep_job};
-      job_best <= {job_best[1:0], vertical_job & (vertical_patch == 2'd1)};
       job_interpolated <= {job_interpolated[1:0], vertical_job & (vertical_patch == 2'd0)};
       job_matched <= {job_matched[1:0], match_blend_job};
       job_estimate <= {job_estimate[1:0], estimate_blend_job};
@@ -561,53 +562,43 @@ module sre_fusion
     assign store[p] = {bottom, upper};
   end
 
-  // Hold the rows that a blend job reads
-  logic [2:0] hold_clk;
-
-  sre_clock_gate u_best_gate (
-    .clk       (clk),
-    .enable    (job_best[2]),
-    .scan_en   (scan_en),
-    .gated_clk (hold_clk[0])
-  );
+  // Hold the rows that the estimate blend reads
+  logic [1:0] hold_clk;
 
   sre_clock_gate u_interpolated_gate (
     .clk       (clk),
     .enable    (job_interpolated[2]),
     .scan_en   (scan_en),
-    .gated_clk (hold_clk[1])
+    .gated_clk (hold_clk[0])
   );
 
   sre_clock_gate u_matched_gate (
     .clk       (clk),
     .enable    (job_matched[2]),
     .scan_en   (scan_en),
-    .gated_clk (hold_clk[2])
+    .gated_clk (hold_clk[1])
   );
 
   always_ff @(posedge hold_clk[0]) begin
-    best_row <= filter_result;
-  end
-
-  always_ff @(posedge hold_clk[1]) begin
     interpolated_row <= filter_result;
   end
 
-  always_ff @(posedge hold_clk[2]) begin
+  always_ff @(posedge hold_clk[1]) begin
     matched_row <= filter_result;
   end
 
-  // Keep the last three estimate rows: row u is written in round u+2 and
-  // read until its second word leaves, before row u+3 replaces it
-  logic [2:0][79:0] estimate_rows;
+  // Keep the last two estimate rows. Row u is written at cycle 89 + 5u and
+  // its second word leaves at 99 + 4u, the last cycle before row u+2
+  // replaces it.
+  logic [1:0][79:0] estimate_rows;
 
-  for (genvar k = 0; k < 3; k++) begin : g_estimate_row
+  for (genvar k = 0; k < 2; k++) begin : g_estimate_row
     logic        estimate_clk;
     logic [79:0] pixels;
 
     sre_clock_gate u_gate (
       .clk       (clk),
-      .enable    (job_estimate[2] & (job_row[2] % 3'd3 == 3'(k))),
+      .enable    (job_estimate[2] & (job_row[2][0] == 1'(k))),
       .scan_en   (scan_en),
       .gated_clk (estimate_clk)
     );
@@ -619,18 +610,12 @@ module sre_fusion
     assign estimate_rows[k] = pixels;
   end
 
-  // Take the source block before the next window arrives
-  logic             source_clk;
+  // Take the source block with the record, before the sweep moves the
+  // rows. At the closest window spacing the previous block's last word
+  // leaves at cycle 31, so its source is no longer needed.
   logic [15:0][9:0] source;
 
-  sre_clock_gate u_source_gate (
-    .clk       (clk),
-    .enable    (block_active & (block_cycle == 7'(SOURCE_TAKE))),
-    .scan_en   (scan_en),
-    .gated_clk (source_clk)
-  );
-
-  always_ff @(posedge source_clk) begin
+  always_ff @(posedge params_clk) begin
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
         source[4*i+j] <= window_row[2+i][10*(10+j)+:10];
@@ -644,7 +629,7 @@ module sre_fusion
   assign stream_word = 4'((stream_cycle - 6'(STREAM_WORD_FIRST)) >> 1);
   assign est_valid = stream_active & (stream_cycle >= 6'(STREAM_WORD_FIRST)) & stream_cycle[0];
   assign est_first = est_valid & (stream_cycle == 6'(STREAM_WORD_FIRST));
-  assign est_data = stream_word[0] ? estimate_rows[stream_word[3:1] % 3'd3][79:40] : estimate_rows[stream_word[3:1] % 3'd3][39:0];
+  assign est_data = stream_word[0] ? estimate_rows[stream_word[1]][79:40] : estimate_rows[stream_word[1]][39:0];
   assign est_source = source[stream_word];
   assign est_sof = stream_sof;
   assign est_eol = stream_eol;
