@@ -126,8 +126,10 @@ workload      one 12-line frame whose rows 0 and 2 are rewritten so that  best m
 paced         like workload in 13 lines, with gap_before on every new     as workload
               line
 reset_input   a frame cut by reset in beat 40 of line 7, its remaining    block row 0 of the cut frame may leave; 209 beats
-              209 beats, and a fresh 1-line frame of the leftmost         dropped and counted after the reset; the 1-line
-              stripe                                                      frame gives 1 block row and 1 more error
+              209 beats, and a fresh 1-line frame of noise in the         dropped and counted after the reset; the 1-line
+              leftmost stripe, with taps 0 of -100, -10 and -38 in        frame gives 1 block row and 1 more error, and at
+              phases 0, 1 and 3                                           least 10 of its blocks match at phase 0 with ih 4
+                                                                          to 7
 reset_output  a 4-line frame with changed strength and phase 2, then a    strength read back as 32 after the reset
               reset before the in_sof of a fresh 4-line frame
 registers     reads of every register, unmapped reads, writes to          no pixel beat; every configuration register is
@@ -135,14 +137,16 @@ registers     reads of every register, unmapped reads, writes to          no pix
               register written with junk in ignored bits and markers,     its reset value after the reset
               a reset, then 12 reads from a hold_output beat
 config        frame 1 with phase 2 summing to 63 and flat blocks,         active strengths 32, 64, 64, 64, 64, 64, passes 2,
-              readback, frame 2 with strength 64 alone and a              2, 3, 3, 3, 3, CONFIG_ERRORS 0, 1, 1, 1, 4, the
-              match-vector read and a phase 2 write inside it, frame 3    refused sets read back from inside frames 4 and
-              with taps (127, -128, 127, -62) in phases 1 and 3 at 3      5; one in-frame read answered with the error bit;
-              passes on noise and a 0/1023 checkerboard, frames 4 to 6    heights 4, 4, 4, 4, 3, 2 and INPUT_ERRORS 4, 6,
-              refusing strength 65, passes 0 and DOWN_COEF summing to     17; the largest residual of every flat block falls
-              65, with malformed lines and in_sof after 83 beats          each pass to at most 2; both up-sampling stages
-                                                                          saturate in frame 3, and its output differs from
-                                                                          wide and from wrap-around arithmetic
+              readback, frame 2 with strength 64 alone, the               2, 3, 3, 3, 3, CONFIG_ERRORS 0, 1, 1, 1, 4, the
+              match-vector read and a phase 2 write inside it, its row    refused sets read back from inside frames 4 and
+              rewritten to match at dv4 1, dh4 -22, frame 3 with taps     5; one in-frame read answered with the error bit;
+              (127, -128, 127, -62) in phases 1 and 3 at 3 passes on      at least 20 blocks of frame 2 match at dv4 1,
+              noise and a 0/1023 checkerboard, frames 4 to 6 refusing     dh4 -22 with SAD 0; heights 4, 4, 4, 4, 3, 2 and
+              strength 65, passes 0 and DOWN_COEF summing to 65, with     INPUT_ERRORS 4, 4, 17; the largest residual of
+              malformed lines and in_sof after 83 beats                   every flat block falls each pass to at most 2;
+                                                                          both up-sampling stages saturate in frame 3, and
+                                                                          its output differs from wide and from
+                                                                          wrap-around arithmetic
 random        frames of random height from 1 to 8 lines, 2 block rows     each frame runs its own set, the first at 1 pass
               in all, each after a random valid set, the last of the
               rightmost stripe, one short line, random reads
@@ -150,13 +154,17 @@ random        frames of random height from 1 to 8 lines, 2 block rows     each f
 
 Every run also checks that each status or match-vector read is answered in
 IDLE, except the one read in the config run that is placed inside a frame on
-purpose and must come back with the error bit.
+purpose and must come back with the error bit. Every run reads all 240
+match records back after its last frame.
 
 The forced rows are made by a fixed-point iteration: the four lines of the
 row are replaced by the candidate samples that the chosen offset reads,
 until they no longer change. Row 0's candidates read lines 0 to 6 and row
 2's read lines 6 to 11, so each row is solved alone and line 6, which
-belongs to row 1, is left as it is.
+belongs to row 1, is left as it is. Frame 2 of the config run is forced the
+same way, but its lines settle close to vertically flat, where phase 0 of
+the reset taps gives the same samples as phase 1 and wins the tie, so only
+part of its blocks keep the forced offset.
 
 Notes on the cases
 ------------------
@@ -195,6 +203,15 @@ Residual saturation visibility
    horizontal stage's saturation reaches the output, through cancellation in
    the vertical filter. The config run therefore checks that the output of
    its frame 3 differs from both unsaturated and wrap-around arithmetic.
+
+Coefficient values
+   An error in a filter of the interpolator shows only where it changes the
+   best two candidates of a block. The reset taps and the random sets never
+   use some digits of its Booth multipliers, so the reset_input run loads
+   tap 0 values of -100, -10 and -38, which take the last digit -2 and the
+   digit +2 in the second and third place, and frame 2 of the config run
+   matches at vertical phase 1, whose tap 3 of -2 is the digit -2 in the
+   lowest place.
 
 Counter saturation
    No bench case reaches 65,535 errors, which would take as many dropped

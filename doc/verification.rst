@@ -55,7 +55,9 @@ fails on a failing RTL assertion. A frame holds at least one block row of
 about 23,500 cycles, however few its lines, so each frame serves several
 checks. All runs together must stay well under the 40 s budget of the
 sign-off testbench check, and the generator fails when its cycle estimate
-for all runs exceeds 500,000.
+for all runs exceeds 500,000. After the last frame of every run, all 240
+match records are read back, because a search error that the fusion hides
+still shows in a record.
 
 .. list-table::
    :header-rows: 1
@@ -84,10 +86,13 @@ for all runs exceeds 500,000.
    * - reset_input
      - Reset at beat 40 of line 7 of a frame fed at full rate, just after
        block row 0 can start. The rest of that frame follows without
-       ``in_sof`` (dropped and counted), then a 1-line frame of the
-       leftmost stripe, with its overlap columns filled with the edge
-       pixel. A beat is offered in the first cycle after reset, and no
-       transfer may take place while the logic is in reset.
+       ``in_sof`` (dropped and counted), then a 1-line frame of noise in
+       the leftmost stripe, with its overlap columns filled with the edge
+       pixel, under taps 0 of -100, -10 and -38 in phases 0, 1 and 3. A
+       single line has no vertical detail, so the best matches fall at
+       phase 0 and spread over the horizontal offsets. A beat is offered in
+       the first cycle after reset, and no transfer may take place while
+       the logic is in reset.
      - R5, S1, S3, frame heights
    * - reset_output
      - Reset while the blocks of a 4-line frame leave under back-pressure,
@@ -109,14 +114,16 @@ for all runs exceeds 500,000.
        the reset set on a picture with flat blocks of 500, which converge to
        the input. A match-vector readback follows. Frame 2 takes a valid
        strength change alone, with a match-vector read inside it (error)
-       and a write of COEF_P2. Frame 3 runs taps (127, -128, 127, -62) in
+       and a write of COEF_P2, on a picture whose blocks match at
+       dv = +0.25, dh = -5.5. Frame 3 runs taps (127, -128, 127, -62) in
        phases 1 and 3 at 3 passes on noise and a checkerboard, which drives
        the residual up-sampling into saturation. Frames 4 to 6 refuse
-       strength 65, a pass count of 0 and DOWN_COEF summing to 65, and carry
-       malformed lines: short, long and one-beat lines, ``in_sof`` in
-       mid-line, ``in_sof`` after a line of 83 beats without ``in_eol``,
-       ``in_eof`` without ``in_eol`` on a short and on a long line, and
-       heights of 3 and 2. Pixel beats with no frame open come first.
+       strength 65, a pass count of 0 and DOWN_COEF summing to 65. Frames 3
+       to 6 carry malformed lines: short, long and one-beat lines,
+       ``in_sof`` in mid-line, ``in_sof`` after a line of 83 beats without
+       ``in_eol``, ``in_eof`` without ``in_eol`` on a short and on a long
+       line, and heights of 3 and 2. Pixel beats with no frame open come
+       first.
      - R2, R3, R6, SP2, SP7, malformed input, S1
    * - random
      - Frames of random height, 2 block rows in all, each after a random

@@ -137,6 +137,12 @@ class Stream:
     def write_taps(self, address, taps, extra=0, **markers):
         self.write(address, sre.pack_taps(taps), extra, **markers)
 
+    # Read every match record of the last block row. A search error shows
+    # in a record even where the fused output hides it.
+    def read_vectors(self):
+        for word in range(sre.BLOCKS):
+            self.read(sre.MATCH_VECTOR + word)
+
     # lanes 8..11 of beat 82 carry junk that the block must ignore
     def line(self, pixels, sof=False, eol=True, eof=False, beats=sre.LINE_BEATS,
              gap=False, extra_beats=0):
@@ -219,14 +225,23 @@ def edge_stream(name, height, gap):
     stream.frame(picture, gap=gap)
     stream.read(sre.FRAMES_DONE)
     stream.read(sre.INPUT_ERRORS)
-    for word in (0, 137, 239):
-        stream.read(sre.MATCH_VECTOR + word)
+    stream.read_vectors()
 
     def check(segments):
         frame = segments[0].frames[0]
         assert len(frame.rows) == (height + 3) // 4
         check_edge_rows(frame, picture, config)
     return stream, check
+
+
+# match of config frame 2, vertical phase 1 in window columns 0 to 3
+PHASE1_MATCH = (1, -22)
+
+# Tap 0 of -100 in phase 0 takes the last Booth digit -2, and -10 and -38
+# take digit +2 in the second and third position. One line of noise has no
+# vertical detail, so the vertical filters are exact and the best match of
+# a block lies at phase 0 and any horizontal offset.
+WIDE_TAPS = ((-100, 127, 39, -2), (-10, 60, 20, -6), None, (-38, 84, 24, -6))
 
 
 # runs
@@ -258,11 +273,15 @@ def run_reset_input():
     stream.read(sre.STRENGTH)
     stream.read(sre.MATCH_VECTOR + 3)
 
-    # fresh 1-line frame of the leftmost stripe
-    stream.frame(outer_stripe(textured(rng, 1, level=600), "left"))
+    # fresh 1-line frame of the leftmost stripe, noise under wide tap 0 values
+    for phase, taps in enumerate(WIDE_TAPS):
+        if taps:
+            stream.write_taps(sre.COEF_P0 + phase, taps)
+    stream.frame(outer_stripe(rng.integers(0, 1024, (1, sre.LINE_PIXELS)), "left"))
     stream.read(sre.FRAMES_DONE)
     stream.read(sre.INPUT_ERRORS)
-    stream.read(sre.MATCH_VECTOR + 3)
+    stream.read(sre.CONFIG_ERRORS)
+    stream.read_vectors()
 
     def check(segments):
         assert len(segments) == 2
@@ -272,7 +291,14 @@ def run_reset_input():
         fresh = segments[1].frames[0]
         assert len(fresh.rows) == 1 and segments[1].pixels[-1].eof
         assert segments[1].responses[5].value == dropped + 1, "height count of the 1-line frame"
-        print(f"  {dropped} beats dropped after the reset, 1-line frame gives 1 block row")
+        assert fresh.config.coef[0] == WIDE_TAPS[0]
+
+        # some best matches must use window column 15 at phase 0
+        matches = fresh.rows[0].matches
+        right = int(np.sum((matches.dv1 % 4 == 0) & (matches.dh1 // 4 >= 4)))
+        assert right >= 10, f"{right} blocks match at phase 0 with ih 4 to 7"
+        print(f"  {dropped} beats dropped after the reset, 1-line frame gives 1 block row,"
+              f" {right} of its blocks match at phase 0 with ih 4 to 7")
     return stream, check
 
 
@@ -290,7 +316,7 @@ def run_reset_output():
     stream.read(sre.STRENGTH)
     stream.read(sre.COEF_P2)
     stream.read(sre.FRAMES_DONE)
-    stream.read(sre.MATCH_VECTOR + 5)
+    stream.read_vectors()
 
     def check(segments):
         assert len(segments) == 2
@@ -434,31 +460,37 @@ def run_config():
     stream.frame(flat_picture(rng))
     for address in (sre.COEF_P2, sre.STRENGTH, sre.DOWN_COEF, sre.CONFIG_ERRORS, sre.FRAMES_DONE):
         stream.read(address)
-    for word in (0, 1, 77, 238, 239, 240, 255):
+    stream.read_vectors()
+    for word in (240, 255):
         stream.read(sre.MATCH_VECTOR + word)
 
-    # frame 2 takes a valid strength change alone, with accesses inside it
+    # Frame 2 takes a valid strength change alone, with accesses inside it.
+    # Its blocks match at dv = +0.25, dh = -5.5, where phase 1 rounds the
+    # candidates of the leftmost window columns.
     stream.write(sre.STRENGTH, 64)
-    second = textured(rng, 4)
+    second = force_row(textured(rng, 4), 0, *PHASE1_MATCH, sre.Config.reset().coef)
     stream.line(second[0], sof=True)
     stream.read(sre.MATCH_VECTOR + 7, deliberate=True)
     stream.write_taps(sre.COEF_P2, (-2, 34, 34, -2))
     stream.read(sre.COEF_P2)
     stream.line(second[1])
     stream.line(second[2])
-    stream.line(second[3], eol=False, eof=True, beats=50)
+    stream.line(second[3], eof=True)
     for address in (sre.STRENGTH, sre.CONFIG_ERRORS, sre.INPUT_ERRORS, sre.ACCESS_ERRORS):
         stream.read(address)
-    for word in (0, 77, 239):
-        stream.read(sre.MATCH_VECTOR + word)
+    stream.read_vectors()
 
     # frame 3 runs extreme taps in phases 1 and 3 at 3 passes
     stream.write_taps(sre.COEF_P1, EXTREME_TAPS)
     stream.write_taps(sre.COEF_P3, EXTREME_TAPS)
     stream.write(sre.PASSES, 3)
-    stream.frame(extreme_picture(rng))
+    third = extreme_picture(rng)
+    for y in range(3):
+        stream.line(third[y], sof=y == 0)
+    stream.line(third[3], eol=False, eof=True, beats=50)
     for address in (sre.FRAMES_DONE, sre.CONFIG_ERRORS, sre.COEF_P3):
         stream.read(address)
+    stream.read_vectors()
 
     # frame 4 refuses strength 65: short line, long line, in_sof in mid-line
     stream.write(sre.STRENGTH, 65)
@@ -482,9 +514,9 @@ def run_config():
     sixth = textured(rng, 2, level=520)
     stream.line(sixth[0], sof=True)
     stream.line(sixth[1], eol=False, eof=True, extra_beats=3)
-    for address in (sre.DOWN_COEF, sre.CONFIG_ERRORS, sre.INPUT_ERRORS, sre.FRAMES_DONE,
-                    sre.MATCH_VECTOR + 40):
+    for address in (sre.DOWN_COEF, sre.CONFIG_ERRORS, sre.INPUT_ERRORS, sre.FRAMES_DONE):
         stream.read(address)
+    stream.read_vectors()
 
     def check(segments):
         frames = segments[0].frames
@@ -510,15 +542,21 @@ def run_config():
         inside = [r for r in responses if r.state == sre.OPEN and r.address >= sre.MATCH_VECTOR]
         assert len(inside) == 1 and inside[0].error and inside[0].value == 0
         assert frames[0].rows[0].matches.records() != frames[1].rows[0].matches.records()
+        # ties with the identical phase 0 take some of the forced blocks
+        matches = frames[1].rows[0].matches
+        forced = int(np.sum((matches.dv1 == PHASE1_MATCH[0]) & (matches.dh1 == PHASE1_MATCH[1])
+                            & (matches.s1 == 0)))
+        assert forced >= 20, f"{forced} blocks of frame 2 match at {PHASE1_MATCH}"
 
         # malformed lines
         heights = [len(frame.lines) for frame in frames]
         assert heights == [4, 4, 4, 4, 3, 2], heights
         errors = [r.value for r in responses if r.address == sre.INPUT_ERRORS]
-        assert errors == [4, 6, 6 + 4 + 4 + 3], errors
+        assert errors == [4, 4, 4 + 2 + 4 + 4 + 3], errors
         line = frames[3].lines[0]
         assert np.all(line[40 * 12:] == line[40 * 12 - 1])
-        print("  heights", heights, "input error counts", errors)
+        print("  heights", heights, "input error counts", errors,
+              f"; {forced} blocks of frame 2 match at dv4, dh4 {PHASE1_MATCH}")
 
         check_flat_blocks(frames[0])
         check_saturation(frames[2])
@@ -571,7 +609,7 @@ def run_random():
             stream.line(pixels, sof=y == 0, eof=y == height - 1, beats=beats)
         for address in rng.choice(list(range(7)) + list(STATUS), 4, replace=False):
             stream.read(int(address), extra=int(rng.integers(0, 1 << 20)) << 11)
-        stream.read(sre.MATCH_VECTOR + int(rng.integers(0, 240)))
+        stream.read_vectors()
 
     def check(segments):
         frames = segments[0].frames
