@@ -7,7 +7,8 @@ module sre_pixel_filter (
   output logic [9:0]  result
 );
 
-  localparam int SUM_BITS = 21;
+  // Four products of 1023 and -128 with the rounding term still fit 20 bits
+  localparam int SUM_BITS = 20;
   localparam int ROWS = 17;
   localparam int LEVELS = 6;
   localparam int LEVEL_ROWS [LEVELS + 1] = '{17, 12, 8, 6, 4, 3, 2};
@@ -63,8 +64,8 @@ module sre_pixel_filter (
 
   // Register the upper bits of the two rows and the carry out of the six
   // bits that the shift drops
-  logic [14:0] upper_sum;
-  logic [14:0] upper_carry;
+  logic [13:0] upper_sum;
+  logic [13:0] upper_carry;
   logic        lower_carry;
   logic [6:0]  lower;
 
@@ -77,14 +78,14 @@ module sre_pixel_filter (
   end
 
   // Add the two rows, already shifted
-  logic [14:0] shifted;
+  logic [13:0] shifted;
 
-  assign shifted = upper_sum + upper_carry + 15'(lower_carry);
+  assign shifted = upper_sum + upper_carry + 14'(lower_carry);
 
   // Clamp to the pixel range
   logic [9:0] clamped;
 
-  assign clamped = shifted[14] ? 10'd0 : (|shifted[13:10] ? 10'd1023 : shifted[9:0]);
+  assign clamped = shifted[13] ? 10'd0 : (|shifted[12:10] ? 10'd1023 : shifted[9:0]);
 
   always_ff @(posedge clk) begin
     result <= clamped;

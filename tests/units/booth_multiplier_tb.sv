@@ -13,9 +13,9 @@ module booth_multiplier_tb;
   logic signed [7:0] coefficient;
   logic signed [18:0] unsigned_product;
   logic signed [20:0] signed_product;
-  logic [3:0][20:0] wide_rows;
-  logic [20:0] wide_correction;
-  logic signed [20:0] wide_sum;
+  logic [3:0][19:0] wide_rows;
+  logic [19:0] wide_correction;
+  logic signed [19:0] wide_sum;
   int unsigned_expected;
   int signed_expected;
 
@@ -41,12 +41,12 @@ module booth_multiplier_tb;
     .product(signed_product)
   );
 
-  // Take the rows of the 10-bit product into a 21-bit sum, as the pixel
+  // Take the rows of the 10-bit product into a 20-bit sum, as the pixel
   // filter does with four of them
   sre_booth_multiplier #(
     .MULTIPLICAND_BITS(10),
     .MULTIPLICAND_SIGNED(1'b0),
-    .SUM_BITS(21)
+    .SUM_BITS(20)
   ) u_wide (
     .multiplicand(unsigned_multiplicand),
     .coefficient(coefficient),
