@@ -78,7 +78,9 @@ Checks, and what was not checked
 --------------------------------
 
 The project's placement checks (``make check-place``: floorplan and scan,
-SLVT share, clock gating, slots) passed on this placement. No clock tree,
+SLVT share, clock gating, slots) passed on this placement, and so did the
+early sign-off run on its DEF (lock, taps, exceptions, constrained ends and
+constraints in both modes, ending SIGNOFF PARTIAL). No clock tree,
 hold repair, routing or sign-off timing belongs to this run. The size stays
 more than twice the planned 50,000 cells and above the locked ceiling of
 100,000.
