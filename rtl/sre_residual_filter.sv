@@ -14,7 +14,8 @@ module sre_residual_filter (
   localparam int SUM_BITS = 23;
   localparam int ROWS = 17;
   localparam int LEVELS = 6;
-  localparam int LEVEL_ROWS [LEVELS + 1] = '{17, 12, 8, 6, 4, 3, 2};
+  localparam int LEVEL_ROWS [LEVELS + 1] = '{17, 13, 9, 6, 4, 3, 2};
+  localparam int LEVEL_GROUPS [LEVELS] = '{4, 4, 3, 2, 1, 1};
 
   // Each row carries its sign inverted, and this constant takes the weight
   // of those signs back off the sum, together with the rounding term.
@@ -57,9 +58,9 @@ module sre_residual_filter (
       assign selected[i] = ((value[12:0] & {13{one[i]}}) | ({value[11:0], 1'b0} & {13{two[i]}})) ^ {13{negative[i]}};
     end
 
-    assign rows[4*t] = SUM_BITS'({~selected[0][12], selected[0][11:0]});
-    assign rows[4*t+1] = SUM_BITS'({~selected[1][12], selected[1][11:0], 1'b0, negative[0]});
-    assign rows[4*t+2] = SUM_BITS'({~selected[2][12], selected[2][11:0], 1'b0, negative[1], 2'b00});
+    assign rows[3*t] = SUM_BITS'({~selected[0][12], selected[0][11:0]});
+    assign rows[3*t+1] = SUM_BITS'({~selected[1][12], selected[1][11:0], 1'b0, negative[0]});
+    assign rows[3*t+2] = SUM_BITS'({~selected[2][12], selected[2][11:0], 1'b0, negative[1], 2'b00});
 
     // Select the last row in two's complement, negated by prefix OR
     logic [13:0] lower_any;
@@ -82,12 +83,13 @@ module sre_residual_filter (
     assign minus_two = digits[8] & two[3];
     assign last = (value & {14{plus_one}}) | ({value[12:0], 1'b0} & {14{plus_two}}) | (negated & {14{minus_one}}) | ({negated[12:0], 1'b0} & {14{minus_two}});
 
-    assign rows[4*t+3] = SUM_BITS'({~last[13], last[12:0], 1'b0, negative[2], 4'b0000});
+    assign rows[13+t] = SUM_BITS'({~last[13], last[12:0], 1'b0, negative[2], 4'b0000});
   end
 
-  assign rows[16] = CONSTANT;
+  assign rows[12] = CONSTANT;
 
-  // Reduce the rows by full adders, three rows into two at every level
+  // Reduce the rows by full adders, three rows into two. The last rows,
+  // which wait for their negation, join one level later than the others.
   function automatic logic [1:0][SUM_BITS-1:0] reduce_rows(logic [ROWS-1:0][SUM_BITS-1:0] heap);
     logic [ROWS-1:0][SUM_BITS-1:0] current;
     logic [ROWS-1:0][SUM_BITS-1:0] next;
@@ -95,14 +97,14 @@ module sre_residual_filter (
     for (int l = 0; l < LEVELS; l++) begin
       next = '0;
       for (int g = 0; g < ROWS / 3; g++) begin
-        if (g < LEVEL_ROWS[l] / 3) begin
+        if (g < LEVEL_GROUPS[l]) begin
           next[2*g] = current[3*g] ^ current[3*g+1] ^ current[3*g+2];
           next[2*g+1] = ((current[3*g] & current[3*g+1]) | (current[3*g] & current[3*g+2]) | (current[3*g+1] & current[3*g+2])) << 1;
         end
       end
-      for (int k = 0; k < 2; k++) begin
-        if (k < LEVEL_ROWS[l] % 3) begin
-          next[2*(LEVEL_ROWS[l]/3)+k] = current[3*(LEVEL_ROWS[l]/3)+k];
+      for (int k = 0; k < ROWS; k++) begin
+        if (k < LEVEL_ROWS[l] - 3 * LEVEL_GROUPS[l]) begin
+          next[2*LEVEL_GROUPS[l]+k] = current[3*LEVEL_GROUPS[l]+k];
         end
       end
       current = next;
