@@ -40,7 +40,8 @@ module sre_fusion
   localparam int RECORD_TAKE = RECORD_READ + 2;
   localparam int SWEEP_FIRST = RECORD_TAKE + 3;
   localparam int STREAM_START = 77;
-  localparam int BLOCK_LAST = 94;
+  // The block counter runs until the stream side holds est_pending
+  localparam int BLOCK_END = 94;
   localparam int LAST_BLOCK = BLOCKS_PER_ROW - 1;
 
   // The stream side counts from cycle 78, where the vertical filters start;
@@ -99,7 +100,7 @@ module sre_fusion
       block_active <= 1'b1;
       block_cycle <= 7'd0;
     end else if (block_active) begin
-      block_active <= (block_cycle != 7'(BLOCK_LAST));
+      block_active <= (block_cycle != 7'(BLOCK_END));
       block_cycle <= block_cycle + 7'd1;
     end
   end
@@ -641,7 +642,7 @@ module sre_fusion
   always_ff @(posedge clk) begin
     if (logic_rst_n === 1'b1) begin
       assert (!(window_start && block_active))
-        else $error("fusion: window of block %0d came before the previous block took its source", win_block);
+        else $error("fusion: window of block %0d came before the previous block ended", win_block);
       assert (!(ent_valid && block_active && block_cycle != 7'(3 * ent_row + ent_word)))
         else $error("fusion: window word out of order");
       assert (!(stream_take && stream_active))
