@@ -119,7 +119,8 @@ still shows in a record.
        phases 1 and 3 at 3 passes on noise and a checkerboard, which drives
        the residual up-sampling into saturation. Frames 4 to 6 refuse
        strength 65, a pass count of 0 and DOWN_COEF summing to 65. Frames 3
-       to 6 carry malformed lines: short, long and one-beat lines,
+       to 6 carry malformed lines: short, long and one-beat lines, the
+       first line of frame 4 a single beat with ``in_sof`` and ``in_eol``,
        ``in_sof`` in mid-line, ``in_sof`` after a line of 83 beats without
        ``in_eol``, ``in_eof`` without ``in_eol`` on a short and on a long
        line, and heights of 3 and 2. Pixel beats with no frame open come

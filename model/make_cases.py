@@ -492,22 +492,22 @@ def run_config():
         stream.read(address)
     stream.read_vectors()
 
-    # frame 4 refuses strength 65: short line, long line, in_sof in mid-line
+    # frame 4 refuses strength 65: one-beat first line, long line, in_sof in mid-line
     stream.write(sre.STRENGTH, 65)
     fourth = textured(rng, 4, level=450)
-    stream.line(fourth[0], sof=True, beats=40)
+    stream.line(fourth[0], sof=True, beats=1)
     stream.read(sre.STRENGTH)
     stream.write(sre.PASSES, 0)
     stream.line(fourth[1], extra_beats=5)
     stream.line(fourth[2])
     stream.line(fourth[3], eol=False, beats=30)
 
-    # frame 5 refuses passes 0: long line, one-beat line, in_sof after 83 beats
+    # frame 5 refuses passes 0: long line, short line, in_sof after 83 beats
     fifth = textured(rng, 3, level=600)
     stream.line(fifth[0], sof=True, extra_beats=2)
     stream.read(sre.PASSES)
     stream.write_taps(sre.DOWN_COEF, (8, 25, 24, 8))
-    stream.line(fifth[1], beats=1)
+    stream.line(fifth[1], beats=40)
     stream.line(fifth[2], eol=False)
 
     # frame 6 refuses DOWN_COEF summing to 65: long line ended by in_eof without in_eol
@@ -553,8 +553,10 @@ def run_config():
         assert heights == [4, 4, 4, 4, 3, 2], heights
         errors = [r.value for r in responses if r.address == sre.INPUT_ERRORS]
         assert errors == [4, 4, 4 + 2 + 4 + 4 + 3], errors
-        line = frames[3].lines[0]
+        line = frames[4].lines[1]
         assert np.all(line[40 * 12:] == line[40 * 12 - 1])
+        line = frames[3].lines[0]
+        assert np.all(line[12:] == line[11])
         print("  heights", heights, "input error counts", errors,
               f"; {forced} blocks of frame 2 match at dv4, dh4 {PHASE1_MATCH}")
 
