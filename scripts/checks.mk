@@ -66,7 +66,7 @@ ci:
 	@CI_MAKEFILE=$(firstword $(MAKEFILE_LIST)) scripts/ci_steps.sh $(CI_STEPS)
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 ci-model:
 	python3 -m pytest -q tests/model
