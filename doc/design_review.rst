@@ -183,7 +183,8 @@ runs/ yet, so every row is marked planned.
      - The compositor holds two block rows (16 8K lines, double-buffered).
        The integration notes derive the longest ``out_ready`` low time per
        block row that the block tolerates at 4K60.
-     - bench run paced with an output stall
+     - bench run paced, with ``out_ready`` low for 10,000 cycles in each
+       block row that starts while lines still arrive
      - planned
    * - SP2
      - Reset, COEF_P1 written as 0, then ``in_sof``. The set failed, so the

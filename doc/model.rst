@@ -51,7 +51,7 @@ The second command generates into a temporary folder, compares every file
 with ``tests/cases/`` and exits 1 on any difference, missing or extra file.
 Both print, for every run, its beat counts and its estimated cycle count,
 and fail when a run's own assertions fail or when all runs together exceed
-500,000 estimated cycles. On the project machine ``time python3
+510,000 estimated cycles. On the project machine ``time python3
 model/make_cases.py`` took 3.7 s for all seven runs with their checks.
 
 The model's own tests are run with ``python3 -m pytest tests/model``, which
@@ -123,7 +123,7 @@ run           content                                                     assert
 workload      one 12-line frame whose rows 0 and 2 are rewritten so that  best match dv4 7, dh4 -12 (row 0) and dv4 -4,
               every block equals its candidate at dv = +1.75, dh = -3     dh4 8 (row 2) with SAD 0 on blocks 0, 137, 239;
               (row 0) or dv = -1, dh = 2 (row 2)                          blocks 0 and 137 change without the window clamp
-paced         like workload in 13 lines, with gap_before on every new     as workload
+paced         like workload in 15 lines, with gap_before on every new     as workload
               line
 reset_input   a frame cut by reset in beat 40 of line 7, its remaining    block row 0 of the cut frame may leave; 209 beats
               209 beats, and a fresh 1-line frame of noise in the         dropped and counted after the reset; the 1-line

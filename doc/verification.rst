@@ -55,7 +55,7 @@ fails on a failing RTL assertion. A frame holds at least one block row of
 about 23,500 cycles, however few its lines, so each frame serves several
 checks. All runs together must stay well under the 40 s budget of the
 sign-off testbench check, and the generator fails when its cycle estimate
-for all runs exceeds 500,000. After the last frame of every run, all 240
+for all runs exceeds 510,000. After the last frame of every run, all 240
 match records are read back, because a search error that the fusion hides
 still shows in a record.
 
@@ -77,12 +77,16 @@ still shows in a record.
        the bound of 128.
      - sustained throughput, activity for power, R1, R4, S2, SP6
    * - paced
-     - One 13-line frame with forced rows like the workload's, at 4K60
+     - One 15-line frame with forced rows like the workload's, at 4K60
        pacing (one beat every 96 cycles, 83 beats and 832 idle cycles a
        line). Line 12 is the first to take the line-buffer slot of an
-       earlier line. Asserts that ``in_ready`` is never low when a beat is
-       offered inside a line.
-     - R8, R4, R1
+       earlier line, and lines 13 and 14 take slots that block row 1
+       releases while it runs. In every block row that starts while pixel
+       beats still arrive, ``out_ready`` is held low for 10,000 cycles
+       after the row's first beat, below the 11,000 cycles that the
+       integration notes allow. Asserts that ``in_ready`` is never low when
+       a beat is offered inside a line.
+     - R8, R4, R1, SP1
    * - reset_input
      - Reset at beat 40 of line 7 of a frame fed at full rate, just after
        block row 0 can start. The rest of that frame follows without
@@ -134,17 +138,10 @@ still shows in a record.
        32 cycles long).
      - output stalls, S3, general
 
-Planned cases
-~~~~~~~~~~~~~
-
-One case of the design review is not in the testbench yet: a variant of
-the paced run with ``out_ready`` held low for 10,000 cycles once in every
-block row, below the tolerance of the integration notes, and the same check
-on ``in_ready`` (SP1).
-
 The line-limit cases of SP7 stay with the model tests and the decoder's
 unit testbench, because a frame of more than 2,160 lines is far too long
-for a bench run.
+for a bench run. The stall of the paced run can be changed with
+``+row_stall=N`` (cycles, 0 for none) to probe the tolerance.
 
 Assertions
 ----------

@@ -26,7 +26,7 @@ RESET_CYCLES = 6 + 4 + 3
 PACED_BEAT = 96
 PACED_BLANKING = 832
 HOLD_CYCLES = 256
-CYCLE_TARGET = 500_000
+CYCLE_TARGET = 510_000
 
 # bench-only flag: hold out_ready low from this beat on (interface specification example)
 HOLD_OUTPUT_BIT = 126
@@ -249,9 +249,10 @@ def run_workload():
     return edge_stream("workload", 12, False)
 
 
-# line 12 is the first to take the slot of an earlier line
+# Line 12 is the first to take the slot of an earlier line, and lines 13
+# and 14 take the slots that block row 1 releases while it runs.
 def run_paced():
-    return edge_stream("paced", 13, True)
+    return edge_stream("paced", 15, True)
 
 
 def run_reset_input():

@@ -15,9 +15,11 @@ module jaluit_sre_tb;
   localparam int PIXELS_PER_ROW = 8;
   localparam real CYCLES_PER_BLOCK_BOUND = 128.0;
 
-  // 4K60 pacing
+  // 4K60 pacing, and an output stall per block row below the 11,000 cycles
+  // that the integration notes allow
   localparam int PACED_BEAT_CYCLES = 96;
   localparam int PACED_LINE_GAP = 832;
+  localparam int PACED_ROW_STALL = 10000;
 
   // reset pulse and run limits
   localparam int RESET_CYCLES = 6;
@@ -105,6 +107,7 @@ module jaluit_sre_tb;
   bit junk_when_idle = 1'b0;
   int in_gap_percent = 0;
   int out_stall_percent = 0;
+  int row_stall_cycles = 0;
   int max_cycles = 0;
   int error_limit = 10;
   int unsigned seed = 1;
@@ -128,6 +131,9 @@ module jaluit_sre_tb;
   int last_progress = 0;
   bit hold_output = 1'b0;
   int held_taken = 0;
+  bit pixels_done = 1'b0;
+  int last_pixel_index = -1;
+  int row_stall_left = 0;
 
   // reset tracking
   bit in_reset = 1'b1;
@@ -297,6 +303,8 @@ module jaluit_sre_tb;
       in_gap_percent = 30;
       out_stall_percent = 20;
     end
+    row_stall_cycles = paced ? PACED_ROW_STALL : 0;
+    void'($value$plusargs("row_stall=%d", row_stall_cycles));
     void'($value$plusargs("in_gap_percent=%d", in_gap_percent));
     void'($value$plusargs("out_stall_percent=%d", out_stall_percent));
     junk_when_idle = in_gap_percent > 0 || out_stall_percent > 0;
@@ -454,6 +462,9 @@ module jaluit_sre_tb;
     find_segments();
     configure_run();
     open_segment(0);
+    for (int index = 0; index < in_count; index++)
+      if (!in_mem[index + 1][123])
+        last_pixel_index = index;
     $display("[%0d] %s: %0d input beats, %0d pixel beats and %0d responses expected, %0d segments, period %0.4f ns, seed %0d",
              cycle, test_name, in_count, out_count, rsp_count, segment_count, period_ns, seed);
 
@@ -496,6 +507,8 @@ module jaluit_sre_tb;
           next_paced_edge = offered_edge + PACED_BEAT_CYCLES;
       end
       note_taken(beat);
+      if (index == last_pixel_index)
+        pixels_done = 1'b1;
     end
     @(negedge clk);
     drive_idle();
@@ -540,6 +553,9 @@ module jaluit_sre_tb;
   always @(negedge clk) begin
     if (hold_output) begin
       out_ready = 1'b0;
+    end else if (row_stall_left > 0) begin
+      out_ready = 1'b0;
+      row_stall_left--;
     end else if (tail || out_stall_percent == 0) begin
       out_ready = 1'b1;
     end else if (stall_left > 0) begin
@@ -582,6 +598,14 @@ module jaluit_sre_tb;
           $display("  output row %0d column %0d: expected %0d, got %0d",
                    2 * beat_in_block + i / PIXELS_PER_ROW, i % PIXELS_PER_ROW,
                    expected[10*i +: 10], out_data[10*i +: 10]);
+    end
+
+    // Stall the output after the first beat of a block row while pixel
+    // beats still arrive, where the stall delays the release of window lines.
+    if (beat_in_block == 0 && block_in_row == 0 && row_stall_cycles > 0 && !pixels_done) begin
+      $display("[%0d] output: out_ready held low for %0d cycles in block row %0d", cycle,
+               row_stall_cycles, row_in_frame);
+      row_stall_left = row_stall_cycles;
     end
 
     // advance the position from the expected markers
