@@ -47,7 +47,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 36,
+    "seconds": 19,
     "plusargs": [
       "+test=workload",
       "+test=paced",
