@@ -7,7 +7,9 @@ LAYPNR := /usr/local/bin/laypnr
 OPENROAD := openroad
 IMAGEMAGICK := convert
 
-FLOW_TOOL_VARIABLES := OPENROAD_EXE=$(LAYPNR)
+# The tree builder bounds the tree's own skew only when told, and otherwise
+# spends skew on timing
+FLOW_TOOL_VARIABLES := OPENROAD_EXE=$(LAYPNR) CLOCK_TREE_OPTIONS="-max_skew 20"
 
 # Synthesize: $(1) top, $(2) RTL files, $(3) SDC, $(4) output folder
 define run_synthesis
