@@ -25,6 +25,12 @@ STITCH_SCRIPT := flow/scripts/scan_stitch.tcl
 FLOORPLAN_INPUTS := flow/config.mk $(PIN_ORDER) $(SCAN_SCRIPTS) \
   $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn.tcl registers.tcl unit_cells.tcl)
 PLACE_INPUTS := $(STITCH_SCRIPT) flow/scripts/placed.tcl flow/scripts/picture.tcl
+CTS_INPUTS := flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl
+ROUTE_INPUTS := flow/scripts/routed.tcl
+FINAL_INPUTS := flow/scripts/final.tcl
+LAYOUT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*L_1x_220121a.lef) \
+  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)
 
 # Extra settings for the layout flow, such as a hook left out in a trial
 FLOW_ARGS ?=
@@ -32,11 +38,15 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
   NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARIABLES) $(FLOW_ARGS)
 
-.PHONY: synth floorplan place pin-order check-place clean-flow FORCE
+.PHONY: synth floorplan place cts route final gds pin-order check-place clean-flow FORCE
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(BUILD)/place.png
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.def $(BUILD)/final.png
+gds: $(RESULTS)/6_final.gds
 
 # Record the inputs of a stage by content. The stamp changes only when the
 # hashes do, so a stage reruns on changed content and never on dates alone.
@@ -78,9 +88,35 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.inputs
 	$(FLOW) do-place
 
 $(BUILD)/place.png: $(RESULTS)/3_place.odb
-	$(call draw_layout,$(RESULTS)/3_place.def,$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*L_1x_220121a.lef) \
-	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef),$@)
+	$(call draw_layout,$(RESULTS)/3_place.def,$(LAYOUT_LEFS),$@)
+
+# Clock tree, with timing repair at SS and FF
+$(STAMPS)/cts.inputs: $(RESULTS)/3_place.odb FORCE
+	$(call record_inputs,$@,$(STAMPS)/place.inputs $(CTS_INPUTS))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.inputs
+	$(FLOW) do-cts
+
+# Global and detailed routing, antenna repair and fill cells
+$(STAMPS)/route.inputs: $(RESULTS)/4_cts.odb FORCE
+	$(call record_inputs,$@,$(STAMPS)/cts.inputs $(ROUTE_INPUTS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.inputs
+	$(FLOW) do-route
+
+# Final database, DEF, netlist and parasitics
+$(STAMPS)/final.inputs: $(RESULTS)/5_route.odb FORCE
+	$(call record_inputs,$@,$(STAMPS)/route.inputs $(FINAL_INPUTS))
+
+$(RESULTS)/6_final.def: $(STAMPS)/final.inputs
+	$(FLOW) do-finish
+
+$(BUILD)/final.png: $(RESULTS)/6_final.def
+	$(call draw_layout,$<,$(LAYOUT_LEFS),$@)
+
+# GDS, merged with the platform's cells and layer map
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(FLOW) do-gds
 
 # Placement checks, which CI runs after the flow
 include scripts/checks.mk
@@ -89,6 +125,6 @@ check-place: place
 	$(MAKE) --no-print-directory checks
 
 clean-flow:
-	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(BUILD)/place.png
+	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(BUILD)/place.png $(BUILD)/final.png
 
 FORCE:

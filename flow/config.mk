@@ -54,12 +54,22 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/placed.tcl
 export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/unit_cells.tcl
 
-# Clock tree: timing is repaired after the constraints are read again
+# Clock tree: the project's trunk and port branch, then timing repair after
+# the constraints are read again with the tree built
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
-# Routing: M8 and M9 carry the SoC's supply
+# Routing: M8 and M9 carry the SoC's supply. Global routing stops on
+# overflow, so a route that does not converge never reaches detailed routing.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/routed.tcl
+
+# Final report and GDS. M8 and M9 get resistance for the drop analysis, and
+# every SRAM stays a black box in the GDS, because the platform draws none.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final.tcl
+export GDS_ALLOW_EMPTY = fake.*
