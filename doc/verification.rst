@@ -55,9 +55,9 @@ fails on a failing RTL assertion. A frame holds at least one block row of
 about 23,500 cycles, however few its lines, so each frame serves several
 checks. All runs together must stay well under the 40 s budget of the
 sign-off testbench check, and the generator fails when its cycle estimate
-for all runs exceeds 510,000. After the last frame of every run, all 240
-match records are read back, because a search error that the fusion hides
-still shows in a record.
+for all runs exceeds 510,000. After the last frame of every run that has
+frames, all 240 match records are read back, because a search error that
+the fusion hides still shows in a record.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +142,23 @@ The line-limit cases of SP7 stay with the model tests and the decoder's
 unit testbench, because a frame of more than 2,160 lines is far too long
 for a bench run. The stall of the paced run can be changed with
 ``+row_stall=N`` (cycles, 0 for none) to probe the tolerance.
+
+Coverage
+~~~~~~~~
+
+The sign-off coverage check at commit 7286d09 found 1,201 of 1,206 lines
+and 492 of 497 branches reached by the seven runs. The points left are not
+reached by any bench run:
+
+==============================================  ================================================================
+point                                           reason
+==============================================  ================================================================
+saturation of INPUT_ERRORS, CONFIG_ERRORS and   needs 65,535 counted errors; the model tests check the saturation
+ACCESS_ERRORS (``sre_config_regs``)
+line 2160 and later (``sre_packet_decoder``)    needs a frame of 540 block rows; the decoder's unit testbench covers it
+excluded first candidate (``sre_match_lane``)   the first candidate that a lane scores for a block has dv = -1 and
+                                                phase 0, which is never excluded, so no input reaches the branch
+==============================================  ================================================================
 
 Assertions
 ----------

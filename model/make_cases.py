@@ -234,7 +234,7 @@ def edge_stream(name, height, gap):
     return stream, check
 
 
-# match of config frame 2, vertical phase 1 in window columns 0 to 3
+# match of config frame 2, vertical phase 1 in window columns 2 to 5
 PHASE1_MATCH = (1, -22)
 
 # Tap 0 of -100 in phase 0 takes the last Booth digit -2, and -10 and -38
