@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS := flow/config.mk $(PIN_ORDER) $(SCAN_SCRIPTS) \
   $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn.tcl registers.tcl unit_cells.tcl)
 PLACE_INPUTS := $(STITCH_SCRIPT) flow/scripts/placed.tcl flow/scripts/picture.tcl
 CTS_INPUTS := flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl
-ROUTE_INPUTS := flow/scripts/routed.tcl
+ROUTE_INPUTS := flow/scripts/fastroute.tcl flow/scripts/routed.tcl
 FINAL_INPUTS := flow/scripts/final.tcl
 LAYOUT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*L_1x_220121a.lef) \
@@ -102,6 +102,7 @@ $(STAMPS)/route.inputs: $(RESULTS)/4_cts.odb FORCE
 	$(call record_inputs,$@,$(STAMPS)/cts.inputs $(ROUTE_INPUTS))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.inputs
+	rm -f $(BUILD)/reports/asap7/jaluit_sre/base/congestion*.rpt
 	$(FLOW) do-route
 
 # Final database, DEF, netlist and parasitics
@@ -123,6 +124,62 @@ include scripts/checks.mk
 
 check-place: place
 	$(MAKE) --no-print-directory checks
+
+# Clock skew and insertion delay by group on the routed layout, one corner
+# to a session, so that no corner's delays mix into another's
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_LIBS := $(addprefix $(LIB_DIR)/,fakeram_256x128.lib fakeram_256x64.lib fakeregfile_128x64.lib)
+corner_libs = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_$(1)_nldm_2*) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_$(1)_nldm_2*)) $(SRAM_LIBS)
+FINAL_DEF := $(RESULTS)/6_final.def
+CLOCK_CHECK_ENV = CHECK_LEFS="$(CHECK_LEFS)" CHECK_SDC=constraints/func.sdc \
+  CHECK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl OPENROAD=$(OPENROAD)
+
+define clock_check
+@mkdir -p $(CHECK_BUILD)
+@set -o pipefail; $(CLOCK_CHECK_ENV) CHECK_CORNER=$(1) CHECK_LIBS="$(call corner_libs,$(1))" \
+  CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(RESULTS)/6_final.spef \
+  $(OPENROAD) -no_splash -no_init -exit scripts/check_clock_tree.tcl 2>&1 \
+  | grep -v -e '^\[INFO ODB' -e '^\[WARNING STA-1212' | tee $(CHECK_BUILD)/check_clock_tree_$(1).log
+endef
+
+.PHONY: check-clock test-check-clock signoff
+
+check-clock:
+	@failed=0; \
+	$(MAKE) --no-print-directory check-clock-SS || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory check-clock-FF || failed=$$((failed + 1)); \
+	echo "check-clock: $$failed of 2 corners failed"; [ $$failed -eq 0 ]
+
+check-clock-SS:
+	$(call clock_check,SS)
+
+check-clock-FF:
+	$(call clock_check,FF)
+
+# The clock check must fail on a layout whose port registers are clocked late
+test-check-clock:
+	@$(CLOCK_CHECK_ENV) CHECK_CORNER=SS CHECK_LIBS="$(call corner_libs,SS)" CHECK_DEF=$(FINAL_DEF) \
+	  CLOCK_TEST_WORK=$(CHECK_BUILD)/clock_bad tests/checks/clock_tree/run.sh
+
+# Sign-off: rebuild to GDS, then run the sign-off command and the project's
+# own checks on the routed layout. Every step runs, and any failure fails.
+SIGNOFF_ARGS ?= -j 4
+SIGNOFF_STEPS := 5
+
+signoff: $(RESULTS)/6_final.gds $(FINAL_DEF)
+	@failed=0; \
+	echo "=== signoff: sign-off command"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	echo "=== signoff: layout checks on the routed layout"; \
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(FINAL_DEF) || failed=$$((failed + 1)); \
+	echo "=== signoff: clock skew and insertion delay"; \
+	$(MAKE) --no-print-directory check-clock || failed=$$((failed + 1)); \
+	echo "=== signoff: scan shift through every chain"; \
+	SCAN_LEFS="$(CHECK_LEFS)" SCAN_DEF=$(FINAL_DEF) \
+	  $(OPENROAD) -no_splash -no_init -exit scripts/scan_shift_sim.tcl || failed=$$((failed + 1)); \
+	echo "=== signoff: four-state reset simulation"; \
+	tclsh scripts/reset_xsim.tcl || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of $(SIGNOFF_STEPS) steps failed"; [ $$failed -eq 0 ]
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(BUILD)/place.png $(BUILD)/final.png

@@ -62,10 +62,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
-# Routing: M8 and M9 carry the SoC's supply. Global routing stops on
-# overflow, so a route that does not converge never reaches detailed routing.
+# Routing: M8 and M9 carry the SoC's supply. The run stops after global
+# routing if any overflow is left, so a route that does not converge never
+# reaches detailed routing.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/routed.tcl
 

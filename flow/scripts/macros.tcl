@@ -70,10 +70,13 @@ foreach {first second} {0 1 2 3} {
 # Place the match vector SRAM east of the lane columns, pins facing them
 put_macro $vector [expr {$core_west + 0.62 * $core_width}] R0
 
-# Place the refiner register files in the north-east corner as a mirrored
-# pair, the residual file flush with the east edge
+# Place the refiner register files in the north-east corner, the residual
+# file flush with the east edge. Both stand in R0, pins to the west. The
+# estimate file mirrored with its pins into the shared channel left some 450
+# spacing faults at its pins that detailed routing could not clear, while
+# the residual file beside it in R0 routed clean.
 set residual_width [expr {double([[$residual getMaster] getWidth]) / $dbu}]
 set estimate_width [expr {double([[$estimate getMaster] getWidth]) / $dbu}]
 set residual_x [expr {$core_east - $residual_width}]
-put_macro $estimate [expr {$residual_x - $channel - $estimate_width}] MY
+put_macro $estimate [expr {$residual_x - $channel - $estimate_width}] R0
 put_macro $residual $residual_x R0
