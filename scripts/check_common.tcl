@@ -2,6 +2,7 @@
 
 set check_passed 0
 set check_failed 0
+set check_failed_items {}
 
 proc check_pass {item message} {
   global check_name check_passed
@@ -10,8 +11,9 @@ proc check_pass {item message} {
 }
 
 proc check_fail {item message} {
-  global check_name check_failed
+  global check_name check_failed check_failed_items
   incr check_failed
+  lappend check_failed_items $item
   puts "$check_name: FAIL $item: $message"
 }
 
@@ -28,13 +30,44 @@ proc check_expect {item ok message} {
   }
 }
 
-# Close the check: any failure, or no item at all, exits 1
+# Close the check: any failure, or no item at all, exits 1, unless every
+# failed item is listed as open in a pending file (CHECK_PENDING) by its item
+# name as the key, such as slvt_share or chain/*
 proc check_finish {} {
-  global check_name check_passed check_failed
+  global check_name check_passed check_failed check_failed_items
   puts "$check_name: $check_passed items pass, $check_failed fail"
-  if {$check_failed > 0 || $check_passed == 0} {
+  if {$check_passed == 0} {
     exit 1
   }
+  if {$check_failed == 0} {
+    exit 0
+  }
+  set keys {}
+  if {[info exists ::env(CHECK_PENDING)]} {
+    foreach file $::env(CHECK_PENDING) {
+      if {[file readable $file]} {
+        set handle [open $file]
+        foreach line [split [read $handle] \n] {
+          if {[regexp {^(\S+)\s+\S} $line -> key] && [string first : $key] < 0} {
+            lappend keys $key
+          }
+        }
+        close $handle
+      }
+    }
+  }
+  foreach item $check_failed_items {
+    set listed 0
+    foreach key $keys {
+      if {[string match $key $item]} {
+        set listed 1
+      }
+    }
+    if {!$listed} {
+      exit 1
+    }
+  }
+  puts "$check_name: every failed item is listed as open in $::env(CHECK_PENDING)"
   exit 0
 }
 

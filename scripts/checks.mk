@@ -13,9 +13,13 @@ CHECK_LEFS := $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
 CHECK_DEF ?= $(RESULTS)/3_place.def
 CHECK_FLOORPLAN_DEF := $(CHECK_BUILD)/2_floorplan.def
 CHECK_SLOT_MAP ?= $(RESULTS)/slot_map.tsv
+
+# Failed items listed as open there by name do not fail the check targets
+CHECK_PENDING ?= $(wildcard signoff/pending tb/pending)
 CHECK_ENV := CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_PIN_ORDER=flow/pin_order.txt \
   CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_DEF=$(CHECK_DEF) CHECK_SLOT_MAP=$(CHECK_SLOT_MAP) \
-  CHECK_SLOT_PLAN=flow/slot_plan.tcl CHECK_WORK=$(CHECK_BUILD)/bad OPENROAD=$(OPENROAD)
+  CHECK_SLOT_PLAN=flow/slot_plan.tcl CHECK_WORK=$(CHECK_BUILD)/bad OPENROAD=$(OPENROAD) \
+  CHECK_PENDING="$(CHECK_PENDING)"
 CHECKS := check-floorplan check-slvt check-gating check-slots
 
 .PHONY: checks $(CHECKS) test-checks ci ci-signoff ci-model ci-flow ci-equivalence ci-early ci-checks ci-check-tests

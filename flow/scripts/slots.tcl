@@ -97,7 +97,7 @@ set row_pieces {}
 array unset occupied
 foreach row [$slot_block getRows] {
   set box [$row getBBox]
-  if {[$box xMax] > $region_lo && [$box xMin] < $region_hi} {
+  if {[$box xMax] > $region_lo && [$box xMin] < [$core xMax]} {
     lappend row_pieces [list [$box yMin] [$box yMax] [$row getOrient] [[$row getSite] getWidth] [$box xMin] [$box xMax]]
     set occupied([$box yMin]) {}
   }
@@ -108,7 +108,7 @@ foreach inst [$slot_block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  if {[$box xMax] <= $region_lo || [$box xMin] >= $region_hi} {
+  if {[$box xMax] <= $region_lo || [$box xMin] >= [$core xMax]} {
     continue
   }
   foreach piece $row_pieces {
@@ -135,45 +135,79 @@ set shared_columns 0
 if {[llength $shared_list] > 0} {
   set shared_columns [expr {max(1, min(round([llength $shared_list] / $lane_mean), $column_limit - $lane_count))}]
 }
-set column_count [expr {$shared_columns + $lane_count}]
-set column_width [expr {($region_hi - $region_lo) / $column_count}]
 
-# find each column's rows, and how many flops it can hold
-set column_rows {}
-set capacities {}
-for {set index 0} {$index < $column_count} {incr index} {
-  set low [expr {$region_lo + $index * $column_width}]
-  set high [expr {$low + $column_width}]
-  set rows {}
+# count the rows that cover each x, in steps of a site
+set site [lindex $row_pieces 0 3]
+set row_profile {}
+for {set x $region_lo} {$x < [$core xMax]} {incr x $site} {
+  set count 0
   foreach piece $row_pieces {
-    set overlap [expr {min($high, [lindex $piece 5]) - max($low, [lindex $piece 4])}]
-    if {$overlap >= 0.6 * $column_width} {
-      lappend rows $piece
+    if {[lindex $piece 4] <= $x && [lindex $piece 5] > $x} {
+      incr count
     }
   }
-  lappend column_rows $rows
-  lappend capacities [expr {int([llength $rows] * $slot_plan::stack_fill) * ($column_width / $widest)}]
+  lappend row_profile $count
+}
+set row_area 0
+foreach count [lrange $row_profile 0 [expr {($region_hi - $region_lo) / $site - 1}]] {
+  incr row_area $count
 }
 
-# give the shared columns shares of the shared registers by capacity
+# Give each column the span over which the rows hold its share of the
+# registers at the region's mean density, so that columns below a macro,
+# where fewer rows run, grow wider. No column is narrower than its minimum.
+# Where the minimum widths overrun the region, it grows east.
 set column_names {}
 set column_list {}
-set shared_capacity 0
-foreach capacity [lrange $capacities 0 [expr {$shared_columns - 1}]] {
-  incr shared_capacity $capacity
-}
-set first 0
-set taken_capacity 0
 for {set index 0} {$index < $shared_columns} {incr index} {
-  incr taken_capacity [lindex $capacities $index]
-  set last [expr {$index == $shared_columns - 1 ? [llength $shared_list] - 1 : [llength $shared_list] * $taken_capacity / $shared_capacity - 1}]
+  set first [expr {$index * [llength $shared_list] / $shared_columns}]
+  set last [expr {($index + 1) * [llength $shared_list] / $shared_columns - 1}]
   lappend column_names shared$index
   lappend column_list [lrange $shared_list $first $last]
-  set first [expr {$last + 1}]
 }
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   lappend column_names lane$lane
   lappend column_list [lsort -dictionary -index 1 $slot_members(lane$lane)]
+}
+
+# walk east until the rows passed hold the column's share
+set register_total [llength $slot_found]
+set bounds {}
+set step 0
+foreach members $column_list {
+  set target [expr {double([llength $members]) / $register_total * $row_area}]
+  set taken 0.0
+  set first_step $step
+
+  # A column that needs several stacks is a flop wider than them, so that
+  # they fit whatever tap stands among them.
+  set rows_here [lindex $row_profile [expr {min($step, [llength $row_profile] - 1)}]]
+  set needed [expr {int(ceil([llength $members] / (max($rows_here, 1) * $slot_plan::stack_fill)))}]
+  set min_width [expr {max($column_min_width, ($needed + 1) * $widest + $fixed_width)}]
+  set min_steps [expr {int(ceil(double($min_width) / $site))}]
+  while {$step < [llength $row_profile] && ($taken < $target || $step - $first_step < $min_steps)} {
+    set taken [expr {$taken + [lindex $row_profile $step]}]
+    incr step
+  }
+  lappend bounds [list [expr {$region_lo + $first_step * $site}] [expr {$region_lo + $step * $site}]]
+}
+if {$taken < $target} {
+  error "slots: the columns need more than the core's width east of [expr {$region_lo / double($dbu)}] um"
+}
+set region_hi [lindex $bounds end 1]
+
+# find each column's rows
+set column_rows {}
+foreach bound $bounds {
+  lassign $bound low high
+  set rows {}
+  foreach piece $row_pieces {
+    set overlap [expr {min($high, [lindex $piece 5]) - max($low, [lindex $piece 4])}]
+    if {$overlap >= 0.6 * ($high - $low)} {
+      lappend rows $piece
+    }
+  }
+  lappend column_rows $rows
 }
 
 # order each lane column: interpolator registers first, then the lane's
@@ -215,21 +249,57 @@ set map_lines {}
 set column_lines {}
 set column_index 0
 set placed_total 0
-foreach column $column_names members $column_list rows $column_rows {
-  set low [expr {$region_lo + $column_index * $column_width}]
-  set high [expr {$low + $column_width}]
+foreach column $column_names members $column_list rows $column_rows bound $bounds {
+  lassign $bound low high
+  set column_width [expr {$high - $low}]
   set count [llength $members]
   set row_count [llength $rows]
   if {$row_count == 0} {
     error "slots: no row spans column $column"
   }
-  set stacks [expr {int(ceil($count / ($row_count * $slot_plan::stack_fill)))}]
-  set per_stack [expr {int(ceil(double($count) / $stacks))}]
-  if {$stacks * $widest > $column_width} {
-    error "slots: column $column needs $stacks stacks of flops, more than its [expr {$column_width / double($dbu)}] um hold"
+  # find the x spans of the column that no fixed cell blocks in any row
+  set blocked {}
+  foreach row $rows {
+    foreach span $occupied([lindex $row 0]) {
+      if {[lindex $span 1] > $low && [lindex $span 0] < $high} {
+        lappend blocked $span
+      }
+    }
   }
+  set free_spans {}
+  set start $low
+  foreach span [lsort -integer -index 0 $blocked] {
+    if {[lindex $span 0] > $start} {
+      lappend free_spans [list $start [lindex $span 0]]
+    }
+    set start [expr {max($start, [lindex $span 1])}]
+  }
+  if {$start < $high} {
+    lappend free_spans [list $start $high]
+  }
+
+  # Stacks stand in those spans, as many as the width holds, so that a
+  # column's flops are spread rather than packed into one stack.
+  set stack_places {}
+  foreach span $free_spans {
+    lassign $span span_lo span_hi
+    set fit [expr {($span_hi - $span_lo) / $widest}]
+    for {set index 0} {$index < $fit} {incr index} {
+      lappend stack_places [expr {$span_lo + $index * ($span_hi - $span_lo) / $fit}]
+    }
+  }
+  set needed [expr {int(ceil($count / ($row_count * $slot_plan::stack_fill)))}]
+  set stacks [expr {min([llength $stack_places], $count, max($needed, $column_width / ($widest + $fixed_width)))}]
+  if {$stacks < $needed} {
+    error "slots: column $column needs $needed stacks of flops, and its [expr {$column_width / double($dbu)}] um hold [llength $stack_places]"
+  }
+  set chosen {}
+  for {set stack 0} {$stack < $stacks} {incr stack} {
+    lappend chosen [lindex $stack_places [expr {$stack * [llength $stack_places] / $stacks}]]
+  }
+  set per_stack [expr {int(ceil(double($count) / $stacks))}]
   set row_step [expr {max(1, int($row_count * (1.0 + $slot_plan::stack_fill) / 2 / $per_stack))}]
-  set row_first [expr {max(0, ($row_count - ($per_stack - 1) * $row_step - 1) / 2)}]
+  set row_first [expr {max(0, int($row_count - ($per_stack - 1) * $row_step - 1) / 2)}]
 
   set slot 0
   foreach member $members {
@@ -238,14 +308,15 @@ foreach column $column_names members $column_list rows $column_rows {
     if {$slot % $per_stack == 0} {
       set row_index $row_first
     }
+    set row_index [expr {max($row_index, $row_first + int(($slot % $per_stack) * $row_step))}]
     set width [[$inst getMaster] getWidth]
-    set centre [expr {$low + ($stack * 2 + 1) * $column_width / (2 * $stacks)}]
+    set stack_x [lindex $chosen $stack]
 
     # take the next row down where the flop fits
     set x ""
     while {$x eq "" && $row_index < $row_count} {
       lassign [lindex $rows $row_index] y_lo y_hi orient site origin row_end
-      set x [slot_free_x $y_lo [expr {$centre - $width / 2}] $width $site $origin \
+      set x [slot_free_x $y_lo $stack_x $width $site $origin \
         [expr {max($low, $origin)}] [expr {min($high, $row_end)}]]
       if {$x eq ""} {
         incr row_index
@@ -254,7 +325,7 @@ foreach column $column_names members $column_list rows $column_rows {
     if {$x eq ""} {
       error "slots: no free site for $name in column $column"
     }
-    incr row_index $row_step
+    incr row_index
     $inst setOrient $orient
     $inst setLocation $x $y_lo
     $inst setPlacementStatus FIRM

@@ -66,6 +66,7 @@ switch $kind {
     [$inst findITerm SI] disconnect
     puts "damage: SI of [plain [$inst getName]] disconnected"
   }
+  lvt_all -
   slvt {
     set count 0
     set total 0
@@ -75,15 +76,19 @@ switch $kind {
         continue
       }
       incr total
-      if {$total % 3 == 0 && [regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} {
-        set slvt [$db findMaster ${stem}SL]
-        if {$slvt ne "NULL"} {
-          $inst swapMaster $slvt
-          incr count
-        }
+      if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem]} {
+        continue
+      }
+      set flavour [expr {$kind eq "slvt" && $total % 3 == 0 ? "SL" : "L"}]
+      set master [$db findMaster ${stem}$flavour]
+      if {$master ne "NULL" && $master ne [$inst getMaster]} {
+        $inst swapMaster $master
+      }
+      if {[string match *_SL [[$inst getMaster] getName]]} {
+        incr count
       }
     }
-    puts "damage: $count of $total cells turned SLVT"
+    puts "damage: $count of $total cells SLVT"
   }
   gated_port {
     set gate_net ""

@@ -9,13 +9,17 @@ openroad=${OPENROAD:-openroad}
 jobs=${CHECK_JOBS:-4}
 mkdir -p "$work"
 
-# damage, check, item that must turn from pass to fail
+# open items must not hide a failure here
+export CHECK_PENDING=
+
+# damage, check, item that must turn from pass to fail, and a damage that
+# makes the layout pass that item first, where the real one may not
 cases="
 pin_north floorplan pins_south
 pin_swap floorplan pin_order
 macro_flip floorplan macro_orient
 chain_cut floorplan chain
-slvt slvt slvt_share
+slvt slvt slvt_share lvt_all
 gated_port gating port_registers
 slot_move slots slot_location
 "
@@ -26,7 +30,7 @@ run_check() {
 
 # Run each check once on the good layout, unless a log of that is given
 good_logs=${CHECK_GOOD_LOGS:-}
-for check in $(echo "$cases" | awk 'NF {print $2}' | sort -u); do
+for check in $(echo "$cases" | awk 'NF == 3 {print $2}' | sort -u); do
   if [ -n "$good_logs" ] && [ -f "$good_logs/check_$check.log" ]; then
     cp "$good_logs/check_$check.log" "$work/good_$check.log"
   else
@@ -37,9 +41,17 @@ wait
 
 # Damage a copy for each case and run its check on it
 run_case() {
-  local damage=$1 check=$2 item=$3 log=$work/$1
-  if ! grep -q "^check_$check: PASS $item" "$work/good_$check.log"; then
-    echo "bad input $damage: FAIL, $item does not pass on the good layout (see $work/good_$check.log)" > "$log.result"
+  local damage=$1 check=$2 item=$3 baseline=$4 log=$work/$1
+  local good=$work/good_$check.log
+  if [ -n "$baseline" ]; then
+    good=$log.baseline.log
+    DAMAGE_KIND=$baseline DAMAGE_IN=$CHECK_DEF DAMAGE_OUT=$log.baseline.def \
+      "$openroad" -no_splash -no_init -exit "$here/damage.tcl" > "$log.baseline_damage.log" 2>&1
+    CHECK_DEF=$log.baseline.def run_check "$check" "$good"
+    rm -f "$log.baseline.def"
+  fi
+  if ! grep -q "^check_$check: PASS $item" "$good"; then
+    echo "bad input $damage: FAIL, $item does not pass on the layout before the damage (see $good)" > "$log.result"
     return
   fi
   if ! DAMAGE_KIND=$damage DAMAGE_IN=$CHECK_DEF DAMAGE_OUT=$log.def \
@@ -61,10 +73,10 @@ run_case() {
 }
 
 running=0
-while read -r damage check item; do
+while read -r damage check item baseline; do
   [ -z "$damage" ] && continue
   rm -f "$work/$damage.result"
-  run_case "$damage" "$check" "$item" &
+  run_case "$damage" "$check" "$item" "$baseline" &
   running=$((running + 1))
   if [ $running -ge "$jobs" ]; then
     wait -n
@@ -76,7 +88,7 @@ wait
 # Report in the order of the cases
 caught=0
 missed=0
-while read -r damage check item; do
+while read -r damage check item baseline; do
   [ -z "$damage" ] && continue
   if [ -f "$work/$damage.result" ]; then
     cat "$work/$damage.result"
