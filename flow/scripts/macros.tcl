@@ -37,6 +37,53 @@ proc put_macro {inst x orient} {
   set core_north [expr {double([$core yMax]) / $dbu}]
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
   set y [expr {floor(($core_north - $height) / 0.048) * 0.048}]
+  # Shift the macro by less than an M3 pitch so that an M3 track crosses the
+  # half of its pins away from the macro. The register files' M4 supply rails
+  # end 24 nm inside their pins, and a via dropped nearer to them breaks the
+  # end-of-line rules that detailed routing cannot mend there.
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set pin [$mterm getBBox]
+      break
+    }
+  }
+  set origin [expr {round($x * $dbu)}]
+  if {$orient eq "R0"} {
+    set pin_lo [expr {$origin + [$pin xMin]}]
+    set pin_hi [expr {$origin + [$pin xMax]}]
+    set window [list $pin_lo [expr {($pin_lo + $pin_hi) / 2 + 6}]]
+  } else {
+    set pin_lo [expr {$origin + [$master getWidth] - [$pin xMax]}]
+    set pin_hi [expr {$origin + [$master getWidth] - [$pin xMin]}]
+    set window [list [expr {($pin_lo + $pin_hi) / 2 - 6}] $pin_hi]
+  }
+  # Move east, away from the macro placed before, unless that leaves the core
+  set target [expr {([lindex $window 0] + [lindex $window 1]) / 2}]
+  set east ""
+  set west ""
+  foreach track [[$block findTrackGrid [[$block getTech] findLayer M3]] getGridX] {
+    if {$track >= [lindex $window 0] && $track <= [lindex $window 1]} {
+      set east 0
+      set west 0
+      break
+    }
+    set offset [expr {$track - $target}]
+    if {$offset > 0 && ($east eq "" || $offset < $east)} {
+      set east $offset
+    }
+    if {$offset < 0 && ($west eq "" || $offset > $west)} {
+      set west $offset
+    }
+  }
+  set shift $east
+  if {$origin + [$master getWidth] + $east > [$core xMax]} {
+    set shift $west
+  }
+  if {$shift != 0} {
+    set x [expr {double($origin + $shift) / $dbu}]
+    puts [format "macros: %s moved %+.3f um to bring an M3 track onto its pins" [$inst getName] [expr {double($shift) / $dbu}]]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
@@ -70,13 +117,10 @@ foreach {first second} {0 1 2 3} {
 # Place the match vector SRAM east of the lane columns, pins facing them
 put_macro $vector [expr {$core_west + 0.62 * $core_width}] R0
 
-# Place the refiner register files in the north-east corner, the residual
-# file flush with the east edge. Both stand in R0, pins to the west. The
-# estimate file mirrored with its pins into the shared channel left some 450
-# spacing faults at its pins that detailed routing could not clear, while
-# the residual file beside it in R0 routed clean.
+# Place the refiner register files in the north-east corner as a mirrored
+# pair, the residual file flush with the east edge
 set residual_width [expr {double([[$residual getMaster] getWidth]) / $dbu}]
 set estimate_width [expr {double([[$estimate getMaster] getWidth]) / $dbu}]
 set residual_x [expr {$core_east - $residual_width}]
-put_macro $estimate [expr {$residual_x - $channel - $estimate_width}] R0
+put_macro $estimate [expr {$residual_x - $channel - $estimate_width}] MY
 put_macro $residual $residual_x R0
