@@ -39,8 +39,8 @@ proc put_macro {inst x orient} {
   set y [expr {floor(($core_north - $height) / 0.048) * 0.048}]
   # Shift the macro by less than an M3 pitch so that an M3 track crosses the
   # half of its pins away from the macro. The register files' M4 supply rails
-  # end 24 nm inside their pins, and a via dropped nearer to them breaks the
-  # end-of-line rules that detailed routing cannot mend there.
+  # begin 24 nm from their pins, and a via dropped nearer to them breaks the
+  # end-of-line rules, which detailed routing cannot mend there.
   set master [$inst getMaster]
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL"} {
