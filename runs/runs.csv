@@ -9,3 +9,7 @@ r04s,5b20f95,synthesis,1,,,,,23111.9,r04_trial.rst
 r04a,5b20f95,detailed placement,-1719.9,-59189.7,-15.0,,,25812,r04_trial.rst
 r04b,5b20f95,detailed placement,13.4,0.0,-15.2,,,25451,r04_trial.rst
 r06,c622d00,detailed placement,21.8,0.0,-10.0,,,25265,r06_place_repair.rst
+r07a,ed0486a,detailed routing (stopped),-53.5,-859.7,8.8,10170,631,25107,r07_route.rst
+r07b,07671e7,global routing (stopped),14.0,0.0,3.1,1350,,25140,r07_route.rst
+r07c,07671e7,detailed routing (trial; stopped),14.0,0.0,3.1,1350,823,25140,r07_route.rst
+r07d,41cadd8,detailed routing (trial; stopped),-17.5,-248.1,9.2,959,560,25690,r07_route.rst
