@@ -13,7 +13,9 @@ What was run
 
 Every run started from a clean export of its commit, with 8 threads. The
 RTL is the same in all of them (last changed in dbcc558), so the netlist of
-99,734 synthesized cells did not change between runs.
+99,734 synthesized cells did not change between runs. The slot script
+changed once, between r07c and r07d, so r07d's column figures are not a
+clean comparison with the earlier runs.
 
 ====  =======  ==============================================================
 run   commit   what changed
@@ -24,7 +26,8 @@ r07b  07671e7  estimate file in R0, less capacity held back on M3 to M7,
 r07c  07671e7  trial on r07b's clock tree with the overflow stop left out
                (``POST_GLOBAL_ROUTE_TCL`` empty)
 r07d  41cadd8  estimate file back in MY, every macro shifted onto an M3
-               track, overflow stop left out as in r07c
+               track, overflow stop left out as in r07c, and the slot
+               script of 7e9887e (each column sized by its own rows)
 ====  =======  ==============================================================
 
 r07d was also routed once more with a detailed-route time limit of 900 s.
