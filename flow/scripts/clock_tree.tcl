@@ -8,6 +8,9 @@ set trunk_master [$db findMaster BUFx12f_ASAP7_75t_$flavour]
 set branch_master [$db findMaster BUFx8_ASAP7_75t_$flavour]
 set trunk_step 40.0
 
+# Keep the room beside the slot columns through the legalizations below
+source [file join [file dirname [info script]] column_room.tcl]
+
 # Estimate clock wires on M5, where the trunk and upper levels run
 set_wire_rc -clock -layer M5
 
