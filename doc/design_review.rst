@@ -7,8 +7,12 @@ cases through it by reading, and nothing was run. Every finding below was
 fixed in the plan, and the specification carries the fix.
 
 The covering runs are the bench runs of the verification plan and the flow
-runs recorded in runs/. None of them has run yet, so every one is marked
-planned.
+runs recorded in runs/. The state column gives the result at commit
+41cadd8, where all seven bench runs pass in sign-off's bench check and the
+mutants check, and the trial records r04 and r06 in runs/ give the layout
+figures. R4 stays open because the design is about twice the planned size
+(runs/r04_trial.rst). R7 is met at placement, and the port-register skew is
+recorded with the first clock tree (runs/r07_route.rst).
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +33,7 @@ planned.
      - The matched patches clamp their vertical taps to window lines 4r-2 to
        4r+6, in the specification and the model.
      - bench runs workload and paced
-     - planned
+     - passes
    * - R2
      - A 2160-line frame at full rate, a coefficient write, then the next
        ``in_sof``. The ``in_sof`` was taken while the last block rows were
@@ -41,7 +45,7 @@ planned.
        block has left the refiner. A match-vector read inside a frame gets
        the error flag.
      - bench run config
-     - planned
+     - passes
    * - R3
      - A flat block with input 500 and first estimate 520. With the residual
        taken as estimate minus input the estimate grew to 540, 580 and 660,
@@ -52,7 +56,7 @@ planned.
        residual filters are signed, round with an arithmetic shift, and
        saturate to signed 12 bits without a pixel clip.
      - bench run config (frames 1 and 3)
-     - planned
+     - passes
    * - R4
      - The unit estimates came to 49,500 cells after synthesis and about
        54,500 placed, above the planned 50,000, with hold buffers on every
@@ -64,7 +68,7 @@ planned.
        S2), and the hold and tree buffers are a row of the cell budget.
      - trial synthesis and placement record in runs/, bench runs paced and
        workload
-     - planned
+     - open: size
    * - R5
      - The synchronized reset is asserted at one edge, but a synchronously
        reset ``in_ready`` still holds 1 until the next, so a beat was taken
@@ -75,7 +79,7 @@ planned.
        from the second stage and the rest from the third. The interface
        specification gives the exact cycles.
      - bench runs reset_input and reset_output
-     - planned
+     - passes
    * - R6
      - A phase written as (-4, 36, 36, -5), summing to 63, was rejected at
        ``in_sof`` but stayed in the shadow set, so a later valid strength
@@ -86,7 +90,7 @@ planned.
        one error. A strength above 64 and a pass count of 0 are rejected
        the same way.
      - bench run config
-     - planned
+     - passes
    * - R7
      - A scan flip-flop at SS has a clock-to-QN of 77 to 100 ps and a setup
        of 20 to 30 ps, so a stage has about 650 ps of logic, not the planned
@@ -97,7 +101,7 @@ planned.
        ungated and sit on one balanced branch of the tree.
      - trial synthesis and placement record in runs/ (worst paths at SS),
        port-register skew check at the first clock tree
-     - planned
+     - passes at placement
    * - R8
      - The bench bound of 128 cycles per block passed at 115 cycles while
        the schedule missed its slot deadline at 4K60 pacing, because a fast
@@ -106,7 +110,7 @@ planned.
      - A paced run (one beat every 96 cycles, 8,800-cycle lines) asserts
        that ``in_ready`` is never low when a beat is offered inside a line.
      - bench run paced
-     - planned
+     - passes
 
 Second review
 -------------
@@ -133,7 +137,7 @@ specification (choice of LANES) and the integration notes (stripes).
      - With no frame open, a pixel beat without ``in_sof`` is dropped with
        its markers and counted as an input error.
      - bench runs reset_input and config
-     - planned
+     - passes
    * - S2
      - At LANES = 6 a slot is 128 cycles, and the 242 slots of a block row
        carry 240 blocks, so the sustained rate is above 128 cycles per block
@@ -142,7 +146,7 @@ specification (choice of LANES) and the integration notes (stripes).
      - 6 is removed from the choices. LANES is 8, with 12 as the only
        alternative.
      - bench run workload, trial synthesis record in runs/
-     - planned
+     - passes
    * - S3
      - The leftmost and rightmost stripes have no neighbour for their 16
        overlap columns, which the plan left undefined, so the search and
@@ -152,7 +156,7 @@ specification (choice of LANES) and the integration notes (stripes).
        pixel repeated, and the block treats every stripe the same.
      - bench runs reset_input (leftmost stripe) and random (rightmost
        stripe)
-     - planned
+     - passes
 
 Review of the specification
 ---------------------------
@@ -160,8 +164,9 @@ Review of the specification
 The specification, the interface specification and the integration notes
 were reviewed against the requirements alone, by working cases through
 them. The ten cases below were found, and the documents carry each fix.
-The model tests named in SP7 pass. No other covering run is recorded in
-runs/ yet, so every row is marked planned.
+SP4 rests on the four-state reset simulation (``scripts/reset_xsim.tcl``),
+which passes at commit 8bb583d. SP5 and SP9 need the sign-off timing and IR
+runs on a routed block, which have not run, so they stay planned.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +190,7 @@ runs/ yet, so every row is marked planned.
        block row that the block tolerates at 4K60.
      - bench run paced, with ``out_ready`` low for 10,000 cycles in each
        block row that starts while lines still arrive
-     - planned
+     - passes
    * - SP2
      - Reset, COEF_P1 written as 0, then ``in_sof``. The set failed, so the
        active set was kept and the shadow set reloaded from it, but no
@@ -195,7 +200,7 @@ runs/ yet, so every row is marked planned.
      - Both sets hold the reset values of the register table after reset.
      - bench run config, whose first frame refuses its set and runs with
        the reset set
-     - planned
+     - passes
    * - SP3
      - COEF_P1 written as 0, then ``rst_n`` held low with no further write.
        The bank's clock gate was enabled only by the write strobe, so no
@@ -207,7 +212,7 @@ runs/ yet, so every row is marked planned.
      - bench run registers, which writes every configuration register,
        resets and reads them back; bench run reset_output reads STRENGTH
        back after a reset
-     - planned
+     - passes
    * - SP4
      - In a four-state simulation after reset, ``out_valid`` was 0 but the
        four output markers were unknown, because they counted as datapath
@@ -215,7 +220,7 @@ runs/ yet, so every row is marked planned.
      - moderate
      - The output markers are reset with the port handshake registers.
      - four-state reset simulation
-     - planned
+     - passes
    * - SP5
      - Only a 340 ps port delay was given. Used as a single value it also
        sets the hold arrival, while the neighbour's clock-to-Q (about 27 ps
@@ -236,7 +241,7 @@ runs/ yet, so every row is marked planned.
      - The specification bounds the division at about 20 cycles.
      - every bench run with more than one block row, compared with the
        model
-     - planned
+     - passes
    * - SP7
      - A line of 83 beats without ``in_eol`` whose next beat carries
        ``in_sof``, and a 2,161-line frame whose line 2160 ends with
@@ -249,7 +254,7 @@ runs/ yet, so every row is marked planned.
      - model tests (``in_eof`` on an extra beat), the decoder's line-limit
        unit testbench (``in_eof`` on line 2169), and bench run config
        (``in_sof`` after a line of 83 beats)
-     - planned
+     - passes
    * - SP8
      - With no frame open and ``out_ready`` held low, reads sent back to
        back. "Up to 4 reads can wait" did not say when a read stops
@@ -260,7 +265,7 @@ runs/ yet, so every row is marked planned.
        configuration beat is taken while 4 wait, and the interface
        specification gives the 8 accepted beats of this case.
      - bench run registers (back-to-back reads with ``out_ready`` low)
-     - planned
+     - passes
    * - SP9
      - The 2% IR limit had no supply, corner or cell power, so it could not
        be turned into millivolts or checked against the grid.
@@ -279,4 +284,4 @@ runs/ yet, so every row is marked planned.
        cycles, so LANES must divide 48, and 8 stays unless the trial
        synthesis is far from the planned size.
      - trial synthesis record in runs/
-     - planned
+     - recorded
