@@ -11,8 +11,22 @@ EQ_SPACE := $(subst ,, )
 EQ_LIB_LIST := $(subst $(EQ_SPACE),$(EQ_COMMA)$(EQ_SPACE),$(strip $(patsubst %,'%',$(EQ_LIBS))))
 EQ_DB ?= $(RESULTS)/3_place.odb
 EQ_WALL_S ?= 1500
+EQ_STAGES = $(if $(wildcard $(SYNTH_DIR)/stages),$(SYNTH_DIR)/stages,$(EQ_BUILD)/synth/stages)
 
-.PHONY: equivalence
+.PHONY: equivalence equivalence-stages
+
+# gatesyn's stages guide eqcheck's search. Where the flow's synthesis kept
+# none, the same script runs again with -stages; gatesyn gives the same
+# netlist byte for byte, which is compared before the stages are used.
+equivalence-stages:
+	mkdir -p $(EQ_BUILD)/synth
+	sed 's/^synthesize$$/synthesize -stages $$output\/stages/' tools/synth.tcl > $(EQ_BUILD)/synth/synth.tcl
+	SYNTH_TOP=jaluit_sre SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUTPUT=$(EQ_BUILD)/synth \
+	  SYNTH_THREADS=$(NUM_CORES) SYNTH_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  SYNTH_MACROS="fakeram_256x128 fakeram_256x64 fakeregfile_128x64" \
+	  $(GATESYN) $(EQ_BUILD)/synth/synth.tcl > $(EQ_BUILD)/synth/run.log 2>&1 \
+	  || { tail -n 20 $(EQ_BUILD)/synth/run.log; exit 1; }
+	cmp $(EQ_BUILD)/synth/jaluit_sre.v $(SYNTH_DIR)/jaluit_sre.v
 
 # eqcheck refuses inputs in its working folder and paths through a link, so
 # it runs in the real build folder with its inputs one folder below. The scan
@@ -23,6 +37,7 @@ equivalence: $(EQ_DB)
 	EQ_DB=$(EQ_DB) EQ_NETLIST=$(EQ_BUILD)/in/placed.v $(LAYPNR) -exit tools/eqcheck_netlist.tcl > $(EQ_BUILD)/netlist.log 2>&1 \
 	  || { tail -n 20 $(EQ_BUILD)/netlist.log; exit 1; }
 	python3 tools/remove_ports.py $(EQ_BUILD)/in/placed.v $(EQ_BUILD)/in/candidate.v scan_out
+	@if [ ! -d $(SYNTH_DIR)/stages ]; then $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-stages; fi
 	$(GATESYN) ref --top jaluit_sre $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_BUILD)/in/findings.txt -o $(EQ_BUILD)/in/reference.v $(RTL) > $(EQ_BUILD)/reference.log 2>&1 \
 	  || { tail -n 20 $(EQ_BUILD)/reference.log; exit 1; }
@@ -30,7 +45,7 @@ equivalence: $(EQ_DB)
 	golden_x=free; hints="[]"; \
 	if grep -qE "^(x|undriven|full_case|parallel_case) " $(EQ_BUILD)/in/findings.txt; then \
 	  golden_x=dont_care; echo "equivalence: the reference holds x, so an x there may take any value, as in the RTL check of sign-off"; fi; \
-	if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQ_BUILD)/in/stages; hints="['in/stages']"; fi; \
+	if [ -d $(EQ_STAGES) ]; then cp -r $(EQ_STAGES) $(EQ_BUILD)/in/stages; hints="['in/stages']"; fi; \
 	sed -e "s|@LIBS@|$(EQ_LIB_LIST)|" -e "s|@WALL@|$(EQ_WALL_S)|" -e "s|@THREADS@|$(NUM_CORES)|" \
 	  -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@HINTS@|$$hints|" tools/eqcheck_job.yaml.in > $(EQ_BUILD)/job.yaml
 	folder=$$(readlink -f $(EQ_BUILD)); cd $$folder && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
