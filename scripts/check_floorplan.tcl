@@ -13,6 +13,7 @@ set chain_count 16
 set chain_spread 1
 set macro_counts {fakeram_256x128 4 fakeram_256x64 1 fakeregfile_128x64 2}
 set macro_orients {R0 MY}
+set paired_masters {fakeram_256x128}
 set min_pin_channel_um 5.0
 set max_partner_distance_um 40.0
 
@@ -86,7 +87,7 @@ foreach inst $macros {
     [format "top edge at %.3f um, core top at %.3f um, no row fits above" [check_um [$box yMax]] [check_um [$core yMax]]]
 }
 
-# macro pin edges face a channel, or a mirrored partner across one
+# macro pin edges face open core, or a channel to another macro
 proc pin_side {inst} {
   set box [$inst getBBox]
   set x_sum 0.0
@@ -114,6 +115,7 @@ foreach inst $macros {
     set gap [expr {[$core xMax] - [$box xMax]}]
   }
   set facing ""
+  set mirrored 0
   foreach other $macros {
     if {$other eq $inst} {
       continue
@@ -141,9 +143,15 @@ foreach inst $macros {
   } else {
     set other_side [pin_side $facing]
     set mirrored [expr {$other_side ne $side}]
-    check_expect macro_channel/$name [expr {$wide && $mirrored}] \
+    check_expect macro_channel/$name $wide \
       [format "pins on the %s edge, %.2f um channel to %s, whose pins face %s" $side $channel \
         [check_plain_name [$facing getName]] [expr {$mirrored ? "back" : "away"}]]
+  }
+
+  # line-buffer banks stand in mirrored pairs around their pin channel
+  if {[[$inst getMaster] getName] in $paired_masters} {
+    check_expect macro_pair/$name [expr {$facing ne "" && $mirrored}] \
+      [expr {$facing eq "" ? "no bank faces its pins" : "faces [check_plain_name [$facing getName]] across its pin channel"}]
   }
 }
 
