@@ -3,10 +3,16 @@
 # Repair setup before the clock tree, with ideal clocks, and legalize again.
 # Hold waits for the tree.
 repair_timing_helper -setup
+source [file join [file dirname [info script]] vt_recovery.tcl]
 detailed_placement
 check_placement -verbose
 
 source [file join [file dirname [info script]] unit_cells.tcl]
+
+# Join the supply pins of the cells that scan stitching and repair added,
+# then stop on an unconnected supply or an illegal macro
+global_connect
+source [file join [file dirname [info script]] layout_legal.tcl]
 
 # Report the worst setup paths at SS and hold at both corners
 set report [file join $::env(REPORTS_DIR) 3_place_paths.txt]
