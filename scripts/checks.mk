@@ -20,7 +20,7 @@ CHECK_ENV := CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_PIN_OR
   CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_DEF=$(CHECK_DEF) CHECK_SLOT_MAP=$(CHECK_SLOT_MAP) \
   CHECK_SLOT_PLAN=flow/slot_plan.tcl CHECK_WORK=$(CHECK_BUILD)/bad OPENROAD=$(OPENROAD) \
   CHECK_PENDING="$(CHECK_PENDING)"
-CHECKS := check-floorplan check-slvt check-gating check-slots
+CHECKS := check-floorplan check-slvt check-gating check-slots check-reset-xsim check-scan-shift
 
 .PHONY: checks $(CHECKS) test-checks ci ci-signoff ci-model ci-flow ci-equivalence ci-early ci-checks ci-check-tests
 
@@ -62,6 +62,24 @@ checks:
 test-checks:
 	$(floorplan_def)
 	@$(CHECK_ENV) CHECK_GOOD_LOGS=$(CHECK_BUILD) tests/checks/run.sh
+	@LAYOUT_DB_TOOL=$(LAYOUT_DB_TOOL) LEGAL_DB=$(RESULTS)/3_place.odb tests/checks/layout_legal/run.sh
+	@tests/checks/reset_xsim/run.sh
+
+# Four-state reset simulation of the RTL
+check-reset-xsim:
+	@mkdir -p build/simchecks
+	@set -o pipefail; tclsh scripts/reset_xsim.tcl 2>&1 | tee build/simchecks/reset_xsim.log
+
+# Scan shift through every chain, on the placed layout unless told another
+SCAN_DEF ?= $(CHECK_DEF)
+check-scan-shift:
+	@mkdir -p build/simchecks
+	@set -o pipefail; SCAN_LEFS="$(CHECK_LEFS)" SCAN_DEF=$(SCAN_DEF) \
+	  $(OPENROAD) -no_splash -no_init -exit scripts/scan_shift_sim.tcl 2>&1 | grep -v '^\[INFO ODB' | tee build/simchecks/scan_shift_sim.log
+
+# The scan check's own bad-netlist tests, which take a few minutes
+test-scan-shift:
+	@SCAN_LEFS="$(CHECK_LEFS)" SCAN_DEF=$(CHECK_DEF) OPENROAD=$(OPENROAD) tests/checks/scan_shift/run.sh
 
 # CI steps, run in order by scripts/ci_steps.sh
 CI_STEPS := signoff model flow equivalence early checks check-tests
