@@ -3,10 +3,13 @@ r07: clock tree and routing
 
 The flow now goes on from detailed placement through the clock tree, global
 and detailed routing, the final DEF and the GDS, each stage rerun only when
-its inputs change. The clock tree closes at placement estimates, but no run
-reached a routed database. Global routing leaves overflow in the bit-slice
-columns, and detailed routing stops there with 560 violations and two open
-nets, so there is no GDS, no parasitics file and no sign-off run yet.
+its inputs change. The clock tree closes at placement estimates. Global
+routing still leaves overflow in the bit-slice columns, so the flow as
+committed stops before detailed routing. A trial that leaves that stop out
+(r07f) routed every net with 27 violations left, and wrote a final DEF and a
+GDS with all seven SRAMs as black boxes. Extraction refused that layout for
+its two shorts, so there is no parasitics file, no extracted timing and no
+sign-off run yet.
 
 What was run
 ------------
@@ -28,6 +31,11 @@ r07c  07671e7  trial on r07b's clock tree with the overflow stop left out
 r07d  41cadd8  estimate file back in MY, every macro shifted onto an M3
                track, overflow stop left out as in r07c, and the slot
                script of 7e9887e (each column sized by its own rows)
+r07e  3c11511  column registers padded by a site on both sides, overflow
+               stop left out; stopped in placement (padding check, 636
+               registers abut another fixed cell)
+r07f  99f1d72  padding only on the sides that no fixed cell abuts, overflow
+               stop left out
 ====  =======  ==============================================================
 
 r07d was also routed once more with a detailed-route time limit of 900 s.
@@ -58,24 +66,33 @@ that leaf lay 82 um away. Building the tree on the trunk's end with
 ``-clk_nets`` left every net behind a clock gate without a tree (slews of
 5.8 ns), so the tree is built from the port.
 
-The project's clock check on r07d's globally routed layout, with wires
-estimated from placement and clock wires on M5 (no parasitics file exists):
+The project's clock check on r07d after global routing and on r07f after
+detailed routing, with wires estimated from placement and clock wires on M5,
+because no parasitics file exists:
 
-======  =================  ============  ============  ==================
-corner  group              pins          skew (ps)     worst off the mean
-======  =================  ============  ============  ==================
-SS      registers          22,383        43.0          +29.0 ps
-SS      SRAM clock pins    7             41.1          +62.0 ps
-SS      port registers     599           15.1          +9.3 ps
-FF      registers          22,383        48.4          +28.9 ps
-FF      SRAM clock pins    7             38.6          +53.0 ps
-FF      port registers     599           29.0          -16.6 ps
-======  =================  ============  ============  ==================
+====  ======  =================  ======  =========  ==================
+run   corner  group              pins    skew (ps)  worst off the mean
+====  ======  =================  ======  =========  ==================
+r07d  SS      registers          22,383  43.0       +29.0 ps
+r07d  SS      SRAM clock pins    7       41.1       +62.0 ps
+r07d  SS      port registers     599     15.1       +9.3 ps
+r07d  FF      registers          22,383  48.4       +28.9 ps
+r07d  FF      SRAM clock pins    7       38.6       +53.0 ps
+r07d  FF      port registers     599     29.0       -16.6 ps
+r07f  SS      registers          22,383  37.0       +25.9 ps
+r07f  SS      SRAM clock pins    7       44.6       +57.4 ps
+r07f  SS      port registers     599     11.4       +8.2 ps
+r07f  FF      registers          22,383  32.9       +23.7 ps
+r07f  FF      SRAM clock pins    7       37.7       +44.8 ps
+r07f  FF      port registers     599     14.0       +9.4 ps
+====  ======  =================  ======  =========  ==================
 
-The mean register arrival is 347.2 ps at SS and 208.9 ps at FF (late). The
-port registers stay inside the bound of 42.1 ps at both corners. The SRAMs
-are clocked 53 to 62 ps after the register mean. No limit covers that, but
-it costs hold margin at their inputs and should come down.
+In r07f the mean register arrival is 375.4 ps at SS and 228.4 ps at FF
+(late). The check counts 599 port registers against the 587 on the port
+branch, because it also finds the twelve gated scan chain ends. The port
+registers stay inside the bound of 42.1 ps at both corners. The SRAMs are
+clocked 45 to 62 ps after the register mean. No limit covers that, but it
+costs hold margin at their inputs and should come down.
 
 Setup and hold
 --------------
@@ -90,6 +107,7 @@ run   after the tree   hold buffers   global route    TNS         hold
 r07a  +9.9 ps          11,529         -53.5 ps        -859.7 ps   +8.8 ps
 r07b  +3.9 ps          4,844          +14.0 ps        0           +3.1 ps
 r07d  -1.1 ps          13,967         -17.5 ps        -248.1 ps   +9.2 ps
+r07f  -6.6 ps          14,805         -56.0 ps        -475.6 ps   +9.8 ps
 ====  ===============  =============  ==============  ==========  ==========
 
 Most hold buffers sit on the scan links (scan input pins), which the flow
@@ -108,6 +126,7 @@ r07a  10,170 tracks on 9,194 gcell edges   631 violations      2
 r07b  1,350 tracks on 1,350 edges          not started         
 r07c  as r07b                              823 violations      1
 r07d  959 tracks on 959 edges              560 violations      2
+r07f  743 tracks on 740 edges              27 violations       0
 ====  ===================================  ==================  ===========
 
 Two causes were found. In r07a and r07c about 450 to 590 violations lay on M4
@@ -131,22 +150,42 @@ target reaches it. The router ends with::
   [INFO DRT-9984] Why: violations at obstructions, pins or supply wires do not move.
   Error: detail_route.tcl, 79 Design has unrouted nets.
 
-The picture ``r07_cts.png`` is r07d after the clock tree and global
-routing. It shows the dense column band in the centre and unused room in the
-east and south-west.
+Padding the column registers (r07f) left the global overflow about where it
+was, but it gave the router a way into the stacked registers' pins, and
+detailed routing came down from 560 violations to 27 and routed every net.
+The 27 are 20 end-of-line and spacing faults at the estimate file's pins, 2
+shorts (nets net254 and net4858, also at those pins), 2 end-of-line faults
+between two signal nets at (175.2, 81.8 um), and one spacing fault between
+line-buffer banks 1 and 2. The M3 shift of 41cadd8 moved bank 2 by 22 nm
+and left that gap between two macros that stand back to back, which must be
+closed by shifting such a pair together. Extraction stopped on the shorts::
+
+  [ERROR RCX-0577] 2 faults of the layout; no parasitics are kept.
+
+The final DEF was therefore written from the final database by hand
+(``scripts/write_def.tcl``), and the GDS merge ran on it without errors, with
+every SRAM cell empty as ``GDS_ALLOW_EMPTY`` allows. Setup at global route
+was -56.0 ps (TNS -475.6 ps) with hold at +9.8 ps, and cell area 25,842 um2
+(59%).
+
+The pictures are ``r07_cts.png`` (r07d after the clock tree and global
+routing, with the dense column band in the centre and unused room in the
+east and south-west) and ``r07_final.png`` (r07f routed).
 
 Open
 ----
 
-- Routing does not converge. The slot columns need more room between the
-  stacked registers or a lower column density, or the design fewer cells.
-  The area cuts under way in the RTL bear directly on this.
-- There is no routed database, so the final DEF, parasitics, GDS, the clock
-  check on extracted wires and sign-off were not run. ``make signoff`` exists
-  and stops at the route stage.
-- The SRAM clocks arrive 53 to 62 ps after the register mean.
-- Setup at global route missed by 17.5 ps in r07d. These are estimates, and
-  the extracted figure was not reached.
+- The flow as committed stops after global routing, because 740 gcell
+  edges still overflow by one track each in the slot columns. The columns
+  need more room between the stacked registers or a lower column density,
+  or the design fewer cells. The area cuts under way in the RTL bear on this.
+- Detailed routing leaves 27 violations with 2 shorts, at the estimate
+  file's pins and between line-buffer banks 1 and 2, so extraction, the
+  clock check on extracted wires and sign-off were not run. ``make signoff``
+  exists and stops at the route stage.
+- The SRAM clocks arrive 45 to 62 ps after the register mean.
+- Setup at global route missed by 56.0 ps in r07f and 17.5 ps in r07d. These
+  are estimates, and no extracted figure was reached.
 - The ORFS stage metrics of the clock tree stage are taken before the
   project's repair, so the figures after the tree above come from the
   repair's own last row.
