@@ -28,7 +28,7 @@ proc find_macro {master path} {
 # Place a macro flush with the north edge and return its box in microns.
 # Macros go on the 48 nm M4 track grid of their pins, rounded down so that
 # they stay inside the core.
-proc put_macro {inst x orient} {
+proc put_macro {inst x orient {abutting 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set core [$block getCoreArea]
@@ -80,6 +80,9 @@ proc put_macro {inst x orient} {
   if {$origin + [$master getWidth] + $east > [$core xMax]} {
     set shift $west
   }
+  if {$abutting} {
+    set shift 0
+  }
   if {$shift != 0} {
     set x [expr {double($origin + $shift) / $dbu}]
     puts [format "macros: %s moved %+.3f um to bring an M3 track onto its pins" [$inst getName] [expr {double($shift) / $dbu}]]
@@ -106,10 +109,12 @@ set residual [find_macro fakeregfile_128x64 u_refiner.u_residual_ram.u_macro]
 
 # Place the line-buffer banks from the west edge as two mirrored pairs. The
 # SRAM pins lie on the west edge in R0, so MY turns them east, and each pair
-# faces a shared channel. Banks 1 and 2 stand back to back.
+# faces a shared channel. Banks 1 and 2 stand back to back, so bank 2 keeps
+# its place against bank 1, because a gap of a few nanometres between two
+# macros breaks the M4 spacing rule.
 set x $core_west
 foreach {first second} {0 1 2 3} {
-  set west_box [put_macro $banks($first) $x MY]
+  set west_box [put_macro $banks($first) $x MY [expr {$x > $core_west}]]
   set east_box [put_macro $banks($second) [expr {[lindex $west_box 2] + $channel}] R0]
   set x [lindex $east_box 2]
 }
