@@ -157,8 +157,9 @@ The 27 are 20 end-of-line and spacing faults at the estimate file's pins, 2
 shorts (nets net254 and net4858, also at those pins), 2 end-of-line faults
 between two signal nets at (175.2, 81.8 um), and one spacing fault between
 line-buffer banks 1 and 2. The M3 shift of 41cadd8 moved bank 2 by 22 nm
-and left that gap between two macros that stand back to back, which must be
-closed by shifting such a pair together. Extraction stopped on the shorts::
+and left that gap between two macros that stand back to back. A later
+commit keeps bank 2 against bank 1. Its macro placement was run alone and
+puts bank 2 at 52.900 um, flush with bank 1, but no run has routed it yet. Extraction stopped on the shorts::
 
   [ERROR RCX-0577] 2 faults of the layout; no parasitics are kept.
 
