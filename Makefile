@@ -163,23 +163,19 @@ test-check-clock:
 	  CLOCK_TEST_WORK=$(CHECK_BUILD)/clock_bad tests/checks/clock_tree/run.sh
 
 # Sign-off: rebuild to GDS, then run the sign-off command and the project's
-# own checks on the routed layout. Every step runs, and any failure fails.
+# own checks on the routed layout, the reset and scan shift simulations among
+# them. Every step runs, and any failure fails.
 SIGNOFF_ARGS ?= -j 4
-SIGNOFF_STEPS := 5
+SIGNOFF_STEPS := 3
 
 signoff: $(RESULTS)/6_final.gds $(FINAL_DEF)
 	@failed=0; \
 	echo "=== signoff: sign-off command"; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	echo "=== signoff: layout checks on the routed layout"; \
+	echo "=== signoff: layout checks and simulations on the routed layout"; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(FINAL_DEF) || failed=$$((failed + 1)); \
 	echo "=== signoff: clock skew and insertion delay"; \
 	$(MAKE) --no-print-directory check-clock || failed=$$((failed + 1)); \
-	echo "=== signoff: scan shift through every chain"; \
-	SCAN_LEFS="$(CHECK_LEFS)" SCAN_DEF=$(FINAL_DEF) \
-	  $(OPENROAD) -no_splash -no_init -exit scripts/scan_shift_sim.tcl || failed=$$((failed + 1)); \
-	echo "=== signoff: four-state reset simulation"; \
-	tclsh scripts/reset_xsim.tcl || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of $(SIGNOFF_STEPS) steps failed"; [ $$failed -eq 0 ]
 
 clean-flow:
