@@ -14,3 +14,4 @@ r07b,07671e7,global routing (stopped),14.0,0.0,3.1,1350,,25140,r07_route.rst
 r07c,07671e7,detailed routing (trial; stopped),14.0,0.0,3.1,1350,823,25140,r07_route.rst
 r07d,41cadd8,detailed routing (trial; stopped),-17.5,-248.1,9.2,959,560,25690,r07_route.rst
 r07f,99f1d72,detailed routing (trial; no extraction),-56.0,-475.6,9.8,743,27,25842,r07_route.rst
+r08,bed21fb,detailed placement,10.0,0.0,-9.9,,,23885,r08_slvt_recovery.rst
