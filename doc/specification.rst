@@ -97,9 +97,13 @@ elaborates at 12, the only alternative (see `Choice of LANES`_).
      -
      - 5,000
 
-The planned cells are for LANES = 8 and are planning estimates, to be
-replaced by the trial synthesis record in runs/. They add up to 49,500
-cells after synthesis and 54,500 placed. A lane with its share of the
+The planned cells are for LANES = 8. They add up to 49,500 cells after
+synthesis and 54,500 placed. The trial synthesis and placement
+(runs/r04_trial.rst, with the later area cuts in runs/r08_slvt_recovery.rst)
+gave 99,734 cells after synthesis and 107,758 placed, with the interpolator
+at 44,100 and the fusion at 18,700 placed cells. The planned size is
+therefore missed by about a factor of two, and the miss is listed in
+signoff/pending. A lane with its share of the
 interpolator's vertical filters is about 2,300 cells, so LANES = 12 would
 come to about 64,000 placed cells.
 
@@ -497,9 +501,12 @@ macros                                         6,882 um2
 core at 54%                                    about 25,700 um2, 227 x 113 um
 =============================================  ==========================================
 
-The cell figures are planning estimates, to be replaced by the trial
-synthesis record in runs/. The 54,500 placed cells of the unit estimates
-would give about 26,900 um2 (232 x 116 um) instead.
+The cell figures are the plan's. The 54,500 placed cells of the unit
+estimates would give about 26,900 um2 (232 x 116 um) instead. The floorplan
+script derives the outline from the synthesized netlist, and for the trial
+netlist of 99,734 cells it gives a die of 301.3 x 150.7 um with a core of
+297.0 x 146.3 um at 53.8% (runs/r08_slvt_recovery.rst). The outline is
+fixed at RTL freeze.
 
 Data flows from west to east, and every signal pin is on the south edge.
 The input stream takes the west half of the edge, the output stream the
@@ -509,9 +516,9 @@ the pin-order table of the interface specification.
 
 * The four line-buffer banks stand flush with the north edge in the west
   third, in two mirrored pairs whose pin edges face a shared channel. They
-  are 84 um tall against a core about 113 um high, so the packet decoder,
-  stripe control and window read mux sit in a strip of about 29 um below
-  them, next to the input pins.
+  are 84 um tall against a core of 146 um in the trial outline, so the
+  packet decoder, stripe control and window read mux sit in a strip of
+  about 62 um below them, next to the input pins.
 * The interpolator columns and the LANES lane columns fill the centre from
   north to south, and the window bus enters them from the west.
 * The match vector memory stands at the north edge east of the lanes, and

@@ -41,6 +41,8 @@ worst hold slack                -9.9 ps (estimate)
 SLVT cells after the repair     29,421
 swapped back to LVT             17,835
 SLVT share                      10.75% (limit 25%)
+die and core                    301.3 x 150.7 um and 297.0 x 146.3 um
+utilization at the floorplan    53.8%
 utilization after placement     55%
 ==============================  ===============================
 
