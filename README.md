@@ -106,7 +106,11 @@ unit testbenches with the scripts in `tests/units/`.
   most of the excess over the planned 50,000. Every 4-tap filter costs about
   1,030 cells and every flip-flop an inverter, since the kit's flip-flops
   have only an inverted output. `runs/r04_trial.rst` has the counts per
-  unit.
+  unit. The next cuts measured in unit synthesis are a fusion window
+  fetched after the match record, which lets the fusion filter rows as they
+  arrive (about 3,400 cells, a change of the slot schedule), and a
+  horizontal plane rotated in place in the interpolator instead of staged
+  (about 1,300).
 - Routing: the fixed register stacks of the bit-slice columns congest M2,
   M4 and M6 (`runs/r07_route.rst`).
 - No extracted timing, IR drop, DRC, LVS or whole sign-off run yet.
