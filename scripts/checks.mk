@@ -81,14 +81,23 @@ check-scan-shift:
 test-scan-shift:
 	@SCAN_LEFS="$(CHECK_LEFS)" SCAN_DEF=$(CHECK_DEF) OPENROAD=$(OPENROAD) tests/checks/scan_shift/run.sh
 
-# CI steps, run in order by scripts/ci_steps.sh
+# CI steps, printed in this order. scripts/ci_steps.sh runs them side by
+# side: a step that reads the placement starts once the flow has passed, and
+# the checks' own tests follow the checks, whose logs of the good layout
+# they reuse.
 CI_STEPS := signoff model flow equivalence early checks check-tests
+CI_NEEDS := equivalence:flow early:flow checks:flow check-tests:flow
+CI_AFTER := check-tests:checks
 
 ci:
-	@CI_MAKEFILE=$(firstword $(MAKEFILE_LIST)) scripts/ci_steps.sh $(CI_STEPS)
+	@CI_MAKEFILE=$(firstword $(MAKEFILE_LIST)) CI_NEEDS="$(CI_NEEDS)" CI_AFTER="$(CI_AFTER)" \
+	  scripts/ci_steps.sh $(CI_STEPS)
 
+# Sign-off runs empty their folder first, so each CI run of it has its own.
+# Cores are pinned so that the steps running at once share the machine: 7
+# for sign-off beside the flow's 8, and 6 for the early run's corners.
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j 7 --out build/ci/signoff --only lock,design,bench,mutants
 
 ci-model:
 	python3 -m pytest -q tests/model
@@ -101,7 +110,7 @@ ci-equivalence:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence
 
 ci-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/ci/early --early $(RESULTS)/3_place.def
 
 ci-checks:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks
