@@ -71,6 +71,7 @@ foreach entry $::clock_macro_pins {
   incr index
 }
 detailed_placement
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # Read the constraints again, so that port budgets count from the mean
 # arrival of the built tree, then repair setup and hold at both corners
