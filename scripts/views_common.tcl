@@ -1,0 +1,178 @@
+# Shared parts of the view writers
+
+set views_written {}
+set views_partial {}
+
+proc views_note {message} {
+  global views_name
+  puts "$views_name: $message"
+}
+
+# Stop without a view, so that make fails and no partial file is left
+proc views_fail {message} {
+  global views_name views_partial
+  puts "$views_name: FAIL $message"
+  foreach path $views_partial {
+    file delete -force $path
+  }
+  exit 1
+}
+
+proc views_input {variable} {
+  if {![info exists ::env($variable)] || [string trim $::env($variable)] eq ""} {
+    views_fail "$variable is not set"
+  }
+  foreach path $::env($variable) {
+    if {![file isfile $path] || ![file readable $path] || [file size $path] == 0} {
+      views_fail "$variable names $path, which is missing, unreadable or empty"
+    }
+  }
+  return $::env($variable)
+}
+
+proc views_setting {variable} {
+  if {![info exists ::env($variable)] || [string trim $::env($variable)] eq ""} {
+    views_fail "$variable is not set"
+  }
+  return $::env($variable)
+}
+
+# Write each view beside its final name, and move it there only once it
+# is complete
+proc views_partial_name {path} {
+  global views_partial
+  file mkdir [file dirname $path]
+  set partial $path.partial
+  file delete -force $partial
+  lappend views_partial $partial
+  return $partial
+}
+
+proc views_publish {partial path summary} {
+  global views_partial views_written
+  if {![file isfile $partial] || [file size $partial] == 0} {
+    views_fail "$path came out empty"
+  }
+  file rename -force $partial $path
+  set views_partial [lsearch -all -inline -not -exact $views_partial $partial]
+  lappend views_written $path
+  views_note [format "wrote %s, %d bytes, %s" $path [file size $path] $summary]
+}
+
+proc views_read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+# Read the cells, the macros and the routed layout
+proc views_read_layout {} {
+  foreach lef [views_input VIEWS_LEFS] {
+    read_lef $lef
+  }
+  set def [views_input VIEWS_DEF]
+  read_def $def
+  set block [ord::get_db_block]
+  if {$block eq "NULL" || [llength [$block getInsts]] == 0 || [llength [$block getBTerms]] == 0} {
+    views_fail "$def holds no placed design"
+  }
+  views_note "read $def: [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
+  return $block
+}
+
+# Cells with no signal pin, such as fill, taps and decaps
+proc views_physical_masters {block} {
+  set names {}
+  foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
+    set signal 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        set signal 1
+      }
+    }
+    if {!$signal} {
+      lappend names [$master getName]
+    }
+  }
+  return [lsort $names]
+}
+
+# Stop when a logic cell or macro of the layout has no model at this corner
+proc views_check_models {block} {
+  set physical [views_physical_masters $block]
+  set missing {}
+  set masters [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]]
+  foreach master $masters {
+    if {$master ni $physical && [llength [get_lib_cells -quiet */$master]] == 0} {
+      lappend missing $master
+    }
+  }
+  if {[llength $missing]} {
+    views_fail "no timing model for [llength $missing] cells of the layout, such as [lrange $missing 0 4]"
+  }
+  views_note "every one of [expr {[llength $masters] - [llength $physical]}] logic cells and macros has a timing model"
+}
+
+proc views_signal_ports {block} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      lappend ports [$bterm getName]
+    }
+  }
+  return $ports
+}
+
+# Read the constraints for the built tree. Given a work folder, every
+# constraint file beside them is read from a copy there that leaves out
+# set_driving_cell, because a timing model counts a driving cell into each
+# of its arcs.
+proc views_read_constraints {sdc {work ""}} {
+  set ::clock_tree_built 1
+  if {$work eq ""} {
+    read_sdc $sdc
+  } else {
+    file mkdir $work
+    set removed 0
+    foreach source [glob -directory [file dirname $sdc] *.sdc] {
+      set kept {}
+      set continued 0
+      foreach line [split [views_read_text $source] \n] {
+        if {$continued || [regexp {^\s*set_driving_cell\M} $line]} {
+          incr removed [expr {!$continued}]
+          set continued [regexp {\\$} $line]
+          continue
+        }
+        lappend kept $line
+      }
+      set handle [open [file join $work [file tail $source]] w]
+      puts -nonewline $handle [join $kept \n]
+      close $handle
+    }
+    views_note "read [file tail $sdc], set_driving_cell lines left out: $removed"
+    read_sdc [file join $work [file tail $sdc]]
+  }
+  set_propagated_clock [all_clocks]
+  if {[llength [all_clocks]] == 0} {
+    views_fail "$sdc defines no clock"
+  }
+}
+
+# Read the extracted parasitics, or estimate the wires where the run
+# extracted none
+proc views_read_parasitics {} {
+  set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : ""}]
+  if {$spef ne "" && [file isfile $spef]} {
+    if {[file size $spef] == 0} {
+      views_fail "$spef is empty"
+    }
+    read_spef $spef
+    return "parasitics from $spef"
+  }
+  source [views_input VIEWS_RC]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  views_note "NOTE no parasitics file at '$spef', so the wires are estimated from the placement"
+  return "wires estimated from the placement"
+}
