@@ -130,18 +130,72 @@ budget less that 2%.
 Hand-off views
 --------------
 
-The Makefile builds the views that the SoC takes:
+``make views`` writes the views of the routed block into
+``build/flow/views/``. They are taken from the results of the checkout's
+own routed run, and ``make views VIEWS_RESULTS=FOLDER`` takes them from
+another run's results folder, which is only read. Each build also writes
+``manifest.txt`` with the results folder, the checkout, the parasitics
+that the timing models used and the size of every view, so you can tell
+which run a set of views comes from.
 
-==================  ========================================================
-view                content
-==================  ========================================================
-GDS                 the routed block, merged with the cell and macro layouts
-LEF                 the abstract with pins, power pins and blockages
-Liberty             timing models at SS and FF
-netlist             the final Verilog netlist
-SPEF                parasitics extracted from the routed block
-SDC                 constraints by mode (func and shift)
-slot map            the slot of every bit-slice register, with its script
-==================  ========================================================
+=====================  ==========================================================
+file                   content
+=====================  ==========================================================
+``jaluit_sre.gds``     the routed block merged with the cell layouts, copied from the run
+``jaluit_sre.lef``     abstract: outline, signal pins on M5 at the south edge, VDD and VSS as the M9 straps of the grid, obstructions
+``jaluit_sre_SS.lib``  timing model at SS, 0.63 V, 100 C
+``jaluit_sre_FF.lib``  timing model at FF, 0.77 V, 0 C
+``jaluit_sre_TT.lib``  timing model at TT, 0.70 V, 25 C
+``jaluit_sre.v``       flat Verilog netlist of the routed block, without fill, decap and tap cells
+``jaluit_sre.spef``    parasitics extracted from the routed block, copied from the run
+``jaluit_sre.sdc``     constraints of the functional mode as plain SDC
+``slot_map.tsv``       the slot of every bit-slice register, written by ``flow/scripts/slots.tcl``
+=====================  ==========================================================
 
-The README states which of these have passed sign-off.
+The abstract covers every layer that the block uses, M1 to M9 and the
+threshold-voltage layers, with one obstruction, and cuts each pin out of
+it with one track of clearance all round, so the SoC's router can reach
+the pins from outside the block. M8 stays covered, because the block's own
+M8 straps run there. The SoC connects its M9 supply straps to the block's
+M9 pins. The kit has no antenna rules, so the abstract carries no antenna
+values.
+
+Each timing model is written in a session that loads only its own
+corner's libraries. With several corners loaded, a model takes the slow
+corner's clock-to-output at the fast corner, which hides hold misses at
+the SoC. The models are written from ``constraints/func.sdc`` with the
+``set_driving_cell`` line left out, because the writer counts a driving
+cell into every arc, so you must time the inputs with the SoC's own
+drivers. The clock pin carries the block's clock insertion delay at that
+corner, which the SoC's clock tree must allow for. ``scan_en`` is held at
+0, so no scan path is in the models. The cell area is the area of the
+outline, and VDD and VSS are supply pins. The SRAMs have only a typical
+view, which every corner uses with the derating of the constraints.
+
+The timing models and the SDC use the run's SPEF where the run has one.
+Where the run extracted no parasitics, the wires are estimated from the
+placement, ``manifest.txt`` says so, no SPEF is handed off, and every
+figure that you take from those models is an estimate.
+
+The SDC is the functional mode as the timing tool reads it, with
+``set_driving_cell`` kept. Its port delays count from the clock pin of one
+port register, chosen at SS as the one nearest the mean clock arrival and
+named in the file, where ``constraints/func.sdc`` leaves that choice to the
+sign-off helper.
+
+The views do not include:
+
+- SRAM layouts. The platform draws none, so each SRAM is an empty cell in
+  the GDS, and a GDS of the SoC must take the SRAMs from elsewhere.
+- The scan shift mode. Its constraints are ``constraints/shift.sdc``, and
+  no timing model is written for it.
+- A netlist with supply connections for LVS, and power models.
+
+Every view is written beside its final name and moved there only once it
+is complete and checked against the layout (ports, pins, instance count,
+outline and a read-back of each timing model). The build stops on a
+missing DEF, a corner whose libraries leave a cell of the layout without a
+model, or an empty view, and ``make test-views`` shows it failing on a
+run without its DEF and on a corner without its sequential cells.
+
+The README states which of these views have passed sign-off.
