@@ -122,10 +122,12 @@ foreach {first second} {0 1 2 3} {
 # Place the match vector SRAM east of the lane columns, pins facing them
 put_macro $vector [expr {$core_west + 0.62 * $core_width}] R0
 
-# Place the refiner register files in the north-east corner as a mirrored
-# pair, the residual file flush with the east edge
+# Place the refiner register files in the north-east corner, the residual
+# file flush with the east edge. Both stand in R0, because in MY the estimate
+# file's pins left end-of-line faults at the macro edge that the router
+# could not mend, where the residual file in R0 routed clean.
 set residual_width [expr {double([[$residual getMaster] getWidth]) / $dbu}]
 set estimate_width [expr {double([[$estimate getMaster] getWidth]) / $dbu}]
 set residual_x [expr {$core_east - $residual_width}]
-put_macro $estimate [expr {$residual_x - $channel - $estimate_width}] MY
+put_macro $estimate [expr {$residual_x - $channel - $estimate_width}] R0
 put_macro $residual $residual_x R0
