@@ -20,7 +20,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 PIN_ORDER := flow/pin_order.txt
 
 # Scan and slot scripts run as hooks of the floorplan and placement stages
-SCAN_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/slots.tcl
+SCAN_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/slots.tcl flow/slot_plan.tcl
 STITCH_SCRIPT := flow/scripts/scan_stitch.tcl
 FLOORPLAN_INPUTS := flow/config.mk $(PIN_ORDER) $(SCAN_SCRIPTS) \
   $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn.tcl registers.tcl unit_cells.tcl)

@@ -21,8 +21,10 @@ namespace eval slot_plan {
   variable flop_masters {^(SDFH|DFFHQN|DFFLQN|DFFHQ|ASYNC_DFFH)}
 
   # Columns and the logic between their registers fill the region at this
-  # density, a little above the core's 54%, and keep clear of macro halos.
-  variable column_density 0.6
+  # density as synthesized. The clock tree, buffering and repair grow the
+  # region's cells by about a third, and at 60% the register columns
+  # reached 75 to 80% after the tree and overflowed M2.
+  variable column_density 0.45
   variable macro_keepout_um 2.0
 
   # A stack of flops uses at most this share of the rows it spans, so that
