@@ -76,7 +76,10 @@ set column_min_width [expr {2 * $widest + $fixed_width}]
 
 # The columns must hold their registers and the logic between them at the
 # column density, so the region is sized by area and centred on the band.
-# Where it is wider than the band, its outer columns run below the macros.
+# Where it is wider than the band, it starts at the band's west edge and its
+# east columns run below the macros there. The rows below the line-buffer
+# banks carry the window read bus and the banks' pin channels, and columns
+# placed there overflowed M2.
 set slot_area 0
 foreach inst [$slot_block getInsts] {
   set master [$inst getMaster]
@@ -85,7 +88,7 @@ foreach inst [$slot_block getInsts] {
   }
 }
 set region_width [expr {max(int($slot_area / ($slot_plan::column_density * [$core dy])), ($lane_count + 1) * $column_min_width)}]
-set region_lo [expr {max([$core xMin], ($band_lo + $band_hi - $region_width) / 2)}]
+set region_lo [expr {max([$core xMin], $band_lo, ($band_lo + $band_hi - $region_width) / 2)}]
 set region_hi [expr {min([$core xMax], $region_lo + $region_width)}]
 puts [format "slots: %.0f um2 of lane and interpolator cells at %.0f%% need x %.2f to %.2f um, between macros at %.2f and %.2f um" \
   [expr {$slot_area / double($dbu) / $dbu}] [expr {100 * $slot_plan::column_density}] \
