@@ -178,6 +178,9 @@ signoff: $(RESULTS)/6_final.gds $(FINAL_DEF)
 	$(MAKE) --no-print-directory check-clock || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of $(SIGNOFF_STEPS) steps failed"; [ $$failed -eq 0 ]
 
+# Hand-off views of the routed block
+include scripts/views.mk
+
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(BUILD)/place.png $(BUILD)/final.png
 
