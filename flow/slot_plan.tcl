@@ -30,6 +30,11 @@ namespace eval slot_plan {
   # A stack of flops uses at most this share of the rows it spans, so that
   # the placer finds room for lane logic beside and between them.
   variable stack_fill 0.9
+
+  # A stack holds a flop in every second row at most. Flops in adjacent rows
+  # at one x block M2 across the stack, and single stacks of 355 registers
+  # overflowed global routing along their whole height.
+  variable stack_row_step 2
 }
 
 # Map a netlist register name to its slot column, or say why it has none.

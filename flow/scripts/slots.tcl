@@ -185,7 +185,7 @@ foreach members $column_list {
   # A column that needs several stacks is a flop wider than them, so that
   # they fit whatever tap stands among them.
   set rows_here [lindex $row_profile [expr {min($step, [llength $row_profile] - 1)}]]
-  set needed [expr {int(ceil([llength $members] / (max($rows_here, 1) * $slot_plan::stack_fill)))}]
+  set needed [expr {int(ceil([llength $members] * $slot_plan::stack_row_step / (max($rows_here, 1) * $slot_plan::stack_fill)))}]
   set min_width [expr {max($column_min_width, ($needed + 1) * $widest + $fixed_width)}]
   set min_steps [expr {int(ceil(double($min_width) / $site))}]
   while {$step < [llength $row_profile] && ($taken < $target || $step - $first_step < $min_steps)} {
@@ -282,7 +282,10 @@ foreach column $column_names members $column_list rows $column_rows bound $bound
   }
 
   # Stacks stand in those spans, as many as the width holds, so that a
-  # column's flops are spread rather than packed into one stack.
+  # column's flops are spread rather than packed into one stack. The stacks
+  # take the outermost places, and each starts a row below the one before,
+  # so that they take turns in the rows and never form one wall two flops
+  # wide.
   set stack_places {}
   foreach span $free_spans {
     lassign $span span_lo span_hi
@@ -291,14 +294,27 @@ foreach column $column_names members $column_list rows $column_rows bound $bound
       lappend stack_places [expr {$span_lo + $index * ($span_hi - $span_lo) / $fit}]
     }
   }
-  set needed [expr {int(ceil($count / ($row_count * $slot_plan::stack_fill)))}]
+  set needed [expr {int(ceil($count * $slot_plan::stack_row_step / ($row_count * $slot_plan::stack_fill)))}]
+
+  # Where a tap splits the column too finely, spread the stacks evenly over
+  # it and let each flop slide past the tap in the rows that have one
+  if {[llength $stack_places] < $needed && $needed > 1} {
+    set stack_places {}
+    for {set index 0} {$index < $needed} {incr index} {
+      lappend stack_places [expr {$low + $index * ($high - $low - $widest) / ($needed - 1)}]
+    }
+  }
   set stacks [expr {min([llength $stack_places], $count, max($needed, $column_width / ($widest + $fixed_width)))}]
   if {$stacks < $needed} {
     error "slots: column $column needs $needed stacks of flops, and its [expr {$column_width / double($dbu)}] um hold [llength $stack_places]"
   }
   set chosen {}
   for {set stack 0} {$stack < $stacks} {incr stack} {
-    lappend chosen [lindex $stack_places [expr {$stack * [llength $stack_places] / $stacks}]]
+    set place 0
+    if {$stacks > 1} {
+      set place [expr {round(double($stack) * ([llength $stack_places] - 1) / ($stacks - 1))}]
+    }
+    lappend chosen [lindex $stack_places $place]
   }
   set per_stack [expr {int(ceil(double($count) / $stacks))}]
   set row_step [expr {max(1, int($row_count * (1.0 + $slot_plan::stack_fill) / 2 / $per_stack))}]
@@ -308,10 +324,11 @@ foreach column $column_names members $column_list rows $column_rows bound $bound
   foreach member $members {
     lassign $member rank name inst
     set stack [expr {$slot / $per_stack}]
+    set stack_first [expr {$row_first + $stack % $row_step}]
     if {$slot % $per_stack == 0} {
-      set row_index $row_first
+      set row_index $stack_first
     }
-    set row_index [expr {max($row_index, $row_first + int(($slot % $per_stack) * $row_step))}]
+    set row_index [expr {max($row_index, $stack_first + int(($slot % $per_stack) * $row_step))}]
     set width [[$inst getMaster] getWidth]
     set stack_x [lindex $chosen $stack]
 
