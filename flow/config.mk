@@ -47,7 +47,7 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/registers.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/column_room.tcl
