@@ -66,13 +66,14 @@ export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # Routing: M8 and M9 carry the SoC's supply. The run stops after global
-# routing if any overflow is left, so a route that does not converge never
-# reaches detailed routing.
+# routing unless it has converged, and after detailed routing on any
+# violation.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/routed.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/detail_routed.tcl
 
 # Final report and GDS. M8 and M9 get resistance for the drop analysis, and
 # every SRAM stays a black box in the GDS, because the platform draws none.

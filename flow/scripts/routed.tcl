@@ -1,5 +1,37 @@
 # Global route reports
 
+# The repairs after the first global route add buffers and route their nets
+# incrementally, without the router's congestion passes, and a few gcell
+# edges are left one track over. Route the repaired netlist once more in
+# full while any overflow is left.
+proc routed_overflow {report} {
+  set edges 0
+  set worst 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set edges [llength [regexp -all -inline -line {^violation type:} $text]]
+    foreach {match tracks} [regexp -all -inline {congestion:(\d+)} $text] {
+      set worst [expr {max($worst, $tracks)}]
+    }
+    if {$edges > 0 && $worst == 0} {
+      error "routed: no overflow figure in $report"
+    }
+  }
+  return [list $edges $worst]
+}
+set congestion [file join $::env(REPORTS_DIR) congestion_post_recover_power.rpt]
+lassign [routed_overflow $congestion] overflow worst
+puts "routed: $overflow congested gcell edges left after the repairs"
+if {$overflow > 0} {
+  set congestion [file join $::env(REPORTS_DIR) congestion_final.rpt]
+  global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose
+  estimate_parasitics -global_routing
+  lassign [routed_overflow $congestion] overflow worst
+  puts "routed: $overflow congested gcell edges left after routing the repaired netlist again, $worst tracks over at most"
+}
+
 # Report the worst setup paths at SS and hold at both corners on the
 # global routes
 set report [file join $::env(REPORTS_DIR) 5_global_route_paths.txt]
@@ -10,17 +42,16 @@ report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 puts "routed: worst paths on the global routes written to $report"
 
-# Stop before detailed routing while any gcell edge overflows. The router
-# writes its last congestion report only where overflow is left, and the
-# make target removes old reports before the stage.
-set congestion [file join $::env(REPORTS_DIR) congestion_post_recover_power.rpt]
-set overflow 0
-if {[file exists $congestion]} {
-  set handle [open $congestion]
-  set overflow [llength [regexp -all -inline -line {^violation type:} [read $handle]]]
-  close $handle
+# Stop before detailed routing unless global routing has converged. A few
+# edges one track over, at the register stacks of the slot columns, were
+# cleared by detailed routing in every trial, and the stage after it fails
+# on any violation that the router leaves. The router writes its congestion
+# report only where overflow is left, and the make target removes old
+# reports before the stage.
+set overflow_limit 20
+if {$overflow > $overflow_limit || $worst > 1} {
+  error "routed: global routing left $overflow congested gcell edges, $worst tracks over at most (see $congestion), so detailed routing is not started"
 }
-puts "routed: $overflow congested gcell edges left after global routing"
 if {$overflow > 0} {
-  error "routed: global routing left $overflow congested gcell edges (see $congestion), so detailed routing is not started"
+  puts "routed: $overflow gcell edges one track over are left to detailed routing"
 }
