@@ -78,4 +78,6 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/detail_routed.tcl
 # Final report and GDS. M8 and M9 get resistance for the drop analysis, and
 # every SRAM stays a black box in the GDS, because the platform draws none.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final.tcl
+export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ECO_FILL_CELLS = $(FILL_CELLS)
 export GDS_ALLOW_EMPTY = fake.*

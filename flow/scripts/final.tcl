@@ -4,3 +4,4 @@
 # them at zero, which stops the drop analysis on the M8 and M9 straps.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+source [file join [file dirname [info script]] eco.tcl]
