@@ -432,7 +432,10 @@ Scan and clock gating
 
 Every flip-flop is a scan flip-flop (ASAP7 SDFH, whose output is QN), so the
 chains invert. They are stitched into 16 chains, balanced within one
-flip-flop, after global placement. The scan ports exist in the RTL with
+flip-flop, after global placement. Once the clock tree is built, each chain
+keeps its flip-flops and ports but is put in the order of its clock leaves,
+so that only the links between two leaves see the tree's skew and need hold
+buffers. The scan ports exist in the RTL with
 ``scan_out`` tied to 0 until stitching. The synchronizer's flip-flops are in
 the chains, and no chain ends on its first stage, whose output must reach
 nothing but the second stage and the next scan input.
@@ -481,7 +484,10 @@ checks. The SRAM read data arrive 240 ps after the clock with the 10% derate
 and are registered next to the macro. Every input of the macros has a hold
 requirement of 50 ps in their views. The views exist only at typical, so
 that requirement holds at every corner, and the hold buffers are part of the
-cell budget and need room at the pins.
+cell budget and need room at the pins. The flow repairs hold on estimated
+wires after the clock tree and after global routing, and once more on the
+extracted wires of the routed layout, because the estimates put some SRAM
+inputs 30 ps better than extraction does (runs/r09_route_convergence.rst).
 
 Floorplan
 ---------
@@ -542,6 +548,15 @@ RTL register names, so it reruns unchanged after any netlist change, and it
 fixes the registers before global placement. A check confirms every
 scripted register in its slot in the routed database, and the slot map is
 delivered with the script.
+
+The columns and the logic between their registers are sized at 45% of the
+region's area as synthesized, because the clock tree, buffering and repair
+add about a third. Where the region is wider than the band between the
+line-buffer banks and the match vector memory, it starts at the band's west
+edge and runs east below the memory. A column's registers stand in two or
+more stacks at its outer edges, each with a flip-flop in every second row,
+and the stacks take turns in the rows. A stack of flip-flops in adjacent
+rows blocks M2 across its whole height.
 
 Power grid
 ----------
