@@ -180,7 +180,7 @@ set from $clock_net
 set stage 0
 foreach point $points {
   set inst [odb::dbInst_create $block $trunk_master clock_trunk_$stage]
-  set to [odb::dbNet_create $block clock_trunk_$stage]
+  set to [odb::dbNet_create $block clock_trunk_net_$stage]
   $to setSigType CLOCK
   [$inst findITerm A] connect $from
   [$inst findITerm Y] connect $to

@@ -59,7 +59,7 @@ foreach entry $::clock_macro_pins {
   }
   set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
   set buffer [odb::dbInst_create $block $macro_master clock_macro_$index]
-  set net [odb::dbNet_create $block clock_macro_$index]
+  set net [odb::dbNet_create $block clock_macro_net_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
