@@ -28,7 +28,7 @@ PLACE_INPUTS := $(STITCH_SCRIPT) flow/scripts/placed.tcl flow/scripts/picture.tc
   flow/scripts/vt_recovery.tcl flow/scripts/layout_legal.tcl
 CTS_INPUTS := flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl flow/scripts/scan_reorder.tcl
 ROUTE_INPUTS := flow/scripts/fastroute.tcl flow/scripts/routed.tcl flow/scripts/detail_routed.tcl
-FINAL_INPUTS := flow/scripts/final.tcl flow/scripts/eco.tcl
+FINAL_INPUTS := flow/scripts/final.tcl flow/scripts/eco.tcl flow/scripts/vt_recovery.tcl
 LAYOUT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*L_1x_220121a.lef) \
   $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)

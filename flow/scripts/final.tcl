@@ -5,3 +5,8 @@
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 source [file join [file dirname [info script]] eco.tcl]
+
+# The repairs after the tree and after global routing resize cells to SLVT,
+# which took the routed layout past the 25% limit. Swap back on the
+# extracted wires, where the twins' shared footprint keeps the routing.
+source [file join [file dirname [info script]] vt_recovery.tcl]
