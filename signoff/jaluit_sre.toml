@@ -73,19 +73,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched into 16 chains after global placement; the RTL ties scan_out low and reads no scan_in"
 
-# Reset
+# Reset. Sign-off does not search the shift mode, which only shifts the
+# chains, and the tester holds rst_n high while they shift.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 stages = 2
 reason = "rst_n is asynchronous at the pin and enters a chain of three flip-flops without reset; the second stage resets the port handshake registers and the third every other register with a reset"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan shift every flip-flop loads its scan input, so rst_n reaches no register; the tester holds rst_n high while the chains shift"
 
 # Activity for power
 [power]
