@@ -15,3 +15,12 @@ r07c,07671e7,detailed routing (trial; stopped),14.0,0.0,3.1,1350,823,25140,r07_r
 r07d,41cadd8,detailed routing (trial; stopped),-17.5,-248.1,9.2,959,560,25690,r07_route.rst
 r07f,99f1d72,detailed routing (trial; no extraction),-56.0,-475.6,9.8,743,27,25842,r07_route.rst
 r08,bed21fb,detailed placement,10.0,0.0,-9.9,,,23885,r08_slvt_recovery.rst
+r09e0,449da7e,global routing (stopped),-28.0,-318.7,9.6,363,,,r09_route_convergence.rst
+r09e1,d2df717,global routing (stopped),3.7,0.0,10.5,891,,,r09_route_convergence.rst
+r09e2,83e6ef9,global routing (stopped),-7.4,-21.0,10.0,106,,,r09_route_convergence.rst
+r09e3,cc3b2b7,detailed routing (trial past the stop),10.7,0.0,10.1,173,0,,r09_route_convergence.rst
+r09e4,cc3b2b7,global routing (stopped; density 0.50),2.5,0.0,10.2,172,,,r09_route_convergence.rst
+r09e5,b47e6fc,detailed routing (trial past the stop),11.2,0.0,10.2,71,0,,r09_route_convergence.rst
+r09e6,b47e6fc,detailed routing (trial past the stop),9.5,0.0,10.1,46,0,,r09_route_convergence.rst
+r09e7,636a159,global routing (stopped),9.3,0.0,10.5,11,,,r09_route_convergence.rst
+r09e8,636a159,global routing (stopped; density 0.52),11.4,0.0,10.1,24,,,r09_route_convergence.rst
