@@ -24,3 +24,4 @@ r09e5,b47e6fc,detailed routing (trial past the stop),11.2,0.0,10.2,71,0,,r09_rou
 r09e6,b47e6fc,detailed routing (trial past the stop),9.5,0.0,10.1,46,0,,r09_route_convergence.rst
 r09e7,636a159,global routing (stopped),9.3,0.0,10.5,11,,,r09_route_convergence.rst
 r09e8,636a159,global routing (stopped; density 0.52),11.4,0.0,10.1,24,,,r09_route_convergence.rst
+r10,84074ef,sign-off (whole; FAIL: crossings since fixed and ir),9.5,0.0,12.2,8,0,24507,r10_signoff.rst
