@@ -12,7 +12,10 @@ runs recorded in runs/. The state column gives the result at commit
 mutants check, and the trial records r04 and r06 in runs/ give the layout
 figures. R4 stays open because the design is about twice the planned size
 (runs/r04_trial.rst). R7 is met at placement, and the port-register skew is
-recorded with the first clock tree (runs/r07_route.rst).
+recorded with the first clock tree (runs/r07_route.rst). On the routed
+block the clocks check of the first whole sign-off run passed, which holds
+the port registers within 42 ps of the mean clock arrival
+(runs/r10_signoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -165,8 +168,11 @@ The specification, the interface specification and the integration notes
 were reviewed against the requirements alone, by working cases through
 them. The ten cases below were found, and the documents carry each fix.
 SP4 rests on the four-state reset simulation (``scripts/reset_xsim.tcl``),
-which passes at commit 8bb583d. SP5 and SP9 need the sign-off timing and IR
-runs on a routed block, which have not run, so they stay planned.
+which passes at commit 8bb583d. SP5 and SP9 rest on the first whole
+sign-off run on the routed block (runs/r10_signoff.rst, commit 84074ef).
+Its hold check passed in both modes at SS, TT and FF. Its IR check ran
+with the power of the sustained workload and failed at 2.17% on VDD and
+2.55% on VSS, so SP9 stays open.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +238,7 @@ runs on a routed block, which have not run, so they stay planned.
        stricter than the neighbour's clock-to-Q, and port hold is checked
        with it at SS and FF.
      - sign-off hold check at SS and FF on the routed block
-     - planned
+     - passes
    * - SP6
      - The division was given 96 cycles, but the record is due 30 cycles
        after its scoring slot because the fusion reads it at slot cycle 40.
@@ -274,7 +280,7 @@ runs on a routed block, which have not run, so they stay planned.
        limit in millivolts, and takes the cell power from the first power
        run.
      - sign-off IR check with the first power run, recorded in runs/
-     - planned
+     - fails: 2.55% on VSS
    * - SP10
      - If the trial synthesis at LANES = 8 came out over the cell budget,
        no smaller LANES was allowed, although 7 lanes would meet the

@@ -494,7 +494,7 @@ Floorplan
 
 The outline is a 2:1 rectangle at 54% starting utilization, counting cells,
 taps and macros over the core. It is derived here from planning figures and
-is fixed at RTL freeze, which has not been declared.
+is fixed at RTL freeze.
 
 =============================================  ==========================================
 item                                           area
@@ -509,10 +509,15 @@ core at 54%                                    about 25,700 um2, 227 x 113 um
 
 The cell figures are the plan's. The 54,500 placed cells of the unit
 estimates would give about 26,900 um2 (232 x 116 um) instead. The floorplan
-script derives the outline from the synthesized netlist, and for the trial
-netlist of 99,734 cells it gives a die of 301.3 x 150.7 um with a core of
-297.0 x 146.3 um at 53.8% (runs/r08_slvt_recovery.rst). The outline is
-fixed at RTL freeze.
+script derives the outline from the synthesized netlist, and for the
+netlist of 99,734 cells it gives a die of 301.32 x 150.66 um (45,397 um2)
+with a core of 297.00 x 146.34 um at 53.8% (runs/r10_signoff.rst).
+
+The RTL is frozen as of commit 84074ef, the commit of the first whole
+sign-off run r10, and its last change is 6505ed8. The outline above is
+fixed with it, because the floorplan script derives it from the netlist of
+the frozen RTL. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, named in its commit message.
 
 Data flows from west to east, and every signal pin is on the south edge.
 The input stream takes the west half of the edge, the output stream the

@@ -9,45 +9,52 @@ with the two best matches, and corrects the result with one to three
 back-projection passes. It is hardened as one flat macro on ASAP7 at
 1.188 GHz, with seven SRAMs.
 
-![Routed trial layout r07f](runs/r07_final.png)
+![Routed layout r10](runs/r10_final.png)
 
-The picture is the routed trial r07f (commit 99f1d72): line-buffer banks in
+The picture is the routed layout r10 (commit 84074ef): line-buffer banks in
 the north-west, the bit-slice columns of the interpolator and the match
 lanes in the centre, and the match vector SRAM and the refiner's register
 files in the north-east.
 
-The design is **not signed off**. The RTL passes its testbench, mutants and
-coverage, and the layout meets the clock at placement, but detailed routing
-does not converge in the bit-slice columns, so no clean GDS exists and no
-whole sign-off run has been made. The design is also about twice its
-planned size. The RTL is not frozen.
+The design is **not signed off**. The first whole sign-off run on the
+routed layout (r10, commit 84074ef) passed 26 checks in both modes at SS, TT
+and FF, timing, DRC, LVS, equivalence and gate simulation among them, and
+failed two. The crossings failure was a configuration entry for the shift
+mode, dropped since, and the crossings check then passed on the same
+layout. The static IR drop of 2.55% on VSS, against 2%, is still open. The
+design is also about twice its planned size.
+
+The RTL is frozen as of commit 84074ef (last RTL change 6505ed8), with a die of
+301.32 x 150.66 um (45,397 um2) and a core of 297.00 x 146.34 um. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message.
 
 ## Targets and results
 
 | target | specification | result | run and commit |
 |---|---|---|---|
-| sustained throughput | at most 128 cycles per block | 96.82 | bench run workload, bed21fb |
-| 4K60 pacing | `in_ready` never low inside a line | met, with 10,000-cycle output stalls | bench run paced, bed21fb |
-| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 7 of 7 runs; 30 of 30 and 20 of 20 | sign-off bench and mutants checks in CI, bed21fb |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | sign-off coverage check, ba863b8 (same RTL and bench as bed21fb) |
-| setup at SS, placed | within 42 ps of the 841.7 ps period | +10.0 ps, TNS 0 | placement r08, bed21fb |
-| setup at SS, signed off | met with extraction and 5% OCV | not run; -56.0 ps after global routing (estimate) | r07f, 99f1d72 |
-| hold at SS and FF | met | -9.9 ps at placement before the clock tree (estimate); +9.8 ps after global routing | r08, r07f |
-| port registers | within 42 ps of the mean clock arrival | 9.4 ps at most (estimate from placement wires) | r07f, 99f1d72 |
-| cells | about 50,000 placed; locked ceiling 100,000 | 99,734 synthesized, 107,758 placed | r08, bed21fb |
-| SLVT share | at most 25% of cells | 10.75% | r08, bed21fb |
-| outline and utilization | 2:1 at 54% | die 301.3 x 150.7 um (2:1), core 297.0 x 146.3 um, 53.8% at the floorplan | floorplan check, bed21fb |
-| pins | all signals on the south edge, in bit order | met | placement checks in CI, bed21fb |
-| scan | 16 chains, balanced within one flip-flop | 16 chains of 1,398 or 1,399 flip-flops; the shift simulation passes through all of them on the placed netlist | placement checks, bed21fb |
-| equivalence | placed netlist equal to the RTL | proved | CI, bed21fb |
-| routing on M1 to M7 | no overflow, no router violations | 743 overflowing edges, 27 violations in a trial past the stop | r07f, 99f1d72 |
-| static IR drop | at most 2% per rail | not run | |
-| DRC and LVS | clean | not run | |
-| sign-off | SIGNOFF PASS | not run whole | |
+| sustained throughput | at most 128 cycles per block | 96.82 | bench run workload, r10 |
+| 4K60 pacing | `in_ready` never low inside a line | met, with 10,000-cycle output stalls | bench run paced, r10 |
+| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 7 of 7 runs; 30 of 30 and 20 of 20 | sign-off, r10 |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | sign-off, r10 |
+| setup at SS | met with extraction and 5% OCV | +9.5 ps at SS, TNS 0 | sign-off, r10 |
+| hold at SS and FF | met | +12.2 ps at FF, +30.4 ps at SS | sign-off, r10 |
+| port registers | within 42 ps of the mean clock arrival | 8.4 ps (sign-off); 13.7 ps from the mean at SS (project check) | sign-off, r10 |
+| cells | about 50,000 placed; locked ceiling 100,000 | 99,734 synthesized, 114,138 in the routed layout | r10, 84074ef |
+| SLVT share | at most 25% of cells | 10.86% | r10, 84074ef |
+| outline and utilization | 2:1 at 54% | die 301.32 x 150.66 um (2:1), core 297.00 x 146.34 um, 53.8% at the floorplan | r10, 84074ef |
+| pins | all signals on the south edge, in bit order | met | project checks, r10 |
+| scan | 16 chains, balanced within one flip-flop | 16 chains of 1,398 or 1,399 flip-flops; the shift simulation passes through all of them on the routed netlist | project checks, r10 |
+| equivalence | routed netlist equal to the RTL | proved | sign-off, r10 |
+| routing on M1 to M7 | no router violations | 0 violations; 8 gcell edges one track over after global routing | r10, 84074ef |
+| static IR drop | at most 2% per rail | 2.17% on VDD, 2.55% on VSS (fails) | sign-off, r10 |
+| DRC and LVS | clean | 0 DRC violations; LVS passes with the SRAMs as black boxes | sign-off, r10 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (crossings, since fixed; IR drop) | r10, 84074ef |
 
-Figures from the flow before extraction are its own estimates at the SS
-corner. Every figure on an SRAM path rests on the SRAMs' typical-only views
-and is an estimate. `runs/runs.csv` has every run, and each run record in
+Figures are sign-off's where the table says so, and otherwise the flow's
+own at SS on extracted wires. Every figure on an SRAM path rests on the
+SRAMs' typical-only views and is an estimate. `runs/runs.csv` has every
+run, `runs/signoff.csv` every recorded sign-off run, and each run record in
 `runs/` gives its report excerpts.
 
 ## Using the repository
@@ -73,14 +80,19 @@ through placement, the equivalence proof of the placed netlist against the
 RTL, an early sign-off run on the placed DEF, the project's own checks
 (floorplan, pins, scan chains, slots, SLVT share, clock gating, the
 four-state reset simulation and the scan shift simulation) and their
-bad-input tests. It takes about 31 minutes.
+bad-input tests. Independent steps run side by side, and the whole takes
+about 19 minutes.
 
 Other targets are `make synth`, `make place`, `make cts`, `make route`,
-`make gds` and `make signoff`. Each stage reruns only when the content of
-its inputs changes. Outputs go to `build/`. The stage after global routing
-stops while any overflow is left, so `make gds` and `make signoff` stop
-there at present. The hand-off views other than the GDS (LEF, Liberty at SS
-and FF, netlist, SPEF and SDC) have no target yet.
+`make gds`, `make signoff` and `make views`. Each stage reruns only when the
+content of its inputs changes. Outputs go to `build/`. `make signoff`
+rebuilds the layout to GDS where its inputs changed, then runs the sign-off
+command and the project's checks on the routed layout (floorplan, pins,
+routing layers, slots, SLVT share, clock gating, the four-state reset
+simulation, the scan shift simulation, and clock skew and insertion delay
+by group). `make views` writes the hand-off views (abstract LEF, Liberty at
+SS, TT and FF, netlist, SDC, SPEF and GDS), described in
+[doc/integration.rst](doc/integration.rst).
 
 The testbench also runs outside sign-off with `tests/bench/run`, and the
 unit testbenches with the scripts in `tests/units/`.
@@ -102,16 +114,25 @@ unit testbenches with the scripts in `tests/units/`.
 
 ## Open items
 
-- Size: the interpolator (44,100 placed cells) and the fusion (18,700) hold
-  most of the excess over the planned 50,000. Every 4-tap filter costs about
-  1,030 cells and every flip-flop an inverter, since the kit's flip-flops
-  have only an inverted output. `runs/r04_trial.rst` has the counts per
-  unit. The next cuts measured in unit synthesis are a fusion window
-  fetched after the match record, which lets the fusion filter rows as they
-  arrive (about 3,400 cells, a change of the slot schedule), and a
-  horizontal plane rotated in place in the interpolator instead of staged
-  (about 1,300).
-- Routing: the fixed register stacks of the bit-slice columns congest M2,
-  M4 and M6 (`runs/r07_route.rst`).
-- No extracted timing, IR drop, DRC, LVS or whole sign-off run yet.
-- CI takes about 31 minutes, over its aim of 20.
+- Size: the routed layout holds 114,138 cells against about 50,000
+  planned. The interpolator and the fusion hold most of the excess from
+  synthesis (99,734 cells): every 4-tap filter costs about 1,030 cells and
+  every flip-flop an inverter, since the kit's flip-flops have only an
+  inverted output (`runs/r04_trial.rst`). The flow adds 9,571 repair
+  buffers, 4,733 hold buffers and 1,543 clock buffers. The next cuts
+  measured in unit synthesis are a fusion window fetched after the match
+  record (about 3,400 cells, a change of the slot schedule) and a
+  horizontal plane rotated in place in the interpolator (about 1,300). The
+  RTL is frozen, so these need a reason from a report or a review.
+- Global routing ends with 8 gcell edges one track over, at the register
+  stacks of the slot columns. Detailed routing clears them, and the flow's
+  stop allows up to 20 such edges (`runs/r09_route_convergence.rst`).
+- The SRAM clocks arrive about 50 ps after the registers that feed them,
+  which costs hold buffers at their inputs.
+- Every figure on an SRAM path rests on the SRAMs' typical-only views.
+- Static IR drop: 2.55% on VSS and 2.17% on VDD at the residual register
+  file in the north-east corner, which stands 9 to 12 um east of the last
+  M8 and M9 straps (`runs/r10_signoff.rst`).
+- Sign-off's crossings check has passed on the r10 layout with
+  `--only crossings` after the shift-mode entry was dropped; no whole run
+  has been made since.
