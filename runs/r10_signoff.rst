@@ -109,6 +109,11 @@ four-state reset simulation and the scan shift through all 16 chains
 at SS, with the port registers within 13.7 ps of the mean against the
 bound of 42.1 ps.
 
+``make views`` then wrote every hand-off view from this layout with its
+extracted parasitics: the abstract LEF (329 pins), the netlist, the
+functional SDC, Liberty models at SS, FF and TT (469 arcs each), the SPEF
+and the GDS. It took 15 minutes.
+
 Open
 ----
 
