@@ -58,3 +58,8 @@ macro_mw.fakeregfile_128x64 = 2.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 128
+
+# Outline fixed at RTL freeze: a 301.32 x 150.66 um die, 2:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 45400
