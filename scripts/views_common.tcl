@@ -124,39 +124,90 @@ proc views_signal_ports {block} {
   return $ports
 }
 
-# Read the constraints for the built tree. Given a work folder, every
-# constraint file beside them is read from a copy there that leaves out
-# set_driving_cell, because a timing model counts a driving cell into each
-# of its arcs.
-proc views_read_constraints {sdc {work ""}} {
-  set ::clock_tree_built 1
-  if {$work eq ""} {
-    read_sdc $sdc
-  } else {
-    file mkdir $work
-    set removed 0
-    foreach source [glob -directory [file dirname $sdc] *.sdc] {
-      set kept {}
-      set continued 0
-      foreach line [split [views_read_text $source] \n] {
-        if {$continued || [regexp {^\s*set_driving_cell\M} $line]} {
-          incr removed [expr {!$continued}]
-          set continued [regexp {\\$} $line]
-          continue
-        }
-        lappend kept $line
-      }
-      set handle [open [file join $work [file tail $source]] w]
-      puts -nonewline $handle [join $kept \n]
-      close $handle
-    }
-    views_note "read [file tail $sdc], set_driving_cell lines left out: $removed"
-    read_sdc [file join $work [file tail $sdc]]
+# Read one corner's libraries and the routed layout, and stop on a cell
+# without a model
+proc views_read_corner {} {
+  foreach lib [views_input VIEWS_LIBS] {
+    read_liberty $lib
   }
+  set block [views_read_layout]
+  views_check_models $block
+  return $block
+}
+
+# Read constraints for the built tree
+proc views_read_constraints {sdc} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
   if {[llength [all_clocks]] == 0} {
     views_fail "$sdc defines no clock"
   }
+  views_note "read $sdc"
+}
+
+proc views_write_text {path text} {
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# Copy an SDC with every file that it sources in place of the source line.
+# The sign-off helper and the line that calls it are replaced by the
+# reference register given, so the copy reads without the helper.
+proc views_flatten_sdc {sdc reference} {
+  set text ""
+  set helper 0
+  foreach line [split [string trimright [views_read_text $sdc] \n] \n] {
+    if {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} {
+      set helper 1
+      continue
+    }
+    if {[regexp {^(\s*)set\s+(\w+)\s+\[at_mean_arrival\s+(\S+)\]\s*$} $line -> indent variable clock]} {
+      if {!$helper || $reference eq ""} {
+        views_fail "$sdc calls at_mean_arrival without the helper or a reference register"
+      }
+      append text "${indent}set $variable \[list -clock $clock -reference_pin \[get_pins {$reference}\]\]\n"
+      continue
+    }
+    if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> name]} {
+      set inner [file join [file dirname $sdc] $name]
+      if {![file readable $inner]} {
+        views_fail "$sdc sources $inner, which can't be read"
+      }
+      append text [views_flatten_sdc $inner $reference]
+      continue
+    }
+    if {[regexp {^\s*source\M} $line]} {
+      views_fail "$sdc sources a file in a form that can't be inlined: $line"
+    }
+    append text $line\n
+  }
+  return $text
+}
+
+# Copy the functional view for the timing models, with the clock port left
+# out of set_driving_cell. The model writer counts the clock port's driving
+# cell into every arc, and the SoC's own clock tree drives that pin.
+proc views_timing_sdc {sdc path} {
+  set kept ""
+  set changed 0
+  foreach line [split [views_read_text $sdc] \n] {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+      if {[regsub {\[all_inputs\]} $line {[all_inputs -no_clocks]} line] != 1} {
+        views_fail "$sdc sets a driving cell on other than all inputs: $line"
+      }
+      incr changed
+    }
+    append kept $line\n
+  }
+  if {$changed == 0} {
+    views_fail "$sdc sets no driving cell, so the timing models would lack the inputs' slew"
+  }
+  file mkdir [file dirname $path]
+  views_write_text $path [string trimright $kept \n]\n
+  views_note "[file tail $sdc] copied to $path with the clock port left out of $changed set_driving_cell lines"
+  return $path
 }
 
 # Read the extracted parasitics, or estimate the wires where the run

@@ -1,4 +1,4 @@
-# Abstract, netlist and constraints of the routed block
+# Abstract and LVS netlist of the routed block
 
 set views_name views_layout
 source [file join [file dirname [info script]] views_common.tcl]
@@ -6,58 +6,55 @@ source [file join [file dirname [info script]] views_common.tcl]
 set output_dir [views_setting VIEWS_OUT]
 set design [views_setting VIEWS_DESIGN]
 set lef_file [file join $output_dir $design.lef]
-set verilog_file [file join $output_dir $design.v]
-set sdc_file [file join $output_dir $design.sdc]
+set lvs_file [file join $output_dir ${design}_lvs.v]
+set physical_file [file join $output_dir physical_cells.tsv]
 
-# Read the setup corner's libraries and the layout
-foreach lib [views_input VIEWS_LIBS] {
-  read_liberty $lib
-}
+# Read the layout
 set block [views_read_layout]
-views_check_models $block
 if {[$block getName] ne $design} {
   views_fail "the layout holds [$block getName], not $design"
 }
 set dbu [$block getDbUnitsPerMicron]
 set ports [views_signal_ports $block]
 
-# Time the built tree in the functional mode, so that the port budgets
-# find their reference register
-set sdc [views_input VIEWS_SDC]
-views_read_constraints $sdc
-set parasitics [views_read_parasitics]
-
-# Write the functional constraints as plain SDC. The written file holds
-# the reference register that the budgets count from, in place of the
-# sign-off helper that chose it.
-set partial [views_partial_name $sdc_file]
-write_sdc -no_timestamp $partial
-set text [views_read_text $partial]
-set clocks [regexp -all -line {^create_clock} $text]
-set budgets [regexp -all -line {^set_(input|output)_delay} $text]
-if {$clocks != 1 || $budgets == 0} {
-  views_fail "$sdc_file holds $clocks clocks and $budgets port delays"
-}
-views_publish $partial $sdc_file "[file tail $sdc] with $budgets port delays, $parasitics"
-
-# Write the netlist without fill, taps and decaps
+# Count the physical cells by kind
 set physical [views_physical_masters $block]
-set removed 0
+set counts [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $physical} {
-    incr removed
+  set master [[$inst getMaster] getName]
+  if {$master in $physical} {
+    dict incr counts $master
   }
 }
-set expected [expr {[llength [$block getInsts]] - $removed}]
-set partial [views_partial_name $verilog_file]
-write_verilog -remove_cells $physical $partial
+set partial [views_partial_name $physical_file]
+set text "# Physical cells of the routed block, written by scripts/write_layout_views.tcl\n"
+append text "cell\tkind\tcount\n"
+set removed 0
+foreach master [lsort [dict keys $counts]] {
+  switch -regexp -- $master {
+    {^TAPCELL} {set kind tap}
+    {^DECAP} {set kind decap}
+    {^FILL} {set kind fill}
+    default {set kind other}
+  }
+  append text "$master\t$kind\t[dict get $counts $master]\n"
+  incr removed [dict get $counts $master]
+}
+views_write_text $partial $text
+views_publish $partial $physical_file "$removed physical cells of [dict size $counts] kinds"
+
+# Write the netlist for LVS with every cell and the supply connections
+set partial [views_partial_name $lvs_file]
+write_verilog -include_pwr_gnd $partial
 set text [views_read_text $partial]
 set modules [regexp -all -line "^module $design " $text]
 set instances [regexp -all -line {^\s+\S+\s+\S+\s+\(} $text]
-if {$modules != 1 || $instances != $expected} {
-  views_fail "$verilog_file holds $modules modules $design and $instances instances, $expected expected"
+set supplies [regexp -all -line {^\s*(input|output|inout)\s+(VDD|VSS)\s*;} $text]
+set expected [llength [$block getInsts]]
+if {$modules != 1 || $instances != $expected || $supplies != 2} {
+  views_fail "$lvs_file holds $modules modules $design, $instances instances and $supplies supply ports, $expected instances expected"
 }
-views_publish $partial $verilog_file "$instances instances, $removed physical cells left out ([join $physical { }])"
+views_publish $partial $lvs_file "$instances instances with supplies, $removed of them physical"
 
 # Write the abstract with each used layer covered
 set partial [views_partial_name $lef_file]

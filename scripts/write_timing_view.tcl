@@ -11,16 +11,12 @@ set views_name "views_timing $corner"
 
 # Read this corner's libraries alone, so that no other corner's delays
 # reach the model
-foreach lib [views_input VIEWS_LIBS] {
-  read_liberty $lib
-}
-set block [views_read_layout]
-views_check_models $block
+set block [views_read_corner]
 set ports [views_signal_ports $block]
 
 # Time the built tree in the functional mode
-set sdc [views_input VIEWS_SDC]
-views_read_constraints $sdc [file join [views_setting VIEWS_WORK] sdc_$corner]
+set work [views_setting VIEWS_WORK]
+views_read_constraints [views_timing_sdc [views_input VIEWS_SDC] [file join $work timing_$corner.sdc]]
 set parasitics [views_read_parasitics]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -78,7 +74,7 @@ if {$cells != 1 || [llength $missing] || $arcs == 0 || $checks == 0} {
 
 # Read the model back under another library name, since the written
 # library stays loaded in this session under its own
-set copy [file join [views_setting VIEWS_WORK] read_back_$corner.lib]
+set copy [file join $work read_back_$corner.lib]
 set handle [open $copy w]
 puts -nonewline $handle [regsub {^library \((\S+)\)} $text {library (\1_read_back)}]
 close $handle
