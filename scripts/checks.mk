@@ -64,6 +64,7 @@ test-checks:
 	@$(CHECK_ENV) CHECK_GOOD_LOGS=$(CHECK_BUILD) tests/checks/run.sh
 	@LAYOUT_DB_TOOL=$(LAYOUT_DB_TOOL) LEGAL_DB=$(RESULTS)/3_place.odb tests/checks/layout_legal/run.sh
 	@tests/checks/reset_xsim/run.sh
+	@OPENROAD=$(OPENROAD) ROUTE_TEST_WORK=$(CHECK_BUILD)/route_stops tests/checks/route_stops/run.sh
 
 # Four-state reset simulation of the RTL
 check-reset-xsim:
