@@ -85,3 +85,27 @@ reason = "rst_n is asynchronous at the pin and enters a chain of three flip-flop
 # Activity for power
 [power]
 workload = "test=workload"
+
+# Faults of this block, each planted in the routed DEF of the copy by the
+# checks' own bad-layout script and caught by a project check that passes
+# on r10's layout
+[[fault]]
+name = "slot_register_moved"
+build = "scripts/plant_layout_fault.sh slot_move --copy"
+command = "make check-slots CHECK_DEF=build/flow/results/asap7/jaluit_sre/base/6_final.def CHECK_PENDING="
+says = "FAIL slot_location"
+needs = ["build/flow/results/asap7/jaluit_sre/base/6_final.def", "build/flow/results/asap7/jaluit_sre/base/slot_map.tsv"]
+
+[[fault]]
+name = "pins_swapped"
+build = "scripts/plant_layout_fault.sh pin_swap --copy"
+command = "make check-floorplan CHECK_DEF=build/flow/results/asap7/jaluit_sre/base/6_final.def CHECK_PENDING="
+says = "FAIL pin_order"
+needs = ["build/flow/results/asap7/jaluit_sre/base/6_final.def", "build/flow/results/asap7/jaluit_sre/base/2_floorplan.odb"]
+
+[[fault]]
+name = "scan_link_cut"
+build = "scripts/plant_layout_fault.sh chain_cut --copy"
+command = "make check-floorplan CHECK_DEF=build/flow/results/asap7/jaluit_sre/base/6_final.def CHECK_PENDING="
+says = "FAIL chain/"
+needs = ["build/flow/results/asap7/jaluit_sre/base/6_final.def", "build/flow/results/asap7/jaluit_sre/base/2_floorplan.odb"]
