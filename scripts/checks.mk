@@ -118,3 +118,19 @@ ci-checks:
 
 ci-check-tests:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-checks
+
+# Cells by unit, from the synthesized netlist and the routed layout unless
+# told another
+SIZE_DEF ?= $(RESULTS)/6_final.def
+SIZE_REPORT ?= $(CHECK_BUILD)/size_by_unit.txt
+SIZE_ENV = SIZE_NETLIST=$(NETLIST) SIZE_DEF=$(SIZE_DEF) SIZE_LEFS="$(CHECK_LEFS)"
+
+.PHONY: size-by-unit test-size-by-unit
+
+size-by-unit:
+	@mkdir -p $(dir $(SIZE_REPORT))
+	@python3 scripts/size_by_unit.py --netlist $(NETLIST) --def $(SIZE_DEF) --lef $(CHECK_LEFS) --out $(SIZE_REPORT)
+
+# The report must fail on a missing, empty or cut DEF
+test-size-by-unit:
+	@$(SIZE_ENV) SIZE_WORK=$(CHECK_BUILD)/size_bad tests/checks/size_by_unit/run.sh
