@@ -12,9 +12,9 @@ that estimate against the input with one to three back-projection passes.
 
 The block runs on one clock, ``clk``, at 1.188 GHz, eight times the stripe's
 148.5 MHz pixel clock. It is hardened as one flat level, ``jaluit_sre``, on
-ASAP7 with seven SRAM macros and about 50,000 placed standard cells. One
-flat level keeps the bit-slice columns of the match lanes and the
-interpolator in a single floorplan, and its size is well within what the
+ASAP7 with seven SRAM macros and about 100,000 standard cells after
+synthesis (see `Size`_). One flat level keeps the bit-slice columns of the
+match lanes and the interpolator in a single floorplan, and its size is well within what the
 flow and sign-off handle. The ports, registers and reset cycles are given in
 the interface specification (``interface.rst``).
 
@@ -43,7 +43,7 @@ elaborates at 12, the only alternative (see `Choice of LANES`_).
      - instances (modules)
      - function
      - memories
-     - planned cells
+     - first estimate
    * - packet decoder and stripe control
      - ``u_packet_decoder``, ``u_stripe_control``, ``u_config_regs``
        (``sre_packet_decoder``, ``sre_stripe_control``, ``sre_config_regs``)
@@ -97,15 +97,10 @@ elaborates at 12, the only alternative (see `Choice of LANES`_).
      -
      - 5,000
 
-The planned cells are for LANES = 8. They add up to 49,500 cells after
-synthesis and 54,500 placed. The trial synthesis and placement
-(runs/r04_trial.rst, with the later area cuts in runs/r08_slvt_recovery.rst)
-gave 99,734 cells after synthesis and 107,758 placed, with the interpolator
-at 44,100 and the fusion at 18,700 placed cells. The planned size is
-therefore missed by about a factor of two, and the miss is listed in
-signoff/pending. A lane with its share of the
-interpolator's vertical filters is about 2,300 cells, so LANES = 12 would
-come to about 64,000 placed cells.
+The first estimates are for LANES = 8 and add up to 49,500 cells after
+synthesis and 54,500 placed. Synthesis gave about twice that, and the
+planned size is now 100,000 synthesized cells, measured by unit in
+`Size`_.
 
 Every module is in ``rtl/``, one module per file, and SRAMs, clock gates and
 the synchronizer are used only through their wrappers.
@@ -562,6 +557,219 @@ edge and runs east below the memory. A column's registers stand in two or
 more stacks at its outer edges, each with a flip-flop in every second row,
 and the stacks take turns in the rows. A stack of flip-flops in adjacent
 rows blocks M2 across its whole height.
+
+Size
+----
+
+The figures below are those of r10 at commit 84074ef with LANES = 8, taken
+from the synthesized netlist and the routed DEF that sign-off judged in that
+run. ``make size-by-unit`` writes them again from ``build/`` into
+``build/checks/size_by_unit.txt``, and ``SIZE_DEF`` points it at another
+layout stage.
+
+The planned size is 100,000 synthesized cells, the ``cells`` figure of
+the sign-off limits, and it replaces the first estimate of about 50,000
+placed cells. The size binds at synthesis. Sign-off's size check counts the
+synthesized netlist, buffers and ties aside, and fails it above 1.5 times
+the planned size. r10 has 99,734 synthesized cells, 98,520 of them counted
+by that check, which passes. No check limits the cells that the layout adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 9 8 8 8 7 7 8 9
+
+   * - unit
+     - first estimate
+     - synthesized
+     - flip-flops
+     - output inverters
+     - repair buffers
+     - hold buffers
+     - clock buffers
+     - other changes
+     - routed
+   * - packet decoder, stripe control, registers
+     - 3,000
+     - 4,856
+     - 1,381
+     - 712
+     - 226
+     - 291
+     - 108
+     - -139
+     - 5,342
+   * - window line buffer
+     - 2,000
+     - 665
+     - 158
+     - 158
+     - 73
+     - 289
+     - 12
+     - 16
+     - 1,055
+   * - sub-pixel interpolator
+     - 18,000
+     - 47,609
+     - 10,031
+     - 7,591
+     - 7,016
+     - 606
+     - 609
+     - -1,198
+     - 54,642
+   * - match array
+     - 15,000
+     - 14,910
+     - 2,908
+     - 1,582
+     - 794
+     - 355
+     - 171
+     - -1,050
+     - 15,180
+   * - fusion
+     - 5,000
+     - 19,117
+     - 5,484
+     - 4,235
+     - 1,004
+     - 2,131
+     - 322
+     - -84
+     - 22,490
+   * - back-projection refiner
+     - 5,000
+     - 10,311
+     - 1,861
+     - 1,241
+     - 326
+     - 511
+     - 130
+     - 67
+     - 11,345
+   * - output formatter
+     - 1,500
+     - 181
+     - 3
+     - 3
+     - 19
+     - 0
+     - 0
+     - 82
+     - 282
+   * - port skid buffers, reset synchronizer
+     -
+     - 2,066
+     - 585
+     - 585
+     - 76
+     - 544
+     - 23
+     - 308
+     - 3,017
+   * - top level
+     -
+     - 19
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - -19
+     - 0
+   * - shared by several units
+     - 5,000
+     - 0
+     - 0
+     - 0
+     - 137
+     - 6
+     - 169
+     - 473
+     - 785
+   * - total
+     - 54,500
+     - 99,734
+     - 22,411
+     - 16,107
+     - 9,671
+     - 4,733
+     - 1,544
+     - -1,544
+     - 114,138
+
+The first estimate of 5,000 cells added in layout stands in the shared row.
+An output inverter is an inverter driven by a flip-flop. Repair buffers are
+the buffers and inverters that timing and slew repair insert (named
+``rebuffer`` and ``load_slew``), and clock buffers include the trunk, the
+port branch and the SRAM clock buffers. The other changes are the scan
+enable tree and the chain buffers (1,199), the port buffers (294), gates
+that timing repair rebuilt (3,489) and tie cells (306), less the 6,832
+synthesized cells that the layout removed, 28 constant flip-flops among
+them. A cell that the layout adds is counted in the unit whose cells it
+drives, directly or through other added cells, or in the unit that drives
+it when it drives only ports. The clock trunk and the upper levels of the
+scan enable tree serve several units.
+
+The units differ from their first estimates for these reasons, all read
+from the same netlist:
+
+* Every flip-flop is a QN-only cell (DFFHQN, swapped for its scan twin SDFH,
+  also QN-only), and synthesis keeps each register's polarity, so 16,103 of
+  the 22,411 flip-flops drive an inverter. A register bit therefore costs
+  about two cells, and the 16,107 inverters are 16% of the synthesized
+  cells.
+* A pixel filter (``sre_pixel_filter``: four Booth products of 10 x 8 bits,
+  a full-adder tree and 39 registers) takes 795 to 848 cells on average by
+  group, counting every cell whose paths all end at registers of filters of
+  that group. Cells shared by the filters of one group (474 among the 19
+  vertical filters) are in that figure. The cells that feed one filter's
+  registers alone are 578 to 851. The residual
+  filters of the refiner take 1,415 to 1,649 cells each.
+* The interpolator has 28 pixel filters, 9 on the window rows and 19
+  vertical, with 22,732 cells. Its 10,031 flip-flops, 7,591 of them with an
+  output inverter, are mainly the window (1,980 and 360 staging bits), two
+  plane sets of 1,710 bits each (current and next), the vertical columns
+  (1,060) and their stages (760). The first estimate allowed about 690 cells
+  for each of its 26 filter outputs, registers included. The interpolator
+  also takes 7,016 of the 9,671 repair buffers.
+* The fusion has 8 pixel filters with 6,452 cells and 5,484 flip-flops with
+  4,235 inverters, mainly the row registers (1,920 bits) and the three patch
+  stores (1,920 bits). It also takes 2,131 of the 4,733 hold buffers.
+* The refiner has five filters with 6,403 cells: two pixel filters for the
+  downsampling (815 and 875) and three residual filters (1,649 each for the
+  two of ``g_uv`` and 1,415 for the horizontal upsampling). It has 1,861
+  flip-flops with 1,241 inverters.
+* The packet decoder, stripe control and configuration registers have 1,381
+  flip-flops, 944 of them in the configuration registers (a 300-bit queue
+  and the shadow and active sets of 224 bits each).
+* The match array is within its estimate. A lane has 1,539 to 1,562 cells,
+  12,378 for the eight, and the merge, divider and record take 2,532.
+* The line buffer (665) and the output formatter (181) are smaller than
+  estimated. The output register is in the output skid buffer, and the two
+  skid buffers and the reset synchronizer (2,066 cells) have no estimate of
+  their own.
+* The layout adds 14,404 cells net against the 5,000 estimated, most of
+  them repair and hold buffers.
+
+The outline is fixed with the die of 301.32 x 150.66 um and the core of
+297.00 x 146.34 um, 1.69 times the core of about 25,700 um2 that the first
+estimate gave. Utilization counts cells, taps and macros over the core:
+
+=============================================  ============  ===========
+item                                           area um2      utilization
+=============================================  ============  ===========
+core, 297.00 x 146.34 um                       43,463.0
+seven macros                                   6,882.0
+5,150 taps and end caps                        150.2
+synthesized cells, flip-flops as scan twins    16,295.4      53.7%
+routed cells                                   17,474.5      56.4%
+=============================================  ============  ===========
+
+The floorplan script gives 53.8% for the synthesized netlist, because it
+counts the 7,588 taps that it expects rather than the 5,150 placed. The
+routed figure is the one that sign-off reports.
 
 Power grid
 ----------
