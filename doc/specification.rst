@@ -14,9 +14,9 @@ The block runs on one clock, ``clk``, at 1.188 GHz, eight times the stripe's
 148.5 MHz pixel clock. It is hardened as one flat level, ``jaluit_sre``, on
 ASAP7 with seven SRAM macros and about 100,000 standard cells after
 synthesis (see `Size`_). One flat level keeps the bit-slice columns of the
-match lanes and the interpolator in a single floorplan, and its size is well within what the
-flow and sign-off handle. The ports, registers and reset cycles are given in
-the interface specification (``interface.rst``).
+match lanes and the interpolator in a single floorplan, and its size is
+well within what the flow and sign-off handle. The ports, registers and
+reset cycles are given in the interface specification (``interface.rst``).
 
 Data flow
 ---------
