@@ -40,9 +40,9 @@ test, named in its commit message.
 | setup at SS | met with extraction and 5% OCV | +9.5 ps at SS, TNS 0 | sign-off, r10 |
 | hold at SS and FF | met | +12.2 ps at FF, +30.4 ps at SS | sign-off, r10 |
 | port registers | within 42 ps of the mean clock arrival | 8.4 ps (sign-off); 13.7 ps from the mean at SS (project check) | sign-off, r10 |
-| cells | about 50,000 placed; locked ceiling 100,000 | 99,734 synthesized, 114,138 in the routed layout | r10, 84074ef |
+| cells | planned 100,000 synthesized (first estimate about 50,000 placed); sign-off's size check fails above 1.5 times, buffers and ties aside | 99,734 synthesized (98,520 counted by the check), 114,138 routed; 41 filters hold 35,587 cells, 16,103 QN-only flip-flops carry an inverter, and the layout adds 14,404 cells, mostly repair and hold buffers (specification, Size) | r10, 84074ef |
 | SLVT share | at most 25% of cells | 10.86% | r10, 84074ef |
-| outline and utilization | 2:1 at 54% | die 301.32 x 150.66 um (2:1), core 297.00 x 146.34 um, 53.8% at the floorplan | r10, 84074ef |
+| outline and utilization | 2:1 at 54% | die 301.32 x 150.66 um (2:1), core 297.00 x 146.34 um, 53.8% at the floorplan, 56.4% routed | r10, 84074ef |
 | pins | all signals on the south edge, in bit order | met | project checks, r10 |
 | scan | 16 chains, balanced within one flip-flop | 16 chains of 1,398 or 1,399 flip-flops; the shift simulation passes through all of them on the routed netlist | project checks, r10 |
 | equivalence | routed netlist equal to the RTL | proved | sign-off, r10 |
