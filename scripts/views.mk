@@ -1,25 +1,41 @@
 # Hand-off views
 
 # Views of this checkout's routed run, or of another run's results named by
-# VIEWS_RESULTS, which are read and never written
+# VIEWS_RESULTS, which are read and never written. VIEWS_RUN names the run
+# as runs/runs.csv does, and the manifest takes its commit from there.
 VIEWS_RESULTS ?= $(RESULTS)
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK ?= $(VIEWS_DIR)_work
+VIEWS_RUN ?=
 VIEWS_CORNERS ?= SS FF TT
-VIEWS_THREADS ?= 4
+VIEWS_MODES := func shift
+VIEWS_THREADS ?= 1
 VIEWS_DESIGN := jaluit_sre
-VIEWS_SDC := constraints/func.sdc
 VIEWS_DEF = $(VIEWS_RESULTS)/6_final.def
 VIEWS_SPEF = $(VIEWS_RESULTS)/6_final.spef
+VIEWS_SLOT_PLANNED = $(VIEWS_RESULTS)/slot_map.tsv
 
-VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN).,lef v sdc)
+ifeq ($(strip $(VIEWS_RUN)),)
+VIEWS_RUN_NAME := this checkout's own run
+VIEWS_COMMIT = $(shell git describe --always --dirty)
+else
+VIEWS_RUN_NAME := run $(VIEWS_RUN)
+VIEWS_COMMIT = $(or $(shell awk -F, '$$1 == "$(VIEWS_RUN)" {print $$2}' runs/runs.csv),$(error runs/runs.csv has no run $(VIEWS_RUN)))
+endif
+
+VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/,$(VIEWS_DESIGN).lef $(VIEWS_DESIGN)_lvs.v physical_cells.tsv)
+VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(mode).sdc)
 VIEWS_TIMING = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner).lib)
-VIEWS_COPIES := $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN).,gds spef) $(VIEWS_DIR)/slot_map.tsv
-VIEWS_INPUTS = $(VIEWS_DEF) $(wildcard $(VIEWS_SPEF)) $(CONSTRAINTS) scripts/views_common.tcl
+VIEWS_NETLIST := $(VIEWS_DIR)/$(VIEWS_DESIGN).v
+VIEWS_COPIES := $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN).,gds spef)
+VIEWS_SLOTS := $(VIEWS_DIR)/slot_map.tsv
+VIEWS_SLOT_SCRIPTS := $(addprefix $(VIEWS_DIR)/slot_scripts/,slot_plan.tcl slots.tcl views_slot_map.tcl views_common.tcl)
+VIEWS_ALL = $(VIEWS_LAYOUT) $(VIEWS_SDCS) $(VIEWS_TIMING) $(VIEWS_NETLIST) $(VIEWS_COPIES) $(VIEWS_SLOTS) $(VIEWS_SLOT_SCRIPTS)
+VIEWS_INPUTS = $(VIEWS_DEF) $(wildcard $(VIEWS_SPEF)) scripts/views_common.tcl
 
 VIEWS_ENV = VIEWS_LEFS="$(LAYOUT_LEFS)" VIEWS_DEF=$(VIEWS_DEF) VIEWS_SPEF=$(VIEWS_SPEF) \
-  VIEWS_SDC=$(VIEWS_SDC) VIEWS_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl VIEWS_DESIGN=$(VIEWS_DESIGN) \
-  VIEWS_OUT=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
+  VIEWS_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl VIEWS_DESIGN=$(VIEWS_DESIGN) \
+  VIEWS_OUT=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_RUN_NAME="$(VIEWS_RUN_NAME)"
 
 # Run one view script: $(1) script, $(2) settings, $(3) log, $(4) views.
 # The manifest goes first, so that it never lists a set of views that a
@@ -40,31 +56,39 @@ rm -f $(VIEWS_DIR)/manifest.txt; test -s $(1) || { echo "views: FAIL $(1) is mis
   echo "views: wrote $(2), $$(stat -c %s $(2)) bytes, copied from $(1)"
 endef
 
-.PHONY: views test-views
+.PHONY: views views-check test-views slot-map
 
-views: $(VIEWS_LAYOUT) $(VIEWS_TIMING) $(VIEWS_COPIES)
-	@{ echo "results     $(abspath $(VIEWS_RESULTS))"; \
-	  echo "checkout    $$(git describe --always --dirty)"; \
-	  if [ -e $(VIEWS_SPEF) ]; then echo "parasitics  $(VIEWS_SPEF)"; \
-	  else echo "parasitics  none extracted, so the timing views use wires estimated from the placement"; fi; \
-	  cd $(VIEWS_DIR) && for view in $(notdir $^); do \
-	    if [ -e $$view ]; then printf '%-11s %12d  %s\n' view $$(stat -c %s $$view) $$view; \
-	    else echo "missing     $$view"; fi; done; } > $(VIEWS_DIR)/manifest.txt
-	@cat $(VIEWS_DIR)/manifest.txt
+views: $(VIEWS_DIR)/manifest.txt
 
-# Abstract, netlist and constraints, timed at SS for the port budgets'
-# reference register
-$(VIEWS_LAYOUT) &: $(VIEWS_INPUTS) scripts/write_layout_views.tcl
-	$(call run_views,write_layout_views,VIEWS_LIBS="$(call corner_libs,SS)",layout.log,$(VIEWS_LAYOUT))
+# The manifest names the run, its commit and the parasitics, and gives the
+# size and checksum of every view
+$(VIEWS_DIR)/manifest.txt: $(VIEWS_ALL) scripts/views_manifest.py
+	@python3 scripts/views_manifest.py --views $(VIEWS_DIR) --results $(VIEWS_RESULTS) \
+	  --run "$(VIEWS_RUN_NAME)" --commit $(VIEWS_COMMIT) --checkout $$(git describe --always --dirty) \
+	  --spef $(VIEWS_SPEF) --expect $(patsubst $(VIEWS_DIR)/%,%,$(VIEWS_ALL)) --out $@
 
-# Timing models, one corner to a session
-$(VIEWS_DIR)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_INPUTS) scripts/write_timing_view.tcl
-	$(call run_views,write_timing_view,VIEWS_CORNER=$* VIEWS_LIBS="$(call corner_libs,$*)",timing_$*.log,$@)
+# Abstract, LVS netlist and the list of physical cells, from the DEF alone
+$(VIEWS_LAYOUT) &: $(VIEWS_DEF) scripts/views_common.tcl scripts/write_layout_views.tcl
+	$(call run_views,write_layout_views,,layout.log,$(VIEWS_LAYOUT))
 
-$(VIEWS_DIR)/$(VIEWS_DESIGN).gds: $(VIEWS_RESULTS)/6_final.gds
+# Constraints of each mode, timed at SS for the port budgets' reference
+# register
+$(VIEWS_DIR)/$(VIEWS_DESIGN)_%.sdc: $(VIEWS_INPUTS) $(CONSTRAINTS) scripts/write_sdc_view.tcl
+	$(call run_views,write_sdc_view,VIEWS_MODE=$* VIEWS_SDC=constraints/$*.sdc VIEWS_LIBS="$(call corner_libs,SS)",sdc_$*.log,$@)
+
+# Timing models, one corner to a session, from the functional view
+$(VIEWS_DIR)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_INPUTS) $(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc scripts/write_timing_view.tcl
+	$(call run_views,write_timing_view,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc VIEWS_LIBS="$(call corner_libs,$*)",timing_$*.log,$@)
+
+# The netlist that the parasitics were extracted from, checked against the
+# DEF and the SPEF
+$(VIEWS_NETLIST): $(VIEWS_RESULTS)/6_final.v $(VIEWS_DEF) $(wildcard $(VIEWS_SPEF)) scripts/check_views_netlist.py
+	@mkdir -p $(VIEWS_WORK)
+	@set -o pipefail; python3 scripts/check_views_netlist.py --netlist $< --def $(VIEWS_DEF) \
+	  $(if $(wildcard $(VIEWS_SPEF)),--spef $(VIEWS_SPEF)) | tee $(VIEWS_WORK)/netlist.log
 	@$(call copy_view,$<,$@)
 
-$(VIEWS_DIR)/slot_map.tsv: $(VIEWS_RESULTS)/slot_map.tsv
+$(VIEWS_DIR)/$(VIEWS_DESIGN).gds: $(VIEWS_RESULTS)/6_final.gds
 	@$(call copy_view,$<,$@)
 
 # Copy the run's SPEF where it has one. Extraction refuses a layout with
@@ -73,8 +97,46 @@ $(VIEWS_DIR)/$(VIEWS_DESIGN).spef: $(VIEWS_DEF) $(wildcard $(VIEWS_SPEF))
 	@if [ -e $(VIEWS_SPEF) ]; then $(call copy_view,$(VIEWS_SPEF),$@); \
 	else rm -f $@; echo "views: NOTE no $(VIEWS_SPEF), so no SPEF is handed off"; fi
 
+# Slot map of the routed layout, found by the RTL register names
+slot-map: $(VIEWS_SLOTS)
+
+$(VIEWS_SLOTS): $(VIEWS_DEF) $(VIEWS_SLOT_PLANNED) flow/slot_plan.tcl scripts/views_slot_map.tcl scripts/views_common.tcl
+	$(call run_views,views_slot_map,VIEWS_SLOT_MAP=$@ VIEWS_SLOT_PLAN=flow/slot_plan.tcl VIEWS_SLOT_PLANNED=$(VIEWS_SLOT_PLANNED),slot_map.log,$@)
+
+$(VIEWS_DIR)/slot_scripts/%.tcl: flow/%.tcl
+	@$(call copy_view,$<,$@)
+
+$(VIEWS_DIR)/slot_scripts/%.tcl: flow/scripts/%.tcl
+	@$(call copy_view,$<,$@)
+
+$(VIEWS_DIR)/slot_scripts/%.tcl: scripts/%.tcl
+	@$(call copy_view,$<,$@)
+
+# Compare the views with the layout: the abstract with the DEF and the pin
+# order, each timing model with flat timing of the routed block at its
+# corner, and each constraints view read back on the block
+VIEWS_CHECK_INPUTS ?= in_valid in_sof in_cfg in_data[0] in_data[119] out_ready
+VIEWS_CHECK_OUTPUTS ?= in_ready out_valid out_eol out_data[0] out_data[159]
+VIEWS_CHECK_FLAT = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/check_flat_$(corner).tsv)
+VIEWS_CHECK_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/check_sdc_$(mode).tsv)
+
+views-check: $(VIEWS_DIR)/manifest.txt $(VIEWS_CHECK_FLAT) $(VIEWS_CHECK_SDC) scripts/check_views.py
+	@set -o pipefail; python3 scripts/check_views.py --views $(VIEWS_DIR) --design $(VIEWS_DESIGN) \
+	  --def $(VIEWS_DEF) --pin-order $(PIN_ORDER) --grid flow/scripts/pdn.tcl --corners $(VIEWS_CORNERS) \
+	  --flat $(VIEWS_CHECK_FLAT) --sdc-checks $(VIEWS_CHECK_SDC) --run "$(VIEWS_RUN_NAME)" --commit $(VIEWS_COMMIT) \
+	  2>&1 | tee $(VIEWS_WORK)/views_check.txt
+
+$(VIEWS_WORK)/check_flat_%.tsv: $(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc $(VIEWS_INPUTS) scripts/check_views_timing.tcl
+	$(call run_views,check_views_timing,VIEWS_CORNER=$* VIEWS_SDC=$< VIEWS_LIBS="$(call corner_libs,$*)" \
+	  VIEWS_TABLE=$@ VIEWS_CHECK_INPUTS="$(VIEWS_CHECK_INPUTS)" VIEWS_CHECK_OUTPUTS="$(VIEWS_CHECK_OUTPUTS)",check_flat_$*.log,$@)
+
+$(VIEWS_WORK)/check_sdc_%.tsv: $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.sdc $(VIEWS_INPUTS) scripts/check_views_sdc.tcl
+	$(call run_views,check_views_sdc,VIEWS_MODE=$* VIEWS_SDC=$< VIEWS_LIBS="$(call corner_libs,SS)" VIEWS_TABLE=$@,check_sdc_$*.log,$@)
+
 # The views must fail on a run without its DEF and on a corner without its
-# sequential cells
+# sequential cells, and their check on views that differ from the layout
 test-views:
 	@VIEWS_MAKEFILE=$(firstword $(MAKEFILE_LIST)) VIEWS_RESULTS=$(VIEWS_RESULTS) LIB_DIR=$(LIB_DIR) \
-	  tests/checks/views/run.sh
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_TEST_WORK=$(VIEWS_WORK)/bad \
+	  VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_RUN_NAME="$(VIEWS_RUN_NAME)" VIEWS_COMMIT=$(VIEWS_COMMIT) \
+	  VIEWS_PIN_ORDER=$(PIN_ORDER) tests/checks/views/run.sh

@@ -187,11 +187,15 @@ proc views_flatten_sdc {sdc reference} {
 }
 
 # Copy the functional view for the timing models, with the clock port left
-# out of set_driving_cell. The model writer counts the clock port's driving
-# cell into every arc, and the SoC's own clock tree drives that pin.
-proc views_timing_sdc {sdc path} {
+# out of set_driving_cell and, unless kept for flat timing, without the
+# outputs' load. The model writer counts the clock port's driving cell into
+# every arc, and it times the clock-to-output arcs with the load and then
+# adds the table's load on top, which put 37 ps too much on a weak output
+# driver at 5 fF. The SoC's own tree drives clk and its wires load the pins.
+proc views_timing_sdc {sdc path {keep_load 0}} {
   set kept ""
   set changed 0
+  set loads 0
   foreach line [split [views_read_text $sdc] \n] {
     if {[regexp {^\s*set_driving_cell\M} $line]} {
       if {[regsub {\[all_inputs\]} $line {[all_inputs -no_clocks]} line] != 1} {
@@ -199,14 +203,20 @@ proc views_timing_sdc {sdc path} {
       }
       incr changed
     }
+    if {[regexp {^\s*set_load\M} $line]} {
+      incr loads
+      if {!$keep_load} {
+        continue
+      }
+    }
     append kept $line\n
   }
-  if {$changed == 0} {
-    views_fail "$sdc sets no driving cell, so the timing models would lack the inputs' slew"
+  if {$changed == 0 || $loads == 0} {
+    views_fail "$sdc sets $changed driving cells and $loads loads, so the inputs' slew or the outputs' load is missing"
   }
   file mkdir [file dirname $path]
   views_write_text $path [string trimright $kept \n]\n
-  views_note "[file tail $sdc] copied to $path with the clock port left out of $changed set_driving_cell lines"
+  views_note "[file tail $sdc] copied to $path with the clock port left out of $changed set_driving_cell lines[expr {$keep_load ? {} : { and no output load}}]"
   return $path
 }
 
