@@ -725,8 +725,8 @@ from the same netlist:
   group, counting every cell whose paths all end at registers of filters of
   that group. Cells shared by the filters of one group (474 among the 19
   vertical filters) are in that figure. The cells that feed one filter's
-  registers alone are 578 to 851. The residual
-  filters of the refiner take 1,415 to 1,649 cells each.
+  registers alone are 578 to 851. The residual filters of the refiner take
+  1,415 to 1,649 cells each.
 * The interpolator has 28 pixel filters, 9 on the window rows and 19
   vertical, with 22,732 cells. Its 10,031 flip-flops, 7,591 of them with an
   output inverter, are mainly the window (1,980 and 360 staging bits), two
@@ -735,8 +735,9 @@ from the same netlist:
   for each of its 26 filter outputs, registers included. The interpolator
   also takes 7,016 of the 9,671 repair buffers.
 * The fusion has 8 pixel filters with 6,452 cells and 5,484 flip-flops with
-  4,235 inverters, mainly the row registers (1,920 bits) and the three patch
-  stores (1,920 bits). It also takes 2,131 of the 4,733 hold buffers.
+  4,235 inverters, mainly the row registers (1,920 bits) and the stores of
+  horizontal results, one for each of the three patches (1,920 bits). It
+  also takes 2,131 of the 4,733 hold buffers.
 * The refiner has five filters with 6,403 cells: two pixel filters for the
   downsampling (815 and 875) and three residual filters (1,649 each for the
   two of ``g_uv`` and 1,415 for the horizontal upsampling). It has 1,861
