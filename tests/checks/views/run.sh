@@ -22,7 +22,7 @@ run_case() {
   local views=$work/$name/views
   [ "$goal" = views ] || goal=$views/$goal
   echo "bad input $name: make $(basename "$goal")"
-  make --no-print-directory -f "$makefile" "$goal" VIEWS_DIR="$views" "$@" > "$work/$name.log" 2>&1
+  make --no-print-directory -f "$makefile" "$goal" VIEWS_DIR="$views" VIEWS_WORK="$work/$name/work" "$@" > "$work/$name.log" 2>&1
   local status=$?
   local left
   left=$(find "$views" -type f 2>/dev/null | wc -l)
@@ -52,6 +52,56 @@ for file in "$lib_dir"/*; do
   esac
 done
 run_case no_seq jaluit_sre_TT.lib "no timing model" VIEWS_RESULTS="$results" LIB_DIR="$work/no_seq/lib"
+
+# The views check on damaged views. Each case of tests/cases/views links
+# the built views and replaces one of them with its damaged copy.
+views=${VIEWS_DIR:-}
+flat_work=${VIEWS_WORK:-}
+if [ -z "$views" ] || [ ! -f "$views/manifest.txt" ] || [ ! -f "$flat_work/check_flat_SS.tsv" ]; then
+  echo "bad views: FAIL no built views and flat timing in '$views' and '$flat_work'; run make views-check first"
+  missed=$((missed + 1))
+else
+  corners=${VIEWS_CORNERS:-SS FF TT}
+  flat=$(for corner in $corners; do printf '%s ' "$flat_work/check_flat_$corner.tsv"; done)
+  sdc_checks="$flat_work/check_sdc_func.tsv $flat_work/check_sdc_shift.tsv"
+  for case_file in tests/cases/views/*.py; do
+    name=$(basename "$case_file" .py)
+    view=$(sed -n 's/^# view: //p' "$case_file")
+    check=$(sed -n 's/^# check: //p' "$case_file")
+    message=$(sed -n 's/^# expect: //p' "$case_file")
+    copy=$work/$name/views
+    mkdir -p "$copy"
+    for file in "$views"/*; do
+      ln -s "$(realpath "$file")" "$copy/$(basename "$file")"
+    done
+    rm "$copy/$view"
+    if ! python3 "$case_file" "$views/$view" "$copy/$view" > "$work/$name.damage.log" 2>&1; then
+      echo "bad views $name: FAIL, the damage could not be made (see $work/$name.damage.log)"
+      missed=$((missed + 1))
+      continue
+    fi
+    echo "bad views $name: $(tail -n 1 "$work/$name.damage.log")"
+    if [ "$check" = netlist ]; then
+      python3 scripts/check_views_netlist.py --netlist "$copy/$view" --def "$results/6_final.def" \
+        --spef "$views/jaluit_sre.spef" > "$work/$name.log" 2>&1
+    else
+      # shellcheck disable=SC2086
+      python3 scripts/check_views.py --views "$copy" --design jaluit_sre --def "$results/6_final.def" \
+        --pin-order "${VIEWS_PIN_ORDER:-flow/pin_order.txt}" --grid flow/scripts/pdn.tcl --corners $corners \
+        --flat $flat --sdc-checks $sdc_checks --run "$VIEWS_RUN_NAME" --commit "$VIEWS_COMMIT" > "$work/$name.log" 2>&1
+    fi
+    status=$?
+    rm -f "$copy/$view"
+    if [ $status -ne 0 ] && grep -q -- "$message" "$work/$name.log"; then
+      echo "bad views $name: PASS, the $check check exits $status and reports:"
+      grep -m1 -- "$message" "$work/$name.log" | cut -c1-200
+      caught=$((caught + 1))
+    else
+      echo "bad views $name: FAIL, the $check check exits $status without '$message' (see $work/$name.log)"
+      missed=$((missed + 1))
+    fi
+  done
+fi
 
 echo "views: $caught passed, $missed failed"
 [ $missed -eq 0 ]
