@@ -7,7 +7,46 @@ columns 960q to 960q+959 and is fed a 992-pixel stripe, picture columns
 960q-16 to 960q+975, which holds its own 960 columns and 16 of each
 neighbour. The stripe distributor sends every line of that stripe on the
 instance's input stream, and the compositor takes the instance's blocks
-from its output stream.
+from its output stream. These notes tell you how to place the four
+instances, connect and time them, and which figures of the hand-off views
+are measured and which are estimates.
+
+Figures marked r10 come from the routed layout r10 (commit 84074ef) and its
+sign-off run (runs/r10_signoff.rst). A closing run will replace that layout,
+and every r10 figure must then be read again from its views and reports.
+
+Placement
+---------
+
+Each instance is one hard macro, ``jaluit_sre``, with an outline of
+301.32 x 150.66 um (2:1, fixed at RTL freeze). Place it in the slot beside
+the compositor with its south edge abutting the distributor and the
+compositor, in orientation R0. A mirrored instance would reverse the bit
+order of its buses against its neighbours.
+
+Every signal pin is on the south edge, on M5, 0.024 um wide and 0.084 um
+deep. The order from west to east is the pin-order table of the interface
+specification, and ``flow/pin_order.txt`` lists it one bit a line as the
+layout uses it:
+
+================  =================================  =================================
+part of the edge  pins                               from west to east
+================  =================================  =================================
+west end          ``scan_in[0]`` to ``[15]``         bit 0 first
+west half         input stream                       ``in_valid``, ``in_ready``, ``in_sof``, ``in_eol``, ``in_eof``, ``in_cfg``, ``in_data[0]`` to ``[119]``
+centre            ``clk``, ``rst_n``, ``scan_en``    ``clk`` at the middle of the edge
+east half         output stream                      ``out_valid``, ``out_ready``, ``out_sof``, ``out_eol``, ``out_eof``, ``out_cfg``, ``out_data[0]`` to ``[159]``
+east end          ``scan_out[0]`` to ``[15]``        bit 0 first
+================  =================================  =================================
+
+The pins are spread evenly on each side of ``clk``, about 1.02 um apart in
+the west half and 0.79 um in the east half. Take the exact places from the
+abstract, not from this table. The abutting blocks must use the same bit
+order, so that the stream buses run straight across the boundary.
+
+The west, north and east edges face the frame-buffer fabric and carry no
+signal pin. The block's only pins there are its M9 supply straps, which run
+the full height of the block (see Power).
 
 Stripes
 -------
@@ -15,13 +54,17 @@ Stripes
 The distributor always sends 992 pixels a line. The leftmost and rightmost
 stripes have no neighbour on their outer side, so the distributor fills the
 missing 16 columns with the picture's edge pixel repeated (column 0 for
-instance 0, column 3839 for instance 3). The block treats every stripe the
-same and has no setting for its position.
+instance 0, column 3839 for instance 3). The 16 columns on each inner side
+overlap the neighbour's own columns, so every inner picture column is sent
+to two instances.
 
-Configuration packets reach each instance on its own input stream, so the
-four instances are configured separately. A coefficient change for the
-whole picture is written to all four before the same ``in_sof``, and takes
-effect in all four at that frame.
+The block treats every stripe the same and has no setting for its position,
+so no register differs between the four instances. Configuration packets
+reach each instance on its own input stream, so the four instances are
+configured separately. A coefficient change for the whole picture is
+written to all four before the same ``in_sof``, and takes effect in all
+four at that frame. The counters (FRAMES_DONE and the error counters) and
+MATCH_VECTOR are read from each instance on its own output stream.
 
 Output assembly
 ---------------
@@ -60,30 +103,43 @@ with 11,776 cycles. Once the 6-block credit is used up, every cycle of
 ``out_ready`` low delays these blocks by a cycle. Less the refiner's tail
 after the fusion slot, about 11,000 cycles remain.
 
-Pins and abutment
------------------
+Clock and reset
+---------------
 
-The block fills the slot beside the compositor. Its outline is a 2:1
-rectangle, derived in the specification and fixed at RTL freeze. Every
-signal pin is on the south long edge, where the distributor and the
-compositor abut, in the order of the pin-order table of the interface
-specification. The input stream takes the west half, ``clk``, ``rst_n`` and
-``scan_en`` the centre and the output stream the east half, with the scan
-inputs and outputs at the two ends. Buses ascend from west to east, and the
-abutting blocks must use the same bit order. The west, north and east edges
-face the frame-buffer fabric and carry no signal.
+The block has one clock, ``clk`` at 1.188 GHz (841.7 ps), which the
+distributor and the compositor share. No asynchronous or divided clock
+crosses the boundary, and the stripe's 148.5 MHz pixel clock does not reach
+the block. The block's own tree starts at the ``clk`` pin, so the SoC's
+tree must deliver ``clk`` to each instance early by the block's insertion
+delay, or the port budgets below do not hold.
+
+=====================================  ==============  ==============
+clock at the registers (r10)           SS              FF
+=====================================  ==============  ==============
+mean register arrival, late / early    344.0 / 294.3   205.0 / 177.2
+register arrivals, least to most       280.2 to 359.0  168.7 to 217.2
+skew between registers                 29.6            22.0
+port registers, worst from the mean    -13.7           +8.4
+SRAM clock pins, least to most         303.1 to 374.1  181.0 to 228.2
+=====================================  ==============  ==============
+
+All figures are in ps from the ``clk`` pin, with the 5% derates, from the
+project's clock check on r10's extracted wires (``make check-clock``).
+Sign-off measured a skew of 28.6 ps and port registers within 8.4 ps of the
+mean on r10. The timing models carry the insertion delay in their arcs,
+so you can balance against them directly.
 
 Port timing
------------
+~~~~~~~~~~~
 
-Both streams are budgeted at 340 ps outside the block, counted from the mean
-clock arrival at the port registers. An input reaches the pin at most 340 ps
-after the clock edge, and an output must reach the pin 340 ps before the
-next edge. This holds for the ready signals as well as for valid, data and
-markers, and the rest of the period is the block's port budget, derived in
-the specification. The block is timed with a BUFx2_ASAP7_75t_L driving each
-input and 5 fF on each output. Inside the block, the port registers sit on
-one balanced, ungated branch of the clock tree, so the budget holds for
+Both streams are budgeted at 340 ps outside the block, counted from the
+mean clock arrival at the port registers. An input reaches the pin at most
+340 ps after the clock edge, and an output must reach the pin 340 ps before
+the next edge. This holds for the ready signals as well as for valid, data
+and markers, and the rest of the period is the block's port budget, derived
+in the specification. The block is timed with a BUFx2_ASAP7_75t_L driving
+each input and 5 fF on each output. Inside the block, the port registers sit
+on one balanced, ungated branch of the clock tree, so the budget holds for
 every bit of a bus.
 
 The minimum input and output delay is 0 ps from the same mean arrival, so
@@ -91,111 +147,271 @@ an input may change at the clock edge itself and an output need not hold
 after it. That is stricter than the neighbours' clock-to-Q, and the block's
 port hold is checked with it at SS and FF.
 
-Clock and reset
----------------
-
-The block has one clock, ``clk`` at 1.188 GHz, which the distributor and
-the compositor share. No asynchronous or divided clock crosses the
-boundary, and the stripe's 148.5 MHz pixel clock does not reach the block.
+Reset
+~~~~~
 
 ``rst_n`` is asynchronous at the pin and enters a three-stage
-synchronizer, so the SoC can drive it from any source. Its cycles at the
-ports are given in the interface specification. If one instance is reset
-alone, its stripe loses the frame in progress while the other three go on,
-so the compositor must discard that frame, or the SoC must reset the four
-instances together.
+synchronizer, so the SoC can drive it from any source. It is bounded at
+420 ps from the pin to the first stage, and has no hold check. Hold it low
+for at least 4 cycles after power-up, and for at least 3 edges for any
+later reset. With B the first edge at which ``rst_n`` is sampled high
+again, ``in_ready`` rises after edge B+2, and the first beat can be taken
+at edge B+3. The interface specification gives the other cycles.
 
-Scan
-----
-
-The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-with ``scan_en`` selecting shift. The chains shift at 200 MHz (5.0 ns).
-The chains are built from ASAP7 SDFH flip-flops, whose output is QN, so
-every stage inverts, and the test patterns must allow for the length of
-each chain. ``scan_en`` must be held at 0 in functional mode.
+If one instance is reset alone, its stripe loses the frame in progress
+while the other three go on, so the compositor must discard that frame, or
+the SoC must reset the four instances together.
 
 Power
 -----
 
-The SoC brings power on M8 and M9, and the block's M9 straps are its power
-pins. The block uses M1 to M7 for signals and leaves M8 and M9 to the SoC.
+The SoC brings power on M8 and M9, and the block's M9 straps are its supply
+pins. The block uses M1 to M7 for signals and its own M8 straps under the
+M9 pins, so your M8 must not cross the block. Connect your M9 straps, or
+vias from your top layers, to the block's M9 pins.
+
+The grid is built by ``flow/scripts/pdn.tcl``, and its straps are being
+changed. The figures below are r10's and must be read again from the
+abstract for every new layout. ``make views-check`` prints them from the
+abstract (the lines ``VDD straps on M9`` and ``VSS straps on M9``), and
+notes when ``pdn.tcl`` in the checkout gives another grid than the views
+come from.
+
+============  =====================================================
+supply pin    M9 straps in the abstract of r10
+============  =====================================================
+VDD           14 straps, 1.6 um wide, 21.6 um pitch, first centre at 7.52 um from the west edge
+VSS           14 straps, 1.6 um wide, 21.6 um pitch, first centre at 4.32 um from the west edge
+both          from y = 2.151 to 148.509 um, the last VDD strap centred at 288.32 um
+============  =====================================================
+
+The block draws 118.5 mW at TT on the testbench's sustained workload, of
+which 51.9 mW is in the SRAMs (r10, sign-off's power check). The SRAM share
+rests on the macro powers that the specification assumes, and is an
+estimate.
 
 Static IR drop is shared out between the levels, because the drop of the
 SoC's grid up to the block's pins adds to the drop inside the block. The
 block's share is 2% of the supply on each rail, from its M9 pins to the
-cells and macros, with the macro powers of the specification. The SoC's
-grid must keep the drop up to the block's pins within the SoC's total
-budget less that 2%.
+cells and macros. In r10 the drop inside the block is 2.17% on VDD and
+2.55% on VSS, over its share, at the residual register file in the
+north-east corner, which stands 9 to 12 um east of the last straps. This
+is an open item of the block. The SoC's grid must keep the drop up to the
+block's pins within the SoC's total budget less the block's own drop, and
+until the block meets its 2% you must count its measured drop, not 2%.
+
+Scan
+----
+
+The block has 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``, with
+``scan_en`` selecting shift. They shift at 200 MHz (5.0 ns) on ``clk``.
+Every flip-flop is an ASAP7 SDFH, whose output is QN, so every stage
+inverts.
+
+===============  ============  ===========================================
+chains           flip-flops    ``scan_out`` against ``scan_in`` (r10)
+===============  ============  ===========================================
+0 to 14          1,399 each    inverted, 1,399 shift cycles later
+15               1,398         not inverted, 1,398 shift cycles later
+===============  ============  ===========================================
+
+The lengths and inversions come from the project's scan shift simulation
+of r10's routed netlist, which shifted a pattern through all 16 chains.
+The chains keep their ports and flip-flops from one layout to the next, but
+the order within a chain follows the clock tree, so the test patterns must
+be written from the netlist of the layout that you integrate.
+
+``scan_en`` is 0 in functional mode, and both sign-off modes hold it
+constant, so its changes are timed only by the layout's own constraints.
+They give the paths from ``scan_en`` to the 22,383 flip-flops and the clock
+gates five functional periods (4.2 ns) for setup, with the 340 ps input
+budget, and a hold check at the launching edge. Change ``scan_en`` only
+while the clock runs at the shift rate, and at least one shift period
+before the next capture or shift edge.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into
-``build/flow/views/``. They are taken from the results of the checkout's
-own routed run, and ``make views VIEWS_RESULTS=FOLDER`` takes them from
-another run's results folder, which is only read. Each build also writes
-``manifest.txt`` with the results folder, the checkout, the parasitics
-that the timing models used and the size of every view, so you can tell
-which run a set of views comes from.
+``make views`` writes the views of the routed block. By default they come
+from the checkout's own routed run, which make rebuilds first where its
+inputs changed. To write them from another run's results without touching
+that run, give its folder and its name in runs/runs.csv::
 
-=====================  ==========================================================
-file                   content
-=====================  ==========================================================
-``jaluit_sre.gds``     the routed block merged with the cell layouts, copied from the run
-``jaluit_sre.lef``     abstract: outline, signal pins on M5 at the south edge, VDD and VSS as the M9 straps of the grid, obstructions
-``jaluit_sre_SS.lib``  timing model at SS, 0.63 V, 100 C
-``jaluit_sre_FF.lib``  timing model at FF, 0.77 V, 0 C
-``jaluit_sre_TT.lib``  timing model at TT, 0.70 V, 25 C
-``jaluit_sre.v``       flat Verilog netlist of the routed block, without fill, decap and tap cells
-``jaluit_sre.spef``    parasitics extracted from the routed block, copied from the run
-``jaluit_sre.sdc``     constraints of the functional mode as plain SDC
-``slot_map.tsv``       the slot of every bit-slice register, written by ``flow/scripts/slots.tcl``
-=====================  ==========================================================
+    make -j4 views VIEWS_RESULTS=/path/to/results VIEWS_RUN=r10 \
+      VIEWS_DIR=/path/to/views VIEWS_WORK=/path/to/views_work
+
+Each session runs on one thread, so ``-j4`` uses four. On r10 the views
+took 9 minutes and their check 6 more. ``manifest.txt`` names the run, the commit of its
+layout, the results folder and the scripts' commit, says whether the
+parasitics are extracted or estimated, and gives the size and sha256 of
+each view and of the run files that the views were read from.
+
+=========================  =============================================================
+file                       content
+=========================  =============================================================
+``jaluit_sre.gds``         the routed block merged with the cell layouts, copied from the run
+``jaluit_sre.lef``         abstract: outline, signal pins on M5 at the south edge, VDD and VSS as the M9 straps, obstructions
+``jaluit_sre_SS.lib``      timing model at SS, 0.63 V, 100 C
+``jaluit_sre_TT.lib``      timing model at TT, 0.70 V, 25 C
+``jaluit_sre_FF.lib``      timing model at FF, 0.77 V, 0 C
+``jaluit_sre.v``           the flat netlist that the parasitics were extracted from, without physical cells
+``jaluit_sre.spef``        parasitics extracted from the routed block, copied from the run
+``jaluit_sre_lvs.v``       the same netlist with every tap, fill and decap cell and the VDD and VSS connections, for LVS
+``physical_cells.tsv``     the physical cells in the LVS netlist, by cell, kind and count
+``jaluit_sre_func.sdc``    constraints of the functional mode
+``jaluit_sre_shift.sdc``   constraints of the scan shift mode
+``slot_map.tsv``           column, slot and row of every scripted register in the routed layout
+``slot_scripts/``          the slot rules and the scripts that place the registers and write the map
+=========================  =============================================================
 
 The abstract covers every layer that the block uses, M1 to M9 and the
 threshold-voltage layers, with one obstruction, and cuts each pin out of
-it with one track of clearance all round, so the SoC's router can reach
-the pins from outside the block. M8 stays covered, because the block's own
-M8 straps run there. The SoC connects its M9 supply straps to the block's
-M9 pins. The kit has no antenna rules, so the abstract carries no antenna
-values.
+it with one track of clearance all round, so your router can reach the
+pins from outside the block. The kit has no antenna rules, so the abstract
+carries no antenna values.
+
+Netlists
+~~~~~~~~
+
+``jaluit_sre.v`` is the run's final netlist, the one that the SPEF was
+extracted from. The build checks it against the routed DEF (the same
+logic cells and macros under the same names) and against the SPEF (every
+net with two or more pins has parasitics, and every connection in the SPEF
+is one of the netlist's), and stops on any difference.
+
+``jaluit_sre_lvs.v`` holds every instance of the layout with its supply
+pins. For r10 that is 114,145 logic cells and macros and 156,516 physical
+cells: 5,150 taps (TAPCELL), 68,576 fill cells (FILLER, FILLERxp5) and
+82,790 decaps (DECAPx1 to DECAPx10), in LVT and SLVT. The SRAMs are black
+boxes in it, as in the GDS, because the platform draws no SRAM layout and
+the kit gives no SRAM netlist. You must take the SRAM layouts and their
+LVS netlists from the memory provider, and a GDS of the SoC must take
+them from there.
+
+Constraints
+~~~~~~~~~~~
+
+Each constraints view is ``constraints/func.sdc`` or
+``constraints/shift.sdc`` with every file that it sources inlined, so it
+names no file outside the views. The block's budgets, driving cell, load,
+derates and exceptions are kept, each with its reason. Where the
+constraints ask the sign-off helper for the register nearest the mean
+clock arrival, the view names that register's clock pin, chosen at SS on
+the run's extracted wires. The names are the block's own, so read the view
+in the block's scope when you time the block flat inside the SoC.
+
+Timing models
+~~~~~~~~~~~~~
 
 Each timing model is written in a session that loads only its own
-corner's libraries. With several corners loaded, a model takes the slow
-corner's clock-to-output at the fast corner, which hides hold misses at
-the SoC. The models are written from ``constraints/func.sdc`` with the
-``set_driving_cell`` line left out, because the writer counts a driving
-cell into every arc, so you must time the inputs with the SoC's own
-drivers. The clock pin carries the block's clock insertion delay at that
-corner, which the SoC's clock tree must allow for. ``scan_en`` is held at
-0, so no scan path is in the models. The cell area is the area of the
-outline, and VDD and VSS are supply pins. The SRAMs have only a typical
-view, which every corner uses with the derating of the constraints.
+corner's libraries, on the run's SPEF. With several corners loaded, a
+model takes the slow corner's clock-to-output at the fast corner, which
+hides hold misses at the SoC. The models are written from the functional
+view with ``clk`` left out of ``set_driving_cell``, because the model
+writer counts the clock port's driving cell into every arc, and your clock
+tree drives that pin. The other inputs keep the BUFx2_ASAP7_75t_L of the
+budget. The outputs' 5 fF load is left out as well, because the writer
+times each clock-to-output arc with that load and then adds the load of its
+table on top. On r10 that put 37 ps too much on ``out_valid`` at SS, whose
+pin is driven by a small buffer. Each output arc is a table over the load
+that your wires and pins put on the pin. ``scan_en`` is held at 0, so no scan path is in the models. The
+cell area is the area of the outline, and VDD and VSS are supply pins.
 
-The timing models and the SDC use the run's SPEF where the run has one.
-Where the run extracted no parasitics, the wires are estimated from the
-placement, ``manifest.txt`` says so, no SPEF is handed off, and every
-figure that you take from those models is an estimate.
+Note what the models leave out. The writer drops the constraints' derates,
+so the arcs carry no on-chip variation, and you must derate them at the
+SoC as your own cells. The setup and hold figures are single values, taken
+at the input slew of the budget's driver. Each output arc gives the late
+clock-to-output alone, so a hold check at the SoC that uses it is
+optimistic by the difference to the early arrival, which the table below
+lists.
 
-The SDC is the functional mode as the timing tool reads it, with
-``set_driving_cell`` kept. Its port delays count from the clock pin of one
-port register, chosen at SS as the one nearest the mean clock arrival and
-named in the file, where ``constraints/func.sdc`` leaves that choice to the
-sign-off helper.
+Slot map
+~~~~~~~~
 
-The views do not include:
+``slot_map.tsv`` gives, for every pipeline register of the match lanes and
+the interpolator, its RTL name, its column (``lane0`` to ``lane7``, and
+``shared0`` to ``shared26`` for the interpolator's shared registers), its
+slot in the column, its row counted from the core's south edge, its place,
+orientation and cell. ``make slot-map`` writes it from the routed DEF: it
+finds the registers by their RTL names with the rules of
+``flow/slot_plan.tcl``, numbers the slots as ``flow/scripts/slots.tcl``
+does when it places them, and stops if any register is not fixed at its
+planned place or lies outside its column. The rules match names, not
+netlist instances, so the same command serves any later netlist.
 
-- SRAM layouts. The platform draws none, so each SRAM is an empty cell in
-  the GDS, and a GDS of the SoC must take the SRAMs from elsewhere.
-- The scan shift mode. Its constraints are ``constraints/shift.sdc``, and
-  no timing model is written for it.
-- A netlist with supply connections for LVS, and power models.
+Check against the layout
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every view is written beside its final name and moved there only once it
-is complete and checked against the layout (ports, pins, instance count,
-outline and a read-back of each timing model). The build stops on a
-missing DEF, a corner whose libraries leave a cell of the layout without a
-model, or an empty view, and ``make test-views`` shows it failing on a
-run without its DEF and on a corner without its sequential cells.
+``make views-check`` (with the same settings as ``make views``) holds the
+views to the layout and prints a table. It compares the abstract's size
+and pins with the DEF and with ``flow/pin_order.txt``, and its supply pins
+with the DEF's M9 straps. For each corner it times the routed block flat
+on its SPEF, one corner to a session, and compares the setup and hold of
+six inputs and the clock-to-output of five outputs with the timing model.
+A model figure may differ from flat timing by 2 ps or 1%, whichever is
+more, and the check fails beyond that. It also reads each constraints view
+back on the block at SS, and fails on any warning, such as a name that
+matches nothing, and on an unconstrained endpoint in the functional mode.
+In the shift mode the registers behind clock gates are unconstrained in
+OpenSTA, which passes no clock edge through a gate whose test enable is
+held at 1, so their count is only printed. ``make test-views`` shows the check failing on a
+model moved by 20 ps, on an FF model that is the SS one, on two swapped
+pins in the abstract, on a constraints view that sources a file and on a
+netlist that lacks a cell, and the build failing on a run without its DEF
+and on a corner without its sequential cells.
 
-The README states which of these views have passed sign-off.
+The check on the views of r10 (commit 84074ef), written by the scripts at
+8c12598, gave the figures below, in ps. Setup and hold are the time
+before and after the edge at ``clk``, and clock-to-output is taken at the
+budget's 5 fF. The flat figures leave out the derates, as the models do,
+and the column with OCV has them.
+
+======  ================  ===============  ======  ======  =========
+corner  pin               figure           model   flat    flat, OCV
+======  ================  ===============  ======  ======  =========
+SS      ``in_valid``      setup            99.1    99.1    132.7
+SS      ``in_valid``      hold             183.3   183.3   205.4
+SS      ``in_data[0]``    setup            -81.7   -81.7   -56.9
+SS      ``in_data[0]``    hold             173.0   173.1   195.6
+SS      ``out_valid``     clock-to-output  454.6   456.5   479.3
+SS      ``in_ready``      clock-to-output  447.5   457.5   480.4
+TT      ``in_valid``      setup            55.9    55.9    80.7
+TT      ``in_valid``      hold             145.3   145.3   161.6
+TT      ``out_valid``     clock-to-output  329.2   330.5   347.0
+TT      ``in_ready``      clock-to-output  328.9   335.7   352.5
+FF      ``in_valid``      setup            35.5    35.5    55.3
+FF      ``in_valid``      hold             126.6   126.6   139.8
+FF      ``out_valid``     clock-to-output  258.0   259.0   271.9
+FF      ``in_ready``      clock-to-output  261.6   266.8   280.1
+======  ================  ===============  ======  ======  =========
+
+Every setup and hold figure of the six inputs agrees within 0.1 ps at all
+three corners. The abstract, the supply pins and both constraints views
+pass (read back at SS, the functional view gives a setup slack of 9.3 ps
+and a hold slack of 30.4 ps, the shift view 372.3 ps and 30.4 ps). The
+check fails on seven clock-to-output arcs, by up to 10.0 ps at SS: each
+arc's table takes your load as the whole load on the driver and leaves out
+the block's own wire on the pin, which the model gives as the pin's
+``capacitance`` (3.4 fF on ``in_ready``, under 1 fF on the others). Looked
+up at 5 fF plus that capacitance, every arc agrees with flat timing within
+1.2 ps. Until the models are written with that wire in their tables, add
+each output pin's capacitance to your load, or time the outputs flat.
+
+Caveats
+-------
+
+- Every figure on an SRAM path rests on the SRAMs' typical-only views, with
+  10% derates at every corner, and is an estimate. That covers the SRAMs'
+  arcs in the timing models, the SRAMs' clock pins in the clock table, the
+  SRAM share of the power, and the IR drop at the macros, which rests on
+  the specification's assumed macro powers.
+- LVS of r10 passes with the SRAMs as black boxes. Nothing inside an SRAM,
+  nor its pins' connection to its layout, has been checked, and LVS of the
+  SoC must check them with the provider's views.
+- The timing models carry no on-chip variation and only the late
+  clock-to-output. Flat timing of the block inside the SoC, with its
+  netlist, SPEF and constraints view, is the reference where the two
+  differ.
+- The constraints views and the models were written by the checkout's
+  scripts from r10's layout. r10 is not signed off (README), and its
+  static IR drop fails.
