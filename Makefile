@@ -23,11 +23,11 @@ PIN_ORDER := flow/pin_order.txt
 SCAN_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/slots.tcl flow/slot_plan.tcl
 STITCH_SCRIPT := flow/scripts/scan_stitch.tcl
 FLOORPLAN_INPUTS := flow/config.mk $(PIN_ORDER) $(SCAN_SCRIPTS) \
-  $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn.tcl registers.tcl unit_cells.tcl)
+  $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn.tcl registers.tcl unit_cells.tcl fastroute.tcl)
 PLACE_INPUTS := $(STITCH_SCRIPT) flow/scripts/placed.tcl flow/scripts/picture.tcl flow/scripts/column_room.tcl \
   flow/scripts/vt_recovery.tcl flow/scripts/layout_legal.tcl
 CTS_INPUTS := flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl flow/scripts/scan_reorder.tcl
-ROUTE_INPUTS := flow/scripts/fastroute.tcl flow/scripts/routed.tcl flow/scripts/detail_routed.tcl
+ROUTE_INPUTS := flow/scripts/routed.tcl flow/scripts/detail_routed.tcl
 FINAL_INPUTS := flow/scripts/final.tcl flow/scripts/eco.tcl flow/scripts/vt_recovery.tcl
 LAYOUT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*L_1x_220121a.lef) \
