@@ -790,7 +790,9 @@ def generate(folder):
 
 def compare(folder):
     generated = sorted(os.listdir(folder))
-    committed = sorted(name for name in os.listdir(CASES)) if os.path.isdir(CASES) else []
+    # Subfolders hold the cases of other tests, which this generator does not write
+    committed = sorted(name for name in os.listdir(CASES)
+                       if not os.path.isdir(os.path.join(CASES, name))) if os.path.isdir(CASES) else []
     problems = []
     for name in sorted(set(generated) | set(committed)):
         if name not in committed:
