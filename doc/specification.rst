@@ -776,17 +776,66 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 straps
-that carry the SoC's power. The M9 straps are the block's power pins. Over
-each macro, M5 straps cross its M4 supply pins. Signals route on M1 to M7
-only.
+that carry the SoC's power. M8 runs east to west and M9 north to south, in
+pairs of 1.6 um straps (VSS, then VDD 3.2 um east or north of it). The M9
+straps are the block's power pins. Over each macro, M5 straps cross its M4
+supply pins. Signals route on M2 to M7 only.
 
 Static IR drop must stay within 2% of the supply on each rail. Sign-off
 runs the static analysis at the typical corner (TT, 0.7 V), where 2% is
-14 mV, with the activity of the sustained workload of the testbench. It
-assumes 4 mW for each 256x128 macro and 2 mW for each of the other three
-macros. The cells' power is not estimated here. It comes from the first
-power run on the routed block, which is recorded in runs/, and the strap
-pitches are checked against that run.
+14 mV, with the activity of the sustained workload of the testbench, and
+feeds each rail over its M9 pins. The pitches and widths below are derived
+from the rail current of the first whole sign-off run (r10), 118.5 mW or
+169 mA a rail, with the sheet resistance of 0.40 ohm a square on M7 to M9
+and 11.8 ohm a cut on V4 and V5 that sign-off uses.
+
+=============================================  ==========================================
+load                                           current density
+=============================================  ==========================================
+core average, 169 mA over 297.0 x 146.34 um    3.9 A/mm2
+fakeram_256x128, 4.8 mA                        3.4 A/mm2
+fakeram_256x64, 4.8 mA                         6.8 A/mm2
+fakeregfile_128x64, 9.4 mA                     33 A/mm2, 8.6 times the average
+=============================================  ==========================================
+
+An M8 strap of width w at pitch p8 carries the current of a strip p8 tall
+to the nearest M9 straps, which stand at pitch p9. Midway between two M9
+straps its drop is J p8 p9^2 R / (8 w), where J is the current density and
+R the sheet resistance. Beyond the last M9 strap, a length L fed from one
+side drops J p8 L^2 R / (2 w). L must therefore stay well under p9 / 2,
+and a macro of high density at an edge needs a pair over it.
+
+* At w = 1.6 um, p8 = 19.52 um and p9 = 20.48 um, the mid-pitch drop is
+  1.0 mV at the average density.
+* In r10, at a pitch of 21.6 um from the west edge, the residual register
+  file stood at the east edge 10 um beyond the last M9 strap. At its
+  density that span drops 9 mV on M8 alone, about half of the 17.9 mV that
+  sign-off read there.
+* The pitches are therefore taken from the core: 15 pairs of M9 across the
+  297.0 um width and 8 pairs of M8 across the 146.34 um height. The
+  outermost straps stand within 3.6 um of every core edge, and the east
+  pair lies over the residual register file.
+
+Inside a macro grid, the current of a macro leaves its M4 rails through the
+V4 cuts under each M5 strap, runs along the straps, and reaches the core's
+M6 straps (5.4 um pitch) at crossings of two V5 cuts each.
+
+=============================================  ==========  ==========
+register file path, 9.4 mA a rail              M5 at 2.7   M5 at 1.35
+=============================================  ==========  ==========
+M5 straps a rail over the 8.36 um width        3           6
+current in each strap                          3.1 mA      1.6 mA
+V5 cuts a rail                                 36          72
+drop in the V5 cuts                            3.1 mV      1.5 mV
+drop along M5 between crossings                1.3 mV      0.7 mV
+drop along the M4 rails                        0.7 mV      0.4 mV
+=============================================  ==========  ==========
+
+The register files get M5 straps at 1.35 um, half the pitch of the other
+macros, whose density is close to the average and whose path at 2.7 um
+drops under 1 mV. The first strap stands 0.9 um inside the pin edge,
+because straps 0.4 um from it left the router end-of-line faults at the
+pins (runs/r11_closure.rst).
 
 Clock tree
 ----------
@@ -798,6 +847,16 @@ are clocked together. The port registers sit on one balanced, ungated
 branch, because sign-off holds them within 5% of the period (42 ps) or
 30 ps of the mean clock arrival, and a gated branch is balanced only
 coarsely.
+
+Each SRAM clock pin has a buffer of its own, fed from the tree above the
+register leaf nearest to the pin. Where the pin then arrives more than half
+a tree level after the mean register arrival, the buffer is fed one level
+higher. The SRAMs are balanced with the registers rather than clocked late
+as useful skew. A late SRAM clock adds its delay to the 50 ps hold
+requirement of every SRAM input, and in r10 the SRAM paths did not need the
+skew: at SS the inputs of the line-buffer banks kept 100 to 130 ps of setup
+slack and the read data 350 to 430 ps, while the register files' read and
+write paths kept 13 ps with their clocks within 9 ps of the mean.
 
 Threshold voltages
 ------------------
