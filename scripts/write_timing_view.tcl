@@ -53,6 +53,73 @@ set area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
 if {[regsub {\n(\s*)area\s*:[^\n]*\n} $text "\n\\1area : $area;\n" text] != 1} {
   views_fail "$lib_file has no cell area"
 }
+
+# Look up a table along its load axis, and extend it past either end
+proc load_lookup {index values load} {
+  set low 0
+  while {$low < [llength $index] - 2 && $load > [lindex $index $low+1]} {
+    incr low
+  }
+  lassign [lrange $index $low $low+1] x0 x1
+  lassign [lrange $values $low $low+1] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# Move the block's own output load into the output tables. The writer
+# indexes each output table by the whole load on the block's driver and
+# gives the block's wire and pins on that net as the output pin's
+# capacitance, so a tool that looks the table up at the SoC's load alone
+# read in_ready 10 ps early at SS on r10. Each table is taken again at its
+# index plus that capacitance, and the capacitance is set to 0, so that the
+# axis is the SoC's load alone whether or not a tool adds the pin's
+# capacitance to it.
+set kept {}
+set pin ""
+set direction ""
+set wire ""
+set index {}
+set outputs 0
+set tables 0
+set largest_wire 0.0
+set largest_pin ""
+foreach line [split $text \n] {
+  if {[regexp {^\s*bus\(} $line]} {
+    set pin ""
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+    set direction ""
+    set wire ""
+    set index {}
+  } elseif {$pin ne ""} {
+    regexp {^\s*direction\s*:\s*(\w+)\s*;} $line -> direction
+  }
+  if {$pin ne "" && $direction eq "output"} {
+    if {[regexp {^(\s*capacitance\s*:\s*)([-0-9.eE+]+)\s*;\s*$} $line -> head wire]} {
+      set line "${head}0.0000;"
+      incr outputs
+      if {$wire > $largest_wire} {
+        set largest_wire $wire
+        set largest_pin $pin
+      }
+    } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> axis]} {
+      set index [lmap value [split $axis ,] {string trim $value}]
+    } elseif {[regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head numbers tail]} {
+      set values [lmap value [split $numbers ,] {string trim $value}]
+      if {$wire eq "" || [llength $index] < 2 || [llength $index] != [llength $values]} {
+        views_fail "$lib_file gives the output $pin a table without a load axis or without a capacitance"
+      }
+      set line $head[join [lmap load $index {format %.5f [load_lookup $index $values [expr {$load + $wire}]]}] ,]$tail
+      set index {}
+      incr tables
+    }
+  }
+  lappend kept $line
+}
+if {$outputs == 0 || $tables == 0} {
+  views_fail "$lib_file has $outputs output pins and $tables output tables to move the block's own load into"
+}
+set text [join $kept \n]
+views_note [format "%d tables of %d outputs take the block's own load, at most %.2f fF (%s)" $tables $outputs $largest_wire $largest_pin]
+
 set handle [open $partial w]
 puts -nonewline $handle $text
 close $handle
