@@ -127,12 +127,15 @@ def read_grid(path):
 
 
 def read_liberty(path):
-    """Per pin: setup and hold (worst of rise and fall) and clock-to-output tables."""
+    """Per pin: capacitance, setup and hold (worst of rise and fall) and clock-to-output tables."""
     text = open(path).read()
     pins = {}
     for match in re.finditer(r'^\s*pin\("?([^")]+)"?\)\s*\{(.*?)^\s{4}\}', text, re.M | re.S):
         name, body = match.groups()
         entry = {}
+        capacitance = re.search(r"^\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;", body, re.M)
+        if capacitance:
+            entry["capacitance"] = float(capacitance.group(1))
         for timing in re.finditer(r"timing\(\)\s*\{(.*?)\n\s{6}\}", body, re.S):
             group = timing.group(1)
             kind = re.search(r"timing_type\s*:\s*\"?(\w+)", group)
@@ -265,16 +268,26 @@ def check_timing(report, arguments):
                 value = entry.get(figure)
             elif figure == "late":
                 tables = entry.get("delay", [])
+                own = entry.get("capacitance")
                 value = max(interpolate(index, values, load) for index, values in tables) if tables else None
             else:
                 continue
-            if value is None:
-                report.expect(f"model/{corner}/{pin}/{figure}", False, f"{os.path.basename(path)} has no {figure} figure for {pin}")
+            if value is None or (figure == "late" and own is None):
+                report.expect(f"model/{corner}/{pin}/{figure}", False,
+                              f"{os.path.basename(path)} has no {figure} figure or no capacitance for {pin}")
                 continue
             limit = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(measured))
             difference = value - measured
+            message = f"model {value:.1f} ps"
+            # Some tools add an output pin's capacitance to the load on it and
+            # some do not, so the model must hold either way
+            if figure == "late":
+                counted = max(interpolate(index, values, load + own) for index, values in tables)
+                message += f" at {load:g} fF and {counted:.1f} ps with the pin's own {own:.2f} fF added"
+                if abs(counted - measured) > abs(difference):
+                    value, difference = counted, counted - measured
             report.expect(f"model/{corner}/{pin}/{figure}", abs(difference) <= limit,
-                          f"model {value:.1f} ps, flat {measured:.1f} ps, difference {difference:+.1f} within {limit:.1f}")
+                          f"{message}, flat {measured:.1f} ps, difference {difference:+.1f} within {limit:.1f}")
             early = flat.get((pin, "early", "none")) if figure == "late" else None
             rows.append((corner, pin, figure, value, measured, difference, with_ocv, early))
     return rows
