@@ -28,20 +28,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM grids: M5 straps cross the macros' M4 supply rails and meet the core's M6
+# SRAM grid: M5 straps cross the macros' M4 supply rails and meet the core's M6
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeram_256x64} -halo {1.08 1.08 1.08 1.08}
+  -cells {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.9
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-
-# A register file draws eight times the current of the same area of logic,
-# and its current reaches M6 only through the M4 to M5 to M6 vias, so its
-# M5 straps stand at half the pitch. The first strap stays 0.9 um inside the
-# pin edge, because straps 0.4 um from it left the router end-of-line faults
-# at the pins.
-define_pdn_grid -name regfile -voltage_domains CORE -macro \
-  -cells {fakeregfile_128x64} -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.9
-add_pdn_connect -grid regfile -layers {M4 M5}
-add_pdn_connect -grid regfile -layers {M5 M6}

@@ -71,62 +71,11 @@ foreach entry $::clock_macro_pins {
   incr index
 }
 detailed_placement
-
-# Move a late SRAM clock up the tree. A macro far from its leaf, such as the
-# line buffer banks at the west edge, is clocked through a long wire and
-# arrived up to 30 ps after the registers. Its buffer is fed one level higher
-# where that brings its clock pin closer to the mean register arrival.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-proc post_cts_mean_arrival {} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins] {
-    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-      continue
-    }
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-set mean [post_cts_mean_arrival]
-set moved 0
-for {set index 0} {$index < [llength $::clock_macro_pins]} {incr index} {
-  lassign [lindex $::clock_macro_pins $index] inst_name pin_name
-  set pin [get_pins [string map {\\ {}} $inst_name]/$pin_name]
-  set late [expr {[get_property $pin arrival_max_rise] - $mean}]
-  set buffer [$block findInst clock_macro_$index]
-  set feed [[$buffer findITerm A] getNet]
-  set driver [[$feed getFirstOutput] getInst]
-  set level [expr {[get_property [get_pins clock_macro_$index/A] arrival_max_rise] - \
-    [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
-  set message [format "post_cts: %s/%s %+.1f ps from the mean register arrival" $inst_name $pin_name $late]
-  if {$late > $level / 2 && [regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]] && ![$driver isDoNotTouch]} {
-    set above [[$driver findITerm A] getNet]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $above
-    append message [format ", fed from %s one level up (%.1f ps a level)" [$above getName] $level]
-    incr moved
-  }
-  puts $message
-}
-if {$moved} {
-  estimate_parasitics -placement
-  set mean [post_cts_mean_arrival]
-  for {set index 0} {$index < [llength $::clock_macro_pins]} {incr index} {
-    lassign [lindex $::clock_macro_pins $index] inst_name pin_name
-    set pin [get_pins [string map {\\ {}} $inst_name]/$pin_name]
-    puts [format "post_cts: %s/%s %+.1f ps from the mean register arrival after the move" $inst_name $pin_name \
-      [expr {[get_property $pin arrival_max_rise] - $mean}]]
-  }
-}
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # Read the constraints again, so that port budgets count from the mean
 # arrival of the built tree, then repair setup and hold at both corners
+set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
