@@ -831,11 +831,14 @@ drop along M5 between crossings                1.3 mV      0.7 mV
 drop along the M4 rails                        0.7 mV      0.4 mV
 =============================================  ==========  ==========
 
-The register files get M5 straps at 1.35 um, half the pitch of the other
-macros, whose density is close to the average and whose path at 2.7 um
-drops under 1 mV. The first strap stands 0.9 um inside the pin edge,
-because straps 0.4 um from it left the router end-of-line faults at the
-pins (runs/r11_closure.rst).
+At the 2.7 um pitch of the SRAM grid the register file's path inside the
+macro grid takes about 5 mV, and at 1.35 um about 2.6 mV. The denser grid
+was left out: with straps 0.4 um from the pin edge the router left faults
+at the pins, and the closing trial with the first strap 0.9 um inside
+stopped after global routing (runs/r11_closure.rst). With the edge pairs
+alone, a static solve of the r10 layout with its sign-off instance power
+gives 12.9 mV on VDD and 10.7 mV on VSS, against 18.4 and 18.1 mV on the
+r10 grid, so every macro keeps M5 at 2.7 um.
 
 Clock tree
 ----------
@@ -849,14 +852,18 @@ branch, because sign-off holds them within 5% of the period (42 ps) or
 coarsely.
 
 Each SRAM clock pin has a buffer of its own, fed from the tree above the
-register leaf nearest to the pin. Where the pin then arrives more than half
-a tree level after the mean register arrival, the buffer is fed one level
-higher. The SRAMs are balanced with the registers rather than clocked late
-as useful skew. A late SRAM clock adds its delay to the 50 ps hold
-requirement of every SRAM input, and in r10 the SRAM paths did not need the
-skew: at SS the inputs of the line-buffer banks kept 100 to 130 ps of setup
-slack and the read data 350 to 430 ps, while the register files' read and
-write paths kept 13 ps with their clocks within 9 ps of the mean.
+register leaf nearest to the pin. The line-buffer banks stand far from
+their leaf at the west edge and arrive 24 to 30 ps after the mean register
+arrival at SS and 17 to 23 ps at FF, and the other macros within 9 ps
+(r10). The lateness is kept and is not useful skew. It moves slack from
+the macros' write inputs to their reads, which need none, and it adds to
+the 50 ps hold requirement of every SRAM input. In r10 the bank inputs kept
+100 to 130 ps of setup slack at SS and the read data 350 to 430 ps, while
+their hold at FF was met by 0.66 buffers an input on average after the
+tree and settled at 17 to 18 ps. The register files' read and write paths
+keep 13 ps of setup at SS. Feeding the bank buffers one level higher
+brought them within 13 ps of the mean in trials, but those runs ended
+global routing with 15 to 30 edges over against 8, so it was left out.
 
 Threshold voltages
 ------------------
