@@ -356,12 +356,13 @@ In the shift mode the registers behind clock gates are unconstrained in
 OpenSTA, which passes no clock edge through a gate whose test enable is
 held at 1, so their count is only printed. ``make test-views`` shows the check failing on a
 model moved by 20 ps, on an FF model that is the SS one, on two swapped
-pins in the abstract, on a constraints view that sources a file and on a
-netlist that lacks a cell, and the build failing on a run without its DEF
-and on a corner without its sequential cells.
+pins in the abstract, on a constraints view that sources a file, on a
+netlist that lacks a cell and on an output table that leaves out the
+block's own wire or counts it twice, and the build failing on a run
+without its DEF and on a corner without its sequential cells.
 
 The check on the views of r10 (commit 84074ef), written by the scripts at
-8c12598, gave the figures below, in ps. Setup and hold are the time
+f4ae8e8, gave the figures below, in ps. Setup and hold are the time
 before and after the edge at ``clk``, and clock-to-output is taken at the
 budget's 5 fF. The flat figures leave out the derates, as the models do,
 and the column with OCV has them.
@@ -373,29 +374,32 @@ SS      ``in_valid``      setup            99.1    99.1    132.7
 SS      ``in_valid``      hold             183.3   183.3   205.4
 SS      ``in_data[0]``    setup            -81.7   -81.7   -56.9
 SS      ``in_data[0]``    hold             173.0   173.1   195.6
-SS      ``out_valid``     clock-to-output  454.6   456.5   479.3
-SS      ``in_ready``      clock-to-output  447.5   457.5   480.4
+SS      ``out_valid``     clock-to-output  456.2   456.5   479.3
+SS      ``in_ready``      clock-to-output  456.3   457.5   480.4
 TT      ``in_valid``      setup            55.9    55.9    80.7
 TT      ``in_valid``      hold             145.3   145.3   161.6
-TT      ``out_valid``     clock-to-output  329.2   330.5   347.0
-TT      ``in_ready``      clock-to-output  328.9   335.7   352.5
+TT      ``out_valid``     clock-to-output  330.2   330.5   347.0
+TT      ``in_ready``      clock-to-output  334.6   335.7   352.5
 FF      ``in_valid``      setup            35.5    35.5    55.3
 FF      ``in_valid``      hold             126.6   126.6   139.8
-FF      ``out_valid``     clock-to-output  258.0   259.0   271.9
-FF      ``in_ready``      clock-to-output  261.6   266.8   280.1
+FF      ``out_valid``     clock-to-output  258.7   259.0   271.9
+FF      ``in_ready``      clock-to-output  265.7   266.8   280.1
 ======  ================  ===============  ======  ======  =========
 
 Every setup and hold figure of the six inputs agrees within 0.1 ps at all
-three corners. The abstract, the supply pins and both constraints views
-pass (read back at SS, the functional view gives a setup slack of 9.3 ps
-and a hold slack of 30.4 ps, the shift view 372.3 ps and 30.4 ps). The
-check fails on seven clock-to-output arcs, by up to 10.0 ps at SS: each
-arc's table takes your load as the whole load on the driver and leaves out
-the block's own wire on the pin, which the model gives as the pin's
-``capacitance`` (3.4 fF on ``in_ready``, under 1 fF on the others). Looked
-up at 5 fF plus that capacitance, every arc agrees with flat timing within
-1.2 ps. Until the models are written with that wire in their tables, add
-each output pin's capacitance to your load, or time the outputs flat.
+three corners, and every clock-to-output arc of the five outputs within
+1.2 ps, the largest difference being on ``in_ready`` at SS. The abstract,
+the supply pins and both constraints views pass (read back at SS, the
+functional view gives a setup slack of 9.3 ps and a hold slack of 30.4 ps,
+the shift view 372.3 ps and 30.4 ps), so all 64 checks pass.
+
+Each output table is indexed by your load alone. The block's own wire and
+pins on the output (3.4 fF on ``in_ready``, under 1 fF on the other outputs
+checked) are inside the table, and every output pin has a capacitance of 0,
+so a timing tool gives the same delay whether or not it adds an output
+pin's capacitance to the load. Add nothing for the block's own wire. The
+check looks each arc up at 5 fF and at 5 fF plus the pin's capacitance, and
+fails a model that leaves the wire out or counts it twice.
 
 Caveats
 -------
