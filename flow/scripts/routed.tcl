@@ -42,14 +42,14 @@ report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 puts "routed: worst paths on the global routes written to $report"
 
-# Stop before detailed routing unless global routing has converged. A few
-# edges one track over, at the register stacks of the slot columns, were
-# cleared by detailed routing in every trial, and the stage after it fails
-# on any violation that the router leaves. The router writes its congestion
-# report only where overflow is left, and the make target removes old
-# reports before the stage.
-set overflow_limit 20
-if {$overflow > $overflow_limit || $worst > 1} {
+# Stop before detailed routing where an edge is two tracks or more over.
+# Edges one track over, at the column boundaries of the interpolator's
+# shared columns, came to 8 to 21 between runs that differed only in
+# settings elsewhere, and detailed routing cleared them in every run that
+# reached it. The stage after it fails on any violation that the router
+# leaves. The router writes its congestion report only where overflow is
+# left, and the make target removes old reports before the stage.
+if {$worst > 1} {
   error "routed: global routing left $overflow congested gcell edges, $worst tracks over at most (see $congestion), so detailed routing is not started"
 }
 if {$overflow > 0} {
