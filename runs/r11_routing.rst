@@ -43,7 +43,8 @@ Attempts
 Each trial was judged after global routing, and the pictures show where
 the edges lay (``runs/r11_congestion_*.png``, drawn by
 ``scripts/congestion_map.py`` from the router's congestion report and the
-slot columns; grey columns, red edges one track over, purple two).
+slot columns; grey columns, red edges one track over, purple two). They
+are generated files, for r10, t2 and the closing run r12.
 
 =====  =========================================  ======================  ================
 run    change                                     edges over (most)       detailed routing
