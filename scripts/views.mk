@@ -49,6 +49,15 @@ define run_views
   || { rm -f $(addsuffix .partial,$(4)); exit 1; }
 endef
 
+# Run one check script of the views: $(1) script, $(2) settings, $(3) log,
+# $(4) table. It leaves the manifest alone, since it writes no view.
+define run_views_check
+@mkdir -p $(VIEWS_WORK)
+@set -o pipefail; $(VIEWS_ENV) $(2) $(OPENROAD) -no_splash -no_init -threads $(VIEWS_THREADS) -exit scripts/$(1).tcl 2>&1 \
+  | grep --line-buffered -v -e '^\[INFO ODB' -e '^\[WARNING STA-1212' | tee $(VIEWS_WORK)/$(3) \
+  || { rm -f $(addsuffix .partial,$(4)); exit 1; }
+endef
+
 # Copy a view from the run: $(1) source, $(2) view
 define copy_view
 rm -f $(VIEWS_DIR)/manifest.txt; test -s $(1) || { echo "views: FAIL $(1) is missing or empty"; exit 1; }; \
@@ -127,11 +136,11 @@ views-check: $(VIEWS_DIR)/manifest.txt $(VIEWS_CHECK_FLAT) $(VIEWS_CHECK_SDC) sc
 	  2>&1 | tee $(VIEWS_WORK)/views_check.txt
 
 $(VIEWS_WORK)/check_flat_%.tsv: $(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc $(VIEWS_INPUTS) scripts/check_views_timing.tcl
-	$(call run_views,check_views_timing,VIEWS_CORNER=$* VIEWS_SDC=$< VIEWS_LIBS="$(call corner_libs,$*)" \
+	$(call run_views_check,check_views_timing,VIEWS_CORNER=$* VIEWS_SDC=$< VIEWS_LIBS="$(call corner_libs,$*)" \
 	  VIEWS_TABLE=$@ VIEWS_CHECK_INPUTS="$(VIEWS_CHECK_INPUTS)" VIEWS_CHECK_OUTPUTS="$(VIEWS_CHECK_OUTPUTS)",check_flat_$*.log,$@)
 
 $(VIEWS_WORK)/check_sdc_%.tsv: $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.sdc $(VIEWS_INPUTS) scripts/check_views_sdc.tcl
-	$(call run_views,check_views_sdc,VIEWS_MODE=$* VIEWS_SDC=$< VIEWS_LIBS="$(call corner_libs,SS)" VIEWS_TABLE=$@,check_sdc_$*.log,$@)
+	$(call run_views_check,check_views_sdc,VIEWS_MODE=$* VIEWS_SDC=$< VIEWS_LIBS="$(call corner_libs,SS)" VIEWS_TABLE=$@,check_sdc_$*.log,$@)
 
 # The views must fail on a run without its DEF and on a corner without its
 # sequential cells, and their check on views that differ from the layout
