@@ -11,9 +11,11 @@ from its output stream. These notes tell you how to place the four
 instances, connect and time them, and which figures of the hand-off views
 are measured and which are estimates.
 
-Figures marked r10 come from the routed layout r10 (commit 84074ef) and its
-sign-off run (runs/r10_signoff.rst). A closing run will replace that layout,
-and every r10 figure must then be read again from its views and reports.
+Figures marked r12 come from the routed layout r12 (commit 7c45be9), the
+closing run of the block. Each names the check that gave it, which is the
+views check (``make views-check``), sign-off's report or the project's
+clock check (``make check-clock``), the last two from one ``make
+signoff``.
 
 Placement
 ---------
@@ -113,20 +115,26 @@ the block. The block's own tree starts at the ``clk`` pin, so the SoC's
 tree must deliver ``clk`` to each instance early by the block's insertion
 delay, or the port budgets below do not hold.
 
-=====================================  ==============  ==============
-clock at the registers (r10)           SS              FF
-=====================================  ==============  ==============
-mean register arrival, late / early    344.0 / 294.3   205.0 / 177.2
-register arrivals, least to most       280.2 to 359.0  168.7 to 217.2
-skew between registers                 29.6            22.0
-port registers, worst from the mean    -13.7           +8.4
-SRAM clock pins, least to most         303.1 to 374.1  181.0 to 228.2
-=====================================  ==============  ==============
+===============================================  ==============  ==============
+clock pins by group (r12)                        SS              FF
+===============================================  ==============  ==============
+mean register arrival, late / early              342.0 / 292.2   204.0 / 176.3
+registers (22,383), least to most                277.8 to 358.4  167.4 to 215.4
+registers, skew / worst from the mean            32.5 / +16.4    21.7 / +11.4
+port registers (594), least to most              280.6 to 349.0  168.9 to 208.5
+port registers, skew / worst from the mean       19.3 / -12.3    12.4 / -7.9
+SRAM clock pins (7), least to most               301.8 to 365.7  182.7 to 224.2
+SRAM clock pins, skew / worst from the mean      17.0 / +23.7    14.5 / +20.3
+===============================================  ==============  ==============
 
 All figures are in ps from the ``clk`` pin, with the 5% derates, from the
-project's clock check on r10's extracted wires (``make check-clock``).
-Sign-off measured a skew of 28.6 ps and port registers within 8.4 ps of the
-mean on r10. The timing models carry the insertion delay in their arcs,
+project's clock check on r12's extracted wires (``make check-clock``, run
+by ``make signoff``), which passed at both corners with the port registers
+inside their bound of 42.1 ps. Sign-off's clocks check, which takes its own
+mean, measured on r12 a mean clock arrival of 315.0 ps at SS, 235.0 ps at
+TT and 189.6 ps at FF, a skew of 30.5 ps, port registers within 8.7 ps of
+the mean at SS (8.0 ps at TT, 7.8 ps at FF) and a largest clock slew of
+36.4 ps at TT. The timing models carry the insertion delay in their arcs,
 so you can balance against them directly.
 
 Port timing
@@ -170,35 +178,58 @@ pins. The block uses M1 to M7 for signals and its own M8 straps under the
 M9 pins, so your M8 must not cross the block. Connect your M9 straps, or
 vias from your top layers, to the block's M9 pins.
 
-The grid is built by ``flow/scripts/pdn.tcl``, and its straps are being
-changed. The figures below are r10's and must be read again from the
-abstract for every new layout. ``make views-check`` prints them from the
-abstract (the lines ``VDD straps on M9`` and ``VSS straps on M9``), and
-notes when ``pdn.tcl`` in the checkout gives another grid than the views
-come from.
+The grid is built by ``flow/scripts/pdn.tcl``. M8 and M9 carry pairs of
+1.6 um straps, VSS first and VDD 3.2 um north or east of it, with the
+pitches chosen so that the outermost pairs stand near every edge of the
+core (2.16 um inside the outline). ``make views-check`` prints the M9 pins
+from the abstract (the lines ``VDD straps on M9`` and ``VSS straps on
+M9``), and notes when ``pdn.tcl`` in the checkout gives another grid than
+the views come from. The abstract covers M8 with its obstruction, so the
+M8 straps below are read from the run's routed DEF.
 
-============  =====================================================
-supply pin    M9 straps in the abstract of r10
-============  =====================================================
-VDD           14 straps, 1.6 um wide, 21.6 um pitch, first centre at 7.52 um from the west edge
-VSS           14 straps, 1.6 um wide, 21.6 um pitch, first centre at 4.32 um from the west edge
-both          from y = 2.151 to 148.509 um, the last VDD strap centred at 288.32 um
-============  =====================================================
+======  =====  ======  ========  ========  ======================
+layer   net    straps  pitch     offset    centres, um
+======  =====  ======  ========  ========  ======================
+M9 pin  VSS    15      20.48 um  2.74 um   x = 4.90 to 291.62
+M9 pin  VDD    15      20.48 um  2.74 um   x = 8.10 to 294.82
+M8      VSS    8       19.52 um  2.45 um   y = 4.61 to 141.25
+M8      VDD    8       19.52 um  2.45 um   y = 7.81 to 144.45
+======  =====  ======  ========  ========  ======================
 
-The block draws 118.5 mW at TT on the testbench's sustained workload, of
-which 51.9 mW is in the SRAMs (r10, sign-off's power check). The SRAM share
+The offset is the one in ``pdn.tcl``, from the core's west or south edge
+to the first VSS centre, and the centres are counted from the outline's
+south-west corner. Every strap is 1.6 um wide, and the M9 pins run from
+y = 2.151 to 148.509 um. The west VSS pin starts 1.94 um inside the core
+and the east VDD pin ends 3.54 um inside it, so the residual register
+file at the east edge has a pair over it. The M8 straps end 1.65 um inside
+the core's south edge and 3.25 um inside its north edge. These are the
+figures of r12 (views check for M9, routed DEF for M8), and the views
+check reads the same M9 width, pitch and offset from ``pdn.tcl`` at
+7c45be9.
+
+The block draws 118.4 mW at TT on the testbench's sustained workload, of
+which 51.9 mW is in the SRAMs (r12, sign-off's power check). The SRAM share
 rests on the macro powers that the specification assumes, and is an
 estimate.
 
 Static IR drop is shared out between the levels, because the drop of the
 SoC's grid up to the block's pins adds to the drop inside the block. The
-block's share is 2% of the supply on each rail, from its M9 pins to the
-cells and macros. In r10 the drop inside the block is 2.17% on VDD and
-2.55% on VSS, over its share, at the residual register file in the
-north-east corner, which stands 9 to 12 um east of the last straps. This
-is an open item of the block. The SoC's grid must keep the drop up to the
-block's pins within the SoC's total budget less the block's own drop, and
-until the block meets its 2% you must count its measured drop, not 2%.
+block's share is 2% of the supply on each rail (14 mV at TT), from its M9
+pins to the cells and macros. Sign-off's IR check solves the block alone
+at TT on the sustained workload, with ideal supplies on the 15 M9 pins of
+each rail, and gave these drops for r12:
+
+====  ===============  ==========================================
+rail  worst drop       place (um)
+====  ===============  ==========================================
+VDD   11.9 mV, 1.70%   estimate register file, (269.356, 131.808)
+VSS   11.2 mV, 1.60%   estimate register file, (269.356, 131.424)
+====  ===============  ==========================================
+
+Both rails are within the block's share. The drops rest on the assumed
+macro powers, so they are estimates. Your grid's drop up to the block's
+pins adds to them, so it must stay within the SoC's total budget less the
+block's 2%.
 
 Scan
 ----
@@ -209,14 +240,15 @@ Every flip-flop is an ASAP7 SDFH, whose output is QN, so every stage
 inverts.
 
 ===============  ============  ===========================================
-chains           flip-flops    ``scan_out`` against ``scan_in`` (r10)
+chains           flip-flops    ``scan_out`` against ``scan_in`` (r12)
 ===============  ============  ===========================================
 0 to 14          1,399 each    inverted, 1,399 shift cycles later
 15               1,398         not inverted, 1,398 shift cycles later
 ===============  ============  ===========================================
 
 The lengths and inversions come from the project's scan shift simulation
-of r10's routed netlist, which shifted a pattern through all 16 chains.
+of r12's routed netlist (run by ``make signoff``), which shifted a pattern
+through all 16 chains and found every one of the 22,383 flip-flops on them.
 The chains keep their ports and flip-flops from one layout to the next, but
 the order within a chain follows the clock tree, so the test patterns must
 be written from the netlist of the layout that you integrate.
@@ -237,11 +269,11 @@ from the checkout's own routed run, which make rebuilds first where its
 inputs changed. To write them from another run's results without touching
 that run, give its folder and its name in runs/runs.csv::
 
-    make -j4 views VIEWS_RESULTS=/path/to/results VIEWS_RUN=r10 \
+    make -j4 views VIEWS_RESULTS=/path/to/results VIEWS_RUN=r12 \
       VIEWS_DIR=/path/to/views VIEWS_WORK=/path/to/views_work
 
-Each session runs on one thread, so ``-j4`` uses four. On r10 the views
-took 9 minutes and their check 6 more. ``manifest.txt`` names the run, the commit of its
+Each session runs on one thread, so ``-j4`` uses four. On r12 the views
+took 7 minutes and their check 6 more. ``manifest.txt`` names the run, the commit of its
 layout, the results folder and the scripts' commit, says whether the
 parasitics are extracted or estimated, and gives the size and sha256 of
 each view and of the run files that the views were read from.
@@ -280,9 +312,10 @@ net with two or more pins has parasitics, and every connection in the SPEF
 is one of the netlist's), and stops on any difference.
 
 ``jaluit_sre_lvs.v`` holds every instance of the layout with its supply
-pins. For r10 that is 114,145 logic cells and macros and 156,516 physical
-cells: 5,150 taps (TAPCELL), 68,576 fill cells (FILLER, FILLERxp5) and
-82,790 decaps (DECAPx1 to DECAPx10), in LVT and SLVT. The SRAMs are black
+pins. For r12 that is 113,994 logic cells and macros, the same instances as
+``jaluit_sre.v``, and 155,877 physical cells: 5,150 taps (TAPCELL), 68,316
+fill cells (FILLER, FILLERxp5) and 82,411 decaps (DECAPx1 to DECAPx10), in
+LVT and SLVT (views build, ``physical_cells.tsv``). The SRAMs are black
 boxes in it, as in the GDS, because the platform draws no SRAM layout and
 the kit gives no SRAM netlist. You must take the SRAM layouts and their
 LVS netlists from the memory provider, and a GDS of the SoC must take
@@ -361,45 +394,57 @@ netlist that lacks a cell and on an output table that leaves out the
 block's own wire or counts it twice, and the build failing on a run
 without its DEF and on a corner without its sequential cells.
 
-The check on the views of r10 (commit 84074ef), written by the scripts at
-f4ae8e8, gave the figures below, in ps. Setup and hold are the time
-before and after the edge at ``clk``, and clock-to-output is taken at the
-budget's 5 fF. The flat figures leave out the derates, as the models do,
-and the column with OCV has them.
+The check on the views of r12 (commit 7c45be9), written by the scripts of
+the same commit, gave the figures below, in ps. Setup and hold are the
+time before and after the edge at ``clk``, and clock-to-output is taken at
+the budget's 5 fF. The flat figures leave out the derates, as the models
+do, and the column with OCV has them. The last column is the early
+clock-to-output of flat timing, without derates, which the models do not
+carry.
 
-======  ================  ===============  ======  ======  =========
-corner  pin               figure           model   flat    flat, OCV
-======  ================  ===============  ======  ======  =========
-SS      ``in_valid``      setup            99.1    99.1    132.7
-SS      ``in_valid``      hold             183.3   183.3   205.4
-SS      ``in_data[0]``    setup            -81.7   -81.7   -56.9
-SS      ``in_data[0]``    hold             173.0   173.1   195.6
-SS      ``out_valid``     clock-to-output  456.2   456.5   479.3
-SS      ``in_ready``      clock-to-output  456.3   457.5   480.4
-TT      ``in_valid``      setup            55.9    55.9    80.7
-TT      ``in_valid``      hold             145.3   145.3   161.6
-TT      ``out_valid``     clock-to-output  330.2   330.5   347.0
-TT      ``in_ready``      clock-to-output  334.6   335.7   352.5
-FF      ``in_valid``      setup            35.5    35.5    55.3
-FF      ``in_valid``      hold             126.6   126.6   139.8
-FF      ``out_valid``     clock-to-output  258.7   259.0   271.9
-FF      ``in_ready``      clock-to-output  265.7   266.8   280.1
-======  ================  ===============  ======  ======  =========
+======  ================  ===============  ======  ======  =========  ===========
+corner  pin               figure           model   flat    flat, OCV  flat, early
+======  ================  ===============  ======  ======  =========  ===========
+SS      ``in_valid``      setup            68.7    68.8    100.3
+SS      ``in_valid``      hold             185.5   185.5   207.1
+SS      ``in_data[0]``    setup            -112.8  -112.8  -90.0
+SS      ``in_data[0]``    hold             172.4   172.4   194.5
+SS      ``out_valid``     clock-to-output  453.3   453.6   476.3      428.6
+SS      ``in_ready``      clock-to-output  451.2   452.9   475.6      427.4
+TT      ``in_valid``      setup            30.5    30.5    53.5
+TT      ``in_valid``      hold             146.1   146.1   162.1
+TT      ``out_valid``     clock-to-output  329.0   329.3   345.7      315.4
+TT      ``in_ready``      clock-to-output  331.1   332.7   349.3      317.3
+FF      ``in_valid``      setup            10.7    10.7    28.8
+FF      ``in_valid``      hold             126.9   126.8   139.8
+FF      ``out_valid``     clock-to-output  258.2   258.5   271.5      249.8
+FF      ``in_ready``      clock-to-output  263.3   264.9   278.1      254.3
+======  ================  ===============  ======  ======  =========  ===========
 
 Every setup and hold figure of the six inputs agrees within 0.1 ps at all
 three corners, and every clock-to-output arc of the five outputs within
-1.2 ps, the largest difference being on ``in_ready`` at SS. The abstract,
-the supply pins and both constraints views pass (read back at SS, the
-functional view gives a setup slack of 9.3 ps and a hold slack of 30.4 ps,
-the shift view 372.3 ps and 30.4 ps), so all 64 checks pass.
+1.7 ps, the largest difference being on ``in_ready`` at SS. The abstract
+(329 pins, the 327 signal pins in the order of ``flow/pin_order.txt``),
+the supply pins and both constraints views pass. Read back at SS, the
+functional view gives a setup slack of 10.1 ps and a hold slack of 31.9
+ps, and the shift view 372.4 ps and 32.0 ps.
 
-Each output table is indexed by your load alone. The block's own wire and
-pins on the output (3.4 fF on ``in_ready``, under 1 fF on the other outputs
-checked) are inside the table, and every output pin has a capacitance of 0,
-so a timing tool gives the same delay whether or not it adds an output
-pin's capacitance to the load. Add nothing for the block's own wire. The
-check looks each arc up at 5 fF and at 5 fF plus the pin's capacitance, and
-fails a model that leaves the wire out or counts it twice.
+All 64 checks pass on r12. The first check of these views failed on the
+manifest alone, because at 7c45be9 the check's own timing and
+constraints sessions removed ``manifest.txt`` as the view sessions do.
+``make views`` then wrote the same manifest again (this checkout's own
+run, layout commit 7c45be9, parasitics extracted), and the check passed
+on the unchanged views and flat timing. Since 7fe6ded the check sessions
+leave the manifest alone.
+
+Each output table is indexed by your load alone. The block's own wire on
+the output (2.9 fF on ``in_ready`` and under 1 fF on the other outputs
+checked, in the SPEF of r12) is inside the table, and every output pin has
+a capacitance of 0, so a timing tool gives the same delay whether or not
+it adds an output pin's capacitance to the load. Add nothing for the
+block's own wire. The check looks each arc up at 5 fF and at 5 fF plus
+the pin's capacitance, and fails a model that leaves the wire out or
+counts it twice.
 
 Caveats
 -------
@@ -409,13 +454,18 @@ Caveats
   arcs in the timing models, the SRAMs' clock pins in the clock table, the
   SRAM share of the power, and the IR drop at the macros, which rests on
   the specification's assumed macro powers.
-- LVS of r10 passes with the SRAMs as black boxes. Nothing inside an SRAM,
-  nor its pins' connection to its layout, has been checked, and LVS of the
-  SoC must check them with the provider's views.
+- LVS of r12 (sign-off's LVS check) passes with the SRAMs as black
+  boxes. Nothing inside an SRAM, nor its pins' connection to its layout,
+  has been checked, and LVS of the SoC must check them with the provider's
+  views.
 - The timing models carry no on-chip variation and only the late
   clock-to-output. Flat timing of the block inside the SoC, with its
   netlist, SPEF and constraints view, is the reference where the two
   differ.
-- The constraints views and the models were written by the checkout's
-  scripts from r10's layout. r10 is not signed off (README), and its
-  static IR drop fails.
+- The constraints views and the models were written by the scripts at
+  7c45be9 from r12's layout. r12 is not signed off (README). Its sign-off
+  ended SIGNOFF FAIL on one check, ir, with 27 passed. Both drops are
+  within 2%, but ``signoff/pending`` at 7c45be9 still listed the r10 drop
+  as a miss, and sign-off fails a pending row under which nothing fails.
+  The row was removed after the run (f78e57b), and sign-off has not been
+  run again since.
