@@ -25,3 +25,11 @@ r09e6,b47e6fc,detailed routing (trial past the stop),9.5,0.0,10.1,46,0,,r09_rout
 r09e7,636a159,global routing (stopped),9.3,0.0,10.5,11,,,r09_route_convergence.rst
 r09e8,636a159,global routing (stopped; density 0.52),11.4,0.0,10.1,24,,,r09_route_convergence.rst
 r10,84074ef,sign-off (whole; FAIL: crossings since fixed and ir),9.5,0.0,12.2,8,0,24507,r10_signoff.rst
+r11t1,uncommitted (3c6e8f3 and 2161ec8 with the register file straps 0.4 um from the pins),detailed routing (stopped: 3 router violations at register file pins),,,,19,3,,r11_routing.rst
+r11t2,uncommitted (r11t1 with stacks spread evenly),global routing (stopped),,,,39,,,r11_routing.rst
+r11g1,uncommitted (r11t1 tree with the M2 reserve at 15%),global routing,,,,18,,,r11_routing.rst
+r11g2,uncommitted (r11t1 tree with the M2 reserve at 15% over the slot region),global routing (stopped),,,,89,,,r11_routing.rst
+r11t3,uncommitted (57fc894 with the SRAM clock move; 6 threads),final (flow extraction),3.3,0.0,12.4,15,0,,r11_clock_hold.rst
+r11c1,c888d63,global routing (stopped; 2 tracks over),,,,30,,,r11_routing.rst
+r11c2,57fc894,global routing (stopped at the limit of 20 edges),,,,21,,,r11_routing.rst
+r11c3,7c45be9,sign-off (whole; FAIL: ir on its stale pending row),13.3,0.0,9.9,21,0,24408,r12_signoff.rst
