@@ -13,3 +13,4 @@ instances in the television SoC.
    integration
    verification
    design_review
+   release_notes

@@ -9,20 +9,17 @@ with the two best matches, and corrects the result with one to three
 back-projection passes. It is hardened as one flat macro on ASAP7 at
 1.188 GHz, with seven SRAMs.
 
-![Routed layout r10](runs/r10_final.png)
+**Release 1.0** is commit RELEASE_COMMIT. Its layout is the closing run r12
+(commit f78e57b), built from a fresh clone with an empty build folder, and
+RELEASE_STATUS The release notes are in
+[doc/release_notes.rst](doc/release_notes.rst).
 
-The picture is the routed layout r10 (commit 84074ef): line-buffer banks in
-the north-west, the bit-slice columns of the interpolator and the match
-lanes in the centre, and the match vector SRAM and the refiner's register
-files in the north-east.
+![Routed layout r12](runs/r12_final.png)
 
-The design is **not signed off**. The first whole sign-off run on the
-routed layout (r10, commit 84074ef) passed 26 checks in both modes at SS, TT
-and FF, timing, DRC, LVS, equivalence and gate simulation among them, and
-failed two. The crossings failure was a configuration entry for the shift
-mode, dropped since, and the crossings check then passed on the same
-layout. The static IR drop of 2.55% on VSS, against 2%, is still open. The
-design is also about twice its planned size.
+The picture is the routed layout r12: line-buffer banks in the north-west,
+the bit-slice columns of the interpolator and the match lanes in the
+centre, and the match vector SRAM and the refiner's register files in the
+north-east.
 
 The RTL is frozen as of commit 84074ef (last RTL change 6505ed8), with a die of
 301.32 x 150.66 um (45,397 um2) and a core of 297.00 x 146.34 um. After the
@@ -33,29 +30,33 @@ test, named in its commit message.
 
 | target | specification | result | run and commit |
 |---|---|---|---|
-| sustained throughput | at most 128 cycles per block | 96.82 | bench run workload, r10 |
-| 4K60 pacing | `in_ready` never low inside a line | met, with 10,000-cycle output stalls | bench run paced, r10 |
-| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 7 of 7 runs; 30 of 30 and 20 of 20 | sign-off, r10 |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | sign-off, r10 |
-| setup at SS | met with extraction and 5% OCV | +9.5 ps at SS, TNS 0 | sign-off, r10 |
-| hold at SS and FF | met | +12.2 ps at FF, +30.4 ps at SS | sign-off, r10 |
-| port registers | within 42 ps of the mean clock arrival | 8.4 ps (sign-off); 13.7 ps from the mean at SS (project check) | sign-off, r10 |
-| cells | planned 100,000 synthesized (first estimate about 50,000 placed); sign-off's size check fails above 1.5 times, buffers and ties aside | 99,734 synthesized (98,520 counted by the check), 114,138 routed; 41 filters hold 35,587 cells, 16,103 QN-only flip-flops carry an inverter, and the layout adds 14,404 cells, mostly repair and hold buffers (specification, Size) | r10, 84074ef |
-| SLVT share | at most 25% of cells | 10.86% | r10, 84074ef |
-| outline and utilization | 2:1 at 54% | die 301.32 x 150.66 um (2:1), core 297.00 x 146.34 um, 53.8% at the floorplan, 56.4% routed | r10, 84074ef |
-| pins | all signals on the south edge, in bit order | met | project checks, r10 |
-| scan | 16 chains, balanced within one flip-flop | 16 chains of 1,398 or 1,399 flip-flops; the shift simulation passes through all of them on the routed netlist | project checks, r10 |
-| equivalence | routed netlist equal to the RTL | proved | sign-off, r10 |
-| routing on M1 to M7 | no router violations | 0 violations; 8 gcell edges one track over after global routing | r10, 84074ef |
-| static IR drop | at most 2% per rail | 2.17% on VDD, 2.55% on VSS (fails) | sign-off, r10 |
-| DRC and LVS | clean | 0 DRC violations; LVS passes with the SRAMs as black boxes | sign-off, r10 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (crossings, since fixed; IR drop) | r10, 84074ef |
+| sustained throughput | at most 128 cycles per block | 96.82 | sign-off bench, r12 (f78e57b) |
+| 4K60 pacing | `in_ready` never low inside a line | met, with 10,000-cycle output stalls | bench run paced, r12 |
+| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 7 of 7 runs; 100% of the mutants | sign-off, r12 |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | sign-off, r12 |
+| setup at SS | met with extraction and 5% OCV | +13.3 ps at SS, TNS 0 | sign-off, r12 |
+| hold at SS, TT and FF | met | +9.9 ps at FF, +19.2 ps at TT, +31.1 ps at SS | sign-off, r12 |
+| port registers | within 42 ps of the mean clock arrival | 8.7 ps (sign-off); 12.3 ps from the mean at SS (project check) | sign-off and clock check, r12 |
+| cells | planned 100,000 synthesized (first estimate about 50,000 placed); sign-off's size check fails above 1.5 times, buffers and ties aside | 99,734 synthesized (98,520 counted by the check), 113,987 routed; 41 filters hold 35,587 cells, 16,103 QN-only flip-flops carry an inverter, and the layout adds about 14,000 cells, mostly repair and hold buffers (specification, Size; runs/r11_size.rst) | r12 |
+| SLVT share | at most 25% of cells | 11.71% | project check, r12 |
+| outline and utilization | 2:1 at 54% | die 301.32 x 150.66 um (2:1, at most 45,400 um2 locked), core 297.00 x 146.34 um, 53.6% at the floorplan, 56.5% routed | sign-off placement, r12 |
+| pins | all signals on the south edge, in bit order | met | project checks, r12 |
+| scan | 16 chains, balanced within one flip-flop | 16 chains of 1,398 or 1,399 flip-flops; the shift simulation passes through all of them on the routed netlist | project checks, r12 |
+| equivalence | routed netlist equal to the RTL | proved | sign-off, r12 |
+| routing on M1 to M7 | no router violations | 0 violations; 21 gcell edges one track over after global routing (runs/r11_routing.rst) | r12 |
+| static IR drop | at most 2% per rail | 1.70% on VDD (11.9 mV), 1.60% on VSS (11.2 mV) | sign-off, r12 |
+| power | (recorded) | 118.4 mW at TT on the sustained workload, 51.9 mW in the SRAMs | sign-off, r12 |
+| DRC and LVS | clean | 0 DRC violations; LVS passes with the SRAMs as black boxes | sign-off, r12 |
+| sign-off | SIGNOFF PASS | R12_VERDICT_SHORT | r12, f78e57b |
+| release | `signoff run --release` passes | RELEASE_VERDICT_SHORT | RELEASE_RUN |
 
 Figures are sign-off's where the table says so, and otherwise the flow's
 own at SS on extracted wires. Every figure on an SRAM path rests on the
 SRAMs' typical-only views and is an estimate. `runs/runs.csv` has every
 run, `runs/signoff.csv` every recorded sign-off run, and each run record in
-`runs/` gives its report excerpts.
+`runs/` gives its report excerpts. The closure of r10's misses is recorded
+class by class in `runs/r11_*.rst`, and the closing run in
+`runs/r12_signoff.rst`.
 
 ## Using the repository
 
@@ -79,8 +80,8 @@ model's tests and the check of the generated cases, the flow from RTL
 through placement, the equivalence proof of the placed netlist against the
 RTL, an early sign-off run on the placed DEF, the project's own checks
 (floorplan, pins, scan chains, slots, SLVT share, clock gating, the
-four-state reset simulation and the scan shift simulation) and their
-bad-input tests. Independent steps run side by side, and the whole takes
+four-state reset simulation and the scan shift simulation), their
+bad-input tests and those of the routing stops. Independent steps run side by side, and the whole takes
 about 19 minutes.
 
 Other targets are `make synth`, `make place`, `make cts`, `make route`,
@@ -91,8 +92,10 @@ command and the project's checks on the routed layout (floorplan, pins,
 routing layers, slots, SLVT share, clock gating, the four-state reset
 simulation, the scan shift simulation, and clock skew and insertion delay
 by group). `make views` writes the hand-off views (abstract LEF, Liberty at
-SS, TT and FF, netlist, SDC, SPEF and GDS), described in
-[doc/integration.rst](doc/integration.rst).
+SS, TT and FF, the netlist and an LVS netlist with the physical cells,
+constraints of both modes, SPEF, GDS, the slot map and a manifest with
+checksums), and `make views-check` holds them to the layout they came
+from. Both are described in [doc/integration.rst](doc/integration.rst).
 
 The testbench also runs outside sign-off with `tests/bench/run`, and the
 unit testbenches with the scripts in `tests/units/`.
@@ -104,6 +107,7 @@ unit testbenches with the scripts in `tests/units/`.
 - [doc/interface.rst](doc/interface.rst): ports, formats, registers, reset
   cycles and the pin order.
 - [doc/integration.rst](doc/integration.rst): notes for the SoC.
+- [doc/release_notes.rst](doc/release_notes.rst): release 1.0.
 - [doc/verification.rst](doc/verification.rst) and
   [doc/model.rst](doc/model.rst): the verification plan and the reference
   model.
@@ -114,25 +118,17 @@ unit testbenches with the scripts in `tests/units/`.
 
 ## Open items
 
-- Size: the routed layout holds 114,138 cells against about 50,000
-  planned. The interpolator and the fusion hold most of the excess from
-  synthesis (99,734 cells): every 4-tap filter costs about 1,030 cells and
-  every flip-flop an inverter, since the kit's flip-flops have only an
-  inverted output (`runs/r04_trial.rst`). The flow adds 9,571 repair
-  buffers, 4,733 hold buffers and 1,543 clock buffers. The next cuts
-  measured in unit synthesis are a fusion window fetched after the match
-  record (about 3,400 cells, a change of the slot schedule) and a
-  horizontal plane rotated in place in the interpolator (about 1,300). The
-  RTL is frozen, so these need a reason from a report or a review.
-- Global routing ends with 8 gcell edges one track over, at the register
-  stacks of the slot columns. Detailed routing clears them, and the flow's
-  stop allows up to 20 such edges (`runs/r09_route_convergence.rst`).
-- The SRAM clocks arrive about 50 ps after the registers that feed them,
-  which costs hold buffers at their inputs.
-- Every figure on an SRAM path rests on the SRAMs' typical-only views.
-- Static IR drop: 2.55% on VSS and 2.17% on VDD at the residual register
-  file in the north-east corner, which stands 9 to 12 um east of the last
-  M8 and M9 straps (`runs/r10_signoff.rst`).
-- Sign-off's crossings check has passed on the r10 layout with
-  `--only crossings` after the shift-mode entry was dropped; no whole run
-  has been made since.
+- Global routing ends with 21 gcell edges one track over, at the column
+  boundaries of the interpolator's shared columns. Detailed routing clears
+  them, and the flow's stop now stops only on an edge two tracks over. No
+  trial reached zero (`runs/r11_routing.rst`).
+- The line-buffer SRAM clocks arrive 20 to 24 ps after the mean register
+  arrival, which costs hold buffers at their inputs. A feed one tree level
+  higher balanced them in trials but upset global routing
+  (`runs/r11_clock_hold.rst`).
+- Hold at FF keeps 9.9 ps, just under the flow's repair margin of 10 ps
+  (`runs/r11_margins.rst`).
+- Every figure on an SRAM path rests on the SRAMs' typical-only views, and
+  LVS takes the SRAMs as black boxes.
+- Synthesis leaves 266 cells under the planned 100,000, and no check limits
+  the cells that the layout adds.
