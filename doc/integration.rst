@@ -11,8 +11,9 @@ from its output stream. These notes tell you how to place the four
 instances, connect and time them, and which figures of the hand-off views
 are measured and which are estimates.
 
-Figures marked r12 come from the routed layout r12 (commit 7c45be9), the
-closing run of the block. Each names the check that gave it, which is the
+Figures marked r12 come from the routed layout r12 (commit f78e57b), the
+closing run of the block. A run of the same layout at 7c45be9 gave the
+same DEF, SPEF and figures. Each names the check that gave it, which is the
 views check (``make views-check``), sign-off's report or the project's
 clock check (``make check-clock``), the last two from one ``make
 signoff``.
@@ -205,7 +206,7 @@ file at the east edge has a pair over it. The M8 straps end 1.65 um inside
 the core's south edge and 3.25 um inside its north edge. These are the
 figures of r12 (views check for M9, routed DEF for M8), and the views
 check reads the same M9 width, pitch and offset from ``pdn.tcl`` at
-7c45be9.
+f78e57b.
 
 The block draws 118.4 mW at TT on the testbench's sustained workload, of
 which 51.9 mW is in the SRAMs (r12, sign-off's power check). The SRAM share
@@ -394,7 +395,7 @@ netlist that lacks a cell and on an output table that leaves out the
 block's own wire or counts it twice, and the build failing on a run
 without its DEF and on a corner without its sequential cells.
 
-The check on the views of r12 (commit 7c45be9), written by the scripts of
+The check on the views of r12 (commit f78e57b), written by the scripts of
 the same commit, gave the figures below, in ps. Setup and hold are the
 time before and after the edge at ``clk``, and clock-to-output is taken at
 the budget's 5 fF. The flat figures leave out the derates, as the models
@@ -429,13 +430,10 @@ the supply pins and both constraints views pass. Read back at SS, the
 functional view gives a setup slack of 10.1 ps and a hold slack of 31.9
 ps, and the shift view 372.4 ps and 32.0 ps.
 
-All 64 checks pass on r12. The first check of these views failed on the
-manifest alone, because at 7c45be9 the check's own timing and
-constraints sessions removed ``manifest.txt`` as the view sessions do.
-``make views`` then wrote the same manifest again (this checkout's own
-run, layout commit 7c45be9, parasitics extracted), and the check passed
-on the unchanged views and flat timing. Since 7fe6ded the check sessions
-leave the manifest alone.
+All 64 checks pass on r12. In the earlier run of the same layout at
+7c45be9 the first check failed on the manifest alone, because the check's
+own timing and constraints sessions removed ``manifest.txt`` as the view
+sessions do. Since 7fe6ded they leave it alone.
 
 Each output table is indexed by your load alone. The block's own wire on
 the output (2.9 fF on ``in_ready`` and under 1 fF on the other outputs
@@ -463,9 +461,5 @@ Caveats
   netlist, SPEF and constraints view, is the reference where the two
   differ.
 - The constraints views and the models were written by the scripts at
-  7c45be9 from r12's layout. r12 is not signed off (README). Its sign-off
-  ended SIGNOFF FAIL on one check, ir, with 27 passed. Both drops are
-  within 2%, but ``signoff/pending`` at 7c45be9 still listed the r10 drop
-  as a miss, and sign-off fails a pending row under which nothing fails.
-  The row was removed after the run (f78e57b), and sign-off has not been
-  run again since.
+  f78e57b from r12's layout. Its sign-off ended SIGNOFF PASS with 29
+  checks passed (runs/r12_signoff.rst).

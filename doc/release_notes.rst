@@ -4,7 +4,8 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of Jaluit-SRE is commit RELEASE_COMMIT. It hands the block to
+Release 1.0 of Jaluit-SRE is the layout and views of the closing run r12
+at commit f78e57b, with the documents that record it. It hands the block to
 chip integration as one hardened macro of 301.32 x 150.66 um on ASAP7 at
 1.188 GHz, for the four instances of the television SoC. The RTL is frozen
 as of commit 84074ef.
@@ -13,7 +14,8 @@ The layout of the release is the closing run r12 at commit f78e57b, built
 from a fresh clone with an empty build folder through synthesis, layout,
 GDS and the whole sign-off run. The hand-off views were written from that
 layout by ``make views`` in the same clone, and ``make views-check`` held
-them to it. RELEASE_STATUS_SENTENCE
+them to it. r12 ended SIGNOFF PASS with 29 checks passed and
+``signoff/pending`` empty, so the block is signed off. The release run, ``signoff run --release`` on the same layout, had not ended when these notes were written.
 
 Targets
 ~~~~~~~

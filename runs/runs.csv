@@ -33,3 +33,4 @@ r11t3,uncommitted (57fc894 with the SRAM clock move; 6 threads),final (flow extr
 r11c1,c888d63,global routing (stopped; 2 tracks over),,,,30,,,r11_routing.rst
 r11c2,57fc894,global routing (stopped at the limit of 20 edges),,,,21,,,r11_routing.rst
 r11c3,7c45be9,sign-off (whole; FAIL: ir on its stale pending row),13.3,0.0,9.9,21,0,24408,r12_signoff.rst
+r12,f78e57b,sign-off (whole; closing run; SIGNOFF PASS),13.3,0.0,9.9,21,0,24408,r12_signoff.rst

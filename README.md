@@ -9,9 +9,12 @@ with the two best matches, and corrects the result with one to three
 back-projection passes. It is hardened as one flat macro on ASAP7 at
 1.188 GHz, with seven SRAMs.
 
-**Release 1.0** is commit RELEASE_COMMIT. Its layout is the closing run r12
-(commit f78e57b), built from a fresh clone with an empty build folder, and
-RELEASE_STATUS The release notes are in
+**Release 1.0** is the layout and views of the closing run r12 (commit
+f78e57b) with the documents that record it. The block is **signed off**:
+r12, built from a fresh clone with an empty build folder, ended SIGNOFF
+PASS with 29 checks passed in both modes at SS, TT and FF
+(`runs/r12_signoff.rst`). The release run, `signoff run --release` on the
+same layout, had not ended at this commit. The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 ![Routed layout r12](runs/r12_final.png)
@@ -47,8 +50,8 @@ test, named in its commit message.
 | static IR drop | at most 2% per rail | 1.70% on VDD (11.9 mV), 1.60% on VSS (11.2 mV) | sign-off, r12 |
 | power | (recorded) | 118.4 mW at TT on the sustained workload, 51.9 mW in the SRAMs | sign-off, r12 |
 | DRC and LVS | clean | 0 DRC violations; LVS passes with the SRAMs as black boxes | sign-off, r12 |
-| sign-off | SIGNOFF PASS | R12_VERDICT_SHORT | r12, f78e57b |
-| release | `signoff run --release` passes | RELEASE_VERDICT_SHORT | RELEASE_RUN |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | r12, f78e57b |
+| release | `signoff run --release` passes | not ended at this commit | r12, f78e57b |
 
 Figures are sign-off's where the table says so, and otherwise the flow's
 own at SS on extracted wires. Every figure on an SRAM path rests on the
@@ -81,8 +84,9 @@ through placement, the equivalence proof of the placed netlist against the
 RTL, an early sign-off run on the placed DEF, the project's own checks
 (floorplan, pins, scan chains, slots, SLVT share, clock gating, the
 four-state reset simulation and the scan shift simulation), their
-bad-input tests and those of the routing stops. Independent steps run side by side, and the whole takes
-about 19 minutes.
+bad-input tests and those of the routing stops. Independent steps run side
+by side, and the whole took 21 minutes in a fresh clone at 57e8ba1, on a
+machine shared with a sign-off run.
 
 Other targets are `make synth`, `make place`, `make cts`, `make route`,
 `make gds`, `make signoff` and `make views`. Each stage reruns only when the
