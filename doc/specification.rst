@@ -835,10 +835,12 @@ At the 2.7 um pitch of the SRAM grid the register file's path inside the
 macro grid takes about 5 mV, and at 1.35 um about 2.6 mV. The denser grid
 was left out: with straps 0.4 um from the pin edge the router left faults
 at the pins, and the closing trial with the first strap 0.9 um inside
-stopped after global routing (runs/r11_closure.rst). With the edge pairs
+stopped after global routing (runs/r11_power_grid.rst). With the edge pairs
 alone, a static solve of the r10 layout with its sign-off instance power
 gives 12.9 mV on VDD and 10.7 mV on VSS, against 18.4 and 18.1 mV on the
-r10 grid, so every macro keeps M5 at 2.7 um.
+r10 grid, so every macro keeps M5 at 2.7 um. Sign-off of the closing run
+r12 reads 11.9 mV (1.70%) on VDD and 11.2 mV (1.60%) on VSS, both at the
+estimate register file (runs/r11_power_grid.rst).
 
 Clock tree
 ----------
