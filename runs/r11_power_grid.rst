@@ -97,6 +97,10 @@ macro grid dominates.
 Not run
 -------
 
+- ``signoff run --only ir`` was not run on its own. The closing layout went
+  straight to the whole runs c3 and r12, whose ir checks gave the figures
+  above (runs/r12_signoff.rst).
+
 - The register file grid at 1.35 um was solved but never signed off, and
   its effect on routing was not isolated from the other changes of t1 and
   the first closing run.

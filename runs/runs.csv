@@ -34,3 +34,7 @@ r11c1,c888d63,global routing (stopped; 2 tracks over),,,,30,,,r11_routing.rst
 r11c2,57fc894,global routing (stopped at the limit of 20 edges),,,,21,,,r11_routing.rst
 r11c3,7c45be9,sign-off (whole; FAIL: ir on its stale pending row),13.3,0.0,9.9,21,0,24408,r12_signoff.rst
 r12,f78e57b,sign-off (whole; closing run; SIGNOFF PASS),13.3,0.0,9.9,21,0,24408,r12_signoff.rst
+r11ir,3c6e8f3,static IR solve of the r10 layout with the rebuilt grid (probe; 12.9 mV VDD and 10.7 mV VSS for the grid of r12),,,,,,,r11_power_grid.rst
+r11x,9541b2d,sign-off --only crossings on the r10 layout (pass),,,,,,,r11_crossings.rst
+r11size,db350f3,size by unit on the r10 netlist and DEF,,,,,,,r11_size.rst
+r11m,f78e57b,sign-off slack of r12 against r10 (setup +13.3 ps at SS; hold +9.9 ps at FF),13.3,0.0,9.9,,,,r11_margins.rst
