@@ -15,7 +15,10 @@ from a fresh clone with an empty build folder through synthesis, layout,
 GDS and the whole sign-off run. The hand-off views were written from that
 layout by ``make views`` in the same clone, and ``make views-check`` held
 them to it. r12 ended SIGNOFF PASS with 29 checks passed and
-``signoff/pending`` empty, so the block is signed off. The release run, ``signoff run --release`` on the same layout, had not ended when these notes were written.
+``signoff/pending`` empty, so the block is signed off. The release run,
+``signoff run --release`` on the same layout, compared its figures with
+r12's record and ended SIGNOFF PASS with 30 checks passed
+(runs/r12_signoff.rst).
 
 Targets
 ~~~~~~~

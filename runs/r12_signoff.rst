@@ -108,6 +108,22 @@ and of r12::
   PASS  faults       3 of 3 items passed, 313 s
   SIGNOFF PASS jaluit_sre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
+Release run
+-----------
+
+After r12, ``signoff run signoff/jaluit_sre.toml -j 8 --release --out
+build/signoff_release`` ran in r12's clone on the same layout, with
+``runs/signoff.csv`` holding r12's record and ``signoff/pending`` empty. It
+took 62 minutes and ended::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  faults       3 of 3 items passed, 277 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS jaluit_sre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+A first release run, started beside r12, was stopped after 14 minutes
+because the two runs together came within 8 GB of the machine's memory.
+
 Project checks
 --------------
 

@@ -38,3 +38,4 @@ r11ir,3c6e8f3,static IR solve of the r10 layout with the rebuilt grid (probe; 12
 r11x,9541b2d,sign-off --only crossings on the r10 layout (pass),,,,,,,r11_crossings.rst
 r11size,db350f3,size by unit on the r10 netlist and DEF,,,,,,,r11_size.rst
 r11m,f78e57b,sign-off slack of r12 against r10 (setup +13.3 ps at SS; hold +9.9 ps at FF),13.3,0.0,9.9,,,,r11_margins.rst
+r12rel,f78e57b,sign-off --release on r12 (SIGNOFF PASS; record compared),13.3,0.0,9.9,21,0,24408,r12_signoff.rst
