@@ -134,3 +134,19 @@ size-by-unit:
 # The report must fail on a missing, empty or cut DEF
 test-size-by-unit:
 	@$(SIZE_ENV) SIZE_WORK=$(CHECK_BUILD)/size_bad tests/checks/size_by_unit/run.sh
+
+# Power by part of the block, from a sign-off run's own outputs
+POWER_SIGNOFF_DIR ?= build/signoff/jaluit_sre
+POWER_TABLE ?= $(CHECK_BUILD)/power_table.rst
+POWER_WORK ?= $(CHECK_BUILD)/power_bad
+
+.PHONY: power-table test-power-table
+
+power-table:
+	@python3 scripts/power_table.py $(POWER_SIGNOFF_DIR) --out $(POWER_TABLE)
+
+# The table must fail on a cut, missing or inconsistent input of the run. It
+# needs a whole sign-off run with its power folder, which CI's run lacks, so
+# it stands apart from test-checks.
+test-power-table:
+	@POWER_SIGNOFF_DIR=$(POWER_SIGNOFF_DIR) POWER_WORK=$(POWER_WORK) tests/checks/power_table/run.sh
