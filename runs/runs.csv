@@ -39,3 +39,4 @@ r11x,9541b2d,sign-off --only crossings on the r10 layout (pass),,,,,,,r11_crossi
 r11size,db350f3,size by unit on the r10 netlist and DEF,,,,,,,r11_size.rst
 r11m,f78e57b,sign-off slack of r12 against r10 (setup +13.3 ps at SS; hold +9.9 ps at FF),13.3,0.0,9.9,,,,r11_margins.rst
 r12rel,f78e57b,sign-off --release on r12 (SIGNOFF PASS; record compared),13.3,0.0,9.9,21,0,24408,r12_signoff.rst
+r12pwr,f78e57b,power by part of the r12 sign-off run (118.35 mW at TT; SRAM clock pins 28.75 mW),,,,,,,r12_power.rst
