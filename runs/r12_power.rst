@@ -22,8 +22,8 @@ ungated register costs 2.4 times as much clock power as a gated one. The
 tree buffers and inverters take 10.17 mW, most of it switching power on
 the tree's nets, and the clock gates 0.29 mW.
 
-Logic takes 27.06 mW, of which repair buffers are 6.49 mW, nearly all
-switching power on the long nets they drive, and hold buffers 0.41 mW.
+Logic takes 27.06 mW, of which repair buffers are 6.49 mW (5.26 mW of it
+switching power on the nets they drive), and hold buffers 0.41 mW.
 The registers' own power, without their clock pins, is 11.20 mW. The SRAMs
 model only 1.14 mW beyond their clock pins (access and leakage), and the
 22.00 mW that the limits assume for them is added on top as a fixed
