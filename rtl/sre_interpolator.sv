@@ -241,7 +241,9 @@ module sre_interpolator
   end
 
   // ---------------------------------------------------------------------
-  // Raw window ring, staging of the new columns and the source block
+  // Raw window ring, staging of the new columns and the source block.
+  // The ring stores even positions and the staging inverted, so that every
+  // rotation takes its neighbour's flip-flop output without an inverter.
 
   logic [PIXEL_BITS-1:0] ring [WINDOW_ROWS][RAW_COLUMNS];
   logic [PIXEL_BITS-1:0] staging [WINDOW_ROWS][NEW_COLUMNS];
@@ -283,13 +285,15 @@ module sre_interpolator
           assign rotated = build_slide ? slid : ring[y][0];
         end
 
+        localparam logic [PIXEL_BITS-1:0] INVERTED = (i % 2 == 0) ? '1 : '0;
+
         logic [PIXEL_BITS-1:0] value;
 
         always_ff @(posedge gated_clk) begin
-          value <= load ? entry_pixel[i + 7 - 12 * w] : rotated;
+          value <= INVERTED ^ (load ? entry_pixel[i + 7 - 12 * w] : rotated);
         end
 
-        assign ring[y][i] = value;
+        assign ring[y][i] = INVERTED ^ value;
       end
     end
 
@@ -313,13 +317,13 @@ module sre_interpolator
 
       always_ff @(posedge gated_clk) begin
         case (entry_residue)
-          2'd0: value <= entry_pixel[1 + j];
-          2'd1: value <= entry_pixel[5 + j];
-          default: value <= entry_pixel[(9 + j) % BEAT_PIXELS];
+          2'd0: value <= ~entry_pixel[1 + j];
+          2'd1: value <= ~entry_pixel[5 + j];
+          default: value <= ~entry_pixel[(9 + j) % BEAT_PIXELS];
         endcase
       end
 
-      assign staging[y][j] = value;
+      assign staging[y][j] = ~value;
     end
 
     // Filter the row at ring positions 0 to 3
@@ -352,21 +356,25 @@ module sre_interpolator
     for (genvar j = 0; j < 4; j++) begin : g_sample
       logic [PIXEL_BITS-1:0] value;
 
-      // Residues 0, 1 and 2 place the block at beat offsets 4, 8 and 0
+      // Residues 0, 1 and 2 place the block at beat offsets 4, 8 and 0.
+      // Store the samples inverted, so that the active copy takes them
+      // without inverters.
       always_ff @(posedge gated_clk) begin
         case (entry_residue)
-          2'd0: value <= entry_pixel[4 + j];
-          2'd1: value <= entry_pixel[8 + j];
-          default: value <= entry_pixel[j];
+          2'd0: value <= ~entry_pixel[4 + j];
+          2'd1: value <= ~entry_pixel[8 + j];
+          default: value <= ~entry_pixel[j];
         endcase
       end
 
-      assign source_staging[i][j] = value;
+      assign source_staging[i][j] = ~value;
     end
   end
 
   // ---------------------------------------------------------------------
-  // Horizontal planes: the next one fills while the current one is read
+  // Horizontal planes: the next one fills while the current one is read.
+  // The next plane stores even columns inverted and the current plane odd
+  // columns, so that the shift and the transfer need no inverters.
 
   logic [PIXEL_BITS-1:0] next_plane [WINDOW_ROWS][PLANE_COLUMNS];
   logic [PIXEL_BITS-1:0] current_plane [WINDOW_ROWS][PLANE_COLUMNS];
@@ -394,25 +402,28 @@ module sre_interpolator
 
     // Shift each new column in at the right
     for (genvar x = 0; x < PLANE_COLUMNS; x++) begin : g_plane_column
+      localparam logic [PIXEL_BITS-1:0] NEXT_INVERTED = (x % 2 == 0) ? '1 : '0;
+      localparam logic [PIXEL_BITS-1:0] CURRENT_INVERTED = ~NEXT_INVERTED;
+
       logic [PIXEL_BITS-1:0] next_value;
       logic [PIXEL_BITS-1:0] current_value;
 
       if (x == PLANE_COLUMNS - 1) begin : g_right
         always_ff @(posedge next_gated_clk) begin
-          next_value <= horizontal_result[y];
+          next_value <= NEXT_INVERTED ^ horizontal_result[y];
         end
       end else begin : g_inner
         always_ff @(posedge next_gated_clk) begin
-          next_value <= next_plane[y][x+1];
+          next_value <= NEXT_INVERTED ^ next_plane[y][x+1];
         end
       end
 
       always_ff @(posedge current_gated_clk) begin
-        current_value <= next_value;
+        current_value <= CURRENT_INVERTED ^ next_plane[y][x];
       end
 
-      assign next_plane[y][x] = next_value;
-      assign current_plane[y][x] = current_value;
+      assign next_plane[y][x] = NEXT_INVERTED ^ next_value;
+      assign current_plane[y][x] = CURRENT_INVERTED ^ current_value;
     end
   end
 
@@ -496,7 +507,9 @@ module sre_interpolator
   end
 
   // ---------------------------------------------------------------------
-  // Vertical plane: rows shift down from the filter outputs every tick
+  // Vertical plane: rows shift down from the filter outputs every tick.
+  // Odd depths store the rows inverted, so that each shift takes the
+  // flip-flop outputs of the row above without inverters.
 
   localparam int PLANE_DEPTH = VERTICAL_ROWS + 1;
 
@@ -525,13 +538,15 @@ module sre_interpolator
     assign vertical_plane[PLANE_DEPTH-1][x] = vertical_result[x];
 
     for (genvar d = 0; d < PLANE_DEPTH - 1; d++) begin : g_depth
+      localparam logic [PIXEL_BITS-1:0] INVERTED = (d % 2 == 1) ? '1 : '0;
+
       logic [PIXEL_BITS-1:0] value;
 
       always_ff @(posedge gated_clk) begin
-        value <= vertical_plane[d+1][x];
+        value <= INVERTED ^ vertical_plane[d+1][x];
       end
 
-      assign vertical_plane[d][x] = value;
+      assign vertical_plane[d][x] = INVERTED ^ value;
     end
   end
 
@@ -607,6 +622,8 @@ module sre_interpolator
     return (LANES * k + lane) % 16;
   endfunction
 
+  // The band stores its samples inverted, which lets most lane inputs take
+  // the flip-flop outputs without inverters
   logic [PIXEL_BITS-1:0] band [4][BAND_COLUMNS];
 
   for (genvar l = 0; l < LANES; l++) begin : g_column
@@ -625,15 +642,15 @@ module sre_interpolator
       // Load band column l, which lanes l - 3 to l read
       for (genvar i = 0; i < 4; i++) begin : g_row
         always_ff @(posedge gated_clk) begin
-          sample[i] <= vertical_plane[band_depth(0, 0) + i][band_column(0, 0) + l];
+          sample[i] <= ~vertical_plane[band_depth(0, 0) + i][band_column(0, 0) + l];
           for (int k = 1; k < PAIR_CYCLES; k++) begin
             if (band_k == 3'(k)) begin
-              sample[i] <= vertical_plane[band_depth(k, 0) + i][band_column(k, 0) + l];
+              sample[i] <= ~vertical_plane[band_depth(k, 0) + i][band_column(k, 0) + l];
             end
           end
         end
 
-        assign band[i][l] = sample[i];
+        assign band[i][l] = ~sample[i];
       end
 
       // Load the three columns past the last lane in the last three lanes
@@ -642,15 +659,15 @@ module sre_interpolator
 
         for (genvar i = 0; i < 4; i++) begin : g_row
           always_ff @(posedge gated_clk) begin
-            spill[i] <= vertical_plane[band_depth(0, 0) + i][band_column(0, 0) + l + 3];
+            spill[i] <= ~vertical_plane[band_depth(0, 0) + i][band_column(0, 0) + l + 3];
             for (int k = 1; k < PAIR_CYCLES; k++) begin
               if (band_k == 3'(k)) begin
-                spill[i] <= vertical_plane[band_depth(k, 0) + i][band_column(k, 0) + l + 3];
+                spill[i] <= ~vertical_plane[band_depth(k, 0) + i][band_column(k, 0) + l + 3];
               end
             end
           end
 
-          assign band[i][l+3] = spill[i];
+          assign band[i][l+3] = ~spill[i];
         end
       end
 
