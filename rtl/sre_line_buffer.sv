@@ -90,6 +90,7 @@ module sre_line_buffer
 
     sre_ram_256x128 u_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (enable),
       .write      (write_hit),
       .address    (address),

@@ -168,6 +168,7 @@ module sre_match_array
 
   sre_ram_256x64 u_vector_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),

@@ -2,6 +2,7 @@
 
 module sre_ram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -9,8 +10,19 @@ module sre_ram_256x128 (
   output logic [127:0] read_data
 );
 
+  // Clock the macro only in cycles that access it, because each clock edge
+  // costs the macro as much as an access
+  logic macro_clk;
+
+  sre_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -210,6 +210,7 @@ module sre_refiner
 
   sre_regfile_128x64 u_estimate_ram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (est_read_enable),
     .read_address  (est_read_address),
     .read_data     (est_read_data),
@@ -220,6 +221,7 @@ module sre_refiner
 
   sre_regfile_128x64 u_residual_ram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (add_read),
     .read_address  ({add_tile, add_word}),
     .read_data     (res_read_data),

@@ -24,19 +24,30 @@ proc clock_is_stop {master} {
   return [expr {[$master isBlock] || [regexp {^(SDFH|DFF|ASYNC_DFF|ICG|DHL|DLL|TIE)} [$master getName]]}]
 }
 
-# Take the SRAM clock pins off the clock, so that the tree builder puts no
-# separate macro tree under them. They are hung on register leaves after the
-# tree is built.
-set ::clock_macro_pins {}
+# Every SRAM clock pin sits behind a clock gate of its own, enabled by the
+# access. Take those gates off the clock, so that the tree builder puts no
+# separate macro tree under them. They are hung on register leaves after
+# the tree is built, next to the pins that they drive.
+set ::clock_macro_gates {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend ::clock_macro_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    utl::error FLW 942 "SRAM clock pin [$inst getName]/[[$iterm getMTerm] getName] has no clock gate"
+  }
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks [lmap sink [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$sink isInputSignal]} {set sink} else continue
+  }]
+  if {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+    lappend ::clock_macro_gates [$inst getName]
   }
 }
-foreach entry $::clock_macro_pins {
-  [[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]] disconnect
+foreach name $::clock_macro_gates {
+  [[$block findInst $name] findITerm CLK] disconnect
 }
-puts "clock_tree: [llength $::clock_macro_pins] SRAM clock pins taken off the clock"
+puts "clock_tree: [llength $::clock_macro_gates] SRAM clock gates taken off the clock"
 
 # Walk from a set of nets through combinational cells to the registers at
 # the end. Forward goes to register inputs, backward to register outputs.

@@ -36,16 +36,18 @@ if {![llength $leaves]} {
   utl::error FLW 950 "no ungated register leaf below [$core_net getName]"
 }
 
-# Hang each SRAM clock pin on the register tree. A buffer of its own next to
-# the pin is fed from the net above the nearest leaf, so the macro is clocked
-# at the level of the registers around it even where that leaf is far away.
+# Hang each SRAM clock gate on the register tree. It is moved next to the
+# pin that it drives and fed from the net above the nearest leaf, so the
+# macro is clocked at the level of the registers around it even where that
+# leaf is far away. The smallest gate is too weak for the macro pin.
 set flavour [string map {VT {}} [lindex $::env(ASAP7_USE_VT) 0]]
-set macro_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$flavour]
-set index 0
-foreach entry $::clock_macro_pins {
-  lassign $entry inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set box [$iterm getBBox]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flavour]
+foreach gate_name $::clock_macro_gates {
+  set gate [$block findInst $gate_name]
+  set pin [lindex [lmap sink [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$sink isInputSignal]} {set sink} else continue
+  }] 0]
+  set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
@@ -58,17 +60,13 @@ foreach entry $::clock_macro_pins {
     }
   }
   set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $macro_master clock_macro_$index]
-  set net [odb::dbNet_create $block clock_macro_net_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "post_cts: %s/%s on clock_macro_%d, fed from %s beside leaf %s %.1f um away" \
-    $inst_name $pin_name $index [$parent getName] [$best getName] [expr {double($best_distance) / $dbu}]]
-  incr index
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] connect $parent
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts [format "post_cts: %s/%s behind %s, fed from %s beside leaf %s %.1f um away" \
+    [[$pin getInst] getName] [[$pin getMTerm] getName] $gate_name [$parent getName] [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
 }
 detailed_placement
 source [file join [file dirname [info script]] scan_reorder.tcl]
@@ -93,8 +91,7 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
-    set pin [list [$inst getName] [[$iterm getMTerm] getName]]
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $pin in $::clock_macro_pins} {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
       continue
     }
     set count 0
