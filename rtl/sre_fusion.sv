@@ -127,7 +127,9 @@ module sre_fusion
 
   // Window rows: words enter row 8 and every row moves up at the start of
   // the next line and at every step of the sweep. The sweep leaves row 8 as
-  // it is, so that row 0 holds window row k after k steps.
+  // it is, so that row 0 holds window row k after k steps. Even rows, row 8
+  // included, store their pixels inverted, so that each move takes the
+  // flip-flop outputs of the row below without inverters.
   localparam logic [6:0][1:0] GROUP_WORD_2 = {2'd2, 2'd1, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
   localparam logic [6:0][1:0] GROUP_WORD_6 = {2'd2, 2'd2, 2'd1, 2'd1, 2'd1, 2'd0, 2'd0};
   localparam logic [6:0][1:0] GROUP_WORD_10 = {2'd2, 2'd2, 2'd2, 2'd1, 2'd1, 2'd1, 2'd0};
@@ -142,6 +144,8 @@ module sre_fusion
   assign line_shift = ent_valid & (ent_word == 2'd0);
 
   for (genvar y = 0; y < 8; y++) begin : g_row
+    localparam logic [239:0] INVERTED = (y % 2 == 0) ? '1 : '0;
+
     logic [239:0] pixels;
 
     sre_clock_gate u_gate (
@@ -152,10 +156,10 @@ module sre_fusion
     );
 
     always_ff @(posedge row_clk[y]) begin
-      pixels <= window_row[y+1];
+      pixels <= INVERTED ^ window_row[y+1];
     end
 
-    assign window_row[y] = pixels;
+    assign window_row[y] = INVERTED ^ pixels;
   end
 
   for (genvar g = 0; g < 7; g++) begin : g_group
@@ -175,10 +179,10 @@ module sre_fusion
     );
 
     always_ff @(posedge group_clk[g]) begin
-      pixels <= image[GROUP_FIRST[g+1]-1:FIRST];
+      pixels <= ~image[GROUP_FIRST[g+1]-1:FIRST];
     end
 
-    assign window_row[8][10*FIRST+:WIDTH] = pixels;
+    assign window_row[8][10*FIRST+:WIDTH] = ~pixels;
   end
 
   // Read the match record and keep its offsets and weights; patch 0 is the
@@ -516,6 +520,11 @@ module sre_fusion
   logic [2:0] repeat_push;
   logic [2:0] advance;
 
+  // The bottom row and the odd upper rows store their pixels inverted, so
+  // that each shift takes the flip-flop outputs of the row below without
+  // inverters
+  localparam logic [6:0][79:0] UPPER_INVERTED = {80'd0, {80{1'b1}}, 80'd0, {80{1'b1}}, 80'd0, {80{1'b1}}, 80'd0};
+
   for (genvar p = 0; p < 3; p++) begin : g_store
     logic        shift_clk;
     logic        bottom_clk;
@@ -553,14 +562,14 @@ module sre_fusion
     );
 
     always_ff @(posedge shift_clk) begin
-      upper <= {bottom, upper[6:1]};
+      upper <= UPPER_INVERTED ^ store[p][7:1];
     end
 
     always_ff @(posedge bottom_clk) begin
-      bottom <= filter_result;
+      bottom <= ~filter_result;
     end
 
-    assign store[p] = {bottom, upper};
+    assign store[p] = {~bottom, UPPER_INVERTED ^ upper};
   end
 
   // Hold the rows that the estimate blend reads
