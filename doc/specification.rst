@@ -443,10 +443,54 @@ load in every cycle can stay ungated. The port registers (skid buffers and
 output registers) are never gated. A project script reports the gated share
 of flip-flops.
 
+Each SRAM clock pin has a clock gate of its own in the SRAM wrapper, enabled
+by the access: the chip enable of a single-port SRAM, and the read or write
+enable of a register file port. The SRAM views charge 1.345 pJ on every
+clock edge whatever the chip enable, as much as an access, and in r12 the
+nine ungated SRAM clock pins took 28.75 mW, a quarter of the block's power,
+while the macros were enabled in only 2 to 48% of the cycles (line-buffer
+banks 10 to 16%, match vector SRAM 2%, register file ports 32 to 48%;
+runs/r12_power.rst). The gate's enable is the same signal as the chip
+enable, so the macro sees exactly the accesses that it saw before. A read
+data output then holds its last value in an idle cycle, where the
+behavioural model drove it unknown, so the testbench no longer shows a read
+of stale data as an unknown.
+
 A register bank that has a reset and sits behind a clock gate must have the
 reset term in the gate's enable. Every reset is synchronous, so without that
 term no clock edge reaches the bank while the reset is asserted, and the
 bank keeps its old value through the reset.
+
+Stored polarity
+~~~~~~~~~~~~~~~
+
+Every flip-flop of the kit has only the inverted output QN, and synthesis
+keeps each register at the polarity that the RTL gives it. A register that
+stores its value true therefore drives an inverter. In the shift chains of
+the interpolator and the fusion, every second stage stores its value
+inverted, so that it takes the QN of the stage before it directly. The
+registers below hold the complement of the value that they carry, in the
+bits given, and the RTL inverts them again where they are read, so no port
+sees a change. A scan unload or a waveform of the netlist shows these bits
+inverted against the RTL's signals (``ring``, ``next_plane``,
+``window_row``, ``store`` and so on). None of these registers has a reset.
+
+=================================================================  ===========================================================
+register                                                           bits stored inverted
+=================================================================  ===========================================================
+``u_interpolator.g_window_row[y].g_word[w].g_position[i].value``   all, at even positions i
+``u_interpolator.g_window_row[y].g_staging[j].value``              all
+``u_interpolator.g_source_row[i].g_sample[j].value``               all
+``u_interpolator.g_plane_row[y].g_plane_column[x].next_value``     all, at even columns x
+``u_interpolator.g_plane_row[y].g_plane_column[x].current_value``  all, at odd columns x
+``u_interpolator.g_vertical_column[x].g_depth[d].value``           all, at odd depths d
+``u_interpolator.g_column[l].g_band.sample``                       all
+``u_interpolator.g_column[l].g_band.g_spill.spill``                all
+``u_fusion.g_row[y].pixels``                                       all, in even rows y
+``u_fusion.g_group[g].pixels``                                     all
+``u_fusion.g_store[p].bottom``                                     all
+``u_fusion.g_store[p].upper``                                      rows 1, 3 and 5 (bits 80 to 159, 240 to 319 and 400 to 479)
+=================================================================  ===========================================================
 
 Timing budget
 -------------
@@ -753,6 +797,16 @@ from the same netlist:
   their own.
 * The layout adds 14,404 cells net against the 5,000 estimated, most of
   them repair and hold buffers.
+
+Since r10 the interpolator and the fusion store every second stage of
+their shift chains inverted (see `Stored polarity`_). Synthesis of commit
+9cb073c gives 92,406 cells, 8,118 of them output inverters, against 99,741
+and 16,107 at commit 8e8c8cd. The interpolator has 43,734 cells and 2,732
+output inverters, and the fusion 15,681 and 903. The interpolator's count
+moves by about 1,200 cells between netlists of the same interpolator RTL,
+because synthesis maps the full-adder trees of its pixel filters
+differently as the timing of the whole design changes. The table above
+still gives r10's layout.
 
 The outline is fixed with the die of 301.32 x 150.66 um and the core of
 297.00 x 146.34 um, 1.69 times the core of about 25,700 um2 that the first
