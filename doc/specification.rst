@@ -430,7 +430,14 @@ chains invert. They are stitched into 16 chains, balanced within one
 flip-flop, after global placement. Once the clock tree is built, each chain
 keeps its flip-flops and ports but is put in the order of its clock leaves,
 so that only the links between two leaves see the tree's skew and need hold
-buffers. The scan ports exist in the RTL with
+buffers. The chain grows from both ends one leaf at a time. The next leaf
+is the one that costs least from the flop at that end: the distance in
+microns, 5 for each clock cell that the two clock paths do not share, and
+4 for each picosecond by which the capturing leaf is clocked later. A link
+across two clock gates sees the derated delay of both gated branches, and
+that, not the real skew, is what its hold buffers mostly fight. A flop with
+under 30 ps of setup slack pays five times the distance, so that long links
+start from flops with slack. The scan ports exist in the RTL with
 ``scan_out`` tied to 0 until stitching. The synchronizer's flip-flops are in
 the chains, and no chain ends on its first stage, whose output must reach
 nothing but the second stage and the next scan input.
@@ -907,19 +914,14 @@ branch, because sign-off holds them within 5% of the period (42 ps) or
 30 ps of the mean clock arrival, and a gated branch is balanced only
 coarsely.
 
-Each SRAM clock pin has a buffer of its own, fed from the tree above the
-register leaf nearest to the pin. The line-buffer banks stand far from
-their leaf at the west edge and arrive 24 to 30 ps after the mean register
-arrival at SS and 17 to 23 ps at FF, and the other macros within 9 ps
-(r10). The lateness is kept and is not useful skew. It moves slack from
-the macros' write inputs to their reads, which need none, and it adds to
-the 50 ps hold requirement of every SRAM input. In r10 the bank inputs kept
-100 to 130 ps of setup slack at SS and the read data 350 to 430 ps, while
-their hold at FF was met by 0.66 buffers an input on average after the
-tree and settled at 17 to 18 ps. The register files' read and write paths
-keep 13 ps of setup at SS. Feeding the bank buffers one level higher
-brought them within 13 ps of the mean in trials, but those runs ended
-global routing with 15 to 30 edges over against 8, so it was left out.
+Each SRAM clock gate is taken off the clock before the tree is built. After
+the tree, it is moved next to the pin that it drives, sized up to ICGx4
+(the smallest gate is too weak for the 25 fF macro pin), and fed from the
+tree above the register leaf nearest to the pin, where release 1.0 had a
+clock buffer of its own for each pin. The macro is then clocked at the
+level of the registers around it, delayed by the gate. The arrivals of the
+SRAM clocks against the mean register arrival are given in the run records
+of each layout.
 
 Threshold voltages
 ------------------
