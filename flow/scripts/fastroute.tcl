@@ -1,6 +1,6 @@
 # Global routing layers
 
-# Keep a quarter of M2 for pin access and less of the upper layers, whose
+# Keep a fifth of M2 for pin access and less of the upper layers, whose
 # tracks the datapath columns need for the window bus and the lane buses
 set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M3 0.10
