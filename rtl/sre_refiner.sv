@@ -528,12 +528,19 @@ module sre_refiner
   );
 
   // Keep the last 13 results; entry 4a holds column j of row k-a when the
-  // vertical filter takes column j of row k
+  // vertical filter takes column j of row k. Even entries store the result
+  // inverted, so that each shift takes the flip-flop output of the entry
+  // before it without an inverter.
+  localparam logic [12:0][9:0] HISTORY_INVERTED = {10'h3ff, {6{20'h003ff}}};
+
   logic [12:0][9:0] dh_history;
+  logic [12:0][9:0] history;
 
   always_ff @(posedge clk) begin
-    dh_history <= {dh_history[11:0], dh_result};
+    dh_history <= HISTORY_INVERTED ^ {history[11:0], dh_result};
   end
+
+  assign history = HISTORY_INVERTED ^ dh_history;
 
   // Downsample vertically, edge rows repeated
   logic [39:0] down_samples;
@@ -541,9 +548,9 @@ module sre_refiner
 
   always_comb begin
     case (step.down_row)
-      2'd0: down_samples = {dh_history[0], dh_history[4], dh_history[8], dh_history[8]};
-      2'd3: down_samples = {dh_history[0], dh_history[0], dh_history[4], dh_history[8]};
-      default: down_samples = {dh_history[0], dh_history[4], dh_history[8], dh_history[12]};
+      2'd0: down_samples = {history[0], history[4], history[8], history[8]};
+      2'd3: down_samples = {history[0], history[0], history[4], history[8]};
+      default: down_samples = {history[0], history[4], history[8], history[12]};
     endcase
   end
 
@@ -609,6 +616,10 @@ module sre_refiner
   // so the next job begins to overwrite row i while this job still reads it
   // for up to eight cycles. The old row is copied to a spare row at the
   // next job's first write, and those windows never overlap for two rows.
+  // Odd columns of the rows and even columns of the spare row store their
+  // residuals inverted, so that each shift and the copy need no inverters.
+  localparam logic [95:0] COLUMN_INVERTED = {4{24'hfff000}};
+
   logic [3:0][95:0] uh_rows;
   logic [3:0]       row_bank;
   logic             spare_clk;
@@ -629,10 +640,10 @@ module sre_refiner
     );
 
     always_ff @(posedge row_clk) begin
-      values <= {uh_result, values[95:12]};
+      values <= COLUMN_INVERTED ^ {uh_result, uh_rows[i][95:12]};
     end
 
-    assign uh_rows[i] = values;
+    assign uh_rows[i] = COLUMN_INVERTED ^ values;
   end
 
   always_ff @(posedge clk) begin
@@ -651,7 +662,7 @@ module sre_refiner
   );
 
   always_ff @(posedge spare_clk) begin
-    spare_row <= uh_rows[step.uh_write_row];
+    spare_row <= ~COLUMN_INVERTED ^ uh_rows[step.uh_write_row];
   end
 
   // Upsample vertically, two columns a cycle and a residual word every
@@ -665,6 +676,9 @@ module sre_refiner
   logic [1:0][11:0]       uv_result;
   logic [23:0]            uv_first_half;
   logic [COEF_BITS*4-1:0] uv_taps;
+  logic [95:0]            spare_samples;
+
+  assign spare_samples = ~COLUMN_INVERTED ^ spare_row;
 
   assign uv_group = 3'((4'(step.uv_word[3:1]) + 4'd1) >> 1);
   assign uv_taps = step.uv_word[1] ? cfg_coef[1] : cfg_coef[3];
@@ -689,7 +703,7 @@ module sre_refiner
       logic [3:0] column;
 
       assign column = 4'(4 * step.uv_word[0] + 2 * step.uv_half + k);
-      assign uv_samples[k][12*t+:12] = tap_spare[t] ? spare_row[12*column+:12] : uv_rows[t][12*column+:12];
+      assign uv_samples[k][12*t+:12] = tap_spare[t] ? spare_samples[12*column+:12] : uv_rows[t][12*column+:12];
     end
 
     sre_residual_filter u_filter (
@@ -700,14 +714,14 @@ module sre_refiner
     );
   end
 
-  // Hold the first two columns of each word for the write
+  // Hold the first two columns of each word for the write, inverted
   always_ff @(posedge clk) begin
-    uv_first_half <= {uv_result[1], uv_result[0]};
+    uv_first_half <= ~{uv_result[1], uv_result[0]};
   end
 
   assign res_write_enable = step.res_active;
   assign res_write_address = {step.res_tile, step.res_word};
-  assign res_write_data = {4'd0, uv_result[1], 4'd0, uv_result[0], 4'd0, uv_first_half[23:12], 4'd0, uv_first_half[11:0]};
+  assign res_write_data = {4'd0, uv_result[1], 4'd0, uv_result[0], 4'd0, ~uv_first_half[23:12], 4'd0, ~uv_first_half[11:0]};
 
   // Output beats: read the four words of a beat on cycles that no pass
   // uses, then offer the beat
@@ -766,11 +780,13 @@ module sre_refiner
 
     logic [39:0] pixels;
 
+    // Store the pixels inverted: the inverters then sit on the 40 read
+    // bits that every word shares rather than on the 160 outputs
     always_ff @(posedge beat_clk[q]) begin
-      pixels <= {est_read_data[57:48], est_read_data[41:32], est_read_data[25:16], est_read_data[9:0]};
+      pixels <= ~{est_read_data[57:48], est_read_data[41:32], est_read_data[25:16], est_read_data[9:0]};
     end
 
-    assign beat_words[q] = pixels;
+    assign beat_words[q] = ~pixels;
   end
 
   assign blk_data = beat_words;
