@@ -479,8 +479,18 @@ inverted, so that it takes the QN of the stage before it directly. The
 registers below hold the complement of the value that they carry, in the
 bits given, and the RTL inverts them again where they are read, so no port
 sees a change. A scan unload or a waveform of the netlist shows these bits
-inverted against the RTL's signals (``ring``, ``next_plane``,
-``window_row``, ``store`` and so on). None of these registers has a reset.
+inverted against the RTL's signals (``ring``, ``next_plane``, ``store`` and
+so on). None of these registers has a reset.
+
+A bare move from one flip-flop to the next has no inverter to delay it, so
+its hold slack is the clock-to-output delay less the skew and the derate of
+the clock paths that the two flip-flops do not share. The fusion's window
+rows, each behind a gate of its own, stored every second row inverted in
+trial layout t3 (commit 71c59fe), and the tree step put 1,426 hold buffers on their moves
+against 33, almost as many cells as the 1,476 inverters saved. They keep
+their values true. The horizontal planes of the interpolator move within
+one gate's branch and took 575 hold buffers for 1,710 inverters saved, so
+they stay inverted.
 
 =================================================================  ===========================================================
 register                                                           bits stored inverted
@@ -493,8 +503,6 @@ register                                                           bits stored i
 ``u_interpolator.g_vertical_column[x].g_depth[d].value``           all, at odd depths d
 ``u_interpolator.g_column[l].g_band.sample``                       all
 ``u_interpolator.g_column[l].g_band.g_spill.spill``                all
-``u_fusion.g_row[y].pixels``                                       all, in even rows y
-``u_fusion.g_group[g].pixels``                                     all
 ``u_fusion.g_store[p].bottom``                                     all
 ``u_fusion.g_store[p].upper``                                      rows 1, 3 and 5 (bits 80 to 159, 240 to 319 and 400 to 479)
 =================================================================  ===========================================================

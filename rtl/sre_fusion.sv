@@ -127,9 +127,9 @@ module sre_fusion
 
   // Window rows: words enter row 8 and every row moves up at the start of
   // the next line and at every step of the sweep. The sweep leaves row 8 as
-  // it is, so that row 0 holds window row k after k steps. Even rows, row 8
-  // included, store their pixels inverted, so that each move takes the
-  // flip-flop outputs of the row below without inverters.
+  // it is, so that row 0 holds window row k after k steps. The rows keep
+  // their values true: a bare flip-flop to flip-flop move between two
+  // row gates missed hold and took more buffers than it saved inverters.
   localparam logic [6:0][1:0] GROUP_WORD_2 = {2'd2, 2'd1, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
   localparam logic [6:0][1:0] GROUP_WORD_6 = {2'd2, 2'd2, 2'd1, 2'd1, 2'd1, 2'd0, 2'd0};
   localparam logic [6:0][1:0] GROUP_WORD_10 = {2'd2, 2'd2, 2'd2, 2'd1, 2'd1, 2'd1, 2'd0};
@@ -144,8 +144,6 @@ module sre_fusion
   assign line_shift = ent_valid & (ent_word == 2'd0);
 
   for (genvar y = 0; y < 8; y++) begin : g_row
-    localparam logic [239:0] INVERTED = (y % 2 == 0) ? '1 : '0;
-
     logic [239:0] pixels;
 
     sre_clock_gate u_gate (
@@ -156,10 +154,10 @@ module sre_fusion
     );
 
     always_ff @(posedge row_clk[y]) begin
-      pixels <= INVERTED ^ window_row[y+1];
+      pixels <= window_row[y+1];
     end
 
-    assign window_row[y] = INVERTED ^ pixels;
+    assign window_row[y] = pixels;
   end
 
   for (genvar g = 0; g < 7; g++) begin : g_group
@@ -179,10 +177,10 @@ module sre_fusion
     );
 
     always_ff @(posedge group_clk[g]) begin
-      pixels <= ~image[GROUP_FIRST[g+1]-1:FIRST];
+      pixels <= image[GROUP_FIRST[g+1]-1:FIRST];
     end
 
-    assign window_row[8][10*FIRST+:WIDTH] = ~pixels;
+    assign window_row[8][10*FIRST+:WIDTH] = pixels;
   end
 
   // Read the match record and keep its offsets and weights; patch 0 is the
