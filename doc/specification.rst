@@ -926,10 +926,17 @@ Each SRAM clock gate is taken off the clock before the tree is built. After
 the tree, it is moved next to the pin that it drives, sized up to ICGx4
 (the smallest gate is too weak for the 25 fF macro pin), and fed from the
 tree above the register leaf nearest to the pin, where release 1.0 had a
-clock buffer of its own for each pin. The macro is then clocked at the
-level of the registers around it, delayed by the gate. The arrivals of the
-SRAM clocks against the mean register arrival are given in the run records
-of each layout.
+clock buffer of its own for each pin. The gate is slower than a leaf
+buffer, and the line-buffer banks stand up to 70 um from their leaf, so
+fed there the macros were clocked 16 to 40 ps after the mean register
+arrival at FF (trial t5), and each SRAM input, which needs 50 ps of hold,
+paid for it in hold buffers. The tree step therefore times each macro
+clock at SS and feeds a gate that is more than 10 ps late from one tree
+level higher, up to three times. In trial t6 this left the macro clocks
+between 26 ps early and 10 ps late at SS, and the buffers in front of the
+SRAM inputs fell from 1.40 to 0.76 an input. An early macro clock costs
+only setup slack at the SRAM inputs, which have 70 ps or more, and gives
+the read data more time.
 
 Threshold voltages
 ------------------

@@ -37,11 +37,15 @@ if {![llength $leaves]} {
 }
 
 # Hang each SRAM clock gate on the register tree. It is moved next to the
-# pin that it drives and fed from the net above the nearest leaf, so the
-# macro is clocked at the level of the registers around it even where that
-# leaf is far away. The smallest gate is too weak for the macro pin.
+# pin that it drives and fed from the net above the nearest leaf. The gate
+# is slower than a leaf buffer, and the line-buffer banks stand far from
+# their leaf, so fed there the macros were clocked up to 40 ps after the
+# mean register arrival, which every SRAM input then paid in hold buffers.
+# A gate that is still more than 10 ps late is fed one level higher, up to
+# three times. The smallest gate is too weak for the macro pin.
 set flavour [string map {VT {}} [lindex $::env(ASAP7_USE_VT) 0]]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flavour]
+set gate_pins {}
 foreach gate_name $::clock_macro_gates {
   set gate [$block findInst $gate_name]
   set pin [lindex [lmap sink [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -64,9 +68,52 @@ foreach gate_name $::clock_macro_gates {
   [$gate findITerm CLK] connect $parent
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  puts [format "post_cts: %s/%s behind %s, fed from %s beside leaf %s %.1f um away" \
-    [[$pin getInst] getName] [[$pin getMTerm] getName] $gate_name [$parent getName] [$best getName] \
+  lappend gate_pins [list $gate [string map {\\ ""} [[$pin getInst] getName]]/[[$pin getMTerm] getName] [$best getName] \
     [expr {double($best_distance) / $dbu}]]
+}
+
+# Time the macro clocks against the mean register arrival
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc post_cts_mean_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / max($count, 1)}]
+}
+proc post_cts_macro_late {pin_name mean} {
+  foreach pin [get_pins -hierarchical *u_macro/*clk] {
+    if {[get_full_name $pin] eq $pin_name} {
+      return [expr {[get_property $pin arrival_max_rise] - $mean}]
+    }
+  }
+  utl::error FLW 951 "no clock arrival at $pin_name"
+}
+set mean [post_cts_mean_arrival]
+foreach entry $gate_pins {
+  lassign $entry gate pin_name leaf distance
+  set late [post_cts_macro_late $pin_name $mean]
+  set climbs 0
+  while {$late > 10.0 && $climbs < 3} {
+    set parent [[$gate findITerm CLK] getNet]
+    set above [$parent getFirstOutput]
+    if {$above eq "NULL" || [$parent getName] eq $::clock_core_net || ![regexp {^BUF} [[[$above getInst] getMaster] getName]]} {
+      break
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [[[$above getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    set late [post_cts_macro_late $pin_name $mean]
+    incr climbs
+  }
+  puts [format "post_cts: %s behind %s, fed from %s, %d levels above leaf %s %.1f um away, %+.1f ps from the mean register arrival" \
+    $pin_name [$gate getName] [[[$gate findITerm CLK] getNet] getName] [expr {$climbs + 1}] $leaf $distance $late]
 }
 detailed_placement
 source [file join [file dirname [info script]] scan_reorder.tcl]
