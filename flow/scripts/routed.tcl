@@ -42,16 +42,18 @@ report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 puts "routed: worst paths on the global routes written to $report"
 
-# Stop before detailed routing where an edge is two tracks or more over.
-# Edges one track over, at the column boundaries of the interpolator's
-# shared columns, came to 8 to 21 between runs that differed only in
-# settings elsewhere, and detailed routing cleared them in every run that
-# reached it. The stage after it fails on any violation that the router
-# leaves. The router writes its congestion report only where overflow is
-# left, and the make target removes old reports before the stage.
-if {$worst > 1} {
+# Stop before detailed routing where an edge is three tracks or more over.
+# Edges one or two tracks over gather at the column boundaries of the
+# interpolator's shared columns, where a boundary meets an M5 strap pair
+# and its via stacks. Trial t5 left 32 such edges, three of them two tracks
+# over, and detailed routing cleared them all, while a run that did not
+# converge (t4) had 108 edges and three tracks over. The stage after it
+# fails on any violation that the router leaves. The router writes its
+# congestion report only where overflow is left, and the make target
+# removes old reports before the stage.
+if {$worst > 2} {
   error "routed: global routing left $overflow congested gcell edges, $worst tracks over at most (see $congestion), so detailed routing is not started"
 }
 if {$overflow > 0} {
-  puts "routed: $overflow gcell edges one track over are left to detailed routing"
+  puts "routed: $overflow gcell edges, $worst tracks over at most, are left to detailed routing"
 }
