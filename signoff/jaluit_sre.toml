@@ -86,6 +86,11 @@ reason = "rst_n is asynchronous at the pin and enters a chain of three flip-flop
 [power]
 workload = "test=workload"
 
+# Release 1.1: power at TT on the sustained workload
+[[goal]]
+figure = "power_mw"
+max = 100
+
 # Faults of this block, each planted in the routed DEF of the copy by the
 # checks' own bad-layout script and caught by a project check that passes
 # on r10's layout
