@@ -48,6 +48,10 @@ module sre_match_merge
   for (genvar v = 1; v <= LEVELS; v++) begin : g_level
     localparam int NODES = LEAVES >> v;
 
+    // Even levels store their runner-up keys inverted, so that each level
+    // selects the flip-flop outputs of the level before it without inverters
+    localparam logic [KEY_BITS-1:0] INVERTED = (v % 2 == 0) ? '1 : '0;
+
     logic gated_clk;
 
     sre_clock_gate u_gate (
@@ -83,11 +87,11 @@ module sre_match_merge
 
       always_ff @(posedge gated_clk) begin
         first_value <= merged_first;
-        second_value <= merged_second;
+        second_value <= INVERTED ^ merged_second;
       end
 
       assign first_key[v][n] = first_value;
-      assign second_key[v][n] = second_value;
+      assign second_key[v][n] = INVERTED ^ second_value;
     end
 
     always_ff @(posedge clk) begin
