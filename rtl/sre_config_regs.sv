@@ -69,6 +69,7 @@ module sre_config_regs
   logic                    command_write;
   logic [ADDRESS_BITS-1:0] command_address;
   word_t                   command_value;
+  word_t                   command_word;
   logic                    command_busy;
   logic                    command_clk;
 
@@ -79,12 +80,16 @@ module sre_config_regs
     .gated_clk (command_clk)
   );
 
+  // Store the value inverted, so that the shadow writes take it without
+  // inverters
   always_ff @(posedge command_clk) begin
     command_write <= cmd_write;
     command_address <= cmd_address;
-    command_value <= cmd_value;
+    command_value <= ~cmd_value;
     command_busy <= frame_busy;
   end
+
+  assign command_word = ~command_value;
 
   always_ff @(posedge clk) begin
     if (!logic_rst_n) begin
@@ -118,6 +123,7 @@ module sre_config_regs
   // Shadow and active sets
   word_t [SHADOW_COUNT-1:0] shadow;
   word_t [SHADOW_COUNT-1:0] active;
+  word_t [SHADOW_COUNT-1:0] active_value;
   logic                     shadow_ok;
   logic                     apply;
   logic                     reload;
@@ -166,9 +172,9 @@ module sre_config_regs
       if (!logic_rst_n) begin
         value <= reset_value(index);
       end else if (shadow_write) begin
-        value <= command_value & field_mask(index);
+        value <= command_word & field_mask(index);
       end else begin
-        value <= active[index];
+        value <= active_value[index];
       end
     end
 
@@ -182,22 +188,27 @@ module sre_config_regs
     .gated_clk (active_clk)
   );
 
+  // Store the active set inverted, so that the datapath and the reload take
+  // its flip-flop outputs without inverters. The reset loads the inverted
+  // reset values.
   always_ff @(posedge active_clk) begin
     for (int index = 0; index < SHADOW_COUNT; index++) begin
-      active[index] <= logic_rst_n ? shadow[index] : reset_value(index);
+      active[index] <= logic_rst_n ? ~shadow[index] : ~reset_value(index);
     end
   end
+
+  assign active_value = ~active;
 
   // Active set to the datapath
   always_comb begin
     for (int phase = 0; phase < 4; phase++) begin
-      cfg_coef[phase] = active[phase];
+      cfg_coef[phase] = active_value[phase];
     end
   end
 
-  assign cfg_down = active[4];
-  assign cfg_passes = active[5][1:0];
-  assign cfg_strength = active[6][6:0];
+  assign cfg_down = active_value[4];
+  assign cfg_passes = active_value[5][1:0];
+  assign cfg_strength = active_value[6][6:0];
 
   // Status counters
   logic [31:0] frames_done;
@@ -343,11 +354,12 @@ module sre_config_regs
     .gated_clk (result_clk)
   );
 
+  // Store the value inverted, so that the queue takes it without inverters
   always_ff @(posedge result_clk) begin
     result_vector <= select_vector;
     result_error <= select_error;
     result_address <= select_address;
-    result_value <= register_value;
+    result_value <= ~register_value;
   end
 
   // Response queue
@@ -371,7 +383,7 @@ module sre_config_regs
 
   assign incoming.address = result_address;
   assign incoming.error = result_error;
-  assign incoming.value = result_vector ? rb_rd_data : {32'd0, result_value};
+  assign incoming.value = result_vector ? rb_rd_data : {32'd0, ~result_value};
   assign push = result_valid;
   assign pop = rsp_valid & rsp_ready;
   assign read_taken = cmd_take & ~cmd_write;
