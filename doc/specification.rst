@@ -474,13 +474,17 @@ Stored polarity
 Every flip-flop of the kit has only the inverted output QN, and synthesis
 keeps each register at the polarity that the RTL gives it. A register that
 stores its value true therefore drives an inverter. In the shift chains of
-the interpolator and the fusion, every second stage stores its value
-inverted, so that it takes the QN of the stage before it directly. The
-registers below hold the complement of the value that they carry, in the
-bits given, and the RTL inverts them again where they are read, so no port
-sees a change. A scan unload or a waveform of the netlist shows these bits
-inverted against the RTL's signals (``ring``, ``next_plane``, ``store`` and
-so on). None of these registers has a reset.
+the interpolator, the fusion and the refiner, every second stage stores its
+value inverted, so that it takes the QN of the stage before it directly.
+Registers whose readers are better served by the complement, such as the
+active configuration set and the refiner's output beats, store every bit
+inverted. The registers below hold the complement of the value that they
+carry, in the bits given, and the RTL inverts them again where they are
+read, so no port sees a change. A scan unload or a waveform of the netlist
+shows these bits inverted against the RTL's signals (``ring``,
+``next_plane``, ``store``, ``uh_rows``, ``active_value`` and so on). Only
+``u_config_regs.active`` has a reset, and it loads the inverted reset
+values, so the active set still reads the reset values after a reset.
 
 A bare move from one flip-flop to the next has no inverter to delay it, so
 its hold slack is the clock-to-output delay less the skew and the derate of
@@ -490,7 +494,11 @@ trial layout t3 (commit 71c59fe), and the tree step put 1,426 hold buffers on th
 against 33, almost as many cells as the 1,476 inverters saved. They keep
 their values true. The horizontal planes of the interpolator move within
 one gate's branch and took 575 hold buffers for 1,710 inverters saved, so
-they stay inverted.
+they stay inverted. The refiner's upsampling rows move bare within each
+row's gate (336 bits) and take the filter result bare from the ungated
+clock (48 bits). Its history (130 bits) and held half word (24 bits) move
+bare on the ungated clock. The merge tree, the configuration set and the
+output beats have logic between their flip-flops.
 
 =================================================================  ===========================================================
 register                                                           bits stored inverted
@@ -505,6 +513,15 @@ register                                                           bits stored i
 ``u_interpolator.g_column[l].g_band.g_spill.spill``                all
 ``u_fusion.g_store[p].bottom``                                     all
 ``u_fusion.g_store[p].upper``                                      rows 1, 3 and 5 (bits 80 to 159, 240 to 319 and 400 to 479)
+``u_refiner.dh_history``                                           even entries (bits 0 to 9, 20 to 29 and so on to 129)
+``u_refiner.g_uh_row[i].values``                                   bits 12 to 23, 36 to 47, 60 to 71 and 84 to 95
+``u_refiner.spare_row``                                            bits 0 to 11, 24 to 35, 48 to 59 and 72 to 83
+``u_refiner.uv_first_half``                                        all
+``u_refiner.g_beat_word[q].pixels``                                all
+``u_match_array.u_merge.g_level[v].g_node[n].second_value``        all, at even levels v
+``u_config_regs.command_value``                                    all
+``u_config_regs.active``                                           all
+``u_config_regs.result_value``                                     all
 =================================================================  ===========================================================
 
 Timing budget
