@@ -27,10 +27,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 
-# Floorplan: 2:1 at 54% of the core, cells, taps and macros counted
+# Floorplan: 2:1 at 54% of the core, cells, taps and macros counted. The
+# outline is that of release 1.0, which the SoC's floorplan holds, so it is
+# fixed here and no longer follows the netlist.
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 2.16
+export DIE_AREA = 0 0 301.320 150.660
+export CORE_AREA = 2.160 2.160 299.160 148.500
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 

@@ -3,12 +3,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Keep an outline that the settings fix
-if {[env_var_exists_and_non_empty DIE_AREA] && [env_var_exists_and_non_empty CORE_AREA]} {
-  puts "floorplan: outline fixed by the settings, die $::env(DIE_AREA), core $::env(CORE_AREA)"
-  return
-}
-
 # Sum cell and macro areas. Each flip-flop is counted at the size of its scan
 # twin, because the swap follows right after the floorplan.
 set cell_area 0.0
@@ -36,11 +30,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization, taps included. The die is
-# exactly 2:1, and the core lies inside it by the margin on every side.
 set site [$db findMaster $::env(TAP_CELL_NAME)]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set tap_area [expr {double([$site getWidth]) * [$site getHeight] / $dbu / $dbu}]
+
+# Keep an outline that the settings fix, and report the utilization that
+# the netlist gives in it
+if {[env_var_exists_and_non_empty DIE_AREA] && [env_var_exists_and_non_empty CORE_AREA]} {
+  lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+  set core_width [expr {$core_x1 - $core_x0}]
+  set core_height [expr {$core_y1 - $core_y0}]
+  set rows [expr {int(round($core_height / $row_height))}]
+  set taps [expr {$rows * (2 + int(ceil($core_width / $::env(TAP_DISTANCE))))}]
+  set used [expr {$cell_area + $scan_growth + $macro_area + $taps * $tap_area}]
+  puts "floorplan: $cells cells of [format %.1f $cell_area] um2, $flops flip-flops growing [format %.1f $scan_growth] um2 with scan"
+  puts [format "floorplan: outline fixed by the settings, core %.3f x %.3f um, %d rows, utilization %.2f%%" \
+    $core_width $core_height $rows [expr {100.0 * $used / $core_width / $core_height}]]
+  puts "floorplan: die $::env(DIE_AREA), core $::env(CORE_AREA)"
+  unset ::env(CORE_UTILIZATION)
+  return
+}
+
+# Size the core for the target utilization, taps included. The die is
+# exactly 2:1, and the core lies inside it by the margin on every side.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set ratio [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
 set margin $::env(CORE_MARGIN)
