@@ -636,14 +636,15 @@ def main():
                 if pin not in ENABLE_OF_CLOCK:
                     fail(f"macro clock pin {name}.{pin} has no known enable pin")
                 rate = activity_of(activity, name, pin)[0]
-                clock_watts = rate * sum(joules for when, joules in cells[cell]["pins"][pin]["energy"] if not when)
+                edge_joules = sum(joules for when, joules in cells[cell]["pins"][pin]["energy"] if not when)
+                clock_watts = rate * edge_joules
                 clock_total += clock_watts
                 add("macro clock", clock_watts, 0.0, 0.0)
                 enable = ENABLE_OF_CLOCK[pin]
                 duty = activity_of(activity, name, enable)[1]
                 macro_pin_rows.append({"instance": name, "pin": pin, "enable": enable, "clock": clock_watts,
                                        "clock_cycles": rate / clock_hz * cycles, "enable_cycles": duty * cycles,
-                                       "gated": clock_watts * duty})
+                                       "gated": edge_joules * clock_hz * duty})
             add("macro access", data["internal"] - clock_total, data["switching"], 0.0)
             add("macro leakage", 0.0, 0.0, data["leakage"])
             macro_rest[name] = (data["internal"] + data["switching"] - clock_total, data["leakage"])
