@@ -1,8 +1,9 @@
 Trials for release 1.1
 ======================
 
-Six trial layouts (t1 to t6) judged the power and size changes of release
-1.1 at the clock tree and at global routing before the closing run. Each
+Six trial layouts (t1 to t6, r13t1 to r13t6 in runs/runs.csv) judged the
+power and size changes of release 1.1 at the clock tree and at global
+routing before the closing run. Each
 ran ``make gds`` at 8 threads in a worktree of its own, with its own build
 folder, and stopped where the table says. None of them ran sign-off, so
 their figures are the flow's own at SS on estimated wires, and no power

@@ -40,9 +40,9 @@ r11size,db350f3,size by unit on the r10 netlist and DEF,,,,,,,r11_size.rst
 r11m,f78e57b,sign-off slack of r12 against r10 (setup +13.3 ps at SS; hold +9.9 ps at FF),13.3,0.0,9.9,,,,r11_margins.rst
 r12rel,f78e57b,sign-off --release on r12 (SIGNOFF PASS; record compared),13.3,0.0,9.9,21,0,24408,r12_signoff.rst
 r12pwr,f78e57b,power by part of the r12 sign-off run (118.35 mW at TT; SRAM clock pins 28.75 mW),,,,,,,r12_power.rst
-t1,8e8c8cd,trial: SRAM clock gates; global routing (stopped; 644 router violations past the stop),-0.6,-0.6,8.9,19,644,,r13_trials.rst
-t3,71c59fe,trial: gates and stored polarity; global routing (stopped),5.2,0.0,4.1,24,,,r13_trials.rst
-t4,71c59fe,trial: t3 without placement repair buffers; global routing (stopped),8.5,0.0,-0.3,108,,,r13_trials.rst
-t5,ea669b0,trial: fusion rows true; global routing (routed past the stop),4.3,0.0,0.2,32,0,,r13_trials.rst
-t5f,ea669b0,trial: t5 final stage (110385 cells),10.0,,12.4,32,0,,r13_trials.rst
-t6,ea669b0,trial: t5 placement with SRAM gates fed higher; clock tree only,,,,,,,r13_trials.rst
+r13t1,8e8c8cd,trial: SRAM clock gates; global routing (stopped; 644 router violations past the stop),-0.6,-0.6,8.9,19,644,,r13_trials.rst
+r13t3,71c59fe,trial: gates and stored polarity; global routing (stopped),5.2,0.0,4.1,24,,,r13_trials.rst
+r13t4,71c59fe,trial: t3 without placement repair buffers; global routing (stopped),8.5,0.0,-0.3,108,,,r13_trials.rst
+r13t5,ea669b0,trial: fusion rows true; global routing (routed past the stop),4.3,0.0,0.2,32,0,,r13_trials.rst
+r13t5f,ea669b0,trial: t5 final stage (110385 cells),10.0,,12.4,32,0,,r13_trials.rst
+r13t6,ea669b0,trial: t5 placement with SRAM gates fed higher; clock tree only,,,,,,,r13_trials.rst
