@@ -43,7 +43,7 @@ json.dump(report, open(sys.argv[2], "w"))' "$run/$file" "$folder/$file" ;;
     lost_clock_cell) awk '/^GROUP clock / && !done { done = 1; next } { print }' "$run/$file" > "$folder/$file" ;;
     no_macro_power) grep -v '^macro_mw.fakeram_256x64' "$limits" > "$folder/$file" ;;
     bad_instances_line) sed '5000s/\t[^\t]*$/\tnone/' "$run/$file" > "$folder/$file" ;;
-    clock_to_logic) sed '0,/( PIN clk ) /s//( PIN clk ) ( remap16972 A ) /' "$run/$file" > "$folder/$file" ;;
+    clock_to_logic) sed "0,/( PIN clk ) /s//( PIN clk ) ( $nand A ) /" "$run/$file" > "$folder/$file" ;;
   esac
 }
 
@@ -58,6 +58,14 @@ if ! run_table "$work/good" "$work/good.log"; then
 fi
 grep "^power_table: PASS" "$work/good.log"
 
+# Pick a NAND gate of this layout for the clock to reach, since instance
+# names change from one layout to the next
+nand=$(grep -m1 -oP '^\s*- \K[A-Za-z0-9_]+(?= NAND2x1_ASAP7_75t_L )' "$run/layout/final.def")
+if [ -z "$nand" ]; then
+  echo "bad inputs: FAIL, no NAND2x1_ASAP7_75t_L in $run/layout/final.def"
+  exit 1
+fi
+
 # case, file it damages, and what the table must say
 cases="
 missing_activity activity/activity.tcl activity file .* does not exist
@@ -69,7 +77,7 @@ bad_activity_line activity/activity.tcl activity.tcl:1000: cannot parse
 bad_instances_line power/instances.tsv instances.tsv:5000: cannot read the power
 off_total report.json report's power_mw is
 lost_clock_cell power/clocks.log differs from the run's clock group
-clock_to_logic layout/final.def reaches remap16972 (NAND2x1_ASAP7_75t_L)
+clock_to_logic layout/final.def reaches $nand (NAND2x1_ASAP7_75t_L)
 no_macro_power limits.toml gives no macro_mw for fakeram_256x64
 "
 
