@@ -46,3 +46,4 @@ r13t4,71c59fe,trial: t3 without placement repair buffers; global routing (stoppe
 r13t5,ea669b0,trial: fusion rows true; global routing (routed past the stop),4.3,0.0,0.2,32,0,,r13_trials.rst
 r13t5f,ea669b0,trial: t5 final stage (110385 cells),10.0,,12.4,32,0,,r13_trials.rst
 r13t6,ea669b0,trial: t5 placement with SRAM gates fed higher; clock tree only,,,,,,,r13_trials.rst
+r14pwr,a23d94b,power by part of the r14 sign-off run (96.15 mW at TT; SRAM clock pins 6.92 mW),,,,,,,r14_power.rst
