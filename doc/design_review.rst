@@ -294,3 +294,67 @@ VSS. The first whole run, r10, had failed it at 2.55% on VSS
        synthesis is far from the planned size.
      - trial synthesis record in runs/
      - recorded
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was reviewed against its closing layout r12 and by a build of
+``make signoff`` in a fresh clone of 8e8c8cd with an empty build folder.
+The four findings below are covered by the closing run of release 1.1,
+r14 (commit a23d94b, runs/r14_signoff.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 18 7
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+     - state
+   * - RL1
+     - The worst setup path at SS in r12 (``u_interpolator.vertical_taps[1][31]``
+       to ``g_vertical[8].u_filter.upper_sum[2]``, +10.0 ps in the flow's
+       final report) parts from its capture clock at the second level of
+       the tree, so about 235 ps of each clock path is unshared and takes
+       the 5% derate both ways. Its data path passes a Booth select decode
+       with fanouts of 8 and 15.
+     - minor
+     - None in release 1.1. It adds no register clock gate, so the register
+       tree is built as before and a tap column and its filter do not share
+       a branch down to the leaves. In r14 the worst path at SS is in the
+       refiner (``u_refiner.step[29]`` to
+       ``u_refiner.u_dh_filter.lower_carry``, +12.2 ps). Its clocks also
+       part at the second level of the tree, with 163 and 138 ps unshared,
+       and its data path passes a decode with a fanout of 40.
+     - worst setup path at SS of r14, read in sign-off's report
+       (runs/r14_signoff.rst)
+     - open
+   * - RL2
+     - ``flow/scripts/fastroute.tcl`` said that it keeps a quarter of M2 for
+       pin access, and set 0.20.
+     - minor
+     - The comment gives a fifth (71c59fe), the setting is unchanged.
+     - reading of the file
+     - closed
+   * - RL3
+     - The global routing stop lets single-track edges through, and r12 has
+       21 of them.
+     - minor
+     - None that removes them. The cause found in the trials is a column
+       boundary of the interpolator's shared columns meeting an M5 strap
+       pair (runs/r13_trials.rst). The stop now waits for an edge three
+       tracks over (3582cea), because trial t5 routed clean from edges two
+       tracks over.
+     - global routing of r14: 9 single-track edges at one column
+       boundary
+     - open
+   * - RL4
+     - ``make signoff`` in a fresh clone with an empty build folder took
+       121 minutes and reproduced r12 exactly. That must stay true.
+     - minor
+     - The closing run of release 1.1 is built the same way.
+     - r14, from a fresh clone of a23d94b with an empty build folder, in
+       68 minutes, with the same record as the earlier build r14a
+     - passes

@@ -11,12 +11,15 @@ from its output stream. These notes tell you how to place the four
 instances, connect and time them, and which figures of the hand-off views
 are measured and which are estimates.
 
-Figures marked r12 come from the routed layout r12 (commit f78e57b), the
-closing run of the block. A run of the same layout at 7c45be9 gave the
-same DEF, SPEF and figures. Each names the check that gave it, which is the
+Figures marked r14 come from the routed layout r14 (commit a23d94b), the
+closing run of release 1.1. Each names the check that gave it, which is the
 views check (``make views-check``), sign-off's report or the project's
 clock check (``make check-clock``), the last two from one ``make
-signoff``.
+signoff``. Release 1.1 keeps release 1.0's outline, pins, pin order,
+ports, clock and port budgets, so the placement and connection rules of
+release 1.0 (layout r12, commit f78e57b) still hold. It gates the SRAM
+clocks and stores some registers inverted, and the SoC sees the second of
+these only through scan (see Scan).
 
 Placement
 ---------
@@ -117,26 +120,47 @@ tree must deliver ``clk`` to each instance early by the block's insertion
 delay, or the port budgets below do not hold.
 
 ===============================================  ==============  ==============
-clock pins by group (r12)                        SS              FF
+clock pins by group (r14)                        SS              FF
 ===============================================  ==============  ==============
-mean register arrival, late / early              342.0 / 292.2   204.0 / 176.3
-registers (22,383), least to most                277.8 to 358.4  167.4 to 215.4
-registers, skew / worst from the mean            32.5 / +16.4    21.7 / +11.4
-port registers (594), least to most              280.6 to 349.0  168.9 to 208.5
-port registers, skew / worst from the mean       19.3 / -12.3    12.4 / -7.9
-SRAM clock pins (7), least to most               301.8 to 365.7  182.7 to 224.2
-SRAM clock pins, skew / worst from the mean      17.0 / +23.7    14.5 / +20.3
+mean register arrival, late / early              344.6 / 294.0   205.1 / 177.0
+registers (22,383), least to most                279.0 to 361.2  168.7 to 222.8
+registers, skew / worst from the mean            32.9 / +19.1    28.8 / +17.7
+port registers (600), least to most              281.4 to 351.9  171.5 to 209.5
+port registers, skew / worst from the mean       23.7 / -16.4    14.5 / -10.0
+SRAM clock pins (7), least to most               278.4 to 357.3  164.2 to 210.5
+SRAM clock pins, skew / worst from the mean      35.6 / -22.9    22.2 / -16.8
 ===============================================  ==============  ==============
 
 All figures are in ps from the ``clk`` pin, with the 5% derates, from the
-project's clock check on r12's extracted wires (``make check-clock``, run
+project's clock check on r14's extracted wires (``make check-clock``, run
 by ``make signoff``), which passed at both corners with the port registers
 inside their bound of 42.1 ps. Sign-off's clocks check, which takes its own
-mean, measured on r12 a mean clock arrival of 315.0 ps at SS, 235.0 ps at
-TT and 189.6 ps at FF, a skew of 30.5 ps, port registers within 8.7 ps of
-the mean at SS (8.0 ps at TT, 7.8 ps at FF) and a largest clock slew of
-36.4 ps at TT. The timing models carry the insertion delay in their arcs,
+mean, measured on r14 a mean clock arrival of 317.3 ps at SS, 236.3 ps at
+TT and 190.5 ps at FF, a skew of 31.6 ps, port registers within 10.5 ps of
+the mean at SS (4.7 ps at TT, 5.5 ps at FF) and a largest clock slew of
+36.2 ps at TT. The timing models carry the insertion delay in their arcs,
 so you can balance against them directly.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+From release 1.1 each SRAM clock pin is driven by a clock gate of its own
+in the SRAM wrapper, nine gates for the nine clock pins of the seven
+macros. The gate is enabled by the access (the chip enable of a 256x128 or
+256x64 macro, the read or the write enable of a register file port), so a
+macro is clocked only in cycles that access it. Like the block's other
+clock gates, every SRAM gate is held open while ``scan_en`` is 1. Nothing
+of this is seen at the ports: the pins, the constraints and the port
+budgets are those of release 1.0, and the port registers keep their
+ungated branch.
+
+Each gate is placed on the register tree where release 1.0 had a clock
+buffer for the SRAM pin, and a gate whose macro was clocked late is fed
+from one tree level higher. The clock check above gives the macros'
+arrivals against the register mean. On r14 the macro furthest from the
+mean is clocked 22.9 ps before it at SS and 16.8 ps before it at FF, where
+r12's buffers clocked the macros up to 23.7 ps (SS) and 20.3 ps (FF) after
+it. Like every SRAM figure these are estimates (see Caveats).
 
 Port timing
 ~~~~~~~~~~~
@@ -204,27 +228,31 @@ y = 2.151 to 148.509 um. The west VSS pin starts 1.94 um inside the core
 and the east VDD pin ends 3.54 um inside it, so the residual register
 file at the east edge has a pair over it. The M8 straps end 1.65 um inside
 the core's south edge and 3.25 um inside its north edge. These are the
-figures of r12 (views check for M9, routed DEF for M8), and the views
+figures of r14 (views check for M9, routed DEF for M8), and the views
 check reads the same M9 width, pitch and offset from ``pdn.tcl`` at
-f78e57b.
+a23d94b. The grid is the same as in r12.
 
-The block draws 118.4 mW at TT on the testbench's sustained workload, of
-which 51.9 mW is in the SRAMs (r12, sign-off's power check). The SRAM share
-rests on the macro powers that the specification assumes, and is an
-estimate.
+The block draws 96.15 mW at TT on the testbench's sustained workload
+(r14, sign-off's power check), against 118.35 mW in r12. Of it, 29.95 mW
+is in the SRAMs: 22.0 mW is the fixed power that the specification
+assumes for the seven macros, 6.92 mW is their clock pins and 1.03 mW
+their access and leakage (r14's power table, ``make power-table``). The
+gated SRAM clocks account for most of the fall, because the clock pins
+drew 28.75 mW in r12. The SRAM share rests on the assumed macro powers and
+the SRAMs' abstract views, and is an estimate.
 
 Static IR drop is shared out between the levels, because the drop of the
 SoC's grid up to the block's pins adds to the drop inside the block. The
 block's share is 2% of the supply on each rail (14 mV at TT), from its M9
 pins to the cells and macros. Sign-off's IR check solves the block alone
 at TT on the sustained workload, with ideal supplies on the 15 M9 pins of
-each rail, and gave these drops for r12:
+each rail, and gave these drops for r14:
 
 ====  ===============  ==========================================
 rail  worst drop       place (um)
 ====  ===============  ==========================================
-VDD   11.9 mV, 1.70%   estimate register file, (269.356, 131.808)
-VSS   11.2 mV, 1.60%   estimate register file, (269.356, 131.424)
+VDD   7.36 mV, 1.05%   estimate register file, (269.356, 131.808)
+VSS   6.90 mV, 0.99%   estimate register file, (269.356, 131.424)
 ====  ===============  ==========================================
 
 Both rails are within the block's share. The drops rest on the assumed
@@ -241,18 +269,28 @@ Every flip-flop is an ASAP7 SDFH, whose output is QN, so every stage
 inverts.
 
 ===============  ============  ===========================================
-chains           flip-flops    ``scan_out`` against ``scan_in`` (r12)
+chains           flip-flops    ``scan_out`` against ``scan_in`` (r14)
 ===============  ============  ===========================================
 0 to 14          1,399 each    inverted, 1,399 shift cycles later
 15               1,398         not inverted, 1,398 shift cycles later
 ===============  ============  ===========================================
 
 The lengths and inversions come from the project's scan shift simulation
-of r12's routed netlist (run by ``make signoff``), which shifted a pattern
+of r14's routed netlist (run by ``make signoff``), which shifted a pattern
 through all 16 chains and found every one of the 22,383 flip-flops on them.
-The chains keep their ports and flip-flops from one layout to the next, but
-the order within a chain follows the clock tree, so the test patterns must
-be written from the netlist of the layout that you integrate.
+They are the same as in r12. The chains keep their ports and flip-flops
+from one layout to the next, but the order within a chain follows the
+clock tree, so the test patterns must be written from the netlist of the
+layout that you integrate.
+
+From release 1.1 some registers store the complement of the value that the
+RTL gives them, and the RTL inverts them again where they are read, so no
+port sees a difference. The specification lists them, with the bits
+concerned, under Stored polarity. Through scan the difference is seen. An
+unload shows those bits inverted against the RTL's signals, and a pattern
+that loads a state through the chains must load their complement. Take
+the polarity of each flip-flop from the netlist, not from the RTL, when
+you load or read state through scan.
 
 ``scan_en`` is 0 in functional mode, and both sign-off modes hold it
 constant, so its changes are timed only by the layout's own constraints.
@@ -270,11 +308,12 @@ from the checkout's own routed run, which make rebuilds first where its
 inputs changed. To write them from another run's results without touching
 that run, give its folder and its name in runs/runs.csv::
 
-    make -j4 views VIEWS_RESULTS=/path/to/results VIEWS_RUN=r12 \
+    make -j4 views VIEWS_RESULTS=/path/to/results VIEWS_RUN=r14 \
       VIEWS_DIR=/path/to/views VIEWS_WORK=/path/to/views_work
 
-Each session runs on one thread, so ``-j4`` uses four. On r12 the views
-took 7 minutes and their check 6 more. ``manifest.txt`` names the run, the commit of its
+Each session runs on one thread, so ``-j4`` uses four. On r14 the views
+took 18 minutes and their check 11 more, at ``-j1`` beside a sign-off
+run. ``manifest.txt`` names the run, the commit of its
 layout, the results folder and the scripts' commit, says whether the
 parasitics are extracted or estimated, and gives the size and sha256 of
 each view and of the run files that the views were read from.
@@ -313,9 +352,9 @@ net with two or more pins has parasitics, and every connection in the SPEF
 is one of the netlist's), and stops on any difference.
 
 ``jaluit_sre_lvs.v`` holds every instance of the layout with its supply
-pins. For r12 that is 113,994 logic cells and macros, the same instances as
-``jaluit_sre.v``, and 155,877 physical cells: 5,150 taps (TAPCELL), 68,316
-fill cells (FILLER, FILLERxp5) and 82,411 decaps (DECAPx1 to DECAPx10), in
+pins. For r14 that is 109,259 logic cells and macros, the same instances as
+``jaluit_sre.v``, and 152,775 physical cells: 5,150 taps (TAPCELL), 64,961
+fill cells (FILLER, FILLERxp5) and 82,664 decaps (DECAPx1 to DECAPx10), in
 LVT and SLVT (views build, ``physical_cells.tsv``). The SRAMs are black
 boxes in it, as in the GDS, because the platform draws no SRAM layout and
 the kit gives no SRAM netlist. You must take the SRAM layouts and their
@@ -395,7 +434,7 @@ netlist that lacks a cell and on an output table that leaves out the
 block's own wire or counts it twice, and the build failing on a run
 without its DEF and on a corner without its sequential cells.
 
-The check on the views of r12 (commit f78e57b), written by the scripts of
+The check on the views of r14 (commit a23d94b), written by the scripts of
 the same commit, gave the figures below, in ps. Setup and hold are the
 time before and after the edge at ``clk``, and clock-to-output is taken at
 the budget's 5 fF. The flat figures leave out the derates, as the models
@@ -406,38 +445,40 @@ carry.
 ======  ================  ===============  ======  ======  =========  ===========
 corner  pin               figure           model   flat    flat, OCV  flat, early
 ======  ================  ===============  ======  ======  =========  ===========
-SS      ``in_valid``      setup            68.7    68.8    100.3
-SS      ``in_valid``      hold             185.5   185.5   207.1
-SS      ``in_data[0]``    setup            -112.8  -112.8  -90.0
-SS      ``in_data[0]``    hold             172.4   172.4   194.5
-SS      ``out_valid``     clock-to-output  453.3   453.6   476.3      428.6
-SS      ``in_ready``      clock-to-output  451.2   452.9   475.6      427.4
-TT      ``in_valid``      setup            30.5    30.5    53.5
-TT      ``in_valid``      hold             146.1   146.1   162.1
-TT      ``out_valid``     clock-to-output  329.0   329.3   345.7      315.4
-TT      ``in_ready``      clock-to-output  331.1   332.7   349.3      317.3
-FF      ``in_valid``      setup            10.7    10.7    28.8
-FF      ``in_valid``      hold             126.9   126.8   139.8
-FF      ``out_valid``     clock-to-output  258.2   258.5   271.5      249.8
-FF      ``in_ready``      clock-to-output  263.3   264.9   278.1      254.3
+SS      ``in_valid``      setup            94.6    94.6    127.1
+SS      ``in_valid``      hold             182.6   182.6   204.3
+SS      ``in_data[0]``    setup            -85.4   -85.4   -61.2
+SS      ``in_data[0]``    hold             166.7   166.7   189.1
+SS      ``out_valid``     clock-to-output  480.2   480.5   504.6      454.3
+SS      ``in_ready``      clock-to-output  458.8   459.2   482.2      430.8
+TT      ``in_valid``      setup            58.2    58.2    82.4
+TT      ``in_valid``      hold             144.3   144.3   160.4
+TT      ``out_valid``     clock-to-output  345.6   345.9   363.2      329.6
+TT      ``in_ready``      clock-to-output  333.7   334.3   351.0      318.1
+FF      ``in_valid``      setup            41.9    41.9    61.1
+FF      ``in_valid``      hold             122.1   122.1   134.8
+FF      ``out_valid``     clock-to-output  267.7   268.0   281.4      257.2
+FF      ``in_ready``      clock-to-output  262.5   262.9   276.1      252.9
 ======  ================  ===============  ======  ======  =========  ===========
 
 Every setup and hold figure of the six inputs agrees within 0.1 ps at all
 three corners, and every clock-to-output arc of the five outputs within
-1.7 ps, the largest difference being on ``in_ready`` at SS. The abstract
-(329 pins, the 327 signal pins in the order of ``flow/pin_order.txt``),
-the supply pins and both constraints views pass. Read back at SS, the
-functional view gives a setup slack of 10.1 ps and a hold slack of 31.9
-ps, and the shift view 372.4 ps and 32.0 ps.
+0.6 ps. The abstract (329 pins, the 327 signal pins in the order of
+``flow/pin_order.txt``), the supply pins and both constraints views pass.
+Read back at SS, the functional view gives a setup slack of 9.7 ps and a
+hold slack of 26.1 ps, and the shift view 371.2 ps and 30.8 ps. All 64
+checks pass on r14.
 
-All 64 checks pass on r12. In the earlier run of the same layout at
-7c45be9 the first check failed on the manifest alone, because the check's
-own timing and constraints sessions removed ``manifest.txt`` as the view
-sessions do. Since 7fe6ded they leave it alone.
+Against r12 the pins moved inside the same port budgets. At SS
+``in_valid`` needs 25.9 ps more setup and ``in_data[0]`` 27.4 ps more, and
+``out_valid`` comes 26.9 ps later. Which change of release 1.1 moved them
+was not traced. Sign-off's slack check holds every port path to
+its budget, and passed. If your SoC timing was closed on the views of
+release 1.0, time it again on these.
 
 Each output table is indexed by your load alone. The block's own wire on
-the output (2.9 fF on ``in_ready`` and under 1 fF on the other outputs
-checked, in the SPEF of r12) is inside the table, and every output pin has
+the output (1.1 fF on ``in_ready`` and under 1 fF on the other outputs
+checked, in the SPEF of r14) is inside the table, and every output pin has
 a capacitance of 0, so a timing tool gives the same delay whether or not
 it adds an output pin's capacitance to the load. Add nothing for the
 block's own wire. The check looks each arc up at 5 fF and at 5 fF plus
@@ -452,7 +493,7 @@ Caveats
   arcs in the timing models, the SRAMs' clock pins in the clock table, the
   SRAM share of the power, and the IR drop at the macros, which rests on
   the specification's assumed macro powers.
-- LVS of r12 (sign-off's LVS check) passes with the SRAMs as black
+- LVS of r14 (sign-off's LVS check) passes with the SRAMs as black
   boxes. Nothing inside an SRAM, nor its pins' connection to its layout,
   has been checked, and LVS of the SoC must check them with the provider's
   views.
@@ -461,5 +502,5 @@ Caveats
   netlist, SPEF and constraints view, is the reference where the two
   differ.
 - The constraints views and the models were written by the scripts at
-  f78e57b from r12's layout. Its sign-off ended SIGNOFF PASS with 29
-  checks passed (runs/r12_signoff.rst).
+  a23d94b from r14's layout. Its sign-off ended SIGNOFF PASS with 29
+  checks passed (runs/r14_signoff.rst).

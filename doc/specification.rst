@@ -458,7 +458,8 @@ nine ungated SRAM clock pins took 28.75 mW, a quarter of the block's power,
 while the macros were enabled in only 2 to 48% of the cycles (line-buffer
 banks 10 to 16%, match vector SRAM 2%, register file ports 32 to 48%;
 runs/r12_power.rst). The gate's enable is the same signal as the chip
-enable, so the macro sees exactly the accesses that it saw before. A read
+enable, so the macro sees exactly the accesses that it saw before. In r14
+the nine pins take 6.92 mW (see `Power`_). A read
 data output then holds its last value in an idle cycle, where the
 behavioural model drove it unknown, so the testbench no longer shows a read
 of stale data as an unknown.
@@ -499,6 +500,33 @@ row's gate (336 bits) and take the filter result bare from the ungated
 clock (48 bits). Its history (130 bits) and held half word (24 bits) move
 bare on the ungated clock. The merge tree, the configuration set and the
 output beats have logic between their flip-flops.
+
+The other registers with output inverters keep their values true, for the
+reasons below. Each figure comes from synthesizing the change and counting
+the unit's cells and output inverters.
+
+- Interpolator column stages (760 bits), the fusion's filter samples (320)
+  and the first four window ring positions (360): the Booth selectors of
+  the pixel filters read both the value and its complement, so one
+  inverter stays at either polarity. Storing the column stages inverted
+  by column raised the current plane's inverters from 287 to 469.
+- Interpolator source flags (160 bits) and band samples: the eight lanes
+  want opposite polarities on different bits. All inverted gave 666
+  inverters and alternate bits 635 to 715, against 160 kept true.
+- Vertical plane depths: the band's multiplexers read depths of both
+  parities, so 376 inverters stay.
+- Fusion hold rows (interpolated, matched and estimate rows): inverted,
+  the fusion grew from 15,681 to 15,826 cells.
+- Match lanes: the control pipeline (``partial`` and its steps) saves 142
+  lane cells inverted, but makes 176 bare moves between the lanes' stage
+  gates, the case that cost the fusion's window rows their saving. The
+  best scores are the lanes' output ports and would need new names, and
+  ``sad`` is read by name by the search unit testbench. ``difference`` and
+  ``partial[2]`` raised the lane's inverters (262 to 632, 91 to 184).
+- Merge tree first values: the compares read them both ways.
+- Refiner ``g_rz_row`` and ``source_stage``: 82 fewer inverters, no fewer
+  cells.
+- Skid buffers: port registers, left as they are.
 
 =================================================================  ===========================================================
 register                                                           bits stored inverted
@@ -579,16 +607,22 @@ core at 54%                                    about 25,700 um2, 227 x 113 um
 =============================================  ==========================================
 
 The cell figures are the plan's. The 54,500 placed cells of the unit
-estimates would give about 26,900 um2 (232 x 116 um) instead. The floorplan
-script derives the outline from the synthesized netlist, and for the
-netlist of 99,734 cells it gives a die of 301.32 x 150.66 um (45,397 um2)
-with a core of 297.00 x 146.34 um at 53.8% (runs/r10_signoff.rst).
+estimates would give about 26,900 um2 (232 x 116 um) instead. Up to
+release 1.0 the floorplan script derived the outline from the synthesized
+netlist, and for the netlist of 99,734 cells it gave a die of 301.32 x
+150.66 um (45,397 um2) with a core of 297.00 x 146.34 um at 53.8%
+(runs/r10_signoff.rst).
 
-The RTL is frozen as of commit 84074ef, the commit of the first whole
-sign-off run r10, and its last change is 6505ed8. The outline above is
-fixed with it, because the floorplan script derives it from the netlist of
-the frozen RTL. After the freeze an RTL change needs a reason from a
-report, a review or a failing test, named in its commit message.
+The RTL was frozen as of commit 84074ef, the commit of the first whole
+sign-off run r10, and the outline above was fixed with it. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message. Release 1.1 changed the RTL for power
+(the SRAM clock gates and the stored polarity), and its smaller netlist
+shrank the derived outline (run r13). The outline is therefore set in
+``flow/config.mk`` from commit a23d94b (``DIE_AREA`` and ``CORE_AREA``),
+and the floorplan script reports the utilization that the netlist gives
+in that core. The SoC holds the outline, so it does not follow the
+netlist again.
 
 Data flows from west to east, and every signal pin is on the south edge.
 The input stream takes the west half of the edge, the output stream the
@@ -637,18 +671,20 @@ rows blocks M2 across its whole height.
 Size
 ----
 
-The figures below are those of r10 at commit 84074ef with LANES = 8, taken
-from the synthesized netlist and the routed DEF that sign-off judged in that
-run. ``make size-by-unit`` writes them again from ``build/`` into
-``build/checks/size_by_unit.txt``, and ``SIZE_DEF`` points it at another
-layout stage.
+The figures below are those of the closing run of release 1.1, r14 at
+commit a23d94b with LANES = 8, taken from the synthesized netlist and the
+routed DEF that sign-off judged in that run. ``make size-by-unit`` writes
+them again from ``build/`` into ``build/checks/size_by_unit.txt``, and
+``SIZE_DEF`` points it at another layout stage.
 
-The planned size is 100,000 synthesized cells, the ``cells`` figure of
-the sign-off limits, and it replaces the first estimate of about 50,000
-placed cells. The size binds at synthesis. Sign-off's size check counts the
-synthesized netlist, buffers and ties aside, and fails it above 1.5 times
-the planned size. r10 has 99,734 synthesized cells, 98,520 of them counted
-by that check, which passes. No check limits the cells that the layout adds.
+Two size targets apply. The planned size is 100,000 synthesized cells, the
+``cells`` figure of the sign-off limits, which replaces the first estimate
+of about 50,000 placed cells. Sign-off's size check counts the synthesized
+netlist, buffers and ties aside, and fails it above 1.5 times the planned
+size. Release 1.1 also aims at no more than 100,000 cells in the routed
+layout, taps and end caps aside, which no check of sign-off measures. r14
+has 93,782 synthesized cells, within the plan, and 109,252 routed cells,
+which misses the layout target (see `Layout target`_).
 
 .. list-table::
    :header-rows: 1
@@ -666,122 +702,122 @@ by that check, which passes. No check limits the cells that the layout adds.
      - routed
    * - packet decoder, stripe control, registers
      - 3,000
-     - 4,856
+     - 4,605
      - 1,381
-     - 712
-     - 226
-     - 291
-     - 108
-     - -139
-     - 5,342
+     - 420
+     - 202
+     - 346
+     - 92
+     - -106
+     - 5,139
    * - window line buffer
      - 2,000
-     - 665
+     - 669
      - 158
      - 158
-     - 73
-     - 289
-     - 12
-     - 16
-     - 1,055
+     - 101
+     - 105
+     - 7
+     - 19
+     - 901
    * - sub-pixel interpolator
      - 18,000
-     - 47,609
+     - 44,170
      - 10,031
-     - 7,591
-     - 7,016
-     - 606
-     - 609
-     - -1,198
-     - 54,642
+     - 2,756
+     - 8,213
+     - 1,257
+     - 610
+     - -1,612
+     - 52,638
    * - match array
      - 15,000
-     - 14,910
+     - 14,821
      - 2,908
-     - 1,582
-     - 794
-     - 355
-     - 171
-     - -1,050
-     - 15,180
+     - 1,590
+     - 847
+     - 233
+     - 141
+     - -1,219
+     - 14,823
    * - fusion
      - 5,000
-     - 19,117
+     - 17,611
      - 5,484
-     - 4,235
-     - 1,004
-     - 2,131
-     - 322
-     - -84
-     - 22,490
+     - 2,644
+     - 846
+     - 2,378
+     - 329
+     - -56
+     - 21,108
    * - back-projection refiner
      - 5,000
-     - 10,311
+     - 9,633
      - 1,861
-     - 1,241
-     - 326
-     - 511
-     - 130
-     - 67
-     - 11,345
+     - 608
+     - 362
+     - 450
+     - 105
+     - 103
+     - 10,653
    * - output formatter
      - 1,500
-     - 181
+     - 180
      - 3
      - 3
-     - 19
+     - 25
+     - 1
      - 0
-     - 0
-     - 82
-     - 282
+     - 86
+     - 292
    * - port skid buffers, reset synchronizer
      -
-     - 2,066
+     - 2,073
      - 585
      - 585
-     - 76
-     - 544
-     - 23
-     - 308
-     - 3,017
+     - 75
+     - 478
+     - 17
+     - 303
+     - 2,946
    * - top level
      -
-     - 19
+     - 20
      - 0
      - 0
      - 0
      - 0
      - 0
-     - -19
-     - 0
+     - -17
+     - 3
    * - shared by several units
      - 5,000
      - 0
      - 0
      - 0
-     - 137
-     - 6
-     - 169
-     - 473
-     - 785
+     - 134
+     - 4
+     - 158
+     - 453
+     - 749
    * - total
      - 54,500
-     - 99,734
+     - 93,782
      - 22,411
-     - 16,107
-     - 9,671
-     - 4,733
-     - 1,544
-     - -1,544
-     - 114,138
+     - 8,764
+     - 10,805
+     - 5,252
+     - 1,459
+     - -2,046
+     - 109,252
 
 The first estimate of 5,000 cells added in layout stands in the shared row.
 An output inverter is an inverter driven by a flip-flop. Repair buffers are
 the buffers and inverters that timing and slew repair insert (named
 ``rebuffer`` and ``load_slew``), and clock buffers include the trunk, the
-port branch and the SRAM clock buffers. The other changes are the scan
-enable tree and the chain buffers (1,199), the port buffers (294), gates
-that timing repair rebuilt (3,489) and tie cells (306), less the 6,832
+port branch and the SRAM clock gates' feeds. The other changes are the scan
+enable tree and the chain buffers (1,196), the port buffers (294), gates
+that timing repair rebuilt (2,994) and tie cells (308), less the 6,838
 synthesized cells that the layout removed, 28 constant flip-flops among
 them. A cell that the layout adds is counted in the unit whose cells it
 drives, directly or through other added cells, or in the unit that drives
@@ -792,71 +828,156 @@ The units differ from their first estimates for these reasons, all read
 from the same netlist:
 
 * Every flip-flop is a QN-only cell (DFFHQN, swapped for its scan twin SDFH,
-  also QN-only), and synthesis keeps each register's polarity, so 16,103 of
-  the 22,411 flip-flops drive an inverter. A register bit therefore costs
-  about two cells, and the 16,107 inverters are 16% of the synthesized
-  cells.
+  also QN-only). Synthesis keeps each register at the polarity that the RTL
+  gives it, and a register stored true drives an inverter. With the stored
+  polarity of release 1.1 (see `Stored polarity`_), 8,764 of the 22,411
+  flip-flops drive one, against 16,103 in r12.
 * A pixel filter (``sre_pixel_filter``: four Booth products of 10 x 8 bits,
-  a full-adder tree and 39 registers) takes 795 to 848 cells on average by
-  group, counting every cell whose paths all end at registers of filters of
-  that group. Cells shared by the filters of one group (474 among the 19
-  vertical filters) are in that figure. The cells that feed one filter's
-  registers alone are 578 to 851. The residual filters of the refiner take
-  1,415 to 1,649 cells each.
+  a full-adder tree and 39 registers) takes 797 to 833 cells on average by
+  group, counting every cell whose paths all end at registers of that one
+  filter, and 823 to 871 when the cells shared within a group are shared
+  out. The residual filters of the refiner take 1,411 to 1,578 cells each.
 * The interpolator has 28 pixel filters, 9 on the window rows and 19
-  vertical, with 22,732 cells. Its 10,031 flip-flops, 7,591 of them with an
-  output inverter, are mainly the window (1,980 and 360 staging bits), two
-  plane sets of 1,710 bits each (current and next), the vertical columns
-  (1,060) and their stages (760). The first estimate allowed about 690 cells
-  for each of its 26 filter outputs, registers included. The interpolator
-  also takes 7,016 of the 9,671 repair buffers.
-* The fusion has 8 pixel filters with 6,452 cells and 5,484 flip-flops with
-  4,235 inverters, mainly the row registers (1,920 bits) and the stores of
-  horizontal results, one for each of the three patches (1,920 bits). It
-  also takes 2,131 of the 4,733 hold buffers.
-* The refiner has five filters with 6,403 cells: two pixel filters for the
-  downsampling (815 and 875) and three residual filters (1,649 each for the
-  two of ``g_uv`` and 1,415 for the horizontal upsampling). It has 1,861
-  flip-flops with 1,241 inverters.
+  vertical, with 23,480 cells. Its 10,031 flip-flops are mainly the window
+  (1,980 and 360 staging bits), two plane sets of 1,710 bits each (current
+  and next), the vertical depths (1,060) and the column stages (760). The
+  first estimate allowed about 690 cells for each of its 26 filter outputs,
+  registers included. The interpolator also takes 8,213 of the 10,805
+  repair buffers.
+* The fusion has 8 pixel filters with 6,942 cells and 5,484 flip-flops,
+  mainly the row registers (1,920 bits) and the stores of horizontal
+  results, one for each of the three patches (1,920 bits). It also takes
+  2,378 of the 5,252 hold buffers, on the data inputs of its row and store
+  registers.
+* The refiner has five filters with 6,534 cells and 1,861 flip-flops.
 * The packet decoder, stripe control and configuration registers have 1,381
-  flip-flops, 944 of them in the configuration registers (a 300-bit queue
-  and the shadow and active sets of 224 bits each).
-* The match array is within its estimate. A lane has 1,539 to 1,562 cells,
-  12,378 for the eight, and the merge, divider and record take 2,532.
-* The line buffer (665) and the output formatter (181) are smaller than
+  flip-flops. The largest registers among them are the configuration
+  queue (300 bits) and the shadow and active sets (224 bits each).
+* The match array is within its estimate. A lane has 1,549 to 1,560 cells,
+  12,440 for the eight, and the merge, divider and record take 2,381.
+* The line buffer (669) and the output formatter (180) are smaller than
   estimated. The output register is in the output skid buffer, and the two
-  skid buffers and the reset synchronizer (2,066 cells) have no estimate of
+  skid buffers and the reset synchronizer (2,073 cells) have no estimate of
   their own.
-* The layout adds 14,404 cells net against the 5,000 estimated, most of
+* The layout adds 15,470 cells net against the 5,000 estimated, most of
   them repair and hold buffers.
 
-Since r10 the interpolator and the fusion store every second stage of
-their shift chains inverted (see `Stored polarity`_). Synthesis of commit
-9cb073c gives 92,406 cells, 8,118 of them output inverters, against 99,741
-and 16,107 at commit 8e8c8cd. The interpolator has 43,734 cells and 2,732
-output inverters, and the fusion 15,681 and 903. The interpolator's count
-moves by about 1,200 cells between netlists of the same interpolator RTL,
-because synthesis maps the full-adder trees of its pixel filters
-differently as the timing of the whole design changes. The table above
-still gives r10's layout.
+Layout target
+~~~~~~~~~~~~~
+
+Release 1.1 misses the target of 100,000 routed cells by 9,252. The
+synthesized netlist leaves 6,218 cells for the layout, and the repairs
+alone add 16,057. Three changes were tried against it, each judged at
+global routing or on the routed layout (runs/r13_trials.rst,
+runs/r14_signoff.rst):
+
+* Stored polarity took the synthesized netlist from 99,734 to 93,782 cells
+  and the output inverters from 16,103 to 8,764. It is in release 1.1, and
+  the routed cells fell from 113,987 to 109,252. It also turned shift
+  stages that had an inverter between their flip-flops into bare moves,
+  which need hold buffers at FF.
+* Timing-driven placement without its kept repair buffers
+  (``GPL_KEEP_OVERFLOW = 0``, trial t4) ended global placement 8,365
+  cells lower, but the repairs after it put back more, and t4 reached
+  global routing with 262 more cells than with them and 108 edges over.
+  It was left out.
+* The hold buffers of the SRAM inputs, the fusion's data inputs and the
+  scan links were traced to their clock branches. Feeding a late SRAM
+  clock gate higher in the tree halved the buffers in front of the SRAM
+  inputs, and the scan links follow the clock leaves, but the bare moves
+  of the stored polarity added more than these removed: 5,252 hold buffers
+  in r14 against 4,130 in r12.
+
+The largest share left is the 8,213 repair buffers of the interpolator.
+Which of its nets they serve was not analysed for this release.
 
 The outline is fixed with the die of 301.32 x 150.66 um and the core of
 297.00 x 146.34 um, 1.69 times the core of about 25,700 um2 that the first
 estimate gave. Utilization counts cells, taps and macros over the core:
 
 =============================================  ============  ===========
-item                                           area um2      utilization
+item (r14)                                     area um2      utilization
 =============================================  ============  ===========
 core, 297.00 x 146.34 um                       43,463.0
 seven macros                                   6,882.0
 5,150 taps and end caps                        150.2
-synthesized cells, flip-flops as scan twins    16,295.4      53.7%
-routed cells                                   17,474.5      56.4%
+synthesized cells, flip-flops as scan twins    16,070.2      53.15%
+routed cells                                   17,246.5      55.86%
 =============================================  ============  ===========
 
-The floorplan script gives 53.8% for the synthesized netlist, because it
-counts the 7,588 taps that it expects rather than the 5,150 placed. The
-routed figure is the one that sign-off reports.
+The routed figure is the one that sign-off reports. In r12 the two were
+53.7% and 56.4%.
+
+Power
+-----
+
+The block must draw at most 100 mW at TT on the sustained workload of the
+testbench. The figure is sign-off's power check on the routed layout, with
+the activity of the bench's sustained run, and it includes the 22 mW that
+the sign-off limits assume for the seven SRAMs (``macro_mw``), which their
+abstract views do not model. ``make power-table`` splits the check's
+figures by part with ``scripts/power_table.py`` and fails unless the parts
+add up to the check's totals within 0.1 mW.
+
+Release 1.0 (r12) drew 118.35 mW and release 1.1 (r14) draws 96.15 mW:
+
+=============================================  ============  ============
+part (mW)                                      r12           r14
+=============================================  ============  ============
+clock tree buffers and inverters               10.17         10.11
+clock gates                                    0.29          0.33
+register clock pins (estimate)                 17.74         17.73
+SRAM clock pins                                28.75         6.92
+**clock network**                              **56.96**     **35.08**
+registers, rest of their power                 11.20         12.05
+hold buffers                                   0.41          0.49
+repair buffers                                 6.49          7.34
+other combinational logic                      20.16         18.15
+**combinational logic**                        **27.06**     **25.98**
+SRAM access and leakage                        1.14          1.03
+SRAM fixed power (``macro_mw``)                22.00         22.00
+**SRAMs**                                      **23.14**     **23.03**
+**total**                                      **118.35**    **96.15**
+leakage, cells and macros                      1.15          1.14
+=============================================  ============  ============
+
+The register clock pins are an estimate, split from the registers' own
+power by the Liberty energy of the clock pin (runs/r12_power.rst, Method).
+The SRAM rows rest on the abstract views and the assumed fixed power, and
+are estimates.
+
+The changes of release 1.1, by the part that they move:
+
+* SRAM clocks. The views charge every clock edge as much as an access, and
+  in r12 the macros were enabled in only 2 to 48% of the cycles. A clock
+  gate in front of each of the nine SRAM clock pins, enabled by the access
+  (see `Scan and clock gating`_), took the SRAM clock pins from 28.75 to
+  6.92 mW, exactly the figure that the enables' duty in r12 predicted. That
+  is 21.83 mW of the 22.20 mW saved. The nine gates take the place of the
+  SRAM clock buffers, and the tree's own power is unchanged.
+* Register clock gating. 17,540 of the 22,383 flip-flops (78.4%) sit
+  behind 226 clock gates in both releases, with an enable duty of 0.437
+  weighted by registers. Release 1.1 adds no register gate. The 4,843
+  ungated registers (2,283 of them in the interpolator) take about 7.0 mW
+  in their clock pins, and a gate on the banks among them that hold on
+  most cycles is the next saving open to a later release.
+* Stored polarity. The interpolator, the fusion, the refiner, the merge
+  tree and the configuration registers store part of their registers
+  inverted (see `Stored polarity`_), which removed 7,339 of the 16,103
+  output inverters. The other combinational logic fell by 2.01 mW, and
+  the registers' own power rose by 0.85 mW, because the flip-flops now
+  drive the logic directly.
+* Hold buffers. The buffers of the fusion's data inputs and of the scan
+  links were traced to their clock branches, and the scan links now follow
+  the clock tree more closely (see `Scan and clock gating`_). Bare moves
+  between flip-flops that the stored polarity created need more hold
+  buffers, so r14 has 5,252 against r12's 4,130, and they take
+  0.49 mW against 0.41 mW. Repair buffers rose from 6.49 to 7.34 mW.
+* Leakage. The final stage swaps SLVT cells back to LVT, most slack first,
+  and keeps each swap that holds the worst setup slack. The 12,407 SLVT
+  cells left (11.36% of the cells) leak 0.116 mW and the 96,845 LVT cells
+  0.122 mW, so no Vt change can save more than about 0.1 mW at TT. The
+  SRAMs take 0.90 mW of the 1.14 mW of leakage.
 
 Power grid
 ----------
@@ -926,7 +1047,9 @@ alone, a static solve of the r10 layout with its sign-off instance power
 gives 12.9 mV on VDD and 10.7 mV on VSS, against 18.4 and 18.1 mV on the
 r10 grid, so every macro keeps M5 at 2.7 um. Sign-off of the closing run
 r12 reads 11.9 mV (1.70%) on VDD and 11.2 mV (1.60%) on VSS, both at the
-estimate register file (runs/r11_power_grid.rst).
+estimate register file (runs/r11_power_grid.rst). With the lower power of
+release 1.1 and the same grid, r14 reads 7.36 mV (1.05%) on VDD and
+6.90 mV (0.99%) on VSS at the same place.
 
 Clock tree
 ----------
@@ -953,7 +1076,22 @@ level higher, up to three times. In trial t6 this left the macro clocks
 between 26 ps early and 10 ps late at SS, and the buffers in front of the
 SRAM inputs fell from 1.40 to 0.76 an input. An early macro clock costs
 only setup slack at the SRAM inputs, which have 70 ps or more, and gives
-the read data more time.
+the read data more time. In the closing run r14 each gate is fed two or
+three levels above its leaf, and the project's clock check on the
+extracted wires gives these arrivals, in ps:
+
+=============================================  ==============  ==============
+clock pins (r14)                               SS              FF
+=============================================  ==============  ==============
+mean register arrival, late                    344.6           205.1
+registers (22,383), least to most              279.0 to 361.2  168.7 to 222.8
+port registers (600), least to most            281.4 to 351.9  171.5 to 209.5
+SRAM clock pins (7), least to most             278.4 to 357.3  164.2 to 210.5
+SRAM clock pin furthest from the mean          -22.9           -16.8
+=============================================  ==============  ==============
+
+In r12 the macros were up to 23.7 ps (SS) and 20.3 ps (FF) after the mean.
+The tree step puts 0.57 buffers in front of each SRAM input in r14.
 
 Threshold voltages
 ------------------
@@ -961,7 +1099,7 @@ Threshold voltages
 LVT cells are unrestricted, and SLVT cells may be at most 25% of cells for
 the television's leakage budget. LVT is named first in synthesis, so the
 flip-flops and clock buffers are LVT, and SLVT serves the repair of critical
-paths. A project script counts the share.
+paths. A project script counts the share, which is 11.36% in r14.
 
 References
 ----------

@@ -46,4 +46,7 @@ r13t4,71c59fe,trial: t3 without placement repair buffers; global routing (stoppe
 r13t5,ea669b0,trial: fusion rows true; global routing (routed past the stop),4.3,0.0,0.2,32,0,,r13_trials.rst
 r13t5f,ea669b0,trial: t5 final stage (110385 cells),10.0,,12.4,32,0,,r13_trials.rst
 r13t6,ea669b0,trial: t5 placement with SRAM gates fed higher; clock tree only,,,,,,,r13_trials.rst
+r13,e4ca4f4,sign-off (whole; SIGNOFF PASS at 97.09 mW; superseded: the outline followed the netlist to 299.16 x 149.58 um),,,,,0,,r14_signoff.rst
+r14a,a23d94b,sign-off (whole; SIGNOFF PASS; machine stopped during the clock check),12.2,0.0,6.8,9,0,24129,r14_signoff.rst
+r14,a23d94b,sign-off (whole; closing run of release 1.1; SIGNOFF PASS),12.2,0.0,6.8,9,0,24129,r14_signoff.rst
 r14pwr,a23d94b,power by part of the r14 sign-off run (96.15 mW at TT; SRAM clock pins 6.92 mW),,,,,,,r14_power.rst
