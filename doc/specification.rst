@@ -450,19 +450,27 @@ load in every cycle can stay ungated. The port registers (skid buffers and
 output registers) are never gated. A project script reports the gated share
 of flip-flops.
 
-Each SRAM clock pin has a clock gate of its own in the SRAM wrapper, enabled
-by the access: the chip enable of a single-port SRAM, and the read or write
-enable of a register file port. The SRAM views charge 1.345 pJ on every
-clock edge whatever the chip enable, as much as an access, and in r12 the
-nine ungated SRAM clock pins took 28.75 mW, a quarter of the block's power,
-while the macros were enabled in only 2 to 48% of the cycles (line-buffer
-banks 10 to 16%, match vector SRAM 2%, register file ports 32 to 48%;
-runs/r12_power.rst). The gate's enable is the same signal as the chip
-enable, so the macro sees exactly the accesses that it saw before. In r14
-the nine pins take 6.92 mW (see `Power`_). A read
-data output then holds its last value in an idle cycle, where the
+Each SRAM clock pin has a clock gate of its own in the SRAM wrapper,
+enabled by the access: the chip enable of a single-port SRAM, and the read
+or write enable of a register file port. The SRAM views charge 1.345 pJ on
+every clock edge whatever the chip enable, as much as an access, and in r12
+the nine ungated SRAM clock pins took 28.75 mW, a quarter of the block's
+power, while the macros were enabled in only 2 to 48% of the cycles
+(line-buffer banks 10 to 16%, match vector SRAM 2%, register file ports 32
+to 48%; runs/r12_power.rst). The gate's enable is the same signal as the
+chip enable, so the macro sees exactly the accesses that it saw before. A
+read data output then holds its last value in an idle cycle, where the
 behavioural model drove it unknown, so the testbench no longer shows a read
-of stale data as an unknown.
+of stale data as an unknown. In r14 the nine pins take 6.92 mW (see
+`Power`_).
+
+The enable must settle before the clock edge at the gate, which stands
+ahead of the macro's clock pin, and the gate's own setup time is about 53
+ps at SS. Sign-off times the enable against the gate's clock with the
+derates, as a clock gating check of the functional mode. A timing run on
+r14's extracted wires with the SS libraries alone gave the nine enables
+between 51.6 ps (match vector SRAM) and 483.3 ps of setup slack, and the
+line-buffer banks 56.4 to 82.6 ps.
 
 A register bank that has a reset and sits behind a clock gate must have the
 reset term in the gate's enable. Every reset is synchronous, so without that
