@@ -1,6 +1,114 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of Jaluit-SRE lowers the block's power at the outline, clock,
+function, ports, pin order and port budgets of release 1.0. Its layout is
+the closing run r14 at commit a23d94b, built by one ``make signoff`` from a
+fresh clone with an empty build folder and recorded with ``--record``. r14
+ended SIGNOFF PASS with 29 checks passed and ``signoff/pending`` empty,
+and the project's checks and clock check passed on the same layout. The
+hand-off views were written from r14 and passed ``make views-check``
+(64 of 64), and the release run, ``signoff run --release`` on the
+same layout against r14's record, ended SIGNOFF PASS with 30 checks
+passed and the record compared (runs/r14_signoff.rst).
+
+What changed
+~~~~~~~~~~~~
+
+- Each of the nine SRAM clock pins has a clock gate of its own in the SRAM
+  wrapper, enabled by the access, so a macro gets no clock edge in a cycle
+  that neither reads nor writes it. The gates hang on the register tree
+  where release 1.0 had a clock buffer for each pin, and a gate whose
+  macro is clocked late is fed from a higher level of the tree. The SRAM
+  clock pins fell from 28.75 to 6.92 mW.
+- The interpolator, the fusion, the refiner, the merge tree and the
+  configuration registers store part of their registers inverted, where
+  the flip-flop's QN output then folds into the logic. Output inverters
+  fell from 16,103 to 8,764, and synthesis from 99,734 to 93,782 cells.
+  The specification lists, unit by unit, the registers that stay true and
+  why. The scan shift simulation, the chain inversion table, the slot map
+  and the reset simulation follow the stored polarity.
+- The scan chains are put in the order of their clock leaves by a cost
+  that also counts the clock cells that two links do not share.
+- The outline is set in the flow's settings rather than derived from the
+  netlist, which the smaller netlist would have shrunk.
+- The global routing stop waits for an edge three tracks over, where it
+  waited for two.
+- ``make power-table`` splits sign-off's power figures by part, with each
+  SRAM's clock, access and enable duty and the leakage by threshold
+  voltage (runs/r12_power.rst, runs/r14_power.rst).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.0 is r12 at f78e57b, and release 1.1 is r14 at a23d94b. The power
+groups come from the power table (``make power-table``) of each run's
+sign-off power figures, the clock arrivals by group from the project's
+clock check on extracted wires, the cell and buffer counts from the size
+report (``make size-by-unit``), and the rest from sign-off.
+
+=============================================  ============================  ============================
+figure                                         1.0 (r12)                     1.1 (r14)
+=============================================  ============================  ============================
+power, TT, sustained workload                  118.35 mW                     96.15 mW
+clock network                                  56.96 mW                      35.08 mW
+of it SRAM clock pins                          28.75 mW                      6.92 mW
+registers, rest of their power                 11.20 mW                      12.05 mW
+combinational logic                            27.06 mW                      25.98 mW
+SRAMs, access, leakage and fixed               23.14 mW                      23.03 mW
+leakage                                        1.15 mW                       1.14 mW
+synthesized cells                              99,734                        93,782
+routed cells                                   113,987                       109,252
+output inverters                               16,103                        8,764
+hold buffers                                   4,130                         5,252
+setup slack, func, SS / TT / FF                +13.3 / +181.7 / +248.3 ps    +12.2 / +154.8 / +222.7 ps
+hold slack, func, SS / TT / FF                 +31.1 / +19.2 / +9.9 ps       +20.4 / +16.2 / +6.8 ps
+static IR drop, VDD / VSS                      1.70% / 1.60%                 1.05% / 0.99%
+mean register arrival, SS / FF                 342.0 / 204.0 ps              344.6 / 205.1 ps
+registers, skew SS / FF                        32.5 / 21.7 ps                32.9 / 28.8 ps
+port registers from the mean, SS               -12.3 ps                      -16.4 ps
+SRAM clock pins from the mean, SS              up to +23.7 ps                up to -22.9 ps
+SRAM clock pins from the mean, FF              up to +20.3 ps                up to -16.8 ps
+sign-off's clock skew; port registers          30.5 ps; 8.7 ps               31.6 ps; 10.5 ps
+global routing edges one track over            21                            9
+SLVT share                                     11.71%                        11.36%
+utilization, routed                            56.5%                         55.86%
+=============================================  ============================  ============================
+
+Open
+~~~~
+
+- Routed cells: 109,252 against the target of 100,000. Synthesis leaves
+  6,218 cells for the layout and the repairs add 16,057. Three changes were
+  tried (specification, Layout target).
+- Hold buffers rose from 4,130 to 5,252, because the stored polarity made
+  bare moves between flip-flops.
+- Hold at FF keeps 6.8 ps, under the flow's own repair margin of
+  10 ps.
+- Global routing leaves 9 gcell edges one track over, against 21 in r12,
+  and the stop now allows edges two tracks over. None stays after detailed
+  routing.
+- No register clock gate was added. 4,843 registers stay ungated and take
+  about 7.0 mW in their clock pins.
+- The worst setup path at SS (``u_refiner.step[29]`` to ``u_refiner.u_dh_filter.lower_carry``, +12.2 ps) parts from its capture clock at
+  the second level of the tree, as in release 1.0 (design review, RL1).
+- In an idle cycle a gated SRAM keeps its last read data, where the
+  behavioural model drove it unknown, so the testbench no longer shows a
+  read of stale data as an unknown.
+
+Not run
+~~~~~~~
+
+- The SRAMs have only typical views and no layout. Every figure on an SRAM
+  path, the SRAM power among them, is an estimate, and LVS takes the SRAMs
+  as black boxes.
+- No timing of the four instances at the SoC level has been run. The views
+  check compares each timing model with flat timing of the block alone.
+- Current density is not judged, because the kit gives no limit.
+
 Release 1.0
 -----------
 

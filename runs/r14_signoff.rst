@@ -201,6 +201,22 @@ beside the sign-off run. The views took 18 minutes and their
 check 11, and the check passed 64 of 64. Its table is in
 doc/integration.rst.
 
+Release run
+-----------
+
+After r14, ``signoff run signoff/jaluit_sre.toml --release -j 8 --out
+build/signoff_release`` ran in r14's clone on the same layout, with
+``runs/signoff.csv`` holding r14's record and ``signoff/pending`` empty.
+It took 37 minutes, part of it beside a CI dry run, and ended::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  faults       3 of 3 items passed, 144 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS jaluit_sre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The record compared 16 of 16 figures with r14's. The release run that r14a
+had started was lost with its machine.
+
 Not run or open
 ---------------
 

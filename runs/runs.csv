@@ -50,3 +50,4 @@ r13,e4ca4f4,sign-off (whole; SIGNOFF PASS at 97.09 mW; superseded: the outline f
 r14a,a23d94b,sign-off (whole; SIGNOFF PASS; machine stopped during the clock check),12.2,0.0,6.8,9,0,24129,r14_signoff.rst
 r14,a23d94b,sign-off (whole; closing run of release 1.1; SIGNOFF PASS),12.2,0.0,6.8,9,0,24129,r14_signoff.rst
 r14pwr,a23d94b,power by part of the r14 sign-off run (96.15 mW at TT; SRAM clock pins 6.92 mW),,,,,,,r14_power.rst
+r14rel,a23d94b,sign-off --release on r14 (SIGNOFF PASS; record compared),12.2,0.0,6.8,9,0,24129,r14_signoff.rst

@@ -9,59 +9,68 @@ with the two best matches, and corrects the result with one to three
 back-projection passes. It is hardened as one flat macro on ASAP7 at
 1.188 GHz, with seven SRAMs.
 
-**Release 1.0** is the layout and views of the closing run r12 (commit
-f78e57b) with the documents that record it. The block is **signed off**:
-r12, built from a fresh clone with an empty build folder, ended SIGNOFF
-PASS with 29 checks passed in both modes at SS, TT and FF
-(`runs/r12_signoff.rst`). The release run, `signoff run --release` on the
-same layout against r12's record, passed too, with 30 checks. The release
-notes are in
+**Release 1.1** is the layout and views of the closing run r14 (commit
+a23d94b) with the documents that record it. It lowers the block's power from
+118.4 to 96.15 mW at the outline, clock, function, ports, pin order and port
+budgets of release 1.0, mainly by gating each SRAM clock with its access.
+The block is **signed off**: r14, built by one `make signoff` from a fresh
+clone with an empty build folder, ended SIGNOFF PASS with 29 checks passed
+in both modes at SS, TT and FF (`runs/r14_signoff.rst`). The release run,
+`signoff run --release` on the same layout against r14's record, passed too,
+with 30 checks. Release 1.1 misses its own target of 100,000 routed cells
+(109,252, see Open items). The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
 
-![Routed layout r12](runs/r12_final.png)
+![Routed layout r14](runs/r14_final.png)
 
-The picture is the routed layout r12: line-buffer banks in the north-west,
+The picture is the routed layout r14: line-buffer banks in the north-west,
 the bit-slice columns of the interpolator and the match lanes in the
 centre, and the match vector SRAM and the refiner's register files in the
 north-east.
 
-The RTL is frozen as of commit 84074ef (last RTL change 6505ed8), with a die of
-301.32 x 150.66 um (45,397 um2) and a core of 297.00 x 146.34 um. After the
-freeze an RTL change needs a reason from a report, a review or a failing
-test, named in its commit message.
+The die is 301.32 x 150.66 um (45,397 um2) with a core of 297.00 x
+146.34 um, set in `flow/config.mk`. Release 1.1 changed the RTL for power
+(SRAM clock gates and stored register polarity), each change with its
+reason in its commit message.
+
+Release 1.0 (closing run r12 at f78e57b, tag `v1.0` at 8e8c8cd) stays
+buildable. To rebuild it, check out 8e8c8cd (tag `v1.0`) in a fresh clone
+and run `make signoff` with an empty build folder. Such a build took 121 minutes and
+reproduced r12's figures.
 
 ## Targets and results
 
 | target | specification | result | run and commit |
 |---|---|---|---|
-| sustained throughput | at most 128 cycles per block | 96.82 | sign-off bench, r12 (f78e57b) |
-| 4K60 pacing | `in_ready` never low inside a line | met, with 10,000-cycle output stalls | bench run paced, r12 |
-| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 7 of 7 runs; 100% of the mutants | sign-off, r12 |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | sign-off, r12 |
-| setup at SS | met with extraction and 5% OCV | +13.3 ps at SS, TNS 0 | sign-off, r12 |
-| hold at SS, TT and FF | met | +9.9 ps at FF, +19.2 ps at TT, +31.1 ps at SS | sign-off, r12 |
-| port registers | within 42 ps of the mean clock arrival | 8.7 ps (sign-off); 12.3 ps from the mean at SS (project check) | sign-off and clock check, r12 |
-| cells | planned 100,000 synthesized (first estimate about 50,000 placed); sign-off's size check fails above 1.5 times, buffers and ties aside | 99,734 synthesized (98,520 counted by the check), 113,987 routed; 41 filters hold 35,587 cells, 16,103 QN-only flip-flops carry an inverter, and the layout adds about 14,000 cells, mostly repair and hold buffers (specification, Size; runs/r11_size.rst) | r12 |
-| SLVT share | at most 25% of cells | 11.71% | project check, r12 |
-| outline and utilization | 2:1 at 54% | die 301.32 x 150.66 um (2:1, at most 45,400 um2 locked), core 297.00 x 146.34 um, 53.6% at the floorplan, 56.5% routed | sign-off placement, r12 |
-| pins | all signals on the south edge, in bit order | met | project checks, r12 |
-| scan | 16 chains, balanced within one flip-flop | 16 chains of 1,398 or 1,399 flip-flops; the shift simulation passes through all of them on the routed netlist | project checks, r12 |
-| equivalence | routed netlist equal to the RTL | proved | sign-off, r12 |
-| routing on M1 to M7 | no router violations | 0 violations; 21 gcell edges one track over after global routing (runs/r11_routing.rst) | r12 |
-| static IR drop | at most 2% per rail | 1.70% on VDD (11.9 mV), 1.60% on VSS (11.2 mV) | sign-off, r12 |
-| power | (recorded) | 118.4 mW at TT on the sustained workload, 51.9 mW in the SRAMs | sign-off, r12 |
-| DRC and LVS | clean | 0 DRC violations; LVS passes with the SRAMs as black boxes | sign-off, r12 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | r12, f78e57b |
-| release | `signoff run --release` passes | SIGNOFF PASS, 30 checks passed, the record compared | release run on r12, f78e57b |
+| power | at most 100 mW at TT on the sustained workload, the SRAMs' assumed 22 mW included | 96.15 mW; 35.08 mW clock network, of it 6.92 mW SRAM clock pins (118.35 and 28.75 mW in r12) | sign-off and power table, r14 (a23d94b) |
+| sustained throughput | at most 128 cycles per block | 96.82 | sign-off bench, r14 |
+| 4K60 pacing | `in_ready` never low inside a line | met, with 10,000-cycle output stalls | bench run paced, r14 |
+| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 7 of 7 runs; 100% of the mutants | sign-off, r14 |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | sign-off, r14 |
+| setup at SS | met with extraction and 5% OCV | +12.2 ps at SS, TNS 0; +371.5 ps in shift | sign-off, r14 |
+| hold at SS, TT and FF | met | +6.8 ps at FF, +16.2 ps at TT, +20.4 ps at SS | sign-off, r14 |
+| port registers | within 42 ps of the mean clock arrival | 10.5 ps (sign-off); 16.4 ps from the mean at SS (project check) | sign-off and clock check, r14 |
+| synthesized cells | planned 100,000; sign-off's size check fails above 1.5 times, buffers and ties aside | 93,782 | sign-off, r14 |
+| routed cells | at most 100,000 (release 1.1) | **missed**: 109,252, of them 10,805 repair and 5,252 hold buffers (specification, Size) | size report, r14 |
+| SLVT share | at most 25% of cells | 11.36% | project check, r14 |
+| outline and utilization | 2:1 at 54%, outline of release 1.0 | die 301.32 x 150.66 um (at most 45,400 um2 locked), core 297.00 x 146.34 um, 53.2% at the floorplan, 55.9% routed | sign-off placement and project check, r14 |
+| pins | all signals on the south edge, in bit order | met | project checks, r14 |
+| scan | 16 chains, balanced within one flip-flop | 16 chains of 1,398 or 1,399 flip-flops; the shift simulation passes through all of them on the routed netlist | project checks, r14 |
+| equivalence | routed netlist equal to the RTL | proved | sign-off, r14 |
+| routing on M1 to M7 | no router violations; global routing no worse than r12's 21 single-track edges | 0 violations; 9 gcell edges one track over after global routing | r14 |
+| static IR drop | at most 2% per rail | 1.05% on VDD (7.36 mV), 0.99% on VSS (6.90 mV) | sign-off, r14 |
+| DRC and LVS | clean | 0 DRC violations; LVS passes with the SRAMs as black boxes | sign-off, r14 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | r14, a23d94b |
+| release | `signoff run --release` passes | SIGNOFF PASS, 30 checks passed, the record compared | release run on r14, a23d94b |
 
 Figures are sign-off's where the table says so, and otherwise the flow's
 own at SS on extracted wires. Every figure on an SRAM path rests on the
 SRAMs' typical-only views and is an estimate. `runs/runs.csv` has every
-run, `runs/signoff.csv` the figures of the last recorded sign-off run (r12),
-and each run record in
-`runs/` gives its report excerpts. The closure of r10's misses is recorded
-class by class in `runs/r11_*.rst`, and the closing run in
-`runs/r12_signoff.rst`.
+run, `runs/signoff.csv` the figures of the last recorded sign-off run (r14),
+and each run record in `runs/` gives its report excerpts. The closing run
+of release 1.1 is recorded in `runs/r14_signoff.rst` and its power by part
+in `runs/r14_power.rst`, with release 1.0's in `runs/r12_signoff.rst` and
+`runs/r12_power.rst`.
 
 ## Using the repository
 
@@ -87,8 +96,8 @@ RTL, an early sign-off run on the placed DEF, the project's own checks
 (floorplan, pins, scan chains, slots, SLVT share, clock gating, the
 four-state reset simulation and the scan shift simulation), their
 bad-input tests and those of the routing stops. Independent steps run side
-by side, and the whole took 21 minutes in a fresh clone at 57e8ba1, on a
-machine shared with a sign-off run.
+by side, and the whole took 12 minutes in a fresh clone at c6bed5a, on a
+machine shared with a release run.
 
 Other targets are `make synth`, `make place`, `make cts`, `make route`,
 `make gds`, `make signoff` and `make views`. Each stage reruns only when the
@@ -113,7 +122,7 @@ unit testbenches with the scripts in `tests/units/`.
 - [doc/interface.rst](doc/interface.rst): ports, formats, registers, reset
   cycles and the pin order.
 - [doc/integration.rst](doc/integration.rst): notes for the SoC.
-- [doc/release_notes.rst](doc/release_notes.rst): release 1.0.
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.1 and 1.0.
 - [doc/verification.rst](doc/verification.rst) and
   [doc/model.rst](doc/model.rst): the verification plan and the reference
   model.
@@ -124,17 +133,24 @@ unit testbenches with the scripts in `tests/units/`.
 
 ## Open items
 
-- Global routing ends with 21 gcell edges one track over, at the column
-  boundaries of the interpolator's shared columns. Detailed routing clears
-  them, and the flow's stop now stops only on an edge two tracks over. No
-  trial reached zero (`runs/r11_routing.rst`).
-- The line-buffer SRAM clocks arrive 20 to 24 ps after the mean register
-  arrival, which costs hold buffers at their inputs. A feed one tree level
-  higher balanced them in trials but upset global routing
-  (`runs/r11_clock_hold.rst`).
-- Hold at FF keeps 9.9 ps, just under the flow's repair margin of 10 ps
-  (`runs/r11_margins.rst`).
-- Every figure on an SRAM path rests on the SRAMs' typical-only views, and
-  LVS takes the SRAMs as black boxes.
-- Synthesis leaves 266 cells under the planned 100,000, and no check limits
-  the cells that the layout adds.
+- Routed cells: 109,252 against release 1.1's target of 100,000. Synthesis
+  leaves 6,218 cells for the layout, and repair and hold buffers add
+  16,057. Stored polarity, placement without kept repair buffers and the
+  hold buffer fixes were tried (specification, Layout target).
+- Hold buffers rose from 4,130 to 5,252, because the stored polarity made
+  bare moves between flip-flops. Hold at FF keeps 6.8 ps, under the flow's
+  repair margin of 10 ps.
+- Global routing ends with 9 gcell edges one track over at a column
+  boundary of the interpolator's shared columns. Detailed routing clears
+  them, and the flow's stop now waits for an edge three tracks over
+  (`runs/r13_trials.rst`). No trial reached zero.
+- Register clock gating was not extended: 4,843 registers stay ungated and
+  take about 7.0 mW in their clock pins (`runs/r14_power.rst`).
+- The worst setup path at SS parts from its capture clock at the second
+  level of the tree (design review, RL1).
+- In an idle cycle a gated SRAM keeps its last read data, where the
+  behavioural model drove it unknown, so the testbench no longer shows a
+  read of stale data as an unknown.
+- Every figure on an SRAM path, the SRAM power among them, rests on the
+  SRAMs' typical-only views and assumed power, and LVS takes the SRAMs as
+  black boxes.
