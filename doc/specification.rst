@@ -897,7 +897,25 @@ runs/r14_signoff.rst):
   in r14 against 4,130 in r12.
 
 The largest share left is the 8,213 repair buffers of the interpolator.
-Which of its nets they serve was not analysed for this release.
+Traced back on r14's routed netlist to the first cell that is not a
+repair buffer, 5,011 of the block's 10,805 repair buffers lead back to
+interpolator registers and 2,995 to interpolator logic, 727 of these to
+full adders. The register trees that take most are these:
+
+======================================================  ==========  ==========  ==========
+register (r14)                                          flip-flops  loads each  buffers
+======================================================  ==========  ==========  ==========
+``g_vertical[*].column_stage``                          760         12.8        1,554
+``g_window_row[*].g_word[*].g_position[*].value``       1,980       4.3         629
+``vertical_taps``                                       128         14.6        601
+``g_plane_row[*].g_plane_column[*].next_value``         1,710       2.9         398
+``g_source_row[*].g_sample[*].value``                   160         2.0         312
+``entry_data``                                          120         14.3        281
+======================================================  ==========  ==========  ==========
+
+The source samples have two loads each and still take two buffers each,
+so those buffers serve wire length and not fanout. The trace was a script run once on r14's netlist, and
+it is not part of the build.
 
 The outline is fixed with the die of 301.32 x 150.66 um and the core of
 297.00 x 146.34 um, 1.69 times the core of about 25,700 um2 that the first
