@@ -37,6 +37,10 @@ What changed
   netlist, which the smaller netlist would have shrunk.
 - The global routing stop waits for an edge three tracks over, where it
   waited for two.
+- The port timing moved inside the same budgets. At SS ``in_valid`` needs
+  25.9 ps more setup and ``out_valid`` comes 26.9 ps later than in release
+  1.0, so SoC timing closed on the views of 1.0 must be run again on those
+  of 1.1 (doc/integration.rst, Check against the layout).
 - ``make power-table`` splits sign-off's power figures by part, with each
   SRAM's clock, access and enable duty and the leakage by threshold
   voltage (runs/r12_power.rst, runs/r14_power.rst).
@@ -86,15 +90,16 @@ Open
   tried (specification, Layout target).
 - Hold buffers rose from 4,130 to 5,252, because the stored polarity made
   bare moves between flip-flops.
-- Hold at FF keeps 6.8 ps, under the flow's own repair margin of
-  10 ps.
+- Hold at FF keeps 6.8 ps, under the flow's own repair margin of 10 ps.
 - Global routing leaves 9 gcell edges one track over, against 21 in r12,
   and the stop now allows edges two tracks over. None stays after detailed
   routing.
 - No register clock gate was added. 4,843 registers stay ungated and take
   about 7.0 mW in their clock pins.
-- The worst setup path at SS (``u_refiner.step[29]`` to ``u_refiner.u_dh_filter.lower_carry``, +12.2 ps) parts from its capture clock at
-  the second level of the tree, as in release 1.0 (design review, RL1).
+- The worst setup path at SS (``u_refiner.step[29]`` to
+  ``u_refiner.u_dh_filter.lower_carry``, +12.2 ps) parts from its capture
+  clock at the second level of the tree, as in release 1.0 (design review,
+  RL1).
 - In an idle cycle a gated SRAM keeps its last read data, where the
   behavioural model drove it unknown, so the testbench no longer shows a
   read of stale data as an unknown.
