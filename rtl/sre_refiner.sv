@@ -368,11 +368,8 @@ module sre_refiner
   // Decode the steps of the next cycle and register them. Every step of a
   // job falls inside one 32-cycle window, so two jobs never share a step.
   typedef struct packed {
-    logic [1:0] dh_column;
-    logic [1:0] down_row;
     logic rz_active;
     logic rz_odd_row;
-    logic [1:0] rz_column;
     logic uh_odd_row;
     logic [2:0] uh_column;
     logic uh_write;
@@ -386,28 +383,34 @@ module sre_refiner
     logic [2:0] res_tile;
   } step_t;
 
-  step_t next_step;
-  step_t step;
+  step_t      next_step;
+  step_t      step;
+  logic [1:0] next_dh_column;
+  logic [1:0] next_down_row;
+  logic [1:0] next_rz_column;
 
   always_comb begin
     next_step = '0;
+    next_dh_column = 2'd0;
+    next_down_row = 2'd0;
+    next_rz_column = 2'd0;
     for (int j = 0; j < 3; j++) begin
       logic [6:0] n;
       n = job_count[j] + 7'd1;
       if (job_active[j]) begin
         // horizontal downsampling of row u at 4u+3
         if (n >= 7'd3 && n <= 7'd34) begin
-          next_step.dh_column = 2'(n - 7'd3);
+          next_dh_column = 2'(n - 7'd3);
         end
         // vertical downsampling once rows 2, 4, 6 and 7 are in
         if (n >= 7'd14 && n <= 7'd37) begin
-          next_step.down_row = (n <= 7'd17) ? 2'd0 : (n <= 7'd25) ? 2'd1 : (n <= 7'd33) ? 2'd2 : 2'd3;
+          next_down_row = (n <= 7'd17) ? 2'd0 : (n <= 7'd25) ? 2'd1 : (n <= 7'd33) ? 2'd2 : 2'd3;
         end
         // residual two cycles later
         if (n >= 7'd16 && n <= 7'd39) begin
           next_step.rz_active = (n <= 7'd19) | (n >= 7'd24 && n <= 7'd27) | (n >= 7'd32);
           next_step.rz_odd_row = (n >= 7'd24 && n <= 7'd27) | (n >= 7'd36);
-          next_step.rz_column = n[1:0];
+          next_rz_column = n[1:0];
         end
         // horizontal upsampling, row i from 20+8i, a column a cycle
         if (n >= 7'd20 && n <= 7'd51) begin
@@ -439,6 +442,30 @@ module sre_refiner
       step <= '0;
     end else begin
       step <= next_step;
+    end
+  end
+
+  // Decode the selects of the downsampling and residual muxes a cycle early,
+  // with a copy for each filter tap, so that no decode and no wide fanout
+  // sits ahead of the filters. Synthesis keeps every copy, because it keeps
+  // each register under its own name.
+  logic [3:0][3:0] dh_select;
+  logic [1:0]      down_last;
+  logic            down_edge;
+  logic [7:0]      rz_select;
+
+  // Reset to the selects of an idle step
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      dh_select <= {4{4'b0001}};
+      down_last <= 2'b00;
+      down_edge <= 1'b1;
+      rz_select <= 8'b0000_0001;
+    end else begin
+      dh_select <= {4{4'b0001 << next_dh_column}};
+      down_last <= {2{next_down_row == 2'd3}};
+      down_edge <= (next_down_row == 2'd0) | (next_down_row == 2'd3);
+      rz_select <= 8'b0000_0001 << {next_step.rz_odd_row, next_rz_column};
     end
   end
 
@@ -511,13 +538,17 @@ module sre_refiner
 
   assign row_pixel = row_samples;
 
+  // Take tap t of column c from pixel 2c-1+t
   always_comb begin
-    case (step.dh_column)
-      2'd0: dh_samples = {row_pixel[2], row_pixel[1], row_pixel[0], row_pixel[0]};
-      2'd1: dh_samples = {row_pixel[4], row_pixel[3], row_pixel[2], row_pixel[1]};
-      2'd2: dh_samples = {row_pixel[6], row_pixel[5], row_pixel[4], row_pixel[3]};
-      default: dh_samples = {row_pixel[7], row_pixel[7], row_pixel[6], row_pixel[5]};
-    endcase
+    dh_samples = '0;
+    for (int t = 0; t < 4; t++) begin
+      for (int c = 0; c < 4; c++) begin
+        int pixel;
+        pixel = 2 * c - 1 + t;
+        pixel = (pixel < 0) ? 0 : (pixel > 7) ? 7 : pixel;
+        dh_samples[10*t+:10] |= {10{dh_select[t][c]}} & row_pixel[pixel];
+      end
+    end
   end
 
   sre_pixel_filter u_dh_filter (
@@ -546,13 +577,10 @@ module sre_refiner
   logic [39:0] down_samples;
   logic [9:0]  down_result;
 
-  always_comb begin
-    case (step.down_row)
-      2'd0: down_samples = {history[0], history[4], history[8], history[8]};
-      2'd3: down_samples = {history[0], history[0], history[4], history[8]};
-      default: down_samples = {history[0], history[4], history[8], history[12]};
-    endcase
-  end
+  assign down_samples[39:30] = history[0];
+  assign down_samples[29:20] = down_last[1] ? history[0] : history[4];
+  assign down_samples[19:10] = down_last[0] ? history[4] : history[8];
+  assign down_samples[9:0] = down_edge ? history[8] : history[12];
 
   sre_pixel_filter u_down_filter (
     .clk     (clk),
@@ -567,7 +595,14 @@ module sre_refiner
   logic [9:0]       rz_source;
   logic [11:0]      rz_value;
 
-  assign rz_source = source_row[step.rz_odd_row][10*step.rz_column+:10];
+  // Pick the source pixel
+  always_comb begin
+    rz_source = '0;
+    for (int s = 0; s < 8; s++) begin
+      rz_source |= {10{rz_select[s]}} & source_row[s / 4][10*(s % 4)+:10];
+    end
+  end
+
   assign rz_value = 12'({2'b00, rz_source}) - 12'({2'b00, down_result});
 
   for (genvar p = 0; p < 2; p++) begin : g_rz_row
