@@ -350,6 +350,51 @@ Configuration beats share the input stream with pixel beats. After
 the refiner, so the copy at the next ``in_sof`` and every readback between
 frames see the finished frame.
 
+SRAM reads
+~~~~~~~~~~
+
+Each of the seven SRAMs registers its read data at the clock edge that ends
+the access cycle n, in which the wrapper's enable is high, and the data are
+valid in cycle n+1. The table gives, for each reader, the register that
+takes the data and the cycle at whose end it does so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 52 14
+
+   * - memory (instances)
+     - reader (register and its enable)
+     - cycle of use
+   * - line-buffer banks (``u_line_buffer.g_bank[0..3].u_ram``)
+     - window bus register of the line buffer (``win_data``, enabled by
+       ``macro_valid``, the read delayed one cycle, from bank
+       ``macro_bank``)
+     - n+1
+   * - match vector memory (``u_match_array.u_vector_ram``)
+     - read register of the match array (``read_data``, enabled by
+       ``read_pending``)
+     - n+1
+   * - estimate file (``u_refiner.u_estimate_ram``)
+     - correction of a pass (``add_write_data``, loaded in every cycle)
+     - n+1
+   * - estimate file (``u_refiner.u_estimate_ram``)
+     - output beats (``g_beat_word[q].pixels``, enabled by ``out_capture``)
+     - n+1
+   * - residual file (``u_refiner.u_residual_ram``)
+     - correction of a pass (``add_write_data``, loaded in every cycle)
+     - n+1
+
+No unit uses SRAM read data later than the cycle after its read, so none
+relies on a gated SRAM holding its outputs until the next access. The fusion
+and the readback path take a match record from the match array's read
+register, not from the memory, in cycle n+2 (``RECORD_TAKE`` in the fusion,
+``result_valid`` in the configuration registers). That register changes
+only with the next read, and a read in cycle n+1 reloads it at the same
+edge at which they sample it, so they still take the old record. The
+correction register ``add_write_data`` also loads in cycles without a read,
+but its word is used only when ``add_write_valid`` is set, two cycles after
+a read of both files.
+
 Slot schedule and throughput
 ----------------------------
 
@@ -461,7 +506,8 @@ to 48%; runs/r12_power.rst). The gate's enable is the same signal as the
 chip enable, so the macro sees exactly the accesses that it saw before. A
 read data output then holds its last value in an idle cycle, where the
 behavioural model drove it unknown, so the testbench no longer shows a read
-of stale data as an unknown. In r14 the nine pins take 6.92 mW (see
+of stale data as an unknown. No reader relies on the held value (see `SRAM
+reads`_). In r14 the nine pins take 6.92 mW (see
 `Power`_).
 
 The enable must settle before the clock edge at the gate, which stands
