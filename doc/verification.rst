@@ -143,6 +143,26 @@ unit testbench, because a frame of more than 2,160 lines is far too long
 for a bench run. The stall of the paced run can be changed with
 ``+row_stall=N`` (cycles, 0 for none) to probe the tolerance.
 
+Idle SRAM read data
+~~~~~~~~~~~~~~~~~~~
+
+Every SRAM clock is gated by the access, so the SRAM models keep their read
+data through idle cycles, and a reader that took the data later than the
+cycle after its read would still pass the runs above. The sign-off
+configuration therefore builds the testbench a second time, as an extra
+bench, with ``RANDOM_IDLE_READ_DATA`` defined. Each model in ``views/`` then
+instantiates ``idle_read_data`` (``tests/bench/idle_read_data.v``), which
+drives random read data from a quarter period after the first clock edge
+that the gated macro misses until its next access. Without the define the
+models are the release models. All seven runs are repeated with these
+models and must pass, which holds the rule of the specification that no
+unit uses SRAM read data later than the cycle after its read (see its
+section SRAM reads).
+
+Note that sign-off builds an extra bench only inside its coverage and
+mutants checks, where every run must pass with no mutant on, and leaves it
+out at a release. You can run it alone with ``tests/bench/run --extra 1``.
+
 Coverage
 ~~~~~~~~
 

@@ -64,6 +64,24 @@ model = ["views/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["views/fakeregfile_128x64.v"]
 
+# The bench again with SRAM models that drive random read data from a
+# quarter period after the first clock edge that the gated macro misses
+# until its next access, so that a reader that takes read data later than
+# the cycle after its read fails. Sign-off runs it in coverage and mutants.
+[[extra_bench]]
+top = "jaluit_sre_tb"
+files = ["tb/jaluit_sre_tb.sv", "tests/bench/idle_read_data.v"]
+defines = ["RANDOM_IDLE_READ_DATA"]
+plusargs = [
+  "+test=workload",
+  "+test=paced",
+  "+test=reset_input",
+  "+test=reset_output +seed=2",
+  "+test=registers",
+  "+test=config",
+  "+test=random +seed=3",
+]
+
 # Scan flip-flops replace every flip-flop after the floorplan, and the chains
 # are stitched after global placement, so neither the RTL nor the synthesized
 # netlist has them.

@@ -32,4 +32,22 @@ module fakeram_256x128 (
     end
   end
 
+`ifdef RANDOM_IDLE_READ_DATA
+  // Spoil the read data after an idle cycle
+  wire         idle_spoil;
+  wire [127:0] idle_data;
+
+  idle_read_data #(
+    .WIDTH (128)
+  ) u_idle_read_data (
+    .clk   (clk),
+    .spoil (idle_spoil),
+    .data  (idle_data)
+  );
+
+  always @(posedge idle_spoil) begin
+    rd_out <= idle_data;
+  end
+`endif
+
 endmodule

@@ -38,4 +38,22 @@ module fakeregfile_128x64 (
     end
   end
 
+`ifdef RANDOM_IDLE_READ_DATA
+  // Spoil the read data after an idle cycle
+  wire        idle_spoil;
+  wire [63:0] idle_data;
+
+  idle_read_data #(
+    .WIDTH (64)
+  ) u_idle_read_data (
+    .clk   (rclk),
+    .spoil (idle_spoil),
+    .data  (idle_data)
+  );
+
+  always @(posedge idle_spoil) begin
+    rdata_out <= idle_data;
+  end
+`endif
+
 endmodule

@@ -112,8 +112,10 @@ constraints of both modes, SPEF, GDS, the slot map and a manifest with
 checksums), and `make views-check` holds them to the layout they came
 from. Both are described in [doc/integration.rst](doc/integration.rst).
 
-The testbench also runs outside sign-off with `tests/bench/run`, and the
-unit testbenches with the scripts in `tests/units/`.
+The testbench also runs outside sign-off with `tests/bench/run`
+(`--extra 1` for the build whose SRAM models drive random read data after
+an idle cycle), and the unit testbenches with the scripts in
+`tests/units/`.
 
 ## Documents
 
