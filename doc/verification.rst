@@ -162,6 +162,12 @@ section SRAM reads).
 Note that sign-off builds an extra bench only inside its coverage and
 mutants checks, where every run must pass with no mutant on, and leaves it
 out at a release. You can run it alone with ``tests/bench/run --extra 1``.
+Its bad-input test, ``make test-idle-read-data``, runs it on the RTL as it
+is, where all seven runs must pass, and on a copy of the match array in
+which the fusion takes its match record straight from the memory, in the
+second cycle after the read. The workload run must then fail on a pixel
+beat. With the release models the same copy passes all seven runs, so the
+testbench alone does not see that fault.
 
 Coverage
 ~~~~~~~~

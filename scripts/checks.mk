@@ -22,7 +22,7 @@ CHECK_ENV := CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_PIN_OR
   CHECK_PENDING="$(CHECK_PENDING)"
 CHECKS := check-floorplan check-slvt check-gating check-slots check-reset-xsim check-scan-shift
 
-.PHONY: checks $(CHECKS) test-checks ci ci-signoff ci-model ci-flow ci-equivalence ci-early ci-checks ci-check-tests
+.PHONY: checks $(CHECKS) test-checks test-idle-read-data ci ci-signoff ci-model ci-flow ci-equivalence ci-early ci-checks ci-check-tests
 
 # Write the floorplan as DEF. The checks judge the layout as built and never
 # start the flow, so this has no prerequisite.
@@ -81,6 +81,12 @@ check-scan-shift:
 # The scan check's own bad-netlist tests, which take a few minutes
 test-scan-shift:
 	@SCAN_LEFS="$(CHECK_LEFS)" SCAN_DEF=$(CHECK_DEF) OPENROAD=$(OPENROAD) tests/checks/scan_shift/run.sh
+
+# The idle read data bench of sign-off must fail on RTL that takes a match
+# record a cycle late. It builds the testbench twice, so it stands apart
+# from test-checks.
+test-idle-read-data:
+	@IDLE_TEST_WORK=$(CHECK_BUILD)/idle_read_data tests/checks/idle_read_data/run.sh
 
 # CI steps, printed in this order. scripts/ci_steps.sh runs them side by
 # side: a step that reads the placement starts once the flow has passed, and
