@@ -722,6 +722,114 @@ more stacks at its outer edges, each with a flip-flop in every second row,
 and the stacks take turns in the rows. A stack of flip-flops in adjacent
 rows blocks M2 across its whole height.
 
+Spare cells
+-----------
+
+The base layers hold spare cells, so that a correction found after they are
+fixed can be made on the metal and via layers alone. The spares stand in 45
+islands of 46 cells, 2,070 cells in all, on a grid of 9 columns by 5 rows
+over the core. Every spare input is tied low, no spare output drives a net,
+and the cells are fixed where they are placed, so every later step of the
+flow leaves them in place. The figures of the plan are kept in
+``flow/spare_plan.tcl``, which the placement script and the check both read.
+
+Mix
+~~~
+
+An island holds the functions that small corrections need, each in the cell
+that the synthesized netlist uses most for that function. The netlist column
+counts the LVT cells of r14's synthesized netlist.
+
+===========  ==========  =====  ===================  ==========================
+cell         per island  block  synthesized netlist  use
+===========  ==========  =====  ===================  ==========================
+SDFHx1       2           90     22,172 (DFFHQNx1)    flip-flop
+INVx1        6           270    17,521               inverter
+BUFx2        4           180    1,114                buffer
+NAND2x1      6           270    1,433
+NOR2x1       6           270    763
+AOI21x1      4           180    610
+OAI21x1      4           180    664
+AOI22x1      2           90     486
+OAI22x1      2           90     466
+AO21x1       2           90     3,651
+OA21x2       2           90     2,788
+XOR2x2       2           90     1,403
+XNOR2x2      2           90     754
+TIELOx1      1           45     12                   ties every spare input low
+TIEHIx1      1           45     2                    spare, output free
+total        46          2,070
+===========  ==========  =====  ===================  ==========================
+
+The two most used logic cells of the netlist, AO32x1 (12,563) and the full
+adder FAx1 (9,716), build the datapath arithmetic and are not spared. The
+tie-high cell is there for an input that a correction must hold at 1.
+
+Islands
+~~~~~~~
+
+The grid divides the core of 297.00 x 146.34 um into cells of 33.00 x
+29.27 um and centres an island in each, so the furthest point of a grid
+cell lies 22.1 um from the centre. An island's centre keeps 6 um from every
+macro, so that the SRAM pin edges keep their room for the input buffers.
+Where a grid centre falls on a macro or nearer to it, the island moves to
+the nearest point on a row that keeps that distance. Eleven islands move, into
+the channels between the line-buffer banks, below the banks and beside the
+match vector SRAM.
+
+``flow/scripts/spares.tcl`` runs at the end of global placement, after the
+scan chains are stitched. It finds the rows, the macros and the slot
+registers by query and puts each cell on the free site nearest to its
+island's centre. Taps and end caps are avoided, a site is kept free on each
+side of every slot register as the slot columns need, and the rows stop at
+the macros' halos, so no spare stands on a macro, a halo or a slot. Island
+``spare_C_R`` is in grid column C, counted from the west, and row R,
+counted from the south, both from 0. Its cells are named ``spare_C_R_CELL_N``
+and its tie net ``spare_C_R_low``. The logic spares, the ties and the tie
+nets are marked dont_touch, so that repair and the tree builder leave them.
+
+Every standard cell must lie within 25 um of an island, measured in a
+straight line from the centre of the cell to the nearest point of the
+island's outline (the bounding box of its cells). The script measures that
+distance at 1 um steps along every row and stops the flow above 25 um, so
+the cells that later steps add are covered too.
+
+The spares must take 1% to 2% of the standard-cell area, which is the area
+of every standard cell of the layout, spares included and taps, end caps and
+fill aside. An island takes 4.96 um2 and the 45 islands 223.1 um2. The share
+falls as the repairs after placement add cells.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A spare flip-flop must be clocked like the registers that it will exchange
+data with, or a correction can't use it. Its CLK is therefore connected to
+the net of the ``clk`` port before the tree is built. The clock tree script
+moves it with every other register onto the end of the trunk, and the tree
+builder clocks and balances it on the ungated tree. The spare flip-flops are
+not marked dont_touch, because the tree builder stops on a register that may
+not be touched. They are the scan flip-flop that every register of the
+block becomes (SDFHx1).
+
+D, SE and SI are tied low and QN is left open. The chains are stitched
+before the spares exist, so no spare joins a chain, and the scan reorder
+moves only flip-flops that are in a chain already. The scan checks leave out
+a flip-flop that has a spare's name and drives nothing, so a register of the
+design can't hide among the spares. A correction that uses a spare
+flip-flop can link it into a nearby chain on metal alone, with SE on the
+scan enable net and SI on a chain link.
+
+The spare flip-flops have no reset pin, and no register of the block has
+one, since every reset is synchronous. A corrected register with a reset
+takes the logic reset of ``u_reset_sync`` (its third stage) through a spare
+gate in front of D, as synthesis builds the resets of the design.
+
+The 90 clock pins add to the 22,383 of the design. At r14's 17.73 mW for
+the register clock pins and 10.11 mW for the tree buffers (see `Power`_),
+they draw about 0.11 mW at TT. That is an estimate from r14's figures, not a
+measurement on a layout with spares, against the 3.85 mW that r14 leaves
+under the 100 mW target.
+
 Size
 ----
 
