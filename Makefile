@@ -22,9 +22,10 @@ PIN_ORDER := flow/pin_order.txt
 # Scan and slot scripts run as hooks of the floorplan and placement stages
 SCAN_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/slots.tcl flow/slot_plan.tcl
 STITCH_SCRIPT := flow/scripts/scan_stitch.tcl
+SPARE_SCRIPTS := flow/scripts/global_placed.tcl flow/scripts/spares.tcl flow/spare_plan.tcl
 FLOORPLAN_INPUTS := flow/config.mk $(PIN_ORDER) $(SCAN_SCRIPTS) \
   $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn.tcl registers.tcl unit_cells.tcl fastroute.tcl)
-PLACE_INPUTS := $(STITCH_SCRIPT) flow/scripts/placed.tcl flow/scripts/picture.tcl flow/scripts/column_room.tcl \
+PLACE_INPUTS := $(STITCH_SCRIPT) $(SPARE_SCRIPTS) flow/scripts/placed.tcl flow/scripts/picture.tcl flow/scripts/column_room.tcl \
   flow/scripts/vt_recovery.tcl flow/scripts/layout_legal.tcl
 CTS_INPUTS := flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl flow/scripts/scan_reorder.tcl
 ROUTE_INPUTS := flow/scripts/routed.tcl flow/scripts/detail_routed.tcl
@@ -89,6 +90,15 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.inputs
 	$(FLOW) do-place
 
 $(BUILD)/place.png: $(RESULTS)/3_place.odb
+	$(call draw_layout,$(RESULTS)/3_place.def,$(LAYOUT_LEFS),$@)
+
+# The spare islands alone, with the macros, on the placed layout, which
+# has no wires to hide them
+.PHONY: spares-picture
+spares-picture: $(BUILD)/spares.png
+
+$(BUILD)/spares.png: export LAYOUT_ONLY := spare_*
+$(BUILD)/spares.png: $(RESULTS)/3_place.odb
 	$(call draw_layout,$(RESULTS)/3_place.def,$(LAYOUT_LEFS),$@)
 
 # Clock tree, with timing repair at SS and FF

@@ -57,7 +57,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/column_room.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/column_room.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/column_room.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/placed.tcl
 export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/unit_cells.tcl
 
