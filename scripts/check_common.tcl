@@ -117,6 +117,22 @@ proc check_is_scan_flop {master_name} {
   return [regexp {^SDF} $master_name]
 }
 
+# A spare flip-flop has a spare's name and drives nothing. It stands outside
+# the chains with its scan pins tied low.
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow spare_plan.tcl]
+proc check_is_spare_flop {inst} {
+  if {![check_is_flop [[$inst getMaster] getName]] || [spare_plan::island_of [$inst getName]] eq {}} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Buffers, inverters and delay cells pass a signal on unchanged in kind
 proc check_is_repeater {master_name} {
   return [regexp {^(BUF|INV|HB\d|CKINV)} $master_name]

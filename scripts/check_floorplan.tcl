@@ -278,11 +278,16 @@ if {$wired_nets == 0} {
     "[llength $high_nets] of $wired_nets routed signal nets above $top_signal_layer [lrange $high_nets 0 4]"
 }
 
-# scan: find every flop and the synchronizer's first stage
+# scan: find every flop but the spares, and the synchronizer's first stage
 set flops {}
+set spare_flops 0
 set first_stage ""
 foreach inst [$block getInsts] {
   if {![check_is_flop [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[check_is_spare_flop $inst]} {
+    incr spare_flops
     continue
   }
   lappend flops $inst
@@ -372,14 +377,14 @@ foreach inst $flops {
   }
 }
 check_expect chain_members [expr {[llength $outside] == 0 && [llength $flops] > 0}] \
-  "[dict size $in_chain] of [llength $flops] flops in a chain [lrange $outside 0 2]"
+  "[dict size $in_chain] of [llength $flops] flops in a chain [lrange $outside 0 2], $spare_flops spare flops outside them"
 
 # scan: every scan enable pin, on flops and clock gates, comes from scan_en
 set enable_pins 0
 set stray {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![check_is_scan_flop $master_name] && ![string match ICG* $master_name]} {
+  if {(![check_is_scan_flop $master_name] && ![string match ICG* $master_name]) || [check_is_spare_flop $inst]} {
     continue
   }
   incr enable_pins
@@ -389,6 +394,6 @@ foreach inst [$block getInsts] {
   }
 }
 check_expect scan_enable [expr {[llength $stray] == 0 && $enable_pins > 0}] \
-  "[expr {$enable_pins - [llength $stray]}] of $enable_pins SE pins reach scan_en through buffers [lrange $stray 0 2]"
+  "[expr {$enable_pins - [llength $stray]}] of $enable_pins SE pins reach scan_en through buffers [lrange $stray 0 2], spare flops aside"
 
 check_finish

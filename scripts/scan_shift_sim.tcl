@@ -68,15 +68,21 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $netlist
 check_time "read $design_file of [clock format [file mtime $design_file] -format {%Y-%m-%d %H:%M:%S}] and wrote $netlist"
 set block [ord::get_db_block]
 
-# collect the flops
+# collect the flops, spares aside
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+  if {![regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[check_is_spare_flop $inst]} {
+    incr spare_flops
+  } else {
     lappend flops $inst
   }
 }
 set flop_total [llength $flops]
-check_time "$flop_total flops in [llength [$block getInsts]] instances"
+check_time "$flop_total flops and $spare_flops spare flops in [llength [$block getInsts]] instances"
 
 # Trace each chain back from scan_out through its flops, buffers and
 # inverters. Every flop inverts, since the scan flop has only QN.

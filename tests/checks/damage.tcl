@@ -58,7 +58,8 @@ switch $kind {
   chain_cut {
     set flops {}
     foreach inst [$block getInsts] {
-      if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+      if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"
+          && ![string match spare_* [$inst getName]]} {
         lappend flops $inst
       }
     }
