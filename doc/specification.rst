@@ -830,6 +830,30 @@ they draw about 0.11 mW at TT. That is an estimate from r14's figures, not a
 measurement on a layout with spares, against the 3.85 mW that r14 leaves
 under the 100 mW target.
 
+Check
+~~~~~
+
+``make check-spares`` reads a DEF, the placed one unless ``CHECK_DEF`` names
+another, and fails when any of the items below fails. CI runs it on the
+placed layout with the other checks, and ``make signoff`` on the routed one.
+``make test-checks`` shows it failing on a layout with an island removed
+and on one in which a spare output drives a net, and sign-off's faults check
+plants the first of these in a copy of the routed layout.
+
+=================  ===========================================================
+item               rule
+=================  ===========================================================
+spare_islands      one island at every place of the grid, each with exactly the mix above
+spare_count        the spares by cell, 45 times the count of an island
+spare_area         1% to 2% of the standard-cell area
+spare_reach        every other standard cell within 25 um of an island
+spare_inputs       every spare input, but the flip-flops' CLK, on its island's tie-low net, which drives nothing else
+spare_outputs      no spare output but the tie-low cell's on a net
+spare_clocks       every spare flip-flop clocked from ``clk`` through the ungated tree
+spare_fixed        every spare fixed
+spare_clearance    no spare on a macro, its halo or a site beside a slot register
+=================  ===========================================================
+
 Size
 ----
 

@@ -18,9 +18,9 @@ CHECK_SLOT_MAP ?= $(RESULTS)/slot_map.tsv
 CHECK_PENDING ?= $(wildcard signoff/pending tb/pending)
 CHECK_ENV := CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_PIN_ORDER=flow/pin_order.txt \
   CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_DEF=$(CHECK_DEF) CHECK_SLOT_MAP=$(CHECK_SLOT_MAP) \
-  CHECK_SLOT_PLAN=flow/slot_plan.tcl CHECK_WORK=$(CHECK_BUILD)/bad OPENROAD=$(OPENROAD) \
+  CHECK_SLOT_PLAN=flow/slot_plan.tcl CHECK_SPARE_PLAN=flow/spare_plan.tcl CHECK_WORK=$(CHECK_BUILD)/bad OPENROAD=$(OPENROAD) \
   CHECK_PENDING="$(CHECK_PENDING)"
-CHECKS := check-floorplan check-slvt check-gating check-slots check-reset-xsim check-scan-shift
+CHECKS := check-floorplan check-slvt check-gating check-slots check-spares check-reset-xsim check-scan-shift
 
 .PHONY: checks $(CHECKS) test-checks test-idle-read-data ci ci-signoff ci-model ci-flow ci-equivalence ci-early ci-checks ci-check-tests
 
@@ -52,6 +52,9 @@ check-gating:
 
 check-slots:
 	$(call run_check,check_slots)
+
+check-spares:
+	$(call run_check,check_spares)
 
 # Every check runs, and any failure fails the group
 checks:

@@ -111,7 +111,7 @@ max = 100
 
 # Faults of this block, each planted in the routed DEF of the copy by the
 # checks' own bad-layout script and caught by a project check that passes
-# on r10's layout
+# on the layout without it
 [[fault]]
 name = "slot_register_moved"
 build = "scripts/plant_layout_fault.sh slot_move --copy"
@@ -132,3 +132,10 @@ build = "scripts/plant_layout_fault.sh chain_cut --copy"
 command = "make check-floorplan CHECK_DEF=build/flow/results/asap7/jaluit_sre/base/6_final.def CHECK_PENDING="
 says = "FAIL chain/"
 needs = ["build/flow/results/asap7/jaluit_sre/base/6_final.def", "build/flow/results/asap7/jaluit_sre/base/2_floorplan.odb"]
+
+[[fault]]
+name = "spare_island_removed"
+build = "scripts/plant_layout_fault.sh island_removed --copy"
+command = "make check-spares CHECK_DEF=build/flow/results/asap7/jaluit_sre/base/6_final.def CHECK_PENDING="
+says = "FAIL spare_islands"
+needs = ["build/flow/results/asap7/jaluit_sre/base/6_final.def"]

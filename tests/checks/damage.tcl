@@ -129,6 +129,43 @@ switch $kind {
       }
     }
   }
+  island_removed {
+    set islands {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^(spare_\d+_\d+)_} [$inst getName] -> island]} {
+        lappend islands $island
+      }
+    }
+    set islands [lsort -dictionary -unique $islands]
+    set island [lindex $islands [expr {[llength $islands] / 2}]]
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[string match ${island}_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    set net [$block findNet ${island}_low]
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    puts "damage: island $island removed, $removed cells of [llength $islands] islands"
+  }
+  spare_driving {
+    set inverter ""
+    foreach inst [$block getInsts] {
+      if {[regexp {^(spare_\d+_\d+)_INVx} [$inst getName] -> island]} {
+        set inverter $inst
+        break
+      }
+    }
+    set gate [$block findInst ${island}_NAND2x1_0]
+    set net [odb::dbNet_create $block ${island}_patch]
+    [$inverter findITerm Y] connect $net
+    [$gate findITerm A] disconnect
+    [$gate findITerm A] connect $net
+    puts "damage: [$inverter getName] drives input A of [$gate getName]"
+  }
   default {
     error "damage: no damage named $kind"
   }

@@ -22,6 +22,8 @@ chain_cut floorplan chain
 slvt slvt slvt_share lvt_all
 gated_port gating port_registers
 slot_move slots slot_location
+island_removed spares spare_islands
+spare_driving spares spare_outputs
 "
 
 run_check() {
