@@ -872,6 +872,11 @@ layout, taps and end caps aside, which no check of sign-off measures. r14
 has 93,782 synthesized cells, within the plan, and 109,252 routed cells,
 which misses the layout target (see `Layout target`_).
 
+From release 1.2 the layout also holds the 2,070 spare cells (see `Spare
+cells`_). The report counts them in a row of their own and gives the
+routed total with the spares apart, which is the figure that the layout
+target judges. r14 has no spares, so the table below has no such row.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 9 9 8 8 8 7 7 8 9

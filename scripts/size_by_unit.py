@@ -18,8 +18,9 @@ UNITS = [
 ]
 TOP = "top level"
 SHARED = "shared by several units"
+SPARES = "spare cells"
 UNIT_OF_INSTANCE = {instance: unit for unit, instances in UNITS for instance in instances}
-ROW_ORDER = [unit for unit, _ in UNITS] + [TOP, SHARED]
+ROW_ORDER = [unit for unit, _ in UNITS] + [TOP, SHARED, SPARES]
 
 # Cells that the layout adds, by the names that each step gives them
 ORIGINS = [
@@ -30,7 +31,10 @@ ORIGINS = [
     ("ports", r"(input|output)\d+"),
     ("rebuilt", r"(remap|clone)\d+"),
 ]
-ADDED = ["repair", "hold", "clock", "scan", "ports", "rebuilt", "ties"]
+# Spare cells, their tie cells among them, serve no unit and have a row of
+# their own
+SPARE = re.compile(r"spare_\d+_\d+_\w+")
+ADDED = ["repair", "hold", "clock", "scan", "ports", "rebuilt", "ties", "spares"]
 NOT_CELLS = {"CORE SPACER", "CORE WELLTAP", "ENDCAP", "BLOCK", "PAD"}
 
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -390,6 +394,8 @@ def main():
         elif master["class"] not in NOT_CELLS:
             routed_cells[name] = master_name
             area["cells"] += master["area"]
+            if SPARE.fullmatch(name):
+                area["spares"] += master["area"]
     original = {name: unit_of(name) for name in routed_cells if name in cells}
     for name, master_name in components.items():
         if name in cells and is_macro(masters[master_name]):
@@ -398,6 +404,9 @@ def main():
     origin = {}
     unknown = []
     for name in added:
+        if SPARE.fullmatch(name):
+            origin[name] = "spares"
+            continue
         if masters[routed_cells[name]]["class"].startswith("CORE TIE"):
             origin[name] = "ties"
             continue
@@ -410,7 +419,8 @@ def main():
     if unknown:
         fail(f"{len(unknown)} cells of the layout have a name of no known origin, such as {', '.join(unknown[:5])}")
     say(f"{len(routed_cells)} cells in the layout, {len(added)} added by it; following each to the unit it serves")
-    served = attribute_added(added, components, nets, masters, original)
+    served = attribute_added([name for name in added if origin[name] != "spares"], components, nets, masters, original)
+    served.update({name: SPARES for name in added if origin[name] == "spares"})
     added_by = collections.defaultdict(collections.Counter)
     for name in added:
         added_by[served[name]][origin[name]] += 1
@@ -443,7 +453,8 @@ def main():
 
     # Main table
     lines = []
-    header = ["unit", "synthesized", "flip-flops", "QN inverters", "repair", "hold", "clock", "other", "layout"]
+    header = ["unit", "synthesized", "flip-flops", "QN inverters", "repair", "hold", "clock", "spares", "other",
+              "layout"]
     other_header = ["unit", "scan", "port buffers", "rebuilt gates", "ties", "removed", "other"]
     rows = []
     other_rows = []
@@ -452,8 +463,8 @@ def main():
         other = counts["scan"] + counts["ports"] + counts["rebuilt"] + counts["ties"] - removed[unit]
         routed = kept[unit] + sum(counts.values())
         values = [synthesized[unit], flops[unit], inverters[unit], counts["repair"], counts["hold"],
-                  counts["clock"], other, routed]
-        if synthesized[unit] + counts["repair"] + counts["hold"] + counts["clock"] + other != routed:
+                  counts["clock"], counts["spares"], other, routed]
+        if synthesized[unit] + counts["repair"] + counts["hold"] + counts["clock"] + counts["spares"] + other != routed:
             fail(f"{unit}: {routed} cells of the layout do not follow from the synthesized, added and removed ones")
         if any(values):
             rows.append([unit] + values)
@@ -463,6 +474,10 @@ def main():
     other_rows.append(["total"] + [sum(row[index] for row in other_rows) for index in range(1, len(other_header))])
     if rows[-1][-1] != len(routed_cells) or rows[-1][1] != len(cells) - macros:
         fail("the unit rows do not add up to the cells of the netlist and the DEF")
+    spare_column = header.index("spares") - 1
+    spare_count = rows[-1][1 + spare_column]
+    rows.append(["total, spares apart"] + [value - spare_count if index in (spare_column, len(header) - 2) else value
+                                           for index, value in enumerate(rows[-1][1:])])
     lines.append("Cells by unit")
     lines += simple_table(header, rows)
     lines.append("")
@@ -531,6 +546,8 @@ def main():
         ["synthesized cells, flip-flops as scan twins", f"{synthesized_area - area['macros']:.1f}",
          f"{100 * synthesized_used / core_area:.2f}%"],
         ["cells of the layout", f"{area['cells']:.1f}", f"{100 * routed_used / core_area:.2f}%"],
+        [f"spare cells, {100 * area['spares'] / area['cells']:.2f}% of the cells of the layout", f"{area['spares']:.1f}",
+         f"{100 * area['spares'] / core_area:.2f}%"],
     ])
 
     for line in lines:
@@ -539,7 +556,8 @@ def main():
         with open(arguments.out, "w") as handle:
             handle.write("\n".join(lines) + "\n")
         say(f"report written to {arguments.out}")
-    say(f"PASS {len(cells) - macros} synthesized cells and {len(routed_cells)} of the layout sorted into units")
+    say(f"PASS {len(cells) - macros} synthesized cells and {len(routed_cells)} of the layout sorted into units, "
+        f"{spare_count} of them spares")
 
 
 if __name__ == "__main__":

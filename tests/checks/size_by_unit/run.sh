@@ -26,11 +26,21 @@ sed -n '1,/^COMPONENTS/p' "$SIZE_DEF" > "$work/cut.def"
 grep -m 2000 '^ *- ' <(sed -n '/^COMPONENTS/,/^END COMPONENTS/p' "$SIZE_DEF") >> "$work/cut.def"
 { echo "END COMPONENTS"; echo "END DESIGN"; } >> "$work/cut.def"
 
+# Give one spare cell a name outside the spares' pattern, so that the spare
+# row can't take in a cell of another origin
+spare=$(grep -m1 -o '^ *- spare_[0-9]*_[0-9]*_[A-Za-z0-9]*_[0-9]*' "$SIZE_DEF" | awk '{print $2}')
+if [ -z "$spare" ]; then
+  echo "bad inputs: FAIL, the layout as it is holds no spare cell"
+  exit 1
+fi
+sed "s/\b$spare\b/stray_cell/g" "$SIZE_DEF" > "$work/stray.def"
+
 # case, DEF, and what the report must say
 cases="
 missing $work/missing.def cannot read the DEF
 empty $work/empty.def is empty
 cut $work/cut.def components, 2000 read
+stray $work/stray.def name of no known origin, such as stray_cell
 "
 
 caught=0
