@@ -816,8 +816,8 @@ before the spares exist, so no spare joins a chain, and the scan reorder
 moves only flip-flops that are in a chain already. The scan checks leave out
 a flip-flop that has a spare's name and drives nothing, so a register of the
 design can't hide among the spares. A correction that uses a spare
-flip-flop can link it into a nearby chain on metal alone, with SE on the
-scan enable net and SI on a chain link.
+flip-flop can put it into a nearby chain on metal alone, by taking SE to
+the scan enable net and one chain link through SI and QN.
 
 The spare flip-flops have no reset pin, and no register of the block has
 one, since every reset is synchronous. A corrected register with a reset
@@ -853,6 +853,40 @@ spare_clocks       every spare flip-flop clocked from ``clk`` through the ungate
 spare_fixed        every spare fixed
 spare_clearance    no spare on a macro, its halo or a site beside a slot register
 =================  ===========================================================
+
+A layout built from commit 9fc5a2e, with the netlist of r14, passed every
+item on its placed and its routed DEF, and the project's other layout checks
+and simulations passed on both. On the routed layout, sign-off's placement,
+structure, equiv and clocks checks passed, with the 90 spare flip-flops among
+the 22,473 register clock pins of the tree. The other sign-off checks were
+not run on it.
+
+===========================================  ==============  ==============
+figure (9fc5a2e)                             placed          routed
+===========================================  ==============  ==============
+spare cells                                  2,070           2,070
+standard-cell area, spares included          16,704.2 um2    17,481.7 um2
+spare share                                  1.34%           1.28%
+furthest standard cell from an island        20.2 um         20.1 um
+===========================================  ==============  ==============
+
+With the spares, global routing and the flow's own timing were no worse
+than r14's. The slacks below are the flow's estimates, on the global routes
+and on its own extraction, and not sign-off's timing, which was not run on
+that layout.
+
+==============================================  ===========  ===========
+figure                                          r14          9fc5a2e
+==============================================  ===========  ===========
+setup after the tree and its repair             +3.2 ps      +15.2 ps
+hold buffers of the tree step                   2,105        1,889
+global routing, edges over and most tracks      9, 1         5, 1
+setup at the final stage                        +9.7 ps      +10.0 ps
+hold after the routed repair                    +11.9 ps     +11.8 ps
+repair buffers in the routed layout             10,805       10,574
+hold buffers in the routed layout               5,252        5,067
+routed cells, spares apart                      109,252      108,634
+==============================================  ===========  ===========
 
 Size
 ----
