@@ -13,6 +13,7 @@
     "rtl/sre_residual_filter.sv",
     "rtl/sre_weight_divider.sv",
     "rtl/sre_packet_decoder.sv",
+    "rtl/sre_metal_bit.sv",
     "rtl/sre_config_regs.sv",
     "rtl/sre_stripe_control.sv",
     "rtl/sre_line_buffer.sv",

@@ -145,6 +145,7 @@ address          name                 access      reset       content
 0x011            INPUT_ERRORS         read only   0           [15:0] malformed input, saturating
 0x012            CONFIG_ERRORS        read only   0           [15:0] rejected configuration sets, saturating
 0x013            ACCESS_ERRORS        read only   0           [15:0] failed accesses, saturating
+0x015            REVISION             read only   0x4A530300  [31:0] block code and layout revision, fixed in the layout
 0x100 to 0x1FF   MATCH_VECTOR[c]      read only   undefined   [63:0] match record of block c of the last block row
 ===============  ===================  ==========  ==========  ======================================================
 
@@ -189,6 +190,28 @@ incremented once. The frame opened by that beat runs with the resulting active s
 Because the shadow set is reloaded on a failure, one bad write does not
 block later valid writes. You must write a complete, consistent set before
 the next ``in_sof``.
+
+Revision
+~~~~~~~~
+
+REVISION tells you which block answers and which revision of its layout it
+is. Its value is fixed in the layout, so a reset leaves it as it is, and
+all four instances return the same value.
+
+=======  ===================  ======  ==================================================================
+bits     field                value   meaning
+=======  ===================  ======  ==================================================================
+[31:16]  block code           0x4A53  the Jaluit-SRE block
+[15:8]   base-layer revision  3       revision of the base layers, 3 in release 1.2
+[7:4]    reserved             0       read as 0
+[3:0]    metal revision       0       revision made on metal and via layers alone within the base layers
+=======  ===================  ======  ==================================================================
+
+Releases 1.0 and 1.1 count as base-layer revisions 1 and 2. They have no
+REVISION register, so there a read of 0x015 is answered with the error bit
+set and data 0. A change on metal and via layers alone raises the metal
+revision and keeps the base-layer revision. New base layers raise the
+base-layer revision and start the metal revision again at 0.
 
 Frames and malformed input
 --------------------------
@@ -247,8 +270,8 @@ Access errors
 
 Each of these increments ACCESS_ERRORS once (saturating):
 
-* a read of an unmapped address (0x007 to 0x00F, 0x014 to 0x0FF, 0x200 to
-  0x3FF), answered with the error bit set and data 0,
+* a read of an unmapped address (0x007 to 0x00F, 0x014, 0x016 to 0x0FF,
+  0x200 to 0x3FF), answered with the error bit set and data 0,
 * a write to a read-only or unmapped address, which is ignored and gets no
   response,
 * a read of MATCH_VECTOR while a frame is open or draining, answered with the

@@ -350,6 +350,32 @@ Configuration beats share the input stream with pixel beats. After
 the refiner, so the copy at the next ``in_sof`` and every readback between
 frames see the finished frame.
 
+REVISION (0x015) lets the SoC's software tell which layout each of the four
+instances carries. Its block code and base-layer revision are constants of
+the read multiplexer, because they change only with new base layers. Each
+of the four metal revision bits comes from its own ``sre_metal_bit``
+instance in ``u_config_regs``, which holds a tie-high and a tie-low cell of
+the kit. The bit's net is driven by one of them and read by the read
+multiplexer, and the other cell drives nothing. A metal-only ECO flips the
+bit by moving the net from one cell's output to the other's, on metal and
+via layers alone. A constant written in RTL would be folded into the
+multiplexer and leave no net to move, so the wrapper instantiates both
+cells. Synthesis keeps both cells and the net without buffers, and the
+layout marks them dont_touch right after synthesis, so that the tie fanout
+repair, the timing repairs and the scan stitching leave them as they are. The
+bits take their values from ``METAL_REVISION`` in ``sre_pkg``, so the RTL of
+an ECO sets the new value there, and its netlist is the one that the patched
+layout is compared with.
+
+=====  ================================================  ================================================  =================================
+bit    tie-high cell                                     tie-low cell                                      bit net, driven in release 1.2 by
+=====  ================================================  ================================================  =================================
+0      ``u_config_regs.u_metal_revision_0.u_tie_high``   ``u_config_regs.u_metal_revision_0.u_tie_low``    ``u_config_regs.metal_revision[0]``, tie-low
+1      ``u_config_regs.u_metal_revision_1.u_tie_high``   ``u_config_regs.u_metal_revision_1.u_tie_low``    ``u_config_regs.metal_revision[1]``, tie-low
+2      ``u_config_regs.u_metal_revision_2.u_tie_high``   ``u_config_regs.u_metal_revision_2.u_tie_low``    ``u_config_regs.metal_revision[2]``, tie-low
+3      ``u_config_regs.u_metal_revision_3.u_tie_high``   ``u_config_regs.u_metal_revision_3.u_tie_low``    ``u_config_regs.metal_revision[3]``, tie-low
+=====  ================================================  ================================================  =================================
+
 SRAM reads
 ~~~~~~~~~~
 

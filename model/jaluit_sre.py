@@ -49,12 +49,22 @@ FRAMES_DONE = 0x010
 INPUT_ERRORS = 0x011
 CONFIG_ERRORS = 0x012
 ACCESS_ERRORS = 0x013
+REVISION = 0x015
 MATCH_VECTOR = 0x100
 MATCH_VECTOR_WORDS = 256
 SHADOW_REGISTERS = 7
 REGISTER_MASKS = (0xFFFFFFFF,) * 5 + (0x3, 0x7F)
 RESET_REGISTERS = (0x00004000, 0xFE1036FC, 0xFC2424FC, 0xFC3610FE,
                    0x08181808, 2, 32)
+
+# revision fields
+BLOCK_CODE = 0x4A53
+BASE_LAYER_REVISION = 3
+METAL_REVISION = 0
+
+
+def revision_value():
+    return BLOCK_CODE << 16 | BASE_LAYER_REVISION << 8 | METAL_REVISION
 
 
 # pack taps, tap0 in the low byte
@@ -649,6 +659,8 @@ class Model:
             self._respond(address, False, self.config_errors)
         elif address == ACCESS_ERRORS:
             self._respond(address, False, self.access_errors)
+        elif address == REVISION:
+            self._respond(address, False, revision_value())
         elif MATCH_VECTOR <= address < MATCH_VECTOR + MATCH_VECTOR_WORDS:
             if not self._vector_readable():
                 self._access_error()

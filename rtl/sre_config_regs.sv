@@ -102,6 +102,7 @@ module sre_config_regs
   // Address decode
   logic is_shadow;
   logic is_status;
+  logic is_revision;
   logic is_vector;
   logic read_error;
   logic write_error;
@@ -110,8 +111,9 @@ module sre_config_regs
 
   assign is_shadow = (command_address < 10'(SHADOW_COUNT));
   assign is_status = (command_address >= ADDR_FRAMES_DONE) & (command_address <= ADDR_ACCESS_ERRORS);
+  assign is_revision = (command_address == ADDR_REVISION);
   assign is_vector = (command_address[ADDRESS_BITS-1:8] == 2'b01);
-  assign read_error = command_valid & ~command_write & ~(is_shadow | is_status | (is_vector & ~command_busy));
+  assign read_error = command_valid & ~command_write & ~(is_shadow | is_status | is_revision | (is_vector & ~command_busy));
   assign write_error = command_valid & command_write & ~is_shadow;
   assign read_ok = command_valid & ~command_write & ~read_error;
   assign vector_read = read_ok & is_vector;
@@ -285,6 +287,14 @@ module sre_config_regs
     end
   end
 
+  // Metal revision, one kept wrapper per bit
+  logic [3:0] metal_revision;
+
+  sre_metal_bit #(.VALUE(METAL_REVISION[0])) u_metal_revision_0 (.value(metal_revision[0]));
+  sre_metal_bit #(.VALUE(METAL_REVISION[1])) u_metal_revision_1 (.value(metal_revision[1]));
+  sre_metal_bit #(.VALUE(METAL_REVISION[2])) u_metal_revision_2 (.value(metal_revision[2]));
+  sre_metal_bit #(.VALUE(METAL_REVISION[3])) u_metal_revision_3 (.value(metal_revision[3]));
+
   // Read pipeline, one beat per stage
 
   // The register value is chosen one cycle after the decode, so that a read
@@ -339,6 +349,7 @@ module sre_config_regs
       ADDR_INPUT_ERRORS: register_value = 32'(input_errors);
       ADDR_CONFIG_ERRORS: register_value = 32'(config_errors);
       ADDR_ACCESS_ERRORS: register_value = 32'(access_errors);
+      ADDR_REVISION: register_value = {BLOCK_CODE, BASE_LAYER_REVISION, 4'd0, metal_revision};
       default: begin
       end
     endcase

@@ -47,6 +47,7 @@ package sre_pkg;
   localparam logic [ADDRESS_BITS-1:0] ADDR_INPUT_ERRORS = 10'h011;
   localparam logic [ADDRESS_BITS-1:0] ADDR_CONFIG_ERRORS = 10'h012;
   localparam logic [ADDRESS_BITS-1:0] ADDR_ACCESS_ERRORS = 10'h013;
+  localparam logic [ADDRESS_BITS-1:0] ADDR_REVISION = 10'h015;
   localparam logic [ADDRESS_BITS-1:0] ADDR_MATCH_VECTOR = 10'h100;
 
   // reset values of the configuration set
@@ -57,5 +58,10 @@ package sre_pkg;
   localparam logic [31:0] RESET_DOWN_COEF = 32'h0818_1808;
   localparam logic [1:0] RESET_PASSES = 2'd2;
   localparam logic [6:0] RESET_STRENGTH = 7'd32;
+
+  // revision fields, the metal revision in bits of sre_metal_bit
+  localparam logic [15:0] BLOCK_CODE = 16'h4A53;
+  localparam logic [7:0] BASE_LAYER_REVISION = 8'd3;
+  localparam logic [3:0] METAL_REVISION = 4'd0;
 
 endpackage

@@ -41,9 +41,10 @@ foreach name [dict get $design files] {
   }
 }
 
-# add the SRAM models, the kit's clock gate and the testbench
+# add the SRAM models, the kit's clock gate and tie cells, and the testbench
 lappend sources {*}[lsort [glob -nocomplain [file join $root views *.v]]]
-lappend sources [file join $root tests units icg_lvt.v] [file join $root tests sim reset_xsim_tb.sv]
+lappend sources [file join $root tests units icg_lvt.v] [file join $root tests units tie_lvt.v]
+lappend sources [file join $root tests sim reset_xsim_tb.sv]
 set kit_model $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 foreach path [list {*}$sources $kit_model] {
   if {![file readable $path]} {

@@ -156,3 +156,32 @@ def test_unwritten_vector_words_are_dont_care():
 def test_dont_care_check_fails_when_reset_keeps_words(monkeypatch):
     monkeypatch.setattr(sre.Model, "_reset", keep_written)
     must_fail(check_vector_dont_care)
+
+
+# REVISION reads 0x4A530300 at reset, after a write to it, inside a frame and
+# after a reset, and its neighbours stay unmapped.
+def check_revision():
+    beats = [read(0x015), write(0x015, 0xFFFFFFFF), read(0x015)]
+    beats += line(0, sof=True) + [read(0x015)] + line(1, eof=True)
+    beats += [read(sre.ACCESS_ERRORS), read(0x014), read(0x016)]
+    beats += [read(0x015, reset_before=True)]
+    model = run(beats)
+    revisions = answers(model, 0x015)
+    assert [(r.error, r.value) for r in revisions] == [(False, 0x4A530300)] * 4
+    assert answers(model, sre.ACCESS_ERRORS)[0].value == 1
+    for response in answers(model, 0x014) + answers(model, 0x016):
+        assert response.error and response.value == 0
+
+
+def test_revision():
+    check_revision()
+
+
+def test_revision_check_fails_on_another_metal_revision(monkeypatch):
+    monkeypatch.setattr(sre, "METAL_REVISION", 1)
+    must_fail(check_revision)
+
+
+def test_revision_check_fails_at_another_address(monkeypatch):
+    monkeypatch.setattr(sre, "REVISION", 0x016)
+    must_fail(check_revision)

@@ -8,9 +8,9 @@ echo "control: building"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --top-module control_tb -Mdir "$out/obj" \
   rtl/sre_pkg.sv rtl/sre_clock_gate.sv rtl/sre_reset_sync.sv rtl/sre_skid_buffer.sv \
-  rtl/sre_packet_decoder.sv rtl/sre_config_regs.sv rtl/sre_stripe_control.sv \
+  rtl/sre_packet_decoder.sv rtl/sre_metal_bit.sv rtl/sre_config_regs.sv rtl/sre_stripe_control.sv \
   rtl/sre_line_buffer.sv rtl/sre_ram_256x128.sv rtl/sre_output_formatter.sv \
-  views/fakeram_256x128.v tests/units/icg_lvt.v -v "$kit" \
+  views/fakeram_256x128.v tests/units/icg_lvt.v tests/units/tie_lvt.v -v "$kit" \
   tests/units/control_datapath.sv tests/units/control_tb.sv >"$out/build.log" 2>&1
 failed=0
 for run in "workload" "paced +paced" "config +valid_gaps +ready_gaps" "malformed +ready_gaps +long_stalls" "reset +ready_gaps" "responses +hold_output=200 +expect_held=8"; do
