@@ -49,6 +49,12 @@ set_layout_estimate -figures {leak_price 0.3}
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Keep both tie cells of each metal revision bit, the unread one included,
+# and keep the bit's net whole and unbuffered, so that a change on metal
+# and via layers alone can move the bit to the other cell
+set_dont_touch [get_cells u_config_regs/u_metal_revision_*.u_tie_*]
+set_dont_touch [get_nets u_config_regs/metal_revision*]
+
 synthesize
 
 # Write the netlist and reports
@@ -69,3 +75,4 @@ foreach cell [get_cells *] {
   }
 }
 puts [format "synth: %d cells, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
+puts "synth: [llength [get_cells u_config_regs/u_metal_revision_*.u_tie_*]] metal revision tie cells"
