@@ -59,7 +59,7 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/column_room.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/column_room.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/placed.tcl
-export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/unit_cells.tcl
+export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/synthesized.tcl
 
 # Clock tree: the project's trunk and port branch, then timing repair after
 # the constraints are read again with the tree built

@@ -249,9 +249,11 @@ foreach size $chain_sizes {
   incr chain
 }
 
-# drop tie cells that no longer drive anything
+# Drop tie cells that no longer drive anything. Those under dont_touch hold
+# the metal revision bits, and the unread one of each pair stays for a
+# metal change.
 foreach inst [$stitch_block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
     continue
   }
   set loads 0
