@@ -169,6 +169,47 @@ second cycle after the read. The workload run must then fail on a pixel
 beat. With the release models the same copy passes all seven runs, so the
 testbench alone does not see that fault.
 
+REVISION bench
+~~~~~~~~~~~~~~
+
+No locked case reads 0x015, so the REVISION register has a testbench of its
+own, ``jaluit_sre_revision_tb`` in ``tests/bench/revision_tb.sv``, written
+from the interface specification. Sign-off runs it with ``+test=revision`` as
+an extra bench, so it counts for coverage and mutants, but not in a release
+run. ``tests/bench/run --extra 2`` runs it outside
+sign-off. The run takes about 60,000 cycles, and it reads REVISION
+
+* in the first cycle after each of three resets (at power-up, with no frame
+  open, and while the blocks of a frame leave). The read is offered from
+  the falling edge after A+2 and must be taken at edge B+3, and neither port
+  may move a beat in between,
+* with no frame open, around two writes to REVISION and reads of its
+  unmapped neighbours 0x014 and 0x016, with ACCESS_ERRORS read after them,
+* between the beats of the last line of an 8-line frame, one beat every
+  256 cycles, so that the reads meet the output of block row 0,
+* as 8 reads sent with ``out_ready`` held low right after a reset, which
+  the block must take before it holds ``in_ready`` low (the example of the
+  interface specification).
+
+Every response is compared in all 160 bits with its markers, and must fall
+between output blocks. Reads in flight at a reset may be answered before
+edge A+2 or not at all. The pixel beats of the whole frame are counted and
+their frame markers checked. ``+metal_revision=N`` sets the expected metal
+revision, and ``+seed=N`` the random output stalls (20% of cycles, up to 16
+cycles long).
+
+``make test-revision-bench`` (``tests/checks/revision/run.sh``) runs the
+bench on the RTL and on four bad inputs, each of which it must fail:
+
+==================  ===========================================================  ==========================
+bad input           change                                                       reported
+==================  ===========================================================  ==========================
+expected_metal_1    ``+metal_revision=1`` against the RTL as it is               response for 0x015
+metal_bit           RTL copy with ``METAL_REVISION`` 1, as an ECO would set it   response for 0x015
+decode              RTL copy that decodes a read of 0x014 as REVISION            response for 0x014
+write               RTL copy that takes a write to REVISION without an error     response for 0x013
+==================  ===========================================================  ==========================
+
 Coverage
 ~~~~~~~~
 

@@ -22,7 +22,8 @@ CHECK_ENV := CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_PIN_OR
   CHECK_PENDING="$(CHECK_PENDING)"
 CHECKS := check-floorplan check-slvt check-gating check-slots check-spares check-reset-xsim check-scan-shift
 
-.PHONY: checks $(CHECKS) test-checks test-idle-read-data ci ci-signoff ci-model ci-flow ci-equivalence ci-early ci-checks ci-check-tests
+.PHONY: checks $(CHECKS) test-checks test-idle-read-data test-revision-bench ci ci-signoff ci-model ci-bench-tests \
+  ci-flow ci-equivalence ci-early ci-checks ci-check-tests
 
 # Write the floorplan as DEF. The checks judge the layout as built and never
 # start the flow, so this has no prerequisite.
@@ -81,6 +82,10 @@ check-scan-shift:
 	@set -o pipefail; SCAN_LEFS="$(CHECK_LEFS)" SCAN_DEF=$(SCAN_DEF) \
 	  $(OPENROAD) -no_splash -no_init -exit scripts/scan_shift_sim.tcl 2>&1 | grep -v '^\[INFO ODB' | tee build/simchecks/scan_shift_sim.log
 
+# The REVISION bench must fail on a wrong expected value and on damaged RTL
+test-revision-bench:
+	@REVISION_TEST_WORK=build/bench/revision_bad tests/checks/revision/run.sh
+
 # The scan check's own bad-netlist tests, which take a few minutes
 test-scan-shift:
 	@SCAN_LEFS="$(CHECK_LEFS)" SCAN_DEF=$(CHECK_DEF) OPENROAD=$(OPENROAD) tests/checks/scan_shift/run.sh
@@ -95,7 +100,7 @@ test-idle-read-data:
 # side: a step that reads the placement starts once the flow has passed, and
 # the checks' own tests follow the checks, whose logs of the good layout
 # they reuse.
-CI_STEPS := signoff model flow equivalence early checks check-tests
+CI_STEPS := signoff model bench-tests flow equivalence early checks check-tests
 CI_NEEDS := equivalence:flow early:flow checks:flow check-tests:flow
 CI_AFTER := check-tests:checks
 
@@ -112,6 +117,9 @@ ci-signoff:
 ci-model:
 	python3 -m pytest -q tests/model
 	python3 model/make_cases.py --check
+
+ci-bench-tests:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-revision-bench
 
 ci-flow:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place

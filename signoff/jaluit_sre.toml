@@ -100,6 +100,12 @@ modes = ["func"]
 stages = 2
 reason = "rst_n is asynchronous at the pin and enters a chain of three flip-flops without reset; the second stage resets the port handshake registers and the third every other register with a reset"
 
+# The REVISION register's own bench, beside the locked one
+[[extra_bench]]
+top = "jaluit_sre_revision_tb"
+files = ["tests/bench/revision_tb.sv"]
+plusargs = ["+test=revision"]
+
 # Activity for power
 [power]
 workload = "test=workload"

@@ -1,6 +1,7 @@
 # Bad RTL copies for the reset simulation
 
 lassign $argv kind root folder
+source [file join [file dirname [info script]] .. rtl_copy.tcl]
 
 switch $kind {
   markers {
@@ -20,14 +21,4 @@ switch $kind {
   }
 }
 
-set handle [open [file join $root $file] r]
-set text [read $handle]
-close $handle
-if {[string first $old $text] < 0} {
-  error "damage: $file no longer holds the text to change"
-}
-file mkdir $folder
-set handle [open [file join $folder [file tail $file]] w]
-puts -nonewline $handle [string map [list $old $new] $text]
-close $handle
-puts "damage: $note, in a copy of $file"
+write_damaged_copy $root $file $old $new $folder $note

@@ -1,0 +1,30 @@
+# Bad RTL copies for the REVISION bench
+
+lassign $argv kind root folder
+source [file join [file dirname [info script]] .. rtl_copy.tcl]
+
+switch $kind {
+  metal_bit {
+    set file rtl/sre_pkg.sv
+    set old "METAL_REVISION = 4'd0;"
+    set new "METAL_REVISION = 4'd1;"
+    set note "metal revision bit 0 moved to its tie-high cell, as an ECO would"
+  }
+  decode {
+    set file rtl/sre_config_regs.sv
+    set old "assign is_revision = (command_address == ADDR_REVISION);"
+    set new "assign is_revision = (command_address\[ADDRESS_BITS-1:1\] == ADDR_REVISION\[ADDRESS_BITS-1:1\]);"
+    set note "a read of 0x014 is taken as a read of REVISION"
+  }
+  write {
+    set file rtl/sre_config_regs.sv
+    set old "assign write_error = command_valid & command_write & ~is_shadow;"
+    set new "assign write_error = command_valid & command_write & ~(is_shadow | is_revision);"
+    set note "a write to REVISION is no longer an access error"
+  }
+  default {
+    error "damage: unknown kind $kind"
+  }
+}
+
+write_damaged_copy $root $file $old $new $folder $note

@@ -90,7 +90,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs sign-off's lock, design, bench and mutants checks, the reference
-model's tests and the check of the generated cases, the flow from RTL
+model's tests and the check of the generated cases, the REVISION bench on
+its bad inputs, the flow from RTL
 through placement, the equivalence proof of the placed netlist against the
 RTL, an early sign-off run on the placed DEF, the project's own checks
 (floorplan, pins, scan chains, slots, SLVT share, clock gating, the
@@ -112,9 +113,11 @@ constraints of both modes, SPEF, GDS, the slot map and a manifest with
 checksums), and `make views-check` holds them to the layout they came
 from. Both are described in [doc/integration.rst](doc/integration.rst).
 
-The testbench also runs outside sign-off with `tests/bench/run`
-(`--extra 1` for the build whose SRAM models drive random read data after
-an idle cycle), and the unit testbenches with the scripts in
+The testbench also runs outside sign-off with `tests/bench/run`, and
+each extra bench of the sign-off configuration with `--extra N`: 1 builds
+the testbench with SRAM models that drive random read data after an idle
+cycle, 2 is the REVISION register's own bench. The unit testbenches run with
+the scripts in
 `tests/units/`.
 
 ## Documents
