@@ -29,7 +29,7 @@ PLACE_INPUTS := $(STITCH_SCRIPT) $(SPARE_SCRIPTS) flow/scripts/placed.tcl flow/s
   flow/scripts/vt_recovery.tcl flow/scripts/layout_legal.tcl
 CTS_INPUTS := flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl flow/scripts/scan_reorder.tcl
 ROUTE_INPUTS := flow/scripts/routed.tcl flow/scripts/detail_routed.tcl
-FINAL_INPUTS := flow/scripts/final.tcl flow/scripts/eco.tcl flow/scripts/vt_recovery.tcl
+FINAL_INPUTS := flow/scripts/final.tcl flow/scripts/eco.tcl flow/scripts/vt_recovery.tcl flow/scripts/extract.tcl
 LAYOUT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*L_1x_220121a.lef) \
   $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)
@@ -116,8 +116,22 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.inputs
 	rm -f $(BUILD)/reports/asap7/jaluit_sre/base/congestion*.rpt
 	$(FLOW) do-route
 
+# Parasitics of the routed layout for the last hold repair, extracted by
+# the timer that sign-off runs, with the same rules and via resistance
+ROUTE_SPEF := $(RESULTS)/5_route_rcx.spef
+EXTRACT_ENV = EXTRACT_LEFS="$(LAYOUT_LEFS)" EXTRACT_DEF=$(RESULTS)/5_route.def \
+  EXTRACT_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+$(ROUTE_SPEF): $(RESULTS)/5_route.odb flow/scripts/extract.tcl
+	DEF_DB=$(RESULTS)/5_route.odb DEF_OUT=$(RESULTS)/5_route.def $(LAYOUT_DB_TOOL) -threads $(NUM_CORES) -exit scripts/write_def.tcl \
+	  > $(RESULTS)/5_route_def.log 2>&1 || { tail -n 20 $(RESULTS)/5_route_def.log; exit 1; }
+	set -o pipefail; $(EXTRACT_ENV) EXTRACT_SPEF=$@.partial $(OPENROAD) -no_splash -no_init -threads $(NUM_CORES) \
+	  -exit flow/scripts/extract.tcl 2>&1 | grep -v '^\[INFO ODB' | tee $(RESULTS)/5_route_rcx.log
+	mv $@.partial $@
+	rm $(RESULTS)/5_route.def
+
 # Final database, DEF, netlist and parasitics
-$(STAMPS)/final.inputs: $(RESULTS)/5_route.odb FORCE
+$(STAMPS)/final.inputs: $(RESULTS)/5_route.odb $(ROUTE_SPEF) FORCE
 	$(call record_inputs,$@,$(STAMPS)/route.inputs $(FINAL_INPUTS))
 
 $(RESULTS)/6_final.def: $(STAMPS)/final.inputs

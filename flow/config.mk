@@ -85,3 +85,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final.tcl
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export GDS_ALLOW_EMPTY = fake.*
+
+# The last hold repair reads the routed layout's parasitics as sign-off
+# extracts them, which the root Makefile writes before this stage
+export ECO_SPEF = $(RESULTS_DIR)/5_route_rcx.spef

@@ -8,19 +8,23 @@ set eco_block [ord::get_db_block]
 set eco_spef [file join $::env(RESULTS_DIR) 6_eco.spef]
 set eco_margin $::env(ECO_HOLD_MARGIN)
 
-# time the routed layout on its own extraction
-proc eco_extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+# Time the routed layout on the parasitics of sign-off's extraction, which
+# the Makefile writes from this database. The flow's own extraction reads
+# the long wires of the port clock branch faster, and gave the worst input
+# hold path of r14 10 ps more slack at FF than sign-off.
+set eco_routed_spef $::env(ECO_SPEF)
+set eco_routed_db [file join $::env(RESULTS_DIR) 5_route.odb]
+if {![file exists $eco_routed_spef] || [file mtime $eco_routed_spef] < [file mtime $eco_routed_db]} {
+  error "eco: $eco_routed_spef is missing or older than $eco_routed_db"
 }
-eco_extract $eco_spef
+read_spef $eco_routed_spef
 set eco_hold_before [worst_slack -min]
 set eco_setup_before [worst_slack -max]
-puts [format "eco: extracted hold slack %.1f ps, setup slack %.1f ps, margin %s ps" $eco_hold_before $eco_setup_before $eco_margin]
+puts [format "eco: hold slack %.1f ps, setup slack %.1f ps on sign-off's extraction, margin %s ps" \
+  $eco_hold_before $eco_setup_before $eco_margin]
+
 if {$eco_hold_before >= $eco_margin} {
   puts "eco: hold is met within the margin, nothing to repair"
-  file delete $eco_spef
   return
 }
 
@@ -47,7 +51,11 @@ filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement -verbose
 
-eco_extract $eco_spef
-puts [format "eco: %d cells added, hold slack %.1f ps to %.1f ps, setup slack %.1f ps to %.1f ps" \
+# Time the repaired layout on the flow's own extraction, the only one that
+# this session can run
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $eco_spef
+read_spef $eco_spef
+puts [format "eco: %d cells added, hold slack %.1f ps to %.1f ps, setup slack %.1f ps to %.1f ps, after the repair on the flow's extraction" \
   $eco_added $eco_hold_before [worst_slack -min] $eco_setup_before [worst_slack -max]]
 file delete $eco_spef
