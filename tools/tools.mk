@@ -1,7 +1,8 @@
 # Tools of the build
 
-# Synthesis by gatesyn, layout by laypnr in the ORFS flow, pictures by
-# OpenROAD, which reads the DEF that laypnr writes, and ImageMagick
+# Synthesis by gatesyn, layout by laypnr in the ORFS flow, pictures and the
+# routed layout's parasitics for the last hold repair by OpenROAD, which
+# reads the DEF that laypnr writes, and ImageMagick
 GATESYN := gatesyn
 LAYPNR := /usr/local/bin/laypnr
 OPENROAD := openroad
