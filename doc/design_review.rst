@@ -344,11 +344,16 @@ r14 (commit a23d94b, runs/r14_signoff.rst).
      - minor
      - None that removes them. The cause found in the trials is a column
        boundary of the interpolator's shared columns meeting an M5 strap
-       pair (runs/r13_trials.rst). The stop now waits for an edge three
-       tracks over (3582cea), because trial t5 routed clean from edges two
-       tracks over.
+       pair (runs/r13_trials.rst). The stop had been moved to an edge three
+       tracks over (3582cea) after trial t5 routed clean from edges two
+       tracks over. It stops on an edge two tracks over again, because the
+       closing runs r10, r12 and r14 ended global routing one track over at
+       most, and trial t1 left 644 router violations from an edge two tracks
+       over. The stop test expects the stop on an edge two tracks over.
      - global routing of r14: 9 single-track edges at one column
-       boundary
+       boundary, which pass the stop at two tracks; the stop test
+       (``tests/checks/route_stops``), which fails on the three-track stop
+       (runs/r15_hold_ports.rst)
      - open
    * - RL4
      - ``make signoff`` in a fresh clone with an empty build folder took

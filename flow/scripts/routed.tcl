@@ -42,16 +42,16 @@ report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 puts "routed: worst paths on the global routes written to $report"
 
-# Stop before detailed routing where an edge is three tracks or more over.
-# Edges one or two tracks over gather at the column boundaries of the
-# interpolator's shared columns, where a boundary meets an M5 strap pair
-# and its via stacks. Trial t5 left 32 such edges, three of them two tracks
-# over, and detailed routing cleared them all, while a run that did not
-# converge (t4) had 108 edges and three tracks over. The stage after it
+# Stop before detailed routing where an edge is two tracks or more over.
+# Single-track edges gather at the column boundaries of the interpolator's
+# shared columns, where a boundary meets an M5 strap pair and its via
+# stacks, and detailed routing cleared them in the closing runs r10, r12
+# and r14. Edges two tracks over came only in trials, and of the two that
+# were routed past the stop, t1 left 644 violations. The stage after it
 # fails on any violation that the router leaves. The router writes its
 # congestion report only where overflow is left, and the make target
 # removes old reports before the stage.
-if {$worst > 2} {
+if {$worst > 1} {
   error "routed: global routing left $overflow congested gcell edges, $worst tracks over at most (see $congestion), so detailed routing is not started"
 }
 if {$overflow > 0} {

@@ -34,7 +34,7 @@ run_case() {
 
 run_case converged routed.tcl passed
 run_case one_track routed.tcl passed "$cases/one_track.rpt"
-run_case two_tracks routed.tcl passed "$cases/two_tracks.rpt"
+run_case two_tracks routed.tcl stopped "$cases/two_tracks.rpt"
 run_case three_tracks routed.tcl stopped "$cases/three_tracks.rpt"
 run_case no_figure routed.tcl stopped "$cases/no_figure.rpt"
 VIOLATIONS=0 run_case clean detail_routed.tcl passed

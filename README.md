@@ -147,8 +147,9 @@ the scripts in
   repair margin of 10 ps.
 - Global routing ends with 9 gcell edges one track over at a column
   boundary of the interpolator's shared columns. Detailed routing clears
-  them, and the flow's stop now waits for an edge three tracks over
-  (`runs/r13_trials.rst`). No trial reached zero.
+  them, and the flow stops on an edge two tracks over
+  (`runs/r13_trials.rst`, `runs/r15_hold_ports.rst`). No trial reached
+  zero.
 - Register clock gating was not extended: 4,843 registers stay ungated and
   take about 7.0 mW in their clock pins (`runs/r14_power.rst`).
 - The worst setup path at SS parts from its capture clock at the second
