@@ -668,6 +668,20 @@ wires after the clock tree and after global routing, and once more on the
 extracted wires of the routed layout, because the estimates put some SRAM
 inputs 30 ps better than extraction does (runs/r09_route_convergence.rst).
 
+Input hold is the tightest hold check. An input is launched on the early
+arrival of the budget's reference register and captured on the late
+arrival of the port register, and sign-off credits no clock path that the
+two share. At FF in r14 they were 27.8 ps apart (175.7 and 203.5 ps), so
+with the 8 ps uncertainty and about 7 ps of hold time an input path needs
+about 43 ps of delay, and a misread of either clock goes straight into its
+slack. The last hold repair therefore times the routed layout on
+parasitics extracted as sign-off extracts them, with the platform's rules
+and via resistance. The flow's own extraction read the port branch's clock
+6.2 ps early at FF and left r14's worst input path at 6.8 ps in sign-off,
+where the repair saw 17.9 ps. The reference register is the one that the
+tree step picks with both corners loaded, where sign-off picks one at each
+corner, and on r14 the two differ by 1.1 ps at FF (runs/r15_hold_ports.rst).
+
 Floorplan
 ---------
 

@@ -51,3 +51,5 @@ r14a,a23d94b,sign-off (whole; SIGNOFF PASS; machine stopped during the clock che
 r14,a23d94b,sign-off (whole; closing run of release 1.1; SIGNOFF PASS),12.2,0.0,6.8,9,0,24129,r14_signoff.rst
 r14pwr,a23d94b,power by part of the r14 sign-off run (96.15 mW at TT; SRAM clock pins 6.92 mW),,,,,,,r14_power.rst
 r14rel,a23d94b,sign-off --release on r14 (SIGNOFF PASS; record compared),12.2,0.0,6.8,9,0,24129,r14_signoff.rst
+r15h,ccbcc4e,final stage with the hold repair on sign-off's extraction on r14's routed database; sign-off --only slack (PASS),10.8,0.0,10.7,9,0,,r15_hold_ports.rst
+r15p,f78e57b,r12 rebuilt to the final DEF and SPEF at 4 threads for the port timing trace (flow figures equal r12's),10.5,,11.9,21,0,,r15_hold_ports.rst

@@ -144,7 +144,10 @@ the scripts in
   hold buffer fixes were tried (specification, Layout target).
 - Hold buffers rose from 4,130 to 5,252, because the stored polarity made
   bare moves between flip-flops. Hold at FF keeps 6.8 ps, under the flow's
-  repair margin of 10 ps.
+  repair margin of 10 ps, because the last repair read the port clock
+  branch on the flow's own extraction. It now reads sign-off's extraction,
+  which on r14's routed layout took hold at FF to 10.7 ps
+  (`runs/r15_hold_ports.rst`); no release has been built with it yet.
 - Global routing ends with 9 gcell edges one track over at a column
   boundary of the interpolator's shared columns. Detailed routing clears
   them, and the flow stops on an edge two tracks over
