@@ -471,10 +471,57 @@ checks pass on r14.
 
 Against r12 the pins moved inside the same port budgets. At SS
 ``in_valid`` needs 25.9 ps more setup and ``in_data[0]`` 27.4 ps more, and
-``out_valid`` comes 26.9 ps later. Which change of release 1.1 moved them
-was not traced. Sign-off's slack check holds every port path to
-its budget, and passed. If your SoC timing was closed on the views of
-release 1.0, time it again on these.
+``out_valid`` comes 26.9 ps later. The clock did not move them. Flat
+timing of both layouts, each on its own parasitics, puts the clock at
+every port register within -5.0 and +2.5 ps of r12's at SS (-9.7 to
+-1.6 ps at FF). The data paths moved, because release 1.1 has a new
+netlist, placement and repair. The ``out_valid`` register also drives a
+gate of the output handshake 17 um away, which slows its clock-to-output
+by 19.2 ps, and ``in_valid`` reaches the load enables of the input skid
+buffer through two hold buffers and a deeper buffer tree. Every port
+moved by its own amount, in both directions (runs/r15_hold_ports.rst,
+flat timing without derates from the ``clk`` pin):
+
+=========================  ===========================  ===========================
+r14 against r12, ps        SS                           FF
+=========================  ===========================  ===========================
+``in_data`` setup          -78.3 to +27.4, median -7.5  -36.6 to +15.3, median +0.4
+``in_data`` hold           -33.0 to +55.8, median +3.9  -23.6 to +23.5, median -2.4
+``out_data`` clock to      -60.3 to +18.8, median       -33.7 to +4.4, median -10.2
+output                     -11.6
+=========================  ===========================  ===========================
+
+Sign-off's slack check holds every port path to its budget, and passed.
+If your SoC timing was closed on the views of release 1.0, time it again
+on these.
+
+What to time again on release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 keeps the pins, pin order, port budgets and clock of release
+1.1, but its layout is new. Time every port path again on its views: the
+setup and hold of every input and the clock-to-output of every output, at
+SS, TT and FF. The views check compares eleven ports, and only the model
+against flat timing of the same layout, so it does not tell you how far a
+port moved since your last closure. Expect moves of the size that the
+table above gives, and two more:
+
+- The last hold repair of release 1.2 reads sign-off's extraction, so it
+  adds delay to input paths that the flow took as safe before. Tried on
+  r14's routed layout (h1 in runs/r15_hold_ports.rst), it changed 90 of
+  the 126 stream inputs. The setup of ``in_data`` grew by up to 69.7 ps at
+  SS (median 33.5 ps), the hold that it needs fell by up to 61.9 ps, and
+  the outputs stayed within 0.7 ps.
+- The SPEF and the timing models are written from the flow's own
+  extraction. On r14, sign-off's extraction puts the port registers' clock
+  5.3 to 8.0 ps later at SS and 5.5 to 7.9 ps later at FF, so an input
+  needs up to 12.7 ps more hold, and an output comes up to 7.8 ps later,
+  than the views give. Keep that margin at the block's ports, or time the
+  block flat on parasitics of sign-off's extraction.
+
+The clock at the port registers moved by a few picoseconds from 1.0 to
+1.1, so a clock tree balanced to the views of 1.1 needs only the clock
+table of 1.2 checked against it.
 
 Each output table is indexed by your load alone. The block's own wire on
 the output (1.1 fF on ``in_ready`` and under 1 fF on the other outputs
