@@ -102,9 +102,13 @@ The last hold repair (``flow/scripts/eco.tcl``) now times the routed
 layout on parasitics extracted as sign-off extracts them. The Makefile
 writes the routed database as DEF and extracts it
 (``flow/scripts/extract.tcl``) before the final stage, and the stage stops
-if that SPEF is missing or older than the routed database. After the
-repair the changed nets are extracted by the flow's own engine, so the
-printed slack after the repair is the flow's. The reference register is
+if that SPEF is missing or older than the routed database. Given a copy of
+the SPEF dated before the routed database, the stage stopped::
+
+  Error: final_report.tcl, 5 eco: build/guard/stale.spef is missing or older than build/guard/flow/results/asap7/jaluit_sre/base/5_route.odb
+
+After the repair the changed nets are extracted by the flow's own engine,
+so the printed slack after the repair is the flow's. The reference register is
 left as the tree step picks it. Re-reading the constraints, the only
 change to it that the two-corner session allows, was no closer.
 
