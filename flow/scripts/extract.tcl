@@ -1,5 +1,6 @@
 # Routed layout extraction
 
+# Read the routed layout
 foreach lef $::env(EXTRACT_LEFS) {
   read_lef $lef
 }
