@@ -101,7 +101,9 @@ Fix
 The last hold repair (``flow/scripts/eco.tcl``) now times the routed
 layout on parasitics extracted as sign-off extracts them. The Makefile
 writes the routed database as DEF and extracts it
-(``flow/scripts/extract.tcl``) before the final stage, and the stage stops
+(``flow/scripts/extract.tcl``) before the final stage. On r14's final DEF
+the script wrote a SPEF equal to sign-off's ``parasitics/FF.spef`` but for
+its header lines, in 97 seconds at 4 threads. The stage stops
 if that SPEF is missing or older than the routed database. Given a copy of
 the SPEF dated before the routed database, the stage stopped::
 
