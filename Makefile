@@ -24,7 +24,7 @@ SCAN_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/slots.tcl flow/slot_plan
 STITCH_SCRIPT := flow/scripts/scan_stitch.tcl
 SPARE_SCRIPTS := flow/scripts/global_placed.tcl flow/scripts/spares.tcl flow/spare_plan.tcl
 FLOORPLAN_INPUTS := flow/config.mk $(PIN_ORDER) $(SCAN_SCRIPTS) \
-  $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn.tcl registers.tcl synthesized.tcl unit_cells.tcl fastroute.tcl)
+  $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn.tcl registers.tcl column_straps.tcl synthesized.tcl unit_cells.tcl fastroute.tcl)
 PLACE_INPUTS := $(STITCH_SCRIPT) $(SPARE_SCRIPTS) flow/scripts/placed.tcl flow/scripts/picture.tcl flow/scripts/column_room.tcl \
   flow/scripts/vt_recovery.tcl flow/scripts/layout_legal.tcl
 CTS_INPUTS := flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl flow/scripts/scan_reorder.tcl

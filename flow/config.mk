@@ -46,7 +46,8 @@ export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/taps.tcl
 export TAP_DISTANCE = 25
 
-# Power grid, then scan flip-flops and bit-slice slots
+# Power grid, then scan flip-flops, bit-slice slots and the M5 straps taken
+# off the slot column boundaries
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/registers.tcl
 
