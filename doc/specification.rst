@@ -1334,6 +1334,60 @@ estimate register file (runs/r11_power_grid.rst). With the lower power of
 release 1.1 and the same grid, r14 reads 7.36 mV (1.05%) on VDD and
 6.90 mV (0.99%) on VSS at the same place.
 
+Straps at the slot column boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where two slot columns meet, the east stack of one and the west stack of
+the other stand side by side and block M2 in every row (see `Bit-slice
+placement`_). The M5 pitch of 5.4 um and the column width of 4.32 um bring
+a core M5 pair within 0.6 um of 9 of the 34 boundaries, and its via
+stacks from M2 to M5 then take what M2 and M3 capacity the flops leave. Global routing left its edges over capacity in those gcells.
+Once the columns are set, ``flow/scripts/column_straps.tcl`` therefore
+takes out every core M5 pair within 0.6 um of a boundary that two columns
+share, with its V2 to V5 vias, over the core's height, because the columns
+fill the rows from the south edge to the north edge there. It then checks
+that each supply net is still in one piece. Of the 55 pairs, 9 are taken
+out (x 110.40, 126.60, 132.00, 148.20, 153.60, 169.80, 175.20, 218.40 and
+240.00 um). Six of them form three neighbouring couples, so the rails are
+fed 16.2 um apart at the couples and 10.8 um apart at the three other pairs.
+
+The drop below M6 follows from the spacing s of the feeds along a rail. A
+rail (M1 and M2 in parallel, 27.9 ohm/um with the platform's RC settings)
+carries the current of a strip 0.54 um tall and drops J 0.54 s^2 R / 8
+midway between feeds. A feed takes the rail's current from halfway to the
+feeds on either side, through one stack of V2, V3 and V4 (20.2 ohm), and
+then along the strap to its V5 crossings with M6 (5.9 ohm, 5.4 um apart). The platform gives M5 19.3 ohm/um
+at its 0.024 um width, which makes 3.86 ohm/um for the 0.12 um strap. At the
+core's average density of 3.9 A/mm2:
+
+=============================  ==========  ==========  ==========
+drop (mV)                      s = 5.4 um  10.8 um     16.2 um
+=============================  ==========  ==========  ==========
+rail, midway between feeds     0.21        0.86        1.93
+via stack to M5                0.23        0.34        0.46
+M5 between M6 crossings        0.30        0.44        0.59
+V5 crossing                    0.67        1.01        1.34
+**below M6**                   **1.41**    **2.65**    **4.32**
+=============================  ==========  ==========  ==========
+
+The feeds next to a 10.8 um gap carry 8.1 um of rail and those next to a
+16.2 um gap 10.8 um. At the average density the gaps therefore add up to
+2.9 mV (0.42%) over the slot columns, and M6 and the layers above carry the
+same current as before.
+
+This estimate falls far short of what the flow's own drop analysis reads.
+That analysis runs at SS (0.63 V) on the flow's own power estimate, not on
+the workload, so only its ratios carry over to sign-off's figure. On the
+final layout of r16s it reads 149 mV on VDD at x 170.8 um, y 24.0 um,
+inside the 16.2 um gap between the pairs at 164.40 and 180.60 um, against
+67.4 mV on r14's final layout with the same analysis (409 and 417 mW). Over
+the slot region the mean drop rose from 17.5 to 25.6 mV, and outside it
+stayed at 5.6 mV. The slot region draws well above the core's average
+current, which the estimate above does not take in. If sign-off's drop
+grows in the same ratio, r14's 7.36 mV on VDD becomes about 16 mV, over
+the 14 mV limit. Sign-off's ir check has not been run on a layout with this
+grid (runs/r16_column_straps.rst).
+
 Clock tree
 ----------
 

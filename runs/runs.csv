@@ -53,3 +53,5 @@ r14pwr,a23d94b,power by part of the r14 sign-off run (96.15 mW at TT; SRAM clock
 r14rel,a23d94b,sign-off --release on r14 (SIGNOFF PASS; record compared),12.2,0.0,6.8,9,0,24129,r14_signoff.rst
 r15h,ccbcc4e,final stage with the hold repair on sign-off's extraction on r14's routed database; sign-off --only slack (PASS),10.8,0.0,10.7,9,0,,r15_hold_ports.rst
 r15p,f78e57b,r12 rebuilt to the final DEF and SPEF at 4 threads for the port timing trace (flow figures equal r12's),10.5,,11.9,21,0,,r15_hold_ports.rst
+r16t0,2c7dbf3,trial of release 1.2; global routing (stopped at 3 tracks over),6.4,0.0,9.8,35,,,r16_column_straps.rst
+r16s,0f21db3,core M5 pairs off the slot column boundaries; final stage,9.2,0.0,9.4,18,0,,r16_column_straps.rst
