@@ -1383,10 +1383,12 @@ inside the 16.2 um gap between the pairs at 164.40 and 180.60 um, against
 67.4 mV on r14's final layout with the same analysis (409 and 417 mW). Over
 the slot region the mean drop rose from 17.5 to 25.6 mV, and outside it
 stayed at 5.6 mV. The slot region draws well above the core's average
-current, which the estimate above does not take in. If sign-off's drop
-grows in the same ratio, r14's 7.36 mV on VDD becomes about 16 mV, over
-the 14 mV limit. Sign-off's ir check has not been run on a layout with this
-grid (runs/r16_column_straps.rst).
+current, which the estimate above does not take in. Sign-off's power and
+ir checks, run alone on r16s's final layout, read 97.07 mW and a drop of
+12.2 mV (1.74%) on VDD at x 173.5 um, y 55.4 um, and 11.4 mV (1.63%) on
+VSS at x 151.0 um, y 67.5 um, both inside gaps left by neighbouring pairs.
+r14 read 7.36 and 6.90 mV, so the rails stay within the limit with 1.8 mV
+to spare (runs/r16_column_straps.rst).
 
 Clock tree
 ----------

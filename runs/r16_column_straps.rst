@@ -24,9 +24,10 @@ What was run
 - The flow's own static drop analysis of s1's and r14's final layouts at
   SS, as the final stage runs it, again with a voltage file per cell
   terminal, to find where the drop lies.
-
-Sign-off was not run on s1, so its slacks are the flow's, and no static IR
-drop was measured.
+- ``signoff run signoff/jaluit_sre.toml --only power,ir --out
+  build/signoff_ir -j 8`` on s1's final DEF. It ended SIGNOFF PARTIAL with
+  both checks passed, and no other sign-off check ran, so s1's slacks are
+  the flow's.
 
 Cause
 -----
@@ -111,6 +112,16 @@ s1's worst VDD terminal is at x 170.8 um, y 24.0 um, in the 16.2 um gap
 between the pairs at 164.40 and 180.60 um. r14's worst is near it, at
 x 168.8 um, y 27.8 um.
 
+Sign-off's ir check, at TT on the workload's power (97.07 mW in s1)::
+
+  PASS  ir           2 of 2 items passed, 667 s
+  drop/VDD  1.737 % (at most 2), 12.2 mV at clkbuf_3_3__f_clock_trunk_net_3 (173.502, 55.35)
+  drop/VSS  1.634 % (at most 2), 11.4 mV at clkbuf_leaf_12_clock_trunk_net_3 (151.038, 67.5)
+
+r14 read 7.36 mV (1.05%) on VDD and 6.90 mV (0.99%) on VSS, at the
+estimate register file. Both worst points of s1 lie in the gaps left by
+the couples at 169.80 and 175.20 um and at 148.20 and 153.60 um.
+
 The final stage's hold repair added 1,823 cells and routed them with no
 violation. The setup and hold before and after it are read on sign-off's
 extraction and on the flow's own, as the final stage prints them.
@@ -125,10 +136,11 @@ What failed or stays open
   the repair before it reached. t0 had 9.8 ps there. The cause was not
   traced.
 - The grid without the nine pairs more than doubles the flow's worst drop
-  on both rails. The specification's estimate at the average current
-  density (2.9 mV at TT) understates it, because the slot region draws far
-  more than the average. Sign-off's ir check was not run. If its figure
-  grows in the same ratio, r14's 7.36 mV on VDD becomes about 16 mV, over
-  the 14 mV limit, so the fix can't go into a release before that check.
-  A grid whose pairs stand between the boundaries, or fewer pairs taken
-  out with no two neighbours among them, was not tried.
+  on both rails, and sign-off's drop rises from 7.36 to 12.2 mV on VDD,
+  within the 14 mV limit by 1.8 mV. The specification's estimate at the
+  average current density (2.9 mV) understates it, because the slot region
+  draws far more than the average. A grid whose pairs stand between the
+  boundaries, or fewer pairs taken out with no two neighbours among them,
+  was not tried.
+- Sign-off's power and ir checks ran alone, so the power figure rests on
+  the abstract SRAM views and is an estimate, as in every run.
