@@ -1440,6 +1440,42 @@ the television's leakage budget. LVT is named first in synthesis, so the
 flip-flops and clock buffers are LVT, and SLVT serves the repair of critical
 paths. A project script counts the share, which is 11.36% in r14.
 
+Release 1.2 targets
+-------------------
+
+Release 1.2 keeps the outline, clock, ports, pin order, port budgets and
+every function of release 1.1, and adds the spare cells (`Spare cells`_),
+the REVISION register (interface specification) and the metal-only ECO
+stage (integration notes). Every target that release 1.1 meets must still
+be met.
+
+=============================================  =============================================  ===========================
+target                                         bar                                            judged by
+=============================================  =============================================  ===========================
+setup and hold slack                           not negative in both modes at SS, TT and FF    sign-off, slack
+static IR drop                                 within 2% of the supply on each rail           sign-off, ir
+power at TT on the sustained workload          at most 100 mW                                 sign-off, goals
+sustained throughput                           96.82 cycles per block (at most 128)           sign-off, bench
+testbench, coverage, mutants                   every run passes, bars of the limits file      sign-off
+equivalence and gate simulation                proved and passing                             sign-off, equiv, rtl, gatesim
+bit-slice slots, pins, scan                    every register in its slot, pin order, all     project checks
+                                               16 chains shifting
+SLVT share                                     at most 25% of cells                           project check
+DRC, LVS, router                               no violation                                   sign-off, drc, lvs, routing
+global routing                                 no edge two tracks over                        flow stop after global
+                                                                                              routing
+spare cells                                    1% to 2% of the standard-cell area, every      project check
+                                               cell within 25 um of an island, plan's mix
+REVISION                                       0x4A530300, metal bits on tie wrappers         REVISION bench, netlist
+ECO trial                                      passes sign-off with base layers frozen,       ECO sign-off configuration
+                                               or each miss listed with its figure and cause
+routed cells, spares apart                     at most 100,000 (missed in 1.1 with 109,252)   size table by unit
+=============================================  =============================================  ===========================
+
+A target that three different, well-founded attempts have missed stays
+listed with its best figure and cause, in signoff/pending for a sign-off
+figure and in the README's open items for one of the project's own.
+
 References
 ----------
 
