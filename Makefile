@@ -35,9 +35,9 @@ LAYOUT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 # Extra settings for the layout flow, such as a hook left out in a trial
 FLOW_ARGS ?=
-FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
-  NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARIABLES) $(FLOW_ARGS)
+FLOW_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARIABLES)
+FLOW := $(FLOW_MAKE) WORK_HOME=$(CURDIR)/$(BUILD) $(FLOW_ARGS)
 
 .PHONY: synth floorplan place cts route final gds pin-order check-place clean-flow FORCE
 
@@ -52,7 +52,7 @@ gds: $(RESULTS)/6_final.gds
 # Record the inputs of a stage by content. The stamp changes only when the
 # hashes do, so a stage reruns on changed content and never on dates alone.
 define record_inputs
-@mkdir -p $(STAMPS)
+@mkdir -p $(dir $(1))
 @{ sha256sum $(2); echo "settings: $(FLOW_ARGS)"; } > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; \
 else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
@@ -131,14 +131,15 @@ check-place: place
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAM_LIBS := $(addprefix $(LIB_DIR)/,fakeram_256x128.lib fakeram_256x64.lib fakeregfile_128x64.lib)
 corner_libs = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_$(1)_nldm_2*) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_$(1)_nldm_2*)) $(SRAM_LIBS)
-FINAL_DEF := $(RESULTS)/6_final.def
+FINAL_DEF ?= $(RESULTS)/6_final.def
+FINAL_SPEF ?= $(RESULTS)/6_final.spef
 CLOCK_CHECK_ENV = CHECK_LEFS="$(CHECK_LEFS)" CHECK_SDC=constraints/func.sdc \
   CHECK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl OPENROAD=$(OPENROAD)
 
 define clock_check
 @mkdir -p $(CHECK_BUILD)
 @set -o pipefail; $(CLOCK_CHECK_ENV) CHECK_CORNER=$(1) CHECK_LIBS="$(call corner_libs,$(1))" \
-  CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(RESULTS)/6_final.spef \
+  CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
   $(OPENROAD) -no_splash -no_init -exit scripts/check_clock_tree.tcl 2>&1 \
   | grep -v -e '^\[INFO ODB' -e '^\[WARNING STA-1212' | tee $(CHECK_BUILD)/check_clock_tree_$(1).log
 endef
@@ -180,6 +181,9 @@ signoff: $(RESULTS)/6_final.gds $(FINAL_DEF)
 
 # Hand-off views of the routed block
 include scripts/views.mk
+
+# Metal-only ECO on a released layout
+include flow/eco/eco.mk
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(BUILD)/place.png $(BUILD)/final.png

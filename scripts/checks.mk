@@ -11,6 +11,7 @@ CHECK_LEFS := $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
 
 # Checks read the placed DEF unless told another, such as the routed one
 CHECK_DEF ?= $(RESULTS)/3_place.def
+CHECK_FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
 CHECK_FLOORPLAN_DEF := $(CHECK_BUILD)/2_floorplan.def
 CHECK_SLOT_MAP ?= $(RESULTS)/slot_map.tsv
 
@@ -28,8 +29,8 @@ CHECKS := check-floorplan check-slvt check-gating check-slots check-reset-xsim c
 # start the flow, so this has no prerequisite.
 define floorplan_def
 @mkdir -p $(CHECK_BUILD)
-@test -f $(RESULTS)/2_floorplan.odb || { echo "checks: no $(RESULTS)/2_floorplan.odb"; exit 1; }
-@DEF_DB=$(RESULTS)/2_floorplan.odb DEF_OUT=$(CHECK_FLOORPLAN_DEF) $(LAYOUT_DB_TOOL) -exit scripts/write_def.tcl \
+@test -f $(CHECK_FLOORPLAN_ODB) || { echo "checks: no $(CHECK_FLOORPLAN_ODB)"; exit 1; }
+@DEF_DB=$(CHECK_FLOORPLAN_ODB) DEF_OUT=$(CHECK_FLOORPLAN_DEF) $(LAYOUT_DB_TOOL) -exit scripts/write_def.tcl \
   > $(CHECK_BUILD)/2_floorplan_def.log 2>&1 || { tail -n 20 $(CHECK_BUILD)/2_floorplan_def.log; exit 1; }
 endef
 
