@@ -89,6 +89,15 @@ proc eco_output {inst} {
   return [lindex $outputs 0]
 }
 
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 proc eco_loads {net} {
   set loads [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
@@ -155,9 +164,9 @@ proc eco_source {source near} {
   while {[llength $search] > 0} {
     set search [lassign $search entry]
     lassign $entry tree_net inverted
-    set driver [$tree_net getDrivingITerm]
+    set driver [eco_driver $tree_net]
     if {$inverted == $wanted && $driver ne "NULL"} {
-      set distance [eco_distance [$driver getInst] $x $y]
+      set distance [eco_distance $driver $x $y]
       if {$best eq "NULL" || $distance < $best_distance} {
         set best $tree_net
         set best_distance $distance
@@ -229,10 +238,10 @@ set eco_taken {}
 proc eco_gate {output kind anchor inputs} {
   if {[string match eco_* $anchor]} {
     set net [$::block findNet $anchor]
-    if {$net eq "NULL" || [$net getDrivingITerm] eq "NULL"} {
+    if {$net eq "NULL" || [eco_driver $net] eq "NULL"} {
       error "eco: anchor $anchor has no driver yet"
     }
-    set near [[$net getDrivingITerm] getInst]
+    set near [eco_driver $net]
   } else {
     set near [eco_instance $anchor]
   }
@@ -368,6 +377,15 @@ if {[llength [$block getInsts]] != $eco_insts_before} {
 }
 
 eco_timing "patched layout"
+
+# Report the worst paths through the new nets
+if {[llength $eco_new_nets] > 0} {
+  set eco_paths [file join $::env(REPORTS_DIR) 5_eco_paths.txt]
+  set through [get_nets [lmap net $eco_new_nets {$net getName}]]
+  report_checks -through $through -corner slow -path_delay max -fields {slew cap} -digits 1 > $eco_paths
+  report_checks -through $through -corner fast -path_delay min -fields {slew cap} -digits 1 >> $eco_paths
+  puts "eco: worst paths through the new nets written to $eco_paths"
+}
 eco_elapsed "extraction and timing"
 
 # Hand the patched layout to the flow's fill, final report and GDS steps in
