@@ -291,6 +291,90 @@ proc eco_swap {name first second} {
   eco_connect $second_pin $first_net
 }
 
+# List the scan inputs of one chain in order, from the net of its scan_in
+# port through buffers and inverters, and stop unless it ends on a scan_out
+# port
+proc eco_chain {port} {
+  set pins {}
+  set net [$port getNet]
+  while {1} {
+    set next {}
+    set ends 0
+    set tree [list $net]
+    while {[llength $tree] > 0} {
+      set tree [lassign $tree branch]
+      foreach bterm [$branch getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          set ends 1
+        }
+      }
+      foreach iterm [$branch getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+          set output [[eco_output $inst] getNet]
+          if {$output ne "NULL"} {
+            lappend tree $output
+          }
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend next $iterm
+        }
+      }
+    }
+    if {[llength $next] == 0 && $ends} {
+      return $pins
+    }
+    if {[llength $next] != 1} {
+      error "eco: the chain from [$port getName] breaks after [llength $pins] flip-flops"
+    }
+    set pin [lindex $next 0]
+    lappend pins $pin
+    set net [[eco_pin [$pin getInst] QN] getNet]
+  }
+}
+
+# Stitch the spare flip-flop that drives a new net into the shortest scan
+# chain, ahead of that chain's flip-flop nearest to it, with the scan enable
+# from the nearest leaf of its tree. The chains then keep their lengths
+# within one flip-flop of each other.
+proc eco_scan {output} {
+  set net [$::block findNet $output]
+  if {$net eq "NULL" || [eco_driver $net] eq "NULL"} {
+    error "eco: $output has no flip-flop to stitch"
+  }
+  set spare [eco_driver $net]
+  set shortest {}
+  foreach port [$::block getBTerms] {
+    if {[string match scan_in* [$port getName]] && [$port getNet] ne "NULL"} {
+      set chain [eco_chain $port]
+      if {$shortest eq {} || [llength $chain] < [llength $shortest]} {
+        set shortest $chain
+        set chain_port [$port getName]
+      }
+    }
+  }
+  if {$shortest eq {}} {
+    error "eco: no scan chain found"
+  }
+  lassign [$spare getLocation] x y
+  set ahead NULL
+  foreach pin $shortest {
+    set distance [eco_distance [$pin getInst] $x $y]
+    if {$ahead eq "NULL" || $distance < $best} {
+      set ahead $pin
+      set best $distance
+    }
+  }
+  puts [format "eco: stitching %s into the chain of %s (%d flip-flops) ahead of %s, %.1f um away" \
+    [$spare getName] $chain_port [llength $shortest] [eco_plain [[$ahead getInst] getName]] \
+    [expr {double($best) / [$::block getDbUnitsPerMicron]}]]
+  eco_connect [eco_pin $spare SI] [$ahead getNet]
+  eco_connect [eco_pin $spare SE] [eco_source {net scan_en copy} $spare]
+  eco_connect $ahead $net
+}
+
 # Set a metal-programmable bit: move its net from the wrapper's tie-low cell
 # to its tie-high cell, or back. Whatever the other cell drove, an unread net
 # or none, goes to the cell that the bit leaves.
