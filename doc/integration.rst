@@ -485,6 +485,72 @@ block's own wire. The check looks each arc up at 5 fF and at 5 fF plus
 the pin's capacitance, and fails a model that leaves the wire out or
 counts it twice.
 
+Metal-only ECO
+--------------
+
+Once the base layers of a release are fixed, a correction can still be
+made on the metal and via layers alone. The block keeps spare cells in its
+base layers for that, and each bit of the metal revision in REVISION[3:0]
+is a net on one of two tie cells, so that the software can read which
+metal revision an instance carries. ``make eco`` applies such a
+correction to the routed layout of a release and writes a patched layout
+in which every cell, tap and fill cell stands where it stood.
+
+An ECO is a folder with two files:
+
+- ``rtl.patch``, the change to the release's RTL. ``make eco`` applies it
+  to a copy of ``rtl/`` in ``build/eco/rtl``, writes the design
+  description of that copy and synthesizes it. Sign-off proves the
+  patched layout equal to this netlist and compares it with the patched
+  RTL.
+- ``eco.tcl``, the same change in the layout, in the commands below.
+
+==================================  ================================================================
+command                             change in the layout
+==================================  ================================================================
+``eco_tie WRAPPER VALUE``           moves the bit of a metal revision wrapper to its tie-high (1) or tie-low (0) cell
+``eco_gate NET KIND ANCHOR PINS``   drives the new net NET from the free spare of KIND (a cell name pattern) nearest to ANCHOR, and connects its input PINS
+``eco_move INSTANCE PIN SOURCE``    moves an input pin onto another net
+``eco_swap INSTANCE PIN PIN``       swaps the nets of two like input pins
+``eco_scan NET``                    stitches the spare flip-flop that drives NET into the shortest scan chain
+==================================  ================================================================
+
+A source is a new net (a name that begins with ``eco_``), ``{pin INSTANCE
+PIN}`` or ``{net NAME}``. Followed by ``copy`` or ``inverse``, it stands
+for the leaf of that net's buffer and inverter tree, with the same value
+or its complement, that lies nearest the cell that takes it. Registers
+keep their RTL names through synthesis, so name registers as the RTL does
+(``u_config_regs.result_value[4]``). Gates and their nets have the names
+of the release's netlist, so a description that names them holds for that
+release alone. Keep a real ECO in ``eco/NAME/`` and run it on the release's
+build folder::
+
+    make eco ECO_CASE=eco/NAME ECO_RELEASE=RELEASE_BUILD/flow
+    make eco-signoff ECO_CASE=eco/NAME ECO_RELEASE=RELEASE_BUILD/flow
+
+The stage copies the release's ``6_final.odb``, ``6_final.sdc`` and
+``6_final.def`` into ``build/eco/flow/results/asap7/jaluit_sre/eco/`` and
+never writes into the release's folder. It applies the description
+inside an incremental global routing session, removes the wires of every
+net whose pins changed and routes those nets again, and stops on any
+violation that the router leaves or any cell that it adds. The flow's own
+fill, final report and GDS steps then follow in the variant ``eco``,
+without the release's hold repair and SLVT recovery, which would place and
+swap cells. The stage prints the worst slack at SS and FF before and
+after the change and writes the worst paths through the new nets to
+``build/eco/flow/reports/asap7/jaluit_sre/eco/5_eco_paths.txt``. No repair
+follows the ECO, so a path that misses must be mended in the description,
+with spare buffers for hold. The floorplan, SLVT, clock gating, slot, scan
+shift and clock checks then run on the patched layout. The spare check is
+left out, since an ECO uses spares by design.
+
+``signoff/jaluit_sre_eco.toml`` signs the patched layout off with the
+release's limits and settings. Its ``[frozen]`` table starts from the
+released routed DEF and keeps the base layers, ports, pins, pin order and
+outline. ``make test-eco`` shows the stage stopping, before it routes, on
+a register that the layout lacks, a new net without a driver, a spare
+kind that no island holds and a source of an unknown form.
+
 Caveats
 -------
 

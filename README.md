@@ -111,6 +111,9 @@ SS, TT and FF, the netlist and an LVS netlist with the physical cells,
 constraints of both modes, SPEF, GDS, the slot map and a manifest with
 checksums), and `make views-check` holds them to the layout they came
 from. Both are described in [doc/integration.rst](doc/integration.rst).
+`make eco` applies a metal-only ECO to the routed layout of a release and
+`make eco-signoff` signs the patched layout off, as the integration notes
+describe.
 
 The testbench also runs outside sign-off with `tests/bench/run`, and the
 unit testbenches with the scripts in `tests/units/`.
