@@ -22,13 +22,14 @@ PIN_ORDER := flow/pin_order.txt
 # Scan and slot scripts run as hooks of the floorplan and placement stages
 SCAN_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/slots.tcl flow/slot_plan.tcl
 STITCH_SCRIPT := flow/scripts/scan_stitch.tcl
+SPARE_SCRIPTS := flow/scripts/global_placed.tcl flow/scripts/spares.tcl flow/spare_plan.tcl
 FLOORPLAN_INPUTS := flow/config.mk $(PIN_ORDER) $(SCAN_SCRIPTS) \
-  $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn.tcl registers.tcl unit_cells.tcl fastroute.tcl)
-PLACE_INPUTS := $(STITCH_SCRIPT) flow/scripts/placed.tcl flow/scripts/picture.tcl flow/scripts/column_room.tcl \
+  $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn.tcl registers.tcl synthesized.tcl unit_cells.tcl fastroute.tcl)
+PLACE_INPUTS := $(STITCH_SCRIPT) $(SPARE_SCRIPTS) flow/scripts/placed.tcl flow/scripts/picture.tcl flow/scripts/column_room.tcl \
   flow/scripts/vt_recovery.tcl flow/scripts/layout_legal.tcl
 CTS_INPUTS := flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl flow/scripts/scan_reorder.tcl
 ROUTE_INPUTS := flow/scripts/routed.tcl flow/scripts/detail_routed.tcl
-FINAL_INPUTS := flow/scripts/final.tcl flow/scripts/eco.tcl flow/scripts/vt_recovery.tcl
+FINAL_INPUTS := flow/scripts/final.tcl flow/scripts/eco.tcl flow/scripts/vt_recovery.tcl flow/scripts/extract.tcl
 LAYOUT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*L_1x_220121a.lef) \
   $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)
@@ -91,6 +92,15 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.inputs
 $(BUILD)/place.png: $(RESULTS)/3_place.odb
 	$(call draw_layout,$(RESULTS)/3_place.def,$(LAYOUT_LEFS),$@)
 
+# The spare islands alone, with the macros, on the placed layout, which
+# has no wires to hide them
+.PHONY: spares-picture
+spares-picture: $(BUILD)/spares.png
+
+$(BUILD)/spares.png: export LAYOUT_ONLY := spare_*
+$(BUILD)/spares.png: $(RESULTS)/3_place.odb
+	$(call draw_layout,$(RESULTS)/3_place.def,$(LAYOUT_LEFS),$@)
+
 # Clock tree, with timing repair at SS and FF
 $(STAMPS)/cts.inputs: $(RESULTS)/3_place.odb FORCE
 	$(call record_inputs,$@,$(STAMPS)/place.inputs $(CTS_INPUTS))
@@ -106,8 +116,22 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.inputs
 	rm -f $(BUILD)/reports/asap7/jaluit_sre/base/congestion*.rpt
 	$(FLOW) do-route
 
+# Parasitics of the routed layout for the last hold repair, extracted by
+# the timer that sign-off runs, with the same rules and via resistance
+ROUTE_SPEF := $(RESULTS)/5_route_rcx.spef
+EXTRACT_ENV = EXTRACT_LEFS="$(LAYOUT_LEFS)" EXTRACT_DEF=$(RESULTS)/5_route.def \
+  EXTRACT_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+$(ROUTE_SPEF): $(RESULTS)/5_route.odb flow/scripts/extract.tcl
+	DEF_DB=$(RESULTS)/5_route.odb DEF_OUT=$(RESULTS)/5_route.def $(LAYOUT_DB_TOOL) -threads $(NUM_CORES) -exit scripts/write_def.tcl \
+	  > $(RESULTS)/5_route_def.log 2>&1 || { tail -n 20 $(RESULTS)/5_route_def.log; exit 1; }
+	set -o pipefail; $(EXTRACT_ENV) EXTRACT_SPEF=$@.partial $(OPENROAD) -no_splash -no_init -threads $(NUM_CORES) \
+	  -exit flow/scripts/extract.tcl 2>&1 | grep -v '^\[INFO ODB' | tee $(RESULTS)/5_route_rcx.log
+	mv $@.partial $@
+	rm $(RESULTS)/5_route.def
+
 # Final database, DEF, netlist and parasitics
-$(STAMPS)/final.inputs: $(RESULTS)/5_route.odb FORCE
+$(STAMPS)/final.inputs: $(RESULTS)/5_route.odb $(ROUTE_SPEF) FORCE
 	$(call record_inputs,$@,$(STAMPS)/route.inputs $(FINAL_INPUTS))
 
 $(RESULTS)/6_final.def: $(STAMPS)/final.inputs

@@ -350,6 +350,77 @@ Configuration beats share the input stream with pixel beats. After
 the refiner, so the copy at the next ``in_sof`` and every readback between
 frames see the finished frame.
 
+REVISION (0x015) lets the SoC's software tell which layout each of the four
+instances carries. Its block code and base-layer revision are constants of
+the read multiplexer, because they change only with new base layers. Each
+of the four metal revision bits comes from its own ``sre_metal_bit``
+instance in ``u_config_regs``, which holds a tie-high and a tie-low cell of
+the kit. The bit's net is driven by one of them and read by the read
+multiplexer, and the other cell drives nothing. A metal-only ECO flips the
+bit by moving the net from one cell's output to the other's, on metal and
+via layers alone. A constant written in RTL would be folded into the
+multiplexer and leave no net to move, so the wrapper instantiates both
+cells. Synthesis keeps both cells and the net without buffers, and the
+layout marks them dont_touch right after synthesis, so that the tie fanout
+repair, the timing repairs and the scan stitching leave them as they are. The
+bits take their values from ``METAL_REVISION`` in ``sre_pkg``, so the RTL of
+an ECO sets the new value there, and its netlist is the one that the patched
+layout is compared with.
+
+=====  ================================================  ================================================  =================================
+bit    tie-high cell                                     tie-low cell                                      bit net, driven in release 1.2 by
+=====  ================================================  ================================================  =================================
+0      ``u_config_regs.u_metal_revision_0.u_tie_high``   ``u_config_regs.u_metal_revision_0.u_tie_low``    ``u_config_regs.metal_revision[0]``, tie-low
+1      ``u_config_regs.u_metal_revision_1.u_tie_high``   ``u_config_regs.u_metal_revision_1.u_tie_low``    ``u_config_regs.metal_revision[1]``, tie-low
+2      ``u_config_regs.u_metal_revision_2.u_tie_high``   ``u_config_regs.u_metal_revision_2.u_tie_low``    ``u_config_regs.metal_revision[2]``, tie-low
+3      ``u_config_regs.u_metal_revision_3.u_tie_high``   ``u_config_regs.u_metal_revision_3.u_tie_low``    ``u_config_regs.metal_revision[3]``, tie-low
+=====  ================================================  ================================================  =================================
+
+SRAM reads
+~~~~~~~~~~
+
+Each of the seven SRAMs registers its read data at the clock edge that ends
+the access cycle n, in which the wrapper's enable is high, and the data are
+valid in cycle n+1. The table gives, for each reader, the register that
+takes the data and the cycle at whose end it does so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 52 14
+
+   * - memory (instances)
+     - reader (register and its enable)
+     - cycle of use
+   * - line-buffer banks (``u_line_buffer.g_bank[0..3].u_ram``)
+     - window bus register of the line buffer (``win_data``, enabled by
+       ``macro_valid``, the read delayed one cycle, from bank
+       ``macro_bank``)
+     - n+1
+   * - match vector memory (``u_match_array.u_vector_ram``)
+     - read register of the match array (``read_data``, enabled by
+       ``read_pending``)
+     - n+1
+   * - estimate file (``u_refiner.u_estimate_ram``)
+     - correction of a pass (``add_write_data``, loaded in every cycle)
+     - n+1
+   * - estimate file (``u_refiner.u_estimate_ram``)
+     - output beats (``g_beat_word[q].pixels``, enabled by ``out_capture``)
+     - n+1
+   * - residual file (``u_refiner.u_residual_ram``)
+     - correction of a pass (``add_write_data``, loaded in every cycle)
+     - n+1
+
+No unit uses SRAM read data later than the cycle after its read, so none
+relies on a gated SRAM holding its outputs until the next access. The fusion
+and the readback path take a match record from the match array's read
+register, not from the memory, in cycle n+2 (``RECORD_TAKE`` in the fusion,
+``result_valid`` in the configuration registers). That register changes
+only with the next read, and a read in cycle n+1 reloads it at the same
+edge at which they sample it, so they still take the old record. The
+correction register ``add_write_data`` also loads in cycles without a read,
+but its word is used only when ``add_write_valid`` is set, two cycles after
+a read of both files.
+
 Slot schedule and throughput
 ----------------------------
 
@@ -461,7 +532,8 @@ to 48%; runs/r12_power.rst). The gate's enable is the same signal as the
 chip enable, so the macro sees exactly the accesses that it saw before. A
 read data output then holds its last value in an idle cycle, where the
 behavioural model drove it unknown, so the testbench no longer shows a read
-of stale data as an unknown. In r14 the nine pins take 6.92 mW (see
+of stale data as an unknown. No reader relies on the held value (see `SRAM
+reads`_). In r14 the nine pins take 6.92 mW (see
 `Power`_).
 
 The enable must settle before the clock edge at the gate, which stands
@@ -596,6 +668,20 @@ wires after the clock tree and after global routing, and once more on the
 extracted wires of the routed layout, because the estimates put some SRAM
 inputs 30 ps better than extraction does (runs/r09_route_convergence.rst).
 
+Input hold is the tightest hold check. An input is launched on the early
+arrival of the budget's reference register and captured on the late
+arrival of the port register, and sign-off credits no clock path that the
+two share. At FF in r14 they were 27.8 ps apart (175.7 and 203.5 ps), so
+with the 8 ps uncertainty and about 7 ps of hold time an input path needs
+about 43 ps of delay, and a misread of either clock goes straight into its
+slack. The last hold repair therefore times the routed layout on
+parasitics extracted as sign-off extracts them, with the platform's rules
+and via resistance. The flow's own extraction read the port branch's clock
+6.2 ps early at FF and left r14's worst input path at 6.8 ps in sign-off,
+where the repair saw 17.9 ps. The reference register is the one that the
+tree step picks with both corners loaded, where sign-off picks one at each
+corner, and on r14 the two differ by 1.1 ps at FF (runs/r15_hold_ports.rst).
+
 Floorplan
 ---------
 
@@ -676,6 +762,172 @@ more stacks at its outer edges, each with a flip-flop in every second row,
 and the stacks take turns in the rows. A stack of flip-flops in adjacent
 rows blocks M2 across its whole height.
 
+Spare cells
+-----------
+
+The base layers hold spare cells, so that a correction found after they are
+fixed can be made on the metal and via layers alone. The spares stand in 45
+islands of 46 cells, 2,070 cells in all, on a grid of 9 columns by 5 rows
+over the core. Every spare input is tied low, no spare output drives a net,
+and the cells are fixed where they are placed, so every later step of the
+flow leaves them in place. The figures of the plan are kept in
+``flow/spare_plan.tcl``, which the placement script and the check both read.
+
+Mix
+~~~
+
+An island holds the functions that small corrections need, each in the cell
+that the synthesized netlist uses most for that function. The netlist column
+counts the LVT cells of r14's synthesized netlist.
+
+===========  ==========  =====  ===================  ==========================
+cell         per island  block  synthesized netlist  use
+===========  ==========  =====  ===================  ==========================
+SDFHx1       2           90     22,172 (DFFHQNx1)    flip-flop
+INVx1        6           270    17,521               inverter
+BUFx2        4           180    1,114                buffer
+NAND2x1      6           270    1,433
+NOR2x1       6           270    763
+AOI21x1      4           180    610
+OAI21x1      4           180    664
+AOI22x1      2           90     486
+OAI22x1      2           90     466
+AO21x1       2           90     3,651
+OA21x2       2           90     2,788
+XOR2x2       2           90     1,403
+XNOR2x2      2           90     754
+TIELOx1      1           45     12                   ties every spare input low
+TIEHIx1      1           45     2                    spare, output free
+total        46          2,070
+===========  ==========  =====  ===================  ==========================
+
+The two most used logic cells of the netlist, AO32x1 (12,563) and the full
+adder FAx1 (9,716), build the datapath arithmetic and are not spared. The
+tie-high cell is there for an input that a correction must hold at 1.
+
+Islands
+~~~~~~~
+
+The grid divides the core of 297.00 x 146.34 um into cells of 33.00 x
+29.27 um and centres an island in each, so the furthest point of a grid
+cell lies 22.1 um from the centre. An island's centre keeps 6 um from every
+macro, so that the SRAM pin edges keep their room for the input buffers.
+Where a grid centre falls on a macro or nearer to it, the island moves to
+the nearest point on a row that keeps that distance. Eleven islands move, into
+the channels between the line-buffer banks, below the banks and beside the
+match vector SRAM.
+
+``flow/scripts/spares.tcl`` runs at the end of global placement, after the
+scan chains are stitched. It finds the rows, the macros and the slot
+registers by query and puts each cell on the free site nearest to its
+island's centre. Taps and end caps are avoided, a site is kept free on each
+side of every slot register as the slot columns need, and the rows stop at
+the macros' halos, so no spare stands on a macro, a halo or a slot. Island
+``spare_C_R`` is in grid column C, counted from the west, and row R,
+counted from the south, both from 0. Its cells are named ``spare_C_R_CELL_N``
+and its tie net ``spare_C_R_low``. The logic spares, the ties and the tie
+nets are marked dont_touch, so that repair and the tree builder leave them.
+
+Every standard cell must lie within 25 um of an island, measured in a
+straight line from the centre of the cell to the nearest point of the
+island's outline (the bounding box of its cells). The script measures that
+distance at 1 um steps along every row and stops the flow above 25 um, so
+the cells that later steps add are covered too.
+
+The spares must take 1% to 2% of the standard-cell area, which is the area
+of every standard cell of the layout, spares included and taps, end caps and
+fill aside. An island takes 4.96 um2 and the 45 islands 223.1 um2. The share
+falls as the repairs after placement add cells.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A spare flip-flop must be clocked like the registers that it will exchange
+data with, or a correction can't use it. Its CLK is therefore connected to
+the net of the ``clk`` port before the tree is built. The clock tree script
+moves it with every other register onto the end of the trunk, and the tree
+builder clocks and balances it on the ungated tree. The spare flip-flops are
+not marked dont_touch, because the tree builder stops on a register that may
+not be touched. They are the scan flip-flop that every register of the
+block becomes (SDFHx1).
+
+D, SE and SI are tied low and QN is left open. The chains are stitched
+before the spares exist, so no spare joins a chain, and the scan reorder
+moves only flip-flops that are in a chain already. The scan checks leave out
+a flip-flop that has a spare's name and drives nothing, so a register of the
+design can't hide among the spares. A correction that uses a spare
+flip-flop can put it into a nearby chain on metal alone, by taking SE to
+the scan enable net and one chain link through SI and QN.
+
+The spare flip-flops have no reset pin, and no register of the block has
+one, since every reset is synchronous. A corrected register with a reset
+takes the logic reset of ``u_reset_sync`` (its third stage) through a spare
+gate in front of D, as synthesis builds the resets of the design.
+
+The 90 clock pins add to the 22,383 of the design. At r14's 17.73 mW for
+the register clock pins and 10.11 mW for the tree buffers (see `Power`_),
+they draw about 0.11 mW at TT. That is an estimate from r14's figures, not a
+measurement on a layout with spares, against the 3.85 mW that r14 leaves
+under the 100 mW target.
+
+Check
+~~~~~
+
+``make check-spares`` reads a DEF, the placed one unless ``CHECK_DEF`` names
+another, and fails when any of the items below fails. CI runs it on the
+placed layout with the other checks, and ``make signoff`` on the routed one.
+``make test-checks`` shows it failing on a layout with an island removed
+and on one in which a spare output drives a net, and sign-off's faults check
+plants the first of these in a copy of the routed layout.
+
+=================  ===========================================================
+item               rule
+=================  ===========================================================
+spare_islands      one island at every place of the grid, each with exactly the mix above
+spare_count        the spares by cell, 45 times the count of an island
+spare_area         1% to 2% of the standard-cell area
+spare_reach        every other standard cell within 25 um of an island
+spare_inputs       every spare input, but the flip-flops' CLK, on its island's tie-low net, which drives nothing else
+spare_outputs      no spare output but the tie-low cell's on a net
+spare_clocks       every spare flip-flop clocked from ``clk`` through the ungated tree
+spare_fixed        every spare fixed
+spare_clearance    no spare on a macro, its halo or a site beside a slot register
+=================  ===========================================================
+
+A layout built from commit 9fc5a2e, with the netlist of r14, passed every
+item on its placed and its routed DEF, and the project's other layout checks
+and simulations passed on both. On the routed layout, sign-off's placement,
+structure, equiv and clocks checks passed, with the 90 spare flip-flops among
+the 22,473 register clock pins of the tree. The other sign-off checks were
+not run on it.
+
+===========================================  ==============  ==============
+figure (9fc5a2e)                             placed          routed
+===========================================  ==============  ==============
+spare cells                                  2,070           2,070
+standard-cell area, spares included          16,704.2 um2    17,481.7 um2
+spare share                                  1.34%           1.28%
+furthest standard cell from an island        20.2 um         20.1 um
+===========================================  ==============  ==============
+
+With the spares, global routing and the flow's own timing were no worse
+than r14's. The slacks below are the flow's estimates, on the global routes
+and on its own extraction, and not sign-off's timing, which was not run on
+that layout.
+
+==============================================  ===========  ===========
+figure                                          r14          9fc5a2e
+==============================================  ===========  ===========
+setup after the tree and its repair             +3.2 ps      +15.2 ps
+hold buffers of the tree step                   2,105        1,889
+global routing, edges over and most tracks      9, 1         5, 1
+setup at the final stage                        +9.7 ps      +10.0 ps
+hold after the routed repair                    +11.9 ps     +11.8 ps
+repair buffers in the routed layout             10,805       10,574
+hold buffers in the routed layout               5,252        5,067
+routed cells, spares apart                      109,252      108,634
+==============================================  ===========  ===========
+
 Size
 ----
 
@@ -693,6 +945,11 @@ size. Release 1.1 also aims at no more than 100,000 cells in the routed
 layout, taps and end caps aside, which no check of sign-off measures. r14
 has 93,782 synthesized cells, within the plan, and 109,252 routed cells,
 which misses the layout target (see `Layout target`_).
+
+From release 1.2 the layout also holds the 2,070 spare cells (see `Spare
+cells`_). The report counts them in a row of their own and gives the
+routed total with the spares apart, which is the figure that the layout
+target judges. r14 has no spares, so the table below has no such row.
 
 .. list-table::
    :header-rows: 1

@@ -57,9 +57,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/column_room.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/column_room.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/column_room.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/placed.tcl
-export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/unit_cells.tcl
+export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/synthesized.tcl
 
 # Clock tree: the project's trunk and port branch, then timing repair after
 # the constraints are read again with the tree built
@@ -85,3 +85,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final.tcl
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export GDS_ALLOW_EMPTY = fake.*
+
+# The last hold repair reads the routed layout's parasitics as sign-off
+# extracts them, which the root Makefile writes before this stage
+export ECO_SPEF = $(RESULTS_DIR)/5_route_rcx.spef

@@ -90,7 +90,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs sign-off's lock, design, bench and mutants checks, the reference
-model's tests and the check of the generated cases, the flow from RTL
+model's tests and the check of the generated cases, the REVISION bench on
+its bad inputs, the flow from RTL
 through placement, the equivalence proof of the placed netlist against the
 RTL, an early sign-off run on the placed DEF, the project's own checks
 (floorplan, pins, scan chains, slots, SLVT share, clock gating, the
@@ -115,8 +116,12 @@ from. Both are described in [doc/integration.rst](doc/integration.rst).
 `make eco-signoff` signs the patched layout off, as the integration notes
 describe.
 
-The testbench also runs outside sign-off with `tests/bench/run`, and the
-unit testbenches with the scripts in `tests/units/`.
+The testbench also runs outside sign-off with `tests/bench/run`, and
+each extra bench of the sign-off configuration with `--extra N`: 1 builds
+the testbench with SRAM models that drive random read data after an idle
+cycle, 2 is the REVISION register's own bench. The unit testbenches run with
+the scripts in
+`tests/units/`.
 
 ## Documents
 
@@ -142,11 +147,15 @@ unit testbenches with the scripts in `tests/units/`.
   hold buffer fixes were tried (specification, Layout target).
 - Hold buffers rose from 4,130 to 5,252, because the stored polarity made
   bare moves between flip-flops. Hold at FF keeps 6.8 ps, under the flow's
-  repair margin of 10 ps.
+  repair margin of 10 ps, because the last repair read the port clock
+  branch on the flow's own extraction. It now reads sign-off's extraction,
+  which on r14's routed layout took hold at FF to 10.7 ps
+  (`runs/r15_hold_ports.rst`); no release has been built with it yet.
 - Global routing ends with 9 gcell edges one track over at a column
   boundary of the interpolator's shared columns. Detailed routing clears
-  them, and the flow's stop now waits for an edge three tracks over
-  (`runs/r13_trials.rst`). No trial reached zero.
+  them, and the flow stops on an edge two tracks over
+  (`runs/r13_trials.rst`, `runs/r15_hold_ports.rst`). No trial reached
+  zero.
 - Register clock gating was not extended: 4,843 registers stay ungated and
   take about 7.0 mW in their clock pins (`runs/r14_power.rst`).
 - The worst setup path at SS parts from its capture clock at the second
