@@ -22,15 +22,20 @@ eco_gate eco_access_error_next OAI21* eco_access_error {
 
 # Gate the flag into bit 4 of the read value. result_value holds the value
 # inverted and reads 1 on an error or a match vector read, so its input
-# keeps the old one except at address 0x015 (net u_config_regs._1182_)
-# with the flag set and neither select_error nor select_vector set (net
-# u_config_regs._0841_), where it reads 0.
+# keeps the old one except at address 0x015 with the flag set and neither
+# select_error nor select_vector set, where it reads 0. The address is
+# decoded by the AND4 that drives u_config_regs._0867_ in the netlist of
+# 2c7dbf3, whose other REVISION bits read it.
+eco_gate eco_error_or_vector NAND2* u_config_regs.result_value[4] {
+  A {pin u_config_regs.select_error QN}
+  B {pin u_config_regs.select_vector QN}
+}
 eco_gate eco_revision_flag_n NAND2* u_config_regs.result_value[4] {
-  A {net u_config_regs._1182_}
+  A {net u_config_regs._0867_}
   B eco_access_error
 }
 eco_gate eco_result_value_4 OA21* u_config_regs.result_value[4] {
-  A1 {net u_config_regs._0841_ copy}
+  A1 eco_error_or_vector
   A2 eco_revision_flag_n
   B {pin u_config_regs.result_value[4] D}
 }
