@@ -591,6 +591,15 @@ with spare buffers for hold. The floorplan, SLVT, clock gating, slot, scan
 shift and clock checks then run on the patched layout. The spare check is
 left out, since an ECO uses spares by design.
 
+The trial ECO of release 1.2 (``tests/cases/eco_trial``) moves the metal
+revision from 0 to 1 and makes REVISION[4] an access error flag. On the
+integrated layout of 2c7dbf3 (run r15e2, runs/r15_eco_trial.rst) it took
+a spare flip-flop and four spare gates from the island 12 to 14 um from
+the read data register, reconnected 9 cells and rerouted 15 nets, and
+frozen, equivalence, structure and routing passed. The whole ``make eco``
+took 5 minutes at 4 threads, of which the change and its routing took 5
+seconds and the checks 4.4 minutes.
+
 ``signoff/jaluit_sre_eco.toml`` signs the patched layout off with the
 release's limits and settings. Its ``[frozen]`` table starts from the
 released routed DEF and keeps the base layers, ports, pins, pin order and

@@ -53,3 +53,5 @@ r14pwr,a23d94b,power by part of the r14 sign-off run (96.15 mW at TT; SRAM clock
 r14rel,a23d94b,sign-off --release on r14 (SIGNOFF PASS; record compared),12.2,0.0,6.8,9,0,24129,r14_signoff.rst
 r15h,ccbcc4e,final stage with the hold repair on sign-off's extraction on r14's routed database; sign-off --only slack (PASS),10.8,0.0,10.7,9,0,,r15_hold_ports.rst
 r15p,f78e57b,r12 rebuilt to the final DEF and SPEF at 4 threads for the port timing trace (flow figures equal r12's),10.5,,11.9,21,0,,r15_hold_ports.rst
+r15e1,b89f38c,metal-only ECO rehearsal on r14 (pin swaps; 3 cells and 6 nets; frozen equiv structure routing PASS),9.7,,11.9,,0,,r15_eco_trial.rst
+r15e2,df51887,metal-only ECO trial on the integrated layout of 2c7dbf3 (metal revision 1 and REVISION[4] access error flag; 9 cells and 5 spares; 15 nets rerouted; frozen equiv structure routing PASS),8.8,,11.2,,0,,r15_eco_trial.rst
