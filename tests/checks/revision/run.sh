@@ -6,9 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 cd "$root"
 work=${REVISION_TEST_WORK:-build/bench/revision_bad}
-bench=$(python3 -c 'import tomllib
-extras = tomllib.load(open("signoff/jaluit_sre.toml", "rb"))["extra_bench"]
-print(1 + [entry["top"] for entry in extras].index("jaluit_sre_revision_tb"))')
+bench=jaluit_sre_revision_tb
 rm -rf "$work"
 mkdir -p "$work"
 
