@@ -327,7 +327,7 @@ file                       content
 ``jaluit_sre_TT.lib``      timing model at TT, 0.70 V, 25 C
 ``jaluit_sre_FF.lib``      timing model at FF, 0.77 V, 0 C
 ``jaluit_sre.v``           the flat netlist that the parasitics were extracted from, without physical cells
-``jaluit_sre.spef``        parasitics extracted from the routed block, copied from the run
+``jaluit_sre.spef``        parasitics of the routed block, extracted as sign-off extracts them
 ``jaluit_sre_lvs.v``       the same netlist with every tap, fill and decap cell and the VDD and VSS connections, for LVS
 ``physical_cells.tsv``     the physical cells in the LVS netlist, by cell, kind and count
 ``jaluit_sre_func.sdc``    constraints of the functional mode
@@ -512,12 +512,13 @@ table above gives, and two more:
   the 126 stream inputs. The setup of ``in_data`` grew by up to 69.7 ps at
   SS (median 33.5 ps), the hold that it needs fell by up to 61.9 ps, and
   the outputs stayed within 0.7 ps.
-- The SPEF and the timing models are written from the flow's own
-  extraction. On r14, sign-off's extraction puts the port registers' clock
-  5.3 to 8.0 ps later at SS and 5.5 to 7.9 ps later at FF, so an input
-  needs up to 12.7 ps more hold, and an output comes up to 7.8 ps later,
-  than the views give. Keep that margin at the block's ports, or time the
-  block flat on parasitics of sign-off's extraction.
+- From release 1.2 on, the SPEF and the timing models come from the same
+  extraction as sign-off's (``flow/scripts/extract.tcl`` run on the routed
+  DEF). The flow's own extraction, which the views of 1.0 and 1.1 used,
+  puts the port registers' clock 5.3 to 8.0 ps earlier at SS and 5.5 to
+  7.9 ps earlier at FF on r14, so an input of the 1.1 views shows up to
+  12.7 ps more hold margin, and an output up to 7.8 ps less delay, than
+  sign-off's timing gives.
 
 The clock at the port registers moved by a few picoseconds from 1.0 to
 1.1, so a clock tree balanced to the views of 1.1 needs only the clock

@@ -12,6 +12,11 @@ What was run
 
 - t0: the trial of 2c7dbf3 in another build folder, to global routing,
   where the stop ended it. Its reports and logs were read, not rerun.
+- t1 (r16t1 in runs/runs.csv): t0's layout routed past the stop, with the
+  stop lifted in the working tree for this trial only, to GDS. Detailed
+  routing left no violation. Sign-off's slack, electrical and clocks
+  checks passed on it (setup +6.4 ps at SS, hold +10.9 ps at FF), and the
+  views built from it passed ``make views-check`` 64 of 64.
 - s1 (r16s in runs/runs.csv): ``make route`` and then ``make final`` at 8
   threads in an empty build folder, from the tree of 0f21db3 but for the
   wording of one comment in ``flow/scripts/column_straps.tcl``. The

@@ -12,7 +12,7 @@ VIEWS_MODES := func shift
 VIEWS_THREADS ?= 1
 VIEWS_DESIGN := jaluit_sre
 VIEWS_DEF = $(VIEWS_RESULTS)/6_final.def
-VIEWS_SPEF = $(VIEWS_RESULTS)/6_final.spef
+VIEWS_SPEF = $(VIEWS_WORK)/$(VIEWS_DESIGN)_rcx.spef
 VIEWS_SLOT_PLANNED = $(VIEWS_RESULTS)/slot_map.tsv
 
 ifeq ($(strip $(VIEWS_RUN)),)
@@ -31,7 +31,7 @@ VIEWS_COPIES := $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN).,gds spef)
 VIEWS_SLOTS := $(VIEWS_DIR)/slot_map.tsv
 VIEWS_SLOT_SCRIPTS := $(addprefix $(VIEWS_DIR)/slot_scripts/,slot_plan.tcl slots.tcl views_slot_map.tcl views_common.tcl)
 VIEWS_ALL = $(VIEWS_LAYOUT) $(VIEWS_SDCS) $(VIEWS_TIMING) $(VIEWS_NETLIST) $(VIEWS_COPIES) $(VIEWS_SLOTS) $(VIEWS_SLOT_SCRIPTS)
-VIEWS_INPUTS = $(VIEWS_DEF) $(wildcard $(VIEWS_SPEF)) scripts/views_common.tcl
+VIEWS_INPUTS = $(VIEWS_DEF) $(VIEWS_SPEF) scripts/views_common.tcl
 
 VIEWS_ENV = VIEWS_LEFS="$(LAYOUT_LEFS)" VIEWS_DEF=$(VIEWS_DEF) VIEWS_SPEF=$(VIEWS_SPEF) \
   VIEWS_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl VIEWS_DESIGN=$(VIEWS_DESIGN) \
@@ -91,20 +91,28 @@ $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_INPUTS) $(VIEWS_DIR)/$(VIEWS_DESIGN)
 
 # The netlist that the parasitics were extracted from, checked against the
 # DEF and the SPEF
-$(VIEWS_NETLIST): $(VIEWS_RESULTS)/6_final.v $(VIEWS_DEF) $(wildcard $(VIEWS_SPEF)) scripts/check_views_netlist.py
+$(VIEWS_NETLIST): $(VIEWS_RESULTS)/6_final.v $(VIEWS_DEF) $(VIEWS_SPEF) scripts/check_views_netlist.py
 	@mkdir -p $(VIEWS_WORK)
 	@set -o pipefail; python3 scripts/check_views_netlist.py --netlist $< --def $(VIEWS_DEF) \
-	  $(if $(wildcard $(VIEWS_SPEF)),--spef $(VIEWS_SPEF)) | tee $(VIEWS_WORK)/netlist.log
+	  --spef $(VIEWS_SPEF) | tee $(VIEWS_WORK)/netlist.log
 	@$(call copy_view,$<,$@)
 
 $(VIEWS_DIR)/$(VIEWS_DESIGN).gds: $(VIEWS_RESULTS)/6_final.gds
 	@$(call copy_view,$<,$@)
 
-# Copy the run's SPEF where it has one. Extraction refuses a layout with
-# shorts, and the timing views then estimate the wires.
-$(VIEWS_DIR)/$(VIEWS_DESIGN).spef: $(VIEWS_DEF) $(wildcard $(VIEWS_SPEF))
-	@if [ -e $(VIEWS_SPEF) ]; then $(call copy_view,$(VIEWS_SPEF),$@); \
-	else rm -f $@; echo "views: NOTE no $(VIEWS_SPEF), so no SPEF is handed off"; fi
+# Extract the routed layout as the last hold repair and sign-off do, so
+# that the SPEF and the timing models agree with sign-off's timing. The
+# flow's own extraction puts the port registers' clock 5 to 8 ps early.
+$(VIEWS_SPEF): $(VIEWS_DEF) flow/scripts/extract.tcl
+	@mkdir -p $(VIEWS_WORK)
+	set -o pipefail; EXTRACT_LEFS="$(LAYOUT_LEFS)" EXTRACT_DEF=$(VIEWS_DEF) EXTRACT_SPEF=$@.partial \
+	  EXTRACT_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(OPENROAD) -no_splash -no_init -threads $(VIEWS_THREADS) -exit flow/scripts/extract.tcl 2>&1 \
+	  | grep -v '^\[INFO ODB' > $(VIEWS_WORK)/extract.log || { tail -n 20 $(VIEWS_WORK)/extract.log; exit 1; }
+	mv $@.partial $@
+
+$(VIEWS_DIR)/$(VIEWS_DESIGN).spef: $(VIEWS_SPEF)
+	@$(call copy_view,$<,$@)
 
 # Slot map of the routed layout, found by the RTL register names
 slot-map: $(VIEWS_SLOTS)
