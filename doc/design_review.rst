@@ -353,8 +353,10 @@ r14 (commit a23d94b, runs/r14_signoff.rst).
      - global routing of r14: 9 single-track edges at one column
        boundary, which pass the stop at two tracks; the stop test
        (``tests/checks/route_stops``), which fails on the three-track stop
-       (runs/r15_hold_ports.rst)
-     - open
+       (runs/r15_hold_ports.rst); r18, which passed the two-track stop
+       with 18 single-track edges after the M5 pairs at the column
+       boundaries were taken out (runs/r16_column_straps.rst)
+     - closed
    * - RL4
      - ``make signoff`` in a fresh clone with an empty build folder took
        121 minutes and reproduced r12 exactly. That must stay true.
@@ -363,3 +365,85 @@ r14 (commit a23d94b, runs/r14_signoff.rst).
      - r14, from a fresh clone of a23d94b with an empty build folder, in
        68 minutes, with the same record as the earlier build r14a
      - passes
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was reviewed against its closing layout r14. The five findings
+below are covered by the closing run of release 1.2, r18 (commit 084fe05,
+runs/r18_signoff.rst), and by the runs that each row names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 18 7
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+     - state
+   * - RM1
+     - The worst setup path at SS in r14 (+12.2 ps) runs from
+       ``u_refiner.step[29]`` through an OR2x6 with a fanout of 40 and six
+       full adders to ``u_refiner.u_dh_filter.lower_carry``. Its clocks
+       part at the second level of the tree, and the launch flop is
+       clocked 48 ps after the capture flop.
+     - minor
+     - The selects of the refiner's downsampling and residual muxes are
+       decoded from the next step and registered, 27 flip-flops that each
+       drive at most 10 mux bits (e258838). No shared clock branch was
+       built, because the path left the worst paths.
+     - r18: the refiner is not among the worst setup paths at SS, which is
+       again an interpolator path (vertical tap to vertical filter, +10.8
+       ps) whose clocks part at the second level, as RL1 describes
+     - closed
+   * - RM2
+     - The worst hold path at FF in r14 (``in_data[83]`` to
+       ``u_in_skid.out_data[83]``, +6.8 ps) stayed below the flow's 10 ps
+       hold margin.
+     - minor
+     - The flow's own extraction read the path 10.4 ps better than
+       sign-off's, so the last hold repair never saw it. The last repair
+       now times the routed layout on parasitics extracted as sign-off
+       extracts them (f23d794).
+     - h1 on r14's routed layout, +10.7 ps at FF (runs/r15_hold_ports.rst);
+       r18, +10.8 ps at FF, with an SRAM write data input worst
+     - closed
+   * - RM3
+     - The port timing moved from 1.0 to 1.1 inside the same budgets
+       (``in_valid`` 25.9 ps more setup, ``out_valid`` 26.9 ps later at
+       SS), and the cause was not traced.
+     - minor
+     - Traced on a rebuild of r12: the port registers' clock moved by
+       -5.0 to +2.5 ps, and the data paths moved (hold buffers and a
+       deeper buffer tree ahead of ``in_valid``'s register, a second load
+       on ``out_valid``'s register). The integration notes say what the
+       SoC must time again on the views of 1.2, which now read sign-off's
+       extraction.
+     - r15p and the port tables of runs/r15_hold_ports.rst; views of r18
+       and their check
+     - closed
+   * - RM4
+     - The global routing stop was loosened twice, and r14 ends one track
+       over at most.
+     - minor
+     - The stop is at two tracks again (b752e4c), and the M5 pairs next
+       to the slot column boundaries, where the edges two and three tracks
+       over of the first trial of 1.2 gathered, are out of the grid
+       (60c0e20). The static drop on VDD rose from 7.4 to 12.2 mV.
+     - r16t0 (35 edges, three tracks over) and r16s; r18 (18 edges, one
+       track over, no router violation)
+     - closed
+   * - RM5
+     - A gated SRAM keeps its read data in cycles without access, so the
+       testbench no longer shows a stale read as unknown.
+     - minor
+     - The specification's SRAM reads table shows that no unit uses read
+       data later than the cycle after its read. An extra bench repeats
+       the seven runs with SRAM models that drive random read data after
+       an idle cycle (a29e829), and fails on a copy of the match array
+       that takes its record from the memory a cycle late (a10c796).
+     - r18's coverage and mutant checks, in which every run of the extra
+       bench passed; ``make test-idle-read-data``
+     - closed

@@ -894,7 +894,7 @@ spare_fixed        every spare fixed
 spare_clearance    no spare on a macro, its halo or a site beside a slot register
 =================  ===========================================================
 
-A layout built from commit 9fc5a2e, with the netlist of r14, passed every
+A layout built with the spares of 3957fa7 on the tree of release 1.1, with the netlist of r14, passed every
 item on its placed and its routed DEF, and the project's other layout checks
 and simulations passed on both. On the routed layout, sign-off's placement,
 structure, equiv and clocks checks passed, with the 90 spare flip-flops among
@@ -902,7 +902,7 @@ the 22,473 register clock pins of the tree. The other sign-off checks were
 not run on it.
 
 ===========================================  ==============  ==============
-figure (9fc5a2e)                             placed          routed
+figure (3957fa7 on 1.1)                      placed          routed
 ===========================================  ==============  ==============
 spare cells                                  2,070           2,070
 standard-cell area, spares included          16,704.2 um2    17,481.7 um2
@@ -916,7 +916,7 @@ and on its own extraction, and not sign-off's timing, which was not run on
 that layout.
 
 ==============================================  ===========  ===========
-figure                                          r14          9fc5a2e
+figure                                          r14          3957fa7 on 1.1
 ==============================================  ===========  ===========
 setup after the tree and its repair             +3.2 ps      +15.2 ps
 hold buffers of the tree step                   2,105        1,889

@@ -16,7 +16,8 @@ What was run
   corners loaded, as the flow's final stage times them, with the flow's
   own extraction and with sign-off's parasitics. The probe scripts were
   written for this record and are not part of the build.
-- h1 (r15h in runs/runs.csv): the final stage at ccbcc4e on a copy of
+- h1 (r15h in runs/runs.csv): the final stage with the change of f23d794, on
+  a side branch from d265326, on a copy of
   r14's ``5_route.odb``, by ``make
   build/flow/results/asap7/jaluit_sre/base/6_final.def -o
   build/flow/results/asap7/jaluit_sre/base/5_route.odb NUM_CORES=4``,

@@ -18,8 +18,9 @@ What was run
   checks passed on it (setup +6.4 ps at SS, hold +10.9 ps at FF), and the
   views built from it passed ``make views-check`` 64 of 64.
 - s1 (r16s in runs/runs.csv): ``make route`` and then ``make final`` at 8
-  threads in an empty build folder, from the tree of 0f21db3 but for the
-  wording of one comment in ``flow/scripts/column_straps.tcl``. The
+  threads in an empty build folder, from a side branch that carried the
+  change of 60c0e20 on the tree of 2c7dbf3, but for the wording of one
+  comment in ``flow/scripts/column_straps.tcl``. The
   synthesized netlist is the same file as t0's (equal SHA-256).
 - ``column_straps.tcl`` on t0's floorplan database with two columns files
   written for the purpose. One with no boundary that two columns share

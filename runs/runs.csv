@@ -51,11 +51,11 @@ r14a,a23d94b,sign-off (whole; SIGNOFF PASS; machine stopped during the clock che
 r14,a23d94b,sign-off (whole; closing run of release 1.1; SIGNOFF PASS),12.2,0.0,6.8,9,0,24129,r14_signoff.rst
 r14pwr,a23d94b,power by part of the r14 sign-off run (96.15 mW at TT; SRAM clock pins 6.92 mW),,,,,,,r14_power.rst
 r14rel,a23d94b,sign-off --release on r14 (SIGNOFF PASS; record compared),12.2,0.0,6.8,9,0,24129,r14_signoff.rst
-r15h,ccbcc4e,final stage with the hold repair on sign-off's extraction on r14's routed database; sign-off --only slack (PASS),10.8,0.0,10.7,9,0,,r15_hold_ports.rst
+r15h,f23d794,final stage with the hold repair on sign-off's extraction on r14's routed database; sign-off --only slack (PASS),10.8,0.0,10.7,9,0,,r15_hold_ports.rst
 r15p,f78e57b,r12 rebuilt to the final DEF and SPEF at 4 threads for the port timing trace (flow figures equal r12's),10.5,,11.9,21,0,,r15_hold_ports.rst
 r16t0,2c7dbf3,trial of release 1.2; global routing (stopped at 3 tracks over),6.4,0.0,9.8,35,,,r16_column_straps.rst
 r16t1,2c7dbf3,r16t0 routed past the stop in a trial (0 router violations) to GDS; sign-off --only slack electrical clocks (PASS); views from the extraction of sign-off 64 of 64,6.4,0.0,10.9,35,0,,r16_column_straps.rst
-r16s,0f21db3,core M5 pairs off the slot column boundaries; final stage,9.2,0.0,9.4,18,0,,r16_column_straps.rst
+r16s,60c0e20,core M5 pairs off the slot column boundaries; final stage,9.2,0.0,9.4,18,0,,r16_column_straps.rst
 r17e1,b89f38c,metal-only ECO rehearsal on r14 (pin swaps; 3 cells and 6 nets; frozen equiv structure routing PASS),9.7,,11.9,,0,,r17_eco_rehearsal.rst
 r17e2,df51887,metal-only ECO trial on the integrated layout of 2c7dbf3 (metal revision 1 and REVISION[4] access error flag; 9 cells and 5 spares; 15 nets rerouted; frozen equiv structure routing PASS),8.8,,11.2,,0,,r17_eco_rehearsal.rst
 r18,084fe05,sign-off (whole; closing run of release 1.2; SIGNOFF PASS),10.8,0.0,10.8,18,0,24522,r18_signoff.rst
