@@ -11,15 +11,17 @@ from its output stream. These notes tell you how to place the four
 instances, connect and time them, and which figures of the hand-off views
 are measured and which are estimates.
 
-Figures marked r14 come from the routed layout r14 (commit a23d94b), the
-closing run of release 1.1. Each names the check that gave it, which is the
+Figures marked r18 come from the routed layout r18 (commit 084fe05), the
+closing run of release 1.2. Each names the check that gave it, which is the
 views check (``make views-check``), sign-off's report or the project's
 clock check (``make check-clock``), the last two from one ``make
-signoff``. Release 1.1 keeps release 1.0's outline, pins, pin order,
-ports, clock and port budgets, so the placement and connection rules of
-release 1.0 (layout r12, commit f78e57b) still hold. It gates the SRAM
-clocks and stores some registers inverted, and the SoC sees the second of
-these only through scan (see Scan).
+signoff``. Releases 1.1 and 1.2 keep release 1.0's outline, pins, pin
+order, ports, clock and port budgets, so the placement and connection
+rules of release 1.0 (layout r12, commit f78e57b) still hold. Release 1.1
+gates the SRAM clocks and stores some registers inverted, and the SoC sees
+the second of these only through scan (see Scan). Release 1.2 adds the
+REVISION register, spare cells in the base layers and the metal-only ECO
+stage (see Revision register and Metal-only ECO).
 
 Placement
 ---------
@@ -120,25 +122,25 @@ tree must deliver ``clk`` to each instance early by the block's insertion
 delay, or the port budgets below do not hold.
 
 ===============================================  ==============  ==============
-clock pins by group (r14)                        SS              FF
+clock pins by group (r18)                        SS              FF
 ===============================================  ==============  ==============
-mean register arrival, late / early              344.6 / 294.0   205.1 / 177.0
-registers (22,383), least to most                279.0 to 361.2  168.7 to 222.8
-registers, skew / worst from the mean            32.9 / +19.1    28.8 / +17.7
-port registers (600), least to most              281.4 to 351.9  171.5 to 209.5
-port registers, skew / worst from the mean       23.7 / -16.4    14.5 / -10.0
-SRAM clock pins (7), least to most               278.4 to 357.3  164.2 to 210.5
-SRAM clock pins, skew / worst from the mean      35.6 / -22.9    22.2 / -16.8
+mean register arrival, late / early              344.4 / 294.0   206.5 / 178.1
+registers (22,494), least to most                278.6 to 362.8  168.4 to 224.9
+registers, skew / worst from the mean            38.4 / -20.0    31.5 / +18.4
+port registers (600), least to most              282.3 to 355.2  173.5 to 213.0
+port registers, skew / worst from the mean       25.4 / -14.5    15.7 / -9.1
+SRAM clock pins (7), least to most               282.0 to 360.2  171.4 to 223.3
+SRAM clock pins, skew / worst from the mean      36.6 / -20.7    27.2 / +16.8
 ===============================================  ==============  ==============
 
 All figures are in ps from the ``clk`` pin, with the 5% derates, from the
-project's clock check on r14's extracted wires (``make check-clock``, run
+project's clock check on r18's extracted wires (``make check-clock``, run
 by ``make signoff``), which passed at both corners with the port registers
-inside their bound of 42.1 ps. Sign-off's clocks check, which takes its own
-mean, measured on r14 a mean clock arrival of 317.3 ps at SS, 236.3 ps at
-TT and 190.5 ps at FF, a skew of 31.6 ps, port registers within 10.5 ps of
-the mean at SS (4.7 ps at TT, 5.5 ps at FF) and a largest clock slew of
-36.2 ps at TT. The timing models carry the insertion delay in their arcs,
+inside their bound of 42.1 ps. The registers include the 90 spare
+flip-flops. Sign-off's clocks check, which takes its own mean, measured on
+r18 a mean clock arrival of 316.7 ps at SS, 236.6 ps at TT and 191.6 ps at
+FF, a skew of 32.5 ps, port registers within 11.0 ps of the mean at SS
+(7.6 ps at TT, 6.2 ps at FF) and a largest clock slew of 41.2 ps at TT. The timing models carry the insertion delay in their arcs,
 so you can balance against them directly.
 
 SRAM clock gates
@@ -157,8 +159,8 @@ ungated branch.
 Each gate is placed on the register tree where release 1.0 had a clock
 buffer for the SRAM pin, and a gate whose macro was clocked late is fed
 from one tree level higher. The clock check above gives the macros'
-arrivals against the register mean. On r14 the macro furthest from the
-mean is clocked 22.9 ps before it at SS and 16.8 ps before it at FF, where
+arrivals against the register mean. On r18 the macro furthest from the
+mean is clocked 20.7 ps before it at SS and 16.8 ps after it at FF, where
 r12's buffers clocked the macros up to 23.7 ps (SS) and 20.3 ps (FF) after
 it. Like every SRAM figure these are estimates (see Caveats).
 
@@ -228,15 +230,18 @@ y = 2.151 to 148.509 um. The west VSS pin starts 1.94 um inside the core
 and the east VDD pin ends 3.54 um inside it, so the residual register
 file at the east edge has a pair over it. The M8 straps end 1.65 um inside
 the core's south edge and 3.25 um inside its north edge. These are the
-figures of r14 (views check for M9, routed DEF for M8), and the views
+figures of r18 (views check for M9, routed DEF for M8), and the views
 check reads the same M9 width, pitch and offset from ``pdn.tcl`` at
-a23d94b. The grid is the same as in r12.
+084fe05. M8 and M9 are the same as in r12. Inside the block, release 1.2
+takes the nine M5 pairs next to the slot column boundaries out of the
+grid.
 
-The block draws 96.15 mW at TT on the testbench's sustained workload
-(r14, sign-off's power check), against 118.35 mW in r12. Of it, 29.95 mW
-is in the SRAMs: 22.0 mW is the fixed power that the specification
-assumes for the seven macros, 6.92 mW is their clock pins and 1.03 mW
-their access and leakage (r14's power table, ``make power-table``). The
+The block draws 97.07 mW at TT on the testbench's sustained workload
+(r18, sign-off's power check), against 96.15 mW in r14 and 118.35 mW in
+r12. Of it, 29.96 mW is in the SRAMs: 22.0 mW is the fixed power that the
+specification assumes for the seven macros, 6.92 mW is their clock pins
+and 1.04 mW their access and leakage (r18's power table, ``make
+power-table``). The
 gated SRAM clocks account for most of the fall, because the clock pins
 drew 28.75 mW in r12. The SRAM share rests on the assumed macro powers and
 the SRAMs' abstract views, and is an estimate.
@@ -246,16 +251,18 @@ SoC's grid up to the block's pins adds to the drop inside the block. The
 block's share is 2% of the supply on each rail (14 mV at TT), from its M9
 pins to the cells and macros. Sign-off's IR check solves the block alone
 at TT on the sustained workload, with ideal supplies on the 15 M9 pins of
-each rail, and gave these drops for r14:
+each rail, and gave these drops for r18:
 
 ====  ===============  ==========================================
 rail  worst drop       place (um)
 ====  ===============  ==========================================
-VDD   7.36 mV, 1.05%   estimate register file, (269.356, 131.808)
-VSS   6.90 mV, 0.99%   estimate register file, (269.356, 131.424)
+VDD   12.2 mV, 1.74%   clock buffer in the slot columns, (173.502, 55.350)
+VSS   11.4 mV, 1.63%   clock buffer in the slot columns, (151.038, 67.500)
 ====  ===============  ==========================================
 
-Both rails are within the block's share. The drops rest on the assumed
+Both rails are within the block's share. Both worst points lie where two
+neighbouring M5 pairs are out of the grid, and r14 read 7.36 and 6.90 mV
+with every pair in place (runs/r16_column_straps.rst). The drops rest on the assumed
 macro powers, so they are estimates. Your grid's drop up to the block's
 pins adds to them, so it must stay within the SoC's total budget less the
 block's 2%.
@@ -269,16 +276,18 @@ Every flip-flop is an ASAP7 SDFH, whose output is QN, so every stage
 inverts.
 
 ===============  ============  ===========================================
-chains           flip-flops    ``scan_out`` against ``scan_in`` (r14)
+chains           flip-flops    ``scan_out`` against ``scan_in`` (r18)
 ===============  ============  ===========================================
-0 to 14          1,399 each    inverted, 1,399 shift cycles later
-15               1,398         not inverted, 1,398 shift cycles later
+0 to 3           1,401 each    inverted, 1,401 shift cycles later
+4 to 15          1,400 each    not inverted, 1,400 shift cycles later
 ===============  ============  ===========================================
 
 The lengths and inversions come from the project's scan shift simulation
-of r14's routed netlist (run by ``make signoff``), which shifted a pattern
-through all 16 chains and found every one of the 22,383 flip-flops on them.
-They are the same as in r12. The chains keep their ports and flip-flops
+of r18's routed netlist (run by ``make signoff``), which shifted a pattern
+through all 16 chains and found every one of the 22,404 flip-flops on them.
+The 90 spare flip-flops are on no chain. A metal-only ECO that takes one
+stitches it into a chain (see Metal-only ECO), which lengthens that chain
+by one. The chains keep their ports and flip-flops
 from one layout to the next, but the order within a chain follows the
 clock tree, so the test patterns must be written from the netlist of the
 layout that you integrate.
@@ -294,7 +303,7 @@ you load or read state through scan.
 
 ``scan_en`` is 0 in functional mode, and both sign-off modes hold it
 constant, so its changes are timed only by the layout's own constraints.
-They give the paths from ``scan_en`` to the 22,383 flip-flops and the clock
+They give the paths from ``scan_en`` to the 22,404 flip-flops and the clock
 gates five functional periods (4.2 ns) for setup, with the 340 ps input
 budget, and a hold check at the launching edge. Change ``scan_en`` only
 while the clock runs at the shift rate, and at least one shift period
@@ -308,14 +317,14 @@ from the checkout's own routed run, which make rebuilds first where its
 inputs changed. To write them from another run's results without touching
 that run, give its folder and its name in runs/runs.csv::
 
-    make -j4 views VIEWS_RESULTS=/path/to/results VIEWS_RUN=r14 \
+    make -j4 views VIEWS_RESULTS=/path/to/results VIEWS_RUN=r18 \
       VIEWS_DIR=/path/to/views VIEWS_WORK=/path/to/views_work
 
-Each session runs on one thread, so ``-j4`` uses four. On r14 the views
-took 18 minutes and their check 11 more, at ``-j1`` beside a sign-off
+Each session runs on one thread, so ``-j4`` uses four. On r18 the views
+and their check took 21 minutes together, at ``-j1`` beside a sign-off
 run. ``manifest.txt`` names the run, the commit of its
-layout, the results folder and the scripts' commit, says whether the
-parasitics are extracted or estimated, and gives the size and sha256 of
+layout, the results folder and the scripts' commit, says how the
+parasitics were extracted, and gives the size and sha256 of
 each view and of the run files that the views were read from.
 
 =========================  =============================================================
@@ -352,10 +361,11 @@ net with two or more pins has parasitics, and every connection in the SPEF
 is one of the netlist's), and stops on any difference.
 
 ``jaluit_sre_lvs.v`` holds every instance of the layout with its supply
-pins. For r14 that is 109,259 logic cells and macros, the same instances as
-``jaluit_sre.v``, and 152,775 physical cells: 5,150 taps (TAPCELL), 64,961
-fill cells (FILLER, FILLERxp5) and 82,664 decaps (DECAPx1 to DECAPx10), in
-LVT and SLVT (views build, ``physical_cells.tsv``). The SRAMs are black
+pins. For r18 that is 112,338 logic cells and macros, the same instances as
+``jaluit_sre.v`` with the 2,070 spare cells among them, and 152,476
+physical cells: 5,150 taps (TAPCELL), 66,206 fill cells (FILLER,
+FILLERxp5) and 81,120 decaps (DECAPx1 to DECAPx10), in LVT and SLVT (views
+build, ``physical_cells.tsv``). The SRAMs are black
 boxes in it, as in the GDS, because the platform draws no SRAM layout and
 the kit gives no SRAM netlist. You must take the SRAM layouts and their
 LVS netlists from the memory provider, and a GDS of the SoC must take
@@ -434,40 +444,45 @@ netlist that lacks a cell and on an output table that leaves out the
 block's own wire or counts it twice, and the build failing on a run
 without its DEF and on a corner without its sequential cells.
 
-The check on the views of r14 (commit a23d94b), written by the scripts of
-the same commit, gave the figures below, in ps. Setup and hold are the
-time before and after the edge at ``clk``, and clock-to-output is taken at
-the budget's 5 fF. The flat figures leave out the derates, as the models
-do, and the column with OCV has them. The last column is the early
-clock-to-output of flat timing, without derates, which the models do not
-carry.
+The check on the views of r18 (commit 084fe05), written by the scripts of
+1a801eb from the same layout, gave the figures below, in ps, beside the
+models of r14 (release 1.1). Setup and hold are the time before and after
+the edge at ``clk``, and clock-to-output is taken at the budget's 5 fF.
+The flat figures leave out the derates, as the models do, and the column
+with OCV has them. The last column is the early clock-to-output of flat
+timing, without derates, which the models do not carry.
 
-======  ================  ===============  ======  ======  =========  ===========
-corner  pin               figure           model   flat    flat, OCV  flat, early
-======  ================  ===============  ======  ======  =========  ===========
-SS      ``in_valid``      setup            94.6    94.6    127.1
-SS      ``in_valid``      hold             182.6   182.6   204.3
-SS      ``in_data[0]``    setup            -85.4   -85.4   -61.2
-SS      ``in_data[0]``    hold             166.7   166.7   189.1
-SS      ``out_valid``     clock-to-output  480.2   480.5   504.6      454.3
-SS      ``in_ready``      clock-to-output  458.8   459.2   482.2      430.8
-TT      ``in_valid``      setup            58.2    58.2    82.4
-TT      ``in_valid``      hold             144.3   144.3   160.4
-TT      ``out_valid``     clock-to-output  345.6   345.9   363.2      329.6
-TT      ``in_ready``      clock-to-output  333.7   334.3   351.0      318.1
-FF      ``in_valid``      setup            41.9    41.9    61.1
-FF      ``in_valid``      hold             122.1   122.1   134.8
-FF      ``out_valid``     clock-to-output  267.7   268.0   281.4      257.2
-FF      ``in_ready``      clock-to-output  262.5   262.9   276.1      252.9
-======  ================  ===============  ======  ======  =========  ===========
+======  ================  ===============  =========  =========  ======  =========  ===========
+corner  pin               figure           model 1.1  model 1.2  flat    flat, OCV  flat, early
+======  ================  ===============  =========  =========  ======  =========  ===========
+SS      ``in_valid``      setup            94.6       68.9       68.9    101.0
+SS      ``in_valid``      hold             182.6      193.4      193.4   214.6
+SS      ``in_data[0]``    setup            -85.4      -95.3      -95.3   -71.3
+SS      ``in_data[0]``    hold             166.7      156.6      156.6   179.7
+SS      ``out_valid``     clock-to-output  480.2      486.0      486.4   510.7      457.6
+SS      ``in_ready``      clock-to-output  458.8      477.1      477.4   501.3      447.1
+TT      ``in_valid``      setup            58.2       33.9       33.9    57.5
+TT      ``in_valid``      hold             144.3      153.1      153.1   168.8
+TT      ``out_valid``     clock-to-output  345.6      352.4      352.8   370.4      336.4
+TT      ``in_ready``      clock-to-output  333.7      346.1      346.4   363.8      330.4
+FF      ``in_valid``      setup            41.9       18.6       18.6    37.1
+FF      ``in_valid``      hold             122.1      129.7      129.7   142.2
+FF      ``out_valid``     clock-to-output  267.7      276.0      276.4   290.2      266.2
+FF      ``in_ready``      clock-to-output  262.5      271.6      272.0   285.6      262.6
+======  ================  ===============  =========  =========  ======  =========  ===========
 
-Every setup and hold figure of the six inputs agrees within 0.1 ps at all
-three corners, and every clock-to-output arc of the five outputs within
-0.6 ps. The abstract (329 pins, the 327 signal pins in the order of
-``flow/pin_order.txt``), the supply pins and both constraints views pass.
-Read back at SS, the functional view gives a setup slack of 9.7 ps and a
-hold slack of 26.1 ps, and the shift view 371.2 ps and 30.8 ps. All 64
-checks pass on r14.
+Every setup and hold figure of the seven inputs checked agrees within
+0.1 ps at all three corners, and every clock-to-output arc of the five
+outputs within 0.5 ps. The abstract (329 pins, the 327 signal pins in the
+order of ``flow/pin_order.txt``), the supply pins and both constraints
+views pass. Read back at SS, the functional view gives a setup slack of
+10.8 ps and a hold slack of 30.7 ps, and the shift view 370.4 ps and
+30.7 ps. All 64 checks pass on r18.
+
+From 1.1 to 1.2, ``in_valid`` needs 25.7 ps less setup at SS and 10.8 ps
+more hold, and ``out_valid`` comes 5.8 ps later. Part of each move is the
+extraction, since the models of 1.2 read sign-off's and those of 1.1 the
+flow's own (see below), and part is the new layout.
 
 Against r12 the pins moved inside the same port budgets. At SS
 ``in_valid`` needs 25.9 ps more setup and ``in_data[0]`` 27.4 ps more, and
@@ -532,6 +547,27 @@ it adds an output pin's capacitance to the load. Add nothing for the
 block's own wire. The check looks each arc up at 5 fF and at 5 fF plus
 the pin's capacitance, and fails a model that leaves the wire out or
 counts it twice.
+
+Revision register
+-----------------
+
+REVISION (0x015, interface specification) tells your software which
+layout each of the four instances carries. Read it once after reset. All
+four instances of one release return the same value.
+
+===============================================  ==============  =====================================================
+layout                                           REVISION        read of 0x015
+===============================================  ==============  =====================================================
+release 1.0 and 1.1                              none            error bit set, data 0
+release 1.2 (r18)                                0x4A530300      block code 0x4A53, base layers 3, metal revision 0
+ECO trial on release 1.2 (not released)          0x4A530301      metal revision 1, and bit 4 set after an access error
+===============================================  ==============  =====================================================
+
+Each metal revision bit is the output of one of two tie cells in
+``u_config_regs.u_metal_revision_0`` to ``_3``, so a metal-only ECO
+changes it by moving the bit's net to the other cell. Your software should
+compare the block code and the base-layer revision, and treat a higher
+metal revision as a correction of the same base layers.
 
 Metal-only ECO
 --------------
@@ -616,7 +652,7 @@ Caveats
   arcs in the timing models, the SRAMs' clock pins in the clock table, the
   SRAM share of the power, and the IR drop at the macros, which rests on
   the specification's assumed macro powers.
-- LVS of r14 (sign-off's LVS check) passes with the SRAMs as black
+- LVS of r18 (sign-off's LVS check) passes with the SRAMs as black
   boxes. Nothing inside an SRAM, nor its pins' connection to its layout,
   has been checked, and LVS of the SoC must check them with the provider's
   views.
@@ -625,5 +661,5 @@ Caveats
   netlist, SPEF and constraints view, is the reference where the two
   differ.
 - The constraints views and the models were written by the scripts at
-  a23d94b from r14's layout. Its sign-off ended SIGNOFF PASS with 29
-  checks passed (runs/r14_signoff.rst).
+  1a801eb from r18's layout (commit 084fe05). Its sign-off ended SIGNOFF
+  PASS with 29 checks passed (runs/r18_signoff.rst).

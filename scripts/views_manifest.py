@@ -22,7 +22,7 @@ def main():
     parser.add_argument("--run", required=True, help="run name")
     parser.add_argument("--commit", required=True, help="commit of the run's layout")
     parser.add_argument("--checkout", required=True, help="commit of the scripts that wrote the views")
-    parser.add_argument("--spef", required=True, help="the run's SPEF, which may be missing")
+    parser.add_argument("--spef", required=True, help="the SPEF that the views were written from")
     parser.add_argument("--expect", nargs="+", required=True, help="files that must be in the views")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -34,19 +34,20 @@ def main():
         print(f"views_manifest: FAIL missing or empty views: {' '.join(missing)}")
         return 1
 
-    extracted = os.path.isfile(arguments.spef) and os.path.getsize(arguments.spef) > 0
+    if not os.path.isfile(arguments.spef) or os.path.getsize(arguments.spef) == 0:
+        print(f"views_manifest: FAIL no parasitics in {arguments.spef}")
+        return 1
     lines = [
         "# Hand-off views of Jaluit-SRE, written by scripts/views_manifest.py",
         f"run          {arguments.run}",
         f"layout       commit {arguments.commit}",
         f"results      {os.path.abspath(arguments.results)}",
         f"views        written by the scripts at {arguments.checkout}",
-        "parasitics   " + ("extracted from the routed layout (the run's SPEF)" if extracted
-                           else "estimated from the placement; no SPEF, and every timing figure is an estimate"),
+        "parasitics   extracted from the routed DEF with sign-off's rules and via resistance",
         "",
         "# run files the views were read from",
     ]
-    for name in ("6_final.def", "6_final.v", "6_final.spef", "6_final.gds", "slot_map.tsv"):
+    for name in ("6_final.def", "6_final.v", "6_final.gds", "slot_map.tsv"):
         path = os.path.join(arguments.results, name)
         if os.path.isfile(path):
             lines.append(f"{os.path.getsize(path):>12}  {sha256(path)}  {name}")
