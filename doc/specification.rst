@@ -864,7 +864,7 @@ one, since every reset is synchronous. A corrected register with a reset
 takes the logic reset of ``u_reset_sync`` (its third stage) through a spare
 gate in front of D, as synthesis builds the resets of the design.
 
-The 90 clock pins add to the 22,383 of the design. At r14's 17.73 mW for
+The 90 clock pins add to the 22,383 of release 1.1. At r14's 17.73 mW for
 the register clock pins and 10.11 mW for the tree buffers (see `Power`_),
 they draw about 0.11 mW at TT. That is an estimate from r14's figures, not a
 measurement on a layout with spares, against the 3.85 mW that r14 leaves
@@ -893,6 +893,11 @@ spare_clocks       every spare flip-flop clocked from ``clk`` through the ungate
 spare_fixed        every spare fixed
 spare_clearance    no spare on a macro, its halo or a site beside a slot register
 =================  ===========================================================
+
+In the closing run of release 1.2, r18, every item passed on the routed
+DEF: the 2,070 spares in the planned mix, 223.1 of 17,639.6 um2 of
+standard cells (1.26%), and every standard cell within 20.2 um of an
+island.
 
 A layout built with the spares of 3957fa7 on the tree of release 1.1, with the netlist of r14, passed every
 item on its placed and its routed DEF, and the project's other layout checks
@@ -931,8 +936,8 @@ routed cells, spares apart                      109,252      108,634
 Size
 ----
 
-The figures below are those of the closing run of release 1.1, r14 at
-commit a23d94b with LANES = 8, taken from the synthesized netlist and the
+The figures below are those of the closing run of release 1.2, r18 at
+commit 084fe05 with LANES = 8, taken from the synthesized netlist and the
 routed DEF that sign-off judged in that run. ``make size-by-unit`` writes
 them again from ``build/`` into ``build/checks/size_by_unit.txt``, and
 ``SIZE_DEF`` points it at another layout stage.
@@ -942,18 +947,18 @@ Two size targets apply. The planned size is 100,000 synthesized cells, the
 of about 50,000 placed cells. Sign-off's size check counts the synthesized
 netlist, buffers and ties aside, and fails it above 1.5 times the planned
 size. Release 1.1 also aims at no more than 100,000 cells in the routed
-layout, taps and end caps aside, which no check of sign-off measures. r14
-has 93,782 synthesized cells, within the plan, and 109,252 routed cells,
-which misses the layout target (see `Layout target`_).
-
-From release 1.2 the layout also holds the 2,070 spare cells (see `Spare
+layout, taps and end caps aside, which no check of sign-off measures. From
+release 1.2 the layout also holds the 2,070 spare cells (see `Spare
 cells`_). The report counts them in a row of their own and gives the
 routed total with the spares apart, which is the figure that the layout
-target judges. r14 has no spares, so the table below has no such row.
+target judges. r18 has 92,997 synthesized cells, within the plan, and
+112,331 routed cells, 110,261 with the spares apart, which misses the
+layout target (see `Layout target`_). Release 1.1 (r14) had 93,782 and
+109,252.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 9 9 8 8 8 7 7 8 9
+   :widths: 22 9 9 8 8 8 7 7 7 8 9
 
    * - unit
      - first estimate
@@ -963,126 +968,160 @@ target judges. r14 has no spares, so the table below has no such row.
      - repair buffers
      - hold buffers
      - clock buffers
+     - spare cells
      - other changes
      - routed
    * - packet decoder, stripe control, registers
      - 3,000
-     - 4,605
+     - 4,641
      - 1,381
-     - 420
-     - 202
-     - 346
-     - 92
+     - 417
+     - 230
+     - 210
+     - 86
+     - 0
      - -106
-     - 5,139
+     - 5,061
    * - window line buffer
      - 2,000
      - 669
      - 158
      - 158
-     - 101
-     - 105
+     - 93
+     - 277
      - 7
-     - 19
-     - 901
+     - 0
+     - 23
+     - 1,069
    * - sub-pixel interpolator
      - 18,000
-     - 44,170
+     - 43,385
      - 10,031
-     - 2,756
-     - 8,213
-     - 1,257
-     - 610
-     - -1,612
-     - 52,638
+     - 2,735
+     - 7,787
+     - 1,612
+     - 593
+     - 0
+     - -438
+     - 52,939
    * - match array
      - 15,000
-     - 14,821
+     - 14,781
      - 2,908
-     - 1,590
-     - 847
-     - 233
-     - 141
-     - -1,219
-     - 14,823
+     - 1,582
+     - 854
+     - 202
+     - 148
+     - 0
+     - -1,053
+     - 14,932
    * - fusion
      - 5,000
-     - 17,611
+     - 17,582
      - 5,484
-     - 2,644
-     - 846
-     - 2,378
-     - 329
-     - -56
-     - 21,108
+     - 2,640
+     - 1,005
+     - 2,279
+     - 326
+     - 0
+     - -111
+     - 21,081
    * - back-projection refiner
      - 5,000
-     - 9,633
-     - 1,861
-     - 608
-     - 362
-     - 450
-     - 105
-     - 103
-     - 10,653
+     - 9,656
+     - 1,882
+     - 592
+     - 361
+     - 582
+     - 145
+     - 0
+     - 139
+     - 10,883
    * - output formatter
      - 1,500
-     - 180
+     - 186
      - 3
      - 3
-     - 25
-     - 1
+     - 22
+     - 10
      - 0
-     - 86
-     - 292
+     - 0
+     - 83
+     - 301
    * - port skid buffers, reset synchronizer
      -
-     - 2,073
+     - 2,075
      - 585
      - 585
-     - 75
-     - 478
-     - 17
-     - 303
-     - 2,946
+     - 111
+     - 758
+     - 30
+     - 0
+     - 308
+     - 3,282
    * - top level
      -
-     - 20
+     - 22
      - 0
      - 0
      - 0
      - 0
+     - 1
      - 0
-     - -17
-     - 3
+     - -22
+     - 1
    * - shared by several units
      - 5,000
      - 0
      - 0
      - 0
-     - 134
-     - 4
-     - 158
-     - 453
-     - 749
+     - 145
+     - 2
+     - 127
+     - 0
+     - 438
+     - 712
+   * - spare cells
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 2,070
+     - 0
+     - 2,070
    * - total
      - 54,500
-     - 93,782
-     - 22,411
-     - 8,764
-     - 10,805
-     - 5,252
-     - 1,459
-     - -2,046
-     - 109,252
+     - 92,997
+     - 22,432
+     - 8,712
+     - 10,608
+     - 5,932
+     - 1,463
+     - 2,070
+     - -739
+     - 112,331
+   * - total, spares apart
+     - 54,500
+     - 92,997
+     - 22,432
+     - 8,712
+     - 10,608
+     - 5,932
+     - 1,463
+     - 0
+     - -739
+     - 110,261
 
 The first estimate of 5,000 cells added in layout stands in the shared row.
 An output inverter is an inverter driven by a flip-flop. Repair buffers are
 the buffers and inverters that timing and slew repair insert (named
 ``rebuffer`` and ``load_slew``), and clock buffers include the trunk, the
 port branch and the SRAM clock gates' feeds. The other changes are the scan
-enable tree and the chain buffers (1,196), the port buffers (294), gates
-that timing repair rebuilt (2,994) and tie cells (308), less the 6,838
+enable tree and the chain buffers (1,201), the port buffers (294), gates
+that timing repair rebuilt (4,591) and tie cells (308), less the 7,133
 synthesized cells that the layout removed, 28 constant flip-flops among
 them. A cell that the layout adds is counted in the unit whose cells it
 drives, directly or through other added cells, or in the unit that drives
@@ -1090,7 +1129,8 @@ it when it drives only ports. The clock trunk and the upper levels of the
 scan enable tree serve several units.
 
 The units differ from their first estimates for these reasons, all read
-from the same netlist:
+from r14's netlist of release 1.1, whose units differ from r18's by less
+than 2%:
 
 * Every flip-flop is a QN-only cell (DFFHQN, swapped for its scan twin SDFH,
   also QN-only). Synthesis keeps each register at the polarity that the RTL
@@ -1130,7 +1170,19 @@ from the same netlist:
 Layout target
 ~~~~~~~~~~~~~
 
-Release 1.1 misses the target of 100,000 routed cells by 9,252. The
+Release 1.2 misses the target of 100,000 routed cells by 10,261, with
+110,261 routed cells and the 2,070 spares apart (r18). Against release 1.1
+the synthesized netlist is 785 cells smaller, and the layout adds 17,264
+cells where r14's added 15,470. The gates that timing repair rebuilt rose
+from 2,994 to 4,591 and the hold buffers from 5,252 to 5,932, while the
+repair buffers fell from 10,805 to 10,608. The last hold repair now times
+the routed layout on sign-off's extraction and added 1,823 buffers where
+r14's added 1,538, and the tree step and global routing added 2,035 and
+2,060 against 2,105 and 1,598. No new attempt against the target was made
+in release 1.2, so the three attempts of release 1.1 below stand, with
+their cause.
+
+Release 1.1 missed the target of 100,000 routed cells by 9,252. The
 synthesized netlist leaves 6,218 cells for the layout, and the repairs
 alone add 16,057. Three changes were tried against it, each judged at
 global routing or on the routed layout (runs/r13_trials.rst,
@@ -1179,17 +1231,18 @@ The outline is fixed with the die of 301.32 x 150.66 um and the core of
 estimate gave. Utilization counts cells, taps and macros over the core:
 
 =============================================  ============  ===========
-item (r14)                                     area um2      utilization
+item (r18)                                     area um2      utilization
 =============================================  ============  ===========
 core, 297.00 x 146.34 um                       43,463.0
 seven macros                                   6,882.0
 5,150 taps and end caps                        150.2
-synthesized cells, flip-flops as scan twins    16,070.2      53.15%
-routed cells                                   17,246.5      55.86%
+synthesized cells, flip-flops as scan twins    about 16,038  53.08%
+routed cells, spares included                  17,639.6      56.76%
 =============================================  ============  ===========
 
-The routed figure is the one that sign-off reports. In r12 the two were
-53.7% and 56.4%.
+The routed figure is the one that sign-off reports, and the floorplan
+figure the project's floorplan check. In r14 the two were 53.15% and
+55.86%, and in r12 53.7% and 56.4%.
 
 Power
 -----
@@ -1202,27 +1255,33 @@ abstract views do not model. ``make power-table`` splits the check's
 figures by part with ``scripts/power_table.py`` and fails unless the parts
 add up to the check's totals within 0.1 mW.
 
-Release 1.0 (r12) drew 118.35 mW and release 1.1 (r14) draws 96.15 mW:
+Release 1.0 (r12) drew 118.35 mW, release 1.1 (r14) 96.15 mW and release
+1.2 (r18) draws 97.07 mW:
 
-=============================================  ============  ============
-part (mW)                                      r12           r14
-=============================================  ============  ============
-clock tree buffers and inverters               10.17         10.11
-clock gates                                    0.29          0.33
-register clock pins (estimate)                 17.74         17.73
-SRAM clock pins                                28.75         6.92
-**clock network**                              **56.96**     **35.08**
-registers, rest of their power                 11.20         12.05
-hold buffers                                   0.41          0.49
-repair buffers                                 6.49          7.34
-other combinational logic                      20.16         18.15
-**combinational logic**                        **27.06**     **25.98**
-SRAM access and leakage                        1.14          1.03
-SRAM fixed power (``macro_mw``)                22.00         22.00
-**SRAMs**                                      **23.14**     **23.03**
-**total**                                      **118.35**    **96.15**
-leakage, cells and macros                      1.15          1.14
-=============================================  ============  ============
+=============================================  ============  ============  ============
+part (mW)                                      r12           r14           r18
+=============================================  ============  ============  ============
+clock tree buffers and inverters               10.17         10.11         10.35
+clock gates                                    0.29          0.33          0.34
+register clock pins (estimate)                 17.74         17.73         18.04
+SRAM clock pins                                28.75         6.92          6.92
+**clock network**                              **56.96**     **35.08**     **35.64**
+registers, rest of their power                 11.20         12.05         12.01
+hold buffers                                   0.41          0.49          0.67
+repair buffers                                 6.49          7.34          7.13
+other combinational logic                      20.16         18.15         18.59
+**combinational logic**                        **27.06**     **25.98**     **26.39**
+SRAM access and leakage                        1.14          1.03          1.04
+SRAM fixed power (``macro_mw``)                22.00         22.00         22.00
+**SRAMs**                                      **23.14**     **23.03**     **23.04**
+**total**                                      **118.35**    **96.15**     **97.07**
+leakage, cells and macros                      1.15          1.14          1.15
+=============================================  ============  ============  ============
+
+Release 1.2 adds 0.92 mW. The 90 spare flip-flops and the refiner's 27
+select registers add clock pins (0.31 mW with the tree's share), the last
+hold repair on sign-off's extraction adds hold buffers (0.18 mW), and the
+other logic moved with the new netlist (0.43 mW).
 
 The register clock pins are an estimate, split from the registers' own
 power by the Liberty energy of the clock pin (runs/r12_power.rst, Method).
@@ -1388,7 +1447,8 @@ ir checks, run alone on r16s's final layout, read 97.07 mW and a drop of
 12.2 mV (1.74%) on VDD at x 173.5 um, y 55.4 um, and 11.4 mV (1.63%) on
 VSS at x 151.0 um, y 67.5 um, both inside gaps left by neighbouring pairs.
 r14 read 7.36 and 6.90 mV, so the rails stay within the limit with 1.8 mV
-to spare (runs/r16_column_straps.rst).
+to spare (runs/r16_column_straps.rst). The closing run r18, whose layout
+equals r16s's, reads the same.
 
 Clock tree
 ----------
@@ -1415,22 +1475,23 @@ level higher, up to three times. In trial t6 this left the macro clocks
 between 26 ps early and 10 ps late at SS, and the buffers in front of the
 SRAM inputs fell from 1.40 to 0.76 an input. An early macro clock costs
 only setup slack at the SRAM inputs, which have 70 ps or more, and gives
-the read data more time. In the closing run r14 each gate is fed two or
-three levels above its leaf, and the project's clock check on the
-extracted wires gives these arrivals, in ps:
+the read data more time. In the closing run r18 the project's clock check
+on the extracted wires gives these arrivals, in ps, with r14's beside them:
 
-=============================================  ==============  ==============
-clock pins (r14)                               SS              FF
-=============================================  ==============  ==============
-mean register arrival, late                    344.6           205.1
-registers (22,383), least to most              279.0 to 361.2  168.7 to 222.8
-port registers (600), least to most            281.4 to 351.9  171.5 to 209.5
-SRAM clock pins (7), least to most             278.4 to 357.3  164.2 to 210.5
-SRAM clock pin furthest from the mean          -22.9           -16.8
-=============================================  ==============  ==============
+=============================================  ==============  ==============  ==============  ==============
+clock pins                                     r14, SS         r14, FF         r18, SS         r18, FF
+=============================================  ==============  ==============  ==============  ==============
+mean register arrival, late                    344.6           205.1           344.4           206.5
+registers, least to most                       279.0 to 361.2  168.7 to 222.8  278.6 to 362.8  168.4 to 224.9
+port registers (600), least to most            281.4 to 351.9  171.5 to 209.5  282.3 to 355.2  173.5 to 213.0
+SRAM clock pins (7), least to most             278.4 to 357.3  164.2 to 210.5  282.0 to 360.2  171.4 to 223.3
+SRAM clock pin furthest from the mean          -22.9           -16.8           -20.7           +16.8
+=============================================  ==============  ==============  ==============  ==============
 
-In r12 the macros were up to 23.7 ps (SS) and 20.3 ps (FF) after the mean.
-The tree step puts 0.57 buffers in front of each SRAM input in r14.
+r14 has 22,383 registers and r18 22,494, the 90 spare flip-flops among
+them. In r12 the macros were up to 23.7 ps (SS) and 20.3 ps (FF) after the
+mean. The tree step puts 0.57 buffers in front of each SRAM input in r14
+and 0.81 in r18.
 
 Threshold voltages
 ------------------
@@ -1438,7 +1499,8 @@ Threshold voltages
 LVT cells are unrestricted, and SLVT cells may be at most 25% of cells for
 the television's leakage budget. LVT is named first in synthesis, so the
 flip-flops and clock buffers are LVT, and SLVT serves the repair of critical
-paths. A project script counts the share, which is 11.36% in r14.
+paths. A project script counts the share, which is 11.01% in r18 (11.36%
+in r14).
 
 Release 1.2 targets
 -------------------
