@@ -1,6 +1,137 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Jaluit-SRE makes the block correctable on metal alone. It
+keeps the outline, clock, ports, pin order, port budgets and every
+function of release 1.1, and adds spare cells in the base layers, a
+read-only REVISION register whose metal revision can be changed on metal
+and via layers, and a scripted metal-only ECO stage. Its layout is the
+closing run r18 at commit 084fe05, built by one ``make signoff`` from a
+fresh clone with an empty build folder and recorded with ``--record``. r18
+ended SIGNOFF PASS with 29 checks passed and ``signoff/pending`` empty,
+and the project's checks and clock check passed on the same layout. The
+hand-off views were written from r18 and passed ``make views-check`` (64
+of 64), and the release run, ``signoff run --release`` on the same layout
+against r18's record, ended SIGNOFF PASS with 30 checks passed and the
+record compared, 16 of 16 (runs/r18_signoff.rst). The ECO
+trial on r18's layout ECO_RESULT (runs/r19_eco_trial.rst).
+
+What changed
+~~~~~~~~~~~~
+
+- REVISION (0x015) reads 0x4A530300: block code 0x4A53, base-layer
+  revision 3 and metal revision 0. Each of the four metal revision bits
+  comes from a wrapper that holds a tie-high and a tie-low cell, and the
+  bit's net is kept through synthesis and layout, so an ECO flips a bit by
+  moving the net to the other cell. Its own bench reads it after reset,
+  in mid-traffic, after each reset and in the first cycle after a reset
+  ends, and runs in sign-off as an extra bench.
+- 2,070 spare cells in 45 islands on a 9 x 5 grid, 1.26% of the
+  standard-cell area, every standard cell within 20.2 um of an island
+  (specification, Spare cells). Spare inputs are tied low, spare flip-flops
+  are clocked by the ungated tree, and ``make check-spares`` holds the
+  routed layout to the plan.
+- ``make eco`` applies a metal-only ECO (an RTL patch and a description of
+  the same change in spare cells and rewired pins) to a released routed
+  layout and writes a patched layout whose base layers are unchanged, and
+  ``make eco-signoff`` signs it off with a ``[frozen]`` table
+  (integration notes, Metal-only ECO).
+- The refiner registers the selects of its downsampling and residual
+  muxes, which took the step decode's fanout of 40 out of r14's worst
+  setup path.
+- The last hold repair times the routed layout on parasitics extracted as
+  sign-off extracts them. The flow's own extraction had read r14's worst
+  input hold path 10.4 ps better than sign-off. The hand-off SPEF and
+  timing models now come from the same extraction.
+- The core M5 pairs next to the slot column boundaries are out of the
+  grid, and the global routing stop is at two tracks again. Global
+  routing ends with 18 edges one track over where the first trial of 1.2
+  ended with 35, up to three over.
+- A second run of the testbench, with SRAM models that drive random read
+  data after an idle cycle, shows that no unit uses read data later than
+  the cycle after its read.
+- The port timing moves inside the same budgets (see the table below), so
+  SoC timing closed on the views of 1.1 must be run again on those of 1.2
+  (doc/integration.rst, What to time again on release 1.2).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.1 is r14 at a23d94b, and release 1.2 is r18 at 084fe05. The
+power groups come from each run's power table (``make power-table``),
+the clock arrivals from the project's clock check on extracted wires, the
+cell and buffer counts from the size report (``make size-by-unit``), the
+port figures from the timing models that ``make views-check`` held to
+flat timing, and the rest from sign-off.
+
+=============================================  ============================  ============================
+figure                                         1.1 (r14)                     1.2 (r18)
+=============================================  ============================  ============================
+setup slack, func, SS / TT / FF                +12.2 / +154.8 / +222.7 ps    +10.8 / +163.6 / +226.5 ps
+hold slack, func, SS / TT / FF                 +20.4 / +16.2 / +6.8 ps       +30.7 / +18.4 / +10.8 ps
+setup slack, shift, SS                         +371.5 ps                     +370.4 ps
+power, TT, sustained workload                  96.15 mW                      97.07 mW
+clock network                                  35.08 mW                      35.64 mW
+registers, rest of their power                 12.05 mW                      12.01 mW
+combinational logic                            25.98 mW                      26.39 mW
+SRAMs, access, leakage and fixed               23.03 mW                      23.04 mW
+static IR drop, VDD / VSS                      1.05% / 0.99%                 1.74% / 1.63%
+synthesized cells                              93,782                        92,997
+routed cells, spares apart                     109,252                       110,261
+spare cells                                    none                          2,070
+hold buffers                                   5,252                         5,932
+repair buffers                                 10,805                        10,608
+mean register arrival, SS / FF                 344.6 / 205.1 ps              344.4 / 206.5 ps
+registers, skew SS / FF                        32.9 / 28.8 ps                38.4 / 31.5 ps
+port registers from the mean, SS / FF          -16.4 / -10.0 ps              -14.5 / -9.1 ps
+SRAM clock pins from the mean, SS / FF         up to -22.9 / -16.8 ps        up to -20.7 / +16.8 ps
+sign-off's clock skew; port registers          31.6 ps; 10.5 ps              32.5 ps; 11.0 ps
+``in_valid`` setup / hold, SS (model)          94.6 / 182.6 ps               68.9 / 193.4 ps
+``in_data[0]`` setup / hold, SS (model)        -85.4 / 166.7 ps              -95.3 / 156.6 ps
+``out_valid`` clock-to-output, SS (model)      480.2 ps                      486.0 ps
+``in_ready`` clock-to-output, SS (model)       458.8 ps                      477.1 ps
+global routing edges over                      9, one track                  18, one track
+SLVT share                                     11.36%                        11.01%
+utilization, routed                            55.86%                        56.76%
+=============================================  ============================  ============================
+
+The models of 1.1 read the flow's own extraction and those of 1.2
+sign-off's, so part of each port move is the extraction.
+
+ECO trial
+~~~~~~~~~
+
+ECO_SECTION
+
+Open
+~~~~
+
+- Routed cells: 110,261 with the spares apart, against the target of
+  100,000, which release 1.1 missed with 109,252. No new attempt was made
+  in release 1.2 (specification, Layout target).
+- The static IR drop on VDD keeps 1.8 mV to its limit, because the M5
+  pairs at the slot column boundaries are out of the grid.
+- Global routing still leaves 18 edges one track over, which detailed
+  routing clears.
+- The worst setup path at SS is again a vertical tap of the interpolator
+  whose clocks part at the second level of the tree (design review, RL1).
+- The last hold repair ends at 9.4 ps on the flow's extraction, under its
+  10 ps margin, where sign-off reads 10.8 ps.
+- A metal-only ECO needs a description that names nets of the release's
+  netlist, so it must be written again for each release.
+
+Not run
+~~~~~~~
+
+- The SRAMs have only typical views and no layout. Every figure on an SRAM
+  path, the SRAM power among them, is an estimate, and LVS takes the SRAMs
+  as black boxes.
+- No timing of the four instances at the SoC level has been run.
+- Current density is not judged, because the kit gives no limit.
+
 Release 1.1
 -----------
 

@@ -19,6 +19,17 @@ command ended SIGNOFF PASS with 29 checks and wrote its figures to
 ``runs/signoff.csv``, the project's layout checks failed 0 of 7 and the
 clock check 0 of 2 corners.
 
+From r18's layout, ``make views`` and ``make views-check``, with the views
+scripts of 1a801eb, which extract the layout as sign-off does, passed 64
+of 64 checks, and ``make test-views`` caught 9 of 9 bad inputs. The release
+run, ``signoff run signoff/jaluit_sre.toml --release -j 6`` on the same
+layout in the same clone, ended SIGNOFF PASS with 30 checks in 36
+minutes, and compared the record 16 of 16 (r18rel)::
+
+  PASS  faults       4 of 4 items passed, 110 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS jaluit_sre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 The layout equals that of run s1 (r16s), which was built from the same
 netlist and scripts in another folder: the same 18 edges over at global
 routing, the same 1,823 cells of the last hold repair and the same slack
