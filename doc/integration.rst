@@ -629,13 +629,30 @@ shift and clock checks then run on the patched layout. The spare check is
 left out, since an ECO uses spares by design.
 
 The trial ECO of release 1.2 (``tests/cases/eco_trial``) moves the metal
-revision from 0 to 1 and makes REVISION[4] an access error flag. On the
-integrated layout of 2c7dbf3 (run r17e2, runs/r17_eco_rehearsal.rst) it took
-a spare flip-flop and four spare gates from the island 12 to 14 um from
-the read data register, reconnected 9 cells and rerouted 15 nets, and
-frozen, equivalence, structure and routing passed. The whole ``make eco``
-took 5 minutes at 4 threads, of which the change and its routing took 5
-seconds and the checks 4.4 minutes.
+revision from 0 to 1 and makes REVISION[4] an access error flag. On r18,
+the release's own layout (run r19, runs/r19_eco_trial.rst), it took a
+spare flip-flop and four spare gates from the island 7 to 9 um from the
+read data register, reconnected 9 cells and rerouted 15 nets, and added,
+removed, resized or moved no cell. The whole ``make eco`` took 5.5
+minutes at 8 threads, of which the change and its routing took under 5
+seconds and the checks 4 minutes, and ``make eco-signoff`` 37 minutes.
+Sign-off of the patched layout ended SIGNOFF PASS with 29 checks: frozen
+read no change,
+setup stayed at +10.8 ps at SS, and hold at FF fell from +10.8 to +8.1 ps
+on the new scan link, which no repair follows. Earlier rehearsals on r14
+and on a trial layout of 1.2 are in runs/r17_eco_rehearsal.rst.
+
+The procedure for a real ECO on a release:
+
+1. Write the RTL change as ``rtl.patch`` against the release's commit, and
+   check it with the testbench and its own test.
+2. Write ``eco.tcl`` with the commands above, naming registers by their
+   RTL names and any other net by its name in the release's netlist.
+3. Run ``make eco`` and ``make eco-signoff`` on the release's build
+   folder, and record both. A hold miss is mended with a spare buffer in
+   the description, since no repair runs.
+4. Raise the metal revision in the patch and in the description, so that
+   software can tell the corrected instances apart.
 
 ``signoff/jaluit_sre_eco.toml`` signs the patched layout off with the
 release's limits and settings. Its ``[frozen]`` table starts from the

@@ -16,8 +16,9 @@ and the project's checks and clock check passed on the same layout. The
 hand-off views were written from r18 and passed ``make views-check`` (64
 of 64), and the release run, ``signoff run --release`` on the same layout
 against r18's record, ended SIGNOFF PASS with 30 checks passed and the
-record compared, 16 of 16 (runs/r18_signoff.rst). The ECO
-trial on r18's layout ECO_RESULT (runs/r19_eco_trial.rst).
+record compared, 16 of 16 (runs/r18_signoff.rst). The ECO trial on r18's
+layout ended SIGNOFF PASS with 29 checks, ``frozen`` among them
+(runs/r19_eco_trial.rst).
 
 What changed
 ~~~~~~~~~~~~
@@ -104,7 +105,29 @@ sign-off's, so part of each port move is the extraction.
 ECO trial
 ~~~~~~~~~
 
-ECO_SECTION
+The trial case (``tests/cases/eco_trial``) moves the metal revision from
+0 to 1 and makes REVISION[4] a flag that the first access error after a
+reset sets. ``make eco`` applied it to r18's routed layout in 5.5 minutes:
+the two tie cells of metal revision bit 0 swapped their nets, and the flag
+took a spare flip-flop and four spare gates (OAI21, two NAND2, OA21) from
+the island 7 to 9 um from the read data register. 9 cells were
+reconnected and 15 nets rerouted, and no cell was added, removed, resized
+or moved. The flip-flop was stitched into scan chain 10.
+
+=========================================  ==============  ==============
+figure (sign-off)                          r18             r19 (patched)
+=========================================  ==============  ==============
+setup slack, func, SS                      +10.8 ps        +10.8 ps
+hold slack, func, FF                       +10.8 ps        +8.1 ps
+power, TT                                  97.07 mW        97.07 mW
+static IR drop, VDD                        12.2 mV         12.2 mV
+frozen: base layers, ports, pins, outline  -               0 changes
+=========================================  ==============  ==============
+
+The worst hold path of the patched layout is the new scan link into
+``u_config_regs.frames_done[0]``, because no repair follows an ECO. The
+first sign-off run of the ECO configuration failed on its record alone,
+which had never been written, and the run with ``--record`` ended SIGNOFF PASS with 29 checks.
 
 Open
 ~~~~

@@ -60,3 +60,5 @@ r17e1,b89f38c,metal-only ECO rehearsal on r14 (pin swaps; 3 cells and 6 nets; fr
 r17e2,df51887,metal-only ECO trial on the integrated layout of 2c7dbf3 (metal revision 1 and REVISION[4] access error flag; 9 cells and 5 spares; 15 nets rerouted; frozen equiv structure routing PASS),8.8,,11.2,,0,,r17_eco_rehearsal.rst
 r18,084fe05,sign-off (whole; closing run of release 1.2; SIGNOFF PASS),10.8,0.0,10.8,18,0,24522,r18_signoff.rst
 r18rel,084fe05,sign-off --release on r18 (SIGNOFF PASS; record compared 16 of 16),10.8,0.0,10.8,18,0,24522,r18_signoff.rst
+r19a,084fe05,metal-only ECO trial on r18 (metal revision 1 and REVISION[4] access error flag; 9 cells reconnected; 15 nets rerouted); whole ECO sign-off (SIGNOFF FAIL on record alone: no recorded figures),10.8,0.0,8.1,,0,24522,r19_eco_trial.rst
+r19,084fe05,the same ECO sign-off with --record (SIGNOFF PASS; frozen 0 changes),10.8,0.0,8.1,,0,24522,r19_eco_trial.rst

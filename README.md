@@ -9,68 +9,84 @@ with the two best matches, and corrects the result with one to three
 back-projection passes. It is hardened as one flat macro on ASAP7 at
 1.188 GHz, with seven SRAMs.
 
-**Release 1.1** is the layout and views of the closing run r14 (commit
-a23d94b) with the documents that record it. It lowers the block's power from
-118.4 to 96.15 mW at the outline, clock, function, ports, pin order and port
-budgets of release 1.0, mainly by gating each SRAM clock with its access.
-The block is **signed off**: r14, built by one `make signoff` from a fresh
+**Release 1.2** is the layout and views of the closing run r18 (commit
+084fe05) with the documents that record it. It makes the block correctable
+on metal alone: 2,070 spare cells in the base layers, a read-only REVISION
+register (0x015) whose metal revision bits can be flipped on metal and via
+layers, and a scripted metal-only ECO stage (`make eco`). The outline,
+clock, ports, pin order, port budgets and functions of release 1.1 stay.
+The block is **signed off**: r18, built by one `make signoff` from a fresh
 clone with an empty build folder, ended SIGNOFF PASS with 29 checks passed
-in both modes at SS, TT and FF (`runs/r14_signoff.rst`). The release run,
-`signoff run --release` on the same layout against r14's record, passed too,
-with 30 checks. Release 1.1 misses its own target of 100,000 routed cells
-(109,252, see Open items). The release notes are in
-[doc/release_notes.rst](doc/release_notes.rst).
+in both modes at SS, TT and FF (`runs/r18_signoff.rst`). The release run,
+`signoff run --release` on the same layout against r18's record, passed
+too, with 30 checks. The ECO trial on r18's layout, which moves the metal
+revision to 1 and adds a flag from spare cells, passed its own sign-off
+with the base layers frozen (`runs/r19_eco_trial.rst`). Release 1.2 misses its own target of
+100,000 routed cells (110,261 with the spares apart, see Open items). The
+release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
-![Routed layout r14](runs/r14_final.png)
+![Routed layout r18](runs/r18_final.png)
 
-The picture is the routed layout r14: line-buffer banks in the north-west,
+The picture is the routed layout r18: line-buffer banks in the north-west,
 the bit-slice columns of the interpolator and the match lanes in the
 centre, and the match vector SRAM and the refiner's register files in the
-north-east.
+north-east. `runs/r18_spares.png` shows the 45 spare islands alone.
 
 The die is 301.32 x 150.66 um (45,397 um2) with a core of 297.00 x
-146.34 um, set in `flow/config.mk`. Release 1.1 changed the RTL for power
-(SRAM clock gates and stored register polarity), each change with its
+146.34 um, set in `flow/config.mk`. Release 1.2 changed the RTL for the
+REVISION register and for the refiner's worst path, each change with its
 reason in its commit message.
 
-Release 1.0 (closing run r12 at f78e57b, tag `v1.0` at 8e8c8cd) stays
-buildable. To rebuild it, check out 8e8c8cd (tag `v1.0`) in a fresh clone
-and run `make signoff` with an empty build folder. Such a build took 121 minutes and
-reproduced r12's figures.
+Earlier releases stay buildable. Check out the release's commit in a fresh
+clone and run `make signoff` with an empty build folder:
+
+| release | closing run | commit to check out | local tag |
+|---|---|---|---|
+| 1.1 | r14 at a23d94b | d265326 (documents after a23d94b, same layout) | `v1.1` |
+| 1.0 | r12 at f78e57b | 8e8c8cd (documents after f78e57b, same layout) | `v1.0` |
+
+A build of 8e8c8cd took 121 minutes and reproduced r12's figures, and r14
+was built that way from a23d94b in 68 minutes. The tags are kept in the
+checkout where the releases were made and may be missing from a clone, so
+the commits are the reference.
 
 ## Targets and results
 
 | target | specification | result | run and commit |
 |---|---|---|---|
-| power | at most 100 mW at TT on the sustained workload, the SRAMs' assumed 22 mW included | 96.15 mW; 35.08 mW clock network, of it 6.92 mW SRAM clock pins (118.35 and 28.75 mW in r12) | sign-off and power table, r14 (a23d94b) |
-| sustained throughput | at most 128 cycles per block | 96.82 | sign-off bench, r14 |
-| 4K60 pacing | `in_ready` never low inside a line | met, with 10,000-cycle output stalls | bench run paced, r14 |
-| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 7 of 7 runs; 100% of the mutants | sign-off, r14 |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | sign-off, r14 |
-| setup at SS | met with extraction and 5% OCV | +12.2 ps at SS, TNS 0; +371.5 ps in shift | sign-off, r14 |
-| hold at SS, TT and FF | met | +6.8 ps at FF, +16.2 ps at TT, +20.4 ps at SS | sign-off, r14 |
-| port registers | within 42 ps of the mean clock arrival | 10.5 ps (sign-off); 16.4 ps from the mean at SS (project check) | sign-off and clock check, r14 |
-| synthesized cells | planned 100,000; sign-off's size check fails above 1.5 times, buffers and ties aside | 93,782 | sign-off, r14 |
-| routed cells | at most 100,000 (release 1.1) | **missed**: 109,252, of them 10,805 repair and 5,252 hold buffers (specification, Size) | size report, r14 |
-| SLVT share | at most 25% of cells | 11.36% | project check, r14 |
-| outline and utilization | 2:1 at 54%, outline of release 1.0 | die 301.32 x 150.66 um (at most 45,400 um2 locked), core 297.00 x 146.34 um, 53.2% at the floorplan, 55.9% routed | sign-off placement and project check, r14 |
-| pins | all signals on the south edge, in bit order | met | project checks, r14 |
-| scan | 16 chains, balanced within one flip-flop | 16 chains of 1,398 or 1,399 flip-flops; the shift simulation passes through all of them on the routed netlist | project checks, r14 |
-| equivalence | routed netlist equal to the RTL | proved | sign-off, r14 |
-| routing on M1 to M7 | no router violations; global routing no worse than r12's 21 single-track edges | 0 violations; 9 gcell edges one track over after global routing | r14 |
-| static IR drop | at most 2% per rail | 1.05% on VDD (7.36 mV), 0.99% on VSS (6.90 mV) | sign-off, r14 |
-| DRC and LVS | clean | 0 DRC violations; LVS passes with the SRAMs as black boxes | sign-off, r14 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | r14, a23d94b |
-| release | `signoff run --release` passes | SIGNOFF PASS, 30 checks passed, the record compared | release run on r14, a23d94b |
+| power | at most 100 mW at TT on the sustained workload, the SRAMs' assumed 22 mW included | 97.07 mW; 35.64 mW clock network, of it 6.92 mW SRAM clock pins (96.15 mW in r14) | sign-off and power table, r18 (084fe05) |
+| sustained throughput | at most 128 cycles per block | 96.82 | sign-off bench, r18 |
+| 4K60 pacing | `in_ready` never low inside a line | met, with 10,000-cycle output stalls | bench run paced, r18 |
+| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 7 of 7 runs, both extra benches pass; 100% of the mutants | sign-off, r18 |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | sign-off, r18 |
+| setup at SS | met with extraction and 5% OCV | +10.8 ps at SS, TNS 0; +370.4 ps in shift | sign-off, r18 |
+| hold at SS, TT and FF | met | +10.8 ps at FF, +18.4 ps at TT, +30.7 ps at SS | sign-off, r18 |
+| port registers | within 42 ps of the mean clock arrival | 11.0 ps (sign-off); 14.5 ps from the mean at SS (project check) | sign-off and clock check, r18 |
+| synthesized cells | planned 100,000; sign-off's size check fails above 1.5 times, buffers and ties aside | 92,997 | sign-off, r18 |
+| routed cells | at most 100,000, spares apart (since release 1.1) | **missed**: 110,261, of them 10,608 repair and 5,932 hold buffers (specification, Size) | size report, r18 |
+| spare cells | 1% to 2% of the standard-cell area, every cell within 25 um of an island | 2,070 in 45 islands, 1.26%, 20.2 um at most | project check, r18 |
+| REVISION | 0x4A530300, metal bits on tie wrappers kept to the layout | read by its own bench; 8 tie cells and 4 bit nets in the layout | REVISION bench in sign-off, r18 |
+| metal-only ECO | the trial passes sign-off with base layers frozen | SIGNOFF PASS, 29 checks, frozen 0 changes; 9 cells reconnected, 15 nets rerouted, 0 cells added or moved; hold at FF +8.1 ps | ECO sign-off, r19 on r18 (084fe05) |
+| SLVT share | at most 25% of cells | 11.01% | project check, r18 |
+| outline and utilization | 2:1 at 54%, outline of release 1.0 | die 301.32 x 150.66 um (at most 45,400 um2 locked), core 297.00 x 146.34 um, 53.1% at the floorplan, 56.8% routed | sign-off placement and project check, r18 |
+| pins | all signals on the south edge, in bit order | met | project checks, r18 |
+| scan | 16 chains, balanced within one flip-flop | 16 chains of 1,400 or 1,401 flip-flops; the shift simulation passes through all of them on the routed netlist | project checks, r18 |
+| equivalence | routed netlist equal to the RTL | proved | sign-off, r18 |
+| routing on M1 to M7 | no router violations; global routing no edge two tracks over | 0 violations; 18 gcell edges one track over after global routing | r18 |
+| static IR drop | at most 2% per rail | 1.74% on VDD (12.2 mV), 1.63% on VSS (11.4 mV) | sign-off, r18 |
+| DRC and LVS | clean | 0 DRC violations; LVS passes with the SRAMs as black boxes | sign-off, r18 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | r18, 084fe05 |
+| release | `signoff run --release` passes | SIGNOFF PASS, 30 checks passed, the record compared | release run on r18, 084fe05 |
 
 Figures are sign-off's where the table says so, and otherwise the flow's
 own at SS on extracted wires. Every figure on an SRAM path rests on the
 SRAMs' typical-only views and is an estimate. `runs/runs.csv` has every
-run, `runs/signoff.csv` the figures of the last recorded sign-off run (r14),
+run, `runs/signoff.csv` the figures of the last recorded sign-off run (r18),
 and each run record in `runs/` gives its report excerpts. The closing run
-of release 1.1 is recorded in `runs/r14_signoff.rst` and its power by part
-in `runs/r14_power.rst`, with release 1.0's in `runs/r12_signoff.rst` and
-`runs/r12_power.rst`.
+of release 1.2 is recorded in `runs/r18_signoff.rst`, with its power by
+part, and its ECO trial in `runs/r19_eco_trial.rst`. Release 1.1's are in
+`runs/r14_signoff.rst` and `runs/r14_power.rst`, and release 1.0's in
+`runs/r12_signoff.rst` and `runs/r12_power.rst`.
 
 ## Using the repository
 
@@ -94,18 +110,18 @@ model's tests and the check of the generated cases, the REVISION bench on
 its bad inputs, the flow from RTL
 through placement, the equivalence proof of the placed netlist against the
 RTL, an early sign-off run on the placed DEF, the project's own checks
-(floorplan, pins, scan chains, slots, SLVT share, clock gating, the
+(floorplan, pins, scan chains, slots, spare cells, SLVT share, clock gating, the
 four-state reset simulation and the scan shift simulation), their
 bad-input tests and those of the routing stops. Independent steps run side
-by side, and the whole took 12 minutes in a fresh clone at c6bed5a, on a
-machine shared with a release run.
+by side, and the whole took 9 minutes in a fresh clone at 084fe05 with an
+empty HOME, on a machine shared with a sign-off run.
 
 Other targets are `make synth`, `make place`, `make cts`, `make route`,
 `make gds`, `make signoff` and `make views`. Each stage reruns only when the
 content of its inputs changes. Outputs go to `build/`. `make signoff`
 rebuilds the layout to GDS where its inputs changed, then runs the sign-off
 command and the project's checks on the routed layout (floorplan, pins,
-routing layers, slots, SLVT share, clock gating, the four-state reset
+routing layers, slots, spare cells, SLVT share, clock gating, the four-state reset
 simulation, the scan shift simulation, and clock skew and insertion delay
 by group). `make views` writes the hand-off views (abstract LEF, Liberty at
 SS, TT and FF, the netlist and an LVS netlist with the physical cells,
@@ -130,7 +146,7 @@ the scripts in
 - [doc/interface.rst](doc/interface.rst): ports, formats, registers, reset
   cycles and the pin order.
 - [doc/integration.rst](doc/integration.rst): notes for the SoC.
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.1 and 1.0.
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.2, 1.1 and 1.0.
 - [doc/verification.rst](doc/verification.rst) and
   [doc/model.rst](doc/model.rst): the verification plan and the reference
   model.
@@ -141,28 +157,27 @@ the scripts in
 
 ## Open items
 
-- Routed cells: 109,252 against release 1.1's target of 100,000. Synthesis
-  leaves 6,218 cells for the layout, and repair and hold buffers add
-  16,057. Stored polarity, placement without kept repair buffers and the
-  hold buffer fixes were tried (specification, Layout target).
-- Hold buffers rose from 4,130 to 5,252, because the stored polarity made
-  bare moves between flip-flops. Hold at FF keeps 6.8 ps, under the flow's
-  repair margin of 10 ps, because the last repair read the port clock
-  branch on the flow's own extraction. It now reads sign-off's extraction,
-  which on r14's routed layout took hold at FF to 10.7 ps
-  (`runs/r15_hold_ports.rst`); no release has been built with it yet.
-- Global routing ends with 9 gcell edges one track over at a column
-  boundary of the interpolator's shared columns. Detailed routing clears
-  them, and the flow stops on an edge two tracks over
-  (`runs/r13_trials.rst`, `runs/r15_hold_ports.rst`). No trial reached
-  zero.
-- Register clock gating was not extended: 4,843 registers stay ungated and
-  take about 7.0 mW in their clock pins (`runs/r14_power.rst`).
-- The worst setup path at SS parts from its capture clock at the second
-  level of the tree (design review, RL1).
-- In an idle cycle a gated SRAM keeps its last read data, where the
-  behavioural model drove it unknown, so the testbench no longer shows a
-  read of stale data as an unknown.
+- Routed cells: 110,261 with the 2,070 spares apart, against the target of
+  100,000 that release 1.1 set and missed with 109,252. Synthesis leaves
+  92,997 cells, and the layout adds 17,264, most of them repair and hold
+  buffers and gates that timing repair rebuilt. The three attempts of
+  release 1.1 stand, and release 1.2 made no new one (specification,
+  Layout target).
+- The static IR drop on VDD is 12.2 mV (1.74%), 1.8 mV under its limit,
+  because the nine M5 pairs at the slot column boundaries are out of the
+  grid to let global routing pass its two-track stop
+  (`runs/r16_column_straps.rst`).
+- Global routing still ends with 18 gcell edges one track over, which
+  detailed routing clears. No run reached zero.
+- The last hold repair ends at 9.4 ps on the flow's extraction, under its
+  10 ps margin; sign-off reads 10.8 ps at FF.
+- Register clock gating was not extended: 4,954 registers stay ungated,
+  90 of them the spares, and take 7.2 mW in their clock pins.
+- The worst setup path at SS, a vertical tap of the interpolator, parts
+  from its capture clock at the second level of the tree (design review,
+  RL1).
+- An ECO description names nets of the release's netlist and must be
+  written again for each release.
 - Every figure on an SRAM path, the SRAM power among them, rests on the
   SRAMs' typical-only views and assumed power, and LVS takes the SRAMs as
   black boxes.
