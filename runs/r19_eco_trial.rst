@@ -58,24 +58,24 @@ nets began with 3 violations and ended with none.
 Sign-off
 --------
 
-===================================  ===================  ===================
-figure (sign-off)                    r18 (release)        r19 (patched)
-===================================  ===================  ===================
-cells added, removed, resized, moved                      0, 0, 0, 0
-nets rerouted                                             15
-base layers, ports, pins, pin                             unchanged
-order, outline
-setup slack, func, SS / TT / FF      +10.8 / +163.6 /     +10.8 / +164.0 /
-                                     +226.5 ps            +226.9 ps
-hold slack, func, SS / TT / FF       +30.7 / +18.4 /      +30.7 / +18.4 /
-                                     +10.8 ps             +8.1 ps
-power, TT, sustained workload        97.07 mW             97.07 mW
-static IR drop, VDD / VSS            12.2 / 11.4 mV       12.2 / 11.4 mV
-DRC; router violations               0; 0                 0; 0
-LVS                                  passes               passes
-equivalence to the netlist of its    proved               proved, 22,414
-RTL                                                       registers
-===================================  ===================  ===================
+=====================================  ===================  ===================
+figure (sign-off)                      r18 (release)        r19 (patched)
+=====================================  ===================  ===================
+cells added, removed, resized, moved                        0, 0, 0, 0
+nets rerouted                                               15
+base layers, ports, pins, pin order,                        unchanged
+outline
+setup slack, func, SS / TT / FF        +10.8 / +163.6 /     +10.8 / +164.0 /
+                                       +226.5 ps            +226.9 ps
+hold slack, func, SS / TT / FF         +30.7 / +18.4 /      +30.7 / +18.4 /
+                                       +10.8 ps             +8.1 ps
+power, TT, sustained workload          97.07 mW             97.07 mW
+static IR drop, VDD / VSS              12.2 / 11.4 mV       12.2 / 11.4 mV
+DRC; router violations                 0; 0                 0; 0
+LVS                                    passes               passes
+equivalence to the netlist of its RTL  proved               proved, 22,414
+                                                            registers
+=====================================  ===================  ===================
 
 The worst hold path at FF of the patched layout is the new scan link from
 the spare flip-flop to ``u_config_regs.frames_done[0]``, +8.1 ps, which
