@@ -18,7 +18,9 @@ of 64), and the release run, ``signoff run --release`` on the same layout
 against r18's record, ended SIGNOFF PASS with 30 checks passed and the
 record compared, 16 of 16 (runs/r18_signoff.rst). The ECO trial on r18's
 layout ended SIGNOFF PASS with 29 checks, ``frozen`` among them
-(runs/r19_eco_trial.rst).
+(runs/r19_eco_trial.rst). The commits after 084fe05 change only the
+documents, ``runs/`` and the scripts of the hand-off views, which now
+extract the layout as sign-off does, so they rebuild the same layout.
 
 What changed
 ~~~~~~~~~~~~
@@ -145,6 +147,8 @@ Open
   10 ps margin, where sign-off reads 10.8 ps.
 - A metal-only ECO needs a description that names nets of the release's
   netlist, so it must be written again for each release.
+- The trial's access error flag has no bench of its own. It rests on the
+  equivalence and rtl proofs against the patched RTL.
 
 Not run
 ~~~~~~~
