@@ -113,8 +113,8 @@ RTL, an early sign-off run on the placed DEF, the project's own checks
 (floorplan, pins, scan chains, slots, spare cells, SLVT share, clock gating, the
 four-state reset simulation and the scan shift simulation), their
 bad-input tests and those of the routing stops. Independent steps run side
-by side, and the whole took 9 minutes in a fresh clone at 084fe05 with an
-empty HOME, on a machine shared with a sign-off run.
+by side, and the whole took 7 minutes in a fresh clone at b4708d5 with an
+empty HOME (9 minutes at 084fe05 beside a sign-off run).
 
 Other targets are `make synth`, `make place`, `make cts`, `make route`,
 `make gds`, `make signoff` and `make views`. Each stage reruns only when the
