@@ -145,7 +145,8 @@ address          name                 access      reset       content
 0x011            INPUT_ERRORS         read only   0           [15:0] malformed input, saturating
 0x012            CONFIG_ERRORS        read only   0           [15:0] rejected configuration sets, saturating
 0x013            ACCESS_ERRORS        read only   0           [15:0] failed accesses, saturating
-0x015            REVISION             read only   0x4A530300  [31:0] block code and layout revision, fixed in the layout
+0x015            REVISION             read only   0x4A530301  [31:0] block code and layout revision, fixed in the layout
+0x016            ERROR_STATUS         read/write  0           [2:0] errors since the last clear, a write of 1 clears a bit
 0x100 to 0x1FF   MATCH_VECTOR[c]      read only   undefined   [63:0] match record of block c of the last block row
 ===============  ===================  ==========  ==========  ======================================================
 
@@ -202,9 +203,9 @@ all four instances return the same value.
 bits     field                value   meaning
 =======  ===================  ======  ==================================================================
 [31:16]  block code           0x4A53  the Jaluit-SRE block
-[15:8]   base-layer revision  3       revision of the base layers, 3 in release 1.2
+[15:8]   base-layer revision  3       revision of the base layers, 3 since release 1.2
 [7:4]    reserved             0       read as 0
-[3:0]    metal revision       0       revision made on metal and via layers alone within the base layers
+[3:0]    metal revision       1       revision made on metal and via layers alone within the base layers, 0 in release 1.2 and 1 in release 1.2.1
 =======  ===================  ======  ==================================================================
 
 Releases 1.0 and 1.1 count as base-layer revisions 1 and 2. They have no
@@ -212,6 +213,55 @@ REVISION register, so there a read of 0x015 is answered with the error bit
 set and data 0. A change on metal and via layers alone raises the metal
 revision and keeps the base-layer revision. New base layers raise the
 base-layer revision and start the metal revision again at 0.
+
+Error status
+~~~~~~~~~~~~
+
+ERROR_STATUS tells you whether an error has happened since you last
+cleared it, also once its counter has saturated. Each bit is set by every
+event that its counter counts, and by every such event that comes while
+the counter holds 0xFFFF and can't count.
+
+======  ==============  ============================================
+bit     name            set by
+======  ==============  ============================================
+[0]     input error     every case that increments INPUT_ERRORS
+[1]     config error    every refused set that increments CONFIG_ERRORS
+[2]     access error    every access that increments ACCESS_ERRORS
+[31:3]  reserved        never, read as 0
+======  ==============  ============================================
+
+A write of 1 to a bit clears it, and a write of 0 leaves it, so you clear
+exactly the bits that you have read as set by writing the value back.
+Every reset clears all three bits. A read or a write of 0x016 is not an
+access error. Releases 1.2 and earlier have no ERROR_STATUS, so there a
+read of 0x016 is answered with the error bit set and data 0, and both a
+read and a write of it count in ACCESS_ERRORS.
+
+A read returns every event of the beats that the decoder took before it,
+after every write taken before it, and no event of a later beat. The read
+takes its value in the second cycle after the decoder takes it. The table
+gives the outcome wherever an event, a clear and a read meet.
+
+=====================================================  ===========================================================
+case                                                   outcome
+=====================================================  ===========================================================
+event and clear of the same bit in one cycle           the bit is set, so no event is lost
+beat with an error, then at once a write of 1          the bit is clear after the write, and a read after it returns 0
+write of 1, then at once a beat with an error          the bit is set after the beat
+event in the cycle in which a read takes its value     that read returns the bit as it was, the next read returns it set
+write of 1, then at once a read                        the read returns the bit clear
+=====================================================  ===========================================================
+
+No beat sequence at the ports makes an event meet a clear of its bit in one
+cycle. A write clears in the cycle after the decoder takes it. An input
+error reaches the register in the cycle after its pixel beat is taken, or
+after the frame end that counts it, when the decoder takes no beat. A
+refused set reaches it in the second cycle after its ``in_sof`` beat, and
+the decoder takes no beat in the cycle after an ``in_sof``. An access error
+reaches it in the cycle after its own beat is taken, and the decoder takes
+one beat a cycle. The set-over-clear rule is therefore met only inside the
+block, and the register's unit test drives it directly.
 
 Frames and malformed input
 --------------------------
@@ -270,7 +320,7 @@ Access errors
 
 Each of these increments ACCESS_ERRORS once (saturating):
 
-* a read of an unmapped address (0x007 to 0x00F, 0x014, 0x016 to 0x0FF,
+* a read of an unmapped address (0x007 to 0x00F, 0x014, 0x017 to 0x0FF,
   0x200 to 0x3FF), answered with the error bit set and data 0,
 * a write to a read-only or unmapped address, which is ignored and gets no
   response,

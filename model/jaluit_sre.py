@@ -50,6 +50,7 @@ INPUT_ERRORS = 0x011
 CONFIG_ERRORS = 0x012
 ACCESS_ERRORS = 0x013
 REVISION = 0x015
+ERROR_STATUS = 0x016
 MATCH_VECTOR = 0x100
 MATCH_VECTOR_WORDS = 256
 SHADOW_REGISTERS = 7
@@ -57,10 +58,16 @@ REGISTER_MASKS = (0xFFFFFFFF,) * 5 + (0x3, 0x7F)
 RESET_REGISTERS = (0x00004000, 0xFE1036FC, 0xFC2424FC, 0xFC3610FE,
                    0x08181808, 2, 32)
 
+# error status bits
+INPUT_ERROR_BIT = 0x1
+CONFIG_ERROR_BIT = 0x2
+ACCESS_ERROR_BIT = 0x4
+ERROR_STATUS_MASK = 0x7
+
 # revision fields
 BLOCK_CODE = 0x4A53
 BASE_LAYER_REVISION = 3
-METAL_REVISION = 0
+METAL_REVISION = 1
 
 
 def revision_value():
@@ -490,6 +497,7 @@ class Model:
         self.input_errors = 0
         self.config_errors = 0
         self.access_errors = 0
+        self.error_status = 0
         self.written = [False] * MATCH_VECTOR_WORDS
         self.state = IDLE
         self._clear_frame()
@@ -534,15 +542,18 @@ class Model:
             self._open_frame()
         self._add_beat(beat)
 
-    # count errors, saturating
+    # count errors, saturating, and set their status bits
     def _input_error(self):
         self.input_errors = min(self.input_errors + 1, COUNTER_MAX)
+        self.error_status |= INPUT_ERROR_BIT
 
     def _config_error(self):
         self.config_errors = min(self.config_errors + 1, COUNTER_MAX)
+        self.error_status |= CONFIG_ERROR_BIT
 
     def _access_error(self):
         self.access_errors = min(self.access_errors + 1, COUNTER_MAX)
+        self.error_status |= ACCESS_ERROR_BIT
 
     # check the shadow set at in_sof and reload it on refusal
     def _check_shadow(self):
@@ -645,6 +656,8 @@ class Model:
         if write:
             if address < SHADOW_REGISTERS:
                 self.shadow[address] = value & REGISTER_MASKS[address]
+            elif address == ERROR_STATUS:
+                self.error_status &= ~value & ERROR_STATUS_MASK
             else:
                 self._access_error()
             return
@@ -661,6 +674,8 @@ class Model:
             self._respond(address, False, self.access_errors)
         elif address == REVISION:
             self._respond(address, False, revision_value())
+        elif address == ERROR_STATUS:
+            self._respond(address, False, self.error_status)
         elif MATCH_VECTOR <= address < MATCH_VECTOR + MATCH_VECTOR_WORDS:
             if not self._vector_readable():
                 self._access_error()

@@ -99,6 +99,19 @@ module sre_config_regs
     end
   end
 
+  // Decode ERROR_STATUS a stage early, free-running and inverted, so that
+  // the decode adds nothing to the error paths into the clock gates. It
+  // equals a decode of command_address in every cycle with command_valid
+  // set, and select_status one of select_address in every cycle with
+  // select_valid set.
+  logic command_other;
+  logic select_status;
+
+  always_ff @(posedge clk) begin
+    command_other <= (cmd_address != ADDR_ERROR_STATUS);
+    select_status <= ~command_other;
+  end
+
   // Address decode
   logic is_shadow;
   logic is_status;
@@ -113,8 +126,9 @@ module sre_config_regs
   assign is_status = (command_address >= ADDR_FRAMES_DONE) & (command_address <= ADDR_ACCESS_ERRORS);
   assign is_revision = (command_address == ADDR_REVISION);
   assign is_vector = (command_address[ADDRESS_BITS-1:8] == 2'b01);
-  assign read_error = command_valid & ~command_write & ~(is_shadow | is_status | is_revision | (is_vector & ~command_busy));
-  assign write_error = command_valid & command_write & ~is_shadow;
+  assign read_error = command_valid & ~command_write
+                    & ~(is_shadow | is_status | is_revision | ~command_other | (is_vector & ~command_busy));
+  assign write_error = command_valid & command_write & ~(is_shadow | ~command_other);
   assign read_ok = command_valid & ~command_write & ~read_error;
   assign vector_read = read_ok & is_vector;
 
@@ -287,6 +301,25 @@ module sre_config_regs
     end
   end
 
+  // Error status. Each bit is set by every event that its counter counts,
+  // saturated or not, and a set wins over a clear in the same cycle. The
+  // register is clocked every cycle, as the spare flip-flops of a metal
+  // revision are.
+  logic [2:0] error_status;
+  logic [2:0] error_event;
+  logic [2:0] error_clear;
+
+  assign error_event = {access_error, reload, input_error_add != 2'd0};
+  assign error_clear = {3{command_valid & command_write & ~command_other}} & command_word[2:0];
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      error_status <= '0;
+    end else begin
+      error_status <= error_event | (error_status & ~error_clear);
+    end
+  end
+
   // Metal revision, one kept wrapper per bit
   logic [3:0] metal_revision;
 
@@ -355,6 +388,9 @@ module sre_config_regs
     endcase
     if (select_error | select_vector) begin
       register_value = '0;
+    end
+    if (select_status) begin
+      register_value[2:0] = register_value[2:0] | error_status;
     end
   end
 

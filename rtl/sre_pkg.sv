@@ -48,6 +48,7 @@ package sre_pkg;
   localparam logic [ADDRESS_BITS-1:0] ADDR_CONFIG_ERRORS = 10'h012;
   localparam logic [ADDRESS_BITS-1:0] ADDR_ACCESS_ERRORS = 10'h013;
   localparam logic [ADDRESS_BITS-1:0] ADDR_REVISION = 10'h015;
+  localparam logic [ADDRESS_BITS-1:0] ADDR_ERROR_STATUS = 10'h016;
   localparam logic [ADDRESS_BITS-1:0] ADDR_MATCH_VECTOR = 10'h100;
 
   // reset values of the configuration set
@@ -62,6 +63,6 @@ package sre_pkg;
   // revision fields, the metal revision in bits of sre_metal_bit
   localparam logic [15:0] BLOCK_CODE = 16'h4A53;
   localparam logic [7:0] BASE_LAYER_REVISION = 8'd3;
-  localparam logic [3:0] METAL_REVISION = 4'd0;
+  localparam logic [3:0] METAL_REVISION = 4'd1;
 
 endpackage

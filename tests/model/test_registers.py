@@ -158,18 +158,18 @@ def test_dont_care_check_fails_when_reset_keeps_words(monkeypatch):
     must_fail(check_vector_dont_care)
 
 
-# REVISION reads 0x4A530300 at reset, after a write to it, inside a frame and
-# after a reset, and its neighbours stay unmapped.
+# REVISION reads 0x4A530301 at reset, after a write to it, inside a frame and
+# after a reset, and its neighbours 0x014 and 0x017 stay unmapped.
 def check_revision():
     beats = [read(0x015), write(0x015, 0xFFFFFFFF), read(0x015)]
     beats += line(0, sof=True) + [read(0x015)] + line(1, eof=True)
-    beats += [read(sre.ACCESS_ERRORS), read(0x014), read(0x016)]
+    beats += [read(sre.ACCESS_ERRORS), read(0x014), read(0x017)]
     beats += [read(0x015, reset_before=True)]
     model = run(beats)
     revisions = answers(model, 0x015)
-    assert [(r.error, r.value) for r in revisions] == [(False, 0x4A530300)] * 4
+    assert [(r.error, r.value) for r in revisions] == [(False, 0x4A530301)] * 4
     assert answers(model, sre.ACCESS_ERRORS)[0].value == 1
-    for response in answers(model, 0x014) + answers(model, 0x016):
+    for response in answers(model, 0x014) + answers(model, 0x017):
         assert response.error and response.value == 0
 
 
@@ -178,10 +178,107 @@ def test_revision():
 
 
 def test_revision_check_fails_on_another_metal_revision(monkeypatch):
-    monkeypatch.setattr(sre, "METAL_REVISION", 1)
+    monkeypatch.setattr(sre, "METAL_REVISION", 0)
     must_fail(check_revision)
 
 
 def test_revision_check_fails_at_another_address(monkeypatch):
-    monkeypatch.setattr(sre, "REVISION", 0x016)
+    monkeypatch.setattr(sre, "REVISION", 0x017)
     must_fail(check_revision)
+
+
+# ERROR_STATUS: each kind of error sets its own bit, a write of 1 clears a
+# bit and a write of 0 leaves it, and neither a read nor a write of 0x016 is
+# an access error
+def check_error_status():
+    status = sre.ERROR_STATUS
+    beats = [read(status)]
+    beats += line(0)
+    beats += [read(status), write(sre.STRENGTH, 65)] + line(1, sof=True, eof=True)
+    beats += [read(status), read(0x014), read(status)]
+    beats += [write(status, 0xFFFFFFF8), read(status), write(status, 0x2), read(status)]
+    beats += [write(status, 0x5), read(status), read(sre.ACCESS_ERRORS)]
+    model = run(beats)
+    values = [(r.error, r.value) for r in answers(model, status)]
+    assert values == [(False, 0x0), (False, 0x1), (False, 0x3), (False, 0x7), (False, 0x7),
+                      (False, 0x5), (False, 0x0)]
+    assert answers(model, sre.ACCESS_ERRORS)[0].value == 1
+
+
+def test_error_status():
+    check_error_status()
+
+
+def without_status_write(model, data):
+    if (data >> 10) & 1 and (data & 0x3FF) == sre.ERROR_STATUS:
+        return
+    ORIGINAL_ACCESS(model, data)
+
+
+def clear_all_on_write(model, data):
+    if (data >> 10) & 1 and (data & 0x3FF) == sre.ERROR_STATUS:
+        model.error_status = 0
+        return
+    ORIGINAL_ACCESS(model, data)
+
+
+def access_error_on_status_read(model, data):
+    if not (data >> 10) & 1 and (data & 0x3FF) == sre.ERROR_STATUS:
+        model._access_error()
+    ORIGINAL_ACCESS(model, data)
+
+
+ORIGINAL_ACCESS = sre.Model._access
+
+
+def test_error_status_check_fails_when_a_write_does_not_clear(monkeypatch):
+    monkeypatch.setattr(sre.Model, "_access", without_status_write)
+    must_fail(check_error_status)
+
+
+def test_error_status_check_fails_when_a_write_clears_every_bit(monkeypatch):
+    monkeypatch.setattr(sre.Model, "_access", clear_all_on_write)
+    must_fail(check_error_status)
+
+
+def test_error_status_check_fails_when_a_read_counts(monkeypatch):
+    monkeypatch.setattr(sre.Model, "_access", access_error_on_status_read)
+    must_fail(check_error_status)
+
+
+# A saturated counter stays at 0xFFFF and still sets its bit, and a reset
+# clears every bit
+def check_saturated_status():
+    status = sre.ERROR_STATUS
+    model = sre.Model(datapath=False)
+    model.input_errors = model.config_errors = model.access_errors = sre.COUNTER_MAX
+    model.run(line(0) + [write(sre.STRENGTH, 65)] + line(1, sof=True, eof=True)
+              + [read(0x014), read(status), read(sre.INPUT_ERRORS), read(status, reset_before=True)])
+    assert [r.value for r in answers(model, status)] == [0x7, 0x0]
+    assert answers(model, sre.INPUT_ERRORS)[0].value == sre.COUNTER_MAX
+
+
+def test_saturated_counters_set_status():
+    check_saturated_status()
+
+
+def set_only_below_limit(model):
+    if model.input_errors < sre.COUNTER_MAX:
+        model.error_status |= sre.INPUT_ERROR_BIT
+    model.input_errors = min(model.input_errors + 1, sre.COUNTER_MAX)
+
+
+def keep_status_at_reset(model):
+    status = getattr(model, "error_status", 0)
+    ORIGINAL_RESET(model)
+    model.error_status = status
+
+
+def test_saturation_check_fails_when_a_full_counter_sets_nothing(monkeypatch):
+    monkeypatch.setattr(sre.Model, "_input_error", set_only_below_limit)
+    must_fail(check_saturated_status)
+
+
+def test_saturation_check_fails_when_reset_keeps_status(monkeypatch):
+    monkeypatch.setattr(sre.Model, "_reset", keep_status_at_reset)
+    must_fail(check_saturated_status)
