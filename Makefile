@@ -15,6 +15,14 @@ NETLIST := $(SYNTH_DIR)/jaluit_sre.v
 RESULTS := $(BUILD)/results/asap7/jaluit_sre/base
 
 RTL := rtl/sre_pkg.sv $(filter-out rtl/sre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# The base layers are release 1.2's layout, built from release 1.2's RTL,
+# which the revision's patch restores from this checkout's RTL. The metal
+# revision then patches that layout for this checkout's RTL.
+REVISION := flow/eco/revision_1
+BASE_DIR := build/base
+BASE_RTL := $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(RTL))
+BASE_DESIGN := $(BASE_DIR)/design.json
 FLOW_SDC := constraints/flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 PIN_ORDER := flow/pin_order.txt
@@ -65,12 +73,31 @@ pin-order:
 	@if cmp -s $(PIN_ORDER).new $(PIN_ORDER); then rm $(PIN_ORDER).new; \
 	else mv $(PIN_ORDER).new $(PIN_ORDER); echo "pin-order: $(PIN_ORDER) updated"; fi
 
+# Restore release 1.2's RTL and check it file by file
+.PHONY: base-rtl
+
+base-rtl: $(BASE_DESIGN)
+
+$(BASE_DIR)/stamps/rtl.inputs: FORCE
+	$(call record_inputs,$@,$(RTL) design.json $(REVISION)/rtl.patch $(REVISION)/base_rtl.sha256)
+
+$(BASE_DESIGN): $(BASE_DIR)/stamps/rtl.inputs
+	rm -rf $(BASE_DIR)/rtl
+	cp -r rtl $(BASE_DIR)/rtl
+	patch -R -d $(BASE_DIR) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(REVISION)/rtl.patch
+	cd $(BASE_DIR) && sha256sum --strict --quiet -c $(CURDIR)/$(REVISION)/base_rtl.sha256
+	test $$(ls $(BASE_DIR)/rtl | wc -l) -eq $$(wc -l < $(REVISION)/base_rtl.sha256)
+	python3 -c 'import json; design = json.load(open("design.json")); \
+	  design["files"] = ["$(BASE_DIR)/" + name for name in design["files"]]; \
+	  json.dump(design, open("$@", "w"), indent=2)'
+	@echo "base-rtl: release 1.2's RTL restored in $(BASE_DIR)/rtl"
+
 # Synthesis
-$(STAMPS)/synth.inputs: FORCE
-	$(call record_inputs,$@,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk)
+$(STAMPS)/synth.inputs: $(BASE_DESIGN) FORCE
+	$(call record_inputs,$@,$(BASE_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk)
 
 $(NETLIST): $(STAMPS)/synth.inputs
-	$(call run_synthesis,jaluit_sre,$(RTL),$(FLOW_SDC),$(SYNTH_DIR))
+	$(call run_synthesis,jaluit_sre,$(BASE_RTL),$(FLOW_SDC),$(SYNTH_DIR))
 
 # Floorplan, macros, pins, taps, power grid, scan swap and slots
 $(STAMPS)/floorplan.inputs: $(NETLIST) pin-order FORCE
@@ -187,27 +214,33 @@ test-check-clock:
 	@$(CLOCK_CHECK_ENV) CHECK_CORNER=SS CHECK_LIBS="$(call corner_libs,SS)" CHECK_DEF=$(FINAL_DEF) \
 	  CLOCK_TEST_WORK=$(CHECK_BUILD)/clock_bad tests/checks/clock_tree/run.sh
 
-# Sign-off: rebuild to GDS, then run the sign-off command and the project's
-# own checks on the routed layout, the reset and scan shift simulations among
-# them. Every step runs, and any failure fails.
+# Metal-only ECO on the base layout
+include flow/eco/eco.mk
+
+# Sign-off: rebuild the base layers to GDS and hold them to release 1.2's,
+# patch them for this checkout's RTL, then run the sign-off command and the
+# project's own checks on the patched layout, the reset and scan shift
+# simulations among them. Every step runs, and any failure fails.
 SIGNOFF_ARGS ?= -j 4
 SIGNOFF_STEPS := 3
 
-signoff: $(RESULTS)/6_final.gds $(FINAL_DEF)
+.PHONY: check-base
+
+signoff: $(RESULTS)/6_final.gds $(ECO_NETLIST) $(ECO_RESULTS)/6_final.gds
 	@failed=0; \
+	echo "=== signoff: base layout against release 1.2"; \
+	$(MAKE) --no-print-directory check-base || failed=$$((failed + 1)); \
 	echo "=== signoff: sign-off command"; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	echo "=== signoff: layout checks and simulations on the routed layout"; \
-	$(MAKE) --no-print-directory checks CHECK_DEF=$(FINAL_DEF) || failed=$$((failed + 1)); \
-	echo "=== signoff: clock skew and insertion delay"; \
-	$(MAKE) --no-print-directory check-clock || failed=$$((failed + 1)); \
+	echo "=== signoff: layout checks, simulations and timing of the new logic on the patched layout"; \
+	$(MAKE) --no-print-directory eco-checks || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of $(SIGNOFF_STEPS) steps failed"; [ $$failed -eq 0 ]
 
-# Hand-off views of the routed block
-include scripts/views.mk
+check-base:
+	@python3 scripts/check_base.py --def $(RESULTS)/6_final.def --expect $(REVISION)/base_layout.txt
 
-# Metal-only ECO on a released layout
-include flow/eco/eco.mk
+# Hand-off views of the patched layout
+include scripts/views.mk
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(BUILD)/place.png $(BUILD)/final.png

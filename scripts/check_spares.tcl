@@ -118,8 +118,45 @@ if {[llength $outlines] == 0 || [llength $centres] == 0} {
     $worst_um [check_um $worst_x] [check_um $worst_y] $spare_plan::reach_um]
 }
 
-# Check that every spare input but a flip-flop's clock is tied low in its
-# own island, and that the tie-low cell drives nothing else
+# Read the spares that metal revisions have taken, from the ECO's list of
+# changes. Without a list no spare may be taken.
+set taken [dict create]
+if {[info exists ::env(CHECK_SPARES_CHANGES)] && $::env(CHECK_SPARES_CHANGES) ne ""} {
+  set changes [open [check_input CHECK_SPARES_CHANGES]]
+  while {[gets $changes line] >= 0} {
+    if {[lindex $line 0] eq "spare"} {
+      dict set taken [lindex $line 1] 1
+    }
+  }
+  close $changes
+  check_note "[dict size $taken] spares taken by the list in $::env(CHECK_SPARES_CHANGES)"
+}
+
+# Check that every taken spare drives a net that something reads, and that
+# the list names no cell outside the islands
+set unused {}
+set found_taken 0
+dict for {island insts} $islands {
+  foreach inst $insts {
+    if {![dict exists $taken [check_plain_name [$inst getName]]]} {
+      continue
+    }
+    incr found_taken
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" \
+        || [llength [[$output getNet] getITerms]] + [llength [[$output getNet] getBTerms]] < 2} {
+      lappend unused [check_plain_name [$inst getName]]
+    }
+  }
+}
+if {[dict size $taken] > 0} {
+  check_expect spares_taken [expr {$found_taken == [dict size $taken] && [llength $unused] == 0}] \
+    "$found_taken of [dict size $taken] listed spares found in the islands, [llength $unused] of them drive nothing [lrange $unused 0 2]"
+}
+
+# Check that every spare input but a flip-flop's clock or a taken spare's
+# is tied low in its own island, and that the tie-low cell drives nothing
+# else but taken spares
 set loose {}
 set inputs 0
 set clocks {}
@@ -132,6 +169,9 @@ dict for {island insts} $islands {
     set tie_net [[[lindex $ties 0] getFirstOutput] getNet]
   }
   foreach inst $insts {
+    if {[dict exists $taken [check_plain_name [$inst getName]]]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getIoType] ne "INPUT"} {
@@ -165,7 +205,8 @@ check_expect spare_inputs [expr {$inputs > 0 && [llength $loose] == 0}] \
 set driving {}
 dict for {island insts} $islands {
   foreach inst $insts {
-    if {[spare_plan::kind [[$inst getMaster] getName]] eq $spare_plan::tie_low} {
+    if {[spare_plan::kind [[$inst getMaster] getName]] eq $spare_plan::tie_low
+        || [dict exists $taken [check_plain_name [$inst getName]]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -178,7 +219,31 @@ dict for {island insts} $islands {
   }
 }
 check_expect spare_outputs [expr {$total > 0 && [llength $driving] == 0}] \
-  "[llength $driving] spare outputs drive a net [lrange $driving 0 2]"
+  "[llength $driving] spare outputs drive a net that no revision lists [lrange $driving 0 2]"
+
+# Write the spares taken and left, by kind and by island
+if {[info exists ::env(CHECK_SPARES_TABLE)] && $::env(CHECK_SPARES_TABLE) ne ""} {
+  set table [open $::env(CHECK_SPARES_TABLE) w]
+  puts $table "island\tkind\tcells\ttaken\tleft"
+  dict for {island insts} $islands {
+    set counts [dict create]
+    foreach inst $insts {
+      set kind [spare_plan::kind [[$inst getMaster] getName]]
+      dict incr counts $kind
+      if {[dict exists $taken [check_plain_name [$inst getName]]]} {
+        dict incr used_counts [list $island $kind]
+      }
+    }
+    foreach kind [lsort [dict keys $counts]] {
+      set cells [dict get $counts $kind]
+      set used [expr {[info exists used_counts] && [dict exists $used_counts [list $island $kind]] \
+        ? [dict get $used_counts [list $island $kind]] : 0}]
+      puts $table "$island\t$kind\t$cells\t$used\t[expr {$cells - $used}]"
+    }
+  }
+  close $table
+  check_note "spares taken and left by island and kind written to $::env(CHECK_SPARES_TABLE)"
+}
 
 # trace the clock of each spare flip-flop back to clk
 set unclocked {}

@@ -3,6 +3,7 @@
 include tools/checks.mk
 
 SIGNOFF_CONFIG := signoff/jaluit_sre.toml
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_BUILD := build/checks
 CHECK_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS := $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
@@ -15,16 +16,21 @@ CHECK_FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
 CHECK_FLOORPLAN_DEF := $(CHECK_BUILD)/2_floorplan.def
 CHECK_SLOT_MAP ?= $(RESULTS)/slot_map.tsv
 
+# Spares that a metal revision took, from its list of changes, and the
+# table of spares taken and left
+CHECK_SPARES_CHANGES ?=
+CHECK_SPARES_TABLE ?= $(CHECK_BUILD)/spares.tsv
+
 # Failed items listed as open there by name do not fail the check targets
 CHECK_PENDING ?= $(wildcard signoff/pending tb/pending)
 CHECK_ENV := CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_PIN_ORDER=flow/pin_order.txt \
   CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_DEF=$(CHECK_DEF) CHECK_SLOT_MAP=$(CHECK_SLOT_MAP) \
   CHECK_SLOT_PLAN=flow/slot_plan.tcl CHECK_SPARE_PLAN=flow/spare_plan.tcl CHECK_WORK=$(CHECK_BUILD)/bad OPENROAD=$(OPENROAD) \
-  CHECK_PENDING="$(CHECK_PENDING)"
+  CHECK_PENDING="$(CHECK_PENDING)" CHECK_SPARES_CHANGES=$(CHECK_SPARES_CHANGES) CHECK_SPARES_TABLE=$(CHECK_SPARES_TABLE)
 CHECKS := check-floorplan check-slvt check-gating check-slots check-spares check-reset-xsim check-scan-shift
 
-.PHONY: checks $(CHECKS) test-checks test-idle-read-data test-revision-bench ci ci-signoff ci-model ci-bench-tests \
-  ci-flow ci-equivalence ci-early ci-checks ci-check-tests
+.PHONY: checks $(CHECKS) test-checks test-idle-read-data test-revision-bench test-error-status-bench test-config-regs \
+  ci ci-signoff ci-model ci-bench-tests ci-flow ci-equivalence ci-early ci-checks ci-check-tests
 
 # Write the floorplan as DEF. The checks judge the layout as built and never
 # start the flow, so this has no prerequisite.
@@ -87,6 +93,14 @@ check-scan-shift:
 test-revision-bench:
 	@REVISION_TEST_WORK=build/bench/revision_bad tests/checks/revision/run.sh
 
+# The ERROR_STATUS test and the register unit bench must fail on damaged RTL
+test-error-status-bench:
+	@ERROR_STATUS_TEST_WORK=build/bench/error_status_bad tests/checks/error_status/run.sh
+
+# The register unit bench alone
+test-config-regs:
+	@tests/units/run_config_regs.sh
+
 # The scan check's own bad-netlist tests, which take a few minutes
 test-scan-shift:
 	@SCAN_LEFS="$(CHECK_LEFS)" SCAN_DEF=$(CHECK_DEF) OPENROAD=$(OPENROAD) tests/checks/scan_shift/run.sh
@@ -121,6 +135,7 @@ ci-model:
 
 ci-bench-tests:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-revision-bench
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-error-status-bench
 
 ci-flow:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place

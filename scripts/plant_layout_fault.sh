@@ -5,7 +5,7 @@ set -eu
 cd "$(dirname "$0")/.."
 kind=${1:?name a damage of tests/checks/damage.tcl, such as slot_move}
 copy=${2:-}
-def=build/flow/results/asap7/jaluit_sre/base/6_final.def
+def=${3:-build/flow/results/asap7/jaluit_sre/base/6_final.def}
 
 # The fault is written into the routed DEF in place, so refuse unless told
 # that this is a copy of the build

@@ -49,6 +49,9 @@ foreach inst [$block getInsts] {
 }
 
 proc eco_instance {name} {
+  if {[llength $name] > 1} {
+    return [eco_driver_of $name]
+  }
   set inst [$::block findInst $name]
   if {$inst ne "NULL"} {
     return $inst
@@ -65,6 +68,26 @@ proc eco_instance {name} {
     error "eco: $name names [llength $found] registers"
   }
   error "eco: no instance or register $name in the released layout"
+}
+
+# Find the cell that drives a pin's net, given as {driver INSTANCE PIN KIND},
+# and stop unless its master matches KIND, so that a description written for
+# one netlist can't rewire another one's gate
+proc eco_driver_of {name} {
+  lassign $name form inst_name pin kind
+  if {$form ne "driver" || $kind eq ""} {
+    error "eco: $name is neither an instance nor {driver INSTANCE PIN KIND}"
+  }
+  set net [[eco_pin [eco_instance $inst_name] $pin] getNet]
+  if {$net eq "NULL" || [eco_driver $net] eq "NULL"} {
+    error "eco: $inst_name/$pin has no driver"
+  }
+  set driver [eco_driver $net]
+  set master [[$driver getMaster] getName]
+  if {![string match $kind $master]} {
+    error "eco: $inst_name/$pin is driven by [eco_plain [$driver getName]] ($master), not by $kind"
+  }
+  return $driver
 }
 
 proc eco_pin {inst pin} {
@@ -119,7 +142,8 @@ proc eco_distance {inst x y} {
 # inverse, takes instead the net of the buffer or inverter tree below it
 # that carries the same value or its complement and whose driver lies
 # nearest the cell that takes it, so that a load joins a reset or enable
-# tree near its leaves.
+# tree near its leaves. Fractional drivers (xp) are taken only where the
+# tree has no other, because a spare's wire can be long for them.
 proc eco_source {source near} {
   if {[llength $source] == 1} {
     if {![string match eco_* $source]} {
@@ -167,9 +191,11 @@ proc eco_source {source near} {
     set driver [eco_driver $tree_net]
     if {$inverted == $wanted && $driver ne "NULL"} {
       set distance [eco_distance $driver $x $y]
-      if {$best eq "NULL" || $distance < $best_distance} {
+      set weak [string match *xp* [[$driver getMaster] getName]]
+      if {$best eq "NULL" || $weak < $best_weak || ($weak == $best_weak && $distance < $best_distance)} {
         set best $tree_net
         set best_distance $distance
+        set best_weak $weak
       }
     }
     foreach iterm [$tree_net getITerms] {
@@ -199,6 +225,7 @@ proc eco_source {source near} {
 set eco_touched {}
 set eco_new_nets {}
 set eco_reconnected {}
+set eco_pins {}
 
 proc eco_connect {iterm net} {
   set inst [$iterm getInst]
@@ -222,6 +249,7 @@ proc eco_connect {iterm net} {
   if {[lsearch -exact $::eco_reconnected $inst] < 0} {
     lappend ::eco_reconnected $inst
   }
+  lappend ::eco_pins $iterm
   set from [expr {$old eq "NULL" ? "no net" : [eco_plain [$old getName]]}]
   puts "eco: [eco_plain [$inst getName]]/[[$iterm getMTerm] getName] from $from to [eco_plain [$net getName]]"
 }
@@ -235,17 +263,8 @@ proc eco_connect {iterm net} {
 set eco_spare_pattern spare_*
 set eco_taken {}
 
-proc eco_gate {output kind anchor inputs} {
-  if {[string match eco_* $anchor]} {
-    set net [$::block findNet $anchor]
-    if {$net eq "NULL" || [eco_driver $net] eq "NULL"} {
-      error "eco: anchor $anchor has no driver yet"
-    }
-    set near [eco_driver $net]
-  } else {
-    set near [eco_instance $anchor]
-  }
-  lassign [$near getLocation] x y
+# Take the free spare of a kind nearest to a point
+proc eco_free_spare {kind x y} {
   set spare NULL
   foreach inst [$::block getInsts] {
     if {![string match $::eco_spare_pattern [$inst getName]]
@@ -266,8 +285,23 @@ proc eco_gate {output kind anchor inputs} {
     error "eco: no free spare of kind $kind is left"
   }
   lappend ::eco_taken $spare
+  return $spare
+}
+
+proc eco_gate {output kind anchor inputs} {
+  if {[string match eco_* $anchor]} {
+    set net [$::block findNet $anchor]
+    if {$net eq "NULL" || [eco_driver $net] eq "NULL"} {
+      error "eco: anchor $anchor has no driver yet"
+    }
+    set near [eco_driver $net]
+  } else {
+    set near [eco_instance $anchor]
+  }
+  lassign [$near getLocation] x y
+  set spare [eco_free_spare $kind $x $y]
   puts [format "eco: %s (%s) for %s, %.1f um from %s" [$spare getName] [[$spare getMaster] getName] \
-    $output [expr {double($best) / [$::block getDbUnitsPerMicron]}] $anchor]
+    $output [expr {double([eco_distance $spare $x $y]) / [$::block getDbUnitsPerMicron]}] $anchor]
   eco_connect [eco_output $spare] [eco_source $output $spare]
   foreach {pin source} $inputs {
     eco_connect [eco_pin $spare $pin] [eco_source $source $spare]
@@ -278,6 +312,18 @@ proc eco_gate {output kind anchor inputs} {
 proc eco_move {name pin source} {
   set inst [eco_instance $name]
   eco_connect [eco_pin $inst $pin] [eco_source $source $inst]
+}
+
+# Stop unless an input pin of an existing cell carries the net of a source,
+# so that a pin found by its place in a synthesized cone is the one meant
+proc eco_expect {name pin source} {
+  set inst [eco_instance $name]
+  set net [[eco_pin $inst $pin] getNet]
+  set expected [eco_source $source $inst]
+  if {$net ne $expected} {
+    set have [expr {$net eq "NULL" ? "no net" : [eco_plain [$net getName]]}]
+    error "eco: [eco_plain [$inst getName]]/$pin carries $have, not $source ([eco_plain [$expected getName]])"
+  }
 }
 
 # Swap the nets of two like input pins, as of a NAND's inputs
@@ -339,7 +385,16 @@ proc eco_chain {port} {
 # chain, ahead of that chain's flip-flop nearest to it, with the scan enable
 # from the nearest leaf of its tree. The chains then keep their lengths
 # within one flip-flop of each other.
-proc eco_scan {output} {
+proc eco_scan {output args} {
+  set buffer_in {}
+  set buffer_out {}
+  foreach {option kind} $args {
+    switch -- $option {
+      -in { set buffer_in $kind }
+      -out { set buffer_out $kind }
+      default { error "eco: eco_scan takes -in KIND and -out KIND, not $option" }
+    }
+  }
   set net [$::block findNet $output]
   if {$net eq "NULL" || [eco_driver $net] eq "NULL"} {
     error "eco: $output has no flip-flop to stitch"
@@ -370,9 +425,33 @@ proc eco_scan {output} {
   puts [format "eco: stitching %s into the chain of %s (%d flip-flops) ahead of %s, %.1f um away" \
     [$spare getName] $chain_port [llength $shortest] [eco_plain [[$ahead getInst] getName]] \
     [expr {double($best) / [$::block getDbUnitsPerMicron]}]]
-  eco_connect [eco_pin $spare SI] [$ahead getNet]
+  set scan_in [$ahead getNet]
+  if {$buffer_in ne ""} {
+    set scan_in [eco_scan_buffer ${output}_scan_in $buffer_in $spare $scan_in]
+  }
+  eco_connect [eco_pin $spare SI] $scan_in
   eco_connect [eco_pin $spare SE] [eco_source {net scan_en copy} $spare]
-  eco_connect $ahead $net
+  set scan_out $net
+  if {$buffer_out ne ""} {
+    set scan_out [eco_scan_buffer ${output}_scan_out $buffer_out [$ahead getInst] $net]
+  }
+  eco_connect $ahead $scan_out
+}
+
+# Put a spare buffer nearest a cell on a scan link, for hold, and return
+# the net that it drives
+proc eco_scan_buffer {name kind near source} {
+  lassign [$near getLocation] x y
+  set spare [eco_free_spare $kind $x $y]
+  puts [format "eco: %s (%s) buffers the scan link %s" [$spare getName] [[$spare getMaster] getName] $name]
+  set net [eco_source $name $spare]
+  eco_connect [eco_output $spare] $net
+  foreach iterm [$spare getITerms] {
+    if {[$iterm isInputSignal]} {
+      eco_connect $iterm $source
+    }
+  }
+  return $net
 }
 
 # Set a metal-programmable bit: move its net from the wrapper's tie-low cell
@@ -442,6 +521,22 @@ foreach net [lsort -unique $eco_touched] {
   lappend eco_rerouted $net
 }
 puts "eco: [llength $eco_reconnected] cells reconnected, [llength $eco_rerouted] nets to route: [join [lmap net $eco_rerouted {eco_plain [$net getName]}] { }]"
+
+# List the spares taken, the new nets and every reconnected pin, for the
+# checks of the patched layout
+set changes [open [file join $::env(REPORTS_DIR) 5_eco_changes.txt] w]
+foreach inst $eco_taken {
+  puts $changes "spare [eco_plain [$inst getName]] [[$inst getMaster] getName]"
+}
+foreach net $eco_new_nets {
+  puts $changes "net [eco_plain [$net getName]]"
+}
+foreach iterm $eco_pins {
+  if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+    puts $changes "pin [eco_plain [[$iterm getInst] getName]] [[$iterm getMTerm] getName]"
+  }
+}
+close $changes
 eco_elapsed "applying the description"
 
 # Route the touched nets
@@ -462,14 +557,34 @@ if {[llength [$block getInsts]] != $eco_insts_before} {
 
 eco_timing "patched layout"
 
-# Report the worst paths through the new nets
+# Count the electrical limits that the patched layout breaks
+set eco_slew [sta::max_slew_violation_count]
+set eco_capacitance [sta::max_capacitance_violation_count]
+puts "eco: patched layout: $eco_slew slew and $eco_capacitance capacitance violations"
+report_check_types -max_slew -max_capacitance -violators > [file join $::env(REPORTS_DIR) 5_eco_electrical.txt]
+
+# Report the worst paths of the patched layout, and those through the new
+# nets and into every reconnected input
+set eco_paths [file join $::env(REPORTS_DIR) 5_eco_paths.txt]
+report_checks -corner slow -path_delay max -fields {slew cap} -digits 1 > $eco_paths
+report_checks -corner fast -path_delay min -fields {slew cap} -digits 1 >> $eco_paths
 if {[llength $eco_new_nets] > 0} {
-  set eco_paths [file join $::env(REPORTS_DIR) 5_eco_paths.txt]
   set through [get_nets [lmap net $eco_new_nets {$net getName}]]
-  report_checks -through $through -corner slow -path_delay max -fields {slew cap} -digits 1 > $eco_paths
+  report_checks -through $through -corner slow -path_delay max -fields {slew cap} -digits 1 >> $eco_paths
   report_checks -through $through -corner fast -path_delay min -fields {slew cap} -digits 1 >> $eco_paths
-  puts "eco: worst paths through the new nets written to $eco_paths"
 }
+set eco_inputs [lsort -unique [lmap iterm $eco_pins {
+  if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+  set _ "[$iterm getInst]/[[$iterm getMTerm] getName]"
+}]]
+if {[llength $eco_inputs] > 0} {
+  set pins [get_pins [lmap entry $eco_inputs {
+    lassign [split $entry /] inst pin
+    set _ "[$inst getName]/$pin"
+  }]]
+  report_checks -to $pins -corner fast -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 >> $eco_paths
+}
+puts "eco: worst paths of the patched layout and of the new logic written to $eco_paths"
 eco_elapsed "extraction and timing"
 
 # Hand the patched layout to the flow's fill, final report and GDS steps in
