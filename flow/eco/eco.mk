@@ -12,7 +12,7 @@ ECO_NETLIST := $(ECO_BUILD)/synth/jaluit_sre.v
 ECO_RESULTS := $(ECO_BUILD)/flow/results/asap7/jaluit_sre/eco
 ECO_REPORTS := $(ECO_BUILD)/flow/reports/asap7/jaluit_sre/eco
 RELEASE_RESULTS := $(ECO_RELEASE)/results/asap7/jaluit_sre/base
-RELEASE_FILES := 6_final.odb 6_final.sdc 6_final.def 6_final.gds slot_map.tsv
+RELEASE_FILES := 6_final.odb 6_final.sdc 6_final.def 6_final.gds slot_map.tsv slot_map_columns.tsv
 
 # The ECO runs the flow's own fill, final report and GDS steps in a variant
 # of its own. Its final report leaves out the release's hold repair and SLVT
@@ -29,7 +29,7 @@ ECO_CHECK_VARIABLES := CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_BUILD=$(ECO_BU
   CHECK_SPARES_CHANGES=$(ECO_REPORTS)/5_eco_changes.txt \
   FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_SPEF=$(ECO_RESULTS)/6_final.spef
 
-.PHONY: eco eco-layout eco-checks eco-apply test-eco clean-eco check-eco-paths check-mask-layers
+.PHONY: eco eco-layout eco-checks eco-apply test-eco test-eco-checks clean-eco check-eco-paths check-mask-layers
 
 eco: eco-layout
 	$(MAKE) --no-print-directory eco-checks
@@ -52,7 +52,7 @@ $(ECO_RESULTS)/release.odb: $(ECO_STAMPS)/release.inputs
 	cp $(RELEASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/release.sdc
 	cp $(RELEASE_RESULTS)/6_final.def $(ECO_RESULTS)/release.def
 	cp $(RELEASE_RESULTS)/6_final.gds $(ECO_RESULTS)/release.gds
-	cp $(RELEASE_RESULTS)/slot_map.tsv $(ECO_RESULTS)/slot_map.tsv
+	cp $(RELEASE_RESULTS)/slot_map.tsv $(RELEASE_RESULTS)/slot_map_columns.tsv $(ECO_RESULTS)/
 	cp $(RELEASE_RESULTS)/6_final.odb $@
 
 # Rewire the released layout and route the touched nets
@@ -114,6 +114,8 @@ endef
 # by side
 ECO_PATH_RUNS := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(corner)_$(mode)))
 ECO_PATH_DIR := $(ECO_BUILD)/checks/eco_paths
+ECO_PATH_CONFIG ?= flow/config.mk
+ECO_CHANGES_LIST ?= $(ECO_REPORTS)/5_eco_changes.txt
 
 check-eco-paths:
 	$(eco_extract)
@@ -121,8 +123,8 @@ check-eco-paths:
 	@libs_SS="$(call corner_libs,SS)"; libs_TT="$(call corner_libs,TT)"; libs_FF="$(call corner_libs,FF)"; \
 	for run in $(ECO_PATH_RUNS); do \
 	  corner=$${run%_*}; mode=$${run#*_}; eval libs=\"\$$libs_$$corner\"; \
-	  ( $(CHECK_ENV) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc \
-	    CHECK_LIBS="$$libs" CHECK_SPEF=$(ECO_SPEF) CHECK_ECO_CHANGES=$(ECO_REPORTS)/5_eco_changes.txt \
+	  ( $(CHECK_ENV) CHECK_CONFIG=$(ECO_PATH_CONFIG) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc \
+	    CHECK_LIBS="$$libs" CHECK_SPEF=$(ECO_SPEF) CHECK_ECO_CHANGES=$(ECO_CHANGES_LIST) \
 	    CHECK_REPORT=$(ECO_PATH_DIR)/$$run.txt $(OPENROAD) -no_splash -no_init -exit scripts/check_eco_paths.tcl \
 	    > $(ECO_PATH_DIR)/$$run.log 2>&1; echo $$? > $(ECO_PATH_DIR)/$$run.status ) & \
 	done; wait
@@ -140,3 +142,10 @@ check-mask-layers:
 	@mkdir -p $(dir $(ECO_LAYER_TABLE))
 	@set -o pipefail; $(LAYOUT_PYTHON) scripts/compare_gds_layers.py --base $(ECO_RESULTS)/release.gds \
 	  --patched $(ECO_RESULTS)/6_final.gds --table $(ECO_LAYER_TABLE) 2>&1 | tee $(ECO_BUILD)/checks/mask_layers.log
+
+# The checks of a patched layout must fail on bad inputs. They need the
+# routed base and the patched layout, so they stand apart from CI.
+test-eco-checks:
+	@ECO_MAKEFILE=$(firstword $(MAKEFILE_LIST)) ECO_RESULTS_DIR=$(ECO_RESULTS) BASE_DEF=$(RELEASE_RESULTS)/6_final.def \
+	  ECO_CHANGES=$(ECO_REPORTS)/5_eco_changes.txt LAYOUT_PYTHON=$(LAYOUT_PYTHON) ECO_LAYOUT_TEST_WORK=$(ECO_BUILD)/checks_bad \
+	  tests/checks/eco_layout/run.sh
