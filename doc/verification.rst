@@ -174,9 +174,10 @@ REVISION bench
 
 No locked case reads 0x015, so the REVISION register has a testbench of its
 own, ``jaluit_sre_revision_tb`` in ``tests/bench/revision_tb.sv``, written
-from the interface specification. Sign-off runs it with ``+test=revision`` as
-an extra bench, so it counts for coverage and mutants, but not in a release
-run. ``tests/bench/run --extra 2`` runs it outside
+from the interface specification. Sign-off runs it with ``+test=revision
++metal_revision=1`` and ``+test=error_status`` as an extra bench, so both
+count for coverage and mutants, but not in a release run. The sign-off of
+the base layout alone runs ``+test=revision +metal_revision=0``. ``tests/bench/run --extra 2`` runs it outside
 sign-off. The run takes about 60,000 cycles, and it reads REVISION
 
 * in the first cycle after each of three resets (at power-up, with no frame
@@ -184,7 +185,7 @@ sign-off. The run takes about 60,000 cycles, and it reads REVISION
   the falling edge after A+2 and must be taken at edge B+3, and neither port
   may move a beat in between,
 * with no frame open, around two writes to REVISION and reads of its
-  unmapped neighbours 0x014 and 0x016, with ACCESS_ERRORS read after them,
+  unmapped neighbours 0x014 and 0x017, with ACCESS_ERRORS read after them,
 * between the beats of the last line of an 8-line frame, one beat every
   256 cycles, so that the reads meet the output of block row 0,
 * as 8 reads sent with ``out_ready`` held low right after a reset, which
@@ -195,7 +196,7 @@ Every response is compared in all 160 bits with its markers, and must fall
 between output blocks. Reads in flight at a reset may be answered before
 edge A+2 or not at all. The pixel beats of the whole frame are counted and
 their frame markers checked. ``+metal_revision=N`` sets the expected metal
-revision, and ``+seed=N`` the random output stalls (20% of cycles, up to 16
+revision, which the run requires, and ``+seed=N`` the random output stalls (20% of cycles, up to 16
 cycles long).
 
 ``make test-revision-bench`` (``tests/checks/revision/run.sh``) runs the
@@ -204,18 +205,157 @@ bench on the RTL and on four bad inputs, each of which it must fail:
 ==================  ===========================================================  ==========================
 bad input           change                                                       reported
 ==================  ===========================================================  ==========================
-expected_metal_1    ``+metal_revision=1`` against the RTL as it is               response for 0x015
-metal_bit           RTL copy with ``METAL_REVISION`` 1, as an ECO would set it   response for 0x015
+expected_metal_0    ``+metal_revision=0`` against the RTL as it is               response for 0x015
+metal_bit           RTL copy with ``METAL_REVISION`` 0, as in release 1.2        response for 0x015
 decode              RTL copy that decodes a read of 0x014 as REVISION            response for 0x014
 write               RTL copy that takes a write to REVISION without an error     response for 0x013
 ==================  ===========================================================  ==========================
+
+ERROR_STATUS tests
+~~~~~~~~~~~~~~~~~~
+
+ERROR_STATUS is tested in two places. The REVISION testbench runs it with
+``+test=error_status`` at the ports of the whole block, and a unit
+testbench drives ``sre_config_regs`` alone for the cases that no port
+sequence can reach. Sign-off runs the extra bench with both entries,
+``+test=revision +metal_revision=1`` and ``+test=error_status``. Pass
+``+metal_revision=0`` to check a build of release 1.2, and note that the
+revision run fails without the plusarg.
+
+The error_status run computes every expected response itself. It follows
+each beat that the block takes, in port order, and keeps the counters, the
+shadow and active sets, the decoder state and the three status bits as the
+interface specification gives them. It models the malformed cases that the
+run sends (a pixel beat with no frame open, short and long lines,
+``in_eof`` without ``in_eol`` and the frame height), and it stops with a
+failure on an ``in_sof`` inside a frame, which it does not model. Every
+pixel beat carries the address 0x016 with the write bit and ones in
+[63:32], because the block decodes the address field of every beat and a
+pixel beat must never clear a bit. Every read carries ones in its ignored
+bits, so that a read that clears is seen. The run takes 180,940 cycles (4
+to 7 s in the simulator), of which the two saturating floods take
+131,000. The revision run takes 60,477.
+
+=============================  ===================================================================  ==============================================================
+step                           stimulus                                                             checks
+=============================  ===================================================================  ==============================================================
+power-up                       reset, with a read of 0x016 taken at B+3                             reads 0
+reserved bits                  writes of 0xFFFFFFF8 and 0xFFFFFFFF with no bit set                  reads 0, and ACCESS_ERRORS stays 0
+input error, access error      a pixel beat with no frame open, a write to FRAMES_DONE, reads of    each bit set alone. Writes of 0, of ones in [31:3] and of the
+                               0x014 and 0x017                                                      other bits leave it, a write of 1 clears it
+partial clear                  bits 0 and 2 set together                                            a clear of one bit, of 0x2 and of 0xFFFFFFFA leaves the others
+at once                        for bits 0 and 2, on consecutive cycles: error then clear, clear     the outcomes of the table in the interface specification
+                               then error, read then error, clear then read
+input saturation               65,540 pixel beats with no frame open, one a cycle                   INPUT_ERRORS reads 0xFFFF, bit 0 is set again after a clear
+access saturation              65,540 writes to FRAMES_DONE, one a cycle                            ACCESS_ERRORS reads 0xFFFF, bit 2 is set again after a clear
+idle resets                    a reset with nothing offered, and resets with a read of 0x016, a     all bits and counters read 0, and the B+3 beat's error is set
+                               pixel beat or a write to FRAMES_DONE taken at B+3
+refused open                   a clear of bit 1, then at once an ``in_sof`` under STRENGTH 65,      bit 1 set alone, CONFIG_ERRORS 1, STRENGTH reloaded to 32,
+                               then short lines and a match-record read, and a reset inside the     every bit clear after the reset
+                               frame with all three bits set
+refused open, then clear       an ``in_sof`` under PASSES 0 with bits 0 and 2 set, then at once a   reads 0x5, and 0 at B+3 of a reset inside the frame
+                               clear of bit 1
+frame                          an 8-line frame under STRENGTH 40 with a short line, a line of 86    a passing set sets no bit, every output beat arrives, and the
+                               beats, match-record reads inside the frame, and a last line of 64    last beat's count of 2 sets bit 0
+                               beats, one every 256 cycles, ended by ``in_eof`` alone, with reads
+                               and clears between its beats while block row 0 leaves
+=============================  ===================================================================  ==============================================================
+
+The testbench sees only the ports. For the at-once cases it checks that
+each beat is taken at the port edge after the one before. That the decoder
+takes them on consecutive cycles as well rests on the skid buffer being
+empty beforehand, which the run ensures by waiting, and on the decoder
+taking a beat in every cycle with no frame open.
+
+Unit testbench
+^^^^^^^^^^^^^^
+
+``tests/units/run_config_regs.sh`` (``make test-config-regs``) builds
+``tests/units/config_regs_tb.sv`` with ``sre_config_regs`` and its clock
+gates and tie cells, and runs it in under 10 s. ``--rtl-copy DIR`` takes an
+RTL file from DIR where DIR holds one, and ``--build DIR`` moves the
+build from ``build/units/config_regs``. A write clears in the cycle after
+its take, and ``input_error_add`` acts in the cycle in which it is high.
+The reload of a refused set follows ``frame_open`` by one cycle, which the
+testbench takes from the RTL because the ports do not give it. In every
+cycle without a take, the testbench offers a write of all ones to 0x016,
+which must change nothing.
+
+=================================  ====================================================================
+test                               what it drives and checks
+=================================  ====================================================================
+input error meets its clear        ``input_error_add`` one cycle before, in and after the cycle of the
+                                   clear reads back 0, 1 and 1. A count of 2 sets the bit.
+config error meets its clear       ``frame_open`` under a refused set, placed the same way, reads
+                                   back 0, 2 and 2. CONFIG_ERRORS counts 3 and STRENGTH is reloaded.
+access error beside its clear      an access error followed at once by its clear, and the reverse
+read meets an event                an event in the cycle in which a read takes its value is left to
+                                   the next read, and a clear followed at once by a read reads 0
+saturated CONFIG_ERRORS            65,540 refused opens, then bit 1 is set again after a clear, also
+                                   when the open meets the clear
+reset clears the bits              all three bits set, then a reset
+=================================  ====================================================================
+
+An access error can't meet its own clear in one cycle, even at unit
+level, because the error and the clear are both decoded from the one
+command in the command stage. The testbench prints this, and tests only
+the two orders on consecutive cycles.
+
+Damaged RTL
+^^^^^^^^^^^
+
+``make test-error-status-bench`` (``tests/checks/error_status/run.sh``)
+runs both testbenches on the RTL as it is, where both must pass, and then
+on one damaged copy of ``sre_config_regs`` for each row below. A copy is
+caught when one testbench fails with the message in the last column. It
+is part of ``ci-bench-tests``, and it takes about 16 minutes, most of it
+in 14 builds of the top-level testbench.
+
+===================  ============================================================  ===========================================
+copy                 change                                                        caught by
+===================  ============================================================  ===========================================
+clear_any_write      a write to 0x016 clears all three bits                        response for 0x016
+clear_on_read        the clear ignores the write bit, so a read clears             response for 0x016
+clear_without_take   the clear ignores the take                                    response for 0x016
+saturated_no_set     a bit is set only while its counter is below 0xFFFF           unit, refused open on a saturated counter
+no_reset             the reset leaves the bits                                     response for 0x016
+read_access_error    a read of 0x016 is an access error                            response for 0x016, error bit
+write_access_error   a write of 0x016 is an access error                           response for 0x013
+bits_swapped         the read returns bits 0 and 2 swapped                         response for 0x016
+clear_over_set       a clear wins over a set in the same cycle                     unit, input error meeting its clear
+reserved_bits        bit 3 reads 1                                                 response for 0x016
+answered_at_017      0x017 is decoded as ERROR_STATUS                              response for 0x017, error bit
+count_of_one         a count of 2 leaves bit 0 clear                               response for 0x016
+every_open           every frame open sets bit 1, under a passing set too          response for 0x016
+===================  ============================================================  ===========================================
+
+The last run, on the RTL of commit 586cf05, ended with ``13 caught, 0
+missed``. The top-level testbench caught 12 copies and the unit
+testbench 10. Only clear_over_set was left to the unit testbench alone,
+as the interface specification expects.
+
+Not run
+^^^^^^^
+
+The extra bench runs on the RTL only, because sign-off builds it only
+inside its coverage and mutants checks. No port sequence makes an event
+meet the clear of its bit in one cycle, so set-over-clear is checked only
+by the unit testbench. CONFIG_ERRORS is saturated only there, because
+65,535 frames are far too long for a bench run. The error_status run does
+not model the line limit or an ``in_sof`` inside a frame, so it sends
+neither. It also sends no frame whose height is not a multiple of 4, so
+the status bit is not checked at the ports for the line limit, an
+``in_sof`` inside a frame or a height count.
 
 Coverage
 ~~~~~~~~
 
 The sign-off coverage check at commit 7286d09 found 1,201 of 1,206 lines
 and 492 of 497 branches reached by the seven runs. The points left are not
-reached by any bench run:
+reached by any of those runs. Since release 1.2.1 the ERROR_STATUS run of
+the REVISION testbench saturates INPUT_ERRORS and ACCESS_ERRORS, and the
+closing run's coverage figures include it; CONFIG_ERRORS saturates only in
+the unit testbench.
 
 ==============================================  ================================================================
 point                                           reason

@@ -6,9 +6,9 @@ source [file join [file dirname [info script]] .. rtl_copy.tcl]
 switch $kind {
   metal_bit {
     set file rtl/sre_pkg.sv
-    set old "METAL_REVISION = 4'd0;"
-    set new "METAL_REVISION = 4'd1;"
-    set note "metal revision bit 0 moved to its tie-high cell, as an ECO would"
+    set old "METAL_REVISION = 4'd1;"
+    set new "METAL_REVISION = 4'd0;"
+    set note "metal revision bit 0 moved back to its tie-low cell, as in release 1.2"
   }
   decode {
     set file rtl/sre_config_regs.sv
@@ -18,8 +18,8 @@ switch $kind {
   }
   write {
     set file rtl/sre_config_regs.sv
-    set old "assign write_error = command_valid & command_write & ~is_shadow;"
-    set new "assign write_error = command_valid & command_write & ~(is_shadow | is_revision);"
+    set old "assign write_error = command_valid & command_write & ~(is_shadow | ~command_other);"
+    set new "assign write_error = command_valid & command_write & ~(is_shadow | ~command_other | is_revision);"
     set note "a write to REVISION is no longer an access error"
   }
   default {

@@ -13,7 +13,7 @@ mkdir -p "$work"
 run_bench() {
   local folder=$1
   shift
-  tests/bench/run --extra "$bench" --build "$folder" "$@" > "$folder.log" 2>&1
+  tests/bench/run --extra "$bench" --build "$folder" "$@" revision > "$folder.log" 2>&1
 }
 
 # Run the bench on the RTL as it is
@@ -42,12 +42,12 @@ judge() {
 }
 
 # A wrong expected value, on the good build
-echo "bad inputs: expected_metal_1"
-mkdir -p "$work/expected_metal_1/logs"
+echo "bad inputs: expected_metal_0"
+mkdir -p "$work/expected_metal_0/logs"
 status=0
-tools/run_bench.sh run verilator $bench "$work/good" +test=revision +metal_revision=1 +period_ns=0.8417 \
-  > "$work/expected_metal_1/logs/test=revision.log" 2>&1 || status=$?
-judge expected_metal_1 $status "response for 0x015: expected"
+tools/run_bench.sh run verilator $bench "$work/good" +test=revision +metal_revision=0 +period_ns=0.8417 \
+  > "$work/expected_metal_0/logs/test=revision.log" 2>&1 || status=$?
+judge expected_metal_0 $status "response for 0x015: expected"
 
 # Damaged RTL copies: name, damage and what the bench must report
 cases="
