@@ -50,6 +50,6 @@ needs = ["build/eco/flow/results/asap7/jaluit_sre/eco/6_final.def", "build/flow/
 [[fault]]
 name = "spare_island_removed"
 build = "scripts/plant_layout_fault.sh island_removed --copy build/eco/flow/results/asap7/jaluit_sre/eco/6_final.def"
-command = "make check-spares CHECK_DEF=build/eco/flow/results/asap7/jaluit_sre/eco/6_final.def CHECK_PENDING="
+command = "make check-spares CHECK_DEF=build/eco/flow/results/asap7/jaluit_sre/eco/6_final.def CHECK_SPARES_CHANGES=build/eco/flow/reports/asap7/jaluit_sre/eco/5_eco_changes.txt CHECK_PENDING="
 says = "FAIL spare_islands"
-needs = ["build/eco/flow/results/asap7/jaluit_sre/eco/6_final.def"]
+needs = ["build/eco/flow/results/asap7/jaluit_sre/eco/6_final.def", "build/eco/flow/reports/asap7/jaluit_sre/eco/5_eco_changes.txt"]
