@@ -1538,6 +1538,42 @@ A target that three different, well-founded attempts have missed stays
 listed with its best figure and cause, in signoff/pending for a sign-off
 figure and in the README's open items for one of the project's own.
 
+Next base-layer revision
+-----------------------
+
+This is a plan for the next revision of the base layers. No run has tried
+it, and a metal revision can't make either change.
+
+The static drop on VDD stands 1.8 mV under its limit since release 1.2,
+because the nine core M5 pairs within 0.6 um of a slot column boundary are
+out of the grid (`Straps at the slot column boundaries`_). The rails under
+the two worst gaps are fed 16.2 um apart, against 5.4 um elsewhere. The
+next base layers would put the core M5 pairs on the slot columns' own grid
+instead, one pair in the middle of every second column (an 8.64 um pitch
+over the slot region), so that no pair stands near a boundary and none has
+to be removed. From the table of that section, feeds 8.64 um apart drop
+about 2.1 mV below M6 at the average density, against 4.32 mV at 16.2 um,
+so the worst gaps would gain about 2 mV. Outside the slot region the 5.4 um
+pitch stays. The column straps script would then have nothing to remove,
+and the global routing stop would be judged again with the pairs in the
+middle of the columns, where the stacks leave M2 and M3 free.
+
+The worst setup path at SS has been an interpolator vertical tap since
+release 1.2 (``u_interpolator.vertical_taps[3][25]`` to
+``u_interpolator.g_vertical[18].u_filter.upper_carry[0]``, +10.8 ps in
+r18). Its launch flop is clocked 44.6 ps after the capture flop, and the
+two clocks part at the second level of the tree. The 128 vertical tap
+registers and the 741 registers of the vertical filters sit on 77 leaf
+nets of the tree. The next base layers would give them a branch of their
+own: one buffer at the second level, placed at the centre of the
+interpolator's vertical filters, with the leaves of those 869 registers
+below it, built by the tree builder as a separate clock net in the way
+the SRAM clock gates are fed now (`Clock tree`_). The launch and capture
+clocks would then part only below that buffer, and the tree builder's skew
+bound of 20 ps would hold between them. The branch must stay balanced
+against the port registers' branch, which sign-off holds within 30 ps of
+the mean arrival.
+
 References
 ----------
 
