@@ -29,7 +29,7 @@ ECO_CHECK_VARIABLES := CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_BUILD=$(ECO_BU
   CHECK_SPARES_CHANGES=$(ECO_REPORTS)/5_eco_changes.txt \
   FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_SPEF=$(ECO_RESULTS)/6_final.spef
 
-.PHONY: eco eco-layout eco-checks eco-apply test-eco test-eco-checks clean-eco check-eco-paths check-mask-layers
+.PHONY: eco eco-layout eco-checks eco-apply test-eco test-eco-checks clean-eco check-eco-paths check-mask-layers eco-picture
 
 eco: eco-layout
 	$(MAKE) --no-print-directory eco-checks
@@ -149,3 +149,9 @@ test-eco-checks:
 	@ECO_MAKEFILE=$(firstword $(MAKEFILE_LIST)) ECO_RESULTS_DIR=$(ECO_RESULTS) BASE_DEF=$(RELEASE_RESULTS)/6_final.def \
 	  ECO_CHANGES=$(ECO_REPORTS)/5_eco_changes.txt LAYOUT_PYTHON=$(LAYOUT_PYTHON) ECO_LAYOUT_TEST_WORK=$(ECO_BUILD)/checks_bad \
 	  tests/checks/eco_layout/run.sh
+
+# Picture of the patched layout
+eco-picture: $(ECO_BUILD)/final.png
+
+$(ECO_BUILD)/final.png: $(ECO_RESULTS)/6_final.def
+	$(call draw_layout,$<,$(LAYOUT_LEFS),$@)
