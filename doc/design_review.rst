@@ -447,3 +447,64 @@ runs/r18_signoff.rst), and by the runs that each row names.
      - r18's coverage and mutant checks, in which every run of the extra
        bench passed; ``make test-idle-read-data``
      - closed
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was reviewed against its closing layout r18. The four findings
+below are covered by the closing run of release 1.2.1, r21 (commit
+da657d1, runs/r21_signoff.rst). Two of them can't be fixed by a metal
+revision and stay open with a plan for the next base layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 18 7
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+     - state
+   * - RN1
+     - The static drop on VDD is 12.2 mV (1.74%), 1.8 mV under its limit,
+       at the gaps where neighbouring core M5 pairs were taken out.
+     - minor
+     - A metal revision keeps the grid. The drop is given before and after
+       the ECO, and the specification plans the next base layers' M5
+       pairs on the slot columns' own grid (Next base-layer revision),
+       untried.
+     - r18 and r21, sign-off's ir check
+     - open, planned
+   * - RN2
+     - The worst setup path at SS is again an interpolator vertical tap
+       (``vertical_taps[3][25]`` to
+       ``g_vertical[18].u_filter.upper_carry[0]``, +10.8 ps). Its launch
+       flop is clocked 44.6 ps after the capture flop, and the clocks part
+       at the second level of the tree (RL1).
+     - minor
+     - A metal revision can't move the tree. The specification plans a
+       branch of its own for the 869 vertical tap and vertical filter
+       registers in the next base layers, untried.
+     - r21, sign-off's slack check
+     - open, planned
+   * - RN3
+     - The worst hold path at FF ends on a write data input of a
+       line-buffer SRAM, whose 50 ps hold requirement comes from the
+       typical-only view.
+     - minor
+     - The integration notes tell the SoC to time every SRAM input again
+       with the real memory's fast-corner views (Caveats).
+     - doc/integration.rst
+     - closed
+   * - RN4
+     - The access error flag of the ECO trial had no bench of its own and
+       rested on the proofs alone.
+     - minor
+     - Every function of release 1.2.1 has a bench: the error status run
+       of the REVISION testbench, a unit testbench of the register for
+       what no port sequence reaches, and 13 damaged copies of the new
+       logic, all caught.
+     - r21's bench, coverage and mutant checks; ``make
+       test-error-status-bench``
+     - closed

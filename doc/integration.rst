@@ -11,8 +11,10 @@ from its output stream. These notes tell you how to place the four
 instances, connect and time them, and which figures of the hand-off views
 are measured and which are estimates.
 
-Figures marked r18 come from the routed layout r18 (commit 084fe05), the
-closing run of release 1.2. Each names the check that gave it, which is the
+Figures marked r21 come from the patched layout r21 (commit da657d1), the
+closing run of release 1.2.1, and figures marked r18 from the routed
+layout r18 (commit 084fe05), the closing run of release 1.2, whose base
+layers r21 keeps. Each names the check that gave it, which is the
 views check (``make views-check``), sign-off's report or the project's
 clock check (``make check-clock``), the last two from one ``make
 signoff``. Releases 1.1 and 1.2 keep release 1.0's outline, pins, pin
@@ -21,7 +23,9 @@ rules of release 1.0 (layout r12, commit f78e57b) still hold. Release 1.1
 gates the SRAM clocks and stores some registers inverted, and the SoC sees
 the second of these only through scan (see Scan). Release 1.2 adds the
 REVISION register, spare cells in the base layers and the metal-only ECO
-stage (see Revision register and Metal-only ECO).
+stage. Release 1.2.1 is metal revision 1 of release 1.2 and adds the
+ERROR_STATUS register (see Revision and error status registers and
+Metal-only ECO).
 
 Placement
 ---------
@@ -276,18 +280,21 @@ Every flip-flop is an ASAP7 SDFH, whose output is QN, so every stage
 inverts.
 
 ===============  ============  ===========================================
-chains           flip-flops    ``scan_out`` against ``scan_in`` (r18)
+chains           flip-flops    ``scan_out`` against ``scan_in`` (r21)
 ===============  ============  ===========================================
 0 to 3           1,401 each    inverted, 1,401 shift cycles later
-4 to 15          1,400 each    not inverted, 1,400 shift cycles later
+4 to 9           1,400 each    not inverted, 1,400 shift cycles later
+10 to 14         1,401 each    inverted, 1,401 shift cycles later
+15               1,400         not inverted, 1,400 shift cycles later
 ===============  ============  ===========================================
 
 The lengths and inversions come from the project's scan shift simulation
-of r18's routed netlist (run by ``make signoff``), which shifted a pattern
-through all 16 chains and found every one of the 22,404 flip-flops on them.
-The 90 spare flip-flops are on no chain. A metal-only ECO that takes one
-stitches it into a chain (see Metal-only ECO), which lengthens that chain
-by one. The chains keep their ports and flip-flops
+of r21's patched netlist (run by ``make signoff``), which shifted a pattern
+through all 16 chains and found every one of the 22,409 flip-flops on them.
+Metal revision 1 stitched its five flip-flops into chains 10 to 14, which
+in release 1.2 held 1,400 flip-flops each and did not invert, so test
+patterns of release 1.2 do not fit release 1.2.1. The other 85 spare
+flip-flops are on no chain. The chains keep their ports and flip-flops
 from one layout to the next, but the order within a chain follows the
 clock tree, so the test patterns must be written from the netlist of the
 layout that you integrate.
@@ -548,8 +555,8 @@ block's own wire. The check looks each arc up at 5 fF and at 5 fF plus
 the pin's capacitance, and fails a model that leaves the wire out or
 counts it twice.
 
-Revision register
------------------
+Revision and error status registers
+-----------------------------------
 
 REVISION (0x015, interface specification) tells your software which
 layout each of the four instances carries. Read it once after reset. All
@@ -560,7 +567,7 @@ layout                                           REVISION        read of 0x015
 ===============================================  ==============  =====================================================
 release 1.0 and 1.1                              none            error bit set, data 0
 release 1.2 (r18)                                0x4A530300      block code 0x4A53, base layers 3, metal revision 0
-ECO trial on release 1.2 (not released)          0x4A530301      metal revision 1, and bit 4 set after an access error
+release 1.2.1 (r21)                              0x4A530301      block code 0x4A53, base layers 3, metal revision 1
 ===============================================  ==============  =====================================================
 
 Each metal revision bit is the output of one of two tie cells in
@@ -568,6 +575,27 @@ Each metal revision bit is the output of one of two tie cells in
 changes it by moving the bit's net to the other cell. Your software should
 compare the block code and the base-layer revision, and treat a higher
 metal revision as a correction of the same base layers.
+
+From release 1.2.1 on, ERROR_STATUS (0x016) tells your software whether an
+input, configuration or access error has happened since it last looked,
+also once the error counters have saturated, without a reset that would
+cut the frame in progress. Poll it on each instance during video:
+
+1. Read REVISION once. Use ERROR_STATUS only where it reads 0x4A530301 or a
+   higher metal revision of base layers 3. On release 1.2 and earlier a
+   read of 0x016 is answered with the error bit set and counts in
+   ACCESS_ERRORS.
+2. Read ERROR_STATUS. A bit set means that at least one error of that kind
+   came since the last clear, however many.
+3. Read the counters of the kinds that are set, if you want the counts.
+   A counter at 0xFFFF has saturated and no longer counts.
+4. Write the value that you read back to 0x016. That clears exactly the
+   bits that you saw, and a bit that an error sets between your read and
+   your write stays set for your next poll.
+
+A read and a write of 0x016 count no access error. The read is answered
+in order with the other reads of the instance, and the write has no
+response, as every write.
 
 Metal-only ECO
 --------------
@@ -578,92 +606,96 @@ base layers for that, and each bit of the metal revision in REVISION[3:0]
 is a net on one of two tie cells, so that the software can read which
 metal revision an instance carries. ``make eco`` applies such a
 correction to the routed layout of a release and writes a patched layout
-in which every cell, tap and fill cell stands where it stood.
+in which every cell, tap and fill cell stands where it stood. Release
+1.2.1 is made this way, as metal revision 1 of release 1.2.
 
-An ECO is a folder with two files:
+A metal revision is a folder under ``flow/eco``, such as
+``flow/eco/revision_1``, which holds the ECO description ``eco.tcl``, the
+change to the base release's RTL as ``rtl.patch``, and the checksums of
+the base release's RTL and routed DEF. The checkout's RTL carries the
+revision. ``make signoff`` restores the base release's RTL from it with
+the patch, builds the base layout, holds it to the base's checksum
+(``make check-base``), synthesizes the checkout's RTL, applies the
+description and signs the patched layout off with
+``signoff/jaluit_sre.toml``. That configuration's ``[frozen]`` table starts
+from the rebuilt base DEF and keeps the base layers, ports, pins, pin
+order and outline, and its ``files.synth`` is the netlist of the
+checkout's RTL, which sign-off proves the patched layout equal to.
 
-- ``rtl.patch``, the change to the release's RTL. ``make eco`` applies it
-  to a copy of ``rtl/`` in ``build/eco/rtl``, writes the design
-  description of that copy and synthesizes it. Sign-off proves the
-  patched layout equal to this netlist and compares it with the patched
-  RTL.
-- ``eco.tcl``, the same change in the layout, in the commands below.
-
-==================================  ================================================================
-command                             change in the layout
-==================================  ================================================================
-``eco_tie WRAPPER VALUE``           moves the bit of a metal revision wrapper to its tie-high (1) or tie-low (0) cell
-``eco_gate NET KIND ANCHOR PINS``   drives the new net NET from the free spare of KIND (a cell name pattern) nearest to ANCHOR, and connects its input PINS
-``eco_move INSTANCE PIN SOURCE``    moves an input pin onto another net
-``eco_swap INSTANCE PIN PIN``       swaps the nets of two like input pins
-``eco_scan NET``                    stitches the spare flip-flop that drives NET into the shortest scan chain
-==================================  ================================================================
+==============================================  ================================================================
+command                                         change in the layout
+==============================================  ================================================================
+``eco_tie WRAPPER VALUE``                       moves the bit of a metal revision wrapper to its tie-high (1) or tie-low (0) cell
+``eco_gate NET KIND ANCHOR PINS``               drives the new net NET from the free spare of KIND (a cell name pattern) nearest to ANCHOR, and connects its input PINS
+``eco_move INSTANCE PIN SOURCE``                moves an input pin onto another net
+``eco_expect INSTANCE PIN SOURCE``              stops unless the pin carries the source's net
+``eco_swap INSTANCE PIN PIN``                   swaps the nets of two like input pins
+``eco_scan NET [-in KIND] [-out KIND]``         stitches the spare flip-flop that drives NET into the shortest scan chain, with a spare of KIND on the link into it or out of it
+==============================================  ================================================================
 
 A source is a new net (a name that begins with ``eco_``), ``{pin INSTANCE
 PIN}`` or ``{net NAME}``. Followed by ``copy`` or ``inverse``, it stands
 for the leaf of that net's buffer and inverter tree, with the same value
-or its complement, that lies nearest the cell that takes it. Registers
-keep their RTL names through synthesis, so name registers as the RTL does
-(``u_config_regs.result_value[4]``). Gates and their nets have the names
-of the release's netlist, so a description that names them holds for that
-release alone. Keep a real ECO in ``eco/NAME/`` and run it on the release's
-build folder::
+or its complement, that lies nearest the cell that takes it, where the
+tree has one with a driver of whole drive strength. An instance is a cell
+or register by its RTL name (``u_config_regs.result_value[4]``), or
+``{driver INSTANCE PIN KIND}``, the cell that drives a pin, which must be
+of KIND. A gate of the netlist is reached that way from a named cell, so
+the description names no synthesized net. A description still holds for
+the netlist of its base release alone, because the stage stops wherever a
+driver is of another kind or a pin carries another net than expected.
 
-    make eco ECO_CASE=eco/NAME ECO_RELEASE=RELEASE_BUILD/flow
-    make eco-signoff ECO_CASE=eco/NAME ECO_RELEASE=RELEASE_BUILD/flow
+The stage copies the base's ``6_final.odb``, ``6_final.sdc``,
+``6_final.def``, ``6_final.gds`` and slot maps into
+``build/eco/flow/results/asap7/jaluit_sre/eco/`` and never writes into the
+base's folder. It applies the description inside an incremental global
+routing session, removes the wires of every net whose pins changed and
+routes those nets again, and stops on any violation that the router
+leaves or any cell that it adds. The flow's own fill, final report and
+GDS steps then follow in the variant ``eco``, without the release's hold
+repair and SLVT recovery, which would place and swap cells. The stage
+writes the spares that it took, its new nets and its reconnected pins to
+``build/eco/flow/reports/asap7/jaluit_sre/eco/5_eco_changes.txt``. No
+repair follows the ECO, so a path that misses must be mended in the
+description, with spare buffers for hold. ``make eco-checks`` then runs
+the layout checks and simulations on the patched layout, the spare check
+with the list of taken spares, ``make check-eco-paths``, which times every
+path through a new net or into a reconnected pin on sign-off's extraction
+in both modes at SS, TT and FF with the flow's 10 ps hold margin at FF,
+and ``make check-mask-layers``, which compares the patched GDS with the
+base GDS layer by layer and fails on any layer other than metal and via.
 
-The stage copies the release's ``6_final.odb``, ``6_final.sdc`` and
-``6_final.def`` into ``build/eco/flow/results/asap7/jaluit_sre/eco/`` and
-never writes into the release's folder. It applies the description
-inside an incremental global routing session, removes the wires of every
-net whose pins changed and routes those nets again, and stops on any
-violation that the router leaves or any cell that it adds. The flow's own
-fill, final report and GDS steps then follow in the variant ``eco``,
-without the release's hold repair and SLVT recovery, which would place and
-swap cells. The stage prints the worst slack at SS and FF before and
-after the change and writes the worst paths through the new nets to
-``build/eco/flow/reports/asap7/jaluit_sre/eco/5_eco_paths.txt``. No repair
-follows the ECO, so a path that misses must be mended in the description,
-with spare buffers for hold. The floorplan, SLVT, clock gating, slot, scan
-shift and clock checks then run on the patched layout. The spare check is
-left out, since an ECO uses spares by design.
+The procedure for the next metal revision:
 
-The trial ECO of release 1.2 (``tests/cases/eco_trial``) moves the metal
-revision from 0 to 1 and makes REVISION[4] an access error flag. On r18,
-the release's own layout (run r19, runs/r19_eco_trial.rst), it took a
-spare flip-flop and four spare gates from the island 7 to 9 um from the
-read data register, reconnected 9 cells and rerouted 15 nets, and added,
-removed, resized or moved no cell. The whole ``make eco`` took 5.5
-minutes at 8 threads, of which the change and its routing took under 5
-seconds and the checks 4 minutes, and ``make eco-signoff`` 37 minutes.
-Sign-off of the patched layout ended SIGNOFF PASS with 29 checks: frozen
-read no change,
-setup stayed at +10.8 ps at SS, and hold at FF fell from +10.8 to +8.1 ps
-on the new scan link, which no repair follows. Earlier rehearsals on r14
-and on a trial layout of 1.2 are in runs/r17_eco_rehearsal.rst.
+1. Change the RTL in a way that the spares left (specification, Spares
+   after metal revision 1) can build, raise ``METAL_REVISION``, and test
+   the change with the testbench and its own test.
+2. Make a folder ``flow/eco/revision_N`` with
+   ``flow/eco/make_revision.sh BASE_COMMIT flow/eco/revision_N`` and the
+   base's ``base_layout.txt``, and write ``eco.tcl`` with the commands
+   above.
+3. Point ``REVISION`` in the Makefile and ``ECO_DESCRIPTION`` in
+   ``flow/eco/eco.mk`` at the folder, and run ``make signoff``.
 
-The procedure for a real ECO on a release:
-
-1. Write the RTL change as ``rtl.patch`` against the release's commit, and
-   check it with the testbench and its own test.
-2. Write ``eco.tcl`` with the commands above, naming registers by their
-   RTL names and any other net by its name in the release's netlist.
-3. Run ``make eco`` and ``make eco-signoff`` on the release's build
-   folder, and record both. A hold miss is mended with a spare buffer in
-   the description, since no repair runs.
-4. Raise the metal revision in the patch and in the description, so that
-   software can tell the corrected instances apart.
-
-``signoff/jaluit_sre_eco.toml`` signs the patched layout off with the
-release's limits and settings. Its ``[frozen]`` table starts from the
-released routed DEF and keeps the base layers, ports, pins, pin order and
-outline. ``make test-eco`` shows the stage stopping, before it routes, on
-a register that the layout lacks, a new net without a driver, a spare
-kind that no island holds and a source of an unknown form.
+``make test-eco`` shows the stage stopping, before it routes, on a
+register that the layout lacks, a synthesized net that it lacks, a driver
+of another kind than expected, a pin that carries another net than
+expected, a new net without a driver, a spare kind that no island holds
+and a source of an unknown form. ``make test-eco-checks`` shows the
+checks of the patched layout failing on bad inputs.
 
 Caveats
 -------
 
+- The worst hold path at FF ends on a write data input of a line-buffer
+  SRAM (``u_packet_decoder.wr_data[98]`` to ``wd_in[98]`` of bank 1, +10.8
+  ps in r18 and r21). Its 50 ps hold requirement comes from the SRAM's
+  typical-only view with a derate, not from a fast-corner view. Time the
+  SRAM inputs again, write data, address and enables of all seven macros,
+  with the real memory's fast-corner views. The paths lie inside the
+  macro, so a miss there needs hold buffers in a base-layer revision, or
+  spare buffers in a metal revision where the islands nearby have them
+  left.
 - Every figure on an SRAM path rests on the SRAMs' typical-only views, with
   10% derates at every corner, and is an estimate. That covers the SRAMs'
   arcs in the timing models, the SRAMs' clock pins in the clock table, the

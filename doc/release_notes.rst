@@ -1,6 +1,120 @@
 Release notes
 =============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 of Jaluit-SRE is metal revision 1 of release 1.2. It adds
+ERROR_STATUS (0x016) and moves the metal revision in REVISION to 1, and it
+changes only metal and via layers of release 1.2's layout. Its layout is
+the closing run r21 at commit da657d1, built by one ``make signoff`` from
+a fresh clone with an empty build folder and recorded with ``--record``.
+The build restored release 1.2's RTL, rebuilt r18's layout from it and
+found its routed DEF equal to r18's by checksum, then patched it for the
+RTL of 1.2.1. r21 ended SIGNOFF PASS with 30 checks passed, ``frozen``
+among them with 0 changes in base layers, ports, pins, pin order and
+outline, and the project's checks of the patched layout failed 0 of 10
+(runs/r21_signoff.rst).
+
+What changed
+~~~~~~~~~~~~
+
+- ERROR_STATUS, read/write at 0x016: bit 0 input error, bit 1
+  configuration error, bit 2 access error. Each bit is set by every event
+  that its counter counts, also while the counter is saturated, a write of
+  1 clears it and every reset clears all three. A read or write of 0x016 is
+  no longer an access error (interface specification, Error status).
+- REVISION reads 0x4A530301: base layers 3, metal revision 1.
+- The RTL decodes 0x016 a stage early into a free-running register and
+  carries the decode to the select stage in a second one, as the spare
+  flip-flops build it, so that the decode adds nothing to the error paths
+  into the counters' clock gates.
+- ``make signoff`` restores the base release's RTL, rebuilds the base and
+  holds it to r18 (``make check-base``), and applies the metal revision. The
+  ECO stage finds gates by their driver from RTL-named cells, checks each
+  pin that it moves, stops with a message on any object that is missing,
+  and puts spare buffers on new scan links.
+- New project checks of a patched layout: the timing of the new logic on
+  sign-off's extraction at SS, TT and FF, the spare check with the list of
+  taken spares, and a layer-by-layer comparison of the GDS with the base.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.2 is r18 at 084fe05, and release 1.2.1 is r21 at da657d1. The
+figures come from sign-off unless the row names another source.
+
+=============================================  ===============================  ===============================
+figure                                         1.2 (r18)                        1.2.1 (r21)
+=============================================  ===============================  ===============================
+setup slack, func, SS / TT / FF                +10.8 / +163.6 / +226.5 ps       +10.8 / +163.2 / +226.8 ps
+hold slack, func, SS / TT / FF                 +30.7 / +18.4 / +10.8 ps         +30.7 / +18.4 / +10.9 ps
+setup slack, shift, SS                         +370.4 ps                        +370.4 ps
+new logic, worst setup SS / hold FF            -                                +157.5 / +15.1 ps (project check)
+power, TT, sustained workload                  97.07 mW                         97.08 mW
+static IR drop, VDD / VSS                      12.2 / 11.4 mV (1.74 / 1.63%)    12.2 / 11.4 mV (1.74 / 1.63%)
+routed cells, spares apart (size report)       110,261                          110,261
+spares taken / left                            0 / 2,070                        36 / 2,034
+cells added, removed, resized or moved         -                                0
+nets rerouted                                  -                                79 by the ECO, 429 in all
+                                                                                (frozen check)
+registers                                      22,432                           22,437
+scan chains 0-3 / 4-9 / 10-14 / 15             1,401 / 1,400 / 1,400 /          1,401 / 1,400 / 1,401 /
+                                               1,400 flip-flops                 1,400 flip-flops
+=============================================  ===============================  ===============================
+
+The 429 nets include those whose wires the router moved around the 79
+that the ECO reconnected.
+
+Mask layers
+~~~~~~~~~~~
+
+``make check-mask-layers`` compared r21's GDS with the rebuilt base's,
+whose layers all equal r18's (runs/r20_base_rebuild.rst), layer by
+layer. These drawing layers differ, and every other layer, pin and label
+purpose is the same:
+
+==========  =========================================
+layer       mask
+==========  =========================================
+19/0        M1
+21/0        V1
+20/0        M2
+25/0        V2
+30/0        M3
+35/0        V3
+40/0        M4
+45/0        V4
+50/0        M5
+55/0        V5
+60/0        M6
+65/0        V6
+70/0        M7
+==========  =========================================
+
+M1 changes only where the new V1 vias land, since the via cells draw
+their landings. V7, M8 and M9 and all base layers are unchanged, so a
+mask set for release 1.2.1 reuses every mask of release 1.2 but these 13.
+
+Open
+~~~~
+
+- Routed cells: 110,261 with the spares apart, against the target of
+  100,000. A metal revision keeps the cells, so no attempt was possible.
+- The static drop on VDD keeps 1.8 mV to its limit, and the worst setup
+  path's clocks part at the second level of the tree (design review, RN1
+  and RN2). Both need new base layers, which the specification plans.
+- The description applies to release 1.2's netlist alone.
+- CONFIG_ERRORS saturates only in the unit testbench.
+
+Not run
+~~~~~~~
+
+- A whole sign-off of the rebuilt release 1.2 alone, which ran out of
+  memory twice beside other runs (runs/r20_base_rebuild.rst).
+- The SRAMs have only typical views and no layout, as in every release.
+- No timing of the four instances at the SoC level has been run.
+
 Release 1.2
 -----------
 

@@ -933,6 +933,66 @@ hold buffers in the routed layout               5,252        5,067
 routed cells, spares apart                      109,252      108,634
 ==============================================  ===========  ===========
 
+Metal revision 1
+----------------
+
+Release 1.2.1 is metal revision 1 of release 1.2's base layers. It adds
+ERROR_STATUS (interface specification) and raises the metal revision in
+REVISION to 1, and it is made from spare cells and tie rewiring alone. The
+build restores release 1.2's RTL, builds its layout, holds the routed DEF
+to r18's checksum, and then applies ``flow/eco/revision_1/eco.tcl``.
+
+The description builds the RTL of release 1.2.1 from these spares:
+
+================================  ==========================================  ===============================
+function                          spares                                      inputs
+================================  ==========================================  ===============================
+decode of 0x016, a cycle early    4 NOR2, 2 NAND2, 1 OA21, 1 NAND2            the command stage's input bits
+``command_other``                 SDFH, free-running, holds the decode        the decode
+                                  inverted
+no access error at 0x016          AO21, onto the two ~command_valid inputs    ``command_other``'s QN,
+                                  of the error paths                          ~command_valid
+write of 1 to 0x016               NOR2, AO21                                  command_valid, command_write,
+                                                                              ``command_other``'s QN
+``select_status``                 SDFH, free-running                          ``command_other``'s QN
+each ERROR_STATUS bit             SDFH, AOI21 (kept unless cleared), OA21     its counter's clock enable,
+                                  (set, kept, cleared in reset)               the write, its value bit,
+                                                                              logic_rst_n
+read of each bit                  OA21 into ``result_value``                  ``select_status``'s QN, the bit
+scan links of the 5 flip-flops    10 BUF, one on each link                    the chain
+================================  ==========================================  ===============================
+
+The decode of 0x016 runs from the command stage's input, a cycle ahead of
+the address register, into a free-running flip-flop. Decoded from the
+address register, as the other addresses are, it made the access error
+counter's clock enable 97 ps late at SS in a trial (r21t2), because that enable
+already holds the block's longest decode and is checked against the clock
+gate's early clock. The registered decode reaches the two error paths
+through one AO21 and leaves their timing as it was. It equals a decode of
+the address register in every cycle in which ``command_valid`` is set,
+and ``select_status`` equals a decode of ``select_address`` in every cycle
+in which ``select_valid`` is set, so the block behaves as the interface
+specification states. The RTL of release 1.2.1 carries the same two
+registers, so the RTL and the patched layout hold the same registers.
+
+Each status bit is clocked every cycle, because the spare flip-flops hang
+on the ungated tree. A set wins over a clear in the same cycle. The five
+new flip-flops join the shortest scan chains, one each, with a spare
+buffer on the link into each and on the link out of it, because the
+flow's hold repair does not run after an ECO. Every path through the new
+logic must keep the flow's hold margin of 10 ps at FF on sign-off's
+extraction, which ``make check-eco-paths`` checks in both modes at SS, TT
+and FF.
+
+Spares after metal revision 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table comes from the spare check of the closing run of release 1.2.1,
+which reads the ECO's list of taken spares and writes what each island has
+left. The next metal revision takes its spares from what is left.
+
+.. include:: generated/spares_revision_1.rst
+
 Size
 ----
 
@@ -1538,8 +1598,33 @@ A target that three different, well-founded attempts have missed stays
 listed with its best figure and cause, in signoff/pending for a sign-off
 figure and in the README's open items for one of the project's own.
 
+Release 1.2.1 targets
+---------------------
+
+Release 1.2.1 keeps the base layers of release 1.2 (r18), its outline,
+clock, ports, pin order, port budgets and every function, and adds
+ERROR_STATUS on metal and via layers alone (`Metal revision 1`_). Every
+target of release 1.2 must still be met, and these are added:
+
+=============================================  =============================================  ===========================
+target                                         bar                                            judged by
+=============================================  =============================================  ===========================
+base layers                                    the rebuilt base equals r18's routed DEF       ``make check-base``
+frozen                                         0 changes in base layers, ports, pins, pin     sign-off, frozen
+                                               order and outline against the rebuilt base
+mask layers                                    only metal and via layers differ from the      ``make check-mask-layers``
+                                               base GDS
+new logic                                      setup not negative, hold at least 10 ps at     ``make check-eco-paths``
+                                               FF, on sign-off's extraction
+ERROR_STATUS and REVISION                      0x4A530301, the register as the interface      REVISION testbench, unit
+                                               specification gives it, mutants caught         testbench, mutant test
+spare cells                                    taken spares drive logic, the others tied      project check
+                                               and free
+routed cells, spares apart                     at most 100,000 (missed in 1.1 and 1.2)        size table by unit
+=============================================  =============================================  ===========================
+
 Next base-layer revision
------------------------
+------------------------
 
 This is a plan for the next revision of the base layers. No run has tried
 it, and a metal revision can't make either change.

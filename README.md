@@ -9,82 +9,97 @@ with the two best matches, and corrects the result with one to three
 back-projection passes. It is hardened as one flat macro on ASAP7 at
 1.188 GHz, with seven SRAMs.
 
-**Release 1.2** is the layout and views of the closing run r18 (commit
-084fe05) with the documents that record it. It makes the block correctable
-on metal alone: 2,070 spare cells in the base layers, a read-only REVISION
-register (0x015) whose metal revision bits can be flipped on metal and via
-layers, and a scripted metal-only ECO stage (`make eco`). The outline,
-clock, ports, pin order, port budgets and functions of release 1.1 stay.
-The block is **signed off**: r18, built by one `make signoff` from a fresh
-clone with an empty build folder, ended SIGNOFF PASS with 29 checks passed
-in both modes at SS, TT and FF (`runs/r18_signoff.rst`). The release run,
-`signoff run --release` on the same layout against r18's record, passed
-too, with 30 checks. The ECO trial on r18's layout, which moves the metal
-revision to 1 and adds a flag from spare cells, passed its own sign-off
-with the base layers frozen (`runs/r19_eco_trial.rst`). Release 1.2 misses its own target of
-100,000 routed cells (110,261 with the spares apart, see Open items). The
-release notes are in [doc/release_notes.rst](doc/release_notes.rst).
+**Release 1.2.1** is metal revision 1 of release 1.2: the layout of the
+closing run r21 (commit da657d1) with the documents that record it. It adds
+ERROR_STATUS (0x016), which tells software whether an input, configuration
+or access error has happened since it last looked, also once the error
+counters have saturated, and REVISION now reads 0x4A530301. The change is
+made from 36 spare cells and one tie rewiring on metal and via layers
+alone, on release 1.2's base layers, which the build rebuilds and holds to
+r18's routed DEF by checksum. The outline, clock, ports, pin order, port
+budgets and every other function of release 1.2 stay. The block is
+**signed off**: r21, built by one `make signoff` from a fresh clone with an
+empty build folder, ended SIGNOFF PASS with 30 checks passed in both modes
+at SS, TT and FF, `frozen` among them with 0 changes in base layers,
+ports, pins, pin order and outline (`runs/r21_signoff.rst`). Only metal
+and via layers M1 to M7 and V1 to V6 differ from release 1.2's GDS. Release 1.2.1 still misses the
+target of 100,000 routed cells that release 1.1 set (110,261 with the
+spares apart, see Open items). The release notes are in
+[doc/release_notes.rst](doc/release_notes.rst).
 
-![Routed layout r18](runs/r18_final.png)
+![Routed layout r21](runs/r21_final.png)
 
-The picture is the routed layout r18: line-buffer banks in the north-west,
+The picture is the routed layout r21: line-buffer banks in the north-west,
 the bit-slice columns of the interpolator and the match lanes in the
 centre, and the match vector SRAM and the refiner's register files in the
-north-east. `runs/r18_spares.png` shows the 45 spare islands alone.
+north-east. `runs/r21_taken_spares.png` shows the configuration
+registers and the spares that metal revision 1 took, and
+`runs/r18_spares.png` the 45 spare islands.
 
 The die is 301.32 x 150.66 um (45,397 um2) with a core of 297.00 x
-146.34 um, set in `flow/config.mk`. Release 1.2 changed the RTL for the
-REVISION register and for the refiner's worst path, each change with its
-reason in its commit message.
+146.34 um, set in `flow/config.mk`. `make signoff` builds release 1.2.1
+in three parts: it restores release 1.2's RTL from this checkout's with
+`flow/eco/revision_1/rtl.patch` and builds the base layout from it,
+checks that layout against r18's, and applies the metal revision
+(`flow/eco/revision_1/eco.tcl`) for this checkout's RTL. The integration
+notes describe the ECO stage.
 
 Earlier releases stay buildable. Check out the release's commit in a fresh
 clone and run `make signoff` with an empty build folder:
 
 | release | closing run | commit to check out | local tag |
 |---|---|---|---|
+| 1.2 | r18 at 084fe05 | 128cc35 (documents after 084fe05, same layout) | `v1.2` |
 | 1.1 | r14 at a23d94b | d265326 (documents after a23d94b, same layout) | `v1.1` |
 | 1.0 | r12 at f78e57b | 8e8c8cd (documents after f78e57b, same layout) | `v1.0` |
 
-A build of 8e8c8cd took 121 minutes and reproduced r12's figures, and r14
+A build of 128cc35 reproduced r18's routed DEF, netlist, SPEF and GDS
+layers exactly in 11 minutes to GDS (`runs/r20_base_rebuild.rst`). A
+build of 8e8c8cd took 121 minutes and reproduced r12's figures, and r14
 was built that way from a23d94b in 68 minutes. The tags are kept in the
 checkout where the releases were made and may be missing from a clone, so
 the commits are the reference.
 
 ## Targets and results
 
+Release 1.2.1's figures are those of r21 at da657d1, on the patched
+layout, unless the table says otherwise.
+
 | target | specification | result | run and commit |
 |---|---|---|---|
-| power | at most 100 mW at TT on the sustained workload, the SRAMs' assumed 22 mW included | 97.07 mW; 35.64 mW clock network, of it 6.92 mW SRAM clock pins (96.15 mW in r14) | sign-off and power table, r18 (084fe05) |
-| sustained throughput | at most 128 cycles per block | 96.82 | sign-off bench, r18 |
-| 4K60 pacing | `in_ready` never low inside a line | met, with 10,000-cycle output stalls | bench run paced, r18 |
-| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 7 of 7 runs, both extra benches pass; 100% of the mutants | sign-off, r18 |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | sign-off, r18 |
-| setup at SS | met with extraction and 5% OCV | +10.8 ps at SS, TNS 0; +370.4 ps in shift | sign-off, r18 |
-| hold at SS, TT and FF | met | +10.8 ps at FF, +18.4 ps at TT, +30.7 ps at SS | sign-off, r18 |
-| port registers | within 42 ps of the mean clock arrival | 11.0 ps (sign-off); 14.5 ps from the mean at SS (project check) | sign-off and clock check, r18 |
-| synthesized cells | planned 100,000; sign-off's size check fails above 1.5 times, buffers and ties aside | 92,997 | sign-off, r18 |
-| routed cells | at most 100,000, spares apart (since release 1.1) | **missed**: 110,261, of them 10,608 repair and 5,932 hold buffers (specification, Size) | size report, r18 |
-| spare cells | 1% to 2% of the standard-cell area, every cell within 25 um of an island | 2,070 in 45 islands, 1.26%, 20.2 um at most | project check, r18 |
-| REVISION | 0x4A530300, metal bits on tie wrappers kept to the layout | read by its own bench; 8 tie cells and 4 bit nets in the layout | REVISION bench in sign-off, r18 |
-| metal-only ECO | the trial passes sign-off with base layers frozen | SIGNOFF PASS, 29 checks, frozen 0 changes; 9 cells reconnected, 15 nets rerouted, 0 cells added or moved; hold at FF +8.1 ps | ECO sign-off, r19 on r18 (084fe05) |
-| SLVT share | at most 25% of cells | 11.01% | project check, r18 |
-| outline and utilization | 2:1 at 54%, outline of release 1.0 | die 301.32 x 150.66 um (at most 45,400 um2 locked), core 297.00 x 146.34 um, 53.1% at the floorplan, 56.8% routed | sign-off placement and project check, r18 |
-| pins | all signals on the south edge, in bit order | met | project checks, r18 |
-| scan | 16 chains, balanced within one flip-flop | 16 chains of 1,400 or 1,401 flip-flops; the shift simulation passes through all of them on the routed netlist | project checks, r18 |
-| equivalence | routed netlist equal to the RTL | proved | sign-off, r18 |
-| routing on M1 to M7 | no router violations; global routing no edge two tracks over | 0 violations; 18 gcell edges one track over after global routing | r18 |
-| static IR drop | at most 2% per rail | 1.74% on VDD (12.2 mV), 1.63% on VSS (11.4 mV) | sign-off, r18 |
-| DRC and LVS | clean | 0 DRC violations; LVS passes with the SRAMs as black boxes | sign-off, r18 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | r18, 084fe05 |
-| release | `signoff run --release` passes | SIGNOFF PASS, 30 checks passed, the record compared | release run on r18, 084fe05 |
+| base layers | release 1.2's layout, unchanged | rebuilt DEF equal to r18's by checksum and counts; frozen: 0 changes in base layers, ports, pins, pin order, outline | check-base and sign-off, r21 (da657d1) |
+| mask layers | only metal and via layers change | M1 to M7 and V1 to V6 differ from the base GDS, every other layer equal | layer comparison, r21 |
+| ERROR_STATUS, REVISION | the register as the interface specification gives it; 0x4A530301 | REVISION testbench runs revision and error_status pass; unit testbench 7 of 7; 13 of 13 mutants of the new logic caught | sign-off bench, coverage and mutants, r21; `make test-error-status-bench` |
+| new logic | setup met, hold at least 10 ps at FF on sign-off's extraction | hold +15.1 ps at FF, setup +157.5 ps at SS; both modes at SS, TT and FF | `make check-eco-paths`, r21 |
+| spares | taken spares drive logic, the rest tied and free | 36 taken (22 gates, 5 flip-flops, 10 buffers) in 8 islands, 2,034 left | spare check, r21 |
+| power | at most 100 mW at TT on the sustained workload, the SRAMs' assumed 22 mW included | 97.08 mW (97.07 in r18) | sign-off, r21 |
+| sustained throughput | at most 128 cycles per block | 96.82 | sign-off bench, r21 |
+| 4K60 pacing | `in_ready` never low inside a line | met, with 10,000-cycle output stalls | bench run paced, r21 |
+| bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 7 of 7 runs, both extra benches pass; 100% of the mutants | sign-off, r21 |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | sign-off, r21 |
+| setup at SS | met with extraction and 5% OCV | +10.8 ps at SS, TNS 0; +370.4 ps in shift | sign-off, r21 |
+| hold at SS, TT and FF | met | +10.9 ps at FF, +18.4 ps at TT, +30.7 ps at SS | sign-off, r21 |
+| port registers | within 42 ps of the mean clock arrival | 10.9 ps (sign-off); 14.5 ps from the mean at SS (project check) | sign-off and clock check, r21 |
+| synthesized cells | planned 100,000; sign-off's size check fails above 1.5 times, buffers and ties aside | 92,859 for the RTL of 1.2.1; the layout keeps r18's cells | sign-off, r21 |
+| routed cells | at most 100,000, spares apart (since release 1.1) | **missed**: 110,261, as in r18, of them 10,608 repair and 5,932 hold buffers (specification, Size) | size report, r21 |
+| SLVT share | at most 25% of cells | 11.01% | project check, r21 |
+| outline and utilization | 2:1 at 54%, outline of release 1.0 | die 301.32 x 150.66 um (at most 45,400 um2 locked), core 297.00 x 146.34 um, 53.1% at the floorplan, 56.8% routed | sign-off placement and project check, r21 |
+| pins | all signals on the south edge, in bit order | met | project checks, r21 |
+| scan | 16 chains, balanced within one flip-flop | 16 chains of 1,400 or 1,401 flip-flops, the 5 new ones in chains 10 to 14; the shift simulation passes through all of them | project checks, r21 |
+| equivalence | routed netlist equal to the RTL | proved against the netlist and the RTL of 1.2.1 | sign-off, r21 |
+| routing on M1 to M7 | no router violations | 0 violations; the base's global routing ended with 18 gcell edges one track over | r21 |
+| static IR drop | at most 2% per rail | 1.74% on VDD (12.2 mV), 1.63% on VSS (11.4 mV), as before the ECO | sign-off, r21 and r18 |
+| DRC and LVS | clean | 0 DRC violations; LVS passes with the SRAMs as black boxes | sign-off, r21 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | r21, da657d1 |
 
 Figures are sign-off's where the table says so, and otherwise the flow's
 own at SS on extracted wires. Every figure on an SRAM path rests on the
 SRAMs' typical-only views and is an estimate. `runs/runs.csv` has every
-run, `runs/signoff.csv` the figures of the last recorded sign-off run (r18),
+run, `runs/signoff.csv` the figures of the last recorded sign-off run (r21),
 and each run record in `runs/` gives its report excerpts. The closing run
-of release 1.2 is recorded in `runs/r18_signoff.rst`, with its power by
-part, and its ECO trial in `runs/r19_eco_trial.rst`. Release 1.1's are in
+of release 1.2.1 is recorded in `runs/r21_signoff.rst` and the rebuild of
+its base in `runs/r20_base_rebuild.rst`. Release 1.2's are in
+`runs/r18_signoff.rst` and `runs/r19_eco_trial.rst`, release 1.1's in
 `runs/r14_signoff.rst` and `runs/r14_power.rst`, and release 1.0's in
 `runs/r12_signoff.rst` and `runs/r12_power.rst`.
 
@@ -94,9 +109,13 @@ You need these installed tools:
 
 - `signoff`, the sign-off command. It is the project's sign-off, and only
   its SIGNOFF PASS counts as signed off. `signoff/jaluit_sre.toml` holds the
-  configuration and `signoff/pending` every item that is not met yet.
+  configuration of release 1.2.1's patched layout,
+  `signoff/jaluit_sre_base.toml` that of the base layout, and
+  `signoff/pending` every item that is not met yet.
 - OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD,
-  KLayout, Verilator, Tcl with tcllib, and Python 3 with NumPy and pytest.
+  KLayout with its Python module (the layer comparison runs under
+  `$PYTHON_EXE` where it is set), Verilator, Tcl with tcllib, patch, and
+  Python 3 with NumPy and pytest.
 - The synthesis, place-and-route, simulation and equivalence tools listed in
   [tools/README.rst](tools/README.rst), which also says which tool runs each
   step. Everything that names them is in `tools/`.
@@ -106,37 +125,42 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs sign-off's lock, design, bench and mutants checks, the reference
-model's tests and the check of the generated cases, the REVISION bench on
-its bad inputs, the flow from RTL
-through placement, the equivalence proof of the placed netlist against the
-RTL, an early sign-off run on the placed DEF, the project's own checks
-(floorplan, pins, scan chains, slots, spare cells, SLVT share, clock gating, the
-four-state reset simulation and the scan shift simulation), their
-bad-input tests and those of the routing stops. Independent steps run side
-by side, and the whole took 7 minutes in a fresh clone at b4708d5 with an
-empty HOME (9 minutes at 084fe05 beside a sign-off run).
+model's tests and the check of the generated cases, the REVISION and
+ERROR_STATUS testbenches on their bad inputs and damaged RTL (with the
+unit testbench of the configuration registers), the flow from release
+1.2's restored RTL through placement, the equivalence proof of the placed
+netlist against that RTL, an early sign-off run of the base layout on the
+placed DEF, the project's own checks (floorplan, pins, scan chains, slots,
+spare cells, SLVT share, clock gating, the four-state reset simulation and
+the scan shift simulation), their bad-input tests and those of the
+routing stops. Independent steps run side by side, and the whole took 7
+minutes in a fresh clone at b4708d5 with an empty HOME.
 
 Other targets are `make synth`, `make place`, `make cts`, `make route`,
-`make gds`, `make signoff` and `make views`. Each stage reruns only when the
-content of its inputs changes. Outputs go to `build/`. `make signoff`
-rebuilds the layout to GDS where its inputs changed, then runs the sign-off
-command and the project's checks on the routed layout (floorplan, pins,
-routing layers, slots, spare cells, SLVT share, clock gating, the four-state reset
-simulation, the scan shift simulation, and clock skew and insertion delay
-by group). `make views` writes the hand-off views (abstract LEF, Liberty at
-SS, TT and FF, the netlist and an LVS netlist with the physical cells,
-constraints of both modes, SPEF, GDS, the slot map and a manifest with
-checksums), and `make views-check` holds them to the layout they came
-from. Both are described in [doc/integration.rst](doc/integration.rst).
-`make eco` applies a metal-only ECO to the routed layout of a release and
-`make eco-signoff` signs the patched layout off, as the integration notes
-describe.
+`make gds`, `make eco`, `make signoff` and `make views`. Each stage reruns
+only when the content of its inputs changes. Outputs go to `build/`.
+`make synth` to `make gds` build the base layout, release 1.2's, from the
+RTL that `make base-rtl` restores. `make eco` patches the base for this
+checkout's RTL and runs the checks of the patched layout. `make signoff`
+runs `make check-base`, the sign-off command on the patched layout and
+those checks (floorplan, pins, routing layers, slots, spare cells, SLVT
+share, clock gating, the four-state reset simulation, the scan shift
+simulation, clock skew and insertion delay by group, the timing of the new
+logic and the comparison of mask layers). `make views` writes the
+hand-off views of the patched layout (abstract LEF, Liberty at SS, TT and
+FF, the netlist and an LVS netlist with the physical cells, constraints of
+both modes, SPEF, GDS, the slot map and a manifest with checksums), and
+`make views-check` holds them to the layout they came from. Both, and the
+ECO stage, are described in [doc/integration.rst](doc/integration.rst).
+`make test-eco` and `make test-eco-checks` show the ECO stage and the
+checks of a patched layout failing on bad inputs. They need the routed
+layouts, so CI does not run them.
 
 The testbench also runs outside sign-off with `tests/bench/run`, and
 each extra bench of the sign-off configuration with `--extra N`: 1 builds
 the testbench with SRAM models that drive random read data after an idle
-cycle, 2 is the REVISION register's own bench. The unit testbenches run with
-the scripts in
+cycle, 2 is the REVISION register's own bench, with its runs revision and
+error_status. The unit testbenches run with the scripts in
 `tests/units/`.
 
 ## Documents
@@ -146,7 +170,7 @@ the scripts in
 - [doc/interface.rst](doc/interface.rst): ports, formats, registers, reset
   cycles and the pin order.
 - [doc/integration.rst](doc/integration.rst): notes for the SoC.
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.2, 1.1 and 1.0.
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.2.1, 1.2, 1.1 and 1.0.
 - [doc/verification.rst](doc/verification.rst) and
   [doc/model.rst](doc/model.rst): the verification plan and the reference
   model.
@@ -158,26 +182,35 @@ the scripts in
 ## Open items
 
 - Routed cells: 110,261 with the 2,070 spares apart, against the target of
-  100,000 that release 1.1 set and missed with 109,252. Synthesis leaves
-  92,997 cells, and the layout adds 17,264, most of them repair and hold
-  buffers and gates that timing repair rebuilt. The three attempts of
-  release 1.1 stand, and release 1.2 made no new one (specification,
-  Layout target).
+  100,000 that release 1.1 set and missed with 109,252. Release 1.2.1
+  keeps release 1.2's cells, so no new attempt could be made. The three
+  attempts of release 1.1 stand (specification, Layout target).
 - The static IR drop on VDD is 12.2 mV (1.74%), 1.8 mV under its limit,
-  because the nine M5 pairs at the slot column boundaries are out of the
-  grid to let global routing pass its two-track stop
-  (`runs/r16_column_straps.rst`).
-- Global routing still ends with 18 gcell edges one track over, which
-  detailed routing clears. No run reached zero.
-- The last hold repair ends at 9.4 ps on the flow's extraction, under its
-  10 ps margin; sign-off reads 10.8 ps at FF.
-- Register clock gating was not extended: 4,954 registers stay ungated,
-  90 of them the spares, and take 7.2 mW in their clock pins.
+  before and after the ECO, because the nine M5 pairs at the slot column
+  boundaries are out of the grid. The specification plans the grid of the
+  next base layers (Next base-layer revision), untried.
 - The worst setup path at SS, a vertical tap of the interpolator, parts
   from its capture clock at the second level of the tree (design review,
-  RL1).
-- An ECO description names nets of the release's netlist and must be
-  written again for each release.
+  RL1 and RN2). The specification plans a clock branch for those
+  registers in the next base layers, untried.
+- Global routing of the base still ends with 18 gcell edges one track
+  over, which detailed routing clears. No run reached zero.
+- The last hold repair of the base ends at 9.4 ps on the flow's
+  extraction, under its 10 ps margin; sign-off reads 10.9 ps at FF.
+- Register clock gating was not extended: 4,954 registers stay ungated,
+  90 of them the spares, and take 7.2 mW in their clock pins.
+- The ECO description holds for release 1.2's netlist alone. It reaches
+  synthesized gates from named cells and stops where they differ, but it
+  must be written again for other base layers.
+- CONFIG_ERRORS saturates only in the unit testbench, so the status bit's
+  set on a saturated configuration error counter is tested below the
+  ports alone.
+- A whole sign-off of the rebuilt release 1.2 alone was cut off twice by
+  the machine's memory; the rebuild is held to r18 by its files instead
+  (`runs/r20_base_rebuild.rst`).
 - Every figure on an SRAM path, the SRAM power among them, rests on the
   SRAMs' typical-only views and assumed power, and LVS takes the SRAMs as
-  black boxes.
+  black boxes. The SoC must time the SRAM inputs again with the real
+  memory's fast-corner views (integration notes, Caveats).
+- The tags v1.0, v1.1 and v1.2 are local to the checkout where the
+  releases were made.
