@@ -887,8 +887,9 @@ spare_islands      one island at every place of the grid, each with exactly the 
 spare_count        the spares by cell, 45 times the count of an island
 spare_area         1% to 2% of the standard-cell area
 spare_reach        every other standard cell within 25 um of an island
-spare_inputs       every spare input, but the flip-flops' CLK, on its island's tie-low net, which drives nothing else
-spare_outputs      no spare output but the tie-low cell's on a net
+spares_taken       every spare that the revision's list of changes names (``CHECK_SPARES_CHANGES``) drives a net that something reads
+spare_inputs       every spare input, but the flip-flops' CLK and the taken spares', on its island's tie-low net, which drives nothing else
+spare_outputs      no spare output but the tie-low cell's and the taken spares' on a net
 spare_clocks       every spare flip-flop clocked from ``clk`` through the ungated tree
 spare_fixed        every spare fixed
 spare_clearance    no spare on a macro, its halo or a site beside a slot register

@@ -215,6 +215,33 @@ The layout is in ``r21_final.png``. ``r21_taken_spares.png`` draws only
 the configuration registers' cells and the 36 taken spares, without
 wires, on the macros.
 
+Tests on bad inputs
+-------------------
+
+These ran in the working checkout on the layouts of r20 and r21t4, whose
+base and description equal r21's, and on the RTL of r21:
+
+==================================  ================================================  ==========
+target                              bad inputs                                        result
+==================================  ================================================  ==========
+``make test-eco``                   register, synthesized net and spare kind that     7 of 7
+                                    the layout lacks, driver of another kind, pin     stopped
+                                    with another net, undriven new net, unknown
+                                    source form
+``make test-eco-checks``            moved base cell, damaged base RTL checksum,       7 of 7
+                                    spares without and with a false list, a 40 ps     caught
+                                    hold margin, a missing net, an Active box in
+                                    the GDS
+``make test-error-status-bench``    13 damaged copies of the new logic                13 of 13
+                                                                                      caught
+``make test-revision-bench``        wrong metal revision expected, 3 damaged copies   4 of 4
+                                                                                      caught
+==================================  ================================================  ==========
+
+The stage stopped on the missing net with::
+
+  eco: no net for the source net u_config_regs._99999_
+
 Not run or not checked
 ----------------------
 
