@@ -555,6 +555,34 @@ block's own wire. The check looks each arc up at 5 fF and at 5 fF plus
 the pin's capacitance, and fails a model that leaves the wire out or
 counts it twice.
 
+What changed for the SoC in release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2.1 keeps every cell, pin, port and the outline of release
+1.2, and changes metal and via layers M1 to M7 and V1 to V6 only. The
+views of r21 against those of r18, both written by the same scripts and
+compared file by file:
+
+=========================  ==========================================================================
+view                       change
+=========================  ==========================================================================
+GDS                        metal and via layers M1 to M7 and V1 to V6 (release notes, Mask layers)
+netlist, LVS netlist       the new connections of 36 spares and 48 reconnected cells, no cell added
+SPEF                       the rerouted nets
+Liberty, SS / TT / FF      up to 4.2 / 2.9 / 1.9 ps on an arc, 27 / 19 / 10 table values over 0.5 ps,
+                           most on ``in_data[48]`` and ``in_data[55]``, whose nets the router moved
+abstract LEF               pins unchanged; the obstructions reach y 148.908 um where they reached
+                           148.787 um, because a rerouted wire reaches further north
+constraints views          the same budgets and clock arrival, another reference register of the
+                           same arrival
+slot map, slot scripts     unchanged
+=========================  ==========================================================================
+
+Time the ports again on the views of 1.2.1, and rewrite the test patterns
+for the scan chains 10 to 14, which are one flip-flop longer (see Scan).
+Software that uses ERROR_STATUS must read REVISION first (see Revision and
+error status registers).
+
 Revision and error status registers
 -----------------------------------
 
@@ -709,6 +737,6 @@ Caveats
   clock-to-output. Flat timing of the block inside the SoC, with its
   netlist, SPEF and constraints view, is the reference where the two
   differ.
-- The constraints views and the models were written by the scripts at
-  1a801eb from r18's layout (commit 084fe05). Its sign-off ended SIGNOFF
-  PASS with 29 checks passed (runs/r18_signoff.rst).
+- The constraints views and the models of release 1.2.1 were written by
+  the scripts at 6dbbdb7 from r21's layout (commit da657d1). Its sign-off
+  ended SIGNOFF PASS with 30 checks passed (runs/r21_signoff.rst).

@@ -24,7 +24,9 @@ What changed
   that its counter counts, also while the counter is saturated, a write of
   1 clears it and every reset clears all three. A read or write of 0x016 is
   no longer an access error (interface specification, Error status).
-- REVISION reads 0x4A530301: base layers 3, metal revision 1.
+- REVISION reads 0x4A530301: base layers 3, metal revision 1. No locked
+  bench case reads or writes 0x015 or 0x016, so the seven locked cases
+  and their expected outputs are unchanged, and they pass.
 - The RTL decodes 0x016 a stage early into a free-running register and
   carries the decode to the select stage in a second one, as the spare
   flip-flops build it, so that the decode adds nothing to the error paths

@@ -1231,6 +1231,11 @@ than 2%:
 Layout target
 ~~~~~~~~~~~~~
 
+Release 1.2.1 keeps release 1.2's cells, since a metal revision adds,
+removes and resizes none, so it misses the target with the same 110,261
+routed cells, spares apart (r21), and no attempt against it was possible.
+Its 36 taken spares count among the 2,070 spares.
+
 Release 1.2 misses the target of 100,000 routed cells by 10,261, with
 110,261 routed cells and the 2,070 spares apart (r18). Against release 1.1
 the synthesized netlist is 785 cells smaller, and the layout adds 17,264
