@@ -13,8 +13,11 @@ The build restored release 1.2's RTL, rebuilt r18's layout from it and
 found its routed DEF equal to r18's by checksum, then patched it for the
 RTL of 1.2.1. r21 ended SIGNOFF PASS with 30 checks passed, ``frozen``
 among them with 0 changes in base layers, ports, pins, pin order and
-outline, and the project's checks of the patched layout failed 0 of 10
-(runs/r21_signoff.rst).
+outline, and the project's checks of the patched layout failed 0 of 10.
+The hand-off views were written from r21 and passed ``make views-check``
+(64 of 64), and the release run, ``signoff run --release`` on the same
+layout against r21's record, ended SIGNOFF PASS with 31 checks passed and
+the record compared, 16 of 16 (runs/r21_signoff.rst).
 
 What changed
 ~~~~~~~~~~~~

@@ -215,6 +215,33 @@ The layout is in ``r21_final.png``. ``r21_taken_spares.png`` draws only
 the configuration registers' cells and the 36 taken spares, without
 wires, on the macros.
 
+Release run
+-----------
+
+r21rel: ``signoff run signoff/jaluit_sre.toml --release -j 6`` in r21's
+clone, on the same layout, against the figures that r21 recorded, took
+37.1 minutes::
+
+  PASS  frozen       5 of 5 items passed, 314 s
+  PASS  faults       4 of 4 items passed, 128 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS jaluit_sre: 31 passed; not applicable: antenna, rebuilt, levels
+
+Views
+-----
+
+``make views VIEWS_RESULTS=<r21's ECO results> VIEWS_RUN=r21`` wrote the
+hand-off views of the patched layout in 12.7 minutes, and ``make
+views-check`` held them to the layout in 9.2 minutes: 64 passed, 0 failed.
+Against the views of r18 the models moved by at most 4.2 ps at SS, on
+``in_data[48]`` (integration notes, What changed for the SoC in release
+1.2.1). Some of the checked arcs::
+
+  views_check: PASS model/SS/in_valid/setup: model 68.8 ps, flat 68.8 ps, difference -0.0 within 2.0
+  views_check: PASS model/SS/out_valid/late: model 486.0 ps at 5 fF and 486.0 ps with the pin's own 0.00 fF added, flat 486.4 ps, difference -0.4 within 4.9
+  views_check: PASS model/FF/in_valid/hold: model 129.7 ps, flat 129.7 ps, difference -0.0 within 2.0
+  views_check: 64 passed, 0 failed
+
 Tests on bad inputs
 -------------------
 

@@ -68,3 +68,4 @@ r21t2,-,ECO description trial on r20 (decode from the address register into the 
 r21t3,-,ECO description trial on r20 (decode a cycle early into a spare flip-flop; a buffer on each link out of a new flip-flop only: hold 3.5 ps on a link into one; with both links buffered 12 slew violations from weak sources of command_valid and command_write; flow timing),9.1,,3.5,,0,,r21_signoff.rst
 r21t4,586cf05,ECO of metal revision 1 on r20 (36 spares; scan links buffered; flow timing; 0 slew violations),9.1,,9.4,,0,,r21_signoff.rst
 r21,da657d1,sign-off (whole; closing run of release 1.2.1: base rebuilt and held to r18; metal revision 1 applied; SIGNOFF PASS; frozen 0 changes),10.8,0.0,10.9,18,0,24522,r21_signoff.rst
+r21rel,da657d1,sign-off --release on r21 (SIGNOFF PASS; 31 checks; record compared 16 of 16),10.8,0.0,10.9,18,0,24522,r21_signoff.rst

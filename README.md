@@ -21,8 +21,10 @@ budgets and every other function of release 1.2 stay. The block is
 **signed off**: r21, built by one `make signoff` from a fresh clone with an
 empty build folder, ended SIGNOFF PASS with 30 checks passed in both modes
 at SS, TT and FF, `frozen` among them with 0 changes in base layers,
-ports, pins, pin order and outline (`runs/r21_signoff.rst`). Only metal
-and via layers M1 to M7 and V1 to V6 differ from release 1.2's GDS. Release 1.2.1 still misses the
+ports, pins, pin order and outline (`runs/r21_signoff.rst`). The release
+run, `signoff run --release` on the same layout against r21's record,
+passed too, with 31 checks. Only metal and via layers M1 to M7 and V1 to
+V6 differ from release 1.2's GDS. Release 1.2.1 still misses the
 target of 100,000 routed cells that release 1.1 set (110,261 with the
 spares apart, see Open items). The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
@@ -91,6 +93,8 @@ layout, unless the table says otherwise.
 | static IR drop | at most 2% per rail | 1.74% on VDD (12.2 mV), 1.63% on VSS (11.4 mV), as before the ECO | sign-off, r21 and r18 |
 | DRC and LVS | clean | 0 DRC violations; LVS passes with the SRAMs as black boxes | sign-off, r21 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | r21, da657d1 |
+| release | `signoff run --release` passes | SIGNOFF PASS, 31 checks passed, the record compared 16 of 16 | release run r21rel on r21, da657d1 |
+| hand-off views | written from the signed-off layout and held to it | 64 of 64 checks of `make views-check`; `make test-views` 9 of 9 | views of r21 |
 
 Figures are sign-off's where the table says so, and otherwise the flow's
 own at SS on extracted wires. Every figure on an SRAM path rests on the
