@@ -948,7 +948,7 @@ The description builds the RTL of release 1.2.1 from these spares:
 ================================  ==========================================  ===============================
 function                          spares                                      inputs
 ================================  ==========================================  ===============================
-decode of 0x016, a cycle early    4 NOR2, 2 NAND2, 1 OA21, 1 NAND2            the command stage's input bits
+decode of 0x016, a cycle early    5 NOR2, 3 NAND2, 1 OA21                     the command stage's input bits
 ``command_other``                 SDFH, free-running, holds the decode        the decode
                                   inverted
 no access error at 0x016          AO21, onto the two ~command_valid inputs    ``command_other``'s QN,

@@ -63,7 +63,7 @@ From the stage's log in r21::
   eco: patched layout: slow setup 9.1 ps, hold 31.0 ps; fast setup 221.0 ps, hold 9.4 ps
   eco: patched layout: 0 slew and 0 capacitance violations
 
-The ECO took 36 spares (22 gates, 5 flip-flops and 10 buffers, see the
+The ECO took 36 spares (21 gates, 5 flip-flops and 10 buffers, see the
 specification's table by island), reconnected 48 cells and routed 79
 nets, and added, removed, resized or moved no cell. The router moved
 more wires than those nets: sign-off's frozen check counts 429 nets

@@ -73,7 +73,7 @@ layout, unless the table says otherwise.
 | mask layers | only metal and via layers change | M1 to M7 and V1 to V6 differ from the base GDS, every other layer equal | layer comparison, r21 |
 | ERROR_STATUS, REVISION | the register as the interface specification gives it; 0x4A530301 | REVISION testbench runs revision and error_status pass; unit testbench 7 of 7; 13 of 13 mutants of the new logic caught | sign-off bench, coverage and mutants, r21; `make test-error-status-bench` |
 | new logic | setup met, hold at least 10 ps at FF on sign-off's extraction | hold +15.1 ps at FF, setup +157.5 ps at SS; both modes at SS, TT and FF | `make check-eco-paths`, r21 |
-| spares | taken spares drive logic, the rest tied and free | 36 taken (22 gates, 5 flip-flops, 10 buffers) in 8 islands, 2,034 left | spare check, r21 |
+| spares | taken spares drive logic, the rest tied and free | 36 taken (21 gates, 5 flip-flops, 10 buffers) in 8 islands, 2,034 left | spare check, r21 |
 | power | at most 100 mW at TT on the sustained workload, the SRAMs' assumed 22 mW included | 97.08 mW (97.07 in r18) | sign-off, r21 |
 | sustained throughput | at most 128 cycles per block | 96.82 | sign-off bench, r21 |
 | 4K60 pacing | `in_ready` never low inside a line | met, with 10,000-cycle output stalls | bench run paced, r21 |
