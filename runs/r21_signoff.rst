@@ -36,7 +36,10 @@ r21t1   0x016 decoded from the address register, sources taken      -704.2 ps   
         from the nearest leaf of each bit's tree                                        inverter drove
                                                                                         a long wire
 r21t2   the decode into the ~command_valid inputs of the error      -97.3 ps            clock enable of
-        paths, sources of whole drive strength only                                     the vector SRAM
+        paths, sources of whole drive strength only; a                                  the access
+        restructured decode then read -81.0 ps                                          counter, then
+                                                                                        of the vector
+                                                                                        SRAM
 r21t3   the decode a cycle early, from the command stage's input,   +9.1 ps             hold 3.5 ps on
         into a free-running spare flip-flop                                             a link into a
                                                                                         new flip-flop,

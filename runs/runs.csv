@@ -64,7 +64,7 @@ r19a,084fe05,metal-only ECO trial on r18 (metal revision 1 and REVISION[4] acces
 r19,084fe05,the same ECO sign-off with --record (SIGNOFF PASS; frozen 0 changes),10.8,0.0,8.1,,0,24522,r19_eco_trial.rst
 r20,128cc35,rebuild of release 1.2 in a fresh clone (make gds; routed DEF and final report byte for byte r18's; GDS layers all equal),9.2,0.0,9.4,18,0,24522,r20_base_rebuild.rst
 r21t1,-,ECO description trial on r20 (0x016 decoded from the address register with weak inverters as sources; flow timing),-704.2,,,,0,,r21_signoff.rst
-r21t2,-,ECO description trial on r20 (decode from the address register into the ~command_valid inputs; flow timing),-97.3,,3.1,,0,,r21_signoff.rst
+r21t2,-,ECO description trial on r20 (decode from the address register into the ~command_valid inputs; -97.3 ps at the access counter's clock gate; a restructured decode then -81.0 ps at the match vector SRAM's clock gate; flow timing),-97.3,,9.4,,0,,r21_signoff.rst
 r21t3,-,ECO description trial on r20 (decode a cycle early into a spare flip-flop; a buffer on each link out of a new flip-flop only: hold 3.5 ps on a link into one; with both links buffered 12 slew violations from weak sources of command_valid and command_write; flow timing),9.1,,3.5,,0,,r21_signoff.rst
 r21t4,586cf05,ECO of metal revision 1 on r20 (36 spares; scan links buffered; flow timing; 0 slew violations),9.1,,9.4,,0,,r21_signoff.rst
 r21,da657d1,sign-off (whole; closing run of release 1.2.1: base rebuilt and held to r18; metal revision 1 applied; SIGNOFF PASS; frozen 0 changes),10.8,0.0,10.9,18,0,24522,r21_signoff.rst
