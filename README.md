@@ -137,8 +137,9 @@ netlist against that RTL, an early sign-off run of the base layout on the
 placed DEF, the project's own checks (floorplan, pins, scan chains, slots,
 spare cells, SLVT share, clock gating, the four-state reset simulation and
 the scan shift simulation), their bad-input tests and those of the
-routing stops. Independent steps run side by side, and the whole took 7
-minutes in a fresh clone at b4708d5 with an empty HOME.
+routing stops. Independent steps run side by side, and the whole took 12
+minutes in a fresh clone at 6b9e98e with an empty HOME, of which the
+bench-tests step took all but a few seconds.
 
 Other targets are `make synth`, `make place`, `make cts`, `make route`,
 `make gds`, `make eco`, `make signoff` and `make views`. Each stage reruns
