@@ -115,8 +115,10 @@ Open
 Not run
 ~~~~~~~
 
-- A whole sign-off of the rebuilt release 1.2 alone, which ran out of
-  memory twice beside other runs (runs/r20_base_rebuild.rst).
+- A whole run of the base configuration of 1.2.1, which has no recorded
+  figures. The rebuilt base was signed off with release 1.2's own
+  configuration instead: SIGNOFF PASS, 83 of 84 figures equal to r18's
+  (runs/r20_base_rebuild.rst).
 - The SRAMs have only typical views and no layout, as in every release.
 - No timing of the four instances at the SoC level has been run.
 

@@ -28,13 +28,20 @@ The closing run of release 1.2.1, r21, rebuilt the base once more from the
 restored RTL at da657d1, and ``make check-base`` found the same checksum
 and counts (runs/r21_signoff.rst).
 
-Not run
--------
+Sign-off of the rebuild
+-----------------------
 
-A whole sign-off of r20 at 128cc35 was started twice and killed both
-times by the machine's out-of-memory handler, once beside a partial
-sign-off of the patched layout and once beside the faults check, after
-these checks had passed: lock, placement, size, structure, design, grid,
-crossings, equiv, lvs, bench, power and rtl. Its figures were therefore
-not compared with r18's record, and the comparison rests on the files
-above.
+A whole ``signoff run signoff/jaluit_sre.toml -j 6`` of r20 at 128cc35,
+alone on the machine, took 40.7 minutes and ended::
+
+  PASS  faults       4 of 4 items passed, 125 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS jaluit_sre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its record check compared the figures with r18's in ``runs/signoff.csv``
+at that commit. Of the 84 figures of its report, 83 equal r18's exactly,
+setup +10.794 ps at SS, hold +10.833 ps at FF, 97.072 mW and 12.2 mV
+among them. The other is the wall time of the RTL simulation (8.9 s in
+r18, 13.6 s in r20). An earlier attempt beside a partial sign-off of the
+patched layout ran out of memory, and a second one ended but its folder
+was emptied by this run before its report was read.

@@ -275,8 +275,9 @@ The stage stopped on the missing net with::
 Not run or not checked
 ----------------------
 
-- A whole sign-off of the rebuilt base alone ran out of memory twice
-  beside other runs and is recorded in runs/r20_base_rebuild.rst as far
-  as it ran.
+- The base configuration (``signoff/jaluit_sre_base.toml``) has no
+  recorded figures of its own, so a whole run of it would fail its record
+  check; the rebuilt base was signed off with release 1.2's own
+  configuration at 128cc35 (runs/r20_base_rebuild.rst).
 - The SRAM figures rest on typical-only views, and LVS takes the SRAMs as
   black boxes, as in every release.

@@ -62,7 +62,7 @@ r18,084fe05,sign-off (whole; closing run of release 1.2; SIGNOFF PASS),10.8,0.0,
 r18rel,084fe05,sign-off --release on r18 (SIGNOFF PASS; record compared 16 of 16),10.8,0.0,10.8,18,0,24522,r18_signoff.rst
 r19a,084fe05,metal-only ECO trial on r18 (metal revision 1 and REVISION[4] access error flag; 9 cells reconnected; 15 nets rerouted); whole ECO sign-off (SIGNOFF FAIL on record alone: no recorded figures),10.8,0.0,8.1,,0,24522,r19_eco_trial.rst
 r19,084fe05,the same ECO sign-off with --record (SIGNOFF PASS; frozen 0 changes),10.8,0.0,8.1,,0,24522,r19_eco_trial.rst
-r20,128cc35,rebuild of release 1.2 in a fresh clone (make gds; routed DEF and final report byte for byte r18's; GDS layers all equal),9.2,0.0,9.4,18,0,24522,r20_base_rebuild.rst
+r20,128cc35,rebuild of release 1.2 in a fresh clone (make gds; routed DEF and final report byte for byte r18's; GDS layers all equal); whole sign-off SIGNOFF PASS 30 checks with record 16 of 16 and 83 of 84 figures equal to r18's,9.2,0.0,9.4,18,0,24522,r20_base_rebuild.rst
 r21t1,-,ECO description trial on r20 (0x016 decoded from the address register with weak inverters as sources; flow timing),-704.2,,,,0,,r21_signoff.rst
 r21t2,-,ECO description trial on r20 (decode from the address register into the ~command_valid inputs; -97.3 ps at the access counter's clock gate; a restructured decode then -81.0 ps at the match vector SRAM's clock gate; flow timing),-97.3,,9.4,,0,,r21_signoff.rst
 r21t3,-,ECO description trial on r20 (decode a cycle early into a spare flip-flop; a buffer on each link out of a new flip-flop only: hold 3.5 ps on a link into one; with both links buffered 12 slew violations from weak sources of command_valid and command_write; flow timing),9.1,,3.5,,0,,r21_signoff.rst

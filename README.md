@@ -56,7 +56,9 @@ clone and run `make signoff` with an empty build folder:
 | 1.0 | r12 at f78e57b | 8e8c8cd (documents after f78e57b, same layout) | `v1.0` |
 
 A build of 128cc35 reproduced r18's routed DEF, netlist, SPEF and GDS
-layers exactly in 11 minutes to GDS (`runs/r20_base_rebuild.rst`). A
+layers exactly in 11 minutes to GDS, and its whole sign-off ended SIGNOFF
+PASS with 83 of 84 figures equal to r18's, the simulation's wall time the
+other (`runs/r20_base_rebuild.rst`). A
 build of 8e8c8cd took 121 minutes and reproduced r12's figures, and r14
 was built that way from a23d94b in 68 minutes. The tags are kept in the
 checkout where the releases were made and may be missing from a clone, so
@@ -210,8 +212,9 @@ error_status. The unit testbenches run with the scripts in
 - CONFIG_ERRORS saturates only in the unit testbench, so the status bit's
   set on a saturated configuration error counter is tested below the
   ports alone.
-- A whole sign-off of the rebuilt release 1.2 alone was cut off twice by
-  the machine's memory; the rebuild is held to r18 by its files instead
+- `signoff/jaluit_sre_base.toml` has no recorded figures, so a whole run
+  of the base configuration fails its record check; the rebuild of 1.2
+  was signed off at 128cc35 with 1.2's own configuration instead
   (`runs/r20_base_rebuild.rst`).
 - Every figure on an SRAM path, the SRAM power among them, rests on the
   SRAMs' typical-only views and assumed power, and LVS takes the SRAMs as
