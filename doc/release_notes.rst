@@ -17,7 +17,9 @@ outline, and the project's checks of the patched layout failed 0 of 10.
 The hand-off views were written from r21 and passed ``make views-check``
 (64 of 64), and the release run, ``signoff run --release`` on the same
 layout against r21's record, ended SIGNOFF PASS with 31 checks passed and
-the record compared, 16 of 16 (runs/r21_signoff.rst).
+the record compared, 16 of 16 (runs/r21_signoff.rst). The commits after
+da657d1 change only the documents, ``runs/``, ``tools/README.rst`` and the
+layout picture's script and target, so they rebuild the same layout.
 
 What changed
 ~~~~~~~~~~~~

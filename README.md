@@ -51,6 +51,7 @@ clone and run `make signoff` with an empty build folder:
 
 | release | closing run | commit to check out | local tag |
 |---|---|---|---|
+| 1.2.1 | r21 at da657d1 | this commit or later (documents and pictures after da657d1, same layout) | `v1.2.1` |
 | 1.2 | r18 at 084fe05 | 128cc35 (documents after 084fe05, same layout) | `v1.2` |
 | 1.1 | r14 at a23d94b | d265326 (documents after a23d94b, same layout) | `v1.1` |
 | 1.0 | r12 at f78e57b | 8e8c8cd (documents after f78e57b, same layout) | `v1.0` |
