@@ -21,7 +21,7 @@ EQ_STAGES = $(if $(wildcard $(SYNTH_DIR)/stages),$(SYNTH_DIR)/stages,$(EQ_BUILD)
 equivalence-stages:
 	mkdir -p $(EQ_BUILD)/synth
 	sed 's/^synthesize$$/synthesize -stages $$output\/stages/' tools/synth.tcl > $(EQ_BUILD)/synth/synth.tcl
-	SYNTH_TOP=jaluit_sre SYNTH_RTL="$(BASE_RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUTPUT=$(EQ_BUILD)/synth \
+	SYNTH_TOP=jaluit_sre SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUTPUT=$(EQ_BUILD)/synth \
 	  SYNTH_THREADS=$(NUM_CORES) SYNTH_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	  SYNTH_MACROS="fakeram_256x128 fakeram_256x64 fakeregfile_128x64" \
 	  $(GATESYN) $(EQ_BUILD)/synth/synth.tcl > $(EQ_BUILD)/synth/run.log 2>&1 \
@@ -39,7 +39,7 @@ equivalence: $(EQ_DB)
 	python3 tools/remove_ports.py $(EQ_BUILD)/in/placed.v $(EQ_BUILD)/in/candidate.v scan_out
 	@if [ ! -d $(SYNTH_DIR)/stages ]; then $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-stages; fi
 	$(GATESYN) ref --top jaluit_sre $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-	  --findings $(EQ_BUILD)/in/findings.txt -o $(EQ_BUILD)/in/reference.v $(BASE_RTL) > $(EQ_BUILD)/reference.log 2>&1 \
+	  --findings $(EQ_BUILD)/in/findings.txt -o $(EQ_BUILD)/in/reference.v $(RTL) > $(EQ_BUILD)/reference.log 2>&1 \
 	  || { tail -n 20 $(EQ_BUILD)/reference.log; exit 1; }
 	@grep -E "^(x|z|undriven|full_case|parallel_case|latch|stop) " $(EQ_BUILD)/in/findings.txt || true
 	golden_x=free; hints="[]"; \
