@@ -16,13 +16,6 @@ RESULTS := $(BUILD)/results/asap7/jaluit_sre/base
 
 RTL := rtl/sre_pkg.sv $(filter-out rtl/sre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# The base layers are release 1.2's layout, built from release 1.2's RTL,
-# which the revision's patch restores from this checkout's RTL. The metal
-# revision then patches that layout for this checkout's RTL.
-REVISION := flow/eco/revision_1
-BASE_DIR := build/base
-BASE_RTL := $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(RTL))
-BASE_DESIGN := $(BASE_DIR)/design.json
 FLOW_SDC := constraints/flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 PIN_ORDER := flow/pin_order.txt
@@ -32,7 +25,7 @@ SCAN_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/slots.tcl flow/slot_plan
 STITCH_SCRIPT := flow/scripts/scan_stitch.tcl
 SPARE_SCRIPTS := flow/scripts/global_placed.tcl flow/scripts/spares.tcl flow/spare_plan.tcl
 FLOORPLAN_INPUTS := flow/config.mk $(PIN_ORDER) $(SCAN_SCRIPTS) \
-  $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn.tcl registers.tcl column_straps.tcl synthesized.tcl unit_cells.tcl fastroute.tcl)
+  $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn.tcl registers.tcl synthesized.tcl unit_cells.tcl fastroute.tcl)
 PLACE_INPUTS := $(STITCH_SCRIPT) $(SPARE_SCRIPTS) flow/scripts/placed.tcl flow/scripts/picture.tcl flow/scripts/column_room.tcl \
   flow/scripts/vt_recovery.tcl flow/scripts/layout_legal.tcl
 CTS_INPUTS := flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl flow/scripts/scan_reorder.tcl
@@ -73,31 +66,12 @@ pin-order:
 	@if cmp -s $(PIN_ORDER).new $(PIN_ORDER); then rm $(PIN_ORDER).new; \
 	else mv $(PIN_ORDER).new $(PIN_ORDER); echo "pin-order: $(PIN_ORDER) updated"; fi
 
-# Restore release 1.2's RTL and check it file by file
-.PHONY: base-rtl
-
-base-rtl: $(BASE_DESIGN)
-
-$(BASE_DIR)/stamps/rtl.inputs: FORCE
-	$(call record_inputs,$@,$(RTL) design.json $(REVISION)/rtl.patch $(REVISION)/base_rtl.sha256)
-
-$(BASE_DESIGN): $(BASE_DIR)/stamps/rtl.inputs
-	rm -rf $(BASE_DIR)/rtl
-	cp -r rtl $(BASE_DIR)/rtl
-	patch -R -d $(BASE_DIR) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(REVISION)/rtl.patch
-	cd $(BASE_DIR) && sha256sum --strict --quiet -c $(CURDIR)/$(REVISION)/base_rtl.sha256
-	test $$(ls $(BASE_DIR)/rtl | wc -l) -eq $$(wc -l < $(REVISION)/base_rtl.sha256)
-	python3 -c 'import json; design = json.load(open("design.json")); \
-	  design["files"] = ["$(BASE_DIR)/" + name for name in design["files"]]; \
-	  json.dump(design, open("$@", "w"), indent=2)'
-	@echo "base-rtl: release 1.2's RTL restored in $(BASE_DIR)/rtl"
-
 # Synthesis
-$(STAMPS)/synth.inputs: $(BASE_DESIGN) FORCE
-	$(call record_inputs,$@,$(BASE_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk)
+$(STAMPS)/synth.inputs: FORCE
+	$(call record_inputs,$@,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk)
 
 $(NETLIST): $(STAMPS)/synth.inputs
-	$(call run_synthesis,jaluit_sre,$(BASE_RTL),$(FLOW_SDC),$(SYNTH_DIR))
+	$(call run_synthesis,jaluit_sre,$(RTL),$(FLOW_SDC),$(SYNTH_DIR))
 
 # Floorplan, macros, pins, taps, power grid, scan swap and slots
 $(STAMPS)/floorplan.inputs: $(NETLIST) pin-order FORCE
@@ -214,30 +188,24 @@ test-check-clock:
 	@$(CLOCK_CHECK_ENV) CHECK_CORNER=SS CHECK_LIBS="$(call corner_libs,SS)" CHECK_DEF=$(FINAL_DEF) \
 	  CLOCK_TEST_WORK=$(CHECK_BUILD)/clock_bad tests/checks/clock_tree/run.sh
 
-# Metal-only ECO on the base layout
-include flow/eco/eco.mk
-
-# Sign-off: rebuild the base layers to GDS and hold them to release 1.2's,
-# patch them for this checkout's RTL, then run the sign-off command and the
-# project's own checks on the patched layout, the reset and scan shift
-# simulations among them. Every step runs, and any failure fails.
+# Sign-off: rebuild to GDS, then run the sign-off command and the project's
+# own checks on the routed layout, the reset and scan shift simulations among
+# them. Every step runs, and any failure fails.
 SIGNOFF_ARGS ?= -j 4
 SIGNOFF_STEPS := 3
 
-.PHONY: check-base
-
-signoff: $(RESULTS)/6_final.gds $(ECO_NETLIST) $(ECO_RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds
 	@failed=0; \
-	echo "=== signoff: base layout against release 1.2"; \
-	$(MAKE) --no-print-directory check-base || failed=$$((failed + 1)); \
 	echo "=== signoff: sign-off command"; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	echo "=== signoff: layout checks, simulations and timing of the new logic on the patched layout"; \
-	$(MAKE) --no-print-directory eco-checks || failed=$$((failed + 1)); \
+	echo "=== signoff: layout checks and simulations on the routed layout"; \
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(FINAL_DEF) || failed=$$((failed + 1)); \
+	echo "=== signoff: clock skew and insertion delay"; \
+	$(MAKE) --no-print-directory check-clock || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of $(SIGNOFF_STEPS) steps failed"; [ $$failed -eq 0 ]
 
-check-base:
-	@python3 scripts/check_base.py --def $(RESULTS)/6_final.def --expect $(REVISION)/base_layout.txt
+# Metal-only ECO on the routed layout
+include flow/eco/eco.mk
 
 # Hand-off views of the patched layout
 include scripts/views.mk

@@ -144,7 +144,7 @@ ci-equivalence:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence
 
 ci-early:
-	signoff run signoff/jaluit_sre_base.toml -j 6 --out build/ci/early --early $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/ci/early --early $(RESULTS)/3_place.def
 
 ci-checks:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks
