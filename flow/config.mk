@@ -46,10 +46,10 @@ export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/taps.tcl
 export TAP_DISTANCE = 25
 
-# Power grid, then scan flip-flops, bit-slice slots and the M5 straps taken
-# off the slot column boundaries
+# Scan flip-flops and bit-slice slots, then the power grid, whose M5 pairs
+# follow the slot columns
+export PRE_PDN_TCL = $(FLOW_DIR)/scripts/registers.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/scripts/registers.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55

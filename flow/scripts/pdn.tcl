@@ -12,7 +12,49 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# Core M5 pairs. Over the slot region one pair stands in the middle of
+# every second column, away from the register stacks at the column edges,
+# which block M2 in every row. Elsewhere the pairs keep a 5.4 um pitch,
+# and none stands within 1.08 um of the region.
+set core [[ord::get_db_block] getCoreArea]
+set core_x [expr {[$core xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set core_width [expr {[$core dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set pair_width 0.312
+set columns {}
+set channel [open [file join $::env(RESULTS_DIR) slot_map_columns.tsv]]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(shared|lane)\d+\t([\d.]+)\t([\d.]+)\t} $line -> kind low high]} {
+    lappend columns [list $low $high]
+  }
+}
+close $channel
+if {[llength $columns] < 2} {
+  utl::error FLW 943 "no slot columns in slot_map_columns.tsv"
+}
+set region_low [lindex $columns 0 0]
+set region_high [lindex $columns end 1]
+set pair_offsets {}
+for {set offset 0.3} {$offset + $pair_width < $core_width} {set offset [expr {$offset + 5.4}]} {
+  set low [expr {$core_x + $offset - 0.06}]
+  if {$low + $pair_width <= $region_low - 1.08 || $low >= $region_high + 1.08} {
+    lappend pair_offsets $offset
+  }
+}
+set outside [llength $pair_offsets]
+set index 0
+foreach column $columns {
+  if {$index % 2 == 0} {
+    lassign $column low high
+    lappend pair_offsets [expr {round((($low + $high) / 2 - $pair_width / 2 + 0.06 - $core_x) * 1000) / 1000.0}]
+  }
+  incr index
+}
+puts "pdn: [llength $pair_offsets] core M5 pairs, [expr {[llength $pair_offsets] - $outside}] over the slot region from $region_low to $region_high um"
+foreach offset $pair_offsets {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset -number_of_straps 1
+}
+
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.08
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 19.52 -offset 2.45

@@ -1,8 +1,7 @@
-# Scan flip-flops, bit-slice slots and boundary straps
+# Scan flip-flops and bit-slice slots
 
 # Run them at global level, because the flow sources hooks inside a
 # procedure and the slot plan shares its tables as global variables.
 set hook_dir [file dirname [file normalize [info script]]]
 uplevel #0 [list source [file join $hook_dir scan_swap.tcl]]
 uplevel #0 [list source [file join $hook_dir slots.tcl]]
-uplevel #0 [list source [file join $hook_dir column_straps.tcl]]

@@ -46,9 +46,8 @@ puts "routed: worst paths on the global routes written to $report"
 # Single-track edges gather at the column boundaries of the interpolator's
 # shared columns, and detailed routing cleared them in the closing runs
 # r10, r12 and r14. Edges two tracks over came only in trials, and of the
-# two that were routed past the stop, t1 left 644 violations. The M5 pairs
-# that met a boundary are no longer in the grid (column_straps.tcl). The
-# stage after it fails on any violation that the router leaves. The router
+# two that were routed past the stop, t1 left 644 violations. No M5 pair
+# stands at a column boundary (pdn.tcl). The stage after it fails on any violation that the router leaves. The router
 # writes its congestion report only where overflow is left, and the make
 # target removes old reports before the stage.
 if {$worst > 1} {
