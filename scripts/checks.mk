@@ -132,6 +132,7 @@ ci-signoff:
 ci-model:
 	python3 -m pytest -q tests/model
 	python3 model/make_cases.py --check
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-pin-frame
 
 ci-bench-tests:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-revision-bench
@@ -151,6 +152,25 @@ ci-checks:
 
 ci-check-tests:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-checks
+
+# Die, rows, pins and port cells of release 1.2.1, which sign-off's frozen
+# check holds the layout to. The frame is written from run r21's routed DEF,
+# or compared with it by pin-frame-check.
+PIN_FRAME := signoff/frames/jaluit_sre_1.2.1.def
+PIN_FRAME_DEF ?= build/release_1.2.1/6_final.def
+PIN_FRAME_ARGS = --def $(PIN_FRAME_DEF) --release 1.2.1 --run "r21 at da657d1" --out $(PIN_FRAME)
+
+.PHONY: pin-frame pin-frame-check test-pin-frame
+
+pin-frame:
+	python3 scripts/write_pin_frame.py $(PIN_FRAME_ARGS)
+
+pin-frame-check:
+	python3 scripts/write_pin_frame.py $(PIN_FRAME_ARGS) --check
+
+# The frame script must fail on a moved pin and on a cut DEF
+test-pin-frame:
+	@PIN_FRAME_TEST_WORK=$(CHECK_BUILD)/pin_frame tests/checks/pin_frame/run.sh
 
 # Cells by unit, from the synthesized netlist and the routed layout unless
 # told another
