@@ -64,6 +64,16 @@ foreach pin $registers {
   }
 }
 
+# Find the interpolator's vertical taps and the registers of its vertical
+# filters, which have a branch of their own
+set vertical {}
+foreach pin $registers {
+  set name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+  if {[regexp {^u_interpolator\.(vertical_taps\[|g_vertical\[\d+\]\.u_filter\.)} $name]} {
+    lappend vertical $pin
+  }
+}
+
 # Take each clock pin's rising arrival, late and early
 proc arrivals {pins} {
   set late {}
@@ -87,7 +97,7 @@ check_note [format "%s: period %.1f ps, mean register arrival %.1f ps late, %.1f
   $corner $period $mean_late $mean_early]
 check_note [format "%-16s %6s %10s %10s %10s %12s" group pins "least" "most" skew "off mean"]
 set unclocked 0
-foreach group {registers macros ports} {
+foreach group {registers macros ports vertical} {
   set pins [set $group]
   if {![llength $pins]} {
     check_fail $group "$corner: no clock pins found"
@@ -114,6 +124,7 @@ foreach group {registers macros ports} {
   check_note [format "%-16s %6d %10.1f %10.1f %10.1f %+12.1f" $group [llength $pins] $least $most \
     [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] $off]
   dict set worst_of $group [list $off $worst]
+  dict set skew_of $group [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
 }
 if {$unclocked} {
   check_fail clocked "$corner: $unclocked clock pin arrivals are missing"
@@ -127,5 +138,13 @@ if {[dict exists $worst_of ports]} {
   check_expect port_registers [expr {abs($off) <= $bound}] [format \
     "%s: %d port registers, worst %+.1f ps from the mean at %s, bound %.1f ps" \
     $corner [llength $ports] $off $worst $bound]
+}
+
+# Hold the skew within the vertical group to the tree builder's bound
+set vertical_bound 20.0
+if {[dict exists $skew_of vertical]} {
+  check_expect vertical_skew [expr {[dict get $skew_of vertical] <= $vertical_bound}] [format \
+    "%s: %d vertical tap and filter registers, skew %.1f ps, bound %.1f ps" \
+    $corner [llength $vertical] [dict get $skew_of vertical] $vertical_bound]
 }
 check_finish

@@ -26,7 +26,7 @@ ROW_ORDER = [unit for unit, _ in UNITS] + [TOP, SHARED, SPARES]
 ORIGINS = [
     ("repair", r"(rebuffer|load_slew|split|wire|max_cap|max_length|fanout)\d+"),
     ("hold", r"hold\d+"),
-    ("clock", r"clkbuf_.*|clkload\d+|clock_trunk_\d+|clock_ports_root|clock_macro_\d+"),
+    ("clock", r"clkbuf_.*|clkload\d+|clock_trunk_\d+|clock_ports_root|clock_vertical_root|clock_macro_\d+"),
     ("scan", r"scan_(enable|in|out)_buffer_[\d_]+"),
     ("ports", r"(input|output)\d+"),
     ("rebuilt", r"(remap|clone)\d+"),

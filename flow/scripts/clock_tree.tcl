@@ -226,8 +226,50 @@ foreach inst $port_registers {
   $iterm connect $port_net
 }
 
+# Give the interpolator's vertical taps and the registers of its vertical
+# filters a branch of their own, rooted beside the port branch and placed
+# at the centre of the filters. On the core tree the taps and filters were
+# parted at its second level, and a tap launched 44.6 ps after the filter
+# register that captured it. Below one root the tree builder's skew bound
+# holds between them.
+set vertical_registers {}
+set xs {}
+set ys {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  set name [string map {\\ {}} [$inst getName]]
+  if {![clock_is_register [$inst getMaster]] || ![regexp {^u_interpolator\.(vertical_taps\[|g_vertical\[\d+\]\.u_filter\.)} $name -> kind]} {
+    continue
+  }
+  lappend vertical_registers $inst
+  if {$kind ne "vertical_taps\["} {
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+if {![llength $xs]} {
+  utl::error FLW 943 "no register of the vertical filters on [$core_net getName]"
+}
+set vertical_net [odb::dbNet_create $block clock_vertical]
+$vertical_net setSigType CLOCK
+set vertical_root [odb::dbInst_create $block $branch_master clock_vertical_root]
+[$vertical_root findITerm A] connect $branch_net
+[$vertical_root findITerm Y] connect $vertical_net
+$vertical_root setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+$vertical_root setPlacementStatus PLACED
+foreach inst $vertical_registers {
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect $vertical_net
+}
+puts [format "clock_tree: %d vertical tap and filter registers on a branch rooted at (%.1f, %.1f) um" \
+  [llength $vertical_registers] [expr {[lindex [$vertical_root getLocation] 0] / double($dbu)}] \
+  [expr {[lindex [$vertical_root getLocation] 1] / double($dbu)}]]
+
 # Keep the hand-laid cells through the tree and the repairs
-set_dont_touch [get_cells {clock_trunk_* clock_ports_root}]
+set_dont_touch [get_cells {clock_trunk_* clock_ports_root clock_vertical_root}]
 
 # Build the tree from the clock port. The trunk and the port root are kept,
 # and the branches below them are balanced against each other.
@@ -237,4 +279,4 @@ if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
   set options $::env(CLOCK_TREE_OPTIONS)
 }
 set ::env(CTS_ARGS) $options
-puts "clock_tree: [llength [$core_net getITerms]] pins on the trunk's end, [llength $port_registers] on the port branch"
+puts "clock_tree: [llength [$core_net getITerms]] pins on the trunk's end, [llength $port_registers] on the port branch, [llength $vertical_registers] on the vertical branch"

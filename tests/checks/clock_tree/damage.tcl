@@ -1,4 +1,4 @@
-# Late port branch for the clock check test
+# Late clock leaf for the clock check test
 
 set db [odb::dbDatabase_create]
 foreach lef $::env(CHECK_LEFS) {
@@ -8,16 +8,18 @@ set block [[odb::read_def [$db getTech] $::env(DAMAGE_IN)] getBlock]
 set master [$db findMaster BUFx2_ASAP7_75t_L]
 set stages 6
 
-# Find the clock leaf of the first register of the input skid buffer
+# Find the clock leaf of the first register that matches the pattern, such
+# as the input skid buffer's for a late port branch
+set pattern $::env(DAMAGE_REGISTERS)
 set leaf ""
 foreach inst [$block getInsts] {
-  if {[string match u_in_skid.* [string map {\\ {}} [$inst getName]]] && [string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match $pattern [string map {\\ {}} [$inst getName]]] && [string match SDFH* [[$inst getMaster] getName]]} {
     set leaf [[$inst findITerm CLK] getNet]
     break
   }
 }
 if {$leaf eq ""} {
-  error "damage: no register of u_in_skid found"
+  error "damage: no register matches $pattern"
 }
 set sinks {}
 foreach iterm [$leaf getITerms] {

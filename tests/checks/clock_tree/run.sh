@@ -23,24 +23,36 @@ if ! run_check "$work/good.log"; then
   echo "bad inputs: FAIL, the check does not pass on the good layout (see $work/good.log)"
   exit 1
 fi
-grep "PASS port_registers" "$work/good.log"
+grep -e "PASS port_registers" -e "PASS vertical_skew" "$work/good.log"
 
-echo "bad inputs: late_ports, on a copy of $CHECK_DEF"
-if ! DAMAGE_IN=$CHECK_DEF DAMAGE_OUT=$work/late_ports.def \
-    "$openroad" -no_splash -no_init -exit "$here/damage.tcl" > "$work/late_ports.damage.log" 2>&1; then
-  echo "bad input late_ports: FAIL, the damage could not be made (see $work/late_ports.damage.log)"
-  exit 1
-fi
-grep "^damage:" "$work/late_ports.damage.log"
-CHECK_DEF=$work/late_ports.def run_check "$work/late_ports.bad.log"
-status=$?
-rm -f "$work/late_ports.def"
-if [ $status -ne 0 ] && grep -q "^check_clock_tree: FAIL port_registers:" "$work/late_ports.bad.log"; then
-  echo "bad input late_ports: PASS, the check exits $status and reports:"
-  grep -m1 "^check_clock_tree: FAIL port_registers:" "$work/late_ports.bad.log"
-  echo "bad inputs: 1 caught, 0 missed"
-else
-  echo "bad input late_ports: FAIL, the check exits $status without failing port_registers (see $work/late_ports.bad.log)"
-  echo "bad inputs: 0 caught, 1 missed"
-  exit 1
-fi
+# Delay one clock leaf behind a chain of buffers: $1 case, $2 registers
+# whose leaf is delayed, $3 check item that must fail
+caught=0
+missed=0
+judge() {
+  local name=$1 registers=$2 item=$3 status
+  echo "bad inputs: $name, on a copy of $CHECK_DEF"
+  if ! DAMAGE_IN=$CHECK_DEF DAMAGE_OUT=$work/$name.def DAMAGE_REGISTERS=$registers \
+      "$openroad" -no_splash -no_init -exit "$here/damage.tcl" > "$work/$name.damage.log" 2>&1; then
+    echo "bad input $name: FAIL, the damage could not be made (see $work/$name.damage.log)"
+    missed=$((missed + 1))
+    return
+  fi
+  grep "^damage:" "$work/$name.damage.log"
+  CHECK_DEF=$work/$name.def run_check "$work/$name.bad.log"
+  status=$?
+  rm -f "$work/$name.def"
+  if [ $status -ne 0 ] && grep -q "^check_clock_tree: FAIL $item:" "$work/$name.bad.log"; then
+    echo "bad input $name: PASS, the check exits $status and reports:"
+    grep -m1 "^check_clock_tree: FAIL $item:" "$work/$name.bad.log"
+    caught=$((caught + 1))
+  else
+    echo "bad input $name: FAIL, the check exits $status without failing $item (see $work/$name.bad.log)"
+    missed=$((missed + 1))
+  fi
+}
+
+judge late_ports 'u_in_skid.*' port_registers
+judge late_vertical 'u_interpolator.vertical_taps*' vertical_skew
+echo "bad inputs: $caught caught, $missed missed"
+[ $missed -eq 0 ]
