@@ -23,39 +23,50 @@ set eco_setup_before [worst_slack -max]
 puts [format "eco: hold slack %.1f ps, setup slack %.1f ps on sign-off's extraction, margin %s ps" \
   $eco_hold_before $eco_setup_before $eco_margin]
 
-if {$eco_hold_before >= $eco_margin} {
+# Repair, legalize and route the changed nets, then time the result on the
+# flow's own extraction, the only one that this session can run. The two
+# extractions differ by a few picoseconds, and r18 ended at 9.4 ps after
+# one round, so a round that ends under the margin is followed by another
+# on the flow's extraction, up to three in all.
+set eco_added 0
+set eco_round 0
+while {[worst_slack -min] < $eco_margin && $eco_round < 3} {
+  incr eco_round
+
+  # repair hold with buffers, then legalize them
+  remove_fillers
+  set eco_insts_before [llength [$eco_block getInsts]]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_margin -setup_margin $::env(FINAL_SETUP_MARGIN) -verbose
+  detailed_placement
+  check_placement -verbose
+
+  # route the changed nets again
+  incr eco_added [expr {[llength [$eco_block getInsts]] - $eco_insts_before}]
+  global_route -end_incremental
+  detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+  set eco_violations [detailed_route_num_drvs]
+  if {$eco_violations > 0} {
+    error "eco: detailed routing left $eco_violations violations after hold repair round $eco_round"
+  }
+
+  # fill the rows again and join the supplies
+  filler_placement $::env(ECO_FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  # extract the repaired layout
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $eco_spef
+  read_spef $eco_spef
+  file delete $eco_spef
+  puts [format "eco: round %d, %d cells added in all, hold slack %.1f ps, setup slack %.1f ps on the flow's extraction" \
+    $eco_round $eco_added [worst_slack -min] [worst_slack -max]]
+}
+if {$eco_round == 0} {
   puts "eco: hold is met within the margin, nothing to repair"
-  return
+} else {
+  puts [format "eco: %d cells added in %d rounds, hold slack %.1f ps to %.1f ps, setup slack %.1f ps to %.1f ps, after the repair on the flow's extraction" \
+    $eco_added $eco_round $eco_hold_before [worst_slack -min] $eco_setup_before [worst_slack -max]]
 }
-
-# repair hold with buffers, then legalize them
-remove_fillers
-set eco_insts_before [llength [$eco_block getInsts]]
-global_route -start_incremental
-repair_timing -hold -hold_margin $eco_margin -verbose
-detailed_placement
-check_placement -verbose
-
-# route the changed nets again
-set eco_added [expr {[llength [$eco_block getInsts]] - $eco_insts_before}]
-global_route -end_incremental
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
-set eco_violations [detailed_route_num_drvs]
-if {$eco_violations > 0} {
-  error "eco: detailed routing left $eco_violations violations after the hold repair"
-}
-
-# fill the rows again and join the supplies
-filler_placement $::env(ECO_FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Time the repaired layout on the flow's own extraction, the only one that
-# this session can run
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_spef
-read_spef $eco_spef
-puts [format "eco: %d cells added, hold slack %.1f ps to %.1f ps, setup slack %.1f ps to %.1f ps, after the repair on the flow's extraction" \
-  $eco_added $eco_hold_before [worst_slack -min] $eco_setup_before [worst_slack -max]]
-file delete $eco_spef
