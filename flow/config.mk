@@ -68,6 +68,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 
 # Routing: M8 and M9 carry the SoC's supply. The run stops after global
@@ -84,6 +85,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/detail_routed.tcl
 # every SRAM stays a black box in the GDS, because the platform draws none.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final.tcl
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export FINAL_SETUP_MARGIN = 25
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export GDS_ALLOW_EMPTY = fake.*
 

@@ -9,4 +9,7 @@ source [file join [file dirname [info script]] eco.tcl]
 # The repairs after the tree and after global routing resize cells to SLVT,
 # which took the routed layout past the 25% limit. Swap back on the
 # extracted wires, where the twins' shared footprint keeps the routing.
+# Sign-off's setup target at SS is 20 ps, so the swaps stop at 25 ps on
+# the flow's extraction.
+set ::vt_floor_limit $::env(FINAL_SETUP_MARGIN)
 source [file join [file dirname [info script]] vt_recovery.tcl]

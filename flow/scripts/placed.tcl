@@ -3,6 +3,10 @@
 # Repair setup before the clock tree, with ideal clocks, and legalize again.
 # Hold waits for the tree.
 repair_timing_helper -setup
+
+# Swap SLVT back down to 10 ps of slack, so that the clock tree stage
+# starts with the same margin
+set ::vt_floor_limit 10.0
 source [file join [file dirname [info script]] vt_recovery.tcl]
 detailed_placement
 check_placement -verbose

@@ -31,9 +31,9 @@ proc vt_swap_band {insts floor} {
   return $kept
 }
 
-# Keep the floor at the slack repair reached, but no higher than 10 ps, so
-# that the clock tree stage starts with the same margin
-set vt_floor [expr {min([worst_slack -max], 10.0)}]
+# Keep the floor at the slack repair reached, but no higher than the limit
+# that the stage sets
+set vt_floor [expr {min([worst_slack -max], $::vt_floor_limit)}]
 
 # Rank the SLVT cells by the worst setup slack at their outputs
 set vt_cells {}
