@@ -133,6 +133,7 @@ ci-model:
 	python3 -m pytest -q tests/model
 	python3 model/make_cases.py --check
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-pin-frame
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-ir-regions
 
 ci-bench-tests:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-revision-bench
@@ -171,6 +172,25 @@ pin-frame-check:
 # The frame script must fail on a moved pin and on a cut DEF
 test-pin-frame:
 	@PIN_FRAME_TEST_WORK=$(CHECK_BUILD)/pin_frame tests/checks/pin_frame/run.sh
+
+# Worst static IR drop by region (slot columns, SRAMs, south edge and the
+# rest) from a sign-off run's drop files
+IR_SIGNOFF_DIR ?= build/signoff/jaluit_sre
+IR_DEF ?= $(RESULTS)/6_final.def
+IR_COLUMNS ?= $(RESULTS)/slot_map_columns.tsv
+IR_TABLE ?= $(CHECK_BUILD)/ir_regions.tsv
+
+.PHONY: ir-regions test-ir-regions
+
+ir-regions:
+	@mkdir -p $(dir $(IR_TABLE))
+	@python3 scripts/ir_regions.py --ir $(IR_SIGNOFF_DIR)/ir --def $(IR_DEF) --lef-dir $(CHECK_LEF_DIR) \
+	  --columns $(IR_COLUMNS) --table $(IR_TABLE)
+
+# The report must fail on a missing rail, a cut line and a region without
+# points
+test-ir-regions:
+	@IR_LEF_DIR=$(CHECK_LEF_DIR) IR_REGIONS_TEST_WORK=$(CHECK_BUILD)/ir_regions tests/checks/ir_regions/run.sh
 
 # Cells by unit, from the synthesized netlist and the routed layout unless
 # told another
