@@ -196,15 +196,20 @@ test-ir-regions:
 # told another
 SIZE_DEF ?= $(RESULTS)/6_final.def
 SIZE_REPORT ?= $(CHECK_BUILD)/size_by_unit.txt
+SIZE_CAUSES ?= $(CHECK_BUILD)/size_by_cause.tsv
 SIZE_ENV = SIZE_NETLIST=$(NETLIST) SIZE_DEF=$(SIZE_DEF) SIZE_LEFS="$(CHECK_LEFS)"
 
 .PHONY: size-by-unit test-size-by-unit
 
+# The report also gives the hold and repair buffers by cause and unit, in
+# the report and as TSV in SIZE_CAUSES beside it
 size-by-unit:
-	@mkdir -p $(dir $(SIZE_REPORT))
-	@python3 scripts/size_by_unit.py --netlist $(NETLIST) --def $(SIZE_DEF) --lef $(CHECK_LEFS) --out $(SIZE_REPORT)
+	@mkdir -p $(dir $(SIZE_REPORT)) $(dir $(SIZE_CAUSES))
+	@python3 scripts/size_by_unit.py --netlist $(NETLIST) --def $(SIZE_DEF) --lef $(CHECK_LEFS) --out $(SIZE_REPORT) \
+	  --causes $(SIZE_CAUSES)
 
-# The report must fail on a missing, empty or cut DEF
+# The report must fail on a missing, empty or cut DEF, and on a hold buffer
+# whose cause it can't tell
 test-size-by-unit:
 	@$(SIZE_ENV) SIZE_WORK=$(CHECK_BUILD)/size_bad tests/checks/size_by_unit/run.sh
 

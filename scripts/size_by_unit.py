@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cells by unit"""
+"""Cells by unit, and the hold and repair buffers of the layout by cause and unit"""
 
 import argparse
 import collections
@@ -36,6 +36,26 @@ ORIGINS = [
 SPARE = re.compile(r"spare_\d+_\d+_\w+")
 ADDED = ["repair", "hold", "clock", "scan", "ports", "rebuilt", "ties", "spares"]
 NOT_CELLS = {"CORE SPACER", "CORE WELLTAP", "ENDCAP", "BLOCK", "PAD"}
+
+# Hold buffers by cause. Each hold buffer's chain is followed downstream
+# through hold buffers and on through combinational cells (repair and port
+# buffers among them) to the first pins that end a timing path, and upstream
+# through hold, repair and port buffers alone to the pin that drives it. The
+# first cause that fits names the buffer:
+#   input port    the chain starts at an input port (directly or through an
+#                 input port buffer), whatever it ends on
+#   SRAM input    it ends on a pin of an SRAM macro (masters fake*)
+#   scan shift    it ends on a scan pin of a flip-flop (SI, SE)
+#   output port   it ends on an output port
+#   register to register  it ends on another pin of a register: a flip-flop's
+#                 D, a latch's D or a clock gate's enable
+# A buffer that reaches no such pin, only clock pins or nothing, fails the
+# report. Repair buffers take their cause from the kind in their name.
+HOLD = re.compile(r"hold\d+")
+HOLD_CAUSES = ["input port", "SRAM input", "scan shift", "output port", "register to register"]
+REPAIR_KINDS = ["rebuffer", "load_slew", "split", "wire", "max_cap", "max_length", "fanout"]
+SCAN_PINS = {"SI", "SE"}
+BUFFERS = re.compile(r"hold\d+|(rebuffer|load_slew|split|wire|max_cap|max_length|fanout)\d+|input\d+")
 
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 PIN = re.compile(r"\.(\w+)\(\s*((?:\\\S+\s|[^()\\])*)\)")
@@ -123,6 +143,10 @@ def is_flop(master_name):
 
 def is_macro(master):
     return master["class"].startswith("BLOCK")
+
+
+def is_sequential(master_name):
+    return re.match(r"(DFF|SDF|DHL|DLL|ICG)", master_name) is not None
 
 
 # Read the synthesized netlist: cells and their connections
@@ -229,12 +253,16 @@ def read_def(path, masters):
     return components, nets, [value / units for value in core]
 
 
-# Follow added cells to the synthesized cells that they serve
-def attribute_added(added, components, nets, masters, original):
+def pins_by_instance(nets):
     pins_of = collections.defaultdict(list)
     for net, pins in nets.items():
         for instance, pin in pins:
             pins_of[instance].append((pin, net))
+    return pins_of
+
+
+# Follow added cells to the synthesized cells that they serve
+def attribute_added(added, components, nets, masters, original, pins_of):
     units = {}
 
     def reach(name, downstream, seen):
@@ -270,6 +298,72 @@ def attribute_added(added, components, nets, masters, original):
         else:
             result[name] = TOP
     return result
+
+
+# Give each hold buffer its cause, as the comment at HOLD_CAUSES says
+def hold_causes(holds, components, nets, masters, pins_of):
+    reached = {}
+
+    def sink(name, pin):
+        if name == "PIN":
+            return {"output port"}
+        master_name = components[name]
+        master = masters[master_name]
+        if pin not in master["inputs"] or pin in master["clocks"]:
+            return set()
+        if is_macro(master):
+            return {"SRAM input"}
+        if is_sequential(master_name):
+            return {"scan shift"} if pin in SCAN_PINS and not master_name.startswith("ICG") else {"register to register"}
+        return downstream(name)
+
+    # The path ends that a cell's outputs reach, through combinational cells
+    def downstream(name):
+        if name in reached:
+            return reached[name]
+        reached[name] = set()
+        found = set()
+        master = masters[components[name]]
+        for pin, net in pins_of[name]:
+            if pin not in master["outputs"]:
+                continue
+            for other, other_pin in nets[net]:
+                if other != name:
+                    found |= sink(other, other_pin)
+        reached[name] = found
+        return found
+
+    # Whether a chain of buffers starts at an input port: a port on a net
+    # that no cell drives
+    def from_port(name, seen):
+        master = masters[components[name]]
+        for pin, net in pins_of[name]:
+            if pin not in master["inputs"]:
+                continue
+            drivers = [other for other, other_pin in nets[net]
+                       if other != "PIN" and other_pin in masters[components[other]]["outputs"]]
+            if not drivers and any(other == "PIN" for other, _ in nets[net]):
+                return True
+            for other in drivers:
+                if other not in seen and BUFFERS.fullmatch(other):
+                    seen.add(other)
+                    if from_port(other, seen):
+                        return True
+        return False
+
+    sys.setrecursionlimit(max(sys.getrecursionlimit(), 4 * len(components)))
+    causes = {}
+    several = 0
+    for name in holds:
+        ends = downstream(name)
+        if not ends:
+            fail(f"hold buffer {name} ({components[name]}) reaches no pin whose cause this report can tell: "
+                 f"no register, SRAM or port pin past it")
+        if from_port(name, {name}):
+            ends = ends | {"input port"}
+        causes[name] = next(cause for cause in HOLD_CAUSES if cause in ends)
+        several += len(ends) > 1
+    return causes, several
 
 
 # Count the cells whose every path ends at registers of one owner, such as
@@ -342,6 +436,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", help="also write the report here")
+    parser.add_argument("--causes", help="write the hold and repair buffers by cause and unit here as TSV")
     arguments = parser.parse_args()
 
     masters = read_lefs(arguments.lef)
@@ -419,8 +514,19 @@ def main():
     if unknown:
         fail(f"{len(unknown)} cells of the layout have a name of no known origin, such as {', '.join(unknown[:5])}")
     say(f"{len(routed_cells)} cells in the layout, {len(added)} added by it; following each to the unit it serves")
-    served = attribute_added([name for name in added if origin[name] != "spares"], components, nets, masters, original)
+    pins_of = pins_by_instance(nets)
+    served = attribute_added([name for name in added if origin[name] != "spares"], components, nets, masters, original,
+                             pins_of)
     served.update({name: SPARES for name in added if origin[name] == "spares"})
+    holds = [name for name in added if origin[name] == "hold"]
+    say(f"following {len(holds)} hold buffers to the pins that their chains end on")
+    cause_of, several = hold_causes(holds, components, nets, masters, pins_of)
+    for name in added:
+        if origin[name] == "repair":
+            cause_of[name] = re.match(r"([a-z_]+?)\d+$", name).group(1)
+    hold_by = collections.Counter(cause_of[name] for name in holds)
+    say("hold buffers by cause: " + ", ".join(f"{hold_by[cause]} {cause}" for cause in HOLD_CAUSES) +
+        f"; {several} of them fit more than one cause and took the first")
     added_by = collections.defaultdict(collections.Counter)
     for name in added:
         added_by[served[name]][origin[name]] += 1
@@ -499,6 +605,43 @@ def main():
     lines += simple_table(["origin", "cells", "most used"], origin_rows)
     lines.append("")
 
+    # Hold and repair buffers by cause and unit. Causes that no buffer has
+    # are left out of the printed table and kept in the TSV.
+    causes_by = collections.defaultdict(collections.Counter)
+    for name, cause in cause_of.items():
+        causes_by[served[name]][(origin[name], cause)] += 1
+    columns = [("hold", cause) for cause in HOLD_CAUSES] + [("hold", "total")] + \
+              [("repair", kind) for kind in REPAIR_KINDS] + [("repair", "total")]
+    cause_rows = []
+    for unit in ROW_ORDER:
+        counts = causes_by.get(unit, collections.Counter())
+        row = []
+        for kind, cause in columns:
+            row.append(sum(value for (k, _), value in counts.items() if k == kind) if cause == "total"
+                       else counts[(kind, cause)])
+        if any(row):
+            cause_rows.append([unit] + row)
+    cause_rows.append(["total"] + [sum(row[index] for row in cause_rows) for index in range(1, len(columns) + 1)])
+    for kind in ("hold", "repair"):
+        if cause_rows[-1][1 + columns.index((kind, "total"))] != by_origin[kind]:
+            fail(f"the {kind} buffers by cause do not add up to the {by_origin[kind]} {kind} cells of the layout")
+    shown = [index for index, (kind, cause) in enumerate(columns) if cause == "total" or cause_rows[-1][1 + index]]
+    absent = [f"{kind} {cause}" for index, (kind, cause) in enumerate(columns) if index not in shown]
+    lines.append("Hold and repair buffers by cause and unit")
+    lines.append("Hold buffers take the first cause that fits: in port (the chain starts at an input port), then by")
+    lines.append("the pins that it ends on past combinational cells, SRAM (an SRAM macro's pin), scan (a flip-flop's")
+    lines.append("SI or SE), out port (an output port), reg to reg (another register pin). Repair buffers take the")
+    lines.append("kind in their name. The hold and repair columns are the totals. A buffer's unit is that of the")
+    lines.append("synthesized cells that it ends on, as in the table of cells by unit.")
+    names = {"input port": "in port", "SRAM input": "SRAM", "scan shift": "scan", "output port": "out port",
+             "register to register": "reg to reg"}
+    lines += simple_table(["unit"] + [kind if cause == "total" else names.get(cause, cause)
+                                      for kind, cause in (columns[i] for i in shown)],
+                          [[row[0]] + [row[1 + i] for i in shown] for row in cause_rows])
+    if absent:
+        lines.append(f"No buffers of the causes {', '.join(absent)}")
+    lines.append("")
+
     # Match lanes
     lines.append("Synthesized cells of each match lane")
     lines += simple_table(["lane", "cells"], [[lane, lanes[lane]] for lane in sorted(lanes)])
@@ -556,6 +699,12 @@ def main():
         with open(arguments.out, "w") as handle:
             handle.write("\n".join(lines) + "\n")
         say(f"report written to {arguments.out}")
+    if arguments.causes:
+        with open(arguments.causes, "w") as handle:
+            handle.write("\t".join(["unit"] + [f"{kind} {cause}" for kind, cause in columns]) + "\n")
+            for row in cause_rows:
+                handle.write("\t".join(str(value) for value in row) + "\n")
+        say(f"hold and repair buffers by cause and unit written to {arguments.causes}")
     say(f"PASS {len(cells) - macros} synthesized cells and {len(routed_cells)} of the layout sorted into units, "
         f"{spare_count} of them spares")
 
