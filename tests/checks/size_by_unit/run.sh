@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Cells by unit on bad inputs
+# Cells by unit, and hold buffers by cause, on bad inputs
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
@@ -35,12 +35,26 @@ if [ -z "$spare" ]; then
 fi
 sed "s/\b$spare\b/stray_cell/g" "$SIZE_DEF" > "$work/stray.def"
 
+# Cut one hold buffer's output off its net, so that its chain ends on no
+# pin whose cause the report can tell
+hold=$(grep -m1 -o '^ *- hold[0-9]* ' <(sed -n '/^COMPONENTS/,/^END COMPONENTS/p' "$SIZE_DEF") | awk '{print $2}')
+if [ -z "$hold" ]; then
+  echo "bad inputs: FAIL, the layout as it is holds no hold buffer"
+  exit 1
+fi
+sed "s/ ( $hold Y )//" "$SIZE_DEF" > "$work/hold_open.def"
+if cmp -s "$SIZE_DEF" "$work/hold_open.def"; then
+  echo "bad inputs: FAIL, the output of hold buffer $hold is on no net of the layout as it is"
+  exit 1
+fi
+
 # case, DEF, and what the report must say
 cases="
 missing $work/missing.def cannot read the DEF
 empty $work/empty.def is empty
 cut $work/cut.def components, 2000 read
 stray $work/stray.def name of no known origin, such as stray_cell
+hold_open $work/hold_open.def hold buffer $hold .* reaches no pin whose cause
 "
 
 caught=0
