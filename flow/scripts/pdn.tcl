@@ -13,14 +13,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Core M5 pairs. Over the slot region one pair stands in the middle of
-# every second column, away from the register stacks at the column edges,
-# which block M2 in every row. Elsewhere the pairs keep a 5.4 um pitch,
-# and none stands within 1.08 um of the region.
-set core [[ord::get_db_block] getCoreArea]
-set core_x [expr {[$core xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set core_width [expr {[$core dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+# Core M5 pairs. Over the slot region each column gets one pair in the
+# widest gap that its register stacks leave, at least 0.3 um from any
+# stack, so that no pair stands beside a stack that blocks M2 in every row.
+# A column without such a gap gets none. Elsewhere the pairs keep a 5.4 um
+# pitch, and none stands within 1.08 um of the region.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
 set pair_width 0.312
+set clearance 0.3
 set columns {}
 set channel [open [file join $::env(RESULTS_DIR) slot_map_columns.tsv]]
 foreach line [split [read $channel] \n] {
@@ -42,15 +46,60 @@ for {set offset 0.3} {$offset + $pair_width < $core_width} {set offset [expr {$o
   }
 }
 set outside [llength $pair_offsets]
-set index 0
-foreach column $columns {
-  if {$index % 2 == 0} {
-    lassign $column low high
-    lappend pair_offsets [expr {round((($low + $high) / 2 - $pair_width / 2 + 0.06 - $core_x) * 1000) / 1000.0}]
+
+# merge the x spans of the placed register stacks
+set spans {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" || [$inst getPlacementStatus] eq "LOCKED" || [$inst getPlacementStatus] eq "FIXED"} {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
   }
-  incr index
 }
-puts "pdn: [llength $pair_offsets] core M5 pairs, [expr {[llength $pair_offsets] - $outside}] over the slot region from $region_low to $region_high um"
+if {![llength $spans]} {
+  utl::error FLW 944 "no placed slot register found for the M5 pairs"
+}
+set stacks {}
+foreach span [lsort -real -index 0 $spans] {
+  lassign $span low high
+  if {[llength $stacks] && $low <= [lindex $stacks end 1]} {
+    lset stacks end 1 [expr {max([lindex $stacks end 1], $high)}]
+  } else {
+    lappend stacks [list $low $high]
+  }
+}
+
+# put a pair in the middle of each column's widest gap
+set skipped 0
+foreach column $columns {
+  lassign $column low high
+  set free_from $low
+  set best_width 0.0
+  foreach stack [concat $stacks [list [list $high $high]]] {
+    lassign $stack stack_low stack_high
+    if {$stack_high <= $low} {
+      set free_from [expr {max($free_from, $stack_high)}]
+      continue
+    }
+    set gap_low [expr {max($free_from, $low)}]
+    set gap_high [expr {min($stack_low, $high)}]
+    if {$gap_high - $gap_low > $best_width} {
+      set best_width [expr {$gap_high - $gap_low}]
+      set best_middle [expr {($gap_low + $gap_high) / 2}]
+    }
+    if {$stack_low >= $high} {
+      break
+    }
+    set free_from $stack_high
+  }
+  if {$best_width < $pair_width + 2 * $clearance} {
+    incr skipped
+    set best_middle [expr {($low + $high) / 2}]
+  }
+  lappend pair_offsets [expr {round(($best_middle - $pair_width / 2 + 0.06 - $core_x) * 1000) / 1000.0}]
+}
+puts "pdn: [llength $pair_offsets] core M5 pairs, [expr {[llength $pair_offsets] - $outside}] over the slot region from $region_low to $region_high um, $skipped of them over a stack in the middle of a column without a gap"
 foreach offset $pair_offsets {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset -number_of_straps 1
 }
