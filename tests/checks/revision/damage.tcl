@@ -6,9 +6,15 @@ source [file join [file dirname [info script]] .. rtl_copy.tcl]
 switch $kind {
   metal_bit {
     set file rtl/sre_pkg.sv
-    set old "METAL_REVISION = 4'd1;"
-    set new "METAL_REVISION = 4'd0;"
-    set note "metal revision bit 0 moved back to its tie-low cell, as in release 1.2"
+    set old "METAL_REVISION = 4'd0;"
+    set new "METAL_REVISION = 4'd1;"
+    set note "metal revision bit 0 moved to its tie-high cell, as in release 1.2.1"
+  }
+  base_layer {
+    set file rtl/sre_pkg.sv
+    set old "BASE_LAYER_REVISION = 8'd4;"
+    set new "BASE_LAYER_REVISION = 8'd3;"
+    set note "base-layer revision 3, as in releases 1.2 and 1.2.1"
   }
   decode {
     set file rtl/sre_config_regs.sv

@@ -42,16 +42,17 @@ judge() {
 }
 
 # A wrong expected value, on the good build
-echo "bad inputs: expected_metal_0"
-mkdir -p "$work/expected_metal_0/logs"
+echo "bad inputs: expected_metal_1"
+mkdir -p "$work/expected_metal_1/logs"
 status=0
-tools/run_bench.sh run verilator $bench "$work/good" +test=revision +metal_revision=0 +period_ns=0.8417 \
-  > "$work/expected_metal_0/logs/test=revision.log" 2>&1 || status=$?
-judge expected_metal_0 $status "response for 0x015: expected"
+tools/run_bench.sh run verilator $bench "$work/good" +test=revision +metal_revision=1 +period_ns=0.8417 \
+  > "$work/expected_metal_1/logs/test=revision.log" 2>&1 || status=$?
+judge expected_metal_1 $status "response for 0x015: expected"
 
 # Damaged RTL copies: name, damage and what the bench must report
 cases="
 metal_bit metal_bit response for 0x015: expected
+base_layer base_layer response for 0x015: expected
 decode decode response for 0x014: expected
 write write response for 0x013: expected
 "
