@@ -145,7 +145,7 @@ address          name                 access      reset       content
 0x011            INPUT_ERRORS         read only   0           [15:0] malformed input, saturating
 0x012            CONFIG_ERRORS        read only   0           [15:0] rejected configuration sets, saturating
 0x013            ACCESS_ERRORS        read only   0           [15:0] failed accesses, saturating
-0x015            REVISION             read only   0x4A530301  [31:0] block code and layout revision, fixed in the layout
+0x015            REVISION             read only   0x4A530400  [31:0] block code and layout revision, fixed in the layout
 0x016            ERROR_STATUS         read/write  0           [2:0] errors since the last clear, a write of 1 clears a bit
 0x100 to 0x1FF   MATCH_VECTOR[c]      read only   undefined   [63:0] match record of block c of the last block row
 ===============  ===================  ==========  ==========  ======================================================
@@ -203,9 +203,9 @@ all four instances return the same value.
 bits     field                value   meaning
 =======  ===================  ======  ==================================================================
 [31:16]  block code           0x4A53  the Jaluit-SRE block
-[15:8]   base-layer revision  3       revision of the base layers, 3 since release 1.2
+[15:8]   base-layer revision  4       revision of the base layers, 3 in releases 1.2 and 1.2.1, 4 since release 1.3
 [7:4]    reserved             0       read as 0
-[3:0]    metal revision       1       revision made on metal and via layers alone within the base layers, 0 in release 1.2 and 1 in release 1.2.1
+[3:0]    metal revision       0       revision made on metal and via layers alone within the base layers, 0 in release 1.2, 1 in release 1.2.1 and 0 in release 1.3
 =======  ===================  ======  ==================================================================
 
 Releases 1.0 and 1.1 count as base-layer revisions 1 and 2. They have no
