@@ -35,6 +35,7 @@ module jaluit_sre_revision_tb;
   localparam int FRAME_LINES = 8;
   localparam int BLOCK_BEATS = 4;
   localparam int FRAME_PIXEL_BEATS = (FRAME_LINES / 4) * 240 * BLOCK_BEATS;
+  localparam int ROW_PIXEL_BEATS = 240 * BLOCK_BEATS;
 
   // the last line leaves one beat every LINE_GAP cycles, so that it spans
   // the output of block row 0, and a read follows every READ_EVERY beats
@@ -47,6 +48,18 @@ module jaluit_sre_revision_tb;
   localparam int LONG_LINE_BEATS = LINE_BEATS + 3;
   localparam int LAST_LINE_BEATS = 64;
 
+  // config_errors run: CONFIG_ERRORS is deposited at CONFIG_START with no
+  // frame open (+config_start=H, hexadecimal, 0 for no deposit), because
+  // each refused set needs a frame, and each frame at least one block row
+  // of about 23,600 cycles. Refused frames then count it to 0xFFFF and past
+  // it. The watchdog allows CONFIG_FRAME_CYCLES for each frame. The deposit
+  // is the one place where the bench reaches inside the design, so it is
+  // built only with REVISION_TB_DEPOSIT defined: sign-off's benches must
+  // not reach inside, and its mutants run on a flattened netlist.
+  localparam int CONFIG_START = 16'hFFFD;
+  localparam int CONFIG_SATURATED_FRAMES = 4;
+  localparam int CONFIG_FRAME_CYCLES = 40000;
+
   // reset pulse, held reads and run limits
   localparam int RESET_CYCLES = 6;
   localparam int HELD_READS = 8;
@@ -56,6 +69,7 @@ module jaluit_sre_revision_tb;
   localparam int WAIT_LIMIT = 60000;
   localparam int REVISION_RUN_LIMIT = 150000;
   localparam int ERROR_STATUS_RUN_LIMIT = 260000;
+  localparam int CONFIG_ERRORS_RUN_LIMIT = 60000;
   localparam int TAIL_CYCLES = 500;
 
   // clock, reset and streams
@@ -152,6 +166,7 @@ module jaluit_sre_revision_tb;
 
   // output position
   int pixel_allowance = 0;
+  int frame_out_beats = FRAME_PIXEL_BEATS;
   int pixel_beats = 0;
   int beat_in_block = 0;
 
@@ -408,7 +423,7 @@ module jaluit_sre_revision_tb;
     end
     if (out_sof !== (pixel_beats == 0))
       report_error($sformatf("pixel beat %0d: out_sof is %b", pixel_beats, out_sof));
-    if (out_eof !== (pixel_beats == FRAME_PIXEL_BEATS - 1))
+    if (out_eof !== (pixel_beats == frame_out_beats - 1))
       report_error($sformatf("pixel beat %0d: out_eof is %b", pixel_beats, out_eof));
     pixel_beats++;
     pixel_allowance--;
@@ -630,12 +645,29 @@ module jaluit_sre_revision_tb;
     reset_block(where, 1'b1, read_beat(REVISION));
   endtask
 
+  // Expect the output of a frame of this many pixel beats
+  task automatic expect_frame(int beats);
+    frame_out_beats = beats;
+    pixel_allowance = beats;
+    pixel_beats = 0;
+    beat_in_block = 0;
+  endtask
+
+  task automatic wait_for_frame();
+    int waited;
+    waited = 0;
+    while (pixel_allowance > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > WAIT_LIMIT)
+        finish_fail($sformatf("%0d pixel beats missing after %0d cycles", pixel_allowance, WAIT_LIMIT));
+    end
+  endtask
+
   // Send lines 0 to 6 at full rate, with a REVISION read after each line,
   // so that block row 0 starts
   task automatic send_first_lines();
-    pixel_allowance = FRAME_PIXEL_BEATS;
-    pixel_beats = 0;
-    beat_in_block = 0;
+    expect_frame(FRAME_PIXEL_BEATS);
     for (int line = 0; line < FRAME_LINES - 1; line++) begin
       for (int beat = 0; beat < LINE_BEATS; beat++)
         send(pixel_beat(line, beat));
@@ -993,9 +1025,7 @@ module jaluit_sre_revision_tb;
     write_register(STRENGTH, 32'd40);
     write_status(32'h0000_0007);
     settle();
-    pixel_allowance = FRAME_PIXEL_BEATS;
-    pixel_beats = 0;
-    beat_in_block = 0;
+    expect_frame(FRAME_PIXEL_BEATS);
     send(frame_beat(0, 0, 1'b1, 1'b0, 1'b0));
     read_register(ERROR_STATUS);
     read_register(CONFIG_ERRORS);
@@ -1056,12 +1086,157 @@ module jaluit_sre_revision_tb;
     settle();
   endtask
 
+  // CONFIG_ERRORS saturation at the ports
+
+  // Write a set that an in_sof refuses, one of four kinds in turn
+  task automatic write_refused_set(int kind, output logic [9:0] address);
+    case (kind % 4)
+      0: begin address = STRENGTH; write_register(STRENGTH, 32'd65); end
+      1: begin address = PASSES; write_register(PASSES, 32'd0); end
+      2: begin address = 10'h002; write_register(10'h002, 32'hFC24_24FB); end
+      default: begin address = 10'h004; write_register(10'h004, 32'h0818_1809); end
+    endcase
+  endtask
+
+  // One frame of a single beat with in_sof, in_eol and in_eof. It counts a
+  // short line and a height of 1, and its block row drains before the next
+  // beat is taken.
+  function automatic logic [123:0] single_beat_frame();
+    return frame_beat(0, 0, 1'b1, 1'b1, 1'b1);
+  endfunction
+
+  // Clear every bit, refuse a set at the next in_sof, and read the count,
+  // the status and the reloaded register after the frame
+  task automatic refused_frame(int kind);
+    logic [9:0] address;
+    write_status(32'h0000_0007);
+    write_refused_set(kind, address);
+    expect_frame(ROW_PIXEL_BEATS);
+    send(single_beat_frame());
+    read_register(CONFIG_ERRORS);
+    read_register(ERROR_STATUS);
+    read_register(address);
+    settle();
+    wait_for_frame();
+  endtask
+
+  task automatic config_errors_test();
+    int start;
+    int frames;
+    longint limit;
+    start = CONFIG_START;
+    void'($value$plusargs("config_start=%h", start));
+    if (start < 0 || start > COUNT_MAX)
+      finish_fail($sformatf("+config_start=%0h is not a 16-bit count", start));
+    frames = COUNT_MAX - start + CONFIG_SATURATED_FRAMES;
+    limit = CONFIG_ERRORS_RUN_LIMIT + longint'(frames) * CONFIG_FRAME_CYCLES;
+    run_limit = limit > 32'h7FFF_0000 ? 32'h7FFF_0000 : int'(limit);
+    $display("[0] config_errors: CONFIG_ERRORS from 0x%04h, %0d refused frames to 0xFFFF and %0d frames after, seed %0d, period %0.4f ns",
+             start, COUNT_MAX - start, CONFIG_SATURATED_FRAMES, seed, period_ns);
+
+    // power-up reset
+    begin_step("power-up", "reset, then a CONFIG_ERRORS read in the first cycle after it");
+    reset_block("power-up", 1'b1, noisy_read(CONFIG_ERRORS));
+    read_register(ERROR_STATUS);
+    settle();
+
+    // The deposit stands in for the refused frames before it. No frame is
+    // open and no set was refused, so the counter's clock is gated off.
+    if (start > 0) begin
+      begin_step("deposit", $sformatf("CONFIG_ERRORS set to 0x%04h inside the block, with no frame open", start));
+`ifdef REVISION_TB_DEPOSIT
+      @(negedge clk);
+      dut.u_config_regs.config_errors = 16'(start);
+      config_errors = start;
+`else
+      finish_fail("the deposit needs a build with REVISION_TB_DEPOSIT defined; +config_start=0 counts every refused set at the ports instead");
+`endif
+      read_register(CONFIG_ERRORS);
+      read_register(ERROR_STATUS);
+      settle();
+    end
+
+    // count up to saturation, one refused frame a count
+    begin_step("config count", "refused frames through the ports until CONFIG_ERRORS holds 0xFFFF");
+    for (int frame = 0; config_errors < COUNT_MAX; frame++) begin
+      refused_frame(frame);
+      if (frame % 1024 == 1023)
+        $display("[%0d] config count: %0d refused frames, CONFIG_ERRORS 0x%04h", edge_count, frame + 1, config_errors);
+    end
+    $display("[%0d] config count: CONFIG_ERRORS 0x%04h", edge_count, config_errors);
+
+    // a refused set on the saturated counter sets bit 1 again, and a clear
+    // of bit 1 leaves the count
+    begin_step("config saturated", "a refused frame on the saturated counter, then clears of bit 1 and bit 0");
+    refused_frame(0);
+    write_status(32'h0000_0002);
+    read_register(CONFIG_ERRORS);
+    write_status(32'h0000_0001);
+    settle();
+
+    // a clear of bit 1, then at once a refused in_sof: the bit is set
+    begin_step("config saturated, clear then open", "a clear of bit 1, then at once a refused in_sof on the saturated counter");
+    write_status(32'h0000_0007);
+    write_register(PASSES, 32'd0);
+    settle();
+    expect_frame(ROW_PIXEL_BEATS);
+    send(write_beat(ERROR_STATUS, 32'h0000_0002));
+    send_at_once(single_beat_frame());
+    read_register(ERROR_STATUS);
+    read_counters();
+    read_register(PASSES);
+    settle();
+    wait_for_frame();
+
+    // a refused in_sof, then at once a clear of bit 1: the bit is clear, and
+    // the rest of the frame sets it no more
+    begin_step("config saturated, open then clear", "a refused in_sof on the saturated counter, then at once a clear of bit 1");
+    write_status(32'h0000_0007);
+    write_register(STRENGTH, 32'd65);
+    settle();
+    expect_frame(ROW_PIXEL_BEATS);
+    send(frame_beat(0, 0, 1'b1, 1'b0, 1'b0));
+    send_at_once(write_beat(ERROR_STATUS, 32'h0000_0002));
+    read_register(ERROR_STATUS);
+    read_register(CONFIG_ERRORS);
+    read_register(STRENGTH);
+    for (int beat = 1; beat < LINE_BEATS; beat++)
+      send(frame_beat(0, beat, 1'b0, beat == LINE_BEATS - 1, beat == LINE_BEATS - 1));
+    read_register(ERROR_STATUS);
+    read_counters();
+    settle();
+    wait_for_frame();
+
+    // a passing set on the saturated counter sets no bit 1
+    begin_step("config saturated, passing open", "a frame under a passing set on the saturated counter");
+    write_register(STRENGTH, 32'd40);
+    write_status(32'h0000_0007);
+    expect_frame(ROW_PIXEL_BEATS);
+    send(single_beat_frame());
+    read_register(ERROR_STATUS);
+    read_counters();
+    read_register(STRENGTH);
+    settle();
+    wait_for_frame();
+
+    // a reset clears the saturated counter
+    begin_step("config reset", "a reset with CONFIG_ERRORS saturated and a read of it in the first cycle after");
+    write_register(FRAMES_DONE, 32'h0000_0000);
+    settle();
+    reset_block("config reset", 1'b1, noisy_read(CONFIG_ERRORS));
+    read_register(ERROR_STATUS);
+    read_counters();
+    read_register(STRENGTH);
+    settle();
+  endtask
+
   // Script
   initial begin
     reset_model();
-    if (!$value$plusargs("test=%s", test_name) || (test_name != "revision" && test_name != "error_status")) begin
+    if (!$value$plusargs("test=%s", test_name)
+        || (test_name != "revision" && test_name != "error_status" && test_name != "config_errors")) begin
       test_name = "revision";
-      finish_fail("run with +test=revision or +test=error_status");
+      finish_fail("run with +test=revision, +test=error_status or +test=config_errors");
     end
     void'($value$plusargs("seed=%d", seed));
     stall_random = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
@@ -1070,9 +1245,11 @@ module jaluit_sre_revision_tb;
 
     if (test_name == "revision") begin
       revision_test();
-    end else begin
+    end else if (test_name == "error_status") begin
       run_limit = ERROR_STATUS_RUN_LIMIT;
       error_status_test();
+    end else begin
+      config_errors_test();
     end
 
     // watch an idle tail for stray beats

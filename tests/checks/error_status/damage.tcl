@@ -75,6 +75,26 @@ switch $kind {
     set new "assign error_event = {access_error, open_pending, input_error_add != 2'd0};"
     set note "every frame open sets the config error bit, a passing set too"
   }
+  config_saturated_no_set {
+    set old $event_line
+    set new "assign error_event = {access_error, reload & (config_errors != COUNT_MAX), input_error_add != 2'd0};"
+    set note "bit 1 is set only while CONFIG_ERRORS is below 0xFFFF"
+  }
+  config_wraps {
+    set old "end else if (config_errors != COUNT_MAX) begin"
+    set new "end else begin"
+    set note "CONFIG_ERRORS wraps from 0xFFFF to 0"
+  }
+  config_stops_short {
+    set old "end else if (config_errors != COUNT_MAX) begin"
+    set new "end else if (config_errors != COUNT_MAX - 16'd1) begin"
+    set note "CONFIG_ERRORS saturates at 0xFFFE"
+  }
+  config_saturated_no_clear {
+    set old $clear_line
+    set new "assign error_clear = {3{command_valid & command_write & ~command_other}} & command_word\[2:0\] & {1'b1, config_errors != COUNT_MAX, 1'b1};"
+    set note "a write of 1 leaves bit 1 while CONFIG_ERRORS holds 0xFFFF"
+  }
   default {
     error "damage: unknown kind $kind"
   }

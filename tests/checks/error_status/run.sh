@@ -10,13 +10,16 @@ bench=jaluit_sre_revision_tb
 rm -rf "$work"
 mkdir -p "$work"
 
-# Run the top-level bench and the unit bench into one folder
+# Run the top-level bench and the unit bench into one folder. The top-level
+# bench adds the config_errors run, whose deposit of CONFIG_ERRORS needs the
+# define and keeps it out of sign-off.
 run_benches() {
   local folder=$1
   shift
   local status=0
   mkdir -p "$folder"
-  tests/bench/run --extra "$bench" --build "$folder/bench" "$@" > "$folder/bench.log" 2>&1 || status=1
+  tests/bench/run --extra "$bench" --build "$folder/bench" --define REVISION_TB_DEPOSIT --add-run "+test=config_errors" "$@" \
+    > "$folder/bench.log" 2>&1 || status=1
   tests/units/run_config_regs.sh --build "$folder/unit" "$@" > "$folder/unit.log" 2>&1 || status=1
   return $status
 }
@@ -62,6 +65,10 @@ reserved_bits response for 0x016: expected
 answered_at_017 response for 0x017: expected error 1
 count_of_one response for 0x016: expected
 every_open response for 0x016: expected
+config_saturated_no_set ERROR config_errors: response for 0x016: expected
+config_wraps ERROR config_errors: response for 0x012: expected
+config_stops_short ERROR config_errors: response for 0x012: expected
+config_saturated_no_clear ERROR config_errors: response for 0x016: expected
 "
 # Build and run the damaged copies a few at a time, then judge each
 jobs=${ERROR_STATUS_JOBS:-3}
@@ -76,6 +83,8 @@ mutate() {
   else
     echo "failed" > "$work/$name.state"
   fi
+  # Only the logs are judged, so drop the builds, a few hundred MB each
+  rm -rf "$work/$name/bench/obj" "$work/$name/unit/obj"
 }
 while read -r name expected; do
   [ -z "$name" ] && continue
