@@ -29,6 +29,7 @@ check_note "$corner $mode: wires from $::env(CHECK_SPEF)"
 set nets {}
 set pins {}
 set spares 0
+set ties {}
 set changes [open [check_input CHECK_ECO_CHANGES]]
 set number 0
 while {[gets $changes line] >= 0} {
@@ -38,20 +39,33 @@ while {[gets $changes line] >= 0} {
     spare { incr spares }
     net { lappend nets [lindex $words 1] }
     pin { lappend pins "[lindex $words 1]/[lindex $words 2]" }
+    tie { lappend ties "[lindex $words 1]=[lindex $words 2]" }
     default {
       close $changes
-      check_fail eco_changes "line $number of $::env(CHECK_ECO_CHANGES) is neither spare, net nor pin: $line"
+      check_fail eco_changes "line $number of $::env(CHECK_ECO_CHANGES) is neither spare, net, pin nor tie: $line"
       check_finish
     }
   }
 }
 close $changes
 set pins [lsort -unique $pins]
+
+# A revision that only moves metal revision bits between their tie cells
+# adds no net and reconnects no input: the bits are constants, so no new
+# path exists to time, and the check says so. Any other list must name new
+# nets and reconnected inputs, and an empty list fails.
+if {[llength $nets] == 0 && [llength $pins] == 0 && $spares == 0 && [llength $ties] > 0} {
+  set out [open $::env(CHECK_REPORT) w]
+  puts $out "New logic of the metal revision at $corner in mode $mode: none, tie rewiring only ([join $ties {, }])"
+  close $out
+  check_pass eco_paths "no new timing path: the revision only moves [llength $ties] metal revision bits to other tie cells ([join $ties {, }]), which are constants; no new net and no reconnected input to time"
+  check_finish
+}
 if {[llength $nets] == 0 || [llength $pins] == 0} {
   check_fail eco_changes "$::env(CHECK_ECO_CHANGES) lists [llength $nets] new nets and [llength $pins] reconnected pins"
   check_finish
 }
-check_note "$spares spares, [llength $nets] new nets, [llength $pins] reconnected inputs"
+check_note "$spares spares, [llength $nets] new nets, [llength $pins] reconnected inputs, [llength $ties] tie bits"
 
 # Find every path through a new net or into a reconnected input
 set net_objects [get_nets $nets]

@@ -223,6 +223,7 @@ proc eco_source {source near} {
 # Change one connection. Spares and kept cells are dont_touch, so the mark is
 # lifted for the change and set again after it.
 set eco_touched {}
+set eco_ties {}
 set eco_new_nets {}
 set eco_reconnected {}
 set eco_pins {}
@@ -483,6 +484,7 @@ proc eco_tie {wrapper value} {
     error "eco: the tie cell for $value in $wrapper drives [eco_plain [$other getName]]"
   }
   eco_connect $to $bit
+  lappend ::eco_ties [list [eco_plain $wrapper] $value [eco_plain [$bit getName]]]
   if {$other ne "NULL"} {
     eco_connect $from $other
   } else {
@@ -522,9 +524,13 @@ foreach net [lsort -unique $eco_touched] {
 }
 puts "eco: [llength $eco_reconnected] cells reconnected, [llength $eco_rerouted] nets to route: [join [lmap net $eco_rerouted {eco_plain [$net getName]}] { }]"
 
-# List the spares taken, the new nets and every reconnected pin, for the
-# checks of the patched layout
+# List the spares taken, the new nets, every reconnected pin and every
+# metal revision bit moved to another tie cell, for the checks of the
+# patched layout
 set changes [open [file join $::env(REPORTS_DIR) 5_eco_changes.txt] w]
+foreach tie $eco_ties {
+  puts $changes "tie [join $tie]"
+}
 foreach inst $eco_taken {
   puts $changes "spare [eco_plain [$inst getName]] [[$inst getMaster] getName]"
 }
