@@ -635,20 +635,32 @@ is a net on one of two tie cells, so that the software can read which
 metal revision an instance carries. ``make eco`` applies such a
 correction to the routed layout of a release and writes a patched layout
 in which every cell, tap and fill cell stands where it stood. Release
-1.2.1 is made this way, as metal revision 1 of release 1.2.
+1.2.1 was made this way, as metal revision 1 of release 1.2; release 1.3
+is a new base-layer revision, built from its RTL directly, and the stage
+has so far been tried on it alone.
 
-A metal revision is a folder under ``flow/eco``, such as
-``flow/eco/revision_1``, which holds the ECO description ``eco.tcl``, the
-change to the base release's RTL as ``rtl.patch``, and the checksums of
-the base release's RTL and routed DEF. The checkout's RTL carries the
-revision. ``make signoff`` restores the base release's RTL from it with
-the patch, builds the base layout, holds it to the base's checksum
-(``make check-base``), synthesizes the checkout's RTL, applies the
-description and signs the patched layout off with
-``signoff/jaluit_sre.toml``. That configuration's ``[frozen]`` table starts
-from the rebuilt base DEF and keeps the base layers, ports, pins, pin
-order and outline, and its ``files.synth`` is the netlist of the
-checkout's RTL, which sign-off proves the patched layout equal to.
+A metal revision is a folder under ``flow/eco``, which holds the ECO
+description ``eco.tcl``, the change to the frozen base's RTL as
+``rtl.patch`` and the checksums of the RTL that the patch was made for as
+``base_rtl.sha256``. The frozen design's RTL and scripts stay as they are:
+the base layout is built from the checkout's RTL, and ``make eco`` copies
+that RTL to ``build/eco/rtl``, stops unless it matches
+``base_rtl.sha256``, applies the patch to the copy with no fuzz, writes
+``build/eco/design.json`` naming the copy and synthesizes it. It then
+applies the description to a copy of the checkout's routed base layout,
+or of another build's with ``ECO_RELEASE=FOLDER`` (the flow folder that
+holds ``results/asap7/jaluit_sre/base``). ``ECO_REVISION`` names the
+folder, ``flow/eco/trial_metal_1`` unless told another: a trial on
+base-layer revision 4 that moves the metal revision to 1 by tie rewiring
+alone, so that REVISION reads 0x4A530401. ``make signoff-eco`` builds the
+patched layout, signs it off with its own configuration,
+``signoff/jaluit_sre_eco_trial.toml`` for the trial, and runs ``make
+eco-checks``; every step runs, and any failure fails. That configuration
+has the release's limits and common settings, takes the patched RTL copy
+as its design and its netlist as ``files.synth``, which sign-off proves
+the patched layout equal to, runs the REVISION bench at metal revision 1,
+and has a ``[frozen]`` table that starts from the release copy's DEF and
+keeps the base layers, ports, pins, pin order and outline.
 
 ==============================================  ================================================================
 command                                         change in the layout
@@ -674,7 +686,7 @@ the netlist of its base release alone, because the stage stops wherever a
 driver is of another kind or a pin carries another net than expected.
 
 The stage copies the base's ``6_final.odb``, ``6_final.sdc``,
-``6_final.def``, ``6_final.gds`` and slot maps into
+``6_final.def``, ``6_final.gds``, floorplan and slot maps into
 ``build/eco/flow/results/asap7/jaluit_sre/eco/`` and never writes into the
 base's folder. It applies the description inside an incremental global
 routing session, removes the wires of every net whose pins changed and
@@ -682,35 +694,44 @@ routes those nets again, and stops on any violation that the router
 leaves or any cell that it adds. The flow's own fill, final report and
 GDS steps then follow in the variant ``eco``, without the release's hold
 repair and SLVT recovery, which would place and swap cells. The stage
-writes the spares that it took, its new nets and its reconnected pins to
+writes the spares that it took, its new nets, its reconnected pins and
+the metal revision bits that it moved to another tie cell to
 ``build/eco/flow/reports/asap7/jaluit_sre/eco/5_eco_changes.txt``. No
 repair follows the ECO, so a path that misses must be mended in the
 description, with spare buffers for hold. ``make eco-checks`` then runs
 the layout checks and simulations on the patched layout, the spare check
 with the list of taken spares, ``make check-eco-paths``, which times every
 path through a new net or into a reconnected pin on sign-off's extraction
-in both modes at SS, TT and FF with the flow's 10 ps hold margin at FF,
-and ``make check-mask-layers``, which compares the patched GDS with the
-base GDS layer by layer and fails on any layer other than metal and via.
+in both modes at SS, TT and FF with the flow's 10 ps hold margin at FF
+(for a revision that only moves tie bits it passes with the words "no new
+timing path", since the ties are constants, and it fails on a list that
+names nothing), the reset simulation on the patched RTL copy, and
+``make check-mask-layers``, which compares the patched GDS with the base
+GDS layer by layer and fails on any layer other than metal and via.
 
-The procedure for the next metal revision:
+The procedure for a metal revision of the frozen base:
 
-1. Change the RTL in a way that the spares left (specification, Spares
-   after metal revision 1) can build, raise ``METAL_REVISION``, and test
-   the change with the testbench and its own test.
+1. Change a copy of the RTL in a way that the spares left can build,
+   raise ``METAL_REVISION``, and test the change with the testbench and
+   its own test. Commit the changed RTL on a branch of its own, never on
+   the release's ``rtl/``.
 2. Make a folder ``flow/eco/revision_N`` with
-   ``flow/eco/make_revision.sh BASE_COMMIT flow/eco/revision_N`` and the
-   base's ``base_layout.txt``, and write ``eco.tcl`` with the commands
-   above.
-3. Point ``REVISION`` in the Makefile and ``ECO_DESCRIPTION`` in
-   ``flow/eco/eco.mk`` at the folder, and run ``make signoff``.
+   ``flow/eco/make_revision.sh flow/eco/revision_N --from COMMIT`` (or
+   ``--metal N`` for a change of the metal revision alone), which writes
+   ``rtl.patch`` and ``base_rtl.sha256`` against the checkout's
+   ``rtl/``, and write ``eco.tcl`` with the commands above.
+3. Give the revision a sign-off configuration of its own, as
+   ``signoff/jaluit_sre_eco_trial.toml`` is for the trial, and run
+   ``make signoff-eco ECO_REVISION=flow/eco/revision_N
+   SIGNOFF_ECO_CONFIG=signoff/NAME.toml``.
 
 ``make test-eco`` shows the stage stopping, before it routes, on a
 register that the layout lacks, a synthesized net that it lacks, a driver
 of another kind than expected, a pin that carries another net than
 expected, a new net without a driver, a spare kind that no island holds
 and a source of an unknown form. ``make test-eco-checks`` shows the
-checks of the patched layout failing on bad inputs.
+checks of the patched layout, and the copy of the patched RTL, failing on
+bad inputs.
 
 Caveats
 -------

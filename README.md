@@ -39,12 +39,15 @@ registers and the spares that metal revision 1 took, and
 `runs/r18_spares.png` the 45 spare islands.
 
 The die is 301.32 x 150.66 um (45,397 um2) with a core of 297.00 x
-146.34 um, set in `flow/config.mk`. `make signoff` builds release 1.2.1
-in three parts: it restores release 1.2's RTL from this checkout's with
-`flow/eco/revision_1/rtl.patch` and builds the base layout from it,
-checks that layout against r18's, and applies the metal revision
-(`flow/eco/revision_1/eco.tcl`) for this checkout's RTL. The integration
-notes describe the ECO stage.
+146.34 um, set in `flow/config.mk`. `make signoff` builds the layout
+from this checkout's RTL. The ECO stage patches that layout on the metal
+and via layers alone: `make eco` applies a metal revision, a folder under
+`flow/eco` with its description and a patch that it applies to a copy of
+the RTL, and `make signoff-eco` signs the patched layout off with the
+revision's own configuration. The only one now is a trial,
+`flow/eco/trial_metal_1`, which moves the metal revision to 1 by tie
+rewiring (`signoff/jaluit_sre_eco_trial.toml`). The integration notes
+describe the ECO stage.
 
 Earlier releases stay buildable. Check out the release's commit in a fresh
 clone and run `make signoff` with an empty build folder:
@@ -147,14 +150,17 @@ bench-tests step took all but a few seconds.
 Other targets are `make synth`, `make place`, `make cts`, `make route`,
 `make gds`, `make eco`, `make signoff` and `make views`. Each stage reruns
 only when the content of its inputs changes. Outputs go to `build/`.
-`make synth` to `make gds` build the base layout, release 1.2's, from the
-RTL that `make base-rtl` restores. `make eco` patches the base for this
-checkout's RTL and runs the checks of the patched layout. `make signoff`
-runs `make check-base`, the sign-off command on the patched layout and
-those checks (floorplan, pins, routing layers, slots, spare cells, SLVT
-share, clock gating, the four-state reset simulation, the scan shift
-simulation, clock skew and insertion delay by group, the timing of the new
-logic and the comparison of mask layers). `make views` writes the
+`make synth` to `make gds` build the base layout from this checkout's
+RTL. `make eco` patches it with the metal revision that `ECO_REVISION`
+names (the trial `flow/eco/trial_metal_1` unless told another, and the
+layout of another build with `ECO_RELEASE=FOLDER`) and runs the checks of
+the patched layout, and `make signoff-eco` runs the sign-off command with
+`signoff/jaluit_sre_eco_trial.toml` and those checks (floorplan, pins,
+routing layers, slots, spare cells, SLVT share, clock gating, the
+four-state reset simulation, the scan shift simulation, clock skew and
+insertion delay by group, the timing of the new logic and the comparison
+of mask layers). `make signoff` runs the sign-off command on the routed
+layout, the same layout checks and simulations, and the clock check. `make views` writes the
 hand-off views of the patched layout (abstract LEF, Liberty at SS, TT and
 FF, the netlist and an LVS netlist with the physical cells, constraints of
 both modes, SPEF, GDS, the slot map and a manifest with checksums), and
