@@ -53,26 +53,40 @@ set pins [lsort -unique $pins]
 # A revision that only moves metal revision bits between their tie cells
 # adds no net and reconnects no input: the bits are constants, so no new
 # path exists to time, and the check says so. Any other list must name new
-# nets and reconnected inputs, and an empty list fails.
+# nets or reconnected inputs (a revision that only moves or swaps inputs
+# adds no net), and an empty list fails.
 if {[llength $nets] == 0 && [llength $pins] == 0 && $spares == 0 && [llength $ties] > 0} {
   set out [open $::env(CHECK_REPORT) w]
   puts $out "New logic of the metal revision at $corner in mode $mode: none, tie rewiring only ([join $ties {, }])"
   close $out
-  check_pass eco_paths "no new timing path: the revision only moves [llength $ties] metal revision bits to other tie cells ([join $ties {, }]), which are constants; no new net and no reconnected input to time"
+  check_pass eco_paths "no new timing path: the revision only moves metal revision bits to their other tie cells ([join $ties {, }]), which are constants; no new net and no reconnected input to time"
   check_finish
 }
-if {[llength $nets] == 0 || [llength $pins] == 0} {
+if {[llength $nets] == 0 && [llength $pins] == 0} {
   check_fail eco_changes "$::env(CHECK_ECO_CHANGES) lists [llength $nets] new nets and [llength $pins] reconnected pins"
   check_finish
 }
 check_note "$spares spares, [llength $nets] new nets, [llength $pins] reconnected inputs, [llength $ties] tie bits"
 
 # Find every path through a new net or into a reconnected input
-set net_objects [get_nets $nets]
-set pin_objects [get_pins $pins]
+set net_objects {}
+set pin_objects {}
+if {[llength $nets] > 0} {
+  set net_objects [get_nets $nets]
+}
+if {[llength $pins] > 0} {
+  set pin_objects [get_pins $pins]
+}
 if {[llength $net_objects] != [llength $nets] || [llength $pin_objects] != [llength $pins]} {
   check_fail eco_objects "found [llength $net_objects] of [llength $nets] new nets and [llength $pin_objects] of [llength $pins] inputs in the layout"
   check_finish
+}
+set searches {}
+if {[llength $net_objects] > 0} {
+  lappend searches [list -through $net_objects]
+}
+if {[llength $pin_objects] > 0} {
+  lappend searches [list -to $pin_objects]
 }
 
 # Take the worst path of a search as {slack start end}. A search frees the
@@ -105,7 +119,7 @@ set out [open $report w]
 puts $out "New logic of the metal revision at $corner in mode $mode"
 close $out
 foreach {kind limit item} [list max 0.0 setup min $margin hold] {
-  set worst [worst_path $kind [list -through $net_objects] [list -to $pin_objects]]
+  set worst [worst_path $kind {*}$searches]
   if {$worst eq {}} {
     check_fail eco_$item "no $item path through the new logic is timed"
     continue
@@ -113,8 +127,9 @@ foreach {kind limit item} [list max 0.0 setup min $margin hold] {
   lassign $worst slack start end
   check_expect eco_$item [expr {$slack >= $limit}] \
     [format "worst %s slack of the new logic %.1f ps (at least %.1f), %s to %s" $item $slack $limit $start $end]
-  report_checks -through $net_objects -path_delay $kind -fields {slew cap} -digits 1 >> $report
-  report_checks -to $pin_objects -path_delay $kind -fields {slew cap} -digits 1 >> $report
+  foreach search $searches {
+    report_checks {*}$search -path_delay $kind -fields {slew cap} -digits 1 >> $report
+  }
 }
 check_note "paths written to $report"
 check_finish
