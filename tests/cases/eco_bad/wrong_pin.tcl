@@ -1,3 +1,3 @@
 # Pin that carries another net than the description expects
-# Expect: carries u_config_regs._0765_, not
-eco_expect {driver {driver {driver u_config_regs.u_access_gate.u_cell ENA INV*} A AND3*} B OR3*} A {pin u_config_regs.command_valid QN}
+# Expect: carries u_config_regs._1852_, not
+eco_expect {driver u_config_regs.select_error D INV*} A {pin u_config_regs.command_valid QN}
