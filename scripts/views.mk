@@ -1,9 +1,10 @@
 # Hand-off views
 
-# Views of this checkout's patched layout, or of another run's results named by
-# VIEWS_RESULTS, which are read and never written. VIEWS_RUN names the run
-# as runs/runs.csv does, and the manifest takes its commit from there.
-VIEWS_RESULTS ?= $(ECO_RESULTS)
+# Views of this checkout's routed layout, or of another run's results named
+# by VIEWS_RESULTS (such as $(ECO_RESULTS) for a metal revision), which are
+# read and never written. VIEWS_RUN names the run as runs/runs.csv does, and
+# the manifest takes its commit from there.
+VIEWS_RESULTS ?= $(RESULTS)
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK ?= $(VIEWS_DIR)_work
 VIEWS_RUN ?=
