@@ -175,10 +175,13 @@ REVISION bench
 No locked case reads 0x015, so the REVISION register has a testbench of its
 own, ``jaluit_sre_revision_tb`` in ``tests/bench/revision_tb.sv``, written
 from the interface specification. Sign-off runs it with ``+test=revision
-+metal_revision=1`` and ``+test=error_status`` as an extra bench, so both
++metal_revision=0`` and ``+test=error_status`` as an extra bench, so both
 count for coverage and mutants, but not in a release run. The sign-off of
 the base layout alone runs ``+test=revision +metal_revision=0``. ``tests/bench/run --extra 2`` runs it outside
-sign-off. The run takes about 60,000 cycles, and it reads REVISION
+sign-off. A third run, ``+test=config_errors``, is left out of sign-off
+(see CONFIG_ERRORS saturation below). The revision run expects base-layer
+revision 4, the value of release 1.3, and takes about 60,000 cycles. It
+reads REVISION
 
 * in the first cycle after each of three resets (at power-up, with no frame
   open, and while the blocks of a frame leave). The read is offered from
@@ -200,16 +203,20 @@ revision, which the run requires, and ``+seed=N`` the random output stalls (20% 
 cycles long).
 
 ``make test-revision-bench`` (``tests/checks/revision/run.sh``) runs the
-bench on the RTL and on four bad inputs, each of which it must fail:
+bench on the RTL and on five bad inputs, each of which it must fail:
 
 ==================  ===========================================================  ==========================
 bad input           change                                                       reported
 ==================  ===========================================================  ==========================
-expected_metal_0    ``+metal_revision=0`` against the RTL as it is               response for 0x015
-metal_bit           RTL copy with ``METAL_REVISION`` 0, as in release 1.2        response for 0x015
+expected_metal_1    ``+metal_revision=1`` against the RTL as it is               response for 0x015
+metal_bit           RTL copy with ``METAL_REVISION`` 1, as in release 1.2.1      response for 0x015
+base_layer          RTL copy with ``BASE_LAYER_REVISION`` 3, as in 1.2.1         response for 0x015
 decode              RTL copy that decodes a read of 0x014 as REVISION            response for 0x014
 write               RTL copy that takes a write to REVISION without an error     response for 0x013
 ==================  ===========================================================  ==========================
+
+On the RTL of commit 669c0ef, ``make test-revision-bench`` ended with
+``5 caught, 0 missed`` in 7.3 minutes, most of it in five builds.
 
 ERROR_STATUS tests
 ~~~~~~~~~~~~~~~~~~
@@ -218,9 +225,10 @@ ERROR_STATUS is tested in two places. The REVISION testbench runs it with
 ``+test=error_status`` at the ports of the whole block, and a unit
 testbench drives ``sre_config_regs`` alone for the cases that no port
 sequence can reach. Sign-off runs the extra bench with both entries,
-``+test=revision +metal_revision=1`` and ``+test=error_status``. Pass
-``+metal_revision=0`` to check a build of release 1.2, and note that the
-revision run fails without the plusarg.
+``+test=revision +metal_revision=0`` and ``+test=error_status``. The
+revision run fails without the plusarg, and it fails on the RTL of
+releases 1.2 and 1.2.1 whatever the plusarg says, because it expects
+base-layer revision 4.
 
 The error_status run computes every expected response itself. It follows
 each beat that the block takes, in port order, and keeps the counters, the
@@ -261,11 +269,66 @@ frame                          an 8-line frame under STRENGTH 40 with a short li
                                and clears between its beats while block row 0 leaves
 =============================  ===================================================================  ==============================================================
 
-The testbench sees only the ports. For the at-once cases it checks that
+The testbench sees only the ports, but for the deposit of the
+config_errors run below. For the at-once cases it checks that
 each beat is taken at the port edge after the one before. That the decoder
 takes them on consecutive cycles as well rests on the skid buffer being
 empty beforehand, which the run ensures by waiting, and on the decoder
 taking a beat in every cycle with no frame open.
+
+CONFIG_ERRORS saturation
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+CONFIG_ERRORS counts a refused set, and a set is checked only at a pixel
+beat with ``in_sof`` that opens a frame. Each frame has at least one block
+row, and the decoder takes no beat until its last block has left the
+refiner, so a refused set costs about 23,600 cycles at the ports however
+short the frame. Saturating the counter at the ports alone takes 65,535
+such frames, about 1.55 billion cycles, or 11 to 13 hours at the 34,000
+to 40,000 cycles a second that the simulator reaches on this bench.
+
+The ``+test=config_errors`` run therefore deposits CONFIG_ERRORS at 0xFFFD
+inside the block (``dut.u_config_regs.config_errors``) with no frame open,
+after the power-up reset, and drives everything else at the ports. The
+deposit is the only place where the bench reaches inside the design, so
+it is compiled only with ``REVISION_TB_DEPOSIT`` defined. Sign-off's
+benches must not reach inside the design, and sign-off's mutants check
+runs the extra bench on a flattened netlist in which that name does not
+exist, so the run is not among sign-off's entries. Run it with
+
+::
+
+   tests/bench/run --extra jaluit_sre_revision_tb --define REVISION_TB_DEPOSIT \
+     --add-run +test=config_errors config_errors
+
+``+config_start=H`` (hexadecimal) moves the deposit, and
+``+config_start=0`` leaves it out and counts every refused set at the ports,
+which needs no define but takes the 11 to 13 hours above. Every refused frame is a
+single pixel beat with ``in_sof``, ``in_eol`` and ``in_eof`` (a short line
+and a height of 1, so bit 0 is set as well), after a write of one of four
+failing sets in turn (STRENGTH 65, PASSES 0, phase 2 summing to 63,
+DOWN_COEF summing to 65).
+
+=================================  ==================================================================  ================================================================
+step                               stimulus                                                            checks
+=================================  ==================================================================  ================================================================
+power-up                           reset, with a read of CONFIG_ERRORS taken at B+3                    reads 0
+deposit                            CONFIG_ERRORS set to 0xFFFD inside the block                        reads 0xFFFD, and ERROR_STATUS 0
+count                              a clear of every bit, a failing set and a refused frame, twice      CONFIG_ERRORS reads 0xFFFE, then 0xFFFF, ERROR_STATUS 0x3 after
+                                                                                                       each, and the failing register reloaded
+saturated                          the same on the saturated counter, then clears of bit 1 and bit 0   CONFIG_ERRORS 0xFFFF, ERROR_STATUS 0x3, then 0x1 with the count
+                                                                                                       kept, then 0
+saturated, clear then open         a clear of bit 1, then at once a refused ``in_sof``                 bit 1 set, CONFIG_ERRORS 0xFFFF, PASSES reloaded
+saturated, open then clear         a refused ``in_sof`` of an 83-beat line, then at once a clear of    bit 1 clear after the clear and after the frame's end, which sets
+                                   bit 1                                                               bit 0 alone
+saturated, passing open            a frame under STRENGTH 40                                           ERROR_STATUS 0x1, CONFIG_ERRORS 0xFFFF, STRENGTH 40
+reset                              an access error, then a reset with a read of CONFIG_ERRORS at B+3   every counter and bit 0, STRENGTH 32
+=================================  ==================================================================  ================================================================
+
+Every frame's 960 output beats are counted and their frame markers
+checked. The run takes 142,345 cycles, six frames of about 23,600, and
+3.6 to 4.2 s in the simulator (``tests/bench/run`` as above and
+``make test-error-status-bench``, on commit 669c0ef).
 
 Unit testbench
 ^^^^^^^^^^^^^^
@@ -306,10 +369,13 @@ Damaged RTL
 
 ``make test-error-status-bench`` (``tests/checks/error_status/run.sh``)
 runs both testbenches on the RTL as it is, where both must pass, and then
-on one damaged copy of ``sre_config_regs`` for each row below. A copy is
+on one damaged copy of ``sre_config_regs`` for each row below. The
+top-level testbench is built with ``REVISION_TB_DEPOSIT`` and runs the
+config_errors run after sign-off's two entries. A copy is
 caught when one testbench fails with the message in the last column. It
-is part of ``ci-bench-tests``, and it takes about 16 minutes, most of it
-in 14 builds of the top-level testbench.
+is part of ``ci-bench-tests``, and it took 30 minutes with
+``ERROR_STATUS_JOBS=1`` (one build at a time), most of it in 18 builds of
+the top-level testbench.
 
 ===================  ============================================================  ===========================================
 copy                 change                                                        caught by
@@ -329,10 +395,27 @@ count_of_one         a count of 2 leaves bit 0 clear                            
 every_open           every frame open sets bit 1, under a passing set too          response for 0x016
 ===================  ============================================================  ===========================================
 
-The last run, on the RTL of commit 586cf05, ended with ``13 caught, 0
-missed``. The top-level testbench caught 12 copies and the unit
-testbench 10. Only clear_over_set was left to the unit testbench alone,
-as the interface specification expects.
+The last four copies fail the saturation of CONFIG_ERRORS, and are judged
+on the message of the config_errors run alone, which is the only port run
+that reaches a saturated CONFIG_ERRORS:
+
+=========================  ======================================================  =====================================================
+copy                       change                                                  caught by
+=========================  ======================================================  =====================================================
+config_saturated_no_set    bit 1 is set only while CONFIG_ERRORS is below 0xFFFF   config_errors run, response for 0x016
+config_wraps               CONFIG_ERRORS wraps from 0xFFFF to 0                    config_errors run, response for 0x012
+config_stops_short         CONFIG_ERRORS saturates at 0xFFFE                       config_errors run, response for 0x012
+config_saturated_no_clear  a write of 1 keeps bit 1 while CONFIG_ERRORS is 0xFFFF  config_errors run, response for 0x016
+=========================  ======================================================  =====================================================
+
+The last run, ``ERROR_STATUS_JOBS=1 make test-error-status-bench`` on the
+RTL of commit 669c0ef, ended with ``17 caught, 0 missed``. The top-level
+testbench caught 16 copies (the error_status run 12, the config_errors run
+14, the revision run 1) and the unit testbench 14. Only clear_over_set was
+left to the unit testbench alone, as the interface specification expects.
+The unit testbench catches the four copies of the saturated CONFIG_ERRORS
+too: the config_errors run catches them at the ports as well, but none of
+them is caught at the ports alone.
 
 Not run
 ^^^^^^^
@@ -340,12 +423,15 @@ Not run
 The extra bench runs on the RTL only, because sign-off builds it only
 inside its coverage and mutants checks. No port sequence makes an event
 meet the clear of its bit in one cycle, so set-over-clear is checked only
-by the unit testbench. CONFIG_ERRORS is saturated only there, because
-65,535 frames are far too long for a bench run. The error_status run does
+by the unit testbench. CONFIG_ERRORS is saturated at the ports only by the
+config_errors run, from a deposit at 0xFFFD, because 65,535 frames are far
+too long for a bench run, and that run is not part of sign-off. The
+counting from 0 to 0xFFFD is left to the unit testbench. The error_status run does
 not model the line limit or an ``in_sof`` inside a frame, so it sends
 neither. It also sends no frame whose height is not a multiple of 4, so
 the status bit is not checked at the ports for the line limit, an
-``in_sof`` inside a frame or a height count.
+``in_sof`` inside a frame or a height count in sign-off. The config_errors
+run, outside sign-off, sends frames of height 1, which count their height.
 
 Coverage
 ~~~~~~~~
@@ -355,7 +441,8 @@ and 492 of 497 branches reached by the seven runs. The points left are not
 reached by any of those runs. Since release 1.2.1 the ERROR_STATUS run of
 the REVISION testbench saturates INPUT_ERRORS and ACCESS_ERRORS, and the
 closing run's coverage figures include it; CONFIG_ERRORS saturates only in
-the unit testbench.
+the unit testbench and in the config_errors run, neither of which
+sign-off runs.
 
 ==============================================  ================================================================
 point                                           reason
