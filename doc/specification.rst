@@ -1459,31 +1459,52 @@ estimate register file (runs/r11_power_grid.rst). With the lower power of
 release 1.1 and the same grid, r14 reads 7.36 mV (1.05%) on VDD and
 6.90 mV (0.99%) on VSS at the same place.
 
-Straps at the slot column boundaries
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Straps over the slot columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Where two slot columns meet, the east stack of one and the west stack of
-the other stand side by side and block M2 in every row (see `Bit-slice
-placement`_). The M5 pitch of 5.4 um and the column width of 4.32 um bring
-a core M5 pair within 0.6 um of 9 of the 34 boundaries, and its via
-stacks from M2 to M5 then take what M2 and M3 capacity the flops leave. Global routing left its edges over capacity in those gcells.
-Once the columns are set, ``flow/scripts/column_straps.tcl`` therefore
-takes out every core M5 pair within 0.6 um of a boundary that two columns
-share, with its V2 to V5 vias, over the core's height, because the columns
-fill the rows from the south edge to the north edge there. It then checks
-that each supply net is still in one piece. Of the 55 pairs, 9 are taken
-out (x 110.40, 126.60, 132.00, 148.20, 153.60, 169.80, 175.20, 218.40 and
-240.00 um). Six of them form three neighbouring couples, so the rails are
-fed 16.2 um apart at the couples and 10.8 um apart at the three other pairs.
+The slot columns fill the rows from the south edge to the north edge, and
+each column holds its registers in two or three stacks, each a flop wide
+(see `Bit-slice placement`_). A stack blocks M2 in every row. Where two
+columns meet, the east stack of one and the west stack of the other stand
+side by side, and an M5 pair with its via stacks from M2 to M5 beside them
+left the gcells there over capacity in global routing. Release 1.2 kept
+the 5.4 um pitch and took the 9 pairs that fell within 0.6 um of a
+boundary out of the grid, which left the rails fed 16.2 um apart at the
+worst gaps and the drop on VDD 1.8 mV under its limit (r18).
+
+Base-layer revision 4 sets the pairs over the slot region from the
+columns themselves. The slots are placed before the grid is built
+(``flow/scripts/registers.tcl`` runs ahead of ``flow/scripts/pdn.tcl``),
+so the grid script reads the columns and their placed stacks and gives
+each column one pair, in the widest gap that its stacks leave, with at
+least 0.3 um to each stack. A column of three stacks, or one whose stacks
+a tap moves, may leave no such gap, and its pair then stands in the middle
+of the column over a stack. No pair stands beside a stack at a boundary.
+Outside the slot region the pairs keep the 5.4 um pitch, and none stands
+within 1.08 um of the region's edge.
+
+The planned grid, one pair in the middle of every second column, was
+tried first. Its feeds stand 9.0 um apart over the 4.48 um columns and
+11.9 um over the wider ones, and sign-off's analysis of trial r22t2 read
+9.9 mV (1.42%) on VDD and 11.1 mV (1.58%) on VSS, at clock buffers beside
+the match vector SRAM and the estimate register file, whose rails are fed
+from one side only. A pair in every column cut the drop to 7.35 mV
+(1.05%) on VDD and 6.93 mV (0.99%) on VSS in trial r22t4, where the worst
+point of both rails is inside the estimate register file, as in release
+1.1. Global routing left 7 single-track edges with the planned grid and
+10 with a pair in every column, all at column boundaries in the
+interpolator's densest columns (x 140 to 151 um), against 18 in release
+1.2 (runs/r22_signoff.rst).
 
 The drop below M6 follows from the spacing s of the feeds along a rail. A
 rail (M1 and M2 in parallel, 27.9 ohm/um with the platform's RC settings)
 carries the current of a strip 0.54 um tall and drops J 0.54 s^2 R / 8
 midway between feeds. A feed takes the rail's current from halfway to the
 feeds on either side, through one stack of V2, V3 and V4 (20.2 ohm), and
-then along the strap to its V5 crossings with M6 (5.9 ohm, 5.4 um apart). The platform gives M5 19.3 ohm/um
-at its 0.024 um width, which makes 3.86 ohm/um for the 0.12 um strap. At the
-core's average density of 3.9 A/mm2:
+then along the strap to its V5 crossings with M6 (5.9 ohm, 5.4 um apart).
+The platform gives M5 19.3 ohm/um at its 0.024 um width, which makes
+3.86 ohm/um for the 0.12 um strap. At the core's average density of
+3.9 A/mm2:
 
 =============================  ==========  ==========  ==========
 drop (mV)                      s = 5.4 um  10.8 um     16.2 um
@@ -1495,26 +1516,9 @@ V5 crossing                    0.67        1.01        1.34
 **below M6**                   **1.41**    **2.65**    **4.32**
 =============================  ==========  ==========  ==========
 
-The feeds next to a 10.8 um gap carry 8.1 um of rail and those next to a
-16.2 um gap 10.8 um. At the average density the gaps therefore add up to
-2.9 mV (0.42%) over the slot columns, and M6 and the layers above carry the
-same current as before.
-
-This estimate falls far short of what the flow's own drop analysis reads.
-That analysis runs at SS (0.63 V) on the flow's own power estimate, not on
-the workload, so only its ratios carry over to sign-off's figure. On the
-final layout of r16s it reads 149 mV on VDD at x 170.8 um, y 24.0 um,
-inside the 16.2 um gap between the pairs at 164.40 and 180.60 um, against
-67.4 mV on r14's final layout with the same analysis (409 and 417 mW). Over
-the slot region the mean drop rose from 17.5 to 25.6 mV, and outside it
-stayed at 5.6 mV. The slot region draws well above the core's average
-current, which the estimate above does not take in. Sign-off's power and
-ir checks, run alone on r16s's final layout, read 97.07 mW and a drop of
-12.2 mV (1.74%) on VDD at x 173.5 um, y 55.4 um, and 11.4 mV (1.63%) on
-VSS at x 151.0 um, y 67.5 um, both inside gaps left by neighbouring pairs.
-r14 read 7.36 and 6.90 mV, so the rails stay within the limit with 1.8 mV
-to spare (runs/r16_column_straps.rst). The closing run r18, whose layout
-equals r16s's, reads the same.
+The slot region draws well above the core's average current, so these
+figures only rank the spacings. Sign-off's drop by region is given under
+`Release 1.3 targets`_.
 
 Clock tree
 ----------
@@ -1526,6 +1530,20 @@ are clocked together. The port registers sit on one balanced, ungated
 branch, because sign-off holds them within 5% of the period (42 ps) or
 30 ps of the mean clock arrival, and a gated branch is balanced only
 coarsely.
+
+The interpolator's 128 vertical tap registers and the 741 registers of
+its vertical filters hang on a third branch of their own, whose root
+buffer (``clock_vertical_root``) is a sibling of the port branch's root
+below the trunk's last buffer and stands at the centre of the vertical
+filters. The taps feed the filters, and on the core tree the two parted at
+its second level. In releases 1.2 and 1.2.1 the worst setup path at SS ran
+from a tap clocked 44.6 ps after the filter register that captured it
+(``u_interpolator.vertical_taps[3][25]`` to
+``u_interpolator.g_vertical[18].u_filter.upper_carry[0]``, +10.8 ps in
+r18). Below one root the tree builder's skew bound of 20 ps holds between
+them, and the project's clock check holds the group to 20 ps at SS and FF.
+The tree builder balances the branch against the core tree and the port
+branch, whose registers sign-off holds within 30 ps of the mean arrival.
 
 Each SRAM clock gate is taken off the clock before the tree is built. After
 the tree, it is moved next to the pin that it drives, sized up to ICGx4
@@ -1629,41 +1647,46 @@ spare cells                                    taken spares drive logic, the oth
 routed cells, spares apart                     at most 100,000 (missed in 1.1 and 1.2)        size table by unit
 =============================================  =============================================  ===========================
 
-Next base-layer revision
-------------------------
+Release 1.3 targets
+-------------------
 
-This is a plan for the next revision of the base layers. No run has tried
-it, and a metal revision can't make either change.
+Release 1.3 is base-layer revision 4 with metal revision 0, a new full
+mask set that the SoC can take in place of release 1.2.1. It keeps the
+outline, clock, ports, pin order, port budgets and every function of
+release 1.2.1, with REVISION at 0x4A530400. Every target that release
+1.2.1 meets must still be met, and these are added:
 
-The static drop on VDD stands 1.8 mV under its limit since release 1.2,
-because the nine core M5 pairs within 0.6 um of a slot column boundary are
-out of the grid (`Straps at the slot column boundaries`_). The rails under
-the two worst gaps are fed 16.2 um apart, against 5.4 um elsewhere. The
-next base layers would put the core M5 pairs on the slot columns' own grid
-instead, one pair in the middle of every second column (an 8.64 um pitch
-over the slot region), so that no pair stands near a boundary and none has
-to be removed. From the table of that section, feeds 8.64 um apart drop
-about 2.1 mV below M6 at the average density, against 4.32 mV at 16.2 um,
-so the worst gaps would gain about 2 mV. Outside the slot region the 5.4 um
-pitch stays. The column straps script would then have nothing to remove,
-and the global routing stop would be judged again with the pairs in the
-middle of the columns, where the stacks leave M2 and M3 free.
+=============================================  =============================================  ===========================
+target                                         bar                                            judged by
+=============================================  =============================================  ===========================
+static IR drop                                 at most 1.5% of the supply on each rail        sign-off, goals
+                                               (10.5 mV)
+setup slack at SS                              at least +20 ps in the functional mode         sign-off, goals
+hold slack at FF                               at least +10 ps                                sign-off, goals
+skew within the vertical tap and filter        at most 20 ps at SS and FF                     ``make check-clock``
+group
+last hold repair                               ends at +10 ps or more at FF on the flow's     flow log
+                                               extraction
+global routing                                 at most 18 single-track gcell edges, aim 0,    flow stop after global
+                                               and no edge two tracks over                    routing
+pins and outline                               equal to release 1.2.1's                       sign-off, frozen, against
+                                                                                              the frame of r21
+spare cells                                    as release 1.2, table by kind and island       project check
+ECO trial                                      metal revision 1 by tie rewiring passes the    ECO trial configuration
+                                               ECO sign-off with base layers, ports, pins,
+                                               pin order and outline at 0 changes
+routed cells, spares apart                     at most 100,000 (missed since release 1.1)     size table by unit
+=============================================  =============================================  ===========================
 
-The worst setup path at SS has been an interpolator vertical tap since
-release 1.2 (``u_interpolator.vertical_taps[3][25]`` to
-``u_interpolator.g_vertical[18].u_filter.upper_carry[0]``, +10.8 ps in
-r18). Its launch flop is clocked 44.6 ps after the capture flop, and the
-two clocks part at the second level of the tree. The 128 vertical tap
-registers and the 741 registers of the vertical filters sit on 77 leaf
-nets of the tree. The next base layers would give them a branch of their
-own: one buffer at the second level, placed at the centre of the
-interpolator's vertical filters, with the leaves of those 869 registers
-below it, built by the tree builder as a separate clock net in the way
-the SRAM clock gates are fed now (`Clock tree`_). The launch and capture
-clocks would then part only below that buffer, and the tree builder's skew
-bound of 20 ps would hold between them. The branch must stay balanced
-against the port registers' branch, which sign-off holds within 30 ps of
-the mean arrival.
+The goals in ``signoff/jaluit_sre.toml`` hold the first three to
+sign-off's own figures (``ir_drop_pct``, ``setup_slack_func_SS_ns`` and
+``hold_slack_func_FF_ns``). The flow aims at the setup target with margin:
+timing repair after the tree and after global routing aims at 20 ps, and
+on the routed layout the last hold repair keeps 25 ps of setup and the
+SLVT recovery stops at 25 ps on the flow's extraction, which reads a few
+picoseconds apart from sign-off's. Release 1.2.1's SLVT recovery stopped
+at 10 ps, and that floor, not the clock tree, held the slack of r22t1 to
++14.0 ps on sign-off.
 
 References
 ----------
