@@ -44,9 +44,9 @@ working tree, on the routed layout of the trial build t1
   passed, 28.1 minutes (a first attempt stopped when the machine's disk
   filled).
 - ``signoff run signoff/jaluit_sre_eco_trial.toml --only layout --out
-  build/so_eco_layout -j 1``: placement, grid, power and ir passed and
-  antenna N/A by the time of this draft; macros and routing were still
-  running.
+  build/so_eco_layout -j 1``: SIGNOFF PARTIAL with 6 of 6 checks
+  passed and antenna N/A, 41.2 minutes; power 97.1 mW, wire length
+  1.207 m, cell area 17,618 um2.
 - ``tests/bench/run --extra jaluit_sre_revision_tb --rtl-copy
   build/eco/rtl``: the REVISION bench on the patched RTL copy.
 
@@ -90,8 +90,10 @@ constrained            19 of 19 items: 91,856 timed endpoints
 exceptions             3 of 3 items
 placement              4 of 4 items
 grid                   7 of 7 items
-power                  3 of 3 items
+power                  3 of 3 items: 97.129 mW
 ir                     2 of 2 items
+macros                 15 of 15 items
+routing                6 of 6 items
 antenna                N/A: the kit has no antenna rules
 =====================  =================================================================
 
