@@ -134,6 +134,7 @@ ci-model:
 	python3 model/make_cases.py --check
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-pin-frame
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-ir-regions
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-compare-liberty
 
 ci-bench-tests:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-revision-bench
@@ -228,3 +229,12 @@ power-table:
 # it stands apart from test-checks.
 test-power-table:
 	@POWER_SIGNOFF_DIR=$(POWER_SIGNOFF_DIR) POWER_WORK=$(POWER_WORK) tests/checks/power_table/run.sh
+
+# The comparison of two views folders' timing models (make compare-views)
+# must fail on a missing corner, a missing pin, arc or table and an
+# unparsable table, and give the changes that its small cases were written
+# with. It needs no layout.
+.PHONY: test-compare-liberty
+
+test-compare-liberty:
+	@COMPARE_LIBERTY_TEST_WORK=$(CHECK_BUILD)/compare_liberty tests/checks/compare_liberty/run.sh

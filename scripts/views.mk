@@ -66,7 +66,7 @@ rm -f $(VIEWS_DIR)/manifest.txt; test -s $(1) || { echo "views: FAIL $(1) is mis
   echo "views: wrote $(2), $$(stat -c %s $(2)) bytes, copied from $(1)"
 endef
 
-.PHONY: views views-check test-views slot-map
+.PHONY: views views-check test-views slot-map compare-views
 
 views: $(VIEWS_DIR)/manifest.txt
 
@@ -158,3 +158,18 @@ test-views:
 	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_TEST_WORK=$(VIEWS_WORK)/bad \
 	  VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_RUN_NAME="$(VIEWS_RUN_NAME)" VIEWS_COMMIT=$(VIEWS_COMMIT) \
 	  VIEWS_PIN_ORDER=$(PIN_ORDER) tests/checks/views/run.sh
+
+# Timing models of an earlier release's views (OLD_VIEWS) against another
+# views folder (NEW_VIEWS, this checkout's views unless told another), by
+# port group and corner: the largest change of any table value of each kind
+# of arc, printed, and the whole table as TSV. Both folders are only read.
+OLD_VIEWS ?=
+NEW_VIEWS ?= $(VIEWS_DIR)
+COMPARE_VIEWS_CORNERS ?= SS TT FF
+COMPARE_VIEWS_TABLE ?= $(VIEWS_WORK)/compare_liberty.tsv
+
+compare-views:
+	@test -n "$(OLD_VIEWS)" || { echo "compare-views: FAIL name the earlier release's views folder in OLD_VIEWS"; exit 1; }
+	@mkdir -p $(dir $(COMPARE_VIEWS_TABLE))
+	@set -o pipefail; python3 scripts/compare_liberty.py --old $(OLD_VIEWS) --new $(NEW_VIEWS) \
+	  --corners $(COMPARE_VIEWS_CORNERS) --table $(COMPARE_VIEWS_TABLE) 2>&1 | tee $(basename $(COMPARE_VIEWS_TABLE)).txt
