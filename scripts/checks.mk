@@ -30,7 +30,7 @@ CHECK_ENV := CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_PIN_OR
 CHECKS := check-floorplan check-slvt check-gating check-slots check-spares check-reset-xsim check-scan-shift
 
 .PHONY: checks $(CHECKS) test-checks test-idle-read-data test-revision-bench test-error-status-bench test-config-regs \
-  ci ci-signoff ci-model ci-bench-tests ci-flow ci-equivalence ci-early ci-checks ci-check-tests
+  ci ci-signoff ci-model ci-revision-bench ci-error-status-bench ci-flow ci-equivalence ci-early ci-checks ci-check-tests
 
 # Write the floorplan as DEF. The checks judge the layout as built and never
 # start the flow, so this has no prerequisite.
@@ -115,7 +115,7 @@ test-idle-read-data:
 # side: a step that reads the placement starts once the flow has passed, and
 # the checks' own tests follow the checks, whose logs of the good layout
 # they reuse.
-CI_STEPS := signoff model bench-tests flow equivalence early checks check-tests
+CI_STEPS := signoff model revision-bench error-status-bench flow equivalence early checks check-tests
 CI_NEEDS := equivalence:flow early:flow checks:flow check-tests:flow
 CI_AFTER := check-tests:checks
 
@@ -136,8 +136,10 @@ ci-model:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-ir-regions
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-compare-liberty
 
-ci-bench-tests:
+ci-revision-bench:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-revision-bench
+
+ci-error-status-bench:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-error-status-bench
 
 ci-flow:
