@@ -9,6 +9,20 @@ proc detailed_route_num_drvs {} {
   return $::env(STUB_VIOLATIONS)
 }
 
+# Database stand-in with no nets, for the detailed route check
+namespace eval ord {
+  proc get_db_block {} {
+    return stub_block
+  }
+}
+proc stub_block {method args} {
+  switch -- $method {
+    getDbUnitsPerMicron {return 1000}
+    findNet - findInst {return NULL}
+    default {error "stub_block: no method $method"}
+  }
+}
+
 if {[catch {source $::env(STOP_SCRIPT)} message]} {
   puts "stop: $message"
   exit 1
