@@ -69,3 +69,9 @@ r21t3,-,ECO description trial on r20 (decode a cycle early into a spare flip-flo
 r21t4,586cf05,ECO of metal revision 1 on r20 (36 spares; scan links buffered; flow timing; 0 slew violations),9.1,,9.4,,0,,r21_signoff.rst
 r21,da657d1,sign-off (whole; closing run of release 1.2.1: base rebuilt and held to r18; metal revision 1 applied; SIGNOFF PASS; frozen 0 changes),10.8,0.0,10.9,18,0,24522,r21_signoff.rst
 r21rel,da657d1,sign-off --release on r21 (SIGNOFF PASS; 31 checks; record compared 16 of 16),10.8,0.0,10.9,18,0,24522,r21_signoff.rst
+r22t1,-,GDS; sign-off slack and ir alone (planned grid with a pair in every second slot column; vertical clock branch; release 1.2.1's margins; IR 11.1 / 10.9 mV),14.0,0.0,11.7,12,0,24650,r22_signoff.rst
+r22t2,-,GDS; sign-off slack and ir alone (r22t1 with repair at 20 ps and the SLVT recovery stopped at 25 ps; IR 9.9 / 11.1 mV),23.3,0.0,12.2,7,0,24946,r22_signoff.rst
+r22t3,-,placement (pairs only in the columns with a gap; lost when the disk filled),,,,,,,r22_signoff.rst
+r22t4,-,GDS; sign-off slack and ir alone (a pair in every slot column; one rerouting round left 3 violations and three rounds none; IR 7.35 / 6.93 mV),28.0,0.0,11.7,10,0,24887,r22_signoff.rst
+r22,8cfea4a,sign-off (whole; closing run of release 1.3; SIGNOFF PASS; frozen 0 changes against the frame of r21),28.0,0.0,11.7,10,0,24887,r22_signoff.rst
+r22rel,8cfea4a,sign-off --release on r22 (SIGNOFF PASS; 31 checks; record compared 16 of 16),28.0,0.0,11.7,10,0,24887,r22_signoff.rst
