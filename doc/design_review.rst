@@ -327,10 +327,13 @@ r14 (commit a23d94b, runs/r14_signoff.rst).
        refiner (``u_refiner.step[29]`` to
        ``u_refiner.u_dh_filter.lower_carry``, +12.2 ps). Its clocks also
        part at the second level of the tree, with 163 and 138 ps unshared,
-       and its data path passes a decode with a fanout of 40.
+       and its data path passes a decode with a fanout of 40. Release 1.3
+       gives the vertical taps and filters a clock branch of their own
+       (RN2).
      - worst setup path at SS of r14, read in sign-off's report
-       (runs/r14_signoff.rst)
-     - open
+       (runs/r14_signoff.rst); r22, where the vertical paths share their
+       clocks down to ``clock_vertical_root`` (runs/r22_signoff.rst)
+     - closed
    * - RL2
      - ``flow/scripts/fastroute.tcl`` said that it keeps a quarter of M2 for
        pin access, and set 0.20.
@@ -453,8 +456,9 @@ Review of release 1.2
 
 Release 1.2 was reviewed against its closing layout r18. The four findings
 below are covered by the closing run of release 1.2.1, r21 (commit
-da657d1, runs/r21_signoff.rst). Two of them can't be fixed by a metal
-revision and stay open with a plan for the next base layers.
+da657d1, runs/r21_signoff.rst), and the two that a metal revision could
+not fix by the closing run of release 1.3, r22 (commit 8cfea4a,
+runs/r22_signoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -470,12 +474,14 @@ revision and stay open with a plan for the next base layers.
      - The static drop on VDD is 12.2 mV (1.74%), 1.8 mV under its limit,
        at the gaps where neighbouring core M5 pairs were taken out.
      - minor
-     - A metal revision keeps the grid. The drop is given before and after
-       the ECO, and the specification plans the next base layers' M5
-       pairs on the slot columns' own grid (Next base-layer revision),
-       untried.
-     - r18 and r21, sign-off's ir check
-     - open, planned
+     - Release 1.3's base layers put a core M5 pair in every slot column,
+       in the widest gap that its register stacks leave (specification,
+       Straps over the slot columns). The planned pair in every second
+       column was tried first and left 11.1 mV on one rail (r22t1,
+       r22t2).
+     - r22's ir check: 7.35 mV (1.05%) on VDD, 6.93 mV (0.99%) on VSS,
+       within the 1.5% goal
+     - closed
    * - RN2
      - The worst setup path at SS is again an interpolator vertical tap
        (``vertical_taps[3][25]`` to
@@ -483,11 +489,15 @@ revision and stay open with a plan for the next base layers.
        flop is clocked 44.6 ps after the capture flop, and the clocks part
        at the second level of the tree (RL1).
      - minor
-     - A metal revision can't move the tree. The specification plans a
-       branch of its own for the 869 vertical tap and vertical filter
-       registers in the next base layers, untried.
-     - r21, sign-off's slack check
-     - open, planned
+     - Release 1.3 hangs the 869 vertical tap and vertical filter
+       registers on a branch of their own, ``clock_vertical``, whose
+       root stands at the filters' centre, so that their clocks part only
+       below it (specification, Clock tree).
+     - r22: the worst vertical path reads +28.9 ps with 34.2 ps of
+       reconvergence pessimism returned, the group's skew is 10.1 ps at
+       SS and 10.3 ps at FF (``make check-clock``), and setup at SS is
+       +28.0 ps on a match lane path (runs/r22_signoff.rst)
+     - closed
    * - RN3
      - The worst hold path at FF ends on a write data input of a
        line-buffer SRAM, whose 50 ps hold requirement comes from the

@@ -11,21 +11,25 @@ from its output stream. These notes tell you how to place the four
 instances, connect and time them, and which figures of the hand-off views
 are measured and which are estimates.
 
-Figures marked r21 come from the patched layout r21 (commit da657d1), the
-closing run of release 1.2.1, and figures marked r18 from the routed
-layout r18 (commit 084fe05), the closing run of release 1.2, whose base
-layers r21 keeps. Each names the check that gave it, which is the
-views check (``make views-check``), sign-off's report or the project's
-clock check (``make check-clock``), the last two from one ``make
-signoff``. Releases 1.1 and 1.2 keep release 1.0's outline, pins, pin
-order, ports, clock and port budgets, so the placement and connection
-rules of release 1.0 (layout r12, commit f78e57b) still hold. Release 1.1
-gates the SRAM clocks and stores some registers inverted, and the SoC sees
-the second of these only through scan (see Scan). Release 1.2 adds the
-REVISION register, spare cells in the base layers and the metal-only ECO
-stage. Release 1.2.1 is metal revision 1 of release 1.2 and adds the
+Figures marked r22 come from the routed layout r22 (commit 8cfea4a), the
+closing run of release 1.3, figures marked r21 from the patched layout
+r21 (commit da657d1), the closing run of release 1.2.1, and figures
+marked r18 from the routed layout r18 (commit 084fe05), the closing run
+of release 1.2. Each names the check that gave it, which is the views
+check (``make views-check``), sign-off's report or the project's clock
+check (``make check-clock``), the last two from one ``make signoff``.
+Every release keeps release 1.0's outline, pins, pin order, ports, clock
+and port budgets, so the placement and connection rules of release 1.0
+(layout r12, commit f78e57b) still hold. Release 1.1 gates the SRAM
+clocks and stores some registers inverted, and the SoC sees the second of
+these only through scan (see Scan). Release 1.2 adds the REVISION
+register, spare cells in the base layers and the metal-only ECO stage.
+Release 1.2.1 is metal revision 1 of release 1.2 and adds the
 ERROR_STATUS register (see Revision and error status registers and
-Metal-only ECO).
+Metal-only ECO). Release 1.3 is a new base layout of the same function,
+with a denser power grid over the slot columns and a clock branch of its
+own for the interpolator's vertical taps and filters (see What changed
+for the SoC in release 1.3).
 
 Placement
 ---------
@@ -126,25 +130,28 @@ tree must deliver ``clk`` to each instance early by the block's insertion
 delay, or the port budgets below do not hold.
 
 ===============================================  ==============  ==============
-clock pins by group (r18)                        SS              FF
+clock pins by group (r22)                        SS              FF
 ===============================================  ==============  ==============
-mean register arrival, late / early              344.4 / 294.0   206.5 / 178.1
-registers (22,494), least to most                278.6 to 362.8  168.4 to 224.9
-registers, skew / worst from the mean            38.4 / -20.0    31.5 / +18.4
-port registers (600), least to most              282.3 to 355.2  173.5 to 213.0
-port registers, skew / worst from the mean       25.4 / -14.5    15.7 / -9.1
-SRAM clock pins (7), least to most               282.0 to 360.2  171.4 to 223.3
-SRAM clock pins, skew / worst from the mean      36.6 / -20.7    27.2 / +16.8
+mean register arrival, late / early              363.7 / 311.5   216.9 / 187.8
+registers (22,499), least to most                298.1 to 381.1  178.7 to 229.7
+registers, skew / worst from the mean            33.6 / +20.2    24.7 / +12.8
+port registers (598), least to most              301.7 to 373.9  183.5 to 222.2
+port registers, skew / worst from the mean       23.7 / +15.8    10.4 / +7.8
+SRAM clock pins (7), least to most               293.1 to 375.5  173.4 to 225.1
+SRAM clock pins, skew / worst from the mean      37.3 / -25.6    26.4 / -18.1
+vertical taps and filters (869), skew            10.1            10.3
 ===============================================  ==============  ==============
 
 All figures are in ps from the ``clk`` pin, with the 5% derates, from the
-project's clock check on r18's extracted wires (``make check-clock``, run
+project's clock check on r22's extracted wires (``make check-clock``, run
 by ``make signoff``), which passed at both corners with the port registers
-inside their bound of 42.1 ps. The registers include the 90 spare
-flip-flops. Sign-off's clocks check, which takes its own mean, measured on
-r18 a mean clock arrival of 316.7 ps at SS, 236.6 ps at TT and 191.6 ps at
-FF, a skew of 32.5 ps, port registers within 11.0 ps of the mean at SS
-(7.6 ps at TT, 6.2 ps at FF) and a largest clock slew of 41.2 ps at TT. The timing models carry the insertion delay in their arcs,
+inside their bound of 42.1 ps and the vertical group inside 20 ps. The
+mean arrival is 19.3 ps later at SS than in r18 (344.4 ps). The registers
+include the 90 spare flip-flops. Sign-off's clocks check, which takes its
+own mean, measured on r22 a mean clock arrival of 334.7 ps at SS,
+249.6 ps at TT and 201.5 ps at FF, a skew of 32.1 ps, port registers
+within 15.1 ps of the mean and a largest clock slew of 41.7 ps at TT (r18:
+316.7, 236.6 and 191.6 ps, 32.5 ps, 11.0 ps and 41.2 ps). The timing models carry the insertion delay in their arcs,
 so you can balance against them directly.
 
 SRAM clock gates
@@ -236,13 +243,13 @@ file at the east edge has a pair over it. The M8 straps end 1.65 um inside
 the core's south edge and 3.25 um inside its north edge. These are the
 figures of r18 (views check for M9, routed DEF for M8), and the views
 check reads the same M9 width, pitch and offset from ``pdn.tcl`` at
-084fe05. M8 and M9 are the same as in r12. Inside the block, release 1.2
-takes the nine M5 pairs next to the slot column boundaries out of the
-grid.
+084fe05. M8 and M9 are the same as in r12 and in r22. Inside the block,
+release 1.3 puts a core M5 pair in every slot column, where release 1.2
+took the nine pairs next to the column boundaries out of the grid.
 
-The block draws 97.07 mW at TT on the testbench's sustained workload
-(r18, sign-off's power check), against 96.15 mW in r14 and 118.35 mW in
-r12. Of it, 29.96 mW is in the SRAMs: 22.0 mW is the fixed power that the
+The block draws 98.11 mW at TT on the testbench's sustained workload
+(r22, sign-off's power check), against 97.07 mW in r18, 96.15 mW in r14
+and 118.35 mW in r12. The split below is r18's. Of it, 29.96 mW is in the SRAMs: 22.0 mW is the fixed power that the
 specification assumes for the seven macros, 6.92 mW is their clock pins
 and 1.04 mW their access and leakage (r18's power table, ``make
 power-table``). The
@@ -255,18 +262,19 @@ SoC's grid up to the block's pins adds to the drop inside the block. The
 block's share is 2% of the supply on each rail (14 mV at TT), from its M9
 pins to the cells and macros. Sign-off's IR check solves the block alone
 at TT on the sustained workload, with ideal supplies on the 15 M9 pins of
-each rail, and gave these drops for r18:
+each rail, and gave these drops for r22:
 
 ====  ===============  ==========================================
 rail  worst drop       place (um)
 ====  ===============  ==========================================
-VDD   12.2 mV, 1.74%   clock buffer in the slot columns, (173.502, 55.350)
-VSS   11.4 mV, 1.63%   clock buffer in the slot columns, (151.038, 67.500)
+VDD   7.35 mV, 1.05%   estimate register file's pins, (269.360, 131.810)
+VSS   6.93 mV, 0.99%   estimate register file's pins, (269.360, 131.420)
 ====  ===============  ==========================================
 
-Both rails are within the block's share. Both worst points lie where two
-neighbouring M5 pairs are out of the grid, and r14 read 7.36 and 6.90 mV
-with every pair in place (runs/r16_column_straps.rst). The drops rest on the assumed
+Both rails are within the block's share, and within the 1.5% that
+release 1.3 sets itself. r18 and r21 read 12.2 and 11.4 mV, at clock
+buffers in the slot columns where two neighbouring M5 pairs were out of
+the grid (runs/r22_signoff.rst). The drops rest on the assumed
 macro powers, so they are estimates. Your grid's drop up to the block's
 pins adds to them, so it must stay within the SoC's total budget less the
 block's 2%.
@@ -280,21 +288,20 @@ Every flip-flop is an ASAP7 SDFH, whose output is QN, so every stage
 inverts.
 
 ===============  ============  ===========================================
-chains           flip-flops    ``scan_out`` against ``scan_in`` (r21)
+chains           flip-flops    ``scan_out`` against ``scan_in`` (r22)
 ===============  ============  ===========================================
-0 to 3           1,401 each    inverted, 1,401 shift cycles later
-4 to 9           1,400 each    not inverted, 1,400 shift cycles later
-10 to 14         1,401 each    inverted, 1,401 shift cycles later
-15               1,400         not inverted, 1,400 shift cycles later
+0 to 8           1,401 each    inverted, 1,401 shift cycles later
+9 to 15          1,400 each    not inverted, 1,400 shift cycles later
 ===============  ============  ===========================================
 
 The lengths and inversions come from the project's scan shift simulation
-of r21's patched netlist (run by ``make signoff``), which shifted a pattern
+of r22's netlist (run by ``make signoff``), which shifted a pattern
 through all 16 chains and found every one of the 22,409 flip-flops on them.
-Metal revision 1 stitched its five flip-flops into chains 10 to 14, which
-in release 1.2 held 1,400 flip-flops each and did not invert, so test
-patterns of release 1.2 do not fit release 1.2.1. The other 85 spare
-flip-flops are on no chain. The chains keep their ports and flip-flops
+In release 1.2.1 (r21) chains 0 to 3 and 10 to 14 held 1,401 flip-flops
+and the others 1,400, because metal revision 1 stitched its five
+flip-flops into chains 10 to 14. Release 1.3 has those flip-flops in its
+RTL and stitches them with the rest, so test patterns of release 1.2.1 do
+not fit release 1.3. The 90 spare flip-flops are on no chain. The chains keep their ports and flip-flops
 from one layout to the next, but the order within a chain follows the
 clock tree, so the test patterns must be written from the netlist of the
 layout that you integrate.
@@ -583,6 +590,78 @@ for the scan chains 10 to 14, which are one flip-flop longer (see Scan).
 Software that uses ERROR_STATUS must read REVISION first (see Revision and
 error status registers).
 
+What changed for the SoC in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is a new base layout, base-layer revision 4 with metal
+revision 0, built from the RTL of release 1.2.1 with REVISION at
+0x4A530400. The outline, ports, pin shapes and pin order equal release
+1.2.1's: sign-off's frozen check holds r22 to a frame of r21's routed DEF
+(``signoff/frames/jaluit_sre_1.2.1.def``, written by
+``scripts/write_pin_frame.py``) with 0 changes in ports, pins, pin order
+and outline. Every other part of the layout is new, so every mask layer
+changes and the SoC takes a full mask set for the block.
+
+=========================  ==========================================================================
+view                       change against release 1.2.1 (r21)
+=========================  ==========================================================================
+GDS                        every layer: new cells, placement, grid and wiring
+abstract LEF               size and the 329 pins unchanged; the obstruction of each layer reaches
+                           y 149.164 um where it reached 148.908 um
+netlist, LVS netlist       a new netlist of the same function, other cell and net names
+SPEF                       new
+Liberty, SS / TT / FF      new figures on every port, from a new layout (table below)
+constraints views          the same budgets and clock
+slot map, slot scripts     the same slot scripts; the columns are 4.48 um wide where they were
+                           4.32 um, and the region ends at x 269.29 um where it ended at 261.57 um
+=========================  ==========================================================================
+
+``make compare-views`` compares the timing models of two views folders
+table value by table value. Against r21's views it gives the largest
+change of each port group, in ps, new minus old, at SS, TT and FF. A
+higher setup or hold figure is a tighter requirement at your registers,
+and a higher delay a later output:
+
+=====================  ==================  ====================  ====================  ====================
+ports                  figure              SS                    TT                    FF
+=====================  ==================  ====================  ====================  ====================
+``clk``                clock tree          +27.4                 +7.6                  +5.9
+``in_data``            setup / hold        -64.5 / +67.2         -48.7 / +51.1         -40.3 / +41.7
+``in_valid``           setup / hold        -16.1 / -16.5         -13.0 / -9.5          -12.1 / -6.7
+``in_sof``             setup / hold        -37.3 / +11.4         -33.6 / +17.0         -32.1 / +20.6
+``in_eol``             setup / hold        +20.1 / +6.8          +6.1 / +11.3          -1.4 / +13.7
+``in_eof``             setup / hold        +9.0 / -13.9          -2.1 / +2.5           -6.9 / +5.2
+``in_cfg``             setup / hold        +3.2 / +14.4          -6.4 / +17.1          -10.3 / +17.6
+``out_ready``          setup / hold        -29.8 / +25.5         -14.1 / +20.8         -12.6 / +16.9
+``rst_n``              setup               -21.1                 -15.1                 -10.9
+``scan_in``            setup / hold        -95.2 / +99.9         -69.4 / +69.2         -51.2 / +53.4
+``out_data``           delay / transition  +133.8 / -293.5       +87.5 / -188.5        +61.6 / -133.2
+``out_valid``          delay / transition  +68.0 / +2.4          +48.1 / +1.4          +36.7 / +0.9
+``out_sof``            delay / transition  +36.5 / +0.8          +25.9 / +0.5          +19.3 / +0.3
+``out_eol``            delay / transition  +27.9 / +2.0          +20.7 / +1.3          +16.0 / +0.9
+``out_eof``            delay / transition  +18.4 / +2.6          +13.2 / +1.6          +10.0 / +1.1
+``out_cfg``            delay / transition  +16.4 / -0.5          +11.8 / -0.3          +8.5 / -0.2
+``in_ready``           delay / transition  +31.9 / -2.1          +24.9 / -1.4          +21.0 / -1.0
+``scan_out``           delay / transition  +129.5 / -290.3       +81.7 / -186.2        +54.4 / -131.4
+=====================  ==================  ====================  ====================  ====================
+
+The largest output changes come from the top of the load axis (23 and
+92 fF) on 26 ``out_data`` and 2 ``scan_out`` bits whose output cell
+changed size, so that their tables have another load axis. On the outputs
+whose axis is unchanged, the largest change of ``out_data`` at SS is
+-128.7 ps of delay on ``out_data[36]`` at 0.36 fF. Every figure stays
+within the port budgets, which sign-off checks on r22. Time every port
+again on the views of 1.3, at SS, TT and FF, and balance your clock tree
+to the new clock arrival.
+
+The scan chains keep their ports, but chains 4 to 8 are one flip-flop
+longer and chains 10 to 14 one shorter than in release 1.2.1, and the
+order within each chain follows the new clock tree (see Scan), so the test
+patterns must be written from the netlist of 1.3. Software sees REVISION at 0x4A530400 and reads
+ERROR_STATUS as on release 1.2.1 (see below). The SRAM figures still rest
+on the typical-only views: time every SRAM input again with the real
+memory's fast-corner views (Caveats).
+
 Revision and error status registers
 -----------------------------------
 
@@ -596,6 +675,7 @@ layout                                           REVISION        read of 0x015
 release 1.0 and 1.1                              none            error bit set, data 0
 release 1.2 (r18)                                0x4A530300      block code 0x4A53, base layers 3, metal revision 0
 release 1.2.1 (r21)                              0x4A530301      block code 0x4A53, base layers 3, metal revision 1
+release 1.3 (r22)                                0x4A530400      block code 0x4A53, base layers 4, metal revision 0
 ===============================================  ==============  =====================================================
 
 Each metal revision bit is the output of one of two tie cells in
@@ -609,10 +689,10 @@ input, configuration or access error has happened since it last looked,
 also once the error counters have saturated, without a reset that would
 cut the frame in progress. Poll it on each instance during video:
 
-1. Read REVISION once. Use ERROR_STATUS only where it reads 0x4A530301 or a
-   higher metal revision of base layers 3. On release 1.2 and earlier a
-   read of 0x016 is answered with the error bit set and counts in
-   ACCESS_ERRORS.
+1. Read REVISION once. Use ERROR_STATUS only where it reads 0x4A530301 or
+   a higher metal revision of base layers 3, or any value with base layers
+   4 or higher (0x4A530400 and up). On release 1.2 and earlier a read of
+   0x016 is answered with the error bit set and counts in ACCESS_ERRORS.
 2. Read ERROR_STATUS. A bit set means that at least one error of that kind
    came since the last clear, however many.
 3. Read the counters of the kinds that are set, if you want the counts.

@@ -939,9 +939,12 @@ Metal revision 1
 
 Release 1.2.1 is metal revision 1 of release 1.2's base layers. It adds
 ERROR_STATUS (interface specification) and raises the metal revision in
-REVISION to 1, and it is made from spare cells and tie rewiring alone. The
-build restores release 1.2's RTL, builds its layout, holds the routed DEF
-to r18's checksum, and then applies ``flow/eco/revision_1/eco.tcl``.
+REVISION to 1, and it is made from spare cells and tie rewiring alone. Its
+build, at commit da657d1, restored release 1.2's RTL, built that layout,
+held the routed DEF to r18's checksum and then applied
+``flow/eco/revision_1/eco.tcl``. Release 1.3 builds its base layers from
+its own RTL, so the revision's files stay at release 1.2.1's commits and
+are no longer in the tree.
 
 The description builds the RTL of release 1.2.1 from these spares:
 
@@ -993,6 +996,20 @@ which reads the ECO's list of taken spares and writes what each island has
 left. The next metal revision takes its spares from what is left.
 
 .. include:: generated/spares_revision_1.rst
+
+Spares of base-layer revision 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 places the spare islands of release 1.2 again on its own base
+layers, 45 islands on a 9 x 5 grid with 2,070 cells. In r22 they take
+1.25% of the standard-cell area (223.1 of 17,855.2 um2), every standard
+cell lies within 20.1 um of an island and so of a spare of each kind, the
+90 spare flip-flops are on no chain and are clocked from the ungated tree,
+and every spare input is tied (spare check of r22). The table comes from
+that check. The next metal revision of these base layers takes its spares
+from it.
+
+.. include:: generated/spares_base_4.rst
 
 Size
 ----
@@ -1230,6 +1247,17 @@ than 2%:
 
 Layout target
 ~~~~~~~~~~~~~
+
+Release 1.3 misses the target with 113,157 routed cells, spares apart
+(r22), 2,896 more than release 1.2.1. Its attempt was the vertical clock
+branch and the denser grid, and neither removed cells. Synthesis of the
+same logic, with REVISION's constants the only change in the RTL, gave
+95,686 cells where release 1.2's netlist had 92,997, 1,939 of the
+difference in the interpolator. Repair for the 20 ps setup margin added
+1,032 repair buffers (11,640 in all, 994 more in the interpolator), the
+clock buffers rose by 245 with the new branch, and the hold buffers fell
+by 233 to 5,699. ``make size-by-unit`` gives the hold and repair buffers
+by cause and unit (runs/r22_signoff.rst).
 
 Release 1.2.1 keeps release 1.2's cells, since a metal revision adds,
 removes and resizes none, so it misses the target with the same 110,261
@@ -1517,8 +1545,8 @@ V5 crossing                    0.67        1.01        1.34
 =============================  ==========  ==========  ==========
 
 The slot region draws well above the core's average current, so these
-figures only rank the spacings. Sign-off's drop by region is given under
-`Release 1.3 targets`_.
+figures only rank the spacings. Sign-off's drop by region, before and
+after, is in the release notes (release 1.3, IR drop by region).
 
 Clock tree
 ----------
@@ -1583,7 +1611,7 @@ Threshold voltages
 LVT cells are unrestricted, and SLVT cells may be at most 25% of cells for
 the television's leakage budget. LVT is named first in synthesis, so the
 flip-flops and clock buffers are LVT, and SLVT serves the repair of critical
-paths. A project script counts the share, which is 11.01% in r18 (11.36%
+paths. A project script counts the share, which is 10.89% in r22, 11.01% in r18 (11.36%
 in r14).
 
 Release 1.2 targets
