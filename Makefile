@@ -207,7 +207,7 @@ signoff: $(RESULTS)/6_final.gds
 # Metal-only ECO on the routed layout
 include flow/eco/eco.mk
 
-# Hand-off views of the patched layout
+# Hand-off views of the routed layout
 include scripts/views.mk
 
 clean-flow:
