@@ -1,6 +1,147 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Jaluit-SRE is base-layer revision 4 with metal revision 0,
+a new full mask set that the SoC can take in place of release 1.2.1. Its
+function is release 1.2.1's, with REVISION at 0x4A530400, and the
+outline, clock, ports, pin shapes, pin order and port budgets stay. Its
+layout is the closing run r22 at commit 8cfea4a, built by one ``make
+signoff`` from a fresh clone with an empty build folder and recorded with
+``--record``. r22 ended SIGNOFF PASS with 30 checks passed, ``frozen`` among them with 0
+changes in ports, pins, pin order and outline against a frame of r21,
+and the project's checks failed 0 of 7 and the clock check 0 of 2
+corners. The hand-off views were
+written from r22 and passed ``make views-check`` (64 of 64), and the
+release run, ``signoff run --release`` on the same layout against r22's
+record, ended SIGNOFF PASS with 31 checks passed and the record
+compared, 16 of 16 (runs/r22_signoff.rst). The ECO trial on r22's
+base layers is recorded in runs/r22_eco_trial.rst. The commits after
+8cfea4a add the timing model comparison and change documents and
+``runs/``, so they rebuild the same layout.
+
+What changed
+~~~~~~~~~~~~
+
+- REVISION reads 0x4A530400: base layers 4, metal revision 0. The build
+  synthesizes the checkout's RTL for the base layers again. Release
+  1.2.1's restore of release 1.2's RTL and its base checks stay at its
+  own commits.
+- Power grid: a core M5 pair in every slot column, in the widest gap that
+  its register stacks leave, where release 1.2 kept a 5.4 um pitch and
+  took out the nine pairs next to column boundaries (specification,
+  Straps over the slot columns).
+- Clock tree: the 128 vertical tap registers and the 741 registers of the
+  vertical filters hang on a branch of their own, ``clock_vertical``,
+  whose root stands at the filters' centre. Launch and capture clocks of
+  every path within the group part below that root, and the project's
+  clock check holds the group's skew within 20 ps.
+- Setup margin: timing repair aims at 20 ps, and the last hold repair and
+  the SLVT recovery keep 25 ps of setup on the flow's extraction, where
+  release 1.2.1's SLVT recovery stopped at 10 ps.
+- The last hold repair runs a second and third round on the flow's own
+  extraction where one ends under the 10 ps margin, and detailed routing
+  routes the nets of a violation again in up to three rounds.
+- New project tools: the frame of a release's pins for sign-off's frozen
+  check, the IR drop by region, hold and repair buffers by cause and unit,
+  the clock check of the vertical group, and the comparison of two views'
+  timing models by port.
+- Verification: the REVISION bench expects base layers 4, and a
+  config_errors run saturates CONFIG_ERRORS at the ports from a deposit
+  at 0xFFFD and sees ERROR_STATUS bit 1 set again after a clear while the
+  counter stays saturated (verification plan).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.2.1 is r21 at da657d1 and release 1.3 is r22 at 8cfea4a. The
+figures come from sign-off unless the row names another source.
+
+=============================================  ===============================  ===============================
+figure                                         1.2.1 (r21)                      1.3 (r22)
+=============================================  ===============================  ===============================
+setup slack, func, SS / TT / FF                +10.8 / +163.2 / +226.8 ps       +28.0 / +162.4 / +227.9 ps
+hold slack, func, SS / TT / FF                 +30.7 / +18.4 / +10.9 ps         +29.8 / +17.8 / +11.7 ps
+setup slack, shift, SS                         +370.4 ps                        +371.7 ps
+last hold repair, flow's extraction            +9.4 ps (r18)                    +11.6 ps
+power, TT, sustained workload                  97.08 mW                         98.11 mW
+static IR drop, VDD / VSS                      12.2 / 11.4 mV (1.74 / 1.63%)    7.35 / 6.93 mV (1.05 / 0.99%)
+single-track edges after global routing        18 (r18)                         10
+skew of the vertical group, SS / FF            15.4 / 12.3 ps (clock check)     10.1 / 10.3 ps (clock check)
+skew of the registers, SS / FF                 38.4 / 31.5 ps (clock check)     33.6 / 24.7 ps (clock check)
+port registers, worst off the mean, SS         -14.5 ps (clock check)           +15.8 ps (clock check)
+synthesized cells (size report)                92,997 (release 1.2's netlist)   95,686
+routed cells, spares apart (size report)       110,261                          113,157
+repair / hold buffers (size report)            10,608 / 5,932                   11,640 / 5,699
+hold buffers: SRAM / scan / register /         907 / 792 / 4,123 / 110          758 / 835 / 3,939 / 167
+input port
+SLVT share (project check)                     11.01%                           10.89%
+spares taken / left                            36 / 2,034                       0 / 2,070
+scan chains                                    0-3 and 10-14: 1,401;            0-8: 1,401; 9-15: 1,400
+                                               4-9 and 15: 1,400
+=============================================  ===============================  ===============================
+
+IR drop by region
+~~~~~~~~~~~~~~~~~
+
+``make ir-regions`` reads sign-off's drop of each rail at every cell and
+macro pin, and gives the worst point over the slot columns, at the SRAMs
+(within 5 um of a macro), along the south edge (the lowest 15 um) and in
+the rest of the core. In mV:
+
+==========================  ===============  ===============
+region, worst drop          r21, VDD / VSS   r22, VDD / VSS
+==========================  ===============  ===============
+slot columns                12.2 / 11.4      6.8 / 6.7
+SRAMs                       7.4 / 7.1        7.4 / 6.9
+south edge                  4.6 / 3.7        2.1 / 2.1
+rest of the core            3.9 / 4.1        3.9 / 4.2
+==========================  ===============  ===============
+
+The worst point of r22 on both rails is inside the estimate register
+file, at (269.36, 131.81) um on VDD and (269.36, 131.42) um on VSS. Over
+the slot columns it is a filler cell at (181.12, 93.15) um on VDD and a
+clock buffer of the interpolator at (181.17, 92.88) um on VSS.
+
+ECO trial
+~~~~~~~~~
+
+The trial ``flow/eco/trial_metal_1`` moves the metal revision to 1 by
+tie rewiring alone, so that REVISION reads 0x4A530401. It ran as ``make
+signoff-eco SIGNOFF_ARGS="-j 6 --record"`` at 1d2f76c in a fresh clone
+with an empty build folder, which rebuilt r22's base first (r22eco, 58
+minutes; sign-off's figures of the patched layout equal r22's record).
+The stage reconnected 2 tie cells and routed 2 nets, with no spare taken
+and no cell added. Sign-off ended SIGNOFF PASS with 29 checks:
+``frozen`` found 0 changes in base layers, ports, pins, pin order and
+outline, no cell added, removed, resized or moved and 1 net rerouted;
+the REVISION bench on the patched RTL copy read 0x4A530401. The checks of
+the patched layout failed 0 of 10, and 5 of 40 GDS layers differ from the
+base, all of them metal and via (M1, M2, M3, V1, V2). ``make test-eco``
+failed 0 of 7 cases on the new base and ``make test-eco-checks`` caught 9
+of 9 bad inputs (runs/r22_eco_trial.rst). It is a trial, not a release.
+
+Open
+~~~~
+
+- Routed cells: 113,157 with the spares apart, against the target of
+  100,000, and 2,896 more than r21. Synthesis of the same logic gave 2,689
+  more cells than release 1.2's netlist, 1,939 of them in the
+  interpolator, and repair for the 20 ps setup margin added 1,032 repair
+  buffers. The new clock branch and the denser grid removed none.
+- Global routing ends with 10 single-track edges, within the target of 18
+  but not at zero. All lie at column boundaries of the interpolator's
+  densest columns, where two register stacks stand side by side.
+- The config_errors run reaches saturation from a deposit of 0xFFFD, not
+  from 65,535 events at the ports, which would take about 1.5 billion
+  cycles, and it runs outside sign-off (verification plan).
+- The ECO trial's description and its wrong_pin test case name nets of
+  base 4's netlist.
+- The ECO stage's synthesis of the patched RTL gives 93,719 cells
+  against the base's 95,686; the cause was not examined.
+
 Release 1.2.1
 -------------
 

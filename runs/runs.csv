@@ -75,3 +75,4 @@ r22t3,-,placement (pairs only in the columns with a gap; lost when the disk fill
 r22t4,-,GDS; sign-off slack and ir alone (a pair in every slot column; one rerouting round left 3 violations and three rounds none; IR 7.35 / 6.93 mV),28.0,0.0,11.7,10,0,24887,r22_signoff.rst
 r22,8cfea4a,sign-off (whole; closing run of release 1.3; SIGNOFF PASS; frozen 0 changes against the frame of r21),28.0,0.0,11.7,10,0,24887,r22_signoff.rst
 r22rel,8cfea4a,sign-off --release on r22 (SIGNOFF PASS; 31 checks; record compared 16 of 16),28.0,0.0,11.7,10,0,24887,r22_signoff.rst
+r22eco,1d2f76c,ECO trial on a rebuild of r22 (make signoff-eco; metal revision 1 by tie rewiring; SIGNOFF PASS; 29 checks; frozen 0 changes; eco-checks 0 of 10),28.0,0.0,11.7,10,0,24887,r22_eco_trial.rst
