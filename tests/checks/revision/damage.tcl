@@ -12,9 +12,9 @@ switch $kind {
   }
   base_layer {
     set file rtl/sre_pkg.sv
-    set old "BASE_LAYER_REVISION = 8'd4;"
-    set new "BASE_LAYER_REVISION = 8'd3;"
-    set note "base-layer revision 3, as in releases 1.2 and 1.2.1"
+    set old "BASE_LAYER_REVISION = 8'd5;"
+    set new "BASE_LAYER_REVISION = 8'd4;"
+    set note "base-layer revision 4, as in release 1.3"
   }
   decode {
     set file rtl/sre_config_regs.sv
