@@ -7,8 +7,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid. The M9 straps are the block's supply pins, and M8 and M9 carry
-# the SoC's power across the block. Their pitch divides the core so that the
-# outermost pairs stand at both edges, over the register files in the east.
+# the SoC's power across the block. The M8 pitch divides the core so that
+# the outermost pairs stand at both edges.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -107,7 +107,18 @@ foreach offset $pair_offsets {
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.08
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 19.52 -offset 2.45
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.48 -offset 2.74
+
+# Set the M9 pitch to a fifteenth of the die width, with the pairs centred
+# on the die, so that blocks abutted at the die width share one SoC M9 grid.
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set m9_pitch [expr {round($die_width / 15.0 * 1000) / 1000.0}]
+if {abs(15 * $m9_pitch - $die_width) > 0.0005} {
+  utl::error FLW 945 "die width $die_width um is not 15 M9 pitches on the 1 nm grid"
+}
+set m9_offset [expr {($die_width - 14 * $m9_pitch - 3.2) / 2 - $core_x}]
+puts "pdn: M9 pairs at a $m9_pitch um pitch, first VSS strap centred [format %.3f [expr {$core_x + $m9_offset}]] um from the die's west edge"
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $m9_pitch -offset $m9_offset
 
 # Vias. The default cut arrays between M6 and M7 stand closer than the V6
 # spacing rule, and those between M8 and M9 break the GDS wire check, so
