@@ -12,7 +12,7 @@ a0b220c6d7c063cc24229a2366b775690f247c0a7c05c53015e5d295a737dab2  rtl/sre_metal_
 9e620665e3b616ac812708c69a2da2dcb7e631758f0068eb1d0b7797b0ccaeef  rtl/sre_output_formatter.sv
 9bcf3bc47a1416738f570be09dc5741085d244f682dda55e572f0b05e88cbe63  rtl/sre_packet_decoder.sv
 ce174793e28d80c3003ffe0e71a0f0696d9ededf70edbd3450ec0bdffe80404e  rtl/sre_pixel_filter.sv
-eccaaf083587119cca7262cdf750933aa0db00eefe84655b11f4b3613e53f2ce  rtl/sre_pkg.sv
+a35f6a04beea90ce76d674111d43be939df043e50e43407db64766566fb4c235  rtl/sre_pkg.sv
 b5e3334656734ff59b9dc22e5b65a7f1a5f6d5b1a6e458d0a4dc8b5991bc5a7b  rtl/sre_ram_256x128.sv
 7314f5cbdb5a18ad8ed9c1d1f45257097eb24cad516498db82b4140ac92d4d52  rtl/sre_ram_256x64.sv
 f762de844b42f9a47dc89869b1c0386d3ce748b1deb4fb0e45a1c76fa385bb0e  rtl/sre_refiner.sv
