@@ -157,12 +157,12 @@ ci-checks:
 ci-check-tests:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-checks
 
-# Die, rows, pins and port cells of release 1.2.1, which sign-off's frozen
-# check holds the layout to. The frame is written from run r21's routed DEF,
+# Die, rows, pins and port cells of release 1.3, which sign-off's frozen
+# check holds the layout to. The frame is written from run r22's routed DEF,
 # or compared with it by pin-frame-check.
-PIN_FRAME := signoff/frames/jaluit_sre_1.2.1.def
-PIN_FRAME_DEF ?= build/release_1.2.1/6_final.def
-PIN_FRAME_ARGS = --def $(PIN_FRAME_DEF) --release 1.2.1 --run "r21 at da657d1" --out $(PIN_FRAME)
+PIN_FRAME := signoff/frames/jaluit_sre_1.3.def
+PIN_FRAME_DEF ?= build/release_1.3/6_final.def
+PIN_FRAME_ARGS = --def $(PIN_FRAME_DEF) --release 1.3 --run "r22 at 8cfea4a" --out $(PIN_FRAME)
 
 .PHONY: pin-frame pin-frame-check test-pin-frame
 
