@@ -1454,10 +1454,42 @@ and a macro of high density at an edge needs a pair over it.
   file stood at the east edge 10 um beyond the last M9 strap. At its
   density that span drops 9 mV on M8 alone, about half of the 17.9 mV that
   sign-off read there.
-* The pitches are therefore taken from the core: 15 pairs of M9 across the
-  297.0 um width and 8 pairs of M8 across the 146.34 um height. The
-  outermost straps stand within 3.6 um of every core edge, and the east
-  pair lies over the residual register file.
+* Up to release 1.3 the pitches were taken from the core: 15 pairs of M9
+  across the 297.0 um width and 8 pairs of M8 across the 146.34 um height,
+  with the outermost straps within 3.6 um of every core edge. M8 keeps
+  that pitch. M9 is set from the die since release 1.4 (see `Supply pins
+  at the SoC`_), and its east pair still lies over the residual register
+  file.
+
+Supply pins at the SoC
+~~~~~~~~~~~~~~~~~~~~~~
+
+The M9 straps are the block's supply pins, and M9 is the kit's top routing
+layer, so the SoC's M9 straps over the block are the block's own pins. The
+four instances stand side by side at the die width of 301.32 um. Up to
+release 1.3 the M9 pitch was 20.48 um, and 301.32 um is no multiple of
+it, so one SoC M9 grid could meet the pins of one instance only.
+
+Two designs were weighed. Ending the block's grid at M7, with M7 straps as
+pins, lets SoC straps of any pitch cross them, but the SoC's M8 would then
+carry the whole current across the block from straps that the block does
+not place, and the block's share of the IR drop could not be signed off
+with the block alone. Release 1.4 therefore keeps the block's M8 and M9
+and sets the M9 pitch to a fifteenth of the die width, 20.088 um, with the
+15 pairs centred on the die. The first VSS strap is centred 8.444 um from
+the west edge of the outline and the last VDD strap 8.444 um from the east
+edge, so the pattern repeats exactly at the die width. The SoC's M9 grid
+must have VSS straps 1.6 um wide centred at x = X + 8.444 + 20.088 k um
+and VDD straps at 3.2 um further east, where X is the west edge of any
+instance placed at a multiple of 301.32 um from the first. The script
+stops if the die width is not 15 pitches on the 1 nm grid.
+
+The east pair now ends 5.48 um inside the core, where it ended 2.34 um
+inside, and the west pair starts 5.48 um inside. The static drop of the
+first trial of release 1.4, r23t1 (this grid with release 1.3's
+constraints), was 7.59 mV (1.08%) on VDD
+and 7.29 mV (1.04%) on VSS, against 7.35 and 6.93 mV in r22, within the
+1.5% per rail that the release sets itself.
 
 Inside a macro grid, the current of a macro leaves its M4 rails through the
 V4 cuts under each M5 strap, runs along the straps, and reaches the core's
