@@ -72,10 +72,12 @@ def unquote(token):
     return token[1:-1] if token.startswith('"') else token
 
 
-def parse_liberty(path):
-    """The library group of a Liberty file, with its attributes and groups."""
-    with open(path) as handle:
-        items = tokens(handle.read(), path)
+def parse_liberty(path, text=None):
+    """The library group of a Liberty file, or of its text where given, with its attributes and groups."""
+    if text is None:
+        with open(path) as handle:
+            text = handle.read()
+    items = tokens(text, path)
     position = 0
 
     def take(expected=None):
