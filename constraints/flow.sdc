@@ -8,6 +8,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Scan enable is left free, so that placement and repair see the functional
 # paths and the shift paths together and pad the shift paths for hold.
 
+# Times SS and FF in one session, so the SRAMs take the wider of the two
+# corners' scales
+set ::sdc_corner {SS FF}
 source [file join [file dirname [info script]] common.sdc]
 
 # Scan enable changes only under the 5 ns shift clock, which is more than

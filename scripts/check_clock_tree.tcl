@@ -4,7 +4,11 @@ set check_name check_clock_tree
 source [file join [file dirname [info script]] check_common.tcl]
 
 # Read one corner's libraries and the layout
-set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "unnamed"}]
+if {![info exists ::env(CHECK_CORNER)] || $::env(CHECK_CORNER) eq ""} {
+  check_fail input "CHECK_CORNER is not set"
+  check_finish
+}
+set corner $::env(CHECK_CORNER)
 foreach lib [check_input CHECK_LIBS] {
   read_liberty $lib
 }
@@ -13,8 +17,9 @@ foreach lef [check_input CHECK_LEFS] {
 }
 read_def [check_input CHECK_DEF]
 
-# Time the built tree in the functional mode
+# Time the built tree in the functional mode at this corner
 set ::clock_tree_built 1
+set ::sdc_corner $corner
 read_sdc [check_input CHECK_SDC]
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {

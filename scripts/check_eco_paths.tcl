@@ -20,6 +20,7 @@ foreach lef [check_input CHECK_LEFS] {
 }
 read_def [check_input CHECK_DEF]
 set ::clock_tree_built 1
+set ::sdc_corner $corner
 read_sdc [check_input CHECK_SDC]
 set_propagated_clock [all_clocks]
 read_spef [check_input CHECK_SPEF]

@@ -8,8 +8,9 @@ foreach lef $::env(REPORT_LEFS) {
 }
 read_def $::env(REPORT_DEF)
 
-# Time the built tree on the given parasitics
+# Time the built tree at the given corner and parasitics
 set ::clock_tree_built 1
+set ::sdc_corner $::env(REPORT_CORNER)
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(REPORT_SPEF)

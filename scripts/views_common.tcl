@@ -135,9 +135,10 @@ proc views_read_corner {} {
   return $block
 }
 
-# Read constraints for the built tree
+# Read constraints for the built tree at the corner that VIEWS_CORNER names
 proc views_read_constraints {sdc} {
   set ::clock_tree_built 1
+  set ::sdc_corner [views_setting VIEWS_CORNER]
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   if {[llength [all_clocks]] == 0} {
