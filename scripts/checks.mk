@@ -135,6 +135,7 @@ ci-model:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-pin-frame
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-ir-regions
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-compare-liberty
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-sram-paths
 
 ci-revision-bench:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-revision-bench
@@ -240,3 +241,32 @@ test-power-table:
 
 test-compare-liberty:
 	@COMPARE_LIBERTY_TEST_WORK=$(CHECK_BUILD)/compare_liberty tests/checks/compare_liberty/run.sh
+
+# Worst slack of each SRAM path class and master, setup at SS and hold at
+# FF, on the parasitics that a sign-off run extracted
+SRAM_SIGNOFF_DIR ?= build/signoff/jaluit_sre
+SRAM_DEF ?= $(RESULTS)/6_final.def
+SRAM_SDC ?= constraints/func.sdc
+SRAM_MASTERS ?= fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+SRAM_PATHS_DIR ?= $(CHECK_BUILD)/sram_paths
+SRAM_CORNERS ?= SS FF
+sram_check = $(or $(if $(filter SS,$(1)),setup),$(if $(filter FF,$(1)),hold),$(error no SRAM path check for the corner $(1)))
+
+.PHONY: report-sram-paths test-sram-paths
+
+report-sram-paths: $(addprefix report-sram-paths-,$(SRAM_CORNERS))
+
+report-sram-paths-%:
+	@mkdir -p $(SRAM_PATHS_DIR)
+	@set -o pipefail; REPORT_CORNER=$* REPORT_CHECK=$(call sram_check,$*) REPORT_MASTERS="$(SRAM_MASTERS)" \
+	  REPORT_LIBS="$(call corner_libs,$*)" REPORT_LEFS="$(CHECK_LEFS)" REPORT_DEF=$(SRAM_DEF) REPORT_SDC=$(SRAM_SDC) \
+	  REPORT_SPEF=$(SRAM_SIGNOFF_DIR)/parasitics/$*.spef REPORT_TABLE=$(SRAM_PATHS_DIR)/sram_paths_$*.tsv \
+	  $(OPENROAD) -no_splash -no_init -exit scripts/report_sram_paths.tcl 2>&1 \
+	  | grep -v -e '^\[INFO ODB' -e '^\[WARNING STA-1212' | tee $(SRAM_PATHS_DIR)/sram_paths_$*.log
+
+# The SRAM scales must come from the kit as the constraints give them, the
+# generator must fail on a missing library, cell or arc, and the path
+# report on a master that does not exist
+test-sram-paths:
+	@SRAM_TEST_WORK=$(CHECK_BUILD)/sram_bad SRAM_TEST_LIBS="$(call corner_libs,SS)" OPENROAD=$(OPENROAD) \
+	  tests/checks/sram_paths/run.sh
