@@ -816,20 +816,30 @@ bad inputs.
 Caveats
 -------
 
-- The worst hold path at FF ends on a write data input of a line-buffer
-  SRAM (``u_packet_decoder.wr_data[98]`` to ``wd_in[98]`` of bank 1, +10.8
-  ps in r18 and r21). Its 50 ps hold requirement comes from the SRAM's
-  typical-only view with a derate, not from a fast-corner view. Time the
-  SRAM inputs again, write data, address and enables of all seven macros,
-  with the real memory's fast-corner views. The paths lie inside the
-  macro, so a miss there needs hold buffers in a base-layer revision, or
-  spare buffers in a metal revision where the islands nearby have them
-  left.
-- Every figure on an SRAM path rests on the SRAMs' typical-only views, with
-  10% derates at every corner, and is an estimate. That covers the SRAMs'
-  arcs in the timing models, the SRAMs' clock pins in the clock table, the
-  SRAM share of the power, and the IR drop at the macros, which rests on
-  the specification's assumed macro powers.
+- The SRAMs have views at typical only. Release 1.3's constraints scaled
+  the SRAMs' delays by 0.90 and 1.10 at every corner and left their 50 ps
+  setup and hold requirements as the views give them, so the checks at the
+  SRAM pins carried no margin for the corner. Its worst hold path at FF
+  ends on a write data input of a line-buffer SRAM
+  (``u_packet_decoder.wr_data[2]`` to ``wd_in[2]`` of bank 3, +11.7 ps in
+  r22 against the plain 50 ps). From release 1.4 the constraints scale the
+  SRAMs' delays and their setup and hold requirements by corner, from the
+  kit's own cells (specification, SRAM corner scales): read data up to
+  340 ps after the clock at SS, 91 ps of setup at SS and 62 ps of hold at
+  FF, where r22's layout has -0.3 ps on the same pin. These scales are
+  estimates as well. Time the SRAM pins of all seven macros (read data,
+  write data, address and enables) with the real memory's views at your
+  own corners. The input paths lie inside the macro, so a miss there needs
+  hold buffers in a base-layer revision, or spare buffers in a metal
+  revision where the islands nearby have them left.
+- From release 1.4 the constraints views choose the SRAM scales by the Tcl
+  variable ``sdc_corner`` (SS, TT or FF), which you set before you read
+  them. A view read without it stops with an error.
+- Every figure on an SRAM path rests on the SRAMs' typical-only views and
+  is an estimate. That covers the SRAMs' arcs in the timing models, the
+  SRAMs' clock pins in the clock table, the SRAM share of the power, and
+  the IR drop at the macros, which rests on the specification's assumed
+  macro powers.
 - LVS of r18 (sign-off's LVS check) passes with the SRAMs as black
   boxes. Nothing inside an SRAM, nor its pins' connection to its layout,
   has been checked, and LVS of the SoC must check them with the provider's

@@ -640,12 +640,12 @@ item                                           value
 =============================================  ==========================================
 period, func                                   841.7 ps
 uncertainty, setup and hold                    25 ps and 8 ps
-on-chip variation                              5% early and late on cells and nets, 10% on SRAM views that exist only at typical
+on-chip variation                              5% early and late on cells and nets, SRAMs by corner (`SRAM corner scales`_)
 setup corner                                   SS, 0.63 V, 100 C, maximum RC
 hold corners                                   SS and FF
 scan flip-flop at SS                           clock to QN 77 to 100 ps, setup 20 to 30 ps
 input and output delay, both streams           340 ps maximum, 0 ps minimum
-SRAM clock to read data                        218 ps in the typical view
+SRAM clock to read data                        218 ps in the typical view, up to 340 ps at SS
 =============================================  ==========================================
 
 A register-to-register stage keeps 841.7 - 25 - 100 - 30 = 686.7 ps after
@@ -659,11 +659,11 @@ register or from the clock to the pin. The minimum delay counts from the
 same mean clock arrival, so port hold is checked as if the neighbour's
 flip-flop switched at the clock edge itself. That is stricter than its real
 clock-to-Q, and the port hold check runs at SS and FF with the other hold
-checks. The SRAM read data arrive 240 ps after the clock with the 10% derate
-and are registered next to the macro. Every input of the macros has a hold
-requirement of 50 ps in their views. The views exist only at typical, so
-that requirement holds at every corner, and the hold buffers are part of the
-cell budget and need room at the pins. The flow repairs hold on estimated
+checks. The SRAM read data arrive up to 340 ps after the clock at SS with
+the corner scales below. Every input of the macros has a setup and a hold
+requirement of 50 ps in their views, which the scales raise to 91 ps of
+setup at SS and 62 ps of hold at FF. The hold buffers are part of the cell
+budget and need room at the pins. The flow repairs hold on estimated
 wires after the clock tree and after global routing, and once more on the
 extracted wires of the routed layout, because the estimates put some SRAM
 inputs 30 ps better than extraction does (runs/r09_route_convergence.rst).
@@ -681,6 +681,123 @@ and via resistance. The flow's own extraction read the port branch's clock
 where the repair saw 17.9 ps. The reference register is the one that the
 tree step picks with both corners loaded, where sign-off picks one at each
 corner, and on r14 the two differ by 1.1 ps at FF (runs/r15_hold_ports.rst).
+
+SRAM corner scales
+~~~~~~~~~~~~~~~~~~
+
+The three SRAM masters have a typical view only, with 218 ps from the clock
+to read data and a setup and a hold requirement of 50 ps on every input.
+Their figures at SS and FF are estimated from the kit's own standard cells
+in LVT, the Vt of the block's registers. Each cell stands for a part of an
+SRAM's periphery that sets one of these figures, and is read from the
+kit's NLDM tables at 20 ps input slew and at a load on the tables' own
+grid, so that nothing rests on interpolation.
+
+==================  ===========================================  =======  ======  ======  ======  =====  =====
+figure              cell and arc                                 load     SS ps   TT ps   FF ps   SS/TT  FF/TT
+==================  ===========================================  =======  ======  ======  ======  =====  =====
+clocked output      ``DFFHQNx1`` CLK to QN                       2.88 fF  70.91   50.08   37.38   1.416  0.746
+decoder             ``NAND2xp5`` A to Y                          2.88 fF  29.99   21.76   16.56   1.379  0.761
+decoder             ``INVx1`` A to Y                             2.88 fF  21.60   16.41   12.70   1.316  0.774
+read data driver    ``BUFx2`` A to Y                             5.76 fF  35.37   25.92   19.90   1.365  0.768
+input latch setup   ``DFFHQNx1`` D setup to CLK rising           20 ps    6.96    4.25    2.54    1.639  0.597
+input latch hold    ``DFFHQNx1`` D hold to CLK rising            20 ps    8.45    6.00    6.74    1.410  1.125
+==================  ===========================================  =======  ======  ======  ======  =====  =====
+
+The flip-flop's clock to output stands for the clocked sense and output
+latch of the read path, the NAND2 and the inverter for the address
+decoder, and the buffer for the driver of the read data pins. The
+flip-flop's own setup and hold stand for the latches at the macro's
+inputs. Each figure is the mean of its rise and fall tables, and the
+checks are taken with 20 ps on both the data and the clock pin.
+
+Each scale is the kit's ratio to TT with 10% on top, and never comes
+closer to 1 than the 10% that sign-off asks of a view that exists only at
+typical:
+
+* The late delay scale is the larger of 1.10 and 1.10 times the largest
+  delay ratio, and the early one the smaller of 0.90 and 0.90 times the
+  smallest.
+* A setup or hold requirement is a difference of delays inside the macro
+  plus its latch's own check, so it takes the larger of the largest delay
+  ratio and the flip-flop's ratio for that check, with 10% on top, and at
+  least 1.10. A requirement is never scaled down at any corner.
+
+======  =====  =====  =====  =====  ================  =========  ========
+corner  late   early  setup  hold   read data ps      setup ps   hold ps
+======  =====  =====  =====  =====  ================  =========  ========
+SS      1.56   0.90   1.81   1.56   196.2 to 340.1    90.5       78.0
+TT      1.10   0.90   1.10   1.10   196.2 to 239.8    55.0       55.0
+FF      1.10   0.67   1.10   1.24   146.1 to 239.8    55.0       62.0
+======  =====  =====  =====  =====  ================  =========  ========
+
+The flip-flop's setup and hold are a few picoseconds, so their ratios are
+coarse. They still set two scales: setup at SS, where the flip-flop's
+setup grows by 1.64, and hold at FF, where the flip-flop's hold grows from
+6.00 to 6.74 ps while its delays shrink. Note that OpenSTA multiplies a
+setup requirement by the late check derate and a hold requirement by the
+early one, so the constraints give the hold scale as the early
+``-cell_check`` derate, above 1. An early check derate of 0.90 would lower
+the hold requirement to 45 ps. The constraints choose the scales by the
+corner that sign-off or the reading script names. The layout flow times SS
+and FF in one session and takes the late delay and setup scales of SS and
+the early delay and hold scales of FF. A hold path into a macro takes
+about twice as long at SS as at FF (sign-off's cells take 1.94 times as
+long), against a hold requirement only 1.26 times larger, so the flow's
+hold repair at FF also covers SS. On r22 the worst hold into a macro is
++21.7 ps at SS and -0.3 ps at FF.
+
+``scripts/sram_derates.py`` reads the kit's libraries and prints both
+tables and the constraints' lines, and ``make test-sram-paths`` fails when
+``constraints/common.sdc`` holds other scales than it prints. Every SRAM
+figure here and in the timing of the SRAM paths is an estimate that rests
+on the typical-only views, and the SoC must time the SRAM pins with the
+real memory's views at its own corners.
+
+The table gives the worst slack of each SRAM path class on r22's layout
+(rebuilt from 6033983), with 1.3's constraints and with the scales. It
+comes from ``make report-sram-paths`` on the parasitics of a sign-off
+timing run of that layout with these constraints, setup at SS and hold at
+FF.
+
+==================  ============  ===========  ==========  ===========  ==========
+master              class         SS setup,    SS setup,   FF hold,     FF hold,
+                                  1.3 (ps)     scaled      1.3 (ps)     scaled
+==================  ============  ===========  ==========  ===========  ==========
+fakeram_256x128     read data     397.5        297.2       176.4        126.3
+fakeram_256x128     address       141.0        100.5       29.9         17.9
+fakeram_256x128     write data    423.0        382.5       11.7         -0.3
+fakeram_256x128     enables       75.7         75.7        27.7         15.7
+fakeram_256x64      read data     537.0        436.7       150.4        100.3
+fakeram_256x64      address       136.3        95.8        24.3         12.3
+fakeram_256x64      write data    304.5        264.0       17.1         5.1
+fakeram_256x64      enables       62.9         22.4        18.3         6.3
+fakeregfile_128x64  read data     29.6         -70.7       168.5        118.3
+fakeregfile_128x64  address       229.0        188.5       16.7         4.7
+fakeregfile_128x64  write data    247.2        206.7       15.4         3.4
+fakeregfile_128x64  enables       149.2        149.2       21.2         9.2
+==================  ============  ===========  ==========  ===========  ==========
+
+Enables count the chip, write and read enables and the enables of the
+macros' clock gates. The read of the estimate file into the correction
+register ``add_write_data`` goes through the correction adder (see `SRAM
+reads`_), so the longer read at SS leaves it 70.7 ps short. Every other
+class keeps positive setup at SS, and the hold of the line-buffer write
+data (``u_packet_decoder.wr_data[2]`` to ``wd_in[2]`` of bank 3) misses by
+0.3 ps at FF, where six classes fall below the 10 ps hold target.
+
+Sign-off's timing of the same layout with these constraints (``signoff
+run --only timing``) fails setup at SS on 36 endpoints, the five worst of
+which all end at ``add_write_data``, and hold at FF on the write data pin
+above alone. Release 1.4 therefore needs a change to the correction path
+and more hold repair at the SRAM inputs. The first column is r22's record.
+
+==========================  =========================  =========================
+functional mode (ps)        r22, 1.3's constraints     r22's layout, scaled
+==========================  =========================  =========================
+setup slack, SS / TT / FF   +28.0 / +162.4 / +227.9    -70.7 / +162.4 / +227.9
+hold slack, SS / TT / FF    +29.8 / +17.8 / +11.7      +21.7 / +17.8 / -0.3
+==========================  =========================  =========================
 
 Floorplan
 ---------
