@@ -266,7 +266,7 @@ report-sram-paths-%:
 
 # The SRAM scales must come from the kit as the constraints give them, the
 # generator must fail on a missing library, cell or arc, and the path
-# report on a master that does not exist
+# report on a master that does not exist and on a class without a path
 test-sram-paths:
 	@SRAM_TEST_WORK=$(CHECK_BUILD)/sram_bad SRAM_TEST_LIBS="$(call corner_libs,SS)" OPENROAD=$(OPENROAD) \
 	  tests/checks/sram_paths/run.sh

@@ -83,5 +83,83 @@ expect_fail no_check "REPORT_CHECK is 'late'" env REPORT_CORNER=SS REPORT_CHECK=
   REPORT_MASTERS=fakeram_256x64 REPORT_TABLE="$work/no_check.tsv" REPORT_LIBS="$SRAM_TEST_LIBS" \
   "$openroad" -no_splash -no_init -exit scripts/report_sram_paths.tcl
 
+# The path report on a small block with one fakeram_256x64 whose write
+# data are tied low, after a copy with one write data bit driven by a
+# register has passed. Its netlist, constraints and a parasitics file of
+# one net are written here, and its DEF by the timer.
+cat > "$work/toy.v" <<'TOY'
+module sram_toy (clk, in_a, out_b);
+  input clk;
+  input in_a;
+  output out_b;
+  wire select;
+  wire [63:0] read_data;
+
+  DFFHQNx1_ASAP7_75t_L address_reg (.CLK(clk), .D(in_a), .QN(select));
+  DFFHQNx1_ASAP7_75t_L data_reg (.CLK(clk), .D(read_data[0]), .QN(out_b));
+  fakeram_256x64 u_macro (.clk(clk), .addr_in({7'b0, select}), .ce_in(select), .we_in(select), .wd_in(64'b0),
+    .rd_out(read_data));
+endmodule
+TOY
+cat > "$work/toy.sdc" <<'TOY'
+# SRAM path test block
+create_clock -name clk -period 841.7 [get_ports clk]
+set_input_delay 100 -clock clk [get_ports in_a]
+set_output_delay 100 -clock clk [get_ports out_b]
+TOY
+cat > "$work/toy.spef" <<'TOY'
+*SPEF "IEEE 1481-1998"
+*DESIGN "sram_toy"
+*DATE "none"
+*VENDOR "none"
+*PROGRAM "none"
+*VERSION "1"
+*DESIGN_FLOW "NETLIST_TYPE_VERILOG"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER [ ]
+*T_UNIT 1 PS
+*C_UNIT 1 FF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+*D_NET select 0.1
+*CONN
+*I address_reg:QN O
+*I u_macro:ce_in I
+*CAP
+1 address_reg:QN 0.1
+*END
+TOY
+lefs="$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef"
+lefs="$lefs $FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+sed 's/\.wd_in(64.b0)/.wd_in({63'"'"'b0, select})/' "$work/toy.v" > "$work/toy_driven.v"
+for netlist in "$work/toy.v" "$work/toy_driven.v"; do
+  name=$(basename "$netlist" .v)
+  {
+    for lef in $lefs; do echo "read_lef $lef"; done
+    for lib in $SRAM_TEST_LIBS; do echo "read_liberty $lib"; done
+    echo "read_verilog $netlist"
+    echo "link_design sram_toy"
+    echo "initialize_floorplan -die_area {0 0 120 120} -core_area {2.16 2.16 117 117} -site asap7sc7p5t"
+    echo "write_def $work/$name.def"
+  } > "$work/$name.def.tcl"
+  if ! "$openroad" -no_splash -no_init -exit "$work/$name.def.tcl" > "$work/$name.def.log" 2>&1 || ! [ -s "$work/$name.def" ]; then
+    echo "bad inputs: FAIL, no DEF of $netlist (see $work/$name.def.log)"
+    exit 1
+  fi
+done
+toy_report() {
+  env REPORT_CORNER=SS REPORT_CHECK=setup REPORT_MASTERS=fakeram_256x64 REPORT_TABLE="$work/$1.tsv" \
+    REPORT_LIBS="$SRAM_TEST_LIBS" REPORT_LEFS="$lefs" REPORT_DEF="$work/$1.def" REPORT_SDC="$work/toy.sdc" \
+    REPORT_SPEF="$work/toy.spef" "$openroad" -no_splash -no_init -exit scripts/report_sram_paths.tcl
+}
+if ! toy_report toy_driven > "$work/toy_driven.log" 2>&1 || [ "$(grep -c "^fakeram_256x64" "$work/toy_driven.log")" != 4 ]; then
+  echo "bad inputs: FAIL, the report does not give four classes on the driven block (see $work/toy_driven.log)"
+  exit 1
+fi
+grep "^fakeram_256x64" "$work/toy_driven.log"
+expect_fail no_path "FAIL write_data of fakeram_256x64: no setup path" toy_report toy
+
 echo "bad inputs: $caught caught, $missed missed"
 [ $missed -eq 0 ]
