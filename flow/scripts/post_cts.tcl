@@ -115,6 +115,63 @@ foreach entry $gate_pins {
   puts [format "post_cts: %s behind %s, fed from %s, %d levels above leaf %s %.1f um away, %+.1f ps from the mean register arrival" \
     $pin_name [$gate getName] [[[$gate findITerm CLK] getNet] getName] [expr {$climbs + 1}] $leaf $distance $late]
 }
+
+# Feed a gate higher again where its macro's read data are short of setup
+# slack and its inputs are not. The refiner's register files read into a
+# ripple-carry adder, and with the SRAM delays scaled for the slow corner
+# their read data missed setup at SS by 71 ps on r22's layout, while their
+# inputs kept 150 ps or more. A level is climbed only while the read data
+# keep at least 60 ps of hold slack.
+proc post_cts_macro_slacks {macro_name} {
+  set read_setup 1e30
+  set read_hold 1e30
+  set input_setup 1e30
+  foreach pin [get_pins $macro_name/*] {
+    set direction [get_property $pin direction]
+    if {[regexp {clk$} [get_property $pin lib_pin_name]]} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+      continue
+    }
+    if {$direction eq "output"} {
+      set read_setup [expr {min($read_setup, $setup)}]
+      set read_hold [expr {min($read_hold, $hold)}]
+    } elseif {$direction eq "input"} {
+      set input_setup [expr {min($input_setup, $setup)}]
+    }
+  }
+  return [list $read_setup $read_hold $input_setup]
+}
+foreach entry $gate_pins {
+  lassign $entry gate pin_name
+  lassign [split $pin_name /] macro_name clock_pin
+  if {$clock_pin eq "wclk"} {
+    continue
+  }
+  lassign [post_cts_macro_slacks $macro_name] read_setup read_hold input_setup
+  set before $read_setup
+  set climbs 0
+  while {$read_setup < 40.0 && $input_setup - $read_setup > 40.0 && $read_hold > 60.0 && $climbs < 4} {
+    set parent [[$gate findITerm CLK] getNet]
+    set above [$parent getFirstOutput]
+    if {$above eq "NULL" || [$parent getName] eq $::clock_core_net || ![regexp {^BUF} [[[$above getInst] getMaster] getName]]} {
+      break
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [[[$above getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    lassign [post_cts_macro_slacks $macro_name] read_setup read_hold input_setup
+    incr climbs
+  }
+  if {$climbs} {
+    puts [format "post_cts: %s fed %d levels higher for its read data, setup slack %+.1f to %+.1f ps, inputs %+.1f ps, read hold %+.1f ps" \
+      [$gate getName] $climbs $before $read_setup $input_setup $read_hold]
+  }
+}
+
 detailed_placement
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
