@@ -213,39 +213,43 @@ Power
 
 The SoC brings power on M8 and M9, and the block's M9 straps are its supply
 pins. The block uses M1 to M7 for signals and its own M8 straps under the
-M9 pins, so your M8 must not cross the block. Connect your M9 straps, or
-vias from your top layers, to the block's M9 pins.
+M9 pins, so your M8 must not cross the block. M9 is the top routing layer,
+so your M9 straps over the block are the block's pins themselves: draw them
+on the block's straps, 1.6 um wide, and run them on across the SoC.
+
+Since release 1.4 the M9 pitch is a fifteenth of the die width, 20.088 um,
+so the pins repeat exactly at the block's width. With the four instances
+side by side at steps of 301.32 um, one SoC M9 grid meets them all: VSS
+straps centred at x = X + 8.444 + 20.088 k um and VDD straps 3.2 um east
+of them, where X is the west edge of the first instance. Up to release 1.3
+the pitch was 20.48 um, and a grid drawn for one instance missed the pins
+of the next.
 
 The grid is built by ``flow/scripts/pdn.tcl``. M8 and M9 carry pairs of
-1.6 um straps, VSS first and VDD 3.2 um north or east of it, with the
-pitches chosen so that the outermost pairs stand near every edge of the
-core (2.16 um inside the outline). ``make views-check`` prints the M9 pins
-from the abstract (the lines ``VDD straps on M9`` and ``VSS straps on
-M9``), and notes when ``pdn.tcl`` in the checkout gives another grid than
-the views come from. The abstract covers M8 with its obstruction, so the
-M8 straps below are read from the run's routed DEF.
+1.6 um straps, VSS first and VDD 3.2 um north or east of it. The M8 pitch
+is chosen so that the outermost pairs stand near the core's south and
+north edges (2.16 um inside the outline). ``make views-check`` prints the
+M9 pins from the abstract (the lines ``VDD straps on M9`` and ``VSS straps
+on M9``) and fails unless their pitch repeats at the die width. The
+abstract covers M8 with its obstruction, so the M8 straps below are read
+from the run's routed DEF.
 
-======  =====  ======  ========  ========  ======================
-layer   net    straps  pitch     offset    centres, um
-======  =====  ======  ========  ========  ======================
-M9 pin  VSS    15      20.48 um  2.74 um   x = 4.90 to 291.62
-M9 pin  VDD    15      20.48 um  2.74 um   x = 8.10 to 294.82
-M8      VSS    8       19.52 um  2.45 um   y = 4.61 to 141.25
-M8      VDD    8       19.52 um  2.45 um   y = 7.81 to 144.45
-======  =====  ======  ========  ========  ======================
+======  =====  ======  =========  ======================
+layer   net    straps  pitch      centres, um
+======  =====  ======  =========  ======================
+M9 pin  VSS    15      20.088 um  x = 8.444 to 289.676
+M9 pin  VDD    15      20.088 um  x = 11.644 to 292.876
+M8      VSS    8       19.52 um   y = 4.61 to 141.25
+M8      VDD    8       19.52 um   y = 7.81 to 144.45
+======  =====  ======  =========  ======================
 
-The offset is the one in ``pdn.tcl``, from the core's west or south edge
-to the first VSS centre, and the centres are counted from the outline's
-south-west corner. Every strap is 1.6 um wide, and the M9 pins run from
-y = 2.151 to 148.509 um. The west VSS pin starts 1.94 um inside the core
-and the east VDD pin ends 3.54 um inside it, so the residual register
-file at the east edge has a pair over it. The M8 straps end 1.65 um inside
-the core's south edge and 3.25 um inside its north edge. These are the
-figures of r18 (views check for M9, routed DEF for M8), and the views
-check reads the same M9 width, pitch and offset from ``pdn.tcl`` at
-084fe05. M8 and M9 are the same as in r12 and in r22. Inside the block,
-release 1.3 puts a core M5 pair in every slot column, where release 1.2
-took the nine pairs next to the column boundaries out of the grid.
+The centres are counted from the outline's south-west corner. Every strap
+is 1.6 um wide, and the M9 pins run from y = 2.151 to 148.509 um. The west
+VSS pin starts 5.48 um inside the core and the east VDD pin ends 5.48 um
+inside it, over the residual register file at the east edge. The M8
+straps end 1.65 um inside the core's south edge and 3.25 um inside its
+north edge, as in every release since 1.0. Inside the block, a core M5
+pair stands in every slot column, as in release 1.3.
 
 The block draws 98.11 mW at TT on the testbench's sustained workload
 (r22, sign-off's power check), against 97.07 mW in r18, 96.15 mW in r14
