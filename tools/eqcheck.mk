@@ -20,7 +20,8 @@ EQ_STAGES = $(if $(wildcard $(SYNTH_DIR)/stages),$(SYNTH_DIR)/stages,$(EQ_BUILD)
 # netlist byte for byte, which is compared before the stages are used.
 equivalence-stages:
 	mkdir -p $(EQ_BUILD)/synth
-	sed 's/^synthesize$$/synthesize -stages $$output\/stages/' tools/synth.tcl > $(EQ_BUILD)/synth/synth.tcl
+	sed 's/^synthesize /synthesize -stages $$output\/stages /' tools/synth.tcl > $(EQ_BUILD)/synth/synth.tcl
+	grep -q '^synthesize -stages ' $(EQ_BUILD)/synth/synth.tcl
 	SYNTH_TOP=jaluit_sre SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUTPUT=$(EQ_BUILD)/synth \
 	  SYNTH_THREADS=$(NUM_CORES) SYNTH_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	  SYNTH_MACROS="fakeram_256x128 fakeram_256x64 fakeregfile_128x64" \

@@ -55,7 +55,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_dont_touch [get_cells u_config_regs/u_metal_revision_*.u_tie_*]
 set_dont_touch [get_nets u_config_regs/metal_revision*]
 
-synthesize
+# Build from four seeds and keep the best by the estimate. A single build's
+# size hangs on the order in which gatesyn meets the gates, which any change
+# of the RTL redraws: seven seeds gave 93,411 to 95,686 cells on the same RTL.
+synthesize -tries 4
 
 # Write the netlist and reports
 write_netlist -flat -paths $output/$top.v
