@@ -1362,15 +1362,85 @@ than 2%:
 * The layout adds 15,470 cells net against the 5,000 estimated, most of
   them repair and hold buffers.
 
+Synthesis spread
+~~~~~~~~~~~~~~~~
+
+The synthesized size of one RTL is not fixed. Synthesis meets the gates in
+an order that any change of the RTL draws anew, and from its ``adders``
+stage on that order decides how the full adders of the sums are covered
+with cells. In some draws the pixel filters meet the clock with LVT full
+adders, and in others they take SLVT full adders, XOR and majority gates,
+about 2,000 cells more. Either way the estimate meets the 842 ps clock by
+only 0 to 7 ps. At seeds 0 and 3 on 8cfea4a's RTL the stages up to
+``cells`` were the same byte for byte and only those from ``adders`` on
+differed. Before mapping, the bit-level design of the base and of the ECO
+stage had the same 193,217 AND nodes (193,263 for release 1.2).
+
+This draw caused both differences of release 1.3. The RTL changes from
+release 1.2 add 5 registers to the configuration registers (23 cells more
+in that unit at seed 0), and the ECO trial's patch only moves a metal
+revision bit to its other tie cell. The constraints, the synthesis script and its options are the same
+in all three runs. The ECO stage reads the same script and constraints as
+the base, and the folder of its RTL copy makes no difference, since
+8cfea4a's RTL read from ``build/eco/rtl`` gave the base's netlist byte for
+byte. The
+table gives cells with the SRAMs aside, as ``make size-by-unit`` counts
+them, at seed 0, which was the only seed before this change.
+
+==========================  ======  ============  ======  =============  =====  ========
+synthesis                    cells  interpolator  fusion  full adders     SLVT  estimate
+                                                          LVT / SLVT            slack
+==========================  ======  ============  ======  =============  =====  ========
+release 1.2, at 084fe05     92,997        43,385  17,582  9,712 / 291    1,089  +7 ps
+release 1.3, at 8cfea4a     95,686        45,324  18,185  8,485 / 1,043  1,845  +2 ps
+ECO stage, at 6033983       93,719        43,860  17,777  9,532 / 409    1,379  +1 ps
+==========================  ======  ============  ======  =============  =====  ========
+
+Against 084fe05, 8cfea4a's netlist has 1,227 fewer LVT full adders and 589
+fewer AO22 gates, and 752 more SLVT full adders, 652 more XOR, 476 more
+majority gates and 864 more inverters. Of the interpolator's 1,939 extra
+cells, 1,016 lie in the cones that end only on one of its 28 pixel filters
+(610 in the nine window filters and 406 in the 19 vertical ones), and 657
+are shared by two register groups. The fusion takes 603 more.
+
+Seeds 1 to 6 on the same inputs show the spread. On 8cfea4a's RTL they
+gave 93,411 to 93,811 cells. On 084fe05's RTL they gave 93,586 to 95,257,
+and on the ECO trial's patched RTL 93,258 to 95,962. So release 1.2's
+92,997 and release 1.3's 95,686 are both draws of the same logic, and
+neither the RTL change nor the timing target needs the extra cells.
+
+From d9e3766, synthesis builds seeds 0 to 3 (``-tries 4``) and keeps the
+build that rates best by its estimate of the layout. This gives 92,997
+cells for 084fe05's RTL, 93,450 for 8cfea4a's and 93,401 for the ECO trial,
+and 93,354 to 93,450 on 8cfea4a's RTL for four groups of four seeds. A
+change of the RTL still draws all four builds anew, so an ECO stage's
+netlist can still differ from its base's by up to about 100 cells. A
+layout built at d9e3766 (``make final``), with r22's layout scripts,
+tests the smaller netlist. Sign-off's
+slack check gave setup +28.0 ps at SS and hold +10.4 ps at FF, against
++28.0 and +11.7 ps for r22, and its equiv and rtl checks proved the layout
+equal to the RTL. The rest of sign-off did not run on that layout.
+
+=======================  =======  =================
+cells                        r22  layout at d9e3766
+=======================  =======  =================
+synthesized               95,686             93,450
+repair buffers            11,640             11,722
+hold buffers               5,699              6,018
+clock buffers              1,708              1,578
+routed, spares apart     113,157            110,679
+=======================  =======  =================
+
 Layout target
 ~~~~~~~~~~~~~
 
 Release 1.3 misses the target with 113,157 routed cells, spares apart
 (r22), 2,896 more than release 1.2.1. Its attempt was the vertical clock
-branch and the denser grid, and neither removed cells. Synthesis of the
-same logic, with REVISION's constants the only change in the RTL, gave
-95,686 cells where release 1.2's netlist had 92,997, 1,939 of the
-difference in the interpolator. Repair for the 20 ps setup margin added
+branch and the denser grid, and neither removed cells. Synthesis of
+nearly the same logic (ERROR_STATUS and REVISION's constants are the only
+changes in the RTL) gave 95,686 cells where release 1.2's netlist had
+92,997, 1,939 of the difference in the interpolator. That difference is a
+draw of synthesis, not of the logic (see `Synthesis spread`_). Repair for the 20 ps setup margin added
 1,032 repair buffers (11,640 in all, 994 more in the interpolator), the
 clock buffers rose by 245 with the new branch, and the hold buffers fell
 by 233 to 5,699. ``make size-by-unit`` gives the hold and repair buffers
