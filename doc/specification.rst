@@ -1409,20 +1409,20 @@ and on the ECO trial's patched RTL 93,258 to 95,962. So release 1.2's
 92,997 and release 1.3's 95,686 are both draws of the same logic, and
 neither the RTL change nor the timing target needs the extra cells.
 
-From d9e3766, synthesis builds seeds 0 to 3 (``-tries 4``) and keeps the
+From a4373ee, synthesis builds seeds 0 to 3 (``-tries 4``) and keeps the
 build that rates best by its estimate of the layout. This gives 92,997
 cells for 084fe05's RTL, 93,450 for 8cfea4a's and 93,401 for the ECO trial,
 and 93,354 to 93,450 on 8cfea4a's RTL for four groups of four seeds. A
 change of the RTL still draws all four builds anew, so an ECO stage's
 netlist can still differ from its base's by up to about 100 cells. A
-layout built at d9e3766 (``make final``), with r22's layout scripts,
+layout built with this synthesis on r22's scripts (trial r23s, ``make final``)
 tests the smaller netlist. Sign-off's
 slack check gave setup +28.0 ps at SS and hold +10.4 ps at FF, against
 +28.0 and +11.7 ps for r22, and its equiv and rtl checks proved the layout
 equal to the RTL. The rest of sign-off did not run on that layout.
 
 =======================  =======  =================
-cells                        r22  layout at d9e3766
+cells                        r22  trial r23s       
 =======================  =======  =================
 synthesized               95,686             93,450
 repair buffers            11,640             11,722
