@@ -1366,14 +1366,14 @@ Synthesis spread
 ~~~~~~~~~~~~~~~~
 
 The synthesized size of one RTL is not fixed. Synthesis meets the gates in
-an order that any change of the RTL draws anew, and from its ``adders``
-stage on that order decides how the full adders of the sums are covered
+an order that any change of the RTL draws anew, and from the mapping of
+the adders on that order decides how the full adders of the sums are covered
 with cells. In some draws the pixel filters meet the clock with LVT full
 adders, and in others they take SLVT full adders, XOR and majority gates,
 about 2,000 cells more. Either way the estimate meets the 842 ps clock by
-only 0 to 7 ps. At seeds 0 and 3 on 8cfea4a's RTL the stages up to
-``cells`` were the same byte for byte and only those from ``adders`` on
-differed. Before mapping, the bit-level design of the base and of the ECO
+only 0 to 7 ps. At seeds 0 and 3 on 8cfea4a's RTL the intermediate
+netlists up to the mapping of the adders were the same byte for byte, and
+only those from there on differed. Before mapping, the bit-level design of the base and of the ECO
 stage had the same 193,217 AND nodes (193,263 for release 1.2).
 
 This draw caused both differences of release 1.3. The RTL changes from
@@ -1409,7 +1409,7 @@ and on the ECO trial's patched RTL 93,258 to 95,962. So release 1.2's
 92,997 and release 1.3's 95,686 are both draws of the same logic, and
 neither the RTL change nor the timing target needs the extra cells.
 
-From a4373ee, synthesis builds seeds 0 to 3 (``-tries 4``) and keeps the
+From a4373ee, synthesis builds seeds 0 to 3 and keeps the
 build that rates best by its estimate of the layout. This gives 92,997
 cells for 084fe05's RTL, 93,450 for 8cfea4a's and 93,401 for the ECO trial,
 and 93,354 to 93,450 on 8cfea4a's RTL for four groups of four seeds. A
