@@ -833,7 +833,11 @@ shrank the derived outline (run r13). The outline is therefore set in
 ``flow/config.mk`` from commit a23d94b (``DIE_AREA`` and ``CORE_AREA``),
 and the floorplan script reports the utilization that the netlist gives
 in that core. The SoC holds the outline, so it does not follow the
-netlist again.
+netlist again. The floorplan check holds the die and core to the fixed
+outline and the utilization at the floorplan to at most 55%. Up to release
+1.3 it also failed below 53%, which the fixed outline cannot hold when
+synthesis gives fewer cells: the first trial of release 1.4 (r23t1) gave
+52.97% with 94,088 synthesized cells.
 
 Data flows from west to east, and every signal pin is on the south edge.
 The input stream takes the west half of the edge, the output stream the

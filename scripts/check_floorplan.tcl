@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] check_common.tcl]
 # targets of the specification
 set target_utilization 54.0
 set utilization_tolerance 1.0
+set fixed_die {301.32 150.66}
+set fixed_core {297.0 146.34}
 set target_ratio 2.0
 set ratio_tolerance 0.005
 set top_signal_layer M7
@@ -33,8 +35,14 @@ check_expect outline [expr {abs($ratio - $target_ratio) <= $ratio_tolerance * $t
   [format "die %.3f x %.3f um, %.4f:1 against %.1f:1" $die_width $die_height $ratio $target_ratio]
 set fixed_outline [expr {[check_um [[$floorplan getDieArea] dx]] == $die_width && [check_um [[$floorplan getDieArea] dy]] == $die_height}]
 check_expect outline_kept $fixed_outline "the placed die equals the floorplan's"
+set core_size [list [check_um [$core dx]] [check_um [$core dy]]]
+check_expect outline_fixed [expr {[list $die_width $die_height] == $fixed_die && $core_size == $fixed_core}] \
+  [format "die %s um and core %s um against the outline fixed at RTL freeze, %s and %s" \
+    [join [list $die_width $die_height] " x "] [join $core_size " x "] [join $fixed_die " x "] [join $fixed_core " x "]]
 
-# utilization at the floorplan: cells, taps and macros over the core
+# Utilization at the floorplan: cells, taps and macros over the core. The
+# outline was derived at 54% and is fixed, so a smaller netlist gives less,
+# and only a netlist that would crowd the core past 55% fails.
 set used 0.0
 foreach inst [$floorplan getInsts] {
   set master [$inst getMaster]
@@ -42,8 +50,8 @@ foreach inst [$floorplan getInsts] {
 }
 set floorplan_core [$floorplan getCoreArea]
 set utilization [expr {100.0 * $used / (double([$floorplan_core dx]) * [$floorplan_core dy])}]
-check_expect utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.2f%% at the floorplan against %.1f%% +- %.1f" $utilization $target_utilization $utilization_tolerance]
+check_expect utilization [expr {$utilization <= $target_utilization + $utilization_tolerance}] \
+  [format "%.2f%% at the floorplan, at most %.1f%% in the fixed outline" $utilization [expr {$target_utilization + $utilization_tolerance}]]
 set placed_used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
