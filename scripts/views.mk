@@ -84,11 +84,11 @@ $(VIEWS_LAYOUT) &: $(VIEWS_DEF) scripts/views_common.tcl scripts/write_layout_vi
 # Constraints of each mode, timed at SS for the port budgets' reference
 # register
 $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.sdc: $(VIEWS_INPUTS) $(CONSTRAINTS) scripts/write_sdc_view.tcl
-	$(call run_views,write_sdc_view,VIEWS_MODE=$* VIEWS_SDC=constraints/$*.sdc VIEWS_LIBS="$(call corner_libs,SS)",sdc_$*.log,$@)
+	$(call run_views,write_sdc_view,VIEWS_MODE=$* VIEWS_CORNER=SS VIEWS_SDC=constraints/$*.sdc VIEWS_LIBS="$(call corner_libs,SS)",sdc_$*.log,$@)
 
 # Timing models, one corner to a session, from the functional view
 $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_INPUTS) $(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc scripts/write_timing_view.tcl
-	$(call run_views,write_timing_view,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc VIEWS_LIBS="$(call corner_libs,$*)",timing_$*.log,$@)
+	$(call run_views,write_timing_view,VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_SDC=$(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc VIEWS_LIBS="$(call corner_libs,$*)",timing_$*.log,$@)
 
 # The netlist that the parasitics were extracted from, checked against the
 # DEF and the SPEF
@@ -145,11 +145,11 @@ views-check: $(VIEWS_DIR)/manifest.txt $(VIEWS_CHECK_FLAT) $(VIEWS_CHECK_SDC) sc
 	  2>&1 | tee $(VIEWS_WORK)/views_check.txt
 
 $(VIEWS_WORK)/check_flat_%.tsv: $(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc $(VIEWS_INPUTS) scripts/check_views_timing.tcl
-	$(call run_views_check,check_views_timing,VIEWS_CORNER=$* VIEWS_SDC=$< VIEWS_LIBS="$(call corner_libs,$*)" \
+	$(call run_views_check,check_views_timing,VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_SDC=$< VIEWS_LIBS="$(call corner_libs,$*)" \
 	  VIEWS_TABLE=$@ VIEWS_CHECK_INPUTS="$(VIEWS_CHECK_INPUTS)" VIEWS_CHECK_OUTPUTS="$(VIEWS_CHECK_OUTPUTS)",check_flat_$*.log,$@)
 
 $(VIEWS_WORK)/check_sdc_%.tsv: $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.sdc $(VIEWS_INPUTS) scripts/check_views_sdc.tcl
-	$(call run_views_check,check_views_sdc,VIEWS_MODE=$* VIEWS_SDC=$< VIEWS_LIBS="$(call corner_libs,SS)" VIEWS_TABLE=$@,check_sdc_$*.log,$@)
+	$(call run_views_check,check_views_sdc,VIEWS_MODE=$* VIEWS_CORNER=SS VIEWS_SDC=$< VIEWS_LIBS="$(call corner_libs,SS)" VIEWS_TABLE=$@,check_sdc_$*.log,$@)
 
 # The views must fail on a run without its DEF and on a corner without its
 # sequential cells, and their check on views that differ from the layout

@@ -135,9 +135,17 @@ proc views_read_corner {} {
   return $block
 }
 
-# Read constraints for the built tree
+# Read constraints for the built tree. The session's corner and mode are
+# named as sign-off names them, in Tcl and in the environment, for
+# constraints that differ by corner.
 proc views_read_constraints {sdc} {
   set ::clock_tree_built 1
+  foreach {name variable} {SIGNOFF_CORNER VIEWS_CORNER SIGNOFF_MODE VIEWS_MODE} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      set ::env($name) $::env($variable)
+      set ::$name $::env($variable)
+    }
+  }
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   if {[llength [all_clocks]] == 0} {
