@@ -10,16 +10,20 @@ import sys
 TOLERANCE_PS = 2.0
 TOLERANCE_SHARE = 0.01
 
+# Each corner has an early and a late model
+MODELS = ("early", "late")
+
 
 class Report:
     def __init__(self):
         self.passed = 0
         self.failed = 0
 
-    def expect(self, item, ok, message):
+    def expect(self, item, ok, message, quiet=False):
         if ok:
             self.passed += 1
-            print(f"views_check: PASS {item}: {message}")
+            if not quiet:
+                print(f"views_check: PASS {item}: {message}")
         else:
             self.failed += 1
             print(f"views_check: FAIL {item}: {message}")
@@ -127,7 +131,7 @@ def read_grid(path):
 
 
 def read_liberty(path):
-    """Per pin: capacitance, setup and hold (worst of rise and fall) and clock-to-output tables."""
+    """Per pin: capacitance, setup and hold (worst of rise and fall) and clock-to-output tables; the voltage and library name."""
     text = open(path).read()
     pins = {}
     for match in re.finditer(r'^\s*pin\("?([^")]+)"?\)\s*\{(.*?)^\s{4}\}', text, re.M | re.S):
@@ -155,7 +159,8 @@ def read_liberty(path):
                 entry["delay"] = tables
         pins[name] = entry
     voltage = re.search(r"nom_voltage\s*:\s*([0-9.]+)", text)
-    return pins, float(voltage.group(1)) if voltage else None
+    library = re.match(r"\s*library\s*\(\s*\"?([^\s\")]+)", text)
+    return pins, float(voltage.group(1)) if voltage else None, library.group(1) if library else None
 
 
 def interpolate(index, values, load):
@@ -175,7 +180,8 @@ def read_flat(path):
         if line.startswith("#") or line.startswith("pin\t"):
             continue
         pin, figure, derate, value = line.rstrip("\n").split("\t")
-        figures[(pin, figure, derate)] = float(value)
+        if value != "-":
+            figures[(pin, figure, derate)] = float(value)
     return figures
 
 
@@ -246,51 +252,90 @@ def check_abstract(report, arguments):
                             + ("" if same else "; NOTE the views come from a layout with another M9 grid"))
 
 
+def clock_to_output(tables, figure, load):
+    """The later of rise and fall for the late figure, the earlier for the early one."""
+    pick = min if figure == "early" else max
+    return pick(interpolate(index, values, load) for index, values in tables)
+
+
+def model_figure(entry, figure, load):
+    """A model's figure for one flat timing figure, and the pin's own capacitance for an output."""
+    if figure in ("setup", "hold"):
+        return entry.get(figure), None, None
+    tables = entry.get("delay", [])
+    if not tables:
+        return None, None, None
+    return clock_to_output(tables, figure, load), entry.get("capacitance"), tables
+
+
 def check_timing(report, arguments):
     flats = dict(zip(arguments.corners, arguments.flat))
     sdc = open(os.path.join(arguments.views, f"{arguments.design}_func.sdc")).read()
     load = re.search(r"^\s*set_load\s+(\S+)\s+\[all_outputs\]", sdc, re.M)
     if not load:
         report.expect("load", False, "the functional view sets no output load")
-        return []
+        return [], []
     load = float(load.group(1))
     rows = []
+    summary = []
     for corner in arguments.corners:
-        path = os.path.join(arguments.views, f"{arguments.design}_{corner}.lib")
-        model, voltage = read_liberty(path)
         flat = read_flat(flats[corner])
-        report.note(f"{os.path.basename(path)}: nominal {voltage} V, flat timing from {flats[corner]}")
-        for pin, figure, derate in sorted({key for key in flat if key[2] == "none"}):
-            measured = flat[(pin, figure, derate)]
-            with_ocv = flat.get((pin, figure, "ocv"))
-            entry = model.get(pin, {})
-            if figure in ("setup", "hold"):
-                value = entry.get(figure)
-            elif figure == "late":
-                tables = entry.get("delay", [])
-                own = entry.get("capacitance")
-                value = max(interpolate(index, values, load) for index, values in tables) if tables else None
-            else:
+        listed = {pin for pin, figure, derate in flat if derate == "ocv"}
+        for kind in MODELS:
+            name = f"{arguments.design}_{corner}_{kind}"
+            path = os.path.join(arguments.views, name + ".lib")
+            if not os.path.isfile(path):
+                report.expect(f"model/{corner}/{kind}", False, f"{path} is missing")
                 continue
-            if value is None or (figure == "late" and own is None):
-                report.expect(f"model/{corner}/{pin}/{figure}", False,
-                              f"{os.path.basename(path)} has no {figure} figure or no capacitance for {pin}")
-                continue
-            limit = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(measured))
-            difference = value - measured
-            message = f"model {value:.1f} ps"
-            # Some tools add an output pin's capacitance to the load on it and
-            # some do not, so the model must hold either way
-            if figure == "late":
-                counted = max(interpolate(index, values, load + own) for index, values in tables)
-                message += f" at {load:g} fF and {counted:.1f} ps with the pin's own {own:.2f} fF added"
-                if abs(counted - measured) > abs(difference):
-                    value, difference = counted, counted - measured
-            report.expect(f"model/{corner}/{pin}/{figure}", abs(difference) <= limit,
-                          f"{message}, flat {measured:.1f} ps, difference {difference:+.1f} within {limit:.1f}")
-            early = flat.get((pin, "early", "none")) if figure == "late" else None
-            rows.append((corner, pin, figure, value, measured, difference, with_ocv, early))
-    return rows
+            model, voltage, library = read_liberty(path)
+            report.note(f"{os.path.basename(path)}: library {library}, nominal {voltage} V, flat timing from {flats[corner]}")
+            report.expect(f"model/{corner}/{kind}/library", library == name, f"{os.path.basename(path)} names its library {library}")
+
+            # Every figure of flat timing against the model, and every arc
+            # of the model against a timed path. Setup and hold are the
+            # same in both models, the clock-to-output is the early or the
+            # late one.
+            wanted = {"setup": "setup", "hold": "hold", kind: "clock_to_output"}
+            keys = {(pin, figure) for pin, figure, derate in flat if derate == "none" and figure in wanted}
+            keys |= {(pin, figure) for pin, entry in model.items() for figure in wanted
+                     if model_figure(entry, figure, load)[0] is not None}
+            worst = {}
+            arcs = {}
+            for pin, figure in sorted(keys):
+                item = f"model/{corner}/{kind}/{pin}/{wanted[figure]}"
+                measured = flat.get((pin, figure, "none"))
+                value, own, tables = model_figure(model.get(pin, {}), figure, load)
+                if measured is None and value is None:
+                    continue
+                if measured is None:
+                    report.expect(item, False, f"{os.path.basename(path)} gives {value:.1f} ps where flat timing finds no path")
+                    continue
+                if value is None or (tables and own is None):
+                    report.expect(item, False, f"{os.path.basename(path)} has no {wanted[figure]} figure or no capacitance "
+                                               f"for {pin}, flat {measured:.1f} ps")
+                    continue
+                limit = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(measured))
+                difference = value - measured
+                message = f"model {value:.1f} ps"
+                # Some tools add an output pin's capacitance to the load on it and
+                # some do not, so the model must hold either way
+                if tables:
+                    counted = clock_to_output(tables, figure, load + own)
+                    message += f" at {load:g} fF and {counted:.1f} ps with the pin's own {own:.2f} fF added"
+                    if abs(counted - measured) > abs(difference):
+                        value, difference = counted, counted - measured
+                report.expect(item, abs(difference) <= limit,
+                              f"{message}, flat {measured:.1f} ps, difference {difference:+.1f} within {limit:.1f}",
+                              quiet=pin not in listed)
+                arcs[wanted[figure]] = arcs.get(wanted[figure], 0) + 1
+                if wanted[figure] not in worst or abs(difference) > abs(worst[wanted[figure]][1]):
+                    worst[wanted[figure]] = (pin, difference)
+                if pin in listed:
+                    rows.append((corner, kind, pin, wanted[figure], value, measured, difference,
+                                 flat.get((pin, figure, "ocv"))))
+            for figure, (pin, difference) in sorted(worst.items()):
+                summary.append((corner, kind, figure, arcs[figure], pin, difference))
+    return rows, summary
 
 
 def check_constraints(report, arguments):
@@ -356,17 +401,21 @@ def main():
     report.note(f"views in {arguments.views} against {arguments.def_file} ({arguments.run}, {arguments.commit})")
     check_manifest(report, arguments)
     check_abstract(report, arguments)
-    timing = check_timing(report, arguments)
+    timing, summary = check_timing(report, arguments)
     constraints = check_constraints(report, arguments)
 
     print()
     print(f"Timing models against flat timing, {arguments.run} at {arguments.commit}, "
-          f"tolerance {TOLERANCE_PS:.0f} ps or {TOLERANCE_SHARE:.0%}; ps")
-    print(f"{'corner':<7}{'pin':<14}{'figure':<8}{'model':>9}{'flat':>9}{'diff':>7}{'flat+OCV':>10}{'early':>8}")
-    for corner, pin, figure, value, measured, difference, with_ocv, early in timing:
-        print(f"{corner:<7}{pin:<14}{figure:<8}{value:>9.1f}{measured:>9.1f}{difference:>+7.1f}"
-              f"{with_ocv if with_ocv is not None else float('nan'):>10.1f}"
-              + (f"{early:>8.1f}" if early is not None else f"{'':>8}"))
+          f"tolerance {TOLERANCE_PS:.0f} ps or {TOLERANCE_SHARE:.0%}; every port arc, largest difference by figure; ps")
+    print(f"{'corner':<7}{'model':<7}{'figure':<17}{'arcs':>6}{'largest diff':>14}  pin")
+    for corner, kind, figure, count, pin, difference in summary:
+        print(f"{corner:<7}{kind:<7}{figure:<17}{count:>6}{difference:>+14.1f}  {pin}")
+    print()
+    print("Ports of the table; ps")
+    print(f"{'corner':<7}{'model':<7}{'pin':<14}{'figure':<17}{'model':>9}{'flat':>9}{'diff':>7}{'flat+OCV':>10}")
+    for corner, kind, pin, figure, value, measured, difference, with_ocv in timing:
+        print(f"{corner:<7}{kind:<7}{pin:<14}{figure:<17}{value:>9.1f}{measured:>9.1f}{difference:>+7.1f}"
+              f"{with_ocv if with_ocv is not None else float('nan'):>10.1f}")
     if constraints:
         print()
         print("Constraints views read back at SS on the extracted block; ps")

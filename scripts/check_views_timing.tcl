@@ -34,52 +34,84 @@ views_read_constraints $flat_sdc
 set parasitics [views_read_parasitics]
 views_note "$removed port budget lines left out, $parasitics"
 
-# Count from the clock edge at clk, with no uncertainty, as the model does
+# Count every port from the clock edge at clk, with no uncertainty, as the
+# models do
 set clock [lindex [all_clocks] 0]
 set period [get_property $clock period]
 set_clock_uncertainty 0 $clock
-foreach pin $inputs {
-  set_input_delay 0 -clock $clock [get_ports $pin]
-}
-foreach pin $outputs {
-  set_output_delay 0 -clock $clock [get_ports $pin]
+set all_in [lsort [lmap port [all_inputs -no_clocks] {get_full_name $port}]]
+set all_out [lsort [lmap port [all_outputs] {get_full_name $port}]]
+set_input_delay 0 -clock $clock [all_inputs -no_clocks]
+set_output_delay 0 -clock $clock [all_outputs]
+foreach pin [concat $inputs $outputs] {
+  if {$pin ni $all_in && $pin ni $all_out} {
+    views_fail "$pin, named for the table, is not a port"
+  }
 }
 
-proc worst_slack_of {args} {
+proc worst_end_of {args} {
   set ends [find_timing_paths {*}$args -group_path_count 1]
   if {[llength $ends] == 0} {
     return ""
   }
-  return [get_property [lindex $ends 0] slack]
+  return [lindex $ends 0]
 }
 
-# Setup and hold of inputs and the clock-to-output delay of outputs, with
-# the constraints' derates and without them. The model writer leaves the
-# derates out.
-set rows {}
-foreach derate {ocv none} {
-  if {$derate eq "none"} {
-    unset_timing_derate
+proc worst_slack_of {args} {
+  set end [worst_end_of {*}$args]
+  if {$end eq ""} {
+    return ""
   }
-  foreach pin $inputs {
-    set setup [worst_slack_of -from [get_ports $pin] -path_delay max]
-    set hold [worst_slack_of -from [get_ports $pin] -path_delay min]
-    if {$setup eq "" || $hold eq ""} {
-      views_fail "no timed path from $pin"
+  return [get_property $end slack]
+}
+
+# Take the setup of an input's registers behind a path delay exception.
+# The model writer times the register's own check there, as a setup arc
+# can't carry a bound such as rst_n's set_max_delay.
+proc input_setup_slack {pin} {
+  set end [worst_end_of -from [get_ports $pin] -path_delay max]
+  if {$end ne "" && [$end is_path_delay]} {
+    views_note "$pin: its path delay exception is left out of the setup figure, as the model writer leaves it out"
+    unset_path_exceptions -setup -from [get_ports $pin]
+    set end [worst_end_of -from [get_ports $pin] -path_delay max]
+    if {$end ne "" && [$end is_path_delay]} {
+      views_fail "$pin keeps a path delay exception after it was unset"
     }
-    lappend rows [list $pin setup $derate [expr {$period - $setup}]]
-    lappend rows [list $pin hold $derate [expr {-$hold}]]
+  }
+  return [expr {$end eq "" ? "" : [get_property $end slack]}]
+}
+
+# Setup and hold of every input and the clock-to-output delay of every
+# output, without the constraints' derates as the model writer leaves them
+# out, and for the ports of the table with them too. A port with no timed
+# path is written as "-", and the model must then have no arc for it.
+proc port_rows {derate inputs outputs} {
+  global period
+  set rows {}
+  foreach pin $inputs {
+    set setup [input_setup_slack $pin]
+    set hold [worst_slack_of -from [get_ports $pin] -path_delay min]
+    lappend rows [list $pin setup $derate [expr {$setup eq "" ? "-" : $period - $setup}]]
+    lappend rows [list $pin hold $derate [expr {$hold eq "" ? "-" : -$hold}]]
   }
   foreach pin $outputs {
     set late [worst_slack_of -to [get_ports $pin] -path_delay max]
     set early [worst_slack_of -to [get_ports $pin] -path_delay min]
-    if {$late eq "" || $early eq ""} {
-      views_fail "no timed path to $pin"
-    }
-    lappend rows [list $pin late $derate [expr {$period - $late}]]
-    lappend rows [list $pin early $derate $early]
+    lappend rows [list $pin late $derate [expr {$late eq "" ? "-" : $period - $late}]]
+    lappend rows [list $pin early $derate [expr {$early eq "" ? "-" : $early}]]
+  }
+  return $rows
+}
+set rows [port_rows ocv $inputs $outputs]
+unset_timing_derate
+set rows [concat $rows [port_rows none $all_in $all_out]]
+foreach pin [concat $inputs $outputs] {
+  if {[lsearch -exact -index 3 [lsearch -all -inline -exact -index 0 $rows $pin] -] >= 0} {
+    views_fail "no timed path from or to $pin, named for the table"
   }
 }
+set timed [llength [lsearch -all -inline -not -exact -index 3 [lsearch -all -inline -exact -index 2 $rows none] -]]
+views_note "$timed figures of [llength $all_in] inputs and [llength $all_out] outputs timed, [llength [concat $inputs $outputs]] ports also with derates"
 
 # Write the table
 set partial [views_partial_name $table_file]
@@ -87,7 +119,7 @@ set text "# Flat timing at $corner, written by scripts/check_views_timing.tcl, $
 append text "pin\tfigure\tderate\tps\n"
 foreach row $rows {
   lassign $row pin figure derate value
-  append text [format "%s\t%s\t%s\t%.2f\n" $pin $figure $derate $value]
+  append text [format "%s\t%s\t%s\t%s\n" $pin $figure $derate [expr {$value eq "-" ? "-" : [format %.2f $value]}]]
 }
 views_write_text $partial $text
-views_publish $partial $table_file "[llength $inputs] inputs and [llength $outputs] outputs"
+views_publish $partial $table_file "[llength $all_in] inputs and [llength $all_out] outputs"

@@ -26,7 +26,8 @@ endif
 
 VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/,$(VIEWS_DESIGN).lef $(VIEWS_DESIGN)_lvs.v physical_cells.tsv)
 VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(mode).sdc)
-VIEWS_TIMING = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner).lib)
+VIEWS_MODELS := early late
+VIEWS_TIMING = $(foreach corner,$(VIEWS_CORNERS),$(foreach model,$(VIEWS_MODELS),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner)_$(model).lib))
 VIEWS_NETLIST := $(VIEWS_DIR)/$(VIEWS_DESIGN).v
 VIEWS_COPIES := $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN).,gds spef)
 VIEWS_SLOTS := $(VIEWS_DIR)/slot_map.tsv
@@ -86,9 +87,10 @@ $(VIEWS_LAYOUT) &: $(VIEWS_DEF) scripts/views_common.tcl scripts/write_layout_vi
 $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.sdc: $(VIEWS_INPUTS) $(CONSTRAINTS) scripts/write_sdc_view.tcl
 	$(call run_views,write_sdc_view,VIEWS_MODE=$* VIEWS_CORNER=SS VIEWS_SDC=constraints/$*.sdc VIEWS_LIBS="$(call corner_libs,SS)",sdc_$*.log,$@)
 
-# Timing models, one corner to a session, from the functional view
-$(VIEWS_DIR)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_INPUTS) $(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc scripts/write_timing_view.tcl
-	$(call run_views,write_timing_view,VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_SDC=$(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc VIEWS_LIBS="$(call corner_libs,$*)",timing_$*.log,$@)
+# Early and late timing models of one corner, in a session of their own,
+# from the functional view
+$(VIEWS_DIR)/$(VIEWS_DESIGN)_%_early.lib $(VIEWS_DIR)/$(VIEWS_DESIGN)_%_late.lib: $(VIEWS_INPUTS) $(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc scripts/write_timing_view.tcl
+	$(call run_views,write_timing_view,VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_SDC=$(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc VIEWS_LIBS="$(call corner_libs,$*)",timing_$*.log,$(VIEWS_DIR)/$(VIEWS_DESIGN)_$*_early.lib $(VIEWS_DIR)/$(VIEWS_DESIGN)_$*_late.lib)
 
 # The netlist that the parasitics were extracted from, checked against the
 # DEF and the SPEF

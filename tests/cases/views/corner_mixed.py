@@ -1,9 +1,9 @@
-# view: jaluit_sre_FF.lib
+# view: jaluit_sre_FF_early.lib
 # check: views
-# expect: FAIL model/FF/
-"""Hand off the SS model as the FF one, as a session with both corners loaded gives the slow clock-to-output."""
+# expect: FAIL model/FF/early/
+"""Hand off the early SS model as the early FF one, as a session with both corners loaded gives the slow clock-to-output."""
 import sys
 
-text = open(sys.argv[1].replace("_FF.lib", "_SS.lib")).read()
+text = open(sys.argv[1].replace("_FF_early.lib", "_SS_early.lib")).read()
 open(sys.argv[2], "w").write(text.replace("jaluit_sre_SS", "jaluit_sre_FF"))
-print("the FF model replaced by the SS one")
+print("the early FF model replaced by the early SS one")

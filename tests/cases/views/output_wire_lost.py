@@ -1,6 +1,6 @@
-# view: jaluit_sre_SS.lib
+# view: jaluit_sre_SS_late.lib
 # check: views
-# expect: FAIL model/SS/in_ready/late
+# expect: FAIL model/SS/late/in_ready/clock_to_output
 """Index the in_ready tables of the SS model by the whole load again, with the block's own wire as the pin's capacitance."""
 import re
 import sys

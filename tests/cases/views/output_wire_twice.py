@@ -1,6 +1,6 @@
-# view: jaluit_sre_SS.lib
+# view: jaluit_sre_SS_late.lib
 # check: views
-# expect: FAIL model/SS/in_ready/late
+# expect: FAIL model/SS/late/in_ready/clock_to_output
 """Give in_ready of the SS model its wire as capacitance as well as in its tables."""
 import re
 import sys

@@ -1,6 +1,6 @@
-# view: jaluit_sre_SS.lib
+# view: jaluit_sre_SS_late.lib
 # check: views
-# expect: FAIL model/SS/in_valid/setup
+# expect: FAIL model/SS/late/in_valid/setup
 """Move the setup of in_valid by 20 ps in the SS model."""
 import re
 import sys

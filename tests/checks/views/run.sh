@@ -51,10 +51,10 @@ for file in "$lib_dir"/*; do
     *) ln -s "$(realpath "$file")" "$work/no_seq/lib/$(basename "$file")" ;;
   esac
 done
-run_case no_seq jaluit_sre_TT.lib "no timing model" VIEWS_RESULTS="$results" LIB_DIR="$work/no_seq/lib"
+run_case no_seq jaluit_sre_TT_late.lib "no timing model" VIEWS_RESULTS="$results" LIB_DIR="$work/no_seq/lib"
 
 # The views check on damaged views. Each case of tests/cases/views links
-# the built views and replaces one of them with its damaged copy.
+# the built views and replaces the ones that it names with damaged copies.
 views=${VIEWS_DIR:-}
 flat_work=${VIEWS_WORK:-}
 if [ -z "$views" ] || [ ! -f "$views/manifest.txt" ] || [ ! -f "$flat_work/check_flat_SS.tsv" ]; then
@@ -66,7 +66,7 @@ else
   sdc_checks="$flat_work/check_sdc_func.tsv $flat_work/check_sdc_shift.tsv"
   for case_file in tests/cases/views/*.py; do
     name=$(basename "$case_file" .py)
-    view=$(sed -n 's/^# view: //p' "$case_file")
+    read -r -a damaged <<< "$(sed -n 's/^# view: //p' "$case_file")"
     check=$(sed -n 's/^# check: //p' "$case_file")
     message=$(sed -n 's/^# expect: //p' "$case_file")
     copy=$work/$name/views
@@ -74,8 +74,13 @@ else
     for file in "$views"/*; do
       ln -s "$(realpath "$file")" "$copy/$(basename "$file")"
     done
-    rm "$copy/$view"
-    if ! python3 "$case_file" "$views/$view" "$copy/$view" > "$work/$name.damage.log" 2>&1; then
+    pairs=()
+    for view in "${damaged[@]}"; do
+      rm "$copy/$view"
+      pairs+=("$views/$view" "$copy/$view")
+    done
+    view=${damaged[0]}
+    if ! python3 "$case_file" "${pairs[@]}" > "$work/$name.damage.log" 2>&1; then
       echo "bad views $name: FAIL, the damage could not be made (see $work/$name.damage.log)"
       missed=$((missed + 1))
       continue
@@ -91,7 +96,9 @@ else
         --flat $flat --sdc-checks $sdc_checks --run "$VIEWS_RUN_NAME" --commit "$VIEWS_COMMIT" > "$work/$name.log" 2>&1
     fi
     status=$?
-    rm -f "$copy/$view"
+    for view in "${damaged[@]}"; do
+      rm -f "$copy/$view"
+    done
     if [ $status -ne 0 ] && grep -q -- "$message" "$work/$name.log"; then
       echo "bad views $name: PASS, the $check check exits $status and reports:"
       grep -m1 -- "$message" "$work/$name.log" | cut -c1-200
