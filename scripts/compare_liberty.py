@@ -28,6 +28,24 @@ ARC_TABLES = {
 }
 TIME_UNITS = {"1ps": 1.0, "10ps": 10.0, "100ps": 100.0, "1ns": 1000.0}
 
+# Views of release 1.3 and earlier hold one model a corner, the late one
+MODELS = ("early", "late")
+
+
+def model_names(corner, model):
+    names = [f"{DESIGN}_{corner}_{model}.lib"]
+    if model == "late":
+        names.append(f"{DESIGN}_{corner}.lib")
+    return names
+
+
+def model_path(folder, corner, model):
+    for name in model_names(corner, model):
+        if os.path.isfile(os.path.join(folder, name)):
+            return os.path.join(folder, name)
+    return None
+
+
 # Two index values within this of each other are the same point
 INDEX_TOLERANCE = 1e-6
 
@@ -377,6 +395,8 @@ def main():
     parser.add_argument("--old", required=True, help="views folder of the earlier release")
     parser.add_argument("--new", required=True, help="views folder of the new layout")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
+    parser.add_argument("--model", choices=MODELS, default="late",
+                        help="early or late models; a folder of release 1.3 or earlier holds the late one alone")
     parser.add_argument("--threshold", type=float, default=0.5, help="count table values that change by more than this, ps")
     parser.add_argument("--table", help="TSV of every port group, kind of arc and corner to write")
     arguments = parser.parse_args()
@@ -386,9 +406,10 @@ def main():
     failed = False
     for corner in arguments.corners:
         for label, folder in (("old", arguments.old), ("new", arguments.new)):
-            path = os.path.join(folder, f"{DESIGN}_{corner}.lib")
-            if not os.path.isfile(path):
-                print(f"compare_liberty: FAIL {corner}: the {label} views folder {folder} has no {DESIGN}_{corner}.lib")
+            path = model_path(folder, corner, arguments.model)
+            if path is None:
+                names = " or ".join(model_names(corner, arguments.model))
+                print(f"compare_liberty: FAIL {corner}: the {label} views folder {folder} has no {names}")
                 failed = True
                 continue
             try:

@@ -165,13 +165,16 @@ test-views:
 # views folder (NEW_VIEWS, this checkout's views unless told another), by
 # port group and corner: the largest change of any table value of each kind
 # of arc, printed, and the whole table as TSV. Both folders are only read.
+# COMPARE_VIEWS_MODEL picks the early or the late models, and the single
+# model of release 1.3 and earlier stands for the late one.
 OLD_VIEWS ?=
 NEW_VIEWS ?= $(VIEWS_DIR)
 COMPARE_VIEWS_CORNERS ?= SS TT FF
+COMPARE_VIEWS_MODEL ?= late
 COMPARE_VIEWS_TABLE ?= $(VIEWS_WORK)/compare_liberty.tsv
 
 compare-views:
 	@test -n "$(OLD_VIEWS)" || { echo "compare-views: FAIL name the earlier release's views folder in OLD_VIEWS"; exit 1; }
 	@mkdir -p $(dir $(COMPARE_VIEWS_TABLE))
 	@set -o pipefail; python3 scripts/compare_liberty.py --old $(OLD_VIEWS) --new $(NEW_VIEWS) \
-	  --corners $(COMPARE_VIEWS_CORNERS) --table $(COMPARE_VIEWS_TABLE) 2>&1 | tee $(basename $(COMPARE_VIEWS_TABLE)).txt
+	  --corners $(COMPARE_VIEWS_CORNERS) --model $(COMPARE_VIEWS_MODEL) --table $(COMPARE_VIEWS_TABLE) 2>&1 | tee $(basename $(COMPARE_VIEWS_TABLE)).txt

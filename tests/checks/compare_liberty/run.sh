@@ -73,7 +73,7 @@ copy() {
 
 copy missing_corner
 rm "$work/missing_corner/jaluit_sre_TT.lib"
-judge missing_corner "FAIL TT: the new views folder .*missing_corner has no jaluit_sre_TT.lib"
+judge missing_corner "FAIL TT: the new views folder .*missing_corner has no jaluit_sre_TT_late.lib or jaluit_sre_TT.lib"
 copy missing_pin
 sed -i '/pin("in_data\[1\]")/,/^    }$/d' "$work/missing_pin/jaluit_sre_SS.lib"
 judge missing_pin "FAIL SS: pin in_data\[1\] is in .*old/jaluit_sre_SS.lib and not in"
@@ -97,6 +97,44 @@ judge missing_table "FAIL FF: pin out_data\[0\] has no fall_transition table in 
 copy unknown_arc
 sed -i '/pin("in_valid")/,/^    }$/s/timing_type : setup_rising/timing_type : recovery_rising/' "$work/unknown_arc/jaluit_sre_SS.lib"
 judge unknown_arc "FAIL .*jaluit_sre_SS.lib:[0-9]*: pin in_valid has an arc of type recovery_rising, which this comparison does not know"
+
+# Models named early and late: the late ones stand for a folder's single
+# models, and early ones are compared only with early ones
+echo "bad inputs: models named early and late"
+mkdir -p "$work/named/old" "$work/named/new"
+for corner in SS TT FF; do
+  cp "$cases/new/jaluit_sre_$corner.lib" "$work/named/new/jaluit_sre_${corner}_late.lib"
+  cp "$cases/old/jaluit_sre_$corner.lib" "$work/named/old/jaluit_sre_${corner}_early.lib"
+  cp "$cases/new/jaluit_sre_$corner.lib" "$work/named/new/jaluit_sre_${corner}_early.lib"
+done
+# Compare two folders, which must pass, read the file named and give the
+# good pair's largest change
+judge_same() {
+  local name=$1 read=$2
+  shift 2
+  if python3 scripts/compare_liberty.py "$@" --table "$work/$name.tsv" > "$work/$name.log" 2>&1 \
+    && grep -q "read .*$read" "$work/$name.log" \
+    && grep -q "SS: largest change +3.25 ps on out_data\[1\]" "$work/$name.log"; then
+    echo "bad input $name: PASS, $read compared as the good pair"
+    caught=$((caught + 1))
+  else
+    echo "bad input $name: FAIL, $read not compared as the good pair (see $work/$name.log)"
+    missed=$((missed + 1))
+  fi
+}
+judge_same late_named named/new/jaluit_sre_SS_late.lib --old "$cases/old" --new "$work/named/new"
+judge_same early_named named/old/jaluit_sre_SS_early.lib --old "$work/named/old" --new "$work/named/new" --model early
+if python3 scripts/compare_liberty.py --old "$cases/old" --new "$work/named/new" --model early \
+     --table "$work/no_early.tsv" > "$work/no_early.log" 2>&1; then
+  echo "bad input no_early: FAIL, early models compared with a folder that has none"
+  missed=$((missed + 1))
+elif grep -q "FAIL SS: the old views folder .* has no jaluit_sre_SS_early.lib$" "$work/no_early.log"; then
+  echo "bad input no_early: PASS, $(grep -m1 FAIL "$work/no_early.log")"
+  caught=$((caught + 1))
+else
+  echo "bad input no_early: FAIL, no message of the missing early model (see $work/no_early.log)"
+  missed=$((missed + 1))
+fi
 
 echo "bad inputs: $caught caught, $missed missed"
 [ $missed -eq 0 ]
