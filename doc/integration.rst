@@ -341,23 +341,26 @@ layout, the results folder and the scripts' commit, says how the
 parasitics were extracted, and gives the size and sha256 of
 each view and of the run files that the views were read from.
 
-=========================  =============================================================
-file                       content
-=========================  =============================================================
-``jaluit_sre.gds``         the routed block merged with the cell layouts, copied from the run
-``jaluit_sre.lef``         abstract: outline, signal pins on M5 at the south edge, VDD and VSS as the M9 straps, obstructions
-``jaluit_sre_SS.lib``      timing model at SS, 0.63 V, 100 C
-``jaluit_sre_TT.lib``      timing model at TT, 0.70 V, 25 C
-``jaluit_sre_FF.lib``      timing model at FF, 0.77 V, 0 C
-``jaluit_sre.v``           the flat netlist that the parasitics were extracted from, without physical cells
-``jaluit_sre.spef``        parasitics of the routed block, extracted as sign-off extracts them
-``jaluit_sre_lvs.v``       the same netlist with every tap, fill and decap cell and the VDD and VSS connections, for LVS
-``physical_cells.tsv``     the physical cells in the LVS netlist, by cell, kind and count
-``jaluit_sre_func.sdc``    constraints of the functional mode
-``jaluit_sre_shift.sdc``   constraints of the scan shift mode
-``slot_map.tsv``           column, slot and row of every scripted register in the routed layout
-``slot_scripts/``          the slot rules and the scripts that place the registers and write the map
-=========================  =============================================================
+===========================  =============================================================
+file                         content
+===========================  =============================================================
+``jaluit_sre.gds``           the routed block merged with the cell layouts, copied from the run
+``jaluit_sre.lef``           abstract: outline, signal pins on M5 at the south edge, VDD and VSS as the M9 straps, obstructions
+``jaluit_sre_SS_late.lib``   late timing model at SS, 0.63 V, 100 C
+``jaluit_sre_SS_early.lib``  early timing model at SS
+``jaluit_sre_TT_late.lib``   late timing model at TT, 0.70 V, 25 C
+``jaluit_sre_TT_early.lib``  early timing model at TT
+``jaluit_sre_FF_late.lib``   late timing model at FF, 0.77 V, 0 C
+``jaluit_sre_FF_early.lib``  early timing model at FF
+``jaluit_sre.v``             the flat netlist that the parasitics were extracted from, without physical cells
+``jaluit_sre.spef``          parasitics of the routed block, extracted as sign-off extracts them
+``jaluit_sre_lvs.v``         the same netlist with every tap, fill and decap cell and the VDD and VSS connections, for LVS
+``physical_cells.tsv``       the physical cells in the LVS netlist, by cell, kind and count
+``jaluit_sre_func.sdc``      constraints of the functional mode
+``jaluit_sre_shift.sdc``     constraints of the scan shift mode
+``slot_map.tsv``             column, slot and row of every scripted register in the routed layout
+``slot_scripts/``            the slot rules and the scripts that place the registers and write the map
+===========================  =============================================================
 
 The abstract covers every layer that the block uses, M1 to M9 and the
 threshold-voltage layers, with one obstruction, and cuts each pin out of
@@ -400,27 +403,112 @@ in the block's scope when you time the block flat inside the SoC.
 Timing models
 ~~~~~~~~~~~~~
 
-Each timing model is written in a session that loads only its own
-corner's libraries, on the run's SPEF. With several corners loaded, a
-model takes the slow corner's clock-to-output at the fast corner, which
-hides hold misses at the SoC. The models are written from the functional
-view with ``clk`` left out of ``set_driving_cell``, because the model
-writer counts the clock port's driving cell into every arc, and your clock
-tree drives that pin. The other inputs keep the BUFx2_ASAP7_75t_L of the
-budget. The outputs' 5 fF load is left out as well, because the writer
-times each clock-to-output arc with that load and then adds the load of its
-table on top. On r10 that put 37 ps too much on ``out_valid`` at SS, whose
-pin is driven by a small buffer. Each output arc is a table over the load
-that your wires and pins put on the pin. ``scan_en`` is held at 0, so no scan path is in the models. The
-cell area is the area of the outline, and VDD and VSS are supply pins.
+Each corner has a pair of timing models of the cell ``jaluit_sre``, with
+the same pins, arcs and table axes. The late model gives every output the
+clock-to-output of its longest path from ``clk``, and the early model that
+of its shortest path. Both give every input the same two checks: the setup
+of its longest path to a register and the hold of its shortest path, each
+the largest over the registers that the input reaches and over rise and
+fall. Releases 1.3 and earlier handed off one model a corner
+(``jaluit_sre_SS.lib`` and so on), which held the late clock-to-output
+alone.
 
-Note what the models leave out. The writer drops the constraints' derates,
-so the arcs carry no on-chip variation, and you must derate them at the
-SoC as your own cells. The setup and hold figures are single values, taken
-at the input slew of the budget's driver. Each output arc gives the late
-clock-to-output alone, so a hold check at the SoC that uses it is
-optimistic by the difference to the early arrival, which the table below
-lists.
+Read the pair of a corner as its max and min library, so that your timer
+takes setup from the late model and hold from the early one. In OpenSTA
+that is ``read_liberty -max jaluit_sre_FF_late.lib`` and ``read_liberty
+-min jaluit_sre_FF_early.lib``, with ``-corner`` where you define several
+corners. A trial with the FF pair of r22 in OpenSTA, with propagated
+clocks and 5 fF on ``out_valid``, took 299.9 ps from the early model into
+the hold check of a register behind ``out_valid``, 314.7 ps from the late
+one into its setup check, and the hold of ``in_valid`` from the early
+model.
+
+==============================  ===========================  ================================================
+check at the SoC                model                        figures that it takes
+==============================  ===========================  ================================================
+setup at SS                     ``jaluit_sre_SS_late.lib``   late clock-to-output of every output, setup of every input
+hold at FF                      ``jaluit_sre_FF_early.lib``  early clock-to-output of every output, hold of every input
+setup and hold at TT, FF, SS    the pair of that corner      as above, late for setup, early for hold
+==============================  ===========================  ================================================
+
+Sign-off times the block in both modes at SS, TT and FF, so time the
+ports at all three corners, each with its own pair. A model read alone
+serves only its own check. The late model alone makes an output's hold
+check optimistic by the early-late difference (40.7 ps on ``out_valid`` at
+SS and 14.3 ps at FF on r22), and the early model alone makes its setup
+check optimistic by the same amount. The input checks are the same in
+both models, so neither is optimistic on an input.
+
+The models are written one corner to a session, on the run's SPEF, which
+``flow/scripts/extract.tcl`` extracts as sign-off does. With several
+corners loaded, a model takes the slow corner's clock-to-output at the
+fast corner, which hides hold misses at the SoC. OpenROAD's
+``write_timing_model`` writes the late model. It gives each output the
+clock-to-output of its longest path alone, while its input checks already
+take the longest path for setup and the shortest for hold. The early model
+is the late one with each clock-to-output table moved by the difference
+between the latest and earliest arrival at the output, for rise and fall
+apart, timed in the same session. The build stops where the writer's table
+differs by more than 1 ps from the session's own late arrival, or where an
+output has a delay arc other than from ``clk``.
+
+The models are written from the functional view with ``clk`` left out of
+``set_driving_cell``, because the model writer counts the clock port's
+driving cell into every arc, and your clock tree drives that pin. The
+other inputs keep the BUFx2_ASAP7_75t_L of the budget. The outputs' 5 fF
+load is left out as well, because the writer times each clock-to-output
+arc with that load and then adds the load of its table on top. On r10 that
+put 37 ps too much on ``out_valid`` at SS, whose pin is driven by a small
+buffer. Each output arc is a table over the load that your wires and pins
+put on the pin. The writer takes the block's wire on an output as a lumped
+load on its driver, so each table also gets the delay that a load takes
+through that wire's resistance, in proportion to the load, from flat
+timing with no load and with 5 fF. On r22 that adds up to 7.5 ps at SS,
+8.5 ps at TT and 9.1 ps at FF (``scan_out[1]``, at 5 fF), and the models
+of release 1.3 lacked it. ``scan_en`` is held at 0, so no scan path is in
+the models. The cell area is the area of the outline, and VDD and VSS are
+supply pins. The setup and hold figures are single values, taken at the
+input slew of the budget's driver.
+
+``rst_n`` has a setup arc only, which is the first synchronizer stage's
+own check. The constraints bound ``rst_n`` with a maximum delay of 420 ps
+from the pin, without clock latency, and drop its hold check. A setup arc
+can't carry that bound, so time ``rst_n`` as the asynchronous input that it
+is, with the constraints view.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models carry the block's own cells and wires at the corner's
+libraries and none of the constraints' variation. The model writer sets
+every ``set_timing_derate`` of the constraints aside, so neither the 5%
+early and late derates on the block's cells and nets nor the derates on
+the SRAMs' arcs are in any figure. The clock uncertainty of the
+constraints (25 ps for setup, 8 ps for hold) is not in them either, and
+every figure counts from the edge at the ``clk`` pin. Add both on your
+side:
+
+- Apply your own clock uncertainty to ``clk`` at the block's pin, as at
+  any register of the SoC.
+- Derate the models' clock-to-output arcs as cells of your own, 0.95
+  early and 1.05 late for the block's own derates. A derate on the cell
+  scales the whole arc, clock tree and data path together, as the block's
+  derates do, so the derated figures equal flat timing with the derates
+  (the columns with OCV below, within 0.03%).
+- A derate does not reproduce the block's variation on an input check,
+  because the check is the difference of a data path and a clock path, and
+  scaling a negative setup makes it smaller. Keep a margin on the inputs
+  instead, at least the difference between the columns with and without
+  OCV below: on the six inputs of the table up to 34.9 ps of setup and
+  24.4 ps of hold at SS, 25.6 and 18.2 ps at TT, and 20.5 and 14.6 ps at
+  FF. The other inputs were not timed with the derates.
+
+With ideal clocks, OpenSTA takes the block's clock insertion delay (the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``) off
+the clock-to-output arcs and the input checks, as a tree that your flow
+balances to the block would. The figures here are those of propagated
+clocks. Where the models and flat timing of the block inside the SoC (its
+netlist, SPEF and constraints view) differ, flat timing is the reference.
 
 Slot map
 ~~~~~~~~
@@ -443,20 +531,86 @@ Check against the layout
 views to the layout and prints a table. It compares the abstract's size
 and pins with the DEF and with ``flow/pin_order.txt``, and its supply pins
 with the DEF's M9 straps. For each corner it times the routed block flat
-on its SPEF, one corner to a session, and compares the setup and hold of
-six inputs and the clock-to-output of five outputs with the timing model.
-A model figure may differ from flat timing by 2 ps or 1%, whichever is
-more, and the check fails beyond that. It also reads each constraints view
+on its SPEF, one corner to a session, and compares every port arc of both
+models with it: the setup and hold of every input with its longest and
+shortest path, the late clock-to-output of every output with its longest
+path and the early one with its shortest, at 5 fF and at 5 fF plus the
+pin's capacitance. An arc without a timed path, or a timed path without
+an arc, fails. A model figure may differ from flat timing by 2 ps or 1%,
+whichever is more, and the check fails beyond that. It prints each pass
+of the ports named in ``VIEWS_CHECK_INPUTS`` and ``VIEWS_CHECK_OUTPUTS``,
+with their flat figures with the constraints' derates beside them, and for
+the other ports only the largest difference of each figure. It also reads
+each constraints view
 back on the block at SS, and fails on any warning, such as a name that
 matches nothing, and on an unconstrained endpoint in the functional mode.
 In the shift mode the registers behind clock gates are unconstrained in
 OpenSTA, which passes no clock edge through a gate whose test enable is
 held at 1, so their count is only printed. ``make test-views`` shows the check failing on a
-model moved by 20 ps, on an FF model that is the SS one, on two swapped
-pins in the abstract, on a constraints view that sources a file, on a
-netlist that lacks a cell and on an output table that leaves out the
-block's own wire or counts it twice, and the build failing on a run
-without its DEF and on a corner without its sequential cells.
+model moved by 20 ps, on an early FF model that is the early SS one, on
+the early and late FF models exchanged, on two swapped pins in the
+abstract, on a constraints view that sources a file, on a netlist that
+lacks a cell and on an output table that leaves out the block's own wire
+or counts it twice, and the build failing on a run without its DEF and on
+a corner without its sequential cells.
+
+The views of r22's layout, rebuilt from commit 6033983 with the same
+content as r22 (commit 8cfea4a) and written and checked by the scripts of
+c40407f, passed all 2,821 checks: 2,802 arcs of the six models at the
+three corners, each within 0.1 ps of flat timing, and the abstract,
+supply pins, manifest, library names and constraints views. The figures
+of the ports of the table, in ps, with clock-to-output at 5 fF:
+
+======  =================  ===========  ==========  ================  ===============
+corner  output             early        late        early, with OCV   late, with OCV
+======  =================  ===========  ==========  ================  ===============
+SS      ``out_valid``      513.8        554.5       488.1             582.2
+SS      ``in_ready``       476.8        508.7       452.9             534.2
+SS      ``out_eol``        464.0        492.9       440.8             517.5
+SS      ``out_data[0]``    462.6        492.2       439.4             516.8
+SS      ``out_data[159]``  459.5        491.9       436.6             516.5
+TT      ``out_valid``      378.0        400.7       359.1             420.7
+TT      ``in_ready``       353.4        371.3       335.7             389.9
+TT      ``out_eol``        343.4        359.0       326.2             376.9
+TT      ``out_data[0]``    341.9        358.0       324.8             375.9
+TT      ``out_data[159]``  340.4        358.1       323.4             376.1
+FF      ``out_valid``      298.1        312.4       283.2             328.0
+FF      ``in_ready``       281.9        292.9       267.8             307.6
+FF      ``out_eol``        273.3        282.1       259.6             296.2
+FF      ``out_data[0]``    271.7        280.8       258.1             294.9
+FF      ``out_data[159]``  271.0        281.3       257.4             295.4
+======  =================  ===========  ==========  ================  ===============
+
+======  =================  ===========  ==========  ================  ===============
+corner  input              setup        hold        setup, with OCV   hold, with OCV
+======  =================  ===========  ==========  ================  ===============
+SS      ``in_valid``       57.3         177.0       91.1              201.4
+SS      ``in_sof``         -136.4       203.8       -112.3            226.3
+SS      ``in_cfg``         -130.2       203.2       -106.5            226.2
+SS      ``in_data[0]``     -117.5       199.8       -93.0             223.1
+SS      ``in_data[119]``   -112.9       176.3       -87.8             200.6
+SS      ``out_ready``      51.8         206.8       86.7              229.4
+TT      ``in_valid``       21.5         143.7       46.2              161.9
+TT      ``in_sof``         -116.0       165.4       -98.1             182.1
+TT      ``in_cfg``         -113.5       163.9       -96.2             180.9
+TT      ``in_data[0]``     -101.8       162.3       -83.8             179.6
+TT      ``in_data[119]``   -98.6        144.8       -80.0             162.8
+TT      ``out_ready``      27.1         163.3       52.7              180.2
+FF      ``in_valid``       8.0          123.0       27.8              137.6
+FF      ``in_sof``         -101.8       142.4       -87.5             155.8
+FF      ``in_cfg``         -99.7        139.8       -85.9             153.4
+FF      ``in_data[0]``     -91.4        139.7       -77.0             153.4
+FF      ``in_data[119]``   -87.9        125.5       -73.1             139.8
+FF      ``out_ready``      16.9         136.6       37.4              150.2
+======  =================  ===========  ==========  ================  ===============
+
+The same layout with the scripts of release 1.3 passed 64 of 64 checks,
+which compared eleven ports with the late models alone. Compared on every
+port arc, those late models and the early models made the same way missed
+flat timing on 53 ``scan_out`` and 18 ``out_data`` arcs by up to 9.1 ps
+(``scan_out[1]`` at FF, early), all earlier than flat timing, because
+they lacked the delay through the output wire. The models are now built
+with it.
 
 The check on the views of r18 (commit 084fe05), written by the scripts of
 1a801eb from the same layout, gave the figures below, in ps, beside the
@@ -834,10 +988,10 @@ Caveats
   boxes. Nothing inside an SRAM, nor its pins' connection to its layout,
   has been checked, and LVS of the SoC must check them with the provider's
   views.
-- The timing models carry no on-chip variation and only the late
-  clock-to-output. Flat timing of the block inside the SoC, with its
-  netlist, SPEF and constraints view, is the reference where the two
-  differ.
+- The timing models carry no on-chip variation and no clock uncertainty
+  (Timing models, What the models leave out). Flat timing of the block
+  inside the SoC, with its netlist, SPEF and constraints view, is the
+  reference where the two differ.
 - The constraints views and the models of release 1.2.1 were written by
   the scripts at 6dbbdb7 from r21's layout (commit da657d1). Its sign-off
   ended SIGNOFF PASS with 30 checks passed (runs/r21_signoff.rst).

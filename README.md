@@ -167,8 +167,8 @@ of mask layers). `make signoff` runs the sign-off command on the routed
 layout, the same layout checks and simulations, and the clock check by
 group (all registers, SRAMs, port registers and the vertical tap and
 filter group). `make views` writes the
-hand-off views of the routed layout (abstract LEF, Liberty at SS, TT and
-FF, the netlist and an LVS netlist with the physical cells, constraints of
+hand-off views of the routed layout (abstract LEF, early and late Liberty
+at SS, TT and FF, the netlist and an LVS netlist with the physical cells, constraints of
 both modes, SPEF, GDS, the slot map and a manifest with checksums), and
 `make views-check` holds them to the layout they came from, and `make
 compare-views OLD_VIEWS=... NEW_VIEWS=...` compares two releases' timing
