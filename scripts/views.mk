@@ -26,7 +26,8 @@ endif
 
 VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/,$(VIEWS_DESIGN).lef $(VIEWS_DESIGN)_lvs.v physical_cells.tsv)
 VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(mode).sdc)
-VIEWS_TIMING = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner).lib)
+VIEWS_MODELS := early late
+VIEWS_TIMING = $(foreach corner,$(VIEWS_CORNERS),$(foreach model,$(VIEWS_MODELS),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner)_$(model).lib))
 VIEWS_NETLIST := $(VIEWS_DIR)/$(VIEWS_DESIGN).v
 VIEWS_COPIES := $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN).,gds spef)
 VIEWS_SLOTS := $(VIEWS_DIR)/slot_map.tsv
@@ -86,9 +87,10 @@ $(VIEWS_LAYOUT) &: $(VIEWS_DEF) scripts/views_common.tcl scripts/write_layout_vi
 $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.sdc: $(VIEWS_INPUTS) $(CONSTRAINTS) scripts/write_sdc_view.tcl
 	$(call run_views,write_sdc_view,VIEWS_MODE=$* VIEWS_CORNER=SS VIEWS_SDC=constraints/$*.sdc VIEWS_LIBS="$(call corner_libs,SS)",sdc_$*.log,$@)
 
-# Timing models, one corner to a session, from the functional view
-$(VIEWS_DIR)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_INPUTS) $(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc scripts/write_timing_view.tcl
-	$(call run_views,write_timing_view,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc VIEWS_LIBS="$(call corner_libs,$*)",timing_$*.log,$@)
+# Early and late timing models of one corner, in a session of their own,
+# from the functional view
+$(VIEWS_DIR)/$(VIEWS_DESIGN)_%_early.lib $(VIEWS_DIR)/$(VIEWS_DESIGN)_%_late.lib: $(VIEWS_INPUTS) $(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc scripts/write_timing_view.tcl
+	$(call run_views,write_timing_view,VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_SDC=$(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc VIEWS_LIBS="$(call corner_libs,$*)",timing_$*.log,$(VIEWS_DIR)/$(VIEWS_DESIGN)_$*_early.lib $(VIEWS_DIR)/$(VIEWS_DESIGN)_$*_late.lib)
 
 # The netlist that the parasitics were extracted from, checked against the
 # DEF and the SPEF
@@ -145,7 +147,7 @@ views-check: $(VIEWS_DIR)/manifest.txt $(VIEWS_CHECK_FLAT) $(VIEWS_CHECK_SDC) sc
 	  2>&1 | tee $(VIEWS_WORK)/views_check.txt
 
 $(VIEWS_WORK)/check_flat_%.tsv: $(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc $(VIEWS_INPUTS) scripts/check_views_timing.tcl
-	$(call run_views_check,check_views_timing,VIEWS_CORNER=$* VIEWS_SDC=$< VIEWS_LIBS="$(call corner_libs,$*)" \
+	$(call run_views_check,check_views_timing,VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_SDC=$< VIEWS_LIBS="$(call corner_libs,$*)" \
 	  VIEWS_TABLE=$@ VIEWS_CHECK_INPUTS="$(VIEWS_CHECK_INPUTS)" VIEWS_CHECK_OUTPUTS="$(VIEWS_CHECK_OUTPUTS)",check_flat_$*.log,$@)
 
 $(VIEWS_WORK)/check_sdc_%.tsv: $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.sdc $(VIEWS_INPUTS) scripts/check_views_sdc.tcl
@@ -163,13 +165,16 @@ test-views:
 # views folder (NEW_VIEWS, this checkout's views unless told another), by
 # port group and corner: the largest change of any table value of each kind
 # of arc, printed, and the whole table as TSV. Both folders are only read.
+# COMPARE_VIEWS_MODEL picks the early or the late models, and the single
+# model of release 1.3 and earlier stands for the late one.
 OLD_VIEWS ?=
 NEW_VIEWS ?= $(VIEWS_DIR)
 COMPARE_VIEWS_CORNERS ?= SS TT FF
+COMPARE_VIEWS_MODEL ?= late
 COMPARE_VIEWS_TABLE ?= $(VIEWS_WORK)/compare_liberty.tsv
 
 compare-views:
 	@test -n "$(OLD_VIEWS)" || { echo "compare-views: FAIL name the earlier release's views folder in OLD_VIEWS"; exit 1; }
 	@mkdir -p $(dir $(COMPARE_VIEWS_TABLE))
 	@set -o pipefail; python3 scripts/compare_liberty.py --old $(OLD_VIEWS) --new $(NEW_VIEWS) \
-	  --corners $(COMPARE_VIEWS_CORNERS) --table $(COMPARE_VIEWS_TABLE) 2>&1 | tee $(basename $(COMPARE_VIEWS_TABLE)).txt
+	  --corners $(COMPARE_VIEWS_CORNERS) --model $(COMPARE_VIEWS_MODEL) --table $(COMPARE_VIEWS_TABLE) 2>&1 | tee $(basename $(COMPARE_VIEWS_TABLE)).txt
