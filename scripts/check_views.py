@@ -121,15 +121,6 @@ def read_pin_order(path):
     return [line.strip() for line in open(path) if line.strip() and not line.startswith("#")]
 
 
-def read_grid(path):
-    """M9 strap settings of the power grid script."""
-    for line in open(path):
-        if re.match(r"\s*add_pdn_stripe\b", line) and re.search(r"-layer\s+M9\b", line):
-            settings = dict(re.findall(r"-(width|spacing|pitch|offset)\s+(\S+)", line))
-            return {key: round(float(value) * 1000) for key, value in settings.items()}
-    return None
-
-
 def read_liberty(path):
     """Per pin: capacitance, setup and hold (worst of rise and fall) and clock-to-output tables; the voltage and library name."""
     text = open(path).read()
@@ -231,25 +222,23 @@ def check_abstract(report, arguments):
     layers = sorted({rect[0] for pin in signals.values() for rect in pin["rects"]})
     report.note(f"signal pins on {', '.join(layers)}, {len(order)} in the order file")
 
-    # Supply pins: the M9 straps of the DEF
-    grid = read_grid(arguments.grid)
+    # Supply pins: the M9 straps of the DEF, which must repeat at the die
+    # width so that one SoC grid meets abutted blocks
     for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         pin = lef["pins"].get(net)
         rects = pin["rects"] if pin else []
         report.expect(f"lef_supply_{net}", pin is not None and pin["use"] == use and rects == straps.get(net),
                       f"{len(rects)} M9 straps in the abstract, {len(straps.get(net, []))} in the DEF's special wiring")
-        if len(rects) > 1:
-            centres = sorted((rect[1] + rect[3]) / 2 for rect in rects)
-            pitches = sorted({round(right - left) for left, right in zip(centres, centres[1:])})
-            widths = sorted({rect[3] - rect[1] for rect in rects})
-            report.note(f"{net} straps on M9: {len(rects)}, width {'/'.join(microns(width) for width in widths)} um, "
-                        f"pitch {'/'.join(microns(pitch) for pitch in pitches)} um, first centre "
-                        f"{microns(centres[0])} um from the west edge, y {microns(rects[0][2])} to {microns(rects[0][4])} um")
-            if grid:
-                same = widths == [grid.get("width")] and pitches == [grid.get("pitch")]
-                report.note(f"{net}: flow/scripts/pdn.tcl now gives M9 width {microns(grid.get('width', 0))}, "
-                            f"pitch {microns(grid.get('pitch', 0))}, offset {microns(grid.get('offset', 0))} um"
-                            + ("" if same else "; NOTE the views come from a layout with another M9 grid"))
+        centres = sorted((rect[1] + rect[3]) / 2 for rect in rects)
+        pitches = sorted({round(right - left) for left, right in zip(centres, centres[1:])})
+        widths = sorted({rect[3] - rect[1] for rect in rects})
+        repeats = (len(pitches) == 1 and len(centres) * pitches[0] == die[0]
+                   and centres[0] + die[0] - centres[-1] == pitches[0])
+        report.expect(f"supply_{net}_repeats", repeats,
+                      f"{net} straps on M9: {len(rects)}, width {'/'.join(microns(width) for width in widths)} um, "
+                      f"pitch {'/'.join(microns(pitch) for pitch in pitches)} um, first centre "
+                      f"{microns(centres[0]) if centres else '-'} um from the west edge, against a die "
+                      f"{microns(die[0])} um wide")
 
 
 def clock_to_output(tables, figure, load):
@@ -387,7 +376,6 @@ def main():
     parser.add_argument("--design", default="jaluit_sre")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pin-order", required=True)
-    parser.add_argument("--grid", required=True, help="power grid script")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--flat", nargs="+", required=True, help="flat timing table of each corner, in order")
     parser.add_argument("--sdc-checks", nargs="+", required=True)

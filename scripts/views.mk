@@ -142,7 +142,7 @@ VIEWS_CHECK_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/check_sdc_$(mode).
 
 views-check: $(VIEWS_DIR)/manifest.txt $(VIEWS_CHECK_FLAT) $(VIEWS_CHECK_SDC) scripts/check_views.py
 	@set -o pipefail; python3 scripts/check_views.py --views $(VIEWS_DIR) --design $(VIEWS_DESIGN) \
-	  --def $(VIEWS_DEF) --pin-order $(PIN_ORDER) --grid flow/scripts/pdn.tcl --corners $(VIEWS_CORNERS) \
+	  --def $(VIEWS_DEF) --pin-order $(PIN_ORDER) --corners $(VIEWS_CORNERS) \
 	  --flat $(VIEWS_CHECK_FLAT) --sdc-checks $(VIEWS_CHECK_SDC) --run "$(VIEWS_RUN_NAME)" --commit $(VIEWS_COMMIT) \
 	  2>&1 | tee $(VIEWS_WORK)/views_check.txt
 

@@ -92,7 +92,7 @@ else
     else
       # shellcheck disable=SC2086
       python3 scripts/check_views.py --views "$copy" --design jaluit_sre --def "$results/6_final.def" \
-        --pin-order "${VIEWS_PIN_ORDER:-flow/pin_order.txt}" --grid flow/scripts/pdn.tcl --corners $corners \
+        --pin-order "${VIEWS_PIN_ORDER:-flow/pin_order.txt}" --corners $corners \
         --flat $flat --sdc-checks $sdc_checks --run "$VIEWS_RUN_NAME" --commit "$VIEWS_COMMIT" > "$work/$name.log" 2>&1
     fi
     status=$?
