@@ -83,8 +83,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched into 16 chains after global placement; the RTL ties scan_out low and reads no scan_in"
 
-# Reset. Sign-off does not search the shift mode, which only shifts the
-# chains, and the tester holds rst_n high while they shift.
+# Reset. Sign-off searches the functional mode alone for crossings, and the
+# tester holds rst_n high while the chains shift.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
