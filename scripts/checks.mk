@@ -89,6 +89,28 @@ check-scan-shift:
 	@set -o pipefail; SCAN_LEFS="$(CHECK_LEFS)" SCAN_DEF=$(SCAN_DEF) \
 	  $(OPENROAD) -no_splash -no_init -exit scripts/scan_shift_sim.tcl 2>&1 | grep -v '^\[INFO ODB' | tee build/simchecks/scan_shift_sim.log
 
+# Scan links, unconstrained endpoints and scan_en in the shift mode, on the
+# routed layout at one corner, with the flow's parasitics unless told
+# another, such as a sign-off run's OUT/parasitics/CORNER.spef
+SHIFT_CORNER ?= SS
+SHIFT_DEF ?= $(RESULTS)/6_final.def
+SHIFT_SPEF ?= $(RESULTS)/6_final.spef
+SHIFT_SDC ?= constraints/shift.sdc
+SHIFT_LOG ?= $(CHECK_BUILD)/shift_links_$(SHIFT_CORNER).log
+SHIFT_ENV = CHECK_LEFS="$(CHECK_LEFS)" SHIFT_CORNER=$(SHIFT_CORNER) SHIFT_LIBS="$(call corner_libs,$(SHIFT_CORNER))" \
+  SHIFT_DEF=$(SHIFT_DEF) SHIFT_SPEF=$(SHIFT_SPEF)
+
+.PHONY: report-shift-links test-shift-links
+
+report-shift-links:
+	@mkdir -p $(dir $(SHIFT_LOG))
+	@set -o pipefail; $(SHIFT_ENV) SHIFT_SDC=$(SHIFT_SDC) $(OPENROAD) -no_splash -no_init -exit scripts/report_shift_links.tcl 2>&1 \
+	  | grep -v -e '^\[INFO ODB' -e '^\[WARNING STA-1212' | tee $(SHIFT_LOG)
+
+# The report must fail on release 1.3's shift mode, which holds scan_en at 1
+test-shift-links:
+	@$(SHIFT_ENV) OPENROAD=$(OPENROAD) SHIFT_TEST_WORK=$(CHECK_BUILD)/shift_links tests/checks/shift_links/run.sh
+
 # The REVISION bench must fail on a wrong expected value and on damaged RTL
 test-revision-bench:
 	@REVISION_TEST_WORK=build/bench/revision_bad tests/checks/revision/run.sh

@@ -174,7 +174,12 @@ both modes, SPEF, GDS, the slot map and a manifest with checksums), and
 compare-views OLD_VIEWS=... NEW_VIEWS=...` compares two releases' timing
 models by port. `make ir-regions` gives a sign-off run's IR drop by
 region, and `make size-by-unit` the cells, hold and repair buffers by unit
-and cause. The views and the ECO stage are described in
+and cause. `make report-shift-links SHIFT_CORNER=FF` (or SS, TT) times the
+routed layout in the shift mode and reports the scan links timed, the
+unconstrained endpoints, `scan_en` and the worst hold of a link through a
+gated flip-flop, and `make test-shift-links` shows it failing on release
+1.3's shift constraints. Neither runs in CI or in `make signoff`. The views
+and the ECO stage are described in
 [doc/integration.rst](doc/integration.rst).
 `make test-eco` and `make test-eco-checks` show the ECO stage and the
 checks of a patched layout failing on bad inputs. They need the routed
