@@ -315,13 +315,17 @@ that loads a state through the chains must load their complement. Take
 the polarity of each flip-flop from the netlist, not from the RTL, when
 you load or read state through scan.
 
-``scan_en`` is 0 in functional mode, and both sign-off modes hold it
-constant, so its changes are timed only by the layout's own constraints.
-They give the paths from ``scan_en`` to the 22,404 flip-flops and the clock
-gates five functional periods (4.2 ns) for setup, with the 340 ps input
-budget, and a hold check at the launching edge. Change ``scan_en`` only
-while the clock runs at the shift rate, and at least one shift period
-before the next capture or shift edge.
+``scan_en`` is 0 in functional mode. The shift mode leaves it free, so
+its paths to the SE pins of the 22,409 chained flip-flops and to the test
+enables of the 235 clock gates are timed at the 5.0 ns shift clock, with
+the 340 ps input budget, together with every scan link and the capture
+paths. The layout's own constraints give the same paths five functional
+periods (4.2 ns) for setup and a hold check at the launching edge. Change
+``scan_en`` only while the clock runs at the shift rate, and at least one
+shift period before the next capture or shift edge. Time the shift view
+as it stands. If you hold ``scan_en`` at 1, a timer that reads the kit's
+Liberty passes no rising edge through the clock gates and leaves every
+register behind them untimed.
 
 Hand-off views
 --------------
@@ -448,13 +452,12 @@ six inputs and the clock-to-output of five outputs with the timing model.
 A model figure may differ from flat timing by 2 ps or 1%, whichever is
 more, and the check fails beyond that. It also reads each constraints view
 back on the block at SS, and fails on any warning, such as a name that
-matches nothing, and on an unconstrained endpoint in the functional mode.
-In the shift mode the registers behind clock gates are unconstrained in
-OpenSTA, which passes no clock edge through a gate whose test enable is
-held at 1, so their count is only printed. ``make test-views`` shows the check failing on a
+matches nothing, and on an unconstrained endpoint in either mode.
+``make test-views`` shows the check failing on a
 model moved by 20 ps, on an FF model that is the SS one, on two swapped
 pins in the abstract, on a constraints view that sources a file, on a
-netlist that lacks a cell and on an output table that leaves out the
+shift view read back with an unconstrained endpoint, on a netlist that
+lacks a cell and on an output table that leaves out the
 block's own wire or counts it twice, and the build failing on a run
 without its DEF and on a corner without its sequential cells.
 

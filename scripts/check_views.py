@@ -308,14 +308,10 @@ def check_constraints(report, arguments):
             warnings = [line.strip() for line in open(log)
                         if re.search(r"WARNING|ERROR", line) and not re.search(r"STA-1212", line)] \
                 if os.path.isfile(log) else ["no log " + log]
-            # With scan_en held at 1, OpenSTA passes no clock edge through the
-            # clock gates, so their registers are unconstrained in the shift mode
-            # whatever the view says. Sign-off times them itself.
+            # The shift view leaves scan_en free, because the kit's clock gates
+            # pass no rising edge in OpenSTA while their test enable is held at
+            # 1. An unconstrained endpoint fails in either mode.
             unconstrained = int(row["unconstrained"])
-            if mode == "shift" and unconstrained:
-                report.note(f"{mode}: {unconstrained} endpoints behind clock gates are unconstrained in OpenSTA "
-                            "with scan_en at 1, and are not held against the view")
-                unconstrained = 0
             report.expect(f"sdc_{mode}_read_back", not warnings and unconstrained == 0,
                           f"read back at SS: setup slack {float(row['setup_ps']):.1f} ps, hold slack "
                           f"{float(row['hold_ps']):.1f} ps, {len(warnings)} warnings {warnings[:2]}, "

@@ -101,6 +101,30 @@ else
       missed=$((missed + 1))
     fi
   done
+
+  # Read the shift view back with one unconstrained endpoint, as the view
+  # of a mode that holds scan_en at 1 gives
+  name=shift_unconstrained
+  mkdir -p "$work/$name"
+  cp "$flat_work/check_sdc_shift.log" "$work/$name/check_sdc_shift.log"
+  awk -F '\t' 'BEGIN {OFS = "\t"} $1 == "shift" {$4 = $4 + 1} {print}' "$flat_work/check_sdc_shift.tsv" \
+    > "$work/$name/check_sdc_shift.tsv"
+  echo "bad views $name: the shift view's read-back table with $(awk -F '\t' '$1 == "shift" {print $4}' \
+    "$work/$name/check_sdc_shift.tsv") unconstrained endpoints"
+  # shellcheck disable=SC2086
+  python3 scripts/check_views.py --views "$views" --design jaluit_sre --def "$results/6_final.def" \
+    --pin-order "${VIEWS_PIN_ORDER:-flow/pin_order.txt}" --grid flow/scripts/pdn.tcl --corners $corners \
+    --flat $flat --sdc-checks "$flat_work/check_sdc_func.tsv" "$work/$name/check_sdc_shift.tsv" \
+    --run "$VIEWS_RUN_NAME" --commit "$VIEWS_COMMIT" > "$work/$name.log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] && grep -q "FAIL sdc_shift_read_back" "$work/$name.log"; then
+    echo "bad views $name: PASS, the views check exits $status and reports:"
+    grep -m1 "FAIL sdc_shift_read_back" "$work/$name.log" | cut -c1-200
+    caught=$((caught + 1))
+  else
+    echo "bad views $name: FAIL, the views check exits $status without failing sdc_shift_read_back (see $work/$name.log)"
+    missed=$((missed + 1))
+  fi
 fi
 
 echo "views: $caught passed, $missed failed"
