@@ -479,7 +479,7 @@ There is one clock and no asynchronous clock.
 mode     period    scan_en     use
 =======  ========  ==========  ============================================
 func     841.7 ps  0 (case)    functional operation, 1.188 GHz
-shift    5.0 ns    1           scan shift, 200 MHz
+shift    5.0 ns    free        scan shift and capture, 200 MHz
 =======  ========  ==========  ============================================
 
 ``rst_n`` passes through ``sre_reset_sync``, three flip-flops in series
@@ -548,6 +548,36 @@ A register bank that has a reset and sits behind a clock gate must have the
 reset term in the gate's enable. Every reset is synchronous, so without that
 term no clock edge reaches the bank while the reset is asserted, and the
 bank keeps its old value through the reset.
+
+The shift mode leaves ``scan_en`` free and times the block at the 5.0 ns
+tester clock. Every scan link (the SI pin of each of the 22,409 chained
+flip-flops) is then timed for setup and hold, as are the capture paths and
+``scan_en`` itself into the SE pins of the flip-flops and the test enables
+of the 235 clock gates, with the 340 ps input budget. ``scan_en`` is not
+held at 1, because the kit's Liberty gives the clock gate's rising clock
+arc a condition that this constant turns off. A timer that reads that
+Liberty then clocks none of the 17,540 gated flip-flops, and on r22's
+layout it timed 4,778 of the 22,409 links. Sign-off reads a copy of the
+Liberty without that condition and timed the gated links in release 1.3
+too, but no mode of release 1.3 timed a transition of ``scan_en``.
+``make report-shift-links SHIFT_CORNER=SS`` (or TT, FF) times the links on
+a routed layout and fails on an untimed link or an unconstrained endpoint.
+On r22's layout with sign-off's parasitics it gave the figures below, in
+ps.
+
+======  ===========  ==========  ======================  ========================
+corner  shift setup  shift hold  worst hold, gated link  ``scan_en`` setup, hold
+======  ===========  ==========  ======================  ========================
+SS      +371.7       +29.8       +32.1                   +4027.1, +197.6
+TT      +386.6       +17.8       +20.6                   +4177.5, +152.8
+FF      +393.9       +11.7       +12.7                   +4257.4, +123.3
+======  ===========  ==========  ======================  ========================
+
+A gated link is one whose launching or capturing flip-flop is clocked
+through a clock gate. At FF the worst of them ends at
+``u_refiner.low_half[0]``, and the 418 links between two gates have at
+least +14.8 ps. The worst shift setup slack is the bound on ``rst_n``, not
+a scan link.
 
 Stored polarity
 ~~~~~~~~~~~~~~~

@@ -52,3 +52,23 @@ total negative slack               -333.8 ps    0 ps
 
 The RTL changed between the two runs, so the gain in the register paths is
 not the constraint's alone.
+
+Correction (2026-12-22)
+-----------------------
+
+The first paragraph says that sign-off times ``scan_en`` in the shift mode
+at 5 ns. It did not. The shift constraints held ``scan_en`` at 1 by case
+analysis and the functional ones at 0, so no mode timed a transition of
+the port, and only the layout constraints above timed it. A timing run of
+sign-off on r22's layout with those constraints (``--only timing``) timed
+45,746 setup endpoints in the shift mode, among them the 22,409 SI pins,
+22,366 D pins and the 235 clock gates' enables, and no SE pin.
+
+From release 1.4 the shift mode leaves ``scan_en`` free. At the 5 ns
+tester clock it times ``scan_en`` into the SE pins of the 22,409 chained
+flip-flops and of the 235 clock gates, with the 340 ps input budget, as
+well as every scan link and the capture paths. Sign-off's timing run on
+r22's layout with these constraints timed 68,572 setup endpoints in the
+shift mode, the 22,644 SE pins among them, and passed its slack,
+constrained, exceptions and sdc checks. ``scan_en`` had +4027.1 ps of
+setup at SS and +123.3 ps of hold at FF.
