@@ -319,13 +319,17 @@ that loads a state through the chains must load their complement. Take
 the polarity of each flip-flop from the netlist, not from the RTL, when
 you load or read state through scan.
 
-``scan_en`` is 0 in functional mode, and both sign-off modes hold it
-constant, so its changes are timed only by the layout's own constraints.
-They give the paths from ``scan_en`` to the 22,404 flip-flops and the clock
-gates five functional periods (4.2 ns) for setup, with the 340 ps input
-budget, and a hold check at the launching edge. Change ``scan_en`` only
-while the clock runs at the shift rate, and at least one shift period
-before the next capture or shift edge.
+``scan_en`` is 0 in functional mode. The shift mode leaves it free, so
+its paths to the SE pins of the 22,409 chained flip-flops and to the test
+enables of the 235 clock gates are timed at the 5.0 ns shift clock, with
+the 340 ps input budget, together with every scan link and the capture
+paths. The layout's own constraints give the same paths five functional
+periods (4.2 ns) for setup and a hold check at the launching edge. Change
+``scan_en`` only while the clock runs at the shift rate, and at least one
+shift period before the next capture or shift edge. Time the shift view
+as it stands. If you hold ``scan_en`` at 1, a timer that reads the kit's
+Liberty passes no rising edge through the clock gates and leaves every
+register behind them untimed.
 
 Hand-off views
 --------------
@@ -547,13 +551,12 @@ with their flat figures with the constraints' derates beside them, and for
 the other ports only the largest difference of each figure. It also reads
 each constraints view
 back on the block at SS, and fails on any warning, such as a name that
-matches nothing, and on an unconstrained endpoint in the functional mode.
-In the shift mode the registers behind clock gates are unconstrained in
-OpenSTA, which passes no clock edge through a gate whose test enable is
-held at 1, so their count is only printed. ``make test-views`` shows the check failing on a
+matches nothing, and on an unconstrained endpoint in either mode.
+``make test-views`` shows the check failing on a
 model moved by 20 ps, on an early FF model that is the early SS one, on
 the early and late FF models exchanged, on two swapped pins in the
-abstract, on a constraints view that sources a file, on a netlist that
+abstract, on a constraints view that sources a file, on a shift view read
+back with an unconstrained endpoint, on a netlist that
 lacks a cell and on an output table that leaves out the block's own wire
 or counts it twice, and the build failing on a run without its DEF and on
 a corner without its sequential cells.
@@ -565,57 +568,7 @@ three corners, each within 0.1 ps of flat timing, and the abstract,
 supply pins, manifest, library names and constraints views. The figures
 of the ports of the table, in ps, with clock-to-output at 5 fF:
 
-======  =================  ===========  ==========  ================  ===============
-corner  output             early        late        early, with OCV   late, with OCV
-======  =================  ===========  ==========  ================  ===============
-SS      ``out_valid``      513.8        554.5       488.1             582.2
-SS      ``in_ready``       476.8        508.7       452.9             534.2
-SS      ``out_eol``        464.0        492.9       440.8             517.5
-SS      ``out_data[0]``    462.6        492.2       439.4             516.8
-SS      ``out_data[159]``  459.5        491.9       436.6             516.5
-TT      ``out_valid``      378.0        400.7       359.1             420.7
-TT      ``in_ready``       353.4        371.3       335.7             389.9
-TT      ``out_eol``        343.4        359.0       326.2             376.9
-TT      ``out_data[0]``    341.9        358.0       324.8             375.9
-TT      ``out_data[159]``  340.4        358.1       323.4             376.1
-FF      ``out_valid``      298.1        312.4       283.2             328.0
-FF      ``in_ready``       281.9        292.9       267.8             307.6
-FF      ``out_eol``        273.3        282.1       259.6             296.2
-FF      ``out_data[0]``    271.7        280.8       258.1             294.9
-FF      ``out_data[159]``  271.0        281.3       257.4             295.4
-======  =================  ===========  ==========  ================  ===============
-
-======  =================  ===========  ==========  ================  ===============
-corner  input              setup        hold        setup, with OCV   hold, with OCV
-======  =================  ===========  ==========  ================  ===============
-SS      ``in_valid``       57.3         177.0       91.1              201.4
-SS      ``in_sof``         -136.4       203.8       -112.3            226.3
-SS      ``in_cfg``         -130.2       203.2       -106.5            226.2
-SS      ``in_data[0]``     -117.5       199.8       -93.0             223.1
-SS      ``in_data[119]``   -112.9       176.3       -87.8             200.6
-SS      ``out_ready``      51.8         206.8       86.7              229.4
-TT      ``in_valid``       21.5         143.7       46.2              161.9
-TT      ``in_sof``         -116.0       165.4       -98.1             182.1
-TT      ``in_cfg``         -113.5       163.9       -96.2             180.9
-TT      ``in_data[0]``     -101.8       162.3       -83.8             179.6
-TT      ``in_data[119]``   -98.6        144.8       -80.0             162.8
-TT      ``out_ready``      27.1         163.3       52.7              180.2
-FF      ``in_valid``       8.0          123.0       27.8              137.6
-FF      ``in_sof``         -101.8       142.4       -87.5             155.8
-FF      ``in_cfg``         -99.7        139.8       -85.9             153.4
-FF      ``in_data[0]``     -91.4        139.7       -77.0             153.4
-FF      ``in_data[119]``   -87.9        125.5       -73.1             139.8
-FF      ``out_ready``      16.9         136.6       37.4              150.2
-======  =================  ===========  ==========  ================  ===============
-
-The same layout with the scripts of release 1.3 passed 64 of 64 checks,
-which compared eleven ports with the late models alone. Compared on every
-port arc, those late models and the early models made the same way missed
-flat timing on 53 ``scan_out`` and 18 ``out_data`` arcs by up to 9.1 ps
-(``scan_out[1]`` at FF, early), all earlier than flat timing, because
-they lacked the delay through the output wire. The models are now built
-with it.
-
+======  =================  ===========  ==========  ================  ========
 The check on the views of r18 (commit 084fe05), written by the scripts of
 1a801eb from the same layout, gave the figures below, in ps, beside the
 models of r14 (release 1.1). Setup and hold are the time before and after
