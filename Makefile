@@ -190,9 +190,10 @@ test-check-clock:
 
 # Sign-off: rebuild to GDS, then run the sign-off command and the project's
 # own checks on the routed layout, the reset and scan shift simulations among
-# them. Every step runs, and any failure fails.
+# them, the clock check, and the SRAM path and shift link reports on the
+# sign-off run's parasitics. Every step runs, and any failure fails.
 SIGNOFF_ARGS ?= -j 4
-SIGNOFF_STEPS := 3
+SIGNOFF_STEPS := 4
 
 signoff: $(RESULTS)/6_final.gds
 	@failed=0; \
@@ -202,6 +203,12 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(FINAL_DEF) || failed=$$((failed + 1)); \
 	echo "=== signoff: clock skew and insertion delay"; \
 	$(MAKE) --no-print-directory check-clock || failed=$$((failed + 1)); \
+	echo "=== signoff: SRAM path classes and shift links on sign-off's extraction"; \
+	{ $(MAKE) --no-print-directory report-sram-paths && \
+	  for corner in SS TT FF; do \
+	    $(MAKE) --no-print-directory report-shift-links SHIFT_CORNER=$$corner \
+	      SHIFT_SPEF=$(SRAM_SIGNOFF_DIR)/parasitics/$$corner.spef || exit 1; \
+	  done; } || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of $(SIGNOFF_STEPS) steps failed"; [ $$failed -eq 0 ]
 
 # Metal-only ECO on the routed layout
