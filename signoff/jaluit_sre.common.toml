@@ -83,14 +83,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched into 16 chains after global placement; the RTL ties scan_out low and reads no scan_in"
 
-# Reset. Sign-off searches the functional mode alone for crossings, and the
-# tester holds rst_n high while the chains shift.
+# Reset, in each mode. rst_n reaches the same three-stage synchronizer in
+# the shift mode, where the tester holds it high while the chains shift.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 stages = 2
 reason = "rst_n is asynchronous at the pin and enters a chain of three flip-flops without reset; the second stage resets the port handshake registers and the third every other register with a reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["shift"]
+stages = 2
+reason = "in the shift mode rst_n reaches the same chain of three flip-flops without reset, and the tester holds it high while the chains shift"
 
 # Activity for power
 [power]
