@@ -28,6 +28,7 @@ read_spef $spef
 check_note "$corner: wires from $spef"
 set sdc [check_input SHIFT_SDC]
 set ::clock_tree_built 1
+set ::sdc_corner $corner
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 check_note "$corner: constraints from $sdc, [llength [all_clocks]] clocks"
