@@ -787,6 +787,7 @@ release 1.0 and 1.1                              none            error bit set, 
 release 1.2 (r18)                                0x4A530300      block code 0x4A53, base layers 3, metal revision 0
 release 1.2.1 (r21)                              0x4A530301      block code 0x4A53, base layers 3, metal revision 1
 release 1.3 (r22)                                0x4A530400      block code 0x4A53, base layers 4, metal revision 0
+release 1.4 (r23)                                0x4A530500      block code 0x4A53, base layers 5, metal revision 0
 ===============================================  ==============  =====================================================
 
 Each metal revision bit is the output of one of two tie cells in
@@ -826,9 +827,9 @@ is a net on one of two tie cells, so that the software can read which
 metal revision an instance carries. ``make eco`` applies such a
 correction to the routed layout of a release and writes a patched layout
 in which every cell, tap and fill cell stands where it stood. Release
-1.2.1 was made this way, as metal revision 1 of release 1.2; release 1.3
-is a new base-layer revision, built from its RTL directly, and the stage
-has so far been tried on it alone.
+1.2.1 was made this way, as metal revision 1 of release 1.2; releases 1.3
+and 1.4 are new base-layer revisions, built from their RTL directly, and
+the stage has so far been tried on them alone.
 
 A metal revision is a folder under ``flow/eco``, which holds the ECO
 description ``eco.tcl``, the change to the frozen base's RTL as
@@ -842,8 +843,8 @@ applies the description to a copy of the checkout's routed base layout,
 or of another build's with ``ECO_RELEASE=FOLDER`` (the flow folder that
 holds ``results/asap7/jaluit_sre/base``). ``ECO_REVISION`` names the
 folder, ``flow/eco/trial_metal_1`` unless told another: a trial on
-base-layer revision 4 that moves the metal revision to 1 by tie rewiring
-alone, so that REVISION reads 0x4A530401. ``make signoff-eco`` builds the
+base-layer revision 5 that moves the metal revision to 1 by tie rewiring
+alone, so that REVISION reads 0x4A530501. ``make signoff-eco`` builds the
 patched layout, signs it off with its own configuration,
 ``signoff/jaluit_sre_eco_trial.toml`` for the trial, and runs ``make
 eco-checks``; every step runs, and any failure fails. That configuration

@@ -145,7 +145,7 @@ address          name                 access      reset       content
 0x011            INPUT_ERRORS         read only   0           [15:0] malformed input, saturating
 0x012            CONFIG_ERRORS        read only   0           [15:0] rejected configuration sets, saturating
 0x013            ACCESS_ERRORS        read only   0           [15:0] failed accesses, saturating
-0x015            REVISION             read only   0x4A530400  [31:0] block code and layout revision, fixed in the layout
+0x015            REVISION             read only   0x4A530500  [31:0] block code and layout revision, fixed in the layout
 0x016            ERROR_STATUS         read/write  0           [2:0] errors since the last clear, a write of 1 clears a bit
 0x100 to 0x1FF   MATCH_VECTOR[c]      read only   undefined   [63:0] match record of block c of the last block row
 ===============  ===================  ==========  ==========  ======================================================
