@@ -518,3 +518,87 @@ runs/r22_signoff.rst).
      - r21's bench, coverage and mutant checks; ``make
        test-error-status-bench``
      - closed
+
+Review of release 1.3
+---------------------
+
+Release 1.3 was reviewed against its constraints, hand-off views and
+integration notes, by reading alone. Each finding was first run on a
+rebuild of r22's layout (the same routed DEF as r22 by its sha256)
+and then fixed in release 1.4, whose closing run is r23 (commit 2c19978,
+runs/r23_signoff.rst). The second finding proved partly wrong on that
+run, as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 18 7
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+     - state
+   * - RP1
+     - The SRAM masters' delays were derated by 0.90 and 1.10 at every
+       corner, while the kit's cells move 1.38 and 0.78 times between TT
+       and SS or FF, and their 50 ps setup and hold requirements carried
+       no margin. With scales from the kit, r22's layout missed setup at
+       SS by 70.7 ps (estimate register file read data to
+       ``add_write_data``) and hold at FF by 0.3 ps (line-buffer bank 3
+       write data).
+     - major
+     - The constraints scale the SRAM delays and checks by corner from
+       the kit's own cells (specification, SRAM corner scales), the flow
+       times and repairs with the wider pair, and a read clock gate whose
+       read data are short of slack is fed higher in the tree.
+     - r23's slack check; ``make report-sram-paths`` in r23's
+       ``make signoff``; ``make test-sram-paths``
+     - closed
+   * - RP2
+     - The shift mode held scan_en at 1, so the registers behind clock
+       gates were said to be unconstrained and scan_en's transitions
+       untimed in sign-off.
+     - major
+     - Partly wrong, as the run on r22's layout showed: sign-off's own
+       timing clocked every register in the shift mode (22,409 of 22,409
+       scan links timed), because its Liberty passes the clock through a
+       gate whose test enable is held. The project's own sessions with
+       the kit's Liberty left 31,327 endpoints unconstrained, and
+       scan_en was timed in neither mode. The shift mode now leaves
+       scan_en free, and the views check fails on any unconstrained
+       endpoint.
+     - sign-off timing runs on r22's layout before and after the change;
+       ``make report-shift-links`` at SS, TT and FF in r23's ``make
+       signoff``; ``make test-shift-links``; the dated correction in
+       runs/r02_scan_enable.rst
+     - closed
+   * - RP3
+     - The timing models gave the late clock-to-output alone, so a hold
+       check at the SoC on ``out_*`` was optimistic by the early-late
+       difference.
+     - major
+     - An early and a late model per corner, each held to flat timing on
+       every port arc by ``make views-check``, which fails on a swapped
+       pair.
+     - views of r23 and their check; ``make test-views``
+     - closed
+   * - RP4
+     - The M9 supply pins stood at 20.48 um, and the 301.32 um die is no
+       multiple of it, so one SoC M9 grid could not meet abutted
+       instances.
+     - minor
+     - The M9 pitch is a fifteenth of the die width, 20.088 um, with the
+       pairs centred (specification, Supply pins at the SoC), and the
+       views check fails unless the pins repeat at the die width.
+     - r23's ir check; views check of r23
+     - closed
+   * - RP5
+     - Synthesis of unchanged logic gave 2,689 more cells than release
+       1.2, and the ECO stage's synthesis of a tie change 1,967 fewer
+       than its base.
+     - minor
+     - The cause is the draw of synthesis, not the logic (specification,
+       Synthesis spread); synthesis now keeps the best of four seeds.
+     - r23's size check and size report
+     - closed

@@ -561,14 +561,65 @@ lacks a cell and on an output table that leaves out the block's own wire
 or counts it twice, and the build failing on a run without its DEF and on
 a corner without its sequential cells.
 
-The views of r22's layout, rebuilt from commit 6033983 with the same
-content as r22 (commit 8cfea4a) and written and checked by the scripts of
-c40407f, passed all 2,821 checks: 2,802 arcs of the six models at the
-three corners, each within 0.1 ps of flat timing, and the abstract,
-supply pins, manifest, library names and constraints views. The figures
-of the ports of the table, in ps, with clock-to-output at 5 fF:
+The views of r23's layout (commit 2c19978), written and checked by the
+scripts of that commit, passed all 2,823 checks: 2,802 arcs of the six
+models at the three corners, each within 0.1 ps of flat timing, and the
+abstract, supply pins, manifest, library names and constraints views. The
+figures of the ports of the table, in ps, with clock-to-output at 5 fF:
 
-======  =================  ===========  ==========  ================  ========
+======  =================  ===========  ==========  ================  ===============
+corner  output             early        late        early, with OCV   late, with OCV
+======  =================  ===========  ==========  ================  ===============
+SS      ``out_valid``      430.2        455.9       408.7             478.7
+SS      ``in_ready``       443.2        472.6       421.0             496.2
+SS      ``out_eol``        432.3        459.2       410.6             482.1
+SS      ``out_data[0]``    434.2        462.1       412.5             485.2
+SS      ``out_data[159]``  431.4        457.5       409.8             480.3
+TT      ``out_valid``      315.3        329.6       299.5             346.1
+TT      ``in_ready``       327.4        343.5       311.1             360.7
+TT      ``out_eol``        317.8        331.6       301.9             348.2
+TT      ``out_data[0]``    319.3        333.8       303.4             350.5
+TT      ``out_data[159]``  319.6        334.4       303.7             351.1
+FF      ``out_valid``      248.4        257.3       236.0             270.2
+FF      ``in_ready``       259.9        269.7       246.9             283.1
+FF      ``out_eol``        251.0        259.0       238.4             271.9
+FF      ``out_data[0]``    252.6        260.8       240.0             273.9
+FF      ``out_data[159]``  254.6        264.0       241.9             277.2
+======  =================  ===========  ==========  ================  ===============
+
+======  =================  ===========  ==========  ================  ===============
+corner  input              setup        hold        setup, with OCV   hold, with OCV
+======  =================  ===========  ==========  ================  ===============
+SS      ``in_valid``       53.1         191.9       84.2              212.8
+SS      ``in_sof``         -139.8       200.5       -118.6            221.0
+SS      ``in_cfg``         -130.2       201.7       -108.4            222.3
+SS      ``in_data[0]``     -81.5        167.4       -57.2             189.7
+SS      ``in_data[119]``   -125.1       191.5       -103.4            212.5
+SS      ``out_ready``      5.9          207.8       34.6              227.9
+TT      ``in_valid``       24.0         153.5       46.8              168.9
+TT      ``in_sof``         -115.8       159.3       -100.2            174.5
+TT      ``in_cfg``         -108.4       160.7       -92.3             175.9
+TT      ``in_data[0]``     -75.6        136.9       -57.8             153.3
+TT      ``in_data[119]``   -104.2       150.8       -88.2             166.5
+TT      ``out_ready``      -10.3        160.7       10.9              175.6
+FF      ``in_valid``       11.6         129.0       29.8              141.3
+FF      ``in_sof``         -99.1        134.3       -86.6             146.4
+FF      ``in_cfg``         -94.3        135.6       -81.5             147.7
+FF      ``in_data[0]``     -68.3        117.6       -54.2             130.7
+FF      ``in_data[119]``   -89.4        125.8       -76.6             138.4
+FF      ``out_ready``      -13.6        133.1       3.7               145.3
+======  =================  ===========  ==========  ================  ===============
+
+The views of r22's layout, rebuilt from commit 6033983, passed all 2,821
+checks of the scripts of release 1.4 before the check of the supply pins'
+repeat was added. With the scripts of release 1.3 that layout passed 64 of 64 checks,
+which compared eleven ports with the late models alone. Compared on every
+port arc, those late models and the early models made the same way missed
+flat timing on 53 ``scan_out`` and 18 ``out_data`` arcs by up to 9.1 ps
+(``scan_out[1]`` at FF, early), all earlier than flat timing, because
+they lacked the delay through the output wire. The models are now built
+with it.
+
 The check on the views of r18 (commit 084fe05), written by the scripts of
 1a801eb from the same layout, gave the figures below, in ps, beside the
 models of r14 (release 1.1). Setup and hold are the time before and after
@@ -700,6 +751,45 @@ Time the ports again on the views of 1.2.1, and rewrite the test patterns
 for the scan chains 10 to 14, which are one flip-flop longer (see Scan).
 Software that uses ERROR_STATUS must read REVISION first (see Revision and
 error status registers).
+
+What changed for the SoC in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is a new base layout, base-layer revision 5 with metal
+revision 0, built from the RTL of release 1.3 with REVISION at
+0x4A530500. The outline, signal ports, signal pin shapes and pin order
+equal release 1.3's: sign-off's frozen check holds r23 to a frame of
+r22's routed DEF (``signoff/frames/jaluit_sre_1.3.def``) with 0 changes
+in ports, pins, pin order and outline. Every other part of the layout is
+new, so every mask layer changes and the SoC takes a full mask set for
+the block.
+
+=========================  ==========================================================================
+view                       change against release 1.3 (r22)
+=========================  ==========================================================================
+GDS                        every layer: new cells, placement, grid and wiring
+abstract LEF               size and the 327 signal pins unchanged; the 15 VDD and 15 VSS M9 pins
+                           move to a 20.088 um pitch, centred on the die (Power)
+netlist, LVS netlist       a new netlist of the same function, other cell and net names
+SPEF                       new
+Liberty                    a pair of models per corner, ``jaluit_sre_<corner>_early.lib`` and
+                           ``jaluit_sre_<corner>_late.lib``, in place of ``jaluit_sre_<corner>.lib``
+                           (Timing models); new figures on every port
+constraints views          the SRAM scales by corner, chosen by ``sdc_corner`` (Caveats); the
+                           shift mode leaves ``scan_en`` free, so the shift view times every register
+                           and ``scan_en`` itself at the 5 ns tester clock
+slot map, slot scripts     the same slot scripts and columns
+=========================  ==========================================================================
+
+Read the early model of a corner for hold and the late one for setup, and
+time every port again at SS, TT and FF; the late models of release 1.3
+left out the delay of the block's output wires, up to 9.1 ps. Draw your
+M9 grid on the new supply pins. Your shift-mode constraints must time
+``scan_en`` as an input at the tester clock, and no longer hold it at 1.
+The scan chains keep their ports and lengths, but the order within each
+chain follows the new clock tree, so the test patterns must be written
+from the netlist of 1.4. Software sees REVISION at 0x4A530500 and reads
+ERROR_STATUS as on release 1.3.
 
 What changed for the SoC in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

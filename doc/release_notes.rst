@@ -1,6 +1,179 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of Jaluit-SRE is base-layer revision 5 with metal revision 0,
+a new full mask set that the SoC can take in place of release 1.3. Its
+function is release 1.3's, with REVISION at 0x4A530500, and the outline,
+clock, ports, signal pin shapes, pin order and port budgets stay. It is
+signed off as the SoC will see it: the SRAMs' delays and checks are
+scaled by corner from the kit's own cells, every register and every scan
+link is timed in the shift mode, and the timing models give early and
+late figures. Its layout is the closing run r23 at commit 2c19978, built
+by one ``make signoff`` from a fresh clone with an empty build folder and
+recorded with ``--record`` (runs/r23_signoff.rst).
+
+What changed
+~~~~~~~~~~~~
+
+- SRAM corner scales: the constraints scale the three SRAM masters'
+  delays (late, early) and their setup and hold requirements by corner,
+  from a flip-flop, a decoder and a driver of the kit at SS, TT and FF
+  with 10% on top (specification, SRAM corner scales). Release 1.3
+  derated the delays alone, by 0.90 and 1.10 at every corner. The flow
+  times with the wider pair of SS and FF.
+- Clock tree: an SRAM read clock gate whose read data are short of setup
+  slack and whose inputs are not is fed up to four levels higher. The
+  refiner's two register files are fed one and two levels higher.
+- Shift mode: scan_en is free, so every register behind a clock gate is
+  clocked in any OpenSTA session, and scan_en's own transitions are timed
+  at the 5 ns tester clock into 22,644 SE pins. ``make signoff`` runs a
+  shift link report at SS, TT and FF, which fails on an untimed link or
+  an unconstrained endpoint.
+- Timing models: an early and a late Liberty model per corner
+  (``jaluit_sre_SS_early.lib`` and ``jaluit_sre_SS_late.lib`` and so on),
+  in place of one late model, each held to flat timing on every port arc.
+  The output tables now include the delay of the block's output wire,
+  which the models of release 1.3 left out (up to 9.1 ps on
+  ``scan_out[1]``).
+- Supply pins: the M9 pitch is a fifteenth of the die width, 20.088 um,
+  with the pairs centred, so that one SoC M9 grid meets the four
+  instances side by side (specification, Supply pins at the SoC).
+- Synthesis keeps the best of four seeds, which removes most of the
+  spread that gave release 1.3 its 2,689 extra cells (specification,
+  Synthesis spread).
+- REVISION reads 0x4A530500: base layers 5, metal revision 0.
+- The frozen check holds the layout to a frame of r22's routed DEF, and
+  the floorplan check holds the outline fixed at RTL freeze, with the
+  utilization at most 55%.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.3 is r22 at 8cfea4a, timed by sign-off with its own
+constraints, and release 1.4 is r23 at 2c19978. The column "r22, 1.4
+constraints" gives r22's layout timed with release 1.4's SRAM scales (the
+rows of the functional mode) or with release 1.4's shift mode and release
+1.3's SRAM derates (the rows of the shift mode), in runs on a rebuild of
+r22 with the same routed DEF.
+Figures come from sign-off unless the row names another source.
+
+=============================================  ===========================  ===========================  ===========================
+figure                                         1.3 (r22)                    r22, 1.4 constraints         1.4 (r23)
+=============================================  ===========================  ===========================  ===========================
+setup slack, func, SS / TT / FF                +28.0 / +162.4 / +227.9 ps   -70.7 / +162.4 / +227.9 ps   +22.0 / +181.5 / +246.1 ps
+hold slack, func, SS / TT / FF                 +29.8 / +17.8 / +11.7 ps     +21.7 / +17.8 / -0.3 ps      +30.3 / +17.9 / +11.6 ps
+setup slack, shift, SS / TT / FF               +371.7 / +386.6 / +393.9 ps  +371.7 / +386.6 / +393.9 ps  +372.0 / +387.5 / +394.9 ps
+hold slack, shift, SS / TT / FF                +29.8 / +17.8 / +11.7 ps     +29.8 / +17.8 / +11.7 ps     +30.3 / +17.9 / +11.6 ps
+scan links timed, sign-off                     22,409 of 22,409             22,409 of 22,409             22,409 of 22,409
+scan links timed, kit Liberty, SS              4,778 of 22,409              22,409 of 22,409             22,409 of 22,409
+unconstrained endpoints, shift, kit Liberty    31,327                       0                            0
+scan_en into SE pins, setup / hold             not timed                    +4027.1 (SS) / +123.3 (FF)   timed into 22,644 SE pins
+worst shift hold through a gated flip-flop     not reported                 +12.7 ps (FF)                +12.8 ps (FF)
+last hold repair, flow's extraction            +11.6 ps                                                  +12.2 ps
+power, TT, sustained workload                  98.11 mW                                                  97.93 mW
+static IR drop, VDD / VSS                      7.35 / 6.93 mV (1.05 / 0.99%)                             7.60 / 7.30 mV (1.09 / 1.04%)
+single-track edges after global routing        10                                                        5
+skew of the vertical group, SS / FF            10.1 / 10.3 ps (clock check)                              9.1 / 12.0 ps (clock check)
+skew of the registers, SS / FF                 33.6 / 24.7 ps (clock check)                              37.0 / 20.9 ps (clock check)
+synthesized cells (size report)                95,686                                                    92,962
+routed cells, spares apart (size report)       113,157                                                   110,230
+repair / hold buffers (size report)            11,640 / 5,699                                            10,920 / 5,326
+hold buffers: SRAM / scan / register /         758 / 835 / 3,939 / 167                                   829 / 789 / 3,564 / 144
+input port
+spares                                         2,070 in 45 islands, 1.25%                                2,070 in 45 islands, 1.25%
+scan chains                                    0-8: 1,401; 9-15: 1,400                                   0-8: 1,401; 9-15: 1,400
+SLVT share (project check)                     10.89%                                                    12.20%
+=============================================  ===========================  ===========================  ===========================
+
+SRAM path classes
+~~~~~~~~~~~~~~~~~
+
+Worst slack of each class in ps, setup at SS and hold at FF, from ``make
+report-sram-paths`` on sign-off's extraction. All rest on the SRAMs'
+typical-only views and are estimates.
+
+==================  ===========  ============================  ============================  =============================
+master              class        r22, 1.3 constraints SS / FF  r22, 1.4 constraints SS / FF  r23, 1.4 constraints SS / FF
+==================  ===========  ============================  ============================  =============================
+fakeram_256x128     read data    +397.5 / +176.4               +297.2 / +126.3               +270.6 / +124.9
+fakeram_256x128     address      +141.0 / +29.9                +100.5 / +17.9                +122.8 / +19.7
+fakeram_256x128     write data   +423.0 / +11.7                +382.5 / -0.3                 +378.5 / +11.6
+fakeram_256x128     enables      +75.7 / +27.7                 +75.7 / +15.7                 +79.4 / +18.9
+fakeram_256x64      read data    +537.0 / +150.4               +436.7 / +100.3               +438.7 / +106.7
+fakeram_256x64      address      +136.3 / +24.3                +95.8 / +12.3                 +182.9 / +20.6
+fakeram_256x64      write data   +304.5 / +17.1                +264.0 / +5.1                 +145.9 / +17.0
+fakeram_256x64      enables      +62.9 / +18.3                 +22.4 / +6.3                  +78.6 / +17.3
+fakeregfile_128x64  read data    +29.6 / +168.5                -70.7 / +118.3                +22.5 / +94.7
+fakeregfile_128x64  address      +229.0 / +16.7                +188.5 / +4.7                 +142.1 / +16.7
+fakeregfile_128x64  write data   +247.2 / +15.4                +206.7 / +3.4                 +145.0 / +16.0
+fakeregfile_128x64  enables      +149.2 / +21.2                +149.2 / +9.2                 +169.4 / +15.7
+==================  ===========  ============================  ============================  =============================
+
+The enables include the macros' clock gate enables. On r23 the worst
+read data path at SS runs from the estimate register file through the
+correction adder to ``add_write_data[24]``, and the worst hold at FF is
+line-buffer bank 3's write data (``wr_data[6]`` to ``wd_in[6]``) against
+a hold requirement of 62 ps (50 ps scaled by 1.24).
+
+Early and late models
+~~~~~~~~~~~~~~~~~~~~~
+
+Clock-to-output of the output ports at 5 fF in ps, from the views of each
+layout and ``make views-check`` against flat timing. Release 1.3 had the
+late figure alone.
+
+======  =================  ====================  ====================
+corner  output             r22, early / late     r23, early / late
+======  =================  ====================  ====================
+SS      ``out_valid``      513.8 / 554.5         430.2 / 455.9
+SS      ``out_data[0]``    462.6 / 492.2         434.2 / 462.1
+SS      ``in_ready``       476.8 / 508.7         443.2 / 472.6
+TT      ``out_valid``      378.0 / 400.7         315.3 / 329.6
+TT      ``out_data[0]``    341.9 / 358.0         319.3 / 333.8
+FF      ``out_valid``      298.1 / 312.4         248.4 / 257.3
+FF      ``out_data[0]``    271.7 / 280.8         252.6 / 260.8
+FF      ``in_ready``       281.9 / 292.9         259.9 / 269.7
+======  =================  ====================  ====================
+
+The r22 column comes from release 1.4's view scripts run on the rebuild of
+r22's layout; release 1.3's own models gave the late figure alone, without
+the delay of the output wire (up to 9.1 ps on ``scan_out[1]``). The views
+of r23 passed ``make views-check`` with 2,823 of 2,823 checks, among them
+2,802 arcs of the six models, each within 0.1 ps of flat timing.
+
+Open
+~~~~
+
+- Routed cells: 110,230 with the spares apart, against the target of
+  100,000 that release 1.1 set. The best-of-four synthesis took 2,927
+  cells off release 1.3's count, and the three attempts of release 1.1
+  stand (specification, Layout target).
+- The SRAM corner scales rest on stand-in cells of the kit. The setup
+  scale of 1.81 at SS comes from a flip-flop setup of 4.25 ps at TT, and
+  the hold scale of 1.24 at FF from a hold that grows from 6.00 to 6.74
+  ps, so both ratios are coarse. The kit's SRAM-Vt cells were not used.
+  Every SRAM figure remains an estimate on typical-only views, and LVS
+  takes the SRAMs as black boxes.
+- The early and late models carry the same input setup and hold figures,
+  since each check already takes its own path. The output wire's delay
+  is checked against flat timing at 5 fF alone, transition tables are not
+  compared, and no SoC timing was run on the models.
+- The review's finding on the shift mode proved partly wrong: sign-off
+  had clocked every register in the shift mode of release 1.3
+  (design_review.rst, RP2). The project's own sessions had not, and
+  scan_en had been timed in neither mode.
+- The floorplan check no longer fails a utilization below 53% at the
+  floorplan, because the fixed outline cannot keep 54% for a smaller
+  netlist (r23t1: 52.97%); it fails above 55% and on any other outline.
+- ``make report-sram-paths`` and ``make report-shift-links`` run in ``make
+  signoff`` but not in CI, since they need the routed layout and a
+  sign-off run's parasitics.
+- The config_errors run saturates CONFIG_ERRORS from a deposit inside the
+  block and runs outside sign-off, as in release 1.3.
+
 Release 1.3
 -----------
 

@@ -573,6 +573,18 @@ TT      +386.6       +17.8       +20.6                   +4177.5, +152.8
 FF      +393.9       +11.7       +12.7                   +4257.4, +123.3
 ======  ===========  ==========  ======================  ========================
 
+On r23, the layout of release 1.4, the same report in ``make signoff``
+timed 22,409 of 22,409 links at every corner with 0 unconstrained
+endpoints:
+
+======  ===========  ==========  ======================  ========================
+corner  shift setup  shift hold  worst hold, gated link  ``scan_en`` setup, hold
+======  ===========  ==========  ======================  ========================
+SS      +372.0       +30.3       +33.1                   +4065.5, +170.0
+TT      +387.5       +17.9       +20.0                   +4194.8, +128.8
+FF      +394.9       +11.6       +12.8                   +4264.1, +105.1
+======  ===========  ==========  ======================  ========================
+
 A gated link is one whose launching or capturing flip-flop is clocked
 through a clock gate. At FF the worst of them ends at
 ``u_refiner.low_half[0]``, and the 418 links between two gates have at
@@ -819,15 +831,22 @@ data (``u_packet_decoder.wr_data[2]`` to ``wd_in[2]`` of bank 3) misses by
 Sign-off's timing of the same layout with these constraints (``signoff
 run --only timing``) fails setup at SS on 36 endpoints, the five worst of
 which all end at ``add_write_data``, and hold at FF on the write data pin
-above alone. Release 1.4 therefore needs a change to the correction path
-and more hold repair at the SRAM inputs. The first column is r22's record.
+above alone (run r22sram). Release 1.4 closes both in the layout, with no
+change of the RTL. The flow times and repairs with the scales, and the
+clock tree step feeds an SRAM's read clock gate up to four levels higher
+in the tree while its read data are short of setup slack and its inputs
+are not, and while its read data keep 60 ps of hold slack
+(``flow/scripts/post_cts.tcl``). In r23 the estimate file's read gate is
+fed one level higher and the residual file's two, and the worst read data
+path reads +22.5 ps at SS, while the line-buffer write data keep +11.6 ps
+of hold at FF. The first column is r22's record.
 
-==========================  =========================  =========================
-functional mode (ps)        r22, 1.3's constraints     r22's layout, scaled
-==========================  =========================  =========================
-setup slack, SS / TT / FF   +28.0 / +162.4 / +227.9    -70.7 / +162.4 / +227.9
-hold slack, SS / TT / FF    +29.8 / +17.8 / +11.7      +21.7 / +17.8 / -0.3
-==========================  =========================  =========================
+==========================  =========================  =========================  =========================
+functional mode (ps)        r22, 1.3's constraints     r22's layout, scaled       r23, scaled
+==========================  =========================  =========================  =========================
+setup slack, SS / TT / FF   +28.0 / +162.4 / +227.9    -70.7 / +162.4 / +227.9    +22.0 / +181.5 / +246.1
+hold slack, SS / TT / FF    +29.8 / +17.8 / +11.7      +21.7 / +17.8 / -0.3       +30.3 / +17.9 / +11.6
+==========================  =========================  =========================  =========================
 
 Floorplan
 ---------
@@ -1467,6 +1486,19 @@ routed, spares apart     113,157            110,679
 
 Layout target
 ~~~~~~~~~~~~~
+
+Release 1.4 misses the target with 110,230 routed cells, spares apart
+(r23), 2,927 fewer than release 1.3. Its attempt was the best-of-four
+synthesis, which gave 92,962 cells where release 1.3 had 95,686. The
+layout then added 10,920 repair buffers (720 fewer), 5,326 hold buffers
+(373 fewer, of them 829 in front of SRAM pins, 71 more under the SRAM
+scales, and 789 on scan links), 1,544 clock buffers and 5,875 rebuilt
+gates (``make size-by-unit`` on r23, runs/r23_signoff.rst). The SRAM
+scales show in the 71 more hold buffers in front of SRAM pins. The shift
+mode changes no cell, since the flow already timed the shift links with
+scan_en free. The
+gap of 10,230 is of the same size as in every release since 1.1, and the
+three attempts of release 1.1 below stand, with their cause.
 
 Release 1.3 misses the target with 113,157 routed cells, spares apart
 (r22), 2,896 more than release 1.2.1. Its attempt was the vertical clock

@@ -76,3 +76,12 @@ r22t4,-,GDS; sign-off slack and ir alone (a pair in every slot column; one rerou
 r22,8cfea4a,sign-off (whole; closing run of release 1.3; SIGNOFF PASS; frozen 0 changes against the frame of r21),28.0,0.0,11.7,10,0,24887,r22_signoff.rst
 r22rel,8cfea4a,sign-off --release on r22 (SIGNOFF PASS; 31 checks; record compared 16 of 16),28.0,0.0,11.7,10,0,24887,r22_signoff.rst
 r22eco,1d2f76c,ECO trial on a rebuild of r22 (make signoff-eco; metal revision 1 by tie rewiring; SIGNOFF PASS; 29 checks; frozen 0 changes; eco-checks 0 of 10),28.0,0.0,11.7,10,0,24887,r22_eco_trial.rst
+r22x,6033983,GDS; rebuild of release 1.3 (routed DEF equal to r22's by sha256; base of the runs on r22's layout below),28.0,0.0,11.7,10,0,24887,r23_signoff.rst
+r22sram,1b84f14,sign-off timing alone on r22x with the SRAM corner scales of release 1.4 (SIGNOFF FAIL on slack; estimate file read data at SS),-70.7,,-0.3,10,,24887,r23_signoff.rst
+r22shift,4e9f4b5,sign-off timing alone on r22x with release 1.4's shift mode and 1.3's SRAM derates (8 of 8 timing checks pass; scan_en timed),28.0,0.0,11.7,10,,24887,r23_signoff.rst
+r23s,-,GDS; sign-off slack and equivalence alone (best-of-four synthesis with release 1.3's scripts; 93,450 synthesized cells),28.0,0.0,10.4,,,,r23_signoff.rst
+r23t1,17097a6,sign-off (whole; M9 at 20.088 um and REVISION 0x4A530500 with 1.3's constraints; SIGNOFF FAIL on faults alone: floorplan utilization 52.97% in the clean run),28.0,0.0,12.3,14,0,24841,r23_signoff.rst
+r23t2,288afa5,GDS; sign-off slack alone (SRAM corner scales in the flow and sign-off),20.0,0.0,12.4,3,0,24845,r23_signoff.rst
+r23t3,c87ad24,GDS; sign-off timing alone (r23t2 with the read clock gates fed higher where read data are short of slack),22.0,0.0,11.6,5,0,24869,r23_signoff.rst
+r23t4,5743e73,sign-off (whole) on the layout of 39d2181 (routed DEF equal to r23t3's; SIGNOFF FAIL on crossings in the shift mode and on record),22.0,0.0,11.6,5,0,24869,r23_signoff.rst
+r23,2c19978,sign-off (whole; closing run of release 1.4; SIGNOFF PASS; frozen 0 changes against the frame of r22; checks 0 of 7; clock 0 of 2; SRAM and shift reports passed),22.0,0.0,11.6,5,0,24869,r23_signoff.rst
