@@ -68,9 +68,11 @@ judge spares_wrong_list "FAIL spares_taken" make --no-print-directory -f "$makef
 # New paths held to a hold margin that they miss, and a list that names a
 # net the layout lacks, at FF alone
 # A revision that only rewires ties has no new path: the list then gains a
-# reconnected input whose hold slack at FF is under the raised margin
+# reconnected input. The raised margin of 200 ps lies above that input's
+# hold slack at FF on every base so far (44.7 ps on base 5, under 40 ps on
+# base 4, where a margin of 40 ps sufficed).
 echo "bad inputs: timing of the new logic"
-sed 's/^export HOLD_SLACK_MARGIN = .*/export HOLD_SLACK_MARGIN = 40/' flow/config.mk > "$work/config_margin.mk"
+sed 's/^export HOLD_SLACK_MARGIN = .*/export HOLD_SLACK_MARGIN = 200/' flow/config.mk > "$work/config_margin.mk"
 cp "$changes" "$work/changes_margin.txt"
 if ! grep -q '^pin ' "$changes"; then
   echo "$margin_pin" >> "$work/changes_margin.txt"
