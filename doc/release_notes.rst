@@ -13,7 +13,19 @@ scaled by corner from the kit's own cells, every register and every scan
 link is timed in the shift mode, and the timing models give early and
 late figures. Its layout is the closing run r23 at commit 2c19978, built
 by one ``make signoff`` from a fresh clone with an empty build folder and
-recorded with ``--record`` (runs/r23_signoff.rst).
+recorded with ``--record`` (runs/r23_signoff.rst). r23 ended SIGNOFF
+PASS with 30 checks passed, ``frozen`` among them with 0 changes in
+ports, pins, pin order and outline against a frame of r22, and the
+project's checks failed 0 of 7, the clock check 0 of 2 corners and the
+SRAM path and shift link reports none. The hand-off views were written
+from r23 and passed ``make views-check`` (2,823 of 2,823), and the
+release run, ``signoff run --release`` on the same layout against r23's
+record, ended SIGNOFF PASS with 31 checks passed and the record compared,
+16 of 16. The ECO trial on r23's base layers is recorded in
+runs/r23_eco_trial.rst. A dry run of ``.ci/run`` on 2c19978 in a fresh
+clone with an empty HOME passed 10 of 10 steps in 787 s. The commits
+after 2c19978 change documents, ``runs/`` and the hold margin of one
+bad input of ``make test-eco-checks``, so they rebuild the same layout.
 
 What changed
 ~~~~~~~~~~~~
@@ -74,10 +86,10 @@ scan_en into SE pins, setup / hold             not timed                    +402
 worst shift hold through a gated flip-flop     not reported                 +12.7 ps (FF)                +12.8 ps (FF)
 last hold repair, flow's extraction            +11.6 ps                                                  +12.2 ps
 power, TT, sustained workload                  98.11 mW                                                  97.93 mW
-static IR drop, VDD / VSS                      7.35 / 6.93 mV (1.05 / 0.99%)                             7.60 / 7.30 mV (1.09 / 1.04%)
+static IR drop, VDD / VSS                      7.35 / 6.93 mV (1.05/0.99%)                               7.60 / 7.30 mV (1.09/1.04%)
 single-track edges after global routing        10                                                        5
-skew of the vertical group, SS / FF            10.1 / 10.3 ps (clock check)                              9.1 / 12.0 ps (clock check)
-skew of the registers, SS / FF                 33.6 / 24.7 ps (clock check)                              37.0 / 20.9 ps (clock check)
+vertical group skew, SS / FF, clock check      10.1 / 10.3 ps                                            9.1 / 12.0 ps
+register skew, SS / FF, clock check            33.6 / 24.7 ps                                            37.0 / 20.9 ps
 synthesized cells (size report)                95,686                                                    92,962
 routed cells, spares apart (size report)       113,157                                                   110,230
 repair / hold buffers (size report)            11,640 / 5,699                                            10,920 / 5,326

@@ -1167,19 +1167,19 @@ left. The next metal revision takes its spares from what is left.
 
 .. include:: generated/spares_revision_1.rst
 
-Spares of base-layer revision 4
+Spares of base-layer revision 5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 places the spare islands of release 1.2 again on its own base
-layers, 45 islands on a 9 x 5 grid with 2,070 cells. In r22 they take
-1.25% of the standard-cell area (223.1 of 17,855.2 um2), every standard
-cell lies within 20.1 um of an island and so of a spare of each kind, the
-90 spare flip-flops are on no chain and are clocked from the ungated tree,
-and every spare input is tied (spare check of r22). The table comes from
-that check. The next metal revision of these base layers takes its spares
-from it.
+Releases 1.3 and 1.4 place the spare islands of release 1.2 again on
+their own base layers, 45 islands on a 9 x 5 grid with 2,070 cells. In
+r23 they take 1.25% of the standard-cell area (223.1 of 17,836.8 um2),
+every standard cell lies within 20.1 um of an island and so of a spare of
+each kind, the 90 spare flip-flops are on no chain and are clocked from
+the ungated tree, and every spare input is tied (spare check of r23). The
+table comes from that check; r22's gave the same counts. The next metal
+revision of these base layers takes its spares from it.
 
-.. include:: generated/spares_base_4.rst
+.. include:: generated/spares_base_5.rst
 
 Size
 ----
@@ -1959,6 +1959,33 @@ spare cells                                    taken spares drive logic, the oth
                                                and free
 routed cells, spares apart                     at most 100,000 (missed in 1.1 and 1.2)        size table by unit
 =============================================  =============================================  ===========================
+
+Release 1.4 targets
+-------------------
+
+Release 1.4 is base-layer revision 5 with metal revision 0, a new full
+mask set that the SoC can take in place of release 1.3, with REVISION at
+0x4A530500. It keeps the function, outline, clock, signal ports, signal
+pin shapes, pin order and port budgets of release 1.3. Every target of
+release 1.3 must still be met, now under the SRAM corner scales and the
+shift mode with ``scan_en`` free, and these are added:
+
+=============================================  =============================================  ===========================
+target                                         bar                                            judged by
+=============================================  =============================================  ===========================
+SRAM timing                                    delays and checks scaled by corner             sign-off slack;
+                                               (`SRAM corner scales`_)                        ``make report-sram-paths``
+shift mode                                     every register and scan link timed at SS, TT   sign-off slack;
+                                               and FF, ``scan_en`` timed, 0 unconstrained     ``make report-shift-links``
+                                               endpoints
+timing models                                  early and late per corner, each within the     ``make views-check``
+                                               views check's tolerance of flat timing
+supply pins                                    M9 pins repeat at the die width                ``make views-check``
+pins and outline                               equal to release 1.3's                         sign-off, frozen, against
+                                                                                              the frame of r22
+=============================================  =============================================  ===========================
+
+r23 meets all of them (runs/r23_signoff.rst).
 
 Release 1.3 targets
 -------------------

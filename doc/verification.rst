@@ -180,7 +180,7 @@ count for coverage and mutants, but not in a release run. The sign-off of
 the base layout alone runs ``+test=revision +metal_revision=0``. ``tests/bench/run --extra 2`` runs it outside
 sign-off. A third run, ``+test=config_errors``, is left out of sign-off
 (see CONFIG_ERRORS saturation below). The revision run expects base-layer
-revision 4, the value of release 1.3, and takes about 60,000 cycles. It
+revision 5, the value of release 1.4, and takes about 60,000 cycles. It
 reads REVISION
 
 * in the first cycle after each of three resets (at power-up, with no frame
@@ -227,8 +227,8 @@ testbench drives ``sre_config_regs`` alone for the cases that no port
 sequence can reach. Sign-off runs the extra bench with both entries,
 ``+test=revision +metal_revision=0`` and ``+test=error_status``. The
 revision run fails without the plusarg, and it fails on the RTL of
-releases 1.2 and 1.2.1 whatever the plusarg says, because it expects
-base-layer revision 4.
+releases 1.2 to 1.3 whatever the plusarg says, because it expects
+base-layer revision 5.
 
 The error_status run computes every expected response itself. It follows
 each beat that the block takes, in port order, and keeps the counters, the

@@ -85,3 +85,5 @@ r23t2,288afa5,GDS; sign-off slack alone (SRAM corner scales in the flow and sign
 r23t3,c87ad24,GDS; sign-off timing alone (r23t2 with the read clock gates fed higher where read data are short of slack),22.0,0.0,11.6,5,0,24869,r23_signoff.rst
 r23t4,5743e73,sign-off (whole) on the layout of 39d2181 (routed DEF equal to r23t3's; SIGNOFF FAIL on crossings in the shift mode and on record),22.0,0.0,11.6,5,0,24869,r23_signoff.rst
 r23,2c19978,sign-off (whole; closing run of release 1.4; SIGNOFF PASS; frozen 0 changes against the frame of r22; checks 0 of 7; clock 0 of 2; SRAM and shift reports passed),22.0,0.0,11.6,5,0,24869,r23_signoff.rst
+r23rel,2c19978,sign-off --release on r23 (SIGNOFF PASS; 31 checks; record compared 16 of 16),22.0,0.0,11.6,5,0,24869,r23_signoff.rst
+r23eco,2c19978,ECO trial on r23 (make signoff-eco; metal revision 1 by tie rewiring; SIGNOFF PASS; 29 checks; frozen 0 changes; eco-checks 0 of 10; the first sign-off attempt was killed by the memory limit),22.0,0.0,11.6,5,0,24869,r23_eco_trial.rst
