@@ -136,6 +136,18 @@ The same report on r22's layout gave -70.7 ps for the register files'
 read data at SS and -0.3 ps for the line-buffer write data at FF under
 these scales (run r22sram; release notes, SRAM path classes).
 
+The worst path of each class, from the same report (start, end and
+slack in ps; the full paths are in the report's log)::
+
+  read data, setup SS   u_refiner.u_estimate_ram.u_macro         -> u_refiner.add_write_data[24]            +22.5
+  address, setup SS     u_packet_decoder.wr_slot[3]              -> u_line_buffer.g_bank[0].u_ram.u_macro   +122.8
+  write data, setup SS  u_refiner.entry_source[4]                -> u_refiner.u_estimate_ram.u_macro        +145.0
+  enables, setup SS     u_config_regs.command_address[0]         -> u_match_array.u_vector_ram.u_macro      +78.6
+  read data, hold FF    u_refiner.u_estimate_ram.u_macro         -> u_refiner.add_write_data[63]            +94.7
+  address, hold FF      u_refiner.step[4]                        -> u_refiner.u_residual_ram.u_macro        +16.7
+  write data, hold FF   u_packet_decoder.wr_data[6]              -> u_line_buffer.g_bank[3].u_ram.u_macro   +11.6
+  enables, hold FF      u_refiner.add_write_valid                -> u_refiner.u_estimate_ram.u_macro        +15.7
+
 The worst read data path at SS, shortened::
 
   Startpoint: u_refiner.u_estimate_ram.u_macro
