@@ -62,7 +62,7 @@ package sre_pkg;
 
   // revision fields, the metal revision in bits of sre_metal_bit
   localparam logic [15:0] BLOCK_CODE = 16'h4A53;
-  localparam logic [7:0] BASE_LAYER_REVISION = 8'd5;
+  localparam logic [7:0] BASE_LAYER_REVISION = 8'd6;
   localparam logic [3:0] METAL_REVISION = 4'd0;
 
 endpackage

@@ -23,7 +23,7 @@ module jaluit_sre_revision_tb;
 
   // revision fields
   localparam logic [15:0] BLOCK_CODE = 16'h4A53;
-  localparam logic [7:0] BASE_LAYER_REVISION = 8'd5;
+  localparam logic [7:0] BASE_LAYER_REVISION = 8'd6;
 
   // error status bits
   localparam logic [2:0] INPUT_ERROR = 3'b001;

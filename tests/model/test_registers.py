@@ -158,7 +158,7 @@ def test_dont_care_check_fails_when_reset_keeps_words(monkeypatch):
     must_fail(check_vector_dont_care)
 
 
-# REVISION reads 0x4A530500 at reset, after a write to it, inside a frame and
+# REVISION reads 0x4A530600 at reset, after a write to it, inside a frame and
 # after a reset, and its neighbours 0x014 and 0x017 stay unmapped.
 def check_revision():
     beats = [read(0x015), write(0x015, 0xFFFFFFFF), read(0x015)]
@@ -167,7 +167,7 @@ def check_revision():
     beats += [read(0x015, reset_before=True)]
     model = run(beats)
     revisions = answers(model, 0x015)
-    assert [(r.error, r.value) for r in revisions] == [(False, 0x4A530500)] * 4
+    assert [(r.error, r.value) for r in revisions] == [(False, 0x4A530600)] * 4
     assert answers(model, sre.ACCESS_ERRORS)[0].value == 1
     for response in answers(model, 0x014) + answers(model, 0x017):
         assert response.error and response.value == 0
@@ -183,7 +183,7 @@ def test_revision_check_fails_on_another_metal_revision(monkeypatch):
 
 
 def test_revision_check_fails_on_another_base_layer_revision(monkeypatch):
-    monkeypatch.setattr(sre, "BASE_LAYER_REVISION", 4)
+    monkeypatch.setattr(sre, "BASE_LAYER_REVISION", 5)
     must_fail(check_revision)
 
 

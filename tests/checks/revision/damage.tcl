@@ -12,9 +12,9 @@ switch $kind {
   }
   base_layer {
     set file rtl/sre_pkg.sv
-    set old "BASE_LAYER_REVISION = 8'd5;"
-    set new "BASE_LAYER_REVISION = 8'd4;"
-    set note "base-layer revision 4, as in release 1.3"
+    set old "BASE_LAYER_REVISION = 8'd6;"
+    set new "BASE_LAYER_REVISION = 8'd5;"
+    set note "base-layer revision 5, as in release 1.4"
   }
   decode {
     set file rtl/sre_config_regs.sv
