@@ -108,8 +108,9 @@ Output stalls
 ~~~~~~~~~~~~~
 
 At 4K60 pacing the block tolerates ``out_ready`` low for about 11,000
-cycles in total in each block row before ``in_ready`` can fall inside a
-line. Block row r starts when line 4r+6 is complete, and beat b of line
+cycles in total between the end of line 4r+6 and the end of line 4r+10,
+for each block row r, before ``in_ready`` can fall inside a line. Block
+row r starts when line 4r+6 is complete, and beat b of line
 4r+10 arrives 27,328 + 96b cycles later (four lines of 8,800 cycles, less
 the 82 beat times of line 4r+6). That beat replaces beat b of line 4r-2,
 whose last reader, block min(3b+1, 239), is fused in the slot that ends
@@ -889,7 +890,9 @@ metal revision as a correction of the same base layers.
 From release 1.2.1 on, ERROR_STATUS (0x016) tells your software whether an
 input, configuration or access error has happened since it last looked,
 also once the error counters have saturated, without a reset that would
-cut the frame in progress. Poll it on each instance during video:
+cut the frame in progress. Poll it on each instance during video, and
+send a configuration beat only while at most 3 of your reads are
+unanswered, so that the input stream never stalls behind a read:
 
 1. Read REVISION once. Use ERROR_STATUS only where it reads 0x4A530301 or
    a higher metal revision of base layers 3, or any value with base layers

@@ -8,8 +8,12 @@ answers to register reads. Every port is synchronous to ``clk`` except
 ``rst_n``, which is asynchronous at the pin.
 
 A beat is transferred at a rising edge of ``clk`` at which valid and ready
-are both high. Each stream has a two-entry skid buffer at the port, so
-``in_ready`` and ``out_valid`` are registered. Every output port is driven
+are both high. The source may change or withdraw a beat before it is taken.
+Once ``out_valid`` is high, it, ``out_data`` and the output markers stay
+unchanged until the beat is taken. Each stream has a two-entry skid buffer
+at the port, so ``in_ready`` and ``out_valid`` are registered. ``in_ready``
+is 0 only in reset and while both entries of the input skid buffer hold a
+beat. Every output port is driven
 directly by a flip-flop, and no combinational path runs from an input port
 to an output port.
 
@@ -119,7 +123,8 @@ All other bits of a response are 0. A 32-bit register is returned in
 fails returns the error bit set and read data 0.
 
 Responses leave in the order of their reads, and only between output
-blocks, never between beat 0 and beat 3 of one block. A read waits from the
+blocks, never between beat 0 and beat 3 of one block. The time from a read
+to its response is not fixed. A read waits from the
 cycle in which the decoder takes it until its response enters the output
 skid buffer, and up to 4 reads can wait. While 4 wait, the decoder takes no
 configuration beat, a write included, and the input stream stalls behind
@@ -145,7 +150,7 @@ address          name                 access      reset       content
 0x011            INPUT_ERRORS         read only   0           [15:0] malformed input, saturating
 0x012            CONFIG_ERRORS        read only   0           [15:0] rejected configuration sets, saturating
 0x013            ACCESS_ERRORS        read only   0           [15:0] failed accesses, saturating
-0x015            REVISION             read only   0x4A530500  [31:0] block code and layout revision, fixed in the layout
+0x015            REVISION             read only   0x4A530600  [31:0] block code and layout revision, fixed in the layout
 0x016            ERROR_STATUS         read/write  0           [2:0] errors since the last clear, a write of 1 clears a bit
 0x100 to 0x1FF   MATCH_VECTOR[c]      read only   undefined   [63:0] match record of block c of the last block row
 ===============  ===================  ==========  ==========  ======================================================
@@ -203,9 +208,9 @@ all four instances return the same value.
 bits     field                value   meaning
 =======  ===================  ======  ==================================================================
 [31:16]  block code           0x4A53  the Jaluit-SRE block
-[15:8]   base-layer revision  4       revision of the base layers, 3 in releases 1.2 and 1.2.1, 4 since release 1.3
+[15:8]   base-layer revision  6       revision of the base layers
 [7:4]    reserved             0       read as 0
-[3:0]    metal revision       0       revision made on metal and via layers alone within the base layers, 0 in release 1.2, 1 in release 1.2.1 and 0 in release 1.3
+[3:0]    metal revision       0       revision made on metal and via layers alone within the base layers
 =======  ===================  ======  ==================================================================
 
 Releases 1.0 and 1.1 count as base-layer revisions 1 and 2. They have no
@@ -260,8 +265,8 @@ after the frame end that counts it, when the decoder takes no beat. A
 refused set reaches it in the second cycle after its ``in_sof`` beat, and
 the decoder takes no beat in the cycle after an ``in_sof``. An access error
 reaches it in the cycle after its own beat is taken, and the decoder takes
-one beat a cycle. The set-over-clear rule is therefore met only inside the
-block, and the register's unit test drives it directly.
+at most one beat a cycle. The set-over-clear rule is therefore met only
+inside the block, and the register's unit test drives it directly.
 
 Frames and malformed input
 --------------------------
@@ -292,10 +297,10 @@ beat add up. A short line ended by ``in_eof`` without ``in_eol`` counts 2.
 case                                        handling
 ==========================================  ====================================================================
 pixel beat with no frame open               dropped, counted per beat
-short line (fewer than 83 beats)            padded, every missing pixel takes pixel 11 of the last beat taken
+short line (fewer than 83 beats)            padded, every missing pixel takes pixel 11 of the line's last beat
 long line (more than 83 beats)              beats from beat 83 on are dropped up to and including the beat with ``in_eol``, which ends the line; counted once, when the first extra beat is dropped
 ``in_eof`` without ``in_eol``               ends the line as ``in_eol`` would, and the frame
-``in_sof`` on a pixel beat in OPEN          the current line, if it holds a beat, ends (and is padded and counted if short), the frame ends as at ``in_eof``, the decoder passes through DRAIN and then takes the beat once, as beat 0 of a new frame. When the line holds no beat, only the ``in_sof`` is counted.
+``in_sof`` on a pixel beat in OPEN          the current line, if it holds a beat, ends (and is padded and counted if short), the frame ends as at ``in_eof``, the decoder passes through DRAIN and then takes the beat once, as beat 0 of a new frame. When the line holds no beat, only the ``in_sof`` is counted, besides the height count of the frame that it ends.
 line 2160 or later of a frame               dropped whole, with no short-line or long-line count, and ``in_eol`` on it ends nothing. Counted once per frame, at the first dropped beat.
 frame height not a multiple of 4            counted at the end of the frame, and the last line is repeated
 ==========================================  ====================================================================
@@ -308,7 +313,7 @@ beats that the long-line and the line-limit rules drop.
   ends is not short, and the beat is not counted as an extra beat.
 * An extra beat of a long line that carries ``in_eof`` ends the line and the
   frame. A beat of line 2160 or later that carries ``in_eof`` ends the
-  frame. Either also counts a missing ``in_eol``.
+  frame. Either also counts a missing ``in_eol`` when it carries no ``in_eol``.
 
 For example, a line of 83 beats without ``in_eol``, followed by a beat with
 ``in_sof``, counts 1 for the ``in_sof``, besides the height count of the
@@ -381,10 +386,13 @@ Two figures are specified, and the testbench checks both.
   time. The slot schedule of the specification gives about 97 cycles at
   LANES = 8.
 * At 4K60 pacing (one beat every 96 cycles, 83 beats and then 832 idle
-  cycles per line, 8,800 cycles a line), ``in_ready`` is never low when a
-  beat is offered inside a line. This holds with ``out_ready`` high, and
-  with ``out_ready`` low for no longer in each block row than the
-  integration notes allow.
+  cycles per line, 8,800 cycles a line), ``in_ready`` is never low when
+  any pixel beat is offered. This holds with ``out_ready`` high, and with
+  ``out_ready`` low for no longer in each block row than the integration
+  notes allow. During video, send a configuration beat only while at most
+  3 of your reads are unanswered.
+
+Beyond these two figures the rate of either stream is free.
 
 Between frames the decoder waits for the drain. At 4K60 the vertical
 blanking of 90 lines (792,000 cycles) covers it. The latency from input to
