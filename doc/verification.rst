@@ -479,8 +479,8 @@ the locked limits. Mutants are run from the first landing whose testbench
 passes, and coverage from RTL freeze on. A surviving mutant gets a better
 test, and the design is never changed to remove one.
 
-On every landing, CI runs the testbench through sign-off, the flow through
-global placement, sign-off's early checks on the placed design, and an
+On every landing, CI runs the testbench through sign-off with its coverage
+and mutants checks, the flow through global placement, sign-off's early checks on the placed design, and an
 equivalence check of the last netlist of that flow against the RTL.
 
 Own checks

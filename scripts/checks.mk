@@ -149,7 +149,7 @@ ci:
 # Cores are pinned so that the steps running at once share the machine: 7
 # for sign-off beside the flow's 8, and 6 for the early run's corners.
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j 7 --out build/ci/signoff --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j 7 --out build/ci/signoff --only lock,design,bench,mutants,coverage
 
 ci-model:
 	python3 -m pytest -q tests/model

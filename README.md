@@ -150,7 +150,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's lock, design, bench and mutants checks, the reference
+It runs sign-off's lock, design, bench, mutants and coverage checks, the reference
 model's tests and the check of the generated cases, the REVISION and
 ERROR_STATUS testbenches on their bad inputs and damaged RTL (with the
 unit testbench of the configuration registers and the config_errors
