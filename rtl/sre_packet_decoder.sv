@@ -217,11 +217,13 @@ module sre_packet_decoder
       if (line_done) begin
         beat_count <= '0;
         line_long <= 1'b0;
-      end else if (load_write) begin
-        beat_count <= beat_count + 7'd1;
-      end
-      if (set_long) begin
-        line_long <= 1'b1;
+      end else begin
+        if (load_write) begin
+          beat_count <= beat_count + 7'd1;
+        end
+        if (set_long) begin
+          line_long <= 1'b1;
+        end
       end
     end
   end

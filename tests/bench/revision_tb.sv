@@ -68,7 +68,7 @@ module jaluit_sre_revision_tb;
   localparam int STALL_MAX = 16;
   localparam int WAIT_LIMIT = 60000;
   localparam int REVISION_RUN_LIMIT = 150000;
-  localparam int ERROR_STATUS_RUN_LIMIT = 260000;
+  localparam int ERROR_STATUS_RUN_LIMIT = 340000;
   localparam int CONFIG_ERRORS_RUN_LIMIT = 60000;
   localparam int TAIL_CYCLES = 500;
 
@@ -788,10 +788,11 @@ module jaluit_sre_revision_tb;
     read_register(ACCESS_ERRORS);
   endtask
 
-  // Send beats first to beats-1 of a line of the given length
-  task automatic send_line(int line, int first, int beats);
+  // Send beats first to beats-1 of a line of the given length, the last
+  // with the given markers
+  task automatic send_line(int line, int first, int beats, logic eol = 1'b1, logic eof = 1'b0);
     for (int beat = first; beat < beats; beat++)
-      send(frame_beat(line, beat, 1'b0, beat == beats - 1, 1'b0));
+      send(frame_beat(line, beat, 1'b0, eol && beat == beats - 1, eof && beat == beats - 1));
   endtask
 
   // Fill a saturating counter, one beat a cycle
@@ -850,6 +851,24 @@ module jaluit_sre_revision_tb;
     send(clear);
     send_at_once(noisy_read(ERROR_STATUS));
     settle();
+  endtask
+
+  // Clear bit 0 and send a frame of 4 lines that opens with a long line, and
+  // whose last line has the given length and end markers
+  task automatic long_first_frame(int last_beats, logic last_eol);
+    write_register(ERROR_STATUS, 32'h0000_0001);
+    expect_frame(ROW_PIXEL_BEATS);
+    send(frame_beat(0, 0, 1'b1, 1'b0, 1'b0));
+    send_line(0, 1, LINE_BEATS + 2);
+    read_register(ERROR_STATUS);
+    read_register(INPUT_ERRORS);
+    send_line(1, 0, LINE_BEATS);
+    send_line(2, 0, LINE_BEATS);
+    send_line(3, 0, last_beats, last_eol, 1'b1);
+    read_register(ERROR_STATUS);
+    read_register(INPUT_ERRORS);
+    settle();
+    wait_for_frame();
   endtask
 
   // ERROR_STATUS test
@@ -1081,6 +1100,33 @@ module jaluit_sre_revision_tb;
     begin_step("reset, access error at B+3", "a write to FRAMES_DONE in the first cycle after a reset");
     reset_block("reset, access error at B+3", 1'b1, write_beat(FRAMES_DONE, 32'h0000_0000));
     read_register(ERROR_STATUS);
+    read_counters();
+    read_register(FRAMES_DONE);
+    settle();
+
+    // Long lines ended by their first extra beat. The count of such a line
+    // must not carry over into the next line, in this frame or the next.
+    begin_step("long line ended at once", "line 0 of 84 beats ends with in_eol on beat 83, then a clear of bit 0 and line 1 of 85 beats");
+    write_status(32'h0000_0007);
+    settle();
+    expect_frame(ROW_PIXEL_BEATS);
+    send(frame_beat(0, 0, 1'b1, 1'b0, 1'b0));
+    send_line(0, 1, LINE_BEATS + 1);
+    read_register(INPUT_ERRORS);
+    write_register(ERROR_STATUS, 32'h0000_0001);
+    send_line(1, 0, LINE_BEATS + 2);
+    read_register(ERROR_STATUS);
+    read_register(INPUT_ERRORS);
+    send_line(2, 0, LINE_BEATS);
+    send_line(3, 0, LINE_BEATS + 1, 1'b1, 1'b1);
+    read_register(INPUT_ERRORS);
+    settle();
+    wait_for_frame();
+
+    begin_step("long line after in_eof and in_eol", "a frame opens with a long line after line 3 of 84 beats ended the frame on beat 83");
+    long_first_frame(LINE_BEATS + 1, 1'b0);
+    begin_step("long line after in_eof alone", "a frame opens with a long line after line 3 of 84 beats ended the frame on beat 83 without in_eol");
+    long_first_frame(LINE_BEATS, 1'b1);
     read_counters();
     read_register(FRAMES_DONE);
     settle();
