@@ -30,6 +30,10 @@ package sre_pkg;
   localparam int ADDRESS_BITS = 10;
   localparam int RECORD_BITS = 64;
 
+  // The fusion and refiner are built for a slot of 96 cycles, which only
+  // 8 lanes give
+  localparam int SLOT_CYCLES = 96;
+
   // bus timing in slot cycles
   localparam int FUSION_FETCH_FIRST = 0;
   localparam int SEARCH_FETCH_FIRST = 32;

@@ -33,7 +33,6 @@ module sre_stripe_control
   output logic        slot_start
 );
 
-  localparam int SLOT_CYCLES = CANDIDATES / LANES;
   localparam int LAST_INDEX = BLOCKS_PER_ROW + 1;
   localparam logic [6:0] LAST_CYCLE = 7'(SLOT_CYCLES - 1);
   localparam logic [6:0] LAST_BEAT = 7'(LINE_BEATS - 1);
@@ -43,8 +42,8 @@ module sre_stripe_control
   localparam logic [3:0] LAST_SLOT = 4'(LINE_SLOTS - 1);
   localparam logic [2:0] CREDITS = 3'(OUTPUT_CREDITS);
 
-  if (SLOT_CYCLES * LANES != CANDIDATES || SEARCH_LAST >= 7'(SLOT_CYCLES)) begin : g_lanes_check
-    $error("LANES must divide 48 and leave room for the search fetch");
+  if (SLOT_CYCLES * LANES != CANDIDATES) begin : g_lanes_check
+    $error("LANES must be %0d, because the fusion and refiner run on a slot of %0d cycles", CANDIDATES / SLOT_CYCLES, SLOT_CYCLES);
   end
 
   // Lines of the frame

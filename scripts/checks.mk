@@ -29,7 +29,7 @@ CHECK_ENV := CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_PIN_OR
   CHECK_PENDING="$(CHECK_PENDING)" CHECK_SPARES_CHANGES=$(CHECK_SPARES_CHANGES) CHECK_SPARES_TABLE=$(CHECK_SPARES_TABLE)
 CHECKS := check-floorplan check-slvt check-gating check-slots check-spares check-reset-xsim check-scan-shift
 
-.PHONY: checks $(CHECKS) test-checks test-idle-read-data test-revision-bench test-error-status-bench test-config-regs \
+.PHONY: checks $(CHECKS) test-checks test-lanes test-idle-read-data test-revision-bench test-error-status-bench test-config-regs \
   ci ci-signoff ci-model ci-revision-bench ci-error-status-bench ci-flow ci-equivalence ci-early ci-checks ci-check-tests
 
 # Write the floorplan as DEF. The checks judge the layout as built and never
@@ -70,12 +70,16 @@ checks:
 	  echo "checks: $$failed of $(words $(CHECKS)) failed"; [ $$failed -eq 0 ]
 
 # Each check must fail on a layout damaged to break it
-test-checks:
+test-checks: test-lanes
 	$(floorplan_def)
 	@$(CHECK_ENV) CHECK_GOOD_LOGS=$(CHECK_BUILD) tests/checks/run.sh
 	@LAYOUT_DB_TOOL=$(LAYOUT_DB_TOOL) LEGAL_DB=$(RESULTS)/3_place.odb tests/checks/layout_legal/run.sh
 	@tests/checks/reset_xsim/run.sh
 	@OPENROAD=$(OPENROAD) ROUTE_TEST_WORK=$(CHECK_BUILD)/route_stops tests/checks/route_stops/run.sh
+
+# The top module must refuse to elaborate at LANES = 12 and elaborate at 8
+test-lanes:
+	@LANES_TEST_WORK=$(CHECK_BUILD)/lanes tests/checks/lanes/run.sh
 
 # Four-state reset simulation of the RTL
 check-reset-xsim:
