@@ -32,8 +32,8 @@ The fusion reads the window again with the record, builds the first 8x8
 estimate, and the refiner corrects it. The output formatter sends the block,
 and the answers to register reads, out at the east end of the south edge.
 
-The top module has one parameter, ``LANES``, which is 8. The RTL also
-elaborates at 12, the only alternative (see `Choice of LANES`_).
+The top module has one parameter, ``LANES``, which must be 8 (see `Choice
+of LANES`_). The RTL refuses to elaborate at any other value.
 
 .. list-table::
    :header-rows: 1
@@ -464,11 +464,11 @@ such as 7 is excluded, because the visiting order gives each phase pair
 LANES at 8 unless it is far off. At 6 the slot is 128 cycles, the 4K60 block
 time itself. The 242 slots of a row then carry 240 blocks in 30,976 cycles,
 129 cycles per block before any turn-around, so the sustained bound of 128
-would be missed. 6 is therefore dropped and LANES is 8. 12 (T = 64) is the
-only alternative, taken only if the trial synthesis shows it nearer 50,000
-placed cells. The RTL elaborates at 12 but is not tested there. Note that at
-12 the estimate file would be read and written in every cycle of a slot at
-three passes, so 12 leaves no spare cycle in the refiner.
+would be missed. 6 is therefore dropped. At 12 (T = 64) the estimate file
+would be read and written in every cycle of a slot at three passes, which
+leaves no spare cycle in the refiner. LANES is 8. The fusion and refiner
+are built for its slot of 96 cycles, and stripe control stops the
+elaboration with an error at any other value.
 
 Clocks, modes and reset
 -----------------------
