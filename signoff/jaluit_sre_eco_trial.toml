@@ -1,4 +1,4 @@
-# Jaluit-SRE sign-off of the ECO trial on base-layer revision 5: metal
+# Jaluit-SRE sign-off of the ECO trial on base-layer revision 6: metal
 # revision 1 by tie rewiring (flow/eco/trial_metal_1), with the same limits
 # and common settings as the release
 

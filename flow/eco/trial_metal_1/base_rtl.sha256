@@ -10,9 +10,9 @@ b99bef712a74fa4b699497dda9580bd4835e4f84a14692e96463442ef5c755f7  rtl/jaluit_sre
 c7c1dc48a893008eea2fa76dd88ac8a6b6cd444243aa579567cc09c9490c017c  rtl/sre_match_merge.sv
 a0b220c6d7c063cc24229a2366b775690f247c0a7c05c53015e5d295a737dab2  rtl/sre_metal_bit.sv
 9e620665e3b616ac812708c69a2da2dcb7e631758f0068eb1d0b7797b0ccaeef  rtl/sre_output_formatter.sv
-9bcf3bc47a1416738f570be09dc5741085d244f682dda55e572f0b05e88cbe63  rtl/sre_packet_decoder.sv
+a8a7c79afcaedb59499a0c275668a4493b792205ba27220a217109dd4bd4cebb  rtl/sre_packet_decoder.sv
 ce174793e28d80c3003ffe0e71a0f0696d9ededf70edbd3450ec0bdffe80404e  rtl/sre_pixel_filter.sv
-a35f6a04beea90ce76d674111d43be939df043e50e43407db64766566fb4c235  rtl/sre_pkg.sv
+1948bb807ae1759eda2e7c1467d41c45c04dbe05ef533ea71f81780fba24c687  rtl/sre_pkg.sv
 b5e3334656734ff59b9dc22e5b65a7f1a5f6d5b1a6e458d0a4dc8b5991bc5a7b  rtl/sre_ram_256x128.sv
 7314f5cbdb5a18ad8ed9c1d1f45257097eb24cad516498db82b4140ac92d4d52  rtl/sre_ram_256x64.sv
 f762de844b42f9a47dc89869b1c0386d3ce748b1deb4fb0e45a1c76fa385bb0e  rtl/sre_refiner.sv
@@ -20,5 +20,5 @@ f762de844b42f9a47dc89869b1c0386d3ce748b1deb4fb0e45a1c76fa385bb0e  rtl/sre_refine
 462486d41b424f634fea5a8cf1d1ca92a0526626c4c87aa70f2f2c6b7d7aacc6  rtl/sre_reset_sync.sv
 d9c94b1c215be35386dd9d4868da4fab8206226123bda446083ff45bb77a673e  rtl/sre_residual_filter.sv
 3b5df4f41275760710355ec095cac034609b49cb21fd58dc6d4f41dc3053a77b  rtl/sre_skid_buffer.sv
-b12eeab0c8855e7cb76f307d68bc0e4ea64a690da43a428687283f0acf930a20  rtl/sre_stripe_control.sv
+1a586d3dceefcddc1adc78f337bb25ac33ca79f19fffd3378acd95155ddec186  rtl/sre_stripe_control.sv
 c1e0e9ae85279ac490bde3d677286e512d3575dc967c51d33debd497990e05c6  rtl/sre_weight_divider.sv

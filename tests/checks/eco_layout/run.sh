@@ -8,7 +8,7 @@ work=${ECO_LAYOUT_TEST_WORK:-build/eco/checks_bad}
 patched=${ECO_RESULTS_DIR:?the results folder of the patched layout}
 changes=${ECO_CHANGES:?the list of changes of the ECO}
 revision=${ECO_REVISION_DIR:?the folder of the revision, with rtl.patch and base_rtl.sha256}
-# a reconnected input of base-layer revision 5's netlist, for a list that
+# a reconnected input of base-layer revision 6's netlist, for a list that
 # names none
 margin_pin=${ECO_MARGIN_PIN:-pin u_config_regs.result_value[0]\$_DFF_P_ D}
 python=${LAYOUT_PYTHON:-python3}
