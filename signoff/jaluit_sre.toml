@@ -1,4 +1,4 @@
-# Jaluit-SRE sign-off, release 1.4
+# Jaluit-SRE sign-off, release 1.5
 
 include = ["signoff/jaluit_sre.limits.toml", "signoff/jaluit_sre.common.toml"]
 design = "design.json"
@@ -8,13 +8,13 @@ synth = "build/flow/synth/jaluit_sre.v"
 def = "build/flow/results/asap7/jaluit_sre/base/6_final.def"
 gds = "build/flow/results/asap7/jaluit_sre/base/6_final.gds"
 
-# Release 1.4 has new base layers, and the SoC keeps release 1.3's
-# outline, ports and signal pins. The frame holds 1.3's die, rows, pins and
-# the cells on its ports.
+# Release 1.5 has new base layers, and the SoC keeps the outline, ports
+# and signal pins that it has held since release 1.3. The frame holds 1.3's
+# die, rows, pins and the cells on its ports.
 [frozen]
 start = "signoff/frames/jaluit_sre_1.3.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the SoC takes release 1.4 in place of 1.3, in the same outline with the same ports and signal pin shapes"
+reason = "the SoC takes release 1.5 in place of 1.4, in the outline and with the ports and signal pin shapes of release 1.3"
 
 # The REVISION register's own bench, beside the locked one. It reads the
 # release's metal revision, so it stays out of the settings that an ECO
