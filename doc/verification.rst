@@ -227,8 +227,8 @@ testbench drives ``sre_config_regs`` alone for the cases that no port
 sequence can reach. Sign-off runs the extra bench with both entries,
 ``+test=revision +metal_revision=0`` and ``+test=error_status``. The
 revision run fails without the plusarg, and it fails on the RTL of
-releases 1.2 to 1.3 whatever the plusarg says, because it expects
-base-layer revision 5.
+releases 1.2 to 1.4 whatever the plusarg says, because it expects
+base-layer revision 6.
 
 The error_status run computes every expected response itself. It follows
 each beat that the block takes, in port order, and keeps the counters, the
@@ -240,7 +240,7 @@ failure on an ``in_sof`` inside a frame, which it does not model. Every
 pixel beat carries the address 0x016 with the write bit and ones in
 [63:32], because the block decodes the address field of every beat and a
 pixel beat must never clear a bit. Every read carries ones in its ignored
-bits, so that a read that clears is seen. The run takes 180,940 cycles (4
+bits, so that a read that clears is seen. The run takes 253,327 cycles (5
 to 7 s in the simulator), of which the two saturating floods take
 131,000. The revision run takes 60,477.
 
@@ -267,6 +267,12 @@ frame                          an 8-line frame under STRENGTH 40 with a short li
                                beats, match-record reads inside the frame, and a last line of 64    last beat's count of 2 sets bit 0
                                beats, one every 256 cycles, ended by ``in_eof`` alone, with reads
                                and clears between its beats while block row 0 leaves
+long lines ended at once       after a reset, line 0 of 84 beats with ``in_eol`` on beat 83, a      INPUT_ERRORS 1 after line 0; after each later long line bit 0
+                               clear of bit 0 and line 1 of 85 beats; the frame's last line of 84   is set again and INPUT_ERRORS counts it
+                               beats ends with ``in_eof`` and ``in_eol`` on beat 83. Two more
+                               frames open with a line of 85 beats after a clear of bit 0, and the
+                               first of them ends on an 84-beat line with ``in_eof`` alone on beat
+                               83
 =============================  ===================================================================  ==============================================================
 
 The testbench sees only the ports, but for the deposit of the
