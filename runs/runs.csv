@@ -87,3 +87,6 @@ r23t4,5743e73,sign-off (whole) on the layout of 39d2181 (routed DEF equal to r23
 r23,2c19978,sign-off (whole; closing run of release 1.4; SIGNOFF PASS; frozen 0 changes against the frame of r22; checks 0 of 7; clock 0 of 2; SRAM and shift reports passed),22.0,0.0,11.6,5,0,24869,r23_signoff.rst
 r23rel,2c19978,sign-off --release on r23 (SIGNOFF PASS; 31 checks; record compared 16 of 16),22.0,0.0,11.6,5,0,24869,r23_signoff.rst
 r23eco,2c19978,ECO trial on r23 (make signoff-eco; metal revision 1 by tie rewiring; SIGNOFF PASS; 29 checks; frozen 0 changes; eco-checks 0 of 10; the first sign-off attempt was killed by the memory limit),22.0,0.0,11.6,5,0,24869,r23_eco_trial.rst
+r24t1,65d8d12,GDS; sign-off slack and electrical alone (the RTL of 65d8d12 on the scripts of d3ee7b6; routed DEF equal to r24's by sha256),21.5,0.0,10.6,4,0,24685,r24_signoff.rst
+r24t2,65d8d12,GDS; sign-off slack and electrical alone (the RTL of 65d8d12 on the scripts of d7a8956; routed DEF equal to r24t1's),21.5,0.0,10.6,4,0,24685,r24_signoff.rst
+r24,30ffeb3,sign-off (whole; closing run of release 1.5; SIGNOFF PASS; frozen 0 changes against the frame of r22; checks 0 of 7; clock 0 of 2; SRAM and shift reports passed),21.5,0.0,10.6,4,0,24685,r24_signoff.rst
