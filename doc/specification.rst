@@ -573,23 +573,23 @@ TT      +386.6       +17.8       +20.6                   +4177.5, +152.8
 FF      +393.9       +11.7       +12.7                   +4257.4, +123.3
 ======  ===========  ==========  ======================  ========================
 
-On r23, the layout of release 1.4, the same report in ``make signoff``
+On r24, the layout of release 1.5, the same report in ``make signoff``
 timed 22,409 of 22,409 links at every corner with 0 unconstrained
 endpoints:
 
 ======  ===========  ==========  ======================  ========================
 corner  shift setup  shift hold  worst hold, gated link  ``scan_en`` setup, hold
 ======  ===========  ==========  ======================  ========================
-SS      +372.0       +30.3       +33.1                   +4065.5, +170.0
-TT      +387.5       +17.9       +20.0                   +4194.8, +128.8
-FF      +394.9       +11.6       +12.8                   +4264.1, +105.1
+SS      +372.4       +29.9       +29.9                   +3897.0, +204.9
+TT      +387.5       +17.7       +19.9                   +4107.2, +152.6
+FF      +394.8       +10.6       +12.6                   +4202.9, +121.1
 ======  ===========  ==========  ======================  ========================
 
 A gated link is one whose launching or capturing flip-flop is clocked
 through a clock gate. At FF the worst of them ends at
-``u_refiner.low_half[0]``, and the 418 links between two gates have at
-least +14.8 ps. The worst shift setup slack is the bound on ``rst_n``, not
-a scan link.
+``u_fusion.g_row[3].pixels[3]``, and the 423 links between two gates have
+at least +15.8 ps. The worst shift setup slack is the bound on ``rst_n``,
+not a scan link.
 
 Stored polarity
 ~~~~~~~~~~~~~~~
@@ -839,14 +839,16 @@ are not, and while its read data keep 60 ps of hold slack
 (``flow/scripts/post_cts.tcl``). In r23 the estimate file's read gate is
 fed one level higher and the residual file's two, and the worst read data
 path reads +22.5 ps at SS, while the line-buffer write data keep +11.6 ps
-of hold at FF. The first column is r22's record.
+of hold at FF. In r24, release 1.5's layout with the same scripts, the
+same two classes read +21.5 ps and +10.6 ps. The first column is r22's
+record.
 
-==========================  =========================  =========================  =========================
-functional mode (ps)        r22, 1.3's constraints     r22's layout, scaled       r23, scaled
-==========================  =========================  =========================  =========================
-setup slack, SS / TT / FF   +28.0 / +162.4 / +227.9    -70.7 / +162.4 / +227.9    +22.0 / +181.5 / +246.1
-hold slack, SS / TT / FF    +29.8 / +17.8 / +11.7      +21.7 / +17.8 / -0.3       +30.3 / +17.9 / +11.6
-==========================  =========================  =========================  =========================
+==========================  =========================  =========================  =========================  =========================
+functional mode (ps)        r22, 1.3's constraints     r22's layout, scaled       r23, scaled                r24, scaled
+==========================  =========================  =========================  =========================  =========================
+setup slack, SS / TT / FF   +28.0 / +162.4 / +227.9    -70.7 / +162.4 / +227.9    +22.0 / +181.5 / +246.1    +21.5 / +159.2 / +226.8
+hold slack, SS / TT / FF    +29.8 / +17.8 / +11.7      +21.7 / +17.8 / -0.3       +30.3 / +17.9 / +11.6      +29.9 / +17.7 / +10.6
+==========================  =========================  =========================  =========================  =========================
 
 Floorplan
 ---------
@@ -1167,19 +1169,19 @@ left. The next metal revision takes its spares from what is left.
 
 .. include:: generated/spares_revision_1.rst
 
-Spares of base-layer revision 5
+Spares of base-layer revision 6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Releases 1.3 and 1.4 place the spare islands of release 1.2 again on
+Releases 1.3 to 1.5 place the spare islands of release 1.2 again on
 their own base layers, 45 islands on a 9 x 5 grid with 2,070 cells. In
-r23 they take 1.25% of the standard-cell area (223.1 of 17,836.8 um2),
-every standard cell lies within 20.1 um of an island and so of a spare of
+r24 they take 1.26% of the standard-cell area (223.1 of 17,652.7 um2),
+every standard cell lies within 20.2 um of an island and so of a spare of
 each kind, the 90 spare flip-flops are on no chain and are clocked from
-the ungated tree, and every spare input is tied (spare check of r23). The
-table comes from that check; r22's gave the same counts. The next metal
-revision of these base layers takes its spares from it.
+the ungated tree, and every spare input is tied (spare check of r24). The
+table comes from that check. The next metal revision of these base
+layers takes its spares from it.
 
-.. include:: generated/spares_base_5.rst
+.. include:: generated/spares_base_6.rst
 
 Size
 ----
@@ -1486,6 +1488,15 @@ routed, spares apart     113,157            110,679
 
 Layout target
 ~~~~~~~~~~~~~
+
+Release 1.5 misses the target with 110,691 routed cells, spares apart
+(r24), 461 more than release 1.4. No attempt was made in this release,
+whose netlist differs from 1.4's in the decoder's long-line flag and the
+REVISION constant. Synthesis gave 92,882 cells, and the layout added
+11,936 repair buffers (1,016 more), 6,490 hold buffers (1,164 more, of
+them 1,049 in front of SRAM pins), 1,394 clock buffers and 2,380 rebuilt
+gates (``make size-by-unit`` on the layout of r24, runs/r24_signoff.rst).
+The best figure of a release stays release 1.1's 109,252.
 
 Release 1.4 misses the target with 110,230 routed cells, spares apart
 (r23), 2,927 fewer than release 1.3. Its attempt was the best-of-four
@@ -1959,6 +1970,30 @@ spare cells                                    taken spares drive logic, the oth
                                                and free
 routed cells, spares apart                     at most 100,000 (missed in 1.1 and 1.2)        size table by unit
 =============================================  =============================================  ===========================
+
+Release 1.5 targets
+-------------------
+
+Release 1.5 is base-layer revision 6 with metal revision 0, a new full
+mask set that the SoC can take in place of release 1.4, with REVISION at
+0x4A530600. It keeps the outline, clock, signal ports, signal pin shapes,
+pin order and port budgets of release 1.4, and its function but for the
+count of long lines. Every target of release 1.4 must still be met, and
+these are added:
+
+=============================================  =============================================  ===========================
+target                                         bar                                            judged by
+=============================================  =============================================  ===========================
+long lines                                     each long line counted once in INPUT_ERRORS    REVISION testbench,
+                                               and ERROR_STATUS, also after a long line       error_status run
+                                               ended by its first extra beat
+LANES                                          the RTL elaborates at 8 and refuses any other  ``make test-lanes``
+                                               value
+pins and outline                               equal to release 1.3's                         sign-off, frozen, against
+                                                                                              the frame of r22
+=============================================  =============================================  ===========================
+
+r24 meets all of them (runs/r24_signoff.rst).
 
 Release 1.4 targets
 -------------------
