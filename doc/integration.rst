@@ -131,29 +131,30 @@ tree must deliver ``clk`` to each instance early by the block's insertion
 delay, or the port budgets below do not hold.
 
 ===============================================  ==============  ==============
-clock pins by group (r22)                        SS              FF
+clock pins by group (r24)                        SS              FF
 ===============================================  ==============  ==============
-mean register arrival, late / early              363.7 / 311.5   216.9 / 187.8
-registers (22,499), least to most                298.1 to 381.1  178.7 to 229.7
-registers, skew / worst from the mean            33.6 / +20.2    24.7 / +12.8
-port registers (598), least to most              301.7 to 373.9  183.5 to 222.2
-port registers, skew / worst from the mean       23.7 / +15.8    10.4 / +7.8
-SRAM clock pins (7), least to most               293.1 to 375.5  173.4 to 225.1
-SRAM clock pins, skew / worst from the mean      37.3 / -25.6    26.4 / -18.1
-vertical taps and filters (869), skew            10.1            10.3
+mean register arrival, late / early              354.1 / 302.9   211.7 / 183.1
+registers (22,499), least to most                286.6 to 370.9  172.5 to 223.5
+registers, skew / worst from the mean            36.7 / -19.8    26.3 / -14.6
+port registers (599), least to most              291.2 to 365.9  174.0 to 217.7
+port registers, skew / worst from the mean       30.7 / -18.9    18.9 / -12.9
+SRAM clock pins (7), least to most               250.5 to 362.3  148.1 to 213.8
+SRAM clock pins, skew / worst from the mean      74.8 / -66.6    44.2 / -42.1
+vertical taps and filters (869), skew            9.2             8.9
 ===============================================  ==============  ==============
 
 All figures are in ps from the ``clk`` pin, with the 5% derates, from the
-project's clock check on r22's extracted wires (``make check-clock``, run
+project's clock check on r24's extracted wires (``make check-clock``, run
 by ``make signoff``), which passed at both corners with the port registers
 inside their bound of 42.1 ps and the vertical group inside 20 ps. The
-mean arrival is 19.3 ps later at SS than in r18 (344.4 ps). The registers
-include the 90 spare flip-flops. Sign-off's clocks check, which takes its
-own mean, measured on r22 a mean clock arrival of 334.7 ps at SS,
-249.6 ps at TT and 201.5 ps at FF, a skew of 32.1 ps, port registers
-within 15.1 ps of the mean and a largest clock slew of 41.7 ps at TT (r18:
-316.7, 236.6 and 191.6 ps, 32.5 ps, 11.0 ps and 41.2 ps). The timing models carry the insertion delay in their arcs,
-so you can balance against them directly.
+registers include the 90 spare flip-flops. The SRAM clock pins spread
+further than the registers, because the clock tree step feeds some SRAM
+clock gates higher in the tree (specification, SRAM corner scales).
+Sign-off's clocks check, which takes its own mean, measured on
+r24 a mean clock arrival of 326.6 ps at SS, 243.7 ps at TT and 197.0 ps
+at FF, a skew of 32.8 ps, port registers within 11.0 ps of the mean and
+a largest clock slew of 37.1 ps at TT. The timing models carry the
+insertion delay in their arcs, so you can balance against them directly.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
@@ -267,22 +268,19 @@ SoC's grid up to the block's pins adds to the drop inside the block. The
 block's share is 2% of the supply on each rail (14 mV at TT), from its M9
 pins to the cells and macros. Sign-off's IR check solves the block alone
 at TT on the sustained workload, with ideal supplies on the 15 M9 pins of
-each rail, and gave these drops for r22:
+each rail, and gave these drops for r24:
 
-====  ===============  ==========================================
-rail  worst drop       place (um)
-====  ===============  ==========================================
-VDD   7.35 mV, 1.05%   estimate register file's pins, (269.360, 131.810)
-VSS   6.93 mV, 0.99%   estimate register file's pins, (269.360, 131.420)
-====  ===============  ==========================================
+====  ================  ====================================================================
+rail  worst drop        place (um)
+====  ================  ====================================================================
+VDD   9.02 mV, 1.29%    clock leaf buffer west of the match vector SRAM, (184.302, 120.150)
+VSS   10.11 mV, 1.44%   the same buffer, (184.302, 119.880)
+====  ================  ====================================================================
 
-Both rails are within the block's share, and within the 1.5% that
-release 1.3 sets itself. r18 and r21 read 12.2 and 11.4 mV, at clock
-buffers in the slot columns where two neighbouring M5 pairs were out of
-the grid (runs/r22_signoff.rst). The drops rest on the assumed
-macro powers, so they are estimates. Your grid's drop up to the block's
-pins adds to them, so it must stay within the SoC's total budget less the
-block's 2%.
+Both rails are within the block's share, and within the 1.5% that the
+block's sign-off sets itself. The drops rest on the assumed macro powers,
+so they are estimates. Your grid's drop up to the block's pins adds to
+them, so it must stay within the SoC's total budget less the block's 2%.
 
 Scan
 ----
@@ -562,8 +560,8 @@ lacks a cell and on an output table that leaves out the block's own wire
 or counts it twice, and the build failing on a run without its DEF and on
 a corner without its sequential cells.
 
-The views of r23's layout (commit 2c19978), written and checked by the
-scripts of that commit, passed all 2,823 checks: 2,802 arcs of the six
+The views of r24's layout (commit 30ffeb3), written and checked by the
+scripts of commit 7478be3, passed all 2,823 checks: 2,802 arcs of the six
 models at the three corners, each within 0.1 ps of flat timing, and the
 abstract, supply pins, manifest, library names and constraints views. The
 figures of the ports of the table, in ps, with clock-to-output at 5 fF:
@@ -571,44 +569,44 @@ figures of the ports of the table, in ps, with clock-to-output at 5 fF:
 ======  =================  ===========  ==========  ================  ===============
 corner  output             early        late        early, with OCV   late, with OCV
 ======  =================  ===========  ==========  ================  ===============
-SS      ``out_valid``      430.2        455.9       408.7             478.7
-SS      ``in_ready``       443.2        472.6       421.0             496.2
-SS      ``out_eol``        432.3        459.2       410.6             482.1
-SS      ``out_data[0]``    434.2        462.1       412.5             485.2
-SS      ``out_data[159]``  431.4        457.5       409.8             480.3
-TT      ``out_valid``      315.3        329.6       299.5             346.1
-TT      ``in_ready``       327.4        343.5       311.1             360.7
-TT      ``out_eol``        317.8        331.6       301.9             348.2
-TT      ``out_data[0]``    319.3        333.8       303.4             350.5
-TT      ``out_data[159]``  319.6        334.4       303.7             351.1
-FF      ``out_valid``      248.4        257.3       236.0             270.2
-FF      ``in_ready``       259.9        269.7       246.9             283.1
-FF      ``out_eol``        251.0        259.0       238.4             271.9
-FF      ``out_data[0]``    252.6        260.8       240.0             273.9
-FF      ``out_data[159]``  254.6        264.0       241.9             277.2
+SS      ``out_valid``      490.0        515.4       465.5             541.2
+SS      ``in_ready``       441.1        468.7       419.1             492.2
+SS      ``out_eol``        449.2        478.8       426.7             502.7
+SS      ``out_data[0]``    486.9        512.7       462.5             538.3
+SS      ``out_data[159]``  454.1        486.6       431.4             511.0
+TT      ``out_valid``      356.5        372.4       338.7             391.0
+TT      ``in_ready``       329.4        345.4       313.0             362.7
+TT      ``out_eol``        327.9        344.9       311.5             362.1
+TT      ``out_data[0]``    354.5        370.5       336.8             389.0
+TT      ``out_data[159]``  335.2        351.2       318.5             368.8
+FF      ``out_valid``      280.1        290.8       266.1             305.3
+FF      ``in_ready``       264.7        274.8       251.5             288.6
+FF      ``out_eol``        257.8        268.1       244.9             281.5
+FF      ``out_data[0]``    278.5        289.3       264.6             303.8
+FF      ``out_data[159]``  265.9        275.0       252.6             288.7
 ======  =================  ===========  ==========  ================  ===============
 
 ======  =================  ===========  ==========  ================  ===============
 corner  input              setup        hold        setup, with OCV   hold, with OCV
 ======  =================  ===========  ==========  ================  ===============
-SS      ``in_valid``       53.1         191.9       84.2              212.8
-SS      ``in_sof``         -139.8       200.5       -118.6            221.0
-SS      ``in_cfg``         -130.2       201.7       -108.4            222.3
-SS      ``in_data[0]``     -81.5        167.4       -57.2             189.7
-SS      ``in_data[119]``   -125.1       191.5       -103.4            212.5
-SS      ``out_ready``      5.9          207.8       34.6              227.9
-TT      ``in_valid``       24.0         153.5       46.8              168.9
-TT      ``in_sof``         -115.8       159.3       -100.2            174.5
-TT      ``in_cfg``         -108.4       160.7       -92.3             175.9
-TT      ``in_data[0]``     -75.6        136.9       -57.8             153.3
-TT      ``in_data[119]``   -104.2       150.8       -88.2             166.5
-TT      ``out_ready``      -10.3        160.7       10.9              175.6
-FF      ``in_valid``       11.6         129.0       29.8              141.3
-FF      ``in_sof``         -99.1        134.3       -86.6             146.4
-FF      ``in_cfg``         -94.3        135.6       -81.5             147.7
-FF      ``in_data[0]``     -68.3        117.6       -54.2             130.7
-FF      ``in_data[119]``   -89.4        125.8       -76.6             138.4
-FF      ``out_ready``      -13.6        133.1       3.7               145.3
+SS      ``in_valid``       57.6         166.5       90.0              190.1
+SS      ``in_sof``         -96.1        196.2       -71.2             218.4
+SS      ``in_cfg``         -96.1        186.7       -71.3             209.3
+SS      ``in_data[0]``     -93.6        193.5       -68.8             215.6
+SS      ``in_data[119]``   -99.5        165.0       -75.1             188.7
+SS      ``out_ready``      71.3         190.8       104.0             213.5
+TT      ``in_valid``       21.3         135.9       44.8              153.6
+TT      ``in_sof``         -89.7        159.3       -71.4             175.8
+TT      ``in_cfg``         -89.7        150.8       -71.5             167.5
+TT      ``in_data[0]``     -88.6        157.1       -70.4             173.6
+TT      ``in_data[119]``   -86.2        132.9       -68.0             150.5
+TT      ``out_ready``      38.6         147.5       62.5              164.1
+FF      ``in_valid``       6.4          119.7       25.1              133.8
+FF      ``in_sof``         -83.1        137.3       -68.5             150.5
+FF      ``in_cfg``         -83.1        129.5       -68.6             142.8
+FF      ``in_data[0]``     -82.1        135.2       -67.6             148.3
+FF      ``in_data[119]``   -76.9        114.9       -62.4             128.9
+FF      ``out_ready``      24.4         121.3       43.5              134.5
 ======  =================  ===========  ==========  ================  ===============
 
 The views of r22's layout, rebuilt from commit 6033983, passed all 2,821
@@ -753,6 +751,45 @@ for the scan chains 10 to 14, which are one flip-flop longer (see Scan).
 Software that uses ERROR_STATUS must read REVISION first (see Revision and
 error status registers).
 
+What changed for the SoC in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is a new base layout, base-layer revision 6 with metal
+revision 0, with REVISION at 0x4A530600. Its RTL differs from release
+1.4's in the packet decoder, which now counts every long line once in
+INPUT_ERRORS and ERROR_STATUS, also after a long line ended by its first
+extra beat, and in a check that refuses any LANES other than 8. The
+outline, signal ports, signal pin shapes and pin order equal release
+1.4's, and sign-off's frozen check holds r24 to the frame of r22
+(``signoff/frames/jaluit_sre_1.3.def``) with 0 changes in ports, pins,
+pin order and outline. Every other part of the layout is new, so every
+mask layer changes and the SoC takes a full mask set for the block.
+
+=========================  ==========================================================================
+view                       change against release 1.4 (r23)
+=========================  ==========================================================================
+GDS                        every layer: new cells, placement and wiring
+abstract LEF               unchanged size, signal pins and supply pins
+netlist, LVS netlist       a new netlist, other cell and net names
+SPEF                       new
+Liberty                    the same early and late models per corner, new figures on every port
+constraints views          unchanged
+slot map, slot scripts     the same slot scripts and columns
+=========================  ==========================================================================
+
+Time every port again at SS, TT and FF on the models of 1.5. The
+clock-to-output of ``out_valid`` and ``out_data`` rose by up to 60 ps at
+SS (``out_valid`` from 430.2 to 490.0 ps, early model), because the last
+hold repair of r24 put 23 hold buffers on output paths, where release 1.4
+had none. Every output keeps at least +245.9 ps of setup slack at SS
+within the 340 ps budget (sign-off). The scan
+chains keep their ports and lengths, but the order within each chain
+follows the new clock tree, so the test patterns must be written from the
+netlist of 1.5. Software sees REVISION at 0x4A530600 and reads
+ERROR_STATUS as on release 1.4. Software that counted long lines from
+INPUT_ERRORS on release 1.4 and earlier saw too few after a long line
+ended by its first extra beat.
+
 What changed for the SoC in release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -879,6 +916,7 @@ release 1.2 (r18)                                0x4A530300      block code 0x4A
 release 1.2.1 (r21)                              0x4A530301      block code 0x4A53, base layers 3, metal revision 1
 release 1.3 (r22)                                0x4A530400      block code 0x4A53, base layers 4, metal revision 0
 release 1.4 (r23)                                0x4A530500      block code 0x4A53, base layers 5, metal revision 0
+release 1.5 (r24)                                0x4A530600      block code 0x4A53, base layers 6, metal revision 0
 ===============================================  ==============  =====================================================
 
 Each metal revision bit is the output of one of two tie cells in

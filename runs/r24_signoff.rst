@@ -188,6 +188,38 @@ input port 220, output port 23). The fusion took 2,666 hold buffers
 (1,522 and 8,116), and the SRAM pins 1,049 hold buffers (829). The target
 of 100,000 routed cells stays missed.
 
+23 of the hold buffers sit on output paths, where r23 had none. On
+``out_valid`` two of them (``hold32173``, ``hold33461``) follow the
+register's inverter ahead of the output buffer, and the views' early
+model at SS gives ``out_valid`` 490.0 ps of clock-to-output against
+r23's 430.2 ps. The output setup slack at SS is still +245.9 ps at worst
+(``scan_out[6]``).
+
+Release run and views
+---------------------
+
+``signoff run signoff/jaluit_sre.toml --release --out
+build/signoff_release`` on the same layout, in the same clone, against
+the record that r24 wrote (r24rel, 27 minutes)::
+
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  faults       4 of 4 items passed, 93 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS jaluit_sre: 31 passed; not applicable: antenna, rebuilt, levels
+
+``make views`` and ``make views-check`` wrote and checked the hand-off
+views of r24 from a second clone at 7478be3 (``VIEWS_RESULTS`` on r24's
+results, ``VIEWS_RUN=r24``) in 22 minutes::
+
+  views_check: PASS supply_VDD_repeats: VDD straps on M9: 15, width 1.600 um, pitch 20.088 um, first centre 11.644 um from the west edge, against a die 301.320 um wide
+  views_check: PASS supply_VSS_repeats: VSS straps on M9: 15, width 1.600 um, pitch 20.088 um, first centre 8.444 um from the west edge, against a die 301.320 um wide
+  views_check: PASS sdc_func_read_back: read back at SS: setup slack 21.5 ps, hold slack 29.9 ps, 0 warnings [], 0 unconstrained endpoints
+  views_check: PASS sdc_shift_read_back: read back at SS: setup slack 372.4 ps, hold slack 29.9 ps, 0 warnings [], 0 unconstrained endpoints
+  views_check: 2823 passed, 0 failed
+
+Every port arc of the six models (2,802) lies within 0.1 ps of flat
+timing of the routed block. The supply pins stand where r23's stood.
+
 Trials
 ------
 
