@@ -506,6 +506,7 @@ floorplan and pins              utilization, outline, keep-outs, pin sides and o
 slot placement                  every scripted register is in its planned slot in the routed database
 clock skew                      port-register skew and insertion delay at the clock tree
 clock gating                    the gated share of flip-flops (reported)
+LANES elaboration               the top is refused at LANES = 12 with stripe control's message and elaborates at 8 (``make test-lanes``, in CI)
 ==============================  ================================================================
 
 The block is one level, so there is no flat timing across a hierarchy to
