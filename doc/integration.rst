@@ -958,9 +958,9 @@ is a net on one of two tie cells, so that the software can read which
 metal revision an instance carries. ``make eco`` applies such a
 correction to the routed layout of a release and writes a patched layout
 in which every cell, tap and fill cell stands where it stood. Release
-1.2.1 was made this way, as metal revision 1 of release 1.2; releases 1.3
-and 1.4 are new base-layer revisions, built from their RTL directly, and
-the stage has so far been tried on them alone.
+1.2.1 was made this way, as metal revision 1 of release 1.2; releases
+1.3, 1.4 and 1.5 are new base-layer revisions, built from their RTL
+directly, and the stage has so far been tried on them alone.
 
 A metal revision is a folder under ``flow/eco``, which holds the ECO
 description ``eco.tcl``, the change to the frozen base's RTL as
@@ -974,8 +974,8 @@ applies the description to a copy of the checkout's routed base layout,
 or of another build's with ``ECO_RELEASE=FOLDER`` (the flow folder that
 holds ``results/asap7/jaluit_sre/base``). ``ECO_REVISION`` names the
 folder, ``flow/eco/trial_metal_1`` unless told another: a trial on
-base-layer revision 5 that moves the metal revision to 1 by tie rewiring
-alone, so that REVISION reads 0x4A530501. ``make signoff-eco`` builds the
+base-layer revision 6 that moves the metal revision to 1 by tie rewiring
+alone, so that REVISION reads 0x4A530601. ``make signoff-eco`` builds the
 patched layout, signs it off with its own configuration,
 ``signoff/jaluit_sre_eco_trial.toml`` for the trial, and runs ``make
 eco-checks``; every step runs, and any failure fails. That configuration

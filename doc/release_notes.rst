@@ -1,6 +1,106 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of Jaluit-SRE is base-layer revision 6 with metal revision 0,
+a new full mask set that the SoC can take in place of release 1.4, with
+REVISION at 0x4A530600. It mends the count of long lines, and the outline,
+clock, ports, signal pin shapes, pin order, port budgets and constraints
+stay. Its layout is the closing run r24 at commit 30ffeb3, built by one
+``make signoff`` from a fresh clone with an empty build folder and
+recorded with ``--record`` (runs/r24_signoff.rst). r24 ended SIGNOFF PASS
+with 30 checks passed, ``frozen`` among them with 0 changes in ports,
+pins, pin order and outline against the frame of r22, and the project's
+checks failed 0 of 7, the clock check 0 of 2 corners and the SRAM path
+and shift link reports none. The hand-off views were written from r24
+and passed ``make views-check`` (2,823 of 2,823), and the
+release run, ``signoff run --release`` on the same layout against r24's
+record, ended SIGNOFF PASS with 31 checks passed and the record compared,
+16 of 16. A dry run of ``.ci/run`` on 74d2de5 in a fresh clone with an
+empty HOME passed 10 of 10 steps in 793 s. The commits after 30ffeb3 change documents and ``runs/``, so they
+rebuild the same layout.
+
+What changed
+~~~~~~~~~~~~
+
+- Long lines: a long line whose first extra beat also ended it (with
+  ``in_eol`` or ``in_eof``) left the decoder's long-line flag set, so the
+  next long line, in the same frame or a later one, was not counted in
+  INPUT_ERRORS or ERROR_STATUS. Every long line is now counted once, as
+  the interface specification gives. Pixel data were never affected.
+- LANES: the RTL refuses to elaborate at any LANES other than 8, because
+  the fusion and refiner are built for the 96-cycle slot of 8 lanes. At
+  12 the block used to elaborate and upscale nothing. The netlist at 8 is
+  unchanged by this.
+- REVISION reads 0x4A530600: base layers 6, metal revision 0.
+- CI runs sign-off's coverage check with the testbench.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.4 is r23 at 2c19978 and release 1.5 is r24 at 30ffeb3, with the
+same constraints and flow scripts. Figures come from sign-off unless the
+row names another source.
+
+=============================================  ===========================  ===========================
+figure                                         1.4 (r23)                    1.5 (r24)
+=============================================  ===========================  ===========================
+setup slack, func, SS / TT / FF                +22.0 / +181.5 / +246.1 ps   +21.5 / +159.2 / +226.8 ps
+hold slack, func, SS / TT / FF                 +30.3 / +17.9 / +11.6 ps     +29.9 / +17.7 / +10.6 ps
+setup slack, shift, SS / TT / FF               +372.0 / +387.5 / +394.9 ps  +372.4 / +387.5 / +394.8 ps
+hold slack, shift, SS / TT / FF                +30.3 / +17.9 / +11.6 ps     +29.9 / +17.7 / +10.6 ps
+scan links timed, each corner                  22,409 of 22,409             22,409 of 22,409
+worst shift hold through a gated flip-flop     +12.8 ps (FF)                +12.6 ps (FF)
+worst SRAM class, setup at SS                  estimate file read data,     estimate file read data,
+                                               +22.5 ps                     +21.5 ps
+worst SRAM class, hold at FF                   line-buffer write data,      line-buffer write data,
+                                               +11.6 ps                     +10.6 ps
+last hold repair, flow's extraction            +12.2 ps                     +10.5 ps
+power, TT, sustained workload                  97.93 mW                     97.80 mW
+static IR drop, VDD / VSS                      7.60 / 7.30 mV (1.09/1.04%)  9.02 / 10.11 mV (1.29/1.44%)
+single-track edges after global routing        5                            4
+vertical group skew, SS / FF, clock check      9.1 / 12.0 ps                9.2 / 8.9 ps
+register skew, SS / FF, clock check            37.0 / 20.9 ps               36.7 / 26.3 ps
+synthesized cells (size report)                92,962                       92,882
+routed cells, spares apart (size report)       110,230                      110,691
+repair / hold buffers (size report)            10,920 / 5,326               11,936 / 6,490
+hold buffers: SRAM / scan / register /         829 / 789 / 3,564 / 144      1,049 / 829 / 4,369 / 220
+input port
+spares                                         2,070 in 45 islands, 1.25%   2,070 in 45 islands, 1.26%
+scan chains                                    0-8: 1,401; 9-15: 1,400      0-8: 1,401; 9-15: 1,400
+SLVT share (project check)                     12.20%                       12.61%
+line / branch coverage, sign-off               99.6 / 99.4%                 99.5 / 98.8%
+=============================================  ===========================  ===========================
+
+The three goals of sign-off (setup at SS at least +20 ps, IR drop at
+most 1.5%, hold at FF at least +10 ps) are met with less margin than in
+release 1.4. The worst IR point moved to a clock leaf buffer beside the
+match vector SRAM (runs/r24_signoff.rst). The clock-to-output of
+``out_valid`` and ``out_data`` rose by up to 60 ps at SS, because 23 hold
+buffers of the last repair sit on output paths, and every output keeps
+at least +245.9 ps of setup slack at SS (integration notes).
+
+Open or missed
+~~~~~~~~~~~~~~
+
+- Routed cells: 110,691 with the spares apart, against 100,000.
+- The goals are met by 1.5 ps (setup at SS), 0.6 ps (hold at FF) and
+  0.06 points (IR drop on VSS). No run was made to win back the margins
+  of release 1.4.
+- The SRAM figures rest on typical-only views and stand-in corner scales,
+  and LVS takes the SRAMs as black boxes, as in release 1.4.
+- The LANES check elaborates in Verilator alone. Yosys's read_slang
+  refused LANES = 12 in one run by hand, and synthesis was not run at
+  other values.
+
+The ECO trial on r24's base (r24eco, runs/r24_eco_trial.rst), metal
+revision 1 by tie rewiring with REVISION 0x4A530601, ended SIGNOFF PASS
+with 29 checks: frozen 0 changes, 1 net rerouted, eco-checks 0 of 10,
+``make test-eco`` 0 of 7 and ``make test-eco-checks`` 9 caught, 0
+missed.
+
 Release 1.4
 -----------
 

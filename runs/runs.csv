@@ -91,3 +91,4 @@ r24t1,65d8d12,GDS; sign-off slack and electrical alone (the RTL of 65d8d12 on th
 r24t2,65d8d12,GDS; sign-off slack and electrical alone (the RTL of 65d8d12 on the scripts of d7a8956; routed DEF equal to r24t1's),21.5,0.0,10.6,4,0,24685,r24_signoff.rst
 r24,30ffeb3,sign-off (whole; closing run of release 1.5; SIGNOFF PASS; frozen 0 changes against the frame of r22; checks 0 of 7; clock 0 of 2; SRAM and shift reports passed),21.5,0.0,10.6,4,0,24685,r24_signoff.rst
 r24rel,30ffeb3,sign-off --release on r24 (SIGNOFF PASS; 31 checks; record compared 16 of 16),21.5,0.0,10.6,4,0,24685,r24_signoff.rst
+r24eco,74d2de5,ECO trial on r24 (make signoff-eco; metal revision 1 by tie rewiring; SIGNOFF PASS; 29 checks; frozen 0 changes; eco-checks 0 of 10; test-eco 0 of 7; test-eco-checks 9 caught),21.5,0.0,10.6,4,0,24685,r24_eco_trial.rst
