@@ -19,8 +19,8 @@ and passed ``make views-check`` (2,823 of 2,823), and the
 release run, ``signoff run --release`` on the same layout against r24's
 record, ended SIGNOFF PASS with 31 checks passed and the record compared,
 16 of 16. A dry run of ``.ci/run`` on 74d2de5 in a fresh clone with an
-empty HOME passed 10 of 10 steps in 793 s. The commits after 30ffeb3 change documents and ``runs/``, so they
-rebuild the same layout.
+empty HOME passed 10 of 10 steps in 793 s. The commits after 30ffeb3
+change documents and ``runs/``, so they rebuild the same layout.
 
 What changed
 ~~~~~~~~~~~~

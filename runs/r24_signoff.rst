@@ -9,6 +9,12 @@ passed in both modes at SS, TT and FF (antenna, rebuilt, levels and
 record not applicable, the record written). The project's layout checks
 and simulations failed 0 of 7, the clock check 0 of 2 corners, and the
 SRAM path and shift link reports nothing (all steps: 0 of 4 failed).
+The clone was made at 2b826f7. A commit message earlier in the history
+was reworded after the run, which renamed that commit 30ffeb3 with the
+same tree (44fb7cd). 74d2de5, the commit of the CI dry run and the ECO
+trial, came from abc1a23 in the same way (tree 0892cba), and 7478be3,
+whose scripts wrote the views, came from ad4215d with the new names in
+``runs/runs.csv``.
 
 Why a new layout
 ----------------
